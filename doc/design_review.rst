@@ -1,0 +1,190 @@
+===========================
+Orlop-IECC Design Review
+===========================
+
+.. sectnum::
+   :suffix: .
+
+The plan was reviewed against the requirements before design work. Concrete
+cases were worked through it step by step and its budgets were recomputed. Each
+fault below was shown with a failing case and then fixed in the plan, which is
+now *Orlop-IECC Inline ECC Data Path: Specification*. A test marked "planned"
+has not run yet.
+
+Faults of the Plan
+==================
+
+The faults found in the plan, their fixes and the runs that cover them are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - Row updates forwarded only from L4. Two writes to lines 0 and 4 of one
+       check line, two or three requests apart: the second reads the row before
+       the first writes it and writes back a stale field. At distance three the
+       L1 read and the L4 write also meet on the single-port bank.
+     - serious
+     - Two-entry row write buffer per bank, drained in free bank cycles. L3
+       forwards from L4 and the buffers, newest first.
+     - test=hazards, row updates at distances 1 to 4 (planned); pipeline model
+       (planned)
+   * - R2
+     - A fill READ overtakes the write-back of the same check line. The victim's
+       WRITE waits for a command slot while a miss on it sends the fill READ,
+       and the scheduler returns the stale copy.
+     - serious
+     - Lookups that match the write-back buffer or a chosen victim are held
+       until its WRITE is issued. Write-backs go before fills.
+     - test=hazards, dirty eviction and immediate access (planned); message
+       model (planned)
+   * - R3
+     - Four fill slots. A stream beyond 512 KiB needs a slot every 16 to 17
+       cycles for about 118 cycles and runs at 0.54 lines per cycle.
+     - serious
+     - More fill slots (now at least 24, see case H5). The stream rate of 16/17
+       and the random-miss limit are stated.
+     - test=stream, ``FIGURE cold_stream_lines_per_kcycle`` (planned)
+   * - R4
+     - A full tracker deadlocks. The 33rd partial write stalls at L3 and the
+       completions that would free entries wait behind it at L1.
+     - serious
+     - Admission at L1 keeps entries for the writes in L1 to L3. Completions
+       and replays go first at L1.
+     - test=partial, flood beyond the tracker size (planned); message model
+       (planned)
+   * - R5
+     - Partial writes to one line are serialized by chaining. Four quarter-line
+       writes to one line take about 440 cycles.
+     - serious
+     - A write merges into the open entry of its line until its WRITE is
+       issued, and its B goes with that WRITE.
+     - test=hazards, four quarter-line writes: one WRITE, merged data, every B
+       (planned)
+   * - R6
+     - A partial write that misses holds its entry for two round trips, which
+       gives one per 6.7 cycles with 32 entries.
+     - serious
+     - The old-data READ follows the fill READ at once, zero-filled if the
+       filled field says zero, and the decision is taken at re-entry.
+     - test=partial, cold check cache (planned)
+   * - R7
+     - Under one global R order a zero return waits behind older reads of other
+       IDs, about 108 cycles against the six-cycle bound.
+     - serious
+     - Zero, error and register reads leave ahead when no older read of their
+       ID is outstanding.
+     - bench assertion of the six-cycle bound with other-ID reads outstanding,
+       and of same-ID order, in every run (planned)
+   * - R8
+     - Flush misses fields held in pending fill slots. A write misses, its B
+       returns, the flush passes the set before the fill returns, the line is
+       installed dirty afterwards and a reset loses it.
+     - serious
+     - Flush holds L1 and drains the tracker, fill slots and write-back buffer
+       before its walk, and is done after its last WRITE is accepted.
+     - test=hazards, write miss, flush, reset, read back (planned)
+   * - R9
+     - Clock insertion from the southwest corner estimated at 380 to 410 ps
+       against 350 ps.
+     - serious (estimate)
+     - M7 double-width trunk, clock gates as the last stage, SLVT clock buffers
+       with LVT flops.
+     - first clock tree run and the insertion and skew script (planned)
+   * - R10
+     - About 3,000 macro inputs each need about 55 ps of hold at every corner,
+       which is thousands of hold buffers at the macro pin edges.
+     - moderate
+     - Registers beside the macro pins, macro clock taps up to 40 ps early
+       within the skew limit, delay cells for the rest, counted in the cell
+       estimate.
+     - hold repair count and hold slack at the first clock tree (planned)
+   * - R11
+     - A bad read burst gets one SLVERR beat where AXI needs ARLEN + 1.
+     - moderate
+     - Error entries keep the burst length and repeat the beat.
+     - test=errors, bad bursts on both channels (planned)
+   * - R12
+     - The cell and area estimate is too low: 20,000 scan flops alone take
+       7,300 um2, and the tracker size moves the count by only about 2%.
+     - moderate
+     - Cells about 12,000 um2 and a core of about 267 by 243 um.
+       ``TRACKER_ENTRIES`` is set nearest 50,000 cells, not below the
+       partial-write need.
+     - first synthesis cell count and test=partial (planned)
+
+Hazard Cases
+============
+
+The hazards below were found in the fixed plan. The design must handle each of
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H1
+     - A write merges into a tracker entry whose completion has already read
+       the merge buffer. Its bytes never reach DRAM although its B is sent.
+     - serious
+     - An entry closes to merging once its completion starts. A later write
+       chains a new entry.
+     - test=cases (planned); message model (planned)
+   * - H2
+     - A victim write-back reads its rows while an update to that check line is
+       still in L2 to L4 or in a bank buffer. DRAM receives a stale field.
+     - serious
+     - The write-back, and each step of a flush, waits until L2 to L4 and the
+       bank buffers hold nothing for that check line.
+     - test=cases (planned); pipeline model (planned)
+   * - H3
+     - A field is written into a fill slot after the slot's check line was
+       installed and evicted again. The update is lost.
+     - serious
+     - After the install a slot serves only its existing speculative reads. A
+       new miss allocates a new fill.
+     - test=cases (planned); message model (planned)
+   * - H4
+     - A later RMW over a poisoned line writes it clean, or its zero flag turns
+       it into a zero line. Corrupt data then reads as good.
+     - serious
+     - Poison is carried until all 64 bytes have been written and takes
+       precedence over the zero flag.
+     - test=errors, poison surviving a partial write (planned); reference
+       model tests (run, pass)
+   * - H5
+     - Eight fill slots limit partial writes that miss to about one per 13
+       cycles, against the required one per five.
+     - serious
+     - At least 24 outstanding fills, with a few shared 512-bit buffers for
+       returned check lines.
+     - test=partial, cold check cache, ``FIGURE partial_writes_per_kcycle``
+       (planned)
+   * - H6
+     - A bank buffer drains a row while a stalled lookup that read the bank
+       before the drain is still short of L3. It then sees neither the buffer
+       nor the new macro row.
+     - serious
+     - A drained row stays visible for forwarding until every lookup that read
+       that bank before the drain has left L3, stalls included.
+     - test=hazards, row updates with stalls (planned); pipeline model
+       (planned)
+
+Faults Found by the Protocol Models
+===================================
+
+Faults that the message and pipeline models find are added here, each with its
+counterexample turned into a test. The models have not run yet, so there are no
+rows.

@@ -1,0 +1,809 @@
+===============================================
+Orlop-IECC Inline ECC Data Path: Specification
+===============================================
+
+.. sectnum::
+   :suffix: .
+
+Function
+========
+
+Orlop-IECC is the inline ECC data path of the LPDDR5X controller of a mobile SoC.
+It sits between the SoC fabric, an AXI4 slave port with 512-bit data and 40-bit
+addresses, and the command scheduler of the controller. The block is hardened
+flat as ``orlop_iecc`` in ASAP7 at 1.125 GHz (889 ps), and the SoC has one
+instance.
+
+Every 64-byte line of protected memory has a 32-bit check field. The field holds
+two Hsiao SEC-DED check words over 256 bits each, a zero flag and a poison flag,
+and each flag is stored three times and read by majority. Sixteen fields form a
+512-bit check line. Check lines are kept in a carve-out of DRAM and cached in a
+2-way check cache of 512 check lines, which covers 512 KiB of data.
+
+The zero flag removes data traffic for lines that are entirely zero:
+
+* A read of a line whose field says zero returns zeros with no DRAM read.
+* A full-line write of zeros is sent as the device's data-less Write-X command.
+* A partial write to a zero line becomes a full-line write of the strobed bytes
+  merged with zeros, ordered behind the line tracker.
+
+The flag covers a whole line because zeros in stored data come mostly as whole
+zero words. Word-level zero detection and that finding are described in
+*Leakage Current Reduction in Data Caches on Embedded Systems*, sections 4.1 and
+4.2. The gated-supply cells of that work do not apply here.
+
+Partial writes to non-zero lines are read-modify-writes (RMW), ordered by a line
+tracker. The block passes one line per cycle, which is 72 GB/s and covers the
+four x16 channels of the SoC at 8533 MT/s (68.3 GB/s). Configuration arrives as
+packets written to a reserved window, and registers are read from that window.
+
+What is seen at the ports is defined in *Orlop-IECC Interface*, which is the
+document to verify from. This document describes how the block meets it. The
+units below are listed in data-flow order, one module in one file each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Unit
+     - Function
+   * - ``axi_front``
+     - AXI input registers and skid buffers, AW and W pairing, request checks,
+       window decode
+   * - ``write_path``
+     - 64 byte-zero flags, line-zero and strobe class, Hsiao encoder after the
+       merge point
+   * - ``lookup_pipe``
+     - the single ordering point: arbitration, check-cache lookup, forwarding,
+       issue decision
+   * - ``check_cache``
+     - tag and data banks, valid, dirty and LRU flops, fill slots, fill and
+       write-back sequencing
+   * - ``check_maint``
+     - flush (write back and invalidate) and init (zero-line check lines over
+       a range)
+   * - ``line_tracker``
+     - ``TRACKER_ENTRIES`` entries with a line-address CAM, RMW, wait and chain
+       states
+   * - ``merge_buffer``
+     - partial-write data and strobes by tracker entry, byte merge with the
+       corrected old data
+   * - ``cmd_issue``
+     - command output register and read return queue push
+   * - ``read_return``
+     - read return queue, syndrome, correction, zero fill, error report,
+       steering by kind
+   * - ``return_stage``
+     - staging FIFO, R order queue, AXI R output
+   * - ``write_resp``
+     - B order queue, AXI B output
+   * - ``cfg_regs``
+     - configuration and status registers, error log, packet decode
+
+Macros, clock gates and the reset synchronizer are used only through the
+wrappers ``sram_check_data``, ``sram_check_tag``, ``sram_merge_data``,
+``regfile_64x64``, ``clock_gate`` and ``reset_sync``.
+
+Address Map
+===========
+
+The byte address of the fabric gives the line address L (bits 39:6). The
+regions of the map, the DECERR and SLVERR rules and the configuration window are
+defined in *Orlop-IECC Interface*, section 3. Internally each data line is mapped to its
+check line and to a place in the check cache as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 25 40
+
+   * - Item
+     - Bits of L
+     - Use
+   * - check line address
+     - CARVE_BASE + L[33:4]
+     - fill READ and write-back WRITE in the carve-out
+   * - field index
+     - L[3:0]
+     - field k at bits 32k+31:32k of the check line
+   * - cache set
+     - L[11:4]
+     - row of every check macro
+   * - cache tag
+     - L[33:12]
+     - 22 bits in the tag macro of each way
+   * - bank
+     - L[1:0]
+     - data macro column within a way
+   * - slot in the bank row
+     - L[3:2]
+     - 32-bit field position in the 128-bit row
+
+A check line is tagged by L[33:4] and not by its DRAM address. The carve-out base
+can therefore change only while the cache holds no valid line.
+
+Pipeline
+========
+
+Every request passes ``lookup_pipe`` one at a time, at most one per cycle. The
+order of lookups is also the order of DRAM commands and of field reads and
+updates. The pipeline is thus the single ordering point of the block. The stages
+are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 90
+
+   * - Stage
+     - Work
+   * - A0
+     - AXI handshake into the request register of ``axi_front``
+   * - L1
+     - arbitration, admission, holds, macro address and enables
+   * - L2
+     - macro data out, tag compare, hit way
+   * - L3
+     - way and field select, forwarding, zero and poison vote, decision into
+       ``decision_q``
+   * - L4
+     - command register, R order queue push, field row write into the bank
+       write buffer, packet to ``cfg_regs``
+
+At L1, tracker completions and replays have priority, then reads and writes
+alternate. A write is admitted only while the free tracker entries outnumber the
+writes in L1 to L3. A full tracker then cannot block the completions that
+free it. A read is admitted only while the R order queue and the read return queue
+have room for every read in L1 to L4. Requests whose check line is in the
+write-back buffer or is a chosen victim are held at L1 until that write-back
+WRITE has been issued. Requests that follow a FLUSH or INIT packet are held at
+L1 until it is done.
+
+A field update reads a 128-bit row at L1, merges the field at L3 and writes the
+row back at L4. Row writes go into a two-entry write buffer for each bank, which
+drains in cycles when the lookup does not read that bank. L1 holds only when a
+buffer is full. Back-to-back updates to one row must forward in a single cycle.
+L3 takes the row from the newest match among L4 and the bank buffers, else from
+the macro. A drained buffer entry must stay visible for forwarding until
+every lookup that read that bank before the drain has left L3, stalls included,
+because that lookup holds the stale macro row.
+
+A read hit reaches the command output register in six cycles from the AXI
+handshake (A0, L1 to L4 and the register of ``cmd_issue``), and a zero return
+reaches the R output register in the same time. The bound and its conditions
+are stated in *Orlop-IECC Interface*, section 8.
+
+Memories
+========
+
+The 21 macros are fakeram views of the platform. Each has only a typical timing
+view. It is timed with a 10% derate, and every figure that rests on it is an
+estimate. The pins of every macro lie on one vertical edge on M4. A macro is
+therefore placed R0 or MY with that edge facing its logic, and not turned by 90
+degrees. The macros and their use are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 21 8 14 40
+
+   * - Use
+     - Macro
+     - Count
+     - Size (um)
+     - Organisation
+   * - check data
+     - fakeram_256x128
+     - 8
+     - 16.72 x 84.0
+     - way w, bank b; row = set, 128 bits = fields of lines b, b+4, b+8, b+12
+   * - check tags
+     - fakeram7_256x32
+     - 2
+     - 8.36 x 42.0
+     - one for each way, 22-bit tag for each set
+   * - merge data
+     - fakeram7_64x256
+     - 2
+     - 33.25 x 46.8
+     - row = tracker entry, low and high 256 bits
+   * - merge strobes
+     - fakeregfile_64x64
+     - 1
+     - 8.36 x 28.0
+     - row = tracker entry, 64 strobes, two ports
+   * - return staging
+     - fakeregfile_64x64
+     - 8
+     - 8.36 x 28.0
+     - 64-deep FIFO of 512-bit decoded lines, two ports
+
+Banks are interleaved by L[1:0], and consecutive lines use different banks. A
+lookup reads bank b of both ways and both tag macros. Fills write and
+write-backs read all four banks of one way, in cycles that the lookup leaves
+free. Valid, dirty and LRU bits are flops, and a reset clears the cache without
+a sweep. Replacement is LRU within the set, and the victim is chosen when the
+fill is allocated.
+
+Simulation uses macro models written for the project (``tb/models``) with the
+module and pin names of the macros, because the fakeram models of the platform
+are stubs or have wrong ports.
+
+Request Handling
+================
+
+Issue decision
+--------------
+
+The write path computes the 64 byte-zero flags, the line-zero bit and the check
+bits of the line to be written. That line is the W data for a full write, the
+strobed bytes merged with zeros for a partial write, or the merge of an RMW.
+The decision at L3 follows the table below. Its last five rows are checked
+first, from the bottom up.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
+
+   * - Request
+     - Check state
+     - Action
+   * - read
+     - hit, zero
+     - zero return, no command
+   * - read
+     - hit, non-zero or poisoned
+     - READ; field to the read return queue
+   * - read
+     - miss
+     - fill READ of the check line (unless a pending fill slot holds it), then a
+       speculative data READ; field from the fill slot at return
+   * - full write
+     - hit
+     - WRITE, or WRITEX when the line is zero; field update
+   * - full write
+     - miss
+     - fill READ, then WRITE or WRITEX at once; field written into the fill slot
+   * - partial write
+     - hit, zero
+     - strobed bytes merged with zeros, sent as WRITE also when the result is
+       zero; field update
+   * - partial write
+     - hit, non-zero or poisoned
+     - tracker RMW: READ, decode, merge, encode, WRITE
+   * - partial write
+     - miss
+     - fill READ, then tracker RMW with the old-data READ issued right after it;
+       old data is zero-filled if the filled field says zero
+   * - any write
+     - line has an open tracker entry
+     - merged into it (strobes ORed, bytes merged); its B goes with that WRITE
+   * - any write
+     - line has a tracker entry whose WRITE is issued
+     - new entry chained behind it
+   * - any write
+     - line has a speculative read outstanding on a pending fill slot
+     - tracker entry waits for that slot to be released
+   * - write, no strobes
+     - any
+     - retired with OKAY, no command
+   * - any request
+     - check line in the write-back buffer or a chosen victim
+     - held at L1 until that write-back WRITE has been issued
+
+An RMW completion re-enters L1, looks the field up again and takes the decision
+of a direct full write, so a merged line that is all zero is sent as WRITEX and
+sets the zero flag. Poison takes precedence over the zero flag throughout. A
+poisoned field sends reads to DRAM and partial writes to the tracker, and a line
+written with poison is always sent as WRITE with its zero flag clear. An RMW
+whose old line is poisoned or uncorrectable writes the merged line with poison
+set, unless the merged strobes cover all 64 bytes, and answers SLVERR on B.
+
+Ordering
+--------
+
+A B response is sent only when the write's command has been accepted by the
+scheduler, or when the write retires without one. A read accepted after that B
+therefore sees the write, and reads do not consult the tracker. A read that
+misses is issued at once and is not held behind a fill. The READ commands of
+data reads thus leave in acceptance order. Write-backs have priority over fills
+in ``cmd_issue``.
+
+Read return
+-----------
+
+The read return path is in order. ``read_return`` pops the read return queue
+(kind, tracker entry, field or fill slot and offset) for each returned line.
+Data reads are decoded, corrected, zero-filled when the field says zero, and
+passed to ``return_stage``. RMW old data goes to ``merge_buffer``, and fill data
+goes to ``check_cache`` without decoding. Staging is bypassed when it is empty,
+so controller read data reaches AXI R in at most five cycles when R is not
+stalled. ``sch_rd_ready`` is low only when the next return is a data read and
+staging is full.
+
+The R order queue holds data reads, and the zero, error and register reads that
+must wait for an older read of their own ID. Zero, error and register reads with
+no such older read take an immediate path with priority at the R output.
+
+Fill Slots and Line Tracker
+===========================
+
+Fill slots
+----------
+
+A fill slot follows one check line from its fill READ until the last
+speculative read that uses it has returned. It holds the check line address, a
+16-bit mask of fields written while pending, those written fields, a 16-bit mask
+of lines with speculative reads and a count of outstanding reads. Returned
+check lines are held in a few shared 512-bit buffers, not in every slot.
+
+A field update to a line whose check line is pending is written into the slot
+and merged over the fill data on return. The merged check line is then
+installed in the victim way, whose write-back has been issued first. After the
+install, the slot serves only its existing speculative reads, and a new miss on
+that check line allocates a new fill, because the installed line may already
+have been evicted and a field written into the old slot would be lost.
+
+Line tracker
+------------
+
+The tracker has ``TRACKER_ENTRIES`` entries, each with a line address in a CAM,
+a state and a row in the merge buffer. An entry is created by a partial write
+that needs old data, by a write that must wait for a fill slot, or by a write
+chained behind an entry whose WRITE is issued. Writes to a line with an open
+entry merge into it. An entry closes to merging once its completion has started
+to read the merge buffer, so a later write chains a new entry and is not lost.
+
+Old data returns through ``read_return``, corrected or zero-filled, with its
+error status and poison. ``merge_buffer`` merges the strobed bytes over it, and
+the completion re-enters L1. A partial write to a zero line takes no tracker
+entry unless one of the hazard rows applies.
+
+Sizes and Margins
+=================
+
+The main sizes follow from the DRAM round trip, the partial-write rate and the
+macro areas. The round trip is taken as 100 cycles from command acceptance to
+read data. The resulting sizes are listed below. Values marked "implementation"
+are set after trial synthesis, and the value shown is the planned one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - Size
+     - Value
+     - Status
+   * - read return queue, R order queue, B order queue
+     - 128 each
+     - planned
+   * - return staging
+     - 64 lines
+     - planned (macro depth)
+   * - ``TRACKER_ENTRIES``
+     - 32
+     - implementation, 24 to 48 accepted
+   * - fill slots
+     - 24
+     - implementation, at least 24
+   * - bank write buffer
+     - 2 rows per bank
+     - planned
+   * - placed cells
+     - about 50,000
+     - implementation (estimate)
+   * - core outline
+     - 267 x 243 um
+     - implementation, fixed at RTL freeze
+
+Queue depths
+------------
+
+At one line per cycle, a read occupies the read return queue from its command
+to its return, about 100 cycles plus 2 for command output and 5 for the return
+path. About 110 reads are therefore in flight, and the next power of two, 128,
+leaves 18 entries for scheduler jitter. The R order queue holds a read from L4
+until its beat leaves, which is the same span. The B order queue must hold the
+writes that follow an RMW in order while its old data is read, about 112 at one
+write per cycle, and 128 entries also serve there.
+
+Tracker entries
+---------------
+
+A partial write to a non-zero line holds its tracker entry as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - L1 to L4 and the READ command register
+     - 4
+   * - command handshake
+     - 1
+   * - DRAM round trip
+     - 100
+   * - read data register, decode, correction, merge
+     - 3
+   * - completion through L1 to L4 and the WRITE command
+     - 4
+   * - total
+     - 112
+
+With N entries, partial writes run at one per 112/N cycles. The requirement of
+one per five cycles needs N of at least 22.4. The planned 32 entries give one per
+3.5 cycles (286 per 1000 cycles) and the accepted minimum of 24 gives one per
+4.7 cycles (214 per 1000 cycles). A miss adds one cycle because the old-data
+READ follows the fill READ. ``TRACKER_ENTRIES`` is set within 24 to 48 to bring
+the cell count nearest 50,000, but not below what this rate needs.
+
+Fill slot count
+---------------
+
+A slot that serves one miss is held for about 105 cycles (fill READ, the data
+READ after it, the round trip and the return). Partial writes that miss each
+need their own slot, and one per five cycles needs 105 / 5 = 21 slots. Eight
+slots would limit them to one per 13 cycles. At least 24 slots are provided,
+which gives one per 4.4 cycles (about 229 per 1000 cycles) and a random
+read-miss limit of about 0.23 lines per cycle.
+
+A sequential read stream beyond the cache reach needs one fill READ for every 16
+lines and runs at 16/17 of a line per cycle. Its slot is held about 118 cycles
+while sixteen reads return through it. The stream needs seven or eight slots
+and does not limit the partial-write case.
+
+Cell area and outline
+---------------------
+
+The macro area is the sum over the table of section 4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Macro
+     - Count
+     - Area each (um2)
+     - Total (um2)
+   * - fakeram_256x128
+     - 8
+     - 1,404.5
+     - 11,235.8
+   * - fakeram7_256x32
+     - 2
+     - 351.1
+     - 702.2
+   * - fakeram7_64x256
+     - 2
+     - 1,556.1
+     - 3,112.2
+   * - fakeregfile_64x64
+     - 9
+     - 234.1
+     - 2,106.7
+   * - total
+     - 21
+     -
+     - 17,157
+
+The cell area is estimated at 12,000 um2. About 20,000 scan flops (SDFHx1,
+0.3645 um2) take 7,300 um2, of which the queues and fill slots hold about
+10,000 flops. The other 30,000 cells, including the hold buffers at the macro
+inputs, take about 4,700 um2. The fill slots are the largest open term, because
+24 slots with room for sixteen written fields each would hold about 14,000
+flops by themselves.
+
+At 45% utilization the core needs (17,157 + 12,000) / 0.45 = 64,800 um2. At a
+width to height ratio of 1.1 this gives a core of 267 by 243 um. The outline is
+fixed from the synthesized area at RTL freeze.
+
+Clock insertion and skew
+------------------------
+
+The clock enters at the southwest corner. The core centre lies about 255 um away
+(Manhattan) and the farthest registers about 510 um, and repeated M6 costs about
+0.48 ps/um, so wire alone would take about 240 ps. The tree is therefore built as
+a double-width M7 trunk to the centre and a balanced tree from there. The
+budget below is an estimate until the first clock tree is measured by the
+a script of the project.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Segment
+     - Length (um)
+     - Delay (ps)
+   * - M7 double-width trunk, corner to centre
+     - 255
+     - 90
+   * - balanced tree, centre to farthest leaf buffer
+     - 255
+     - 150
+   * - clock gate, the last stage above its registers
+     -
+     - 40
+   * - leaf net
+     -
+     - 20
+   * - total, against 350
+     -
+     - 300
+
+The skew limit of 80 ps is shared between the register tree, balanced within
+40 ps, and the macro clock taps, which may be taken up to 40 ps early. About
+3,000 macro inputs each need about 55 ps of hold at every corner (the typical
+macro view with its 10% derate and the 8 ps hold uncertainty). The early tap
+covers 40 ps of it, and delay cells cover the rest. The registers on port paths
+must lie within the sign-off window around the mean clock arrival.
+
+IR drop
+-------
+
+The limit is 3% of the supply on each rail, 18.9 mV at 0.63 V. The block has no
+lower partition, and the whole limit applies to the grid from its M9 straps down.
+The macro powers are estimates given in the requirements, and the cell power is an
+estimate until the workload run gives its activity.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 20 25
+
+   * - Load
+     - Count
+     - Power each (mW)
+     - Total (mW)
+   * - fakeram_256x128
+     - 8
+     - 4
+     - 32
+   * - fakeram7_64x256
+     - 2
+     - 2
+     - 4
+   * - fakeram7_256x32
+     - 2
+     - 1
+     - 2
+   * - fakeregfile_64x64
+     - 9
+     - 1
+     - 9
+   * - standard cells (estimate)
+     -
+     -
+     - 25
+   * - total
+     -
+     -
+     - 72
+
+The total draws about 115 mA. The eight check data macros take 51 mA in the
+centre of the core, which is where the drop is largest. The budget is shared
+between the grid levels as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Level
+     - Budget (mV)
+   * - M8 and M9 straps
+     - 5
+   * - M5 and M6 straps, including the macro M4 pin crossings
+     - 6
+   * - M1 and M2 rails and the via stacks
+     - 7.9
+   * - total, each rail
+     - 18.9
+
+Clocks and Modes
+================
+
+There is one clock, ``clk``, and one clock domain. The modes are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 15 50
+
+   * - Mode
+     - Period
+     - test_se
+     - Use
+   * - func
+     - 889 ps
+     - 0
+     - functional operation and scan capture
+   * - shift
+     - 10 ns
+     - 1
+     - scan shift at 100 MHz
+
+Setup uncertainty is 27 ps and hold uncertainty 8 ps. Timing is signed off at
+SS, 0.63 V, 100 C with 5% OCV, and hold also at FF. Port budgets count from the
+mean clock arrival at the registers. The time left inside the block is the
+period less the outside delay and the setup uncertainty.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Ports
+     - Outside delay
+     - Inside budget
+     - Pin edge
+   * - ``axi_*``
+     - 440 ps
+     - 422 ps
+     - north
+   * - ``sch_*``
+     - 355 ps
+     - 507 ps
+     - south
+   * - ``err_*``, ``test_*``, ``rst_n``
+     - 440 ps
+     - 422 ps
+     - west
+
+Every output comes from a flop and every input goes to a register first. Each
+port path holds one register and the wire to its pin. Every register group
+of 32 bits or more with a load enable is clock gated through ``clock_gate``,
+whose test enable is ``test_se``. SLVT cells are limited to 25% of all cells
+and LVT cells are not limited.
+
+Scan
+====
+
+All flops are scan flops. Synthesis maps to DFFHQN and the database swaps them
+to SDFH, because scan replacement in the flow fails on ASAP7. The flops form 16
+chains stitched by placement and balanced to one flop. A chain holds about
+1,250 flops, and one load takes 12.5 us at 100 MHz. ``test_si`` and ``test_so`` are on the
+west edge. Clock gates are transparent while ``test_se`` is high. Capture runs
+with ``func`` timing. The macros are outside the chains.
+
+Reset
+=====
+
+The block has one clock domain and one reset. ``rst_n`` is asserted
+asynchronously by the SoC and passes the two-stage synchronizer ``reset_sync``.
+Every flop then has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Macros are not reset, and no macro row is used after a reset
+before it has been written.
+
+A reset returns the block to its reset state. The check cache is discarded,
+dirty check lines included, and the tracker, fill slots, write-back buffer and
+every queue are emptied. A flush or init that is running stops. Registers take
+their reset values and the error log is cleared. Requests accepted before the
+reset get no response. DRAM keeps its contents, carve-out included, so software
+must flush before a reset when DRAM must stay consistent with its check lines.
+
+No port accepts a transfer while the block is in reset. Every ready and valid
+output is low while the internal reset is asserted. The scheduler must be reset
+together with the block and must drop the commands it holds, because read data
+of a READ issued before the reset would find an empty read return queue after
+it. The exact cycles are given in *Orlop-IECC Interface*, section 10.
+
+Floorplan and Clocking
+======================
+
+The floorplan follows the data flow. Fabric pins are on the north edge,
+scheduler pins on the south edge, and error, test and reset pins on the west
+edge. The regions are as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Contents
+   * - west column, about 70 um
+     - read path from south to north: ``sch_rd`` registers, syndrome and
+       correction, the eight staging macros in two facing columns of four, R
+       output registers
+   * - centre, about 115 um
+     - check cache: data macros in four bank columns of two (way 0 above way
+       1), columns in facing pairs around two logic spines, tag macros between
+       the pairs beside the decision logic
+   * - east column, about 70 um
+     - write path from north to south: W registers, zero detect, merge and strobe
+       macros facing west, tracker, encoder
+   * - south band
+     - fill slots, write-back buffer, ``cmd_issue`` and the command data mux
+
+The RMW old data (512 bits) crosses from the west column to the merge macros
+along the south band. Together with the eight data macros that converge on one
+field extraction point, this is the main congestion risk. The first
+floorplan is judged at global placement and global route with the congestion
+map. Port registers are placed beside their pins.
+
+The clock tree is described in section 7.5. Flops are LVT, and clock buffers may
+be SLVT through the buffer list of the tree builder. Clock gates are the last stage
+above their registers, not an extra level. The SRAM clock pins are taken off the
+clock net before the tree is built and joined to register leaves after it, to
+avoid a separate macro tree. Clock-pin slew must stay within 60 ps at the
+typical corner.
+
+Power
+=====
+
+The grid uses M1 and M2 rails, M5 and M6 straps that also cross the macros' M4
+supply pins, and wide M8 and M9 straps. The block's supply pins are its M9
+straps, and signals route on M2 to M7. Static IR drop must stay within 3% on
+each rail with the budget of section 7.6. The sustained workload run of the
+testbench gives the activity for the power analysis.
+
+ECO Provisions
+==============
+
+Two functional ECOs follow the routed base. Each may add or resize at most 200
+cells and move at most 2% of placed cells (about 1,000). New flops join existing
+gated clock leaves and existing scan chains, and no clock buffer is added.
+
+ECO 1 retires a partial write to a zero line whose merged line is still zero,
+with a B and no device command. It changes the L3 decision at the zero detect's
+output, which is registered beside the strobes (the outputs of ``write_path``),
+and the decision register keeps the stable name ``decision_q``. ECO 2 adds one
+control bit that disables Write-X. WRITEX then becomes a WRITE of an encoded
+zero line. It needs the flop ``writex_disable_q`` in ``cfg_regs``, which reads 0 and
+is not written in the base revision, and a change of the WRITEX opcode to
+WRITE. The write-path decision region and ``cfg_regs`` are placed with local
+density below 60%. The 200 new cells then fit without moving more than 2% of
+the cells.
+
+Verification
+============
+
+The specification and a Python reference model (``model/orlop_ref.py``) come
+before the RTL. The model covers the Hsiao code, the check field with its votes
+and precedence, the issue decision of section 5, the address map, packets,
+registers and the B and R order rules, and it runs requests one at a time
+against a DRAM image. ``model/gen_vectors.py`` writes the check-field vectors in
+``tests/cases``. The tests of the model (``tests/test_ref_model.py``) have been
+run and pass, including a test that a corrupted H column is caught.
+
+Two Murphi models are checked with rumur before ``line_tracker``,
+``lookup_pipe`` and ``check_cache`` are written. One covers the messages between
+requests, tracker, fill slots and an in-order DRAM, and the other covers the
+lookup pipeline cycle by cycle with its forwarding. Their findings, the choices
+made while writing them and what they leave out are recorded here once they
+have run. They have not run yet.
+
+The self-checking testbench is written from *Orlop-IECC Interface* by an
+engineer other than the RTL's author. Its runs are listed below. None has run
+yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - test=workload
+     - sustained reads and full writes on a warm check cache, R and B always
+       ready; prints ``FIGURE lines_per_kcycle``; power activity
+   * - test=partial
+     - partial writes to non-zero lines at a 100-cycle round trip, warm and
+       cold; prints ``FIGURE partial_writes_per_kcycle``; flood with more writes
+       than tracker entries
+   * - test=stream
+     - cold read stream beyond 512 KiB; prints
+       ``FIGURE cold_stream_lines_per_kcycle``
+   * - test=zero
+     - zero reads, WRITEX, partial writes to zero lines
+   * - test=hazards
+     - row updates at distances 1 to 4, dirty eviction and immediate access,
+       four quarter-line writes to one line, write miss then flush then reset
+   * - test=cases
+     - the six hazard cases of *Orlop-IECC Design Review*, section 2
+   * - test=errors
+     - check-field vectors, CE, UE, poison, bad bursts on both channels, DECERR
+   * - test=config
+     - flush, init, carve-out change, register reads
+   * - test=backpressure
+     - back-pressure on R, B and the scheduler
+   * - test=reset
+     - reset alone, reset in mid-traffic, access in the first cycle after reset
+   * - test=random
+     - seeded random traffic
+
+The throughput goals are 1000 lines per 1000 cycles for the workload and 200
+partial writes per 1000 cycles. Sign-off is the installed ``signoff`` command
+with the configuration in ``signoff/``.
