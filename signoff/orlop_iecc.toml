@@ -1,0 +1,58 @@
+# orlop_iecc: sign-off configuration of the flat block
+
+include = "signoff/orlop_iecc.limits.toml"
+design  = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/results/asap7/orlop_iecc/base/1_2_yosys.v"
+odb   = "build/flow/results/asap7/orlop_iecc/base/6_final.odb"
+gds   = "build/flow/results/asap7/orlop_iecc/base/6_final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+[[macro]]
+name  = "fakeram7_256x32"
+model = ["tb/models/fakeram7_256x32.v"]
+
+[[macro]]
+name  = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { test_se = 0 }
+ports  = ["test_si*", "test_so*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched in the layout database, where test_so loses its tie"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "synchroniser"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "asynchronous reset pin, two-stage synchronizer"
