@@ -34,17 +34,18 @@ listed below.
      - serious
      - Two-entry row write buffer per bank, drained in free bank cycles. L3
        forwards from L4 and the buffers, newest first.
-     - test=hazards, row updates at distances 1 to 4 (planned); pipeline model
-       (planned)
+     - test=hazards, row updates at distances 1 to 4 and hazard_row_distance
+       (planned); pipeline model with ``WRITE_BUFFER`` off (run, fails)
    * - R2
      - A fill READ overtakes the write-back of the same check line. The victim's
        WRITE waits for a command slot while a miss on it sends the fill READ,
        and the scheduler returns the stale copy.
      - serious
      - Lookups that match the write-back buffer or a chosen victim are held
-       until its WRITE is issued. Write-backs go before fills.
-     - test=hazards, dirty eviction and immediate access (planned); message
-       model (planned)
+       until its WRITE is accepted. Write-backs go before fills. The victim is
+       chosen when the fill has returned (see also M1).
+     - test=hazards, dirty eviction and immediate access, hazard_victim_rmw
+       (planned); message model with ``VICTIM_HOLD`` off (run, fails)
    * - R3
      - Four fill slots. A stream beyond 512 KiB needs a slot every 16 to 17
        cycles for about 118 cycles and runs at 0.54 lines per cycle.
@@ -58,8 +59,9 @@ listed below.
      - serious
      - Admission at L1 keeps entries for the writes in L1 to L3. Completions
        and replays go first at L1.
-     - test=partial, flood beyond the tracker size (planned); message model
-       (planned)
+     - test=partial, flood beyond the tracker size, and test=hazards,
+       hazard_admission (planned); message model with ``WRITE_ADMISSION`` off
+       (run, fails)
    * - R5
      - Partial writes to one line are serialized by chaining. Four quarter-line
        writes to one line take about 440 cycles.
@@ -139,23 +141,26 @@ them.
      - A write merges into a tracker entry whose completion has already read
        the merge buffer. Its bytes never reach DRAM although its B is sent.
      - serious
-     - An entry closes to merging once its completion starts. A later write
-       chains a new entry.
-     - test=cases (planned); message model (planned)
+     - An entry is closed to merging from the acceptance of its completion
+       into L1 until its L3 decision. A later write chains a new entry.
+     - test=cases and test=hazards, hazard_closed_entry (planned); message
+       model with ``CLOSE_AT_COMPLETION`` off (run, fails)
    * - H2
      - A victim write-back reads its rows while an update to that check line is
        still in L2 to L4 or in a bank buffer. DRAM receives a stale field.
      - serious
      - The write-back, and each step of a flush, waits until L2 to L4 and the
        bank buffers hold nothing for that check line.
-     - test=cases (planned); pipeline model (planned)
+     - test=cases and test=hazards, hazard_victim_row_read (planned); pipeline
+       model with ``VICTIM_READ_WAITS`` off (run, fails)
    * - H3
      - A field is written into a fill slot after the slot's check line was
        installed and evicted again. The update is lost.
      - serious
      - After the install a slot serves only its existing speculative reads. A
        new miss allocates a new fill.
-     - test=cases (planned); message model (planned)
+     - test=cases and test=hazards, hazard_installed_slot (planned); message
+       model with ``INSTALLED_SLOT_PRIVATE`` off (run, fails)
    * - H4
      - A later RMW over a poisoned line writes it clean, or its zero flag turns
        it into a zero line. Corrupt data then reads as good.
@@ -177,14 +182,40 @@ them.
        before the drain is still short of L3. It then sees neither the buffer
        nor the new macro row.
      - serious
-     - A drained row stays visible for forwarding until every lookup that read
-       that bank before the drain has left L3, stalls included.
-     - test=hazards, row updates with stalls (planned); pipeline model
-       (planned)
+     - A drained row also overwrites the bank data held for a lookup of that
+       row in L2, and in L3 while L3 is stalled. Retaining drained rows instead
+       would need four rows per bank.
+     - test=hazards, row updates with stalls and hazard_drain_stall (planned);
+       pipeline model with ``DRAIN_UPDATES_HELD`` off (run, fails)
 
 Faults Found by the Protocol Models
 ===================================
 
-Faults that the message and pipeline models find are added here, each with its
-counterexample turned into a test. The models have not run yet, so there are no
-rows.
+The message and pipeline models of the ordering protocol were run on the fixed
+plan. They confirm the fixes of R1, R2, R4, H1 to H3 and H6, and each variant
+with one of these fixes turned off fails as the coverage column states. They
+also found the fault below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - M1
+     - A read or completion of a check line is already past L1 when that check
+       line is chosen as victim, so the hold at L1 misses it. It misses at L3
+       and sends its fill READ ahead of the write-back WRITE, and the stale
+       field returns. Lines 0 and 1 share a check line, which full writes to
+       line 1 (non-zero, then zero) and to line 0 leave dirty. A read of line 2
+       misses on another check line of the set, and its install evicts the
+       dirty one while a read of line 0 is past L1. That read returns the old
+       value.
+     - serious
+     - The eviction and the install wait until L1 to L3 hold no lookup of the
+       victim's check line.
+     - test=hazards, hazard_evict_in_flight (planned); message model with
+       ``EVICT_AFTER_DRAIN`` off (run, fails)

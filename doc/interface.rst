@@ -447,11 +447,12 @@ DRAM Commands
 =============
 
 The block caches check lines in a 2-way check cache of 256 sets (set L[11:4])
-with LRU replacement. On a miss, the victim way is chosen at once, a dirty
-victim is written back with a WRITE of its check line, and a fill READ of the
-needed check line is sent. The check line counts as cached from that lookup on,
-while its fill is pending too. The commands that each
-data request causes are listed below. The first row that matches gives them.
+with LRU replacement. On a miss, a fill READ of the needed check line is sent.
+The check line counts as cached from that lookup on, while its fill is pending
+too. When the fill data has returned, the least recently used way of the set is
+replaced, and a dirty victim is written back with a WRITE of its check line.
+The commands that each data request causes are listed below. The first row that
+matches gives them.
 
 .. list-table::
    :header-rows: 1
@@ -707,22 +708,24 @@ resource is given below. Where the outcome lists no order, only latency changes.
    * - partial writes to one line in quick succession
      - merged into one RMW while its WRITE is not issued: one READ and one WRITE
        with every strobed byte in AW order; every B after that WRITE
-   * - a write to a line whose RMW has started its completion
-     - not merged; it is applied after that RMW (a second WRITE)
+   * - a write to a line whose RMW has received its old data
+     - merged into that RMW, or applied after it with a second WRITE; the line
+       is left as by the writes in AW order either way
    * - a full write after a partial write to one line
      - the full write's data is written; poison and old data are discarded
    * - writes to different lines of one check line, back to back
      - every field update is kept (the check lines written back hold all
        sixteen fields)
    * - a request to a check line that is being evicted
-     - held until the write-back WRITE is accepted; at ``sch_cmd`` the
-       write-back of a check line precedes any later fill READ of it
+     - held until the write-back WRITE is accepted (for a clean check line,
+       until the new check line is installed); at ``sch_cmd`` the write-back of
+       a check line precedes any later fill READ of it
    * - two misses on one check line while its fill is pending
      - one fill READ; after the fill has been installed and evicted, a further
        miss sends a new fill READ
    * - a write to a line whose speculative read (read miss) is outstanding
-     - the write waits until that read has returned; the read returns the old
-       data
+     - the read returns the old data; the command of the write can wait until
+       the data of that read has returned
    * - a write to a line whose check line is pending a fill
      - the field is kept and lands in the installed check line
    * - more partial writes than tracker entries

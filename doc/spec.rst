@@ -149,27 +149,46 @@ are given below.
        write buffer, packet to ``cfg_regs``
 
 At L1, tracker completions and replays have priority, then reads and writes
-alternate. A write is admitted only while the free tracker entries outnumber the
-writes in L1 to L3. A full tracker then cannot block the completions that
-free it. A read is admitted only while the R order queue and the read return queue
-have room for every read in L1 to L4. Requests whose check line is in the
-write-back buffer or is a chosen victim are held at L1 until that write-back
-WRITE has been issued. Requests that follow a FLUSH or INIT packet are held at
-L1 until it is done.
+alternate. An AXI write is admitted only while the free tracker entries
+outnumber the AXI writes in L1 to L3. Completions and replays are not counted.
+Without this rule a write at L3 that must chain behind a busy entry can find no
+free entry while the completion that would free one waits behind it at L1. A
+read is admitted only while the R order queue and the read return queue have
+room for every read in L1 to L4. Requests to a check line that is in the
+write-back buffer or is a chosen victim are held at L1 (section 6.2). Requests
+that follow a FLUSH or INIT packet are held at L1 until it is done.
 
-A field update reads a 128-bit row at L1, merges the field at L3 and writes the
-row back at L4. Row writes go into a two-entry write buffer for each bank, which
-drains in cycles when the lookup does not read that bank. L1 holds only when a
-buffer is full. Back-to-back updates to one row must forward in a single cycle.
-L3 takes the row from the newest match among L4 and the bank buffers, else from
-the macro. A drained buffer entry must stay visible for forwarding until
-every lookup that read that bank before the drain has left L3, stalls included,
-because that lookup holds the stale macro row.
+L1 asserts the bank enable only in the cycle in which it advances. A held L1
+then leaves its bank free, and the bank write buffer can drain. A bank read
+during a hold for a full buffer would keep that buffer full.
 
 A read hit reaches the command output register in six cycles from the AXI
 handshake (A0, L1 to L4 and the register of ``cmd_issue``), and a zero return
 reaches the R output register in the same time. The bound and its conditions
 are stated in *Orlop-IECC Interface*, section 8.
+
+Bank write buffer and forwarding
+--------------------------------
+
+A field update reads a 128-bit row at L1, merges the field at L3 and writes the
+row back at L4. Row writes go into a two-row write buffer for each bank. The
+oldest row drains in a cycle in which the lookup does not read that bank. A
+full buffer drains ahead of fill writes and write-back row reads, because the
+next row pushed from L4 would overflow it. L1 holds when the buffer of its bank
+holds two rows.
+
+Back-to-back updates to one row must forward in a single cycle. L3 takes the
+row from L4 first, then from the bank buffer, newest row first, and otherwise
+uses the bank data read at L1.
+
+A lookup that read its bank before a drain holds the old row, and it finds the
+new row neither in the buffer nor in the macro. This happens without stalls as
+well, for example with a read of the row three cycles after a write to it. When
+a buffer row drains, it therefore also overwrites the bank data held for a
+lookup of the same bank, set and way in L2, and in L3 while L3 is stalled. The
+overwrite needs one 128-bit register at L2 and a load enable on the L3 row
+register. Keeping drained rows visible for forwarding instead would need four
+retained rows per bank under stalls (section 14.2).
 
 Memories
 ========
@@ -219,8 +238,8 @@ Banks are interleaved by L[1:0], and consecutive lines use different banks. A
 lookup reads bank b of both ways and both tag macros. Fills write and
 write-backs read all four banks of one way, in cycles that the lookup leaves
 free. Valid, dirty and LRU bits are flops, and a reset clears the cache without
-a sweep. Replacement is LRU within the set, and the victim is chosen when the
-fill is allocated.
+a sweep. Replacement is LRU within the set. The victim is the least recently
+used way when the fill has returned (section 6.2).
 
 Simulation uses macro models written for the project (``tb/models``) with the
 module and pin names of the macros, because the fakeram models of the platform
@@ -253,8 +272,9 @@ first, from the bottom up.
      - READ; field to the read return queue
    * - read
      - miss
-     - fill READ of the check line (unless a pending fill slot holds it), then a
-       speculative data READ; field from the fill slot at return
+     - fill READ of the check line (unless a pending or returned fill slot
+       holds it), then a speculative data READ counted on the slot; field from
+       the fill slot at return
    * - full write
      - hit
      - WRITE, or WRITEX when the line is zero; field update
@@ -270,23 +290,35 @@ first, from the bottom up.
      - tracker RMW: READ, decode, merge, encode, WRITE
    * - partial write
      - miss
-     - fill READ, then tracker RMW with the old-data READ issued right after it;
-       old data is zero-filled if the filled field says zero
+     - fill READ, then tracker RMW with the old-data READ issued right after it
+       and counted on the slot; old data is zero-filled if the filled field
+       says zero
+   * - any write
+     - a read of the line is counted on a pending or returned fill slot
+     - tracker entry waits until those reads have returned, then replays
+   * - any write
+     - line has a closed tracker entry
+     - new entry chained behind it
    * - any write
      - line has an open tracker entry
      - merged into it (strobes ORed, bytes merged); its B goes with that WRITE
-   * - any write
-     - line has a tracker entry whose WRITE is issued
-     - new entry chained behind it
-   * - any write
-     - line has a speculative read outstanding on a pending fill slot
-     - tracker entry waits for that slot to be released
    * - write, no strobes
      - any
      - retired with OKAY, no command
    * - any request
      - check line in the write-back buffer or a chosen victim
-     - held at L1 until that write-back WRITE has been issued
+     - held at L1 (section 6.2)
+
+The tracker CAM is thus checked before the fill slots. A line then has at most
+one open entry, and its chain is linear. If the slot check came first, a write
+to a line with an open entry could open a second entry, and the replays of the
+two could leave in either order. A write waits for a slot only while the fill
+has not been installed. Its field would otherwise be written into the slot, and
+the counted read would decode the old data with the new field.
+
+A lookup that needs a fill slot when none is free stalls at L3 until one frees.
+Slots free through read returns and installs alone, so the stall cannot
+deadlock.
 
 An RMW completion re-enters L1, looks the field up again and takes the decision
 of a direct full write, so a merged line that is all zero is sent as WRITEX and
@@ -322,24 +354,68 @@ The R order queue holds data reads, and the zero, error and register reads that
 must wait for an older read of their own ID. Zero, error and register reads with
 no such older read take an immediate path with priority at the R output.
 
-Fill Slots and Line Tracker
-===========================
+Fill Slots, Victims and Line Tracker
+====================================
 
 Fill slots
 ----------
 
-A fill slot follows one check line from its fill READ until the last
-speculative read that uses it has returned. It holds the check line address, a
-16-bit mask of fields written while pending, those written fields, a 16-bit mask
-of lines with speculative reads and a count of outstanding reads. Returned
-check lines are held in a few shared 512-bit buffers, not in every slot.
+A fill slot follows one check line from its fill READ until the last read
+counted on it has returned. It holds the check line address, a 16-bit mask of
+fields written while pending, those written fields, a 16-bit mask of lines with
+counted reads and a count of outstanding reads. Returned check lines are held
+in a few shared 512-bit buffers, not in every slot. The slot states are listed
+below.
 
-A field update to a line whose check line is pending is written into the slot
-and merged over the fill data on return. The merged check line is then
-installed in the victim way, whose write-back has been issued first. After the
-install, the slot serves only its existing speculative reads, and a new miss on
-that check line allocates a new fill, because the installed line may already
-have been evicted and a field written into the old slot would be lost.
+.. list-table::
+   :header-rows: 1
+   :widths: 16 38 46
+
+   * - State
+     - Entered
+     - Use
+   * - free
+     - at reset, or when installed with no counted read left
+     - none
+   * - pending
+     - fill READ sent
+     - matched by lookups, takes field updates and counts reads
+   * - returned
+     - fill data returned
+     - as pending, and waits for its install
+   * - installed
+     - check line installed in the cache
+     - serves only the reads already counted on it
+
+Lookups match a slot only while it is pending or returned. A field update to a
+line whose check line is in such a slot is written into the slot and merged over
+the fill data at the install. A miss on a check line whose slot is installed
+allocates a new slot and a new fill READ, because the installed line may
+already have been evicted and a field written into the old slot would be lost.
+
+Victims and write-backs
+-----------------------
+
+The victim is chosen when a fill has returned, at its install, and not at the
+miss. Lookups of the victim are then held for the eviction only and not for a
+round trip. The victim is the least recently used way of the set at that time,
+and one install is in progress in a set at a time. An install takes the
+following steps.
+
+#. From the cycle in which the victim is chosen, new lookups of its check line
+   are held at L1.
+#. The eviction waits until L1 to L3 hold no lookup of the victim's check line.
+   A read or completion that passed L1 just before the choice would otherwise
+   miss at L3 and send its fill READ ahead of the write-back WRITE. The hold at
+   L1 alone is therefore not enough.
+#. The rows of a dirty victim are read into the write-back buffer. Each row
+   read waits until L2 to L4 and the bank buffer hold nothing for that check
+   line, and it takes a free cycle of its bank.
+#. The fill is installed in the victim way.
+#. The hold at L1 ends when the write-back WRITE has been accepted by the
+   scheduler, or at the install for a clean victim.
+
+A flush reads the rows of each dirty check line under the same wait as step 3.
 
 Line tracker
 ------------
@@ -347,9 +423,40 @@ Line tracker
 The tracker has ``TRACKER_ENTRIES`` entries, each with a line address in a CAM,
 a state and a row in the merge buffer. An entry is created by a partial write
 that needs old data, by a write that must wait for a fill slot, or by a write
-chained behind an entry whose WRITE is issued. Writes to a line with an open
-entry merge into it. An entry closes to merging once its completion has started
-to read the merge buffer, so a later write chains a new entry and is not lost.
+chained behind a closed entry. The entry states are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - State
+     - Held while
+     - Next
+   * - wait old
+     - the old-data READ of the RMW is outstanding
+     - ready, when the old data has been merged
+   * - wait slot
+     - a read of the line is counted on a pending or returned slot
+     - ready, when those reads have returned
+   * - wait chain
+     - the closed entry ahead of it in the chain is live
+     - ready, when that entry is freed
+   * - ready
+     - the completion or replay waits for L1
+     - closed, when it is accepted into L1
+   * - closed
+     - the completion or replay is in L1 to L3
+     - free, or a wait state, at its L3 decision
+
+An entry is open to merging in every state except closed. A write that reaches
+L3 merges into the open entry of its line, or chains a new entry behind a closed
+one. A write is therefore never merged into an entry whose completion has
+already read the merge buffer.
+
+An entry is freed at the L3 decision that sends its WRITE or WRITEX to
+``cmd_issue``. The B of every write merged into it is marked done when that
+command is accepted by the scheduler. A replay takes a fresh decision, which can
+also place the entry in a wait state again (an RMW READ, for example).
 
 Old data returns through ``read_return``, corrected or zero-filled, with its
 error status and poison. ``merge_buffer`` merges the strobed bytes over it, and
@@ -751,6 +858,9 @@ the cells.
 Verification
 ============
 
+Reference model
+---------------
+
 The specification and a Python reference model (``model/orlop_ref.py``) come
 before the RTL. The model covers the Hsiao code, the check field with its votes
 and precedence, the issue decision of section 5, the address map, packets,
@@ -759,12 +869,211 @@ against a DRAM image. ``model/gen_vectors.py`` writes the check-field vectors in
 ``tests/cases``. The tests of the model (``tests/test_ref_model.py``) have been
 run and pass, including a test that a corrupted H column is caught.
 
-Two Murphi models are checked with rumur before ``line_tracker``,
-``lookup_pipe`` and ``check_cache`` are written. One covers the messages between
-requests, tracker, fill slots and an in-order DRAM, and the other covers the
-lookup pipeline cycle by cycle with its forwarding. Their findings, the choices
-made while writing them and what they leave out are recorded here once they
-have run. They have not run yet.
+Protocol models
+---------------
+
+Two Murphi models of the ordering protocol are checked with rumur v2025.02.02
+before ``line_tracker``, ``lookup_pipe`` and ``check_cache`` are written. The
+rules that they decided are stated in sections 3, 5 and 6. ``make model`` runs
+both models and their variants outside CI in under three minutes. The C output
+of rumur is compiled with -O2 and -mcx16 and searched on four threads, and a
+deadlock is detected as stuttering.
+
+The message model (``model/messages.m``) contains AXI requests, the tracker,
+fill slots, the write-back buffer, the check cache and a DRAM that executes
+commands in order. Its lookup is one atomic step at L3, which compares tags,
+slots, the write-back buffer and the CAM. A fill, old-data or speculative
+return that its slot or entry does not expect is an error. The model checks
+the following properties.
+
+* A read returns the value of its line in lookup order, and every ECC decode
+  agrees (field equal to the data, or zero flag set).
+* When the model is idle, DRAM data equals the lookup-order value and the
+  effective check field (cache way, else DRAM) agrees with it.
+* No two ways hold one check line.
+* A B leaves in acceptance order and only after its write has taken effect.
+* Nothing deadlocks while requests remain.
+
+The pipeline model (``model/pipeline.m``) steps L1 to L4 cycle by cycle over
+one row of one bank, with the bank write buffer, stalls of L1 to L3 and the
+victim row read. It checks that every L3 lookup and the victim row read see the
+newest row, that the bank port serves one access in a cycle and that the buffer
+never overflows. Two liveness properties require that from every state the
+buffer can drain below full and a chosen victim can be written back.
+
+The sizes of the models and the results of the last run are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 52 14 8 14
+
+   * - Model
+     - Size
+     - States
+     - Time
+     - Result
+   * - messages
+     - one set of one way, check line C0 (lines 0 and 1) and C1 (line 2, read
+       only), lines of two halves, 2 tracker entries, 2 fill slots, 1
+       write-back entry, 5 AXI requests, 4 outstanding B, 2 outstanding reads
+     - 22,515,496
+     - 79 s
+     - pass
+   * - pipeline
+     - one bank, one row of one way, 2 fields of 1 bit, 2 buffer rows, stalls
+     - 142,688
+     - 14 s
+     - pass, both liveness properties hold
+
+Each rule that the models check against a fault of *Orlop-IECC Design Review*
+has a switch in its model. ``make model`` also builds a copy of the model with
+each switch turned off and requires that copy to report an error. The
+counterexamples of these variants are listed below. Each variant fails within a
+few seconds. The search runs on four threads, so the state count and the trace
+can differ from one run to the next. Lines A and A+1 share check line CA, A+4 lies in the same
+128-bit row as A, and line B = A + 4096 has a check line CB in the same set as
+CA. PW is a partial write of the low 32 bytes, W a full write of non-zero data
+unless marked zero, and R a read.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 58 20
+
+   * - Switch off
+     - Counterexample
+     - Fault
+   * - ``VICTIM_HOLD``
+     - PW(A), W(A, zero), W(A+1), R(B). CA installs dirty and the install of CB
+       evicts it. The completion of A and R(A+1) pass L1 without a hold, and the
+       completion sends a fill READ of CA ahead of the write-back WRITE. The
+       fill returns the stale field of A+1, and R(A+1) reads zeros.
+     - R2
+   * - ``WRITE_ADMISSION``
+     - PW(A), W(A, zero) merged into it, PW(A+1), W(A, zero). The tracker is
+       full when the completion of A enters L1 behind the second W(A, zero),
+       which must chain behind the closed entry of A. The model deadlocks.
+     - R4
+   * - ``CLOSE_AT_COMPLETION``
+     - A cached and non-zero. PW(A), then W(A, zero), which is in L1 to L3 when
+       the old data returns. It merges into the entry after its completion has
+       entered L1, and the completion writes the older merge. DRAM disagrees
+       with lookup order when idle.
+     - H1
+   * - ``INSTALLED_SLOT_PRIVATE``
+     - W(A, zero), W(A+1, zero), PW(A+1), R(B), R(A+1). PW(A+1) and R(A+1)
+       count on the slot of CA. The install of CB evicts CA while R(A+1) is
+       outstanding, and the completion of PW(A+1) misses and writes its field
+       into the installed slot. R(A+1) decodes the old data with that field.
+     - H3
+   * - ``EVICT_AFTER_DRAIN``
+     - W(A+1), W(A+1, zero), W(A), R(B), R(A). CA installs dirty, and the
+       install of CB evicts it while R(A) is already past L1. R(A) misses and
+       its fill READ of CA leaves ahead of the write-back WRITE, so R(A) returns
+       the old value.
+     - M1
+   * - ``WRITE_BUFFER``
+     - W(A), two cycles without a request to the bank, R(A). The bank is read
+       at L1 and written at L4 in one cycle.
+     - R1
+   * - ``VICTIM_READ_WAITS``
+     - W(A+4), two free cycles, R(A), W(A), then CA is chosen as victim. Its row
+       is read for the write-back while W(A) is in L4, and the row is stale.
+     - H2
+   * - ``DRAIN_UPDATES_HELD``
+     - W(A), two free cycles, R(A). The row drains while R(A) is in L2, and L3
+       sees the old row. Stalls are not needed.
+     - H6
+
+Two further runs of the pipeline model, outside ``make model``, kept drained
+rows visible for forwarding in place of ``DRAIN_UPDATES_HELD``. With three
+retained rows per bank the retained rows overflow, and with four the model
+passes (2,227,120 states in 299 s).
+
+Each counterexample becomes a directed test in test=hazards. The tests are
+planned and have not run. Every test checks all B responses and their order,
+the final read data, and that no ECC error is logged. For the two-way cache, a
+third check line CC of the same set is read so that it is the most recently
+used way when CB installs, which makes CA the victim. Request cycles are
+counted at the AXI handshake. The tests are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 52 26
+
+   * - Test
+     - Sequence
+     - Expected
+   * - hazard_victim_rmw
+     - Cold cache. PW(A), W(A, zero), W(A+1), R(B). The fill of CA returns first
+       and CA installs dirty, then the fill of CB evicts CA while the RMW of A
+       waits for old data. The old data of A returns next, so that the
+       completion re-enters while CA is in the write-back buffer, and A+1 is
+       read right after it.
+     - A reads zeros, A+1 reads its data, the fill READ of CA follows its
+       write-back WRITE
+   * - hazard_admission
+     - ``TRACKER_ENTRIES`` partial writes to distinct non-zero lines, then
+       writes to the first of them back to back, so that one is in L1 to L3
+       when that line's completion re-enters. Old data returns in order after
+       100 cycles.
+     - no hang, one merged WRITE per line, every B, data equal to the byte
+       merge in AW order
+   * - hazard_closed_entry
+     - A cached and non-zero. PW(A), then W(A, zero), whose acceptance is swept
+       from 4 cycles before to 2 cycles after the ``sch_rd`` beat of the old
+       data of A, also with ``sch_cmd_ready`` low. Then R(A).
+     - R(A) reads zeros, both B in order
+   * - hazard_installed_slot
+     - Cold cache. W(A+1), R(B), R(A). The fills of CA and CB return, and
+       ``sch_rd_valid`` stays low for 20 cycles before the data of R(A) while
+       the install of CB evicts CA. W(A) is sent during the hold, and A is read
+       again after the data of R(A) has returned. A second version has the
+       completion of PW(A) as the write that misses after the eviction.
+     - first R(A) reads the old data without error, second R(A) the new data,
+       a second fill READ of CA
+   * - hazard_evict_in_flight
+     - Cold cache. W(A+1), W(A+1, zero), W(A), R(B), R(A). The fill of CA
+       returns and CA installs dirty, then the fill of CB returns 0 to 3 cycles
+       after R(A) is accepted. A second version has the completion of PW(A) in
+       place of R(A).
+     - R(A) reads the data of W(A), the fill READ of CA follows its write-back
+       WRITE
+   * - hazard_row_distance
+     - CA cached, nothing else in flight. W(A) in cycle 0, no request to the
+       bank of A in cycles 1 and 2, R(A) in cycle 3. Repeated at distances 1, 2
+       and 4, and with R(A+4) in place of R(A).
+     - every read returns the newest data
+   * - hazard_drain_stall
+     - hazard_row_distance at distance 3 with R(A) stalled at L3 for 1 to 4
+       cycles by R or command back-pressure, and W(A), R(A), R(A+4), R(A) in
+       consecutive cycles.
+     - every read returns the newest data
+   * - hazard_victim_row_read
+     - CA cached and dirty. W(A+4), two cycles without a request to the bank
+       of A, R(A), W(A), then a miss in the set whose fill returns 1 to 3
+       cycles after W(A), so that CA is the victim. Then R(A) and R(A+4),
+       which refill CA from DRAM.
+     - both reads return the written data
+
+The message model leaves out the following.
+
+* a second way and LRU replacement
+* poisoned and uncorrectable data, flush, init and configuration packets
+* R channel order and ``return_stage``
+* reordering by the scheduler across addresses (a command executes when it is
+  accepted)
+* sharing of the 512-bit buffers of the fill slots
+* the decision of ECO 1
+
+The pipeline model reduces the decision to a read or a field update, treats
+requests to other banks as idle cycles and fills as other users of free bank
+cycles, and models a stall as a hold of L1 to L3 while L3 is valid. Neither
+model covers an install of tags racing a lookup between L2 and L3. The RTL must
+make an install or an eviction visible to L3 no later than to the lookups that
+enter L1 after it.
+
+Testbench
+---------
 
 The self-checking testbench is written from *Orlop-IECC Interface* by an
 engineer other than the RTL's author. Its runs are listed below. None has run
@@ -790,7 +1099,8 @@ yet.
      - zero reads, WRITEX, partial writes to zero lines
    * - test=hazards
      - row updates at distances 1 to 4, dirty eviction and immediate access,
-       four quarter-line writes to one line, write miss then flush then reset
+       four quarter-line writes to one line, write miss then flush then reset,
+       and the directed tests of section 14.2
    * - test=cases
      - the six hazard cases of *Orlop-IECC Design Review*, section 2
    * - test=errors
