@@ -1,0 +1,492 @@
+// ----------------------------------------------------------------------------
+// axi_front.sv : AXI request buffers, pairing and address checks
+// ----------------------------------------------------------------------------
+module axi_front
+  import orlop_pkg::*;
+#(
+  parameter logic [39:0] CONFIG_BASE = 40'hFF_FFFF_F000
+)
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                test_se,
+
+  input  logic                axi_awvalid,
+  output logic                axi_awready,
+  input  logic [ID_W-1:0]     axi_awid,
+  input  logic [39:0]         axi_awaddr,
+  input  logic [LEN_W-1:0]    axi_awlen,
+  input  logic [2:0]          axi_awsize,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]          axi_awburst,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic                axi_wvalid,
+  output logic                axi_wready,
+  input  logic [DATA_W-1:0]   axi_wdata,
+  input  logic [STRB_W-1:0]   axi_wstrb,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic                axi_wlast,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic                axi_arvalid,
+  output logic                axi_arready,
+  input  logic [ID_W-1:0]     axi_arid,
+  input  logic [39:0]         axi_araddr,
+  input  logic [LEN_W-1:0]    axi_arlen,
+  input  logic [2:0]          axi_arsize,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [1:0]          axi_arburst,
+  /* verilator lint_on UNUSEDSIGNAL */
+
+  input  logic [LINE_W-1:0]   carve_base,
+  input  logic [LINE_W-1:0]   carve_limit,
+  input  logic [LINE_W-1:0]   protected_top,
+
+  output logic                wreq_valid,
+  input  logic                wreq_ready,
+  output wreq_t               wreq,
+
+  output logic                rreq_valid,
+  input  logic                rreq_ready,
+  output rreq_t               rreq,
+
+  output logic                bq_push,
+  output logic [ID_W-1:0]     bq_push_id,
+  input  logic [BQ_IDX_W-1:0] bq_push_idx,
+  input  logic                bq_full
+);
+
+  // ==========================================================================
+  // Types and sizes
+  // ==========================================================================
+  typedef struct packed {
+    logic [ID_W-1:0]  id;
+    logic [39:0]      addr;
+    logic [LEN_W-1:0] len;
+    logic [2:0]       size;
+  } address_beat_t;
+
+  typedef struct packed {
+    req_kind_t kind;
+    resp_t     resp;
+  } verdict_t;
+
+  localparam int unsigned W_SLICES  = 8;
+  localparam int unsigned W_SLICE_W = DATA_W / W_SLICES;
+  localparam int unsigned S_SLICE_W = STRB_W / W_SLICES;
+
+  // ==========================================================================
+  // Request checks
+  // ==========================================================================
+  // Carry out of a + ~b + 1, that is a >= b, as a parallel prefix
+  function automatic logic not_below(input logic [LINE_W-1:0] a, input logic [LINE_W-1:0] b);
+    logic [LINE_W-1:0] generate_bits;
+    logic [LINE_W-1:0] propagate_bits;
+    generate_bits     = a & ~b;
+    propagate_bits    = a ^ ~b;
+    generate_bits[0]  = generate_bits[0] | propagate_bits[0];
+    for (int unsigned span = 1; span < LINE_W; span = span * 2) begin
+      for (int index = LINE_W - 1; index >= int'(span); index--) begin
+        generate_bits[index]  = generate_bits[index] | (propagate_bits[index] & generate_bits[index - span]);
+        propagate_bits[index] = propagate_bits[index] & propagate_bits[index - span];
+      end
+    end
+    return generate_bits[LINE_W-1];
+  endfunction
+
+  // Window first, then shape, then the protected range. A protected top of
+  // all ones stands for 2^34, so nothing lies above it.
+  function automatic verdict_t check_request(input logic [39:0]       addr,
+                                             input logic [LEN_W-1:0]  len,
+                                             input logic [2:0]        size,
+                                             input logic [LINE_W-1:0] base,
+                                             input logic [LINE_W-1:0] limit,
+                                             input logic [LINE_W-1:0] top);
+    logic              window;
+    logic              shape_ok;
+    logic [LINE_W-1:0] line;
+    logic              in_carve;
+    logic              above_top;
+    window    = (addr[39:12] == CONFIG_BASE[39:12]);
+    shape_ok  = (len == '0) && (size == 3'd6) && (addr[5:0] == 6'd0);
+    line      = addr[39:6];
+    in_carve  = not_below(line, base) && !not_below(line, limit);
+    above_top = not_below(line, top) && !(&top);
+    if (window) begin
+      check_request = shape_ok ? {REQ_CONFIG, RESP_OKAY} : {REQ_ERROR, RESP_SLVERR};
+    end
+    else if (!shape_ok) begin
+      check_request = {REQ_ERROR, RESP_SLVERR};
+    end
+    else if (in_carve || above_top) begin
+      check_request = {REQ_ERROR, RESP_DECERR};
+    end
+    else begin
+      check_request = {REQ_DATA, RESP_OKAY};
+    end
+  endfunction
+
+  // ==========================================================================
+  // AW skid buffer
+  // ==========================================================================
+  address_beat_t aw_in;
+  address_beat_t aw_skid_q;
+  address_beat_t aw_main_q;
+  logic          aw_ready_q;
+  logic          aw_skid_valid_q;
+  logic          aw_skid_valid_next;
+  logic          aw_main_valid_q;
+  logic          aw_accept;
+  logic          aw_main_load;
+  logic          aw_main_pop;
+  logic          aw_skid_clk;
+  logic          aw_main_clk;
+
+  assign aw_in.id     = axi_awid;
+  assign aw_in.addr   = axi_awaddr;
+  assign aw_in.len    = axi_awlen;
+  assign aw_in.size   = axi_awsize;
+  assign aw_accept    = axi_awvalid & aw_ready_q;
+  assign aw_main_load = ~aw_main_valid_q | aw_main_pop;
+
+  always_comb begin
+    if (aw_skid_valid_q) begin
+      aw_skid_valid_next = ~aw_main_load;
+    end
+    else begin
+      aw_skid_valid_next = aw_accept & ~aw_main_load;
+    end
+  end
+
+  clock_gate u_aw_skid_gate (
+    .clk         (clk),
+    .enable      (aw_accept),
+    .test_enable (test_se),
+    .gated_clk   (aw_skid_clk)
+  );
+
+  clock_gate u_aw_main_gate (
+    .clk         (clk),
+    .enable      (aw_main_load & (aw_skid_valid_q | aw_accept)),
+    .test_enable (test_se),
+    .gated_clk   (aw_main_clk)
+  );
+
+  always_ff @(posedge aw_skid_clk) begin
+    aw_skid_q <= aw_in;
+  end
+
+  always_ff @(posedge aw_main_clk) begin
+    aw_main_q <= aw_skid_valid_q ? aw_skid_q : aw_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_ready_q      <= 1'b0;
+      aw_skid_valid_q <= 1'b0;
+      aw_main_valid_q <= 1'b0;
+    end
+    else begin
+      aw_ready_q      <= ~aw_skid_valid_next;
+      aw_skid_valid_q <= aw_skid_valid_next;
+      if (aw_main_load) begin
+        aw_main_valid_q <= aw_skid_valid_q | aw_accept;
+      end
+    end
+  end
+
+  assign axi_awready = aw_ready_q;
+
+  // ==========================================================================
+  // AW check stage and B queue push
+  // ==========================================================================
+  // The B queue slot is taken as the address leaves the skid buffer, which
+  // keeps B responses in AW acceptance order.
+  typedef struct packed {
+    req_kind_t           kind;
+    resp_t               resp;
+    logic [ID_W-1:0]     id;
+    logic [LINE_W-1:0]   line;
+    logic [BQ_IDX_W-1:0] bidx;
+    logic [LEN_W-1:0]    len;
+  } write_address_t;
+
+  write_address_t aw_check_q;
+  verdict_t       aw_verdict;
+  logic           aw_check_valid_q;
+  logic           aw_check_load;
+  logic           aw_check_pop;
+  logic           aw_check_clk;
+
+  assign aw_verdict    = check_request(aw_main_q.addr, aw_main_q.len, aw_main_q.size,
+                                         carve_base, carve_limit, protected_top);
+  assign aw_check_load = ~aw_check_valid_q | aw_check_pop;
+  assign aw_main_pop   = aw_main_valid_q & aw_check_load & ~bq_full;
+
+  assign bq_push    = aw_main_pop;
+  assign bq_push_id = aw_main_q.id;
+
+  clock_gate u_aw_check_gate (
+    .clk         (clk),
+    .enable      (aw_main_pop),
+    .test_enable (test_se),
+    .gated_clk   (aw_check_clk)
+  );
+
+  always_ff @(posedge aw_check_clk) begin
+    aw_check_q.kind <= aw_verdict.kind;
+    aw_check_q.resp <= aw_verdict.resp;
+    aw_check_q.id   <= aw_main_q.id;
+    aw_check_q.line <= aw_main_q.addr[39:6];
+    aw_check_q.bidx <= bq_push_idx;
+    aw_check_q.len  <= aw_main_q.len;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_check_valid_q <= 1'b0;
+    end
+    else if (aw_check_load) begin
+      aw_check_valid_q <= aw_main_pop;
+    end
+  end
+
+  // ==========================================================================
+  // W skid buffer
+  // ==========================================================================
+  logic w_ready_q;
+  logic w_skid_valid_q;
+  logic w_skid_valid_next;
+  logic w_main_valid_q;
+  logic w_accept;
+  logic w_main_load;
+  logic w_main_pop;
+  logic w_main_enable;
+
+  logic [DATA_W-1:0] w_main_data_q;
+  logic [STRB_W-1:0] w_main_strb_q;
+
+  assign w_accept      = axi_wvalid & w_ready_q;
+  assign w_main_load   = ~w_main_valid_q | w_main_pop;
+  assign w_main_enable = w_main_load & (w_skid_valid_q | w_accept);
+
+  always_comb begin
+    if (w_skid_valid_q) begin
+      w_skid_valid_next = ~w_main_load;
+    end
+    else begin
+      w_skid_valid_next = w_accept & ~w_main_load;
+    end
+  end
+
+  // Slices of eight data bytes and their strobes, each under its own gate
+  for (genvar slice = 0; slice < W_SLICES; slice++) begin : g_w_slice
+    logic                 skid_clk;
+    logic                 main_clk;
+    logic [W_SLICE_W-1:0] skid_data_q;
+    logic [S_SLICE_W-1:0] skid_strb_q;
+    logic [W_SLICE_W-1:0] main_data_q;
+    logic [S_SLICE_W-1:0] main_strb_q;
+
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (w_accept),
+      .test_enable (test_se),
+      .gated_clk   (skid_clk)
+    );
+
+    clock_gate u_main_gate (
+      .clk         (clk),
+      .enable      (w_main_enable),
+      .test_enable (test_se),
+      .gated_clk   (main_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data_q <= axi_wdata[slice*W_SLICE_W +: W_SLICE_W];
+      skid_strb_q <= axi_wstrb[slice*S_SLICE_W +: S_SLICE_W];
+    end
+
+    always_ff @(posedge main_clk) begin
+      if (w_skid_valid_q) begin
+        main_data_q <= skid_data_q;
+        main_strb_q <= skid_strb_q;
+      end
+      else begin
+        main_data_q <= axi_wdata[slice*W_SLICE_W +: W_SLICE_W];
+        main_strb_q <= axi_wstrb[slice*S_SLICE_W +: S_SLICE_W];
+      end
+    end
+
+    assign w_main_data_q[slice*W_SLICE_W +: W_SLICE_W] = main_data_q;
+    assign w_main_strb_q[slice*S_SLICE_W +: S_SLICE_W] = main_strb_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      w_ready_q      <= 1'b0;
+      w_skid_valid_q <= 1'b0;
+      w_main_valid_q <= 1'b0;
+    end
+    else begin
+      w_ready_q      <= ~w_skid_valid_next;
+      w_skid_valid_q <= w_skid_valid_next;
+      if (w_main_load) begin
+        w_main_valid_q <= w_skid_valid_q | w_accept;
+      end
+    end
+  end
+
+  assign axi_wready = w_ready_q;
+
+  // ==========================================================================
+  // AW and W pairing
+  // ==========================================================================
+  // Good requests have one beat. A bad burst drops its beats until the last,
+  // which goes out with the error request.
+  logic [LEN_W-1:0] beat_q;
+  logic             last_beat;
+  logic             beat_drop;
+  logic             wreq_fire;
+
+  assign last_beat    = (beat_q == aw_check_q.len);
+  assign wreq_valid   = aw_check_valid_q & w_main_valid_q & last_beat;
+  assign beat_drop    = aw_check_valid_q & w_main_valid_q & ~last_beat;
+  assign wreq_fire    = wreq_valid & wreq_ready;
+  assign w_main_pop   = beat_drop | wreq_fire;
+  assign aw_check_pop = wreq_fire;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_q <= '0;
+    end
+    else if (wreq_fire) begin
+      beat_q <= '0;
+    end
+    else if (beat_drop) begin
+      beat_q <= beat_q + 1'b1;
+    end
+  end
+
+  assign wreq.kind = aw_check_q.kind;
+  assign wreq.resp = aw_check_q.resp;
+  assign wreq.id   = aw_check_q.id;
+  assign wreq.line = aw_check_q.line;
+  assign wreq.bidx = aw_check_q.bidx;
+  assign wreq.strb = w_main_strb_q;
+  assign wreq.data = w_main_data_q;
+
+  // ==========================================================================
+  // AR skid buffer
+  // ==========================================================================
+  address_beat_t ar_in;
+  address_beat_t ar_skid_q;
+  address_beat_t ar_main_q;
+  logic          ar_ready_q;
+  logic          ar_skid_valid_q;
+  logic          ar_skid_valid_next;
+  logic          ar_main_valid_q;
+  logic          ar_accept;
+  logic          ar_main_load;
+  logic          ar_main_pop;
+  logic          ar_skid_clk;
+  logic          ar_main_clk;
+
+  assign ar_in.id     = axi_arid;
+  assign ar_in.addr   = axi_araddr;
+  assign ar_in.len    = axi_arlen;
+  assign ar_in.size   = axi_arsize;
+  assign ar_accept    = axi_arvalid & ar_ready_q;
+  assign ar_main_load = ~ar_main_valid_q | ar_main_pop;
+
+  always_comb begin
+    if (ar_skid_valid_q) begin
+      ar_skid_valid_next = ~ar_main_load;
+    end
+    else begin
+      ar_skid_valid_next = ar_accept & ~ar_main_load;
+    end
+  end
+
+  clock_gate u_ar_skid_gate (
+    .clk         (clk),
+    .enable      (ar_accept),
+    .test_enable (test_se),
+    .gated_clk   (ar_skid_clk)
+  );
+
+  clock_gate u_ar_main_gate (
+    .clk         (clk),
+    .enable      (ar_main_load & (ar_skid_valid_q | ar_accept)),
+    .test_enable (test_se),
+    .gated_clk   (ar_main_clk)
+  );
+
+  always_ff @(posedge ar_skid_clk) begin
+    ar_skid_q <= ar_in;
+  end
+
+  always_ff @(posedge ar_main_clk) begin
+    ar_main_q <= ar_skid_valid_q ? ar_skid_q : ar_in;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_ready_q      <= 1'b0;
+      ar_skid_valid_q <= 1'b0;
+      ar_main_valid_q <= 1'b0;
+    end
+    else begin
+      ar_ready_q      <= ~ar_skid_valid_next;
+      ar_skid_valid_q <= ar_skid_valid_next;
+      if (ar_main_load) begin
+        ar_main_valid_q <= ar_skid_valid_q | ar_accept;
+      end
+    end
+  end
+
+  assign axi_arready = ar_ready_q;
+
+  // ==========================================================================
+  // AR check stage
+  // ==========================================================================
+  rreq_t    ar_check_q;
+  verdict_t ar_verdict;
+  logic     ar_check_valid_q;
+  logic     ar_check_load;
+  logic     ar_check_clk;
+
+  assign ar_verdict    = check_request(ar_main_q.addr, ar_main_q.len, ar_main_q.size,
+                                         carve_base, carve_limit, protected_top);
+  assign ar_check_load = ~ar_check_valid_q | rreq_ready;
+  assign ar_main_pop   = ar_main_valid_q & ar_check_load;
+
+  clock_gate u_ar_check_gate (
+    .clk         (clk),
+    .enable      (ar_main_pop),
+    .test_enable (test_se),
+    .gated_clk   (ar_check_clk)
+  );
+
+  always_ff @(posedge ar_check_clk) begin
+    ar_check_q.kind <= ar_verdict.kind;
+    ar_check_q.resp <= ar_verdict.resp;
+    ar_check_q.id   <= ar_main_q.id;
+    ar_check_q.len  <= ar_main_q.len;
+    ar_check_q.line <= ar_main_q.addr[39:6];
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ar_check_valid_q <= 1'b0;
+    end
+    else if (ar_check_load) begin
+      ar_check_valid_q <= ar_main_pop;
+    end
+  end
+
+  assign rreq_valid = ar_check_valid_q;
+  assign rreq       = ar_check_q;
+
+endmodule

@@ -1,0 +1,487 @@
+// ----------------------------------------------------------------------------
+// read_return.sv : read return queue, decode, correction and steering
+// ----------------------------------------------------------------------------
+module read_return
+  import orlop_pkg::*;
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                test_se,
+
+  input  logic                rrq_push,
+  input  rrq_t                rrq_push_entry,
+  output logic [7:0]          rrq_free,
+
+  input  logic                sch_rd_valid,
+  output logic                sch_rd_ready,
+  input  logic [DATA_W-1:0]   sch_rd_data,
+  input  logic [LINE_W-1:0]   sch_rd_addr,
+
+  output logic                slot_query_valid,
+  output logic [SLOT_W-1:0]   slot_query_slot,
+  output logic [3:0]          slot_query_offset,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [FIELD_W-1:0]  slot_query_field,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                slot_release,
+  output logic [SLOT_W-1:0]   slot_release_slot,
+
+  output logic                fill_valid,
+  output logic [SLOT_W-1:0]   fill_slot,
+  output logic [DATA_W-1:0]   fill_data,
+
+  output logic                old_valid,
+  output logic [ENTRY_W-1:0]  old_entry,
+  output logic [DATA_W-1:0]   old_data,
+  output logic                old_ue,
+  output logic                old_poison,
+
+  output logic                ret_valid,
+  output logic [DATA_W-1:0]   ret_data,
+  output resp_t               ret_resp,
+  input  logic                staging_full,
+
+  output logic                err_ce,
+  output logic                err_ue,
+  output logic [LINE_W-1:0]   err_line
+);
+
+  localparam int unsigned PTR_W   = 7;
+  localparam int unsigned SLICES  = 8;
+  localparam int unsigned SLICE_W = DATA_W / SLICES;
+
+  // ==========================================================================
+  // Stored entry
+  // ==========================================================================
+  // A return needs either the check bits of its field or the fill slot and
+  // offset, never both, so the two share one payload. The zero and poison
+  // copies are voted on the way in.
+  localparam int unsigned PAYLOAD_W = 2*CHECK_W + 2;
+
+  typedef struct packed {
+    ret_kind_t            kind;
+    logic                 from_slot;
+    logic [ENTRY_W-1:0]   entry;
+    logic [PAYLOAD_W-1:0] payload;
+  } stored_t;
+
+  function automatic stored_t pack_entry(input rrq_t entry);
+    pack_entry.kind      = entry.kind;
+    pack_entry.from_slot = entry.from_slot;
+    pack_entry.entry     = entry.entry;
+    pack_entry.payload   = '0;
+    if (entry.from_slot || entry.kind == RET_FILL) begin
+      pack_entry.payload[SLOT_W+3:0] = {entry.slot, entry.offset};
+    end
+    else begin
+      pack_entry.payload = {field_poison(entry.field), field_zero(entry.field), entry.field[2*CHECK_W-1:0]};
+    end
+  endfunction
+
+  // ==========================================================================
+  // Read return queue
+  // ==========================================================================
+  // Entries are flops. The head pointer is one-hot so that the head entry and
+  // the entry behind it are flat AND-OR selects.
+  stored_t [RRQ_DEPTH-1:0] entry_q;
+  stored_t                 push_packed;
+  logic [RRQ_DEPTH-1:0]    head_q;
+  logic [PTR_W-1:0]        tail_q;
+  logic [PTR_W:0]          count_q;
+  logic [PTR_W:0]          count_next;
+  logic [7:0]              free_q;
+
+  logic                    ready_q;
+  logic                    accept;
+
+  stored_t                 head_entry;
+  logic                    head_is_data;
+  logic                    second_is_data;
+  logic                    next_is_data;
+  logic                    queue_left;
+
+  assign accept      = sch_rd_valid & ready_q;
+  assign push_packed = pack_entry(rrq_push_entry);
+
+  for (genvar index = 0; index < RRQ_DEPTH; index++) begin : g_entry
+    logic    entry_clk;
+    stored_t stored_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (rrq_push && tail_q == PTR_W'(index)),
+      .test_enable (test_se),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_q <= push_packed;
+    end
+
+    assign entry_q[index] = stored_q;
+  end
+
+  always_comb begin
+    head_entry     = '0;
+    head_is_data   = 1'b0;
+    second_is_data = 1'b0;
+    for (int unsigned index = 0; index < RRQ_DEPTH; index++) begin
+      if (head_q[index]) begin
+        head_entry = head_entry | entry_q[index];
+      end
+      head_is_data   = head_is_data | (head_q[index] & (entry_q[index].kind == RET_DATA));
+      second_is_data = second_is_data
+                     | (head_q[(index + RRQ_DEPTH - 1) % RRQ_DEPTH] & (entry_q[index].kind == RET_DATA));
+    end
+  end
+
+  // The push is applied first, so the late accept only selects the result.
+  logic [PTR_W:0] count_pushed;
+  logic [PTR_W:0] count_popped;
+  logic [7:0]     free_pushed;
+  logic [7:0]     free_popped;
+  logic [7:0]     free_next;
+
+  assign count_pushed = rrq_push ? count_q + 1'b1 : count_q;
+  assign count_popped = count_pushed - 1'b1;
+  assign free_pushed  = rrq_push ? free_q - 1'b1 : free_q;
+  assign free_popped  = free_pushed + 1'b1;
+  assign count_next   = accept ? count_popped : count_pushed;
+  assign free_next    = accept ? free_popped : free_pushed;
+
+  // Kind of the return after this edge. When the queue drains to the entry
+  // pushed on this edge, its kind comes from the push itself.
+  assign queue_left = accept ? (count_q > (PTR_W+1)'(1)) : (count_q != '0);
+
+  always_comb begin
+    if (queue_left) begin
+      next_is_data = accept ? second_is_data : head_is_data;
+    end
+    else begin
+      next_is_data = rrq_push & (rrq_push_entry.kind == RET_DATA);
+    end
+  end
+
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (rst | accept),
+    .test_enable (test_se),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (rst) begin
+      head_q <= RRQ_DEPTH'(1);
+    end
+    else begin
+      head_q <= {head_q[RRQ_DEPTH-2:0], head_q[RRQ_DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_q  <= '0;
+      count_q <= '0;
+      free_q  <= 8'(RRQ_DEPTH);
+      ready_q <= 1'b0;
+    end
+    else begin
+      count_q <= count_next;
+      free_q  <= free_next;
+      ready_q <= ~(next_is_data & staging_full);
+      if (rrq_push) begin
+        tail_q <= tail_q + 1'b1;
+      end
+    end
+  end
+
+  assign rrq_free     = free_q;
+  assign sch_rd_ready = ready_q;
+
+  // ==========================================================================
+  // Input register
+  // ==========================================================================
+  logic              in_valid_q;
+  stored_t           in_entry_q;
+  logic [LINE_W-1:0] in_addr_q;
+  logic [DATA_W-1:0] in_data_q;
+  logic              in_clk;
+
+  clock_gate u_in_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (test_se),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
+    in_entry_q <= head_entry;
+    in_addr_q  <= sch_rd_addr;
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_in_slice
+    logic               slice_clk;
+    logic [SLICE_W-1:0] data_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (accept),
+      .test_enable (test_se),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      data_q <= sch_rd_data[slice*SLICE_W +: SLICE_W];
+    end
+
+    assign in_data_q[slice*SLICE_W +: SLICE_W] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid_q <= 1'b0;
+    end
+    else begin
+      in_valid_q <= accept;
+    end
+  end
+
+  // ==========================================================================
+  // Fill and slot ports
+  // ==========================================================================
+  logic in_fill;
+  logic in_checked;
+
+  assign in_fill    = in_valid_q & (in_entry_q.kind == RET_FILL);
+  assign in_checked = in_valid_q & (in_entry_q.kind != RET_FILL);
+
+  logic [SLOT_W-1:0] in_slot;
+  logic [3:0]        in_offset;
+
+  assign in_slot   = in_entry_q.payload[SLOT_W+3:4];
+  assign in_offset = in_entry_q.payload[3:0];
+
+  assign fill_valid = in_fill;
+  assign fill_slot  = in_slot;
+  assign fill_data  = in_data_q;
+
+  assign slot_query_valid  = in_checked & in_entry_q.from_slot;
+  assign slot_query_slot   = in_slot;
+  assign slot_query_offset = in_offset;
+  assign slot_release      = slot_query_valid;
+  assign slot_release_slot = in_slot;
+
+  // ==========================================================================
+  // Syndrome stage
+  // ==========================================================================
+  logic [2*CHECK_W-1:0] stored_check;
+  logic                 field_is_zero;
+  logic                 field_is_poison;
+  logic [2*CHECK_W-1:0] syndrome_next;
+
+  always_comb begin
+    if (in_entry_q.from_slot) begin
+      stored_check    = slot_query_field[2*CHECK_W-1:0];
+      field_is_zero   = field_zero(slot_query_field);
+      field_is_poison = field_poison(slot_query_field);
+    end
+    else begin
+      stored_check    = in_entry_q.payload[2*CHECK_W-1:0];
+      field_is_zero   = in_entry_q.payload[2*CHECK_W];
+      field_is_poison = in_entry_q.payload[2*CHECK_W+1];
+    end
+  end
+
+  assign syndrome_next = stored_check
+                       ^ {hsiao_check(in_data_q[DATA_W-1:HALF_W]), hsiao_check(in_data_q[HALF_W-1:0])};
+
+  logic                 check_valid_q;
+  ret_kind_t            check_kind_q;
+  logic [ENTRY_W-1:0]   check_entry_q;
+  logic [2*CHECK_W-1:0] syndrome_q;
+  logic                 zero_q;
+  logic                 poison_q;
+  logic [LINE_W-1:0]    check_addr_q;
+  logic [DATA_W-1:0]    check_data_q;
+  logic                 check_clk;
+
+  clock_gate u_check_gate (
+    .clk         (clk),
+    .enable      (in_checked),
+    .test_enable (test_se),
+    .gated_clk   (check_clk)
+  );
+
+  always_ff @(posedge check_clk) begin
+    check_kind_q  <= in_entry_q.kind;
+    check_entry_q <= in_entry_q.entry;
+    syndrome_q    <= syndrome_next;
+    zero_q        <= field_is_zero;
+    poison_q      <= field_is_poison;
+    check_addr_q  <= in_addr_q;
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_check_slice
+    logic               slice_clk;
+    logic [SLICE_W-1:0] data_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (in_checked),
+      .test_enable (test_se),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      data_q <= in_data_q[slice*SLICE_W +: SLICE_W];
+    end
+
+    assign check_data_q[slice*SLICE_W +: SLICE_W] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_valid_q <= 1'b0;
+    end
+    else begin
+      check_valid_q <= in_checked;
+    end
+  end
+
+  // ==========================================================================
+  // Decode and correction
+  // ==========================================================================
+  // A syndrome equal to a column flips that data bit, one of weight one marks
+  // a check bit error, and any other non-zero syndrome is uncorrectable. Each
+  // half is its own codeword, so an uncorrectable half, which matches no
+  // column, is returned as read while the other half is still corrected.
+  logic [1:0]        half_clean;
+  logic [1:0]        half_check_bit;
+  logic [1:0]        half_matched;
+  logic [DATA_W-1:0] flip;
+
+  always_comb begin
+    for (int unsigned half = 0; half < 2; half++) begin
+      logic [CHECK_W-1:0] syndrome;
+      syndrome             = syndrome_q[half*CHECK_W +: CHECK_W];
+      half_clean[half]     = (syndrome == '0);
+      half_check_bit[half] = 1'b0;
+      for (int unsigned bit_index = 0; bit_index < CHECK_W; bit_index++) begin
+        half_check_bit[half] = half_check_bit[half] | (syndrome == (CHECK_W'(1) << bit_index));
+      end
+      for (int unsigned column = 0; column < HALF_W; column++) begin
+        flip[half*HALF_W + column] = (syndrome == HSIAO_COLUMNS[column]);
+      end
+      half_matched[half] = |flip[half*HALF_W +: HALF_W];
+    end
+  end
+
+  logic [1:0] half_ue;
+  logic       line_ue;
+  logic       line_ce;
+  logic       zero_fill;
+  logic       report;
+
+  assign half_ue   = ~half_clean & ~half_check_bit & ~half_matched;
+  assign line_ue   = |half_ue;
+  assign line_ce   = ~line_ue & ~&half_clean;
+  assign zero_fill = zero_q & ~poison_q;
+  assign report    = check_valid_q & ~zero_q & ~poison_q;
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+  logic               ret_valid_q;
+  logic               old_valid_q;
+  resp_t              resp_q;
+  logic [ENTRY_W-1:0] old_entry_q;
+  logic               old_ue_q;
+  logic               old_poison_q;
+  logic               err_ce_q;
+  logic               err_ue_q;
+  logic [LINE_W-1:0]  err_line_q;
+  logic [DATA_W-1:0]  out_data_q;
+  logic               out_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (check_valid_q),
+    .test_enable (test_se),
+    .gated_clk   (out_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    if (poison_q || (line_ue && !zero_q)) begin
+      resp_q <= RESP_SLVERR;
+    end
+    else begin
+      resp_q <= RESP_OKAY;
+    end
+    old_entry_q  <= check_entry_q;
+    old_ue_q     <= line_ue & ~zero_q & ~poison_q;
+    old_poison_q <= poison_q;
+    err_line_q   <= check_addr_q;
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_out_slice
+    logic               slice_clk;
+    logic [SLICE_W-1:0] data_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (check_valid_q),
+      .test_enable (test_se),
+      .gated_clk   (slice_clk)
+    );
+
+    always_ff @(posedge slice_clk) begin
+      if (zero_fill) begin
+        data_q <= '0;
+      end
+      else if (poison_q) begin
+        data_q <= check_data_q[slice*SLICE_W +: SLICE_W];
+      end
+      else begin
+        data_q <= check_data_q[slice*SLICE_W +: SLICE_W] ^ flip[slice*SLICE_W +: SLICE_W];
+      end
+    end
+
+    assign out_data_q[slice*SLICE_W +: SLICE_W] = data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ret_valid_q <= 1'b0;
+      old_valid_q <= 1'b0;
+      err_ce_q    <= 1'b0;
+      err_ue_q    <= 1'b0;
+    end
+    else begin
+      ret_valid_q <= check_valid_q & (check_kind_q == RET_DATA);
+      old_valid_q <= check_valid_q & (check_kind_q == RET_RMW);
+      err_ce_q    <= report & line_ce;
+      err_ue_q    <= report & line_ue;
+    end
+  end
+
+  assign ret_valid  = ret_valid_q;
+  assign ret_data   = out_data_q;
+  assign ret_resp   = resp_q;
+  assign old_valid  = old_valid_q;
+  assign old_entry  = old_entry_q;
+  assign old_data   = out_data_q;
+  assign old_ue     = old_ue_q;
+  assign old_poison = old_poison_q;
+  assign err_ce     = err_ce_q;
+  assign err_ue     = err_ue_q;
+  assign err_line   = err_line_q;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  assert property (@(posedge clk) rst || !rrq_push || count_q != (PTR_W+1)'(RRQ_DEPTH) || accept);
+  assert property (@(posedge clk) rst || !accept || count_q != '0);
+
+endmodule

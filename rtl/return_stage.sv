@@ -1,0 +1,607 @@
+// ----------------------------------------------------------------------------
+// return_stage.sv : R order queue, return staging and AXI read data
+// ----------------------------------------------------------------------------
+module return_stage
+  import orlop_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              test_se,
+
+  input  logic              rq_push,
+  input  rq_push_t          rq_push_entry,
+  output logic [7:0]        rq_free,
+
+  input  logic              ret_valid,
+  input  logic [DATA_W-1:0] ret_data,
+  input  resp_t             ret_resp,
+  output logic              staging_full,
+
+  input  logic [DATA_W-1:0] reg_line,
+
+  output logic              axi_rvalid,
+  input  logic              axi_rready,
+  output logic [ID_W-1:0]   axi_rid,
+  output logic [DATA_W-1:0] axi_rdata,
+  output logic [1:0]        axi_rresp,
+  output logic              axi_rlast
+);
+
+  // ==========================================================================
+  // Sizes
+  // ==========================================================================
+  localparam int unsigned OQ_PTR_W        = 7;
+  localparam int unsigned IMM_DEPTH       = 16;
+  localparam int unsigned IMM_PTR_W       = 4;
+  localparam int unsigned STAGE_DEPTH     = 64;
+  localparam int unsigned STAGE_PTR_W     = 6;
+  localparam int unsigned SLICES          = 8;
+  localparam int unsigned SLICE_W         = DATA_W / SLICES;
+
+  // Lines that the read return pipeline can still deliver after it sees
+  // staging_full, so that staging never overflows.
+  localparam int unsigned STAGING_RESERVE = 8;
+
+  // ==========================================================================
+  // Shared state
+  // ==========================================================================
+  rq_push_t [RQ_DEPTH-1:0]  oq_entry_q;
+  logic [RQ_DEPTH-1:0]      oq_valid_q;
+  logic [RQ_DEPTH-1:0]      oq_ptr_q;
+  logic [OQ_PTR_W-1:0]      oq_tail_q;
+  logic [OQ_PTR_W:0]        oq_count_q;
+  rq_push_t                 oq_head_q;
+  logic                     oq_empty;
+  logic                     oq_pop;
+  logic                     oq_pop_q;
+  logic [RQ_DEPTH-1:0]      oq_live;
+
+  rq_push_t [IMM_DEPTH-1:0] imm_entry_q;
+  logic [IMM_DEPTH-1:0]     imm_ptr_q;
+  logic [IMM_PTR_W-1:0]     imm_tail_q;
+  logic [IMM_PTR_W:0]       imm_count_q;
+  rq_push_t                 imm_head_q;
+  logic                     imm_empty;
+  logic                     imm_pop;
+
+  logic                     pend_valid_q;
+  logic                     pend_to_oq_q;
+  rq_push_t                 pend_entry_q;
+  logic                     commit_oq;
+  logic                     commit_imm;
+
+  logic                     burst_active_q;
+  logic                     burst_from_imm_q;
+  logic [LEN_W-1:0]         beat_q;
+  logic                     skid_valid_q;
+  logic                     out_free;
+
+  // ==========================================================================
+  // Push stage
+  // ==========================================================================
+  // A zero, error or register read may leave early only when no read of its
+  // ID waits in the order queue, found by comparing every entry and the push
+  // still held in the pending register. In the push cycle the result only
+  // decides whether the read goes straight to the R output. The push joins a
+  // queue from the pending register on the next edge.
+  logic id_match;
+  logic push_data;
+  logic push_other;
+  logic push_single;
+  logic pend_imm;
+  logic sel_direct;
+  logic direct_load;
+
+  always_comb begin
+    id_match = pend_valid_q & pend_to_oq_q & (pend_entry_q.id == rq_push_entry.id);
+    for (int unsigned index = 0; index < RQ_DEPTH; index++) begin
+      id_match = id_match | (oq_live[index] & (oq_entry_q[index].id == rq_push_entry.id));
+    end
+  end
+
+  assign push_data   = rq_push & (rq_push_entry.kind == RK_DATA);
+  assign push_other  = rq_push & (rq_push_entry.kind != RK_DATA);
+  assign push_single = (rq_push_entry.kind != RK_ERROR) | (rq_push_entry.len == '0);
+  assign pend_imm    = pend_valid_q & ~pend_to_oq_q;
+  assign sel_direct  = ~burst_active_q & imm_empty & ~pend_imm & push_other & push_single;
+  assign direct_load = out_free & sel_direct & ~id_match;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pend_valid_q <= 1'b0;
+      pend_to_oq_q <= 1'b0;
+    end
+    else begin
+      pend_valid_q <= rq_push & ~direct_load;
+      pend_to_oq_q <= push_data | id_match;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rq_push) begin
+      pend_entry_q <= rq_push_entry;
+    end
+  end
+
+  assign commit_oq  = pend_valid_q & pend_to_oq_q;
+  assign commit_imm = pend_valid_q & ~pend_to_oq_q;
+
+  // ==========================================================================
+  // Order queue
+  // ==========================================================================
+  // The head entry is also held in oq_head_q, so the beat logic starts from
+  // a register. On a pop it takes the entry behind the head, or the commit
+  // when the queue runs empty.
+  rq_push_t oq_second;
+  logic     oq_ptr_clk;
+
+  always_ff @(posedge clk) begin
+    for (int unsigned index = 0; index < RQ_DEPTH; index++) begin
+      if (commit_oq && oq_tail_q == OQ_PTR_W'(index)) begin
+        oq_entry_q[index] <= pend_entry_q;
+      end
+    end
+  end
+
+  // The valid bit of a popped entry is cleared one edge late, and the compare
+  // masks that entry meanwhile. This keeps the pop, which depends on the R
+  // beat logic, off the 128 valid bits.
+  always_comb begin
+    for (int unsigned index = 0; index < RQ_DEPTH; index++) begin
+      oq_live[index] = oq_valid_q[index] & ~(oq_pop_q & oq_ptr_q[(index + 1) % RQ_DEPTH]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oq_valid_q <= '0;
+      oq_pop_q   <= 1'b0;
+    end
+    else begin
+      oq_pop_q   <= oq_pop;
+      oq_valid_q <= oq_live;
+      for (int unsigned index = 0; index < RQ_DEPTH; index++) begin
+        if (commit_oq && oq_tail_q == OQ_PTR_W'(index)) begin
+          oq_valid_q[index] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    oq_second = '0;
+    for (int unsigned index = 0; index < RQ_DEPTH; index++) begin
+      if (oq_ptr_q[(index + RQ_DEPTH - 1) % RQ_DEPTH]) begin
+        oq_second = oq_second | oq_entry_q[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (oq_pop && oq_count_q > (OQ_PTR_W+1)'(1)) begin
+      oq_head_q <= oq_second;
+    end
+    else if (oq_pop || oq_empty) begin
+      oq_head_q <= pend_entry_q;
+    end
+  end
+
+  assign oq_empty = (oq_count_q == '0);
+
+  clock_gate u_oq_ptr_gate (
+    .clk         (clk),
+    .enable      (rst | oq_pop),
+    .test_enable (test_se),
+    .gated_clk   (oq_ptr_clk)
+  );
+
+  always_ff @(posedge oq_ptr_clk) begin
+    if (rst) begin
+      oq_ptr_q <= RQ_DEPTH'(1);
+    end
+    else begin
+      oq_ptr_q <= {oq_ptr_q[RQ_DEPTH-2:0], oq_ptr_q[RQ_DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oq_tail_q  <= '0;
+      oq_count_q <= '0;
+    end
+    else begin
+      if (commit_oq) begin
+        oq_tail_q <= oq_tail_q + 1'b1;
+      end
+      if (commit_oq && !oq_pop) begin
+        oq_count_q <= oq_count_q + 1'b1;
+      end
+      else if (oq_pop && !commit_oq) begin
+        oq_count_q <= oq_count_q - 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Immediate FIFO
+  // ==========================================================================
+  rq_push_t imm_second;
+
+  always_ff @(posedge clk) begin
+    for (int unsigned index = 0; index < IMM_DEPTH; index++) begin
+      if (commit_imm && imm_tail_q == IMM_PTR_W'(index)) begin
+        imm_entry_q[index] <= pend_entry_q;
+      end
+    end
+  end
+
+  always_comb begin
+    imm_second = '0;
+    for (int unsigned index = 0; index < IMM_DEPTH; index++) begin
+      if (imm_ptr_q[(index + IMM_DEPTH - 1) % IMM_DEPTH]) begin
+        imm_second = imm_second | imm_entry_q[index];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (imm_pop && imm_count_q > (IMM_PTR_W+1)'(1)) begin
+      imm_head_q <= imm_second;
+    end
+    else if (imm_pop || imm_empty) begin
+      imm_head_q <= pend_entry_q;
+    end
+  end
+
+  assign imm_empty = (imm_count_q == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      imm_ptr_q   <= IMM_DEPTH'(1);
+      imm_tail_q  <= '0;
+      imm_count_q <= '0;
+    end
+    else begin
+      if (imm_pop) begin
+        imm_ptr_q <= {imm_ptr_q[IMM_DEPTH-2:0], imm_ptr_q[IMM_DEPTH-1]};
+      end
+      if (commit_imm) begin
+        imm_tail_q <= imm_tail_q + 1'b1;
+      end
+      if (commit_imm && !imm_pop) begin
+        imm_count_q <= imm_count_q + 1'b1;
+      end
+      else if (imm_pop && !commit_imm) begin
+        imm_count_q <= imm_count_q - 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Staging FIFO
+  // ==========================================================================
+  // Every returned line is written at the write pointer. A line that leaves
+  // at once by the bypass advances both pointers. The register file output
+  // holds the line at the read pointer while st_loaded_q is set.
+  logic [STAGE_PTR_W:0]    st_wr_q;
+  logic [STAGE_PTR_W:0]    st_rd_q;
+  logic [STAGE_PTR_W:0]    st_count_q;
+  logic [STAGE_PTR_W:0]    st_count_next;
+  logic                    st_loaded_q;
+  logic                    st_full_q;
+  logic [STAGE_DEPTH-1:0][1:0] st_resp_q;
+  resp_t                   st_head_resp;
+  logic                    st_ren;
+  logic [STAGE_PTR_W-1:0]  st_raddr;
+  logic [DATA_W-1:0]       st_rdata;
+  logic                    st_consume;
+  logic                    st_read_head;
+  logic                    st_read_next;
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_staging
+    regfile_64x64 u_regfile (
+      .clk   (clk),
+      .ren   (st_ren),
+      .raddr (st_raddr),
+      .rdata (st_rdata[slice*SLICE_W +: SLICE_W]),
+      .wen   (ret_valid),
+      .waddr (st_wr_q[STAGE_PTR_W-1:0]),
+      .wdata (ret_data[slice*SLICE_W +: SLICE_W]),
+      .wmask ({SLICE_W{ret_valid}})
+    );
+  end
+
+  always_ff @(posedge clk) begin
+    for (int unsigned index = 0; index < STAGE_DEPTH; index++) begin
+      if (ret_valid && st_wr_q[STAGE_PTR_W-1:0] == STAGE_PTR_W'(index)) begin
+        st_resp_q[index] <= ret_resp;
+      end
+    end
+  end
+
+  assign st_head_resp = resp_t'(st_resp_q[st_rd_q[STAGE_PTR_W-1:0]]);
+
+  // ==========================================================================
+  // Beat selection
+  // ==========================================================================
+  // A burst keeps its source until its last beat. Otherwise the immediate
+  // FIFO comes first, then a single-beat push that may go straight out, then
+  // the order queue. A cycle with such a push is given to the push even when
+  // the compare sends it to the order queue, which keeps the compare out of
+  // the data select.
+  logic     sel_imm;
+  logic     sel_oq;
+  rq_push_t source;
+  logic     source_ready;
+  logic     source_last;
+  logic     line_ready;
+  logic     use_stage;
+  logic     use_bypass;
+  logic     use_reg;
+  logic     queue_load;
+  logic     beat_offer;
+  logic     beat_send;
+  resp_t    beat_resp;
+
+  assign out_free = ~skid_valid_q;
+  assign sel_imm  = burst_active_q ? burst_from_imm_q : ~imm_empty;
+  assign sel_oq   = burst_active_q ? ~burst_from_imm_q : (imm_empty & ~(push_other & push_single & ~pend_imm));
+
+  always_comb begin
+    if (sel_imm) begin
+      source = imm_head_q;
+    end
+    else if (sel_direct) begin
+      source = rq_push_entry;
+    end
+    else begin
+      source = oq_head_q;
+    end
+  end
+
+  assign line_ready  = st_loaded_q | ((st_count_q == '0) & ret_valid);
+  assign use_stage   = sel_oq & ~oq_empty & (oq_head_q.kind == RK_DATA) & st_loaded_q;
+  assign use_bypass  = sel_oq & ~oq_empty & (oq_head_q.kind == RK_DATA) & ~st_loaded_q & (st_count_q == '0) & ret_valid;
+  assign use_reg     = source.kind == RK_REG;
+  assign source_last = (source.kind != RK_ERROR) | (beat_q == source.len);
+
+  always_comb begin
+    source_ready = 1'b0;
+    if (sel_imm) begin
+      source_ready = 1'b1;
+    end
+    else if (sel_oq) begin
+      source_ready = ~oq_empty & ((oq_head_q.kind != RK_DATA) | line_ready);
+    end
+  end
+
+  // The data registers load on any offered beat, whether or not the compare
+  // lets a direct push through, to keep the compare off the clock gates.
+  assign queue_load = out_free & source_ready;
+  assign beat_offer = queue_load | (out_free & sel_direct);
+  assign beat_send  = queue_load | direct_load;
+  always_comb begin
+    if (!sel_oq || oq_head_q.kind != RK_DATA) begin
+      beat_resp = source.resp;
+    end
+    else if (st_loaded_q) begin
+      beat_resp = st_head_resp;
+    end
+    else begin
+      beat_resp = ret_resp;
+    end
+  end
+
+  assign imm_pop = queue_load & sel_imm & source_last;
+  assign oq_pop  = queue_load & sel_oq & source_last;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      burst_active_q   <= 1'b0;
+      burst_from_imm_q <= 1'b0;
+      beat_q           <= '0;
+    end
+    else if (queue_load) begin
+      if (source_last) begin
+        burst_active_q <= 1'b0;
+        beat_q         <= '0;
+      end
+      else begin
+        burst_active_q   <= 1'b1;
+        burst_from_imm_q <= sel_imm;
+        beat_q           <= beat_q + 1'b1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Staging pointers and reads
+  // ==========================================================================
+  // The head line is read as soon as the output is empty, and the line behind
+  // it on the edge where the head leaves.
+  assign st_consume   = out_free & (use_stage | use_bypass);
+  assign st_read_head = ~st_loaded_q & (st_count_q != '0);
+  assign st_read_next = out_free & use_stage & (st_count_q > (STAGE_PTR_W+1)'(1));
+  assign st_ren       = st_read_head | st_read_next;
+  assign st_raddr     = st_loaded_q ? st_rd_q[STAGE_PTR_W-1:0] + 1'b1 : st_rd_q[STAGE_PTR_W-1:0];
+
+  always_comb begin
+    st_count_next = st_count_q;
+    if (ret_valid && !st_consume) begin
+      st_count_next = st_count_q + 1'b1;
+    end
+    else if (st_consume && !ret_valid) begin
+      st_count_next = st_count_q - 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      st_wr_q     <= '0;
+      st_rd_q     <= '0;
+      st_count_q  <= '0;
+      st_loaded_q <= 1'b0;
+      st_full_q   <= 1'b0;
+    end
+    else begin
+      if (ret_valid) begin
+        st_wr_q <= st_wr_q + 1'b1;
+      end
+      if (st_consume) begin
+        st_rd_q <= st_rd_q + 1'b1;
+      end
+      st_count_q <= st_count_next;
+      if (st_ren) begin
+        st_loaded_q <= 1'b1;
+      end
+      else if (out_free && use_stage) begin
+        st_loaded_q <= 1'b0;
+      end
+      st_full_q <= (st_count_next > (STAGE_PTR_W+1)'(STAGE_DEPTH - STAGING_RESERVE));
+    end
+  end
+
+  assign staging_full = st_full_q;
+
+  // ==========================================================================
+  // R output register and skid
+  // ==========================================================================
+  // A beat that meets a stalled R channel waits in the skid register, so the
+  // beat logic above sees a registered ready and never the R handshake.
+  logic              r_valid_q;
+  logic [ID_W-1:0]   r_id_q;
+  resp_t             r_resp_q;
+  logic              r_last_q;
+  logic [ID_W-1:0]   skid_id_q;
+  resp_t             skid_resp_q;
+  logic              skid_last_q;
+  logic              r_take;
+  logic [DATA_W-1:0] beat_data;
+
+  assign r_take = ~r_valid_q | axi_rready;
+
+  // Register file data passes one AND-OR level here and one select below.
+  assign beat_data = ({DATA_W{use_stage}}  & st_rdata)
+                   | ({DATA_W{use_bypass}} & ret_data)
+                   | ({DATA_W{use_reg}}    & reg_line);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      r_valid_q    <= 1'b0;
+      r_id_q       <= '0;
+      r_resp_q     <= RESP_OKAY;
+      r_last_q     <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end
+    else begin
+      if (r_take) begin
+        r_valid_q <= skid_valid_q | beat_send;
+        if (skid_valid_q) begin
+          r_id_q   <= skid_id_q;
+          r_resp_q <= skid_resp_q;
+          r_last_q <= skid_last_q;
+        end
+        else if (beat_offer) begin
+          r_id_q   <= source.id;
+          r_resp_q <= beat_resp;
+          r_last_q <= source_last;
+        end
+      end
+      if (skid_valid_q) begin
+        skid_valid_q <= ~r_take;
+      end
+      else begin
+        skid_valid_q <= beat_send & ~r_take;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_offer) begin
+      skid_id_q   <= source.id;
+      skid_resp_q <= beat_resp;
+      skid_last_q <= source_last;
+    end
+  end
+
+  for (genvar slice = 0; slice < SLICES; slice++) begin : g_r_slice
+    logic               skid_clk;
+    logic               out_clk;
+    logic [SLICE_W-1:0] skid_data_q;
+    logic [SLICE_W-1:0] out_data_q;
+
+    clock_gate u_skid_gate (
+      .clk         (clk),
+      .enable      (beat_offer),
+      .test_enable (test_se),
+      .gated_clk   (skid_clk)
+    );
+
+    clock_gate u_out_gate (
+      .clk         (clk),
+      .enable      (r_take & (skid_valid_q | beat_offer)),
+      .test_enable (test_se),
+      .gated_clk   (out_clk)
+    );
+
+    always_ff @(posedge skid_clk) begin
+      skid_data_q <= beat_data[slice*SLICE_W +: SLICE_W];
+    end
+
+    always_ff @(posedge out_clk) begin
+      out_data_q <= skid_valid_q ? skid_data_q : beat_data[slice*SLICE_W +: SLICE_W];
+    end
+
+    assign axi_rdata[slice*SLICE_W +: SLICE_W] = out_data_q;
+  end
+
+  assign axi_rvalid = r_valid_q;
+  assign axi_rid    = r_id_q;
+  assign axi_rresp  = r_resp_q;
+  assign axi_rlast  = r_last_q;
+
+  // ==========================================================================
+  // Free entries
+  // ==========================================================================
+  // A push of a zero, error or register read holds a slot in both queues
+  // until the next edge, when the queue that it did not join gets its slot
+  // back. Pops are credited one cycle late. Both keep the compare and the
+  // handshakes off this path, and the count is never too high.
+  logic [1:0] oq_back_q;
+  logic [1:0] imm_back_q;
+  logic [7:0] oq_free_q;
+  logic [7:0] imm_free_q;
+  logic [7:0] oq_free_next;
+  logic [7:0] imm_free_next;
+  logic [7:0] free_q;
+
+  assign oq_free_next  = oq_free_q - {7'b0, rq_push} + {6'b0, oq_back_q};
+  assign imm_free_next = imm_free_q - {7'b0, push_other} + {6'b0, imm_back_q};
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oq_back_q  <= '0;
+      imm_back_q <= '0;
+      oq_free_q  <= 8'(RQ_DEPTH);
+      imm_free_q <= 8'(IMM_DEPTH);
+      free_q     <= 8'(IMM_DEPTH);
+    end
+    else begin
+      oq_back_q  <= {1'b0, oq_pop} + {1'b0, push_other & ~id_match};
+      imm_back_q <= {1'b0, imm_pop} + {1'b0, push_other & (id_match | direct_load)};
+      oq_free_q  <= oq_free_next;
+      imm_free_q <= imm_free_next;
+      free_q     <= (oq_free_next < imm_free_next) ? oq_free_next : imm_free_next;
+    end
+  end
+
+  assign rq_free = free_q;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  assert property (@(posedge clk) rst || !commit_oq || oq_count_q != (OQ_PTR_W+1)'(RQ_DEPTH) || oq_pop);
+  assert property (@(posedge clk) rst || !commit_imm || imm_count_q != (IMM_PTR_W+1)'(IMM_DEPTH) || imm_pop);
+  assert property (@(posedge clk) rst || !ret_valid || st_count_q != (STAGE_PTR_W+1)'(STAGE_DEPTH) || st_consume);
+
+endmodule

@@ -1,0 +1,173 @@
+// ----------------------------------------------------------------------------
+// write_resp.sv : B order queue and AXI write response
+// ----------------------------------------------------------------------------
+module write_resp
+  import orlop_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst,
+  input  logic                      test_se,
+
+  input  logic                      bq_push,
+  input  logic [ID_W-1:0]           bq_push_id,
+  output logic [BQ_IDX_W-1:0]       bq_push_idx,
+  output logic                      bq_full,
+
+  input  logic [1:0]                done_valid,
+  input  logic [1:0][BQ_IDX_W-1:0]  done_idx,
+  input  resp_t [1:0]               done_resp,
+
+  output logic                      axi_bvalid,
+  input  logic                      axi_bready,
+  output logic [ID_W-1:0]           axi_bid,
+  output logic [1:0]                axi_bresp
+);
+
+  // ==========================================================================
+  // Queue state
+  // ==========================================================================
+  logic [BQ_DEPTH-1:0][ID_W-1:0] id_q;
+  resp_t [BQ_DEPTH-1:0]          resp_q;
+  logic [BQ_DEPTH-1:0]           done_q;
+
+  logic [BQ_DEPTH-1:0]           head_q;
+  logic [BQ_IDX_W-1:0]           tail_q;
+  logic [BQ_IDX_W:0]             count_q;
+  logic [BQ_IDX_W:0]             count_next;
+  logic                          full_q;
+
+  logic                          bvalid_q;
+  logic [ID_W-1:0]               bid_q;
+  resp_t                         bresp_q;
+
+  logic                          head_done;
+  logic [ID_W-1:0]               head_id;
+  resp_t                         head_resp;
+  logic                          pop;
+
+  // ==========================================================================
+  // Head and pop
+  // ==========================================================================
+  // The head pointer is one-hot so that the entry select is a flat AND-OR.
+  always_comb begin
+    head_done = 1'b0;
+    head_id   = '0;
+    head_resp = RESP_OKAY;
+    for (int unsigned index = 0; index < BQ_DEPTH; index++) begin
+      head_done = head_done | (head_q[index] & done_q[index]);
+      head_id   = head_id | ({ID_W{head_q[index]}} & id_q[index]);
+      head_resp = resp_t'(head_resp | ({2{head_q[index]}} & resp_q[index]));
+    end
+  end
+
+  assign pop = head_done & (count_q != '0) & (~bvalid_q | axi_bready);
+
+  // ==========================================================================
+  // Entries
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    for (int unsigned index = 0; index < BQ_DEPTH; index++) begin
+      if (bq_push && tail_q == BQ_IDX_W'(index)) begin
+        id_q[index] <= bq_push_id;
+      end
+    end
+  end
+
+  // A later port wins when both ports mark the same entry.
+  always_ff @(posedge clk) begin
+    for (int unsigned index = 0; index < BQ_DEPTH; index++) begin
+      if (bq_push && tail_q == BQ_IDX_W'(index)) begin
+        done_q[index] <= 1'b0;
+      end
+      for (int unsigned port = 0; port < 2; port++) begin
+        if (done_valid[port] && done_idx[port] == BQ_IDX_W'(index)) begin
+          done_q[index] <= 1'b1;
+          resp_q[index] <= done_resp[port];
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Pointers and count
+  // ==========================================================================
+  always_comb begin
+    count_next = count_q;
+    if (bq_push && !pop) begin
+      count_next = count_q + 1'b1;
+    end
+    else if (pop && !bq_push) begin
+      count_next = count_q - 1'b1;
+    end
+  end
+
+  logic head_clk;
+
+  clock_gate u_head_gate (
+    .clk         (clk),
+    .enable      (rst | pop),
+    .test_enable (test_se),
+    .gated_clk   (head_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    if (rst) begin
+      head_q <= BQ_DEPTH'(1);
+    end
+    else begin
+      head_q <= {head_q[BQ_DEPTH-2:0], head_q[BQ_DEPTH-1]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tail_q  <= '0;
+      count_q <= '0;
+      full_q  <= 1'b0;
+    end
+    else begin
+      if (bq_push) begin
+        tail_q <= tail_q + 1'b1;
+      end
+      count_q <= count_next;
+      if (bq_push && !pop) begin
+        full_q <= (count_q == (BQ_IDX_W+1)'(BQ_DEPTH - 1));
+      end
+      else if (pop && !bq_push) begin
+        full_q <= 1'b0;
+      end
+    end
+  end
+
+  assign bq_push_idx = tail_q;
+  assign bq_full     = full_q;
+
+  // ==========================================================================
+  // B output register
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bvalid_q <= 1'b0;
+      bid_q    <= '0;
+      bresp_q  <= RESP_OKAY;
+    end
+    else if (pop) begin
+      bvalid_q <= 1'b1;
+      bid_q    <= head_id;
+      bresp_q  <= head_resp;
+    end
+    else if (axi_bready) begin
+      bvalid_q <= 1'b0;
+    end
+  end
+
+  assign axi_bvalid = bvalid_q;
+  assign axi_bid    = bid_q;
+  assign axi_bresp  = bresp_q;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  assert property (@(posedge clk) rst || !bq_push || !full_q);
+
+endmodule

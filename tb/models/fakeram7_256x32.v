@@ -1,0 +1,34 @@
+// ----------------------------------------------------------------------------
+// fakeram7_256x32.v : model of the 256 x 32 single-port RAM
+// ----------------------------------------------------------------------------
+module fakeram7_256x32 (
+  rd_out,
+  addr_in,
+  we_in,
+  wd_in,
+  clk,
+  ce_in
+);
+
+  output reg [31:0] rd_out;
+  input      [7:0]  addr_in;
+  input             we_in;
+  input      [31:0] wd_in;
+  input             clk;
+  input             ce_in;
+
+  reg [31:0] mem [0:255];
+
+  // One access a cycle, read data held until the next read
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      else begin
+        rd_out <= mem[addr_in];
+      end
+    end
+  end
+
+endmodule
