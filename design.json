@@ -27,11 +27,23 @@
   "reset": {"port": "rst_n", "active": "low", "sync": false},
   "bench": {
     "top": "orlop_iecc_tb",
-    "files": ["tb/orlop_iecc_tb.sv"],
+    "files": ["tb/orlop_tb_pkg.sv", "tb/orlop_iecc_tb.sv"],
     "inc": [],
-    "data": [],
+    "data": ["tests/cases/hsiao_vectors.hex"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=zero",
+      "+test=hazards",
+      "+test=cases",
+      "+test=errors",
+      "+test=config",
+      "+test=backpressure",
+      "+test=reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2 +rt=40"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/orlop_ref.py",

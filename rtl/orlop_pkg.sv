@@ -6,21 +6,23 @@ package orlop_pkg;
   // ==========================================================================
   // Widths and depths
   // ==========================================================================
-  localparam int unsigned LINE_W      = 34;
-  localparam int unsigned DATA_W      = 512;
-  localparam int unsigned STRB_W      = 64;
-  localparam int unsigned ID_W        = 8;
-  localparam int unsigned LEN_W       = 8;
-  localparam int unsigned FIELD_W     = 32;
-  localparam int unsigned HALF_W      = 256;
-  localparam int unsigned CHECK_W     = 10;
-  localparam int unsigned BQ_DEPTH    = 128;
-  localparam int unsigned BQ_IDX_W    = 7;
-  localparam int unsigned RQ_DEPTH    = 128;
-  localparam int unsigned RRQ_DEPTH   = 128;
-  localparam int unsigned FILL_SLOTS  = 8;
-  localparam int unsigned SLOT_W      = 3;
-  localparam int unsigned ENTRY_W     = 6;
+  localparam int unsigned LINE_W       = 34;
+  localparam int unsigned DATA_W       = 512;
+  localparam int unsigned STRB_W       = 64;
+  localparam int unsigned ID_W         = 8;
+  localparam int unsigned LEN_W        = 8;
+  localparam int unsigned FIELD_W      = 32;
+  localparam int unsigned HALF_W       = 256;
+  localparam int unsigned CHECK_W      = 10;
+  localparam int unsigned BQ_DEPTH     = 128;
+  localparam int unsigned BQ_IDX_W     = 7;
+  localparam int unsigned RQ_DEPTH     = 128;
+  localparam int unsigned RRQ_DEPTH    = 128;
+  localparam int unsigned FILL_SLOTS   = 32;
+  localparam int unsigned SLOT_W       = 5;
+  localparam int unsigned LINE_BUFFERS = 8;
+  localparam int unsigned CLINE_W      = 30;
+  localparam int unsigned ENTRY_W      = 6;
 
   // ==========================================================================
   // AXI responses and scheduler opcodes
@@ -163,5 +165,17 @@ package orlop_pkg;
     end
     return check;
   endfunction
+
+  // ==========================================================================
+  // Core command descriptor
+  // ==========================================================================
+  typedef struct packed {
+    sch_op_t                  op;
+    logic [LINE_W-1:0]        addr;
+    logic                     has_data;
+    logic                     has_entry;
+    logic [ENTRY_W-1:0]       entry;
+    rrq_t                     rrq;
+  } cmd_t;
 
 endpackage

@@ -1,0 +1,1277 @@
+// ----------------------------------------------------------------------------
+// check_cache.sv : check line cache, bank buffers and fill slots
+// ----------------------------------------------------------------------------
+module check_cache
+  import orlop_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   test_se,
+
+  input  logic [LINE_W-1:0]      carve_base,
+
+  // ==========================================================================
+  // L1 lookup and admission
+  // ==========================================================================
+  input  logic                   trk_waiting,
+  input  logic                   look_valid,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [LINE_W-1:0]      look_line,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                   l1_busy,
+  output logic [3:0]             bank_full,
+  output logic                   wb_hold_valid,
+  output logic [CLINE_W-1:0]     wb_hold_cline,
+  output logic                   evict_hold_valid,
+  output logic [CLINE_W-1:0]     evict_hold_cline,
+  output logic [5:0]             slot_free_count,
+
+  input  logic [2:0]             stage_look,
+  input  logic [2:0][LINE_W-1:0] stage_line,
+
+  // ==========================================================================
+  // L3 results
+  // ==========================================================================
+  output logic                   c_hit,
+  output logic [FIELD_W-1:0]     c_field,
+  output logic                   c_slot_match,
+  output logic [SLOT_W-1:0]      c_slot,
+  output logic                   c_slot_rich,
+  output logic                   c_slot_known,
+  output logic [FIELD_W-1:0]     c_slot_field,
+  output logic                   c_slot_spec,
+  output logic                   c_slot_capture_free,
+  output logic                   c_slot_reserved,
+  output logic [SLOT_W-1:0]      c_free_slot,
+  output logic                   c_buffer_free,
+  output logic                   c_reserve_ok,
+  output logic                   c_reserve_way,
+  output logic                   c_victim_valid,
+  output logic [21:0]            c_victim_tag,
+  input  logic [FIELD_W-1:0]     field_new,
+
+  // ==========================================================================
+  // L4 updates
+  // ==========================================================================
+  input  logic                   u_row_push,
+  input  logic                   u_alloc,
+  input  logic [SLOT_W-1:0]      u_alloc_slot,
+  input  logic [CLINE_W-1:0]     u_alloc_cline,
+  input  logic                   u_alloc_rich,
+  input  logic                   u_alloc_reserve,
+  input  logic                   u_alloc_way,
+  input  logic                   u_alloc_victim_valid,
+  input  logic [21:0]            u_alloc_victim_tag,
+  input  logic                   u_close,
+  input  logic [SLOT_W-1:0]      u_close_slot,
+  input  logic                   u_upgrade,
+  input  logic [SLOT_W-1:0]      u_upgrade_slot,
+  input  logic                   u_spec,
+  input  logic [SLOT_W-1:0]      u_spec_slot,
+  input  logic [3:0]             u_spec_offset,
+  input  logic                   u_swrite,
+  input  logic [SLOT_W-1:0]      u_swrite_slot,
+  input  logic [3:0]             u_swrite_offset,
+  input  logic [FIELD_W-1:0]     u_swrite_field,
+
+  // ==========================================================================
+  // Read return side
+  // ==========================================================================
+  input  logic                   slot_query_valid,
+  input  logic [SLOT_W-1:0]      slot_query_slot,
+  input  logic [3:0]             slot_query_offset,
+  output logic [FIELD_W-1:0]     slot_query_field,
+  input  logic                   slot_release,
+  input  logic [SLOT_W-1:0]      slot_release_slot,
+  input  logic                   fill_valid,
+  input  logic [SLOT_W-1:0]      fill_slot,
+  input  logic [DATA_W-1:0]      fill_data,
+
+  output logic [FILL_SLOTS-1:0]  slot_open,
+  output logic [FILL_SLOTS-1:0]  slot_event,
+
+  // ==========================================================================
+  // Write-back and maintenance
+  // ==========================================================================
+  output logic                   wb_valid,
+  output logic [LINE_W-1:0]      wb_addr,
+  output logic [DATA_W-1:0]      wb_data,
+  input  logic                   wb_taken,
+
+  input  logic                   walk_valid,
+  input  logic [3:0]             walk_group,
+  output logic                   walk_found,
+  input  logic                   invalidate_all,
+
+  output logic                   cache_empty,
+  output logic                   slots_empty,
+  output logic                   wb_idle,
+  output logic                   bank_empty
+);
+
+  localparam int unsigned SETS     = 256;
+  localparam int unsigned BANKS    = 4;
+  localparam int unsigned BUF_ROWS = 4;
+  localparam int unsigned BUF_W    = $clog2(LINE_BUFFERS);
+
+  // ==========================================================================
+  // State
+  // ==========================================================================
+  logic [1:0][SETS-1:0] valid_q;
+  logic [1:0][SETS-1:0] dirty_q;
+  logic [SETS-1:0]      lru_q;
+
+  logic [BANKS-1:0][BUF_ROWS-1:0]        bb_valid;
+  logic [BANKS-1:0][BUF_ROWS-1:0][7:0]   bb_set;
+  logic [BANKS-1:0][BUF_ROWS-1:0]        bb_way;
+  logic [BANKS-1:0][BUF_ROWS-1:0][127:0] bb_row;
+
+  logic [FILL_SLOTS-1:0]               s_valid;
+  logic [FILL_SLOTS-1:0]               s_open;
+  logic [FILL_SLOTS-1:0]               s_returned;
+  logic [FILL_SLOTS-1:0]               s_rich;
+  logic [FILL_SLOTS-1:0][BUF_W-1:0]    s_buf;
+  logic [FILL_SLOTS-1:0][CLINE_W-1:0]  s_cline;
+  logic [FILL_SLOTS-1:0][7:0]          s_count;
+  logic [FILL_SLOTS-1:0]               s_reserve;
+  logic [FILL_SLOTS-1:0]               s_way;
+  logic [FILL_SLOTS-1:0]               s_evicted;
+  logic [FILL_SLOTS-1:0][21:0]         s_vtag;
+  logic [FILL_SLOTS-1:0]               s_cap_used;
+  logic [FILL_SLOTS-1:0][3:0]          s_cap_offset;
+  logic [FILL_SLOTS-1:0][FIELD_W-1:0]  s_cap_field;
+
+  logic [LINE_BUFFERS-1:0]                   b_used;
+  logic [LINE_BUFFERS-1:0][15:0]             b_written;
+  logic [LINE_BUFFERS-1:0][15:0]             b_spec;
+  logic [LINE_BUFFERS-1:0][15:0][FIELD_W-1:0] b_field;
+
+  logic               wb_busy;
+  logic               wb_loaded;
+  logic [CLINE_W-1:0] wb_cline;
+
+  // ==========================================================================
+  // Helpers
+  // ==========================================================================
+  function automatic logic [BANKS-1:0][127:0] line_rows(input logic [DATA_W-1:0] line);
+    for (int unsigned bank = 0; bank < BANKS; bank++) begin
+      for (int unsigned slot = 0; slot < 4; slot++) begin
+        line_rows[bank][32*slot +: 32] = line[32*(bank + 4*slot) +: 32];
+      end
+    end
+  endfunction
+
+  function automatic logic [DATA_W-1:0] rows_line(input logic [BANKS-1:0][127:0] rows);
+    for (int unsigned bank = 0; bank < BANKS; bank++) begin
+      for (int unsigned slot = 0; slot < 4; slot++) begin
+        rows_line[32*(bank + 4*slot) +: 32] = rows[bank][32*slot +: 32];
+      end
+    end
+  endfunction
+
+  function automatic logic line_in_flight(input logic [2:0]             look,
+                                          input logic [2:0][LINE_W-1:0] lines,
+                                          input logic [CLINE_W-1:0]     cline);
+    line_in_flight = 1'b0;
+    for (int unsigned stage = 0; stage < 3; stage++) begin
+      line_in_flight = line_in_flight | (look[stage] & (lines[stage][LINE_W-1:4] == cline));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Bank buffer occupancy
+  // ==========================================================================
+  logic [BANKS-1:0] banks_ok_each;
+  logic             banks_ok;
+
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_full
+    assign bank_full[bank]     = &bb_valid[bank];
+    assign banks_ok_each[bank] = ~&bb_valid[bank];
+  end
+
+  assign banks_ok   = &banks_ok_each;
+  assign bank_empty = ~|bb_valid;
+
+  // ==========================================================================
+  // Maintenance, eviction and install candidates
+  // ==========================================================================
+  logic [FILL_SLOTS-1:0] evict_need;
+  logic [FILL_SLOTS-1:0] late_need;
+  logic                  evict_any;
+  logic                  late_any;
+  logic [SLOT_W-1:0]     evict_slot;
+  logic [SLOT_W-1:0]     late_slot;
+
+  always_comb begin
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      evict_need[slot] = s_valid[slot] & s_reserve[slot] & ~s_evicted[slot];
+      late_need[slot]  = s_valid[slot] & s_open[slot] & s_rich[slot] & s_returned[slot]
+                       & s_reserve[slot] & s_evicted[slot];
+    end
+    evict_any  = |evict_need;
+    late_any   = |late_need;
+    evict_slot = '0;
+    late_slot  = '0;
+    for (int slot = FILL_SLOTS - 1; slot >= 0; slot--) begin
+      if (evict_need[slot]) begin
+        evict_slot = SLOT_W'(slot);
+      end
+      if (late_need[slot]) begin
+        late_slot = SLOT_W'(slot);
+      end
+    end
+  end
+
+  logic [7:0]         evict_set;
+  logic               evict_way;
+  logic [CLINE_W-1:0] evict_victim;
+  logic               evict_pending_row;
+  logic               evict_ok;
+
+  assign evict_set    = s_cline[evict_slot][7:0];
+  assign evict_way    = s_way[evict_slot];
+  assign evict_victim = {s_vtag[evict_slot], evict_set};
+
+  always_comb begin
+    evict_pending_row = 1'b0;
+    for (int unsigned bank = 0; bank < BANKS; bank++) begin
+      for (int unsigned row = 0; row < BUF_ROWS; row++) begin
+        evict_pending_row = evict_pending_row
+                          | (bb_valid[bank][row] & (bb_set[bank][row] == evict_set)
+                             & (bb_way[bank][row] == evict_way));
+      end
+    end
+  end
+
+  // A clean victim is dropped without an L1 cycle, because only its valid bit
+  // changes; a dirty one takes an L1 cycle to read its rows.
+  logic evict_dirty;
+  logic evict_free;
+  logic evict_clean;
+
+  assign evict_dirty = dirty_q[evict_way][evict_set] & valid_q[evict_way][evict_set];
+  assign evict_free  = evict_any & ~line_in_flight(stage_look, stage_line, evict_victim);
+  assign evict_clean = evict_free & ~evict_dirty;
+  assign evict_ok    = evict_free & evict_dirty & banks_ok & ~evict_pending_row & ~wb_busy & ~trk_waiting;
+
+  assign evict_hold_valid = evict_any & valid_q[evict_way][evict_set];
+  assign evict_hold_cline = evict_victim;
+
+  // Fill install in the return cycle
+  logic [7:0] fill_set;
+  logic       fill_install;
+
+  assign fill_set     = s_cline[fill_slot][7:0];
+  assign fill_install = fill_valid & s_open[fill_slot] & s_reserve[fill_slot] & s_evicted[fill_slot]
+                      & banks_ok & ~line_in_flight(stage_look, stage_line, s_cline[fill_slot]);
+
+  // Late install of a returned slot with a buffer
+  logic late_ok;
+
+  assign late_ok = late_any & banks_ok & ~trk_waiting
+                 & ~line_in_flight(stage_look, stage_line, s_cline[late_slot]);
+
+  // Flush walk: the first dirty way in a group of 16 sets is written back,
+  // and clean lines are dropped together at the end of the walk
+  logic [31:0] walk_dirty;
+  logic [7:0]  walk_set;
+  logic        walk_way;
+  logic        walk_ok;
+
+  always_comb begin
+    for (int unsigned set = 0; set < 16; set++) begin
+      for (int unsigned way = 0; way < 2; way++) begin
+        walk_dirty[2*set + way] = dirty_q[way][{walk_group, 4'(set)}] & valid_q[way][{walk_group, 4'(set)}];
+      end
+    end
+    walk_set = {walk_group, 4'd0};
+    walk_way = 1'b0;
+    for (int index = 31; index >= 0; index--) begin
+      if (walk_dirty[index]) begin
+        walk_set = {walk_group, 4'(index / 2)};
+        walk_way = 1'(index % 2);
+      end
+    end
+  end
+
+  assign walk_found = |walk_dirty;
+  assign walk_ok    = walk_valid & walk_found & banks_ok & ~wb_busy;
+
+  // ==========================================================================
+  // L1 operation select
+  // ==========================================================================
+  logic               op_install;
+  logic               op_evict;
+  logic               op_late;
+  logic               op_walk;
+  logic [SLOT_W-1:0]  op_slot;
+  logic [7:0]         op_set;
+  logic               op_way;
+  logic               op_dirty;
+
+  always_comb begin
+    op_install   = 1'b0;
+    op_evict     = 1'b0;
+    op_late      = 1'b0;
+    op_walk      = 1'b0;
+    op_slot      = evict_slot;
+    op_set       = evict_set;
+    op_way       = evict_way;
+    if (fill_install) begin
+      op_install   = 1'b1;
+      op_slot      = fill_slot;
+      op_set       = fill_set;
+      op_way       = s_way[fill_slot];
+    end
+    else if (walk_ok) begin
+      op_walk = 1'b1;
+      op_set  = walk_set;
+      op_way  = walk_way;
+    end
+    else if (evict_ok) begin
+      op_evict = 1'b1;
+    end
+    else if (late_ok) begin
+      op_install = 1'b1;
+      op_late    = 1'b1;
+      op_slot    = late_slot;
+      op_set     = s_cline[late_slot][7:0];
+      op_way     = s_way[late_slot];
+    end
+    op_dirty = dirty_q[op_way][op_set] & valid_q[op_way][op_set];
+  end
+
+  // In the cycle after a flush write-back read all of L1 is held, because the
+  // tag of that way is known only when the rows are loaded.
+  assign l1_busy   = op_install | op_walk | op_evict | (wb_busy & ~wb_loaded & wb_walk);
+
+  // Line installed by the op
+  logic [DATA_W-1:0] install_line;
+  logic [BUF_W-1:0]  install_buf;
+
+  assign install_buf = s_buf[op_slot];
+
+  always_comb begin
+    for (int unsigned field = 0; field < 16; field++) begin
+      if (op_late || (s_rich[op_slot] && b_written[install_buf][field])) begin
+        install_line[32*field +: 32] = b_field[install_buf][field];
+      end
+      else begin
+        install_line[32*field +: 32] = fill_data[32*field +: 32];
+      end
+    end
+  end
+
+  logic [BANKS-1:0][127:0] install_rows;
+
+  assign install_rows = line_rows(install_line);
+
+  // ==========================================================================
+  // Drains
+  // ==========================================================================
+  logic [7:0] look_set;
+  logic [1:0] look_bank;
+
+  assign look_set  = look_line[11:4];
+  assign look_bank = look_line[1:0];
+
+  logic [BANKS-1:0][BUF_ROWS-1:0] drain_row;
+
+  always_comb begin
+    for (int unsigned bank = 0; bank < BANKS; bank++) begin
+      logic bank_free;
+      bank_free       = ~l1_busy & ~(look_valid & (look_bank == 2'(bank)));
+      drain_row[bank] = '0;
+      for (int row = BUF_ROWS - 1; row >= 0; row--) begin
+        logic eligible;
+        eligible = bb_valid[bank][row]
+                 & ~(stage_look[0] & (stage_line[0][1:0] == 2'(bank)) & (stage_line[0][11:4] == bb_set[bank][row]))
+                 & ~(stage_look[1] & (stage_line[1][1:0] == 2'(bank)) & (stage_line[1][11:4] == bb_set[bank][row]));
+        if (bank_free && eligible) begin
+          drain_row[bank] = BUF_ROWS'(1) << row;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Macros
+  // ==========================================================================
+  logic [1:0][BANKS-1:0][127:0] data_rdata;
+  logic [1:0][31:0]             tag_rdata;
+
+  for (genvar way = 0; way < 2; way++) begin : g_way
+    for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
+      logic         ce;
+      logic         we;
+      logic [7:0]   addr;
+      logic [127:0] wdata;
+
+      always_comb begin
+        ce    = 1'b0;
+        we    = 1'b0;
+        addr  = look_set;
+        wdata = install_rows[bank];
+        if (op_install || op_evict || op_walk) begin
+          ce   = (op_way == 1'(way));
+          we   = op_install;
+          addr = op_set;
+        end
+        else if (look_valid && look_bank == 2'(bank)) begin
+          ce = 1'b1;
+        end
+        else begin
+          for (int unsigned row = 0; row < BUF_ROWS; row++) begin
+            if (drain_row[bank][row] && bb_way[bank][row] == 1'(way)) begin
+              ce    = 1'b1;
+              we    = 1'b1;
+              addr  = bb_set[bank][row];
+              wdata = bb_row[bank][row];
+            end
+          end
+        end
+      end
+
+      sram_check_data u_data (
+        .clk   (clk),
+        .ce    (ce),
+        .we    (we),
+        .addr  (addr),
+        .wdata (wdata),
+        .rdata (data_rdata[way][bank])
+      );
+    end
+
+    sram_check_tag u_tag (
+      .clk   (clk),
+      .ce    (look_valid | ((op_install | op_evict | op_walk) & (op_way == 1'(way)))),
+      .we    (op_install),
+      .addr  ((op_install | op_evict | op_walk) ? op_set : look_set),
+      .wdata ({10'b0, s_cline[op_slot][CLINE_W-1:8]}),
+      .rdata (tag_rdata[way])
+    );
+  end
+
+  // ==========================================================================
+  // L2 registers
+  // ==========================================================================
+  logic        l2_look;
+  logic [7:0]  l2_set;
+  logic [1:0]  l2_bank;
+  logic [21:0] l2_tag;
+  logic [1:0]  l2_vb;
+  logic        l2_lru;
+  logic        l2_wb;
+  logic        l2_wb_way;
+  logic [7:0]  l2_wb_set;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2_look <= 1'b0;
+      l2_wb   <= 1'b0;
+    end
+    else begin
+      l2_look <= look_valid;
+      l2_wb   <= (op_evict | op_walk) & op_dirty;
+    end
+    l2_set    <= look_set;
+    l2_bank   <= look_bank;
+    l2_tag    <= look_line[LINE_W-1:12];
+    l2_vb     <= {valid_q[1][look_set], valid_q[0][look_set]};
+    l2_lru    <= lru_q[look_set];
+    l2_wb_way <= op_way;
+    l2_wb_set <= op_set;
+  end
+
+  // ==========================================================================
+  // L2: tag compare and slot CAM
+  // ==========================================================================
+  logic [1:0]         l2_hit;
+  logic [CLINE_W-1:0] l2_cline;
+  logic [3:0]         l2_offset;
+
+  assign l2_cline  = stage_line[0][LINE_W-1:4];
+  assign l2_offset = stage_line[0][3:0];
+
+  for (genvar way = 0; way < 2; way++) begin : g_hit
+    assign l2_hit[way] = l2_vb[way] & (tag_rdata[way][21:0] == l2_tag);
+  end
+
+  logic [FILL_SLOTS-1:0] l2_match;
+  logic                  l2_match_any;
+  logic [SLOT_W-1:0]     l2_match_slot;
+  logic [1:0]            l2_reserved;
+
+  always_comb begin
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      l2_match[slot] = s_valid[slot] & s_open[slot] & (s_cline[slot] == l2_cline);
+    end
+    l2_reserved = '0;
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      if (s_valid[slot] && s_reserve[slot] && s_cline[slot][7:0] == l2_cline[7:0]) begin
+        l2_reserved[s_way[slot]] = 1'b1;
+      end
+    end
+    if (u_alloc && u_alloc_reserve && u_alloc_cline[7:0] == l2_cline[7:0]) begin
+      l2_reserved[u_alloc_way] = 1'b1;
+    end
+    if (u_close && u_alloc && s_reserve[u_close_slot] && u_alloc_cline[7:0] == l2_cline[7:0]) begin
+      l2_reserved[s_way[u_close_slot]] = 1'b1;
+    end
+    l2_match_slot = '0;
+    for (int slot = FILL_SLOTS - 1; slot >= 0; slot--) begin
+      if (l2_match[slot]) begin
+        l2_match_slot = SLOT_W'(slot);
+      end
+    end
+    l2_match_any = |l2_match;
+  end
+
+  // Slot view at L2, with the L4 update of this cycle applied
+  logic              l2v_match;
+  logic [SLOT_W-1:0] l2v_slot;
+  logic              l2v_rich;
+  logic              l2v_returned;
+  logic              l2v_reserved;
+  logic              l2v_written;
+  logic              l2v_spec;
+  logic              l2v_capture_free;
+  logic [FIELD_W-1:0] l2v_field;
+
+  logic [BUF_W-1:0]  new_buf;
+  logic              new_buf_any;
+  logic              buf_take;
+  logic [SLOT_W-1:0] buf_take_slot;
+
+  assign buf_take      = (u_alloc & u_alloc_rich) | u_upgrade;
+  assign buf_take_slot = u_upgrade ? u_upgrade_slot : u_alloc_slot;
+
+  always_comb begin
+    new_buf     = '0;
+    new_buf_any = 1'b0;
+    for (int index = LINE_BUFFERS - 1; index >= 0; index--) begin
+      if (!b_used[index]) begin
+        new_buf     = BUF_W'(index);
+        new_buf_any = 1'b1;
+      end
+    end
+  end
+
+  always_comb begin
+    logic [BUF_W-1:0] buffer;
+    l2v_match        = l2_match_any;
+    l2v_slot         = l2_match_slot;
+    buffer           = s_buf[l2_match_slot];
+    l2v_rich         = s_rich[l2_match_slot];
+    l2v_returned     = s_returned[l2_match_slot];
+    l2v_reserved     = s_reserve[l2_match_slot];
+    l2v_written      = b_written[buffer][l2_offset];
+    l2v_spec         = s_rich[l2_match_slot] ? b_spec[buffer][l2_offset]
+                                             : (s_cap_used[l2_match_slot] & (s_cap_offset[l2_match_slot] == l2_offset));
+    l2v_capture_free = ~s_cap_used[l2_match_slot];
+    l2v_field        = b_field[buffer][l2_offset];
+    if (u_alloc && u_alloc_cline == l2_cline) begin
+      l2v_match        = 1'b1;
+      l2v_slot         = u_alloc_slot;
+      l2v_rich         = u_alloc_rich;
+      l2v_returned     = 1'b0;
+      l2v_reserved     = u_alloc_reserve | (u_close & s_reserve[u_close_slot]);
+      l2v_written      = 1'b0;
+      l2v_spec         = 1'b0;
+      l2v_capture_free = 1'b1;
+    end
+    if (u_upgrade && u_upgrade_slot == l2v_slot) begin
+      l2v_rich    = 1'b1;
+      l2v_written = 1'b0;
+    end
+    if (u_spec && u_spec_slot == l2v_slot) begin
+      l2v_capture_free = 1'b0;
+      if (u_spec_offset == l2_offset) begin
+        l2v_spec = 1'b1;
+      end
+    end
+    if (u_swrite && u_swrite_slot == l2v_slot && u_swrite_offset == l2_offset) begin
+      l2v_written = 1'b1;
+      l2v_field   = u_swrite_field;
+    end
+  end
+
+  // ==========================================================================
+  // L3 registers
+  // ==========================================================================
+  logic                l3_look;
+  logic [7:0]          l3_set;
+  logic [1:0]          l3_bank;
+  logic [1:0]          l3_slotpos;
+  logic [3:0]          l3_offset;
+  logic [CLINE_W-1:0]  l3_cline;
+  logic [1:0]          l3_hit;
+  logic [1:0][127:0]   l3_rows;
+  logic [1:0][21:0]    l3_vtag;
+  logic [1:0]          l3_vb;
+  logic                l3_lru;
+  logic [1:0]          l3_reserved;
+  logic                l3_match;
+  logic [SLOT_W-1:0]   l3_slot;
+  logic                l3_rich;
+  logic                l3_returned;
+  logic                l3_slot_reserved;
+  logic                l3_written;
+  logic                l3_spec;
+  logic                l3_capture_free;
+  logic [FIELD_W-1:0]  l3_field;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l3_look <= 1'b0;
+    end
+    else begin
+      l3_look <= l2_look;
+    end
+    l3_set           <= l2_set;
+    l3_bank          <= l2_bank;
+    l3_slotpos       <= l2_offset[3:2];
+    l3_offset        <= l2_offset;
+    l3_cline         <= l2_cline;
+    l3_hit           <= l2_hit;
+    l3_rows          <= {data_rdata[1][l2_bank], data_rdata[0][l2_bank]};
+    l3_vtag          <= {tag_rdata[1][21:0], tag_rdata[0][21:0]};
+    l3_vb            <= l2_vb;
+    l3_lru           <= l2_lru;
+    l3_reserved      <= l2_reserved;
+    l3_match         <= l2v_match;
+    l3_slot          <= l2v_slot;
+    l3_rich          <= l2v_rich;
+    l3_returned      <= l2v_returned;
+    l3_slot_reserved <= l2v_reserved;
+    l3_written       <= l2v_written;
+    l3_spec          <= l2v_spec;
+    l3_capture_free  <= l2v_capture_free;
+    l3_field         <= l2v_field;
+  end
+
+  // ==========================================================================
+  // L3: row forwarding, newest first
+  // ==========================================================================
+  logic               l4_hit;
+  logic [7:0]         l4_set;
+  logic [1:0]         l4_bank;
+  logic               l4_way;
+  logic [127:0]       l4_row;
+
+  logic               hit_way;
+  logic [127:0]       row_macro;
+  logic [127:0]       row_current;
+  logic               from_l4;
+  logic               from_buffer;
+  logic [127:0]       buffer_row;
+
+  assign hit_way   = l3_hit[1];
+  assign row_macro = l3_rows[hit_way];
+  assign from_l4   = u_row_push & (l4_set == l3_set) & (l4_bank == l3_bank) & (l4_way == hit_way);
+
+  always_comb begin
+    from_buffer = 1'b0;
+    buffer_row  = '0;
+    for (int unsigned row = 0; row < BUF_ROWS; row++) begin
+      if (bb_valid[l3_bank][row] && bb_set[l3_bank][row] == l3_set && bb_way[l3_bank][row] == hit_way) begin
+        from_buffer = 1'b1;
+        buffer_row  = buffer_row | bb_row[l3_bank][row];
+      end
+    end
+  end
+
+  assign row_current = from_l4 ? l4_row : (from_buffer ? buffer_row : row_macro);
+
+  assign c_hit   = |l3_hit;
+  assign c_field = row_current[32*l3_slotpos +: 32];
+
+  logic [127:0] row_next;
+
+  always_comb begin
+    row_next = row_current;
+    row_next[32*l3_slotpos +: 32] = field_new;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l4_hit  <= 1'b0;
+    end
+    else begin
+      l4_hit  <= l3_look & (|l3_hit);
+    end
+    l4_set  <= l3_set;
+    l4_bank <= l3_bank;
+    l4_way  <= hit_way;
+  end
+
+  logic l4_row_clk;
+
+  clock_gate u_l4_row_gate (
+    .clk         (clk),
+    .enable      (l3_look),
+    .test_enable (test_se),
+    .gated_clk   (l4_row_clk)
+  );
+
+  always_ff @(posedge l4_row_clk) begin
+    l4_row <= row_next;
+  end
+
+  // ==========================================================================
+  // L3: slot view with the L4 update of this cycle applied
+  // ==========================================================================
+  logic [FILL_SLOTS-1:0] free_now;
+  logic [SLOT_W-1:0]     free_first;
+  logic [LINE_BUFFERS-1:0] buf_free_after;
+
+  always_comb begin
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      free_now[slot] = ~s_valid[slot] & ~(u_alloc & (u_alloc_slot == SLOT_W'(slot)));
+    end
+    free_first = '0;
+    for (int slot = FILL_SLOTS - 1; slot >= 0; slot--) begin
+      if (free_now[slot]) begin
+        free_first = SLOT_W'(slot);
+      end
+    end
+    buf_free_after = ~b_used;
+    if (buf_take && new_buf_any) begin
+      buf_free_after[new_buf] = 1'b0;
+    end
+  end
+
+  always_comb begin
+    c_slot_match        = l3_match & s_valid[l3_slot] & s_open[l3_slot]
+                        & ~(~s_rich[l3_slot] & fill_valid & (fill_slot == l3_slot));
+    c_slot              = l3_slot;
+    c_slot_rich         = l3_rich;
+    c_slot_known        = l3_rich & (l3_returned | l3_written);
+    c_slot_field        = l3_field;
+    c_slot_spec         = l3_spec;
+    c_slot_capture_free = l3_capture_free & ~(fill_valid & (fill_slot == l3_slot));
+    c_slot_reserved     = l3_slot_reserved;
+    if (u_alloc && u_alloc_cline == l3_cline) begin
+      c_slot_match        = 1'b1;
+      c_slot              = u_alloc_slot;
+      c_slot_rich         = u_alloc_rich;
+      c_slot_known        = 1'b0;
+      c_slot_spec         = 1'b0;
+      c_slot_capture_free = 1'b1;
+      c_slot_reserved     = u_alloc_reserve | (u_close & s_reserve[u_close_slot]);
+    end
+    if (u_upgrade && u_upgrade_slot == c_slot) begin
+      c_slot_rich  = 1'b1;
+      c_slot_known = 1'b0;
+    end
+    if (u_spec && u_spec_slot == c_slot) begin
+      c_slot_capture_free = 1'b0;
+      if (u_spec_offset == l3_offset) begin
+        c_slot_spec = 1'b1;
+      end
+    end
+    if (u_swrite && u_swrite_slot == c_slot && u_swrite_offset == l3_offset) begin
+      c_slot_known = c_slot_rich;
+      c_slot_field = u_swrite_field;
+    end
+  end
+
+  assign c_free_slot   = free_first;
+  assign c_buffer_free = |buf_free_after;
+
+  // Way reservation for a miss
+  always_comb begin
+    logic [1:0] reserved;
+    reserved = l3_reserved;
+    if (u_alloc && u_alloc_reserve && u_alloc_cline[7:0] == l3_set) begin
+      reserved[u_alloc_way] = 1'b1;
+    end
+    if (u_close && u_alloc && s_reserve[u_close_slot] && u_alloc_cline[7:0] == l3_set) begin
+      reserved[s_way[u_close_slot]] = 1'b1;
+    end
+    c_reserve_ok  = ~&reserved;
+    c_reserve_way = 1'b0;
+    if (reserved[0]) begin
+      c_reserve_way = 1'b1;
+    end
+    else if (!reserved[1]) begin
+      if (!l3_vb[0]) begin
+        c_reserve_way = 1'b0;
+      end
+      else if (!l3_vb[1]) begin
+        c_reserve_way = 1'b1;
+      end
+      else begin
+        c_reserve_way = l3_lru;
+      end
+    end
+    c_victim_valid = l3_vb[c_reserve_way];
+    c_victim_tag   = l3_vtag[c_reserve_way];
+  end
+
+  // ==========================================================================
+  // Bank buffers
+  // ==========================================================================
+  // A push coalesces into a pending entry of the same row unless that entry
+  // drains in this cycle, because a drained entry is no longer forwarded.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_buffer
+    logic                push;
+    logic [BUF_ROWS-1:0] same_row;
+    logic [BUF_ROWS-1:0] open_row;
+    logic [BUF_ROWS-1:0] target;
+
+    assign push = u_row_push & (l4_bank == 2'(bank));
+
+    always_comb begin
+      for (int unsigned row = 0; row < BUF_ROWS; row++) begin
+        same_row[row] = bb_valid[bank][row] & ~drain_row[bank][row]
+                      & (bb_set[bank][row] == l4_set) & (bb_way[bank][row] == l4_way);
+        open_row[row] = ~bb_valid[bank][row] | drain_row[bank][row];
+      end
+      target = '0;
+      if (|same_row) begin
+        target = same_row;
+      end
+      else begin
+        for (int row = BUF_ROWS - 1; row >= 0; row--) begin
+          if (open_row[row]) begin
+            target = BUF_ROWS'(1) << row;
+          end
+        end
+      end
+    end
+
+    for (genvar row = 0; row < BUF_ROWS; row++) begin : g_row
+      logic load;
+      logic gated_clk;
+
+      assign load = push & target[row];
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_se),
+        .gated_clk   (gated_clk)
+      );
+
+      logic [7:0]   set_q;
+      logic         way_q;
+      logic [127:0] row_q;
+
+      always_ff @(posedge gated_clk) begin
+        set_q <= l4_set;
+        way_q <= l4_way;
+        row_q <= l4_row;
+      end
+
+      assign bb_set[bank][row] = set_q;
+      assign bb_way[bank][row] = way_q;
+      assign bb_row[bank][row] = row_q;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          bb_valid[bank][row] <= 1'b0;
+        end
+        else if (load) begin
+          bb_valid[bank][row] <= 1'b1;
+        end
+        else if (drain_row[bank][row]) begin
+          bb_valid[bank][row] <= 1'b0;
+        end
+        else if (op_install && bb_set[bank][row] == op_set && bb_way[bank][row] == op_way) begin
+          bb_valid[bank][row] <= 1'b0;
+        end
+      end
+    end
+
+    assert property (@(posedge clk) disable iff (rst) !(push && !(|same_row) && !(|open_row)));
+    assert property (@(posedge clk) disable iff (rst) (same_row & (same_row - 1'b1)) == '0);
+  end
+
+  // ==========================================================================
+  // Valid, dirty and LRU
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      valid_q <= '0;
+      dirty_q <= '0;
+      lru_q   <= '0;
+    end
+    else begin
+      if (u_row_push) begin
+        dirty_q[l4_way][l4_set] <= 1'b1;
+      end
+      if (l4_hit) begin
+        lru_q[l4_set] <= ~l4_way;
+      end
+      if (op_install) begin
+        valid_q[op_way][op_set] <= 1'b1;
+        dirty_q[op_way][op_set] <= s_rich[op_slot] & (|b_written[install_buf]);
+        lru_q[op_set]           <= ~op_way;
+      end
+      if (op_evict || op_walk) begin
+        valid_q[op_way][op_set] <= 1'b0;
+        dirty_q[op_way][op_set] <= 1'b0;
+      end
+      if (invalidate_all) begin
+        valid_q <= '0;
+        dirty_q <= '0;
+      end
+      if (evict_clean) begin
+        valid_q[evict_way][evict_set] <= 1'b0;
+      end
+    end
+  end
+
+  logic empty_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      empty_q <= 1'b1;
+    end
+    else begin
+      empty_q <= ~|valid_q;
+    end
+  end
+
+  assign cache_empty = empty_q;
+
+  // ==========================================================================
+  // Write-back buffer
+  // ==========================================================================
+  logic [DATA_W-1:0] wb_line;
+  logic              wb_clk;
+
+  assign wb_line = rows_line(data_rdata[l2_wb_way]);
+
+  clock_gate u_wb_gate (
+    .clk         (clk),
+    .enable      (l2_wb),
+    .test_enable (test_se),
+    .gated_clk   (wb_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_data  <= wb_line;
+    wb_cline <= {tag_rdata[l2_wb_way][21:0], l2_wb_set};
+  end
+
+  logic               wb_walk;
+  logic [CLINE_W-1:0] wb_victim;
+
+  always_ff @(posedge clk) begin
+    if (op_evict || op_walk) begin
+      wb_walk   <= op_walk;
+      wb_victim <= evict_victim;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_busy   <= 1'b0;
+      wb_loaded <= 1'b0;
+    end
+    else begin
+      if ((op_evict | op_walk) & op_dirty) begin
+        wb_busy <= 1'b1;
+      end
+      else if (wb_taken) begin
+        wb_busy <= 1'b0;
+      end
+      if (l2_wb) begin
+        wb_loaded <= 1'b1;
+      end
+      else if (wb_taken) begin
+        wb_loaded <= 1'b0;
+      end
+    end
+  end
+
+  assign wb_valid      = wb_loaded;
+  assign wb_addr       = carve_base + {4'b0, wb_cline};
+  assign wb_hold_valid = wb_busy;
+  assign wb_hold_cline = wb_loaded ? wb_cline : wb_victim;
+  assign wb_idle       = ~wb_busy;
+
+  // ==========================================================================
+  // Fill slots
+  // ==========================================================================
+  logic [FILL_SLOTS-1:0] referenced;
+  logic [FILL_SLOTS-1:0] slot_free;
+  logic [FILL_SLOTS-1:0] slot_close;
+  logic [FILL_SLOTS-1:0] rich_now;
+
+  always_comb begin
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      rich_now[slot] = s_rich[slot] | (u_upgrade & (u_upgrade_slot == SLOT_W'(slot)) & new_buf_any);
+    end
+  end
+
+  always_comb begin
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      logic [7:0] count_next;
+      referenced[slot] = (l3_look & l3_match & (l3_slot == SLOT_W'(slot)))
+                       | (u_spec & (u_spec_slot == SLOT_W'(slot)))
+                       | (u_swrite & (u_swrite_slot == SLOT_W'(slot)))
+                       | (u_alloc & (u_alloc_slot == SLOT_W'(slot)));
+      count_next = s_count[slot]
+                 - 8'(slot_release & (slot_release_slot == SLOT_W'(slot)));
+      slot_free[slot]  = s_valid[slot] & ~s_open[slot] & s_returned[slot] & (count_next == '0)
+                       & ~referenced[slot];
+      slot_close[slot] = (fill_valid & (fill_slot == SLOT_W'(slot)) & s_open[slot]
+                          & ~(rich_now[slot] & s_reserve[slot] & ~fill_install))
+                       | (op_install & (op_slot == SLOT_W'(slot)))
+                       | (u_close & (u_close_slot == SLOT_W'(slot)));
+    end
+  end
+
+  for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : g_slot
+    logic alloc_here;
+    logic upgrade_here;
+    logic spec_here;
+    logic fill_here;
+    logic release_here;
+
+    assign alloc_here   = u_alloc & (u_alloc_slot == SLOT_W'(slot));
+    assign upgrade_here = u_upgrade & (u_upgrade_slot == SLOT_W'(slot)) & new_buf_any;
+    assign spec_here    = u_spec & (u_spec_slot == SLOT_W'(slot));
+    assign fill_here    = fill_valid & (fill_slot == SLOT_W'(slot));
+    assign release_here = slot_release & (slot_release_slot == SLOT_W'(slot));
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        s_valid[slot]    <= 1'b0;
+        s_open[slot]     <= 1'b0;
+        s_returned[slot] <= 1'b0;
+        s_rich[slot]     <= 1'b0;
+        s_count[slot]    <= '0;
+        s_reserve[slot]  <= 1'b0;
+        s_evicted[slot]  <= 1'b0;
+        s_cap_used[slot] <= 1'b0;
+      end
+      else if (alloc_here) begin
+        s_valid[slot]    <= 1'b1;
+        s_open[slot]     <= 1'b1;
+        s_returned[slot] <= 1'b0;
+        s_rich[slot]     <= u_alloc_rich & new_buf_any;
+        s_count[slot]    <= 8'(spec_here);
+        s_cap_used[slot] <= spec_here;
+        if (u_close && s_reserve[u_close_slot]) begin
+          s_reserve[slot] <= 1'b1;
+          s_evicted[slot] <= s_evicted[u_close_slot];
+        end
+        else begin
+          s_reserve[slot] <= u_alloc_reserve;
+          s_evicted[slot] <= ~u_alloc_victim_valid;
+        end
+      end
+      else begin
+        if (slot_free[slot]) begin
+          s_valid[slot] <= 1'b0;
+        end
+        if (slot_close[slot]) begin
+          s_open[slot] <= 1'b0;
+        end
+        if (fill_here) begin
+          s_returned[slot] <= 1'b1;
+        end
+        s_count[slot] <= s_count[slot] + 8'(spec_here) - 8'(release_here);
+        if (spec_here) begin
+          s_cap_used[slot] <= 1'b1;
+        end
+        if (upgrade_here) begin
+          s_rich[slot] <= 1'b1;
+        end
+        if ((op_install && op_slot == SLOT_W'(slot)) || (u_close && u_close_slot == SLOT_W'(slot))
+            || (fill_here && !fill_install && !rich_now[slot])) begin
+          s_reserve[slot] <= 1'b0;
+        end
+        if ((op_evict || evict_clean) && evict_slot == SLOT_W'(slot)) begin
+          s_evicted[slot] <= 1'b1;
+        end
+      end
+    end
+
+    logic info_clk;
+
+    clock_gate u_info_gate (
+      .clk         (clk),
+      .enable      (alloc_here),
+      .test_enable (test_se),
+      .gated_clk   (info_clk)
+    );
+
+    logic [CLINE_W-1:0] cline_q;
+    logic [BUF_W-1:0]   buf_q;
+    logic               way_q;
+    logic [21:0]        vtag_q;
+
+    always_ff @(posedge clk) begin
+      if (alloc_here || upgrade_here) begin
+        buf_q <= new_buf;
+      end
+    end
+
+    always_ff @(posedge info_clk) begin
+      cline_q <= u_alloc_cline;
+      if (u_close && s_reserve[u_close_slot]) begin
+        way_q  <= s_way[u_close_slot];
+        vtag_q <= s_vtag[u_close_slot];
+      end
+      else begin
+        way_q  <= u_alloc_way;
+        vtag_q <= u_alloc_victim_tag;
+      end
+    end
+
+    assign s_cline[slot] = cline_q;
+    assign s_buf[slot]   = buf_q;
+    assign s_way[slot]   = way_q;
+    assign s_vtag[slot]  = vtag_q;
+
+    // Captured field of the one speculative read of a slot without a buffer
+    logic       capture_clk;
+    logic [3:0] capture_offset;
+
+    assign capture_offset = spec_here ? u_spec_offset : s_cap_offset[slot];
+
+    clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (spec_here | fill_here),
+      .test_enable (test_se),
+      .gated_clk   (capture_clk)
+    );
+
+    logic [3:0]         offset_q;
+    logic [FIELD_W-1:0] field_q;
+
+    always_ff @(posedge capture_clk) begin
+      offset_q <= capture_offset;
+      if (fill_here) begin
+        field_q <= fill_data[32*capture_offset +: 32];
+      end
+    end
+
+    assign s_cap_offset[slot] = offset_q;
+    assign s_cap_field[slot]  = field_q;
+  end
+
+  assign slot_open  = s_valid & s_open;
+  assign slot_event = slot_close | slot_free;
+
+  // Free slots after the allocation in L4 of this cycle
+  assign slot_free_count = 6'($countones(free_now));
+  assign slots_empty     = ~|s_valid;
+
+  // ==========================================================================
+  // Line buffers
+  // ==========================================================================
+  for (genvar index = 0; index < LINE_BUFFERS; index++) begin : g_linebuf
+    logic               take;
+    logic               release_buf;
+    logic [SLOT_W-1:0]  owner;
+    logic               owner_valid;
+
+    assign take = buf_take & new_buf_any & (new_buf == BUF_W'(index));
+
+    always_comb begin
+      owner       = '0;
+      owner_valid = 1'b0;
+      release_buf = 1'b0;
+      for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+        if (s_valid[slot] && s_rich[slot] && s_buf[slot] == BUF_W'(index)) begin
+          owner       = SLOT_W'(slot);
+          owner_valid = 1'b1;
+          release_buf = release_buf | slot_free[slot];
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        b_used[index] <= 1'b0;
+      end
+      else if (take) begin
+        b_used[index] <= 1'b1;
+      end
+      else if (release_buf) begin
+        b_used[index] <= 1'b0;
+      end
+    end
+
+    for (genvar field = 0; field < 16; field++) begin : g_field
+      logic write_here;
+      logic fill_here;
+      logic spec_here;
+      logic load;
+      logic gated_clk;
+
+      logic capture_here;
+
+      assign write_here   = u_swrite & (u_swrite_offset == 4'(field))
+                          & (take ? (u_swrite_slot == buf_take_slot)
+                                  : (owner_valid & (u_swrite_slot == owner)));
+      assign spec_here    = u_spec & (u_spec_offset == 4'(field))
+                          & (take ? (u_spec_slot == buf_take_slot)
+                                  : (owner_valid & (u_spec_slot == owner)));
+      assign capture_here = take & u_upgrade & s_cap_used[u_upgrade_slot]
+                          & (s_cap_offset[u_upgrade_slot] == 4'(field));
+      assign fill_here    = fill_valid & (take ? (fill_slot == buf_take_slot)
+                                               : (owner_valid & (fill_slot == owner) & ~b_written[index][field]));
+      assign load       = write_here | fill_here;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (load),
+        .test_enable (test_se),
+        .gated_clk   (gated_clk)
+      );
+
+      logic [FIELD_W-1:0] field_q;
+
+      always_ff @(posedge gated_clk) begin
+        field_q <= write_here ? u_swrite_field : fill_data[32*field +: 32];
+      end
+
+      assign b_field[index][field] = field_q;
+
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          b_written[index][field] <= 1'b0;
+          b_spec[index][field]    <= 1'b0;
+        end
+        else if (take) begin
+          b_written[index][field] <= write_here;
+          b_spec[index][field]    <= spec_here | capture_here;
+        end
+        else begin
+          if (write_here) begin
+            b_written[index][field] <= 1'b1;
+          end
+          if (spec_here) begin
+            b_spec[index][field] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Slot query from read_return
+  // ==========================================================================
+  logic [BUF_W-1:0] query_buf;
+
+  assign query_buf        = s_buf[slot_query_slot];
+  assign slot_query_field = s_rich[slot_query_slot] ? b_field[query_buf][slot_query_offset]
+                                                    : s_cap_field[slot_query_slot];
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  assert property (@(posedge clk) disable iff (rst) !(slot_query_valid && !s_valid[slot_query_slot]));
+  assert property (@(posedge clk) disable iff (rst) !(fill_valid && !s_valid[fill_slot]));
+  assert property (@(posedge clk) disable iff (rst) !(u_alloc && s_valid[u_alloc_slot]));
+  assert property (@(posedge clk) disable iff (rst) !(look_valid && l1_busy));
+  assert property (@(posedge clk) disable iff (rst) !(l3_look && (&l3_hit)));
+
+endmodule

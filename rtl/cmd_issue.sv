@@ -1,0 +1,312 @@
+// ----------------------------------------------------------------------------
+// cmd_issue.sv : scheduler command queue and output register
+// ----------------------------------------------------------------------------
+module cmd_issue
+  import orlop_pkg::*;
+#(
+  parameter int unsigned CMD_DEPTH  = 12,
+  parameter int unsigned DATA_DEPTH = 4
+)
+(
+  input  logic                clk,
+  input  logic                rst,
+  input  logic                test_se,
+
+  input  logic                fill_valid,
+  input  cmd_t                fill_cmd,
+  input  logic                main_valid,
+  input  cmd_t                main_cmd,
+  input  logic [DATA_W-1:0]   main_data,
+  output logic [4:0]          cmd_free,
+  output logic [2:0]          data_free,
+  output logic [7:0]          reads_held,
+
+  input  logic                wb_valid,
+  input  logic [LINE_W-1:0]   wb_addr,
+  input  logic [DATA_W-1:0]   wb_data,
+  output logic                wb_taken,
+  input  logic                init_valid,
+  input  logic [LINE_W-1:0]   init_addr,
+  output logic                init_taken,
+  output logic                idle,
+
+  output logic                sch_cmd_valid,
+  input  logic                sch_cmd_ready,
+  output logic [1:0]          sch_cmd_op,
+  output logic [LINE_W-1:0]   sch_cmd_addr,
+  output logic [DATA_W-1:0]   sch_cmd_data,
+
+  output logic                rrq_push,
+  output rrq_t                rrq_push_entry,
+  output logic                issued_valid,
+  output logic [ENTRY_W-1:0]  issued_entry
+);
+
+  localparam int unsigned CMD_PTR_W  = $clog2(CMD_DEPTH);
+  localparam int unsigned DATA_PTR_W = $clog2(DATA_DEPTH);
+  localparam logic [DATA_W-1:0] ZERO_CHECK_LINE = {16{ZERO_FIELD}};
+
+  // ==========================================================================
+  // Output register state
+  // ==========================================================================
+  logic                out_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  cmd_t                out_cmd;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [DATA_W-1:0]   out_data;
+  logic                out_free;
+  logic                handshake;
+
+  assign handshake = out_valid & sch_cmd_ready;
+  assign out_free  = ~out_valid | sch_cmd_ready;
+
+  // ==========================================================================
+  // Queue pointers
+  // ==========================================================================
+  cmd_t                cmd_mem  [CMD_DEPTH];
+  logic [DATA_W-1:0]   data_mem [DATA_DEPTH];
+  logic [CMD_PTR_W-1:0]  cmd_head;
+  logic [CMD_PTR_W-1:0]  cmd_tail;
+  logic [CMD_PTR_W:0]    cmd_count;
+  logic [DATA_PTR_W-1:0] data_head;
+  logic [DATA_PTR_W-1:0] data_tail;
+  logic [DATA_PTR_W:0]   data_count;
+
+  function automatic logic [CMD_PTR_W-1:0] cmd_next(input logic [CMD_PTR_W-1:0] pointer);
+    cmd_next = (pointer == CMD_PTR_W'(CMD_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // ==========================================================================
+  // Output source selection
+  // ==========================================================================
+  // Write-backs go first, so a fill READ that follows its own write-back is
+  // never reordered ahead of it; lookup_pipe holds such fills at L1 anyway.
+  logic take_wb;
+  logic take_init;
+  logic take_queue;
+  logic take_fill;
+  logic take_main;
+
+  always_comb begin
+    take_wb    = 1'b0;
+    take_init  = 1'b0;
+    take_queue = 1'b0;
+    take_fill  = 1'b0;
+    take_main  = 1'b0;
+    if (out_free) begin
+      if (wb_valid) begin
+        take_wb = 1'b1;
+      end
+      else if (init_valid) begin
+        take_init = 1'b1;
+      end
+      else if (cmd_count != '0) begin
+        take_queue = 1'b1;
+      end
+      else if (fill_valid) begin
+        take_fill = 1'b1;
+      end
+      else if (main_valid) begin
+        take_main = 1'b1;
+      end
+    end
+  end
+
+  assign wb_taken   = take_wb;
+  assign init_taken = take_init;
+
+  // ==========================================================================
+  // Queue writes
+  // ==========================================================================
+  logic push_fill;
+  logic push_main;
+  logic push_data;
+  logic pop_cmd;
+  logic pop_data;
+
+  assign push_fill = fill_valid & ~take_fill;
+  assign push_main = main_valid & ~take_main;
+  assign push_data = push_main & main_cmd.has_data;
+  assign pop_cmd   = take_queue;
+  assign pop_data  = take_queue & cmd_mem[cmd_head].has_data;
+
+  logic [CMD_PTR_W-1:0] main_slot;
+
+  assign main_slot = push_fill ? cmd_next(cmd_tail) : cmd_tail;
+
+  for (genvar index = 0; index < CMD_DEPTH; index++) begin : g_cmd
+    logic load_fill;
+    logic load_main;
+    logic gated_clk;
+
+    assign load_fill = push_fill & (cmd_tail == CMD_PTR_W'(index));
+    assign load_main = push_main & (main_slot == CMD_PTR_W'(index));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_fill | load_main),
+      .test_enable (test_se),
+      .gated_clk   (gated_clk)
+    );
+
+    cmd_t stored_q;
+
+    always_ff @(posedge gated_clk) begin
+      stored_q <= load_fill ? fill_cmd : main_cmd;
+    end
+
+    assign cmd_mem[index] = stored_q;
+  end
+
+  for (genvar index = 0; index < DATA_DEPTH; index++) begin : g_data
+    logic gated_clk;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_data & (data_tail == DATA_PTR_W'(index))),
+      .test_enable (test_se),
+      .gated_clk   (gated_clk)
+    );
+
+    logic [DATA_W-1:0] stored_q;
+
+    always_ff @(posedge gated_clk) begin
+      stored_q <= main_data;
+    end
+
+    assign data_mem[index] = stored_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_head   <= '0;
+      cmd_tail   <= '0;
+      cmd_count  <= '0;
+      data_head  <= '0;
+      data_tail  <= '0;
+      data_count <= '0;
+    end
+    else begin
+      if (pop_cmd) begin
+        cmd_head <= cmd_next(cmd_head);
+      end
+      case ({push_fill, push_main})
+        2'b11:   cmd_tail <= cmd_next(cmd_next(cmd_tail));
+        2'b10:   cmd_tail <= cmd_next(cmd_tail);
+        2'b01:   cmd_tail <= cmd_next(cmd_tail);
+        default: cmd_tail <= cmd_tail;
+      endcase
+      cmd_count <= cmd_count + (CMD_PTR_W + 1)'(push_fill) + (CMD_PTR_W + 1)'(push_main)
+                 - (CMD_PTR_W + 1)'(pop_cmd);
+      if (pop_data) begin
+        data_head <= data_head + 1'b1;
+      end
+      if (push_data) begin
+        data_tail <= data_tail + 1'b1;
+      end
+      data_count <= data_count + (DATA_PTR_W + 1)'(push_data) - (DATA_PTR_W + 1)'(pop_data);
+    end
+  end
+
+  assign cmd_free  = 5'(CMD_DEPTH) - 5'(cmd_count);
+  assign data_free = 3'(DATA_DEPTH) - 3'(data_count);
+  assign idle      = (cmd_count == '0) & ~out_valid;
+
+  // ==========================================================================
+  // Output register
+  // ==========================================================================
+  cmd_t              next_cmd;
+  logic [DATA_W-1:0] next_data;
+  logic              load_out;
+
+  always_comb begin
+    next_cmd  = '0;
+    next_data = main_data;
+    if (take_wb) begin
+      next_cmd.op   = OP_WRITE;
+      next_cmd.addr = wb_addr;
+      next_data     = wb_data;
+    end
+    else if (take_init) begin
+      next_cmd.op   = OP_WRITE;
+      next_cmd.addr = init_addr;
+      next_data     = ZERO_CHECK_LINE;
+    end
+    else if (take_queue) begin
+      next_cmd  = cmd_mem[cmd_head];
+      next_data = data_mem[data_head];
+    end
+    else if (take_fill) begin
+      next_cmd = fill_cmd;
+    end
+    else begin
+      next_cmd = main_cmd;
+    end
+  end
+
+  assign load_out = take_wb | take_init | take_queue | take_fill | take_main;
+
+  logic out_gated_clk;
+
+  clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (load_out),
+    .test_enable (test_se),
+    .gated_clk   (out_gated_clk)
+  );
+
+  always_ff @(posedge out_gated_clk) begin
+    out_cmd  <= next_cmd;
+    out_data <= next_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      out_valid <= 1'b0;
+    end
+    else if (out_free) begin
+      out_valid <= load_out;
+    end
+  end
+
+  // ==========================================================================
+  // Read count held in the queue and the output register
+  // ==========================================================================
+  logic read_in_fill;
+  logic read_in_main;
+  logic read_out;
+
+  assign read_in_fill = fill_valid & (fill_cmd.op == OP_READ);
+  assign read_in_main = main_valid & (main_cmd.op == OP_READ);
+  assign read_out     = handshake & (out_cmd.op == OP_READ);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      reads_held <= '0;
+    end
+    else begin
+      reads_held <= reads_held + 8'(read_in_fill) + 8'(read_in_main) - 8'(read_out);
+    end
+  end
+
+  // ==========================================================================
+  // Scheduler port and issue reports
+  // ==========================================================================
+  assign sch_cmd_valid  = out_valid;
+  assign sch_cmd_op     = out_cmd.op;
+  assign sch_cmd_addr   = out_cmd.addr;
+  assign sch_cmd_data   = out_data;
+
+  assign rrq_push       = read_out;
+  assign rrq_push_entry = out_cmd.rrq;
+  assign issued_valid   = handshake & out_cmd.has_entry & (out_cmd.op != OP_READ);
+  assign issued_entry   = out_cmd.entry;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  assert property (@(posedge clk) disable iff (rst) cmd_count <= (CMD_PTR_W + 1)'(CMD_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) data_count <= (DATA_PTR_W + 1)'(DATA_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) !(pop_cmd && (cmd_count == '0)));
+
+endmodule

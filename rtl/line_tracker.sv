@@ -1,0 +1,610 @@
+// ----------------------------------------------------------------------------
+// line_tracker.sv : write ordering, RMW groups and B completion
+// ----------------------------------------------------------------------------
+module line_tracker
+  import orlop_pkg::*;
+#(
+  parameter int unsigned TRACKER_ENTRIES = 32
+)
+(
+  input  logic                     clk,
+  input  logic                     rst,
+  input  logic                     test_se,
+
+  output logic                     entry_free_valid,
+  output logic [ENTRY_W-1:0]       entry_free,
+  input  logic                     alloc_valid,
+  input  logic [LINE_W-1:0]        alloc_line,
+  input  logic [BQ_IDX_W-1:0]      alloc_bidx,
+
+  input  logic [LINE_W-1:0]        l2_line,
+  input  logic [ENTRY_W-1:0]       l3_entry,
+  output logic                     t_tail_valid,
+  output logic [ENTRY_W-1:0]       t_tail_entry,
+  output logic                     t_tail_open,
+  output logic                     t_oldrow_busy,
+
+  input  logic                     t_update,
+  input  logic [2:0]               t_action,
+  input  logic [ENTRY_W-1:0]       t_entry,
+  input  logic [ENTRY_W-1:0]       t_link,
+  input  logic                     t_tail,
+  input  logic [SLOT_W-1:0]        t_wait_slot,
+  input  resp_t                    t_resp,
+
+  input  logic [2:0]               stage_write,
+  input  logic [2:0][LINE_W-1:0]   stage_line,
+
+  input  logic                     old_valid,
+  input  logic [ENTRY_W-1:0]       old_entry,
+  input  logic                     old_ue,
+  input  logic                     old_poison,
+
+  output logic                     old_fast,
+  output logic                     read_valid,
+  output logic [5:0]               read_row,
+  output logic                     read_first,
+  output logic                     read_old,
+  output logic                     read_last,
+  input  logic                     read_grant,
+  input  logic                     acc_valid,
+
+  output logic                     trk_valid,
+  output logic [ENTRY_W-1:0]       trk_entry,
+  output logic [LINE_W-1:0]        trk_line,
+  output logic                     trk_group,
+  output logic                     trk_old_ue,
+  output logic                     trk_old_poison,
+  input  logic                     trk_taken,
+
+  input  logic                     issued_valid,
+  input  logic [ENTRY_W-1:0]       issued_entry,
+
+  input  logic                     done0_busy,
+  output logic [1:0]               done_valid,
+  output logic [1:0][BQ_IDX_W-1:0] done_idx,
+  output resp_t [1:0]              done_resp,
+
+  input  logic [FILL_SLOTS-1:0]    slot_open,
+  input  logic [FILL_SLOTS-1:0]    slot_event,
+
+  output logic                     empty
+);
+
+  localparam int unsigned E        = TRACKER_ENTRIES;
+  localparam int unsigned IDX_W    = $clog2(TRACKER_ENTRIES);
+  localparam int unsigned OLD_ROWS = 64 - TRACKER_ENTRIES;
+
+  // Actions from the decision stage
+  localparam logic [2:0] T_FREE       = 3'd0;
+  localparam logic [2:0] T_ISSUE      = 3'd1;
+  localparam logic [2:0] T_HEAD       = 3'd2;
+  localparam logic [2:0] T_JOIN       = 3'd3;
+  localparam logic [2:0] T_WAIT_CHAIN = 3'd4;
+  localparam logic [2:0] T_WAIT_SLOT  = 3'd5;
+  localparam logic [2:0] T_WAIT_ROW   = 3'd6;
+
+  typedef enum logic [3:0] {
+    S_FREE,
+    S_PIPE,
+    S_ISSUED,
+    S_RMW,
+    S_READY,
+    S_MERGE,
+    S_MEMBER,
+    S_WAIT,
+    S_MARK
+  } entry_state_t;
+
+  typedef enum logic [1:0] {
+    W_CHAIN,
+    W_SLOT,
+    W_ROW
+  } wait_kind_t;
+
+  entry_state_t [E-1:0]              state;
+  logic [E-1:0][LINE_W-1:0]          line;
+  logic [E-1:0][BQ_IDX_W-1:0]        bidx;
+  logic [E-1:0]                      tail;
+  logic [E-1:0]                      group;
+  logic [E-1:0][ENTRY_W-1:0]         head;
+  logic [E-1:0][ENTRY_W-1:0]         next;
+  logic [E-1:0]                      has_next;
+  logic [E-1:0][ENTRY_W-1:0]         last;
+  logic [E-1:0][ENTRY_W-1:0]         pred;
+  wait_kind_t [E-1:0]                wait_kind;
+  logic [E-1:0][SLOT_W-1:0]          wait_slot;
+  logic [E-1:0]                      ready;
+  logic [E-1:0]                      ue;
+  logic [E-1:0]                      poison;
+  resp_t [E-1:0]                     resp;
+
+  function automatic logic [5:0] old_row(input logic [ENTRY_W-1:0] entry);
+    old_row = 6'(E) + 6'(entry % ENTRY_W'(OLD_ROWS));
+  endfunction
+
+  // ==========================================================================
+  // Free entry
+  // ==========================================================================
+  always_comb begin
+    entry_free_valid = 1'b0;
+    entry_free       = '0;
+    for (int index = E - 1; index >= 0; index--) begin
+      if (state[index] == S_FREE) begin
+        entry_free_valid = 1'b1;
+        entry_free       = ENTRY_W'(index);
+      end
+    end
+  end
+
+  always_comb begin
+    empty = 1'b1;
+    for (int unsigned index = 0; index < E; index++) begin
+      empty = empty & (state[index] == S_FREE);
+    end
+  end
+
+  // ==========================================================================
+  // Line CAM: compare at L2, qualify with live state at L3
+  // ==========================================================================
+  logic [E-1:0] equal_q;
+
+  always_ff @(posedge clk) begin
+    for (int unsigned index = 0; index < E; index++) begin
+      equal_q[index] <= (line[index] == l2_line);
+    end
+  end
+
+  function automatic logic live(input entry_state_t value);
+    live = (value == S_RMW) | (value == S_READY) | (value == S_MERGE) | (value == S_WAIT);
+  endfunction
+
+  always_comb begin
+    t_tail_valid = 1'b0;
+    t_tail_entry = '0;
+    t_tail_open  = 1'b0;
+    for (int unsigned index = 0; index < E; index++) begin
+      if (equal_q[index] && tail[index] && live(state[index])) begin
+        t_tail_valid = 1'b1;
+        t_tail_entry = ENTRY_W'(index);
+        t_tail_open  = (state[index] == S_RMW) | (state[index] == S_READY);
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Old data rows
+  // ==========================================================================
+  // Rows E to 63 hold old data. With more than 32 entries two heads can map
+  // to one row, and the later one waits until the row is free.
+  logic [E-1:0] row_busy;
+
+  if (E <= 32) begin : g_rows_private
+    assign row_busy = '0;
+  end
+  else begin : g_rows_shared
+    always_comb begin
+      for (int unsigned index = 0; index < E; index++) begin
+        row_busy[index] = 1'b0;
+        for (int unsigned other = 0; other < E; other++) begin
+          if (other != index && (other % OLD_ROWS) == (index % OLD_ROWS)
+              && group[other] && state[other] != S_FREE && state[other] != S_PIPE
+              && state[other] != S_ISSUED && state[other] != S_MARK && state[other] != S_MEMBER) begin
+            row_busy[index] = 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  assign t_oldrow_busy = row_busy[l3_entry[IDX_W-1:0]];
+
+  // ==========================================================================
+  // Merge sequencer
+  // ==========================================================================
+  logic [E-1:0] complete_need;
+  logic [E-1:0] replay_need;
+
+  always_comb begin
+    for (int unsigned index = 0; index < E; index++) begin
+      complete_need[index] = (state[index] == S_READY);
+      replay_need[index]   = (state[index] == S_WAIT) & ready[index];
+    end
+  end
+
+  logic               complete_any;
+  logic               replay_any;
+  logic [ENTRY_W-1:0] complete_pick;
+  logic [ENTRY_W-1:0] replay_pick;
+
+  // Round-robin from the entry after the last one picked, so that no head
+  // waits behind a stream of newer ones
+  logic [ENTRY_W-1:0] complete_from;
+  logic [ENTRY_W-1:0] replay_from;
+
+  always_comb begin
+    complete_any   = |complete_need;
+    replay_any     = |replay_need;
+    complete_pick  = '0;
+    replay_pick    = '0;
+    for (int index = E - 1; index >= 0; index--) begin
+      if (complete_need[index]) begin
+        complete_pick = ENTRY_W'(index);
+      end
+      if (replay_need[index]) begin
+        replay_pick = ENTRY_W'(index);
+      end
+    end
+    for (int index = E - 1; index >= 0; index--) begin
+      if (complete_need[index] && ENTRY_W'(index) >= complete_from) begin
+        complete_pick = ENTRY_W'(index);
+      end
+      if (replay_need[index] && ENTRY_W'(index) >= replay_from) begin
+        replay_pick = ENTRY_W'(index);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete_from <= '0;
+      replay_from   <= '0;
+    end
+    else if (seq_start) begin
+      if (start_complete) begin
+        complete_from <= complete_pick + 1'b1;
+      end
+      else begin
+        replay_from <= replay_pick + 1'b1;
+      end
+    end
+  end
+
+  // A head is closed to new members when its merge starts. No write of the
+  // line may then be between L2 and L4, or it could still join after the
+  // rows have been read.
+  logic complete_guard;
+
+  always_comb begin
+    complete_guard = 1'b1;
+    for (int unsigned stage = 0; stage < 3; stage++) begin
+      if (stage_write[stage] && stage_line[stage] == line[complete_pick[IDX_W-1:0]]) begin
+        complete_guard = 1'b0;
+      end
+    end
+  end
+
+  logic               seq_busy;
+  logic               seq_old;
+  logic [ENTRY_W-1:0] seq_entry;
+  logic [ENTRY_W-1:0] seq_current;
+  logic               request_pending;
+  logic               seq_start;
+  logic               start_complete;
+  logic [ENTRY_W-1:0] start_entry;
+
+  // Old data also goes straight into a free accumulator, and the merge then
+  // starts at the head row
+  logic fast_guard;
+
+  always_comb begin
+    fast_guard = 1'b1;
+    for (int unsigned stage = 0; stage < 3; stage++) begin
+      if (stage_write[stage] && stage_line[stage] == line[old_entry[IDX_W-1:0]]) begin
+        fast_guard = 1'b0;
+      end
+    end
+  end
+
+  assign old_fast = old_valid & (state[old_entry[IDX_W-1:0]] == S_RMW)
+                  & ~seq_busy & (~request_pending | trk_taken) & fast_guard;
+
+  assign seq_start      = ~seq_busy & (~request_pending | trk_taken) & ~old_fast
+                        & ((complete_any & complete_guard) | replay_any);
+  assign start_complete = complete_any & complete_guard;
+  assign start_entry    = start_complete ? complete_pick : replay_pick;
+
+  // A sequence issues its first read in the cycle it starts
+  logic               cur_busy;
+  logic               cur_old;
+  logic [ENTRY_W-1:0] cur_entry;
+  logic [ENTRY_W-1:0] cur_current;
+
+  always_comb begin
+    cur_busy    = seq_busy;
+    cur_old     = seq_old;
+    cur_entry   = seq_entry;
+    cur_current = seq_current;
+    if (seq_start) begin
+      cur_busy    = 1'b1;
+      cur_old     = group[start_entry[IDX_W-1:0]];
+      cur_entry   = start_entry;
+      cur_current = start_entry;
+    end
+  end
+
+  assign read_valid = cur_busy;
+  assign read_row   = cur_old ? old_row(cur_entry) : 6'(cur_current);
+  assign read_first = cur_old | (~group[cur_entry[IDX_W-1:0]] & (cur_current == cur_entry));
+  assign read_old   = cur_old;
+  assign read_last  = ~cur_old & (~group[cur_entry[IDX_W-1:0]] | ~has_next[cur_current[IDX_W-1:0]]);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      seq_busy        <= 1'b0;
+      seq_old         <= 1'b0;
+      seq_entry       <= '0;
+      seq_current     <= '0;
+      request_pending <= 1'b0;
+    end
+    else begin
+      if (old_fast) begin
+        seq_busy    <= 1'b1;
+        seq_old     <= 1'b0;
+        seq_entry   <= old_entry;
+        seq_current <= old_entry;
+      end
+      else if (cur_busy) begin
+        seq_entry   <= cur_entry;
+        seq_busy    <= 1'b1;
+        seq_old     <= cur_old;
+        seq_current <= cur_current;
+        if (read_grant) begin
+          if (cur_old) begin
+            seq_old <= 1'b0;
+          end
+          else if (read_last) begin
+            seq_busy <= 1'b0;
+          end
+          else begin
+            seq_current <= next[cur_current[IDX_W-1:0]];
+          end
+        end
+      end
+
+      if (read_valid && read_grant && read_last) begin
+        request_pending <= 1'b1;
+      end
+      else if (trk_taken) begin
+        request_pending <= 1'b0;
+      end
+    end
+  end
+
+  assign trk_valid      = request_pending & acc_valid;
+  assign trk_entry      = seq_entry;
+  assign trk_line       = line[seq_entry[IDX_W-1:0]];
+  assign trk_group      = group[seq_entry[IDX_W-1:0]];
+  assign trk_old_ue     = ue[seq_entry[IDX_W-1:0]];
+  assign trk_old_poison = poison[seq_entry[IDX_W-1:0]];
+
+  // ==========================================================================
+  // B completion: two marks per cycle, port 0 only when the pipe leaves it
+  // ==========================================================================
+  logic [E-1:0]       mark;
+  logic               mark_low_any;
+  logic               mark_high_any;
+  logic [ENTRY_W-1:0] mark_low;
+  logic [ENTRY_W-1:0] mark_high;
+
+  always_comb begin
+    for (int unsigned index = 0; index < E; index++) begin
+      mark[index] = (state[index] == S_MARK);
+    end
+    mark_low_any  = |mark;
+    mark_low      = '0;
+    mark_high     = '0;
+    for (int index = E - 1; index >= 0; index--) begin
+      if (mark[index]) begin
+        mark_low = ENTRY_W'(index);
+      end
+    end
+    for (int unsigned index = 0; index < E; index++) begin
+      if (mark[index]) begin
+        mark_high = ENTRY_W'(index);
+      end
+    end
+    mark_high_any = mark_low_any & (mark_high != mark_low) & ~done0_busy;
+  end
+
+  assign done_valid   = {mark_low_any, mark_high_any};
+  assign done_idx[1]  = bidx[mark_low[IDX_W-1:0]];
+  assign done_resp[1] = resp[mark_low[IDX_W-1:0]];
+  assign done_idx[0]  = bidx[mark_high[IDX_W-1:0]];
+  assign done_resp[0] = resp[mark_high[IDX_W-1:0]];
+
+  // ==========================================================================
+  // Entry updates
+  // ==========================================================================
+  for (genvar index = 0; index < E; index++) begin : g_entry
+    logic update_here;
+    logic join_target;
+    logic chain_wake;
+    logic slot_wake;
+
+    assign update_here = t_update & (t_entry == ENTRY_W'(index));
+    assign join_target = t_update & (t_action == T_JOIN) & (last[t_link[IDX_W-1:0]] == ENTRY_W'(index))
+                       & (state[t_link[IDX_W-1:0]] != S_FREE);
+    assign chain_wake  = t_update & (t_action == T_ISSUE) & (pred[index] == t_entry);
+    assign slot_wake   = slot_event[wait_slot[index]] | ~slot_open[wait_slot[index]];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        state[index]    <= S_FREE;
+        tail[index]     <= 1'b0;
+        group[index]    <= 1'b0;
+        has_next[index] <= 1'b0;
+        ready[index]    <= 1'b0;
+        ue[index]       <= 1'b0;
+        poison[index]   <= 1'b0;
+        resp[index]     <= RESP_OKAY;
+      end
+      else begin
+        // Allocation at L1
+        if (alloc_valid && entry_free == ENTRY_W'(index)) begin
+          state[index]    <= S_PIPE;
+          tail[index]     <= 1'b0;
+          group[index]    <= 1'b0;
+          has_next[index] <= 1'b0;
+          ready[index]    <= 1'b0;
+          ue[index]       <= 1'b0;
+          poison[index]   <= 1'b0;
+          resp[index]     <= RESP_OKAY;
+        end
+
+        // Decision at L4
+        if (update_here) begin
+          ready[index] <= 1'b0;
+          case (t_action)
+            T_FREE: begin
+              state[index] <= S_FREE;
+              tail[index]  <= 1'b0;
+            end
+            T_ISSUE: begin
+              state[index] <= S_ISSUED;
+              tail[index]  <= 1'b0;
+              resp[index]  <= t_resp;
+            end
+            T_HEAD: begin
+              state[index]    <= S_RMW;
+              group[index]    <= 1'b1;
+              if (t_tail) begin
+                tail[index] <= 1'b1;
+              end
+              has_next[index] <= 1'b0;
+            end
+            T_JOIN: begin
+              state[index]    <= S_MEMBER;
+              has_next[index] <= 1'b0;
+            end
+            T_WAIT_CHAIN: begin
+              state[index] <= S_WAIT;
+              tail[index]  <= 1'b1;
+              ready[index] <= ~live(state[t_link[IDX_W-1:0]]);
+            end
+            T_WAIT_SLOT: begin
+              state[index] <= S_WAIT;
+              if (t_tail) begin
+                tail[index] <= 1'b1;
+              end
+              ready[index] <= ~slot_open[t_wait_slot] | slot_event[t_wait_slot];
+            end
+            default: begin
+              state[index] <= S_WAIT;
+              if (t_tail) begin
+                tail[index] <= 1'b1;
+              end
+            end
+          endcase
+        end
+
+        // Older tail replaced by a chained entry
+        if (t_update && t_action == T_WAIT_CHAIN && t_link == ENTRY_W'(index)) begin
+          tail[index] <= 1'b0;
+        end
+
+        // Member list append
+        if (join_target) begin
+          has_next[index] <= 1'b1;
+        end
+
+        // Old data written into the old row, or merged at once
+        if (old_valid && old_entry == ENTRY_W'(index) && state[index] == S_RMW) begin
+          state[index]  <= old_fast ? S_MERGE : S_READY;
+          ue[index]     <= old_ue;
+          poison[index] <= old_poison;
+        end
+
+        // Merge or replay started
+        if (seq_start && start_entry == ENTRY_W'(index)) begin
+          state[index] <= S_MERGE;
+        end
+
+        // Wake-up of waiting entries
+        if (state[index] == S_WAIT && !update_here) begin
+          case (wait_kind[index])
+            W_CHAIN: if (chain_wake) ready[index] <= 1'b1;
+            W_SLOT:  if (slot_wake) ready[index] <= 1'b1;
+            default: if (!row_busy[index]) ready[index] <= 1'b1;
+          endcase
+        end
+
+        // Command handshake: the entry and its members are completed
+        if (issued_valid && state[index] == S_ISSUED && issued_entry == ENTRY_W'(index)) begin
+          state[index] <= S_MARK;
+        end
+        if (issued_valid && state[index] == S_MEMBER && head[index] == issued_entry) begin
+          state[index] <= S_MARK;
+          resp[index]  <= resp[issued_entry[IDX_W-1:0]];
+        end
+
+        // Response marked done
+        if ((done_valid[1] && mark_low == ENTRY_W'(index)) || (done_valid[0] && mark_high == ENTRY_W'(index))) begin
+          state[index] <= S_FREE;
+        end
+      end
+    end
+
+    logic                alloc_here;
+    logic                alloc_clk;
+    logic [LINE_W-1:0]   line_q;
+    logic [BQ_IDX_W-1:0] bidx_q;
+
+    assign alloc_here = alloc_valid & (entry_free == ENTRY_W'(index));
+
+    clock_gate u_alloc_gate (
+      .clk         (clk),
+      .enable      (alloc_here),
+      .test_enable (test_se),
+      .gated_clk   (alloc_clk)
+    );
+
+    always_ff @(posedge alloc_clk) begin
+      line_q <= alloc_line;
+      bidx_q <= alloc_bidx;
+    end
+
+    assign line[index] = line_q;
+    assign bidx[index] = bidx_q;
+
+    always_ff @(posedge clk) begin
+      if (alloc_here) begin
+        last[index] <= ENTRY_W'(index);
+      end
+      if (update_here) begin
+        case (t_action)
+          T_HEAD:       last[index] <= ENTRY_W'(index);
+          T_JOIN:       head[index] <= t_link;
+          T_WAIT_CHAIN: begin
+            pred[index]      <= t_link;
+            wait_kind[index] <= W_CHAIN;
+          end
+          T_WAIT_SLOT: begin
+            wait_slot[index] <= t_wait_slot;
+            wait_kind[index] <= W_SLOT;
+          end
+          T_WAIT_ROW:   wait_kind[index] <= W_ROW;
+          default: ;
+        endcase
+      end
+      if (join_target) begin
+        next[index] <= t_entry;
+      end
+      if (t_update && t_action == T_JOIN && t_link == ENTRY_W'(index)) begin
+        last[index] <= t_entry;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  assert property (@(posedge clk) disable iff (rst) !(alloc_valid && !entry_free_valid));
+  assert property (@(posedge clk) disable iff (rst)
+                   !(old_valid && state[old_entry[IDX_W-1:0]] != S_RMW));
+  assert property (@(posedge clk) disable iff (rst)
+                   !(issued_valid && state[issued_entry[IDX_W-1:0]] != S_ISSUED));
+  assert property (@(posedge clk) disable iff (rst)
+                   !(t_update && t_action == T_JOIN && !(state[t_link[IDX_W-1:0]] == S_RMW || state[t_link[IDX_W-1:0]] == S_READY)));
+
+endmodule

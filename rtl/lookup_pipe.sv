@@ -1,0 +1,841 @@
+// ----------------------------------------------------------------------------
+// lookup_pipe.sv : request ordering, check lookup and issue decision
+// ----------------------------------------------------------------------------
+module lookup_pipe
+  import orlop_pkg::*;
+(
+  input  logic                 clk,
+  input  logic                 rst,
+  input  logic                 test_se,
+
+  // ==========================================================================
+  // Request sources
+  // ==========================================================================
+  input  logic                 wreq_valid,
+  output logic                 wreq_ready,
+  input  wreq_t                wreq,
+  input  logic                 rreq_valid,
+  output logic                 rreq_ready,
+  input  rreq_t                rreq,
+
+  input  logic                 trk_valid,
+  input  logic [ENTRY_W-1:0]   trk_entry,
+  input  logic [LINE_W-1:0]    trk_line,
+  input  logic                 trk_group,
+  input  logic                 trk_old_ue,
+  input  logic                 trk_old_poison,
+  input  logic [DATA_W-1:0]    trk_data,
+  input  logic [STRB_W-1:0]    trk_strb,
+  output logic                 trk_taken,
+
+  // ==========================================================================
+  // Admission inputs
+  // ==========================================================================
+  input  logic                 maint_hold,
+  input  logic                 cache_l1_busy,
+  input  logic [3:0]           bank_full,
+  input  logic                 wb_hold_valid,
+  input  logic [CLINE_W-1:0]   wb_hold_cline,
+  input  logic                 evict_hold_valid,
+  input  logic [CLINE_W-1:0]   evict_hold_cline,
+  input  logic [5:0]           slot_free_count,
+  input  logic [4:0]           cmd_free,
+  input  logic [2:0]           data_free,
+  input  logic [7:0]           reads_held,
+  input  logic [7:0]           rrq_free,
+  input  logic [7:0]           rq_free,
+  input  logic                 entry_free_valid,
+  input  logic [ENTRY_W-1:0]   entry_free,
+  input  logic                 merge_port_busy,
+
+  // ==========================================================================
+  // L1 outputs
+  // ==========================================================================
+  output logic                 look_valid,
+  output logic [LINE_W-1:0]    look_line,
+  output logic                 alloc_valid,
+  output logic [LINE_W-1:0]    alloc_line,
+  output logic [BQ_IDX_W-1:0]  alloc_bidx,
+  output logic                 pre_valid,
+  output logic [ENTRY_W-1:0]   pre_entry,
+  output logic [DATA_W-1:0]    pre_data,
+  output logic [STRB_W-1:0]    pre_strb,
+
+  // ==========================================================================
+  // Stage lines for hazard checks
+  // ==========================================================================
+  output logic [2:0]           stage_look,
+  output logic [2:0]           stage_write,
+  output logic [2:0][LINE_W-1:0] stage_line,
+
+  // ==========================================================================
+  // Write path
+  // ==========================================================================
+  output logic                 wp_valid,
+  output logic [DATA_W-1:0]    wp_data,
+  output logic [STRB_W-1:0]    wp_strb,
+  input  logic                 wp_line_zero,
+  input  logic                 wp_strb_full,
+  input  logic                 wp_strb_none,
+  input  logic [2*CHECK_W-1:0] wp_check,
+
+  // ==========================================================================
+  // L3 view of the check cache and tracker
+  // ==========================================================================
+  output logic [LINE_W-1:0]    l2_line_out,
+  output logic [ENTRY_W-1:0]   l3_entry_out,
+  input  logic                 c_hit,
+  input  logic [FIELD_W-1:0]   c_field,
+  input  logic                 c_slot_match,
+  input  logic [SLOT_W-1:0]    c_slot,
+  input  logic                 c_slot_rich,
+  input  logic                 c_slot_known,
+  input  logic [FIELD_W-1:0]   c_slot_field,
+  input  logic                 c_slot_spec,
+  input  logic                 c_slot_capture_free,
+  input  logic                 c_slot_reserved,
+  input  logic [SLOT_W-1:0]    c_free_slot,
+  input  logic                 c_buffer_free,
+  input  logic                 c_reserve_ok,
+  input  logic                 c_reserve_way,
+  input  logic                 c_victim_valid,
+  input  logic [21:0]          c_victim_tag,
+  output logic [FIELD_W-1:0]   l3_field_new,
+
+  input  logic                 t_tail_valid,
+  input  logic [ENTRY_W-1:0]   t_tail_entry,
+  input  logic                 t_tail_open,
+  input  logic                 t_oldrow_busy,
+
+  // ==========================================================================
+  // L4 actions
+  // ==========================================================================
+  input  logic [LINE_W-1:0]    carve_base,
+  output logic                 cmd_fill_valid,
+  output cmd_t                 cmd_fill,
+  output logic                 cmd_main_valid,
+  output cmd_t                 cmd_main,
+  output logic [DATA_W-1:0]    cmd_data,
+
+  output logic                 rq_push,
+  output rq_push_t             rq_push_entry,
+
+  output logic                 done_valid,
+  output logic [BQ_IDX_W-1:0]  done_idx,
+  output resp_t                done_resp,
+
+  output logic                 pkt_valid,
+  output logic [DATA_W-1:0]    pkt_data,
+  input  resp_t                pkt_resp,
+
+  output logic                 u_row_push,
+  output logic                 u_alloc,
+  output logic [SLOT_W-1:0]    u_alloc_slot,
+  output logic [CLINE_W-1:0]   u_alloc_cline,
+  output logic                 u_alloc_rich,
+  output logic                 u_alloc_reserve,
+  output logic                 u_alloc_way,
+  output logic                 u_alloc_victim_valid,
+  output logic [21:0]          u_alloc_victim_tag,
+  output logic                 u_close,
+  output logic [SLOT_W-1:0]    u_close_slot,
+  output logic                 u_upgrade,
+  output logic [SLOT_W-1:0]    u_upgrade_slot,
+  output logic                 u_spec,
+  output logic [SLOT_W-1:0]    u_spec_slot,
+  output logic [3:0]           u_spec_offset,
+  output logic                 u_swrite,
+  output logic [SLOT_W-1:0]    u_swrite_slot,
+  output logic [3:0]           u_swrite_offset,
+  output logic [FIELD_W-1:0]   u_swrite_field,
+
+  output logic                 t_update,
+  output logic [2:0]           t_action,
+  output logic [ENTRY_W-1:0]   t_entry,
+  output logic [ENTRY_W-1:0]   t_link,
+  output logic                 t_tail,
+  output logic [SLOT_W-1:0]    t_wait_slot,
+  output resp_t                t_resp
+);
+
+  // Tracker actions
+  localparam logic [2:0] T_ISSUE      = 3'd1;
+  localparam logic [2:0] T_HEAD       = 3'd2;
+  localparam logic [2:0] T_JOIN       = 3'd3;
+  localparam logic [2:0] T_WAIT_CHAIN = 3'd4;
+  localparam logic [2:0] T_WAIT_SLOT  = 3'd5;
+  localparam logic [2:0] T_WAIT_ROW   = 3'd6;
+
+  // Request sources
+  localparam logic [1:0] SRC_READ  = 2'd0;
+  localparam logic [1:0] SRC_WRITE = 2'd1;
+  localparam logic [1:0] SRC_TRK   = 2'd2;
+
+  typedef struct packed {
+    logic                 valid;
+    logic [1:0]           src;
+    req_kind_t            kind;
+    resp_t                resp;
+    logic [ID_W-1:0]      id;
+    logic [LEN_W-1:0]     len;
+    logic [LINE_W-1:0]    line;
+    logic [BQ_IDX_W-1:0]  bidx;
+    logic [ENTRY_W-1:0]   entry;
+    logic                 group;
+    logic                 poison;
+  } stage_t;
+
+  typedef struct packed {
+    logic                 valid;
+    logic [LINE_W-1:0]    line;
+    logic                 is_write;
+    logic                 rq_push;
+    rq_push_t             rq_entry;
+    logic                 done;
+    logic                 done_pkt;
+    logic [BQ_IDX_W-1:0]  done_idx;
+    resp_t                done_resp;
+    logic                 pkt;
+    logic                 fill;
+    logic                 main;
+    sch_op_t              main_op;
+    rrq_t                 main_rrq;
+    logic                 main_has_data;
+    logic                 main_has_entry;
+    logic                 row_push;
+    logic                 alloc;
+    logic [SLOT_W-1:0]    alloc_slot;
+    logic                 alloc_rich;
+    logic                 alloc_reserve;
+    logic                 alloc_way;
+    logic                 alloc_victim_valid;
+    logic [21:0]          alloc_victim_tag;
+    logic                 close;
+    logic [SLOT_W-1:0]    close_slot;
+    logic                 upgrade;
+    logic                 spec;
+    logic [SLOT_W-1:0]    spec_slot;
+    logic                 swrite;
+    logic [SLOT_W-1:0]    swrite_slot;
+    logic [FIELD_W-1:0]   field_new;
+    logic                 t_update;
+    logic [2:0]           t_action;
+    logic [ENTRY_W-1:0]   t_entry;
+    logic [ENTRY_W-1:0]   t_link;
+    logic [SLOT_W-1:0]    t_wait_slot;
+    resp_t                t_resp;
+    logic                 tail_set;
+    logic [ENTRY_W-1:0]   tail_entry;
+    logic                 tail_open;
+    logic                 tail_clear;
+  } decision_t;
+
+  stage_t            l2;
+  stage_t            l3;
+  decision_t         decision_q;
+  logic              l5_packet;
+  logic [DATA_W-1:0] l2_data;
+  logic [DATA_W-1:0] l3_data;
+  logic [DATA_W-1:0] l4_data;
+  logic [STRB_W-1:0] l2_strb;
+
+  // ==========================================================================
+  // L1 admission
+  // ==========================================================================
+  // The stages after L1 never stall, so every resource that L2 to L4 may
+  // still claim is reserved here. Each operation may queue two commands.
+  logic [2:0] inflight;
+  logic [2:0] inflight_reads;
+  logic [2:0] inflight_writes;
+  logic       packet_hold;
+
+  assign inflight        = 3'(l2.valid) + 3'(l3.valid) + 3'(decision_q.valid);
+  assign inflight_reads  = 3'(l2.valid & (l2.src == SRC_READ))
+                         + 3'(l3.valid & (l3.src == SRC_READ))
+                         + 3'(decision_q.valid && !decision_q.is_write);
+  assign inflight_writes = 3'(l2.valid & (l2.src != SRC_READ))
+                         + 3'(l3.valid & (l3.src != SRC_READ))
+                         + 3'(decision_q.valid & decision_q.is_write);
+  assign packet_hold     = (l2.valid & (l2.src == SRC_WRITE) & (l2.kind == REQ_CONFIG))
+                         | (l3.valid & (l3.src == SRC_WRITE) & (l3.kind == REQ_CONFIG))
+                         | (decision_q.valid & decision_q.pkt)
+                         | l5_packet;
+
+  logic [8:0] read_room;
+  logic       common_ok;
+
+  assign read_room = {1'b0, rrq_free} - {1'b0, reads_held};
+  assign common_ok = ~cache_l1_busy
+                   & ~packet_hold
+                   & ({2'b0, cmd_free} >= 7'({inflight, 1'b0}) + 7'd2)
+                   & ({1'b0, data_free} >= 4'(inflight_writes) + 4'd1)
+                   & (read_room >= 9'({inflight, 1'b0}) + 9'd4)
+                   & (slot_free_count > 6'(l2.valid) + 6'(l3.valid));
+
+  function automatic logic line_ok(input logic [CLINE_W-1:0] cline,
+                                   input logic [1:0]         bank,
+                                   input logic [3:0]         full,
+                                   input logic               wb_valid,
+                                   input logic [CLINE_W-1:0] wb_cline,
+                                   input logic               ev_valid,
+                                   input logic [CLINE_W-1:0] ev_cline);
+    line_ok = ~full[bank]
+            & ~(wb_valid & (cline == wb_cline))
+            & ~(ev_valid & (cline == ev_cline));
+  endfunction
+
+  logic write_entry;
+  logic trk_ok;
+  logic write_ok;
+  logic read_ok;
+  logic prefer_write;
+
+  assign write_entry = (wreq.kind == REQ_DATA) & (|wreq.strb);
+
+  assign trk_ok   = trk_valid & common_ok
+                  & line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_full, wb_hold_valid, wb_hold_cline, evict_hold_valid, evict_hold_cline);
+  assign write_ok = wreq_valid & ~maint_hold & common_ok
+                  & line_ok(wreq.line[LINE_W-1:4], wreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline, evict_hold_valid, evict_hold_cline)
+                  & (~write_entry | (entry_free_valid & ~merge_port_busy));
+  assign read_ok  = rreq_valid & ~maint_hold & common_ok
+                  & line_ok(rreq.line[LINE_W-1:4], rreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline, evict_hold_valid, evict_hold_cline)
+                  & (rq_free > 8'(inflight_reads) + 8'd1);
+
+  logic grant_trk;
+  logic grant_write;
+  logic grant_read;
+
+  always_comb begin
+    grant_trk   = trk_ok;
+    grant_write = 1'b0;
+    grant_read  = 1'b0;
+    if (!trk_ok) begin
+      if (write_ok && (prefer_write || !read_ok)) begin
+        grant_write = 1'b1;
+      end
+      else if (read_ok) begin
+        grant_read = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prefer_write <= 1'b0;
+    end
+    else if (grant_write) begin
+      prefer_write <= 1'b0;
+    end
+    else if (grant_read) begin
+      prefer_write <= 1'b1;
+    end
+  end
+
+  assign trk_taken  = grant_trk;
+  assign wreq_ready = grant_write;
+  assign rreq_ready = grant_read;
+
+  // ==========================================================================
+  // L1 request select
+  // ==========================================================================
+  stage_t            l1;
+  logic [DATA_W-1:0] l1_data;
+  logic [STRB_W-1:0] l1_strb;
+  logic [DATA_W-1:0] write_masked;
+
+  always_comb begin
+    for (int unsigned index = 0; index < STRB_W; index++) begin
+      write_masked[8*index +: 8] = wreq.strb[index] ? wreq.data[8*index +: 8] : 8'h00;
+    end
+  end
+
+  always_comb begin
+    l1       = '0;
+    l1_data  = write_masked;
+    l1_strb  = wreq.strb;
+    if (grant_trk) begin
+      l1.valid  = 1'b1;
+      l1.src    = SRC_TRK;
+      l1.kind   = REQ_DATA;
+      l1.line   = trk_line;
+      l1.entry  = trk_entry;
+      l1.group  = trk_group;
+      l1.poison = trk_group & (trk_old_ue | (trk_old_poison & ~&trk_strb));
+      l1_data   = trk_data;
+      l1_strb   = trk_group ? {STRB_W{1'b1}} : trk_strb;
+    end
+    else if (grant_write) begin
+      l1.valid = 1'b1;
+      l1.src   = SRC_WRITE;
+      l1.kind  = wreq.kind;
+      l1.resp  = wreq.resp;
+      l1.id    = wreq.id;
+      l1.line  = wreq.line;
+      l1.bidx  = wreq.bidx;
+      l1.entry = entry_free;
+      l1_data  = (wreq.kind == REQ_CONFIG) ? wreq.data : write_masked;
+    end
+    else if (grant_read) begin
+      l1.valid = 1'b1;
+      l1.src   = SRC_READ;
+      l1.kind  = rreq.kind;
+      l1.resp  = rreq.resp;
+      l1.id    = rreq.id;
+      l1.len   = rreq.len;
+      l1.line  = rreq.line;
+    end
+  end
+
+  assign look_valid  = (grant_trk | grant_write | grant_read) & (l1.kind == REQ_DATA);
+  assign look_line   = l1.line;
+  assign alloc_valid = grant_write & write_entry;
+  assign alloc_line  = wreq.line;
+  assign alloc_bidx  = wreq.bidx;
+  assign pre_valid   = grant_write & write_entry;
+  assign pre_entry   = entry_free;
+  assign pre_data    = write_masked;
+  assign pre_strb    = wreq.strb;
+
+  // ==========================================================================
+  // L2 and L3 stage registers
+  // ==========================================================================
+  logic l2_data_clk;
+  logic l3_data_clk;
+  logic l4_data_clk;
+  logic l3_load;
+  logic l4_load;
+
+  assign l3_load = l2.valid & (l2.src != SRC_READ);
+  assign l4_load = l3.valid & (l3.src != SRC_READ);
+
+  clock_gate u_l2_gate (
+    .clk         (clk),
+    .enable      (l1.valid & (l1.src != SRC_READ)),
+    .test_enable (test_se),
+    .gated_clk   (l2_data_clk)
+  );
+
+  clock_gate u_l3_gate (
+    .clk         (clk),
+    .enable      (l3_load),
+    .test_enable (test_se),
+    .gated_clk   (l3_data_clk)
+  );
+
+  clock_gate u_l4_gate (
+    .clk         (clk),
+    .enable      (l4_load),
+    .test_enable (test_se),
+    .gated_clk   (l4_data_clk)
+  );
+
+  always_ff @(posedge l2_data_clk) begin
+    l2_data <= l1_data;
+    l2_strb <= l1_strb;
+  end
+
+  always_ff @(posedge l3_data_clk) begin
+    l3_data <= l2_data;
+  end
+
+  always_ff @(posedge l4_data_clk) begin
+    l4_data <= l3_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l2 <= '0;
+      l3 <= '0;
+    end
+    else begin
+      l2 <= l1;
+      l3 <= l2;
+    end
+  end
+
+  assign wp_valid    = l2.valid & (l2.src != SRC_READ);
+  assign wp_data     = l2_data;
+  assign wp_strb     = l2_strb;
+  assign l2_line_out = l2.line;
+  assign l3_entry_out = l3.entry;
+
+  assign stage_look  = {decision_q.valid, l3.valid & (l3.kind == REQ_DATA), l2.valid & (l2.kind == REQ_DATA)};
+  assign stage_write = {decision_q.valid & decision_q.is_write,
+                        l3.valid & (l3.src != SRC_READ),
+                        l2.valid & (l2.src != SRC_READ)};
+  assign stage_line  = {decision_q.line, l3.line, l2.line};
+
+  // ==========================================================================
+  // L3 view of the field
+  // ==========================================================================
+  logic [FIELD_W-1:0] known_field;
+  logic               field_known;
+  logic               old_zero;
+  logic               old_poison;
+
+  assign field_known  = c_hit | (c_slot_match & c_slot_known);
+  assign known_field  = c_hit ? c_field : c_slot_field;
+  assign old_zero     = field_zero(known_field);
+  assign old_poison   = field_poison(known_field);
+
+  // Field written by a write at L3
+  logic new_poison;
+  logic new_zero;
+
+  assign new_poison   = l3.poison;
+  assign new_zero     = wp_line_zero & ~new_poison;
+  assign l3_field_new = new_zero ? ZERO_FIELD : make_field(wp_check, 1'b0, new_poison);
+
+  // ==========================================================================
+  // L3 tracker tail with forwarding from L4
+  // ==========================================================================
+  logic               tail_valid;
+  logic [ENTRY_W-1:0] tail_entry;
+  logic               tail_open;
+  logic               same_line_l4;
+
+  assign same_line_l4 = decision_q.valid & decision_q.is_write & (decision_q.line == l3.line);
+
+  always_comb begin
+    tail_valid = t_tail_valid;
+    tail_entry = t_tail_entry;
+    tail_open  = t_tail_open;
+    if (same_line_l4 && decision_q.tail_set) begin
+      tail_valid = 1'b1;
+      tail_entry = decision_q.tail_entry;
+      tail_open  = decision_q.tail_open;
+    end
+    else if (same_line_l4 && decision_q.tail_clear && t_tail_entry == decision_q.t_entry) begin
+      tail_valid = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // L3 decision
+  // ==========================================================================
+  decision_t decision;
+
+  logic is_read;
+  logic is_axi_write;
+  logic is_trk;
+  logic full_write;
+
+  assign is_read      = l3.src == SRC_READ;
+  assign is_axi_write = l3.src == SRC_WRITE;
+  assign is_trk       = l3.src == SRC_TRK;
+  assign full_write   = (is_trk & l3.group) | wp_strb_full;
+
+  always_comb begin
+    logic want_alloc;
+    logic want_close;
+    logic want_upgrade;
+    logic want_spec;
+    logic spec_on_new;
+    logic issue_write;
+    logic slot_write;
+    logic [SLOT_W-1:0] target_slot;
+
+    decision       = '0;
+    decision.valid = l3.valid;
+    decision.line  = l3.line;
+    decision.is_write  = ~is_read;
+    decision.field_new = l3_field_new;
+    decision.t_entry   = l3.entry;
+    decision.t_resp    = l3.poison ? RESP_SLVERR : RESP_OKAY;
+
+    want_alloc  = 1'b0;
+    want_close   = 1'b0;
+    want_upgrade = 1'b0;
+    want_spec    = 1'b0;
+    spec_on_new = 1'b0;
+    issue_write = 1'b0;
+    slot_write  = 1'b0;
+    target_slot = c_slot;
+
+    decision.main_rrq.offset = l3.line[3:0];
+    decision.main_rrq.entry  = l3.entry;
+
+    if (!l3.valid) begin
+      decision.valid = 1'b0;
+    end
+
+    // Reads
+    else if (is_read) begin
+      decision.rq_push         = 1'b1;
+      decision.rq_entry.id     = l3.id;
+      decision.rq_entry.len    = l3.len;
+      decision.rq_entry.resp   = l3.resp;
+      if (l3.kind == REQ_ERROR) begin
+        decision.rq_entry.kind = RK_ERROR;
+      end
+      else if (l3.kind == REQ_CONFIG) begin
+        decision.rq_entry.kind = RK_REG;
+        decision.rq_entry.resp = RESP_OKAY;
+      end
+      else begin
+        decision.rq_entry.resp = RESP_OKAY;
+        decision.rq_entry.kind = RK_DATA;
+        decision.main_op       = OP_READ;
+        decision.main_rrq.kind = RET_DATA;
+        if (field_known) begin
+          if (old_zero && !old_poison) begin
+            decision.rq_entry.kind = RK_ZERO;
+          end
+          else begin
+            decision.main           = 1'b1;
+            decision.main_rrq.field = known_field;
+          end
+        end
+        else begin
+          decision.main               = 1'b1;
+          decision.main_rrq.from_slot = 1'b1;
+          want_spec                   = 1'b1;
+        end
+      end
+    end
+
+    // Writes without a line
+    else if (is_axi_write && l3.kind == REQ_ERROR) begin
+      decision.done      = 1'b1;
+      decision.done_idx  = l3.bidx;
+      decision.done_resp = l3.resp;
+    end
+    else if (is_axi_write && l3.kind == REQ_CONFIG) begin
+      decision.pkt      = 1'b1;
+      decision.done     = 1'b1;
+      decision.done_pkt = 1'b1;
+      decision.done_idx = l3.bidx;
+    end
+    else if (is_axi_write && wp_strb_none) begin
+      decision.done      = 1'b1;
+      decision.done_idx  = l3.bidx;
+      decision.done_resp = RESP_OKAY;
+    end
+
+    // Writes behind a tracker entry of the same line
+    else if (is_axi_write && tail_valid && tail_open) begin
+      decision.t_update   = 1'b1;
+      decision.t_action   = T_JOIN;
+      decision.t_link     = tail_entry;
+      decision.tail_set   = 1'b1;
+      decision.tail_entry = tail_entry;
+      decision.tail_open  = 1'b1;
+    end
+    else if (is_axi_write && tail_valid) begin
+      decision.t_update   = 1'b1;
+      decision.t_action   = T_WAIT_CHAIN;
+      decision.t_link     = tail_entry;
+      decision.tail_set   = 1'b1;
+      decision.tail_entry = l3.entry;
+    end
+
+    // Partial writes
+    else if (!full_write) begin
+      decision.t_update = 1'b1;
+      if (field_known && old_zero && !old_poison) begin
+        if (c_hit) begin
+          issue_write       = 1'b1;
+          decision.row_push = 1'b1;
+        end
+        else if (!c_slot_spec && c_slot_reserved) begin
+          issue_write = 1'b1;
+          slot_write  = 1'b1;
+        end
+        else begin
+          decision.t_action    = T_WAIT_SLOT;
+          decision.t_wait_slot = c_slot;
+        end
+      end
+      else if (t_oldrow_busy) begin
+        decision.t_action = T_WAIT_ROW;
+      end
+      else begin
+        decision.t_action      = T_HEAD;
+        decision.main          = 1'b1;
+        decision.main_op       = OP_READ;
+        decision.main_rrq.kind = RET_RMW;
+        if (field_known) begin
+          decision.main_rrq.field = known_field;
+        end
+        else begin
+          decision.main_rrq.from_slot = 1'b1;
+          want_spec                   = 1'b1;
+        end
+      end
+      if (decision.t_action == T_HEAD || decision.t_action == T_WAIT_SLOT || decision.t_action == T_WAIT_ROW) begin
+        decision.tail_set   = is_axi_write;
+        decision.tail_entry = l3.entry;
+        decision.tail_open  = decision.t_action == T_HEAD;
+      end
+    end
+
+    // Full writes and RMW completions
+    else begin
+      decision.t_update = 1'b1;
+      if (c_hit) begin
+        issue_write       = 1'b1;
+        decision.row_push = 1'b1;
+      end
+      else if (c_slot_match && c_slot_reserved && !c_slot_spec && (c_slot_rich || c_buffer_free)) begin
+        issue_write  = 1'b1;
+        slot_write   = 1'b1;
+        want_upgrade = ~c_slot_rich;
+      end
+      else if (c_slot_match) begin
+        decision.t_action    = T_WAIT_SLOT;
+        decision.t_wait_slot = c_slot;
+      end
+      else begin
+        want_alloc = 1'b1;
+        if (c_buffer_free && c_reserve_ok) begin
+          issue_write = 1'b1;
+          slot_write  = 1'b1;
+          target_slot = c_free_slot;
+        end
+        else begin
+          decision.t_action    = T_WAIT_SLOT;
+          decision.t_wait_slot = c_free_slot;
+        end
+      end
+      if (decision.t_action == T_WAIT_SLOT && is_axi_write) begin
+        decision.tail_set   = 1'b1;
+        decision.tail_entry = l3.entry;
+      end
+    end
+
+    // Speculative reads pick their slot here
+    if (want_spec) begin
+      if (!c_slot_match) begin
+        want_alloc  = 1'b1;
+        spec_on_new = 1'b1;
+      end
+      else if (!c_slot_rich && !c_slot_capture_free && c_buffer_free) begin
+        want_upgrade = 1'b1;
+      end
+      else if (!c_slot_rich && !c_slot_capture_free) begin
+        want_alloc  = 1'b1;
+        want_close  = 1'b1;
+        spec_on_new = 1'b1;
+      end
+    end
+
+    // Direct writes
+    if (issue_write) begin
+      decision.main           = 1'b1;
+      decision.main_has_entry = 1'b1;
+      decision.t_action       = T_ISSUE;
+      decision.tail_clear     = 1'b1;
+      if (new_zero && full_write) begin
+        decision.main_op = OP_WRITEX;
+      end
+      else begin
+        decision.main_op       = OP_WRITE;
+        decision.main_has_data = 1'b1;
+      end
+    end
+
+    // Fill slot updates
+    decision.alloc              = want_alloc;
+    decision.alloc_slot         = c_free_slot;
+    decision.alloc_rich         = c_buffer_free;
+    decision.alloc_reserve      = c_reserve_ok;
+    decision.alloc_way          = c_reserve_way;
+    decision.alloc_victim_valid = c_victim_valid;
+    decision.alloc_victim_tag   = c_victim_tag;
+    decision.fill               = want_alloc;
+    decision.close              = want_close;
+    decision.upgrade            = want_upgrade;
+    decision.close_slot         = c_slot;
+    decision.spec               = want_spec;
+    decision.spec_slot          = spec_on_new ? c_free_slot : c_slot;
+    decision.swrite             = slot_write;
+    decision.swrite_slot        = target_slot;
+    decision.main_rrq.slot      = decision.spec_slot;
+  end
+
+  // ==========================================================================
+  // Decision register
+  // ==========================================================================
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      decision_q <= '0;
+      l5_packet  <= 1'b0;
+    end
+    else begin
+      decision_q <= decision;
+      l5_packet  <= decision_q.valid & decision_q.pkt;
+    end
+  end
+
+  // ==========================================================================
+  // L4 actions
+  // ==========================================================================
+  logic [LINE_W-1:0] alloc_cline;
+
+  assign alloc_cline = {4'b0, decision_q.line[LINE_W-1:4]};
+
+  always_comb begin
+    cmd_fill               = '0;
+    cmd_fill.op            = OP_READ;
+    cmd_fill.addr          = carve_base + alloc_cline;
+    cmd_fill.rrq.kind      = RET_FILL;
+    cmd_fill.rrq.slot      = decision_q.alloc_slot;
+    cmd_main               = '0;
+    cmd_main.op            = decision_q.main_op;
+    cmd_main.addr          = decision_q.line;
+    cmd_main.has_data      = decision_q.main_has_data;
+    cmd_main.has_entry     = decision_q.main_has_entry;
+    cmd_main.entry         = decision_q.t_entry;
+    cmd_main.rrq           = decision_q.main_rrq;
+  end
+
+  assign cmd_fill_valid = decision_q.valid & decision_q.fill;
+  assign cmd_main_valid = decision_q.valid & decision_q.main;
+  assign cmd_data       = l4_data;
+
+  assign rq_push        = decision_q.valid & decision_q.rq_push;
+  assign rq_push_entry  = decision_q.rq_entry;
+
+  assign done_valid     = decision_q.valid & decision_q.done;
+  assign done_idx       = decision_q.done_idx;
+  assign done_resp      = decision_q.done_pkt ? pkt_resp : decision_q.done_resp;
+
+  assign pkt_valid      = decision_q.valid & decision_q.pkt;
+  assign pkt_data       = l4_data;
+
+  assign u_row_push           = decision_q.valid & decision_q.row_push;
+  assign u_alloc              = decision_q.valid & decision_q.alloc;
+  assign u_alloc_slot         = decision_q.alloc_slot;
+  assign u_alloc_cline        = decision_q.line[LINE_W-1:4];
+  assign u_alloc_rich         = decision_q.alloc_rich;
+  assign u_alloc_reserve      = decision_q.alloc_reserve;
+  assign u_alloc_way          = decision_q.alloc_way;
+  assign u_alloc_victim_valid = decision_q.alloc_victim_valid;
+  assign u_alloc_victim_tag   = decision_q.alloc_victim_tag;
+  assign u_close              = decision_q.valid & decision_q.close;
+  assign u_close_slot         = decision_q.close_slot;
+  assign u_upgrade            = decision_q.valid & decision_q.upgrade;
+  assign u_upgrade_slot       = decision_q.close_slot;
+  assign u_spec               = decision_q.valid & decision_q.spec;
+  assign u_spec_slot          = decision_q.spec_slot;
+  assign u_spec_offset        = decision_q.line[3:0];
+  assign u_swrite             = decision_q.valid & decision_q.swrite;
+  assign u_swrite_slot        = decision_q.swrite_slot;
+  assign u_swrite_offset      = decision_q.line[3:0];
+  assign u_swrite_field       = decision_q.field_new;
+
+  assign t_update    = decision_q.valid & decision_q.t_update;
+  assign t_action    = decision_q.t_action;
+  assign t_entry     = decision_q.t_entry;
+  assign t_link      = decision_q.t_link;
+  assign t_tail      = decision_q.tail_set & (decision_q.tail_entry == decision_q.t_entry);
+  assign t_wait_slot = decision_q.t_wait_slot;
+  assign t_resp      = decision_q.t_resp;
+
+  // ==========================================================================
+  // Assertions
+  // ==========================================================================
+  assert property (@(posedge clk) disable iff (rst) (3'(grant_trk) + 3'(grant_write) + 3'(grant_read)) <= 3'd1);
+  assert property (@(posedge clk) disable iff (rst) !(decision_q.valid && decision_q.spec && decision_q.swrite));
+
+endmodule

@@ -1,0 +1,2951 @@
+// ----------------------------------------------------------------------------
+// orlop_iecc_tb.sv : self-checking top-level testbench
+// ----------------------------------------------------------------------------
+module orlop_iecc_tb;
+  import orlop_tb_pkg::*;
+
+  // ==========================================================================
+  // Clock, reset and the design
+  // ==========================================================================
+  logic         clk            = 1'b0;
+  logic         rst_n          = 1'b0;
+
+  logic         axi_awvalid    = 1'b0;
+  logic         axi_awready;
+  logic [7:0]   axi_awid       = '0;
+  logic [39:0]  axi_awaddr     = '0;
+  logic [7:0]   axi_awlen      = '0;
+  logic [2:0]   axi_awsize     = '0;
+  logic [1:0]   axi_awburst    = 2'd1;
+  logic         axi_wvalid     = 1'b0;
+  logic         axi_wready;
+  logic [511:0] axi_wdata      = '0;
+  logic [63:0]  axi_wstrb      = '0;
+  logic         axi_wlast      = 1'b0;
+  logic         axi_bvalid;
+  logic         axi_bready     = 1'b0;
+  logic [7:0]   axi_bid;
+  logic [1:0]   axi_bresp;
+  logic         axi_arvalid    = 1'b0;
+  logic         axi_arready;
+  logic [7:0]   axi_arid       = '0;
+  logic [39:0]  axi_araddr     = '0;
+  logic [7:0]   axi_arlen      = '0;
+  logic [2:0]   axi_arsize     = '0;
+  logic [1:0]   axi_arburst    = 2'd1;
+  logic         axi_rvalid;
+  logic         axi_rready     = 1'b0;
+  logic [7:0]   axi_rid;
+  logic [511:0] axi_rdata;
+  logic [1:0]   axi_rresp;
+  logic         axi_rlast;
+
+  logic         sch_cmd_valid;
+  logic         sch_cmd_ready  = 1'b0;
+  logic [1:0]   sch_cmd_op;
+  logic [33:0]  sch_cmd_addr;
+  logic [511:0] sch_cmd_data;
+  logic         sch_rd_valid   = 1'b0;
+  logic         sch_rd_ready;
+  logic [511:0] sch_rd_data    = '0;
+  logic [33:0]  sch_rd_addr    = '0;
+
+  logic         err_ce;
+  logic         err_ue;
+  logic         test_se        = 1'b0;
+  logic [15:0]  test_si        = '0;
+  logic [15:0]  test_so;
+
+  orlop_iecc dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_awvalid   (axi_awvalid),
+    .axi_awready   (axi_awready),
+    .axi_awid      (axi_awid),
+    .axi_awaddr    (axi_awaddr),
+    .axi_awlen     (axi_awlen),
+    .axi_awsize    (axi_awsize),
+    .axi_awburst   (axi_awburst),
+    .axi_wvalid    (axi_wvalid),
+    .axi_wready    (axi_wready),
+    .axi_wdata     (axi_wdata),
+    .axi_wstrb     (axi_wstrb),
+    .axi_wlast     (axi_wlast),
+    .axi_bvalid    (axi_bvalid),
+    .axi_bready    (axi_bready),
+    .axi_bid       (axi_bid),
+    .axi_bresp     (axi_bresp),
+    .axi_arvalid   (axi_arvalid),
+    .axi_arready   (axi_arready),
+    .axi_arid      (axi_arid),
+    .axi_araddr    (axi_araddr),
+    .axi_arlen     (axi_arlen),
+    .axi_arsize    (axi_arsize),
+    .axi_arburst   (axi_arburst),
+    .axi_rvalid    (axi_rvalid),
+    .axi_rready    (axi_rready),
+    .axi_rid       (axi_rid),
+    .axi_rdata     (axi_rdata),
+    .axi_rresp     (axi_rresp),
+    .axi_rlast     (axi_rlast),
+    .sch_cmd_valid (sch_cmd_valid),
+    .sch_cmd_ready (sch_cmd_ready),
+    .sch_cmd_op    (sch_cmd_op),
+    .sch_cmd_addr  (sch_cmd_addr),
+    .sch_cmd_data  (sch_cmd_data),
+    .sch_rd_valid  (sch_rd_valid),
+    .sch_rd_ready  (sch_rd_ready),
+    .sch_rd_data   (sch_rd_data),
+    .sch_rd_addr   (sch_rd_addr),
+    .err_ce        (err_ce),
+    .err_ue        (err_ue),
+    .test_se       (test_se),
+    .test_si       (test_si),
+    .test_so       (test_so)
+  );
+
+  real period_ns = 0.889;
+
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.889;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // The bench lives in one class, so that Verilator compiles each method once
+  // instead of inlining it into every caller.
+  class orlop_bench;
+
+    longint cycle = 0;
+
+    // ==========================================================================
+    // Random numbers
+    // ==========================================================================
+    // Two xorshift streams, so that the tests and the handshake policies do not
+    // disturb each other's sequence.
+    longint unsigned test_state   = 64'h9E37_79B9_7F4A_7C15;
+    longint unsigned policy_state = 64'hD1B5_4A32_D192_ED03;
+
+    function automatic longint unsigned random64();
+      test_state ^= test_state << 13;
+      test_state ^= test_state >> 7;
+      test_state ^= test_state << 17;
+      return test_state;
+    endfunction
+
+    function automatic int unsigned below(input int unsigned bound);
+      return int'(random64() % longint'(bound));
+    endfunction
+
+    function automatic bit chance(input int percent);
+      return below(100) < percent;
+    endfunction
+
+    function automatic bit policy_chance(input int percent);
+      policy_state ^= policy_state << 13;
+      policy_state ^= policy_state >> 7;
+      policy_state ^= policy_state << 17;
+      return (policy_state % 100) < longint'(percent);
+    endfunction
+
+    function automatic logic [511:0] random_line();
+      logic [511:0] value;
+      for (int word = 0; word < 8; word++) value[64*word +: 64] = random64();
+      if (value == '0) value[0] = 1'b1;
+      return value;
+    endfunction
+
+    function automatic logic [63:0] random_partial_strobes();
+      logic [63:0] strb;
+      strb = random64();
+      if (strb == '0 || strb == '1) strb = 64'h00FF_00FF_00FF_00FF;
+      return strb;
+    endfunction
+
+    // ==========================================================================
+    // Reporting
+    // ==========================================================================
+    int     errors      = 0;
+    bit     trace_on    = 1'b0;
+    int     checks      = 0;
+    string  test_name   = "workload";
+    longint watchdog    = 200000;
+
+    function automatic void fail(input string message);
+      errors++;
+      if (errors <= 40) $display("ERROR cycle %0d: %s", cycle, message);
+      if (errors == 40) $display("ERROR further errors are counted but not printed");
+    endfunction
+
+    function automatic void expect_that(input bit condition, input string message);
+      checks++;
+      if (!condition) fail(message);
+    endfunction
+
+    function automatic void report(input string what, input bit passed);
+      $display("CHECK %-58s %s", what, passed ? "ok" : "FAILED");
+      checks++;
+      if (!passed) errors++;
+    endfunction
+
+    // ==========================================================================
+    // Configuration as the ports must show it
+    // ==========================================================================
+    logic [33:0] carve_base    = CARVE_BASE_RESET;
+    logic [33:0] carve_limit   = CARVE_LIMIT_RESET;
+    logic [34:0] protected_top = 35'h2_0000_0000;
+
+    function automatic void set_carve(input logic [33:0] base, input logic [33:0] limit);
+      logic [38:0] top;
+      carve_base  = base;
+      carve_limit = limit;
+      top = {5'd0, limit - base} << 4;
+      protected_top = (top >= 39'h4_0000_0000) ? 35'h4_0000_0000 : top[34:0];
+    endfunction
+
+    function automatic bit is_check_line(input logic [33:0] address);
+      return address >= carve_base && address < carve_limit;
+    endfunction
+
+    function automatic bit is_data_line(input logic [33:0] address);
+      return !is_check_line(address) && {1'b0, address} < protected_top;
+    endfunction
+
+    function automatic logic [33:0] check_line_of(input logic [33:0] line);
+      return carve_base + (line >> 4);
+    endfunction
+
+    function automatic kind_t classify(input logic [39:0] addr, input logic [7:0] len, input logic [2:0] size);
+      logic [33:0] line;
+      if (len != 8'd0 || size != 3'd6 || addr[5:0] != 6'd0) return KIND_BAD;
+      if (addr[39:12] == CONFIG_BASE[39:12]) return KIND_CONFIG;
+      line = addr[39:6];
+      if (line >= carve_base && line < carve_limit) return KIND_DECERR;
+      if ({1'b0, line} >= protected_top) return KIND_DECERR;
+      return KIND_DATA;
+    endfunction
+
+    // ==========================================================================
+    // Reference state of data lines
+    // ==========================================================================
+    // versions holds every state of a line in AW acceptance order. committed is
+    // the newest state whose B has been received, and dram_version the newest
+    // that a WRITE or WRITEX has carried to the scheduler.
+    version_t    versions       [logic [33:0]][$];
+    int          committed      [logic [33:0]];
+    int          dram_version   [logic [33:0]];
+    int          pending_writes [logic [33:0]];
+    int          partial_writes [logic [33:0]];
+    bit          injected       [logic [33:0]];
+    logic [1:0]  last_data_op   [logic [33:0]];
+    logic [31:0] deferred_field [logic [33:0]];
+    bit          touched        [logic [33:0]];
+    bit          dirty          [logic [33:0]];
+    int          partials_pending = 0;
+
+    function automatic void line_open(input logic [33:0] line);
+      version_t initial_state;
+      if (versions.exists(line)) begin
+        if (versions[line].size() != 0) return;
+      end
+      initial_state = '0;
+      versions[line].push_back(initial_state);
+      committed[line]      = 0;
+      dram_version[line]   = 0;
+      pending_writes[line] = 0;
+      partial_writes[line] = 0;
+    endfunction
+
+    // Reads of a missing key of an associative array are kept out of
+    // conditional expressions, which the simulator evaluates in full, and
+    // which would then add the key with a random value.
+    function automatic bit line_known(input logic [33:0] line);
+      if (!versions.exists(line)) return 1'b0;
+      return versions[line].size() != 0;
+    endfunction
+
+    function automatic version_t newest(input logic [33:0] line);
+      return versions[line][versions[line].size() - 1];
+    endfunction
+
+    function automatic void forget_lines();
+      versions.delete();
+      committed.delete();
+      dram_version.delete();
+      pending_writes.delete();
+      partial_writes.delete();
+      injected.delete();
+      last_data_op.delete();
+      deferred_field.delete();
+    endfunction
+
+    // ==========================================================================
+    // Scheduler model
+    // ==========================================================================
+    logic [511:0] dram [logic [33:0]];
+    return_t      returns [$];
+    int           round_trip         = 100;
+    int           cmd_stall_percent  = 0;
+    longint       cmd_hold_until     = 0;
+    int           return_gap_percent = 0;
+    bit           dummy_return       = 1'b0;
+
+    // Command counts by address, and totals
+    int           reads_issued       [logic [33:0]];
+    int           writes_issued      [logic [33:0]];
+    int           writex_issued      [logic [33:0]];
+    longint       commands_total     = 0;
+    longint       data_reads         = 0;
+    longint       data_returns       = 0;
+    logic [33:0]  check_writes       [$];
+    logic [511:0] check_write_data   [$];
+    longint       last_check_write   = 0;
+
+    function automatic logic [511:0] dram_read(input logic [33:0] address);
+      if (dram.exists(address)) return dram[address];
+      return '0;
+    endfunction
+
+    function automatic logic [31:0] dram_field(input logic [33:0] line);
+      logic [511:0] check_data;
+      check_data = dram_read(check_line_of(line));
+      return check_data[32*line[3:0] +: 32];
+    endfunction
+
+    function automatic void dram_set_field(input logic [33:0] line, input logic [31:0] field);
+      logic [511:0] check_data;
+      check_data = dram_read(check_line_of(line));
+      check_data[32*line[3:0] +: 32] = field;
+      dram[check_line_of(line)] = check_data;
+    endfunction
+
+    function automatic int reads_of(input logic [33:0] address);
+      if (reads_issued.exists(address)) return reads_issued[address];
+      return 0;
+    endfunction
+
+    function automatic int writes_of(input logic [33:0] address);
+      if (writes_issued.exists(address)) return writes_issued[address];
+      return 0;
+    endfunction
+
+    function automatic int writex_of(input logic [33:0] address);
+      if (writex_issued.exists(address)) return writex_issued[address];
+      return 0;
+    endfunction
+
+
+    // A field must agree with the stored line, or mark it as a zero line. A
+    // poisoned field keeps the check bits of the data written with it.
+    function automatic bit field_consistent(input logic [33:0] line, input logic [31:0] field);
+      if (vote(field[25:23])) return !vote(field[22:20]) && field[19:0] == line_check(dram_read(line));
+      if (vote(field[22:20])) return field[19:0] == 20'd0;
+      if (last_data_op.exists(line)) begin
+        if (last_data_op[line] == OP_WRITEX) return 1'b0;
+      end
+      return field[19:0] == line_check(dram_read(line));
+    endfunction
+
+    function automatic void check_line_written(input logic [33:0] address, input logic [511:0] data);
+      for (int slot = 0; slot < 16; slot++) begin
+        logic [33:0] line;
+        logic [31:0] field;
+        line  = ((address - carve_base) << 4) | 34'(slot);
+        field = data[32*slot +: 32];
+        if (injected.exists(line)) continue;
+        if (field[31:26] != 6'd0 || (field[22:20] != 3'd0 && field[22:20] != 3'd7)
+            || (field[25:23] != 3'd0 && field[25:23] != 3'd7)) begin
+          fail($sformatf("check line %h slot %0d carries a malformed field %h", address, slot, field));
+        end else if (field_consistent(line, field)) begin
+          deferred_field.delete(line);
+        end else begin
+          // The data WRITE may still follow the write-back, so judge again then.
+          deferred_field[line] = field;
+        end
+      end
+    endfunction
+
+    function automatic void data_line_written(input logic [33:0] line, input logic [511:0] data, input bit writex);
+      int found;
+      found = -1;
+      if (!line_known(line)) begin
+        fail($sformatf("%s to line %h, which no write has addressed", writex ? "WRITEX" : "WRITE", line));
+      end else begin
+        for (int index = dram_version[line]; index < versions[line].size(); index++) begin
+          version_t state;
+          state = versions[line][index];
+          if (writex ? (state.data == '0 && !state.poison && !state.ue) : (state.data == data)) begin
+            found = index;
+            break;
+          end
+        end
+        if (found < 0) begin
+          fail($sformatf("%s to line %h carries data of no write in flight (word 0 %h, newest %h)",
+                         writex ? "WRITEX" : "WRITE", line, data[31:0], newest(line).data[31:0]));
+        end else begin
+          dram_version[line] = found;
+        end
+      end
+      dram[line] = writex ? '0 : data;
+      last_data_op[line] = writex ? OP_WRITEX : OP_WRITE;
+      injected.delete(line);
+      if (deferred_field.exists(line)) begin
+        if (field_consistent(line, deferred_field[line])) deferred_field.delete(line);
+      end
+    endfunction
+
+    function automatic void command_accepted();
+      logic [33:0] address;
+      return_t     entry;
+      address = sch_cmd_addr;
+      commands_total++;
+      case (sch_cmd_op)
+        OP_READ: begin
+          if (!is_check_line(address) && !is_data_line(address)) begin
+            fail($sformatf("READ of %h, outside the protected range and the carve-out", address));
+          end
+          entry.addr = address;
+          entry.data = dram_read(address);
+          entry.due  = cycle + round_trip;
+          returns.push_back(entry);
+          reads_issued[address] = reads_of(address) + 1;
+          if (!is_check_line(address)) data_reads++;
+        end
+        OP_WRITE: begin
+          writes_issued[address] = writes_of(address) + 1;
+          if (is_check_line(address)) begin
+            check_line_written(address, sch_cmd_data);
+            dram[address] = sch_cmd_data;
+            check_writes.push_back(address);
+            check_write_data.push_back(sch_cmd_data);
+            last_check_write = cycle;
+          end else if (is_data_line(address)) begin
+            data_line_written(address, sch_cmd_data, 1'b0);
+          end else begin
+            fail($sformatf("WRITE to %h, outside the protected range and the carve-out", address));
+          end
+        end
+        OP_WRITEX: begin
+          writex_issued[address] = writex_of(address) + 1;
+          if (is_data_line(address)) data_line_written(address, '0, 1'b1);
+          else fail($sformatf("WRITEX to %h, which is not a protected data line", address));
+        end
+        default: fail($sformatf("scheduler command with opcode %0d", sch_cmd_op));
+      endcase
+    endfunction
+
+    // ==========================================================================
+    // AXI master
+    // ==========================================================================
+    ar_item_t ar_queue [$];
+    aw_item_t aw_queue [$];
+    w_item_t  w_queue  [$];
+    bit       ar_shown = 1'b0;
+    bit       aw_shown = 1'b0;
+    bit       w_shown  = 1'b0;
+    bit       ret_shown = 1'b0;
+    int       ar_gap_percent  = 0;
+    int       aw_gap_percent  = 0;
+    int       w_gap_percent   = 0;
+    int       r_stall_percent = 0;
+    int       b_stall_percent = 0;
+    longint   r_hold_until    = 0;
+    longint   b_hold_until    = 0;
+    int       next_uid        = 1;
+    bit       maintenance_sent = 1'b0;
+    longint   w_beats_queued  = 0;
+    longint   w_beats_taken   = 0;
+
+    function automatic int issue_read(input logic [7:0] id, input logic [39:0] addr, input logic [7:0] len,
+                                      input logic [2:0] size, input bit keep);
+      ar_item_t item;
+      item.uid  = next_uid++;
+      item.id   = id;
+      item.addr = addr;
+      item.len  = len;
+      item.size = size;
+      item.keep = keep;
+      ar_queue.push_back(item);
+      return item.uid;
+    endfunction
+
+    function automatic int read_line(input logic [7:0] id, input logic [33:0] line);
+      return issue_read(id, {line, 6'd0}, 8'd0, 3'd6, 1'b1);
+    endfunction
+
+    function automatic int issue_write(input logic [7:0] id, input logic [39:0] addr, input logic [7:0] len,
+                                       input logic [2:0] size, input logic [63:0] strb, input logic [511:0] data,
+                                       input logic [1:0] packet_resp);
+      aw_item_t item;
+      w_item_t  beat;
+      item.uid         = next_uid++;
+      item.id          = id;
+      item.addr        = addr;
+      item.len         = len;
+      item.size        = size;
+      item.strb        = strb;
+      item.data        = data;
+      item.packet_resp = packet_resp;
+      w_beats_queued  += longint'(len) + 1;
+      item.w_end       = w_beats_queued;
+      aw_queue.push_back(item);
+      for (int index = 0; index <= int'(len); index++) begin
+        beat.data = data;
+        beat.strb = strb;
+        beat.last = (index == int'(len));
+        w_queue.push_back(beat);
+      end
+      return item.uid;
+    endfunction
+
+    function automatic int write_line(input logic [7:0] id, input logic [33:0] line, input logic [63:0] strb,
+                                      input logic [511:0] data);
+      return issue_write(id, {line, 6'd0}, 8'd0, 3'd6, strb, data, OKAY);
+    endfunction
+
+    function automatic int send_packet(input logic [7:0] opcode, input logic [31:0] word1, input logic [31:0] word2,
+                                       input logic [31:0] word3, input logic [31:0] word4, input logic [1:0] expected);
+      logic [511:0] packet;
+      packet = '0;
+      packet[31:0]    = {24'd0, opcode};
+      packet[63:32]   = word1;
+      packet[95:64]   = word2;
+      packet[127:96]  = word3;
+      packet[159:128] = word4;
+      if (opcode == PKT_FLUSH || opcode == PKT_INIT) maintenance_sent = 1'b1;
+      return issue_write(8'hC0, CONFIG_BASE, 8'd0, 3'd6, '1, packet, expected);
+    endfunction
+
+    // ==========================================================================
+    // Scoreboard
+    // ==========================================================================
+    read_t        reads        [int];
+    int           reads_by_id  [256][$];
+    int           open_reads   [longint];
+    longint       read_seq     = 0;
+    write_t       writes       [$];
+    logic [511:0] read_data    [int];
+    logic [1:0]   read_resp    [int];
+    longint       read_done    [int];
+    logic [1:0]   write_resp   [int];
+    longint       write_done   [int];
+    longint       data_read_beats   = 0;
+    longint       data_write_acks    = 0;
+    longint       last_progress = 0;
+
+    // Error events
+    bit           errors_allowed = 1'b0;
+    int           ce_seen      = 0;
+    int           ue_seen      = 0;
+    int           ce_expected  = 0;
+    int           ue_expected  = 0;
+    int           log_ce_count = 0;
+    int           log_ue_count = 0;
+
+    function automatic bit version_accepts(input version_t state, input logic [511:0] data, input logic [1:0] resp);
+      return resp == ((state.poison || state.ue) ? SLVERR : OKAY) && data == state.data;
+    endfunction
+
+    function automatic void accept_read(input ar_item_t item);
+      read_t record;
+      record          = '0;
+      record.uid      = item.uid;
+      record.seq      = read_seq++;
+      record.id       = item.id;
+      record.line     = item.addr[39:6];
+      record.kind     = classify(item.addr, item.len, item.size);
+      record.len      = (record.kind == KIND_BAD) ? item.len : 8'd0;
+      record.keep     = item.keep;
+      if (record.kind == KIND_DATA) begin
+        line_open(record.line);
+        record.low = committed[record.line];
+        touched[check_line_of(record.line)] = 1'b1;
+        // The bounds hold for a read that meets no other request at L1.
+        if (hit_bound_on && cycle > last_request + 8 && partials_pending == 0) begin
+          hit_wait_t wait_entry;
+          wait_entry.line  = record.line;
+          wait_entry.id    = record.id;
+          wait_entry.start = cycle;
+          wait_entry.uid   = record.uid;
+          wait_entry.busy  = reads_by_id[record.id].size() != 0;
+          hit_waits.push_back(wait_entry);
+        end
+      end
+      reads[record.uid] = record;
+      reads_by_id[record.id].push_back(record.uid);
+      open_reads[record.seq] = record.uid;
+    endfunction
+
+    // A read of a line that cannot be a zero line must go to DRAM.
+    function automatic bit surely_data(input read_t record);
+      if (record.kind != KIND_DATA) return 1'b0;
+      for (int index = record.low; index < versions[record.line].size(); index++) begin
+        version_t state;
+        state = versions[record.line][index];
+        if (state.data == '0 && !state.poison && !state.ue) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function automatic void data_beat(input read_t record);
+      logic [33:0] line;
+      int          high;
+      int          found;
+      int          word;
+      line    = record.line;
+      high    = versions[line].size() - 1;
+      found   = -1;
+      for (int index = record.low; index <= high; index++) begin
+        version_t state;
+        state = versions[line][index];
+        if (found < 0 && version_accepts(state, axi_rdata, axi_rresp)) found = index;
+      end
+      if (found < 0) begin
+        version_t state;
+        state = versions[line][high];
+        // The events of the expected state still count, so that one wrong
+        // beat does not fail every later event count as well.
+        if (state.ce && !state.poison) ce_expected++;
+        if (state.ue && !state.poison) ue_expected++;
+        word = 0;
+        while (word < 15 && axi_rdata[32*word +: 32] == state.data[32*word +: 32]) word++;
+        fail($sformatf("read of line %h (ID %h) returned resp %0d, word %0d %h; expected resp %0d, word %0d %h (states %0d to %0d)",
+                       line, record.id, axi_rresp, word, axi_rdata[32*word +: 32], (state.poison || state.ue) ? SLVERR : OKAY,
+                       word, state.data[32*word +: 32], record.low, high));
+      end else begin
+        version_t state;
+        state = versions[line][found];
+        if (state.ce && !state.poison) begin
+          ce_expected++;
+          expect_that(ce_seen >= ce_expected, $sformatf("R beat of line %h came before its err_ce", line));
+        end
+        if (state.ue && !state.poison) begin
+          ue_expected++;
+          expect_that(ue_seen >= ue_expected, $sformatf("R beat of line %h came before its err_ue", line));
+        end
+      end
+      // Data reads return in AR order, whatever their IDs.
+      if (surely_data(record)) begin
+        foreach (open_reads[seq]) begin
+          if (seq >= record.seq) break;
+          if (surely_data(reads[open_reads[seq]])) begin
+            fail($sformatf("data read of line %h (ID %h) returned ahead of an older data read of line %h (ID %h)",
+                           line, record.id, reads[open_reads[seq]].line, reads[open_reads[seq]].id));
+            break;
+          end
+        end
+      end
+    endfunction
+
+    function automatic void register_beat(input read_t record);
+      logic [31:0] status;
+      status = axi_rdata[32*REG_STATUS +: 32];
+      expect_that(axi_rresp == OKAY, $sformatf("register read (ID %h) got resp %0d", record.id, axi_rresp));
+      expect_that(axi_rdata[31:0] == ID_VALUE, $sformatf("register ID word is %h", axi_rdata[31:0]));
+      expect_that(status[31:3] == '0, $sformatf("STATUS reserved bits set: %h", status));
+      expect_that(axi_rdata[32*REG_CONTROL +: 32] == 32'd0,
+                  $sformatf("CONTROL reads %h", axi_rdata[32*REG_CONTROL +: 32]));
+      expect_that(axi_rdata[32*REG_CARVE_BASE +: 34] == carve_base && axi_rdata[32*REG_CARVE_BASE + 34 +: 30] == '0,
+                  $sformatf("CARVE_BASE reads %h", axi_rdata[32*REG_CARVE_BASE +: 64]));
+      expect_that(axi_rdata[32*REG_CARVE_LIMIT +: 34] == carve_limit && axi_rdata[32*REG_CARVE_LIMIT + 34 +: 30] == '0,
+                  $sformatf("CARVE_LIMIT reads %h", axi_rdata[32*REG_CARVE_LIMIT +: 64]));
+      expect_that(axi_rdata[32*REG_CE_LINE + 34 +: 30] == '0 && axi_rdata[32*REG_UE_LINE + 34 +: 30] == '0,
+                  "CE_LINE or UE_LINE has bits above 33 set");
+      expect_that(axi_rdata[511:416] == '0, "register words 13 to 15 are not zero");
+      if (!errors_allowed) begin
+        expect_that(axi_rdata[32*REG_CE_COUNT +: 32] == 32'(log_ce_count)
+                    && axi_rdata[32*REG_UE_COUNT +: 32] == 32'(log_ue_count),
+                    $sformatf("error counts read %0d and %0d with no error event", axi_rdata[32*REG_CE_COUNT +: 32],
+                              axi_rdata[32*REG_UE_COUNT +: 32]));
+      end
+    endfunction
+
+    bit         burst_open = 1'b0;
+    logic [7:0] burst_id   = '0;
+
+    function automatic void take_r_beat();
+      int    uid;
+      read_t record;
+      if (reads_by_id[axi_rid].size() == 0) begin
+        fail($sformatf("R beat for ID %h with no read outstanding", axi_rid));
+        return;
+      end
+      uid    = reads_by_id[axi_rid][0];
+      record = reads[uid];
+      if (axi_rlast != (record.beats == int'(record.len))) begin
+        fail($sformatf("RLAST %0d on beat %0d of %0d (ID %h)", axi_rlast, record.beats + 1, record.len + 1, axi_rid));
+      end
+      case (record.kind)
+        KIND_DATA:   data_beat(record);
+        KIND_BAD:    expect_that(axi_rresp == SLVERR && axi_rdata == '0,
+                                 $sformatf("bad read (ID %h) beat %0d: resp %0d, data word 0 %h", axi_rid,
+                                           record.beats, axi_rresp, axi_rdata[31:0]));
+        KIND_DECERR: expect_that(axi_rresp == DECERR && axi_rdata == '0,
+                                 $sformatf("read of line %h (ID %h) got resp %0d, word 0 %h; expected DECERR with zero data",
+                                           record.line, axi_rid, axi_rresp, axi_rdata[31:0]));
+        KIND_CONFIG: register_beat(record);
+        default:     fail("read of an unknown kind");
+      endcase
+      record.beats++;
+      burst_open = record.beats <= int'(record.len);
+      burst_id   = axi_rid;
+      if (record.beats > int'(record.len)) begin
+        void'(reads_by_id[axi_rid].pop_front());
+        open_reads.delete(record.seq);
+        reads.delete(uid);
+        if (record.keep) begin
+          read_data[uid] = axi_rdata;
+          read_resp[uid] = axi_rresp;
+          read_done[uid] = cycle;
+        end
+        if (record.kind == KIND_DATA) data_read_beats++;
+      end else begin
+        reads[uid] = record;
+      end
+    endfunction
+
+    function automatic void accept_write(input aw_item_t item);
+      write_t record;
+      record          = '0;
+      record.uid      = item.uid;
+      record.id       = item.id;
+      record.line     = item.addr[39:6];
+      record.kind     = classify(item.addr, item.len, item.size);
+      record.data     = item.data;
+      record.full     = item.strb == '1;
+      record.zero     = item.data == '0;
+      record.w_end    = item.w_end;
+      case (record.kind)
+        KIND_BAD:    record.resp = SLVERR;
+        KIND_DECERR: record.resp = DECERR;
+        KIND_CONFIG: begin
+          record.resp = item.packet_resp;
+          if (item.packet_resp == OKAY && item.data[7:0] == PKT_INIT) begin
+            logic [33:0] first;
+            first = {item.data[65:64], item.data[63:32]};
+            for (int check = 0; check < int'(item.data[127:96]); check++) begin
+              for (int slot = 0; slot < 16; slot++) begin
+                logic [33:0] line;
+                version_t    state;
+                line  = ((first + 34'(check) - carve_base) << 4) | 34'(slot);
+                state = '0;
+                line_open(line);
+                versions[line].push_back(state);
+                injected.delete(line);
+              end
+            end
+          end
+        end
+        default: begin
+          if (item.strb == '0) begin
+            record.kind = KIND_EMPTY;
+            record.resp = OKAY;
+          end else begin
+            version_t previous;
+            version_t state;
+            logic [33:0] line;
+            line = record.line;
+            line_open(line);
+            previous = newest(line);
+            // A merge goes over the corrected old line, or over the line as
+            // read when it is poisoned or uncorrectable, and keeps poison.
+            state = '0;
+            if (record.full) begin
+              state.data = item.data;
+            end else begin
+              state.data   = merge_bytes(previous.data, item.data, item.strb);
+              state.poison = previous.poison || previous.ue;
+            end
+            record.resp           = (!record.full && (previous.poison || previous.ue)) ? SLVERR : OKAY;
+            record.ue_event       = !record.full && previous.ue;
+            record.ce_event       = !record.full && previous.ce;
+            record.writes_before  = writes_of(line);
+            record.writex_before  = writex_of(line);
+            record.older_pending  = pending_writes[line] != 0;
+            versions[line].push_back(state);
+            record.version = versions[line].size() - 1;
+            pending_writes[line]++;
+            if (!record.full) begin
+              partial_writes[line]++;
+              partials_pending++;
+            end
+            touched[check_line_of(line)] = 1'b1;
+            dirty[check_line_of(line)]   = 1'b1;
+          end
+        end
+      endcase
+      writes.push_back(record);
+    endfunction
+
+    function automatic void apply_packet(input write_t record);
+      logic [7:0] opcode;
+      opcode = record.data[7:0];
+      if (axi_bresp != OKAY) return;
+      case (opcode)
+        PKT_SET_CARVE: set_carve({record.data[65:64], record.data[63:32]}, {record.data[129:128], record.data[127:96]});
+        PKT_INIT: begin
+          logic [33:0] first;
+          first = {record.data[65:64], record.data[63:32]};
+          for (int check = 0; check < int'(record.data[127:96]); check++) begin
+            for (int slot = 0; slot < 16; slot++) begin
+              logic [33:0] line;
+              line = ((first + 34'(check) - carve_base) << 4) | 34'(slot);
+              committed[line] = versions[line].size() - 1;
+            end
+          end
+        end
+        PKT_CLEAR_LOG: begin
+          log_ce_count = 0;
+          log_ue_count = 0;
+        end
+        default: ;
+      endcase
+    endfunction
+
+    // The B of a write with a command follows the acceptance of that command.
+    function automatic void b_shown();
+      write_t record;
+      if (writes.size() == 0) return;
+      record = writes[0];
+      if (w_beats_taken < record.w_end) begin
+        fail($sformatf("B for ID %h shown before all W beats of its write were taken", record.id));
+      end
+      if (record.kind == KIND_DATA
+          && writes_of(record.line) + writex_of(record.line) <= record.writes_before + record.writex_before) begin
+        fail($sformatf("B of write to line %h shown before its WRITE or WRITEX was accepted", record.line));
+      end
+    endfunction
+
+    function automatic void take_b();
+      write_t      record;
+      logic [33:0] line;
+      if (writes.size() == 0) begin
+        fail($sformatf("B for ID %h with no write outstanding", axi_bid));
+        return;
+      end
+      record = writes.pop_front();
+      line   = record.line;
+      if (axi_bid != record.id) begin
+        fail($sformatf("B for ID %h where the oldest write has ID %h (line %h)", axi_bid, record.id, line));
+      end
+      if (axi_bresp != record.resp) begin
+        fail($sformatf("B of write to line %h (ID %h) has resp %0d, expected %0d", line, record.id, axi_bresp,
+                       record.resp));
+      end
+      case (record.kind)
+        KIND_DATA: begin
+          if (committed[line] < record.version) committed[line] = record.version;
+          pending_writes[line]--;
+          if (!record.full) begin
+            partial_writes[line]--;
+            partials_pending--;
+          end
+          if (record.ue_event) begin
+            ue_expected++;
+            expect_that(ue_seen >= ue_expected, $sformatf("B of an RMW of line %h came before its err_ue", line));
+          end
+          if (record.ce_event) begin
+            ce_expected++;
+            expect_that(ce_seen >= ce_expected, $sformatf("B of an RMW of line %h came before its err_ce", line));
+          end
+          // A full write with no other write of the line in flight
+          if (record.full && !record.older_pending && versions[line].size() - 1 == record.version) begin
+            if (record.zero) begin
+              expect_that(writex_of(line) == record.writex_before + 1 && writes_of(line) == record.writes_before,
+                          $sformatf("full zero write to line %h did not become one WRITEX", line));
+            end else begin
+              expect_that(writes_of(line) == record.writes_before + 1 && writex_of(line) == record.writex_before,
+                          $sformatf("full write to line %h did not become one WRITE", line));
+            end
+          end
+          data_write_acks++;
+        end
+        KIND_CONFIG: apply_packet(record);
+        default: ;
+      endcase
+      write_resp[record.uid] = axi_bresp;
+      write_done[record.uid] = cycle;
+    endfunction
+
+    // ==========================================================================
+    // Timing bounds
+    // ==========================================================================
+    // Latencies count clock edges: a register loaded at edge c + n after a
+    // handshake at edge c is seen at sample c + n + 1.
+    bit           hit_bound_on    = 1'b0;
+    bit           return_bound_on = 1'b0;
+    hit_wait_t    hit_waits    [$];
+    return_wait_t return_waits [$];
+    int           hit_judged    = 0;
+    int           hit_worst     = 0;
+    int           return_judged = 0;
+    int           return_worst  = 0;
+
+    function automatic bit return_predictable(input logic [33:0] address);
+      if (is_check_line(address) || !line_known(address)) return 1'b0;
+      if (partial_writes[address] != 0 || injected.exists(address)) return 1'b0;
+      for (int index = committed[address]; index < versions[address].size(); index++) begin
+        version_t state;
+        state = versions[address][index];
+        if (state.data == '0 || state.poison || state.ue || state.ce) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function automatic void bounds_step(input bit command_new, input bit r_new);
+      // Read hit: READ shown or R beat shown within six edges of the AR
+      if (!sch_cmd_ready || !axi_rready) begin
+        hit_waits.delete();
+      end
+      for (int index = 0; index < hit_waits.size(); index++) begin
+        bit done;
+        done = (command_new && sch_cmd_op == OP_READ && sch_cmd_addr == hit_waits[index].line)
+               || (r_new && reads_by_id[axi_rid].size() != 0 && reads_by_id[axi_rid][0] == hit_waits[index].uid);
+        if (done) begin
+          int latency;
+          latency = int'(cycle - hit_waits[index].start) - 1;
+          if (latency > hit_worst) hit_worst = latency;
+          hit_judged++;
+          hit_waits.delete(index);
+          if (command_new && sch_cmd_op == OP_READ) command_new = 1'b0;
+          else r_new = 1'b0;
+          index--;
+        end else if (cycle > hit_waits[index].start + 7) begin
+          if (!hit_waits[index].busy) begin
+            fail($sformatf("read of line %h (ID %h) neither issued nor returned within 6 cycles of AR", hit_waits[index].line,
+                           hit_waits[index].id));
+          end
+          hit_waits.delete(index);
+          index--;
+        end
+      end
+
+      // Return: scheduler data on R within five edges
+      if (!axi_rready) return_waits.delete();
+      for (int index = 0; index < return_waits.size(); index++) begin
+        if (r_new && axi_rdata == return_waits[index].data) begin
+          int latency;
+          latency = int'(cycle - return_waits[index].start) - 1;
+          if (latency > return_worst) return_worst = latency;
+          return_judged++;
+          return_waits.delete(index);
+          r_new = 1'b0;
+          index--;
+        end else if (cycle > return_waits[index].start + 6) begin
+          fail($sformatf("scheduler data accepted at cycle %0d did not reach R within 5 cycles",
+                         return_waits[index].start));
+          return_waits.delete(index);
+          index--;
+        end
+      end
+    endfunction
+
+    // ==========================================================================
+    // Rules on sch_rd_ready
+    // ==========================================================================
+    bit     ready_rule_on    = 1'b0;
+    longint ready_base_data  = 0;
+    longint ready_base_beats = 0;
+    int     fill_blocked     = 0;
+    int     ready_low_seen   = 0;
+
+    function automatic void ready_rule_step();
+      longint held;
+      if (sch_rd_ready) begin
+        fill_blocked = 0;
+        return;
+      end
+      ready_low_seen++;
+      if (rready_run > 70) fail("sch_rd_ready low although RREADY has been high for 70 cycles");
+      if (sch_rd_valid && is_check_line(sch_rd_addr)) begin
+        fill_blocked++;
+        if (fill_blocked == 2) fail("sch_rd_ready held low while a fill return waits");
+      end else begin
+        fill_blocked = 0;
+      end
+      if (ready_rule_on) begin
+        // Staging holds 64 lines. Up to five more are on their way to R and
+        // the ready register lags one cycle, so 58 held lines is the least
+        // at which staging can be full.
+        held = (data_returns - ready_base_data) - (data_read_beats - ready_base_beats);
+        if (held < 58) fail($sformatf("sch_rd_ready low with %0d data lines held, so staging is not full", held));
+      end
+    endfunction
+
+    // ==========================================================================
+    // Monitor and drivers
+    // ==========================================================================
+    bit           rst_sampled  = 1'b1;
+    longint       reset_fall   = 0;
+    longint       reset_rise   = 0;
+    bit           keep_reference = 1'b0;
+    int           reset_samples  = 0;
+    bit           live_before    = 1'b0;
+    logic [3:0]   readies_seen   = '0;
+    longint       last_request   = 0;
+    int           rready_run     = 0;
+    bit           cmd_valid_before = 1'b0;
+    bit           cmd_taken_before = 1'b0;
+    bit           r_valid_before   = 1'b0;
+    bit           r_taken_before   = 1'b0;
+    bit           b_valid_before   = 1'b0;
+    bit           b_taken_before   = 1'b0;
+    logic [547:0] cmd_before;
+    logic [522:0] r_before;
+    logic [9:0]   b_before;
+
+    function automatic void discard_state();
+      ar_queue.delete();
+      aw_queue.delete();
+      w_queue.delete();
+      w_beats_queued = 0;
+      w_beats_taken  = 0;
+      ar_shown  = 1'b0;
+      aw_shown  = 1'b0;
+      w_shown   = 1'b0;
+      ret_shown = 1'b0;
+      reads.delete();
+      for (int id = 0; id < 256; id++) reads_by_id[id].delete();
+      open_reads.delete();
+      writes.delete();
+      partials_pending = 0;
+      burst_open       = 1'b0;
+      returns.delete();
+      hit_waits.delete();
+      return_waits.delete();
+      touched.delete();
+      dirty.delete();
+      set_carve(CARVE_BASE_RESET, CARVE_LIMIT_RESET);
+      log_ce_count = 0;
+      log_ue_count = 0;
+      if (keep_reference) begin
+        foreach (pending_writes[line]) begin
+          pending_writes[line] = 0;
+          partial_writes[line] = 0;
+          committed[line]      = versions[line].size() - 1;
+          dram_version[line]   = versions[line].size() - 1;
+        end
+      end else begin
+        forget_lines();
+        dram.delete();
+      end
+    endfunction
+
+    function automatic void reset_outputs_check();
+      reset_samples++;
+      if (axi_awready || axi_wready || axi_arready || axi_bvalid || axi_rvalid || sch_cmd_valid || sch_rd_ready) begin
+        fail($sformatf("during reset: awready %0d wready %0d arready %0d bvalid %0d rvalid %0d sch_cmd_valid %0d sch_rd_ready %0d",
+                       axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, sch_cmd_valid, sch_rd_ready));
+      end
+    endfunction
+
+    function automatic void stability_check();
+      if (cmd_valid_before && !cmd_taken_before) begin
+        expect_that(sch_cmd_valid && {sch_cmd_op, sch_cmd_addr, sch_cmd_data} == cmd_before,
+                    "scheduler command changed or dropped before sch_cmd_ready");
+      end
+      if (r_valid_before && !r_taken_before) begin
+        expect_that(axi_rvalid && {axi_rid, axi_rresp, axi_rlast, axi_rdata} == r_before, "R beat changed or dropped before RREADY");
+      end
+      if (b_valid_before && !b_taken_before) begin
+        expect_that(axi_bvalid && {axi_bid, axi_bresp} == b_before, "B changed or dropped before BREADY");
+      end
+    endfunction
+
+    // Handshakes of one cycle, printed with +trace
+    function automatic void trace_step(input bit ar_taken, input bit aw_taken, input bit b_taken, input bit r_taken,
+                                       input bit cmd_taken, input bit ret_taken);
+      string text;
+      text = "";
+      if (ar_taken) text = {text, $sformatf(" AR id %h addr %h len %0d size %0d", axi_arid, axi_araddr, axi_arlen, axi_arsize)};
+      if (aw_taken) text = {text, $sformatf(" AW id %h addr %h len %0d size %0d", axi_awid, axi_awaddr, axi_awlen, axi_awsize)};
+      if (b_taken) text = {text, $sformatf(" B id %h resp %0d", axi_bid, axi_bresp)};
+      if (r_taken) text = {text, $sformatf(" R id %h resp %0d last %0d data %h", axi_rid, axi_rresp, axi_rlast, axi_rdata[31:0])};
+      if (cmd_taken) text = {text, $sformatf(" CMD op %0d addr %h data %h", sch_cmd_op, sch_cmd_addr, sch_cmd_data[31:0])};
+      if (ret_taken) text = {text, $sformatf(" RET addr %h data %h", sch_rd_addr, sch_rd_data[31:0])};
+      if (err_ce || err_ue) text = {text, $sformatf(" ERR ce %0d ue %0d", err_ce, err_ue)};
+      if (text != "") $display("TRACE %0d:%s", cycle, text);
+    endfunction
+
+    function automatic void monitor_step();
+      bit live;
+      bit window;
+      bit blind;
+      bit command_new;
+      bit r_new;
+      bit b_new;
+      bit ar_taken;
+      bit aw_taken;
+      bit w_taken;
+      bit b_taken;
+      bit r_taken;
+      bit cmd_taken;
+      bit ret_taken;
+
+      // Reset phases, counted in edges at which rst_n was sampled
+      cycle++;
+      if (!rst_n && rst_sampled) begin
+        reset_fall = cycle;
+        discard_state();
+      end
+      if (rst_n && !rst_sampled) begin
+        reset_rise = cycle;
+        readies_seen = '0;
+      end
+      rst_sampled = rst_n;
+      blind  = !rst_n && cycle < reset_fall + 3;
+      window = (!rst_n && cycle >= reset_fall + 3) || (rst_n && cycle <= reset_rise + 2);
+      live   = rst_n && cycle > reset_rise + 2;
+
+      ar_taken  = axi_arvalid && axi_arready;
+      aw_taken  = axi_awvalid && axi_awready;
+      w_taken   = axi_wvalid && axi_wready;
+      b_taken   = axi_bvalid && axi_bready;
+      r_taken   = axi_rvalid && axi_rready;
+      cmd_taken = sch_cmd_valid && sch_cmd_ready;
+      ret_taken = sch_rd_valid && sch_rd_ready;
+
+      if (window) reset_outputs_check();
+      if (live && cycle <= reset_rise + 8) begin
+        readies_seen |= {axi_awready, axi_wready, axi_arready, sch_rd_ready};
+        if (cycle == reset_rise + 8) begin
+          expect_that(readies_seen == 4'b1111,
+                      $sformatf("awready, wready, arready, sch_rd_ready not all high by the eighth edge after reset (%b)",
+                                readies_seen));
+        end
+      end
+
+      if (live && trace_on) trace_step(ar_taken, aw_taken, b_taken, r_taken, cmd_taken, ret_taken);
+
+      if (live) begin
+        command_new = sch_cmd_valid && (!cmd_valid_before || cmd_taken_before || !live_before);
+        r_new       = axi_rvalid && (!r_valid_before || r_taken_before || !live_before);
+        b_new       = axi_bvalid && (!b_valid_before || b_taken_before || !live_before);
+        rready_run  = axi_rready ? rready_run + 1 : 0;
+        if (live_before) stability_check();
+
+        // Error events count before the beats that they precede
+        if (err_ce) begin
+          ce_seen++;
+          log_ce_count++;
+          if (!errors_allowed) fail("err_ce pulse with no error injected");
+        end
+        if (err_ue) begin
+          ue_seen++;
+          log_ue_count++;
+          if (!errors_allowed) fail("err_ue pulse with no error injected");
+        end
+
+        // A B shown now was loaded before this edge, so its W beats and its
+        // command must have been taken at earlier edges.
+        if (b_new) b_shown();
+
+        if (aw_taken) begin
+          accept_write(aw_queue.pop_front());
+          aw_shown = 1'b0;
+        end
+        if (w_taken) begin
+          w_beats_taken++;
+          void'(w_queue.pop_front());
+          w_shown = 1'b0;
+        end
+        if (cmd_taken) command_accepted();
+        if (ret_taken && ret_shown) begin
+          return_t entry;
+          entry = returns.pop_front();
+          ret_shown = 1'b0;
+          if (!is_check_line(entry.addr)) data_returns++;
+          if (return_bound_on && rready_run > 80 && return_predictable(entry.addr)) begin
+            return_wait_t wait_entry;
+            wait_entry.data  = entry.data;
+            wait_entry.start = cycle;
+            return_waits.push_back(wait_entry);
+          end
+        end
+        bounds_step(command_new, r_new);
+        if (burst_open && !(axi_rvalid && axi_rid == burst_id)) begin
+          fail($sformatf("beats of a read with ID %h not sent back to back", burst_id));
+          burst_open = 1'b0;
+        end
+        if (r_taken) begin
+          take_r_beat();
+          last_progress = cycle;
+        end
+        if (ar_taken) begin
+          accept_read(ar_queue.pop_front());
+          ar_shown = 1'b0;
+        end
+        if (b_taken) begin
+          take_b();
+          last_progress = cycle;
+        end
+        if (ar_taken || aw_taken) last_request = cycle;
+        ready_rule_step();
+        if (reads.num() == 0 && writes.size() == 0) last_progress = cycle;
+      end else if (window && (ar_taken || aw_taken || w_taken || b_taken || r_taken || cmd_taken || ret_taken)) begin
+        fail("a port completed a transfer during reset");
+      end
+
+      live_before      = live;
+      cmd_valid_before = sch_cmd_valid;
+      cmd_taken_before = cmd_taken;
+      cmd_before       = {sch_cmd_op, sch_cmd_addr, sch_cmd_data};
+      r_valid_before   = axi_rvalid;
+      r_taken_before   = r_taken;
+      r_before         = {axi_rid, axi_rresp, axi_rlast, axi_rdata};
+      b_valid_before   = axi_bvalid;
+      b_taken_before   = b_taken;
+      b_before         = {axi_bid, axi_bresp};
+
+      drive(blind);
+    endfunction
+
+    // Inputs for the next cycle are chosen at the rising edge and applied at
+    // the falling edge. Driving them at the rising edge would race the flops
+    // behind the clock gates, which see the edge one delta cycle later.
+    drive_t next_drive     = '0;
+    bit     reset_asserted = 1'b1;
+
+    function automatic void drive(input bit blind);
+      // AR channel
+      if (!ar_shown && ar_queue.size() != 0 && !blind && !policy_chance(ar_gap_percent)) ar_shown = 1'b1;
+      next_drive.arvalid = ar_shown;
+      if (ar_shown) begin
+        next_drive.arid   = ar_queue[0].id;
+        next_drive.araddr = ar_queue[0].addr;
+        next_drive.arlen  = ar_queue[0].len;
+        next_drive.arsize = ar_queue[0].size;
+      end
+
+      // AW and W channels
+      if (!aw_shown && aw_queue.size() != 0 && !blind && !policy_chance(aw_gap_percent)) aw_shown = 1'b1;
+      next_drive.awvalid = aw_shown;
+      if (aw_shown) begin
+        next_drive.awid   = aw_queue[0].id;
+        next_drive.awaddr = aw_queue[0].addr;
+        next_drive.awlen  = aw_queue[0].len;
+        next_drive.awsize = aw_queue[0].size;
+      end
+      if (!w_shown && w_queue.size() != 0 && !blind && !policy_chance(w_gap_percent)) w_shown = 1'b1;
+      next_drive.wvalid = w_shown;
+      if (w_shown) begin
+        next_drive.wdata = w_queue[0].data;
+        next_drive.wstrb = w_queue[0].strb;
+        next_drive.wlast = w_queue[0].last;
+      end
+
+      // R and B readiness
+      next_drive.rready = cycle + 1 >= r_hold_until && !policy_chance(r_stall_percent);
+      next_drive.bready = cycle + 1 >= b_hold_until && !policy_chance(b_stall_percent);
+
+      // Scheduler command readiness and read returns
+      next_drive.cmd_ready = cycle + 1 >= cmd_hold_until && !policy_chance(cmd_stall_percent);
+      if (dummy_return && !rst_n && !blind) begin
+        next_drive.rd_valid = 1'b1;
+        next_drive.rd_data  = {16{32'hDEAD_BEEF}};
+        next_drive.rd_addr  = 34'h0_0000_0040;
+      end else begin
+        if (!ret_shown && returns.size() != 0 && returns[0].due <= cycle + 1 && !blind
+            && !policy_chance(return_gap_percent)) begin
+          ret_shown = 1'b1;
+        end
+        next_drive.rd_valid = ret_shown;
+        if (ret_shown) begin
+          next_drive.rd_data = returns[0].data;
+          next_drive.rd_addr = returns[0].addr;
+        end
+      end
+    endfunction
+
+
+    // ==========================================================================
+    // Test helpers
+    // ==========================================================================
+    task automatic tick(input int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    function automatic bit idle_now();
+      return ar_queue.size() == 0 && aw_queue.size() == 0 && w_queue.size() == 0 && reads.num() == 0
+             && writes.size() == 0 && returns.size() == 0 && !sch_cmd_valid && !axi_rvalid && !axi_bvalid;
+    endfunction
+
+    // A flush or init runs on after its B, so idle also waits for a register
+    // read, which is held until the operation is done.
+    task automatic wait_idle(input string what);
+      int           quiet;
+      longint       start;
+      logic [511:0] value;
+      quiet = 0;
+      start = cycle;
+      while (quiet < 24) begin
+        tick(1);
+        quiet = idle_now() ? quiet + 1 : 0;
+        if (cycle - start > 60000) begin
+          fail($sformatf("%s: traffic did not drain (reads %0d, writes %0d, returns %0d)", what, reads.num(),
+                         writes.size(), returns.size()));
+          finish_run();
+        end
+      end
+      if (maintenance_sent) begin
+        maintenance_sent = 1'b0;
+        read_registers(value);
+        expect_that(value[32*REG_STATUS +: 2] == 2'b00, $sformatf("%s: STATUS busy after a held register read", what));
+      end
+    endtask
+
+    task automatic wait_read(input int uid);
+      longint start;
+      start = cycle;
+      while (!read_done.exists(uid)) begin
+        tick(1);
+        if (cycle - start > 60000) begin
+          fail("a read did not complete");
+          finish_run();
+        end
+      end
+    endtask
+
+    task automatic wait_write(input int uid);
+      longint start;
+      start = cycle;
+      while (!write_done.exists(uid)) begin
+        tick(1);
+        if (cycle - start > 60000) begin
+          fail("a write did not complete");
+          finish_run();
+        end
+      end
+    endtask
+
+    task automatic read_registers(output logic [511:0] value);
+      int uid;
+      uid = issue_read(8'hC1, CONFIG_BASE, 8'd0, 3'd6, 1'b1);
+      wait_read(uid);
+      value = read_data[uid];
+    endtask
+
+    function automatic logic [33:0] register_line(input logic [511:0] value, input int word);
+      return {value[32*(word+1) +: 2], value[32*word +: 32]};
+    endfunction
+
+    task automatic flush_cache(input string what);
+      int uid;
+      logic [511:0] value;
+      uid = send_packet(PKT_FLUSH, 0, 0, 0, 0, OKAY);
+      wait_write(uid);
+      read_registers(value);
+      maintenance_sent = 1'b0;
+      expect_that(value[32*REG_STATUS +: 3] == 3'b100,
+                  $sformatf("%s: STATUS after flush is %b, expected idle and cache empty", what, value[32*REG_STATUS +: 3]));
+      touched.delete();
+      dirty.delete();
+      wait_idle(what);
+    endtask
+
+    function automatic void preload_line(input logic [33:0] line, input logic [511:0] data, input bit zero);
+      version_t state;
+      if (touched.exists(check_line_of(line))) begin
+        fail($sformatf("preload of line %h under a check line that the cache may hold", line));
+      end
+      state = '0;
+      if (zero) begin
+        dram[line] = random_line();
+        dram_set_field(line, ZERO_FIELD);
+      end else begin
+        dram[line] = data;
+        dram_set_field(line, data_field(data));
+        state.data = data;
+      end
+      versions[line].delete();
+      line_open(line);
+      versions[line][0] = state;
+    endfunction
+
+    // Flip stored data bits of a quiet line: one bit is corrected, two in one
+    // half are not.
+    function automatic void flip_data(input logic [33:0] line, input int first, input int second);
+      version_t state;
+      logic [511:0] stored;
+      stored = dram_read(line);
+      stored[first] = ~stored[first];
+      if (second >= 0) stored[second] = ~stored[second];
+      dram[line] = stored;
+      state = newest(line);
+      if (second < 0) state.ce = 1'b1;
+      else begin
+        state.ue   = 1'b1;
+        state.data = stored;
+      end
+      versions[line][versions[line].size() - 1] = state;
+      injected[line] = 1'b1;
+    endfunction
+
+    // Flip bits of a stored field. The check line must not be cached.
+    function automatic void flip_field(input logic [33:0] line, input int first, input int second);
+      version_t state;
+      logic [31:0] field;
+      if (touched.exists(check_line_of(line))) fail($sformatf("field of line %h flipped while it may be cached", line));
+      field = dram_field(line);
+      field[first] = ~field[first];
+      if (second >= 0) field[second] = ~field[second];
+      dram_set_field(line, field);
+      state = newest(line);
+      if (first < 20 && second < 0) state.ce = 1'b1;
+      if (first < 20 && second >= 0 && second < 20) begin
+        state.ue   = 1'b1;
+        state.data = dram_read(line);
+      end
+      versions[line][versions[line].size() - 1] = state;
+      injected[line] = 1'b1;
+    endfunction
+
+    function automatic void expect_events(input string what);
+      report($sformatf("%s: %0d CE events, %0d expected", what, ce_seen, ce_expected), ce_seen == ce_expected);
+      report($sformatf("%s: %0d UE events, %0d expected", what, ue_seen, ue_expected), ue_seen == ue_expected);
+    endfunction
+
+    task automatic sweep(input string what, input int limit);
+      int count;
+      count = 0;
+      foreach (versions[line]) begin
+        if (count >= limit) break;
+        if (!is_data_line(line)) continue;
+        while (ar_queue.size() > 4) tick(1);
+        void'(issue_read(8'(count % 8), {line, 6'd0}, 8'd0, 3'd6, 1'b0));
+        count++;
+      end
+      wait_idle(what);
+      $display("NOTE  %s: %0d lines read back", what, count);
+    endtask
+
+    function automatic void all_ready();
+      cmd_stall_percent  = 0;
+      return_gap_percent = 0;
+      ar_gap_percent     = 0;
+      aw_gap_percent     = 0;
+      w_gap_percent      = 0;
+      r_stall_percent    = 0;
+      b_stall_percent    = 0;
+      r_hold_until       = 0;
+      b_hold_until       = 0;
+      cmd_hold_until     = 0;
+    endfunction
+
+    // ==========================================================================
+    // Reset
+    // ==========================================================================
+    // Requests queued by first_access are shown during reset and must only be
+    // taken after it, so they are the accesses of the first cycle after reset.
+    int first_read_uid;
+    int first_write_uid;
+    int first_register_uid;
+
+    task automatic pulse_reset(input int low_cycles, input bit keep, input bit first_access,
+                               input logic [33:0] read_target, input logic [33:0] write_target);
+      keep_reference = keep;
+      tick(1);
+      reset_asserted = 1'b1;
+      tick(5);
+      if (first_access) begin
+        first_read_uid     = read_line(8'h11, read_target);
+        first_write_uid    = write_line(8'h12, write_target, '1, random_line());
+        first_register_uid = issue_read(8'h13, CONFIG_BASE, 8'd0, 3'd6, 1'b1);
+      end
+      dummy_return = 1'b1;
+      tick(low_cycles - 5);
+      dummy_return = 1'b0;
+      reset_asserted = 1'b0;
+      tick(1);
+    endtask
+
+    // ==========================================================================
+    // Run end
+    // ==========================================================================
+    function automatic void finish_run();
+      int stale;
+      stale = 0;
+      foreach (deferred_field[line]) begin
+        stale++;
+        if (stale <= 8) fail($sformatf("check line written back with field %h for line %h, which disagrees with its data",
+                                       deferred_field[line], line));
+      end
+      report("written-back fields agree with stored data", stale == 0);
+      report("no request left without its response", reads.num() == 0 && writes.size() == 0);
+      $display("NOTE  reset samples judged %0d, hit bounds judged %0d (worst %0d), return bounds judged %0d (worst %0d)",
+               reset_samples, hit_judged, hit_worst, return_judged, return_worst);
+      $display("NOTE  %0d checks, %0d errors, %0d cycles", checks, errors, cycle);
+      if (errors == 0) $display("BENCH PASS");
+      else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
+      $finish;
+    endfunction
+
+    task automatic watch();
+      forever begin
+        tick(1);
+        if (cycle > watchdog) begin
+          fail($sformatf("watchdog: run passed %0d cycles", watchdog));
+          finish_run();
+        end
+        if (cycle - last_progress > 5000) begin
+          fail($sformatf("no R or B for 5000 cycles with %0d reads and %0d writes outstanding", reads.num(), writes.size()));
+          finish_run();
+        end
+      end
+    endtask
+
+    // ==========================================================================
+    // Test building blocks
+    // ==========================================================================
+    int          step_errors = 0;
+    logic [33:0] line_list [$];
+
+    function automatic string resp_name(input logic [1:0] resp);
+      case (resp)
+        OKAY:    return "OKAY";
+        SLVERR:  return "SLVERR";
+        DECERR:  return "DECERR";
+        default: return "EXOKAY";
+      endcase
+    endfunction
+
+    function automatic void step_begin();
+      step_errors = errors;
+    endfunction
+
+    function automatic void step_end(input string what);
+      $display("CHECK %-58s %s", what, errors == step_errors ? "ok" : "FAILED");
+    endfunction
+
+    function automatic void preload_range(input logic [33:0] first, input int count, input int zero_percent);
+      for (int index = 0; index < count; index++) preload_line(first + 34'(index), random_line(), chance(zero_percent));
+    endfunction
+
+    // One read under each of count check lines from first
+    task automatic warm_range(input logic [33:0] first, input int count);
+      for (int check = 0; check < count; check++) begin
+        while (ar_queue.size() > 4) tick(1);
+        void'(issue_read(8'(check % 16), {first + 34'(16 * check) + 34'(below(16)), 6'd0}, 8'd0, 3'd6, 1'b0));
+      end
+      wait_idle("warm-up");
+    endtask
+
+    function automatic void shuffle_lines();
+      for (int index = line_list.size() - 1; index > 0; index--) begin
+        int          other;
+        logic [33:0] held;
+        other = below(index + 1);
+        held  = line_list[index];
+        line_list[index] = line_list[other];
+        line_list[other] = held;
+      end
+    endfunction
+
+    task automatic wait_cycle(input longint target);
+      while (cycle < target) tick(1);
+    endtask
+
+    task automatic wait_command_read(input logic [33:0] address, input int count_before, output longint seen);
+      longint start;
+      start = cycle;
+      while (reads_of(address) <= count_before) begin
+        tick(1);
+        if (cycle - start > 5000) begin
+          fail($sformatf("no READ of %h", address));
+          finish_run();
+        end
+      end
+      seen = cycle;
+    endtask
+
+    task automatic check_log(input string what, input int ce_count, input int ue_count, input logic [33:0] ce_line,
+                             input logic [33:0] ue_line);
+      logic [511:0] value;
+      read_registers(value);
+      report($sformatf("%s: CE_COUNT %0d, UE_COUNT %0d", what, value[32*REG_CE_COUNT +: 32], value[32*REG_UE_COUNT +: 32]),
+             value[32*REG_CE_COUNT +: 32] == 32'(ce_count) && value[32*REG_UE_COUNT +: 32] == 32'(ue_count));
+      report($sformatf("%s: CE_LINE %h, UE_LINE %h", what, register_line(value, REG_CE_LINE),
+                       register_line(value, REG_UE_LINE)),
+             register_line(value, REG_CE_LINE) == ce_line && register_line(value, REG_UE_LINE) == ue_line);
+    endtask
+
+    // Updates to the four lines of one bank row at L1 distances 1 to 4, with
+    // fillers in the other banks and reads of the row in between
+    task automatic row_pattern(input logic [33:0] first, input int rounds, input int zero_percent);
+      for (int round = 0; round < rounds; round++) begin
+        for (int distance = 1; distance <= 4; distance++) begin
+          logic [33:0] row_line;
+          logic [63:0] strb;
+          row_line = first + 34'(4 * below(4));
+          strb = chance(70) ? '1 : random_partial_strobes();
+          void'(write_line(8'(round % 4), row_line, strb, chance(zero_percent) ? '0 : random_line()));
+          for (int filler = 1; filler < distance; filler++) begin
+            void'(write_line(8'(round % 4), first + 34'(4 * below(4) + 1 + below(3)), '1,
+                             chance(zero_percent) ? '0 : random_line()));
+          end
+          row_line = first + 34'(4 * below(4));
+          strb = chance(70) ? '1 : random_partial_strobes();
+          void'(write_line(8'(round % 4), row_line, strb, chance(zero_percent) ? '0 : random_line()));
+          for (int count = below(4); count > 0; count--) begin
+            void'(read_line(8'(4 + below(4)), first + 34'(4 * below(4))));
+          end
+          tick(below(4));
+        end
+        if (round % 4 == 3) wait_idle("row updates");
+      end
+      wait_idle("row updates");
+    endtask
+
+    // Partial writes to the lines of line_list for a 2,000-cycle window
+    task automatic partial_rate(input string what, output real rate);
+      longint window_start;
+      longint window_end;
+      longint acks_before;
+      longint acks_after;
+      int     next;
+      next         = 0;
+      acks_before  = 0;
+      window_start = cycle + 400;
+      window_end   = window_start + 2000;
+      while (cycle < window_end) begin
+        tick(1);
+        if (cycle == window_start) acks_before = data_write_acks;
+        if (aw_queue.size() < 2 && next < line_list.size()) begin
+          void'(write_line(8'(below(16)), line_list[next], random_partial_strobes(), random_line()));
+          next++;
+        end
+      end
+      acks_after = data_write_acks;
+      wait_idle(what);
+      rate = real'(acks_after - acks_before) * 1000.0 / 2000.0;
+      $display("NOTE  %s: %0d partial writes completed in a 2000-cycle window, %0d offered", what,
+               acks_after - acks_before, next);
+      report($sformatf("%s: writes were offered through the whole window", what), next < line_list.size());
+    endtask
+
+    // ==========================================================================
+    // Test: workload
+    // ==========================================================================
+    task automatic test_workload();
+      longint  window_start;
+      longint  window_end;
+      longint  reads_before;
+      longint  acks_before;
+      longint  reads_after;
+      longint  acks_after;
+      realtime start_ns;
+      realtime end_ns;
+      int      offered;
+      int      held_back;
+      real     rate;
+
+      $display("NOTE  workload: 4096 preloaded lines under a warm check cache, reads and full writes, one request a cycle");
+      preload_range(34'h0, 4096, 0);
+      warm_range(34'h0, 256);
+
+      step_begin();
+      hit_bound_on    = 1'b1;
+      return_bound_on = 1'b1;
+      offered         = 0;
+      held_back       = 0;
+      reads_before    = 0;
+      acks_before     = 0;
+      start_ns        = 0;
+      window_start    = cycle + 500;
+      window_end      = window_start + 2500;
+      while (cycle < window_end) begin
+        tick(1);
+        if (cycle == window_start) begin
+          reads_before = data_read_beats;
+          acks_before  = data_write_acks;
+          start_ns     = $realtime;
+        end
+        if (chance(50)) begin
+          if (ar_queue.size() < 2) begin
+            void'(issue_read(8'(below(16)), {34'(below(4096)), 6'd0}, 8'd0, 3'd6, 1'b0));
+            offered++;
+          end else begin
+            held_back++;
+          end
+        end else begin
+          if (aw_queue.size() < 2) begin
+            void'(write_line(8'(below(16)), 34'(below(4096)), '1, random_line()));
+            offered++;
+          end else begin
+            held_back++;
+          end
+        end
+      end
+      reads_after = data_read_beats;
+      acks_after  = data_write_acks;
+      end_ns      = $realtime;
+      wait_idle("workload");
+      rate = real'((reads_after - reads_before) + (acks_after - acks_before)) * 1000.0 / 2500.0;
+      $display("NOTE  workload: %0d reads and %0d writes completed in 2500 cycles; %0d requests offered, %0d held back",
+               reads_after - reads_before, acks_after - acks_before, offered, held_back);
+      step_end("workload: every response matched the reference");
+      report($sformatf("workload: return bound judged on %0d returns (worst %0d)", return_judged, return_worst),
+             return_judged > 500);
+
+      // Reads one at a time, for the hit bound
+      step_begin();
+      for (int index = 0; index < 150; index++) begin
+        void'(issue_read(8'(below(16)), {34'(below(4096)), 6'd0}, 8'd0, 3'd6, 1'b0));
+        tick(10);
+      end
+      wait_idle("single reads");
+      hit_bound_on    = 1'b0;
+      return_bound_on = 1'b0;
+      report($sformatf("workload: read hit bound judged on %0d single reads (worst %0d)", hit_judged, hit_worst),
+             hit_judged >= 140);
+      step_end("workload: single reads");
+
+      step_begin();
+      sweep("workload read-back", 1024);
+      step_end("workload: lines read back after the run");
+
+      $display("FIGURE workload_start_ns %0.1f", start_ns);
+      $display("FIGURE workload_end_ns %0.1f", end_ns);
+      $display("FIGURE lines_per_kcycle %0.1f", rate);
+    endtask
+
+    // ==========================================================================
+    // Test: partial writes
+    // ==========================================================================
+    task automatic test_partial();
+      real    warm_rate;
+      real    cold_rate;
+      real    stream_rate;
+      longint window_start;
+      longint window_end;
+      longint beats_before;
+      int     next;
+
+      // Warm check cache
+      preload_range(34'h0, 4096, 0);
+      warm_range(34'h0, 256);
+      step_begin();
+      line_list.delete();
+      for (int index = 0; index < 4096; index++) line_list.push_back(34'(index));
+      shuffle_lines();
+      partial_rate("partial writes, warm", warm_rate);
+      step_end("partial writes, warm: merged data and responses");
+
+      // Cold check cache: every write under its own uncached check line
+      step_begin();
+      line_list.delete();
+      for (int index = 0; index < 2600; index++) begin
+        line_list.push_back(34'h1_0000 + 34'(16 * index) + 34'(below(16)));
+        preload_line(line_list[index], random_line(), 1'b0);
+      end
+      partial_rate("partial writes, cold", cold_rate);
+      step_end("partial writes, cold: merged data and responses");
+
+      $display("FIGURE partial_writes_warm_per_kcycle %0.1f", warm_rate);
+      $display("FIGURE partial_writes_cold_per_kcycle %0.1f", cold_rate);
+      $display("FIGURE partial_writes_per_kcycle %0.1f", warm_rate < cold_rate ? warm_rate : cold_rate);
+
+      // Flood: three times the largest tracker, with reads between
+      step_begin();
+      line_list.delete();
+      for (int index = 0; index < 4096; index++) line_list.push_back(34'(index));
+      shuffle_lines();
+      for (int index = 0; index < 150; index++) begin
+        void'(write_line(8'(index % 8), line_list[index], random_partial_strobes(), random_line()));
+        if (index % 3 == 0) void'(issue_read(8'(8 + index % 8), {line_list[index + 200], 6'd0}, 8'd0, 3'd6, 1'b0));
+      end
+      wait_idle("partial-write flood");
+      for (int index = 0; index < 150; index++) void'(read_line(8'(index % 8), line_list[index]));
+      wait_idle("partial-write flood read-back");
+      step_end("partial-write flood: 150 writes, every B and merged line");
+
+      // Cold stream beyond the cache reach
+      step_begin();
+      next         = 0;
+      beats_before = 0;
+      window_start = cycle + 1000;
+      window_end   = window_start + 9000;
+      while (cycle < window_end) begin
+        tick(1);
+        if (cycle == window_start) beats_before = data_read_beats;
+        if (ar_queue.size() < 2 && next < 12288) begin
+          void'(issue_read(8'(next % 16), {34'h8_0000 + 34'(next), 6'd0}, 8'd0, 3'd6, 1'b0));
+          next++;
+        end
+      end
+      stream_rate = real'(data_read_beats - beats_before) * 1000.0 / 9000.0;
+      wait_idle("cold stream");
+      $display("NOTE  cold stream: %0d sequential lines (%0d KiB), rate over a 9000-cycle window", next, next / 16);
+      step_end("cold stream: data of every line");
+      $display("FIGURE cold_stream_lines_per_kcycle %0.1f", stream_rate);
+    endtask
+
+    // ==========================================================================
+    // Test: zero lines
+    // ==========================================================================
+    task automatic test_zero();
+      logic [33:0] base;
+      int          data_uid [8];
+      int          zero_uid [8];
+      int          first_uid;
+      int          second_uid;
+      longint      reads_before;
+      longint      latest_zero;
+      longint      earliest_data;
+      logic [33:0] line;
+      int          judged_before;
+
+      // Every third line of 0x2000 to 0x20FF is a zero line whose DRAM copy holds data
+      base = 34'h2000;
+      for (int index = 0; index < 256; index++) preload_line(base + 34'(index), random_line(), index % 3 == 0);
+      for (int index = 0; index < 16; index++) preload_line(34'h2100 + 34'(index), random_line(), index % 2 == 0);
+      for (int index = 0; index < 16; index++) preload_line(34'h2200 + 34'(index), random_line(), 1'b0);
+      for (int index = 0; index < 16; index++) preload_line(34'h2300 + 34'(index), random_line(), 1'b1);
+      for (int check = 0; check < 16; check++) void'(read_line(8'(check), base + 34'(16 * check + 1)));
+      wait_idle("zero warm-up");
+
+      // Zero reads on a hit
+      step_begin();
+      reads_before = data_reads;
+      judged_before = hit_judged;
+      hit_bound_on = 1'b1;
+      for (int index = 0; index < 256; index += 3) begin
+        void'(read_line(8'h02, base + 34'(index)));
+        tick(index % 2 == 0 ? 10 : 1);
+      end
+      wait_idle("zero reads");
+      report("zero reads on a hit issue no READ", data_reads == reads_before);
+      step_end("zero reads on a hit return zeros with OKAY");
+
+      // Zero returns pass older reads of other IDs, not of their own
+      step_begin();
+      for (int index = 0; index < 8; index++) data_uid[index] = read_line(8'h01, base + 34'(3 * index + 1));
+      for (int index = 0; index < 8; index++) begin
+        tick(10);
+        zero_uid[index] = read_line(8'h02, base + 34'(3 * index + 30));
+      end
+      wait_idle("zero returns ahead");
+      latest_zero   = 0;
+      earliest_data = 64'h7FFF_FFFF_FFFF_FFFF;
+      for (int index = 0; index < 8; index++) begin
+        if (read_done[zero_uid[index]] > latest_zero) latest_zero = read_done[zero_uid[index]];
+        if (read_done[data_uid[index]] < earliest_data) earliest_data = read_done[data_uid[index]];
+      end
+      report("zero reads return ahead of older reads of another ID", latest_zero < earliest_data);
+      first_uid  = read_line(8'h03, base + 34'd4);
+      second_uid = read_line(8'h03, base + 34'd6);
+      wait_idle("zero return behind its ID");
+      report("zero read waits for an older read of its own ID", read_done[second_uid] > read_done[first_uid]);
+      hit_bound_on = 1'b0;
+      report($sformatf("zero reads: six-cycle bound judged on %0d reads", hit_judged - judged_before),
+             hit_judged - judged_before >= 50);
+      step_end("zero returns: order and bound");
+
+      // Zero lines on a miss read as zeros whatever DRAM holds
+      step_begin();
+      for (int index = 0; index < 16; index++) void'(read_line(8'h04, 34'h2100 + 34'(index)));
+      wait_idle("zero reads on a miss");
+      step_end("zero lines on a miss read as zeros, with no error event");
+
+      // Full zero writes become WRITEX
+      step_begin();
+      line_list.delete();
+      for (int index = 1; index < 12; index += 3) begin
+        line = base + 34'(index);
+        line_list.push_back(line);
+        void'(write_line(8'h05, line, '1, '0));
+      end
+      line_list.push_back(34'h2205);
+      void'(write_line(8'h05, 34'h2205, '1, '0));
+      wait_idle("zero writes");
+      foreach (line_list[index]) begin
+        report($sformatf("full zero write to line %h: one WRITEX, no WRITE", line_list[index]),
+               writex_of(line_list[index]) == 1 && writes_of(line_list[index]) == 0);
+      end
+      reads_before = data_reads;
+      for (int index = 1; index < 12; index += 3) void'(read_line(8'h06, base + 34'(index)));
+      wait_idle("reads of written zero lines");
+      report("reads of lines written with zeros issue no READ", data_reads == reads_before);
+      step_end("full zero writes: WRITEX and zero reads");
+
+      // Partial writes to zero lines become masked full-line writes
+      step_begin();
+      for (int index = 60; index < 72; index += 3) begin
+        line = base + 34'(index);
+        void'(write_line(8'h07, line, random_partial_strobes(), random_line()));
+      end
+      line = base + 34'd75;
+      void'(write_line(8'h07, line, random_partial_strobes(), '0));
+      wait_idle("partial writes to zero lines");
+      for (int index = 60; index < 72; index += 3) begin
+        line = base + 34'(index);
+        report($sformatf("partial write to zero line %h: one WRITE, no READ", line),
+               writes_of(line) == 1 && reads_of(line) == 0 && writex_of(line) == 0);
+      end
+      line = base + 34'd75;
+      report($sformatf("partial write of zero bytes to zero line %h: one WRITE, no READ", line),
+             writes_of(line) == 1 && writex_of(line) == 0 && reads_of(line) == 0);
+      for (int index = 60; index < 78; index += 3) void'(read_line(8'h08, base + 34'(index)));
+      for (int index = 0; index < 16; index += 3) void'(write_line(8'h09, 34'h2300 + 34'(index), random_partial_strobes(),
+                                                                  random_line()));
+      wait_idle("partial writes to zero lines on a miss");
+      for (int index = 0; index < 16; index++) void'(read_line(8'h0A, 34'h2300 + 34'(index)));
+      wait_idle("read-back of zero lines");
+      step_end("partial writes to zero lines, hit and miss: merged with zeros");
+
+      // Writes with no strobes retire with no command
+      step_begin();
+      reads_before = commands_total;
+      void'(write_line(8'h0B, base + 34'd7, '0, random_line()));
+      void'(write_line(8'h0B, base + 34'd9, '0, random_line()));
+      void'(write_line(8'h0B, base + 34'd8, '0, '0));
+      wait_idle("writes with no strobes");
+      report("writes with no strobes issue no command", commands_total == reads_before);
+      void'(read_line(8'h0B, base + 34'd7));
+      void'(read_line(8'h0B, base + 34'd9));
+      wait_idle("read-back after empty writes");
+      step_end("writes with no strobes: OKAY, data unchanged");
+
+      step_begin();
+      flush_cache("zero flush");
+      sweep("zero read-back", 512);
+      step_end("zero lines: fields written back and lines read back");
+    endtask
+
+    // ==========================================================================
+    // Test: hazards
+    // ==========================================================================
+    // Evicts the dirty check line first_check by filling two others of its set,
+    // then touches it at offset cycles from the second fill's return.
+    task automatic evict_and_touch(input logic [33:0] first_check, input int offset, input bit immediate);
+      logic [33:0] victim_line;
+      logic [33:0] other_one;
+      logic [33:0] other_two;
+      longint      seen;
+      int          count_before;
+
+      victim_line = (first_check - carve_base) << 4;
+      other_one   = victim_line + 34'h1000;
+      other_two   = victim_line + 34'h2000;
+      preload_line(victim_line, random_line(), 1'b1);
+      for (int index = 1; index < 16; index++) preload_line(victim_line + 34'(index), random_line(), 1'b0);
+      preload_line(other_one, random_line(), 1'b0);
+      preload_line(other_two, random_line(), 1'b0);
+      void'(read_line(8'h20, victim_line + 34'd1));
+      wait_idle("evict warm-up");
+      void'(write_line(8'h21, victim_line, '1, random_line()));
+      wait_idle("evict dirty write");
+
+      count_before = reads_of(first_check + 34'h200);
+      void'(read_line(8'h22, other_one));
+      void'(read_line(8'h23, other_two));
+      if (immediate) begin
+        void'(read_line(8'h24, victim_line));
+        void'(write_line(8'h25, victim_line + 34'd2, '1, random_line()));
+      end else begin
+        wait_command_read(first_check + 34'h200, count_before, seen);
+        wait_cycle(seen + round_trip + offset - 2);
+        void'(read_line(8'h24, victim_line));
+        void'(write_line(8'h25, victim_line + 34'd2, '1, random_line()));
+        void'(read_line(8'h26, victim_line + 34'd2));
+      end
+      wait_idle("evict and touch");
+      void'(read_line(8'h27, victim_line));
+      void'(read_line(8'h27, victim_line + 34'd2));
+      wait_idle("evict read-back");
+    endtask
+
+    task automatic quarter_writes(input logic [33:0] line, input bit warm);
+      int reads_before;
+      int writes_before;
+      string where;
+      if (warm) begin
+        void'(read_line(8'h30, line + 34'd1));
+        wait_idle("quarter warm-up");
+      end
+      reads_before  = reads_of(line);
+      writes_before = writes_of(line);
+      for (int quarter = 0; quarter < 4; quarter++) begin
+        void'(write_line(8'(8'h31 + quarter), line, 64'hFFFF << (16 * quarter), random_line()));
+      end
+      wait_idle("quarter writes");
+      if (warm) where = "hit";
+      else where = "miss";
+      report($sformatf("four quarter writes to line %h (%s): one READ, one WRITE", line, where),
+             reads_of(line) - reads_before == 1 && writes_of(line) - writes_before == 1);
+      void'(read_line(8'h35, line));
+      wait_idle("quarter read-back");
+    endtask
+
+    task automatic test_hazards();
+      logic [511:0] value;
+      int           flush_uid;
+
+      // Row updates at distances 1 to 4
+      step_begin();
+      for (int index = 0; index < 16; index++) preload_line(34'h3000 + 34'(index), random_line(), index % 4 == 0);
+      for (int index = 0; index < 16; index++) preload_line(34'h3010 + 34'(index), random_line(), 1'b0);
+      void'(read_line(8'h01, 34'h3001));
+      void'(read_line(8'h01, 34'h3011));
+      wait_idle("row warm-up");
+      row_pattern(34'h3000, 12, 25);
+      row_pattern(34'h3010, 8, 0);
+      flush_cache("row flush");
+      sweep("row read-back", 64);
+      step_end("updates to one row at distances 1 to 4");
+
+      // Dirty victim touched at once
+      step_begin();
+      for (int offset = -2; offset <= 6; offset++) begin
+        evict_and_touch(carve_base + 34'h410 + 34'(offset + 2), offset, 1'b0);
+      end
+      evict_and_touch(carve_base + 34'h420, 0, 1'b1);
+      evict_and_touch(carve_base + 34'h421, 0, 1'b1);
+      flush_cache("evict flush");
+      step_end("dirty check line evicted and touched again at once");
+
+      // Four quarter writes merge into one WRITE
+      step_begin();
+      for (int index = 0; index < 16; index++) preload_line(34'h3100 + 34'(index), random_line(), 1'b0);
+      for (int index = 0; index < 16; index++) preload_line(34'h3200 + 34'(index), random_line(), 1'b0);
+      for (int index = 0; index < 16; index++) preload_line(34'h3280 + 34'(index), random_line(), 1'b1);
+      quarter_writes(34'h3104, 1'b1);
+      quarter_writes(34'h3204, 1'b0);
+      quarter_writes(34'h3288, 1'b0);
+      step_end("quarter-line writes: merged data and every B");
+
+      // Write that misses, flush at once, reset, read back
+      step_begin();
+      for (int index = 0; index < 16; index++) preload_line(34'h3300 + 34'(index), random_line(), 1'b0);
+      for (int index = 0; index < 16; index++) preload_line(34'h3400 + 34'(index), random_line(), 1'b0);
+      void'(write_line(8'h40, 34'h3305, '1, random_line()));
+      void'(write_line(8'h41, 34'h3407, random_partial_strobes(), random_line()));
+      void'(write_line(8'h42, 34'h3409, '1, '0));
+      flush_uid = send_packet(PKT_FLUSH, 0, 0, 0, 0, OKAY);
+      wait_write(flush_uid);
+      read_registers(value);
+      report("flush right after writes that miss: STATUS idle and cache empty", value[32*REG_STATUS +: 3] == 3'b100);
+      wait_idle("flush after misses");
+      pulse_reset(16, 1'b1, 1'b0, 34'h0, 34'h0);
+      tick(4);
+      void'(read_line(8'h43, 34'h3305));
+      void'(read_line(8'h43, 34'h3407));
+      void'(read_line(8'h43, 34'h3409));
+      void'(read_line(8'h43, 34'h3300));
+      wait_idle("read-back after reset");
+      step_end("writes that miss survive a flush and a reset");
+    endtask
+
+    // ==========================================================================
+    // Test: ordering cases of the design
+    // ==========================================================================
+    // Case 1: a second partial write lands as the first one's completion starts
+    task automatic case_merge_race();
+      int     index;
+      longint seen;
+      int     count_before;
+      logic [33:0] line;
+      for (int line_index = 0; line_index < 32; line_index++) preload_line(34'h5000 + 34'(line_index), random_line(), 1'b0);
+      void'(read_line(8'h01, 34'h5000));
+      void'(read_line(8'h01, 34'h5010));
+      wait_idle("merge race warm-up");
+      index = 0;
+      for (int overlap = 0; overlap < 2; overlap++) begin
+        for (int delta = -6; delta <= 6; delta++) begin
+          line = 34'h5000 + 34'(index);
+          index++;
+          count_before = reads_of(line);
+          void'(write_line(8'h02, line, overlap ? 64'h0000_FFFF_FFFF_0000 : 64'h0000_0000_FFFF_FFFF, random_line()));
+          wait_command_read(line, count_before, seen);
+          wait_cycle(seen + round_trip + delta - 3);
+          void'(write_line(8'h03, line, 64'hFFFF_FFFF_0000_0000, random_line()));
+          wait_idle("merge race");
+          void'(read_line(8'h04, line));
+          wait_idle("merge race read-back");
+        end
+      end
+    endtask
+
+    // Case 2: a victim or a flush reads rows while updates to them are in flight
+    task automatic case_victim_rows();
+      longint seen;
+      int     count_before;
+      for (int offset = -6; offset <= 1; offset++) begin
+        logic [33:0] victim_line;
+        logic [33:0] other_one;
+        logic [33:0] other_two;
+        victim_line = 34'h6200 + 34'(16 * (offset + 6));
+        other_one   = victim_line + 34'h1000;
+        other_two   = victim_line + 34'h2000;
+        for (int line_index = 0; line_index < 16; line_index++) preload_line(victim_line + 34'(line_index), random_line(), 1'b0);
+        preload_line(other_one, random_line(), 1'b0);
+        preload_line(other_two, random_line(), 1'b0);
+        void'(read_line(8'h10, victim_line + 34'd1));
+        wait_idle("victim warm-up");
+        void'(write_line(8'h11, victim_line + 34'd3, '1, random_line()));
+        void'(read_line(8'h12, other_one));
+        wait_idle("victim second way");
+        count_before = reads_of(check_line_of(other_two));
+        void'(read_line(8'h13, other_two));
+        wait_command_read(check_line_of(other_two), count_before, seen);
+        wait_cycle(seen + round_trip + offset - 2);
+        void'(write_line(8'h14, victim_line + 34'd4, '1, random_line()));
+        void'(write_line(8'h14, victim_line + 34'd8, '1, '0));
+        tick(1);
+        void'(read_line(8'h15, other_one));
+        wait_idle("victim with updates in flight");
+        for (int line_index = 0; line_index < 16; line_index++) void'(read_line(8'h16, victim_line + 34'(line_index)));
+        wait_idle("victim read-back");
+      end
+      for (int round = 0; round < 3; round++) begin
+        int flush_uid;
+        for (int line_index = 0; line_index < 8; line_index++) begin
+          void'(write_line(8'h17, 34'h6200 + 34'(16 * line_index + 4 * round), chance(30) ? random_partial_strobes() : '1,
+                           chance(30) ? '0 : random_line()));
+        end
+        flush_uid = send_packet(PKT_FLUSH, 0, 0, 0, 0, OKAY);
+        wait_write(flush_uid);
+        wait_idle("flush behind updates");
+      end
+      touched.delete();
+      dirty.delete();
+    endtask
+
+    // Case 3: a field written after its fill slot was installed and evicted
+    task automatic case_slot_after_install(input logic [33:0] first_check);
+      logic [33:0] line;
+      logic [33:0] other_one;
+      logic [33:0] other_two;
+      longint      start;
+      int          times [7];
+      int          next_write;
+      int          fills_early;
+      times = '{-4, 0, 3, 6, 10, 20, 40};
+      line      = (first_check - carve_base) << 4;
+      other_one = line + 34'h1000;
+      other_two = line + 34'h2000;
+      for (int index = 0; index < 16; index++) preload_line(line + 34'(index), random_line(), 1'b0);
+      preload_line(other_one, random_line(), 1'b0);
+      preload_line(other_two, random_line(), 1'b0);
+      start = cycle;
+      void'(read_line(8'h20, line));
+      tick(2);
+      void'(read_line(8'h21, other_one));
+      tick(2);
+      void'(read_line(8'h22, other_two));
+      next_write  = 0;
+      fills_early = -1;
+      while (cycle < start + round_trip + 60) begin
+        tick(1);
+        if (cycle == start + round_trip - 8) fills_early = reads_of(first_check);
+        if (cycle < start + round_trip - 10 && cycle % 2 == 0) void'(read_line(8'(8'h23 + cycle % 4), line + 34'(cycle % 16)));
+        if (next_write < 7 && cycle >= start + round_trip + times[next_write]) begin
+          void'(write_line(8'h27, line + 34'(next_write * 2 + 1), next_write % 2 ? random_partial_strobes() : '1, random_line()));
+          next_write++;
+        end
+      end
+      wait_idle("slot after install");
+      report($sformatf("misses on check line %h while its fill is pending: one fill READ", first_check), fills_early == 1);
+      for (int index = 0; index < 16; index++) void'(read_line(8'h28, line + 34'(index)));
+      wait_idle("slot read-back");
+    endtask
+
+    // Case 4: poison survives partial writes and wins over a zero merge
+    task automatic case_poison(input logic [33:0] line);
+      logic [511:0] data;
+      data = '0;
+      data[1:0] = 2'b11;
+      preload_line(line, data, 1'b0);
+      void'(read_line(8'h30, line + 34'd1));
+      wait_idle("poison warm-up");
+      flip_data(line, 0, 1);
+      void'(read_line(8'h31, line));
+      wait_idle("read of an uncorrectable line");
+      void'(write_line(8'h32, line, 64'hFFFF_FFFF_FFFF_FFFE, '0));
+      wait_idle("zero partial write to an uncorrectable line");
+      void'(read_line(8'h33, line));
+      wait_idle("read of a poisoned zero merge");
+      void'(write_line(8'h34, line, 64'h0000_0000_0000_0020, random_line()));
+      wait_idle("partial write to a poisoned line");
+      void'(read_line(8'h35, line));
+      wait_idle("read after a later partial write");
+      void'(write_line(8'h36, line, '1, random_line()));
+      void'(read_line(8'h37, line));
+      wait_idle("full write over a poisoned line");
+    endtask
+
+    task automatic test_cases();
+      real    rate;
+      longint start_cycle;
+      longint end_cycle;
+      int     first_acks;
+
+      step_begin();
+      case_merge_race();
+      step_end("case 1: write merged as the entry's completion starts");
+
+      step_begin();
+      case_victim_rows();
+      step_end("case 2: victim and flush with row updates in flight");
+
+      step_begin();
+      case_slot_after_install(carve_base + 34'h740);
+      case_slot_after_install(carve_base + 34'h741);
+      case_slot_after_install(carve_base + 34'h742);
+      flush_cache("slot flush");
+      step_end("case 3: field written after its slot was installed and evicted");
+
+      step_begin();
+      errors_allowed = 1'b1;
+      case_poison(34'h7800);
+      expect_events("case 4 poison");
+      errors_allowed = 1'b0;
+      step_end("case 4: poison survives partial writes, wins over zero");
+
+      // Case 5: partial writes that miss, each under its own check line
+      step_begin();
+      line_list.delete();
+      for (int index = 0; index < 300; index++) begin
+        line_list.push_back(34'h4_0000 + 34'(16 * index) + 34'(below(16)));
+        preload_line(line_list[index], random_line(), 1'b0);
+      end
+      first_acks = int'(data_write_acks);
+      foreach (line_list[index]) void'(write_line(8'(index % 16), line_list[index], random_partial_strobes(), random_line()));
+      while (data_write_acks < longint'(first_acks) + 25) tick(1);
+      start_cycle = cycle;
+      while (data_write_acks < longint'(first_acks) + 275) tick(1);
+      end_cycle = cycle;
+      wait_idle("partial writes that miss");
+      rate = 250.0 * 1000.0 / real'(end_cycle - start_cycle);
+      report($sformatf("case 5: partial writes that miss run at %0.1f per kcycle (at least 200)", rate), rate >= 200.0);
+      step_end("case 5: partial writes that miss, each under its own check line");
+
+      // Case 6: row updates while the pipeline stalls
+      step_begin();
+      for (int index = 0; index < 16; index++) preload_line(34'h3800 + 34'(index), random_line(), index % 3 == 0);
+      void'(read_line(8'h01, 34'h3801));
+      wait_idle("stall warm-up");
+      cmd_stall_percent  = 40;
+      r_stall_percent    = 20;
+      return_gap_percent = 30;
+      row_pattern(34'h3800, 12, 25);
+      all_ready();
+      flush_cache("stall flush");
+      sweep("stall read-back", 64);
+      step_end("case 6: row updates with command and R stalls");
+    endtask
+
+    // ==========================================================================
+    // Test: errors
+    // ==========================================================================
+    // Check-field vectors from the reference model: each line is stored with its
+    // flips under its own uncached check line and read once.
+    logic [1627:0] vectors [512];
+
+    task automatic check_field_vectors();
+      int count;
+      int encoder_faults;
+      foreach (vectors[index]) vectors[index] = '0;
+      $readmemh("tests/cases/hsiao_vectors.hex", vectors);
+      count          = 0;
+      encoder_faults = 0;
+      for (int index = 0; index < 512; index++) begin
+        logic [511:0] data;
+        logic [31:0]  field;
+        logic [511:0] data_flip;
+        logic [31:0]  field_flip;
+        logic [3:0]   outcome;
+        logic [511:0] rdata;
+        logic [33:0]  line;
+        version_t     state;
+        if (vectors[index] == '0) break;
+        data       = vectors[index][1627:1116];
+        field      = vectors[index][1115:1084];
+        data_flip  = vectors[index][1083:572];
+        field_flip = vectors[index][571:540];
+        outcome    = vectors[index][519:516];
+        rdata      = vectors[index][511:0];
+        // A full write of zeros stores a zero line.
+        if (field != (data == '0 ? ZERO_FIELD : data_field(data))) begin
+          encoder_faults++;
+          fail($sformatf("vector %0d: field %h, the bench's encoder gives %h", index, field, data_field(data)));
+        end
+        line = 34'h2_0000 + 34'(16 * index) + 34'(index % 16);
+        preload_line(line, data, 1'b0);
+        dram[line] = data ^ data_flip;
+        dram_set_field(line, field ^ field_flip);
+        state        = '0;
+        state.data   = rdata;
+        state.ce     = outcome == 4'd1;
+        state.ue     = outcome == 4'd2;
+        state.poison = outcome == 4'd4;
+        versions[line][0] = state;
+        injected[line]    = 1'b1;
+        while (ar_queue.size() > 4) tick(1);
+        void'(read_line(8'(index % 8), line));
+        count++;
+      end
+      wait_idle("check-field vectors");
+      report($sformatf("check-field vectors: %0d read, encoder agrees", count), count >= 100 && encoder_faults == 0);
+    endtask
+
+    task automatic test_errors();
+      int           bits [6];
+      logic [33:0]  line;
+      logic [33:0]  last_ce;
+      logic [33:0]  last_ue;
+      int           packet_uid;
+      longint       commands_before;
+      logic [33:0]  decerr_lines [5];
+      bit           untouched;
+
+      bits = '{0, 77, 255, 256, 400, 511};
+      preload_range(34'h6000, 256, 0);
+      for (int index = 0; index < 16; index++) preload_line(34'h6100 + 34'(index), random_line(), 1'b1);
+      warm_range(34'h6000, 8);
+      errors_allowed = 1'b1;
+      step_begin();
+      check_field_vectors();
+      expect_events("check-field vectors");
+      step_end("check-field vectors: data, responses and events");
+
+      packet_uid = send_packet(PKT_CLEAR_LOG, 0, 0, 0, 0, OKAY);
+      wait_write(packet_uid);
+      check_log("after CLEAR_LOG", 0, 0, 34'h0, 34'h0);
+
+      // Corrected data bits
+      step_begin();
+      foreach (bits[index]) begin
+        line = 34'h6000 + 34'(16 * index + 1);
+        flip_data(line, bits[index], -1);
+        void'(read_line(8'h01, line));
+        wait_idle("corrected read");
+        last_ce = line;
+      end
+      void'(read_line(8'h01, last_ce));
+      wait_idle("second corrected read");
+      expect_events("corrected data bits");
+      check_log("corrected data bits", 7, 0, last_ce, 34'h0);
+      step_end("single data-bit errors corrected in both halves");
+
+      // Corrected check bits, read from DRAM after a flush
+      step_begin();
+      flush_cache("flush before check-bit errors");
+      foreach (bits[index]) begin
+        if (index >= 4) break;
+        line = 34'h6080 + 34'(16 * index + 2);
+        flip_field(line, index == 0 ? 0 : index == 1 ? 9 : index == 2 ? 10 : 19, -1);
+        void'(read_line(8'h02, line));
+        wait_idle("check-bit read");
+        last_ce = line;
+      end
+      void'(read_line(8'h02, last_ce));
+      wait_idle("check-bit read again");
+      expect_events("corrected check bits");
+      check_log("corrected check bits", 12, 0, last_ce, 34'h0);
+      step_end("single check-bit errors corrected, also from the cache");
+
+      // One copy of a flag
+      step_begin();
+      flip_field(34'h6103, 21, -1);
+      flip_field(34'h60C3, 24, -1);
+      void'(read_line(8'h03, 34'h6103));
+      void'(read_line(8'h03, 34'h60C3));
+      wait_idle("flag copies");
+      expect_events("single flag copies");
+      step_end("one wrong copy of the zero or poison flag is outvoted");
+
+      // Uncorrectable data and check bits
+      step_begin();
+      flip_data(34'h6005, 3, 100);
+      void'(read_line(8'h04, 34'h6005));
+      wait_idle("uncorrectable data");
+      flip_field(34'h60D4, 2, 6);
+      void'(read_line(8'h04, 34'h60D4));
+      wait_idle("uncorrectable check bits");
+      last_ue = 34'h60D4;
+      expect_events("uncorrectable errors");
+      check_log("uncorrectable errors", 12, 2, last_ce, last_ue);
+      step_end("uncorrectable errors: SLVERR with the raw data");
+
+      // Poison from a partial write to an uncorrectable line
+      step_begin();
+      void'(write_line(8'h05, 34'h6005, 64'h0000_0000_FFFF_0000, random_line()));
+      wait_idle("partial write to an uncorrectable line");
+      check_log("read-modify-write of an uncorrectable line", 12, 3, last_ce, 34'h6005);
+      void'(read_line(8'h05, 34'h6005));
+      wait_idle("read of a poisoned line");
+      void'(write_line(8'h05, 34'h6005, 64'h0000_0000_0000_00F0, random_line()));
+      wait_idle("second partial write");
+      void'(read_line(8'h05, 34'h6005));
+      wait_idle("poison after a second partial write");
+      void'(write_line(8'h05, 34'h6005, '1, random_line()));
+      void'(read_line(8'h05, 34'h6005));
+      wait_idle("full write over poison");
+      expect_events("poison");
+      step_end("poison: SLVERR on B and reads, kept until a full write");
+
+      // Clear the log
+      step_begin();
+      packet_uid = send_packet(PKT_CLEAR_LOG, 0, 0, 0, 0, OKAY);
+      wait_write(packet_uid);
+      check_log("CLEAR_LOG", 0, 0, 34'h0, 34'h0);
+      step_end("CLEAR_LOG clears counts and lines");
+      errors_allowed = 1'b0;
+
+      // Bad requests on both channels, some behind reads of the same ID
+      step_begin();
+      commands_before = commands_total;
+      for (int index = 0; index < 16; index++) preload_line(34'h6E00 + 34'(index), random_line(), 1'b0);
+      void'(issue_read(8'h07, {34'h6E01, 6'd0}, 8'd3, 3'd6, 1'b0));
+      void'(issue_read(8'h07, {34'h6E02, 6'd0}, 8'd0, 3'd5, 1'b0));
+      void'(issue_read(8'h07, {34'h6E03, 6'h20}, 8'd0, 3'd6, 1'b0));
+      void'(issue_read(8'h07, CONFIG_BASE, 8'd1, 3'd6, 1'b0));
+      void'(issue_read(8'h07, {34'h6E04, 6'd0}, 8'd255, 3'd6, 1'b0));
+      void'(issue_read(8'h08, {34'h6E05, 6'd0}, 8'd15, 3'd7, 1'b0));
+      void'(issue_write(8'h07, {34'h6E06, 6'd0}, 8'd2, 3'd6, '1, random_line(), OKAY));
+      void'(issue_write(8'h07, {34'h6E07, 6'd0}, 8'd0, 3'd4, '1, random_line(), OKAY));
+      void'(issue_write(8'h07, {34'h6E08, 6'h08}, 8'd0, 3'd6, '1, random_line(), OKAY));
+      void'(issue_write(8'h07, CONFIG_BASE, 8'd1, 3'd6, '1, {480'd0, 32'(PKT_FLUSH)}, OKAY));
+      void'(issue_write(8'h08, {34'h6E09, 6'd0}, 8'd7, 3'd6, '1, random_line(), OKAY));
+      wait_idle("bad requests");
+      report("bad requests issue no scheduler command", commands_total == commands_before);
+      void'(read_line(8'h09, 34'h6010));
+      void'(issue_read(8'h09, {34'h6E0A, 6'd0}, 8'd2, 3'd6, 1'b0));
+      void'(read_line(8'h09, 34'h6020));
+      void'(issue_write(8'h09, {34'h6E0B, 6'd0}, 8'd1, 3'd6, '1, random_line(), OKAY));
+      void'(write_line(8'h09, 34'h6030, '1, random_line()));
+      wait_idle("bad requests between good ones");
+      untouched = 1'b1;
+      for (int index = 0; index < 16; index++) begin
+        if (reads_of(34'h6E00 + 34'(index)) != 0 || writes_of(34'h6E00 + 34'(index)) != 0) untouched = 1'b0;
+      end
+      report("no command for the lines of bad requests", untouched);
+      step_end("bad bursts: SLVERR, AxLEN + 1 read beats, one B");
+
+      // DECERR at the carve-out and above the protected range
+      step_begin();
+      decerr_lines = '{34'h2_0000_0000, 34'h2_0000_0007, 34'h2_1FFF_FFFF, 34'h2_2000_0000, 34'h3_FFFF_FF00};
+      commands_before = commands_total;
+      foreach (decerr_lines[index]) begin
+        void'(read_line(8'h0A, decerr_lines[index]));
+        void'(write_line(8'h0A, decerr_lines[index], '1, random_line()));
+      end
+      wait_idle("DECERR");
+      report("DECERR requests issue no scheduler command", commands_total == commands_before);
+      void'(write_line(8'h0B, 34'h1_FFFF_FFFF, '1, random_line()));
+      void'(read_line(8'h0B, 34'h1_FFFF_FFFF));
+      wait_idle("last protected line");
+      flush_cache("errors flush");
+      report("last protected line keeps its field in the last carve-out line", reads_of(34'h2_1FFF_FFFF) + writes_of(34'h2_1FFF_FFFF) >= 1);
+      void'(read_line(8'h0B, 34'h1_FFFF_FFFF));
+      wait_idle("last protected line read-back");
+      step_end("DECERR for the carve-out and beyond, OKAY for the last protected line");
+
+      errors_allowed = 1'b1;
+      sweep("errors read-back", 256);
+      expect_events("errors read-back");
+    endtask
+
+    // ==========================================================================
+    // Test: configuration
+    // ==========================================================================
+    task automatic expect_registers(input string what, input logic [2:0] status);
+      logic [511:0] value;
+      read_registers(value);
+      report($sformatf("%s: STATUS %b", what, value[32*REG_STATUS +: 3]), value[32*REG_STATUS +: 3] == status);
+    endtask
+
+    task automatic packet_and_wait(input string what, input logic [7:0] opcode, input logic [31:0] word1,
+                                   input logic [31:0] word2, input logic [31:0] word3, input logic [31:0] word4,
+                                   input logic [1:0] expected);
+      int uid;
+      uid = send_packet(opcode, word1, word2, word3, word4, expected);
+      wait_write(uid);
+      report($sformatf("%s: %s", what, resp_name(expected)), write_resp[uid] == expected);
+    endtask
+
+    task automatic set_carve_packet(input string what, input logic [33:0] base, input logic [33:0] limit,
+                                    input logic [1:0] expected);
+      packet_and_wait(what, PKT_SET_CARVE, base[31:0], {30'd0, base[33:32]}, limit[31:0], {30'd0, limit[33:32]}, expected);
+    endtask
+
+    task automatic init_packet(input string what, input logic [33:0] first, input int count, input logic [1:0] expected);
+      packet_and_wait(what, PKT_INIT, first[31:0], {30'd0, first[33:32]}, 32'(count), 32'd0, expected);
+    endtask
+
+    task automatic test_config();
+      logic [511:0] value;
+      int           uid;
+      int           read_uid;
+      bit           each_once;
+      bit           all_zero;
+      logic [33:0]  old_lines [$];
+
+      // Register line after reset, through every alias
+      step_begin();
+      read_registers(value);
+      report("registers after reset: ID, STATUS idle and empty", value[31:0] == ID_VALUE && value[32*REG_STATUS +: 32] == 32'd4);
+      report("registers after reset: counts and lines zero", value[32*REG_CE_COUNT +: 192] == '0);
+      for (int alias_line = 1; alias_line < 64; alias_line += 31) begin
+        uid = issue_read(8'hC2, CONFIG_BASE + 40'(64 * alias_line), 8'd0, 3'd6, 1'b1);
+        wait_read(uid);
+        report($sformatf("register line alias %0d", alias_line), read_data[uid] == value);
+      end
+      uid = issue_read(8'hC3, CONFIG_BASE, 8'd1, 3'd6, 1'b0);
+      wait_idle("bad register read");
+      step_end("register line: values and aliases");
+
+      // Simple packets
+      step_begin();
+      packet_and_wait("NOP", PKT_NOP, 0, 0, 0, 0, OKAY);
+      packet_and_wait("opcode 0x06", 8'h06, 0, 0, 0, 0, SLVERR);
+      packet_and_wait("opcode 0xFF", 8'hFF, 0, 0, 0, 0, SLVERR);
+      packet_and_wait("SET_CONTROL with bit 0 set", PKT_SET_CONTROL, 32'd1, 0, 0, 0, OKAY);
+      void'(issue_write(8'hC4, CONFIG_BASE + 40'h7C0, 8'd0, 3'd6, '1, {480'd0, 32'(PKT_CLEAR_LOG)}, OKAY));
+      wait_idle("packet at another window line");
+      read_registers(value);
+      report("CONTROL reads 0 in this revision", value[32*REG_CONTROL +: 32] == 32'd0);
+      step_end("NOP, unknown opcodes and SET_CONTROL");
+
+      // Traffic fills the cache, so the carve-out cannot move
+      step_begin();
+      for (int index = 0; index < 96; index++) preload_line(34'h7000 + 34'(index), random_line(), index % 5 == 0);
+      for (int index = 0; index < 6; index++) begin
+        void'(write_line(8'h01, 34'h7000 + 34'(16 * index + 2), '1, random_line()));
+        void'(write_line(8'h01, 34'h7000 + 34'(16 * index + 7), random_partial_strobes(), random_line()));
+        void'(read_line(8'h02, 34'h7000 + 34'(16 * index + 9)));
+        old_lines.push_back(34'h7000 + 34'(16 * index + 2));
+        old_lines.push_back(34'h7000 + 34'(16 * index + 7));
+        old_lines.push_back(34'h7000 + 34'(16 * index + 9));
+      end
+      void'(read_line(8'h02, 34'h7062));
+      wait_idle("config traffic");
+      expect_registers("registers with lines cached", 3'b000);
+      set_carve_packet("SET_CARVE with lines cached", 34'h1000_0000, 34'h1000_0400, SLVERR);
+      read_registers(value);
+      report("carve-out unchanged after a refused SET_CARVE",
+             register_line(value, REG_CARVE_BASE) == CARVE_BASE_RESET && register_line(value, REG_CARVE_LIMIT) == CARVE_LIMIT_RESET);
+      step_end("SET_CARVE refused while the cache holds lines");
+
+      // Flush writes back exactly the dirty check lines
+      step_begin();
+      check_writes.delete();
+      check_write_data.delete();
+      uid = send_packet(PKT_FLUSH, 0, 0, 0, 0, OKAY);
+      wait_write(uid);
+      read_uid = read_line(8'h03, 34'h7001);
+      wait_read(read_uid);
+      report("read after FLUSH returns after the last write-back", read_done[read_uid] > last_check_write);
+      each_once = check_writes.size() == dirty.num();
+      foreach (check_writes[index]) if (!dirty.exists(check_writes[index])) each_once = 1'b0;
+      report($sformatf("flush wrote back %0d check lines, %0d dirty", check_writes.size(), dirty.num()), each_once);
+      touched.delete();
+      dirty.delete();
+      wait_idle("after flush");
+      uid      = send_packet(PKT_FLUSH, 0, 0, 0, 0, OKAY);
+      read_uid = send_packet(PKT_FLUSH, 0, 0, 0, 0, OKAY);
+      wait_write(read_uid);
+      report("two FLUSH packets back to back: both OKAY", write_resp[uid] == OKAY && write_resp[read_uid] == OKAY);
+      flush_cache("third flush");
+      step_end("flush: dirty lines written back, reads held until done");
+
+      // Carve-out moves above the protected range
+      step_begin();
+      set_carve_packet("SET_CARVE with base above limit", 34'h1000_0400, 34'h1000_0000, SLVERR);
+      set_carve_packet("SET_CARVE with base equal to limit", 34'h1000_0000, 34'h1000_0000, SLVERR);
+      set_carve_packet("SET_CARVE on an empty cache", 34'h1000_0000, 34'h1000_0400, OKAY);
+      read_registers(value);
+      report("CARVE registers follow SET_CARVE",
+             register_line(value, REG_CARVE_BASE) == 34'h1000_0000 && register_line(value, REG_CARVE_LIMIT) == 34'h1000_0400);
+      for (int index = 0; index < 16; index++) preload_line(34'h3FF0 + 34'(index), random_line(), 1'b0);
+      void'(read_line(8'h04, 34'h3FFF));
+      void'(write_line(8'h04, 34'h3FFE, '1, random_line()));
+      void'(read_line(8'h04, 34'h3FFE));
+      void'(read_line(8'h04, 34'h4000));
+      void'(write_line(8'h04, 34'h4000, '1, random_line()));
+      void'(read_line(8'h04, 34'h7002));
+      void'(read_line(8'h04, 34'h1000_0000));
+      void'(read_line(8'h04, 34'h1000_03FF));
+      void'(write_line(8'h04, 34'h1000_0001, '1, random_line()));
+      wait_idle("new carve-out");
+      flush_cache("flush under the new carve-out");
+      report("fields of the last protected line go to the last carve-out line", writes_of(34'h1000_03FF) >= 1);
+      step_end("carve-out above the protected range: DECERR and OKAY boundaries");
+
+      // Carve-out inside the protected range, zeroed by INIT
+      step_begin();
+      set_carve_packet("SET_CARVE inside the protected range", 34'h100, 34'h200, OKAY);
+      init_packet("INIT with count 0", 34'h100, 0, SLVERR);
+      init_packet("INIT starting below the carve-out", 34'hFF, 1, SLVERR);
+      init_packet("INIT past the carve-out limit", 34'h1FF, 2, SLVERR);
+      check_writes.delete();
+      check_write_data.delete();
+      init_packet("INIT of the whole carve-out", 34'h100, 256, OKAY);
+      read_uid = read_line(8'h05, 34'h0);
+      wait_read(read_uid);
+      each_once = check_writes.size() == 256;
+      all_zero  = 1'b1;
+      foreach (check_writes[index]) begin
+        if (check_writes[index] != 34'h100 + 34'(index)) each_once = 1'b0;
+        if (check_write_data[index] != {16{ZERO_FIELD}}) all_zero = 1'b0;
+      end
+      report($sformatf("INIT wrote %0d check lines, once each in increasing order", check_writes.size()), each_once);
+      report("INIT wrote zero-line fields", all_zero);
+      report("read after INIT returns after its last WRITE", read_done[read_uid] > last_check_write);
+      for (int index = 0; index < 16; index++) void'(read_line(8'h06, 34'(index * 255)));
+      void'(read_line(8'h06, 34'h100));
+      void'(read_line(8'h06, 34'h1FF));
+      void'(read_line(8'h06, 34'h1000));
+      void'(write_line(8'h06, 34'h1FF, '1, random_line()));
+      void'(write_line(8'h06, 34'hFF, '1, random_line()));
+      void'(write_line(8'h06, 34'h200, random_partial_strobes(), random_line()));
+      void'(write_line(8'h06, 34'hFFF, '1, random_line()));
+      void'(read_line(8'h06, 34'hFF));
+      void'(read_line(8'h06, 34'h200));
+      void'(read_line(8'h06, 34'hFFF));
+      wait_idle("inner carve-out");
+      step_end("INIT: range checks, zero check lines, DECERR inside the range");
+
+      // INIT behind dirty lines
+      step_begin();
+      void'(write_line(8'h07, 34'h500, '1, random_line()));
+      void'(write_line(8'h07, 34'h510, '1, random_line()));
+      void'(write_line(8'h07, 34'h511, random_partial_strobes(), random_line()));
+      wait_idle("dirty before INIT");
+      init_packet("INIT of one dirty check line", 34'h151, 1, OKAY);
+      init_packet("INIT of the last check line", 34'h1FF, 1, OKAY);
+      void'(read_line(8'h08, 34'h500));
+      void'(read_line(8'h08, 34'h510));
+      void'(read_line(8'h08, 34'h511));
+      void'(read_line(8'h08, 34'hFFF));
+      wait_idle("reads after INIT");
+      step_end("INIT flushes first, then zeroes only its range");
+
+      // Bad packet shape and the default carve-out again
+      step_begin();
+      flush_cache("flush before restoring the carve-out");
+      void'(issue_write(8'hC5, CONFIG_BASE, 8'd1, 3'd6, '1, {352'd0, 32'd2, 32'h2000_0000, 32'd2, 32'd0, 32'(PKT_SET_CARVE)}, OKAY));
+      wait_idle("bad packet shape");
+      read_registers(value);
+      report("a packet of bad shape changes nothing", register_line(value, REG_CARVE_BASE) == 34'h100);
+      set_carve_packet("SET_CARVE back to the reset values", CARVE_BASE_RESET, CARVE_LIMIT_RESET, OKAY);
+      foreach (old_lines[index]) void'(read_line(8'h09, old_lines[index]));
+      wait_idle("lines written under the first carve-out");
+      step_end("lines written before the carve-out moved read back");
+    endtask
+
+    // ==========================================================================
+    // Test: back-pressure
+    // ==========================================================================
+    // Random requests over lines first to first + span - 1
+    task automatic random_traffic(input logic [33:0] first, input int span, input int count, input bit partials);
+      for (int index = 0; index < count; index++) begin
+        logic [33:0] line;
+        int          pick;
+        while (ar_queue.size() > 6 || aw_queue.size() > 6) tick(1);
+        line = first + 34'(below(span));
+        pick = below(100);
+        if (pick < 45) void'(issue_read(8'(below(8)), {line, 6'd0}, 8'd0, 3'd6, 1'b0));
+        else if (pick < 75 || !partials) void'(write_line(8'(below(8)), line, '1, chance(10) ? '0 : random_line()));
+        else void'(write_line(8'(below(8)), line, random_partial_strobes(), chance(10) ? '0 : random_line()));
+        if (chance(50)) tick(1);
+      end
+    endtask
+
+    task automatic test_backpressure();
+      int     awready_low;
+      longint start;
+
+      preload_range(34'h8000, 4096, 10);
+      warm_range(34'h8000, 256);
+
+      // Random stalls everywhere
+      step_begin();
+      cmd_stall_percent  = 30;
+      return_gap_percent = 20;
+      ar_gap_percent     = 20;
+      aw_gap_percent     = 20;
+      w_gap_percent      = 30;
+      r_stall_percent    = 30;
+      b_stall_percent    = 30;
+      random_traffic(34'h8000, 4096, 1500, 1'b1);
+      wait_idle("random stalls");
+      all_ready();
+      step_end("random stalls on R, B, AR, AW, W and the scheduler");
+
+      // R held off until staging fills
+      step_begin();
+      ready_rule_on    = 1'b1;
+      ready_base_data  = data_returns;
+      ready_base_beats = data_read_beats;
+      ready_low_seen   = 0;
+      r_hold_until     = cycle + 700;
+      for (int index = 0; index < 240; index++) begin
+        logic [33:0] line;
+        line = 34'h8000 + 34'(below(4096));
+        while (newest(line).data == '0) line = 34'h8000 + 34'(below(4096));
+        void'(issue_read(8'(below(8)), {line, 6'd0}, 8'd0, 3'd6, 1'b0));
+      end
+      wait_idle("R stall");
+      ready_rule_on = 1'b0;
+      report($sformatf("R stall: sch_rd_ready was low %0d cycles, only with staging full", ready_low_seen), ready_low_seen > 0);
+      step_end("R stall: no beat lost, returns held only when staging is full");
+
+      // B held off until the B queue fills
+      step_begin();
+      b_hold_until = cycle + 700;
+      awready_low  = 0;
+      start        = cycle;
+      for (int index = 0; index < 200; index++) begin
+        void'(write_line(8'(below(8)), 34'h8000 + 34'(below(4096)), '1, random_line()));
+      end
+      while (cycle < start + 650) begin
+        tick(1);
+        if (aw_queue.size() != 0 && !axi_awready) awready_low++;
+      end
+      wait_idle("B stall");
+      report($sformatf("B stall: AW held back for %0d cycles while B waited", awready_low), awready_low > 100);
+      step_end("B stall: every B in order after release");
+
+      // Scheduler commands held off
+      step_begin();
+      cmd_hold_until = cycle + 400;
+      random_traffic(34'h8000, 4096, 150, 1'b1);
+      wait_idle("command stall");
+      step_end("scheduler stall: commands held stable, nothing lost");
+
+      // Slow returns with stalls on R
+      step_begin();
+      return_gap_percent = 80;
+      r_stall_percent    = 50;
+      random_traffic(34'h8000, 4096, 300, 1'b1);
+      wait_idle("slow returns");
+      all_ready();
+      step_end("slow returns with R stalls");
+
+      step_begin();
+      flush_cache("back-pressure flush");
+      sweep("back-pressure read-back", 1024);
+      step_end("back-pressure: lines read back");
+    endtask
+
+    // ==========================================================================
+    // Test: reset
+    // ==========================================================================
+    task automatic test_reset();
+      logic [511:0] value;
+      int           uid;
+
+      // Reset alone
+      step_begin();
+      pulse_reset(20, 1'b1, 1'b0, 34'h0, 34'h0);
+      tick(4);
+      read_registers(value);
+      report("after a reset alone: STATUS idle and empty, reset carve-out",
+             value[32*REG_STATUS +: 3] == 3'b100 && register_line(value, REG_CARVE_BASE) == CARVE_BASE_RESET);
+      step_end("reset alone: every ready and valid low, registers reset");
+
+      // Flushed lines survive a reset; requests shown during reset are taken after it
+      step_begin();
+      preload_range(34'h9000, 64, 20);
+      for (int index = 0; index < 32; index++) void'(write_line(8'(index % 4), 34'h9000 + 34'(index),
+                                                               chance(30) ? random_partial_strobes() : '1, random_line()));
+      wait_idle("writes before reset");
+      flush_cache("flush before reset");
+      pulse_reset(12, 1'b1, 1'b1, 34'h9003, 34'h9021);
+      wait_read(first_read_uid);
+      wait_write(first_write_uid);
+      wait_read(first_register_uid);
+      report("requests shown through reset complete after it", read_resp[first_read_uid] == OKAY
+             && write_resp[first_write_uid] == OKAY && read_data[first_register_uid][31:0] == ID_VALUE);
+      for (int index = 0; index < 64; index++) void'(read_line(8'(index % 4), 34'h9000 + 34'(index)));
+      wait_idle("read-back after reset");
+      step_end("reset after a flush: data kept, first-cycle requests served");
+
+      // Reset in mid-traffic, at several points
+      line_list.delete();
+      for (int round = 0; round < 4; round++) begin
+        longint stop;
+        step_begin();
+        stop = cycle + 40 + 90 * round;
+        cmd_stall_percent = round == 3 ? 50 : 0;
+        r_stall_percent   = round == 3 ? 50 : 0;
+        b_stall_percent   = round == 3 ? 50 : 0;
+        while (cycle < stop) begin
+          logic [33:0] line;
+          line = 34'hA000 + 34'(below(512));
+          if (ar_queue.size() < 3) void'(issue_read(8'(below(8)), {line, 6'd0}, 8'd0, 3'd6, 1'b0));
+          if (aw_queue.size() < 3) void'(write_line(8'(below(8)), line + 34'h100, chance(40) ? random_partial_strobes() : '1,
+                                                    random_line()));
+          tick(1);
+        end
+        all_ready();
+        pulse_reset(8 + 4 * round, 1'b0, 1'b1, 34'hA003, 34'hA004);
+        wait_read(first_read_uid);
+        wait_write(first_write_uid);
+        wait_read(first_register_uid);
+        random_traffic(34'hA000, 256, 200, 1'b1);
+        wait_idle("traffic after reset");
+        step_end($sformatf("reset in mid-traffic, round %0d", round));
+      end
+
+      // Reset while a flush writes back
+      step_begin();
+      for (int index = 0; index < 64; index++) void'(write_line(8'(index % 8), 34'hB000 + 34'(16 * index), '1, random_line()));
+      wait_idle("dirty lines before flush");
+      uid = send_packet(PKT_FLUSH, 0, 0, 0, 0, OKAY);
+      wait_write(uid);
+      tick(6);
+      pulse_reset(10, 1'b0, 1'b1, 34'hB001, 34'hB002);
+      wait_read(first_read_uid);
+      wait_write(first_write_uid);
+      random_traffic(34'hB000, 1024, 200, 1'b1);
+      wait_idle("traffic after reset in flush");
+      step_end("reset during a flush");
+
+      // Reset with R and B waiting
+      step_begin();
+      r_hold_until = cycle + 300;
+      b_hold_until = cycle + 300;
+      random_traffic(34'hB000, 1024, 60, 1'b0);
+      tick(150);
+      pulse_reset(10, 1'b0, 1'b1, 34'hB003, 34'hB005);
+      all_ready();
+      wait_read(first_read_uid);
+      wait_write(first_write_uid);
+      random_traffic(34'hB000, 1024, 100, 1'b1);
+      wait_idle("traffic after reset with R and B waiting");
+      step_end("reset with R and B waiting");
+
+      flush_cache("reset flush");
+      sweep("reset read-back", 512);
+    endtask
+
+    // ==========================================================================
+    // Test: random traffic
+    // ==========================================================================
+    task automatic test_random();
+      logic [33:0] hot [$];
+
+      // Lines of four hot check lines, six check lines of one set, and a wide range
+      for (int index = 0; index < 64; index++) hot.push_back(34'hC000 + 34'(index));
+      for (int index = 0; index < 6; index++) hot.push_back(34'hD050 + 34'(index * 34'h1000));
+      preload_range(34'hC000, 64, 20);
+      for (int index = 0; index < 6; index++) preload_line(34'hD050 + 34'(index * 34'h1000), random_line(), 1'b0);
+      preload_range(34'hE000, 4096, 15);
+
+      cmd_stall_percent  = below(40);
+      return_gap_percent = below(40);
+      ar_gap_percent     = below(30);
+      aw_gap_percent     = below(30);
+      w_gap_percent      = below(30);
+      r_stall_percent    = below(40);
+      b_stall_percent    = below(40);
+      $display("NOTE  random: stalls cmd %0d%%, return %0d%%, R %0d%%, B %0d%%", cmd_stall_percent, return_gap_percent,
+               r_stall_percent, b_stall_percent);
+
+      step_begin();
+      for (int index = 0; index < 4000; index++) begin
+        logic [33:0] line;
+        int          pick;
+        while (ar_queue.size() > 6 || aw_queue.size() > 6) tick(1);
+        pick = below(3);
+        line = pick == 0 ? hot[below(hot.size())] : pick == 1 ? 34'hC000 + 34'(below(64)) : 34'hE000 + 34'(below(4096));
+        pick = below(1000);
+        if (pick < 350) void'(issue_read(8'(below(8)), {line, 6'd0}, 8'd0, 3'd6, 1'b0));
+        else if (pick < 550) void'(write_line(8'(below(8)), line, '1, chance(15) ? '0 : random_line()));
+        else if (pick < 800) void'(write_line(8'(below(8)), line, random_partial_strobes(), chance(15) ? '0 : random_line()));
+        else if (pick < 830) void'(write_line(8'(below(8)), line, '0, random_line()));
+        else if (pick < 860) void'(issue_read(8'(below(8)), {line, 6'd0}, 8'(below(4)), 3'(below(8)), 1'b0));
+        else if (pick < 890) void'(issue_write(8'(below(8)), {line, 6'd0}, 8'(below(3)), 3'(5 + below(2)), '1, random_line(), OKAY));
+        else if (pick < 910) void'(issue_read(8'(below(8)), {34'h2_0000_0000 + 34'(below(4096)), 6'd0}, 8'd0, 3'd6, 1'b0));
+        else if (pick < 930) void'(write_line(8'(below(8)), 34'h3_0000_0000 + 34'(below(4096)), '1, random_line()));
+        else if (pick < 960) void'(issue_read(8'(below(8)), CONFIG_BASE, 8'd0, 3'd6, 1'b0));
+        else if (pick < 990) void'(send_packet(PKT_NOP, 0, 0, 0, 0, OKAY));
+        else void'(send_packet(PKT_FLUSH, 0, 0, 0, 0, OKAY));
+        if (chance(30)) tick(1);
+      end
+      wait_idle("random traffic");
+      all_ready();
+      step_end("random traffic");
+
+      step_begin();
+      flush_cache("random flush");
+      sweep("random read-back", 4200);
+      step_end("random: lines read back");
+    endtask
+
+    // ==========================================================================
+    // Main
+    // ==========================================================================
+    task automatic run();
+      int seed;
+      hsiao_build();
+      expect_that(hsiao_col[0] == 10'h007 && hsiao_col[1] == 10'h00B && hsiao_col[119] == 10'h380
+                  && hsiao_col[120] == 10'h01F && hsiao_col[255] == 10'h233, "Hsiao columns differ from the specification");
+      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+      if ($value$plusargs("seed=%d", seed)) test_state ^= longint'(seed) * 64'h2545_F491_4F6C_DD1D;
+      if (!$value$plusargs("rt=%d", round_trip)) round_trip = 100;
+      trace_on = $test$plusargs("trace");
+      policy_state ^= test_state;
+      $display("NOTE  test %s, round trip %0d cycles", test_name, round_trip);
+
+      // Power-up reset
+      reset_asserted = 1'b1;
+      tick(12);
+      reset_asserted = 1'b0;
+      tick(6);
+
+      case (test_name)
+        "workload":     test_workload();
+        "partial":      test_partial();
+        "zero":         test_zero();
+        "hazards":      test_hazards();
+        "cases":        test_cases();
+        "errors":       test_errors();
+        "config":       test_config();
+        "backpressure": test_backpressure();
+        "reset":        test_reset();
+        "random":       test_random();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+      finish_run();
+    endtask
+
+  endclass
+
+  orlop_bench bench = new;
+
+  always @(posedge clk) bench.monitor_step();
+
+  // Inputs are written here in the module, not by a class method, because the
+  // simulator does not wake the logic behind an input that a method writes.
+  always @(negedge clk) begin
+    rst_n         = !bench.reset_asserted;
+    axi_arvalid   = bench.next_drive.arvalid;
+    axi_arid      = bench.next_drive.arid;
+    axi_araddr    = bench.next_drive.araddr;
+    axi_arlen     = bench.next_drive.arlen;
+    axi_arsize    = bench.next_drive.arsize;
+    axi_awvalid   = bench.next_drive.awvalid;
+    axi_awid      = bench.next_drive.awid;
+    axi_awaddr    = bench.next_drive.awaddr;
+    axi_awlen     = bench.next_drive.awlen;
+    axi_awsize    = bench.next_drive.awsize;
+    axi_wvalid    = bench.next_drive.wvalid;
+    axi_wdata     = bench.next_drive.wdata;
+    axi_wstrb     = bench.next_drive.wstrb;
+    axi_wlast     = bench.next_drive.wlast;
+    axi_rready    = bench.next_drive.rready;
+    axi_bready    = bench.next_drive.bready;
+    sch_cmd_ready = bench.next_drive.cmd_ready;
+    sch_rd_valid  = bench.next_drive.rd_valid;
+    sch_rd_data   = bench.next_drive.rd_data;
+    sch_rd_addr   = bench.next_drive.rd_addr;
+  end
+
+  initial bench.watch();
+
+  initial bench.run();
+
+endmodule
