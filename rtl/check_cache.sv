@@ -22,8 +22,8 @@ module check_cache
   output logic [3:0]             bank_full,
   output logic                   wb_hold_valid,
   output logic [CLINE_W-1:0]     wb_hold_cline,
-  output logic                   evict_hold_valid,
-  output logic [CLINE_W-1:0]     evict_hold_cline,
+  output logic [1:0]             hold_set_valid,
+  output logic [1:0][7:0]        hold_set,
   output logic [5:0]             slot_free_count,
 
   input  logic [2:0]             stage_look,
@@ -37,8 +37,6 @@ module check_cache
   output logic                   c_slot_match,
   output logic [SLOT_W-1:0]      c_slot,
   output logic                   c_slot_rich,
-  output logic                   c_slot_known,
-  output logic [FIELD_W-1:0]     c_slot_field,
   output logic                   c_slot_spec,
   output logic                   c_slot_capture_free,
   output logic                   c_slot_reserved,
@@ -47,7 +45,6 @@ module check_cache
   output logic                   c_reserve_ok,
   output logic                   c_reserve_way,
   output logic                   c_victim_valid,
-  output logic [21:0]            c_victim_tag,
   input  logic [FIELD_W-1:0]     field_new,
 
   // ==========================================================================
@@ -61,7 +58,6 @@ module check_cache
   input  logic                   u_alloc_reserve,
   input  logic                   u_alloc_way,
   input  logic                   u_alloc_victim_valid,
-  input  logic [21:0]            u_alloc_victim_tag,
   input  logic                   u_close,
   input  logic [SLOT_W-1:0]      u_close_slot,
   input  logic                   u_upgrade,
@@ -77,7 +73,9 @@ module check_cache
   // ==========================================================================
   // Read return side
   // ==========================================================================
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                   slot_query_valid,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [SLOT_W-1:0]      slot_query_slot,
   input  logic [3:0]             slot_query_offset,
   output logic [FIELD_W-1:0]     slot_query_field,
@@ -136,18 +134,20 @@ module check_cache
   logic [FILL_SLOTS-1:0]               s_reserve;
   logic [FILL_SLOTS-1:0]               s_way;
   logic [FILL_SLOTS-1:0]               s_evicted;
-  logic [FILL_SLOTS-1:0][21:0]         s_vtag;
   logic [FILL_SLOTS-1:0]               s_cap_used;
   logic [FILL_SLOTS-1:0][3:0]          s_cap_offset;
   logic [FILL_SLOTS-1:0][FIELD_W-1:0]  s_cap_field;
 
-  logic [LINE_BUFFERS-1:0]                   b_used;
-  logic [LINE_BUFFERS-1:0][15:0]             b_written;
-  logic [LINE_BUFFERS-1:0][15:0]             b_spec;
+  logic [LINE_BUFFERS-1:0]                    b_used;
+  logic [LINE_BUFFERS-1:0][SLOT_W-1:0]        b_owner;
+  logic [LINE_BUFFERS-1:0][15:0]              b_written;
+  logic [LINE_BUFFERS-1:0][15:0]              b_spec;
   logic [LINE_BUFFERS-1:0][15:0][FIELD_W-1:0] b_field;
 
   logic               wb_busy;
   logic               wb_loaded;
+  logic               wb_walk;
+  logic [7:0]         wb_set;
   logic [CLINE_W-1:0] wb_cline;
 
   // ==========================================================================
@@ -169,12 +169,42 @@ module check_cache
     end
   endfunction
 
+  function automatic logic [SETS-1:0] set_decode(input logic [7:0] set);
+    set_decode = '0;
+    set_decode[set] = 1'b1;
+  endfunction
+
+  function automatic logic [FILL_SLOTS-1:0] first_slot(input logic [FILL_SLOTS-1:0] vector);
+    first_slot = vector & (~vector + 1'b1);
+  endfunction
+
+  function automatic logic [SLOT_W-1:0] slot_index(input logic [FILL_SLOTS-1:0] onehot);
+    slot_index = '0;
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      slot_index = slot_index | ({SLOT_W{onehot[slot]}} & SLOT_W'(slot));
+    end
+  endfunction
+
+  function automatic logic [FILL_SLOTS-1:0] slot_decode(input logic [SLOT_W-1:0] slot);
+    slot_decode = '0;
+    slot_decode[slot] = 1'b1;
+  endfunction
+
   function automatic logic line_in_flight(input logic [2:0]             look,
                                           input logic [2:0][LINE_W-1:0] lines,
                                           input logic [CLINE_W-1:0]     cline);
     line_in_flight = 1'b0;
     for (int unsigned stage = 0; stage < 3; stage++) begin
       line_in_flight = line_in_flight | (look[stage] & (lines[stage][LINE_W-1:4] == cline));
+    end
+  endfunction
+
+  function automatic logic set_in_flight(input logic [2:0]             look,
+                                         input logic [2:0][LINE_W-1:0] lines,
+                                         input logic [7:0]             set);
+    set_in_flight = 1'b0;
+    for (int unsigned stage = 0; stage < 3; stage++) begin
+      set_in_flight = set_in_flight | (look[stage] & (lines[stage][11:4] == set));
     end
   endfunction
 
@@ -193,14 +223,10 @@ module check_cache
   assign bank_empty = ~|bb_valid;
 
   // ==========================================================================
-  // Maintenance, eviction and install candidates
+  // Eviction and late install candidates, chosen a cycle ahead
   // ==========================================================================
   logic [FILL_SLOTS-1:0] evict_need;
   logic [FILL_SLOTS-1:0] late_need;
-  logic                  evict_any;
-  logic                  late_any;
-  logic [SLOT_W-1:0]     evict_slot;
-  logic [SLOT_W-1:0]     late_slot;
 
   always_comb begin
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
@@ -208,72 +234,121 @@ module check_cache
       late_need[slot]  = s_valid[slot] & s_open[slot] & s_rich[slot] & s_returned[slot]
                        & s_reserve[slot] & s_evicted[slot];
     end
-    evict_any  = |evict_need;
-    late_any   = |late_need;
-    evict_slot = '0;
-    late_slot  = '0;
-    for (int slot = FILL_SLOTS - 1; slot >= 0; slot--) begin
-      if (evict_need[slot]) begin
-        evict_slot = SLOT_W'(slot);
-      end
-      if (late_need[slot]) begin
-        late_slot = SLOT_W'(slot);
-      end
+  end
+
+  logic              evict_any_q;
+  logic [SLOT_W-1:0] evict_slot_q;
+  logic [7:0]        evict_set_q;
+  logic              evict_way_q;
+  logic              late_any_q;
+  logic [SLOT_W-1:0] late_slot_q;
+
+  logic [FILL_SLOTS-1:0] evict_first;
+  logic [7:0]            evict_set_next;
+  logic                  evict_way_next;
+
+  always_comb begin
+    evict_first    = first_slot(evict_need);
+    evict_set_next = '0;
+    evict_way_next = 1'b0;
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      evict_set_next = evict_set_next | ({8{evict_first[slot]}} & s_cline[slot][7:0]);
+      evict_way_next = evict_way_next | (evict_first[slot] & s_way[slot]);
     end
   end
 
-  logic [7:0]         evict_set;
-  logic               evict_way;
-  logic [CLINE_W-1:0] evict_victim;
-  logic               evict_pending_row;
-  logic               evict_ok;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_any_q <= 1'b0;
+      late_any_q  <= 1'b0;
+    end
+    else begin
+      evict_any_q <= |evict_need;
+      late_any_q  <= |late_need;
+    end
+    evict_slot_q <= slot_index(evict_first);
+    evict_set_q  <= evict_set_next;
+    evict_way_q  <= evict_way_next;
+    late_slot_q  <= slot_index(first_slot(late_need));
+  end
 
-  assign evict_set    = s_cline[evict_slot][7:0];
-  assign evict_way    = s_way[evict_slot];
-  assign evict_victim = {s_vtag[evict_slot], evict_set};
+  // A candidate is acted on only while its slot still needs it.
+  logic              evict_live;
+  logic              late_live;
+  logic [SETS-1:0]   evict_decode;
+  logic              evict_dirty;
+  logic              evict_pending_row;
+  logic              evict_free;
+  logic              evict_clean;
+  logic              evict_ok;
+
+  assign evict_live   = evict_any_q & evict_need[evict_slot_q];
+  assign late_live    = late_any_q & late_need[late_slot_q];
+  assign evict_decode = set_decode(evict_set_q);
+  assign evict_dirty  = |(dirty_q[evict_way_q] & valid_q[evict_way_q] & evict_decode);
 
   always_comb begin
     evict_pending_row = 1'b0;
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
       for (int unsigned row = 0; row < BUF_ROWS; row++) begin
         evict_pending_row = evict_pending_row
-                          | (bb_valid[bank][row] & (bb_set[bank][row] == evict_set)
-                             & (bb_way[bank][row] == evict_way));
+                          | (bb_valid[bank][row] & (bb_set[bank][row] == evict_set_q)
+                             & (bb_way[bank][row] == evict_way_q));
       end
     end
   end
 
-  // A clean victim is dropped without an L1 cycle, because only its valid bit
-  // changes; a dirty one takes an L1 cycle to read its rows.
-  logic evict_dirty;
-  logic evict_free;
-  logic evict_clean;
-
-  assign evict_dirty = dirty_q[evict_way][evict_set] & valid_q[evict_way][evict_set];
-  assign evict_free  = evict_any & ~line_in_flight(stage_look, stage_line, evict_victim);
+  // Lookups of the whole set are held while its victim waits, so the victim
+  // needs no stored tag. A clean victim is dropped without an L1 cycle,
+  // because only its valid bit changes.
+  assign evict_free  = evict_live & ~set_in_flight(stage_look, stage_line, evict_set_q);
   assign evict_clean = evict_free & ~evict_dirty;
   assign evict_ok    = evict_free & evict_dirty & banks_ok & ~evict_pending_row & ~wb_busy & ~trk_waiting;
 
-  assign evict_hold_valid = evict_any & valid_q[evict_way][evict_set];
-  assign evict_hold_cline = evict_victim;
+  // ==========================================================================
+  // Fill slot of the returning line
+  // ==========================================================================
+  logic [FILL_SLOTS-1:0] fill_decode;
+  logic [CLINE_W-1:0]    fill_cline;
+  logic                  fill_way;
+  logic                  fill_open;
+  logic                  fill_reserve;
+  logic                  fill_evicted;
+  logic                  fill_rich;
+  logic [BUF_W-1:0]      fill_buf;
 
-  // Fill install in the return cycle
-  logic [7:0] fill_set;
-  logic       fill_install;
+  assign fill_decode = fill_valid ? slot_decode(fill_slot) : '0;
 
-  assign fill_set     = s_cline[fill_slot][7:0];
-  assign fill_install = fill_valid & s_open[fill_slot] & s_reserve[fill_slot] & s_evicted[fill_slot]
-                      & banks_ok & ~line_in_flight(stage_look, stage_line, s_cline[fill_slot]);
+  always_comb begin
+    fill_cline   = '0;
+    fill_buf     = '0;
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      fill_cline = fill_cline | ({CLINE_W{fill_decode[slot]}} & s_cline[slot]);
+      fill_buf   = fill_buf | ({BUF_W{fill_decode[slot]}} & s_buf[slot]);
+    end
+    fill_way     = |(fill_decode & s_way);
+    fill_open    = |(fill_decode & s_open);
+    fill_reserve = |(fill_decode & s_reserve);
+    fill_evicted = |(fill_decode & s_evicted);
+    fill_rich    = |(fill_decode & s_rich);
+  end
 
-  // Late install of a returned slot with a buffer
+  logic fill_install;
+
+  assign fill_install = fill_valid & fill_open & fill_reserve & fill_evicted & banks_ok
+                      & ~line_in_flight(stage_look, stage_line, fill_cline);
+
   logic late_ok;
 
-  assign late_ok = late_any & banks_ok & ~trk_waiting
-                 & ~line_in_flight(stage_look, stage_line, s_cline[late_slot]);
+  assign late_ok = late_live & banks_ok & ~trk_waiting
+                 & ~line_in_flight(stage_look, stage_line, s_cline[late_slot_q]);
 
+  // ==========================================================================
   // Flush walk: the first dirty way in a group of 16 sets is written back,
   // and clean lines are dropped together at the end of the walk
+  // ==========================================================================
   logic [31:0] walk_dirty;
+  logic [31:0] walk_first;
   logic [7:0]  walk_set;
   logic        walk_way;
   logic        walk_ok;
@@ -284,13 +359,12 @@ module check_cache
         walk_dirty[2*set + way] = dirty_q[way][{walk_group, 4'(set)}] & valid_q[way][{walk_group, 4'(set)}];
       end
     end
-    walk_set = {walk_group, 4'd0};
-    walk_way = 1'b0;
-    for (int index = 31; index >= 0; index--) begin
-      if (walk_dirty[index]) begin
-        walk_set = {walk_group, 4'(index / 2)};
-        walk_way = 1'(index % 2);
-      end
+    walk_first = walk_dirty & (~walk_dirty + 1'b1);
+    walk_set   = {walk_group, 4'd0};
+    walk_way   = 1'b0;
+    for (int unsigned index = 0; index < 32; index++) begin
+      walk_set[3:0] = walk_set[3:0] | ({4{walk_first[index]}} & 4'(index / 2));
+      walk_way      = walk_way | (walk_first[index] & 1'(index % 2));
     end
   end
 
@@ -301,60 +375,67 @@ module check_cache
   // L1 operation select
   // ==========================================================================
   logic               op_install;
-  logic               op_evict;
   logic               op_late;
+  logic               op_read;
   logic               op_walk;
-  logic [SLOT_W-1:0]  op_slot;
   logic [7:0]         op_set;
   logic               op_way;
-  logic               op_dirty;
+  logic [CLINE_W-1:0] op_cline;
+  logic               op_rich;
+  logic [BUF_W-1:0]   op_buf;
+  logic [SLOT_W-1:0]  op_slot;
 
   always_comb begin
-    op_install   = 1'b0;
-    op_evict     = 1'b0;
-    op_late      = 1'b0;
-    op_walk      = 1'b0;
-    op_slot      = evict_slot;
-    op_set       = evict_set;
-    op_way       = evict_way;
+    op_install = 1'b0;
+    op_late    = 1'b0;
+    op_read    = 1'b0;
+    op_walk    = 1'b0;
+    op_set     = evict_set_q;
+    op_way     = evict_way_q;
+    op_cline   = fill_cline;
+    op_rich    = fill_rich;
+    op_buf     = fill_buf;
+    op_slot    = fill_slot;
     if (fill_install) begin
-      op_install   = 1'b1;
-      op_slot      = fill_slot;
-      op_set       = fill_set;
-      op_way       = s_way[fill_slot];
+      op_install = 1'b1;
+      op_set     = fill_cline[7:0];
+      op_way     = fill_way;
     end
     else if (walk_ok) begin
+      op_read = 1'b1;
       op_walk = 1'b1;
       op_set  = walk_set;
       op_way  = walk_way;
     end
     else if (evict_ok) begin
-      op_evict = 1'b1;
+      op_read = 1'b1;
     end
     else if (late_ok) begin
       op_install = 1'b1;
       op_late    = 1'b1;
-      op_slot    = late_slot;
-      op_set     = s_cline[late_slot][7:0];
-      op_way     = s_way[late_slot];
+      op_cline   = s_cline[late_slot_q];
+      op_rich    = 1'b1;
+      op_buf     = s_buf[late_slot_q];
+      op_slot    = late_slot_q;
+      op_set     = op_cline[7:0];
+      op_way     = s_way[late_slot_q];
     end
-    op_dirty = dirty_q[op_way][op_set] & valid_q[op_way][op_set];
   end
 
   // In the cycle after a flush write-back read all of L1 is held, because the
   // tag of that way is known only when the rows are loaded.
-  assign l1_busy   = op_install | op_walk | op_evict | (wb_busy & ~wb_loaded & wb_walk);
+  assign l1_busy = op_install | op_read | (wb_busy & ~wb_loaded & wb_walk);
 
   // Line installed by the op
   logic [DATA_W-1:0] install_line;
-  logic [BUF_W-1:0]  install_buf;
+  logic [15:0]       install_written;
 
-  assign install_buf = s_buf[op_slot];
+  assign install_written = op_rich ? b_written[op_buf] : '0;
 
   always_comb begin
     for (int unsigned field = 0; field < 16; field++) begin
-      if (op_late || (s_rich[op_slot] && b_written[install_buf][field])) begin
-        install_line[32*field +: 32] = b_field[install_buf][field];
+      if (op_late || install_written[field]) begin
+        install_line[32*field +: 32] = b_field[op_buf][field];
       end
       else begin
         install_line[32*field +: 32] = fill_data[32*field +: 32];
@@ -394,11 +475,32 @@ module check_cache
     end
   end
 
+  logic [BANKS-1:0]          drain_valid;
+  logic [BANKS-1:0]          drain_way;
+  logic [BANKS-1:0][7:0]     drain_set;
+  logic [BANKS-1:0][127:0]   drain_data;
+
+  always_comb begin
+    for (int unsigned bank = 0; bank < BANKS; bank++) begin
+      drain_valid[bank] = |drain_row[bank];
+      drain_way[bank]   = |(drain_row[bank] & bb_way[bank]);
+      drain_set[bank]   = '0;
+      drain_data[bank]  = '0;
+      for (int unsigned row = 0; row < BUF_ROWS; row++) begin
+        drain_set[bank]  = drain_set[bank] | ({8{drain_row[bank][row]}} & bb_set[bank][row]);
+        drain_data[bank] = drain_data[bank] | ({128{drain_row[bank][row]}} & bb_row[bank][row]);
+      end
+    end
+  end
+
   // ==========================================================================
   // Macros
   // ==========================================================================
   logic [1:0][BANKS-1:0][127:0] data_rdata;
   logic [1:0][31:0]             tag_rdata;
+  logic                         op_any;
+
+  assign op_any = op_install | op_read;
 
   for (genvar way = 0; way < 2; way++) begin : g_way
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
@@ -412,7 +514,7 @@ module check_cache
         we    = 1'b0;
         addr  = look_set;
         wdata = install_rows[bank];
-        if (op_install || op_evict || op_walk) begin
+        if (op_any) begin
           ce   = (op_way == 1'(way));
           we   = op_install;
           addr = op_set;
@@ -420,15 +522,11 @@ module check_cache
         else if (look_valid && look_bank == 2'(bank)) begin
           ce = 1'b1;
         end
-        else begin
-          for (int unsigned row = 0; row < BUF_ROWS; row++) begin
-            if (drain_row[bank][row] && bb_way[bank][row] == 1'(way)) begin
-              ce    = 1'b1;
-              we    = 1'b1;
-              addr  = bb_set[bank][row];
-              wdata = bb_row[bank][row];
-            end
-          end
+        else if (drain_valid[bank] && drain_way[bank] == 1'(way)) begin
+          ce    = 1'b1;
+          we    = 1'b1;
+          addr  = drain_set[bank];
+          wdata = drain_data[bank];
         end
       end
 
@@ -444,10 +542,10 @@ module check_cache
 
     sram_check_tag u_tag (
       .clk   (clk),
-      .ce    (look_valid | ((op_install | op_evict | op_walk) & (op_way == 1'(way)))),
+      .ce    (look_valid | (op_any & (op_way == 1'(way)))),
       .we    (op_install),
-      .addr  ((op_install | op_evict | op_walk) ? op_set : look_set),
-      .wdata ({10'b0, s_cline[op_slot][CLINE_W-1:8]}),
+      .addr  (op_any ? op_set : look_set),
+      .wdata ({10'b0, op_cline[CLINE_W-1:8]}),
       .rdata (tag_rdata[way])
     );
   end
@@ -455,6 +553,10 @@ module check_cache
   // ==========================================================================
   // L2 registers
   // ==========================================================================
+  logic [SETS-1:0] look_decode;
+
+  assign look_decode = set_decode(look_set);
+
   logic        l2_look;
   logic [7:0]  l2_set;
   logic [1:0]  l2_bank;
@@ -472,13 +574,13 @@ module check_cache
     end
     else begin
       l2_look <= look_valid;
-      l2_wb   <= (op_evict | op_walk) & op_dirty;
+      l2_wb   <= op_read;
     end
     l2_set    <= look_set;
     l2_bank   <= look_bank;
     l2_tag    <= look_line[LINE_W-1:12];
-    l2_vb     <= {valid_q[1][look_set], valid_q[0][look_set]};
-    l2_lru    <= lru_q[look_set];
+    l2_vb     <= {|(valid_q[1] & look_decode), |(valid_q[0] & look_decode)};
+    l2_lru    <= |(lru_q & look_decode);
     l2_wb_way <= op_way;
     l2_wb_set <= op_set;
   end
@@ -498,101 +600,63 @@ module check_cache
   end
 
   logic [FILL_SLOTS-1:0] l2_match;
-  logic                  l2_match_any;
-  logic [SLOT_W-1:0]     l2_match_slot;
   logic [1:0]            l2_reserved;
+
+  logic [FILL_SLOTS-1:0] l2_same_set;
 
   always_comb begin
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      l2_match[slot] = s_valid[slot] & s_open[slot] & (s_cline[slot] == l2_cline);
+      l2_same_set[slot] = s_valid[slot] & s_reserve[slot] & (s_cline[slot][7:0] == l2_cline[7:0]);
+      l2_match[slot]    = s_valid[slot] & s_open[slot] & (s_cline[slot] == l2_cline);
     end
-    l2_reserved = '0;
-    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      if (s_valid[slot] && s_reserve[slot] && s_cline[slot][7:0] == l2_cline[7:0]) begin
-        l2_reserved[s_way[slot]] = 1'b1;
-      end
-    end
+    l2_reserved[0] = |(l2_same_set & ~s_way);
+    l2_reserved[1] = |(l2_same_set & s_way);
     if (u_alloc && u_alloc_reserve && u_alloc_cline[7:0] == l2_cline[7:0]) begin
       l2_reserved[u_alloc_way] = 1'b1;
     end
-    if (u_close && u_alloc && s_reserve[u_close_slot] && u_alloc_cline[7:0] == l2_cline[7:0]) begin
-      l2_reserved[s_way[u_close_slot]] = 1'b1;
-    end
-    l2_match_slot = '0;
-    for (int slot = FILL_SLOTS - 1; slot >= 0; slot--) begin
-      if (l2_match[slot]) begin
-        l2_match_slot = SLOT_W'(slot);
-      end
-    end
-    l2_match_any = |l2_match;
   end
 
   // Slot view at L2, with the L4 update of this cycle applied
-  logic              l2v_match;
-  logic [SLOT_W-1:0] l2v_slot;
-  logic              l2v_rich;
-  logic              l2v_returned;
-  logic              l2v_reserved;
-  logic              l2v_written;
-  logic              l2v_spec;
-  logic              l2v_capture_free;
-  logic [FIELD_W-1:0] l2v_field;
-
-  logic [BUF_W-1:0]  new_buf;
-  logic              new_buf_any;
-  logic              buf_take;
-  logic [SLOT_W-1:0] buf_take_slot;
-
-  assign buf_take      = (u_alloc & u_alloc_rich) | u_upgrade;
-  assign buf_take_slot = u_upgrade ? u_upgrade_slot : u_alloc_slot;
-
-  always_comb begin
-    new_buf     = '0;
-    new_buf_any = 1'b0;
-    for (int index = LINE_BUFFERS - 1; index >= 0; index--) begin
-      if (!b_used[index]) begin
-        new_buf     = BUF_W'(index);
-        new_buf_any = 1'b1;
-      end
-    end
-  end
+  logic                  l2v_match;
+  logic [SLOT_W-1:0]     l2v_slot;
+  logic                  l2v_rich;
+  logic                  l2v_reserved;
+  logic                  l2v_spec;
+  logic                  l2v_capture_free;
 
   always_comb begin
     logic [BUF_W-1:0] buffer;
-    l2v_match        = l2_match_any;
-    l2v_slot         = l2_match_slot;
-    buffer           = s_buf[l2_match_slot];
-    l2v_rich         = s_rich[l2_match_slot];
-    l2v_returned     = s_returned[l2_match_slot];
-    l2v_reserved     = s_reserve[l2_match_slot];
-    l2v_written      = b_written[buffer][l2_offset];
-    l2v_spec         = s_rich[l2_match_slot] ? b_spec[buffer][l2_offset]
-                                             : (s_cap_used[l2_match_slot] & (s_cap_offset[l2_match_slot] == l2_offset));
-    l2v_capture_free = ~s_cap_used[l2_match_slot];
-    l2v_field        = b_field[buffer][l2_offset];
+    logic             cap_used;
+    logic [3:0]       cap_offset;
+    l2v_match    = |l2_match;
+    l2v_slot     = slot_index(l2_match);
+    buffer       = '0;
+    cap_offset   = '0;
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      buffer     = buffer | ({BUF_W{l2_match[slot]}} & s_buf[slot]);
+      cap_offset = cap_offset | ({4{l2_match[slot]}} & s_cap_offset[slot]);
+    end
+    l2v_rich     = |(l2_match & s_rich);
+    l2v_reserved = |(l2_match & s_reserve);
+    cap_used     = |(l2_match & s_cap_used);
+    l2v_spec         = l2v_rich ? b_spec[buffer][l2_offset] : (cap_used & (cap_offset == l2_offset));
+    l2v_capture_free = ~cap_used;
     if (u_alloc && u_alloc_cline == l2_cline) begin
       l2v_match        = 1'b1;
       l2v_slot         = u_alloc_slot;
       l2v_rich         = u_alloc_rich;
-      l2v_returned     = 1'b0;
-      l2v_reserved     = u_alloc_reserve | (u_close & s_reserve[u_close_slot]);
-      l2v_written      = 1'b0;
+      l2v_reserved     = u_alloc_reserve;
       l2v_spec         = 1'b0;
       l2v_capture_free = 1'b1;
     end
     if (u_upgrade && u_upgrade_slot == l2v_slot) begin
-      l2v_rich    = 1'b1;
-      l2v_written = 1'b0;
+      l2v_rich = 1'b1;
     end
     if (u_spec && u_spec_slot == l2v_slot) begin
       l2v_capture_free = 1'b0;
       if (u_spec_offset == l2_offset) begin
         l2v_spec = 1'b1;
       end
-    end
-    if (u_swrite && u_swrite_slot == l2v_slot && u_swrite_offset == l2_offset) begin
-      l2v_written = 1'b1;
-      l2v_field   = u_swrite_field;
     end
   end
 
@@ -607,19 +671,15 @@ module check_cache
   logic [CLINE_W-1:0]  l3_cline;
   logic [1:0]          l3_hit;
   logic [1:0][127:0]   l3_rows;
-  logic [1:0][21:0]    l3_vtag;
   logic [1:0]          l3_vb;
   logic                l3_lru;
   logic [1:0]          l3_reserved;
   logic                l3_match;
   logic [SLOT_W-1:0]   l3_slot;
   logic                l3_rich;
-  logic                l3_returned;
   logic                l3_slot_reserved;
-  logic                l3_written;
   logic                l3_spec;
   logic                l3_capture_free;
-  logic [FIELD_W-1:0]  l3_field;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -635,19 +695,15 @@ module check_cache
     l3_cline         <= l2_cline;
     l3_hit           <= l2_hit;
     l3_rows          <= {data_rdata[1][l2_bank], data_rdata[0][l2_bank]};
-    l3_vtag          <= {tag_rdata[1][21:0], tag_rdata[0][21:0]};
     l3_vb            <= l2_vb;
     l3_lru           <= l2_lru;
     l3_reserved      <= l2_reserved;
     l3_match         <= l2v_match;
     l3_slot          <= l2v_slot;
     l3_rich          <= l2v_rich;
-    l3_returned      <= l2v_returned;
     l3_slot_reserved <= l2v_reserved;
-    l3_written       <= l2v_written;
     l3_spec          <= l2v_spec;
     l3_capture_free  <= l2v_capture_free;
-    l3_field         <= l2v_field;
   end
 
   // ==========================================================================
@@ -660,45 +716,49 @@ module check_cache
   logic [127:0]       l4_row;
 
   logic               hit_way;
-  logic [127:0]       row_macro;
   logic [127:0]       row_current;
   logic               from_l4;
   logic               from_buffer;
   logic [127:0]       buffer_row;
 
-  assign hit_way   = l3_hit[1];
-  assign row_macro = l3_rows[hit_way];
-  assign from_l4   = u_row_push & (l4_set == l3_set) & (l4_bank == l3_bank) & (l4_way == hit_way);
+  assign hit_way = l3_hit[1];
+  assign from_l4 = u_row_push & (l4_set == l3_set) & (l4_bank == l3_bank) & (l4_way == hit_way);
 
   always_comb begin
-    from_buffer = 1'b0;
-    buffer_row  = '0;
+    logic [BUF_ROWS-1:0] hit_row;
+    buffer_row = '0;
     for (int unsigned row = 0; row < BUF_ROWS; row++) begin
-      if (bb_valid[l3_bank][row] && bb_set[l3_bank][row] == l3_set && bb_way[l3_bank][row] == hit_way) begin
-        from_buffer = 1'b1;
-        buffer_row  = buffer_row | bb_row[l3_bank][row];
-      end
+      hit_row[row] = bb_valid[l3_bank][row] & (bb_set[l3_bank][row] == l3_set) & (bb_way[l3_bank][row] == hit_way);
+      buffer_row   = buffer_row | ({128{hit_row[row]}} & bb_row[l3_bank][row]);
     end
+    from_buffer = |hit_row;
   end
 
-  assign row_current = from_l4 ? l4_row : (from_buffer ? buffer_row : row_macro);
+  assign row_current = from_l4 ? l4_row : (from_buffer ? buffer_row : l3_rows[hit_way]);
 
   assign c_hit   = |l3_hit;
   assign c_field = row_current[32*l3_slotpos +: 32];
 
   logic [127:0] row_next;
 
+  // Write the slot through constant part-selects. Yosys writes a variable
+  // part-select on the left as a read with a negative base, which Verilator
+  // takes as base 0, so slots 1 to 3 were cleared in the netlist simulation.
   always_comb begin
     row_next = row_current;
-    row_next[32*l3_slotpos +: 32] = field_new;
+    for (int unsigned slot = 0; slot < 4; slot++) begin
+      if (l3_slotpos == 2'(slot)) begin
+        row_next[32*slot +: 32] = field_new;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      l4_hit  <= 1'b0;
+      l4_hit <= 1'b0;
     end
     else begin
-      l4_hit  <= l3_look & (|l3_hit);
+      l4_hit <= l3_look & (|l3_hit);
     end
     l4_set  <= l3_set;
     l4_bank <= l3_bank;
@@ -721,24 +781,30 @@ module check_cache
   // ==========================================================================
   // L3: slot view with the L4 update of this cycle applied
   // ==========================================================================
-  logic [FILL_SLOTS-1:0] free_now;
-  logic [SLOT_W-1:0]     free_first;
+  logic [FILL_SLOTS-1:0]   free_now;
+  logic [SLOT_W-1:0]       free_first;
+  logic [BUF_W-1:0]        new_buf;
+  logic                    new_buf_any;
+  logic                    buf_take;
+  logic [SLOT_W-1:0]       buf_take_slot;
   logic [LINE_BUFFERS-1:0] buf_free_after;
 
+  assign buf_take      = (u_alloc & u_alloc_rich) | u_upgrade;
+  assign buf_take_slot = u_upgrade ? u_upgrade_slot : u_alloc_slot;
+
   always_comb begin
-    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      free_now[slot] = ~s_valid[slot] & ~(u_alloc & (u_alloc_slot == SLOT_W'(slot)));
+    logic [LINE_BUFFERS-1:0] unused;
+    logic [LINE_BUFFERS-1:0] unused_first;
+    unused       = ~b_used;
+    unused_first = unused & (~unused + 1'b1);
+    new_buf      = '0;
+    for (int unsigned index = 0; index < LINE_BUFFERS; index++) begin
+      new_buf = new_buf | ({BUF_W{unused_first[index]}} & BUF_W'(index));
     end
-    free_first = '0;
-    for (int slot = FILL_SLOTS - 1; slot >= 0; slot--) begin
-      if (free_now[slot]) begin
-        free_first = SLOT_W'(slot);
-      end
-    end
-    buf_free_after = ~b_used;
-    if (buf_take && new_buf_any) begin
-      buf_free_after[new_buf] = 1'b0;
-    end
+    new_buf_any    = |unused;
+    free_now       = ~s_valid & ~(u_alloc ? slot_decode(u_alloc_slot) : '0);
+    free_first     = slot_index(first_slot(free_now));
+    buf_free_after = unused & ~(buf_take ? unused_first : '0);
   end
 
   always_comb begin
@@ -746,8 +812,6 @@ module check_cache
                         & ~(~s_rich[l3_slot] & fill_valid & (fill_slot == l3_slot));
     c_slot              = l3_slot;
     c_slot_rich         = l3_rich;
-    c_slot_known        = l3_rich & (l3_returned | l3_written);
-    c_slot_field        = l3_field;
     c_slot_spec         = l3_spec;
     c_slot_capture_free = l3_capture_free & ~(fill_valid & (fill_slot == l3_slot));
     c_slot_reserved     = l3_slot_reserved;
@@ -755,24 +819,18 @@ module check_cache
       c_slot_match        = 1'b1;
       c_slot              = u_alloc_slot;
       c_slot_rich         = u_alloc_rich;
-      c_slot_known        = 1'b0;
       c_slot_spec         = 1'b0;
       c_slot_capture_free = 1'b1;
-      c_slot_reserved     = u_alloc_reserve | (u_close & s_reserve[u_close_slot]);
+      c_slot_reserved     = u_alloc_reserve;
     end
     if (u_upgrade && u_upgrade_slot == c_slot) begin
-      c_slot_rich  = 1'b1;
-      c_slot_known = 1'b0;
+      c_slot_rich = 1'b1;
     end
     if (u_spec && u_spec_slot == c_slot) begin
       c_slot_capture_free = 1'b0;
       if (u_spec_offset == l3_offset) begin
         c_slot_spec = 1'b1;
       end
-    end
-    if (u_swrite && u_swrite_slot == c_slot && u_swrite_offset == l3_offset) begin
-      c_slot_known = c_slot_rich;
-      c_slot_field = u_swrite_field;
     end
   end
 
@@ -785,9 +843,6 @@ module check_cache
     reserved = l3_reserved;
     if (u_alloc && u_alloc_reserve && u_alloc_cline[7:0] == l3_set) begin
       reserved[u_alloc_way] = 1'b1;
-    end
-    if (u_close && u_alloc && s_reserve[u_close_slot] && u_alloc_cline[7:0] == l3_set) begin
-      reserved[s_way[u_close_slot]] = 1'b1;
     end
     c_reserve_ok  = ~&reserved;
     c_reserve_way = 1'b0;
@@ -806,7 +861,6 @@ module check_cache
       end
     end
     c_victim_valid = l3_vb[c_reserve_way];
-    c_victim_tag   = l3_vtag[c_reserve_way];
   end
 
   // ==========================================================================
@@ -842,8 +896,11 @@ module check_cache
     end
 
     for (genvar row = 0; row < BUF_ROWS; row++) begin : g_row
-      logic load;
-      logic gated_clk;
+      logic         load;
+      logic         gated_clk;
+      logic [7:0]   set_q;
+      logic         way_q;
+      logic [127:0] row_q;
 
       assign load = push & target[row];
 
@@ -853,10 +910,6 @@ module check_cache
         .test_enable (test_se),
         .gated_clk   (gated_clk)
       );
-
-      logic [7:0]   set_q;
-      logic         way_q;
-      logic [127:0] row_q;
 
       always_ff @(posedge gated_clk) begin
         set_q <= l4_set;
@@ -878,9 +931,6 @@ module check_cache
         else if (drain_row[bank][row]) begin
           bb_valid[bank][row] <= 1'b0;
         end
-        else if (op_install && bb_set[bank][row] == op_set && bb_way[bank][row] == op_way) begin
-          bb_valid[bank][row] <= 1'b0;
-        end
       end
     end
 
@@ -891,34 +941,57 @@ module check_cache
   // ==========================================================================
   // Valid, dirty and LRU
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      valid_q <= '0;
-      dirty_q <= '0;
-      lru_q   <= '0;
+  logic [SETS-1:0] l4_decode;
+  logic [SETS-1:0] op_decode;
+  logic            install_dirty;
+
+  assign l4_decode     = set_decode(l4_set);
+  assign op_decode     = set_decode(op_set);
+  assign install_dirty = |install_written;
+
+  for (genvar set = 0; set < SETS; set++) begin : g_set
+    for (genvar way = 0; way < 2; way++) begin : g_way_bit
+      logic op_here;
+      logic push_here;
+      logic clean_here;
+
+      assign op_here    = op_decode[set] & (op_way == 1'(way));
+      assign push_here  = u_row_push & l4_decode[set] & (l4_way == 1'(way));
+      assign clean_here = evict_clean & evict_decode[set] & (evict_way_q == 1'(way));
+
+      always_ff @(posedge clk) begin
+        if (rst || invalidate_all) begin
+          valid_q[way][set] <= 1'b0;
+          dirty_q[way][set] <= 1'b0;
+        end
+        else if (op_here && op_install) begin
+          valid_q[way][set] <= 1'b1;
+          dirty_q[way][set] <= install_dirty;
+        end
+        else if (op_here && op_read) begin
+          valid_q[way][set] <= 1'b0;
+          dirty_q[way][set] <= 1'b0;
+        end
+        else begin
+          if (clean_here) begin
+            valid_q[way][set] <= 1'b0;
+          end
+          if (push_here) begin
+            dirty_q[way][set] <= 1'b1;
+          end
+        end
+      end
     end
-    else begin
-      if (u_row_push) begin
-        dirty_q[l4_way][l4_set] <= 1'b1;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        lru_q[set] <= 1'b0;
       end
-      if (l4_hit) begin
-        lru_q[l4_set] <= ~l4_way;
+      else if (op_install && op_decode[set]) begin
+        lru_q[set] <= ~op_way;
       end
-      if (op_install) begin
-        valid_q[op_way][op_set] <= 1'b1;
-        dirty_q[op_way][op_set] <= s_rich[op_slot] & (|b_written[install_buf]);
-        lru_q[op_set]           <= ~op_way;
-      end
-      if (op_evict || op_walk) begin
-        valid_q[op_way][op_set] <= 1'b0;
-        dirty_q[op_way][op_set] <= 1'b0;
-      end
-      if (invalidate_all) begin
-        valid_q <= '0;
-        dirty_q <= '0;
-      end
-      if (evict_clean) begin
-        valid_q[evict_way][evict_set] <= 1'b0;
+      else if (l4_hit && l4_decode[set]) begin
+        lru_q[set] <= ~l4_way;
       end
     end
   end
@@ -939,10 +1012,7 @@ module check_cache
   // ==========================================================================
   // Write-back buffer
   // ==========================================================================
-  logic [DATA_W-1:0] wb_line;
-  logic              wb_clk;
-
-  assign wb_line = rows_line(data_rdata[l2_wb_way]);
+  logic wb_clk;
 
   clock_gate u_wb_gate (
     .clk         (clk),
@@ -952,17 +1022,14 @@ module check_cache
   );
 
   always_ff @(posedge wb_clk) begin
-    wb_data  <= wb_line;
+    wb_data  <= rows_line(data_rdata[l2_wb_way]);
     wb_cline <= {tag_rdata[l2_wb_way][21:0], l2_wb_set};
   end
 
-  logic               wb_walk;
-  logic [CLINE_W-1:0] wb_victim;
-
   always_ff @(posedge clk) begin
-    if (op_evict || op_walk) begin
-      wb_walk   <= op_walk;
-      wb_victim <= evict_victim;
+    if (op_read) begin
+      wb_walk <= op_walk;
+      wb_set  <= op_set;
     end
   end
 
@@ -972,7 +1039,7 @@ module check_cache
       wb_loaded <= 1'b0;
     end
     else begin
-      if ((op_evict | op_walk) & op_dirty) begin
+      if (op_read) begin
         wb_busy <= 1'b1;
       end
       else if (wb_taken) begin
@@ -987,11 +1054,15 @@ module check_cache
     end
   end
 
-  assign wb_valid      = wb_loaded;
-  assign wb_addr       = carve_base + {4'b0, wb_cline};
-  assign wb_hold_valid = wb_busy;
-  assign wb_hold_cline = wb_loaded ? wb_cline : wb_victim;
-  assign wb_idle       = ~wb_busy;
+  assign wb_valid          = wb_loaded;
+  assign wb_addr           = carve_base + {4'b0, wb_cline};
+  assign wb_hold_valid     = wb_loaded;
+  assign wb_hold_cline     = wb_cline;
+  assign wb_idle           = ~wb_busy;
+  assign hold_set_valid[0] = evict_live;
+  assign hold_set[0]       = evict_set_q;
+  assign hold_set_valid[1] = wb_busy & ~wb_loaded;
+  assign hold_set[1]       = wb_set;
 
   // ==========================================================================
   // Fill slots
@@ -1000,16 +1071,14 @@ module check_cache
   logic [FILL_SLOTS-1:0] slot_free;
   logic [FILL_SLOTS-1:0] slot_close;
   logic [FILL_SLOTS-1:0] rich_now;
+  logic [FILL_SLOTS-1:0] install_decode;
 
-  always_comb begin
-    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      rich_now[slot] = s_rich[slot] | (u_upgrade & (u_upgrade_slot == SLOT_W'(slot)) & new_buf_any);
-    end
-  end
+  assign install_decode = op_install ? slot_decode(op_slot) : '0;
 
   always_comb begin
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
       logic [7:0] count_next;
+      rich_now[slot]   = s_rich[slot] | (u_upgrade & (u_upgrade_slot == SLOT_W'(slot)) & new_buf_any);
       referenced[slot] = (l3_look & l3_match & (l3_slot == SLOT_W'(slot)))
                        | (u_spec & (u_spec_slot == SLOT_W'(slot)))
                        | (u_swrite & (u_swrite_slot == SLOT_W'(slot)))
@@ -1018,11 +1087,26 @@ module check_cache
                  - 8'(slot_release & (slot_release_slot == SLOT_W'(slot)));
       slot_free[slot]  = s_valid[slot] & ~s_open[slot] & s_returned[slot] & (count_next == '0)
                        & ~referenced[slot];
-      slot_close[slot] = (fill_valid & (fill_slot == SLOT_W'(slot)) & s_open[slot]
-                          & ~(rich_now[slot] & s_reserve[slot] & ~fill_install))
-                       | (op_install & (op_slot == SLOT_W'(slot)))
+      slot_close[slot] = (fill_decode[slot] & s_open[slot] & ~(rich_now[slot] & s_reserve[slot] & ~fill_install))
+                       | install_decode[slot]
                        | (u_close & (u_close_slot == SLOT_W'(slot)));
     end
+  end
+
+  // The one field captured at a fill: a speculative read counted in the same
+  // cycle gives its own offset
+  logic [3:0]         capture_offset;
+  logic [FIELD_W-1:0] capture_field;
+
+  always_comb begin
+    capture_offset = '0;
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      capture_offset = capture_offset | ({4{fill_decode[slot]}} & s_cap_offset[slot]);
+    end
+    if (u_spec && fill_valid && u_spec_slot == fill_slot) begin
+      capture_offset = u_spec_offset;
+    end
+    capture_field = fill_data[32*capture_offset +: 32];
   end
 
   for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : g_slot
@@ -1035,7 +1119,7 @@ module check_cache
     assign alloc_here   = u_alloc & (u_alloc_slot == SLOT_W'(slot));
     assign upgrade_here = u_upgrade & (u_upgrade_slot == SLOT_W'(slot)) & new_buf_any;
     assign spec_here    = u_spec & (u_spec_slot == SLOT_W'(slot));
-    assign fill_here    = fill_valid & (fill_slot == SLOT_W'(slot));
+    assign fill_here    = fill_decode[slot];
     assign release_here = slot_release & (slot_release_slot == SLOT_W'(slot));
 
     always_ff @(posedge clk) begin
@@ -1056,14 +1140,8 @@ module check_cache
         s_rich[slot]     <= u_alloc_rich & new_buf_any;
         s_count[slot]    <= 8'(spec_here);
         s_cap_used[slot] <= spec_here;
-        if (u_close && s_reserve[u_close_slot]) begin
-          s_reserve[slot] <= 1'b1;
-          s_evicted[slot] <= s_evicted[u_close_slot];
-        end
-        else begin
-          s_reserve[slot] <= u_alloc_reserve;
-          s_evicted[slot] <= ~u_alloc_victim_valid;
-        end
+        s_reserve[slot]  <= u_alloc_reserve;
+        s_evicted[slot]  <= ~u_alloc_victim_valid;
       end
       else begin
         if (slot_free[slot]) begin
@@ -1082,17 +1160,22 @@ module check_cache
         if (upgrade_here) begin
           s_rich[slot] <= 1'b1;
         end
-        if ((op_install && op_slot == SLOT_W'(slot)) || (u_close && u_close_slot == SLOT_W'(slot))
+        if (install_decode[slot] || (u_close && u_close_slot == SLOT_W'(slot))
             || (fill_here && !fill_install && !rich_now[slot])) begin
           s_reserve[slot] <= 1'b0;
         end
-        if ((op_evict || evict_clean) && evict_slot == SLOT_W'(slot)) begin
-          s_evicted[slot] <= 1'b1;
+        if ((op_read && !op_walk) || evict_clean) begin
+          if (evict_slot_q == SLOT_W'(slot)) begin
+            s_evicted[slot] <= 1'b1;
+          end
         end
       end
     end
 
-    logic info_clk;
+    logic               info_clk;
+    logic [CLINE_W-1:0] cline_q;
+    logic               way_q;
+    logic [BUF_W-1:0]   buf_q;
 
     clock_gate u_info_gate (
       .clk         (clk),
@@ -1101,10 +1184,10 @@ module check_cache
       .gated_clk   (info_clk)
     );
 
-    logic [CLINE_W-1:0] cline_q;
-    logic [BUF_W-1:0]   buf_q;
-    logic               way_q;
-    logic [21:0]        vtag_q;
+    always_ff @(posedge info_clk) begin
+      cline_q <= u_alloc_cline;
+      way_q   <= u_alloc_way;
+    end
 
     always_ff @(posedge clk) begin
       if (alloc_here || upgrade_here) begin
@@ -1112,28 +1195,14 @@ module check_cache
       end
     end
 
-    always_ff @(posedge info_clk) begin
-      cline_q <= u_alloc_cline;
-      if (u_close && s_reserve[u_close_slot]) begin
-        way_q  <= s_way[u_close_slot];
-        vtag_q <= s_vtag[u_close_slot];
-      end
-      else begin
-        way_q  <= u_alloc_way;
-        vtag_q <= u_alloc_victim_tag;
-      end
-    end
-
     assign s_cline[slot] = cline_q;
-    assign s_buf[slot]   = buf_q;
     assign s_way[slot]   = way_q;
-    assign s_vtag[slot]  = vtag_q;
+    assign s_buf[slot]   = buf_q;
 
     // Captured field of the one speculative read of a slot without a buffer
-    logic       capture_clk;
-    logic [3:0] capture_offset;
-
-    assign capture_offset = spec_here ? u_spec_offset : s_cap_offset[slot];
+    logic               capture_clk;
+    logic [3:0]         offset_q;
+    logic [FIELD_W-1:0] field_q;
 
     clock_gate u_capture_gate (
       .clk         (clk),
@@ -1142,13 +1211,12 @@ module check_cache
       .gated_clk   (capture_clk)
     );
 
-    logic [3:0]         offset_q;
-    logic [FIELD_W-1:0] field_q;
-
     always_ff @(posedge capture_clk) begin
-      offset_q <= capture_offset;
+      if (spec_here) begin
+        offset_q <= u_spec_offset;
+      end
       if (fill_here) begin
-        field_q <= fill_data[32*capture_offset +: 32];
+        field_q <= capture_field;
       end
     end
 
@@ -1159,7 +1227,6 @@ module check_cache
   assign slot_open  = s_valid & s_open;
   assign slot_event = slot_close | slot_free;
 
-  // Free slots after the allocation in L4 of this cycle
   assign slot_free_count = 6'($countones(free_now));
   assign slots_empty     = ~|s_valid;
 
@@ -1167,25 +1234,11 @@ module check_cache
   // Line buffers
   // ==========================================================================
   for (genvar index = 0; index < LINE_BUFFERS; index++) begin : g_linebuf
-    logic               take;
-    logic               release_buf;
-    logic [SLOT_W-1:0]  owner;
-    logic               owner_valid;
+    logic              take;
+    logic [SLOT_W-1:0] owner;
 
-    assign take = buf_take & new_buf_any & (new_buf == BUF_W'(index));
-
-    always_comb begin
-      owner       = '0;
-      owner_valid = 1'b0;
-      release_buf = 1'b0;
-      for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-        if (s_valid[slot] && s_rich[slot] && s_buf[slot] == BUF_W'(index)) begin
-          owner       = SLOT_W'(slot);
-          owner_valid = 1'b1;
-          release_buf = release_buf | slot_free[slot];
-        end
-      end
-    end
+    assign take  = buf_take & new_buf_any & (new_buf == BUF_W'(index));
+    assign owner = take ? buf_take_slot : b_owner[index];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -1194,30 +1247,34 @@ module check_cache
       else if (take) begin
         b_used[index] <= 1'b1;
       end
-      else if (release_buf) begin
+      else if (b_used[index] && slot_free[b_owner[index]]) begin
         b_used[index] <= 1'b0;
+      end
+      if (take) begin
+        b_owner[index] <= buf_take_slot;
       end
     end
 
+    // The field of a slot's first speculative read is kept when it takes a buffer
+    logic       first_spec;
+    logic [3:0] first_offset;
+
+    assign first_spec   = take & u_upgrade & s_cap_used[u_upgrade_slot];
+    assign first_offset = s_cap_offset[u_upgrade_slot];
+
     for (genvar field = 0; field < 16; field++) begin : g_field
-      logic write_here;
-      logic fill_here;
-      logic spec_here;
-      logic load;
-      logic gated_clk;
+      logic               write_here;
+      logic               fill_here;
+      logic               spec_here;
+      logic               load;
+      logic               gated_clk;
+      logic [FIELD_W-1:0] field_q;
 
-      logic capture_here;
-
-      assign write_here   = u_swrite & (u_swrite_offset == 4'(field))
-                          & (take ? (u_swrite_slot == buf_take_slot)
-                                  : (owner_valid & (u_swrite_slot == owner)));
-      assign spec_here    = u_spec & (u_spec_offset == 4'(field))
-                          & (take ? (u_spec_slot == buf_take_slot)
-                                  : (owner_valid & (u_spec_slot == owner)));
-      assign capture_here = take & u_upgrade & s_cap_used[u_upgrade_slot]
-                          & (s_cap_offset[u_upgrade_slot] == 4'(field));
-      assign fill_here    = fill_valid & (take ? (fill_slot == buf_take_slot)
-                                               : (owner_valid & (fill_slot == owner) & ~b_written[index][field]));
+      assign write_here = u_swrite & (u_swrite_offset == 4'(field)) & (u_swrite_slot == owner)
+                        & (take | b_used[index]);
+      assign spec_here  = u_spec & (u_spec_offset == 4'(field)) & (u_spec_slot == owner)
+                        & (take | b_used[index]);
+      assign fill_here  = fill_valid & (fill_slot == owner) & (take | (b_used[index] & ~b_written[index][field]));
       assign load       = write_here | fill_here;
 
       clock_gate u_gate (
@@ -1226,8 +1283,6 @@ module check_cache
         .test_enable (test_se),
         .gated_clk   (gated_clk)
       );
-
-      logic [FIELD_W-1:0] field_q;
 
       always_ff @(posedge gated_clk) begin
         field_q <= write_here ? u_swrite_field : fill_data[32*field +: 32];
@@ -1242,7 +1297,7 @@ module check_cache
         end
         else if (take) begin
           b_written[index][field] <= write_here;
-          b_spec[index][field]    <= spec_here | capture_here;
+          b_spec[index][field]    <= spec_here | (first_spec & (first_offset == 4'(field)));
         end
         else begin
           if (write_here) begin
@@ -1259,11 +1314,24 @@ module check_cache
   // ==========================================================================
   // Slot query from read_return
   // ==========================================================================
-  logic [BUF_W-1:0] query_buf;
+  logic [FILL_SLOTS-1:0] query_decode;
+  logic                  query_rich;
+  logic [BUF_W-1:0]      query_buf;
+  logic [FIELD_W-1:0]    query_capture;
 
-  assign query_buf        = s_buf[slot_query_slot];
-  assign slot_query_field = s_rich[slot_query_slot] ? b_field[query_buf][slot_query_offset]
-                                                    : s_cap_field[slot_query_slot];
+  assign query_decode = slot_decode(slot_query_slot);
+
+  always_comb begin
+    query_buf     = '0;
+    query_capture = '0;
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      query_buf     = query_buf | ({BUF_W{query_decode[slot]}} & s_buf[slot]);
+      query_capture = query_capture | ({FIELD_W{query_decode[slot]}} & s_cap_field[slot]);
+    end
+    query_rich = |(query_decode & s_rich);
+  end
+
+  assign slot_query_field = query_rich ? b_field[query_buf][slot_query_offset] : query_capture;
 
   // ==========================================================================
   // Assertions
