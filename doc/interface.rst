@@ -784,7 +784,9 @@ The block meets the bounds below. Edge 0 is the handshake edge named.
      - ``axi_rready`` high, staging empty, no older beat waiting
 
 ``sch_rd_ready`` is low only when the next line to return is a data read and
-staging is full, so it stays high while ``axi_rready`` stays high.
+staging is full, so it stays high while ``axi_rready`` stays high. Staging
+counts as full from 58 held data lines on, because up to six more lines can
+still be on their way from ``sch_rd`` to staging when the ready drops.
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` may be low in any cycle.
 
 The throughput goals are measured at a 100-cycle round trip with the scheduler

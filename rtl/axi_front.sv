@@ -60,11 +60,12 @@ module axi_front
   // ==========================================================================
   // Types and sizes
   // ==========================================================================
+  // The byte offset and size are only checked, so they are kept as one bit.
   typedef struct packed {
-    logic [ID_W-1:0]  id;
-    logic [39:0]      addr;
-    logic [LEN_W-1:0] len;
-    logic [2:0]       size;
+    logic [ID_W-1:0]   id;
+    logic [LINE_W-1:0] line;
+    logic [LEN_W-1:0]  len;
+    logic              aligned;
   } address_beat_t;
 
   typedef struct packed {
@@ -97,20 +98,18 @@ module axi_front
 
   // Window first, then shape, then the protected range. A protected top of
   // all ones stands for 2^34, so nothing lies above it.
-  function automatic verdict_t check_request(input logic [39:0]       addr,
+  function automatic verdict_t check_request(input logic [LINE_W-1:0] line,
                                              input logic [LEN_W-1:0]  len,
-                                             input logic [2:0]        size,
+                                             input logic              aligned,
                                              input logic [LINE_W-1:0] base,
                                              input logic [LINE_W-1:0] limit,
                                              input logic [LINE_W-1:0] top);
     logic              window;
     logic              shape_ok;
-    logic [LINE_W-1:0] line;
     logic              in_carve;
     logic              above_top;
-    window    = (addr[39:12] == CONFIG_BASE[39:12]);
-    shape_ok  = (len == '0) && (size == 3'd6) && (addr[5:0] == 6'd0);
-    line      = addr[39:6];
+    window    = (line[LINE_W-1:6] == CONFIG_BASE[39:12]);
+    shape_ok  = (len == '0) && aligned;
     in_carve  = not_below(line, base) && !not_below(line, limit);
     above_top = not_below(line, top) && !(&top);
     if (window) begin
@@ -143,12 +142,12 @@ module axi_front
   logic          aw_skid_clk;
   logic          aw_main_clk;
 
-  assign aw_in.id     = axi_awid;
-  assign aw_in.addr   = axi_awaddr;
-  assign aw_in.len    = axi_awlen;
-  assign aw_in.size   = axi_awsize;
-  assign aw_accept    = axi_awvalid & aw_ready_q;
-  assign aw_main_load = ~aw_main_valid_q | aw_main_pop;
+  assign aw_in.id      = axi_awid;
+  assign aw_in.line    = axi_awaddr[39:6];
+  assign aw_in.len     = axi_awlen;
+  assign aw_in.aligned = (axi_awsize == 3'd6) && (axi_awaddr[5:0] == 6'd0);
+  assign aw_accept     = axi_awvalid & aw_ready_q;
+  assign aw_main_load  = ~aw_main_valid_q | aw_main_pop;
 
   always_comb begin
     if (aw_skid_valid_q) begin
@@ -177,8 +176,11 @@ module axi_front
     aw_skid_q <= aw_in;
   end
 
+  // Ready is the complement of the skid valid once out of reset, held in a
+  // flop of its own. Selecting the input with ready and the skid register
+  // with its valid maps to one AND-OR cell a bit, where a mux takes two.
   always_ff @(posedge aw_main_clk) begin
-    aw_main_q <= aw_skid_valid_q ? aw_skid_q : aw_in;
+    aw_main_q <= (aw_skid_valid_q ? aw_skid_q : '0) | (aw_ready_q ? aw_in : '0);
   end
 
   always_ff @(posedge clk) begin
@@ -219,7 +221,7 @@ module axi_front
   logic           aw_check_pop;
   logic           aw_check_clk;
 
-  assign aw_verdict    = check_request(aw_main_q.addr, aw_main_q.len, aw_main_q.size,
+  assign aw_verdict    = check_request(aw_main_q.line, aw_main_q.len, aw_main_q.aligned,
                                          carve_base, carve_limit, protected_top);
   assign aw_check_load = ~aw_check_valid_q | aw_check_pop;
   assign aw_main_pop   = aw_main_valid_q & aw_check_load & ~bq_full;
@@ -238,7 +240,7 @@ module axi_front
     aw_check_q.kind <= aw_verdict.kind;
     aw_check_q.resp <= aw_verdict.resp;
     aw_check_q.id   <= aw_main_q.id;
-    aw_check_q.line <= aw_main_q.addr[39:6];
+    aw_check_q.line <= aw_main_q.line;
     aw_check_q.bidx <= bq_push_idx;
     aw_check_q.len  <= aw_main_q.len;
   end
@@ -256,6 +258,7 @@ module axi_front
   // W skid buffer
   // ==========================================================================
   logic w_ready_q;
+  logic w_input_select_q;
   logic w_skid_valid_q;
   logic w_skid_valid_next;
   logic w_main_valid_q;
@@ -280,14 +283,18 @@ module axi_front
     end
   end
 
-  // Slices of eight data bytes and their strobes, each under its own gate
+  // Slices of eight data bytes and their strobes, each under its own gate. The
+  // input is selected as on AW, but by a flop of its own that holds the
+  // complement of the skid valid, which keeps the 576 selects off the ready
+  // port. The main register holds the line inverted, so the QN output of the
+  // scan flops drives wreq without inverters.
   for (genvar slice = 0; slice < W_SLICES; slice++) begin : g_w_slice
     logic                 skid_clk;
     logic                 main_clk;
     logic [W_SLICE_W-1:0] skid_data_q;
     logic [S_SLICE_W-1:0] skid_strb_q;
-    logic [W_SLICE_W-1:0] main_data_q;
-    logic [S_SLICE_W-1:0] main_strb_q;
+    logic [W_SLICE_W-1:0] main_data_n_q;
+    logic [S_SLICE_W-1:0] main_strb_n_q;
 
     clock_gate u_skid_gate (
       .clk         (clk),
@@ -309,31 +316,29 @@ module axi_front
     end
 
     always_ff @(posedge main_clk) begin
-      if (w_skid_valid_q) begin
-        main_data_q <= skid_data_q;
-        main_strb_q <= skid_strb_q;
-      end
-      else begin
-        main_data_q <= axi_wdata[slice*W_SLICE_W +: W_SLICE_W];
-        main_strb_q <= axi_wstrb[slice*S_SLICE_W +: S_SLICE_W];
-      end
+      main_data_n_q <= ~(({W_SLICE_W{w_skid_valid_q}} & skid_data_q)
+                       | ({W_SLICE_W{w_input_select_q}} & axi_wdata[slice*W_SLICE_W +: W_SLICE_W]));
+      main_strb_n_q <= ~(({S_SLICE_W{w_skid_valid_q}} & skid_strb_q)
+                       | ({S_SLICE_W{w_input_select_q}} & axi_wstrb[slice*S_SLICE_W +: S_SLICE_W]));
     end
 
-    assign w_main_data_q[slice*W_SLICE_W +: W_SLICE_W] = main_data_q;
-    assign w_main_strb_q[slice*S_SLICE_W +: S_SLICE_W] = main_strb_q;
+    assign w_main_data_q[slice*W_SLICE_W +: W_SLICE_W] = ~main_data_n_q;
+    assign w_main_strb_q[slice*S_SLICE_W +: S_SLICE_W] = ~main_strb_n_q;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      w_ready_q      <= 1'b0;
-      w_skid_valid_q <= 1'b0;
-      w_main_valid_q <= 1'b0;
+      w_ready_q        <= 1'b0;
+      w_input_select_q <= 1'b1;
+      w_skid_valid_q   <= 1'b0;
+      w_main_valid_q   <= 1'b0;
     end
     else begin
-      w_ready_q      <= ~w_skid_valid_next;
-      w_skid_valid_q <= w_skid_valid_next;
+      w_ready_q        <= ~w_skid_valid_next;
+      w_input_select_q <= ~w_skid_valid_next;
+      w_skid_valid_q   <= w_skid_valid_next;
       if (w_main_load) begin
-        w_main_valid_q <= w_skid_valid_q | w_accept;
+        w_main_valid_q   <= w_skid_valid_q | w_accept;
       end
     end
   end
@@ -393,12 +398,12 @@ module axi_front
   logic          ar_skid_clk;
   logic          ar_main_clk;
 
-  assign ar_in.id     = axi_arid;
-  assign ar_in.addr   = axi_araddr;
-  assign ar_in.len    = axi_arlen;
-  assign ar_in.size   = axi_arsize;
-  assign ar_accept    = axi_arvalid & ar_ready_q;
-  assign ar_main_load = ~ar_main_valid_q | ar_main_pop;
+  assign ar_in.id      = axi_arid;
+  assign ar_in.line    = axi_araddr[39:6];
+  assign ar_in.len     = axi_arlen;
+  assign ar_in.aligned = (axi_arsize == 3'd6) && (axi_araddr[5:0] == 6'd0);
+  assign ar_accept     = axi_arvalid & ar_ready_q;
+  assign ar_main_load  = ~ar_main_valid_q | ar_main_pop;
 
   always_comb begin
     if (ar_skid_valid_q) begin
@@ -427,8 +432,9 @@ module axi_front
     ar_skid_q <= ar_in;
   end
 
+  // Main register sources selected as on AW
   always_ff @(posedge ar_main_clk) begin
-    ar_main_q <= ar_skid_valid_q ? ar_skid_q : ar_in;
+    ar_main_q <= (ar_skid_valid_q ? ar_skid_q : '0) | (ar_ready_q ? ar_in : '0);
   end
 
   always_ff @(posedge clk) begin
@@ -457,7 +463,7 @@ module axi_front
   logic     ar_check_load;
   logic     ar_check_clk;
 
-  assign ar_verdict    = check_request(ar_main_q.addr, ar_main_q.len, ar_main_q.size,
+  assign ar_verdict    = check_request(ar_main_q.line, ar_main_q.len, ar_main_q.aligned,
                                          carve_base, carve_limit, protected_top);
   assign ar_check_load = ~ar_check_valid_q | rreq_ready;
   assign ar_main_pop   = ar_main_valid_q & ar_check_load;
@@ -474,7 +480,7 @@ module axi_front
     ar_check_q.resp <= ar_verdict.resp;
     ar_check_q.id   <= ar_main_q.id;
     ar_check_q.len  <= ar_main_q.len;
-    ar_check_q.line <= ar_main_q.addr[39:6];
+    ar_check_q.line <= ar_main_q.line;
   end
 
   always_ff @(posedge clk) begin
@@ -488,5 +494,12 @@ module axi_front
 
   assign rreq_valid = ar_check_valid_q;
   assign rreq       = ar_check_q;
+
+  // ==========================================================================
+  // Checks
+  // ==========================================================================
+  assert property (@(posedge clk) rst || !(aw_accept || aw_skid_valid_q) || (aw_ready_q != aw_skid_valid_q));
+  assert property (@(posedge clk) rst || w_input_select_q != w_skid_valid_q);
+  assert property (@(posedge clk) rst || !(ar_accept || ar_skid_valid_q) || (ar_ready_q != ar_skid_valid_q));
 
 endmodule

@@ -53,28 +53,50 @@ module read_return
   // ==========================================================================
   // Stored entry
   // ==========================================================================
-  // A return needs either the check bits of its field or the fill slot and
-  // offset, never both, so the two share one payload. The zero and poison
-  // copies are voted on the way in.
-  localparam int unsigned PAYLOAD_W = 2*CHECK_W + 2;
+  // A return needs the check bits of its field, or the fill slot and offset,
+  // or only the vote of a zero or poisoned field, whose check bits are never
+  // used. The three share one payload, told apart by its two top bits.
+  //
+  //   special  slot   contents
+  //   0        -      check bits
+  //   1        0      low check bits, poison bit above them (zero field if clear)
+  //   1        1      fill slot and offset in the low bits
+  //
+  // The zero form keeps the low check bits, which the slot outputs show while
+  // they are not valid.
+  localparam int unsigned LOCATION_W = SLOT_W + 4;
+  localparam int unsigned PAYLOAD_W  = 2*CHECK_W + 1;
+  localparam int unsigned SPECIAL    = PAYLOAD_W - 1;
+  localparam int unsigned SLOT_FLAG  = PAYLOAD_W - 2;
+  localparam int unsigned POISON_BIT = LOCATION_W;
 
   typedef struct packed {
-    ret_kind_t            kind;
-    logic                 from_slot;
+    logic                 is_data;
+    logic                 is_fill;
     logic [ENTRY_W-1:0]   entry;
     logic [PAYLOAD_W-1:0] payload;
   } stored_t;
 
   function automatic stored_t pack_entry(input rrq_t entry);
-    pack_entry.kind      = entry.kind;
-    pack_entry.from_slot = entry.from_slot;
-    pack_entry.entry     = entry.entry;
-    pack_entry.payload   = '0;
+    logic zero;
+    logic poison;
+    zero               = field_zero(entry.field);
+    poison             = field_poison(entry.field);
+    pack_entry.is_data = (entry.kind == RET_DATA);
+    pack_entry.is_fill = (entry.kind == RET_FILL);
+    pack_entry.entry   = entry.entry;
+    pack_entry.payload = {1'b0, entry.field[2*CHECK_W-1:0]};
     if (entry.from_slot || entry.kind == RET_FILL) begin
-      pack_entry.payload[SLOT_W+3:0] = {entry.slot, entry.offset};
+      pack_entry.payload                 = '0;
+      pack_entry.payload[SPECIAL]        = 1'b1;
+      pack_entry.payload[SLOT_FLAG]      = 1'b1;
+      pack_entry.payload[LOCATION_W-1:0] = {entry.slot, entry.offset};
     end
-    else begin
-      pack_entry.payload = {field_poison(entry.field), field_zero(entry.field), entry.field[2*CHECK_W-1:0]};
+    else if (zero || poison) begin
+      pack_entry.payload                 = '0;
+      pack_entry.payload[SPECIAL]        = 1'b1;
+      pack_entry.payload[POISON_BIT]     = poison;
+      pack_entry.payload[LOCATION_W-1:0] = entry.field[LOCATION_W-1:0];
     end
   endfunction
 
@@ -87,8 +109,6 @@ module read_return
   stored_t                 push_packed;
   logic [RRQ_DEPTH-1:0]    head_q;
   logic [PTR_W-1:0]        tail_q;
-  logic [PTR_W:0]          count_q;
-  logic [PTR_W:0]          count_next;
   logic [7:0]              free_q;
 
   logic                    ready_q;
@@ -100,8 +120,20 @@ module read_return
   logic                    next_is_data;
   logic                    queue_left;
 
+  logic [RRQ_DEPTH-1:0]    push_select;
+  logic [7:0]              tail_low;
+  logic [15:0]             tail_high;
+
   assign accept      = sch_rd_valid & ready_q;
   assign push_packed = pack_entry(rrq_push_entry);
+  assign tail_low    = 8'(1) << tail_q[2:0];
+  assign tail_high   = {15'b0, rrq_push} << tail_q[PTR_W-1:3];
+
+  always_comb begin
+    for (int unsigned index = 0; index < RRQ_DEPTH; index++) begin
+      push_select[index] = tail_low[index % 8] & tail_high[index / 8];
+    end
+  end
 
   for (genvar index = 0; index < RRQ_DEPTH; index++) begin : g_entry
     logic    entry_clk;
@@ -109,7 +141,7 @@ module read_return
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (rrq_push && tail_q == PTR_W'(index)),
+      .enable      (push_select[index]),
       .test_enable (test_se),
       .gated_clk   (entry_clk)
     );
@@ -123,35 +155,29 @@ module read_return
 
   always_comb begin
     head_entry     = '0;
-    head_is_data   = 1'b0;
     second_is_data = 1'b0;
     for (int unsigned index = 0; index < RRQ_DEPTH; index++) begin
       if (head_q[index]) begin
         head_entry = head_entry | entry_q[index];
       end
-      head_is_data   = head_is_data | (head_q[index] & (entry_q[index].kind == RET_DATA));
-      second_is_data = second_is_data
-                     | (head_q[(index + RRQ_DEPTH - 1) % RRQ_DEPTH] & (entry_q[index].kind == RET_DATA));
+      second_is_data = second_is_data | (head_q[(index + RRQ_DEPTH - 1) % RRQ_DEPTH] & entry_q[index].is_data);
     end
   end
 
+  assign head_is_data = head_entry.is_data;
+
   // The push is applied first, so the late accept only selects the result.
-  logic [PTR_W:0] count_pushed;
-  logic [PTR_W:0] count_popped;
   logic [7:0]     free_pushed;
   logic [7:0]     free_popped;
   logic [7:0]     free_next;
 
-  assign count_pushed = rrq_push ? count_q + 1'b1 : count_q;
-  assign count_popped = count_pushed - 1'b1;
   assign free_pushed  = rrq_push ? free_q - 1'b1 : free_q;
   assign free_popped  = free_pushed + 1'b1;
-  assign count_next   = accept ? count_popped : count_pushed;
   assign free_next    = accept ? free_popped : free_pushed;
 
   // Kind of the return after this edge. When the queue drains to the entry
   // pushed on this edge, its kind comes from the push itself.
-  assign queue_left = accept ? (count_q > (PTR_W+1)'(1)) : (count_q != '0);
+  assign queue_left = accept ? (free_q < 8'(RRQ_DEPTH - 1)) : (free_q != 8'(RRQ_DEPTH));
 
   always_comb begin
     if (queue_left) begin
@@ -183,12 +209,10 @@ module read_return
   always_ff @(posedge clk) begin
     if (rst) begin
       tail_q  <= '0;
-      count_q <= '0;
       free_q  <= 8'(RRQ_DEPTH);
       ready_q <= 1'b0;
     end
     else begin
-      count_q <= count_next;
       free_q  <= free_next;
       ready_q <= ~(next_is_data & staging_full);
       if (rrq_push) begin
@@ -254,20 +278,23 @@ module read_return
   logic in_fill;
   logic in_checked;
 
-  assign in_fill    = in_valid_q & (in_entry_q.kind == RET_FILL);
-  assign in_checked = in_valid_q & (in_entry_q.kind != RET_FILL);
-
+  logic              in_special;
+  logic              in_from_slot;
   logic [SLOT_W-1:0] in_slot;
   logic [3:0]        in_offset;
 
-  assign in_slot   = in_entry_q.payload[SLOT_W+3:4];
-  assign in_offset = in_entry_q.payload[3:0];
+  assign in_fill      = in_valid_q & in_entry_q.is_fill;
+  assign in_checked   = in_valid_q & ~in_entry_q.is_fill;
+  assign in_special   = in_entry_q.payload[SPECIAL];
+  assign in_from_slot = in_special & in_entry_q.payload[SLOT_FLAG];
+  assign in_slot      = in_entry_q.payload[LOCATION_W-1:4];
+  assign in_offset    = in_entry_q.payload[3:0];
 
   assign fill_valid = in_fill;
   assign fill_slot  = in_slot;
   assign fill_data  = in_data_q;
 
-  assign slot_query_valid  = in_checked & in_entry_q.from_slot;
+  assign slot_query_valid  = in_checked & in_from_slot;
   assign slot_query_slot   = in_slot;
   assign slot_query_offset = in_offset;
   assign slot_release      = slot_query_valid;
@@ -282,15 +309,15 @@ module read_return
   logic [2*CHECK_W-1:0] syndrome_next;
 
   always_comb begin
-    if (in_entry_q.from_slot) begin
+    if (in_from_slot) begin
       stored_check    = slot_query_field[2*CHECK_W-1:0];
       field_is_zero   = field_zero(slot_query_field);
       field_is_poison = field_poison(slot_query_field);
     end
     else begin
       stored_check    = in_entry_q.payload[2*CHECK_W-1:0];
-      field_is_zero   = in_entry_q.payload[2*CHECK_W];
-      field_is_poison = in_entry_q.payload[2*CHECK_W+1];
+      field_is_zero   = in_special & ~in_entry_q.payload[POISON_BIT];
+      field_is_poison = in_special & in_entry_q.payload[POISON_BIT];
     end
   end
 
@@ -298,7 +325,7 @@ module read_return
                        ^ {hsiao_check(in_data_q[DATA_W-1:HALF_W]), hsiao_check(in_data_q[HALF_W-1:0])};
 
   logic                 check_valid_q;
-  ret_kind_t            check_kind_q;
+  logic                 check_data_kind_q;
   logic [ENTRY_W-1:0]   check_entry_q;
   logic [2*CHECK_W-1:0] syndrome_q;
   logic                 zero_q;
@@ -315,12 +342,12 @@ module read_return
   );
 
   always_ff @(posedge check_clk) begin
-    check_kind_q  <= in_entry_q.kind;
-    check_entry_q <= in_entry_q.entry;
-    syndrome_q    <= syndrome_next;
-    zero_q        <= field_is_zero;
-    poison_q      <= field_is_poison;
-    check_addr_q  <= in_addr_q;
+    check_data_kind_q <= in_entry_q.is_data;
+    check_entry_q     <= in_entry_q.entry;
+    syndrome_q        <= syndrome_next;
+    zero_q            <= field_is_zero;
+    poison_q          <= field_is_poison;
+    check_addr_q      <= in_addr_q;
   end
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_check_slice
@@ -354,39 +381,56 @@ module read_return
   // Decode and correction
   // ==========================================================================
   // A syndrome equal to a column flips that data bit, one of weight one marks
-  // a check bit error, and any other non-zero syndrome is uncorrectable. Each
-  // half is its own codeword, so an uncorrectable half, which matches no
-  // column, is returned as read while the other half is still corrected.
+  // a check bit error, and any other non-zero syndrome is uncorrectable. A
+  // line with an uncorrectable half is returned as read in both halves.
   logic [1:0]        half_clean;
   logic [1:0]        half_check_bit;
   logic [1:0]        half_matched;
+  logic [1:0]        half_ue;
+  logic              line_ue;
+  logic              line_ce;
   logic [DATA_W-1:0] flip;
+  logic              correct;
+  logic              zero_fill;
+  logic              report;
 
+  // A column is found from its weight. The weight-5 columns are the smallest
+  // such patterns, so they end at the last column.
   always_comb begin
     for (int unsigned half = 0; half < 2; half++) begin
       logic [CHECK_W-1:0] syndrome;
-      syndrome             = syndrome_q[half*CHECK_W +: CHECK_W];
-      half_clean[half]     = (syndrome == '0);
-      half_check_bit[half] = 1'b0;
+      logic [3:0]         weight;
+      syndrome = syndrome_q[half*CHECK_W +: CHECK_W];
+      weight   = '0;
       for (int unsigned bit_index = 0; bit_index < CHECK_W; bit_index++) begin
-        half_check_bit[half] = half_check_bit[half] | (syndrome == (CHECK_W'(1) << bit_index));
+        weight = weight + 4'(syndrome[bit_index]);
       end
-      for (int unsigned column = 0; column < HALF_W; column++) begin
-        flip[half*HALF_W + column] = (syndrome == HSIAO_COLUMNS[column]);
-      end
-      half_matched[half] = |flip[half*HALF_W +: HALF_W];
+      half_clean[half]     = (syndrome == '0);
+      half_check_bit[half] = (weight == 4'd1);
+      half_matched[half]   = (weight == 4'd3) | ((weight == 4'd5) & (syndrome <= HSIAO_COLUMNS[HALF_W-1]));
     end
   end
 
-  logic [1:0] half_ue;
-  logic       line_ue;
-  logic       line_ce;
-  logic       zero_fill;
-  logic       report;
+  assign half_ue = ~half_clean & ~half_check_bit & ~half_matched;
+  assign line_ue = |half_ue;
+  assign line_ce = ~line_ue & ~&half_clean;
+  assign correct = ~zero_q & ~poison_q & ~line_ue;
 
-  assign half_ue   = ~half_clean & ~half_check_bit & ~half_matched;
-  assign line_ue   = |half_ue;
-  assign line_ce   = ~line_ue & ~&half_clean;
+  // Flip decode from two five-bit halves of the syndrome
+  always_comb begin
+    for (int unsigned half = 0; half < 2; half++) begin
+      logic [CHECK_W-1:0] syndrome;
+      logic [31:0]        low;
+      logic [31:0]        high;
+      syndrome = syndrome_q[half*CHECK_W +: CHECK_W];
+      low      = {31'b0, correct} << syndrome[4:0];
+      high     = 32'(1) << syndrome[9:5];
+      for (int unsigned column = 0; column < HALF_W; column++) begin
+        flip[half*HALF_W + column] = low[HSIAO_COLUMNS[column][4:0]] & high[HSIAO_COLUMNS[column][9:5]];
+      end
+    end
+  end
+
   assign zero_fill = zero_q & ~poison_q;
   assign report    = check_valid_q & ~zero_q & ~poison_q;
 
@@ -425,9 +469,11 @@ module read_return
     err_line_q   <= check_addr_q;
   end
 
+  // The output data is held inverted. The scan flops have only a QN output,
+  // so the ports are then driven without an inverter on each bit.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_out_slice
     logic               slice_clk;
-    logic [SLICE_W-1:0] data_q;
+    logic [SLICE_W-1:0] data_n_q;
 
     clock_gate u_gate (
       .clk         (clk),
@@ -436,19 +482,12 @@ module read_return
       .gated_clk   (slice_clk)
     );
 
+    // Poisoned and zero fields flip nothing
     always_ff @(posedge slice_clk) begin
-      if (zero_fill) begin
-        data_q <= '0;
-      end
-      else if (poison_q) begin
-        data_q <= check_data_q[slice*SLICE_W +: SLICE_W];
-      end
-      else begin
-        data_q <= check_data_q[slice*SLICE_W +: SLICE_W] ^ flip[slice*SLICE_W +: SLICE_W];
-      end
+      data_n_q <= ~(({SLICE_W{~zero_fill}} & check_data_q[slice*SLICE_W +: SLICE_W]) ^ flip[slice*SLICE_W +: SLICE_W]);
     end
 
-    assign out_data_q[slice*SLICE_W +: SLICE_W] = data_q;
+    assign out_data_q[slice*SLICE_W +: SLICE_W] = ~data_n_q;
   end
 
   always_ff @(posedge clk) begin
@@ -459,8 +498,8 @@ module read_return
       err_ue_q    <= 1'b0;
     end
     else begin
-      ret_valid_q <= check_valid_q & (check_kind_q == RET_DATA);
-      old_valid_q <= check_valid_q & (check_kind_q == RET_RMW);
+      ret_valid_q <= check_valid_q & check_data_kind_q;
+      old_valid_q <= check_valid_q & ~check_data_kind_q;
       err_ce_q    <= report & line_ce;
       err_ue_q    <= report & line_ue;
     end
@@ -481,7 +520,8 @@ module read_return
   // ==========================================================================
   // Checks
   // ==========================================================================
-  assert property (@(posedge clk) rst || !rrq_push || count_q != (PTR_W+1)'(RRQ_DEPTH) || accept);
-  assert property (@(posedge clk) rst || !accept || count_q != '0);
+  assert property (@(posedge clk) rst || !rrq_push || free_q != '0 || accept);
+  assert property (@(posedge clk) rst || !accept || free_q != 8'(RRQ_DEPTH));
+  assert property (@(posedge clk) rst || !rrq_push || rrq_push_entry.kind inside {RET_DATA, RET_RMW, RET_FILL});
 
 endmodule

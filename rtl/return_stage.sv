@@ -40,7 +40,23 @@ module return_stage
 
   // Lines that the read return pipeline can still deliver after it sees
   // staging_full, so that staging never overflows.
-  localparam int unsigned STAGING_RESERVE = 8;
+  localparam int unsigned STAGING_RESERVE = 6;
+
+  // ==========================================================================
+  // Index decode
+  // ==========================================================================
+  // The low three bits and the rest are decoded apart and joined with one AND
+  // per entry.
+  function automatic logic [RQ_DEPTH-1:0] decode(input logic [OQ_PTR_W-1:0] index,
+                                                 input logic                enable);
+    logic [7:0]  low;
+    logic [15:0] high;
+    low  = 8'(1) << index[2:0];
+    high = {15'b0, enable} << index[OQ_PTR_W-1:3];
+    for (int unsigned entry = 0; entry < RQ_DEPTH; entry++) begin
+      decode[entry] = low[entry % 8] & high[entry / 8];
+    end
+  endfunction
 
   // ==========================================================================
   // Shared state
@@ -135,12 +151,26 @@ module return_stage
   rq_push_t oq_second;
   logic     oq_ptr_clk;
 
-  always_ff @(posedge clk) begin
-    for (int unsigned index = 0; index < RQ_DEPTH; index++) begin
-      if (commit_oq && oq_tail_q == OQ_PTR_W'(index)) begin
-        oq_entry_q[index] <= pend_entry_q;
-      end
+  logic [RQ_DEPTH-1:0] oq_write;
+
+  assign oq_write = decode(oq_tail_q, commit_oq);
+
+  for (genvar index = 0; index < RQ_DEPTH; index++) begin : g_oq_entry
+    logic     entry_clk;
+    rq_push_t stored_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (oq_write[index]),
+      .test_enable (test_se),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_q <= pend_entry_q;
     end
+
+    assign oq_entry_q[index] = stored_q;
   end
 
   // The valid bit of a popped entry is cleared one edge late, and the compare
@@ -159,12 +189,7 @@ module return_stage
     end
     else begin
       oq_pop_q   <= oq_pop;
-      oq_valid_q <= oq_live;
-      for (int unsigned index = 0; index < RQ_DEPTH; index++) begin
-        if (commit_oq && oq_tail_q == OQ_PTR_W'(index)) begin
-          oq_valid_q[index] <= 1'b1;
-        end
-      end
+      oq_valid_q <= oq_live | oq_write;
     end
   end
 
@@ -227,12 +252,22 @@ module return_stage
   // ==========================================================================
   rq_push_t imm_second;
 
-  always_ff @(posedge clk) begin
-    for (int unsigned index = 0; index < IMM_DEPTH; index++) begin
-      if (commit_imm && imm_tail_q == IMM_PTR_W'(index)) begin
-        imm_entry_q[index] <= pend_entry_q;
-      end
+  for (genvar index = 0; index < IMM_DEPTH; index++) begin : g_imm_entry
+    logic     entry_clk;
+    rq_push_t stored_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (commit_imm && imm_tail_q == IMM_PTR_W'(index)),
+      .test_enable (test_se),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      stored_q <= pend_entry_q;
     end
+
+    assign imm_entry_q[index] = stored_q;
   end
 
   always_comb begin
@@ -253,13 +288,18 @@ module return_stage
     end
   end
 
-  assign imm_empty = (imm_count_q == '0);
+  // The empty flag is kept in its own register because the beat selection
+  // starts from it.
+  logic imm_empty_q;
+
+  assign imm_empty = imm_empty_q;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       imm_ptr_q   <= IMM_DEPTH'(1);
       imm_tail_q  <= '0;
       imm_count_q <= '0;
+      imm_empty_q <= 1'b1;
     end
     else begin
       if (imm_pop) begin
@@ -270,9 +310,11 @@ module return_stage
       end
       if (commit_imm && !imm_pop) begin
         imm_count_q <= imm_count_q + 1'b1;
+        imm_empty_q <= 1'b0;
       end
       else if (imm_pop && !commit_imm) begin
         imm_count_q <= imm_count_q - 1'b1;
+        imm_empty_q <= (imm_count_q == (IMM_PTR_W+1)'(1));
       end
     end
   end
@@ -289,7 +331,7 @@ module return_stage
   logic [STAGE_PTR_W:0]    st_count_next;
   logic                    st_loaded_q;
   logic                    st_full_q;
-  logic [STAGE_DEPTH-1:0][1:0] st_resp_q;
+  logic [STAGE_DEPTH-1:0]  st_resp_q;
   resp_t                   st_head_resp;
   logic                    st_ren;
   logic [STAGE_PTR_W-1:0]  st_raddr;
@@ -311,15 +353,17 @@ module return_stage
     );
   end
 
+  // Lines from the read return path are OKAY or SLVERR, so one bit of the
+  // response is kept for each staged line.
   always_ff @(posedge clk) begin
     for (int unsigned index = 0; index < STAGE_DEPTH; index++) begin
       if (ret_valid && st_wr_q[STAGE_PTR_W-1:0] == STAGE_PTR_W'(index)) begin
-        st_resp_q[index] <= ret_resp;
+        st_resp_q[index] <= ret_resp[1];
       end
     end
   end
 
-  assign st_head_resp = resp_t'(st_resp_q[st_rd_q[STAGE_PTR_W-1:0]]);
+  assign st_head_resp = resp_t'({st_resp_q[st_rd_q[STAGE_PTR_W-1:0]], 1'b0});
 
   // ==========================================================================
   // Beat selection
@@ -480,10 +524,19 @@ module return_stage
 
   assign r_take = ~r_valid_q | axi_rready;
 
-  // Register file data passes one AND-OR level here and one select below.
-  assign beat_data = ({DATA_W{use_stage}}  & st_rdata)
-                   | ({DATA_W{use_bypass}} & ret_data)
-                   | ({DATA_W{use_reg}}    & reg_line);
+  // Register file data passes one AND-OR level here and one more below. A
+  // beat is only offered while the skid register is empty, so the beat data
+  // is cleared while it is full and the output select needs no mux.
+  logic beat_stage;
+  logic beat_bypass;
+  logic beat_reg;
+
+  assign beat_stage  = out_free & use_stage;
+  assign beat_bypass = out_free & use_bypass;
+  assign beat_reg    = out_free & use_reg;
+  assign beat_data   = ({DATA_W{beat_stage}}  & st_rdata)
+                     | ({DATA_W{beat_bypass}} & ret_data)
+                     | ({DATA_W{beat_reg}}    & reg_line);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -524,11 +577,13 @@ module return_stage
     end
   end
 
+  // The output data is held inverted. The scan flops have only a QN output,
+  // so the port is then driven without an inverter on each bit.
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_r_slice
     logic               skid_clk;
     logic               out_clk;
     logic [SLICE_W-1:0] skid_data_q;
-    logic [SLICE_W-1:0] out_data_q;
+    logic [SLICE_W-1:0] out_data_n_q;
 
     clock_gate u_skid_gate (
       .clk         (clk),
@@ -549,10 +604,10 @@ module return_stage
     end
 
     always_ff @(posedge out_clk) begin
-      out_data_q <= skid_valid_q ? skid_data_q : beat_data[slice*SLICE_W +: SLICE_W];
+      out_data_n_q <= ~(({SLICE_W{skid_valid_q}} & skid_data_q) | beat_data[slice*SLICE_W +: SLICE_W]);
     end
 
-    assign axi_rdata[slice*SLICE_W +: SLICE_W] = out_data_q;
+    assign axi_rdata[slice*SLICE_W +: SLICE_W] = ~out_data_n_q;
   end
 
   assign axi_rvalid = r_valid_q;
@@ -603,5 +658,6 @@ module return_stage
   assert property (@(posedge clk) rst || !commit_oq || oq_count_q != (OQ_PTR_W+1)'(RQ_DEPTH) || oq_pop);
   assert property (@(posedge clk) rst || !commit_imm || imm_count_q != (IMM_PTR_W+1)'(IMM_DEPTH) || imm_pop);
   assert property (@(posedge clk) rst || !ret_valid || st_count_q != (STAGE_PTR_W+1)'(STAGE_DEPTH) || st_consume);
+  assert property (@(posedge clk) rst || !ret_valid || ret_resp == RESP_OKAY || ret_resp == RESP_SLVERR);
 
 endmodule

@@ -24,6 +24,22 @@ module write_resp
 );
 
   // ==========================================================================
+  // Index decode
+  // ==========================================================================
+  // Three low bits and four high bits are decoded apart and joined with one
+  // AND per entry.
+  function automatic logic [BQ_DEPTH-1:0] decode(input logic [BQ_IDX_W-1:0] index,
+                                                 input logic                enable);
+    logic [7:0]  low;
+    logic [15:0] high;
+    low  = 8'(1) << index[2:0];
+    high = {15'b0, enable} << index[6:3];
+    for (int unsigned entry = 0; entry < BQ_DEPTH; entry++) begin
+      decode[entry] = low[entry % 8] & high[entry / 8];
+    end
+  endfunction
+
+  // ==========================================================================
   // Queue state
   // ==========================================================================
   logic [BQ_DEPTH-1:0][ID_W-1:0] id_q;
@@ -40,10 +56,21 @@ module write_resp
   logic [ID_W-1:0]               bid_q;
   resp_t                         bresp_q;
 
+  logic [BQ_DEPTH-1:0]           push_select;
+  logic [1:0][BQ_DEPTH-1:0]      done_select;
   logic                          head_done;
   logic [ID_W-1:0]               head_id;
   resp_t                         head_resp;
   logic                          pop;
+
+  // A later port wins when both ports mark the same entry. Port 0 is dropped
+  // then, so the two selects never overlap.
+  logic port_overlap;
+
+  assign port_overlap   = done_valid[1] & (done_idx[0] == done_idx[1]);
+  assign push_select    = decode(tail_q, bq_push);
+  assign done_select[0] = decode(done_idx[0], done_valid[0] & ~port_overlap);
+  assign done_select[1] = decode(done_idx[1], done_valid[1]);
 
   // ==========================================================================
   // Head and pop
@@ -65,27 +92,46 @@ module write_resp
   // ==========================================================================
   // Entries
   // ==========================================================================
-  always_ff @(posedge clk) begin
-    for (int unsigned index = 0; index < BQ_DEPTH; index++) begin
-      if (bq_push && tail_q == BQ_IDX_W'(index)) begin
-        id_q[index] <= bq_push_id;
-      end
+  for (genvar index = 0; index < BQ_DEPTH; index++) begin : g_id
+    logic            id_clk;
+    logic [ID_W-1:0] stored_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_select[index]),
+      .test_enable (test_se),
+      .gated_clk   (id_clk)
+    );
+
+    always_ff @(posedge id_clk) begin
+      stored_q <= bq_push_id;
     end
+
+    assign id_q[index] = stored_q;
   end
 
-  // A later port wins when both ports mark the same entry.
-  always_ff @(posedge clk) begin
-    for (int unsigned index = 0; index < BQ_DEPTH; index++) begin
-      if (bq_push && tail_q == BQ_IDX_W'(index)) begin
-        done_q[index] <= 1'b0;
-      end
-      for (int unsigned port = 0; port < 2; port++) begin
-        if (done_valid[port] && done_idx[port] == BQ_IDX_W'(index)) begin
-          done_q[index] <= 1'b1;
-          resp_q[index] <= done_resp[port];
-        end
-      end
+  // A push clears the done flag and the response, which is not read until the
+  // entry is marked.
+  for (genvar index = 0; index < BQ_DEPTH; index++) begin : g_done
+    logic  done_clk;
+    logic  stored_done_q;
+    resp_t stored_resp_q;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (push_select[index] | done_select[0][index] | done_select[1][index]),
+      .test_enable (test_se),
+      .gated_clk   (done_clk)
+    );
+
+    always_ff @(posedge done_clk) begin
+      stored_done_q <= done_select[0][index] | done_select[1][index];
+      stored_resp_q <= resp_t'(({2{done_select[0][index]}} & done_resp[0])
+                             | ({2{done_select[1][index]}} & done_resp[1]));
     end
+
+    assign done_q[index] = stored_done_q;
+    assign resp_q[index] = stored_resp_q;
   end
 
   // ==========================================================================
