@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# config.mk : OpenROAD-flow-scripts settings for orlop_iecc
+# ----------------------------------------------------------------------------
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR     := $(PROJECT_ROOT)/flow
+MACRO_DIR    := $(FLOW_HOME)/platforms/asap7
+MACROS       := fakeram_256x128 fakeram7_256x32 fakeram7_64x256 fakeregfile_64x64
+
+# ============================================================================
+# Design
+# ============================================================================
+export DESIGN_NAME     = orlop_iecc
+export DESIGN_NICKNAME = orlop_iecc
+export PLATFORM        = asap7
+
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/,$(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(PROJECT_ROOT)/design.json'))['files']))"))
+export SDC_FILE       = $(FLOW_DIR)/flow.sdc
+export FLOW_SDC       = $(FLOW_DIR)/flow.sdc
+export FUNCTIONAL_SDC = $(PROJECT_ROOT)/constraints/func.sdc
+
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(MACROS),$(MACRO_DIR)/lib/NLDM/$(macro).lib)
+
+# fakeregfile has no layout of its own
+export GDS_ALLOW_EMPTY = fake.*
+
+# ============================================================================
+# Libraries and corners
+# ============================================================================
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/parasitics.tcl
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+export ABC_AREA                = 0
+export ADDER_MAP_FILE          =
+export ABC_CLOCK_PERIOD_IN_PS  = 889
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+# The outline comes from flow/floorplan.py as DIE_AREA and CORE_AREA.
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+
+# Drop the synthesis buffers instead of repairing timing before placement.
+# Without wires that repair only resizes, and on this netlist it ran for hours.
+export REMOVE_ABC_BUFFERS = 1
+export MACRO_ROWS_HALO_X  = 2
+export MACRO_ROWS_HALO_Y  = 2
+export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+export PLACE_DENSITY         = 0.50
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+export HOLD_SLACK_MARGIN      = 15
+
+# ============================================================================
+# Routing
+# ============================================================================
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Reports
+# ============================================================================
+export SKIP_REPORT_METRICS = 1

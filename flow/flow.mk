@@ -1,0 +1,144 @@
+# ----------------------------------------------------------------------------
+# flow.mk : place-and-route stages and hand-off views
+# ----------------------------------------------------------------------------
+# Each stage runs again only when the content of its inputs changes. A digest
+# of the inputs is rewritten only when it differs, so its date moves only then.
+
+FLOW_ROOT    := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_CONFIG  := $(FLOW_ROOT)/flow/config.mk
+FLOW_WORK    := $(FLOW_ROOT)/build/flow
+FLOW_RESULTS := $(FLOW_WORK)/results/asap7/orlop_iecc/base
+FLOW_LOGS    := $(FLOW_WORK)/logs/asap7/orlop_iecc/base
+FLOW_DIGESTS := $(FLOW_WORK)/digests
+FLOW_VIEWS   := $(FLOW_WORK)/views
+PLACED_ODB   := $(FLOW_RESULTS)/3_place.odb
+
+# Results repeat exactly only at one thread count.
+NUM_CORES ?= 8
+
+# The platform resets DONT_USE_CELLS, so it goes on the command line. DFFHQx4
+# has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=base \
+  NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(FLOW_DONT_USE)'
+OPENROAD_PYTHON = openroad -python -exit -no_splash -threads $(NUM_CORES)
+
+FLOW_RTL_NAMES := $(shell python3 -c \
+  "import json; print(' '.join(json.load(open('$(FLOW_ROOT)/design.json'))['files']))")
+FLOW_RTL := $(addprefix $(FLOW_ROOT)/,$(FLOW_RTL_NAMES))
+
+# ============================================================================
+# Input digests
+# ============================================================================
+# $(1) files, $(2) first section of config.mk that the stage does not read,
+# $(3) other words that matter
+define flow_digest
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d' ' -f1; \
+	   awk '/^# $(2)$$/ {exit} {print}' $(FLOW_CONFIG); \
+	   echo "$(NUM_CORES) $(FLOW_DONT_USE) $(3)"; \
+	   openroad -version; yosys -V; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(@F) changed"; fi
+endef
+
+$(FLOW_DIGESTS)/synth: FORCE
+	$(call flow_digest,$(FLOW_RTL),Floorplan,$(FLOW_RTL_NAMES))
+
+$(FLOW_DIGESTS)/floorplan: $(FLOW_RESULTS)/1_synth.odb FORCE
+	$(call flow_digest,$< $(FLOW_ROOT)/constraints/func.sdc \
+	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc floorplan.py scan_swap.tcl pdn.tcl parasitics.tcl),Placement)
+
+$(FLOW_DIGESTS)/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
+	$(call flow_digest,$< $(FLOW_RESULTS)/2_floorplan.sdc \
+	  $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl parasitics.tcl),Clock tree)
+
+$(FLOW_DIGESTS)/cts: $(FLOW_RESULTS)/3_place.odb FORCE
+	$(call flow_digest,$< $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/constraints/func.sdc \
+	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc cts_pre.tcl cts_post.tcl parasitics.tcl),Routing)
+
+$(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Final)
+
+$(FLOW_DIGESTS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
+	$(call flow_digest,$< $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Views)
+
+$(FLOW_DIGESTS)/views: $(FLOW_RESULTS)/6_final.odb FORCE
+	$(call flow_digest,$< $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/flow/views.tcl,)
+
+.PHONY: FORCE
+FORCE:
+
+# ============================================================================
+# Stages
+# ============================================================================
+.PHONY: synth floorplan place cts route final views
+
+synth: $(FLOW_RESULTS)/1_synth.odb
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_DIGESTS)/synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+
+# The constraints enter at the floorplan, so that a change in them does not
+# call for a new synthesis. Synthesis reads only the clock period.
+floorplan: $(FLOW_RESULTS)/2_floorplan.odb
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_DIGESTS)/floorplan
+	cp $(FLOW_ROOT)/flow/flow.sdc $(FLOW_RESULTS)/1_synth.sdc
+	$(OPENROAD_PYTHON) $(FLOW_ROOT)/flow/floorplan.py outline \
+	  $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/outline.sh
+	. $(FLOW_RESULTS)/outline.sh && \
+	  $(ORFS) do-2_1_floorplan DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA"
+	$(OPENROAD_PYTHON) $(FLOW_ROOT)/flow/floorplan.py place \
+	  $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb \
+	  > $(FLOW_LOGS)/2_2_floorplan_macro.log 2>&1 || { tail -20 $(FLOW_LOGS)/2_2_floorplan_macro.log; exit 1; }
+	$(ORFS) do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+# The pins are fixed by the floorplan, so the flow's own pin placement and the
+# placement that serves it are skipped.
+place: $(FLOW_RESULTS)/3_place.odb
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_DIGESTS)/place
+	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
+	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+cts: $(FLOW_RESULTS)/4_cts.odb
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_DIGESTS)/cts
+	$(ORFS) do-cts
+
+route: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/route
+	$(ORFS) do-route
+
+final: $(FLOW_RESULTS)/6_final.odb
+$(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/final
+	$(ORFS) do-finish do-gds
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+# Each Liberty corner is written in a session of its own, since a session with
+# several corners gives every view the slow clock-to-output.
+views: $(FLOW_VIEWS)/orlop_iecc.lef
+$(FLOW_VIEWS)/orlop_iecc.lef: $(FLOW_DIGESTS)/views
+	@mkdir -p $(FLOW_VIEWS)
+	for corner in slow fast; do \
+	  libs=$$($(ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //'); \
+	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(FLOW_VIEWS) \
+	  VIEW_RESULTS=$(FLOW_RESULTS) FUNCTIONAL_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	    openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_ROOT)/flow/views.tcl \
+	    > $(FLOW_LOGS)/7_views_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_RESULTS)/6_final.gds  $(FLOW_VIEWS)/orlop_iecc.gds
+	cp $(FLOW_RESULTS)/6_final.v    $(FLOW_VIEWS)/orlop_iecc.v
+	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/orlop_iecc.spef
+	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_VIEWS)/orlop_iecc.sdc
+
+# ============================================================================
+# Placement picture
+# ============================================================================
+.PHONY: place-picture
+place-picture: $(FLOW_WORK)/place.png
+$(FLOW_WORK)/place.png: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/picture.py
+	$(ORFS) 3_place.odb.def
+	lefs="$$($(ORFS) print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"; \
+	klayout -zz -r $(FLOW_ROOT)/flow/picture.py -rd def_file=$(FLOW_RESULTS)/3_place.odb.def \
+	  -rd lef_files="$$lefs" -rd out_file=$@

@@ -1,0 +1,63 @@
+====================
+Orlop-IECC Run Table
+====================
+
+.. sectnum::
+   :suffix: .
+
+Runs
+====
+
+Each row is one run of the flow on the full design at 889 ps. Slack is at the
+slow corner (SS, 0.63 V, 100 C, 5% OCV) with the parasitics of the stage
+reached, and hold is taken with ideal clocks before the clock tree. A dash
+marks a figure that the stage does not give.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 22 14 10 10 8 10 8 10 10
+
+   * - Run
+     - RTL
+     - Stage
+     - WNS (ps)
+     - TNS (ns)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cells
+     - Area (um2)
+   * - s1
+     - working tree of 16:45, before the first RTL commit
+     - synthesis
+     - --
+     - --
+     - --
+     - --
+     - --
+     - 218,935
+     - 44,425
+   * - p1
+     - f1233bd with later core edits (working tree of 18:24)
+     - global route (trial)
+     - -1,633
+     - -6,661
+     - -9.5
+     - 729
+     - --
+     - 194,827
+     - 41,296
+
+Records
+=======
+
+The record of each run that decided something is kept beside this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Run
+     - Record
+   * - s1, p1
+     - *First Synthesis and Placement* (p1_first_placement.rst)
