@@ -645,8 +645,11 @@ must lie within the sign-off window around the mean clock arrival.
 IR drop
 -------
 
-The limit is 3% of the supply on each rail, 18.9 mV at 0.63 V. The block has no
-lower partition, and the whole limit applies to the grid from its M9 straps down.
+The limit is 3% of the supply on each rail, 18.9 mV at 0.63 V, from the SoC's
+supply to the cells. The drop of the top's grid down to the block's M9 straps
+and the drop of the block's own grid add, so the limit is shared. The block takes
+2% (12.6 mV) from its M9 straps down, and 1% (6.3 mV) is left to the top. The
+sign-off configuration holds the block to 2% by a goal on its drop figure.
 The macro powers are estimates given in the requirements, and the cell power is an
 estimate until the workload run gives its activity.
 
@@ -684,8 +687,8 @@ estimate until the workload run gives its activity.
      - 72
 
 The total draws about 115 mA. The eight check data macros take 51 mA in the
-centre of the core, which is where the drop is largest. The budget is shared
-between the grid levels as follows.
+centre of the core, which is where the drop is largest. The block's share is
+split between its grid levels as follows.
 
 .. list-table::
    :header-rows: 1
@@ -694,13 +697,13 @@ between the grid levels as follows.
    * - Level
      - Budget (mV)
    * - M8 and M9 straps
-     - 5
+     - 3
    * - M5 and M6 straps, including the macro M4 pin crossings
-     - 6
+     - 4
    * - M1 and M2 rails and the via stacks
-     - 7.9
-   * - total, each rail
-     - 18.9
+     - 5.6
+   * - total of the block, each rail
+     - 12.6
 
 Clocks and Modes
 ================

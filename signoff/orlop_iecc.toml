@@ -56,3 +56,12 @@ scheme = "synchroniser"
 from   = ["rst_n"]
 modes  = ["func"]
 reason = "asynchronous reset pin, two-stage synchronizer"
+
+# ============================================================================
+# IR-drop share of the block
+# ============================================================================
+# The SoC's 3% IR-drop limit is shared with the top's grid above the M9
+# straps, so the block keeps 2% and leaves 1% to the top.
+[[goal]]
+figure = "ir_drop_pct"
+max    = 2.0
