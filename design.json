@@ -34,6 +34,7 @@
     "plusargs": [
       "+test=workload",
       "+test=partial",
+      "+test=stream",
       "+test=zero",
       "+test=hazards",
       "+test=cases",

@@ -38,7 +38,7 @@ module check_cache
   output logic [SLOT_W-1:0]      c_slot,
   output logic                   c_slot_rich,
   output logic                   c_slot_spec,
-  output logic                   c_slot_capture_free,
+  output logic                   c_slot_latest,
   output logic                   c_slot_reserved,
   output logic [SLOT_W-1:0]      c_free_slot,
   output logic                   c_buffer_free,
@@ -110,7 +110,7 @@ module check_cache
   localparam int unsigned SETS     = 256;
   localparam int unsigned BANKS    = 4;
   localparam int unsigned BUF_ROWS = 4;
-  localparam int unsigned BUF_W    = $clog2(LINE_BUFFERS);
+  localparam int unsigned BUF_W    = (LINE_BUFFERS > 1) ? $clog2(LINE_BUFFERS) : 1;
 
   // ==========================================================================
   // State
@@ -134,15 +134,17 @@ module check_cache
   logic [FILL_SLOTS-1:0]               s_reserve;
   logic [FILL_SLOTS-1:0]               s_way;
   logic [FILL_SLOTS-1:0]               s_evicted;
-  logic [FILL_SLOTS-1:0]               s_cap_used;
-  logic [FILL_SLOTS-1:0][3:0]          s_cap_offset;
-  logic [FILL_SLOTS-1:0][FIELD_W-1:0]  s_cap_field;
+  logic [FILL_SLOTS-1:0]               s_counted;
 
   logic [LINE_BUFFERS-1:0]                    b_used;
   logic [LINE_BUFFERS-1:0][SLOT_W-1:0]        b_owner;
   logic [LINE_BUFFERS-1:0][15:0]              b_written;
   logic [LINE_BUFFERS-1:0][15:0]              b_spec;
   logic [LINE_BUFFERS-1:0][15:0][FIELD_W-1:0] b_field;
+
+  logic [BUF_W-1:0]      new_buf;
+  logic                  new_buf_any;
+  logic [FILL_SLOTS-1:0] rich_now;
 
   logic               wb_busy;
   logic               wb_loaded;
@@ -303,7 +305,7 @@ module check_cache
   // because only its valid bit changes.
   assign evict_free  = evict_live & ~set_in_flight(stage_look, stage_line, evict_set_q);
   assign evict_clean = evict_free & ~evict_dirty;
-  assign evict_ok    = evict_free & evict_dirty & banks_ok & ~evict_pending_row & ~wb_busy & ~trk_waiting;
+  assign evict_ok    = evict_free & evict_dirty & banks_ok & ~evict_pending_row & ~wb_busy;
 
   // ==========================================================================
   // Fill slot of the returning line
@@ -313,7 +315,6 @@ module check_cache
   logic                  fill_way;
   logic                  fill_open;
   logic                  fill_reserve;
-  logic                  fill_evicted;
   logic                  fill_rich;
   logic [BUF_W-1:0]      fill_buf;
 
@@ -329,14 +330,62 @@ module check_cache
     fill_way     = |(fill_decode & s_way);
     fill_open    = |(fill_decode & s_open);
     fill_reserve = |(fill_decode & s_reserve);
-    fill_evicted = |(fill_decode & s_evicted);
-    fill_rich    = |(fill_decode & s_rich);
+    fill_rich    = |(fill_decode & rich_now);
+    // A slot that takes a buffer in its return cycle installs from it
+    if (u_upgrade && fill_valid && u_upgrade_slot == fill_slot) begin
+      fill_buf = new_buf;
+    end
+  end
+
+  // Every returning line is held until the next fill returns. Reads counted on
+  // a slot without a buffer are all sent while its fill is the newest, so they
+  // return before the next fill and take their fields from this register. A
+  // line with a reserved way is installed from it in the next cycle, so that
+  // the install decision starts from registers; one without a buffer that
+  // cannot install then is dropped.
+  logic                  fill_stage;
+  logic                  stage_valid;
+  logic [SLOT_W-1:0]     stage_slot;
+  logic [CLINE_W-1:0]    stage_cline;
+  logic                  stage_way;
+  logic                  stage_rich;
+  logic [BUF_W-1:0]      stage_buf;
+  logic [DATA_W-1:0]     stage_data;
+  logic                  stage_clk;
+
+  assign fill_stage = fill_valid & fill_open & fill_reserve;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (fill_valid),
+    .test_enable (test_se),
+    .gated_clk   (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_slot  <= fill_slot;
+    stage_cline <= fill_cline;
+    stage_way   <= fill_way;
+    stage_rich  <= fill_rich;
+    stage_buf   <= fill_buf;
+    stage_data  <= fill_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid <= 1'b0;
+    end
+    else begin
+      stage_valid <= fill_stage;
+    end
   end
 
   logic fill_install;
+  logic stage_drop;
 
-  assign fill_install = fill_valid & fill_open & fill_reserve & fill_evicted & banks_ok
-                      & ~line_in_flight(stage_look, stage_line, fill_cline);
+  assign fill_install = stage_valid & s_open[stage_slot] & s_evicted[stage_slot] & banks_ok
+                      & ~line_in_flight(stage_look, stage_line, stage_cline);
+  assign stage_drop   = stage_valid & ~fill_install & ~stage_rich;
 
   logic late_ok;
 
@@ -375,7 +424,6 @@ module check_cache
   // L1 operation select
   // ==========================================================================
   logic               op_install;
-  logic               op_late;
   logic               op_read;
   logic               op_walk;
   logic [7:0]         op_set;
@@ -387,19 +435,18 @@ module check_cache
 
   always_comb begin
     op_install = 1'b0;
-    op_late    = 1'b0;
     op_read    = 1'b0;
     op_walk    = 1'b0;
     op_set     = evict_set_q;
     op_way     = evict_way_q;
-    op_cline   = fill_cline;
-    op_rich    = fill_rich;
-    op_buf     = fill_buf;
-    op_slot    = fill_slot;
+    op_cline   = stage_cline;
+    op_rich    = stage_rich;
+    op_buf     = stage_buf;
+    op_slot    = stage_slot;
     if (fill_install) begin
       op_install = 1'b1;
-      op_set     = fill_cline[7:0];
-      op_way     = fill_way;
+      op_set     = stage_cline[7:0];
+      op_way     = stage_way;
     end
     else if (walk_ok) begin
       op_read = 1'b1;
@@ -412,7 +459,6 @@ module check_cache
     end
     else if (late_ok) begin
       op_install = 1'b1;
-      op_late    = 1'b1;
       op_cline   = s_cline[late_slot_q];
       op_rich    = 1'b1;
       op_buf     = s_buf[late_slot_q];
@@ -426,7 +472,8 @@ module check_cache
   // tag of that way is known only when the rows are loaded.
   assign l1_busy = op_install | op_read | (wb_busy & ~wb_loaded & wb_walk);
 
-  // Line installed by the op
+  // Line installed by the op: a slot with a buffer holds the fill merged under
+  // its written fields
   logic [DATA_W-1:0] install_line;
   logic [15:0]       install_written;
 
@@ -434,12 +481,7 @@ module check_cache
 
   always_comb begin
     for (int unsigned field = 0; field < 16; field++) begin
-      if (op_late || install_written[field]) begin
-        install_line[32*field +: 32] = b_field[op_buf][field];
-      end
-      else begin
-        install_line[32*field +: 32] = fill_data[32*field +: 32];
-      end
+      install_line[32*field +: 32] = op_rich ? b_field[op_buf][field] : stage_data[32*field +: 32];
     end
   end
 
@@ -606,8 +648,10 @@ module check_cache
 
   always_comb begin
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      l2_same_set[slot] = s_valid[slot] & s_reserve[slot] & (s_cline[slot][7:0] == l2_cline[7:0]);
-      l2_match[slot]    = s_valid[slot] & s_open[slot] & (s_cline[slot] == l2_cline);
+      l2_same_set[slot] = s_valid[slot] & s_reserve[slot] & (s_cline[slot][7:0] == l2_cline[7:0])
+                        & ~(stage_drop & (stage_slot == SLOT_W'(slot)));
+      l2_match[slot]    = s_valid[slot] & s_open[slot] & ~(s_returned[slot] & ~s_rich[slot])
+                        & (s_cline[slot] == l2_cline);
     end
     l2_reserved[0] = |(l2_same_set & ~s_way);
     l2_reserved[1] = |(l2_same_set & s_way);
@@ -622,41 +666,32 @@ module check_cache
   logic                  l2v_rich;
   logic                  l2v_reserved;
   logic                  l2v_spec;
-  logic                  l2v_capture_free;
 
   always_comb begin
     logic [BUF_W-1:0] buffer;
-    logic             cap_used;
-    logic [3:0]       cap_offset;
+    logic             counted;
     l2v_match    = |l2_match;
     l2v_slot     = slot_index(l2_match);
     buffer       = '0;
-    cap_offset   = '0;
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      buffer     = buffer | ({BUF_W{l2_match[slot]}} & s_buf[slot]);
-      cap_offset = cap_offset | ({4{l2_match[slot]}} & s_cap_offset[slot]);
+      buffer = buffer | ({BUF_W{l2_match[slot]}} & s_buf[slot]);
     end
     l2v_rich     = |(l2_match & s_rich);
     l2v_reserved = |(l2_match & s_reserve);
-    cap_used     = |(l2_match & s_cap_used);
-    l2v_spec         = l2v_rich ? b_spec[buffer][l2_offset] : (cap_used & (cap_offset == l2_offset));
-    l2v_capture_free = ~cap_used;
+    counted      = |(l2_match & s_counted);
+    l2v_spec     = l2v_rich ? b_spec[buffer][l2_offset] : counted;
     if (u_alloc && u_alloc_cline == l2_cline) begin
       l2v_match        = 1'b1;
       l2v_slot         = u_alloc_slot;
       l2v_rich         = u_alloc_rich;
       l2v_reserved     = u_alloc_reserve;
       l2v_spec         = 1'b0;
-      l2v_capture_free = 1'b1;
     end
     if (u_upgrade && u_upgrade_slot == l2v_slot) begin
       l2v_rich = 1'b1;
     end
-    if (u_spec && u_spec_slot == l2v_slot) begin
-      l2v_capture_free = 1'b0;
-      if (u_spec_offset == l2_offset) begin
-        l2v_spec = 1'b1;
-      end
+    if (u_spec && u_spec_slot == l2v_slot && (!l2v_rich || u_spec_offset == l2_offset)) begin
+      l2v_spec = 1'b1;
     end
   end
 
@@ -679,7 +714,6 @@ module check_cache
   logic                l3_rich;
   logic                l3_slot_reserved;
   logic                l3_spec;
-  logic                l3_capture_free;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -703,7 +737,6 @@ module check_cache
     l3_rich          <= l2v_rich;
     l3_slot_reserved <= l2v_reserved;
     l3_spec          <= l2v_spec;
-    l3_capture_free  <= l2v_capture_free;
   end
 
   // ==========================================================================
@@ -783,8 +816,6 @@ module check_cache
   // ==========================================================================
   logic [FILL_SLOTS-1:0]   free_now;
   logic [SLOT_W-1:0]       free_first;
-  logic [BUF_W-1:0]        new_buf;
-  logic                    new_buf_any;
   logic                    buf_take;
   logic [SLOT_W-1:0]       buf_take_slot;
   logic [LINE_BUFFERS-1:0] buf_free_after;
@@ -809,31 +840,43 @@ module check_cache
 
   always_comb begin
     c_slot_match        = l3_match & s_valid[l3_slot] & s_open[l3_slot]
-                        & ~(~s_rich[l3_slot] & fill_valid & (fill_slot == l3_slot));
+                        & ~(~s_rich[l3_slot] & (s_returned[l3_slot] | (fill_valid & (fill_slot == l3_slot))));
     c_slot              = l3_slot;
     c_slot_rich         = l3_rich;
     c_slot_spec         = l3_spec;
-    c_slot_capture_free = l3_capture_free & ~(fill_valid & (fill_slot == l3_slot));
     c_slot_reserved     = l3_slot_reserved;
     if (u_alloc && u_alloc_cline == l3_cline) begin
       c_slot_match        = 1'b1;
       c_slot              = u_alloc_slot;
       c_slot_rich         = u_alloc_rich;
       c_slot_spec         = 1'b0;
-      c_slot_capture_free = 1'b1;
       c_slot_reserved     = u_alloc_reserve;
     end
     if (u_upgrade && u_upgrade_slot == c_slot) begin
       c_slot_rich = 1'b1;
     end
-    if (u_spec && u_spec_slot == c_slot) begin
-      c_slot_capture_free = 1'b0;
-      if (u_spec_offset == l3_offset) begin
-        c_slot_spec = 1'b1;
-      end
+    if (u_spec && u_spec_slot == c_slot && (!c_slot_rich || u_spec_offset == l3_offset)) begin
+      c_slot_spec = 1'b1;
     end
   end
 
+  // The newest fill: its slot is allocated in L4 now, or was the last one
+  logic              latest_valid;
+  logic [SLOT_W-1:0] latest_slot;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      latest_valid <= 1'b0;
+    end
+    else if (u_alloc) begin
+      latest_valid <= 1'b1;
+    end
+    if (u_alloc) begin
+      latest_slot <= u_alloc_slot;
+    end
+  end
+
+  assign c_slot_latest = u_alloc ? (c_slot == u_alloc_slot) : (latest_valid & (c_slot == latest_slot));
   assign c_free_slot   = free_first;
   assign c_buffer_free = |buf_free_after;
 
@@ -1070,7 +1113,6 @@ module check_cache
   logic [FILL_SLOTS-1:0] referenced;
   logic [FILL_SLOTS-1:0] slot_free;
   logic [FILL_SLOTS-1:0] slot_close;
-  logic [FILL_SLOTS-1:0] rich_now;
   logic [FILL_SLOTS-1:0] install_decode;
 
   assign install_decode = op_install ? slot_decode(op_slot) : '0;
@@ -1087,26 +1129,11 @@ module check_cache
                  - 8'(slot_release & (slot_release_slot == SLOT_W'(slot)));
       slot_free[slot]  = s_valid[slot] & ~s_open[slot] & s_returned[slot] & (count_next == '0)
                        & ~referenced[slot];
-      slot_close[slot] = (fill_decode[slot] & s_open[slot] & ~(rich_now[slot] & s_reserve[slot] & ~fill_install))
+      slot_close[slot] = (fill_decode[slot] & s_open[slot] & ~fill_stage)
+                       | (stage_drop & (stage_slot == SLOT_W'(slot)) & ~rich_now[slot])
                        | install_decode[slot]
                        | (u_close & (u_close_slot == SLOT_W'(slot)));
     end
-  end
-
-  // The one field captured at a fill: a speculative read counted in the same
-  // cycle gives its own offset
-  logic [3:0]         capture_offset;
-  logic [FIELD_W-1:0] capture_field;
-
-  always_comb begin
-    capture_offset = '0;
-    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      capture_offset = capture_offset | ({4{fill_decode[slot]}} & s_cap_offset[slot]);
-    end
-    if (u_spec && fill_valid && u_spec_slot == fill_slot) begin
-      capture_offset = u_spec_offset;
-    end
-    capture_field = fill_data[32*capture_offset +: 32];
   end
 
   for (genvar slot = 0; slot < FILL_SLOTS; slot++) begin : g_slot
@@ -1131,7 +1158,7 @@ module check_cache
         s_count[slot]    <= '0;
         s_reserve[slot]  <= 1'b0;
         s_evicted[slot]  <= 1'b0;
-        s_cap_used[slot] <= 1'b0;
+        s_counted[slot]  <= 1'b0;
       end
       else if (alloc_here) begin
         s_valid[slot]    <= 1'b1;
@@ -1139,7 +1166,7 @@ module check_cache
         s_returned[slot] <= 1'b0;
         s_rich[slot]     <= u_alloc_rich & new_buf_any;
         s_count[slot]    <= 8'(spec_here);
-        s_cap_used[slot] <= spec_here;
+        s_counted[slot]  <= spec_here;
         s_reserve[slot]  <= u_alloc_reserve;
         s_evicted[slot]  <= ~u_alloc_victim_valid;
       end
@@ -1155,13 +1182,13 @@ module check_cache
         end
         s_count[slot] <= s_count[slot] + 8'(spec_here) - 8'(release_here);
         if (spec_here) begin
-          s_cap_used[slot] <= 1'b1;
+          s_counted[slot] <= 1'b1;
         end
         if (upgrade_here) begin
           s_rich[slot] <= 1'b1;
         end
         if (install_decode[slot] || (u_close && u_close_slot == SLOT_W'(slot))
-            || (fill_here && !fill_install && !rich_now[slot])) begin
+            || (stage_drop && stage_slot == SLOT_W'(slot) && !rich_now[slot])) begin
           s_reserve[slot] <= 1'b0;
         end
         if ((op_read && !op_walk) || evict_clean) begin
@@ -1199,29 +1226,6 @@ module check_cache
     assign s_way[slot]   = way_q;
     assign s_buf[slot]   = buf_q;
 
-    // Captured field of the one speculative read of a slot without a buffer
-    logic               capture_clk;
-    logic [3:0]         offset_q;
-    logic [FIELD_W-1:0] field_q;
-
-    clock_gate u_capture_gate (
-      .clk         (clk),
-      .enable      (spec_here | fill_here),
-      .test_enable (test_se),
-      .gated_clk   (capture_clk)
-    );
-
-    always_ff @(posedge capture_clk) begin
-      if (spec_here) begin
-        offset_q <= u_spec_offset;
-      end
-      if (fill_here) begin
-        field_q <= capture_field;
-      end
-    end
-
-    assign s_cap_offset[slot] = offset_q;
-    assign s_cap_field[slot]  = field_q;
   end
 
   assign slot_open  = s_valid & s_open;
@@ -1255,12 +1259,11 @@ module check_cache
       end
     end
 
-    // The field of a slot's first speculative read is kept when it takes a buffer
-    logic       first_spec;
-    logic [3:0] first_offset;
+    // A slot that takes a buffer after reads were counted on it marks every
+    // line as read, so no write changes a field those reads will use.
+    logic first_spec;
 
-    assign first_spec   = take & u_upgrade & s_cap_used[u_upgrade_slot];
-    assign first_offset = s_cap_offset[u_upgrade_slot];
+    assign first_spec = take & u_upgrade & s_counted[u_upgrade_slot];
 
     for (genvar field = 0; field < 16; field++) begin : g_field
       logic               write_here;
@@ -1297,7 +1300,7 @@ module check_cache
         end
         else if (take) begin
           b_written[index][field] <= write_here;
-          b_spec[index][field]    <= spec_here | (first_spec & (first_offset == 4'(field)));
+          b_spec[index][field]    <= spec_here | first_spec;
         end
         else begin
           if (write_here) begin
@@ -1317,26 +1320,26 @@ module check_cache
   logic [FILL_SLOTS-1:0] query_decode;
   logic                  query_rich;
   logic [BUF_W-1:0]      query_buf;
-  logic [FIELD_W-1:0]    query_capture;
 
   assign query_decode = slot_decode(slot_query_slot);
 
   always_comb begin
-    query_buf     = '0;
-    query_capture = '0;
+    query_buf = '0;
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      query_buf     = query_buf | ({BUF_W{query_decode[slot]}} & s_buf[slot]);
-      query_capture = query_capture | ({FIELD_W{query_decode[slot]}} & s_cap_field[slot]);
+      query_buf = query_buf | ({BUF_W{query_decode[slot]}} & s_buf[slot]);
     end
     query_rich = |(query_decode & s_rich);
   end
 
-  assign slot_query_field = query_rich ? b_field[query_buf][slot_query_offset] : query_capture;
+  assign slot_query_field = query_rich ? b_field[query_buf][slot_query_offset]
+                                       : stage_data[32*slot_query_offset +: 32];
 
   // ==========================================================================
   // Assertions
   // ==========================================================================
   assert property (@(posedge clk) disable iff (rst) !(slot_query_valid && !s_valid[slot_query_slot]));
+  assert property (@(posedge clk) disable iff (rst)
+                   !(slot_query_valid && !s_rich[slot_query_slot] && slot_query_slot != stage_slot));
   assert property (@(posedge clk) disable iff (rst) !(fill_valid && !s_valid[fill_slot]));
   assert property (@(posedge clk) disable iff (rst) !(u_alloc && s_valid[u_alloc_slot]));
   assert property (@(posedge clk) disable iff (rst) !(look_valid && l1_busy));

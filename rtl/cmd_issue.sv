@@ -79,38 +79,59 @@ module cmd_issue
   // ==========================================================================
   // Output source selection
   // ==========================================================================
-  // Write-backs go first, so a fill READ that follows its own write-back is
-  // never reordered ahead of it; lookup_pipe holds such fills at L1 anyway.
+  logic sel_wb;
+  logic sel_init;
+  logic sel_queue;
+  logic sel_fill;
+  logic sel_main;
   logic take_wb;
   logic take_init;
   logic take_queue;
   logic take_fill;
   logic take_main;
 
-  always_comb begin
-    take_wb    = 1'b0;
-    take_init  = 1'b0;
-    take_queue = 1'b0;
-    take_fill  = 1'b0;
-    take_main  = 1'b0;
-    if (out_free) begin
-      if (wb_valid) begin
-        take_wb = 1'b1;
+  // A write-back waits for the commands queued before it, which carry the
+  // data of every field change in its rows, and then goes ahead of the rest.
+  logic                 wb_seen;
+  logic [CMD_PTR_W:0]   wb_ahead;
+  logic                 wb_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_seen  <= 1'b0;
+      wb_ahead <= '0;
+    end
+    else if (!wb_seen) begin
+      wb_seen  <= wb_valid;
+      wb_ahead <= cmd_count - (CMD_PTR_W + 1)'(take_queue);
+    end
+    else begin
+      if (take_wb) begin
+        wb_seen <= 1'b0;
       end
-      else if (init_valid) begin
-        take_init = 1'b1;
-      end
-      else if (cmd_count != '0) begin
-        take_queue = 1'b1;
-      end
-      else if (fill_valid) begin
-        take_fill = 1'b1;
-      end
-      else if (main_valid) begin
-        take_main = 1'b1;
+      if (take_queue && wb_ahead != '0) begin
+        wb_ahead <= wb_ahead - 1'b1;
       end
     end
   end
+
+  assign wb_ready = wb_valid & wb_seen & (wb_ahead == '0);
+
+  // The source is chosen without the scheduler's ready, which only gates the
+  // load, so the late ready input does not reach the data selects.
+  always_comb begin
+    sel_wb    = wb_ready;
+    sel_init  = ~wb_ready & init_valid;
+    sel_queue = ~wb_ready & ~init_valid & (cmd_count != '0);
+    sel_fill  = ~wb_ready & ~init_valid & (cmd_count == '0) & fill_valid;
+    sel_main  = ~wb_ready & ~init_valid & (cmd_count == '0) & ~fill_valid & main_valid;
+  end
+
+  assign take_wb    = out_free & sel_wb;
+  assign take_init  = out_free & sel_init;
+  assign take_queue = out_free & sel_queue;
+  assign take_fill  = out_free & sel_fill;
+  assign take_main  = out_free & sel_main;
 
   assign wb_taken   = take_wb;
   assign init_taken = take_init;
@@ -222,21 +243,21 @@ module cmd_issue
   always_comb begin
     next_cmd  = '0;
     next_data = main_data;
-    if (take_wb) begin
+    if (sel_wb) begin
       next_cmd.op   = OP_WRITE;
       next_cmd.addr = wb_addr;
       next_data     = wb_data;
     end
-    else if (take_init) begin
+    else if (sel_init) begin
       next_cmd.op   = OP_WRITE;
       next_cmd.addr = init_addr;
       next_data     = ZERO_CHECK_LINE;
     end
-    else if (take_queue) begin
+    else if (sel_queue) begin
       next_cmd  = cmd_mem[cmd_head];
       next_data = data_mem[data_head];
     end
-    else if (take_fill) begin
+    else if (sel_fill) begin
       next_cmd = fill_cmd;
     end
     else begin

@@ -18,7 +18,9 @@ module line_tracker
   input  logic [BQ_IDX_W-1:0]      alloc_bidx,
 
   input  logic [LINE_W-1:0]        l2_line,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [ENTRY_W-1:0]       l3_entry,
+  /* verilator lint_on UNUSEDSIGNAL */
   output logic                     t_tail_valid,
   output logic [ENTRY_W-1:0]       t_tail_entry,
   output logic                     t_tail_open,
@@ -32,8 +34,9 @@ module line_tracker
   input  logic [SLOT_W-1:0]        t_wait_slot,
   input  resp_t                    t_resp,
 
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]               stage_write,
-  input  logic [2:0][LINE_W-1:0]   stage_line,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                     old_valid,
   input  logic [ENTRY_W-1:0]       old_entry,
@@ -107,17 +110,33 @@ module line_tracker
   logic [E-1:0][BQ_IDX_W-1:0]        bidx;
   logic [E-1:0]                      tail;
   logic [E-1:0]                      group;
-  logic [E-1:0][ENTRY_W-1:0]         head;
   logic [E-1:0][ENTRY_W-1:0]         next;
   logic [E-1:0]                      has_next;
   logic [E-1:0][ENTRY_W-1:0]         last;
-  logic [E-1:0][ENTRY_W-1:0]         pred;
+  // Head of a member, entry ahead of a chained entry, or slot of a waiting one
+  logic [E-1:0][ENTRY_W-1:0]         link;
   wait_kind_t [E-1:0]                wait_kind;
-  logic [E-1:0][SLOT_W-1:0]          wait_slot;
   logic [E-1:0]                      ready;
   logic [E-1:0]                      ue;
   logic [E-1:0]                      poison;
   resp_t [E-1:0]                     resp;
+
+  function automatic logic [E-1:0] first_entry(input logic [E-1:0] vector);
+    first_entry = vector & (~vector + 1'b1);
+  endfunction
+
+  function automatic logic [ENTRY_W-1:0] entry_index(input logic [E-1:0] onehot);
+    entry_index = '0;
+    for (int unsigned index = 0; index < E; index++) begin
+      entry_index = entry_index | ({ENTRY_W{onehot[index]}} & ENTRY_W'(index));
+    end
+  endfunction
+
+  function automatic logic [E-1:0] reverse(input logic [E-1:0] vector);
+    for (int unsigned index = 0; index < E; index++) begin
+      reverse[index] = vector[E - 1 - index];
+    end
+  endfunction
 
   function automatic logic [5:0] old_row(input logic [ENTRY_W-1:0] entry);
     old_row = 6'(E) + 6'(entry % ENTRY_W'(OLD_ROWS));
@@ -126,16 +145,16 @@ module line_tracker
   // ==========================================================================
   // Free entry
   // ==========================================================================
+  logic [E-1:0] free_vector;
+
   always_comb begin
-    entry_free_valid = 1'b0;
-    entry_free       = '0;
-    for (int index = E - 1; index >= 0; index--) begin
-      if (state[index] == S_FREE) begin
-        entry_free_valid = 1'b1;
-        entry_free       = ENTRY_W'(index);
-      end
+    for (int unsigned index = 0; index < E; index++) begin
+      free_vector[index] = (state[index] == S_FREE);
     end
   end
+
+  assign entry_free_valid = |free_vector;
+  assign entry_free       = entry_index(first_entry(free_vector));
 
   always_comb begin
     empty = 1'b1;
@@ -147,30 +166,44 @@ module line_tracker
   // ==========================================================================
   // Line CAM: compare at L2, qualify with live state at L3
   // ==========================================================================
+  logic [E-1:0] equal_now;
   logic [E-1:0] equal_q;
+  logic [E-1:0] equal_l4_q;
+  logic [E-1:0] in_flight;
 
-  always_ff @(posedge clk) begin
+  always_comb begin
     for (int unsigned index = 0; index < E; index++) begin
-      equal_q[index] <= (line[index] == l2_line);
+      equal_now[index] = (line[index] == l2_line);
     end
   end
+
+  always_ff @(posedge clk) begin
+    equal_q    <= equal_now;
+    equal_l4_q <= equal_q;
+  end
+
+  // Entries whose line has a write in L3 or L4. A write still in L2 decides
+  // at L3 from the state after this cycle, so it already sees a closed head.
+  assign in_flight = ({E{stage_write[1]}} & equal_q)
+                   | ({E{stage_write[2]}} & equal_l4_q);
 
   function automatic logic live(input entry_state_t value);
     live = (value == S_RMW) | (value == S_READY) | (value == S_MERGE) | (value == S_WAIT);
   endfunction
 
+  logic [E-1:0] tail_match;
+  logic [E-1:0] open_vector;
+
   always_comb begin
-    t_tail_valid = 1'b0;
-    t_tail_entry = '0;
-    t_tail_open  = 1'b0;
     for (int unsigned index = 0; index < E; index++) begin
-      if (equal_q[index] && tail[index] && live(state[index])) begin
-        t_tail_valid = 1'b1;
-        t_tail_entry = ENTRY_W'(index);
-        t_tail_open  = (state[index] == S_RMW) | (state[index] == S_READY);
-      end
+      tail_match[index]  = equal_q[index] & tail[index] & live(state[index]);
+      open_vector[index] = (state[index] == S_RMW) | (state[index] == S_READY);
     end
   end
+
+  assign t_tail_valid = |tail_match;
+  assign t_tail_entry = entry_index(tail_match);
+  assign t_tail_open  = |(tail_match & open_vector);
 
   // ==========================================================================
   // Old data rows
@@ -212,38 +245,58 @@ module line_tracker
     end
   end
 
-  logic               complete_any;
-  logic               replay_any;
-  logic [ENTRY_W-1:0] complete_pick;
-  logic [ENTRY_W-1:0] replay_pick;
+  logic               seq_busy;
+  logic               seq_old;
+  logic [ENTRY_W-1:0] seq_entry;
+  logic [ENTRY_W-1:0] seq_current;
+  logic               request_pending;
+  logic               seq_start;
+  logic               start_complete;
+  logic [ENTRY_W-1:0] start_entry;
 
-  // Round-robin from the entry after the last one picked, so that no head
-  // waits behind a stream of newer ones
+  // Candidates are picked a cycle ahead, round-robin from the entry after the
+  // last one started, so that no head waits behind a stream of newer ones.
+  // A pick is used only while its entry still needs it.
   logic [ENTRY_W-1:0] complete_from;
   logic [ENTRY_W-1:0] replay_from;
+  logic [E-1:0]       complete_mask;
+  logic [E-1:0]       replay_mask;
+  logic               complete_pick_valid;
+  logic [ENTRY_W-1:0] complete_pick;
+  logic               replay_pick_valid;
+  logic [ENTRY_W-1:0] replay_pick;
 
   always_comb begin
-    complete_any   = |complete_need;
-    replay_any     = |replay_need;
-    complete_pick  = '0;
-    replay_pick    = '0;
-    for (int index = E - 1; index >= 0; index--) begin
-      if (complete_need[index]) begin
-        complete_pick = ENTRY_W'(index);
-      end
-      if (replay_need[index]) begin
-        replay_pick = ENTRY_W'(index);
-      end
-    end
-    for (int index = E - 1; index >= 0; index--) begin
-      if (complete_need[index] && ENTRY_W'(index) >= complete_from) begin
-        complete_pick = ENTRY_W'(index);
-      end
-      if (replay_need[index] && ENTRY_W'(index) >= replay_from) begin
-        replay_pick = ENTRY_W'(index);
-      end
+    for (int unsigned index = 0; index < E; index++) begin
+      complete_mask[index] = ENTRY_W'(index) >= complete_from;
+      replay_mask[index]   = ENTRY_W'(index) >= replay_from;
     end
   end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      complete_pick_valid <= 1'b0;
+      replay_pick_valid   <= 1'b0;
+    end
+    else begin
+      complete_pick_valid <= |complete_need;
+      replay_pick_valid   <= |replay_need;
+    end
+    complete_pick <= |(complete_need & complete_mask) ? entry_index(first_entry(complete_need & complete_mask))
+                                                      : entry_index(first_entry(complete_need));
+    replay_pick   <= |(replay_need & replay_mask) ? entry_index(first_entry(replay_need & replay_mask))
+                                                  : entry_index(first_entry(replay_need));
+  end
+
+  // A head is closed to new members when its merge starts. No write of the
+  // line may then be between L2 and L4, or it could still join after the
+  // rows have been read.
+  logic complete_live;
+  logic replay_live;
+
+  assign complete_live = complete_pick_valid & complete_need[complete_pick[IDX_W-1:0]]
+                       & ~in_flight[complete_pick[IDX_W-1:0]];
+  assign replay_live   = replay_pick_valid & replay_need[replay_pick[IDX_W-1:0]];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -260,48 +313,18 @@ module line_tracker
     end
   end
 
-  // A head is closed to new members when its merge starts. No write of the
-  // line may then be between L2 and L4, or it could still join after the
-  // rows have been read.
-  logic complete_guard;
-
-  always_comb begin
-    complete_guard = 1'b1;
-    for (int unsigned stage = 0; stage < 3; stage++) begin
-      if (stage_write[stage] && stage_line[stage] == line[complete_pick[IDX_W-1:0]]) begin
-        complete_guard = 1'b0;
-      end
-    end
-  end
-
-  logic               seq_busy;
-  logic               seq_old;
-  logic [ENTRY_W-1:0] seq_entry;
-  logic [ENTRY_W-1:0] seq_current;
-  logic               request_pending;
-  logic               seq_start;
-  logic               start_complete;
-  logic [ENTRY_W-1:0] start_entry;
-
   // Old data also goes straight into a free accumulator, and the merge then
   // starts at the head row
   logic fast_guard;
 
-  always_comb begin
-    fast_guard = 1'b1;
-    for (int unsigned stage = 0; stage < 3; stage++) begin
-      if (stage_write[stage] && stage_line[stage] == line[old_entry[IDX_W-1:0]]) begin
-        fast_guard = 1'b0;
-      end
-    end
-  end
+  assign fast_guard = ~in_flight[old_entry[IDX_W-1:0]];
 
   assign old_fast = old_valid & (state[old_entry[IDX_W-1:0]] == S_RMW)
                   & ~seq_busy & (~request_pending | trk_taken) & fast_guard;
 
   assign seq_start      = ~seq_busy & (~request_pending | trk_taken) & ~old_fast
-                        & ((complete_any & complete_guard) | replay_any);
-  assign start_complete = complete_any & complete_guard;
+                        & (complete_live | replay_live);
+  assign start_complete = complete_live;
   assign start_entry    = start_complete ? complete_pick : replay_pick;
 
   // A sequence issues its first read in the cycle it starts
@@ -373,7 +396,21 @@ module line_tracker
 
   assign trk_valid      = request_pending & acc_valid;
   assign trk_entry      = seq_entry;
-  assign trk_line       = line[seq_entry[IDX_W-1:0]];
+  logic [LINE_W-1:0] request_line;
+  logic              request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (old_fast | seq_start),
+    .test_enable (test_se),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_line <= old_fast ? line[old_entry[IDX_W-1:0]] : line[start_entry[IDX_W-1:0]];
+  end
+
+  assign trk_line       = request_line;
   assign trk_group      = group[seq_entry[IDX_W-1:0]];
   assign trk_old_ue     = ue[seq_entry[IDX_W-1:0]];
   assign trk_old_poison = poison[seq_entry[IDX_W-1:0]];
@@ -392,18 +429,8 @@ module line_tracker
       mark[index] = (state[index] == S_MARK);
     end
     mark_low_any  = |mark;
-    mark_low      = '0;
-    mark_high     = '0;
-    for (int index = E - 1; index >= 0; index--) begin
-      if (mark[index]) begin
-        mark_low = ENTRY_W'(index);
-      end
-    end
-    for (int unsigned index = 0; index < E; index++) begin
-      if (mark[index]) begin
-        mark_high = ENTRY_W'(index);
-      end
-    end
+    mark_low      = entry_index(first_entry(mark));
+    mark_high     = entry_index(reverse(first_entry(reverse(mark))));
     mark_high_any = mark_low_any & (mark_high != mark_low) & ~done0_busy;
   end
 
@@ -416,6 +443,10 @@ module line_tracker
   // ==========================================================================
   // Entry updates
   // ==========================================================================
+  logic [FILL_SLOTS-1:0] slot_done;
+
+  assign slot_done = slot_event | ~slot_open;
+
   for (genvar index = 0; index < E; index++) begin : g_entry
     logic update_here;
     logic join_target;
@@ -425,8 +456,8 @@ module line_tracker
     assign update_here = t_update & (t_entry == ENTRY_W'(index));
     assign join_target = t_update & (t_action == T_JOIN) & (last[t_link[IDX_W-1:0]] == ENTRY_W'(index))
                        & (state[t_link[IDX_W-1:0]] != S_FREE);
-    assign chain_wake  = t_update & (t_action == T_ISSUE) & (pred[index] == t_entry);
-    assign slot_wake   = slot_event[wait_slot[index]] | ~slot_open[wait_slot[index]];
+    assign chain_wake  = t_update & (t_action == T_ISSUE) & (link[index] == t_entry);
+    assign slot_wake   = slot_done[link[index][SLOT_W-1:0]];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -487,7 +518,7 @@ module line_tracker
               if (t_tail) begin
                 tail[index] <= 1'b1;
               end
-              ready[index] <= ~slot_open[t_wait_slot] | slot_event[t_wait_slot];
+              ready[index] <= slot_done[t_wait_slot];
             end
             default: begin
               state[index] <= S_WAIT;
@@ -533,7 +564,7 @@ module line_tracker
         if (issued_valid && state[index] == S_ISSUED && issued_entry == ENTRY_W'(index)) begin
           state[index] <= S_MARK;
         end
-        if (issued_valid && state[index] == S_MEMBER && head[index] == issued_entry) begin
+        if (issued_valid && state[index] == S_MEMBER && link[index] == issued_entry) begin
           state[index] <= S_MARK;
           resp[index]  <= resp[issued_entry[IDX_W-1:0]];
         end
@@ -574,13 +605,13 @@ module line_tracker
       if (update_here) begin
         case (t_action)
           T_HEAD:       last[index] <= ENTRY_W'(index);
-          T_JOIN:       head[index] <= t_link;
+          T_JOIN:       link[index] <= t_link;
           T_WAIT_CHAIN: begin
-            pred[index]      <= t_link;
+            link[index]      <= t_link;
             wait_kind[index] <= W_CHAIN;
           end
           T_WAIT_SLOT: begin
-            wait_slot[index] <= t_wait_slot;
+            link[index]      <= ENTRY_W'(t_wait_slot);
             wait_kind[index] <= W_SLOT;
           end
           T_WAIT_ROW:   wait_kind[index] <= W_ROW;

@@ -36,8 +36,8 @@ module lookup_pipe
   input  logic [3:0]           bank_full,
   input  logic                 wb_hold_valid,
   input  logic [CLINE_W-1:0]   wb_hold_cline,
-  input  logic                 evict_hold_valid,
-  input  logic [CLINE_W-1:0]   evict_hold_cline,
+  input  logic [1:0]           hold_set_valid,
+  input  logic [1:0][7:0]      hold_set,
   input  logic [5:0]           slot_free_count,
   input  logic [4:0]           cmd_free,
   input  logic [2:0]           data_free,
@@ -89,17 +89,14 @@ module lookup_pipe
   input  logic                 c_slot_match,
   input  logic [SLOT_W-1:0]    c_slot,
   input  logic                 c_slot_rich,
-  input  logic                 c_slot_known,
-  input  logic [FIELD_W-1:0]   c_slot_field,
   input  logic                 c_slot_spec,
-  input  logic                 c_slot_capture_free,
+  input  logic                 c_slot_latest,
   input  logic                 c_slot_reserved,
   input  logic [SLOT_W-1:0]    c_free_slot,
   input  logic                 c_buffer_free,
   input  logic                 c_reserve_ok,
   input  logic                 c_reserve_way,
   input  logic                 c_victim_valid,
-  input  logic [21:0]          c_victim_tag,
   output logic [FIELD_W-1:0]   l3_field_new,
 
   input  logic                 t_tail_valid,
@@ -136,7 +133,6 @@ module lookup_pipe
   output logic                 u_alloc_reserve,
   output logic                 u_alloc_way,
   output logic                 u_alloc_victim_valid,
-  output logic [21:0]          u_alloc_victim_tag,
   output logic                 u_close,
   output logic [SLOT_W-1:0]    u_close_slot,
   output logic                 u_upgrade,
@@ -209,7 +205,6 @@ module lookup_pipe
     logic                 alloc_reserve;
     logic                 alloc_way;
     logic                 alloc_victim_valid;
-    logic [21:0]          alloc_victim_tag;
     logic                 close;
     logic [SLOT_W-1:0]    close_slot;
     logic                 upgrade;
@@ -277,11 +272,12 @@ module lookup_pipe
                                    input logic [3:0]         full,
                                    input logic               wb_valid,
                                    input logic [CLINE_W-1:0] wb_cline,
-                                   input logic               ev_valid,
-                                   input logic [CLINE_W-1:0] ev_cline);
+                                   input logic [1:0]         set_valid,
+                                   input logic [1:0][7:0]    set);
     line_ok = ~full[bank]
             & ~(wb_valid & (cline == wb_cline))
-            & ~(ev_valid & (cline == ev_cline));
+            & ~(set_valid[0] & (cline[7:0] == set[0]))
+            & ~(set_valid[1] & (cline[7:0] == set[1]));
   endfunction
 
   logic write_entry;
@@ -293,12 +289,12 @@ module lookup_pipe
   assign write_entry = (wreq.kind == REQ_DATA) & (|wreq.strb);
 
   assign trk_ok   = trk_valid & common_ok
-                  & line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_full, wb_hold_valid, wb_hold_cline, evict_hold_valid, evict_hold_cline);
+                  & line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_full, wb_hold_valid, wb_hold_cline, hold_set_valid, hold_set);
   assign write_ok = wreq_valid & ~maint_hold & common_ok
-                  & line_ok(wreq.line[LINE_W-1:4], wreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline, evict_hold_valid, evict_hold_cline)
+                  & line_ok(wreq.line[LINE_W-1:4], wreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline, hold_set_valid, hold_set)
                   & (~write_entry | (entry_free_valid & ~merge_port_busy));
   assign read_ok  = rreq_valid & ~maint_hold & common_ok
-                  & line_ok(rreq.line[LINE_W-1:4], rreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline, evict_hold_valid, evict_hold_cline)
+                  & line_ok(rreq.line[LINE_W-1:4], rreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline, hold_set_valid, hold_set)
                   & (rq_free > 8'(inflight_reads) + 8'd1);
 
   logic grant_trk;
@@ -473,8 +469,8 @@ module lookup_pipe
   logic               old_zero;
   logic               old_poison;
 
-  assign field_known  = c_hit | (c_slot_match & c_slot_known);
-  assign known_field  = c_hit ? c_field : c_slot_field;
+  assign field_known  = c_hit;
+  assign known_field  = c_field;
   assign old_zero     = field_zero(known_field);
   assign old_poison   = field_poison(known_field);
 
@@ -632,19 +628,9 @@ module lookup_pipe
     // Partial writes
     else if (!full_write) begin
       decision.t_update = 1'b1;
-      if (field_known && old_zero && !old_poison) begin
-        if (c_hit) begin
-          issue_write       = 1'b1;
-          decision.row_push = 1'b1;
-        end
-        else if (!c_slot_spec && c_slot_reserved) begin
-          issue_write = 1'b1;
-          slot_write  = 1'b1;
-        end
-        else begin
-          decision.t_action    = T_WAIT_SLOT;
-          decision.t_wait_slot = c_slot;
-        end
+      if (c_hit && old_zero && !old_poison) begin
+        issue_write       = 1'b1;
+        decision.row_push = 1'b1;
       end
       else if (t_oldrow_busy) begin
         decision.t_action = T_WAIT_ROW;
@@ -709,10 +695,10 @@ module lookup_pipe
         want_alloc  = 1'b1;
         spec_on_new = 1'b1;
       end
-      else if (!c_slot_rich && !c_slot_capture_free && c_buffer_free) begin
+      else if (!c_slot_rich && !c_slot_latest && c_buffer_free) begin
         want_upgrade = 1'b1;
       end
-      else if (!c_slot_rich && !c_slot_capture_free) begin
+      else if (!c_slot_rich && !c_slot_latest) begin
         want_alloc  = 1'b1;
         want_close  = 1'b1;
         spec_on_new = 1'b1;
@@ -741,7 +727,6 @@ module lookup_pipe
     decision.alloc_reserve      = c_reserve_ok;
     decision.alloc_way          = c_reserve_way;
     decision.alloc_victim_valid = c_victim_valid;
-    decision.alloc_victim_tag   = c_victim_tag;
     decision.fill               = want_alloc;
     decision.close              = want_close;
     decision.upgrade            = want_upgrade;
@@ -811,7 +796,6 @@ module lookup_pipe
   assign u_alloc_reserve      = decision_q.alloc_reserve;
   assign u_alloc_way          = decision_q.alloc_way;
   assign u_alloc_victim_valid = decision_q.alloc_victim_valid;
-  assign u_alloc_victim_tag   = decision_q.alloc_victim_tag;
   assign u_close              = decision_q.valid & decision_q.close;
   assign u_close_slot         = decision_q.close_slot;
   assign u_upgrade            = decision_q.valid & decision_q.upgrade;

@@ -276,8 +276,8 @@ module orlop_iecc
   logic [3:0]            bank_full;
   logic                  wb_hold_valid;
   logic [CLINE_W-1:0]    wb_hold_cline;
-  logic                  evict_hold_valid;
-  logic [CLINE_W-1:0]    evict_hold_cline;
+  logic [1:0]            hold_set_valid;
+  logic [1:0][7:0]       hold_set;
   logic [5:0]            slot_free_count;
   logic [4:0]            cmd_free;
   logic [2:0]            data_free;
@@ -307,17 +307,14 @@ module orlop_iecc
   logic                  c_slot_match;
   logic [SLOT_W-1:0]     c_slot;
   logic                  c_slot_rich;
-  logic                  c_slot_known;
-  logic [FIELD_W-1:0]    c_slot_field;
   logic                  c_slot_spec;
-  logic                  c_slot_capture_free;
+  logic                  c_slot_latest;
   logic                  c_slot_reserved;
   logic [SLOT_W-1:0]     c_free_slot;
   logic                  c_buffer_free;
   logic                  c_reserve_ok;
   logic                  c_reserve_way;
   logic                  c_victim_valid;
-  logic [21:0]           c_victim_tag;
   logic [FIELD_W-1:0]    field_new;
 
   logic                  t_tail_valid;
@@ -339,7 +336,6 @@ module orlop_iecc
   logic                  u_alloc_reserve;
   logic                  u_alloc_way;
   logic                  u_alloc_victim_valid;
-  logic [21:0]           u_alloc_victim_tag;
   logic                  u_close;
   logic [SLOT_W-1:0]     u_close_slot;
   logic                  u_upgrade;
@@ -384,8 +380,8 @@ module orlop_iecc
     .bank_full            (bank_full),
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
-    .evict_hold_valid     (evict_hold_valid),
-    .evict_hold_cline     (evict_hold_cline),
+    .hold_set_valid       (hold_set_valid),
+    .hold_set             (hold_set),
     .slot_free_count      (slot_free_count),
     .cmd_free             (cmd_free),
     .data_free            (data_free),
@@ -421,17 +417,14 @@ module orlop_iecc
     .c_slot_match         (c_slot_match),
     .c_slot               (c_slot),
     .c_slot_rich          (c_slot_rich),
-    .c_slot_known         (c_slot_known),
-    .c_slot_field         (c_slot_field),
     .c_slot_spec          (c_slot_spec),
-    .c_slot_capture_free  (c_slot_capture_free),
+    .c_slot_latest        (c_slot_latest),
     .c_slot_reserved      (c_slot_reserved),
     .c_free_slot          (c_free_slot),
     .c_buffer_free        (c_buffer_free),
     .c_reserve_ok         (c_reserve_ok),
     .c_reserve_way        (c_reserve_way),
     .c_victim_valid       (c_victim_valid),
-    .c_victim_tag         (c_victim_tag),
     .l3_field_new         (field_new),
     .t_tail_valid         (t_tail_valid),
     .t_tail_entry         (t_tail_entry),
@@ -459,7 +452,6 @@ module orlop_iecc
     .u_alloc_reserve      (u_alloc_reserve),
     .u_alloc_way          (u_alloc_way),
     .u_alloc_victim_valid (u_alloc_victim_valid),
-    .u_alloc_victim_tag   (u_alloc_victim_tag),
     .u_close              (u_close),
     .u_close_slot         (u_close_slot),
     .u_upgrade            (u_upgrade),
@@ -514,8 +506,8 @@ module orlop_iecc
     .bank_full            (bank_full),
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
-    .evict_hold_valid     (evict_hold_valid),
-    .evict_hold_cline     (evict_hold_cline),
+    .hold_set_valid       (hold_set_valid),
+    .hold_set             (hold_set),
     .slot_free_count      (slot_free_count),
     .stage_look           (stage_look),
     .stage_line           (stage_line),
@@ -524,17 +516,14 @@ module orlop_iecc
     .c_slot_match         (c_slot_match),
     .c_slot               (c_slot),
     .c_slot_rich          (c_slot_rich),
-    .c_slot_known         (c_slot_known),
-    .c_slot_field         (c_slot_field),
     .c_slot_spec          (c_slot_spec),
-    .c_slot_capture_free  (c_slot_capture_free),
+    .c_slot_latest        (c_slot_latest),
     .c_slot_reserved      (c_slot_reserved),
     .c_free_slot          (c_free_slot),
     .c_buffer_free        (c_buffer_free),
     .c_reserve_ok         (c_reserve_ok),
     .c_reserve_way        (c_reserve_way),
     .c_victim_valid       (c_victim_valid),
-    .c_victim_tag         (c_victim_tag),
     .field_new            (field_new),
     .u_row_push           (u_row_push),
     .u_alloc              (u_alloc),
@@ -544,7 +533,6 @@ module orlop_iecc
     .u_alloc_reserve      (u_alloc_reserve),
     .u_alloc_way          (u_alloc_way),
     .u_alloc_victim_valid (u_alloc_victim_valid),
-    .u_alloc_victim_tag   (u_alloc_victim_tag),
     .u_close              (u_close),
     .u_close_slot         (u_close_slot),
     .u_upgrade            (u_upgrade),
@@ -645,7 +633,6 @@ module orlop_iecc
     .t_wait_slot      (t_wait_slot),
     .t_resp           (t_resp),
     .stage_write      (stage_write),
-    .stage_line       (stage_line),
     .old_valid        (old_valid),
     .old_entry        (old_entry),
     .old_ue           (old_ue),

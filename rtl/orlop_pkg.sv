@@ -18,9 +18,9 @@ package orlop_pkg;
   localparam int unsigned BQ_IDX_W     = 7;
   localparam int unsigned RQ_DEPTH     = 128;
   localparam int unsigned RRQ_DEPTH    = 128;
-  localparam int unsigned FILL_SLOTS   = 32;
+  localparam int unsigned FILL_SLOTS   = 28;
   localparam int unsigned SLOT_W       = 5;
-  localparam int unsigned LINE_BUFFERS = 8;
+  localparam int unsigned LINE_BUFFERS = 2;
   localparam int unsigned CLINE_W      = 30;
   localparam int unsigned ENTRY_W      = 6;
 

@@ -287,6 +287,7 @@ module orlop_iecc_tb;
     int           cmd_stall_percent  = 0;
     longint       cmd_hold_until     = 0;
     int           return_gap_percent = 0;
+    int           return_credit      = -1;
     bit           dummy_return       = 1'b0;
 
     // Command counts by address, and totals
@@ -299,6 +300,8 @@ module orlop_iecc_tb;
     logic [33:0]  check_writes       [$];
     logic [511:0] check_write_data   [$];
     longint       last_check_write   = 0;
+    command_t     command_log        [$];
+    bit           write_back_owed    [logic [33:0]];
 
     function automatic logic [511:0] dram_read(input logic [33:0] address);
       if (dram.exists(address)) return dram[address];
@@ -398,6 +401,7 @@ module orlop_iecc_tb;
       return_t     entry;
       address = sch_cmd_addr;
       commands_total++;
+      command_log.push_back('{cycle: cycle, op: sch_cmd_op, addr: address});
       case (sch_cmd_op)
         OP_READ: begin
           if (!is_check_line(address) && !is_data_line(address)) begin
@@ -409,25 +413,34 @@ module orlop_iecc_tb;
           returns.push_back(entry);
           reads_issued[address] = reads_of(address) + 1;
           if (!is_check_line(address)) data_reads++;
+          // A check line that a data write has changed since its last WRITE
+          // must be written back before it is read again.
+          if (is_check_line(address) && write_back_owed.exists(address)) begin
+            fail($sformatf("fill READ of check line %h ahead of the write-back of a field changed in it", address));
+          end
         end
         OP_WRITE: begin
           writes_issued[address] = writes_of(address) + 1;
           if (is_check_line(address)) begin
             check_line_written(address, sch_cmd_data);
             dram[address] = sch_cmd_data;
+            write_back_owed.delete(address);
             check_writes.push_back(address);
             check_write_data.push_back(sch_cmd_data);
             last_check_write = cycle;
           end else if (is_data_line(address)) begin
             data_line_written(address, sch_cmd_data, 1'b0);
+            write_back_owed[check_line_of(address)] = 1'b1;
           end else begin
             fail($sformatf("WRITE to %h, outside the protected range and the carve-out", address));
           end
         end
         OP_WRITEX: begin
           writex_issued[address] = writex_of(address) + 1;
-          if (is_data_line(address)) data_line_written(address, '0, 1'b1);
-          else fail($sformatf("WRITEX to %h, which is not a protected data line", address));
+          if (is_data_line(address)) begin
+            data_line_written(address, '0, 1'b1);
+            write_back_owed[check_line_of(address)] = 1'b1;
+          end else fail($sformatf("WRITEX to %h, which is not a protected data line", address));
         end
         default: fail($sformatf("scheduler command with opcode %0d", sch_cmd_op));
       endcase
@@ -464,12 +477,21 @@ module orlop_iecc_tb;
       item.len  = len;
       item.size = size;
       item.keep = keep;
+      item.strict = 1'b0;
       ar_queue.push_back(item);
       return item.uid;
     endfunction
 
     function automatic int read_line(input logic [7:0] id, input logic [33:0] line);
       return issue_read(id, {line, 6'd0}, 8'd0, 3'd6, 1'b1);
+    endfunction
+
+    // A read that must return the newest state of its line at AR acceptance
+    function automatic int read_newest(input logic [7:0] id, input logic [33:0] line);
+      int uid;
+      uid = issue_read(id, {line, 6'd0}, 8'd0, 3'd6, 1'b1);
+      ar_queue[ar_queue.size() - 1].strict = 1'b1;
+      return uid;
     endfunction
 
     function automatic int issue_write(input logic [7:0] id, input logic [39:0] addr, input logic [7:0] len,
@@ -557,7 +579,7 @@ module orlop_iecc_tb;
       record.keep     = item.keep;
       if (record.kind == KIND_DATA) begin
         line_open(record.line);
-        record.low = committed[record.line];
+        record.low = item.strict ? versions[record.line].size() - 1 : committed[record.line];
         touched[check_line_of(record.line)] = 1'b1;
         // The bounds hold for a read that meets no other request at L1.
         if (hit_bound_on && cycle > last_request + 8 && partials_pending == 0) begin
@@ -1010,6 +1032,8 @@ module orlop_iecc_tb;
       partials_pending = 0;
       burst_open       = 1'b0;
       returns.delete();
+      return_credit = -1;
+      write_back_owed.delete();
       hit_waits.delete();
       return_waits.delete();
       touched.delete();
@@ -1244,9 +1268,10 @@ module orlop_iecc_tb;
         next_drive.rd_data  = {16{32'hDEAD_BEEF}};
         next_drive.rd_addr  = 34'h0_0000_0040;
       end else begin
-        if (!ret_shown && returns.size() != 0 && returns[0].due <= cycle + 1 && !blind
+        if (!ret_shown && returns.size() != 0 && returns[0].due <= cycle + 1 && !blind && return_credit != 0
             && !policy_chance(return_gap_percent)) begin
           ret_shown = 1'b1;
+          if (return_credit > 0) return_credit--;
         end
         next_drive.rd_valid = ret_shown;
         if (ret_shown) begin
@@ -1359,6 +1384,7 @@ module orlop_iecc_tb;
       versions[line].delete();
       line_open(line);
       versions[line][0] = state;
+      last_data_op.delete(line);
     endfunction
 
     // Flip stored data bits of a quiet line: one bit is corrected, two in one
@@ -1714,11 +1740,6 @@ module orlop_iecc_tb;
     task automatic test_partial();
       real    warm_rate;
       real    cold_rate;
-      real    stream_rate;
-      longint window_start;
-      longint window_end;
-      longint beats_before;
-      int     next;
 
       // Warm check cache
       preload_range(34'h0, 4096, 0);
@@ -1757,9 +1778,111 @@ module orlop_iecc_tb;
       for (int index = 0; index < 150; index++) void'(read_line(8'(index % 8), line_list[index]));
       wait_idle("partial-write flood read-back");
       step_end("partial-write flood: 150 writes, every B and merged line");
+    endtask
 
-      // Cold stream beyond the cache reach
+    // ==========================================================================
+    // Test: cold stream and other miss traffic
+    // ==========================================================================
+    // Requests to one bank every cycle while row updates drain, fills install
+    // and dirty victims are written back. Tags 0 and 1 of eight sets are cached
+    // and dirty. Reads go to the first read_tags of tags 0 to 3 and writes to
+    // the first write_tags, none when write_tags is 0.
+    task automatic bank_load(input int bank, input int read_tags, input int write_tags);
+      logic [33:0] first;
+      logic [33:0] line;
+      first = 34'h9_C000 + 34'(bank) * 34'h4000;
+      for (int tag = 0; tag < 4; tag++) begin
+        for (int set = 0; set < 8; set++) begin
+          for (int row = 0; row < 4; row++) begin
+            preload_line(first + 34'(tag) * 34'h1000 + 34'(16 * set + 4 * row + bank), random_line(), chance(20));
+          end
+        end
+      end
+      for (int tag = 0; tag < 2; tag++) begin
+        for (int set = 0; set < 8; set++) void'(read_line(8'h74, first + 34'(tag) * 34'h1000 + 34'(16 * set + bank)));
+      end
+      wait_idle("bank load warm-up");
+      for (int tag = 0; tag < 2; tag++) begin
+        for (int set = 0; set < 8; set++) void'(write_line(8'h75, first + 34'(tag) * 34'h1000 + 34'(16 * set + 4 + bank), '1,
+                                                          random_line()));
+      end
+      wait_idle("bank load dirty lines");
+
+      for (int index = 0; index < 240; index++) begin
+        while (ar_queue.size() > 1 || aw_queue.size() > 1) tick(1);
+        if (write_tags == 0 || chance(50)) begin
+          line = first + 34'(below(read_tags)) * 34'h1000 + 34'(16 * below(8) + 4 * below(4) + bank);
+          void'(read_line(8'(below(8)), line));
+        end else begin
+          line = first + 34'(below(write_tags)) * 34'h1000 + 34'(16 * below(8) + 4 * below(4) + bank);
+          if (chance(80)) void'(write_line(8'(below(8)), line, '1, chance(20) ? '0 : random_line()));
+          else void'(write_line(8'(below(8)), line, random_partial_strobes(), random_line()));
+        end
+      end
+      wait_idle("bank load");
+
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int tag = 0; tag < 4; tag++) begin
+          for (int set = 0; set < 8; set++) begin
+            for (int row = 0; row < 4; row++) begin
+              while (ar_queue.size() > 4) tick(1);
+              void'(read_newest(8'h76, first + 34'(tag) * 34'h1000 + 34'(16 * set + 4 * row + bank)));
+            end
+          end
+        end
+        wait_idle("bank load read-back");
+        if (pass == 0) flush_cache("bank load flush");
+      end
+    endtask
+
+    // Full writes to three check lines of one set, so that nearly every write
+    // misses and evicts a dirty check line
+    task automatic set_thrash();
+      logic [33:0] lines [3];
+      lines = '{34'hB_0000, 34'hB_1000, 34'hB_2000};
+      foreach (lines[index]) preload_line(lines[index], random_line(), 1'b0);
+      for (int index = 0; index < 160; index++) begin
+        while (aw_queue.size() > 1) tick(1);
+        void'(write_line(8'(below(8)), lines[below(3)], '1, chance(20) ? '0 : random_line()));
+      end
+      wait_idle("set thrash");
+      foreach (lines[index]) void'(read_newest(8'h77, lines[index]));
+      wait_idle("set thrash read-back");
+    endtask
+
+    // Sequential reads from a cold cache, 12,288 lines (768 KiB) beyond the
+    // 512 KiB that the cache covers. Each check line of the stream must be
+    // fetched once, and the rate must reach 95% of 16/17 of a line per cycle.
+    task automatic test_stream();
+      logic [33:0] first;
+      real         rate;
+      longint      window_start;
+      longint      window_end;
+      longint      beats_before;
+      int          next;
+      int          from;
+      int          fills [logic [33:0]];
+      int          fill_reads;
+      int          check_lines;
+
+      // Misses on one check line while its fill is pending share that fill.
       step_begin();
+      for (int spacing = 1; spacing <= 4; spacing++) begin
+        logic [33:0] line;
+        line = 34'h7_0000 + 34'(16 * spacing);
+        for (int index = 0; index < 16; index++) begin
+          void'(read_line(8'(index), line + 34'(index)));
+          tick(spacing);
+        end
+        wait_idle("reads of one check line");
+        report($sformatf("16 reads of one cold check line, one every %0d cycles: %0d fill READs", spacing,
+                         reads_of(check_line_of(line))), reads_of(check_line_of(line)) == 1);
+      end
+      step_end("reads of one cold check line share its fill");
+
+      step_begin();
+      first        = 34'h8_0000;
+      from         = command_log.size();
       next         = 0;
       beats_before = 0;
       window_start = cycle + 1000;
@@ -1768,15 +1891,42 @@ module orlop_iecc_tb;
         tick(1);
         if (cycle == window_start) beats_before = data_read_beats;
         if (ar_queue.size() < 2 && next < 12288) begin
-          void'(issue_read(8'(next % 16), {34'h8_0000 + 34'(next), 6'd0}, 8'd0, 3'd6, 1'b0));
+          void'(issue_read(8'(next % 16), {first + 34'(next), 6'd0}, 8'd0, 3'd6, 1'b0));
           next++;
         end
       end
-      stream_rate = real'(data_read_beats - beats_before) * 1000.0 / 9000.0;
+      rate = real'(data_read_beats - beats_before) * 1000.0 / 9000.0;
       wait_idle("cold stream");
       $display("NOTE  cold stream: %0d sequential lines (%0d KiB), rate over a 9000-cycle window", next, next / 16);
       step_end("cold stream: data of every line");
-      $display("FIGURE cold_stream_lines_per_kcycle %0.1f", stream_rate);
+
+      fill_reads = 0;
+      for (int index = from; index < command_log.size(); index++) begin
+        if (command_log[index].op == OP_READ && is_check_line(command_log[index].addr)) begin
+          fill_reads++;
+          if (fills.exists(command_log[index].addr)) fills[command_log[index].addr]++;
+          else fills[command_log[index].addr] = 1;
+        end
+      end
+      check_lines = (next + 15) / 16;
+      report($sformatf("cold stream: %0d fill READs for %0d check lines", fill_reads, check_lines),
+             fill_reads == check_lines && fills.num() == check_lines);
+      report($sformatf("cold stream: %0.1f lines per kcycle, at least %0.1f", rate, 0.95 * 16000.0 / 17.0),
+             rate >= 0.95 * 16000.0 / 17.0);
+      $display("FIGURE cold_stream_lines_per_kcycle %0.1f", rate);
+      $display("FIGURE cold_stream_fill_reads %0d", fill_reads);
+
+      step_begin();
+      flush_cache("flush before the set thrash");
+      set_thrash();
+      step_end("set thrash: 160 full writes to three check lines of one set");
+
+      for (int bank = 0; bank < 4; bank++) begin
+        step_begin();
+        flush_cache("flush before the bank load");
+        bank_load(bank, 4, 4);
+        step_end($sformatf("bank %0d under load, writes to four tags of a set", bank));
+      end
     endtask
 
     // ==========================================================================
@@ -2033,6 +2183,553 @@ module orlop_iecc_tb;
       void'(read_line(8'h43, 34'h3300));
       wait_idle("read-back after reset");
       step_end("writes that miss survive a flush and a reset");
+
+      test_models();
+    endtask
+
+    // ==========================================================================
+    // Test: counterexamples of the protocol models
+    // ==========================================================================
+    // Each sequence has a set of its own. Line base is line 0 of check line CA,
+    // base + 0x1000 lies under CB and base + 0x2000 under CC, all in one set.
+    // CC is cached alone first, so that a touch of CC after CA has installed
+    // makes CA the victim of the install of CB. Line base + 0x2000 is a zero
+    // line, so a read of it touches the set without a command.
+    int next_set = 'h40;
+
+    task automatic set_prepare(output logic [33:0] base);
+      if (next_set > 'hFF) fail("the model sequences ran out of free sets");
+      base = 34'h10_0000 + 34'(16 * next_set);
+      next_set++;
+      for (int index = 0; index < 16; index++) preload_line(base + 34'(index), random_line(), 1'b0);
+      preload_line(base + 34'h1000, random_line(), 1'b0);
+      preload_line(base + 34'h2000, random_line(), 1'b1);
+      preload_line(base + 34'h2001, random_line(), 1'b0);
+      void'(read_line(8'h50, base + 34'h2001));
+      wait_idle("set warm-up");
+    endtask
+
+    function automatic void touch_other(input logic [33:0] base);
+      void'(read_newest(8'h51, base + 34'h2000));
+    endfunction
+
+    // A request issued after this is taken at that sample if its ready is high.
+    task automatic wait_to_send(input longint sample);
+      wait_cycle(sample - 2);
+    endtask
+
+    // Held scheduler returns up to the first one of address go on
+    function automatic void release_through(input logic [33:0] address);
+      int first;
+      first = (ret_shown ? 1 : 0) + return_credit;
+      for (int index = first; index < returns.size(); index++) begin
+        if (returns[index].addr == address) begin
+          return_credit = index + 1 - (ret_shown ? 1 : 0);
+          return;
+        end
+      end
+      fail($sformatf("no held return of %h to let through", address));
+    endfunction
+
+    task automatic wait_released();
+      longint start;
+      start = cycle;
+      while (return_credit > 0 || ret_shown) begin
+        tick(1);
+        if (cycle - start > 2000) begin
+          fail("released scheduler returns were not taken");
+          finish_run();
+        end
+      end
+    endtask
+
+    task automatic settle();
+      int quiet;
+      quiet = 0;
+      while (quiet < 6) begin
+        tick(1);
+        quiet = idle_now() ? quiet + 1 : 0;
+      end
+    endtask
+
+    // A WRITE of CA in the window is its write-back, so CA was evicted dirty.
+    function automatic int write_backs_of(input logic [33:0] check, input int from);
+      int count;
+      count = 0;
+      for (int index = from; index < command_log.size(); index++) begin
+        if (command_log[index].addr == check && command_log[index].op == OP_WRITE) count++;
+      end
+      return count;
+    endfunction
+
+    // hazard_victim_rmw. In the listed order the old data of A returns ahead of
+    // the fill of CB, because its READ leaves right after the fill of CA. With
+    // W(A+1) and R(B) first, the fill of CB evicts CA while the RMW of A still
+    // waits, and the command channel can hold the write-back back.
+    task automatic model_victim_rmw(input bit listed, input int gap, input int hold, inout int evicted);
+      logic [33:0] base;
+      longint      seen;
+      longint      sample;
+      int          from;
+      set_prepare(base);
+      from = command_log.size();
+      return_credit = 0;
+      if (listed) begin
+        void'(write_line(8'h52, base, 64'h0000_0000_FFFF_FFFF, random_line()));
+        void'(write_line(8'h52, base, '1, '0));
+        void'(write_line(8'h52, base + 34'd1, '1, random_line()));
+        wait_command_read(base, 0, seen);
+        void'(read_line(8'h53, base + 34'h1000));
+        wait_command_read(base + 34'h1000, 0, seen);
+      end else begin
+        void'(write_line(8'h52, base + 34'd1, '1, random_line()));
+        void'(read_line(8'h53, base + 34'h1000));
+        wait_command_read(base + 34'h1000, 0, seen);
+        void'(write_line(8'h52, base, 64'h0000_0000_FFFF_FFFF, random_line()));
+        void'(write_line(8'h52, base, '1, '0));
+        wait_command_read(base, 0, seen);
+      end
+
+      release_through(check_line_of(base));
+      wait_released();
+      tick(6);
+      touch_other(base);
+      tick(8);
+
+      sample = cycle + 4;
+      wait_to_send(sample);
+      if (listed) begin
+        release_through(base);
+        wait_to_send(sample + gap);
+        release_through(check_line_of(base + 34'h1000));
+        void'(read_newest(8'h54, base + 34'd1));
+      end else begin
+        release_through(check_line_of(base + 34'h1000));
+        if (hold > 0) cmd_hold_until = sample + 2 + hold;
+        wait_to_send(sample + gap);
+        release_through(base);
+        wait_to_send(sample + gap + 2);
+        void'(read_newest(8'h54, base + 34'd1));
+      end
+      return_credit = -1;
+      wait_idle("victim_rmw");
+
+      void'(read_newest(8'h55, base));
+      void'(read_newest(8'h55, base + 34'd1));
+      wait_idle("victim_rmw read-back");
+      if (write_backs_of(check_line_of(base), from) != 0) evicted++;
+    endtask
+
+    // hazard_admission
+    task automatic model_admission();
+      logic [33:0] first;
+      int          reads_before  [TRACKER_ENTRIES];
+      int          writes_before [TRACKER_ENTRIES];
+      int          single;
+      int          next;
+      int          to_first;
+      longint      stop;
+
+      first = 34'h12_0000;
+      preload_range(first, 256, 0);
+      warm_range(first, 16);
+
+      // A full tracker, then writes to its first line back to back
+      step_begin();
+      for (int index = 0; index < TRACKER_ENTRIES; index++) begin
+        reads_before[index]  = reads_of(first + 34'(index));
+        writes_before[index] = writes_of(first + 34'(index)) + writex_of(first + 34'(index));
+        void'(write_line(8'(index % 8), first + 34'(index), random_partial_strobes(), random_line()));
+      end
+      for (int count = 0; count < 6; count++) begin
+        void'(write_line(8'h58, first, count % 3 == 1 ? '1 : random_partial_strobes(), count == 1 ? '0 : random_line()));
+      end
+      wait_idle("admission");
+      single = 0;
+      for (int index = 1; index < TRACKER_ENTRIES; index++) begin
+        if (reads_of(first + 34'(index)) == reads_before[index] + 1
+            && writes_of(first + 34'(index)) + writex_of(first + 34'(index)) == writes_before[index] + 1) single++;
+      end
+      report($sformatf("hazard_admission: %0d of %0d other lines took one READ and one WRITE", single, TRACKER_ENTRIES - 1),
+             single == TRACKER_ENTRIES - 1);
+      void'(read_newest(8'h59, first));
+      wait_idle("admission read-back");
+      step_end("hazard_admission: full tracker and six writes to its first line");
+
+      // Writes to one line keep meeting its completions while partial writes
+      // to other lines hold the tracker full
+      step_begin();
+      next     = TRACKER_ENTRIES;
+      to_first = 0;
+      stop     = cycle + 300;
+      while (cycle < stop) begin
+        if (aw_queue.size() < 2) begin
+          if (next % 2 == 0 && next < 256) begin
+            void'(write_line(8'(next % 8), first + 34'(next), random_partial_strobes(), random_line()));
+            next++;
+          end else begin
+            void'(write_line(8'h5A, first, chance(25) ? '1 : random_partial_strobes(), chance(20) ? '0 : random_line()));
+            to_first++;
+            if (next < 256) next++;
+          end
+        end
+        tick(1);
+      end
+      wait_idle("admission stream");
+      for (int index = 0; index < 256; index++) void'(read_newest(8'h5B, first + 34'(index)));
+      wait_idle("admission stream read-back");
+      $display("NOTE  hazard_admission: %0d writes to line %h among partial writes to other lines", to_first, first);
+      step_end("hazard_admission: completions meet writes to their line, no hang");
+    endtask
+
+    // hazard_closed_entry
+    task automatic model_closed_entry(input logic [33:0] line, input int delta, input bit stall);
+      longint seen;
+      longint sample;
+      int     count_before;
+      return_credit = 0;
+      count_before  = reads_of(line);
+      void'(write_line(8'h5C, line, 64'h0000_0000_FFFF_FFFF, random_line()));
+      wait_command_read(line, count_before, seen);
+      sample = cycle + 12;
+      for (longint at = sample - 8; at <= sample + 6; at++) begin
+        wait_to_send(at);
+        if (stall && at == sample - 3) cmd_hold_until = sample + 6;
+        if (at == sample + delta) void'(write_line(8'h5D, line, '1, '0));
+        if (at == sample) release_through(line);
+      end
+      return_credit = -1;
+      settle();
+      void'(read_newest(8'h5E, line));
+      settle();
+    endtask
+
+    // hazard_installed_slot
+    task automatic model_installed_slot(input bit completion, output bit refilled, output bit evicted);
+      logic [33:0] base;
+      longint      seen;
+      int          from;
+      set_prepare(base);
+      from = command_log.size();
+      return_credit = 0;
+      if (completion) begin
+        void'(write_line(8'h60, base + 34'd2, '1, '0));
+        void'(read_line(8'h61, base + 34'h1000));
+        wait_command_read(base + 34'h1000, 0, seen);
+        void'(write_line(8'h60, base, 64'h0000_0000_FFFF_FFFF, random_line()));
+        void'(read_line(8'h62, base));
+      end else begin
+        void'(write_line(8'h60, base + 34'd1, '1, random_line()));
+        void'(read_line(8'h61, base + 34'h1000));
+        void'(read_newest(8'h62, base));
+      end
+      wait_command_read(base, completion ? 1 : 0, seen);
+
+      release_through(check_line_of(base));
+      wait_released();
+      tick(6);
+      touch_other(base);
+      tick(8);
+      release_through(base + 34'h1000);
+      wait_released();
+      if (completion) begin
+        release_through(base);
+        wait_released();
+      end
+
+      // The data of the read of A is held while CB installs over CA.
+      tick(4);
+      if (!completion) void'(write_line(8'h63, base, '1, random_line()));
+      tick(16);
+      return_credit = -1;
+      wait_idle("installed slot");
+      refilled = reads_of(check_line_of(base)) >= 2;
+      evicted  = write_backs_of(check_line_of(base), from) != 0;
+
+      void'(read_newest(8'h64, base));
+      void'(read_newest(8'h64, base + 34'd1));
+      void'(read_newest(8'h64, base + 34'd2));
+      wait_idle("installed slot read-back");
+    endtask
+
+    // hazard_evict_in_flight
+    task automatic model_evict_in_flight(input int lead, input bit completion, inout int evicted);
+      logic [33:0] base;
+      longint      seen;
+      longint      sample;
+      int          from;
+      set_prepare(base);
+      from = command_log.size();
+      return_credit = 0;
+      void'(write_line(8'h65, base + 34'd1, '1, random_line()));
+      void'(write_line(8'h65, base + 34'd1, '1, '0));
+      if (completion) begin
+        void'(write_line(8'h65, base, 64'h0000_0000_FFFF_FFFF, random_line()));
+        wait_command_read(base, 0, seen);
+      end else begin
+        void'(write_line(8'h65, base, '1, random_line()));
+      end
+      void'(read_line(8'h66, base + 34'h1000));
+      wait_command_read(base + 34'h1000, 0, seen);
+
+      release_through(check_line_of(base));
+      wait_released();
+      tick(6);
+      touch_other(base);
+      tick(8);
+
+      sample = cycle + 10;
+      if (completion) begin
+        wait_to_send(sample);
+        release_through(base);
+        wait_to_send(sample + lead);
+        release_through(check_line_of(base + 34'h1000));
+      end else begin
+        for (longint at = sample - 8; at <= sample + 8; at++) begin
+          wait_to_send(at);
+          if (at == sample - lead) void'(read_newest(8'h67, base));
+          if (at == sample) release_through(check_line_of(base + 34'h1000));
+        end
+      end
+      return_credit = -1;
+      wait_idle("evict in flight");
+
+      void'(read_newest(8'h68, base));
+      void'(read_newest(8'h68, base + 34'd1));
+      wait_idle("evict in flight read-back");
+      if (write_backs_of(check_line_of(base), from) != 0) evicted++;
+    endtask
+
+    // hazard_victim_row_read
+    task automatic model_victim_row_read(input int offset, input int touch_at, inout int evicted);
+      logic [33:0] base;
+      longint      seen;
+      longint      sample;
+      int          from;
+      set_prepare(base);
+      void'(read_line(8'h69, base + 34'd1));
+      wait_idle("victim row warm-up");
+      void'(write_line(8'h69, base + 34'd8, '1, random_line()));
+      wait_idle("victim row dirty");
+
+      from = command_log.size();
+      return_credit = 0;
+      void'(read_line(8'h6A, base + 34'h1000));
+      wait_command_read(base + 34'h1000, 0, seen);
+      sample = cycle + 6;
+      for (longint at = sample; at <= sample + 16; at++) begin
+        wait_to_send(at);
+        if (at == sample) void'(write_line(8'h6B, base + 34'd4, '1, random_line()));
+        if (at == sample + 3) void'(read_newest(8'h6C, base));
+        if (at == sample + touch_at) touch_other(base);
+        if (at == sample + 4) void'(write_line(8'h6B, base, '1, random_line()));
+        if (at == sample + 4 + offset) release_through(check_line_of(base + 34'h1000));
+      end
+      return_credit = -1;
+      wait_idle("victim row read");
+
+      void'(read_newest(8'h6D, base));
+      void'(read_newest(8'h6D, base + 34'd4));
+      void'(read_newest(8'h6D, base + 34'd8));
+      wait_idle("victim row read-back");
+      if (write_backs_of(check_line_of(base), from) != 0) evicted++;
+    endtask
+
+    // hazard_row_distance and hazard_drain_stall: W(A) at sample 0, a read of A
+    // or of A + 4 in its row at sample distance, fillers in the other banks of
+    // the check line, and the command channel or R held from sample hold_start.
+    function automatic void row_write(input logic [33:0] line);
+      if (newest(line).data == '0) begin
+        if (chance(50)) void'(write_line(8'h6E, line, random_partial_strobes(), random_line()));
+        else void'(write_line(8'h6E, line, '1, random_line()));
+      end else begin
+        void'(write_line(8'h6E, line, '1, chance(50) ? '0 : random_line()));
+      end
+    endfunction
+
+    task automatic model_row(input logic [33:0] line, input int distance, input bit neighbour, input bit fillers,
+                             input int hold_start, input int hold_cycles, input bit hold_r);
+      longint sample;
+      int     last;
+      sample = cycle + 4;
+      last   = hold_start > distance ? hold_start : distance;
+      for (int at = 0; at <= last; at++) begin
+        wait_to_send(sample + at);
+        if (hold_cycles > 0 && at == hold_start) begin
+          if (hold_r) r_hold_until = sample + at + hold_cycles;
+          else cmd_hold_until = sample + at + hold_cycles;
+        end
+        if (at == 0) row_write(line);
+        else if (at == distance) void'(read_newest(8'h6F, neighbour ? line + 34'd4 : line));
+        else if (fillers && at < distance) void'(read_line(8'h70, line + 34'(at % 3 + 1)));
+      end
+      settle();
+    endtask
+
+    // W(A), R(A), R(A+4), R(A) on consecutive samples
+    task automatic model_row_burst(input logic [33:0] line, input int hold_start, input int hold_cycles);
+      longint sample;
+      sample = cycle + 4;
+      for (int at = 0; at <= 6; at++) begin
+        wait_to_send(sample + at);
+        if (hold_cycles > 0 && at == hold_start) cmd_hold_until = sample + at + hold_cycles;
+        if (at == 0) row_write(line);
+        if (at == 1 || at == 3) void'(read_newest(8'h71, line));
+        if (at == 2) void'(read_newest(8'h71, line + 34'd4));
+      end
+      settle();
+    endtask
+
+    task automatic row_read_back(input logic [33:0] base, input string what);
+      for (int index = 0; index < 16; index++) void'(read_newest(8'h72, base + 34'(index)));
+      wait_idle(what);
+    endtask
+
+    task automatic test_models();
+      logic [33:0] base;
+      logic [33:0] tags [3];
+      int          order [10];
+      int          fills [3];
+      int          write_backs [3];
+      int          from;
+      int          evicted;
+      int          variants;
+      bit          refilled;
+      bit          installed_evicted;
+
+      round_trip = 16;
+      flush_cache("flush before the model sequences");
+
+      // LRU replacement, one request at a time: reads of X Y X Z X Y, then
+      // W(X), R(Z), R(Y), R(X). The last three evict Y clean, X dirty and Z
+      // clean.
+      step_begin();
+      tags  = '{34'h14_0001, 34'h14_1001, 34'h14_2001};
+      order = '{0, 1, 0, 2, 0, 1, 3, 2, 1, 0};
+      foreach (tags[index]) preload_line(tags[index], random_line(), 1'b0);
+      from = command_log.size();
+      foreach (order[index]) begin
+        if (order[index] == 3) void'(write_line(8'h4F, tags[0], '1, random_line()));
+        else void'(read_newest(8'h4F, tags[order[index]]));
+        wait_idle("LRU");
+      end
+      foreach (tags[index]) begin
+        fills[index]       = reads_of(check_line_of(tags[index]));
+        write_backs[index] = write_backs_of(check_line_of(tags[index]), from);
+      end
+      report($sformatf("LRU: fill READs of X, Y and Z %0d, %0d and %0d, expected 2, 3 and 2", fills[0], fills[1], fills[2]),
+             fills[0] == 2 && fills[1] == 3 && fills[2] == 2);
+      report($sformatf("LRU: write-backs of X, Y and Z %0d, %0d and %0d, expected 1, 0 and 0", write_backs[0], write_backs[1],
+                       write_backs[2]), write_backs[0] == 1 && write_backs[1] == 0 && write_backs[2] == 0);
+      step_end("LRU: the least recently used way is replaced");
+
+      // hazard_victim_rmw
+      step_begin();
+      evicted  = 0;
+      variants = 0;
+      for (int gap = 1; gap <= 7; gap += 3) begin
+        model_victim_rmw(1'b1, gap, 0, evicted);
+        variants++;
+      end
+      for (int hold = 0; hold <= 12; hold += 12) begin
+        for (int gap = 1; gap <= 9; gap += 2) begin
+          model_victim_rmw(1'b0, gap, hold, evicted);
+          variants++;
+        end
+      end
+      report($sformatf("hazard_victim_rmw: CA written back in %0d of %0d variants", evicted, variants), evicted != 0);
+      step_end("hazard_victim_rmw: A reads zeros, A+1 its data, refill after write-back");
+
+      // hazard_closed_entry
+      step_begin();
+      preload_range(34'h12_1000, 32, 0);
+      warm_range(34'h12_1000, 2);
+      variants = 0;
+      for (int stall = 0; stall < 2; stall++) begin
+        for (int delta = -6; delta <= 4; delta++) begin
+          model_closed_entry(34'h12_1000 + 34'(variants), delta, stall);
+          variants++;
+        end
+      end
+      step_end($sformatf("hazard_closed_entry: W(A, zero) from -6 to +4 cycles of the old data, %0d variants", variants));
+
+      // hazard_installed_slot
+      step_begin();
+      model_installed_slot(1'b0, refilled, installed_evicted);
+      report("hazard_installed_slot: W(A) after the eviction of CA sent a second fill READ of CA",
+             refilled && installed_evicted);
+      model_installed_slot(1'b1, refilled, installed_evicted);
+      report("hazard_installed_slot: the completion of PW(A) after the eviction sent a second fill READ of CA",
+             refilled && installed_evicted);
+      step_end("hazard_installed_slot: held read of A returns the old data, A then the new");
+
+      // hazard_evict_in_flight
+      step_begin();
+      evicted  = 0;
+      variants = 0;
+      for (int lead = -1; lead <= 5; lead++) begin
+        model_evict_in_flight(lead, 1'b0, evicted);
+        variants++;
+      end
+      for (int gap = 1; gap <= 7; gap += 2) begin
+        model_evict_in_flight(gap, 1'b1, evicted);
+        variants++;
+      end
+      report($sformatf("hazard_evict_in_flight: CA written back in %0d of %0d variants", evicted, variants), evicted != 0);
+      step_end("hazard_evict_in_flight: R(A) and the completion of PW(A) see the data of A");
+
+      // hazard_victim_row_read
+      step_begin();
+      evicted  = 0;
+      variants = 0;
+      for (int touch_at = 3; touch_at <= 5; touch_at += 2) begin
+        for (int offset = -1; offset <= 5; offset++) begin
+          model_victim_row_read(offset, touch_at, evicted);
+          variants++;
+        end
+      end
+      report($sformatf("hazard_victim_row_read: CA written back in %0d of %0d variants", evicted, variants), evicted != 0);
+      step_end("hazard_victim_row_read: A and A+4 read back after the eviction");
+
+      // hazard_row_distance
+      step_begin();
+      set_prepare(base);
+      void'(read_line(8'h73, base + 34'd1));
+      wait_idle("row warm-up");
+      variants = 0;
+      for (int distance = 1; distance <= 6; distance++) begin
+        for (int kind = 0; kind < 4; kind++) begin
+          model_row(base + 34'(4 * (kind % 2)), distance, kind / 2, kind % 2, 0, 0, 1'b0);
+          variants++;
+        end
+      end
+      row_read_back(base, "row distance read-back");
+      step_end($sformatf("hazard_row_distance: W(A) then R(A) or R(A+4) at distances 1 to 6, %0d variants", variants));
+
+      // hazard_drain_stall
+      step_begin();
+      variants = 0;
+      for (int hold_r = 0; hold_r < 2; hold_r++) begin
+        for (int hold_start = 4; hold_start <= 8; hold_start++) begin
+          for (int hold_cycles = 1; hold_cycles <= 4; hold_cycles += (hold_cycles < 2 ? 1 : 2)) begin
+            model_row(base + 34'(4 * (variants % 2)), 3, 1'b0, 1'b0, hold_start, hold_cycles, hold_r);
+            variants++;
+          end
+        end
+      end
+      for (int hold_start = 0; hold_start <= 6; hold_start++) begin
+        model_row_burst(base + 34'(8 * (hold_start % 2)), hold_start, hold_start == 0 ? 0 : 3);
+        variants++;
+      end
+      row_read_back(base, "drain stall read-back");
+      flush_cache("row flush");
+      row_read_back(base, "row read-back after flush");
+      step_end($sformatf("hazard_drain_stall: distance 3 with command or R held, and bursts, %0d variants", variants));
+
+      // hazard_admission
+      round_trip = 100;
+      model_admission();
+      flush_cache("flush after the model sequences");
     endtask
 
     // ==========================================================================
@@ -2473,6 +3170,46 @@ module orlop_iecc_tb;
       packet_and_wait(what, PKT_INIT, first[31:0], {30'd0, first[33:32]}, 32'(count), 32'd0, expected);
     endtask
 
+    // Every set and way holds a dirty check line through an eviction and a
+    // flush. Tags 0 and 1 of each set are written on a miss, a read of tag 2
+    // evicts tag 0 and a read of tag 0 evicts tag 1. Writes to tags 2 and 0
+    // then leave every way dirty, and the flush writes back 512 check lines.
+    task automatic set_sweep();
+      logic [33:0] first;
+      first = 34'hC_0000;
+      for (int tag = 0; tag < 3; tag++) begin
+        for (int set = 0; set < 256; set++) preload_line(first + 34'(tag) * 34'h1000 + 34'(16 * set + set % 16), random_line(), 1'b0);
+      end
+      for (int phase = 0; phase < 5; phase++) begin
+        for (int set = 0; set < 256; set++) begin
+          logic [33:0] line;
+          line = first + 34'(16 * set + set % 16);
+          while (ar_queue.size() > 2 || aw_queue.size() > 2) tick(1);
+          case (phase)
+            0: void'(write_line(8'(set % 8), line, '1, chance(10) ? '0 : random_line()));
+            1: void'(write_line(8'(set % 8), line + 34'h1000, set % 4 == 0 ? random_partial_strobes() : '1, random_line()));
+            2: void'(read_newest(8'(set % 8), line + 34'h2000));
+            3: void'(read_newest(8'(set % 8), line));
+            default: begin
+              void'(write_line(8'(set % 8), line + 34'h2000, '1, random_line()));
+              void'(write_line(8'(set % 8), line, '1, chance(10) ? '0 : random_line()));
+            end
+          endcase
+        end
+        wait_idle("set sweep");
+      end
+      check_writes.delete();
+      flush_cache("set sweep flush");
+      report($sformatf("set sweep: flush wrote back %0d check lines", check_writes.size()), check_writes.size() == 512);
+      for (int tag = 0; tag < 3; tag++) begin
+        for (int set = 0; set < 256; set++) begin
+          while (ar_queue.size() > 4) tick(1);
+          void'(read_newest(8'(set % 8), first + 34'(tag) * 34'h1000 + 34'(16 * set + set % 16)));
+        end
+      end
+      wait_idle("set sweep read-back");
+    endtask
+
     task automatic test_config();
       logic [511:0] value;
       int           uid;
@@ -2632,6 +3369,11 @@ module orlop_iecc_tb;
       foreach (old_lines[index]) void'(read_line(8'h09, old_lines[index]));
       wait_idle("lines written under the first carve-out");
       step_end("lines written before the carve-out moved read back");
+
+      step_begin();
+      flush_cache("flush before the set sweep");
+      set_sweep();
+      step_end("every set and way: dirty check lines through eviction and flush");
     endtask
 
     // ==========================================================================
@@ -2650,6 +3392,62 @@ module orlop_iecc_tb;
         else void'(write_line(8'(below(8)), line, random_partial_strobes(), chance(10) ? '0 : random_line()));
         if (chance(50)) tick(1);
       end
+    endtask
+
+    // A poisoned line reads as SLVERR with its raw data and causes no event.
+    function automatic void preload_poisoned(input logic [33:0] line, input logic [511:0] data);
+      version_t state;
+      preload_line(line, data, 1'b0);
+      dram_set_field(line, {6'd0, 3'b111, 3'b000, line_check(data)});
+      state        = '0;
+      state.data   = data;
+      state.poison = 1'b1;
+      versions[line][0] = state;
+    endfunction
+
+    function automatic logic [33:0] data_line_in(input logic [33:0] first, input int span);
+      logic [33:0] line;
+      line = first + 34'(below(span));
+      while (newest(line).data == '0) line = first + 34'(below(span));
+      return line;
+    endfunction
+
+    // Staging keeps the response of each line: batches of clean and poisoned
+    // lines, each held behind R until staging is full
+    task automatic staged_responses();
+      for (int index = 0; index < 64; index++) preload_poisoned(34'h9_4000 + 34'(index), random_line());
+      warm_range(34'h9_4000, 4);
+      ready_rule_on    = 1'b1;
+      ready_base_data  = data_returns;
+      ready_base_beats = data_read_beats;
+      for (int batch = 0; batch < 6; batch++) begin
+        r_hold_until = cycle + 260;
+        for (int index = 0; index < 44 + 8 * batch; index++) begin
+          if (batch % 2 == 1) void'(read_line(8'(below(8)), 34'h9_4000 + 34'(index % 64)));
+          else void'(read_line(8'(below(8)), data_line_in(34'h8000, 4096)));
+        end
+        wait_idle("staged responses");
+      end
+      ready_rule_on = 1'b0;
+    endtask
+
+    // R ready one cycle in seven, with fill returns among the data returns, so
+    // that fills reach the head of the return queue while staging is full
+    task automatic fills_behind_staging();
+      for (int index = 0; index < 96; index++) preload_line(34'h9_8000 + 34'(16 * index + index % 16), random_line(), 1'b0);
+      ready_rule_on    = 1'b1;
+      ready_base_data  = data_returns;
+      ready_base_beats = data_read_beats;
+      ready_low_seen   = 0;
+      r_stall_percent  = 86;
+      for (int index = 0; index < 360; index++) begin
+        while (ar_queue.size() > 2) tick(1);
+        if (index % 4 == 1) void'(read_line(8'(below(8)), 34'h9_8000 + 34'(16 * (index / 4) + (index / 4) % 16)));
+        else void'(read_line(8'(below(8)), data_line_in(34'h8000, 4096)));
+      end
+      wait_idle("fills behind staging");
+      r_stall_percent = 0;
+      ready_rule_on   = 1'b0;
     endtask
 
     task automatic test_backpressure();
@@ -2724,9 +3522,30 @@ module orlop_iecc_tb;
       step_end("slow returns with R stalls");
 
       step_begin();
+      staged_responses();
+      step_end("staging: clean and poisoned batches keep their responses");
+
+      step_begin();
+      fills_behind_staging();
+      report($sformatf("fills behind staging: sch_rd_ready low %0d cycles, never on a fill", ready_low_seen), ready_low_seen > 0);
+      step_end("fills behind staging: fill returns taken while staging is full");
+
+      step_begin();
       flush_cache("back-pressure flush");
       sweep("back-pressure read-back", 1024);
       step_end("back-pressure: lines read back");
+
+      for (int bank = 0; bank < 4; bank++) begin
+        step_begin();
+        flush_cache("flush before the bank load");
+        bank_load(bank, 2, 2);
+        step_end($sformatf("bank %0d under load: row updates drain between lookups", bank));
+        step_begin();
+        flush_cache("flush before the bank load");
+        bank_load(bank, 4, 0);
+        step_end($sformatf("bank %0d under read load: fills and write-backs", bank));
+      end
+
     endtask
 
     // ==========================================================================
@@ -2899,6 +3718,7 @@ module orlop_iecc_tb;
       case (test_name)
         "workload":     test_workload();
         "partial":      test_partial();
+        "stream":       test_stream();
         "zero":         test_zero();
         "hazards":      test_hazards();
         "cases":        test_cases();

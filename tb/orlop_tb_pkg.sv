@@ -11,6 +11,7 @@ package orlop_tb_pkg;
   localparam logic [33:0] CARVE_LIMIT_RESET = 34'h2_2000_0000;
   localparam logic [31:0] ID_VALUE          = 32'h4F52_4C50;
   localparam logic [31:0] ZERO_FIELD        = 32'h0070_0000;
+  localparam int          TRACKER_ENTRIES   = 32;
 
   // AXI responses
   localparam logic [1:0] OKAY   = 2'd0;
@@ -67,6 +68,7 @@ package orlop_tb_pkg;
     logic [7:0]   len;
     logic [2:0]   size;
     logic         keep;
+    logic         strict;
   } ar_item_t;
 
   typedef struct packed {
@@ -122,6 +124,12 @@ package orlop_tb_pkg;
     logic [511:0] data;
     longint       due;
   } return_t;
+
+  typedef struct packed {
+    longint       cycle;
+    logic [1:0]   op;
+    logic [33:0]  addr;
+  } command_t;
 
   // Every input of the design that the bench drives
   typedef struct packed {
