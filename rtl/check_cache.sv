@@ -22,6 +22,8 @@ module check_cache
   output logic [3:0]             bank_full,
   output logic                   wb_hold_valid,
   output logic [CLINE_W-1:0]     wb_hold_cline,
+  output logic                   stage_hold_valid,
+  output logic [CLINE_W-1:0]     stage_hold_cline,
   output logic [1:0]             hold_set_valid,
   output logic [1:0][7:0]        hold_set,
   output logic [5:0]             slot_free_count,
@@ -146,6 +148,10 @@ module check_cache
   logic                  new_buf_any;
   logic [FILL_SLOTS-1:0] rich_now;
 
+  logic                  stage_valid;
+  logic [SLOT_W-1:0]     stage_slot;
+  logic                  stage_rich;
+
   logic               wb_busy;
   logic               wb_loaded;
   logic               wb_walk;
@@ -249,8 +255,24 @@ module check_cache
   logic [7:0]            evict_set_next;
   logic                  evict_way_next;
 
+  // The victim of a line waiting in the stage register goes first, the others
+  // in turn from the last one taken, so that no fill outlives its victim.
+  logic [SLOT_W-1:0]     evict_turn;
+  logic [FILL_SLOTS-1:0] evict_later;
+
   always_comb begin
-    evict_first    = first_slot(evict_need);
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      evict_later[slot] = evict_need[slot] & (SLOT_W'(slot) >= evict_turn);
+    end
+    if (stage_valid && !stage_rich && evict_need[stage_slot]) begin
+      evict_first = slot_decode(stage_slot);
+    end
+    else if (|evict_later) begin
+      evict_first = first_slot(evict_later);
+    end
+    else begin
+      evict_first = first_slot(evict_need);
+    end
     evict_set_next = '0;
     evict_way_next = 1'b0;
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
@@ -340,15 +362,13 @@ module check_cache
   // Every returning line is held until the next fill returns. Reads counted on
   // a slot without a buffer are all sent while its fill is the newest, so they
   // return before the next fill and take their fields from this register. A
-  // line with a reserved way is installed from it in the next cycle, so that
-  // the install decision starts from registers; one without a buffer that
-  // cannot install then is dropped.
+  // line with a reserved way is installed from it from the next cycle on, so
+  // that the install decision starts from registers. One without a buffer
+  // waits here for its victim while lookups of its check line are held, and
+  // is dropped only when the next fill returns first.
   logic                  fill_stage;
-  logic                  stage_valid;
-  logic [SLOT_W-1:0]     stage_slot;
   logic [CLINE_W-1:0]    stage_cline;
   logic                  stage_way;
-  logic                  stage_rich;
   logic [BUF_W-1:0]      stage_buf;
   logic [DATA_W-1:0]     stage_data;
   logic                  stage_clk;
@@ -371,21 +391,31 @@ module check_cache
     stage_data  <= fill_data;
   end
 
+  logic stage_clear;
+  logic fill_install;
+  logic stage_keep;
+  logic stage_drop;
+
+  assign stage_clear  = ~line_in_flight(stage_look, stage_line, stage_cline);
+  assign fill_install = stage_valid & s_open[stage_slot] & s_evicted[stage_slot] & banks_ok & stage_clear;
+  assign stage_keep   = stage_valid & ~stage_rich & ~fill_install & s_open[stage_slot] & stage_clear
+                      & ~fill_valid;
+  assign stage_drop   = stage_valid & ~stage_rich & ~fill_install & ~stage_keep;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid <= 1'b0;
     end
-    else begin
+    else if (fill_valid) begin
       stage_valid <= fill_stage;
+    end
+    else begin
+      stage_valid <= stage_keep;
     end
   end
 
-  logic fill_install;
-  logic stage_drop;
-
-  assign fill_install = stage_valid & s_open[stage_slot] & s_evicted[stage_slot] & banks_ok
-                      & ~line_in_flight(stage_look, stage_line, stage_cline);
-  assign stage_drop   = stage_valid & ~fill_install & ~stage_rich;
+  assign stage_hold_valid = stage_valid & ~stage_rich;
+  assign stage_hold_cline = stage_cline;
 
   logic late_ok;
 
@@ -465,6 +495,15 @@ module check_cache
       op_slot    = late_slot_q;
       op_set     = op_cline[7:0];
       op_way     = s_way[late_slot_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_turn <= '0;
+    end
+    else if ((op_read && !op_walk) || evict_clean) begin
+      evict_turn <= evict_slot_q + 1'b1;
     end
   end
 
@@ -840,7 +879,7 @@ module check_cache
 
   always_comb begin
     c_slot_match        = l3_match & s_valid[l3_slot] & s_open[l3_slot]
-                        & ~(~s_rich[l3_slot] & (s_returned[l3_slot] | (fill_valid & (fill_slot == l3_slot))));
+                        & ~(~rich_now[l3_slot] & (s_returned[l3_slot] | (fill_valid & (fill_slot == l3_slot))));
     c_slot              = l3_slot;
     c_slot_rich         = l3_rich;
     c_slot_spec         = l3_spec;

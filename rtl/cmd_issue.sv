@@ -4,7 +4,7 @@
 module cmd_issue
   import orlop_pkg::*;
 #(
-  parameter int unsigned CMD_DEPTH  = 12,
+  parameter int unsigned CMD_DEPTH  = 10,
   parameter int unsigned DATA_DEPTH = 4
 )
 (
@@ -23,6 +23,7 @@ module cmd_issue
 
   input  logic                wb_valid,
   input  logic [LINE_W-1:0]   wb_addr,
+  input  logic [CLINE_W-1:0]  wb_cline,
   input  logic [DATA_W-1:0]   wb_data,
   output logic                wb_taken,
   input  logic                init_valid,
@@ -90,32 +91,34 @@ module cmd_issue
   logic take_fill;
   logic take_main;
 
-  // A write-back waits for the commands queued before it, which carry the
-  // data of every field change in its rows, and then goes ahead of the rest.
+  // A write-back waits for the queued commands of lines in its check line,
+  // which carry the data of its field changes, and then goes ahead of the
+  // rest. Waiting for every queued command would slow evictions down so much
+  // under read load that fills return before their victims leave.
   logic                 wb_seen;
-  logic [CMD_PTR_W:0]   wb_ahead;
+  logic [CMD_DEPTH-1:0] wb_wait;
+  logic [CMD_DEPTH-1:0] wb_match;
+  logic [CMD_DEPTH-1:0] head_pop;
   logic                 wb_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wb_seen  <= 1'b0;
-      wb_ahead <= '0;
+      wb_seen <= 1'b0;
+      wb_wait <= '0;
     end
     else if (!wb_seen) begin
-      wb_seen  <= wb_valid;
-      wb_ahead <= cmd_count - (CMD_PTR_W + 1)'(take_queue);
+      wb_seen <= wb_valid;
+      wb_wait <= wb_match & ~head_pop;
     end
     else begin
       if (take_wb) begin
         wb_seen <= 1'b0;
       end
-      if (take_queue && wb_ahead != '0) begin
-        wb_ahead <= wb_ahead - 1'b1;
-      end
+      wb_wait <= wb_wait & ~head_pop;
     end
   end
 
-  assign wb_ready = wb_valid & wb_seen & (wb_ahead == '0);
+  assign wb_ready = wb_valid & wb_seen & ~|wb_wait;
 
   // The source is chosen without the scheduler's ready, which only gates the
   // load, so the late ready input does not reach the data selects.
@@ -162,6 +165,21 @@ module cmd_issue
 
     assign load_fill = push_fill & (cmd_tail == CMD_PTR_W'(index));
     assign load_main = push_main & (main_slot == CMD_PTR_W'(index));
+    assign head_pop[index] = pop_cmd & (cmd_head == CMD_PTR_W'(index));
+
+    logic used_q;
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        used_q <= 1'b0;
+      end
+      else if (load_fill || load_main) begin
+        used_q <= 1'b1;
+      end
+      else if (head_pop[index]) begin
+        used_q <= 1'b0;
+      end
+    end
 
     clock_gate u_gate (
       .clk         (clk),
@@ -176,7 +194,8 @@ module cmd_issue
       stored_q <= load_fill ? fill_cmd : main_cmd;
     end
 
-    assign cmd_mem[index] = stored_q;
+    assign cmd_mem[index]  = stored_q;
+    assign wb_match[index] = used_q & (stored_q.addr[LINE_W-1:4] == wb_cline);
   end
 
   for (genvar index = 0; index < DATA_DEPTH; index++) begin : g_data

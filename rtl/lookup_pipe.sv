@@ -36,6 +36,8 @@ module lookup_pipe
   input  logic [3:0]           bank_full,
   input  logic                 wb_hold_valid,
   input  logic [CLINE_W-1:0]   wb_hold_cline,
+  input  logic                 stage_hold_valid,
+  input  logic [CLINE_W-1:0]   stage_hold_cline,
   input  logic [1:0]           hold_set_valid,
   input  logic [1:0][7:0]      hold_set,
   input  logic [5:0]           slot_free_count,
@@ -276,6 +278,7 @@ module lookup_pipe
                                    input logic [1:0][7:0]    set);
     line_ok = ~full[bank]
             & ~(wb_valid & (cline == wb_cline))
+            & ~(stage_hold_valid & (cline == stage_hold_cline))
             & ~(set_valid[0] & (cline[7:0] == set[0]))
             & ~(set_valid[1] & (cline[7:0] == set[1]));
   endfunction

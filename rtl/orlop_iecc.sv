@@ -276,6 +276,8 @@ module orlop_iecc
   logic [3:0]            bank_full;
   logic                  wb_hold_valid;
   logic [CLINE_W-1:0]    wb_hold_cline;
+  logic                  stage_hold_valid;
+  logic [CLINE_W-1:0]    stage_hold_cline;
   logic [1:0]            hold_set_valid;
   logic [1:0][7:0]       hold_set;
   logic [5:0]            slot_free_count;
@@ -380,6 +382,8 @@ module orlop_iecc
     .bank_full            (bank_full),
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
+    .stage_hold_valid     (stage_hold_valid),
+    .stage_hold_cline     (stage_hold_cline),
     .hold_set_valid       (hold_set_valid),
     .hold_set             (hold_set),
     .slot_free_count      (slot_free_count),
@@ -506,6 +510,8 @@ module orlop_iecc
     .bank_full            (bank_full),
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
+    .stage_hold_valid     (stage_hold_valid),
+    .stage_hold_cline     (stage_hold_cline),
     .hold_set_valid       (hold_set_valid),
     .hold_set             (hold_set),
     .slot_free_count      (slot_free_count),
@@ -733,6 +739,7 @@ module orlop_iecc
     .reads_held     (reads_held),
     .wb_valid       (wb_valid),
     .wb_addr        (wb_addr),
+    .wb_cline       (wb_hold_cline),
     .wb_data        (wb_data),
     .wb_taken       (wb_taken),
     .init_valid     (init_valid),

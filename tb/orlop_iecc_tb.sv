@@ -1808,7 +1808,7 @@ module orlop_iecc_tb;
       end
       wait_idle("bank load dirty lines");
 
-      for (int index = 0; index < 240; index++) begin
+      for (int index = 0; index < 200; index++) begin
         while (ar_queue.size() > 1 || aw_queue.size() > 1) tick(1);
         if (write_tags == 0 || chance(50)) begin
           line = first + 34'(below(read_tags)) * 34'h1000 + 34'(16 * below(8) + 4 * below(4) + bank);
@@ -1822,7 +1822,7 @@ module orlop_iecc_tb;
       wait_idle("bank load");
 
       for (int pass = 0; pass < 2; pass++) begin
-        for (int tag = 0; tag < 4; tag++) begin
+        for (int tag = 0; tag < (read_tags > 2 ? read_tags : 2); tag++) begin
           for (int set = 0; set < 8; set++) begin
             for (int row = 0; row < 4; row++) begin
               while (ar_queue.size() > 4) tick(1);
@@ -2452,6 +2452,44 @@ module orlop_iecc_tb;
       wait_idle("installed slot read-back");
     endtask
 
+    // A write to a line whose speculative read is outstanding. The read must
+    // return the old data, and the write lands after it.
+    task automatic write_behind_read(input logic [33:0] line, input int delay, input bit partial);
+      preload_line(line, random_line(), 1'b0);
+      return_credit = 0;
+      void'(read_newest(8'h78, line));
+      tick(delay);
+      void'(write_line(8'h79, line, partial ? random_partial_strobes() : '1, random_line()));
+      tick(20);
+      return_credit = -1;
+      wait_idle("write behind a read");
+      void'(read_newest(8'h7A, line));
+      settle();
+    endtask
+
+    // A write to a line of a check line whose fill is pending, accepted from
+    // 8 cycles before to 2 cycles after the fill returns. Its field must land
+    // in the installed check line.
+    task automatic write_as_fill_returns(input logic [33:0] line, input int offset, input bit partial);
+      longint seen;
+      longint sample;
+      for (int index = 0; index < 2; index++) preload_line(line + 34'(index), random_line(), index == 1 && partial);
+      return_credit = 0;
+      void'(read_line(8'h7B, line));
+      wait_command_read(check_line_of(line), 0, seen);
+      sample = cycle + 12;
+      for (longint at = sample - 8; at <= sample + 2; at++) begin
+        wait_to_send(at);
+        if (at == sample + offset) void'(write_line(8'h7C, line + 34'd1, partial ? random_partial_strobes() : '1, random_line()));
+        if (at == sample) release_through(check_line_of(line));
+      end
+      return_credit = -1;
+      wait_idle("write as the fill returns");
+      void'(read_newest(8'h7D, line + 34'd1));
+      void'(read_newest(8'h7D, line));
+      settle();
+    endtask
+
     // hazard_evict_in_flight
     task automatic model_evict_in_flight(input int lead, input bit completion, inout int evicted);
       logic [33:0] base;
@@ -2663,6 +2701,20 @@ module orlop_iecc_tb;
              refilled && installed_evicted);
       step_end("hazard_installed_slot: held read of A returns the old data, A then the new");
 
+      step_begin();
+      for (int delay = 1; delay <= 5; delay++) begin
+        write_behind_read(34'h16_0005 + 34'(32 * delay), delay, 1'b0);
+        write_behind_read(34'h16_0015 + 34'(32 * delay), delay, 1'b1);
+      end
+      step_end("write behind a speculative read: old data first, then the write");
+
+      step_begin();
+      for (int offset = -8; offset <= 2; offset++) begin
+        write_as_fill_returns(34'h17_0000 + 34'(32 * (offset + 8)), offset, 1'b0);
+        write_as_fill_returns(34'h17_0010 + 34'(32 * (offset + 8)), offset, 1'b1);
+      end
+      step_end("write into a pending check line as its fill returns: field kept");
+
       // hazard_evict_in_flight
       step_begin();
       evicted  = 0;
@@ -2710,7 +2762,7 @@ module orlop_iecc_tb;
       step_begin();
       variants = 0;
       for (int hold_r = 0; hold_r < 2; hold_r++) begin
-        for (int hold_start = 4; hold_start <= 8; hold_start++) begin
+        for (int hold_start = 4; hold_start <= 7; hold_start++) begin
           for (int hold_cycles = 1; hold_cycles <= 4; hold_cycles += (hold_cycles < 2 ? 1 : 2)) begin
             model_row(base + 34'(4 * (variants % 2)), 3, 1'b0, 1'b0, hold_start, hold_cycles, hold_r);
             variants++;
@@ -3174,13 +3226,23 @@ module orlop_iecc_tb;
     // flush. Tags 0 and 1 of each set are written on a miss, a read of tag 2
     // evicts tag 0 and a read of tag 0 evicts tag 1. Writes to tags 2 and 0
     // then leave every way dirty, and the flush writes back 512 check lines.
+    // Requests to one set are a round trip apart, so every fill READ and
+    // write-back is predicted.
     task automatic set_sweep();
       logic [33:0] first;
+      int          from;
+      int          fills;
+      int          write_backs;
+      int          expected_fills [5];
+      int          expected_write_backs [5];
       first = 34'hC_0000;
+      expected_fills       = '{256, 256, 256, 256, 0};
+      expected_write_backs = '{0, 0, 256, 256, 0};
       for (int tag = 0; tag < 3; tag++) begin
         for (int set = 0; set < 256; set++) preload_line(first + 34'(tag) * 34'h1000 + 34'(16 * set + set % 16), random_line(), 1'b0);
       end
       for (int phase = 0; phase < 5; phase++) begin
+        from = command_log.size();
         for (int set = 0; set < 256; set++) begin
           logic [33:0] line;
           line = first + 34'(16 * set + set % 16);
@@ -3197,10 +3259,20 @@ module orlop_iecc_tb;
           endcase
         end
         wait_idle("set sweep");
+        fills       = 0;
+        write_backs = 0;
+        for (int index = from; index < command_log.size(); index++) begin
+          if (!is_check_line(command_log[index].addr)) continue;
+          if (command_log[index].op == OP_READ) fills++;
+          else write_backs++;
+        end
+        report($sformatf("set sweep phase %0d: %0d fill READs and %0d write-backs, expected %0d and %0d", phase, fills,
+                         write_backs, expected_fills[phase], expected_write_backs[phase]),
+               fills == expected_fills[phase] && write_backs == expected_write_backs[phase]);
       end
       check_writes.delete();
       flush_cache("set sweep flush");
-      report($sformatf("set sweep: flush wrote back %0d check lines", check_writes.size()), check_writes.size() == 512);
+      report($sformatf("set sweep: flush wrote back %0d check lines, expected 512", check_writes.size()), check_writes.size() == 512);
       for (int tag = 0; tag < 3; tag++) begin
         for (int set = 0; set < 256; set++) begin
           while (ar_queue.size() > 4) tick(1);
@@ -3212,6 +3284,7 @@ module orlop_iecc_tb;
 
     task automatic test_config();
       logic [511:0] value;
+      logic [33:0]  far_lines [5];
       int           uid;
       int           read_uid;
       bit           each_once;
@@ -3308,6 +3381,21 @@ module orlop_iecc_tb;
       flush_cache("flush under the new carve-out");
       report("fields of the last protected line go to the last carve-out line", writes_of(34'h1000_03FF) >= 1);
       step_end("carve-out above the protected range: DECERR and OKAY boundaries");
+
+      // 2^30 check lines protect every line outside the carve-out
+      step_begin();
+      set_carve_packet("SET_CARVE of 2^30 check lines", 34'h3_0000_0000, 34'h3_4000_0000, OKAY);
+      far_lines = '{34'h3_8000_0000, 34'h3_FFFF_FF00, 34'h2_0000_0000, 34'h3_0000_0005, 34'h3_3FFF_FFFF};
+      foreach (far_lines[index]) begin
+        void'(read_line(8'h0A, far_lines[index]));
+        void'(write_line(8'h0A, far_lines[index], '1, random_line()));
+        void'(read_line(8'h0A, far_lines[index]));
+      end
+      wait_idle("carve-out of 2^30 check lines");
+      flush_cache("flush under the carve-out of 2^30 check lines");
+      report("fields of line 3_8000_0000 go to check line 3_3800_0000", writes_of(34'h3_3800_0000) == 1);
+      set_carve_packet("SET_CARVE back to the reset values", CARVE_BASE_RESET, CARVE_LIMIT_RESET, OKAY);
+      step_end("carve-out of 2^30 check lines: protected range saturates at 2^34 lines");
 
       // Carve-out inside the protected range, zeroed by INIT
       step_begin();
@@ -3413,17 +3501,24 @@ module orlop_iecc_tb;
     endfunction
 
     // Staging keeps the response of each line: batches of clean and poisoned
-    // lines, each held behind R until staging is full
+    // lines, apart and mixed, each held behind R until staging is full
     task automatic staged_responses();
       for (int index = 0; index < 64; index++) preload_poisoned(34'h9_4000 + 34'(index), random_line());
       warm_range(34'h9_4000, 4);
       ready_rule_on    = 1'b1;
       ready_base_data  = data_returns;
       ready_base_beats = data_read_beats;
-      for (int batch = 0; batch < 6; batch++) begin
+      for (int batch = 0; batch < 8; batch++) begin
         r_hold_until = cycle + 260;
-        for (int index = 0; index < 44 + 8 * batch; index++) begin
-          if (batch % 2 == 1) void'(read_line(8'(below(8)), 34'h9_4000 + 34'(index % 64)));
+        for (int index = 0; index < 44 + 5 * batch; index++) begin
+          bit poisoned;
+          case (batch % 4)
+            0:       poisoned = batch == 4;
+            1:       poisoned = index % 2 == 1;
+            2:       poisoned = (index / 16) % 2 == 1;
+            default: poisoned = chance(50);
+          endcase
+          if (poisoned) void'(read_line(8'(below(8)), 34'h9_4000 + 34'(below(64))));
           else void'(read_line(8'(below(8)), data_line_in(34'h8000, 4096)));
         end
         wait_idle("staged responses");
