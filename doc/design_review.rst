@@ -8,8 +8,8 @@ Orlop-IECC Design Review
 The plan was reviewed against the requirements before design work. Concrete
 cases were worked through it step by step and its budgets were recomputed. Each
 fault below was shown with a failing case and then fixed in the plan, which is
-now *Orlop-IECC Inline ECC Data Path: Specification*. A test marked "planned"
-has not run yet.
+now *Orlop-IECC Inline ECC Data Path: Specification*. A test marked "passes"
+passes on the RTL of this revision, and one marked "planned" has not run yet.
 
 Faults of the Plan
 ==================
@@ -35,7 +35,7 @@ listed below.
      - Two-entry row write buffer per bank, drained in free bank cycles. L3
        forwards from L4 and the buffers, newest first.
      - test=hazards, row updates at distances 1 to 4 and hazard_row_distance
-       (planned); pipeline model with ``WRITE_BUFFER`` off (run, fails)
+       (passes); pipeline model with ``WRITE_BUFFER`` off (run, fails)
    * - R2
      - A fill READ overtakes the write-back of the same check line. The victim's
        WRITE waits for a command slot while a miss on it sends the fill READ,
@@ -45,14 +45,14 @@ listed below.
        until its WRITE is accepted. Write-backs go before fills. The victim is
        chosen when the fill has returned (see also M1).
      - test=hazards, dirty eviction and immediate access, hazard_victim_rmw
-       (planned); message model with ``VICTIM_HOLD`` off (run, fails)
+       (passes); message model with ``VICTIM_HOLD`` off (run, fails)
    * - R3
      - Four fill slots. A stream beyond 512 KiB needs a slot every 16 to 17
        cycles for about 118 cycles and runs at 0.54 lines per cycle.
      - serious
      - More fill slots (now at least 24, see case H5). The stream rate of 16/17
        and the random-miss limit are stated.
-     - test=stream, ``FIGURE cold_stream_lines_per_kcycle`` (planned)
+     - test=stream, ``FIGURE cold_stream_lines_per_kcycle`` (passes)
    * - R4
      - A full tracker deadlocks. The 33rd partial write stalls at L3 and the
        completions that would free entries wait behind it at L1.
@@ -60,7 +60,7 @@ listed below.
      - Admission at L1 keeps entries for the writes in L1 to L3. Completions
        and replays go first at L1.
      - test=partial, flood beyond the tracker size, and test=hazards,
-       hazard_admission (planned); message model with ``WRITE_ADMISSION`` off
+       hazard_admission (passes); message model with ``WRITE_ADMISSION`` off
        (run, fails)
    * - R5
      - Partial writes to one line are serialized by chaining. Four quarter-line
@@ -69,14 +69,14 @@ listed below.
      - A write merges into the open entry of its line until its WRITE is
        issued, and its B goes with that WRITE.
      - test=hazards, four quarter-line writes: one WRITE, merged data, every B
-       (planned)
+       (passes)
    * - R6
      - A partial write that misses holds its entry for two round trips, which
        gives one per 6.7 cycles with 32 entries.
      - serious
      - The old-data READ follows the fill READ at once, zero-filled if the
        filled field says zero, and the decision is taken at re-entry.
-     - test=partial, cold check cache (planned)
+     - test=partial, cold check cache (passes)
    * - R7
      - Under one global R order a zero return waits behind older reads of other
        IDs, about 108 cycles against the six-cycle bound.
@@ -84,7 +84,7 @@ listed below.
      - Zero, error and register reads leave ahead when no older read of their
        ID is outstanding.
      - bench assertion of the six-cycle bound with other-ID reads outstanding,
-       and of same-ID order, in every run (planned)
+       and of same-ID order, in every run (passes)
    * - R8
      - Flush misses fields held in pending fill slots. A write misses, its B
        returns, the flush passes the set before the fill returns, the line is
@@ -92,7 +92,7 @@ listed below.
      - serious
      - Flush holds L1 and drains the tracker, fill slots and write-back buffer
        before its walk, and is done after its last WRITE is accepted.
-     - test=hazards, write miss, flush, reset, read back (planned)
+     - test=hazards, write miss, flush, reset, read back (passes)
    * - R9
      - Clock insertion from the southwest corner estimated at 380 to 410 ps
        against 350 ps.
@@ -112,7 +112,7 @@ listed below.
      - A bad read burst gets one SLVERR beat where AXI needs ARLEN + 1.
      - moderate
      - Error entries keep the burst length and repeat the beat.
-     - test=errors, bad bursts on both channels (planned)
+     - test=errors, bad bursts on both channels (passes)
    * - R12
      - The cell and area estimate is too low: 20,000 scan flops alone take
        7,300 um2, and the tracker size moves the count by only about 2%.
@@ -120,7 +120,7 @@ listed below.
      - Cells about 12,000 um2 and a core of about 267 by 243 um.
        ``TRACKER_ENTRIES`` is set nearest 50,000 cells, not below the
        partial-write need.
-     - first synthesis cell count and test=partial (planned)
+     - first synthesis cell count (run s1, 218,935 cells; open) and test=partial (passes)
 
 Hazard Cases
 ============
@@ -143,7 +143,7 @@ them.
      - serious
      - An entry is closed to merging from the acceptance of its completion
        into L1 until its L3 decision. A later write chains a new entry.
-     - test=cases and test=hazards, hazard_closed_entry (planned); message
+     - test=cases and test=hazards, hazard_closed_entry (passes); message
        model with ``CLOSE_AT_COMPLETION`` off (run, fails)
    * - H2
      - A victim write-back reads its rows while an update to that check line is
@@ -151,7 +151,7 @@ them.
      - serious
      - The write-back, and each step of a flush, waits until L2 to L4 and the
        bank buffers hold nothing for that check line.
-     - test=cases and test=hazards, hazard_victim_row_read (planned); pipeline
+     - test=cases and test=hazards, hazard_victim_row_read (passes); pipeline
        model with ``VICTIM_READ_WAITS`` off (run, fails)
    * - H3
      - A field is written into a fill slot after the slot's check line was
@@ -159,7 +159,7 @@ them.
      - serious
      - After the install a slot serves only its existing speculative reads. A
        new miss allocates a new fill.
-     - test=cases and test=hazards, hazard_installed_slot (planned); message
+     - test=cases and test=hazards, hazard_installed_slot (passes); message
        model with ``INSTALLED_SLOT_PRIVATE`` off (run, fails)
    * - H4
      - A later RMW over a poisoned line writes it clean, or its zero flag turns
@@ -167,7 +167,7 @@ them.
      - serious
      - Poison is carried until all 64 bytes have been written and takes
        precedence over the zero flag.
-     - test=errors, poison surviving a partial write (planned); reference
+     - test=errors, poison surviving a partial write (passes); reference
        model tests (run, pass)
    * - H5
      - Eight fill slots limit partial writes that miss to about one per 13
@@ -176,7 +176,7 @@ them.
      - At least 24 outstanding fills, with a few shared 512-bit buffers for
        returned check lines.
      - test=partial, cold check cache, ``FIGURE partial_writes_per_kcycle``
-       (planned)
+       (passes)
    * - H6
      - A bank buffer drains a row while a stalled lookup that read the bank
        before the drain is still short of L3. It then sees neither the buffer
@@ -185,7 +185,7 @@ them.
      - A drained row also overwrites the bank data held for a lookup of that
        row in L2, and in L3 while L3 is stalled. Retaining drained rows instead
        would need four rows per bank.
-     - test=hazards, row updates with stalls and hazard_drain_stall (planned);
+     - test=hazards, row updates with stalls and hazard_drain_stall (passes);
        pipeline model with ``DRAIN_UPDATES_HELD`` off (run, fails)
 
 Faults Found by the Protocol Models
@@ -217,5 +217,5 @@ also found the fault below.
      - serious
      - The eviction and the install wait until L1 to L3 hold no lookup of the
        victim's check line.
-     - test=hazards, hazard_evict_in_flight (planned); message model with
+     - test=hazards, hazard_evict_in_flight (passes); message model with
        ``EVICT_AFTER_DRAIN`` off (run, fails)

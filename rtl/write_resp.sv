@@ -27,13 +27,14 @@ module write_resp
   // Index decode
   // ==========================================================================
   // Three low bits and four high bits are decoded apart and joined with one
-  // AND per entry.
+  // AND per entry. The enable is applied after the shift, so an index that is
+  // not reset selects nothing while its valid is low.
   function automatic logic [BQ_DEPTH-1:0] decode(input logic [BQ_IDX_W-1:0] index,
                                                  input logic                enable);
     logic [7:0]  low;
     logic [15:0] high;
     low  = 8'(1) << index[2:0];
-    high = {15'b0, enable} << index[6:3];
+    high = (16'(1) << index[6:3]) & {16{enable}};
     for (int unsigned entry = 0; entry < BQ_DEPTH; entry++) begin
       decode[entry] = low[entry % 8] & high[entry / 8];
     end

@@ -71,8 +71,6 @@ signals have only M6, which also carries power straps.
 .. image:: p1_congestion.png
    :width: 60%
 
-.. image:: p1_place.png
-   :width: 60%
 
 Not run
 =======

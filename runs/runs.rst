@@ -10,8 +10,8 @@ Runs
 
 Each row is one run of the flow on the full design at 889 ps. Slack is at the
 slow corner (SS, 0.63 V, 100 C, 5% OCV) with the parasitics of the stage
-reached, and hold is taken with ideal clocks before the clock tree. A dash
-marks a figure that the stage does not give.
+reached, and hold is taken with ideal clocks before the clock tree. A figure
+that the stage does not give is marked none.
 
 .. list-table::
    :header-rows: 1
@@ -30,11 +30,11 @@ marks a figure that the stage does not give.
    * - s1
      - working tree of 16:45, before the first RTL commit
      - synthesis
-     - --
-     - --
-     - --
-     - --
-     - --
+     - none
+     - none
+     - none
+     - none
+     - none
      - 218,935
      - 44,425
    * - p1
@@ -44,9 +44,19 @@ marks a figure that the stage does not give.
      - -6,661
      - -9.5
      - 729
-     - --
+     - none
      - 194,827
      - 41,296
+   * - p2
+     - a744ff3 with later core edits (working tree of 20:02)
+     - placement
+     - -1,520
+     - -5,033
+     - -5.7
+     - none
+     - none
+     - 148,169
+     - 40,081
 
 Records
 =======
@@ -61,3 +71,5 @@ The record of each run that decided something is kept beside this table.
      - Record
    * - s1, p1
      - *First Synthesis and Placement* (p1_first_placement.rst)
+   * - p2
+     - *Second Placement* (p2_second_placement.rst)

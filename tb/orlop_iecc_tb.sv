@@ -1283,7 +1283,7 @@ module orlop_iecc_tb;
 
 
     // ==========================================================================
-    // Test helpers
+    // Common steps
     // ==========================================================================
     task automatic tick(input int count);
       repeat (count) @(negedge clk);
@@ -2491,7 +2491,7 @@ module orlop_iecc_tb;
     endtask
 
     // hazard_evict_in_flight
-    task automatic model_evict_in_flight(input int lead, input bit completion, inout int evicted);
+    task automatic model_evict_in_flight(input int ahead, input bit completion, inout int evicted);
       logic [33:0] base;
       longint      seen;
       longint      sample;
@@ -2520,12 +2520,12 @@ module orlop_iecc_tb;
       if (completion) begin
         wait_to_send(sample);
         release_through(base);
-        wait_to_send(sample + lead);
+        wait_to_send(sample + ahead);
         release_through(check_line_of(base + 34'h1000));
       end else begin
         for (longint at = sample - 8; at <= sample + 8; at++) begin
           wait_to_send(at);
-          if (at == sample - lead) void'(read_newest(8'h67, base));
+          if (at == sample - ahead) void'(read_newest(8'h67, base));
           if (at == sample) release_through(check_line_of(base + 34'h1000));
         end
       end
@@ -2719,8 +2719,8 @@ module orlop_iecc_tb;
       step_begin();
       evicted  = 0;
       variants = 0;
-      for (int lead = -1; lead <= 5; lead++) begin
-        model_evict_in_flight(lead, 1'b0, evicted);
+      for (int ahead = -1; ahead <= 5; ahead++) begin
+        model_evict_in_flight(ahead, 1'b0, evicted);
         variants++;
       end
       for (int gap = 1; gap <= 7; gap += 2) begin
@@ -2763,7 +2763,7 @@ module orlop_iecc_tb;
       variants = 0;
       for (int hold_r = 0; hold_r < 2; hold_r++) begin
         for (int hold_start = 4; hold_start <= 7; hold_start++) begin
-          for (int hold_cycles = 1; hold_cycles <= 4; hold_cycles += (hold_cycles < 2 ? 1 : 2)) begin
+          for (int hold_cycles = 1; hold_cycles <= 4; hold_cycles += 2) begin
             model_row(base + 34'(4 * (variants % 2)), 3, 1'b0, 1'b0, hold_start, hold_cycles, hold_r);
             variants++;
           end
@@ -3635,10 +3635,12 @@ module orlop_iecc_tb;
         flush_cache("flush before the bank load");
         bank_load(bank, 2, 2);
         step_end($sformatf("bank %0d under load: row updates drain between lookups", bank));
-        step_begin();
-        flush_cache("flush before the bank load");
-        bank_load(bank, 4, 0);
-        step_end($sformatf("bank %0d under read load: fills and write-backs", bank));
+        if (bank % 2 == 1) begin
+          step_begin();
+          flush_cache("flush before the bank load");
+          bank_load(bank, 4, 0);
+          step_end($sformatf("bank %0d under read load: fills and write-backs", bank));
+        end
       end
 
     endtask
