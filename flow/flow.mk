@@ -52,7 +52,7 @@ $(FLOW_DIGESTS)/floorplan: $(FLOW_RESULTS)/1_synth.odb FORCE
 
 $(FLOW_DIGESTS)/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/2_floorplan.sdc \
-	  $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl parasitics.tcl),Clock tree)
+	  $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl parasitics.tcl supplies.tcl),Clock tree)
 
 $(FLOW_DIGESTS)/cts: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/constraints/func.sdc \
@@ -99,6 +99,8 @@ place: $(FLOW_RESULTS)/3_place.odb
 $(FLOW_RESULTS)/3_place.odb: $(FLOW_DIGESTS)/place
 	cp $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_RESULTS)/3_2_place_iop.odb
 	$(ORFS) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	FLOW_RESULTS=$(FLOW_RESULTS) openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_ROOT)/flow/supplies.tcl \
+	  > $(FLOW_LOGS)/3_6_place_supplies.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_6_place_supplies.log; exit 1; }
 
 cts: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_DIGESTS)/cts

@@ -237,6 +237,21 @@ def check_chains(block):
 
 
 # ============================================================================
+# Supplies
+# ============================================================================
+def check_supplies(block):
+    loose = []
+    for inst in block.getInsts():
+        for iterm in inst.getITerms():
+            if iterm.getSigType() not in ("POWER", "GROUND"):
+                continue
+            net = iterm.getNet()
+            if net is None or net.getSigType() != iterm.getSigType():
+                loose.append("%s/%s" % (inst.getName(), iterm.getMTerm().getName()))
+    report("supply connections", not loose, "%d supply pins unconnected %s" % (len(loose), loose[:3]))
+
+
+# ============================================================================
 # Main
 # ============================================================================
 def main():
@@ -252,6 +267,7 @@ def main():
         check_macros(block)
         check_pins(block)
         check_chains(block)
+        check_supplies(block)
     except Exception as error:
         report("run", False, "%s: %s" % (type(error).__name__, error))
     print("check_floorplan: %s" % ("FAIL " + ", ".join(failures) if failures else "PASS"))
