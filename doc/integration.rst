@@ -31,32 +31,40 @@ width to whole sites of 0.054 um, and 1.08 um is added on each side from core to
 die edge. The outline therefore follows each synthesis until RTL freeze,
 when it is fixed and joins the sign-off limits.
 
-The figures of the current run, p1 (*First Synthesis and Placement*, section 2),
-are given below beside the plan.
+The figures of runs p1 and p3 (*First Synthesis and Placement* and *Second
+Placement*) are given below beside the plan. Run p3 is the latest, and the pin
+positions and scan figures further below are still those of run p1.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 22 22 22
 
    * - Item
      - Run p1
+     - Run p3
      - Plan
    * - die
      - 321.14 x 292.41 um
+     - 300.35 x 273.24 um
      -
    * - core
      - 318.98 x 290.25 um
+     - 298.19 x 271.08 um
      - 267 x 243 um
    * - utilization of the netlist
+     - 45.0%
      - 45.0%
      - 45%
    * - width to height
      - 1.099
+     - 1.100
      - 1.1
    * - utilization after placement
      - 49.1%
+     - 49.2%
      -
    * - macros
+     - 21, R0 or MY
      - 21, R0 or MY
      - 21
 
@@ -438,28 +446,33 @@ cells.
 Status
 ======
 
-The block is not signed off. Run p1 placed the block and made a trial global
-route, and no clock tree, detailed routing or full sign-off run has been made.
-No view of section 10 exists yet, and the clock and IR-drop figures above are
-targets. The early sign-off run on the placed database passed lock, placement
-and taps, SDC, constrained and exceptions (SIGNOFF PARTIAL). Run p1 missed the
-following.
+The block is not signed off. Runs p1 to p3 placed the block, and run p1 also
+made a trial global route. No clock tree, detailed routing or full sign-off run
+has been made. No view of section 10 exists yet, and the clock and IR-drop
+figures above are targets. The early sign-off run on each placed database
+passed lock, placement and taps, SDC, constrained and exceptions (SIGNOFF
+PARTIAL). The figures of runs p1 and p3 against their targets are listed
+below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 20 20 20
 
    * - Item
      - Run p1
+     - Run p3
      - Target
    * - cells counted against the size bar
      - 166,660
+     - 122,713
      - 150,000
    * - setup slack after placement
      - -1,633 ps
+     - -1,619 ps
      - 0
    * - overflows of the trial global route
      - 729
+     - not run
      - 0
 
 The current results against the targets are in the table of the README, and

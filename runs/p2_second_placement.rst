@@ -81,5 +81,17 @@ the macros. This is an RTL change in ``lookup_pipe``, ``check_cache`` and
 ``line_tracker``. The size is still three times the estimate, although it now
 passes below the sign-off size bar of 150,000 synthesized cells.
 
-.. image:: p2_place.png
+Run p3
+======
+
+Run p3 is the flow that CI ran on commit c13eef1, whose RTL differs from p2's
+by the set-thrash fix in the check cache and the B-queue decode. It was read
+with the same timing session. Setup is -1,619 ps (TNS -5,240 ns), worst hold
+with ideal clocks -3.0 ps, 147,363 placed cells with 29,532 scan flops, SLVT at
+16.7%, and a core of 298.19 by 271.08 um. Synthesis gave 136,241 cells, of
+which 122,713 count against the size bar (buffers and ties aside). The worst
+endpoints are again the check-data macro address and write data pins behind
+the L1 loop. The floorplan, scan and supply check passed on this database.
+
+.. image:: p3_place.png
    :width: 60%

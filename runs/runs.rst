@@ -57,6 +57,16 @@ that the stage does not give is marked none.
      - none
      - 148,169
      - 40,081
+   * - p3
+     - c13eef1 (the CI run of that commit)
+     - placement
+     - -1,619
+     - -5,240
+     - -3.0
+     - none
+     - none
+     - 147,363
+     - 39,786
 
 Records
 =======
@@ -71,5 +81,5 @@ The record of each run that decided something is kept beside this table.
      - Record
    * - s1, p1
      - *First Synthesis and Placement* (p1_first_placement.rst)
-   * - p2
+   * - p2, p3
      - *Second Placement* (p2_second_placement.rst)

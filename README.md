@@ -10,13 +10,13 @@ writes become the device's Write-X command, and partial writes are ordered by
 a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
 1.125 GHz (889 ps) with 21 SRAM macros.
 
-<img src="runs/p2_place.png" width="320" alt="Placement of run p2">
+<img src="runs/p3_place.png" width="320" alt="Placement of run p3">
 
 **The design is not signed off.** It has been placed but not routed, and it
 misses the cell estimate and setup timing by far. The bench figures below were
 measured on commit e8f7a55 and again on the revision that carries this README,
-with the same results. The layout figures come from run p2 (runs/runs.rst),
-made on the RTL of commit a744ff3 with core edits that landed in e8f7a55.
+with the same results. The layout figures come from run p3 (runs/runs.rst),
+the flow that CI ran on commit c13eef1, whose RTL is that of this revision.
 
 ## Targets and results
 
@@ -27,13 +27,13 @@ made on the RTL of commit a744ff3 with core edits that landed in e8f7a55.
 | Cold stream beyond the cache's reach | 16/17 line per cycle (about 941 per kcycle) | 916.4 per kcycle | bench test=stream |
 | Read hit, AR to command or zero return | 6 cycles at most | 5 cycles (bench assertion) | bench |
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (bench assertion) | bench |
-| Cells | about 50,000 | 148,169 placed (138,031 synthesized) | p2 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -1,520 ps (placement) | p2 |
+| Cells | about 50,000 | 147,363 placed (136,241 synthesized, 122,713 without buffers and ties) | p3 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -1,619 ps (placement) | p3 |
 | Hold at SS and FF | slack 0 or more | not measured (no clock tree) | none |
 | Clock insertion delay, skew | 350 ps, 80 ps at most | not measured | none |
-| SLVT share | 25% of cells at most | 18.5% | p2 |
-| Utilization, aspect | 45% start, about 1.1:1 | 45% start, 49.2% placed, 1.098 | p2 |
-| Signal layers, power layers | M1 to M7, M8 and M9 | set in the flow, not yet routed | p2 |
+| SLVT share | 25% of cells at most | 16.7% | p3 |
+| Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p3 |
+| Signal layers, power layers | M1 to M7, M8 and M9 | set in the flow, not yet routed | p3 |
 | Static IR drop | 3% per rail (block 2%) | not measured | none |
 | Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches | signoff coverage |
@@ -54,7 +54,7 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- setup timing (-1,520 ps at placement): the L1 admission decision chains the
+- setup timing (-1,619 ps at placement): the L1 admission decision chains the
   check cache, the lookup pipeline and the line tracker in one cycle, and must
   be split over registers;
 - the cell count, three times the estimate, though below the sign-off size bar;
