@@ -27,6 +27,7 @@ module check_cache
   output logic [1:0]             hold_set_valid,
   output logic [1:0][7:0]        hold_set,
   output logic [5:0]             slot_free_count,
+  output logic                   evict_backlog,
 
   input  logic [2:0]             stage_look,
   input  logic [2:0][LINE_W-1:0] stage_line,
@@ -152,6 +153,24 @@ module check_cache
   logic [SLOT_W-1:0]     stage_slot;
   logic                  stage_rich;
 
+  logic [7:0]            l4_set;
+  logic                  l4_way;
+  logic [1:0]            l4_bank;
+  logic [127:0]          l4_row;
+
+  logic                  l1_reserve_q;
+  logic                  res_stage_q;
+  logic                  res_late_q;
+  logic                  res_walk_q;
+  logic                  res_install_q;
+  logic                  hold_live_q;
+  logic [7:0]            hold_set_q;
+  logic                  upd_install;
+  logic                  upd_read;
+  logic [7:0]            upd_set;
+  logic                  upd_way;
+  logic                  upd_dirty;
+
   logic               wb_busy;
   logic               wb_loaded;
   logic               wb_walk;
@@ -244,19 +263,25 @@ module check_cache
     end
   end
 
-  logic              evict_any_q;
-  logic [SLOT_W-1:0] evict_slot_q;
-  logic [7:0]        evict_set_q;
-  logic              evict_way_q;
-  logic              late_any_q;
-  logic [SLOT_W-1:0] late_slot_q;
+  logic               evict_any_q;
+  logic [SLOT_W-1:0]  evict_slot_q;
+  logic [7:0]         evict_set_q;
+  logic               evict_way_q;
+  logic               evict_stable_q;
+  logic               evict_dirty_q;
+  logic               late_any_q;
+  logic [SLOT_W-1:0]  late_slot_q;
+  logic [CLINE_W-1:0] late_cline_q;
+  logic               late_way_q;
+  logic [BUF_W-1:0]   late_buf_q;
 
   logic [FILL_SLOTS-1:0] evict_first;
   logic [7:0]            evict_set_next;
   logic                  evict_way_next;
 
-  // The victim of a line waiting in the stage register goes first, the others
-  // in turn from the last one taken, so that no fill outlives its victim.
+  // The victim of a line waiting in the stage register goes first. Otherwise
+  // a candidate is kept until it is taken, and the next one is found in turn
+  // from the last one taken, so that no fill outlives its victim.
   logic [SLOT_W-1:0]     evict_turn;
   logic [FILL_SLOTS-1:0] evict_later;
 
@@ -266,6 +291,9 @@ module check_cache
     end
     if (stage_valid && !stage_rich && evict_need[stage_slot]) begin
       evict_first = slot_decode(stage_slot);
+    end
+    else if (evict_any_q && evict_need[evict_slot_q]) begin
+      evict_first = slot_decode(evict_slot_q);
     end
     else if (|evict_later) begin
       evict_first = first_slot(evict_later);
@@ -281,35 +309,66 @@ module check_cache
     end
   end
 
+  logic [FILL_SLOTS-1:0] late_first;
+  logic [CLINE_W-1:0]    late_cline_next;
+  logic                  late_way_next;
+  logic [BUF_W-1:0]      late_buf_next;
+
+  always_comb begin
+    late_first      = first_slot(late_need);
+    late_cline_next = '0;
+    late_way_next   = 1'b0;
+    late_buf_next   = '0;
+    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+      late_cline_next = late_cline_next | ({CLINE_W{late_first[slot]}} & s_cline[slot]);
+      late_way_next   = late_way_next | (late_first[slot] & s_way[slot]);
+      late_buf_next   = late_buf_next | ({BUF_W{late_first[slot]}} & s_buf[slot]);
+    end
+  end
+
+  // The dirty bit of a candidate is read in its first cycle, with this
+  // cycle's row push applied, and used from its second cycle on, to keep the
+  // 256-way select off the macro inputs.
+  logic [SLOT_W-1:0] evict_slot_next;
+  logic [SETS-1:0]   evict_decode;
+  logic              evict_dirty_now;
+
+  assign evict_slot_next = slot_index(evict_first);
+  assign evict_decode    = set_decode(evict_set_q);
+  assign evict_dirty_now = |(dirty_q[evict_way_q] & valid_q[evict_way_q] & evict_decode)
+                         | (u_row_push & (l4_set == evict_set_q) & (l4_way == evict_way_q));
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      evict_any_q <= 1'b0;
-      late_any_q  <= 1'b0;
+      evict_any_q    <= 1'b0;
+      evict_stable_q <= 1'b0;
+      late_any_q     <= 1'b0;
     end
     else begin
-      evict_any_q <= |evict_need;
-      late_any_q  <= |late_need;
+      evict_any_q    <= |evict_need;
+      evict_stable_q <= |evict_need & evict_any_q & (evict_slot_next == evict_slot_q);
+      late_any_q     <= |late_need;
     end
-    evict_slot_q <= slot_index(evict_first);
-    evict_set_q  <= evict_set_next;
-    evict_way_q  <= evict_way_next;
-    late_slot_q  <= slot_index(first_slot(late_need));
+    evict_slot_q  <= evict_slot_next;
+    evict_set_q   <= evict_set_next;
+    evict_way_q   <= evict_way_next;
+    evict_dirty_q <= evict_dirty_now;
+    late_slot_q   <= slot_index(late_first);
+    late_cline_q  <= late_cline_next;
+    late_way_q    <= late_way_next;
+    late_buf_q    <= late_buf_next;
   end
 
   // A candidate is acted on only while its slot still needs it.
   logic              evict_live;
   logic              late_live;
-  logic [SETS-1:0]   evict_decode;
-  logic              evict_dirty;
   logic              evict_pending_row;
   logic              evict_free;
   logic              evict_clean;
   logic              evict_ok;
 
-  assign evict_live   = evict_any_q & evict_need[evict_slot_q];
-  assign late_live    = late_any_q & late_need[late_slot_q];
-  assign evict_decode = set_decode(evict_set_q);
-  assign evict_dirty  = |(dirty_q[evict_way_q] & valid_q[evict_way_q] & evict_decode);
+  assign evict_live = evict_any_q & evict_stable_q & evict_need[evict_slot_q];
+  assign late_live  = late_any_q & late_need[late_slot_q];
 
   always_comb begin
     evict_pending_row = 1'b0;
@@ -323,11 +382,30 @@ module check_cache
   end
 
   // Lookups of the whole set are held while its victim waits, so the victim
-  // needs no stored tag. A clean victim is dropped without an L1 cycle,
-  // because only its valid bit changes.
-  assign evict_free  = evict_live & ~set_in_flight(stage_look, stage_line, evict_set_q);
-  assign evict_clean = evict_free & ~evict_dirty;
-  assign evict_ok    = evict_free & evict_dirty & banks_ok & ~evict_pending_row & ~wb_busy;
+  // needs no stored tag and no lookup can hit it as it goes. A clean victim is
+  // dropped without an L1 cycle, because only its valid bit changes.
+  assign evict_free  = evict_live & hold_live_q & ~set_in_flight(stage_look, stage_line, evict_set_q);
+  assign evict_clean = evict_free & ~evict_dirty_q;
+  assign evict_ok    = evict_free & evict_dirty_q & banks_ok & ~evict_pending_row & ~wb_busy;
+
+  // The next victim read may follow in the cycle after the write-back buffer
+  // is taken, so its L1 reservation is made in the taking cycle.
+  logic evict_next;
+
+  assign evict_next = evict_free & evict_dirty_q & banks_ok & ~evict_pending_row & (~wb_busy | wb_taken);
+
+  // AXI lookups are held while many victims wait, so that no fill returns
+  // before its victim has left
+  localparam int unsigned EVICT_LIMIT = 8;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      evict_backlog <= 1'b0;
+    end
+    else begin
+      evict_backlog <= $countones(evict_need) >= EVICT_LIMIT;
+    end
+  end
 
   // ==========================================================================
   // Fill slot of the returning line
@@ -397,7 +475,8 @@ module check_cache
   logic stage_drop;
 
   assign stage_clear  = ~line_in_flight(stage_look, stage_line, stage_cline);
-  assign fill_install = stage_valid & s_open[stage_slot] & s_evicted[stage_slot] & banks_ok & stage_clear;
+  assign fill_install = stage_valid & s_open[stage_slot] & s_evicted[stage_slot] & banks_ok & stage_clear
+                      & res_stage_q;
   assign stage_keep   = stage_valid & ~stage_rich & ~fill_install & s_open[stage_slot] & stage_clear
                       & ~fill_valid;
   assign stage_drop   = stage_valid & ~stage_rich & ~fill_install & ~stage_keep;
@@ -420,7 +499,7 @@ module check_cache
   logic late_ok;
 
   assign late_ok = late_live & banks_ok & ~trk_waiting
-                 & ~line_in_flight(stage_look, stage_line, s_cline[late_slot_q]);
+                 & ~line_in_flight(stage_look, stage_line, late_cline_q);
 
   // ==========================================================================
   // Flush walk: the first dirty way in a group of 16 sets is written back,
@@ -430,6 +509,10 @@ module check_cache
   logic [31:0] walk_first;
   logic [7:0]  walk_set;
   logic        walk_way;
+  logic        walk_found_q;
+  logic [3:0]  walk_group_q;
+  logic [7:0]  walk_set_q;
+  logic        walk_way_q;
   logic        walk_ok;
 
   always_comb begin
@@ -447,8 +530,17 @@ module check_cache
     end
   end
 
-  assign walk_found = |walk_dirty;
-  assign walk_ok    = walk_valid & walk_found & banks_ok & ~wb_busy;
+  // The candidate is registered. A result for another group counts as found,
+  // so the walk waits a cycle instead of passing over a group.
+  always_ff @(posedge clk) begin
+    walk_found_q <= |walk_dirty;
+    walk_group_q <= walk_group;
+    walk_set_q   <= walk_set;
+    walk_way_q   <= walk_way;
+  end
+
+  assign walk_found = walk_found_q | (walk_group_q != walk_group);
+  assign walk_ok    = walk_valid & walk_found_q & (walk_group_q == walk_group) & banks_ok & ~wb_busy;
 
   // ==========================================================================
   // L1 operation select
@@ -463,6 +555,19 @@ module check_cache
   logic [BUF_W-1:0]   op_buf;
   logic [SLOT_W-1:0]  op_slot;
 
+  // L1 is reserved a cycle ahead for one kind of op, so that lookups are
+  // admitted from a register and the macro address and data of the op come
+  // from registers. The op is checked again in its cycle, and a reservation
+  // that finds nothing to do leaves a bubble.
+  assign res_install_q = res_stage_q | res_late_q;
+
+  // Every op needs all bank buffers below full. A reservation that meets a
+  // full bank leaves the banks to the drains, so that a push admitted before
+  // the bank filled still finds a row.
+  logic op_slot_held;
+
+  assign op_slot_held = l1_reserve_q & banks_ok;
+
   always_comb begin
     op_install = 1'b0;
     op_read    = 1'b0;
@@ -473,28 +578,61 @@ module check_cache
     op_rich    = stage_rich;
     op_buf     = stage_buf;
     op_slot    = stage_slot;
-    if (fill_install) begin
-      op_install = 1'b1;
+    if (res_stage_q) begin
+      op_install = fill_install;
       op_set     = stage_cline[7:0];
       op_way     = stage_way;
     end
-    else if (walk_ok) begin
-      op_read = 1'b1;
-      op_walk = 1'b1;
-      op_set  = walk_set;
-      op_way  = walk_way;
-    end
-    else if (evict_ok) begin
-      op_read = 1'b1;
-    end
-    else if (late_ok) begin
-      op_install = 1'b1;
-      op_cline   = s_cline[late_slot_q];
+    else if (res_late_q) begin
+      op_install = late_ok;
+      op_cline   = late_cline_q;
       op_rich    = 1'b1;
-      op_buf     = s_buf[late_slot_q];
+      op_buf     = late_buf_q;
       op_slot    = late_slot_q;
       op_set     = op_cline[7:0];
-      op_way     = s_way[late_slot_q];
+      op_way     = late_way_q;
+    end
+    else if (res_walk_q) begin
+      op_read = walk_ok;
+      op_walk = walk_ok;
+      op_set  = walk_set_q;
+      op_way  = walk_way_q;
+    end
+    else if (l1_reserve_q) begin
+      op_read = evict_ok;
+    end
+  end
+
+  logic op_late;
+  logic op_evict;
+  logic fill_want;
+  logic keep_want;
+  logic late_want;
+  logic walk_want;
+  logic evict_want;
+  logic stage_evicting;
+
+  assign op_late        = op_install & res_late_q;
+  assign op_evict       = op_read & ~op_walk;
+  assign stage_evicting = (op_evict | evict_clean) & (evict_slot_q == stage_slot);
+  assign fill_want      = fill_stage & (|(fill_decode & s_evicted)) & banks_ok;
+  assign keep_want      = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok;
+  assign late_want      = late_ok & ~op_late;
+  assign walk_want      = walk_ok & ~op_walk;
+  assign evict_want     = evict_next & ~op_evict;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_reserve_q <= 1'b0;
+      res_stage_q  <= 1'b0;
+      res_late_q   <= 1'b0;
+      res_walk_q   <= 1'b0;
+    end
+    else begin
+      l1_reserve_q <= fill_want | keep_want | late_want | walk_want | evict_want;
+      res_stage_q  <= fill_want | keep_want;
+      res_late_q   <= ~fill_want & ~keep_want & late_want;
+      res_walk_q   <= ~fill_want & ~keep_want & ~late_want & walk_want;
     end
   end
 
@@ -509,7 +647,7 @@ module check_cache
 
   // In the cycle after a flush write-back read all of L1 is held, because the
   // tag of that way is known only when the rows are loaded.
-  assign l1_busy = op_install | op_read | (wb_busy & ~wb_loaded & wb_walk);
+  assign l1_busy = l1_reserve_q | (wb_busy & ~wb_loaded & wb_walk);
 
   // Line installed by the op: a slot with a buffer holds the fill merged under
   // its written fields
@@ -537,22 +675,26 @@ module check_cache
   assign look_set  = look_line[11:4];
   assign look_bank = look_line[1:0];
 
+  // The row is picked without the L1 grant, which only decides whether it
+  // drains, so that the grant stays off the macro data inputs.
+  logic [BANKS-1:0][BUF_ROWS-1:0] drain_pick;
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_row;
 
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
       logic bank_free;
-      bank_free       = ~l1_busy & ~(look_valid & (look_bank == 2'(bank)));
-      drain_row[bank] = '0;
+      bank_free        = ~op_slot_held & ~(look_valid & (look_bank == 2'(bank)));
+      drain_pick[bank] = '0;
       for (int row = BUF_ROWS - 1; row >= 0; row--) begin
         logic eligible;
         eligible = bb_valid[bank][row]
                  & ~(stage_look[0] & (stage_line[0][1:0] == 2'(bank)) & (stage_line[0][11:4] == bb_set[bank][row]))
                  & ~(stage_look[1] & (stage_line[1][1:0] == 2'(bank)) & (stage_line[1][11:4] == bb_set[bank][row]));
-        if (bank_free && eligible) begin
-          drain_row[bank] = BUF_ROWS'(1) << row;
+        if (eligible) begin
+          drain_pick[bank] = BUF_ROWS'(1) << row;
         end
       end
+      drain_row[bank] = bank_free ? drain_pick[bank] : '0;
     end
   end
 
@@ -564,12 +706,12 @@ module check_cache
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
       drain_valid[bank] = |drain_row[bank];
-      drain_way[bank]   = |(drain_row[bank] & bb_way[bank]);
+      drain_way[bank]   = |(drain_pick[bank] & bb_way[bank]);
       drain_set[bank]   = '0;
       drain_data[bank]  = '0;
       for (int unsigned row = 0; row < BUF_ROWS; row++) begin
-        drain_set[bank]  = drain_set[bank] | ({8{drain_row[bank][row]}} & bb_set[bank][row]);
-        drain_data[bank] = drain_data[bank] | ({128{drain_row[bank][row]}} & bb_row[bank][row]);
+        drain_set[bank]  = drain_set[bank] | ({8{drain_pick[bank][row]}} & bb_set[bank][row]);
+        drain_data[bank] = drain_data[bank] | ({128{drain_pick[bank][row]}} & bb_row[bank][row]);
       end
     end
   end
@@ -590,13 +732,14 @@ module check_cache
       logic [7:0]   addr;
       logic [127:0] wdata;
 
+      assign wdata = (res_install_q & banks_ok) ? install_rows[bank] : drain_data[bank];
+
       always_comb begin
         ce    = 1'b0;
         we    = 1'b0;
         addr  = look_set;
-        wdata = install_rows[bank];
-        if (op_any) begin
-          ce   = (op_way == 1'(way));
+        if (op_slot_held) begin
+          ce   = op_any & (op_way == 1'(way));
           we   = op_install;
           addr = op_set;
         end
@@ -607,7 +750,6 @@ module check_cache
           ce    = 1'b1;
           we    = 1'b1;
           addr  = drain_set[bank];
-          wdata = drain_data[bank];
         end
       end
 
@@ -625,7 +767,7 @@ module check_cache
       .clk   (clk),
       .ce    (look_valid | (op_any & (op_way == 1'(way)))),
       .we    (op_install),
-      .addr  (op_any ? op_set : look_set),
+      .addr  (l1_reserve_q ? op_set : look_set),
       .wdata ({10'b0, op_cline[CLINE_W-1:8]}),
       .rdata (tag_rdata[way])
     );
@@ -634,16 +776,10 @@ module check_cache
   // ==========================================================================
   // L2 registers
   // ==========================================================================
-  logic [SETS-1:0] look_decode;
-
-  assign look_decode = set_decode(look_set);
-
   logic        l2_look;
   logic [7:0]  l2_set;
   logic [1:0]  l2_bank;
   logic [21:0] l2_tag;
-  logic [1:0]  l2_vb;
-  logic        l2_lru;
   logic        l2_wb;
   logic        l2_wb_way;
   logic [7:0]  l2_wb_set;
@@ -660,8 +796,6 @@ module check_cache
     l2_set    <= look_set;
     l2_bank   <= look_bank;
     l2_tag    <= look_line[LINE_W-1:12];
-    l2_vb     <= {|(valid_q[1] & look_decode), |(valid_q[0] & look_decode)};
-    l2_lru    <= |(lru_q & look_decode);
     l2_wb_way <= op_way;
     l2_wb_set <= op_set;
   end
@@ -675,6 +809,29 @@ module check_cache
 
   assign l2_cline  = stage_line[0][LINE_W-1:4];
   assign l2_offset = stage_line[0][3:0];
+
+  // Valid and LRU bits are read in L2, off the L1 grant. No op can change
+  // the set between the tag read and this cycle, because ops reserve L1 and
+  // a victim waits for its set to leave L2 to L4; the pending state update is
+  // applied all the same.
+  logic [SETS-1:0] l2_decode;
+  logic [1:0]      l2_vb;
+  logic            l2_lru;
+  logic            l2_upd;
+
+  assign l2_decode = set_decode(l2_set);
+
+  always_comb begin
+    l2_vb  = {|(valid_q[1] & l2_decode), |(valid_q[0] & l2_decode)};
+    l2_lru = |(lru_q & l2_decode);
+    l2_upd = (upd_install | upd_read) & (upd_set == l2_set);
+    if (l2_upd) begin
+      l2_vb[upd_way] = upd_install;
+    end
+    if (l2_upd && upd_install) begin
+      l2_lru = ~upd_way;
+    end
+  end
 
   for (genvar way = 0; way < 2; way++) begin : g_hit
     assign l2_hit[way] = l2_vb[way] & (tag_rdata[way][21:0] == l2_tag);
@@ -734,6 +891,34 @@ module check_cache
     end
   end
 
+  // Bank buffer rows of both ways as L3 will find them, with the row pushed
+  // from L4 in this cycle applied. The row cannot drain while the lookup is
+  // in L2 or L3, and a push in the L3 cycle is forwarded from L4 there.
+  logic [1:0]        l2_buf_valid;
+  logic [1:0][127:0] l2_buf_rows;
+
+  // Every entry is matched on its own, so the bank number selects flags and
+  // not rows
+  always_comb begin
+    for (int unsigned way = 0; way < 2; way++) begin
+      logic [BANKS-1:0][BUF_ROWS-1:0] hit_row;
+      logic                           pushed;
+      l2_buf_rows[way] = '0;
+      for (int unsigned bank = 0; bank < BANKS; bank++) begin
+        for (int unsigned row = 0; row < BUF_ROWS; row++) begin
+          hit_row[bank][row] = (l2_bank == 2'(bank)) & bb_valid[bank][row] & (bb_set[bank][row] == l2_set)
+                             & (bb_way[bank][row] == 1'(way));
+          l2_buf_rows[way]   = l2_buf_rows[way] | ({128{hit_row[bank][row]}} & bb_row[bank][row]);
+        end
+      end
+      pushed            = u_row_push & (l4_set == l2_set) & (l4_bank == l2_bank) & (l4_way == 1'(way));
+      l2_buf_valid[way] = pushed | (|hit_row);
+      if (pushed) begin
+        l2_buf_rows[way] = l4_row;
+      end
+    end
+  end
+
   // ==========================================================================
   // L3 registers
   // ==========================================================================
@@ -745,6 +930,8 @@ module check_cache
   logic [CLINE_W-1:0]  l3_cline;
   logic [1:0]          l3_hit;
   logic [1:0][127:0]   l3_rows;
+  logic [1:0]          l3_buf_valid;
+  logic [1:0][127:0]   l3_buf_rows;
   logic [1:0]          l3_vb;
   logic                l3_lru;
   logic [1:0]          l3_reserved;
@@ -768,6 +955,8 @@ module check_cache
     l3_cline         <= l2_cline;
     l3_hit           <= l2_hit;
     l3_rows          <= {data_rdata[1][l2_bank], data_rdata[0][l2_bank]};
+    l3_buf_valid     <= l2_buf_valid;
+    l3_buf_rows      <= l2_buf_rows;
     l3_vb            <= l2_vb;
     l3_lru           <= l2_lru;
     l3_reserved      <= l2_reserved;
@@ -782,34 +971,29 @@ module check_cache
   // L3: row forwarding, newest first
   // ==========================================================================
   logic               l4_hit;
-  logic [7:0]         l4_set;
-  logic [1:0]         l4_bank;
-  logic               l4_way;
-  logic [127:0]       l4_row;
 
+  // Both ways are forwarded and their fields selected before the hit way
+  // picks one, so the late hit only drives the last select.
   logic               hit_way;
+  logic [1:0][127:0]  way_row;
+  logic [1:0][31:0]   way_field;
   logic [127:0]       row_current;
-  logic               from_l4;
-  logic               from_buffer;
-  logic [127:0]       buffer_row;
 
   assign hit_way = l3_hit[1];
-  assign from_l4 = u_row_push & (l4_set == l3_set) & (l4_bank == l3_bank) & (l4_way == hit_way);
 
   always_comb begin
-    logic [BUF_ROWS-1:0] hit_row;
-    buffer_row = '0;
-    for (int unsigned row = 0; row < BUF_ROWS; row++) begin
-      hit_row[row] = bb_valid[l3_bank][row] & (bb_set[l3_bank][row] == l3_set) & (bb_way[l3_bank][row] == hit_way);
-      buffer_row   = buffer_row | ({128{hit_row[row]}} & bb_row[l3_bank][row]);
+    for (int unsigned way = 0; way < 2; way++) begin
+      logic from_l4;
+      from_l4        = u_row_push & (l4_set == l3_set) & (l4_bank == l3_bank) & (l4_way == 1'(way));
+      way_row[way]   = from_l4 ? l4_row : (l3_buf_valid[way] ? l3_buf_rows[way] : l3_rows[way]);
+      way_field[way] = way_row[way][32*l3_slotpos +: 32];
     end
-    from_buffer = |hit_row;
   end
 
-  assign row_current = from_l4 ? l4_row : (from_buffer ? buffer_row : l3_rows[hit_way]);
+  assign row_current = way_row[hit_way];
 
   assign c_hit   = |l3_hit;
-  assign c_field = row_current[32*l3_slotpos +: 32];
+  assign c_field = way_field[hit_way];
 
   logic [127:0] row_next;
 
@@ -1027,9 +1211,27 @@ module check_cache
   logic [SETS-1:0] op_decode;
   logic            install_dirty;
 
-  assign l4_decode     = set_decode(l4_set);
-  assign op_decode     = set_decode(op_set);
   assign install_dirty = |install_written;
+
+  // The state bits take an op one cycle late, so that the op select does not
+  // drive their 768 enables. A lookup in that cycle sees the update through
+  // the patch at L1.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      upd_install <= 1'b0;
+      upd_read    <= 1'b0;
+    end
+    else begin
+      upd_install <= op_install;
+      upd_read    <= op_read;
+    end
+    upd_set   <= op_set;
+    upd_way   <= op_way;
+    upd_dirty <= install_dirty;
+  end
+
+  assign l4_decode = set_decode(l4_set);
+  assign op_decode = set_decode(upd_set);
 
   for (genvar set = 0; set < SETS; set++) begin : g_set
     for (genvar way = 0; way < 2; way++) begin : g_way_bit
@@ -1037,7 +1239,7 @@ module check_cache
       logic push_here;
       logic clean_here;
 
-      assign op_here    = op_decode[set] & (op_way == 1'(way));
+      assign op_here    = op_decode[set] & (upd_way == 1'(way));
       assign push_here  = u_row_push & l4_decode[set] & (l4_way == 1'(way));
       assign clean_here = evict_clean & evict_decode[set] & (evict_way_q == 1'(way));
 
@@ -1046,11 +1248,11 @@ module check_cache
           valid_q[way][set] <= 1'b0;
           dirty_q[way][set] <= 1'b0;
         end
-        else if (op_here && op_install) begin
+        else if (op_here && upd_install) begin
           valid_q[way][set] <= 1'b1;
-          dirty_q[way][set] <= install_dirty;
+          dirty_q[way][set] <= upd_dirty;
         end
-        else if (op_here && op_read) begin
+        else if (op_here && upd_read) begin
           valid_q[way][set] <= 1'b0;
           dirty_q[way][set] <= 1'b0;
         end
@@ -1069,11 +1271,11 @@ module check_cache
       if (rst) begin
         lru_q[set] <= 1'b0;
       end
-      else if (op_install && op_decode[set]) begin
-        lru_q[set] <= ~op_way;
-      end
       else if (l4_hit && l4_decode[set]) begin
         lru_q[set] <= ~l4_way;
+      end
+      else if (upd_install && op_decode[set]) begin
+        lru_q[set] <= ~upd_way;
       end
     end
   end
@@ -1141,8 +1343,20 @@ module check_cache
   assign wb_hold_valid     = wb_loaded;
   assign wb_hold_cline     = wb_cline;
   assign wb_idle           = ~wb_busy;
-  assign hold_set_valid[0] = evict_live;
-  assign hold_set[0]       = evict_set_q;
+  // The set hold is taken from a register a cycle late, and a victim is
+  // taken only once its hold is in force
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      hold_live_q <= 1'b0;
+    end
+    else begin
+      hold_live_q <= evict_live;
+    end
+    hold_set_q <= evict_set_q;
+  end
+
+  assign hold_set_valid[0] = hold_live_q;
+  assign hold_set[0]       = hold_set_q;
   assign hold_set_valid[1] = wb_busy & ~wb_loaded;
   assign hold_set[1]       = wb_set;
 
@@ -1270,7 +1484,18 @@ module check_cache
   assign slot_open  = s_valid & s_open;
   assign slot_event = slot_close | slot_free;
 
-  assign slot_free_count = 6'($countones(free_now));
+  logic [5:0] slot_free_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_free_q <= 6'(FILL_SLOTS);
+    end
+    else begin
+      slot_free_q <= 6'($countones(free_now));
+    end
+  end
+
+  assign slot_free_count = slot_free_q;
   assign slots_empty     = ~|s_valid;
 
   // ==========================================================================
@@ -1382,6 +1607,7 @@ module check_cache
   assert property (@(posedge clk) disable iff (rst) !(fill_valid && !s_valid[fill_slot]));
   assert property (@(posedge clk) disable iff (rst) !(u_alloc && s_valid[u_alloc_slot]));
   assert property (@(posedge clk) disable iff (rst) !(look_valid && l1_busy));
+  assert property (@(posedge clk) disable iff (rst) !((op_install || op_read) && !l1_reserve_q));
   assert property (@(posedge clk) disable iff (rst) !(l3_look && (&l3_hit)));
 
 endmodule

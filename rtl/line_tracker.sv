@@ -153,7 +153,21 @@ module line_tracker
     end
   end
 
-  assign entry_free_valid = |free_vector;
+  // Whether an entry is free comes from a register: the entries left after
+  // this cycle's allocation and the ones freed in this cycle
+  logic free_any_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      free_any_q <= 1'b1;
+    end
+    else begin
+      free_any_q <= |(free_vector & ~({E{alloc_valid}} & first_entry(free_vector)))
+                  | (t_update & (t_action == T_FREE)) | (|done_valid);
+    end
+  end
+
+  assign entry_free_valid = free_any_q;
   assign entry_free       = entry_index(first_entry(free_vector));
 
   always_comb begin
@@ -230,7 +244,13 @@ module line_tracker
     end
   end
 
-  assign t_oldrow_busy = row_busy[l3_entry[IDX_W-1:0]];
+  // A head decided at L4 in this cycle is not in the states yet
+  logic head_at_l4;
+
+  assign head_at_l4 = (E > 32) & t_update & (t_action == T_HEAD) & (t_entry != l3_entry)
+                    & ((t_entry % ENTRY_W'(OLD_ROWS)) == (l3_entry % ENTRY_W'(OLD_ROWS)));
+
+  assign t_oldrow_busy = row_busy[l3_entry[IDX_W-1:0]] | head_at_l4;
 
   // ==========================================================================
   // Merge sequencer
@@ -631,6 +651,7 @@ module line_tracker
   // Assertions
   // ==========================================================================
   assert property (@(posedge clk) disable iff (rst) !(alloc_valid && !entry_free_valid));
+  assert property (@(posedge clk) disable iff (rst) entry_free_valid == (|free_vector));
   assert property (@(posedge clk) disable iff (rst)
                    !(old_valid && state[old_entry[IDX_W-1:0]] != S_RMW));
   assert property (@(posedge clk) disable iff (rst)

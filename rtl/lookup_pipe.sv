@@ -37,6 +37,7 @@ module lookup_pipe
   input  logic                 wb_hold_valid,
   input  logic [CLINE_W-1:0]   wb_hold_cline,
   input  logic                 stage_hold_valid,
+  input  logic                 evict_backlog,
   input  logic [CLINE_W-1:0]   stage_hold_cline,
   input  logic [1:0]           hold_set_valid,
   input  logic [1:0][7:0]      hold_set,
@@ -241,18 +242,18 @@ module lookup_pipe
   // ==========================================================================
   // The stages after L1 never stall, so every resource that L2 to L4 may
   // still claim is reserved here. Each operation may queue two commands.
-  logic [2:0] inflight;
-  logic [2:0] inflight_reads;
-  logic [2:0] inflight_writes;
+  logic [1:0] inflight;
+  logic [1:0] inflight_reads;
+  logic [1:0] inflight_writes;
   logic       packet_hold;
 
-  assign inflight        = 3'(l2.valid) + 3'(l3.valid) + 3'(decision_q.valid);
-  assign inflight_reads  = 3'(l2.valid & (l2.src == SRC_READ))
-                         + 3'(l3.valid & (l3.src == SRC_READ))
-                         + 3'(decision_q.valid && !decision_q.is_write);
-  assign inflight_writes = 3'(l2.valid & (l2.src != SRC_READ))
-                         + 3'(l3.valid & (l3.src != SRC_READ))
-                         + 3'(decision_q.valid & decision_q.is_write);
+  assign inflight        = 2'(l2.valid) + 2'(l3.valid) + 2'(decision_q.valid);
+  assign inflight_reads  = 2'(l2.valid & (l2.src == SRC_READ))
+                         + 2'(l3.valid & (l3.src == SRC_READ))
+                         + 2'(decision_q.valid && !decision_q.is_write);
+  assign inflight_writes = 2'(l2.valid & (l2.src != SRC_READ))
+                         + 2'(l3.valid & (l3.src != SRC_READ))
+                         + 2'(decision_q.valid & decision_q.is_write);
   assign packet_hold     = (l2.valid & (l2.src == SRC_WRITE) & (l2.kind == REQ_CONFIG))
                          | (l3.valid & (l3.src == SRC_WRITE) & (l3.kind == REQ_CONFIG))
                          | (decision_q.valid & decision_q.pkt)
@@ -261,13 +262,32 @@ module lookup_pipe
   logic [8:0] read_room;
   logic       common_ok;
 
+  // Each room is compared with every count that L2 to L4 can hold, and the
+  // count then picks a result, to keep the adders off the grant.
+  logic [3:0] cmd_room_ok;
+  logic [3:0] data_room_ok;
+  logic [3:0] read_room_ok;
+  logic [3:0] slot_room_ok;
+  logic [3:0] order_room_ok;
+
   assign read_room = {1'b0, rrq_free} - {1'b0, reads_held};
+
+  always_comb begin
+    for (int unsigned count = 0; count < 4; count++) begin
+      cmd_room_ok[count]   = {2'b0, cmd_free} >= 7'(2 * count + 2);
+      data_room_ok[count]  = {1'b0, data_free} >= 4'(count + 1);
+      read_room_ok[count]  = read_room >= 9'(2 * count + 4);
+      slot_room_ok[count]  = slot_free_count > 6'(count);
+      order_room_ok[count] = rq_free > 8'(count + 1);
+    end
+  end
+
   assign common_ok = ~cache_l1_busy
                    & ~packet_hold
-                   & ({2'b0, cmd_free} >= 7'({inflight, 1'b0}) + 7'd2)
-                   & ({1'b0, data_free} >= 4'(inflight_writes) + 4'd1)
-                   & (read_room >= 9'({inflight, 1'b0}) + 9'd4)
-                   & (slot_free_count > 6'(l2.valid) + 6'(l3.valid));
+                   & cmd_room_ok[inflight]
+                   & data_room_ok[inflight_writes]
+                   & read_room_ok[inflight]
+                   & slot_room_ok[inflight];
 
   function automatic logic line_ok(input logic [CLINE_W-1:0] cline,
                                    input logic [1:0]         bank,
@@ -291,14 +311,17 @@ module lookup_pipe
 
   assign write_entry = (wreq.kind == REQ_DATA) & (|wreq.strb);
 
-  assign trk_ok   = trk_valid & common_ok
-                  & line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_full, wb_hold_valid, wb_hold_cline, hold_set_valid, hold_set);
-  assign write_ok = wreq_valid & ~maint_hold & common_ok
+  logic trk_line_ok;
+
+  assign trk_line_ok = line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
+                               hold_set_valid, hold_set);
+  assign trk_ok      = trk_valid & common_ok & trk_line_ok;
+  assign write_ok = wreq_valid & ~maint_hold & ~evict_backlog & common_ok
                   & line_ok(wreq.line[LINE_W-1:4], wreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline, hold_set_valid, hold_set)
                   & (~write_entry | (entry_free_valid & ~merge_port_busy));
-  assign read_ok  = rreq_valid & ~maint_hold & common_ok
+  assign read_ok  = rreq_valid & ~maint_hold & ~evict_backlog & common_ok
                   & line_ok(rreq.line[LINE_W-1:4], rreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline, hold_set_valid, hold_set)
-                  & (rq_free > 8'(inflight_reads) + 8'd1);
+                  & order_room_ok[inflight_reads];
 
   logic grant_trk;
   logic grant_write;
@@ -348,10 +371,23 @@ module lookup_pipe
     end
   end
 
+  // The data select leaves out the common resource checks, which decide only
+  // whether the L2 data register loads at all
+  logic trk_data_sel;
+
+  assign trk_data_sel = trk_valid & trk_line_ok;
+
   always_comb begin
-    l1       = '0;
-    l1_data  = write_masked;
-    l1_strb  = wreq.strb;
+    l1_data = (wreq.kind == REQ_CONFIG) ? wreq.data : write_masked;
+    l1_strb = wreq.strb;
+    if (trk_data_sel) begin
+      l1_data = trk_data;
+      l1_strb = trk_group ? {STRB_W{1'b1}} : trk_strb;
+    end
+  end
+
+  always_comb begin
+    l1 = '0;
     if (grant_trk) begin
       l1.valid  = 1'b1;
       l1.src    = SRC_TRK;
@@ -360,8 +396,6 @@ module lookup_pipe
       l1.entry  = trk_entry;
       l1.group  = trk_group;
       l1.poison = trk_group & (trk_old_ue | (trk_old_poison & ~&trk_strb));
-      l1_data   = trk_data;
-      l1_strb   = trk_group ? {STRB_W{1'b1}} : trk_strb;
     end
     else if (grant_write) begin
       l1.valid = 1'b1;
@@ -372,7 +406,6 @@ module lookup_pipe
       l1.line  = wreq.line;
       l1.bidx  = wreq.bidx;
       l1.entry = entry_free;
-      l1_data  = (wreq.kind == REQ_CONFIG) ? wreq.data : write_masked;
     end
     else if (grant_read) begin
       l1.valid = 1'b1;

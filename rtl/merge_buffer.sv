@@ -44,7 +44,8 @@ module merge_buffer
   // accumulator is free (old_fast) the old data is also loaded into it, and the
   // merge starts at the head row. The row copy is kept for a merge that has to
   // be repeated. The L1 pre-write and the accumulator reads take turns when
-  // both want the port.
+  // both want the port. A read that lost its turn is retried in the next cycle,
+  // so the turn flop alone tells L1 that the port is taken.
   logic [5:0] old_row;
   logic       old_store;
 
@@ -53,7 +54,7 @@ module merge_buffer
 
   assign old_store  = old_valid;
   assign read_grant = read_valid & ~old_store & ~pre_valid;
-  assign port_busy  = old_valid | (read_valid & read_turn);
+  assign port_busy  = old_valid | read_turn;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -150,9 +151,15 @@ module merge_buffer
 
   assign row_strb = merge_old ? '0 : strb_rdata;
 
+  // The data select takes old data whenever no merge step loads, so the late
+  // old_fast decision only reaches the clock gate enable.
+  logic take_old;
+
+  assign take_old = old_valid & ~merge_valid;
+
   always_comb begin
     for (int unsigned index = 0; index < STRB_W; index++) begin
-      if (old_fast) begin
+      if (take_old) begin
         merged_data[8*index +: 8] = old_data[8*index +: 8];
       end
       else if (merge_first) begin
@@ -165,7 +172,7 @@ module merge_buffer
         merged_data[8*index +: 8] = acc_data[8*index +: 8];
       end
     end
-    if (old_fast) begin
+    if (take_old) begin
       merged_strb = '0;
     end
     else if (merge_first) begin
@@ -206,6 +213,7 @@ module merge_buffer
   // Assertions
   // ==========================================================================
   assert property (@(posedge clk) disable iff (rst) !(pre_valid && port_busy));
+  assert property (@(posedge clk) disable iff (rst) !(read_turn && !read_valid));
   assert property (@(posedge clk) disable iff (rst) !(merge_valid && acc_valid && !acc_taken));
   assert property (@(posedge clk) disable iff (rst) !(old_fast && (merge_valid || (acc_valid && !acc_taken))));
 

@@ -277,6 +277,7 @@ module orlop_iecc
   logic                  wb_hold_valid;
   logic [CLINE_W-1:0]    wb_hold_cline;
   logic                  stage_hold_valid;
+  logic                  evict_backlog;
   logic [CLINE_W-1:0]    stage_hold_cline;
   logic [1:0]            hold_set_valid;
   logic [1:0][7:0]       hold_set;
@@ -383,6 +384,7 @@ module orlop_iecc
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
     .stage_hold_valid     (stage_hold_valid),
+    .evict_backlog        (evict_backlog),
     .stage_hold_cline     (stage_hold_cline),
     .hold_set_valid       (hold_set_valid),
     .hold_set             (hold_set),
@@ -511,6 +513,7 @@ module orlop_iecc
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
     .stage_hold_valid     (stage_hold_valid),
+    .evict_backlog        (evict_backlog),
     .stage_hold_cline     (stage_hold_cline),
     .hold_set_valid       (hold_set_valid),
     .hold_set             (hold_set),
