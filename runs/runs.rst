@@ -67,6 +67,16 @@ that the stage does not give is marked none.
      - none
      - 147,363
      - 39,786
+   * - z1
+     - eda4247, TRACKER_ENTRIES at 24, 32 and 40
+     - synthesis
+     - none
+     - none
+     - none
+     - none
+     - none
+     - 129,529 / 134,073 / 139,693
+     - 35,446 / 36,006 / 36,624
 
 Records
 =======
@@ -80,6 +90,8 @@ The record of each run that decided something is kept beside this table.
    * - Run
      - Record
    * - s1, p1
-     - *First Synthesis and Placement* (p1_first_placement.rst)
+     - *First Synthesis and Placement*
    * - p2, p3
-     - *Second Placement* (p2_second_placement.rst)
+     - *Second Placement*
+   * - z1
+     - *Tracker Size*
