@@ -67,6 +67,16 @@ that the stage does not give is marked none.
      - none
      - 147,363
      - 39,786
+   * - p4
+     - eda4247
+     - placement
+     - -783
+     - -1,491
+     - -5.6
+     - none
+     - none
+     - 140,923
+     - 39,506
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
