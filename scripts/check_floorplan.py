@@ -38,6 +38,8 @@ def report(name, passed, detail):
 
 
 def load(path):
+    if not os.path.isfile(path):
+        raise FileNotFoundError(path)
     database = odb.dbDatabase.create()
     odb.read_db(database, path)
     return database.getChip().getBlock()
