@@ -43,8 +43,12 @@ def report(name, passed, detail):
 def net_name(text):
     text = text.strip()
     if text.startswith("\\"):
-        return text[1:].split()[0]
+        return text.split()[0]
     return re.sub(r"\s+", "", text)
+
+
+def verilog_name(net):
+    return net + " " if net.startswith("\\") else net
 
 
 class Netlist:
@@ -54,12 +58,18 @@ class Netlist:
         if not body:
             raise RuntimeError("no module %s in %s" % (TOP, path))
 
-        self.cells = {}
-        self.alias = {}
+        self.cells, self.alias, self.skipped = {}, {}, {}
+        self.header, self.declarations, self.port_bits, self.buses = "", [], {}, {}
         for statement in body.group(1).split(";"):
             statement = statement.strip()
             word = statement.split(None, 1)[0] if statement else ""
-            if word in ("", "input", "output", "inout", "wire") or statement.startswith("("):
+            if statement.startswith("("):
+                self.header = statement
+                continue
+            if word in ("input", "output", "inout", "wire"):
+                self.declare(word, statement)
+                continue
+            if not word:
                 continue
             if word == "assign":
                 match = re.fullmatch(r"assign\s+(.+?)\s*=\s*(.+)", statement, re.S)
@@ -70,11 +80,16 @@ class Netlist:
             match = re.fullmatch(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)", statement, re.S)
             if not match:
                 raise RuntimeError("unread statement: %s" % statement[:80])
-            pins = {}
+            pins, skipped = {}, []
             for pin, expression in re.findall(r"\.(\w+)\s*\(([^()]*)\)", match.group(3)):
-                if expression.strip() and "{" not in expression:
+                if "{" in expression:
+                    skipped.append(pin)
+                elif expression.strip():
                     pins[pin] = net_name(expression)
-            self.cells[net_name(match.group(2))] = (match.group(1), pins)
+            name = net_name(match.group(2))
+            self.cells[name] = (match.group(1), pins)
+            if skipped:
+                self.skipped[name] = skipped
 
         self.loads, self.drivers = {}, {}
         for name, (master, pins) in self.cells.items():
@@ -84,6 +99,23 @@ class Netlist:
                     self.drivers[net] = (name, pin)
                 else:
                     self.loads.setdefault(net, []).append((name, pin))
+
+    def declare(self, word, statement):
+        if word != "wire":
+            self.declarations.append(statement)
+        match = re.fullmatch(r"\w+\s*(\[(\d+):(\d+)\])?\s*(.*)", statement, re.S)
+        names = [net_name(name) for name in match.group(4).split(",")]
+        for name in names:
+            if match.group(1):
+                low, high = sorted((int(match.group(2)), int(match.group(3))))
+                bits = ["%s[%d]" % (name, index) for index in range(low, high + 1)]
+                if word == "wire":
+                    self.buses[name] = statement
+            else:
+                bits = [name]
+            if word != "wire":
+                for bit in bits:
+                    self.port_bits[bit] = word
 
     def find(self, net):
         while net in self.alias:
@@ -141,6 +173,76 @@ def trace_chains(netlist):
             net = netlist.cells[name][1].get("QN", "")
         chains.append((length, parity, problem))
     return flops, seen, chains
+
+
+# ============================================================================
+# Shift cone
+# ============================================================================
+# In shift every flop takes SI, so the logic behind D pins and clock gate
+# enables cannot reach test_so. It is cut off and those pins are tied low, so
+# a flop whose SE stays low, or a clock gate that test_se does not open, still
+# breaks the pattern.
+def shift_cone(netlist):
+    kept, pending = set(), []
+    for name, (master, pins) in netlist.cells.items():
+        if master.startswith("SDF") or master.startswith("ICG"):
+            kept.add(name)
+            pending += [pins[pin] for pin in ("SI", "SE", "CLK") if pin in pins]
+    pending += ["test_so[%d]" % chain for chain in range(CHAINS)]
+
+    seen = set()
+    while pending:
+        net = netlist.find(pending.pop())
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.drivers.get(net)
+        if not driver or driver[0] in kept:
+            continue
+        kept.add(driver[0])
+        if driver[0] in netlist.skipped:
+            raise RuntimeError("the shift cone reaches %s, whose bus pins are not read" % driver[0])
+        pending += [other for pin, other in netlist.cells[driver[0]][1].items() if pin not in OUTPUT_PINS]
+    return kept
+
+
+def write_cone(netlist, kept, path):
+    lines, nets = [], set()
+    for name in sorted(kept):
+        master, pins = netlist.cells[name]
+        connections = []
+        for pin, net in sorted(pins.items()):
+            if (master.startswith("SDF") and pin == "D") or (master.startswith("ICG") and pin == "ENA"):
+                net = "1'b0"
+            net = netlist.find(net)
+            nets.add(net)
+            connections.append(".%s(%s)" % (pin, verilog_name(net)))
+        lines.append(" %s %s (%s);" % (master, verilog_name(name), ", ".join(connections)))
+
+    for bit, direction in sorted(netlist.port_bits.items()):
+        net = netlist.find(bit)
+        if net != bit:
+            nets.add(net)
+            lines.append(" assign %s = %s;" % ((verilog_name(bit), verilog_name(net)) if direction == "output"
+                                               else (verilog_name(net), verilog_name(bit))))
+
+    wires, buses = [], set()
+    for net in sorted(nets):
+        base = re.sub(r"\[\d+\]$", "", net) if not net.startswith("\\") else net
+        if net in netlist.port_bits or base in netlist.port_bits or re.match(r"\d+'", net):
+            continue
+        if base != net:
+            if base not in buses:
+                buses.add(base)
+                wires.append(" %s;" % netlist.buses[base])
+        else:
+            wires.append(" wire %s;" % verilog_name(net))
+
+    with open(path, "w") as out:
+        out.write("module %s %s;\n" % (TOP, netlist.header))
+        for statement in netlist.declarations:
+            out.write(" %s;\n" % statement)
+        out.write("\n".join(wires + lines) + "\nendmodule\n")
 
 
 # ============================================================================
@@ -283,6 +385,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("design", help="placed or final database (.odb) or its netlist (.v)")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/scan_shift"))
+    parser.add_argument("--full", action="store_true", help="simulate every cell, not only the shift cone")
     args = parser.parse_args()
     out = os.path.abspath(args.out)
     os.makedirs(out, exist_ok=True)
@@ -311,20 +414,37 @@ def main():
 
         longest = max(max(lengths), -(-len(flops) // CHAINS))
         cycles = 2 * longest + 2 * MATCH_BITS
-        masters = {master for master, _ in netlist.cells.values()}
+        if args.full:
+            kept = set(netlist.cells)
+        else:
+            kept = shift_cone(netlist)
+            netlist_path = os.path.join(out, "shift_cone.v")
+            write_cone(netlist, kept, netlist_path)
+            print("INFO %-18s %d of %d cells drive SI, SE, CLK or test_so" %
+                  ("shift cone", len(kept), len(netlist.cells)), flush=True)
+        masters = {netlist.cells[name][0] for name in kept}
         result = simulate(netlist_path, masters, cycles, out)
+
+        # Every chain must hold its sixteenth of the flops, and shift exactly
+        # as the netlist trace says.
         if result:
-            wrong = []
+            expected = (len(flops) // CHAINS, -(-len(flops) // CHAINS))
+            wrong, measured = [], []
             for chain, (length, parity, _) in enumerate(chains):
                 found = measure(result[0][chain], result[1][chain], cycles)
                 if found is None:
                     wrong.append("%d does not shift" % chain)
-                elif found != (length, parity):
+                    continue
+                measured.append(found[0])
+                if found != (length, parity):
                     wrong.append("%d shifts through %d flops%s, netlist has %d%s" %
                                  (chain, found[0], " inverted" if found[1] else "",
                                   length, " inverted" if parity else ""))
+                elif not expected[0] <= found[0] <= expected[1]:
+                    wrong.append("%d shifts through %d flops, not %d or %d" % ((chain, found[0]) + expected))
             report("shift", not wrong, "%s" % (wrong[:4] or "all %d chains shift the pattern through "
-                                                "%d to %d flops" % (CHAINS, min(lengths), max(lengths))))
+                                                "%d to %d flops" % (CHAINS, min(measured, default=0),
+                                                                    max(measured, default=0))))
     except Exception as error:
         report("run", False, "%s: %s" % (type(error).__name__, error))
 
