@@ -81,8 +81,8 @@ def check_cells(path, ceiling):
     if core_area <= 0:
         report("utilization", False, "no core area in %s" % path)
         return
-    report("utilization", True, "%.1f%% of the core in logic cells and macros, against the %.0f%% start" %
-           (100 * area / core_area, 100 * START_UTIL))
+    print("INFO %-22s %.1f%% of the core in logic cells and macros, against the %.0f%% start" %
+          ("utilization", 100 * area / core_area, 100 * START_UTIL))
 
 
 # ============================================================================

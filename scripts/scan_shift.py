@@ -15,6 +15,7 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), ".."))
 CELL_MODELS = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7/verilog/stdcell")
 MACRO_MODELS = os.path.join(ROOT, "tb/models")
 BENCH = os.path.join(ROOT, "tb/scan/scan_shift_tb.sv")
+RESULTS = "build/flow/results/asap7/orlop_iecc/base"
 
 TOP = "orlop_iecc"
 CHAINS = 16
@@ -383,7 +384,8 @@ def measure(scan_in, scan_out, cycles):
 # ============================================================================
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("design", help="placed or final database (.odb) or its netlist (.v)")
+    parser.add_argument("design", nargs="?", default=os.path.join(ROOT, RESULTS, "3_place.odb"),
+                        help="placed or final database (.odb) or its netlist (.v)")
     parser.add_argument("--out", default=os.path.join(ROOT, "build/scan_shift"))
     parser.add_argument("--full", action="store_true", help="simulate every cell, not only the shift cone")
     args = parser.parse_args()
@@ -393,6 +395,8 @@ def main():
 
     try:
         netlist_path = os.path.abspath(args.design)
+        if not os.path.isfile(netlist_path):
+            raise FileNotFoundError(netlist_path)
         if netlist_path.endswith(".odb"):
             script = os.path.join(out, "write_netlist.tcl")
             with open(script, "w") as stream:
