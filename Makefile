@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/orlop_iecc.toml
 PYTHON         ?= python3
 
-.PHONY: all ci test bench mutants refmodel model signoff early floorplan-check
+.PHONY: all ci test bench mutants refmodel model signoff early floorplan-check scan-shift cells-check own-checks
 
 all: test
 
@@ -36,10 +36,33 @@ early: place
 floorplan-check: place
 	$(PYTHON) scripts/check_floorplan.py --odb $(PLACED_ODB) --config flow/config.mk
 
+scan-shift: place
+	$(PYTHON) scripts/scan_shift.py $(PLACED_ODB) --out build/scan_shift
+
+cells-check: place
+	$(PYTHON) scripts/check_cells.py --odb $(PLACED_ODB)
+
+# ============================================================================
+# Own checks on the final database
+# ============================================================================
+# Each runs even when one before it fails, and the target fails if any did.
+FINAL_ODB := $(FLOW_RESULTS)/6_final.odb
+
+own-checks: final
+	@status=0; \
+	$(PYTHON) scripts/check_floorplan.py --odb $(FINAL_ODB) --config flow/config.mk || status=1; \
+	$(PYTHON) scripts/check_cells.py --odb $(FINAL_ODB) || status=1; \
+	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --out build/scan_shift_final || status=1; \
+	scripts/fourstate.sh || status=1; \
+	exit $$status
+
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test ci: refmodel mutants early floorplan-check
+test ci: refmodel mutants early floorplan-check cells-check scan-shift
 
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

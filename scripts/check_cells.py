@@ -1,12 +1,11 @@
 # ----------------------------------------------------------------------------
-# check_cells.py : threshold shares, cell count and tracker size
+# check_cells.py : threshold share and tracker size
 # ----------------------------------------------------------------------------
 
 import argparse
 import os
 import re
 import sys
-import tomllib
 
 # The database module lives in OpenROAD's interpreter, so hand over to it.
 try:
@@ -35,7 +34,7 @@ def report(name, passed, detail):
 # ============================================================================
 # Cells
 # ============================================================================
-def check_cells(path, ceiling):
+def check_cells(path):
     if not os.path.isfile(path):
         raise FileNotFoundError(path)
     database = odb.dbDatabase.create()
@@ -70,9 +69,9 @@ def check_cells(path, ceiling):
            (100 * share, logic, 100 * shares["LVT"] / max(logic, 1), 100 * shares["RVT"] / max(logic, 1),
             ", no threshold for %s" % sorted(set(unknown))[:3] if unknown else ""))
 
-    report("cell_count", 0 < logic <= ceiling,
-           "%d logic cells against the ceiling of %d, %d macros and %d tap, fill and decap cells aside" %
-           (logic, ceiling, macros, physical))
+    # The cell count is judged by signoff's size check, so it is only printed
+    print("INFO %-22s %d logic cells, %d macros and %d tap, fill and decap cells aside" %
+          ("cells", logic, macros, physical))
 
     # Only the start utilization is a target, and check_floorplan.py judges it.
     # Buffers and hold cells added since then show here.
@@ -102,13 +101,10 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--odb", default=RESULTS + "/3_place.odb")
     parser.add_argument("--rtl", default="rtl/orlop_iecc.sv")
-    parser.add_argument("--limits", default="signoff/orlop_iecc.limits.toml")
     args = parser.parse_args()
     try:
-        with open(args.limits, "rb") as stream:
-            ceiling = tomllib.load(stream)["cells"]
         check_tracker(args.rtl)
-        check_cells(args.odb, ceiling)
+        check_cells(args.odb)
     except Exception as error:
         report("run", False, "%s: %s" % (type(error).__name__, error))
     print("check_cells: %s" % ("FAIL " + ", ".join(failures) if failures else "PASS"))
