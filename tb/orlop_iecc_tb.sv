@@ -1778,6 +1778,22 @@ module orlop_iecc_tb;
       for (int index = 0; index < 150; index++) void'(read_line(8'(index % 8), line_list[index]));
       wait_idle("partial-write flood read-back");
       step_end("partial-write flood: 150 writes, every B and merged line");
+
+      // Commands held while partial writes to one line merge and fill the
+      // tracker, with a full write of the next line third in AW order
+      step_begin();
+      void'(read_line(8'h10, 34'h0F00));
+      wait_idle("merge flood warm-up");
+      cmd_hold_until = cycle + 120;
+      for (int index = 0; index < TRACKER_ENTRIES + 4; index++) begin
+        if (index == 2) void'(write_line(8'h11, 34'h0F01, '1, random_line()));
+        else void'(write_line(8'h12, 34'h0F00, random_partial_strobes(), random_line()));
+      end
+      wait_idle("merge flood");
+      void'(read_newest(8'h13, 34'h0F00));
+      void'(read_newest(8'h13, 34'h0F01));
+      wait_idle("merge flood read-back");
+      step_end("merge flood under held commands: every B and the merged line");
     endtask
 
     // ==========================================================================
@@ -3273,6 +3289,9 @@ module orlop_iecc_tb;
       check_writes.delete();
       flush_cache("set sweep flush");
       report($sformatf("set sweep: flush wrote back %0d check lines, expected 512", check_writes.size()), check_writes.size() == 512);
+
+      // The read-back installs clean check lines, which are never written back
+      check_writes.delete();
       for (int tag = 0; tag < 3; tag++) begin
         for (int set = 0; set < 256; set++) begin
           while (ar_queue.size() > 4) tick(1);
@@ -3280,6 +3299,9 @@ module orlop_iecc_tb;
         end
       end
       wait_idle("set sweep read-back");
+      flush_cache("set sweep flush of clean lines");
+      report($sformatf("set sweep read-back and flush: %0d clean check lines written back, expected 0", check_writes.size()),
+             check_writes.size() == 0);
     endtask
 
     task automatic test_config();
@@ -3640,6 +3662,11 @@ module orlop_iecc_tb;
           flush_cache("flush before the bank load");
           bank_load(bank, 4, 0);
           step_end($sformatf("bank %0d under read load: fills and write-backs", bank));
+        end else begin
+          step_begin();
+          flush_cache("flush before the bank load");
+          bank_load(bank, 4, 2);
+          step_end($sformatf("bank %0d under mixed load: fills and write-backs while row updates drain", bank));
         end
       end
 
