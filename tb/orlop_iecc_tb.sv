@@ -1851,6 +1851,43 @@ module orlop_iecc_tb;
       end
     endtask
 
+    // A burst of row updates to one bank after an idle gap fills its write
+    // buffer with more rows still on their way from L4, so the buffer must
+    // drain ahead of the install of a fill. The burst starts at offsets
+    // before the return of a fill READ for a line of the next bank.
+    task automatic install_under_burst(input int bank);
+      logic [33:0] first;
+      logic [33:0] miss_line;
+      longint      seen;
+      int          count_before;
+      first = 34'hA_C000 + 34'(bank) * 34'h4000;
+      for (int tag = 0; tag < 2; tag++) begin
+        for (int set = 0; set < 8; set++) begin
+          for (int row = 0; row < 4; row++) begin
+            preload_line(first + 34'(tag) * 34'h1000 + 34'(16 * set + 4 * row + bank), random_line(), 1'b0);
+          end
+          void'(read_line(8'h78, first + 34'(tag) * 34'h1000 + 34'(16 * set + bank)));
+        end
+      end
+      wait_idle("install under burst warm-up");
+      for (int offset = -16; offset <= -2; offset++) begin
+        miss_line = first + 34'(16 * (32 + offset)) + 34'((bank + 1) % 4);
+        preload_line(miss_line, random_line(), 1'b0);
+        count_before = reads_of(check_line_of(miss_line));
+        void'(read_line(8'h79, miss_line));
+        wait_command_read(check_line_of(miss_line), count_before, seen);
+        wait_cycle(seen + round_trip + offset);
+        line_list.delete();
+        for (int index = 0; index < 12; index++) begin
+          line_list.push_back(first + 34'(index % 2) * 34'h1000 + 34'(16 * ((index / 2 + offset + 16) % 8) + 4 * below(4) + bank));
+          void'(write_line(8'h7A, line_list[index], '1, random_line()));
+        end
+        wait_idle("install under burst");
+        foreach (line_list[index]) void'(read_newest(8'h7B, line_list[index]));
+        wait_idle("install under burst read-back");
+      end
+    endtask
+
     // Full writes to three check lines of one set, so that nearly every write
     // misses and evicts a dirty check line
     task automatic set_thrash();
@@ -3665,8 +3702,8 @@ module orlop_iecc_tb;
         end else begin
           step_begin();
           flush_cache("flush before the bank load");
-          bank_load(bank, 4, 2);
-          step_end($sformatf("bank %0d under mixed load: fills and write-backs while row updates drain", bank));
+          install_under_burst(bank);
+          step_end($sformatf("bank %0d: fills install only after a full write buffer drains", bank));
         end
       end
 
