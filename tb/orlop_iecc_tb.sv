@@ -967,23 +967,18 @@ module orlop_iecc_tb;
     bit     ready_rule_on    = 1'b0;
     longint ready_base_data  = 0;
     longint ready_base_beats = 0;
-    int     fill_blocked     = 0;
     int     ready_low_seen   = 0;
 
     function automatic void ready_rule_step();
       longint held;
-      if (sch_rd_ready) begin
-        fill_blocked = 0;
-        return;
-      end
+      if (sch_rd_ready) return;
       ready_low_seen++;
       if (rready_run > 70) fail("sch_rd_ready low although RREADY has been high for 70 cycles");
-      if (sch_rd_valid && is_check_line(sch_rd_addr)) begin
-        fill_blocked++;
-        if (fill_blocked == 2) fail("sch_rd_ready held low while a fill return waits");
-      end else begin
-        fill_blocked = 0;
-      end
+
+      // A fill return is never held, not even for one cycle after the line
+      // ahead of it was taken.
+      if (sch_rd_valid && is_check_line(sch_rd_addr)) fail("sch_rd_ready low while a fill return waits");
+
       if (ready_rule_on) begin
         // Staging holds 64 lines. Up to five more are on their way to R and
         // the ready register lags one cycle, so 58 held lines is the least
