@@ -1991,6 +1991,7 @@ module orlop_iecc_tb;
       longint      earliest_data;
       logic [33:0] line;
       int          judged_before;
+      int          stall_worst;
 
       // Every third line of 0x2000 to 0x20FF is a zero line whose DRAM copy holds data
       base = 34'h2000;
@@ -2102,6 +2103,43 @@ module orlop_iecc_tb;
       void'(read_line(8'h0B, base + 34'd9));
       wait_idle("read-back after empty writes");
       step_end("writes with no strobes: OKAY, data unchanged");
+
+      // Zero returns while commands are held and dirty victims wait. Unlike
+      // the read-hit bound, the zero-return bound holds with sch_cmd_ready
+      // low. Tags 0 and 1 of sets 0 to 2 are dirty, and misses on tag 2
+      // during the stall evict three of them, so one write-back is loaded and
+      // the others wait for it.
+      step_begin();
+      for (int set = 0; set < 3; set++) begin
+        for (int tag = 0; tag < 3; tag++) preload_line(34'h3_0000 + 34'(tag) * 34'h1000 + 34'(16 * set), random_line(), 1'b0);
+      end
+      for (int index = 0; index < 16; index++) preload_line(34'h3_0080 + 34'(index), random_line(), 1'b1);
+      for (int set = 0; set < 3; set++) begin
+        for (int tag = 0; tag < 2; tag++) void'(write_line(8'h0C, 34'h3_0000 + 34'(tag) * 34'h1000 + 34'(16 * set), '1, random_line()));
+      end
+      void'(read_line(8'h0C, 34'h3_0081));
+      wait_idle("dirty sets before the command stall");
+      cmd_hold_until = cycle + 250;
+      for (int set = 0; set < 3; set++) void'(read_line(8'h0D, 34'h3_2000 + 34'(16 * set)));
+      tick(20);
+      stall_worst = 0;
+      for (int index = 0; index < 12; index++) begin
+        longint accepted;
+        first_uid = read_line(8'(8'h40 + index), 34'h3_0080 + 34'(index));
+        while (ar_queue.size() != 0) tick(1);
+        accepted = cycle;
+        wait_read(first_uid);
+        if (read_done[first_uid] - accepted - 1 > stall_worst) stall_worst = int'(read_done[first_uid] - accepted - 1);
+        tick(4);
+      end
+      report($sformatf("zero reads under a command stall with victims waiting: worst %0d cycles, bound 6", stall_worst),
+             stall_worst <= 6 && cycle < cmd_hold_until);
+      wait_idle("zero reads under a command stall");
+      for (int set = 0; set < 3; set++) begin
+        for (int tag = 0; tag < 3; tag++) void'(read_newest(8'h0E, 34'h3_0000 + 34'(tag) * 34'h1000 + 34'(16 * set)));
+      end
+      wait_idle("read-back after the command stall");
+      step_end("zero returns keep their bound while write-backs wait at sch_cmd");
 
       step_begin();
       flush_cache("zero flush");
