@@ -297,6 +297,7 @@ module orlop_iecc_tb;
     longint       commands_total     = 0;
     longint       data_reads         = 0;
     longint       data_returns       = 0;
+    longint       reads_since_reset  = 0;
     logic [33:0]  check_writes       [$];
     logic [511:0] check_write_data   [$];
     longint       last_check_write   = 0;
@@ -413,6 +414,7 @@ module orlop_iecc_tb;
           returns.push_back(entry);
           reads_issued[address] = reads_of(address) + 1;
           if (!is_check_line(address)) data_reads++;
+          reads_since_reset++;
           // A check line that a data write has changed since its last WRITE
           // must be written back before it is read again.
           if (is_check_line(address) && write_back_owed.exists(address)) begin
@@ -1028,6 +1030,7 @@ module orlop_iecc_tb;
       burst_open       = 1'b0;
       returns.delete();
       return_credit = -1;
+      reads_since_reset = 0;
       write_back_owed.delete();
       hit_waits.delete();
       return_waits.delete();
@@ -3637,6 +3640,53 @@ module orlop_iecc_tb;
       ready_rule_on   = 1'b0;
     endtask
 
+    // Returns of other kinds pass a full staging for a whole turn of the read
+    // return queue while R is held. 65 data reads fill staging, and a read
+    // miss follows with its fill in entry 118 of the 128-entry queue. Then
+    // 127 partial writes send only old-data reads, and a read of a poisoned
+    // line comes last, again behind an old-data read in entry 118. Staging
+    // must take no line beyond its 64, and every beat keeps its own response.
+    task automatic returns_around_the_queue();
+      logic [33:0] first;
+      logic [33:0] poisoned;
+      longint      target;
+      int          padding;
+      first    = 34'hB_CF00;
+      poisoned = first + 34'd63;
+      for (int index = 0; index < 63; index++) preload_line(first + 34'(index), random_line(), 1'b0);
+      preload_poisoned(poisoned, random_line());
+      preload_poisoned(34'hB_E000, random_line());
+      preload_range(34'hC_4000, 128, 0);
+      warm_range(first, 4);
+      warm_range(34'hC_4000, 8);
+
+      padding = (118 - 65 + 128 - int'(reads_since_reset % 128)) % 128;
+      for (int index = 0; index < padding; index++) void'(read_line(8'(below(8)), first + 34'(below(63))));
+      wait_idle("return queue padding");
+
+      ready_rule_on    = 1'b1;
+      ready_base_data  = data_returns;
+      ready_base_beats = data_read_beats;
+      r_hold_until     = cycle + 1200;
+      target           = reads_since_reset + 67;
+      for (int index = 0; index < 65; index++) void'(read_line(8'(below(8)), first + 34'(below(63))));
+      void'(read_line(8'h7E, 34'hB_E000));
+      while (reads_since_reset < target) tick(1);
+      target = reads_since_reset + 127;
+      for (int index = 0; index < 127; index++) void'(write_line(8'h7F, 34'hC_4000 + 34'(index), random_partial_strobes(), random_line()));
+      while (reads_since_reset < target) tick(1);
+      void'(read_line(8'h7E, poisoned));
+      while (reads_since_reset < target + 1) tick(1);
+
+      // The last old-data return waits until the poisoned line is due, so the
+      // two are offered back to back.
+      return_credit = returns.size() - 2 - int'(ret_shown);
+      while (returns.size() > 2 || returns[1].due > cycle + 1) tick(1);
+      return_credit = -1;
+      wait_idle("returns around the return queue");
+      ready_rule_on = 1'b0;
+    endtask
+
     task automatic test_backpressure();
       int     awready_low;
       longint start;
@@ -3716,6 +3766,10 @@ module orlop_iecc_tb;
       fills_behind_staging();
       report($sformatf("fills behind staging: sch_rd_ready low %0d cycles, never on a fill", ready_low_seen), ready_low_seen > 0);
       step_end("fills behind staging: fill returns taken while staging is full");
+
+      step_begin();
+      returns_around_the_queue();
+      step_end("returns around the queue: staging keeps every line and response");
 
       step_begin();
       flush_cache("back-pressure flush");
