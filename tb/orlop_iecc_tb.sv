@@ -297,6 +297,7 @@ module orlop_iecc_tb;
     longint       commands_total     = 0;
     longint       data_reads         = 0;
     longint       data_returns       = 0;
+    longint       reads_since_reset  = 0;
     logic [33:0]  check_writes       [$];
     logic [511:0] check_write_data   [$];
     longint       last_check_write   = 0;
@@ -413,6 +414,7 @@ module orlop_iecc_tb;
           returns.push_back(entry);
           reads_issued[address] = reads_of(address) + 1;
           if (!is_check_line(address)) data_reads++;
+          reads_since_reset++;
           // A check line that a data write has changed since its last WRITE
           // must be written back before it is read again.
           if (is_check_line(address) && write_back_owed.exists(address)) begin
@@ -967,23 +969,18 @@ module orlop_iecc_tb;
     bit     ready_rule_on    = 1'b0;
     longint ready_base_data  = 0;
     longint ready_base_beats = 0;
-    int     fill_blocked     = 0;
     int     ready_low_seen   = 0;
 
     function automatic void ready_rule_step();
       longint held;
-      if (sch_rd_ready) begin
-        fill_blocked = 0;
-        return;
-      end
+      if (sch_rd_ready) return;
       ready_low_seen++;
       if (rready_run > 70) fail("sch_rd_ready low although RREADY has been high for 70 cycles");
-      if (sch_rd_valid && is_check_line(sch_rd_addr)) begin
-        fill_blocked++;
-        if (fill_blocked == 2) fail("sch_rd_ready held low while a fill return waits");
-      end else begin
-        fill_blocked = 0;
-      end
+
+      // A fill return is never held, not even for one cycle after the line
+      // ahead of it was taken.
+      if (sch_rd_valid && is_check_line(sch_rd_addr)) fail("sch_rd_ready low while a fill return waits");
+
       if (ready_rule_on) begin
         // Staging holds 64 lines. Up to five more are on their way to R and
         // the ready register lags one cycle, so 58 held lines is the least
@@ -1033,6 +1030,7 @@ module orlop_iecc_tb;
       burst_open       = 1'b0;
       returns.delete();
       return_credit = -1;
+      reads_since_reset = 0;
       write_back_owed.delete();
       hit_waits.delete();
       return_waits.delete();
@@ -1778,6 +1776,22 @@ module orlop_iecc_tb;
       for (int index = 0; index < 150; index++) void'(read_line(8'(index % 8), line_list[index]));
       wait_idle("partial-write flood read-back");
       step_end("partial-write flood: 150 writes, every B and merged line");
+
+      // Commands held while partial writes to one line merge and fill the
+      // tracker, with a full write of the next line third in AW order
+      step_begin();
+      void'(read_line(8'h10, 34'h0F00));
+      wait_idle("merge flood warm-up");
+      cmd_hold_until = cycle + 120;
+      for (int index = 0; index < TRACKER_ENTRIES + 4; index++) begin
+        if (index == 2) void'(write_line(8'h11, 34'h0F01, '1, random_line()));
+        else void'(write_line(8'h12, 34'h0F00, random_partial_strobes(), random_line()));
+      end
+      wait_idle("merge flood");
+      void'(read_newest(8'h13, 34'h0F00));
+      void'(read_newest(8'h13, 34'h0F01));
+      wait_idle("merge flood read-back");
+      step_end("merge flood under held commands: every B and the merged line");
     endtask
 
     // ==========================================================================
@@ -1832,6 +1846,43 @@ module orlop_iecc_tb;
         end
         wait_idle("bank load read-back");
         if (pass == 0) flush_cache("bank load flush");
+      end
+    endtask
+
+    // A burst of row updates to one bank after an idle gap fills its write
+    // buffer with more rows still on their way from L4, so the buffer must
+    // drain ahead of the install of a fill. The burst starts at offsets
+    // before the return of a fill READ for a line of the next bank.
+    task automatic install_under_burst(input int bank);
+      logic [33:0] first;
+      logic [33:0] miss_line;
+      longint      seen;
+      int          count_before;
+      first = 34'hA_C000 + 34'(bank) * 34'h4000;
+      for (int tag = 0; tag < 2; tag++) begin
+        for (int set = 0; set < 8; set++) begin
+          for (int row = 0; row < 4; row++) begin
+            preload_line(first + 34'(tag) * 34'h1000 + 34'(16 * set + 4 * row + bank), random_line(), 1'b0);
+          end
+          void'(read_line(8'h78, first + 34'(tag) * 34'h1000 + 34'(16 * set + bank)));
+        end
+      end
+      wait_idle("install under burst warm-up");
+      for (int offset = -16; offset <= -2; offset++) begin
+        miss_line = first + 34'(16 * (32 + offset)) + 34'((bank + 1) % 4);
+        preload_line(miss_line, random_line(), 1'b0);
+        count_before = reads_of(check_line_of(miss_line));
+        void'(read_line(8'h79, miss_line));
+        wait_command_read(check_line_of(miss_line), count_before, seen);
+        wait_cycle(seen + round_trip + offset);
+        line_list.delete();
+        for (int index = 0; index < 12; index++) begin
+          line_list.push_back(first + 34'(index % 2) * 34'h1000 + 34'(16 * ((index / 2 + offset + 16) % 8) + 4 * below(4) + bank));
+          void'(write_line(8'h7A, line_list[index], '1, random_line()));
+        end
+        wait_idle("install under burst");
+        foreach (line_list[index]) void'(read_newest(8'h7B, line_list[index]));
+        wait_idle("install under burst read-back");
       end
     endtask
 
@@ -1943,6 +1994,7 @@ module orlop_iecc_tb;
       longint      earliest_data;
       logic [33:0] line;
       int          judged_before;
+      int          stall_worst;
 
       // Every third line of 0x2000 to 0x20FF is a zero line whose DRAM copy holds data
       base = 34'h2000;
@@ -2054,6 +2106,43 @@ module orlop_iecc_tb;
       void'(read_line(8'h0B, base + 34'd9));
       wait_idle("read-back after empty writes");
       step_end("writes with no strobes: OKAY, data unchanged");
+
+      // Zero returns while commands are held and dirty victims wait. Unlike
+      // the read-hit bound, the zero-return bound holds with sch_cmd_ready
+      // low. Tags 0 and 1 of sets 0 to 2 are dirty, and misses on tag 2
+      // during the stall evict three of them, so one write-back is loaded and
+      // the others wait for it.
+      step_begin();
+      for (int set = 0; set < 3; set++) begin
+        for (int tag = 0; tag < 3; tag++) preload_line(34'h3_0000 + 34'(tag) * 34'h1000 + 34'(16 * set), random_line(), 1'b0);
+      end
+      for (int index = 0; index < 16; index++) preload_line(34'h3_0080 + 34'(index), random_line(), 1'b1);
+      for (int set = 0; set < 3; set++) begin
+        for (int tag = 0; tag < 2; tag++) void'(write_line(8'h0C, 34'h3_0000 + 34'(tag) * 34'h1000 + 34'(16 * set), '1, random_line()));
+      end
+      void'(read_line(8'h0C, 34'h3_0081));
+      wait_idle("dirty sets before the command stall");
+      cmd_hold_until = cycle + 250;
+      for (int set = 0; set < 3; set++) void'(read_line(8'h0D, 34'h3_2000 + 34'(16 * set)));
+      tick(20);
+      stall_worst = 0;
+      for (int index = 0; index < 12; index++) begin
+        longint accepted;
+        first_uid = read_line(8'(8'h40 + index), 34'h3_0080 + 34'(index));
+        while (ar_queue.size() != 0) tick(1);
+        accepted = cycle;
+        wait_read(first_uid);
+        if (read_done[first_uid] - accepted - 1 > stall_worst) stall_worst = int'(read_done[first_uid] - accepted - 1);
+        tick(4);
+      end
+      report($sformatf("zero reads under a command stall with victims waiting: worst %0d cycles, bound 6", stall_worst),
+             stall_worst <= 6 && cycle < cmd_hold_until);
+      wait_idle("zero reads under a command stall");
+      for (int set = 0; set < 3; set++) begin
+        for (int tag = 0; tag < 3; tag++) void'(read_newest(8'h0E, 34'h3_0000 + 34'(tag) * 34'h1000 + 34'(16 * set)));
+      end
+      wait_idle("read-back after the command stall");
+      step_end("zero returns keep their bound while write-backs wait at sch_cmd");
 
       step_begin();
       flush_cache("zero flush");
@@ -3273,6 +3362,9 @@ module orlop_iecc_tb;
       check_writes.delete();
       flush_cache("set sweep flush");
       report($sformatf("set sweep: flush wrote back %0d check lines, expected 512", check_writes.size()), check_writes.size() == 512);
+
+      // The read-back installs clean check lines, which are never written back
+      check_writes.delete();
       for (int tag = 0; tag < 3; tag++) begin
         for (int set = 0; set < 256; set++) begin
           while (ar_queue.size() > 4) tick(1);
@@ -3280,6 +3372,9 @@ module orlop_iecc_tb;
         end
       end
       wait_idle("set sweep read-back");
+      flush_cache("set sweep flush of clean lines");
+      report($sformatf("set sweep read-back and flush: %0d clean check lines written back, expected 0", check_writes.size()),
+             check_writes.size() == 0);
     endtask
 
     task automatic test_config();
@@ -3545,6 +3640,53 @@ module orlop_iecc_tb;
       ready_rule_on   = 1'b0;
     endtask
 
+    // Returns of other kinds pass a full staging for a whole turn of the read
+    // return queue while R is held. 65 data reads fill staging, and a read
+    // miss follows with its fill in entry 118 of the 128-entry queue. Then
+    // 127 partial writes send only old-data reads, and a read of a poisoned
+    // line comes last, again behind an old-data read in entry 118. Staging
+    // must take no line beyond its 64, and every beat keeps its own response.
+    task automatic returns_around_the_queue();
+      logic [33:0] first;
+      logic [33:0] poisoned;
+      longint      target;
+      int          padding;
+      first    = 34'hB_CF00;
+      poisoned = first + 34'd63;
+      for (int index = 0; index < 63; index++) preload_line(first + 34'(index), random_line(), 1'b0);
+      preload_poisoned(poisoned, random_line());
+      preload_poisoned(34'hB_E000, random_line());
+      preload_range(34'hC_4000, 128, 0);
+      warm_range(first, 4);
+      warm_range(34'hC_4000, 8);
+
+      padding = (118 - 65 + 128 - int'(reads_since_reset % 128)) % 128;
+      for (int index = 0; index < padding; index++) void'(read_line(8'(below(8)), first + 34'(below(63))));
+      wait_idle("return queue padding");
+
+      ready_rule_on    = 1'b1;
+      ready_base_data  = data_returns;
+      ready_base_beats = data_read_beats;
+      r_hold_until     = cycle + 1200;
+      target           = reads_since_reset + 67;
+      for (int index = 0; index < 65; index++) void'(read_line(8'(below(8)), first + 34'(below(63))));
+      void'(read_line(8'h7E, 34'hB_E000));
+      while (reads_since_reset < target) tick(1);
+      target = reads_since_reset + 127;
+      for (int index = 0; index < 127; index++) void'(write_line(8'h7F, 34'hC_4000 + 34'(index), random_partial_strobes(), random_line()));
+      while (reads_since_reset < target) tick(1);
+      void'(read_line(8'h7E, poisoned));
+      while (reads_since_reset < target + 1) tick(1);
+
+      // The last old-data return waits until the poisoned line is due, so the
+      // two are offered back to back.
+      return_credit = returns.size() - 2 - int'(ret_shown);
+      while (returns.size() > 2 || returns[1].due > cycle + 1) tick(1);
+      return_credit = -1;
+      wait_idle("returns around the return queue");
+      ready_rule_on = 1'b0;
+    endtask
+
     task automatic test_backpressure();
       int     awready_low;
       longint start;
@@ -3626,6 +3768,10 @@ module orlop_iecc_tb;
       step_end("fills behind staging: fill returns taken while staging is full");
 
       step_begin();
+      returns_around_the_queue();
+      step_end("returns around the queue: staging keeps every line and response");
+
+      step_begin();
       flush_cache("back-pressure flush");
       sweep("back-pressure read-back", 1024);
       step_end("back-pressure: lines read back");
@@ -3640,6 +3786,11 @@ module orlop_iecc_tb;
           flush_cache("flush before the bank load");
           bank_load(bank, 4, 0);
           step_end($sformatf("bank %0d under read load: fills and write-backs", bank));
+        end else begin
+          step_begin();
+          flush_cache("flush before the bank load");
+          install_under_burst(bank);
+          step_end($sformatf("bank %0d: fills install only after a full write buffer drains", bank));
         end
       end
 
