@@ -26,7 +26,7 @@ module check_cache
   output logic [CLINE_W-1:0]     stage_hold_cline,
   output logic [1:0]             hold_set_valid,
   output logic [1:0][7:0]        hold_set,
-  output logic [5:0]             slot_free_count,
+  output logic [5:0]             slot_free_next,
   output logic                   evict_backlog,
 
   input  logic [2:0]             stage_look,
@@ -1061,6 +1061,18 @@ module check_cache
     buf_free_after = unused & ~(buf_take ? unused_first : '0);
   end
 
+  // The L4 operation was at L3 in the previous cycle, so its line is compared
+  // with this lookup there and the result registered
+  logic l4_same_cline;
+  logic l4_same_set;
+  logic l4_same_offset;
+
+  always_ff @(posedge clk) begin
+    l4_same_cline  <= l3_cline == l2_cline;
+    l4_same_set    <= l3_cline[7:0] == l2_cline[7:0];
+    l4_same_offset <= l3_offset == l2_offset;
+  end
+
   always_comb begin
     c_slot_match        = l3_match & s_valid[l3_slot] & s_open[l3_slot]
                         & ~(~rich_now[l3_slot] & (s_returned[l3_slot] | (fill_valid & (fill_slot == l3_slot))));
@@ -1068,7 +1080,7 @@ module check_cache
     c_slot_rich         = l3_rich;
     c_slot_spec         = l3_spec;
     c_slot_reserved     = l3_slot_reserved;
-    if (u_alloc && u_alloc_cline == l3_cline) begin
+    if (u_alloc && l4_same_cline) begin
       c_slot_match        = 1'b1;
       c_slot              = u_alloc_slot;
       c_slot_rich         = u_alloc_rich;
@@ -1078,7 +1090,7 @@ module check_cache
     if (u_upgrade && u_upgrade_slot == c_slot) begin
       c_slot_rich = 1'b1;
     end
-    if (u_spec && u_spec_slot == c_slot && (!c_slot_rich || u_spec_offset == l3_offset)) begin
+    if (u_spec && u_spec_slot == c_slot && (!c_slot_rich || l4_same_offset)) begin
       c_slot_spec = 1'b1;
     end
   end
@@ -1107,7 +1119,7 @@ module check_cache
   always_comb begin
     logic [1:0] reserved;
     reserved = l3_reserved;
-    if (u_alloc && u_alloc_reserve && u_alloc_cline[7:0] == l3_set) begin
+    if (u_alloc && u_alloc_reserve && l4_same_set) begin
       reserved[u_alloc_way] = 1'b1;
     end
     c_reserve_ok  = ~&reserved;
@@ -1484,18 +1496,7 @@ module check_cache
   assign slot_open  = s_valid & s_open;
   assign slot_event = slot_close | slot_free;
 
-  logic [5:0] slot_free_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_free_q <= 6'(FILL_SLOTS);
-    end
-    else begin
-      slot_free_q <= 6'($countones(free_now));
-    end
-  end
-
-  assign slot_free_count = slot_free_q;
+  assign slot_free_next  = 6'($countones(free_now));
   assign slots_empty     = ~|s_valid;
 
   // ==========================================================================

@@ -39,6 +39,7 @@ module check_maint
   } maint_state_t;
 
   maint_state_t       state;
+  logic               busy;
   logic               init_mode;
   logic [3:0]         group;
   logic [LINE_W-1:0]  write_addr;
@@ -52,6 +53,7 @@ module check_maint
   always_ff @(posedge clk) begin
     if (rst) begin
       state      <= MAINT_IDLE;
+      busy       <= 1'b0;
       init_mode  <= 1'b0;
       group      <= '0;
       write_addr <= '0;
@@ -63,6 +65,7 @@ module check_maint
           group <= '0;
           if (flush_start | init_start) begin
             state      <= MAINT_DRAIN;
+            busy       <= 1'b1;
             init_mode  <= init_start;
             write_addr <= init_first;
             write_left <= init_count;
@@ -87,6 +90,7 @@ module check_maint
         MAINT_FLUSH_END: begin
           if (write_back_idle & cmd_idle) begin
             state <= init_mode ? MAINT_INIT_WRITE : MAINT_IDLE;
+            busy  <= init_mode;
           end
         end
 
@@ -103,11 +107,13 @@ module check_maint
         MAINT_INIT_END: begin
           if (cmd_idle) begin
             state <= MAINT_IDLE;
+            busy  <= 1'b0;
           end
         end
 
         default: begin
           state <= MAINT_IDLE;
+          busy  <= 1'b0;
         end
       endcase
     end
@@ -116,7 +122,8 @@ module check_maint
   // ==========================================================================
   // Outputs
   // ==========================================================================
-  assign maint_busy     = (state != MAINT_IDLE);
+  // A flop equal to the state not being idle, so that L1 holds from a register
+  assign maint_busy     = busy;
   assign flush_busy     = maint_busy & ~init_mode;
   assign init_busy      = maint_busy & init_mode;
 

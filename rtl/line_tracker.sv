@@ -463,9 +463,21 @@ module line_tracker
   // ==========================================================================
   // Entry updates
   // ==========================================================================
+  // Slot events are taken a cycle late, which only delays a wake-up, because
+  // the closed slot then reads as not open.
+  logic [FILL_SLOTS-1:0] slot_event_q;
   logic [FILL_SLOTS-1:0] slot_done;
 
-  assign slot_done = slot_event | ~slot_open;
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      slot_event_q <= '0;
+    end
+    else begin
+      slot_event_q <= slot_event;
+    end
+  end
+
+  assign slot_done = slot_event_q | ~slot_open;
 
   for (genvar index = 0; index < E; index++) begin : g_entry
     logic update_here;

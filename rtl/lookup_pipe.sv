@@ -41,7 +41,7 @@ module lookup_pipe
   input  logic [CLINE_W-1:0]   stage_hold_cline,
   input  logic [1:0]           hold_set_valid,
   input  logic [1:0][7:0]      hold_set,
-  input  logic [5:0]           slot_free_count,
+  input  logic [5:0]           slot_free_next,
   input  logic [4:0]           cmd_free,
   input  logic [2:0]           data_free,
   input  logic [7:0]           reads_held,
@@ -231,7 +231,6 @@ module lookup_pipe
   stage_t            l2;
   stage_t            l3;
   decision_t         decision_q;
-  logic              l5_packet;
   logic [DATA_W-1:0] l2_data;
   logic [DATA_W-1:0] l3_data;
   logic [DATA_W-1:0] l4_data;
@@ -242,52 +241,86 @@ module lookup_pipe
   // ==========================================================================
   // The stages after L1 never stall, so every resource that L2 to L4 may
   // still claim is reserved here. Each operation may queue two commands.
-  logic [1:0] inflight;
-  logic [1:0] inflight_reads;
-  logic [1:0] inflight_writes;
-  logic       packet_hold;
+  // The checks are registered a cycle ahead for what L2 to L4 will then hold.
+  // Rooms are taken after this cycle's L4 pushes and before its returns, so
+  // they can see room a cycle late but never early.
+  logic [1:0] busy_now;
+  logic [1:0] reads_now;
+  logic [1:0] writes_now;
 
-  assign inflight        = 2'(l2.valid) + 2'(l3.valid) + 2'(decision_q.valid);
-  assign inflight_reads  = 2'(l2.valid & (l2.src == SRC_READ))
-                         + 2'(l3.valid & (l3.src == SRC_READ))
-                         + 2'(decision_q.valid && !decision_q.is_write);
-  assign inflight_writes = 2'(l2.valid & (l2.src != SRC_READ))
-                         + 2'(l3.valid & (l3.src != SRC_READ))
-                         + 2'(decision_q.valid & decision_q.is_write);
-  assign packet_hold     = (l2.valid & (l2.src == SRC_WRITE) & (l2.kind == REQ_CONFIG))
-                         | (l3.valid & (l3.src == SRC_WRITE) & (l3.kind == REQ_CONFIG))
-                         | (decision_q.valid & decision_q.pkt)
-                         | l5_packet;
+  assign busy_now   = 2'(l2.valid) + 2'(l3.valid);
+  assign reads_now  = 2'(l2.valid & (l2.src == SRC_READ)) + 2'(l3.valid & (l3.src == SRC_READ));
+  assign writes_now = 2'(l2.valid & (l2.src != SRC_READ)) + 2'(l3.valid & (l3.src != SRC_READ));
 
-  logic [8:0] read_room;
-  logic       common_ok;
+  logic [1:0] cmd_push;
+  logic [1:0] read_push;
 
-  // Each room is compared with every count that L2 to L4 can hold, and the
-  // count then picks a result, to keep the adders off the grant.
-  logic [3:0] cmd_room_ok;
-  logic [3:0] data_room_ok;
-  logic [3:0] read_room_ok;
-  logic [3:0] slot_room_ok;
-  logic [3:0] order_room_ok;
+  assign cmd_push  = 2'(cmd_fill_valid) + 2'(cmd_main_valid);
+  assign read_push = 2'(cmd_fill_valid) + 2'(cmd_main_valid & (decision_q.main_op == OP_READ));
 
-  assign read_room = {1'b0, rrq_free} - {1'b0, reads_held};
+  // Next cycle's checks without and with a grant in this cycle
+  logic [1:0] cmd_ok_next;
+  logic [1:0] read_room_next;
+  logic [1:0] slot_ok_next;
+  logic [1:0] order_ok_next;
 
   always_comb begin
-    for (int unsigned count = 0; count < 4; count++) begin
-      cmd_room_ok[count]   = {2'b0, cmd_free} >= 7'(2 * count + 2);
-      data_room_ok[count]  = {1'b0, data_free} >= 4'(count + 1);
-      read_room_ok[count]  = read_room >= 9'(2 * count + 4);
-      slot_room_ok[count]  = slot_free_count > 6'(count);
-      order_room_ok[count] = rq_free > 8'(count + 1);
+    for (int unsigned grant = 0; grant < 2; grant++) begin
+      logic [2:0] busy_next;
+      logic [2:0] reads_next;
+      busy_next              = 3'(busy_now) + 3'(grant);
+      reads_next             = 3'(reads_now) + 3'(grant);
+      cmd_ok_next[grant]     = {2'b0, cmd_free} >= 7'(cmd_push) + 7'(2 * busy_next + 2);
+      read_room_next[grant]  = {1'b0, rrq_free} >= {1'b0, reads_held} + 9'(read_push) + 9'(2 * busy_next + 4);
+      slot_ok_next[grant]    = slot_free_next > 6'(busy_next);
+      order_ok_next[grant]   = {1'b0, rq_free} > 9'(rq_push) + 9'(reads_next + 1);
     end
   end
 
+  logic       grant_any;
+  logic       grant_trk;
+  logic       grant_write;
+  logic       grant_read;
+
+  logic       cmd_ok_q;
+  logic       read_room_q;
+  logic       slot_ok_q;
+  logic       order_ok_q;
+  logic [2:0] data_need_q;
+  logic       packet_hold_q;
+
+  assign grant_any = grant_trk | grant_write | grant_read;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      cmd_ok_q      <= 1'b1;
+      read_room_q   <= 1'b1;
+      slot_ok_q     <= 1'b1;
+      order_ok_q    <= 1'b1;
+      data_need_q   <= 3'd1;
+      packet_hold_q <= 1'b0;
+    end
+    else begin
+      cmd_ok_q      <= cmd_ok_next[grant_any];
+      read_room_q   <= read_room_next[grant_any];
+      slot_ok_q     <= slot_ok_next[grant_any];
+      order_ok_q    <= order_ok_next[grant_read];
+      data_need_q   <= 3'(writes_now) + 3'(grant_trk | grant_write) + 3'd1;
+      packet_hold_q <= (grant_write & (wreq.kind == REQ_CONFIG))
+                     | (l2.valid & (l2.src == SRC_WRITE) & (l2.kind == REQ_CONFIG))
+                     | (l3.valid & (l3.src == SRC_WRITE) & (l3.kind == REQ_CONFIG))
+                     | (decision_q.valid & decision_q.pkt);
+    end
+  end
+
+  logic common_ok;
+
   assign common_ok = ~cache_l1_busy
-                   & ~packet_hold
-                   & cmd_room_ok[inflight]
-                   & data_room_ok[inflight_writes]
-                   & read_room_ok[inflight]
-                   & slot_room_ok[inflight];
+                   & ~packet_hold_q
+                   & cmd_ok_q
+                   & (data_free >= data_need_q)
+                   & read_room_q
+                   & slot_ok_q;
 
   function automatic logic line_ok(input logic [CLINE_W-1:0] cline,
                                    input logic [1:0]         bank,
@@ -321,11 +354,7 @@ module lookup_pipe
                   & (~write_entry | (entry_free_valid & ~merge_port_busy));
   assign read_ok  = rreq_valid & ~maint_hold & ~evict_backlog & common_ok
                   & line_ok(rreq.line[LINE_W-1:4], rreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline, hold_set_valid, hold_set)
-                  & order_room_ok[inflight_reads];
-
-  logic grant_trk;
-  logic grant_write;
-  logic grant_read;
+                  & order_ok_q;
 
   always_comb begin
     grant_trk   = trk_ok;
@@ -526,7 +555,13 @@ module lookup_pipe
   logic               tail_open;
   logic               same_line_l4;
 
-  assign same_line_l4 = decision_q.valid & decision_q.is_write & (decision_q.line == l3.line);
+  logic l4_same_line;
+
+  always_ff @(posedge clk) begin
+    l4_same_line <= l3.line == l2.line;
+  end
+
+  assign same_line_l4 = decision_q.valid & decision_q.is_write & l4_same_line;
 
   always_comb begin
     tail_valid = t_tail_valid;
@@ -780,11 +815,9 @@ module lookup_pipe
   always_ff @(posedge clk) begin
     if (rst) begin
       decision_q <= '0;
-      l5_packet  <= 1'b0;
     end
     else begin
       decision_q <= decision;
-      l5_packet  <= decision_q.valid & decision_q.pkt;
     end
   end
 
