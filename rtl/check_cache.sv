@@ -645,9 +645,6 @@ module check_cache
     end
   end
 
-  // In the cycle after a flush write-back read all of L1 is held, because the
-  // tag of that way is known only when the rows are loaded.
-  assign l1_busy = l1_reserve_q | (wb_busy & ~wb_loaded & wb_walk);
 
   // Line installed by the op: a slot with a buffer holds the fill merged under
   // its written fields
@@ -676,9 +673,38 @@ module check_cache
   assign look_bank = look_line[1:0];
 
   // The row is picked without the L1 grant, which only decides whether it
-  // drains, so that the grant stays off the macro data inputs.
+  // drains, so that the grant stays off the macro data inputs. A row may not
+  // drain while a lookup of it is in L2 or L3. That block is registered from
+  // the row as it will be loaded and the lookups in L1 and L2.
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_pick;
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_row;
+  logic [BANKS-1:0][BUF_ROWS-1:0] drain_block;
+  logic [BANKS-1:0][BUF_ROWS-1:0] row_load;
+
+  logic [BANKS-1:0]               look_here;
+  logic [BANKS-1:0]               l2_here;
+  logic [BANKS-1:0]               push_block;
+  logic [BANKS-1:0][BUF_ROWS-1:0] keep_block;
+
+  always_comb begin
+    for (int unsigned bank = 0; bank < BANKS; bank++) begin
+      look_here[bank]  = look_valid & (look_bank == 2'(bank));
+      l2_here[bank]    = stage_look[0] & (stage_line[0][1:0] == 2'(bank));
+      push_block[bank] = (look_here[bank] & (look_set == l4_set)) | (l2_here[bank] & (stage_line[0][11:4] == l4_set));
+      for (int unsigned row = 0; row < BUF_ROWS; row++) begin
+        keep_block[bank][row] = (look_here[bank] & (look_set == bb_set[bank][row]))
+                              | (l2_here[bank] & (stage_line[0][11:4] == bb_set[bank][row]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int unsigned bank = 0; bank < BANKS; bank++) begin
+      for (int unsigned row = 0; row < BUF_ROWS; row++) begin
+        drain_block[bank][row] <= row_load[bank][row] ? push_block[bank] : keep_block[bank][row];
+      end
+    end
+  end
 
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
@@ -687,9 +713,7 @@ module check_cache
       drain_pick[bank] = '0;
       for (int row = BUF_ROWS - 1; row >= 0; row--) begin
         logic eligible;
-        eligible = bb_valid[bank][row]
-                 & ~(stage_look[0] & (stage_line[0][1:0] == 2'(bank)) & (stage_line[0][11:4] == bb_set[bank][row]))
-                 & ~(stage_look[1] & (stage_line[1][1:0] == 2'(bank)) & (stage_line[1][11:4] == bb_set[bank][row]));
+        eligible = bb_valid[bank][row] & ~drain_block[bank][row];
         if (eligible) begin
           drain_pick[bank] = BUF_ROWS'(1) << row;
         end
@@ -1046,6 +1070,23 @@ module check_cache
   assign buf_take      = (u_alloc & u_alloc_rich) | u_upgrade;
   assign buf_take_slot = u_upgrade ? u_upgrade_slot : u_alloc_slot;
 
+  // The first two free slots are found a cycle ahead, and the one that L4
+  // allocates is passed over
+  logic [FILL_SLOTS-1:0] valid_next;
+  logic [SLOT_W-1:0]     free_first_q;
+  logic [SLOT_W-1:0]     free_second_q;
+
+  logic [FILL_SLOTS-1:0] next_first;
+
+  assign next_first = first_slot(~valid_next);
+
+  always_ff @(posedge clk) begin
+    free_first_q  <= slot_index(next_first);
+    free_second_q <= slot_index(first_slot(~valid_next & ~next_first));
+  end
+
+  assign free_first = (u_alloc && u_alloc_slot == free_first_q) ? free_second_q : free_first_q;
+
   always_comb begin
     logic [LINE_BUFFERS-1:0] unused;
     logic [LINE_BUFFERS-1:0] unused_first;
@@ -1057,7 +1098,6 @@ module check_cache
     end
     new_buf_any    = |unused;
     free_now       = ~s_valid & ~(u_alloc ? slot_decode(u_alloc_slot) : '0);
-    free_first     = slot_index(first_slot(free_now));
     buf_free_after = unused & ~(buf_take ? unused_first : '0);
   end
 
@@ -1181,6 +1221,7 @@ module check_cache
       logic [127:0] row_q;
 
       assign load = push & target[row];
+      assign row_load[bank][row] = load;
 
       clock_gate u_gate (
         .clk         (clk),
@@ -1350,6 +1391,23 @@ module check_cache
     end
   end
 
+  // In the cycle after a flush write-back read all of L1 is held, because the
+  // tag of that way is known only when the rows are loaded. The hold is
+  // registered from the next values of the reservation and the buffer state.
+  logic l1_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_busy_q <= 1'b0;
+    end
+    else begin
+      l1_busy_q <= fill_want | keep_want | late_want | walk_want | evict_want
+                 | ((op_read | (wb_busy & ~wb_taken)) & ~(l2_wb | (wb_loaded & ~wb_taken))
+                    & (op_read ? op_walk : wb_walk));
+    end
+  end
+
+  assign l1_busy           = l1_busy_q;
   assign wb_valid          = wb_loaded;
   assign wb_addr           = carve_base + {4'b0, wb_cline};
   assign wb_hold_valid     = wb_loaded;
@@ -1413,6 +1471,8 @@ module check_cache
     assign spec_here    = u_spec & (u_spec_slot == SLOT_W'(slot));
     assign fill_here    = fill_decode[slot];
     assign release_here = slot_release & (slot_release_slot == SLOT_W'(slot));
+
+    assign valid_next[slot] = ~rst & (alloc_here | (s_valid[slot] & ~slot_free[slot]));
 
     always_ff @(posedge clk) begin
       if (rst) begin

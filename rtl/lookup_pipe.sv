@@ -282,45 +282,33 @@ module lookup_pipe
   logic       grant_write;
   logic       grant_read;
 
-  logic       cmd_ok_q;
-  logic       read_room_q;
-  logic       slot_ok_q;
+  logic       packet_next;
+  logic       room_ok_q;
   logic       order_ok_q;
   logic [2:0] data_need_q;
-  logic       packet_hold_q;
 
-  assign grant_any = grant_trk | grant_write | grant_read;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      cmd_ok_q      <= 1'b1;
-      read_room_q   <= 1'b1;
-      slot_ok_q     <= 1'b1;
-      order_ok_q    <= 1'b1;
-      data_need_q   <= 3'd1;
-      packet_hold_q <= 1'b0;
-    end
-    else begin
-      cmd_ok_q      <= cmd_ok_next[grant_any];
-      read_room_q   <= read_room_next[grant_any];
-      slot_ok_q     <= slot_ok_next[grant_any];
-      order_ok_q    <= order_ok_next[grant_read];
-      data_need_q   <= 3'(writes_now) + 3'(grant_trk | grant_write) + 3'd1;
-      packet_hold_q <= (grant_write & (wreq.kind == REQ_CONFIG))
+  assign grant_any   = grant_trk | grant_write | grant_read;
+  assign packet_next = (grant_write & (wreq.kind == REQ_CONFIG))
                      | (l2.valid & (l2.src == SRC_WRITE) & (l2.kind == REQ_CONFIG))
                      | (l3.valid & (l3.src == SRC_WRITE) & (l3.kind == REQ_CONFIG))
                      | (decision_q.valid & decision_q.pkt);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      room_ok_q   <= 1'b1;
+      order_ok_q  <= 1'b1;
+      data_need_q <= 3'd1;
+    end
+    else begin
+      room_ok_q   <= ~packet_next & cmd_ok_next[grant_any] & read_room_next[grant_any] & slot_ok_next[grant_any];
+      order_ok_q  <= order_ok_next[grant_read];
+      data_need_q <= 3'(writes_now) + 3'(grant_trk | grant_write) + 3'd1;
     end
   end
 
   logic common_ok;
 
-  assign common_ok = ~cache_l1_busy
-                   & ~packet_hold_q
-                   & cmd_ok_q
-                   & (data_free >= data_need_q)
-                   & read_room_q
-                   & slot_ok_q;
+  assign common_ok = ~cache_l1_busy & room_ok_q & (data_free >= data_need_q);
 
   function automatic logic line_ok(input logic [CLINE_W-1:0] cline,
                                    input logic [1:0]         bank,
