@@ -34,9 +34,7 @@ module line_tracker
   input  logic [SLOT_W-1:0]        t_wait_slot,
   input  resp_t                    t_resp,
 
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [2:0]               stage_write,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                     old_valid,
   input  logic [ENTRY_W-1:0]       old_entry,
@@ -276,7 +274,8 @@ module line_tracker
 
   // Candidates are picked a cycle ahead, round-robin from the entry after the
   // last one started, so that no head waits behind a stream of newer ones.
-  // A pick is used only while its entry still needs it.
+  // A pick is used only while its entry still needs it. A head whose line
+  // will have a write in L3 or L4 is not picked.
   logic [ENTRY_W-1:0] complete_from;
   logic [ENTRY_W-1:0] replay_from;
   logic [E-1:0]       complete_mask;
@@ -293,17 +292,24 @@ module line_tracker
     end
   end
 
+  logic [E-1:0] in_flight_next;
+  logic [E-1:0] complete_free;
+
+  assign in_flight_next = ({E{stage_write[0]}} & equal_now)
+                        | ({E{stage_write[1]}} & equal_q);
+  assign complete_free  = complete_need & ~in_flight_next;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       complete_pick_valid <= 1'b0;
       replay_pick_valid   <= 1'b0;
     end
     else begin
-      complete_pick_valid <= |complete_need;
+      complete_pick_valid <= |complete_free;
       replay_pick_valid   <= |replay_need;
     end
-    complete_pick <= |(complete_need & complete_mask) ? entry_index(first_entry(complete_need & complete_mask))
-                                                      : entry_index(first_entry(complete_need));
+    complete_pick <= |(complete_free & complete_mask) ? entry_index(first_entry(complete_free & complete_mask))
+                                                      : entry_index(first_entry(complete_free));
     replay_pick   <= |(replay_need & replay_mask) ? entry_index(first_entry(replay_need & replay_mask))
                                                   : entry_index(first_entry(replay_need));
   end
@@ -314,8 +320,7 @@ module line_tracker
   logic complete_live;
   logic replay_live;
 
-  assign complete_live = complete_pick_valid & complete_need[complete_pick[IDX_W-1:0]]
-                       & ~in_flight[complete_pick[IDX_W-1:0]];
+  assign complete_live = complete_pick_valid & complete_need[complete_pick[IDX_W-1:0]];
   assign replay_live   = replay_pick_valid & replay_need[replay_pick[IDX_W-1:0]];
 
   always_ff @(posedge clk) begin
