@@ -26,7 +26,7 @@ module check_cache
   output logic [CLINE_W-1:0]     stage_hold_cline,
   output logic [1:0]             hold_set_valid,
   output logic [1:0][7:0]        hold_set,
-  output logic [5:0]             slot_free_next,
+  output logic [5:0]             slot_free_count,
   output logic                   evict_backlog,
 
   input  logic [2:0]             stage_look,
@@ -1005,10 +1005,18 @@ module check_cache
 
   assign hit_way = l3_hit[1];
 
+  // The row at L4 was at L3 in the previous cycle, so its set and bank are
+  // compared with this lookup there
+  logic l4_same_row;
+
+  always_ff @(posedge clk) begin
+    l4_same_row <= (l3_set == l2_set) & (l3_bank == l2_bank);
+  end
+
   always_comb begin
     for (int unsigned way = 0; way < 2; way++) begin
       logic from_l4;
-      from_l4        = u_row_push & (l4_set == l3_set) & (l4_bank == l3_bank) & (l4_way == 1'(way));
+      from_l4        = u_row_push & l4_same_row & (l4_way == 1'(way));
       way_row[way]   = from_l4 ? l4_row : (l3_buf_valid[way] ? l3_buf_rows[way] : l3_rows[way]);
       way_field[way] = way_row[way][32*l3_slotpos +: 32];
     end
@@ -1556,7 +1564,7 @@ module check_cache
   assign slot_open  = s_valid & s_open;
   assign slot_event = slot_close | slot_free;
 
-  assign slot_free_next  = 6'($countones(free_now));
+  assign slot_free_count = 6'($countones(~s_valid));
   assign slots_empty     = ~|s_valid;
 
   // ==========================================================================

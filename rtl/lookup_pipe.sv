@@ -41,7 +41,7 @@ module lookup_pipe
   input  logic [CLINE_W-1:0]   stage_hold_cline,
   input  logic [1:0]           hold_set_valid,
   input  logic [1:0][7:0]      hold_set,
-  input  logic [5:0]           slot_free_next,
+  input  logic [5:0]           slot_free_count,
   input  logic [4:0]           cmd_free,
   input  logic [2:0]           data_free,
   input  logic [7:0]           reads_held,
@@ -272,7 +272,7 @@ module lookup_pipe
       reads_next             = 3'(reads_now) + 3'(grant);
       cmd_ok_next[grant]     = {2'b0, cmd_free} >= 7'(cmd_push) + 7'(2 * busy_next + 2);
       read_room_next[grant]  = {1'b0, rrq_free} >= {1'b0, reads_held} + 9'(read_push) + 9'(2 * busy_next + 4);
-      slot_ok_next[grant]    = slot_free_next > 6'(busy_next);
+      slot_ok_next[grant]    = slot_free_count > 6'(busy_next) + 6'(u_alloc);
       order_ok_next[grant]   = {1'b0, rq_free} > 9'(rq_push) + 9'(reads_next + 1);
     end
   end

@@ -281,7 +281,7 @@ module orlop_iecc
   logic [CLINE_W-1:0]    stage_hold_cline;
   logic [1:0]            hold_set_valid;
   logic [1:0][7:0]       hold_set;
-  logic [5:0]            slot_free_next;
+  logic [5:0]            slot_free_count;
   logic [4:0]            cmd_free;
   logic [2:0]            data_free;
   logic [7:0]            reads_held;
@@ -388,7 +388,7 @@ module orlop_iecc
     .stage_hold_cline     (stage_hold_cline),
     .hold_set_valid       (hold_set_valid),
     .hold_set             (hold_set),
-    .slot_free_next       (slot_free_next),
+    .slot_free_count      (slot_free_count),
     .cmd_free             (cmd_free),
     .data_free            (data_free),
     .reads_held           (reads_held),
@@ -517,7 +517,7 @@ module orlop_iecc
     .stage_hold_cline     (stage_hold_cline),
     .hold_set_valid       (hold_set_valid),
     .hold_set             (hold_set),
-    .slot_free_next       (slot_free_next),
+    .slot_free_count      (slot_free_count),
     .stage_look           (stage_look),
     .stage_line           (stage_line),
     .c_hit                (c_hit),
