@@ -849,8 +849,10 @@ module check_cache
     l2_vb  = {|(valid_q[1] & l2_decode), |(valid_q[0] & l2_decode)};
     l2_lru = |(lru_q & l2_decode);
     l2_upd = (upd_install | upd_read) & (upd_set == l2_set);
-    if (l2_upd) begin
-      l2_vb[upd_way] = upd_install;
+    for (int unsigned way = 0; way < 2; way++) begin
+      if (l2_upd && upd_way == 1'(way)) begin
+        l2_vb[way] = upd_install;
+      end
     end
     if (l2_upd && upd_install) begin
       l2_lru = ~upd_way;
