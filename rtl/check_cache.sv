@@ -241,8 +241,23 @@ module check_cache
   logic [BANKS-1:0] banks_ok_each;
   logic             banks_ok;
 
+  // The full flags that hold L1 are registered from the rows' next state
+  logic [BANKS-1:0][BUF_ROWS-1:0] row_valid_next;
+  logic [BANKS-1:0]               bank_full_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_full_q <= '0;
+    end
+    else begin
+      for (int unsigned bank = 0; bank < BANKS; bank++) begin
+        bank_full_q[bank] <= &row_valid_next[bank];
+      end
+    end
+  end
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_full
-    assign bank_full[bank]     = &bb_valid[bank];
+    assign bank_full[bank]     = bank_full_q[bank];
     assign banks_ok_each[bank] = ~&bb_valid[bank];
   end
 
@@ -1232,6 +1247,7 @@ module check_cache
 
       assign load = push & target[row];
       assign row_load[bank][row] = load;
+      assign row_valid_next[bank][row] = load | (bb_valid[bank][row] & ~drain_row[bank][row]);
 
       clock_gate u_gate (
         .clk         (clk),
