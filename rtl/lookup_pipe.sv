@@ -831,41 +831,42 @@ module lookup_pipe
     cmd_main.rrq           = decision_q.main_rrq;
   end
 
-  assign cmd_fill_valid = decision_q.valid & decision_q.fill;
-  assign cmd_main_valid = decision_q.valid & decision_q.main;
+  // An invalid decision carries no action, so the valid bit is left off
+  assign cmd_fill_valid = decision_q.fill;
+  assign cmd_main_valid = decision_q.main;
   assign cmd_data       = l4_data;
 
-  assign rq_push        = decision_q.valid & decision_q.rq_push;
+  assign rq_push        = decision_q.rq_push;
   assign rq_push_entry  = decision_q.rq_entry;
 
-  assign done_valid     = decision_q.valid & decision_q.done;
+  assign done_valid     = decision_q.done;
   assign done_idx       = decision_q.done_idx;
   assign done_resp      = decision_q.done_pkt ? pkt_resp : decision_q.done_resp;
 
-  assign pkt_valid      = decision_q.valid & decision_q.pkt;
+  assign pkt_valid      = decision_q.pkt;
   assign pkt_data       = l4_data;
 
-  assign u_row_push           = decision_q.valid & decision_q.row_push;
-  assign u_alloc              = decision_q.valid & decision_q.alloc;
+  assign u_row_push           = decision_q.row_push;
+  assign u_alloc              = decision_q.alloc;
   assign u_alloc_slot         = decision_q.alloc_slot;
   assign u_alloc_cline        = decision_q.line[LINE_W-1:4];
   assign u_alloc_rich         = decision_q.alloc_rich;
   assign u_alloc_reserve      = decision_q.alloc_reserve;
   assign u_alloc_way          = decision_q.alloc_way;
   assign u_alloc_victim_valid = decision_q.alloc_victim_valid;
-  assign u_close              = decision_q.valid & decision_q.close;
+  assign u_close              = decision_q.close;
   assign u_close_slot         = decision_q.close_slot;
-  assign u_upgrade            = decision_q.valid & decision_q.upgrade;
+  assign u_upgrade            = decision_q.upgrade;
   assign u_upgrade_slot       = decision_q.close_slot;
-  assign u_spec               = decision_q.valid & decision_q.spec;
+  assign u_spec               = decision_q.spec;
   assign u_spec_slot          = decision_q.spec_slot;
   assign u_spec_offset        = decision_q.line[3:0];
-  assign u_swrite             = decision_q.valid & decision_q.swrite;
+  assign u_swrite             = decision_q.swrite;
   assign u_swrite_slot        = decision_q.swrite_slot;
   assign u_swrite_offset      = decision_q.line[3:0];
   assign u_swrite_field       = decision_q.field_new;
 
-  assign t_update    = decision_q.valid & decision_q.t_update;
+  assign t_update    = decision_q.t_update;
   assign t_action    = decision_q.t_action;
   assign t_entry     = decision_q.t_entry;
   assign t_link      = decision_q.t_link;
@@ -878,5 +879,10 @@ module lookup_pipe
   // ==========================================================================
   assert property (@(posedge clk) disable iff (rst) (3'(grant_trk) + 3'(grant_write) + 3'(grant_read)) <= 3'd1);
   assert property (@(posedge clk) disable iff (rst) !(decision_q.valid && decision_q.spec && decision_q.swrite));
+  assert property (@(posedge clk) disable iff (rst)
+                   decision_q.valid || !(decision_q.fill || decision_q.main || decision_q.rq_push || decision_q.done
+                                         || decision_q.pkt || decision_q.row_push || decision_q.alloc || decision_q.close
+                                         || decision_q.upgrade || decision_q.spec || decision_q.swrite
+                                         || decision_q.t_update));
 
 endmodule
