@@ -241,8 +241,23 @@ module check_cache
   logic [BANKS-1:0] banks_ok_each;
   logic             banks_ok;
 
+  // The full flags that hold L1 are registered from the rows' next state
+  logic [BANKS-1:0][BUF_ROWS-1:0] row_valid_next;
+  logic [BANKS-1:0]               bank_full_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_full_q <= '0;
+    end
+    else begin
+      for (int unsigned bank = 0; bank < BANKS; bank++) begin
+        bank_full_q[bank] <= &row_valid_next[bank];
+      end
+    end
+  end
+
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_full
-    assign bank_full[bank]     = &bb_valid[bank];
+    assign bank_full[bank]     = bank_full_q[bank];
     assign banks_ok_each[bank] = ~&bb_valid[bank];
   end
 
@@ -645,9 +660,6 @@ module check_cache
     end
   end
 
-  // In the cycle after a flush write-back read all of L1 is held, because the
-  // tag of that way is known only when the rows are loaded.
-  assign l1_busy = l1_reserve_q | (wb_busy & ~wb_loaded & wb_walk);
 
   // Line installed by the op: a slot with a buffer holds the fill merged under
   // its written fields
@@ -676,9 +688,38 @@ module check_cache
   assign look_bank = look_line[1:0];
 
   // The row is picked without the L1 grant, which only decides whether it
-  // drains, so that the grant stays off the macro data inputs.
+  // drains, so that the grant stays off the macro data inputs. A row may not
+  // drain while a lookup of it is in L2 or L3. That block is registered from
+  // the row as it will be loaded and the lookups in L1 and L2.
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_pick;
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_row;
+  logic [BANKS-1:0][BUF_ROWS-1:0] drain_block;
+  logic [BANKS-1:0][BUF_ROWS-1:0] row_load;
+
+  logic [BANKS-1:0]               look_here;
+  logic [BANKS-1:0]               l2_here;
+  logic [BANKS-1:0]               push_block;
+  logic [BANKS-1:0][BUF_ROWS-1:0] keep_block;
+
+  always_comb begin
+    for (int unsigned bank = 0; bank < BANKS; bank++) begin
+      look_here[bank]  = look_valid & (look_bank == 2'(bank));
+      l2_here[bank]    = stage_look[0] & (stage_line[0][1:0] == 2'(bank));
+      push_block[bank] = (look_here[bank] & (look_set == l4_set)) | (l2_here[bank] & (stage_line[0][11:4] == l4_set));
+      for (int unsigned row = 0; row < BUF_ROWS; row++) begin
+        keep_block[bank][row] = (look_here[bank] & (look_set == bb_set[bank][row]))
+                              | (l2_here[bank] & (stage_line[0][11:4] == bb_set[bank][row]));
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int unsigned bank = 0; bank < BANKS; bank++) begin
+      for (int unsigned row = 0; row < BUF_ROWS; row++) begin
+        drain_block[bank][row] <= row_load[bank][row] ? push_block[bank] : keep_block[bank][row];
+      end
+    end
+  end
 
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
@@ -687,9 +728,7 @@ module check_cache
       drain_pick[bank] = '0;
       for (int row = BUF_ROWS - 1; row >= 0; row--) begin
         logic eligible;
-        eligible = bb_valid[bank][row]
-                 & ~(stage_look[0] & (stage_line[0][1:0] == 2'(bank)) & (stage_line[0][11:4] == bb_set[bank][row]))
-                 & ~(stage_look[1] & (stage_line[1][1:0] == 2'(bank)) & (stage_line[1][11:4] == bb_set[bank][row]));
+        eligible = bb_valid[bank][row] & ~drain_block[bank][row];
         if (eligible) begin
           drain_pick[bank] = BUF_ROWS'(1) << row;
         end
@@ -825,8 +864,10 @@ module check_cache
     l2_vb  = {|(valid_q[1] & l2_decode), |(valid_q[0] & l2_decode)};
     l2_lru = |(lru_q & l2_decode);
     l2_upd = (upd_install | upd_read) & (upd_set == l2_set);
-    if (l2_upd) begin
-      l2_vb[upd_way] = upd_install;
+    for (int unsigned way = 0; way < 2; way++) begin
+      if (l2_upd && upd_way == 1'(way)) begin
+        l2_vb[way] = upd_install;
+      end
     end
     if (l2_upd && upd_install) begin
       l2_lru = ~upd_way;
@@ -981,10 +1022,18 @@ module check_cache
 
   assign hit_way = l3_hit[1];
 
+  // The row at L4 was at L3 in the previous cycle, so its set and bank are
+  // compared with this lookup there
+  logic l4_same_row;
+
+  always_ff @(posedge clk) begin
+    l4_same_row <= (l3_set == l2_set) & (l3_bank == l2_bank);
+  end
+
   always_comb begin
     for (int unsigned way = 0; way < 2; way++) begin
       logic from_l4;
-      from_l4        = u_row_push & (l4_set == l3_set) & (l4_bank == l3_bank) & (l4_way == 1'(way));
+      from_l4        = u_row_push & l4_same_row & (l4_way == 1'(way));
       way_row[way]   = from_l4 ? l4_row : (l3_buf_valid[way] ? l3_buf_rows[way] : l3_rows[way]);
       way_field[way] = way_row[way][32*l3_slotpos +: 32];
     end
@@ -1046,6 +1095,23 @@ module check_cache
   assign buf_take      = (u_alloc & u_alloc_rich) | u_upgrade;
   assign buf_take_slot = u_upgrade ? u_upgrade_slot : u_alloc_slot;
 
+  // The first two free slots are found a cycle ahead, and the one that L4
+  // allocates is passed over
+  logic [FILL_SLOTS-1:0] valid_next;
+  logic [SLOT_W-1:0]     free_first_q;
+  logic [SLOT_W-1:0]     free_second_q;
+
+  logic [FILL_SLOTS-1:0] next_first;
+
+  assign next_first = first_slot(~valid_next);
+
+  always_ff @(posedge clk) begin
+    free_first_q  <= slot_index(next_first);
+    free_second_q <= slot_index(first_slot(~valid_next & ~next_first));
+  end
+
+  assign free_first = (u_alloc && u_alloc_slot == free_first_q) ? free_second_q : free_first_q;
+
   always_comb begin
     logic [LINE_BUFFERS-1:0] unused;
     logic [LINE_BUFFERS-1:0] unused_first;
@@ -1057,8 +1123,19 @@ module check_cache
     end
     new_buf_any    = |unused;
     free_now       = ~s_valid & ~(u_alloc ? slot_decode(u_alloc_slot) : '0);
-    free_first     = slot_index(first_slot(free_now));
     buf_free_after = unused & ~(buf_take ? unused_first : '0);
+  end
+
+  // The L4 operation was at L3 in the previous cycle, so its line is compared
+  // with this lookup there and the result registered
+  logic l4_same_cline;
+  logic l4_same_set;
+  logic l4_same_offset;
+
+  always_ff @(posedge clk) begin
+    l4_same_cline  <= l3_cline == l2_cline;
+    l4_same_set    <= l3_cline[7:0] == l2_cline[7:0];
+    l4_same_offset <= l3_offset == l2_offset;
   end
 
   always_comb begin
@@ -1068,7 +1145,7 @@ module check_cache
     c_slot_rich         = l3_rich;
     c_slot_spec         = l3_spec;
     c_slot_reserved     = l3_slot_reserved;
-    if (u_alloc && u_alloc_cline == l3_cline) begin
+    if (u_alloc && l4_same_cline) begin
       c_slot_match        = 1'b1;
       c_slot              = u_alloc_slot;
       c_slot_rich         = u_alloc_rich;
@@ -1078,7 +1155,7 @@ module check_cache
     if (u_upgrade && u_upgrade_slot == c_slot) begin
       c_slot_rich = 1'b1;
     end
-    if (u_spec && u_spec_slot == c_slot && (!c_slot_rich || u_spec_offset == l3_offset)) begin
+    if (u_spec && u_spec_slot == c_slot && (!c_slot_rich || l4_same_offset)) begin
       c_slot_spec = 1'b1;
     end
   end
@@ -1107,7 +1184,7 @@ module check_cache
   always_comb begin
     logic [1:0] reserved;
     reserved = l3_reserved;
-    if (u_alloc && u_alloc_reserve && u_alloc_cline[7:0] == l3_set) begin
+    if (u_alloc && u_alloc_reserve && l4_same_set) begin
       reserved[u_alloc_way] = 1'b1;
     end
     c_reserve_ok  = ~&reserved;
@@ -1169,6 +1246,8 @@ module check_cache
       logic [127:0] row_q;
 
       assign load = push & target[row];
+      assign row_load[bank][row] = load;
+      assign row_valid_next[bank][row] = load | (bb_valid[bank][row] & ~drain_row[bank][row]);
 
       clock_gate u_gate (
         .clk         (clk),
@@ -1338,6 +1417,23 @@ module check_cache
     end
   end
 
+  // In the cycle after a flush write-back read all of L1 is held, because the
+  // tag of that way is known only when the rows are loaded. The hold is
+  // registered from the next values of the reservation and the buffer state.
+  logic l1_busy_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      l1_busy_q <= 1'b0;
+    end
+    else begin
+      l1_busy_q <= fill_want | keep_want | late_want | walk_want | evict_want
+                 | ((op_read | (wb_busy & ~wb_taken)) & ~(l2_wb | (wb_loaded & ~wb_taken))
+                    & (op_read ? op_walk : wb_walk));
+    end
+  end
+
+  assign l1_busy           = l1_busy_q;
   assign wb_valid          = wb_loaded;
   assign wb_addr           = carve_base + {4'b0, wb_cline};
   assign wb_hold_valid     = wb_loaded;
@@ -1401,6 +1497,8 @@ module check_cache
     assign spec_here    = u_spec & (u_spec_slot == SLOT_W'(slot));
     assign fill_here    = fill_decode[slot];
     assign release_here = slot_release & (slot_release_slot == SLOT_W'(slot));
+
+    assign valid_next[slot] = ~rst & (alloc_here | (s_valid[slot] & ~slot_free[slot]));
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -1484,18 +1582,7 @@ module check_cache
   assign slot_open  = s_valid & s_open;
   assign slot_event = slot_close | slot_free;
 
-  logic [5:0] slot_free_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      slot_free_q <= 6'(FILL_SLOTS);
-    end
-    else begin
-      slot_free_q <= 6'($countones(free_now));
-    end
-  end
-
-  assign slot_free_count = slot_free_q;
+  assign slot_free_count = 6'($countones(~s_valid));
   assign slots_empty     = ~|s_valid;
 
   // ==========================================================================
