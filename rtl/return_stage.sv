@@ -349,7 +349,7 @@ module return_stage
       .wen   (ret_valid),
       .waddr (st_wr_q[STAGE_PTR_W-1:0]),
       .wdata (ret_data[slice*SLICE_W +: SLICE_W]),
-      .wmask ({SLICE_W{ret_valid}})
+      .wmask ({SLICE_W{1'b1}})
     );
   end
 
