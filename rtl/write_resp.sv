@@ -64,14 +64,34 @@ module write_resp
   resp_t                         head_resp;
   logic                          pop;
 
+  // Done marks are registered before the decode, because they come from the
+  // tracker's entry scan. The B of a write leaves one cycle later.
+  logic [1:0]               mark_valid_q;
+  logic [1:0][BQ_IDX_W-1:0] mark_idx_q;
+  resp_t [1:0]              mark_resp_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      mark_valid_q <= '0;
+    end
+    else begin
+      mark_valid_q <= done_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    mark_idx_q  <= done_idx;
+    mark_resp_q <= done_resp;
+  end
+
   // A later port wins when both ports mark the same entry. Port 0 is dropped
   // then, so the two selects never overlap.
   logic port_overlap;
 
-  assign port_overlap   = done_valid[1] & (done_idx[0] == done_idx[1]);
+  assign port_overlap   = mark_valid_q[1] & (mark_idx_q[0] == mark_idx_q[1]);
   assign push_select    = decode(tail_q, bq_push);
-  assign done_select[0] = decode(done_idx[0], done_valid[0] & ~port_overlap);
-  assign done_select[1] = decode(done_idx[1], done_valid[1]);
+  assign done_select[0] = decode(mark_idx_q[0], mark_valid_q[0] & ~port_overlap);
+  assign done_select[1] = decode(mark_idx_q[1], mark_valid_q[1]);
 
   // ==========================================================================
   // Head and pop
@@ -127,8 +147,8 @@ module write_resp
 
     always_ff @(posedge done_clk) begin
       stored_done_q <= done_select[0][index] | done_select[1][index];
-      stored_resp_q <= resp_t'(({2{done_select[0][index]}} & done_resp[0])
-                             | ({2{done_select[1][index]}} & done_resp[1]));
+      stored_resp_q <= resp_t'(({2{done_select[0][index]}} & mark_resp_q[0])
+                             | ({2{done_select[1][index]}} & mark_resp_q[1]));
     end
 
     assign done_q[index] = stored_done_q;
