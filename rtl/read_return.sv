@@ -301,12 +301,14 @@ module read_return
   assign slot_release_slot = in_slot;
 
   // ==========================================================================
-  // Syndrome stage
+  // Check stage
   // ==========================================================================
+  // The stored check bits and those of the data are registered apart and
+  // joined in the decode stage, because the slot query reaches across the
+  // core to the check cache and back.
   logic [2*CHECK_W-1:0] stored_check;
   logic                 field_is_zero;
   logic                 field_is_poison;
-  logic [2*CHECK_W-1:0] syndrome_next;
 
   always_comb begin
     if (in_from_slot) begin
@@ -321,13 +323,11 @@ module read_return
     end
   end
 
-  assign syndrome_next = stored_check
-                       ^ {hsiao_check(in_data_q[DATA_W-1:HALF_W]), hsiao_check(in_data_q[HALF_W-1:0])};
-
   logic                 check_valid_q;
   logic                 check_data_kind_q;
   logic [ENTRY_W-1:0]   check_entry_q;
-  logic [2*CHECK_W-1:0] syndrome_q;
+  logic [2*CHECK_W-1:0] stored_check_q;
+  logic [2*CHECK_W-1:0] data_check_q;
   logic                 zero_q;
   logic                 poison_q;
   logic [LINE_W-1:0]    check_addr_q;
@@ -344,7 +344,8 @@ module read_return
   always_ff @(posedge check_clk) begin
     check_data_kind_q <= in_entry_q.is_data;
     check_entry_q     <= in_entry_q.entry;
-    syndrome_q        <= syndrome_next;
+    stored_check_q    <= stored_check;
+    data_check_q      <= {hsiao_check(in_data_q[DATA_W-1:HALF_W]), hsiao_check(in_data_q[HALF_W-1:0])};
     zero_q            <= field_is_zero;
     poison_q          <= field_is_poison;
     check_addr_q      <= in_addr_q;
@@ -383,31 +384,34 @@ module read_return
   // A syndrome equal to a column flips that data bit, one of weight one marks
   // a check bit error, and any other non-zero syndrome is uncorrectable. A
   // line with an uncorrectable half is returned as read in both halves.
-  logic [1:0]        half_clean;
-  logic [1:0]        half_check_bit;
-  logic [1:0]        half_matched;
-  logic [1:0]        half_ue;
-  logic              line_ue;
-  logic              line_ce;
-  logic [DATA_W-1:0] flip;
-  logic              correct;
-  logic              zero_fill;
-  logic              report;
+  logic [2*CHECK_W-1:0] syndrome;
+  logic [1:0]           half_clean;
+  logic [1:0]           half_check_bit;
+  logic [1:0]           half_matched;
+  logic [1:0]           half_ue;
+  logic                 line_ue;
+  logic                 line_ce;
+  logic [DATA_W-1:0]    flip;
+  logic                 correct;
+  logic                 zero_fill;
+  logic                 report;
+
+  assign syndrome = stored_check_q ^ data_check_q;
 
   // A column is found from its weight. The weight-5 columns are the smallest
   // such patterns, so they end at the last column.
   always_comb begin
     for (int unsigned half = 0; half < 2; half++) begin
-      logic [CHECK_W-1:0] syndrome;
+      logic [CHECK_W-1:0] half_syndrome;
       logic [3:0]         weight;
-      syndrome = syndrome_q[half*CHECK_W +: CHECK_W];
-      weight   = '0;
+      half_syndrome = syndrome[half*CHECK_W +: CHECK_W];
+      weight        = '0;
       for (int unsigned bit_index = 0; bit_index < CHECK_W; bit_index++) begin
-        weight = weight + 4'(syndrome[bit_index]);
+        weight = weight + 4'(half_syndrome[bit_index]);
       end
-      half_clean[half]     = (syndrome == '0);
+      half_clean[half]     = (half_syndrome == '0);
       half_check_bit[half] = (weight == 4'd1);
-      half_matched[half]   = (weight == 4'd3) | ((weight == 4'd5) & (syndrome <= HSIAO_COLUMNS[HALF_W-1]));
+      half_matched[half]   = (weight == 4'd3) | ((weight == 4'd5) & (half_syndrome <= HSIAO_COLUMNS[HALF_W-1]));
     end
   end
 
@@ -419,12 +423,12 @@ module read_return
   // Flip decode from two five-bit halves of the syndrome
   always_comb begin
     for (int unsigned half = 0; half < 2; half++) begin
-      logic [CHECK_W-1:0] syndrome;
+      logic [CHECK_W-1:0] half_syndrome;
       logic [31:0]        low;
       logic [31:0]        high;
-      syndrome = syndrome_q[half*CHECK_W +: CHECK_W];
-      low      = {31'b0, correct} << syndrome[4:0];
-      high     = 32'(1) << syndrome[9:5];
+      half_syndrome = syndrome[half*CHECK_W +: CHECK_W];
+      low           = {31'b0, correct} << half_syndrome[4:0];
+      high          = 32'(1) << half_syndrome[9:5];
       for (int unsigned column = 0; column < HALF_W; column++) begin
         flip[half*HALF_W + column] = low[HSIAO_COLUMNS[column][4:0]] & high[HSIAO_COLUMNS[column][9:5]];
       end
