@@ -64,6 +64,26 @@ module write_resp
   resp_t                         head_resp;
   logic                          pop;
 
+  // A push is written into its entry one cycle late, so the late push from
+  // the AW path reaches only the pointers and the count.
+  logic                pending_q;
+  logic [BQ_IDX_W-1:0] pending_idx_q;
+  logic [ID_W-1:0]     pending_id_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_q <= 1'b0;
+    end
+    else begin
+      pending_q <= bq_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_idx_q <= tail_q;
+    pending_id_q  <= bq_push_id;
+  end
+
   // Done marks are registered before the decode, because they come from the
   // tracker's entry scan. The B of a write leaves one cycle later.
   logic [1:0]               mark_valid_q;
@@ -89,7 +109,7 @@ module write_resp
   logic port_overlap;
 
   assign port_overlap   = mark_valid_q[1] & (mark_idx_q[0] == mark_idx_q[1]);
-  assign push_select    = decode(tail_q, bq_push);
+  assign push_select    = decode(pending_idx_q, pending_q);
   assign done_select[0] = decode(mark_idx_q[0], mark_valid_q[0] & ~port_overlap);
   assign done_select[1] = decode(mark_idx_q[1], mark_valid_q[1]);
 
@@ -108,7 +128,12 @@ module write_resp
     end
   end
 
-  assign pop = head_done & (count_q != '0) & (~bvalid_q | axi_bready);
+  // An entry pushed into an empty queue still shows the done flag of its
+  // previous write until it is written, so it is not popped in that cycle.
+  logic head_pending;
+
+  assign head_pending = pending_q & (count_q == (BQ_IDX_W+1)'(1));
+  assign pop          = head_done & (count_q != '0) & ~head_pending & (~bvalid_q | axi_bready);
 
   // ==========================================================================
   // Entries
@@ -125,7 +150,7 @@ module write_resp
     );
 
     always_ff @(posedge id_clk) begin
-      stored_q <= bq_push_id;
+      stored_q <= pending_id_q;
     end
 
     assign id_q[index] = stored_q;
