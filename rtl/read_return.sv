@@ -305,21 +305,20 @@ module read_return
   // ==========================================================================
   // The stored check bits and those of the data are registered apart and
   // joined in the decode stage, because the slot query reaches across the
-  // core to the check cache and back.
+  // core to the check cache and back. The zero and poison copies are voted
+  // there too.
   logic [2*CHECK_W-1:0] stored_check;
-  logic                 field_is_zero;
-  logic                 field_is_poison;
+  logic [5:0]           stored_flags;
 
   always_comb begin
     if (in_from_slot) begin
-      stored_check    = slot_query_field[2*CHECK_W-1:0];
-      field_is_zero   = field_zero(slot_query_field);
-      field_is_poison = field_poison(slot_query_field);
+      stored_check = slot_query_field[2*CHECK_W-1:0];
+      stored_flags = slot_query_field[2*CHECK_W +: 6];
     end
     else begin
-      stored_check    = in_entry_q.payload[2*CHECK_W-1:0];
-      field_is_zero   = in_special & ~in_entry_q.payload[POISON_BIT];
-      field_is_poison = in_special & in_entry_q.payload[POISON_BIT];
+      stored_check = in_entry_q.payload[2*CHECK_W-1:0];
+      stored_flags = {{3{in_special & in_entry_q.payload[POISON_BIT]}},
+                      {3{in_special & ~in_entry_q.payload[POISON_BIT]}}};
     end
   end
 
@@ -328,8 +327,7 @@ module read_return
   logic [ENTRY_W-1:0]   check_entry_q;
   logic [2*CHECK_W-1:0] stored_check_q;
   logic [2*CHECK_W-1:0] data_check_q;
-  logic                 zero_q;
-  logic                 poison_q;
+  logic [5:0]           flags_q;
   logic [LINE_W-1:0]    check_addr_q;
   logic [DATA_W-1:0]    check_data_q;
   logic                 check_clk;
@@ -346,8 +344,7 @@ module read_return
     check_entry_q     <= in_entry_q.entry;
     stored_check_q    <= stored_check;
     data_check_q      <= {hsiao_check(in_data_q[DATA_W-1:HALF_W]), hsiao_check(in_data_q[HALF_W-1:0])};
-    zero_q            <= field_is_zero;
-    poison_q          <= field_is_poison;
+    flags_q           <= stored_flags;
     check_addr_q      <= in_addr_q;
   end
 
@@ -395,8 +392,12 @@ module read_return
   logic                 correct;
   logic                 zero_fill;
   logic                 report;
+  logic                 line_zero;
+  logic                 line_poison;
 
-  assign syndrome = stored_check_q ^ data_check_q;
+  assign syndrome    = stored_check_q ^ data_check_q;
+  assign line_zero   = field_zero({6'b0, flags_q, 20'b0});
+  assign line_poison = field_poison({6'b0, flags_q, 20'b0});
 
   // A column is found from its weight. The weight-5 columns are the smallest
   // such patterns, so they end at the last column.
@@ -418,7 +419,7 @@ module read_return
   assign half_ue = ~half_clean & ~half_check_bit & ~half_matched;
   assign line_ue = |half_ue;
   assign line_ce = ~line_ue & ~&half_clean;
-  assign correct = ~zero_q & ~poison_q & ~line_ue;
+  assign correct = ~line_zero & ~line_poison & ~line_ue;
 
   // Flip decode from two five-bit halves of the syndrome
   always_comb begin
@@ -435,8 +436,8 @@ module read_return
     end
   end
 
-  assign zero_fill = zero_q & ~poison_q;
-  assign report    = check_valid_q & ~zero_q & ~poison_q;
+  assign zero_fill = line_zero & ~line_poison;
+  assign report    = check_valid_q & ~line_zero & ~line_poison;
 
   // ==========================================================================
   // Output register
@@ -461,15 +462,15 @@ module read_return
   );
 
   always_ff @(posedge out_clk) begin
-    if (poison_q || (line_ue && !zero_q)) begin
+    if (line_poison || (line_ue && !line_zero)) begin
       resp_q <= RESP_SLVERR;
     end
     else begin
       resp_q <= RESP_OKAY;
     end
     old_entry_q  <= check_entry_q;
-    old_ue_q     <= line_ue & ~zero_q & ~poison_q;
-    old_poison_q <= poison_q;
+    old_ue_q     <= line_ue & ~line_zero & ~line_poison;
+    old_poison_q <= line_poison;
     err_line_q   <= check_addr_q;
   end
 
