@@ -79,8 +79,8 @@ module check_cache
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic                   slot_query_valid,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic [SLOT_W-1:0]      slot_query_slot,
-  input  logic [3:0]             slot_query_offset,
+  input  logic [FILL_SLOTS-1:0]  slot_query_slot,
+  input  logic [15:0]            slot_query_offset,
   output logic [FIELD_W-1:0]     slot_query_field,
   input  logic                   slot_release,
   input  logic [SLOT_W-1:0]      slot_release_slot,
@@ -1581,29 +1581,44 @@ module check_cache
   // ==========================================================================
   // Slot query from read_return
   // ==========================================================================
-  logic [FILL_SLOTS-1:0] query_decode;
-  logic                  query_rich;
-  logic [BUF_W-1:0]      query_buf;
-
-  assign query_decode = slot_decode(slot_query_slot);
+  // The slot and the offset arrive one-hot from registers, so the field is
+  // an AND-OR of the three sources and a final select by the slot's buffer.
+  logic                                 query_rich;
+  logic [BUF_W-1:0]                     query_buf;
+  logic [LINE_BUFFERS-1:0][FIELD_W-1:0] query_buffer_field;
+  logic [FIELD_W-1:0]                   query_stage_field;
 
   always_comb begin
     query_buf = '0;
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      query_buf = query_buf | ({BUF_W{query_decode[slot]}} & s_buf[slot]);
+      query_buf = query_buf | ({BUF_W{slot_query_slot[slot]}} & s_buf[slot]);
     end
-    query_rich = |(query_decode & s_rich);
+    query_rich = |(slot_query_slot & s_rich);
   end
 
-  assign slot_query_field = query_rich ? b_field[query_buf][slot_query_offset]
-                                       : stage_data[32*slot_query_offset +: 32];
+  always_comb begin
+    query_buffer_field = '0;
+    query_stage_field  = '0;
+    for (int unsigned field = 0; field < 16; field++) begin
+      for (int unsigned index = 0; index < LINE_BUFFERS; index++) begin
+        query_buffer_field[index] = query_buffer_field[index]
+                                  | ({FIELD_W{slot_query_offset[field]}} & b_field[index][field]);
+      end
+      query_stage_field = query_stage_field
+                        | ({FIELD_W{slot_query_offset[field]}} & stage_data[32*field +: 32]);
+    end
+  end
+
+  assign slot_query_field = query_rich ? query_buffer_field[query_buf] : query_stage_field;
 
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (rst) !(slot_query_valid && !s_valid[slot_query_slot]));
   assert property (@(posedge clk) disable iff (rst)
-                   !(slot_query_valid && !s_rich[slot_query_slot] && slot_query_slot != stage_slot));
+                   !(slot_query_valid && !($onehot(slot_query_slot) && $onehot(slot_query_offset))));
+  assert property (@(posedge clk) disable iff (rst) !(slot_query_valid && !(|(slot_query_slot & s_valid))));
+  assert property (@(posedge clk) disable iff (rst)
+                   !(slot_query_valid && !(|(slot_query_slot & s_rich)) && !slot_query_slot[stage_slot]));
   assert property (@(posedge clk) disable iff (rst) !(fill_valid && !s_valid[fill_slot]));
   assert property (@(posedge clk) disable iff (rst) !(u_alloc && s_valid[u_alloc_slot]));
   assert property (@(posedge clk) disable iff (rst) !(look_valid && l1_busy));

@@ -117,8 +117,8 @@ module orlop_iecc
   logic [7:0]          rrq_free;
 
   logic                slot_query_valid;
-  logic [SLOT_W-1:0]   slot_query_slot;
-  logic [3:0]          slot_query_offset;
+  logic [FILL_SLOTS-1:0] slot_query_slot;
+  logic [15:0]         slot_query_offset;
   logic [FIELD_W-1:0]  slot_query_field;
   logic                slot_release;
   logic [SLOT_W-1:0]   slot_release_slot;

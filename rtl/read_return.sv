@@ -18,8 +18,8 @@ module read_return
   input  logic [LINE_W-1:0]   sch_rd_addr,
 
   output logic                slot_query_valid,
-  output logic [SLOT_W-1:0]   slot_query_slot,
-  output logic [3:0]          slot_query_offset,
+  output logic [FILL_SLOTS-1:0] slot_query_slot,
+  output logic [15:0]         slot_query_offset,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [FIELD_W-1:0]  slot_query_field,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -240,9 +240,16 @@ module read_return
     .gated_clk   (in_clk)
   );
 
+  // The slot and offset of the query are also held one-hot, because the
+  // field select in check_cache is on the path back to the check stage.
+  logic [FILL_SLOTS-1:0] query_slot_q;
+  logic [15:0]           query_offset_q;
+
   always_ff @(posedge in_clk) begin
-    in_entry_q <= head_entry;
-    in_addr_q  <= sch_rd_addr;
+    in_entry_q     <= head_entry;
+    in_addr_q      <= sch_rd_addr;
+    query_slot_q   <= FILL_SLOTS'(1) << head_entry.payload[LOCATION_W-1:4];
+    query_offset_q <= 16'(1) << head_entry.payload[3:0];
   end
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_in_slice
@@ -281,22 +288,20 @@ module read_return
   logic              in_special;
   logic              in_from_slot;
   logic [SLOT_W-1:0] in_slot;
-  logic [3:0]        in_offset;
 
   assign in_fill      = in_valid_q & in_entry_q.is_fill;
   assign in_checked   = in_valid_q & ~in_entry_q.is_fill;
   assign in_special   = in_entry_q.payload[SPECIAL];
   assign in_from_slot = in_special & in_entry_q.payload[SLOT_FLAG];
   assign in_slot      = in_entry_q.payload[LOCATION_W-1:4];
-  assign in_offset    = in_entry_q.payload[3:0];
 
   assign fill_valid = in_fill;
   assign fill_slot  = in_slot;
   assign fill_data  = in_data_q;
 
   assign slot_query_valid  = in_checked & in_from_slot;
-  assign slot_query_slot   = in_slot;
-  assign slot_query_offset = in_offset;
+  assign slot_query_slot   = query_slot_q;
+  assign slot_query_offset = query_offset_q;
   assign slot_release      = slot_query_valid;
   assign slot_release_slot = in_slot;
 
