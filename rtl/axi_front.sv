@@ -204,7 +204,10 @@ module axi_front
   // AW check stage and B queue push
   // ==========================================================================
   // The B queue slot is taken as the address leaves the skid buffer, which
-  // keeps B responses in AW acceptance order.
+  // keeps B responses in AW acceptance order. The stage holds a second
+  // address, so that the address leaves the main register whenever that
+  // spare is empty. The pop and the B queue push then never wait for the
+  // late wreq_ready, at the cost of one idle cycle after a stall.
   typedef struct packed {
     req_kind_t           kind;
     resp_t               resp;
@@ -214,43 +217,71 @@ module axi_front
     logic [LEN_W-1:0]    len;
   } write_address_t;
 
+  write_address_t aw_new;
   write_address_t aw_check_q;
+  write_address_t aw_spare_q;
   verdict_t       aw_verdict;
   logic           aw_check_valid_q;
+  logic           aw_spare_valid_q;
   logic           aw_check_load;
   logic           aw_check_pop;
+  logic           aw_spare_load;
   logic           aw_check_clk;
+  logic           aw_spare_clk;
 
   assign aw_verdict    = check_request(aw_main_q.line, aw_main_q.len, aw_main_q.aligned,
                                          carve_base, carve_limit, protected_top);
+  assign aw_main_pop   = aw_main_valid_q & ~aw_spare_valid_q & ~bq_full;
   assign aw_check_load = ~aw_check_valid_q | aw_check_pop;
-  assign aw_main_pop   = aw_main_valid_q & aw_check_load & ~bq_full;
+  assign aw_spare_load = aw_main_pop & ~aw_check_load;
 
   assign bq_push    = aw_main_pop;
   assign bq_push_id = aw_main_q.id;
 
+  assign aw_new.kind = aw_verdict.kind;
+  assign aw_new.resp = aw_verdict.resp;
+  assign aw_new.id   = aw_main_q.id;
+  assign aw_new.line = aw_main_q.line;
+  assign aw_new.bidx = bq_push_idx;
+  assign aw_new.len  = aw_main_q.len;
+
   clock_gate u_aw_check_gate (
     .clk         (clk),
-    .enable      (aw_main_pop),
+    .enable      (aw_check_load & (aw_spare_valid_q | aw_main_pop)),
     .test_enable (test_se),
     .gated_clk   (aw_check_clk)
   );
 
+  clock_gate u_aw_spare_gate (
+    .clk         (clk),
+    .enable      (aw_spare_load),
+    .test_enable (test_se),
+    .gated_clk   (aw_spare_clk)
+  );
+
   always_ff @(posedge aw_check_clk) begin
-    aw_check_q.kind <= aw_verdict.kind;
-    aw_check_q.resp <= aw_verdict.resp;
-    aw_check_q.id   <= aw_main_q.id;
-    aw_check_q.line <= aw_main_q.line;
-    aw_check_q.bidx <= bq_push_idx;
-    aw_check_q.len  <= aw_main_q.len;
+    aw_check_q <= aw_spare_valid_q ? aw_spare_q : aw_new;
+  end
+
+  always_ff @(posedge aw_spare_clk) begin
+    aw_spare_q <= aw_new;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       aw_check_valid_q <= 1'b0;
+      aw_spare_valid_q <= 1'b0;
     end
-    else if (aw_check_load) begin
-      aw_check_valid_q <= aw_main_pop;
+    else begin
+      if (aw_check_load) begin
+        aw_check_valid_q <= aw_spare_valid_q | aw_main_pop;
+      end
+      if (aw_spare_valid_q) begin
+        aw_spare_valid_q <= ~aw_check_load;
+      end
+      else begin
+        aw_spare_valid_q <= aw_spare_load;
+      end
     end
   end
 
@@ -457,38 +488,68 @@ module axi_front
   // ==========================================================================
   // AR check stage
   // ==========================================================================
+  // A spare address as on AW keeps the late rreq_ready off the main
+  // register, the skid buffer and the AR ready.
+  rreq_t    ar_new;
   rreq_t    ar_check_q;
+  rreq_t    ar_spare_q;
   verdict_t ar_verdict;
   logic     ar_check_valid_q;
+  logic     ar_spare_valid_q;
   logic     ar_check_load;
+  logic     ar_spare_load;
   logic     ar_check_clk;
+  logic     ar_spare_clk;
 
   assign ar_verdict    = check_request(ar_main_q.line, ar_main_q.len, ar_main_q.aligned,
                                          carve_base, carve_limit, protected_top);
+  assign ar_main_pop   = ar_main_valid_q & ~ar_spare_valid_q;
   assign ar_check_load = ~ar_check_valid_q | rreq_ready;
-  assign ar_main_pop   = ar_main_valid_q & ar_check_load;
+  assign ar_spare_load = ar_main_pop & ~ar_check_load;
+
+  assign ar_new.kind = ar_verdict.kind;
+  assign ar_new.resp = ar_verdict.resp;
+  assign ar_new.id   = ar_main_q.id;
+  assign ar_new.len  = ar_main_q.len;
+  assign ar_new.line = ar_main_q.line;
 
   clock_gate u_ar_check_gate (
     .clk         (clk),
-    .enable      (ar_main_pop),
+    .enable      (ar_check_load & (ar_spare_valid_q | ar_main_pop)),
     .test_enable (test_se),
     .gated_clk   (ar_check_clk)
   );
 
+  clock_gate u_ar_spare_gate (
+    .clk         (clk),
+    .enable      (ar_spare_load),
+    .test_enable (test_se),
+    .gated_clk   (ar_spare_clk)
+  );
+
   always_ff @(posedge ar_check_clk) begin
-    ar_check_q.kind <= ar_verdict.kind;
-    ar_check_q.resp <= ar_verdict.resp;
-    ar_check_q.id   <= ar_main_q.id;
-    ar_check_q.len  <= ar_main_q.len;
-    ar_check_q.line <= ar_main_q.line;
+    ar_check_q <= ar_spare_valid_q ? ar_spare_q : ar_new;
+  end
+
+  always_ff @(posedge ar_spare_clk) begin
+    ar_spare_q <= ar_new;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_check_valid_q <= 1'b0;
+      ar_spare_valid_q <= 1'b0;
     end
-    else if (ar_check_load) begin
-      ar_check_valid_q <= ar_main_pop;
+    else begin
+      if (ar_check_load) begin
+        ar_check_valid_q <= ar_spare_valid_q | ar_main_pop;
+      end
+      if (ar_spare_valid_q) begin
+        ar_spare_valid_q <= ~ar_check_load;
+      end
+      else begin
+        ar_spare_valid_q <= ar_spare_load;
+      end
     end
   end
 
