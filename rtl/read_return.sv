@@ -126,8 +126,35 @@ module read_return
 
   assign accept      = sch_rd_valid & ready_q;
   assign push_packed = pack_entry(rrq_push_entry);
-  assign tail_low    = 8'(1) << tail_q[2:0];
-  assign tail_high   = {15'b0, rrq_push} << tail_q[PTR_W-1:3];
+
+  // A push is written into its entry one cycle late, so the scheduler's
+  // ready reaches only the pointers and the count. Meanwhile the pending push
+  // is the newest entry, so it is the head or the entry behind it exactly
+  // when the queue holds one or two entries.
+  logic             pending_q;
+  logic [PTR_W-1:0] pending_index_q;
+  stored_t          pending_entry_q;
+  logic             pending_head;
+  logic             pending_second;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_q <= 1'b0;
+    end
+    else begin
+      pending_q <= rrq_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_index_q <= tail_q;
+    pending_entry_q <= push_packed;
+  end
+
+  assign pending_head   = pending_q & (free_q == 8'(RRQ_DEPTH - 1));
+  assign pending_second = pending_q & (free_q == 8'(RRQ_DEPTH - 2));
+  assign tail_low       = 8'(1) << pending_index_q[2:0];
+  assign tail_high      = {15'b0, pending_q} << pending_index_q[PTR_W-1:3];
 
   always_comb begin
     for (int unsigned index = 0; index < RRQ_DEPTH; index++) begin
@@ -147,7 +174,7 @@ module read_return
     );
 
     always_ff @(posedge entry_clk) begin
-      stored_q <= push_packed;
+      stored_q <= pending_entry_q;
     end
 
     assign entry_q[index] = stored_q;
@@ -161,6 +188,12 @@ module read_return
         head_entry = head_entry | entry_q[index];
       end
       second_is_data = second_is_data | (head_q[(index + RRQ_DEPTH - 1) % RRQ_DEPTH] & entry_q[index].is_data);
+    end
+    if (pending_head) begin
+      head_entry = pending_entry_q;
+    end
+    if (pending_second) begin
+      second_is_data = pending_entry_q.is_data;
     end
   end
 
