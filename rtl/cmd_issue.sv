@@ -154,17 +154,24 @@ module cmd_issue
   assign pop_cmd   = take_queue;
   assign pop_data  = take_queue & cmd_mem[cmd_head].has_data;
 
+  // Incoming commands are written into the slots that they take when pushed,
+  // before the scheduler's ready decides whether they leave at once, so the
+  // ready reaches only the pointers and the used flags. A fill that leaves
+  // at once while the main command is pushed leaves its slot unused, and the
+  // head skips that slot.
   logic [CMD_PTR_W-1:0] main_slot;
+  logic                 skip;
 
-  assign main_slot = push_fill ? cmd_next(cmd_tail) : cmd_tail;
+  assign main_slot = fill_valid ? cmd_next(cmd_tail) : cmd_tail;
+  assign skip      = take_fill & push_main;
 
   for (genvar index = 0; index < CMD_DEPTH; index++) begin : g_cmd
     logic load_fill;
     logic load_main;
     logic gated_clk;
 
-    assign load_fill = push_fill & (cmd_tail == CMD_PTR_W'(index));
-    assign load_main = push_main & (main_slot == CMD_PTR_W'(index));
+    assign load_fill = fill_valid & (cmd_tail == CMD_PTR_W'(index));
+    assign load_main = main_valid & (main_slot == CMD_PTR_W'(index));
     assign head_pop[index] = pop_cmd & (cmd_head == CMD_PTR_W'(index));
 
     logic used_q;
@@ -173,7 +180,7 @@ module cmd_issue
       if (rst) begin
         used_q <= 1'b0;
       end
-      else if (load_fill || load_main) begin
+      else if ((load_fill && push_fill) || (load_main && push_main)) begin
         used_q <= 1'b1;
       end
       else if (head_pop[index]) begin
@@ -203,7 +210,7 @@ module cmd_issue
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push_data & (data_tail == DATA_PTR_W'(index))),
+      .enable      (main_valid & main_cmd.has_data & (data_tail == DATA_PTR_W'(index))),
       .test_enable (test_se),
       .gated_clk   (gated_clk)
     );
@@ -227,10 +234,10 @@ module cmd_issue
       data_count <= '0;
     end
     else begin
-      if (pop_cmd) begin
+      if (pop_cmd || skip) begin
         cmd_head <= cmd_next(cmd_head);
       end
-      case ({push_fill, push_main})
+      case ({push_fill | skip, push_main})
         2'b11:   cmd_tail <= cmd_next(cmd_next(cmd_tail));
         2'b10:   cmd_tail <= cmd_next(cmd_tail);
         2'b01:   cmd_tail <= cmd_next(cmd_tail);
