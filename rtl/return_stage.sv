@@ -381,7 +381,6 @@ module return_stage
   logic     line_ready;
   logic     use_stage;
   logic     use_bypass;
-  logic     use_reg;
   logic     queue_load;
   logic     beat_offer;
   logic     beat_send;
@@ -406,7 +405,6 @@ module return_stage
   assign line_ready  = st_loaded_q | ((st_count_q == '0) & ret_valid);
   assign use_stage   = sel_oq & ~oq_empty & (oq_head_q.kind == RK_DATA) & st_loaded_q;
   assign use_bypass  = sel_oq & ~oq_empty & (oq_head_q.kind == RK_DATA) & ~st_loaded_q & (st_count_q == '0) & ret_valid;
-  assign use_reg     = source.kind == RK_REG;
   assign source_last = (source.kind != RK_ERROR) | (beat_q == source.len);
 
   always_comb begin
@@ -526,17 +524,29 @@ module return_stage
 
   // Register file data passes one AND-OR level here and one more below. A
   // beat is only offered while the skid register is empty, so the beat data
-  // is cleared while it is full and the output select needs no mux.
-  logic beat_stage;
-  logic beat_bypass;
-  logic beat_reg;
+  // is cleared while it is full and the output select needs no mux. The
+  // queue sources are selected as if no push went straight out, and the late
+  // push from the lookup selects between them and its own data last.
+  logic     queue_oq;
+  rq_push_t queue_source;
+  logic     beat_stage;
+  logic     beat_bypass;
+  logic     beat_reg;
+  logic     direct_reg;
 
-  assign beat_stage  = out_free & use_stage;
-  assign beat_bypass = out_free & use_bypass;
-  assign beat_reg    = out_free & use_reg;
-  assign beat_data   = ({DATA_W{beat_stage}}  & st_rdata)
-                     | ({DATA_W{beat_bypass}} & ret_data)
-                     | ({DATA_W{beat_reg}}    & reg_line);
+  logic [DATA_W-1:0] queue_data;
+
+  assign queue_oq     = burst_active_q ? ~burst_from_imm_q : imm_empty;
+  assign queue_source = sel_imm ? imm_head_q : oq_head_q;
+  assign beat_stage   = out_free & queue_oq & ~oq_empty & (oq_head_q.kind == RK_DATA) & st_loaded_q;
+  assign beat_bypass  = out_free & queue_oq & ~oq_empty & (oq_head_q.kind == RK_DATA) & ~st_loaded_q
+                      & (st_count_q == '0) & ret_valid;
+  assign beat_reg     = out_free & (queue_source.kind == RK_REG);
+  assign direct_reg   = out_free & (rq_push_entry.kind == RK_REG);
+  assign queue_data   = ({DATA_W{beat_stage}}  & st_rdata)
+                      | ({DATA_W{beat_bypass}} & ret_data)
+                      | ({DATA_W{beat_reg}}    & reg_line);
+  assign beat_data    = sel_direct ? ({DATA_W{direct_reg}} & reg_line) : queue_data;
 
   always_ff @(posedge clk) begin
     if (rst) begin
