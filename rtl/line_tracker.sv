@@ -454,11 +454,26 @@ module line_tracker
     mark_high_any = mark_low_any & (mark_high != mark_low) & ~done0_busy;
   end
 
-  assign done_valid   = {mark_low_any, mark_high_any};
-  assign done_idx[1]  = bidx[mark_low[IDX_W-1:0]];
-  assign done_resp[1] = resp[mark_low[IDX_W-1:0]];
-  assign done_idx[0]  = bidx[mark_high[IDX_W-1:0]];
-  assign done_resp[0] = resp[mark_high[IDX_W-1:0]];
+  // The B index and response are selected with the one-hot marks, which
+  // keeps the index encode and decode off the path to write_resp.
+  logic [E-1:0] mark_low_select;
+  logic [E-1:0] mark_high_select;
+
+  assign mark_low_select  = first_entry(mark);
+  assign mark_high_select = reverse(first_entry(reverse(mark)));
+
+  always_comb begin
+    done_idx  = '0;
+    done_resp = '{RESP_OKAY, RESP_OKAY};
+    for (int unsigned index = 0; index < E; index++) begin
+      done_idx[1]  = done_idx[1] | ({BQ_IDX_W{mark_low_select[index]}} & bidx[index]);
+      done_resp[1] = resp_t'(done_resp[1] | ({2{mark_low_select[index]}} & resp[index]));
+      done_idx[0]  = done_idx[0] | ({BQ_IDX_W{mark_high_select[index]}} & bidx[index]);
+      done_resp[0] = resp_t'(done_resp[0] | ({2{mark_high_select[index]}} & resp[index]));
+    end
+  end
+
+  assign done_valid = {mark_low_any, mark_high_any};
 
   // ==========================================================================
   // Entry updates
