@@ -56,10 +56,8 @@ module cmd_issue
   /* verilator lint_on UNUSEDSIGNAL */
   logic [DATA_W-1:0]   out_data;
   logic                out_free;
-  logic                handshake;
 
-  assign handshake = out_valid & sch_cmd_ready;
-  assign out_free  = ~out_valid | sch_cmd_ready;
+  assign out_free = ~out_valid | sch_cmd_ready;
 
   // ==========================================================================
   // Queue pointers
@@ -307,12 +305,21 @@ module cmd_issue
     out_data <= next_data;
   end
 
+  // The read and issue reports are decoded when the output register loads,
+  // so the scheduler's ready meets them in one AND gate.
+  logic out_read;
+  logic out_issue;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
+      out_read  <= 1'b0;
+      out_issue <= 1'b0;
     end
     else if (out_free) begin
       out_valid <= load_out;
+      out_read  <= load_out & (next_cmd.op == OP_READ);
+      out_issue <= load_out & next_cmd.has_entry & (next_cmd.op != OP_READ);
     end
   end
 
@@ -325,7 +332,7 @@ module cmd_issue
 
   assign read_in_fill = fill_valid & (fill_cmd.op == OP_READ);
   assign read_in_main = main_valid & (main_cmd.op == OP_READ);
-  assign read_out     = handshake & (out_cmd.op == OP_READ);
+  assign read_out     = out_read & sch_cmd_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -346,7 +353,7 @@ module cmd_issue
 
   assign rrq_push       = read_out;
   assign rrq_push_entry = out_cmd.rrq;
-  assign issued_valid   = handshake & out_cmd.has_entry & (out_cmd.op != OP_READ);
+  assign issued_valid   = out_issue & sch_cmd_ready;
   assign issued_entry   = out_cmd.entry;
 
   // ==========================================================================
