@@ -56,10 +56,8 @@ module cmd_issue
   /* verilator lint_on UNUSEDSIGNAL */
   logic [DATA_W-1:0]   out_data;
   logic                out_free;
-  logic                handshake;
 
-  assign handshake = out_valid & sch_cmd_ready;
-  assign out_free  = ~out_valid | sch_cmd_ready;
+  assign out_free = ~out_valid | sch_cmd_ready;
 
   // ==========================================================================
   // Queue pointers
@@ -154,17 +152,24 @@ module cmd_issue
   assign pop_cmd   = take_queue;
   assign pop_data  = take_queue & cmd_mem[cmd_head].has_data;
 
+  // Incoming commands are written into the slots that they take when pushed,
+  // before the scheduler's ready decides whether they leave at once, so the
+  // ready reaches only the pointers and the used flags. A fill that leaves
+  // at once while the main command is pushed leaves its slot unused, and the
+  // head skips that slot.
   logic [CMD_PTR_W-1:0] main_slot;
+  logic                 skip;
 
-  assign main_slot = push_fill ? cmd_next(cmd_tail) : cmd_tail;
+  assign main_slot = fill_valid ? cmd_next(cmd_tail) : cmd_tail;
+  assign skip      = take_fill & push_main;
 
   for (genvar index = 0; index < CMD_DEPTH; index++) begin : g_cmd
     logic load_fill;
     logic load_main;
     logic gated_clk;
 
-    assign load_fill = push_fill & (cmd_tail == CMD_PTR_W'(index));
-    assign load_main = push_main & (main_slot == CMD_PTR_W'(index));
+    assign load_fill = fill_valid & (cmd_tail == CMD_PTR_W'(index));
+    assign load_main = main_valid & (main_slot == CMD_PTR_W'(index));
     assign head_pop[index] = pop_cmd & (cmd_head == CMD_PTR_W'(index));
 
     logic used_q;
@@ -173,7 +178,7 @@ module cmd_issue
       if (rst) begin
         used_q <= 1'b0;
       end
-      else if (load_fill || load_main) begin
+      else if ((load_fill && push_fill) || (load_main && push_main)) begin
         used_q <= 1'b1;
       end
       else if (head_pop[index]) begin
@@ -203,7 +208,7 @@ module cmd_issue
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (push_data & (data_tail == DATA_PTR_W'(index))),
+      .enable      (main_valid & main_cmd.has_data & (data_tail == DATA_PTR_W'(index))),
       .test_enable (test_se),
       .gated_clk   (gated_clk)
     );
@@ -227,10 +232,10 @@ module cmd_issue
       data_count <= '0;
     end
     else begin
-      if (pop_cmd) begin
+      if (pop_cmd || skip) begin
         cmd_head <= cmd_next(cmd_head);
       end
-      case ({push_fill, push_main})
+      case ({push_fill | skip, push_main})
         2'b11:   cmd_tail <= cmd_next(cmd_next(cmd_tail));
         2'b10:   cmd_tail <= cmd_next(cmd_tail);
         2'b01:   cmd_tail <= cmd_next(cmd_tail);
@@ -300,12 +305,21 @@ module cmd_issue
     out_data <= next_data;
   end
 
+  // The read and issue reports are decoded when the output register loads,
+  // so the scheduler's ready meets them in one AND gate.
+  logic out_read;
+  logic out_issue;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       out_valid <= 1'b0;
+      out_read  <= 1'b0;
+      out_issue <= 1'b0;
     end
     else if (out_free) begin
       out_valid <= load_out;
+      out_read  <= load_out & (next_cmd.op == OP_READ);
+      out_issue <= load_out & next_cmd.has_entry & (next_cmd.op != OP_READ);
     end
   end
 
@@ -318,7 +332,7 @@ module cmd_issue
 
   assign read_in_fill = fill_valid & (fill_cmd.op == OP_READ);
   assign read_in_main = main_valid & (main_cmd.op == OP_READ);
-  assign read_out     = handshake & (out_cmd.op == OP_READ);
+  assign read_out     = out_read & sch_cmd_ready;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -339,7 +353,7 @@ module cmd_issue
 
   assign rrq_push       = read_out;
   assign rrq_push_entry = out_cmd.rrq;
-  assign issued_valid   = handshake & out_cmd.has_entry & (out_cmd.op != OP_READ);
+  assign issued_valid   = out_issue & sch_cmd_ready;
   assign issued_entry   = out_cmd.entry;
 
   // ==========================================================================

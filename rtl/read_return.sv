@@ -18,8 +18,8 @@ module read_return
   input  logic [LINE_W-1:0]   sch_rd_addr,
 
   output logic                slot_query_valid,
-  output logic [SLOT_W-1:0]   slot_query_slot,
-  output logic [3:0]          slot_query_offset,
+  output logic [FILL_SLOTS-1:0] slot_query_slot,
+  output logic [15:0]         slot_query_offset,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [FIELD_W-1:0]  slot_query_field,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -126,8 +126,35 @@ module read_return
 
   assign accept      = sch_rd_valid & ready_q;
   assign push_packed = pack_entry(rrq_push_entry);
-  assign tail_low    = 8'(1) << tail_q[2:0];
-  assign tail_high   = {15'b0, rrq_push} << tail_q[PTR_W-1:3];
+
+  // A push is written into its entry one cycle late, so the scheduler's
+  // ready reaches only the pointers and the count. Meanwhile the pending push
+  // is the newest entry, so it is the head or the entry behind it exactly
+  // when the queue holds one or two entries.
+  logic             pending_q;
+  logic [PTR_W-1:0] pending_index_q;
+  stored_t          pending_entry_q;
+  logic             pending_head;
+  logic             pending_second;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      pending_q <= 1'b0;
+    end
+    else begin
+      pending_q <= rrq_push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_index_q <= tail_q;
+    pending_entry_q <= push_packed;
+  end
+
+  assign pending_head   = pending_q & (free_q == 8'(RRQ_DEPTH - 1));
+  assign pending_second = pending_q & (free_q == 8'(RRQ_DEPTH - 2));
+  assign tail_low       = 8'(1) << pending_index_q[2:0];
+  assign tail_high      = {15'b0, pending_q} << pending_index_q[PTR_W-1:3];
 
   always_comb begin
     for (int unsigned index = 0; index < RRQ_DEPTH; index++) begin
@@ -147,7 +174,7 @@ module read_return
     );
 
     always_ff @(posedge entry_clk) begin
-      stored_q <= push_packed;
+      stored_q <= pending_entry_q;
     end
 
     assign entry_q[index] = stored_q;
@@ -161,6 +188,12 @@ module read_return
         head_entry = head_entry | entry_q[index];
       end
       second_is_data = second_is_data | (head_q[(index + RRQ_DEPTH - 1) % RRQ_DEPTH] & entry_q[index].is_data);
+    end
+    if (pending_head) begin
+      head_entry = pending_entry_q;
+    end
+    if (pending_second) begin
+      second_is_data = pending_entry_q.is_data;
     end
   end
 
@@ -240,9 +273,16 @@ module read_return
     .gated_clk   (in_clk)
   );
 
+  // The slot and offset of the query are also held one-hot, because the
+  // field select in check_cache is on the path back to the check stage.
+  logic [FILL_SLOTS-1:0] query_slot_q;
+  logic [15:0]           query_offset_q;
+
   always_ff @(posedge in_clk) begin
-    in_entry_q <= head_entry;
-    in_addr_q  <= sch_rd_addr;
+    in_entry_q     <= head_entry;
+    in_addr_q      <= sch_rd_addr;
+    query_slot_q   <= FILL_SLOTS'(1) << head_entry.payload[LOCATION_W-1:4];
+    query_offset_q <= 16'(1) << head_entry.payload[3:0];
   end
 
   for (genvar slice = 0; slice < SLICES; slice++) begin : g_in_slice
@@ -281,55 +321,51 @@ module read_return
   logic              in_special;
   logic              in_from_slot;
   logic [SLOT_W-1:0] in_slot;
-  logic [3:0]        in_offset;
 
   assign in_fill      = in_valid_q & in_entry_q.is_fill;
   assign in_checked   = in_valid_q & ~in_entry_q.is_fill;
   assign in_special   = in_entry_q.payload[SPECIAL];
   assign in_from_slot = in_special & in_entry_q.payload[SLOT_FLAG];
   assign in_slot      = in_entry_q.payload[LOCATION_W-1:4];
-  assign in_offset    = in_entry_q.payload[3:0];
 
   assign fill_valid = in_fill;
   assign fill_slot  = in_slot;
   assign fill_data  = in_data_q;
 
   assign slot_query_valid  = in_checked & in_from_slot;
-  assign slot_query_slot   = in_slot;
-  assign slot_query_offset = in_offset;
+  assign slot_query_slot   = query_slot_q;
+  assign slot_query_offset = query_offset_q;
   assign slot_release      = slot_query_valid;
   assign slot_release_slot = in_slot;
 
   // ==========================================================================
-  // Syndrome stage
+  // Check stage
   // ==========================================================================
+  // The stored check bits and those of the data are registered apart and
+  // joined in the decode stage, because the slot query reaches across the
+  // core to the check cache and back. The zero and poison copies are voted
+  // there too.
   logic [2*CHECK_W-1:0] stored_check;
-  logic                 field_is_zero;
-  logic                 field_is_poison;
-  logic [2*CHECK_W-1:0] syndrome_next;
+  logic [5:0]           stored_flags;
 
   always_comb begin
     if (in_from_slot) begin
-      stored_check    = slot_query_field[2*CHECK_W-1:0];
-      field_is_zero   = field_zero(slot_query_field);
-      field_is_poison = field_poison(slot_query_field);
+      stored_check = slot_query_field[2*CHECK_W-1:0];
+      stored_flags = slot_query_field[2*CHECK_W +: 6];
     end
     else begin
-      stored_check    = in_entry_q.payload[2*CHECK_W-1:0];
-      field_is_zero   = in_special & ~in_entry_q.payload[POISON_BIT];
-      field_is_poison = in_special & in_entry_q.payload[POISON_BIT];
+      stored_check = in_entry_q.payload[2*CHECK_W-1:0];
+      stored_flags = {{3{in_special & in_entry_q.payload[POISON_BIT]}},
+                      {3{in_special & ~in_entry_q.payload[POISON_BIT]}}};
     end
   end
-
-  assign syndrome_next = stored_check
-                       ^ {hsiao_check(in_data_q[DATA_W-1:HALF_W]), hsiao_check(in_data_q[HALF_W-1:0])};
 
   logic                 check_valid_q;
   logic                 check_data_kind_q;
   logic [ENTRY_W-1:0]   check_entry_q;
-  logic [2*CHECK_W-1:0] syndrome_q;
-  logic                 zero_q;
-  logic                 poison_q;
+  logic [2*CHECK_W-1:0] stored_check_q;
+  logic [2*CHECK_W-1:0] data_check_q;
+  logic [5:0]           flags_q;
   logic [LINE_W-1:0]    check_addr_q;
   logic [DATA_W-1:0]    check_data_q;
   logic                 check_clk;
@@ -344,9 +380,9 @@ module read_return
   always_ff @(posedge check_clk) begin
     check_data_kind_q <= in_entry_q.is_data;
     check_entry_q     <= in_entry_q.entry;
-    syndrome_q        <= syndrome_next;
-    zero_q            <= field_is_zero;
-    poison_q          <= field_is_poison;
+    stored_check_q    <= stored_check;
+    data_check_q      <= {hsiao_check(in_data_q[DATA_W-1:HALF_W]), hsiao_check(in_data_q[HALF_W-1:0])};
+    flags_q           <= stored_flags;
     check_addr_q      <= in_addr_q;
   end
 
@@ -383,56 +419,63 @@ module read_return
   // A syndrome equal to a column flips that data bit, one of weight one marks
   // a check bit error, and any other non-zero syndrome is uncorrectable. A
   // line with an uncorrectable half is returned as read in both halves.
-  logic [1:0]        half_clean;
-  logic [1:0]        half_check_bit;
-  logic [1:0]        half_matched;
-  logic [1:0]        half_ue;
-  logic              line_ue;
-  logic              line_ce;
-  logic [DATA_W-1:0] flip;
-  logic              correct;
-  logic              zero_fill;
-  logic              report;
+  logic [2*CHECK_W-1:0] syndrome;
+  logic [1:0]           half_clean;
+  logic [1:0]           half_check_bit;
+  logic [1:0]           half_matched;
+  logic [1:0]           half_ue;
+  logic                 line_ue;
+  logic                 line_ce;
+  logic [DATA_W-1:0]    flip;
+  logic                 correct;
+  logic                 zero_fill;
+  logic                 report;
+  logic                 line_zero;
+  logic                 line_poison;
+
+  assign syndrome    = stored_check_q ^ data_check_q;
+  assign line_zero   = field_zero({6'b0, flags_q, 20'b0});
+  assign line_poison = field_poison({6'b0, flags_q, 20'b0});
 
   // A column is found from its weight. The weight-5 columns are the smallest
   // such patterns, so they end at the last column.
   always_comb begin
     for (int unsigned half = 0; half < 2; half++) begin
-      logic [CHECK_W-1:0] syndrome;
+      logic [CHECK_W-1:0] half_syndrome;
       logic [3:0]         weight;
-      syndrome = syndrome_q[half*CHECK_W +: CHECK_W];
-      weight   = '0;
+      half_syndrome = syndrome[half*CHECK_W +: CHECK_W];
+      weight        = '0;
       for (int unsigned bit_index = 0; bit_index < CHECK_W; bit_index++) begin
-        weight = weight + 4'(syndrome[bit_index]);
+        weight = weight + 4'(half_syndrome[bit_index]);
       end
-      half_clean[half]     = (syndrome == '0);
+      half_clean[half]     = (half_syndrome == '0);
       half_check_bit[half] = (weight == 4'd1);
-      half_matched[half]   = (weight == 4'd3) | ((weight == 4'd5) & (syndrome <= HSIAO_COLUMNS[HALF_W-1]));
+      half_matched[half]   = (weight == 4'd3) | ((weight == 4'd5) & (half_syndrome <= HSIAO_COLUMNS[HALF_W-1]));
     end
   end
 
   assign half_ue = ~half_clean & ~half_check_bit & ~half_matched;
   assign line_ue = |half_ue;
   assign line_ce = ~line_ue & ~&half_clean;
-  assign correct = ~zero_q & ~poison_q & ~line_ue;
+  assign correct = ~line_zero & ~line_poison & ~line_ue;
 
   // Flip decode from two five-bit halves of the syndrome
   always_comb begin
     for (int unsigned half = 0; half < 2; half++) begin
-      logic [CHECK_W-1:0] syndrome;
+      logic [CHECK_W-1:0] half_syndrome;
       logic [31:0]        low;
       logic [31:0]        high;
-      syndrome = syndrome_q[half*CHECK_W +: CHECK_W];
-      low      = {31'b0, correct} << syndrome[4:0];
-      high     = 32'(1) << syndrome[9:5];
+      half_syndrome = syndrome[half*CHECK_W +: CHECK_W];
+      low           = {31'b0, correct} << half_syndrome[4:0];
+      high          = 32'(1) << half_syndrome[9:5];
       for (int unsigned column = 0; column < HALF_W; column++) begin
         flip[half*HALF_W + column] = low[HSIAO_COLUMNS[column][4:0]] & high[HSIAO_COLUMNS[column][9:5]];
       end
     end
   end
 
-  assign zero_fill = zero_q & ~poison_q;
-  assign report    = check_valid_q & ~zero_q & ~poison_q;
+  assign zero_fill = line_zero & ~line_poison;
+  assign report    = check_valid_q & ~line_zero & ~line_poison;
 
   // ==========================================================================
   // Output register
@@ -457,15 +500,15 @@ module read_return
   );
 
   always_ff @(posedge out_clk) begin
-    if (poison_q || (line_ue && !zero_q)) begin
+    if (line_poison || (line_ue && !line_zero)) begin
       resp_q <= RESP_SLVERR;
     end
     else begin
       resp_q <= RESP_OKAY;
     end
     old_entry_q  <= check_entry_q;
-    old_ue_q     <= line_ue & ~zero_q & ~poison_q;
-    old_poison_q <= poison_q;
+    old_ue_q     <= line_ue & ~line_zero & ~line_poison;
+    old_poison_q <= line_poison;
     err_line_q   <= check_addr_q;
   end
 
