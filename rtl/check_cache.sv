@@ -1702,7 +1702,7 @@ module check_cache
   // Assertions
   // ==========================================================================
   assert property (@(posedge clk) disable iff (rst)
-                   !(slot_query_valid && !($onehot(slot_query_slot) && $onehot(slot_query_offset))));
+                   !(slot_query_valid && !($countones(slot_query_slot) == 1 && $countones(slot_query_offset) == 1)));
   assert property (@(posedge clk) disable iff (rst) !(slot_query_valid && !(|(slot_query_slot & s_valid))));
   assert property (@(posedge clk) disable iff (rst)
                    !(slot_query_valid && !(|(slot_query_slot & s_rich)) && !slot_query_slot[stage_slot]));
