@@ -447,10 +447,14 @@ DRAM Commands
 =============
 
 The block caches check lines in a 2-way check cache of 256 sets (set L[11:4])
-with LRU replacement. On a miss, a fill READ of the needed check line is sent.
-The check line counts as cached from that lookup on, while its fill is pending
-too. When the fill data has returned, the least recently used way of the set is
-replaced, and a dirty victim is written back with a WRITE of its check line.
+with LRU replacement. On a miss, a fill READ of the needed check line is sent,
+and the way that the fill will replace is chosen at once. That is a way not
+taken by another pending fill of the set, an invalid way first, and otherwise
+the least recently used way. A dirty victim is written back with a WRITE of its
+check line without waiting for the fill, usually before the fill data returns.
+The check line counts as cached from the lookup that missed, while its fill is
+pending too, and the fill is installed when its data has returned and the
+victim has gone.
 The commands that each data request causes are listed below. The first row that
 matches gives them.
 
@@ -529,7 +533,10 @@ otherwise in free order.
 A testbench that models the cache one request at a time predicts every command
 exactly when requests to one set are more than a round trip apart. Closer
 requests to one set may change the number and place of fill READs and
-write-backs, while the data, responses and order rules stay exact.
+write-backs, while the data, responses and order rules stay exact. For example,
+a fill can serve only the reads counted on it when both ways of its set are
+taken by other pending fills, and a second miss on a check line can send a
+second fill READ when other fills were sent in between.
 
 Configuration Packets and Registers
 ===================================
@@ -581,9 +588,10 @@ word are ignored. The opcodes are as follows.
      -
      - SLVERR
 
-The B of a packet is sent when the packet reaches the decision stage. A changed
-register acts on every request looked up after the packet, which includes every
-request whose AW or AR is accepted after the packet's B.
+A packet takes effect when it reaches the decision stage, and its B is sent
+after that. A changed register acts on every request looked up after the
+packet, which includes every request whose AW or AR is accepted after the
+packet's B.
 
 Registers
 ---------
@@ -716,16 +724,19 @@ resource is given below. Where the outcome lists no order, only latency changes.
    * - writes to different lines of one check line, back to back
      - every field update is kept (the check lines written back hold all
        sixteen fields)
-   * - a request to a check line that is being evicted
-     - held until the write-back WRITE is accepted (for a clean check line,
-       until the new check line is installed); at ``sch_cmd`` the write-back of
-       a check line precedes any later fill READ of it
+   * - a request to a line of a set whose victim is being evicted, or to a
+       check line that is being written back
+     - held until the victim is dropped (clean) or its rows are read (dirty),
+       and for the written-back check line until its WRITE is shown on
+       ``sch_cmd``; at ``sch_cmd`` the write-back of a check line precedes any
+       later fill READ of it
    * - two misses on one check line while its fill is pending
-     - one fill READ; after the fill has been installed and evicted, a further
+     - one fill READ, or a second one when other fills were sent in between
+       (section 5); after the fill has been installed and evicted, a further
        miss sends a new fill READ
    * - a write to a line whose speculative read (read miss) is outstanding
      - the read returns the old data; the command of the write can wait until
-       the data of that read has returned
+       the fill of its check line has been installed
    * - a write to a line whose check line is pending a fill
      - the field is kept and lands in the installed check line
    * - more partial writes than tracker entries
@@ -754,7 +765,11 @@ resource is given below. Where the outcome lists no order, only latency changes.
    * - ``axi_bready`` low
      - AW stops after 128 writes without B
    * - ``sch_cmd_ready`` low
-     - requests stop in the pipeline, then at AXI; no command is lost
+     - requests continue while the block's command queue (ten commands and
+       four WRITE data lines behind the one shown) has room for two commands
+       for each request in its pipeline and fewer than eight fills wait for
+       their victims; then requests stop, and then AXI stops; no command is
+       lost
    * - a reset while requests are outstanding
      - all of them are discarded (section 10)
 
@@ -772,16 +787,22 @@ The block meets the bounds below. Edge 0 is the handshake edge named.
      - Conditions
    * - read hit, 6 cycles
      - AR handshake to the edge after which ``sch_cmd_valid`` shows its READ
-     - the check line is cached and the line is not zero, no other request
-       waits at L1, no hold of section 7.4, ``sch_cmd_ready`` high
+     - the check line is cached, no other request waits at L1, no hold of
+       section 7.4; the line is not zero, ``sch_cmd_ready`` high
    * - zero return, 6 cycles
      - AR handshake to the edge after which ``axi_rvalid`` shows its beat
-     - the check line is cached and the line is zero, no older read of its ID
-       outstanding, no other request waits, R output free
+     - the check line is cached, no other request waits at L1, no hold of
+       section 7.4; the line is zero, no older read of its ID outstanding, R
+       output free, ``sch_cmd_ready`` high or low
    * - read return, 5 cycles
      - ``sch_rd`` handshake to the edge after which ``axi_rvalid`` shows its
        beat
      - ``axi_rready`` high, staging empty, no older beat waiting
+
+A zero return sends no command, so it keeps its bound while ``sch_cmd_ready``
+is low and write-backs wait, until the held commands stop requests (row
+``sch_cmd_ready`` low of section 7.4). A read hit needs ``sch_cmd_ready`` high,
+because its READ is shown only after the commands ahead of it have left.
 
 ``sch_rd_ready`` is low only when the next line to return is a data read and
 staging is full, so it stays high while ``axi_rready`` stays high. Staging
