@@ -69,7 +69,7 @@ units below are listed in data-flow order, one module in one file each.
      - partial-write data and strobes by tracker entry, byte merge with the
        corrected old data
    * - ``cmd_issue``
-     - command output register and read return queue push
+     - command queue, command output register and read return queue push
    * - ``read_return``
      - read return queue, syndrome, correction, zero fill, error report,
        steering by kind
@@ -136,7 +136,8 @@ are given below.
    * - Stage
      - Work
    * - A0
-     - AXI handshake into the request register of ``axi_front``
+     - AXI handshake into the input register of ``axi_front``, request checks
+       into the check register
    * - L1
      - arbitration, admission, holds, macro address and enables
    * - L2
@@ -148,47 +149,89 @@ are given below.
      - command register, R order queue push, field row write into the bank
        write buffer, packet to ``cfg_regs``
 
-At L1, tracker completions and replays have priority, then reads and writes
-alternate. An AXI write is admitted only while the free tracker entries
-outnumber the AXI writes in L1 to L3. Completions and replays are not counted.
-Without this rule a write at L3 that must chain behind a busy entry can find no
-free entry while the completion that would free one waits behind it at L1. A
-read is admitted only while the R order queue and the read return queue have
-room for every read in L1 to L4. Requests to a check line that is in the
-write-back buffer or is a chosen victim are held at L1 (section 6.2). Requests
-that follow a FLUSH or INIT packet are held at L1 until it is done.
+The check registers of AW and AR each hold a spare request. The input register
+then empties whenever the spare is free, and neither the B queue push nor the
+AXI ready waits for the L1 grant. After a hold at L1 the spare costs one idle
+cycle.
+
+The stages after L1 never stall, so L1 admits a request only when every
+resource that L2 to L4 may still claim is free. At L1, tracker completions and
+replays have priority, then reads and writes alternate. An AXI write with
+strobes takes a free tracker entry at L1, and it is admitted only while one is
+free and the merge buffer write port is not busy. A write at L3 that must chain
+behind a busy entry therefore never needs a free entry there. Otherwise it
+could wait for one while the completion that would free it waits behind it at
+L1.
+
+The room that L1 needs for a request is listed below, where a request in L2 to
+L4 counts as ahead of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Resource
+     - Room needed
+   * - command queue of ``cmd_issue``
+     - two commands for the request and for each request ahead
+   * - fill slots
+     - one for the request and for each request ahead
+   * - read return queue
+     - every READ that ``cmd_issue`` holds, two entries for the request and
+       for each request ahead, and two to spare
+   * - command data slots
+     - one for the request and for each write ahead
+   * - R order queue (reads only)
+     - one for the read and for each read ahead, and one to spare
+
+The data slot check compares the current free count. The others are registered
+a cycle ahead from the counts after that cycle's L4 pushes, so room that frees
+is seen up to a cycle late, and never early.
+
+Requests are also held at L1 in the following cases.
+
+* The check line is in the write-back buffer, or its fill has returned without
+  a line buffer and waits in the fill register (section 6.1).
+* The set has a victim that is being taken, or rows of the set are being read
+  into the write-back buffer (section 6.2).
+* The bank write buffer of the line's bank is full (section 3.1).
+* The check cache has reserved L1 for an install, a victim row read or a flush
+  row read.
+* A packet is in L2 to L4, or a FLUSH or INIT runs. Completions and replays
+  pass during a flush or init, and AXI requests wait until it is done.
+* Eight or more fills wait for their victims to be taken. Only AXI requests
+  are held.
 
 L1 asserts the bank enable only in the cycle in which it advances. A held L1
 then leaves its bank free, and the bank write buffer can drain. A bank read
 during a hold for a full buffer would keep that buffer full.
 
-A read hit reaches the command output register in six cycles from the AXI
-handshake (A0, L1 to L4 and the register of ``cmd_issue``), and a zero return
-reaches the R output register in the same time. The bound and its conditions
-are stated in *Orlop-IECC Interface*, section 8.
+A read hit is loaded into the command output register at the fifth clock edge
+after the AXI handshake (A0, L1 to L4 and the register of ``cmd_issue``), and a
+zero return into the R output register at the fifth edge as well. The bound
+and its conditions are stated in *Orlop-IECC Interface*, section 8.
 
 Bank write buffer and forwarding
 --------------------------------
 
 A field update reads a 128-bit row at L1, merges the field at L3 and writes the
-row back at L4. Row writes go into a two-row write buffer for each bank. The
-oldest row drains in a cycle in which the lookup does not read that bank. A
-full buffer drains ahead of fill writes and write-back row reads, because the
-next row pushed from L4 would overflow it. L1 holds when the buffer of its bank
-holds two rows.
+row back at L4. Row writes go into a four-row write buffer for each bank. A row
+pushed while the same row (set and way) waits in the buffer replaces it, so a
+row has at most one entry. A waiting row drains in a cycle in which the lookup
+does not read that bank. Fill writes and write-back row reads need every bank
+buffer below full, so a full buffer drains ahead of them and a row pushed by a
+lookup admitted before the buffer filled finds room. L1 holds a lookup of a
+bank whose buffer holds four rows. The full flag is a register loaded from the
+rows as they will be after each edge.
 
 Back-to-back updates to one row must forward in a single cycle. L3 takes the
-row from L4 first, then from the bank buffer, newest row first, and otherwise
-uses the bank data read at L1.
+row from L4 first, then from the bank buffer, and otherwise uses the bank data
+read at L1. The buffer row is taken at L2 with the push of that cycle applied.
 
-A lookup that read its bank before a drain holds the old row, and it finds the
-new row neither in the buffer nor in the macro. This happens without stalls as
-well, for example with a read of the row three cycles after a write to it. When
-a buffer row drains, it therefore also overwrites the bank data held for a
-lookup of the same bank, set and way in L2, and in L3 while L3 is stalled. The
-overwrite needs one 128-bit register at L2 and a load enable on the L3 row
-register. Keeping drained rows visible for forwarding instead would need four
-retained rows per bank under stalls (section 14.2).
+A lookup that read its bank before a drain holds the old row, and it must find
+the new row in the buffer. A row therefore does not drain while a lookup of the
+same bank and set is in L2 or L3. The block is registered from the row as it
+will be loaded and the lookups in L1 and L2.
 
 Memories
 ========
@@ -236,10 +279,10 @@ degrees. The macros and their use are listed below.
 
 Banks are interleaved by L[1:0], and consecutive lines use different banks. A
 lookup reads bank b of both ways and both tag macros. Fills write and
-write-backs read all four banks of one way, in cycles that the lookup leaves
-free. Valid, dirty and LRU bits are flops, and a reset clears the cache without
-a sweep. Replacement is LRU within the set. The victim is the least recently
-used way when the fill has returned (section 6.2).
+write-backs read all four banks of one way, in an L1 cycle that the check cache
+reserves a cycle ahead and in which no lookup is admitted. Valid, dirty and LRU
+bits are flops, and a reset clears the cache without a sweep. Replacement is
+LRU within the set, and the victim way is reserved at the miss (section 6.2).
 
 Simulation uses macro models written for the project (``tb/models``) with the
 module and pin names of the macros, because the fakeram models of the platform
@@ -254,7 +297,7 @@ Issue decision
 The write path computes the 64 byte-zero flags, the line-zero bit and the check
 bits of the line to be written. That line is the W data for a full write, the
 strobed bytes merged with zeros for a partial write, or the merge of an RMW.
-The decision at L3 follows the table below. Its last five rows are checked
+The decision at L3 follows the table below. Its last four rows are checked
 first, from the bottom up.
 
 .. list-table::
@@ -272,15 +315,23 @@ first, from the bottom up.
      - READ; field to the read return queue
    * - read
      - miss
-     - fill READ of the check line (unless a pending or returned fill slot
-       holds it), then a speculative data READ counted on the slot; field from
-       the fill slot at return
+     - fill READ of the check line (unless an open fill slot holds it, section
+       6.1), then a speculative data READ counted on the slot; field from the
+       fill slot at return
    * - full write
      - hit
      - WRITE, or WRITEX when the line is zero; field update
    * - full write
-     - miss
-     - fill READ, then WRITE or WRITEX at once; field written into the fill slot
+     - miss, check line not in an open fill slot
+     - fill READ, then WRITE or WRITEX at once with the field written into the
+       new slot, if a line buffer is free and a way can be reserved; otherwise
+       the tracker entry waits for the new slot
+   * - full write
+     - miss, check line in an open fill slot
+     - WRITE or WRITEX at once with the field written into the slot, if the
+       slot has a reserved way and a line buffer (or can take one) and no read
+       of the line is counted on it; otherwise the tracker entry waits for the
+       slot
    * - partial write
      - hit, zero
      - strobed bytes merged with zeros, sent as WRITE also when the result is
@@ -294,9 +345,6 @@ first, from the bottom up.
        and counted on the slot; old data is zero-filled if the filled field
        says zero
    * - any write
-     - a read of the line is counted on a pending or returned fill slot
-     - tracker entry waits until those reads have returned, then replays
-   * - any write
      - line has a closed tracker entry
      - new entry chained behind it
    * - any write
@@ -306,19 +354,21 @@ first, from the bottom up.
      - any
      - retired with OKAY, no command
    * - any request
-     - check line in the write-back buffer or a chosen victim
-     - held at L1 (section 6.2)
+     - check line in the write-back buffer or its set taking a victim
+     - held at L1 (section 3)
 
 The tracker CAM is thus checked before the fill slots. A line then has at most
 one open entry, and its chain is linear. If the slot check came first, a write
 to a line with an open entry could open a second entry, and the replays of the
-two could leave in either order. A write waits for a slot only while the fill
-has not been installed. Its field would otherwise be written into the slot, and
-the counted read would decode the old data with the new field.
+two could leave in either order. A waiting entry replays when its slot closes,
+which for a slot with a reserved way is normally at its install. A write whose
+line has a counted read must not write its field into the slot, because the
+counted read would decode the old data with the new field.
 
-A lookup that needs a fill slot when none is free stalls at L3 until one frees.
-Slots free through read returns and installs alone, so the stall cannot
-deadlock.
+A full write or completion takes the wait state of the tracker in these
+cases and re-enters L1 as a replay (section 6.3). No lookup waits for a
+fill slot after L1, because L1 admits it only with a free slot for it and for
+each request ahead (section 3).
 
 An RMW completion re-enters L1, looks the field up again and takes the decision
 of a direct full write, so a merged line that is all zero is sent as WRITEX and
@@ -335,8 +385,17 @@ A B response is sent only when the write's command has been accepted by the
 scheduler, or when the write retires without one. A read accepted after that B
 therefore sees the write, and reads do not consult the tracker. A read that
 misses is issued at once and is not held behind a fill. The READ commands of
-data reads thus leave in acceptance order. Write-backs have priority over fills
-in ``cmd_issue``.
+data reads thus leave in acceptance order.
+
+In ``cmd_issue`` a write-back waits for the queued commands of data lines in
+its check line, which carry the data of its field updates, and then goes ahead
+of every other queued command. Waiting for the whole queue would slow evictions
+so much under read load that fills would return before their victims left.
+
+The tracker marks a B done at the handshake of its command, at most two in a
+cycle. ``write_resp`` registers the marks before it decodes them into the B
+queue, so ``axi_bvalid`` rises at the third clock edge after that handshake at
+the earliest.
 
 Read return
 -----------
@@ -350,6 +409,12 @@ so controller read data reaches AXI R in at most five cycles when R is not
 stalled. ``sch_rd_ready`` is low only when the next return is a data read and
 staging is full.
 
+An entry of the read return queue is pushed at the handshake of its READ and
+written one edge later. Until then the pending entry serves as the head, or as
+the entry behind the head, so data returned in the cycle right after the
+handshake still finds it. The R order queue takes its pushes from L4 through a
+pending register in the same way.
+
 The R order queue holds data reads, and the zero, error and register reads that
 must wait for an older read of their own ID. Zero, error and register reads with
 no such older read take an immediate path with priority at the R output.
@@ -361,11 +426,14 @@ Fill slots
 ----------
 
 A fill slot follows one check line from its fill READ until the last read
-counted on it has returned. It holds the check line address, a 16-bit mask of
-fields written while pending, those written fields, a 16-bit mask of lines with
-counted reads and a count of outstanding reads. Returned check lines are held
-in a few shared 512-bit buffers, not in every slot. The slot states are listed
-below.
+counted on it has returned. The block has ``FILL_SLOTS`` (28) slots. A slot
+holds the check line address, the way reserved for its install, a count of
+outstanding counted reads and its state. Fields are held only in the
+``LINE_BUFFERS`` (2) shared line buffers of 512 bits, each with a 16-bit mask of
+fields written while pending and a 16-bit mask of lines with counted reads. A
+slot takes a line buffer at its miss when one is free, or later when a write or
+a read needs one. Every returned line is also held in the fill register until
+the next fill returns. The slot states are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -375,93 +443,169 @@ below.
      - Entered
      - Use
    * - free
-     - at reset, or when installed with no counted read left
+     - at reset, or when closed and returned with no counted read left
      - none
    * - pending
      - fill READ sent
-     - matched by lookups, takes field updates and counts reads
+     - matched by lookups, counts reads, takes field updates if it has a line
+       buffer
    * - returned
      - fill data returned
-     - as pending, and waits for its install
-   * - installed
-     - check line installed in the cache
+     - with a line buffer, as pending, and waits for its install; without one,
+       waits in the fill register for its install
+   * - closed
+     - installed, dropped, given up for a new slot, or returned with no
+       reserved way
      - serves only the reads already counted on it
 
-Lookups match a slot only while it is pending or returned. A field update to a
-line whose check line is in such a slot is written into the slot and merged over
-the fill data at the install. A miss on a check line whose slot is installed
-allocates a new slot and a new fill READ, because the installed line may
-already have been evicted and a field written into the old slot would be lost.
+Lookups match a slot while it is pending, or returned with a line buffer.
+Lookups of a check line whose fill waits in the fill register are held at L1. A
+field update to a line whose check line is in a slot with a line buffer is
+written into the buffer and merged over the fill data at the install, under
+the conditions of section 5.1.
+
+Reads counted on a slot without a line buffer take their fields from the fill
+register. They are counted only while the slot's fill is the newest one, so they
+return before the next fill replaces the register. A read miss that matches an
+older slot without a line buffer gives it a free buffer, or else closes that
+slot and sends a new fill READ on a new slot. A buffer taken after reads were
+counted marks every line of the check line as read. A fill that returns before
+its victim is taken and has no line buffer is dropped without install when the
+next fill returns first.
+
+A miss on a check line whose slot is closed allocates a new slot and a new
+fill READ, because the installed line may already have been evicted and a field
+written into the old slot would be lost.
 
 Victims and write-backs
 -----------------------
 
-The victim is chosen when a fill has returned, at its install, and not at the
-miss. Lookups of the victim are then held for the eviction only and not for a
-round trip. The victim is the least recently used way of the set at that time,
-and one install is in progress in a set at a time. An install takes the
-following steps.
+The victim is chosen at the miss. The L3 decision that allocates a fill slot
+also reserves the way that the fill will replace. That is a way that no other
+open slot of the set has reserved, an invalid way first, and otherwise the least
+recently used way. When other slots have reserved both ways of the set, the
+slot reserves none, and its fill serves only the reads counted on it and is not
+installed.
 
-#. From the cycle in which the victim is chosen, new lookups of its check line
-   are held at L1.
-#. The eviction waits until L1 to L3 hold no lookup of the victim's check line.
-   A read or completion that passed L1 just before the choice would otherwise
-   miss at L3 and send its fill READ ahead of the write-back WRITE. The hold at
-   L1 alone is therefore not enough.
-#. The rows of a dirty victim are read into the write-back buffer. Each row
-   read waits until L2 to L4 and the bank buffer hold nothing for that check
-   line, and it takes a free cycle of its bank.
-#. The fill is installed in the victim way.
-#. The hold at L1 ends when the write-back WRITE has been accepted by the
-   scheduler, or at the install for a clean victim.
+A reserved way that holds a valid check line is evicted without waiting for the
+fill, and a dirty victim is normally written back before its fill returns. The
+eviction takes the following steps.
 
-A flush reads the rows of each dirty check line under the same wait as step 3.
+#. Slots that wait for their victims are taken one at a time, in turn from the
+   last one taken. The victim of a fill that already waits in the fill register
+   goes first.
+#. While a candidate waits, lookups of every line of its set are held at L1.
+   The hold comes from a register, a cycle after the candidate has settled.
+#. The victim is taken when that hold is in force and L2 to L4 hold no lookup
+   of the set. A lookup that passed L1 before the hold would otherwise hit the
+   victim after its rows were read, or miss and send its fill READ ahead of the
+   write-back WRITE.
+#. A clean victim is dropped by clearing its valid bit. For a dirty victim the
+   check cache waits until no bank buffer is full or holds a row of the
+   victim and the write-back buffer is free. It then reserves L1 and reads the
+   four rows into the write-back buffer, which clears the valid and dirty bits.
+   The set stays held until the rows are loaded.
+#. Lookups of the victim's check line stay held at L1 while it is in the
+   write-back buffer. ``cmd_issue`` takes the write-back WRITE into its output
+   register after the queued commands of data lines in that check line (section
+   5.2), and the hold ends there.
+#. The fill is installed in the reserved way once it has returned and its
+   victim is gone, in an L1 cycle reserved for it. It waits meanwhile in its
+   line buffer or in the fill register.
+
+The order stays safe for the following reasons.
+
+* A lookup of the victim's check line cannot pass L1 from the set hold until
+  the write-back WRITE is in the command output register, and every lookup that
+  passed earlier has left L4 before the rows are read. A later miss on the
+  victim therefore sends its fill READ behind the write-back WRITE.
+* The rows are read only when no update of the victim is in L2 to L4 or in a
+  bank buffer, so the write-back carries every field update.
+* The valid bit is cleared when the rows are read, and the set is held until
+  then, so no lookup can hit the victim after its write-back was taken.
+* The fill is installed only after its victim has gone, so no check line is
+  overwritten before it has been written back.
+* From the miss to the install the new check line is matched in its slot, or
+  held at L1 while its fill waits in the fill register. A field update either
+  goes into the slot's line buffer or waits for the install (section 5.1).
+
+AXI lookups are held while eight or more fills wait for their victims, so that
+fills rarely return before their victims have left.
+
+A flush first waits until the tracker, the fill slots, the write-back buffer and
+the bank buffers are empty and no lookup is in L2 to L4. It then reads each
+dirty check line into the write-back buffer in an L1 cycle reserved for it.
 
 Line tracker
 ------------
 
 The tracker has ``TRACKER_ENTRIES`` entries, each with a line address in a CAM,
-a state and a row in the merge buffer. An entry is created by a partial write
-that needs old data, by a write that must wait for a fill slot, or by a write
-chained behind a closed entry. The entry states are listed below.
+a state, the B queue index and response of its write, and a row in the merge
+buffer. Every AXI write with strobes takes an entry at L1 and keeps it until its
+B is marked done. The entry states are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 14 46 40
 
    * - State
      - Held while
      - Next
+   * - pipe
+     - the write is in L2 to L4
+     - the state that its L3 decision gives
+   * - issued
+     - its WRITE or WRITEX waits in ``cmd_issue``
+     - marked, at the command handshake
    * - wait old
-     - the old-data READ of the RMW is outstanding
-     - ready, when the old data has been merged
-   * - wait slot
-     - a read of the line is counted on a pending or returned slot
-     - ready, when those reads have returned
-   * - wait chain
-     - the closed entry ahead of it in the chain is live
-     - ready, when that entry is freed
+     - RMW head, its old-data READ is outstanding
+     - ready when the old data is written into its merge buffer row, or merge
+       when the merge sequencer is free
    * - ready
-     - the completion or replay waits for L1
-     - closed, when it is accepted into L1
-   * - closed
-     - the completion or replay is in L1 to L3
-     - free, or a wait state, at its L3 decision
+     - RMW head with its old data
+     - merge, when the sequencer starts it
+   * - member
+     - merged into the RMW head of its line
+     - marked, at the handshake of the head's WRITE or WRITEX
+   * - wait
+     - chained behind the live tail of its line until that entry issues its
+       command, waiting for a fill slot to close, or (above 32 entries)
+       waiting for its old-data row
+     - merge, when the sequencer starts its replay
+   * - merge
+     - its merge buffer rows are read and the completion or replay is in L1
+       to L3
+     - the state that its L3 decision gives
+   * - marked
+     - its B waits to be marked done
+     - free, when ``write_resp`` takes the mark
 
-An entry is open to merging in every state except closed. A write that reaches
-L3 merges into the open entry of its line, or chains a new entry behind a closed
-one. A write is therefore never merged into an entry whose completion has
-already read the merge buffer.
+An entry is open to merging only as an RMW head that is waiting for old data or
+ready. A write that reaches L3 merges into the open entry of its line (strobes
+ORed, bytes merged), or chains behind the live tail of the line. A merge starts
+only when no write of its line will be in L3 or L4 in the next cycle, and a
+write that is in L2 at that time sees the head closed at its L3 decision. A
+write is therefore never merged into an entry whose merge buffer rows have
+already been read.
 
-An entry is freed at the L3 decision that sends its WRITE or WRITEX to
-``cmd_issue``. The B of every write merged into it is marked done when that
-command is accepted by the scheduler. A replay takes a fresh decision, which can
-also place the entry in a wait state again (an RMW READ, for example).
+The sequencer starts one completion or replay at a time, completions first.
+Each kind is picked round-robin from the entry after the last one started. A
+ready head whose line will have a write in L3 or L4 in the next cycle is passed
+over, and another head can start in its place, so merges can start in an order
+other than that of their old data. Old data that returns while the sequencer is
+idle is merged at once. Slot events reach the tracker one cycle late, so an
+entry that waits for a slot wakes one cycle after the slot closes.
+
+The B of every write merged into a head is marked done when the head's command
+is accepted by the scheduler. The tracker passes at most two marks in a cycle,
+and one in a cycle in which the pipeline marks a B of its own. A replay takes a
+fresh decision, which can also place the entry in a wait state again (an RMW
+READ, for example).
 
 Old data returns through ``read_return``, corrected or zero-filled, with its
 error status and poison. ``merge_buffer`` merges the strobed bytes over it, and
-the completion re-enters L1. A partial write to a zero line takes no tracker
-entry unless one of the hazard rows applies.
+the completion re-enters L1. A partial write to a zero line is issued at its L3
+decision and holds its entry only until its B is marked.
 
 Sizes and Margins
 =================
@@ -469,7 +613,7 @@ Sizes and Margins
 The main sizes follow from the DRAM round trip, the partial-write rate and the
 macro areas. The round trip is taken as 100 cycles from command acceptance to
 read data. The resulting sizes are listed below. Values marked "implementation"
-are set after trial synthesis, and the value shown is the planned one.
+are set after trial synthesis, and the value shown is that of the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -487,12 +631,18 @@ are set after trial synthesis, and the value shown is the planned one.
    * - ``TRACKER_ENTRIES``
      - 32
      - implementation, 24 to 48 accepted
-   * - fill slots
-     - 24
+   * - fill slots (``FILL_SLOTS``)
+     - 28
      - implementation, at least 24
+   * - fill line buffers (``LINE_BUFFERS``)
+     - 2
+     - implementation
    * - bank write buffer
-     - 2 rows per bank
-     - planned
+     - 4 rows per bank
+     - implementation
+   * - command queue of ``cmd_issue``
+     - 10 commands, 4 data lines
+     - implementation
    * - placed cells
      - about 50,000
      - implementation (estimate)
@@ -542,15 +692,22 @@ one per five cycles needs N of at least 22.4. The planned 32 entries give one pe
 READ follows the fill READ. ``TRACKER_ENTRIES`` is set within 24 to 48 to bring
 the cell count nearest 50,000, but not below what this rate needs.
 
+The RTL holds an entry longer than the table shows, because the entry is taken
+at L1 and freed only when its B is marked. With 32 entries the testbench
+measures 232 partial writes per 1000 cycles on a warm check cache and 224 on a
+cold one, an entry hold of about 138 and 143 cycles. With 24 entries the cold
+rate falls below 200 per 1000 cycles, and 32 entries are kept (*Tracker
+Size*).
+
 Fill slot count
 ---------------
 
 A slot that serves one miss is held for about 105 cycles (fill READ, the data
 READ after it, the round trip and the return). Partial writes that miss each
 need their own slot, and one per five cycles needs 105 / 5 = 21 slots. Eight
-slots would limit them to one per 13 cycles. At least 24 slots are provided,
-which gives one per 4.4 cycles (about 229 per 1000 cycles) and a random
-read-miss limit of about 0.23 lines per cycle.
+slots would limit them to one per 13 cycles. At least 24 slots are needed, and
+the RTL has 28, which gives one per 3.75 cycles (about 267 per 1000 cycles) and
+a random read-miss limit of about 0.27 lines per cycle.
 
 A sequential read stream beyond the cache reach needs one fill READ for every 16
 lines and runs at 16/17 of a line per cycle. Its slot is held about 118 cycles
@@ -594,9 +751,10 @@ The macro area is the sum over the table of section 4.
 The cell area is estimated at 12,000 um2. About 20,000 scan flops (SDFHx1,
 0.3645 um2) take 7,300 um2, of which the queues and fill slots hold about
 10,000 flops. The other 30,000 cells, including the hold buffers at the macro
-inputs, take about 4,700 um2. The fill slots are the largest open term, because
-24 slots with room for sixteen written fields each would hold about 14,000
-flops by themselves.
+inputs, take about 4,700 um2. Slots with room for sixteen written fields each
+would hold about 14,000 flops by themselves. The RTL therefore keeps written
+fields only in its two line buffers, and each slot holds an address, a way, a
+count and its flags.
 
 At 45% utilization the core needs (17,157 + 12,000) / 0.45 = 64,800 um2. At a
 width to height ratio of 1.1 this gives a core of 267 by 243 um. The outline is
@@ -993,11 +1151,14 @@ retained rows per bank the retained rows overflow, and with four the model
 passes (2,227,120 states in 299 s).
 
 Each counterexample becomes a directed test in test=hazards, and every one of
-them passes on the RTL of this revision. Every test checks all B responses and their order,
-the final read data, and that no ECC error is logged. For the two-way cache, a
-third check line CC of the same set is read so that it is the most recently
-used way when CB installs, which makes CA the victim. Request cycles are
-counted at the AXI handshake. The tests are listed below.
+them passes on the RTL of this revision. Every test checks all B responses and
+their order, the final read data, and that no ECC error is logged. For the
+two-way cache, a third check line CC of the same set is read so that it is the
+most recently used way when CB misses, which makes CA the victim. The sequences
+name the eviction at the install of CB, as in the message model. The RTL evicts
+CA right after the miss of CB (section 6.2), and the three eviction tests
+require that CA is written back in at least one of their variants. Request
+cycles are counted at the AXI handshake. The tests are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1023,7 +1184,7 @@ counted at the AXI handshake. The tests are listed below.
        merge in AW order
    * - hazard_closed_entry
      - A cached and non-zero. PW(A), then W(A, zero), whose acceptance is swept
-       from 4 cycles before to 2 cycles after the ``sch_rd`` beat of the old
+       from 6 cycles before to 4 cycles after the ``sch_rd`` beat of the old
        data of A, also with ``sch_cmd_ready`` low. Then R(A).
      - R(A) reads zeros, both B in order
    * - hazard_installed_slot
@@ -1043,13 +1204,14 @@ counted at the AXI handshake. The tests are listed below.
        WRITE
    * - hazard_row_distance
      - CA cached, nothing else in flight. W(A) in cycle 0, no request to the
-       bank of A in cycles 1 and 2, R(A) in cycle 3. Repeated at distances 1, 2
-       and 4, and with R(A+4) in place of R(A).
+       bank of A in cycles 1 and 2, R(A) in cycle 3. Repeated at distances 1 to
+       6, and with R(A+4) in place of R(A).
      - every read returns the newest data
    * - hazard_drain_stall
-     - hazard_row_distance at distance 3 with R(A) stalled at L3 for 1 to 4
-       cycles by R or command back-pressure, and W(A), R(A), R(A+4), R(A) in
-       consecutive cycles.
+     - hazard_row_distance at distance 3 with R or the command channel held
+       for 1 or 3 cycles from 4 to 7 cycles after W(A), and W(A), R(A),
+       R(A+4), R(A) in consecutive cycles. A hold stops requests at L1, because
+       no stage after it stalls.
      - every read returns the newest data
    * - hazard_victim_row_read
      - CA cached and dirty. W(A+4), two cycles without a request to the bank
@@ -1075,12 +1237,29 @@ model covers an install of tags racing a lookup between L2 and L3. The RTL must
 make an install or an eviction visible to L3 no later than to the lookups that
 enter L1 after it.
 
+The RTL departs from the models in the following points, and neither model has
+been run again for them. The tests of test=hazards and test=backpressure cover
+them in simulation only.
+
+* The victim way is reserved at the miss, and a dirty victim is written back
+  before its fill returns (section 6.2). The message model chooses the victim
+  at the install.
+* The bank buffer has four rows, a pushed row replaces a waiting copy of the
+  same row, and a row does not drain while a lookup of it is in L2 or L3
+  (section 3.1). The pipeline model has two rows and instead lets a drained row
+  overwrite the bank data held in L2 and L3 (``DRAIN_UPDATES_HELD``).
+* No stage after L1 stalls, because L1 reserves every resource that L2 to L4
+  may claim (section 3). The pipeline model stalls L1 to L3.
+* Fills that reserve no way, and the fill register that serves slots without
+  a line buffer, are not in the message model.
+
 Testbench
 ---------
 
 The self-checking testbench is written from *Orlop-IECC Interface* by an
-engineer other than the RTL's author. Its twelve runs are listed below, and
-all of them pass on the RTL of this revision (about 18 s together).
+engineer other than the RTL's author. It has eleven tests in twelve runs,
+listed below, and all of them pass on the RTL of this revision. The twelve runs
+take about 23 s together, one after the other on one thread.
 
 .. list-table::
    :header-rows: 1
@@ -1090,36 +1269,89 @@ all of them pass on the RTL of this revision (about 18 s together).
      - Content
    * - test=workload
      - sustained reads and full writes on a warm check cache, R and B always
-       ready; prints ``FIGURE lines_per_kcycle``; power activity
+       ready; prints ``FIGURE lines_per_kcycle``; power activity; the read hit
+       and read return bounds
    * - test=partial
      - partial writes to non-zero lines at a 100-cycle round trip, warm and
        cold; prints ``FIGURE partial_writes_per_kcycle``; flood with more writes
-       than tracker entries
+       than tracker entries; merge flood on one line with commands held, a full
+       write of the next line and four writes more than tracker entries
    * - test=stream
      - cold read stream beyond 512 KiB, one fill READ per check line and at
        least 894.1 lines per 1000 cycles (95% of 16/17); prints
        ``FIGURE cold_stream_lines_per_kcycle``; set thrash and bank load
    * - test=zero
-     - zero reads, WRITEX, partial writes to zero lines
+     - zero reads, WRITEX, partial writes to zero lines; the zero-return bound
+       with ``sch_cmd_ready`` held low while dirty victims wait
    * - test=hazards
      - row updates at distances 1 to 4, dirty eviction and immediate access,
        four quarter-line writes to one line, write miss then flush then reset,
-       and the directed tests of section 14.2
+       LRU replacement, and the directed tests of section 14.2
    * - test=cases
      - the six hazard cases of *Orlop-IECC Design Review*, section 2
    * - test=errors
      - check-field vectors, CE, UE, poison, bad bursts on both channels, DECERR
    * - test=config
-     - flush, init, carve-out change, register reads
+     - flush, init, carve-out change, register reads; a sweep of every set one
+       round trip apart that counts fill READs and write-backs and requires
+       that no clean check line is written back
    * - test=backpressure
-     - back-pressure on R, B and the scheduler
+     - back-pressure on R, B and the scheduler; staging filled with fill and
+       old-data returns behind it, where ``sch_rd_ready`` may not drop for a
+       single cycle unless the next return is a data read and staging is full;
+       bursts of row updates that meet an install with a full bank buffer
    * - test=reset
      - reset alone, reset in mid-traffic, access in the first cycle after reset
    * - test=random
-     - seeded random traffic
+     - seeded random traffic, in two runs (seed 1, and seed 2 at a 40-cycle
+       round trip)
 
 The throughput goals are 1000 lines per 1000 cycles for the workload and 200
-partial writes per 1000 cycles. The runs catch 26 of 30 drawn mutants and 18 of
-20 in control logic, and cover 99.1% of the RTL's lines and 97.8% of its
-branches. Sign-off is the installed ``signoff`` command
-with the configuration in ``signoff/``.
+partial writes per 1000 cycles. The figures of the sign-off run of the function
+checks (``make mutants``) on this revision are listed below. The bounds are the
+worst latencies that the runs judged, and the bar of each mutant figure is the
+sign-off bar.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - Result
+     - Bar
+   * - workload
+     - 1000.0
+     - 1000
+   * - partial writes, warm and cold
+     - 232.0 and 224.0
+     - 200
+   * - cold stream
+     - 911.6
+     - 894.1
+   * - read hit bound, worst
+     - 5 cycles
+     - 6
+   * - zero return bound with commands held, worst
+     - 5 cycles
+     - 6
+   * - read return bound, worst
+     - 3 cycles
+     - 5
+   * - mutants caught
+     - 30 of 30
+     - 26 of 30
+   * - mutants caught in control logic
+     - 19 of 20
+     - 14 of 20
+   * - line coverage
+     - 99.2%
+     - 90%
+   * - branch coverage
+     - 98.0%
+     - 90%
+
+The one control mutant that survives removes the reset of ``flush_start_q`` in
+``cfg_regs``. It cannot be seen at the ports, because the flop is loaded in
+every cycle from logic that is itself reset, and ``rst_n`` is held low for at
+least four edges. Sign-off is
+the installed ``signoff`` command with the configuration in ``signoff/``.
