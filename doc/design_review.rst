@@ -32,8 +32,9 @@ listed below.
        the first writes it and writes back a stale field. At distance three the
        L1 read and the L4 write also meet on the single-port bank.
      - serious
-     - Two-entry row write buffer per bank, drained in free bank cycles. L3
-       forwards from L4 and the buffers, newest first.
+     - Row write buffer per bank (two rows in the plan, four in the RTL),
+       drained in free bank cycles. L3 forwards from L4 and the buffers,
+       newest first.
      - test=hazards, row updates at distances 1 to 4 and hazard_row_distance
        (passes); pipeline model with ``WRITE_BUFFER`` off (run, fails)
    * - R2
