@@ -150,8 +150,8 @@ are given below.
        write buffer, packet to ``cfg_regs``
 
 The check registers of AW and AR each hold a spare request. The input register
-then empties whenever the spare is free, and neither the B queue push nor the
-AXI ready waits for the L1 grant. After a hold at L1 the spare costs one idle
+then empties whenever the spare is free (on AW, and the B queue has room), and
+neither the B queue push nor the AXI ready waits for the L1 grant. After a hold at L1 the spare costs one idle
 cycle.
 
 The stages after L1 never stall, so L1 admits a request only when every
