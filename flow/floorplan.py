@@ -17,13 +17,14 @@ MARGIN      = 1.08    # die edge to core, um
 SITE        = 0.054
 ROW         = 0.27
 
-# Centre and column channels, um
-SPINE       = 12.0    # between facing check-data columns
+# Pockets and channels, um
+POCKET      = 16.0    # between the two ways of a bank, pins facing
 MIDDLE      = 12.0    # between the facing tag macros
 BACK        = 2.0     # between macros standing back to back
 STACK       = 2.0     # between macros stacked in a column
 STAGING     = 12.0    # between the facing staging columns
 NORTH_BAND  = 0.08    # of the core height, kept for the fabric registers
+MERGE_GAP   = 10.0    # below the check-data row, over the merge macros
 
 PIN_TRACKS  = {"M4": (0.012, 0.048), "M5": (0.012, 0.048)}
 
@@ -136,24 +137,6 @@ def macro_plan(block):
     top = y1 - max(15.0, NORTH_BAND * (y1 - y0))
     plan = []
 
-    # Centre: four bank columns in facing pairs around two spines, tags between
-    # the pairs. Way 0 sits above way 1.
-    centre_w = 4 * data_w + 2 * SPINE + 2 * tag_w + MIDDLE + 2 * BACK
-    left = x0 + ((x1 - x0) - centre_w) / 2
-    tag_x = [left + 2 * data_w + SPINE + BACK]
-    tag_x.append(tag_x[0] + tag_w + MIDDLE)
-    bank_x = [left, left + data_w + SPINE]
-    bank_x.append(tag_x[1] + tag_w + BACK)
-    bank_x.append(bank_x[2] + data_w + SPINE)
-    bank_orient = ["MY", "R0", "MY", "R0"]
-    for index, inst in enumerate(data):
-        way, bank = divmod(index, 4)
-        y = top - (way + 1) * data_h - way * STACK
-        plan.append((inst, bank_x[bank], y, bank_orient[bank]))
-
-    for way, inst in enumerate(tags):
-        plan.append((inst, tag_x[way], top - tag_h, ["MY", "R0"][way]))
-
     # West: staging in two facing columns of four at the core edge.
     staging_x = [x0, x0 + reg_w + STAGING]
     for index, inst in enumerate(staging):
@@ -161,12 +144,32 @@ def macro_plan(block):
         y = top - (row + 1) * reg_h - row * STACK
         plan.append((inst, staging_x[column], y, ["MY", "R0"][column]))
 
-    # East: merge data and strobes at the core edge facing west, level with
-    # the bottom of the check cache so that RMW data arrives short.
-    bottom = top - 2 * data_h - STACK
+    # North: the check data in one row along the core's top edge. Each bank is
+    # a pocket with way 0 and way 1 facing each other, open to the south, and
+    # the tags face each other between banks 1 and 2. A macro blocks M2 to M4
+    # and leaves only M6 for east-west wiring, so no logic sits behind a macro.
+    def under_top(height):
+        return y0 + math.floor((y1 - height - y0) / ROW + 1e-6) * ROW
+
+    row_y = under_top(data_h)
+    row = []
+    for bank in range(4):
+        if bank == 2:
+            row += [(tags[0], "MY", MIDDLE), (tags[1], "R0", BACK)]
+        row += [(data[bank], "MY", POCKET), (data[4 + bank], "R0", BACK)]
+    x = staging_x[1] + reg_w + BACK
+    for inst, orient, gap in row:
+        width, height = size(inst)
+        plan.append((inst, x, under_top(height), orient))
+        x += width + gap
+    if x - BACK > x1:
+        sys.exit("floorplan: the check-data row needs %.1f um, the core ends at %.1f" % (x - BACK, x1))
+
+    # East: merge data and strobes at the core edge facing west, below the row.
+    merge_top = row_y - MERGE_GAP
     for index, inst in enumerate(merge):
-        plan.append((inst, x1 - merge_w, bottom + index * (merge_h + STACK), "R0"))
-    plan.append((strobe, x1 - reg_w, bottom + 2 * (merge_h + STACK), "R0"))
+        plan.append((inst, x1 - merge_w, merge_top - (index + 1) * merge_h - index * STACK, "R0"))
+    plan.append((strobe, x1 - reg_w, merge_top - 2 * merge_h - 2 * STACK - reg_h, "R0"))
 
     return [(inst, snap(x, SITE, x0), snap(y, ROW, y0), orient) for inst, x, y, orient in plan]
 
