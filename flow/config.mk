@@ -78,10 +78,22 @@ export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7
 export HOLD_SLACK_MARGIN      = 15
 
 # ============================================================================
-# Routing
+# Global route
 # ============================================================================
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ============================================================================
+# Detailed route
+# ============================================================================
+# The ASAP7 technology LEF has no antenna rules, so the repairs after global
+# and detailed route find nothing here and add no diodes.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# The platform's filler cells close the rows. It has no metal fill rules, so
+# density fill stays off.
+export USE_FILL = 0
 
 # ============================================================================
 # Reports

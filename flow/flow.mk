@@ -56,10 +56,13 @@ $(FLOW_DIGESTS)/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 
 $(FLOW_DIGESTS)/cts: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/constraints/func.sdc \
-	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc cts_pre.tcl cts_post.tcl parasitics.tcl),Routing)
+	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc cts_pre.tcl cts_post.tcl parasitics.tcl),Global route)
 
-$(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/4_cts.odb FORCE
-	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Final)
+$(FLOW_DIGESTS)/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
+	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Detailed route)
+
+$(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
+	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Reports)
 
 $(FLOW_DIGESTS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Views)
@@ -73,7 +76,7 @@ FORCE:
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: synth floorplan place cts route final views
+.PHONY: synth floorplan place cts grt route final views
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_DIGESTS)/synth
@@ -106,13 +109,43 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 $(FLOW_RESULTS)/4_cts.odb: $(FLOW_DIGESTS)/cts
 	$(ORFS) do-cts
 
+grt: $(FLOW_RESULTS)/5_1_grt.odb
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIGESTS)/grt
+	$(ORFS) do-5_1_grt
+
 route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/route
-	$(ORFS) do-route
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/final
 	$(ORFS) do-finish do-gds
+
+# ============================================================================
+# Trial global route and clock tree figures
+# ============================================================================
+# A floorplan is judged by a global route of the placed design, before the
+# tree and without repair.
+.PHONY: congestion clock-check
+congestion: $(FLOW_WORK)/congestion.rpt
+$(FLOW_WORK)/congestion.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/congestion.tcl
+	CONGESTION_ODB=$< CONGESTION_REPORT=$@.new \
+	  openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_ROOT)/flow/congestion.tcl \
+	  > $(FLOW_LOGS)/3_7_congestion.log 2>&1 || { tail -20 $(FLOW_LOGS)/3_7_congestion.log; exit 1; }
+	mv $@.new $@
+
+# Insertion delay and skew, one corner to a session
+CLOCK_ODB  ?= $(FLOW_RESULTS)/4_cts.odb
+CLOCK_SPEF ?=
+clock-check: $(CLOCK_ODB)
+	status=0; \
+	for corner in slow fast; do \
+	  libs=$$($(ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //'); \
+	  python3 $(FLOW_ROOT)/scripts/clock_tree.py --odb $(CLOCK_ODB) --corner $$corner --liberty $$libs \
+	    $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) > $(FLOW_LOGS)/clock_tree_$$corner.log 2>&1 || status=1; \
+	  grep -A8 "^clock_tree: corner" $(FLOW_LOGS)/clock_tree_$$corner.log || tail -5 $(FLOW_LOGS)/clock_tree_$$corner.log; \
+	done; \
+	exit $$status
 
 # ============================================================================
 # Hand-off views
@@ -125,7 +158,8 @@ $(FLOW_VIEWS)/orlop_iecc.lef: $(FLOW_DIGESTS)/views
 	for corner in slow fast; do \
 	  libs=$$($(ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //'); \
 	  VIEW_CORNER=$$corner VIEW_LIBS="$$libs" VIEW_DIR=$(FLOW_VIEWS) \
-	  VIEW_RESULTS=$(FLOW_RESULTS) FUNCTIONAL_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+	  VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	  FUNCTIONAL_SDC=$(FLOW_ROOT)/constraints/func.sdc \
 	    openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_ROOT)/flow/views.tcl \
 	    > $(FLOW_LOGS)/7_views_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_views_$$corner.log; exit 1; }; \
 	done
@@ -137,10 +171,18 @@ $(FLOW_VIEWS)/orlop_iecc.lef: $(FLOW_DIGESTS)/views
 # ============================================================================
 # Placement picture
 # ============================================================================
-.PHONY: place-picture
+.PHONY: place-picture congestion-picture
 place-picture: $(FLOW_WORK)/place.png
 $(FLOW_WORK)/place.png: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/picture.py
 	$(ORFS) 3_place.odb.def
 	lefs="$$($(ORFS) print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"; \
 	klayout -zz -r $(FLOW_ROOT)/flow/picture.py -rd def_file=$(FLOW_RESULTS)/3_place.odb.def \
 	  -rd lef_files="$$lefs" -rd out_file=$@
+
+# The same picture with the overflowing cells of the trial global route
+congestion-picture: $(FLOW_WORK)/congestion.png
+$(FLOW_WORK)/congestion.png: $(FLOW_WORK)/congestion.rpt $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/picture.py
+	$(ORFS) 3_place.odb.def
+	lefs="$$($(ORFS) print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"; \
+	klayout -zz -r $(FLOW_ROOT)/flow/picture.py -rd def_file=$(FLOW_RESULTS)/3_place.odb.def \
+	  -rd lef_files="$$lefs" -rd congestion_file=$< -rd out_file=$@

@@ -13,6 +13,7 @@ PALETTE = [0xe6194b, 0x3cb44b, 0x4363d8, 0xf58231, 0x911eb4, 0x42d4f4, 0xf032e6,
            0xaaffc3, 0x808000, 0xffd8b1, 0x000075]
 MACRO_COLOUR = 0x303030
 OTHER_COLOUR = 0xb8b8b8
+OVERFLOW_COLOUR = 0xff0000
 
 # ============================================================================
 # Cell sizes and placed components
@@ -49,6 +50,15 @@ def layer(key):
 
 
 canvas.shapes(layer("outline")).insert(pya.Box(*die))
+
+# Overflowing global-route cells of a congestion report, drawn last
+overflow = 0
+if globals().get("congestion_file"):
+    box_text = re.compile(r"bbox = \(\s*([-\d.]+),\s*([-\d.]+)\s*\) - \(\s*([-\d.]+),\s*([-\d.]+)\s*\)")
+    for match in box_text.finditer(open(congestion_file).read()):
+        x0, y0, x1, y1 = (round(float(value) * dbu) for value in match.groups())
+        canvas.shapes(layer("overflow")).insert(pya.Box(x0, y0, x1, y1))
+        overflow += 1
 for name, master, x, y, orient in component.findall(section):
     width, height = sizes.get(master, (0.0, 0.0))
     if orient in ("E", "W", "FE", "FW"):
@@ -66,10 +76,11 @@ view = pya.LayoutView()
 view.show_layout(picture, False)
 view.clear_layers()
 view.set_config("background-color", "#ffffff")
-units = sorted(key for key in layers if key not in ("outline", "macro", "top"))
+units = sorted(key for key in layers if key not in ("outline", "macro", "top", "overflow"))
 colours = {key: PALETTE[index % len(PALETTE)] for index, key in enumerate(units)}
-colours.update({"macro": MACRO_COLOUR, "top": OTHER_COLOUR, "outline": 0x000000})
-for key, (_, number) in layers.items():
+colours.update({"macro": MACRO_COLOUR, "top": OTHER_COLOUR, "outline": 0x000000,
+                "overflow": OVERFLOW_COLOUR})
+for key, (_, number) in sorted(layers.items(), key=lambda item: item[0] == "overflow"):
     properties = pya.LayerPropertiesNode()
     properties.source = "%d/0" % number
     properties.name = key
@@ -81,4 +92,5 @@ view.set_config("grid-visible", "false")
 view.max_hier()
 view.zoom_fit()
 view.save_image(out_file, 1000, 920)
-print("picture: %s, colours %s" % (out_file, ", ".join("%s #%06x" % (key, colours[key]) for key in units)))
+print("picture: %s, %d overflow boxes, colours %s"
+      % (out_file, overflow, ", ".join("%s #%06x" % (key, colours[key]) for key in units)))
