@@ -796,7 +796,7 @@ Floorplan and Clocking
 
 The floorplan follows the data flow. Fabric pins are on the north edge,
 scheduler pins on the south edge, and error, test and reset pins on the west
-edge. The regions are as follows.
+edge. The macros are placed by ``flow/floorplan.py`` in the regions below.
 
 .. list-table::
    :header-rows: 1
@@ -804,25 +804,31 @@ edge. The regions are as follows.
 
    * - Region
      - Contents
-   * - west column, about 70 um
-     - read path from south to north: ``sch_rd`` registers, syndrome and
-       correction, the eight staging macros in two facing columns of four, R
-       output registers
-   * - centre, about 115 um
-     - check cache: data macros in four bank columns of two (way 0 above way
-       1), columns in facing pairs around two logic spines, tag macros between
-       the pairs beside the decision logic
-   * - east column, about 70 um
-     - write path from north to south: W registers, zero detect, merge and strobe
-       macros facing west, tracker, encoder
-   * - south band
-     - fill slots, write-back buffer, ``cmd_issue`` and the command data mux
+   * - north row
+     - check cache: the eight data macros in one row along the core's north
+       edge, as four bank pockets. The two ways of a bank face each other
+       across a 16 um channel that opens to the south. The two tag macros
+       face each other across 12 um between banks 1 and 2.
+   * - west column
+     - read path from south to north: the eight staging macros in two facing
+       columns of four at the core's west edge, below a band of 8% of the
+       core height that is kept for the fabric registers
+   * - east edge
+     - write path: merge data and strobe macros at the core's east edge below
+       the row, facing west
+   * - rest of the core
+     - lookup pipeline, tracker, fill slots, write-back buffer and command
+       issue, placed by the placer between the macro groups
 
-The RMW old data (512 bits) crosses from the west column to the merge macros
-along the south band. Together with the eight data macros that converge on one
-field extraction point, this is the main congestion risk. The first
-floorplan is judged at global placement and global route with the congestion
-map. Port registers are placed beside their pins.
+A macro blocks M1 to M4, so east-west wiring over it has only M6, which also
+carries supply straps. The first floorplan placed the data macros in four
+bank columns of two around two logic spines. A trial global route of that
+placement (RTL of eda4247) left 51,581 overflows after its first pass, all of
+them over the macro columns. With the row, nothing sits behind a macro and
+the bank logic reaches every pin edge from the south. The same trial gave
+2,988 first-pass overflows and none after nine further passes, and setup at
+placement improved from -783 ps to -452 ps. The fabric nets cross the row
+on M5 to M7 to their registers below it.
 
 The clock tree is described in section 7.5. Flops are LVT, and clock buffers may
 be SLVT through the buffer list of the tree builder. Clock gates are the last stage

@@ -77,6 +77,16 @@ that the stage does not give is marked none.
      - none
      - 140,923
      - 39,506
+   * - g1
+     - eda4247, row floorplan
+     - global route (trial)
+     - -452
+     - -780
+     - none
+     - 0
+     - none
+     - 140,108
+     - none
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -105,3 +115,5 @@ The record of each run that decided something is kept beside this table.
      - *Second Placement*
    * - z1
      - *Tracker Size*
+   * - g1
+     - *Check-Data Row*
