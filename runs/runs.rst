@@ -87,6 +87,16 @@ that the stage does not give is marked none.
      - none
      - 140,108
      - none
+   * - p5
+     - f4156c0 (first round of timing fixes, row floorplan)
+     - placement
+     - -264
+     - -137
+     - -4.3
+     - none
+     - none
+     - 137,457
+     - 39,152
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
