@@ -219,3 +219,67 @@ also found the fault below.
        victim's check line.
      - test=hazards, hazard_evict_in_flight (passes); message model with
        ``EVICT_AFTER_DRAIN`` off (run, fails)
+
+Review of the Check-Data Row
+============================
+
+The floorplan was changed after placement from the plan's four bank columns
+to one row of bank pockets along the north edge (run g1). The change was
+reviewed in the same way, on the placed row database of run g1 and its trial
+clock tree. The review found that the row removes the congestion over the
+macro columns, that the north edge holds its 1,242 fabric pins on M5 at an
+average pitch of 0.24 um, and that the fabric port budget leaves about 280 ps
+for wire where crossing the row takes 25 to 35 ps. The faults it found are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - The address, enable and write data pins of the data macros sit 40 to
+       84 um up the pockets and are driven through logic from the lookup
+       pipeline, which is placed 120 um or more to the south. At placement
+       the address inputs fail setup by 270 to 398 ps and the write data by
+       154 to 244 ps, of which wire is 96 to 181 ps. With the trial tree the
+       write data pins of banks 0 and 1 also fail hold at FF by 47 to 126 ps.
+     - serious
+     - Macro inputs are driven by registers placed in each pocket, with only a
+       late select sent up from the lookup logic. Open: the lookup address
+       and enables were taken off the L1 grant instead, which shortens the
+       paths but keeps them combinational.
+     - placement timing of each run (runs/runs.rst); hold at the first clock
+       tree that repairs hold (planned)
+   * - F2
+     - The macro clock pins sit at the closed north end of the pockets and are
+       joined to the nearest ungated register leaf after the tree. Bank 0
+       arrives 90 to 101 ps after the registers of its leaf at SS, the other
+       check macros 17 to 60 ps after, where the plan takes them up to 40 ps
+       early. This late clock causes the hold misses of F1.
+     - moderate
+     - A clock buffer at the north end of each pocket, driven to arrive 20 to
+       40 ps ahead of the pocket's registers, checked by the clock script.
+     - scripts/clock_tree.py at the first clock tree that meets its targets
+       (planned)
+   * - F3
+     - Static IR drop with 25 mW spread evenly over the cells reads 36.3 mV
+       (5.8%) against the block's share of 2%. The worst cells lie in a strip
+       east of x 288.3 um with no M7, M8 or M9 straps, and in the staging
+       channel. The M7 strap that collects the current of the row's data
+       macros drops about 4.8 mV alone.
+     - serious
+     - Grid coverage of the east strip and a tighter M7 pitch over the row,
+       with an M7 term in the drop budget of the specification.
+     - signoff ir on the first routed database (planned)
+   * - F4
+     - The clock budget of the specification was derived from the plan's core
+       of 267 by 243 um. The core is 298 by 271 um, and the same method then
+       gives 327 ps of insertion instead of 300.
+     - minor
+     - The budget is derived again from the core of the row floorplan.
+     - clock budget in the specification (planned)

@@ -146,7 +146,7 @@ def macro_plan(block):
 
     # North: the check data in one row along the core's top edge. Each bank is
     # a pocket with way 0 and way 1 facing each other, open to the south, and
-    # the tags face each other between banks 1 and 2. A macro blocks M2 to M4
+    # the tags face each other between banks 1 and 2. A macro blocks M1 to M4
     # and leaves only M6 for east-west wiring, so no logic sits behind a macro.
     def under_top(height):
         return y0 + math.floor((y1 - height - y0) / ROW + 1e-6) * ROW
