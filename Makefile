@@ -54,6 +54,7 @@ own-checks: final
 	$(PYTHON) scripts/check_cells.py --odb $(FINAL_ODB) || status=1; \
 	$(PYTHON) scripts/scan_shift.py $(FINAL_ODB) --out build/scan_shift_final || status=1; \
 	scripts/fourstate.sh || status=1; \
+	$(MAKE) --no-print-directory clock-check CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF=$(FLOW_RESULTS)/6_final.spef || status=1; \
 	exit $$status
 
 # ============================================================================
