@@ -77,6 +77,26 @@ that the stage does not give is marked none.
      - none
      - 140,923
      - 39,506
+   * - g1
+     - eda4247, row floorplan
+     - global route (trial)
+     - -452
+     - -780
+     - none
+     - 0
+     - none
+     - 140,108
+     - none
+   * - p5
+     - f4156c0 (first round of timing fixes, row floorplan)
+     - placement
+     - -264
+     - -137
+     - -4.3
+     - none
+     - none
+     - 137,457
+     - 39,152
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -105,3 +125,5 @@ The record of each run that decided something is kept beside this table.
      - *Second Placement*
    * - z1
      - *Tracker Size*
+   * - g1
+     - *Check-Data Row*
