@@ -66,14 +66,22 @@ module cmd_issue
   logic [DATA_W-1:0]   data_mem [DATA_DEPTH];
   logic [CMD_PTR_W-1:0]  cmd_head;
   logic [CMD_PTR_W-1:0]  cmd_tail;
-  logic [CMD_PTR_W:0]    cmd_count;
   logic [DATA_PTR_W-1:0] data_head;
   logic [DATA_PTR_W-1:0] data_tail;
-  logic [DATA_PTR_W:0]   data_count;
+  logic                  cmd_empty;
 
   function automatic logic [CMD_PTR_W-1:0] cmd_next(input logic [CMD_PTR_W-1:0] pointer);
     cmd_next = (pointer == CMD_PTR_W'(CMD_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
+
+  function automatic logic [DATA_PTR_W-1:0] data_next(input logic [DATA_PTR_W-1:0] pointer);
+    data_next = (pointer == DATA_PTR_W'(DATA_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // The free counts leave on 5 and 3 bits
+  if (CMD_DEPTH > 31 || DATA_DEPTH > 7 || DATA_DEPTH < 2) begin : g_depth_check
+    $error("cmd_issue depth outside the free count ports");
+  end
 
   // ==========================================================================
   // Output source selection
@@ -123,9 +131,9 @@ module cmd_issue
   always_comb begin
     sel_wb    = wb_ready;
     sel_init  = ~wb_ready & init_valid;
-    sel_queue = ~wb_ready & ~init_valid & (cmd_count != '0);
-    sel_fill  = ~wb_ready & ~init_valid & (cmd_count == '0) & fill_valid;
-    sel_main  = ~wb_ready & ~init_valid & (cmd_count == '0) & ~fill_valid & main_valid;
+    sel_queue = ~wb_ready & ~init_valid & ~cmd_empty;
+    sel_fill  = ~wb_ready & ~init_valid & cmd_empty & fill_valid;
+    sel_main  = ~wb_ready & ~init_valid & cmd_empty & ~fill_valid & main_valid;
   end
 
   assign take_wb    = out_free & sel_wb;
@@ -222,14 +230,16 @@ module cmd_issue
     assign data_mem[index] = stored_q;
   end
 
+  // The free counts are kept in registers rather than derived from used
+  // counts, because lookup_pipe compares them in its admission path.
   always_ff @(posedge clk) begin
     if (rst) begin
-      cmd_head   <= '0;
-      cmd_tail   <= '0;
-      cmd_count  <= '0;
-      data_head  <= '0;
-      data_tail  <= '0;
-      data_count <= '0;
+      cmd_head  <= '0;
+      cmd_tail  <= '0;
+      cmd_free  <= 5'(CMD_DEPTH);
+      data_head <= '0;
+      data_tail <= '0;
+      data_free <= 3'(DATA_DEPTH);
     end
     else begin
       if (pop_cmd || skip) begin
@@ -241,21 +251,19 @@ module cmd_issue
         2'b01:   cmd_tail <= cmd_next(cmd_tail);
         default: cmd_tail <= cmd_tail;
       endcase
-      cmd_count <= cmd_count + (CMD_PTR_W + 1)'(push_fill) + (CMD_PTR_W + 1)'(push_main)
-                 - (CMD_PTR_W + 1)'(pop_cmd);
+      cmd_free <= cmd_free - 5'(push_fill) - 5'(push_main) + 5'(pop_cmd);
       if (pop_data) begin
-        data_head <= data_head + 1'b1;
+        data_head <= data_next(data_head);
       end
       if (push_data) begin
-        data_tail <= data_tail + 1'b1;
+        data_tail <= data_next(data_tail);
       end
-      data_count <= data_count + (DATA_PTR_W + 1)'(push_data) - (DATA_PTR_W + 1)'(pop_data);
+      data_free <= data_free - 3'(push_data) + 3'(pop_data);
     end
   end
 
-  assign cmd_free  = 5'(CMD_DEPTH) - 5'(cmd_count);
-  assign data_free = 3'(DATA_DEPTH) - 3'(data_count);
-  assign idle      = (cmd_count == '0) & ~out_valid;
+  assign cmd_empty = (cmd_free == 5'(CMD_DEPTH));
+  assign idle      = cmd_empty & ~out_valid;
 
   // ==========================================================================
   // Output register
@@ -332,14 +340,21 @@ module cmd_issue
 
   assign read_in_fill = fill_valid & (fill_cmd.op == OP_READ);
   assign read_in_main = main_valid & (main_cmd.op == OP_READ);
-  assign read_out     = out_read & sch_cmd_ready;
+  logic [7:0] reads_entered;
 
+  assign read_out      = out_read & sch_cmd_ready;
+  assign reads_entered = reads_held + 8'(read_in_fill) + 8'(read_in_main);
+
+  // The scheduler's ready only selects the result
   always_ff @(posedge clk) begin
     if (rst) begin
       reads_held <= '0;
     end
+    else if (read_out) begin
+      reads_held <= reads_entered - 1'b1;
+    end
     else begin
-      reads_held <= reads_held + 8'(read_in_fill) + 8'(read_in_main) - 8'(read_out);
+      reads_held <= reads_entered;
     end
   end
 
@@ -359,8 +374,8 @@ module cmd_issue
   // ==========================================================================
   // Assertions
   // ==========================================================================
-  assert property (@(posedge clk) disable iff (rst) cmd_count <= (CMD_PTR_W + 1)'(CMD_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) data_count <= (DATA_PTR_W + 1)'(DATA_DEPTH));
-  assert property (@(posedge clk) disable iff (rst) !(pop_cmd && (cmd_count == '0)));
+  assert property (@(posedge clk) disable iff (rst) cmd_free <= 5'(CMD_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) data_free <= 3'(DATA_DEPTH));
+  assert property (@(posedge clk) disable iff (rst) !(pop_cmd && cmd_empty));
 
 endmodule
