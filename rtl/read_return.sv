@@ -199,14 +199,24 @@ module read_return
 
   assign head_is_data = head_entry.is_data;
 
-  // The push is applied first, so the late accept only selects the result.
-  logic [7:0]     free_pushed;
-  logic [7:0]     free_popped;
-  logic [7:0]     free_next;
+  // The push and the accept both arrive late from ports, so they only select
+  // among counts formed from the register.
+  logic [7:0]       free_up;
+  logic [7:0]       free_down;
+  logic [7:0]       free_next;
+  logic [PTR_W-1:0] tail_up;
 
-  assign free_pushed  = rrq_push ? free_q - 1'b1 : free_q;
-  assign free_popped  = free_pushed + 1'b1;
-  assign free_next    = accept ? free_popped : free_pushed;
+  assign free_up   = free_q + 1'b1;
+  assign free_down = free_q - 1'b1;
+  assign tail_up   = tail_q + 1'b1;
+
+  always_comb begin
+    case ({accept, rrq_push})
+      2'b10:   free_next = free_up;
+      2'b01:   free_next = free_down;
+      default: free_next = free_q;
+    endcase
+  end
 
   // Kind of the return after this edge. When the queue drains to the entry
   // pushed on this edge, its kind comes from the push itself.
@@ -249,7 +259,7 @@ module read_return
       free_q  <= free_next;
       ready_q <= ~(next_is_data & staging_full);
       if (rrq_push) begin
-        tail_q <= tail_q + 1'b1;
+        tail_q <= tail_up;
       end
     end
   end
