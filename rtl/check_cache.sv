@@ -1396,6 +1396,22 @@ module check_cache
     end
   end
 
+  // The address is added a cycle after the line is loaded, off the tag read.
+  // cmd_issue takes a write-back no earlier than the second cycle of
+  // wb_valid, and the carve-out base only changes while the cache is empty.
+  logic wb_addr_clk;
+
+  clock_gate u_wb_addr_gate (
+    .clk         (clk),
+    .enable      (wb_loaded),
+    .test_enable (test_se),
+    .gated_clk   (wb_addr_clk)
+  );
+
+  always_ff @(posedge wb_addr_clk) begin
+    wb_addr <= carve_base + {4'b0, wb_cline};
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       wb_busy   <= 1'b0;
@@ -1435,7 +1451,6 @@ module check_cache
 
   assign l1_busy           = l1_busy_q;
   assign wb_valid          = wb_loaded;
-  assign wb_addr           = carve_base + {4'b0, wb_cline};
   assign wb_hold_valid     = wb_loaded;
   assign wb_hold_cline     = wb_cline;
   assign wb_idle           = ~wb_busy;
