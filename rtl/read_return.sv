@@ -199,24 +199,18 @@ module read_return
 
   assign head_is_data = head_entry.is_data;
 
-  // The push and the accept both arrive late from ports, so they only select
-  // among counts formed from the register.
+  // The push and the accept both arrive late from ports. They enable the
+  // gates of the tail and the free count, whose next values come from the
+  // registers alone, because synthesis folds a plain enable into the adder.
   logic [7:0]       free_up;
   logic [7:0]       free_down;
-  logic [7:0]       free_next;
   logic [PTR_W-1:0] tail_up;
+  logic             tail_clk;
+  logic             free_clk;
 
   assign free_up   = free_q + 1'b1;
   assign free_down = free_q - 1'b1;
   assign tail_up   = tail_q + 1'b1;
-
-  always_comb begin
-    case ({accept, rrq_push})
-      2'b10:   free_next = free_up;
-      2'b01:   free_next = free_down;
-      default: free_next = free_q;
-    endcase
-  end
 
   // Kind of the return after this edge. When the queue drains to the entry
   // pushed on this edge, its kind comes from the push itself.
@@ -249,18 +243,48 @@ module read_return
     end
   end
 
+  clock_gate u_tail_gate (
+    .clk         (clk),
+    .enable      (rst | rrq_push),
+    .test_enable (test_se),
+    .gated_clk   (tail_clk)
+  );
+
+  always_ff @(posedge tail_clk) begin
+    if (rst) begin
+      tail_q <= '0;
+    end
+    else begin
+      tail_q <= tail_up;
+    end
+  end
+
+  // The count moves only when exactly one of push and accept is seen
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (rst | (rrq_push ^ accept)),
+    .test_enable (test_se),
+    .gated_clk   (free_clk)
+  );
+
+  always_ff @(posedge free_clk) begin
+    if (rst) begin
+      free_q <= 8'(RRQ_DEPTH);
+    end
+    else if (rrq_push) begin
+      free_q <= free_down;
+    end
+    else begin
+      free_q <= free_up;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      tail_q  <= '0;
-      free_q  <= 8'(RRQ_DEPTH);
       ready_q <= 1'b0;
     end
     else begin
-      free_q  <= free_next;
       ready_q <= ~(next_is_data & staging_full);
-      if (rrq_push) begin
-        tail_q <= tail_up;
-      end
     end
   end
 
