@@ -286,79 +286,91 @@ module axi_front
   end
 
   // ==========================================================================
-  // W buffer
+  // W skid buffer
   // ==========================================================================
-  // Two entries, written in turn and read in turn. The write side looks only
-  // at its own flops, so the late wreq_ready reaches the read pointer and the
-  // fill flags but no data enable. The entry select costs one mux level on
-  // wreq, which lookup_pipe registers at L1.
   logic w_ready_q;
-  logic w_valid_q;
-  logic w_full_q;
-  logic w_write_q;
-  logic w_read_q;
+  logic w_input_select_q;
+  logic w_skid_valid_q;
+  logic w_skid_valid_next;
+  logic w_main_valid_q;
   logic w_accept;
+  logic w_main_load;
   logic w_main_pop;
-  logic w_full_next;
+  logic w_main_enable;
 
   logic [DATA_W-1:0] w_main_data_q;
   logic [STRB_W-1:0] w_main_strb_q;
 
-  assign w_accept    = axi_wvalid & w_ready_q;
-  assign w_full_next = ~w_main_pop & (w_full_q | (w_valid_q & w_accept));
+  assign w_accept      = axi_wvalid & w_ready_q;
+  assign w_main_load   = ~w_main_valid_q | w_main_pop;
+  assign w_main_enable = w_main_load & (w_skid_valid_q | w_accept);
 
-  // Slices of eight data bytes and their strobes, each entry under its own
-  // gate
+  always_comb begin
+    if (w_skid_valid_q) begin
+      w_skid_valid_next = ~w_main_load;
+    end
+    else begin
+      w_skid_valid_next = w_accept & ~w_main_load;
+    end
+  end
+
+  // Slices of eight data bytes and their strobes, each under its own gate. The
+  // input is selected as on AW, but by a flop of its own that holds the
+  // complement of the skid valid, which keeps the 576 selects off the ready
+  // port. The main register holds the line inverted, so the QN output of the
+  // scan flops drives wreq without inverters.
   for (genvar slice = 0; slice < W_SLICES; slice++) begin : g_w_slice
-    logic                 first_clk;
-    logic                 second_clk;
-    logic [W_SLICE_W-1:0] first_data_q;
-    logic [S_SLICE_W-1:0] first_strb_q;
-    logic [W_SLICE_W-1:0] second_data_q;
-    logic [S_SLICE_W-1:0] second_strb_q;
+    logic                 skid_clk;
+    logic                 main_clk;
+    logic [W_SLICE_W-1:0] skid_data_q;
+    logic [S_SLICE_W-1:0] skid_strb_q;
+    logic [W_SLICE_W-1:0] main_data_n_q;
+    logic [S_SLICE_W-1:0] main_strb_n_q;
 
-    clock_gate u_first_gate (
+    clock_gate u_skid_gate (
       .clk         (clk),
-      .enable      (w_accept & ~w_write_q),
+      .enable      (w_accept),
       .test_enable (test_se),
-      .gated_clk   (first_clk)
+      .gated_clk   (skid_clk)
     );
 
-    clock_gate u_second_gate (
+    clock_gate u_main_gate (
       .clk         (clk),
-      .enable      (w_accept & w_write_q),
+      .enable      (w_main_enable),
       .test_enable (test_se),
-      .gated_clk   (second_clk)
+      .gated_clk   (main_clk)
     );
 
-    always_ff @(posedge first_clk) begin
-      first_data_q <= axi_wdata[slice*W_SLICE_W +: W_SLICE_W];
-      first_strb_q <= axi_wstrb[slice*S_SLICE_W +: S_SLICE_W];
+    always_ff @(posedge skid_clk) begin
+      skid_data_q <= axi_wdata[slice*W_SLICE_W +: W_SLICE_W];
+      skid_strb_q <= axi_wstrb[slice*S_SLICE_W +: S_SLICE_W];
     end
 
-    always_ff @(posedge second_clk) begin
-      second_data_q <= axi_wdata[slice*W_SLICE_W +: W_SLICE_W];
-      second_strb_q <= axi_wstrb[slice*S_SLICE_W +: S_SLICE_W];
+    always_ff @(posedge main_clk) begin
+      main_data_n_q <= ~(({W_SLICE_W{w_skid_valid_q}} & skid_data_q)
+                       | ({W_SLICE_W{w_input_select_q}} & axi_wdata[slice*W_SLICE_W +: W_SLICE_W]));
+      main_strb_n_q <= ~(({S_SLICE_W{w_skid_valid_q}} & skid_strb_q)
+                       | ({S_SLICE_W{w_input_select_q}} & axi_wstrb[slice*S_SLICE_W +: S_SLICE_W]));
     end
 
-    assign w_main_data_q[slice*W_SLICE_W +: W_SLICE_W] = w_read_q ? second_data_q : first_data_q;
-    assign w_main_strb_q[slice*S_SLICE_W +: S_SLICE_W] = w_read_q ? second_strb_q : first_strb_q;
+    assign w_main_data_q[slice*W_SLICE_W +: W_SLICE_W] = ~main_data_n_q;
+    assign w_main_strb_q[slice*S_SLICE_W +: S_SLICE_W] = ~main_strb_n_q;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      w_ready_q <= 1'b0;
-      w_valid_q <= 1'b0;
-      w_full_q  <= 1'b0;
-      w_write_q <= 1'b0;
-      w_read_q  <= 1'b0;
+      w_ready_q        <= 1'b0;
+      w_input_select_q <= 1'b1;
+      w_skid_valid_q   <= 1'b0;
+      w_main_valid_q   <= 1'b0;
     end
     else begin
-      w_ready_q <= ~w_full_next;
-      w_valid_q <= w_full_q | w_accept | (w_valid_q & ~w_main_pop);
-      w_full_q  <= w_full_next;
-      w_write_q <= w_write_q ^ w_accept;
-      w_read_q  <= w_read_q ^ w_main_pop;
+      w_ready_q        <= ~w_skid_valid_next;
+      w_input_select_q <= ~w_skid_valid_next;
+      w_skid_valid_q   <= w_skid_valid_next;
+      if (w_main_load) begin
+        w_main_valid_q   <= w_skid_valid_q | w_accept;
+      end
     end
   end
 
@@ -375,8 +387,8 @@ module axi_front
   logic             wreq_fire;
 
   assign last_beat    = (beat_q == aw_check_q.len);
-  assign wreq_valid   = aw_check_valid_q & w_valid_q & last_beat;
-  assign beat_drop    = aw_check_valid_q & w_valid_q & ~last_beat;
+  assign wreq_valid   = aw_check_valid_q & w_main_valid_q & last_beat;
+  assign beat_drop    = aw_check_valid_q & w_main_valid_q & ~last_beat;
   assign wreq_fire    = wreq_valid & wreq_ready;
   assign w_main_pop   = beat_drop | wreq_fire;
   assign aw_check_pop = wreq_fire;
@@ -548,8 +560,7 @@ module axi_front
   // Checks
   // ==========================================================================
   assert property (@(posedge clk) rst || !(aw_accept || aw_skid_valid_q) || (aw_ready_q != aw_skid_valid_q));
-  assert property (@(posedge clk) rst || !(w_ready_q && w_full_q));
-  assert property (@(posedge clk) rst || !w_full_q || w_valid_q);
+  assert property (@(posedge clk) rst || w_input_select_q != w_skid_valid_q);
   assert property (@(posedge clk) rst || !(ar_accept || ar_skid_valid_q) || (ar_ready_q != ar_skid_valid_q));
 
 endmodule
