@@ -15,6 +15,7 @@ module check_cache
   // ==========================================================================
   input  logic                   trk_waiting,
   input  logic                   look_valid,
+  input  logic [3:0]             look_block,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LINE_W-1:0]      look_line,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -690,7 +691,9 @@ module check_cache
   // The row is picked without the L1 grant, which only decides whether it
   // drains, so that the grant stays off the macro data inputs. A row may not
   // drain while a lookup of it is in L2 or L3. That block is registered from
-  // the row as it will be loaded and the lookups in L1 and L2.
+  // the row as it will be loaded and the lookups in L1 and L2. Drains keep
+  // out of the banks of all L1 candidates in a cycle with a grant, so that
+  // the grant itself reaches only the macro enables.
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_pick;
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_row;
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_block;
@@ -703,7 +706,7 @@ module check_cache
 
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
-      look_here[bank]  = look_valid & (look_bank == 2'(bank));
+      look_here[bank]  = look_block[bank];
       l2_here[bank]    = stage_look[0] & (stage_line[0][1:0] == 2'(bank));
       push_block[bank] = (look_here[bank] & (look_set == l4_set)) | (l2_here[bank] & (stage_line[0][11:4] == l4_set));
       for (int unsigned row = 0; row < BUF_ROWS; row++) begin
@@ -724,7 +727,7 @@ module check_cache
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
       logic bank_free;
-      bank_free        = ~op_slot_held & ~(look_valid & (look_bank == 2'(bank)));
+      bank_free        = ~op_slot_held & ~look_block[bank];
       drain_pick[bank] = '0;
       for (int row = BUF_ROWS - 1; row >= 0; row--) begin
         logic eligible;
@@ -782,10 +785,10 @@ module check_cache
           we   = op_install;
           addr = op_set;
         end
-        else if (look_valid && look_bank == 2'(bank)) begin
-          ce = 1'b1;
+        else if (look_block[bank]) begin
+          ce = look_valid & (look_bank == 2'(bank));
         end
-        else if (drain_valid[bank] && drain_way[bank] == 1'(way)) begin
+        else if ((|drain_pick[bank]) && drain_way[bank] == 1'(way)) begin
           ce    = 1'b1;
           we    = 1'b1;
           addr  = drain_set[bank];

@@ -55,6 +55,7 @@ module lookup_pipe
   // L1 outputs
   // ==========================================================================
   output logic                 look_valid,
+  output logic [3:0]           look_block,
   output logic [LINE_W-1:0]    look_line,
   output logic                 alloc_valid,
   output logic [LINE_W-1:0]    alloc_line,
@@ -324,37 +325,63 @@ module lookup_pipe
             & ~(set_valid[1] & (cline[7:0] == set[1]));
   endfunction
 
+  // Candidates are picked without the common resource checks, which gate
+  // only the grants, so that the lookup line and the drain blocks stay off
+  // the room compares.
   logic write_entry;
-  logic trk_ok;
-  logic write_ok;
-  logic read_ok;
+  logic entry_ok;
+  logic trk_line_ok;
+  logic trk_pick;
+  logic write_open;
+  logic read_pick;
   logic prefer_write;
 
   assign write_entry = (wreq.kind == REQ_DATA) & (|wreq.strb);
-
-  logic trk_line_ok;
+  assign entry_ok    = entry_free_valid & ~merge_port_busy;
 
   assign trk_line_ok = line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
                                hold_set_valid, hold_set);
-  assign trk_ok      = trk_valid & common_ok & trk_line_ok;
-  assign write_ok = wreq_valid & ~maint_hold & ~evict_backlog & common_ok
-                  & line_ok(wreq.line[LINE_W-1:4], wreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline, hold_set_valid, hold_set)
-                  & (~write_entry | (entry_free_valid & ~merge_port_busy));
-  assign read_ok  = rreq_valid & ~maint_hold & ~evict_backlog & common_ok
-                  & line_ok(rreq.line[LINE_W-1:4], rreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline, hold_set_valid, hold_set)
-                  & order_ok_q;
+  assign trk_pick    = trk_valid & trk_line_ok;
+  assign write_open  = wreq_valid & ~maint_hold & ~evict_backlog
+                     & line_ok(wreq.line[LINE_W-1:4], wreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
+                               hold_set_valid, hold_set);
+  assign read_pick   = rreq_valid & ~maint_hold & ~evict_backlog
+                     & line_ok(rreq.line[LINE_W-1:4], rreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
+                               hold_set_valid, hold_set)
+                     & order_ok_q;
+
+  // Winner, expanded on the strobe OR, which settles last
+  logic win_write_full;
+  logic win_write_entry;
+  logic win_read_full;
+  logic win_read_entry;
+  logic win_write;
+  logic win_read;
+
+  assign win_write_full  = ~trk_pick & write_open & (prefer_write | ~read_pick);
+  assign win_write_entry = win_write_full & entry_ok;
+  assign win_read_full   = ~trk_pick & read_pick & ~(write_open & prefer_write);
+  assign win_read_entry  = ~trk_pick & read_pick & ~(write_open & entry_ok & prefer_write);
+  assign win_write       = write_entry ? win_write_entry : win_write_full;
+  assign win_read        = write_entry ? win_read_entry : win_read_full;
+
+  assign grant_trk   = common_ok & trk_pick;
+  assign grant_write = common_ok & win_write;
+  assign grant_read  = common_ok & win_read;
+
+  // Banks of the candidates in a cycle with a grant, for the drains. The
+  // losing candidate holds its bank's drains for that cycle too, but a grant
+  // is made in every cycle that holds a drain, so drains always move on.
+  logic write_pick;
+
+  assign write_pick = write_open & (~write_entry | entry_ok);
 
   always_comb begin
-    grant_trk   = trk_ok;
-    grant_write = 1'b0;
-    grant_read  = 1'b0;
-    if (!trk_ok) begin
-      if (write_ok && (prefer_write || !read_ok)) begin
-        grant_write = 1'b1;
-      end
-      else if (read_ok) begin
-        grant_read = 1'b1;
-      end
+    for (int unsigned bank = 0; bank < 4; bank++) begin
+      look_block[bank] = common_ok
+                       & ((trk_pick & (trk_line[1:0] == 2'(bank)))
+                          | (write_pick & (wreq.line[1:0] == 2'(bank)))
+                          | (read_pick & (rreq.line[1:0] == 2'(bank))));
     end
   end
 
@@ -390,23 +417,19 @@ module lookup_pipe
 
   // The data select leaves out the common resource checks, which decide only
   // whether the L2 data register loads at all
-  logic trk_data_sel;
-
-  assign trk_data_sel = trk_valid & trk_line_ok;
-
   always_comb begin
     l1_data = (wreq.kind == REQ_CONFIG) ? wreq.data : write_masked;
     l1_strb = wreq.strb;
-    if (trk_data_sel) begin
+    if (trk_pick) begin
       l1_data = trk_data;
       l1_strb = trk_group ? {STRB_W{1'b1}} : trk_strb;
     end
   end
 
   always_comb begin
-    l1 = '0;
-    if (grant_trk) begin
-      l1.valid  = 1'b1;
+    l1       = '0;
+    l1.valid = grant_any;
+    if (trk_pick) begin
       l1.src    = SRC_TRK;
       l1.kind   = REQ_DATA;
       l1.line   = trk_line;
@@ -414,8 +437,7 @@ module lookup_pipe
       l1.group  = trk_group;
       l1.poison = trk_group & (trk_old_ue | (trk_old_poison & ~&trk_strb));
     end
-    else if (grant_write) begin
-      l1.valid = 1'b1;
+    else if (win_write) begin
       l1.src   = SRC_WRITE;
       l1.kind  = wreq.kind;
       l1.resp  = wreq.resp;
@@ -424,8 +446,7 @@ module lookup_pipe
       l1.bidx  = wreq.bidx;
       l1.entry = entry_free;
     end
-    else if (grant_read) begin
-      l1.valid = 1'b1;
+    else if (win_read) begin
       l1.src   = SRC_READ;
       l1.kind  = rreq.kind;
       l1.resp  = rreq.resp;
@@ -435,7 +456,7 @@ module lookup_pipe
     end
   end
 
-  assign look_valid  = (grant_trk | grant_write | grant_read) & (l1.kind == REQ_DATA);
+  assign look_valid  = grant_any & (l1.kind == REQ_DATA);
   assign look_line   = l1.line;
   assign alloc_valid = grant_write & write_entry;
   assign alloc_line  = wreq.line;

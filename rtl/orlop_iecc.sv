@@ -290,6 +290,7 @@ module orlop_iecc
   logic                  merge_port_busy;
 
   logic                  look_valid;
+  logic [3:0]            look_block;
   logic [LINE_W-1:0]     look_line;
   logic                  alloc_valid;
   logic [LINE_W-1:0]     alloc_line;
@@ -398,6 +399,7 @@ module orlop_iecc
     .entry_free           (entry_free),
     .merge_port_busy      (merge_port_busy),
     .look_valid           (look_valid),
+    .look_block           (look_block),
     .look_line            (look_line),
     .alloc_valid          (alloc_valid),
     .alloc_line           (alloc_line),
@@ -507,6 +509,7 @@ module orlop_iecc
     .carve_base           (carve_base),
     .trk_waiting          (trk_valid),
     .look_valid           (look_valid),
+    .look_block           (look_block),
     .look_line            (look_line),
     .l1_busy              (cache_l1_busy),
     .bank_full            (bank_full),
