@@ -352,24 +352,18 @@ module line_tracker
   assign start_complete = complete_live;
   assign start_entry    = start_complete ? complete_pick : replay_pick;
 
-  // A sequence issues its first read in the cycle it starts
+  // A sequence issues its first read in the cycle it starts. The read is
+  // selected by seq_busy rather than seq_start, which follows the L1 grant,
+  // so that the grant reaches only the read enable.
   logic               cur_busy;
   logic               cur_old;
   logic [ENTRY_W-1:0] cur_entry;
   logic [ENTRY_W-1:0] cur_current;
 
-  always_comb begin
-    cur_busy    = seq_busy;
-    cur_old     = seq_old;
-    cur_entry   = seq_entry;
-    cur_current = seq_current;
-    if (seq_start) begin
-      cur_busy    = 1'b1;
-      cur_old     = group[start_entry[IDX_W-1:0]];
-      cur_entry   = start_entry;
-      cur_current = start_entry;
-    end
-  end
+  assign cur_busy    = seq_busy | seq_start;
+  assign cur_old     = seq_busy ? seq_old : group[start_entry[IDX_W-1:0]];
+  assign cur_entry   = seq_busy ? seq_entry : start_entry;
+  assign cur_current = seq_busy ? seq_current : start_entry;
 
   assign read_valid = cur_busy;
   assign read_row   = cur_old ? old_row(cur_entry) : 6'(cur_current);

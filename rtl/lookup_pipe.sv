@@ -283,33 +283,49 @@ module lookup_pipe
   logic       grant_write;
   logic       grant_read;
 
+  // The checks are registered for both outcomes of this cycle's grant and
+  // picked next cycle by what entered L2, so the grant stays off their inputs
   logic       packet_next;
-  logic       room_ok_q;
-  logic       order_ok_q;
+  logic [1:0] room_ok_q;
+  logic [1:0] order_ok_q;
   logic [2:0] data_need_q;
+  logic       l2_any;
+  logic       l2_read;
+  logic       l2_write;
+  logic       l2_packet;
+  logic       room_ok;
+  logic       order_ok;
+  logic       data_ok;
 
   assign grant_any   = grant_trk | grant_write | grant_read;
-  assign packet_next = (grant_write & (wreq.kind == REQ_CONFIG))
-                     | (l2.valid & (l2.src == SRC_WRITE) & (l2.kind == REQ_CONFIG))
+  assign packet_next = (l2.valid & (l2.src == SRC_WRITE) & (l2.kind == REQ_CONFIG))
                      | (l3.valid & (l3.src == SRC_WRITE) & (l3.kind == REQ_CONFIG))
                      | (decision_q.valid & decision_q.pkt);
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      room_ok_q   <= 1'b1;
-      order_ok_q  <= 1'b1;
+      room_ok_q   <= 2'b11;
+      order_ok_q  <= 2'b11;
       data_need_q <= 3'd1;
     end
     else begin
-      room_ok_q   <= ~packet_next & cmd_ok_next[grant_any] & read_room_next[grant_any] & slot_ok_next[grant_any];
-      order_ok_q  <= order_ok_next[grant_read];
-      data_need_q <= 3'(writes_now) + 3'(grant_trk | grant_write) + 3'd1;
+      room_ok_q   <= {2{~packet_next}} & cmd_ok_next & read_room_next & slot_ok_next;
+      order_ok_q  <= order_ok_next;
+      data_need_q <= 3'(writes_now) + 3'd1;
     end
   end
 
+  assign l2_any    = l2.valid;
+  assign l2_read   = l2.valid & (l2.src == SRC_READ);
+  assign l2_write  = l2.valid & (l2.src != SRC_READ);
+  assign l2_packet = l2.valid & (l2.src == SRC_WRITE) & (l2.kind == REQ_CONFIG);
+  assign room_ok   = room_ok_q[l2_any] & ~l2_packet;
+  assign order_ok  = order_ok_q[l2_read];
+  assign data_ok   = l2_write ? ({1'b0, data_free} >= 4'(data_need_q) + 4'd1) : (data_free >= data_need_q);
+
   logic common_ok;
 
-  assign common_ok = ~cache_l1_busy & room_ok_q & (data_free >= data_need_q);
+  assign common_ok = ~cache_l1_busy & room_ok & data_ok;
 
   function automatic logic line_ok(input logic [CLINE_W-1:0] cline,
                                    input logic [1:0]         bank,
@@ -348,7 +364,7 @@ module lookup_pipe
   assign read_pick   = rreq_valid & ~maint_hold & ~evict_backlog
                      & line_ok(rreq.line[LINE_W-1:4], rreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
                                hold_set_valid, hold_set)
-                     & order_ok_q;
+                     & order_ok;
 
   // Winner, expanded on the strobe OR, which settles last
   logic win_write_full;
