@@ -976,6 +976,8 @@ module check_cache
   logic [1:0][127:0]   l3_rows;
   logic [1:0]          l3_buf_valid;
   logic [1:0][127:0]   l3_buf_rows;
+  logic [1:0][31:0]    l3_row_field;
+  logic [1:0][31:0]    l3_buf_field;
   logic [1:0]          l3_vb;
   logic                l3_lru;
   logic [1:0]          l3_reserved;
@@ -1001,6 +1003,10 @@ module check_cache
     l3_rows          <= {data_rdata[1][l2_bank], data_rdata[0][l2_bank]};
     l3_buf_valid     <= l2_buf_valid;
     l3_buf_rows      <= l2_buf_rows;
+    for (int unsigned way = 0; way < 2; way++) begin
+      l3_row_field[way] <= data_rdata[way][l2_bank][32*l2_offset[3:2] +: 32];
+      l3_buf_field[way] <= l2_buf_rows[way][32*l2_offset[3:2] +: 32];
+    end
     l3_vb            <= l2_vb;
     l3_lru           <= l2_lru;
     l3_reserved      <= l2_reserved;
@@ -1017,7 +1023,9 @@ module check_cache
   logic               l4_hit;
 
   // Both ways are forwarded and their fields selected before the hit way
-  // picks one, so the late hit only drives the last select.
+  // picks one, so the late hit only drives the last select. The fields of
+  // the read and buffered rows are also taken at L2, so only the L4 row is
+  // selected by slot here.
   logic               hit_way;
   logic [1:0][127:0]  way_row;
   logic [1:0][31:0]   way_field;
@@ -1038,7 +1046,7 @@ module check_cache
       logic from_l4;
       from_l4        = u_row_push & l4_same_row & (l4_way == 1'(way));
       way_row[way]   = from_l4 ? l4_row : (l3_buf_valid[way] ? l3_buf_rows[way] : l3_rows[way]);
-      way_field[way] = way_row[way][32*l3_slotpos +: 32];
+      way_field[way] = from_l4 ? l4_row[32*l3_slotpos +: 32] : (l3_buf_valid[way] ? l3_buf_field[way] : l3_row_field[way]);
     end
   end
 
