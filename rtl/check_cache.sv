@@ -740,14 +740,12 @@ module check_cache
     end
   end
 
-  logic [BANKS-1:0]          drain_valid;
   logic [BANKS-1:0]          drain_way;
   logic [BANKS-1:0][7:0]     drain_set;
   logic [BANKS-1:0][127:0]   drain_data;
 
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
-      drain_valid[bank] = |drain_row[bank];
       drain_way[bank]   = |(drain_pick[bank] & bb_way[bank]);
       drain_set[bank]   = '0;
       drain_data[bank]  = '0;
