@@ -15,6 +15,7 @@ module check_cache
   // ==========================================================================
   input  logic                   trk_waiting,
   input  logic                   look_valid,
+  input  logic [3:0]             look_block,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LINE_W-1:0]      look_line,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -690,7 +691,9 @@ module check_cache
   // The row is picked without the L1 grant, which only decides whether it
   // drains, so that the grant stays off the macro data inputs. A row may not
   // drain while a lookup of it is in L2 or L3. That block is registered from
-  // the row as it will be loaded and the lookups in L1 and L2.
+  // the row as it will be loaded and the lookups in L1 and L2. Drains keep
+  // out of the banks of all L1 candidates in a cycle with a grant, so that
+  // the grant itself reaches only the macro enables.
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_pick;
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_row;
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_block;
@@ -703,7 +706,7 @@ module check_cache
 
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
-      look_here[bank]  = look_valid & (look_bank == 2'(bank));
+      look_here[bank]  = look_block[bank];
       l2_here[bank]    = stage_look[0] & (stage_line[0][1:0] == 2'(bank));
       push_block[bank] = (look_here[bank] & (look_set == l4_set)) | (l2_here[bank] & (stage_line[0][11:4] == l4_set));
       for (int unsigned row = 0; row < BUF_ROWS; row++) begin
@@ -724,7 +727,7 @@ module check_cache
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
       logic bank_free;
-      bank_free        = ~op_slot_held & ~(look_valid & (look_bank == 2'(bank)));
+      bank_free        = ~op_slot_held & ~look_block[bank];
       drain_pick[bank] = '0;
       for (int row = BUF_ROWS - 1; row >= 0; row--) begin
         logic eligible;
@@ -737,14 +740,12 @@ module check_cache
     end
   end
 
-  logic [BANKS-1:0]          drain_valid;
   logic [BANKS-1:0]          drain_way;
   logic [BANKS-1:0][7:0]     drain_set;
   logic [BANKS-1:0][127:0]   drain_data;
 
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
-      drain_valid[bank] = |drain_row[bank];
       drain_way[bank]   = |(drain_pick[bank] & bb_way[bank]);
       drain_set[bank]   = '0;
       drain_data[bank]  = '0;
@@ -782,10 +783,10 @@ module check_cache
           we   = op_install;
           addr = op_set;
         end
-        else if (look_valid && look_bank == 2'(bank)) begin
-          ce = 1'b1;
+        else if (look_block[bank]) begin
+          ce = look_valid & (look_bank == 2'(bank));
         end
-        else if (drain_valid[bank] && drain_way[bank] == 1'(way)) begin
+        else if ((|drain_pick[bank]) && drain_way[bank] == 1'(way)) begin
           ce    = 1'b1;
           we    = 1'b1;
           addr  = drain_set[bank];
@@ -973,6 +974,8 @@ module check_cache
   logic [1:0][127:0]   l3_rows;
   logic [1:0]          l3_buf_valid;
   logic [1:0][127:0]   l3_buf_rows;
+  logic [1:0][31:0]    l3_row_field;
+  logic [1:0][31:0]    l3_buf_field;
   logic [1:0]          l3_vb;
   logic                l3_lru;
   logic [1:0]          l3_reserved;
@@ -998,6 +1001,10 @@ module check_cache
     l3_rows          <= {data_rdata[1][l2_bank], data_rdata[0][l2_bank]};
     l3_buf_valid     <= l2_buf_valid;
     l3_buf_rows      <= l2_buf_rows;
+    for (int unsigned way = 0; way < 2; way++) begin
+      l3_row_field[way] <= data_rdata[way][l2_bank][32*l2_offset[3:2] +: 32];
+      l3_buf_field[way] <= l2_buf_rows[way][32*l2_offset[3:2] +: 32];
+    end
     l3_vb            <= l2_vb;
     l3_lru           <= l2_lru;
     l3_reserved      <= l2_reserved;
@@ -1014,7 +1021,9 @@ module check_cache
   logic               l4_hit;
 
   // Both ways are forwarded and their fields selected before the hit way
-  // picks one, so the late hit only drives the last select.
+  // picks one, so the late hit only drives the last select. The fields of
+  // the read and buffered rows are also taken at L2, so only the L4 row is
+  // selected by slot here.
   logic               hit_way;
   logic [1:0][127:0]  way_row;
   logic [1:0][31:0]   way_field;
@@ -1035,7 +1044,7 @@ module check_cache
       logic from_l4;
       from_l4        = u_row_push & l4_same_row & (l4_way == 1'(way));
       way_row[way]   = from_l4 ? l4_row : (l3_buf_valid[way] ? l3_buf_rows[way] : l3_rows[way]);
-      way_field[way] = way_row[way][32*l3_slotpos +: 32];
+      way_field[way] = from_l4 ? l4_row[32*l3_slotpos +: 32] : (l3_buf_valid[way] ? l3_buf_field[way] : l3_row_field[way]);
     end
   end
 
@@ -1396,6 +1405,22 @@ module check_cache
     end
   end
 
+  // The address is added a cycle after the line is loaded, off the tag read.
+  // cmd_issue takes a write-back no earlier than the second cycle of
+  // wb_valid, and the carve-out base only changes while the cache is empty.
+  logic wb_addr_clk;
+
+  clock_gate u_wb_addr_gate (
+    .clk         (clk),
+    .enable      (wb_loaded),
+    .test_enable (test_se),
+    .gated_clk   (wb_addr_clk)
+  );
+
+  always_ff @(posedge wb_addr_clk) begin
+    wb_addr <= carve_base + {4'b0, wb_cline};
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       wb_busy   <= 1'b0;
@@ -1435,7 +1460,6 @@ module check_cache
 
   assign l1_busy           = l1_busy_q;
   assign wb_valid          = wb_loaded;
-  assign wb_addr           = carve_base + {4'b0, wb_cline};
   assign wb_hold_valid     = wb_loaded;
   assign wb_hold_cline     = wb_cline;
   assign wb_idle           = ~wb_busy;
