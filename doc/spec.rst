@@ -141,10 +141,11 @@ are given below.
    * - L1
      - arbitration, admission, holds, macro address and enables
    * - L2
-     - macro data out, tag compare, hit way
+     - macro data out, tag compare, hit way, field select of the macro and
+       bank buffer rows
    * - L3
-     - way and field select, forwarding, zero and poison vote, decision into
-       ``decision_q``
+     - field select of the L4 row, forwarding, way select, zero and poison
+       vote, decision into ``decision_q``
    * - L4
      - command register, R order queue push, field row write into the bank
        write buffer, packet to ``cfg_regs``
@@ -184,9 +185,12 @@ L4 counts as ahead of it.
    * - R order queue (reads only)
      - one for the read and for each read ahead, and one to spare
 
-The data slot check compares the current free count. The others are registered
-a cycle ahead from the counts after that cycle's L4 pushes, so room that frees
-is seen up to a cycle late, and never early.
+The data slot check compares the free count register of ``cmd_issue`` with a
+need registered a cycle ahead. The other checks are registered a cycle ahead,
+from the counts after that cycle's L4 pushes and for both outcomes of that
+cycle's grant, and the next cycle picks one by what entered L2. Room that frees
+is therefore seen up to a cycle late, and never early. The candidates at L1 are
+chosen without these checks, which gate only the grants.
 
 Requests are also held at L1 in the following cases.
 
@@ -217,8 +221,8 @@ Bank write buffer and forwarding
 A field update reads a 128-bit row at L1, merges the field at L3 and writes the
 row back at L4. Row writes go into a four-row write buffer for each bank. A row
 pushed while the same row (set and way) waits in the buffer replaces it, so a
-row has at most one entry. A waiting row drains in a cycle in which the lookup
-does not read that bank. Fill writes and write-back row reads need every bank
+row has at most one entry. A waiting row drains in a cycle in which no L1
+candidate addresses that bank, or in which no request is granted. Fill writes and write-back row reads need every bank
 buffer below full, so a full buffer drains ahead of them and a row pushed by a
 lookup admitted before the buffer filled finds room. L1 holds a lookup of a
 bank whose buffer holds four rows. The full flag is a register loaded from the
@@ -226,7 +230,8 @@ rows as they will be after each edge.
 
 Back-to-back updates to one row must forward in a single cycle. L3 takes the
 row from L4 first, then from the bank buffer, and otherwise uses the bank data
-read at L1. The buffer row is taken at L2 with the push of that cycle applied.
+read at L1. The buffer row is taken at L2 with the push of that cycle applied,
+and the fields of the buffer row and the bank row are selected there.
 
 A lookup that read its bank before a drain holds the old row, and it must find
 the new row in the buffer. A row therefore does not drain while a lookup of the
