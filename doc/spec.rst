@@ -1318,10 +1318,12 @@ take about 23 s together, one after the other on one thread.
        round trip)
 
 The throughput goals are 1000 lines per 1000 cycles for the workload and 200
-partial writes per 1000 cycles. The figures of the sign-off run of the function
-checks (``make mutants``) on this revision are listed below. The bounds are the
-worst latencies that the runs judged, and the bar of each mutant figure is the
-sign-off bar.
+partial writes per 1000 cycles. The figures are listed below. The bench
+figures come from a sign-off bench run on this revision. The mutant and
+coverage figures come from ``make mutants`` on the RTL before the second round
+of timing changes, whose bench figures were the same, and that run has not
+been repeated on this revision. The bounds are the worst latencies that the
+runs judged, and the bar of each mutant figure is the sign-off bar.
 
 .. list-table::
    :header-rows: 1
