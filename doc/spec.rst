@@ -1270,7 +1270,7 @@ Testbench
 The self-checking testbench is written from *Orlop-IECC Interface* by an
 engineer other than the RTL's author. It has eleven tests in twelve runs,
 listed below, and all of them pass on the RTL of this revision. The twelve runs
-take about 23 s together, one after the other on one thread.
+take about 20 s together, one after the other on one thread.
 
 .. list-table::
    :header-rows: 1
