@@ -97,6 +97,16 @@ that the stage does not give is marked none.
      - none
      - 137,457
      - 39,152
+   * - p6
+     - 54c29a7 (second round of timing fixes)
+     - placement
+     - -154
+     - -59
+     - -0.3
+     - none
+     - none
+     - 138,813
+     - 39,299
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -127,3 +137,5 @@ The record of each run that decided something is kept beside this table.
      - *Tracker Size*
    * - g1
      - *Check-Data Row*
+   * - p4, p5, p6
+     - *Timing Rounds*
