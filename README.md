@@ -10,33 +10,36 @@ writes become the device's Write-X command, and partial writes are ordered by
 a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
 1.125 GHz (889 ps) with 21 SRAM macros.
 
-<img src="runs/p3_place.png" width="320" alt="Placement of run p3">
+<img src="runs/p6_place.png" width="320" alt="Placement of run p6">
 
-**The design is not signed off.** It has been placed but not routed, and it
-misses the cell estimate and setup timing by far. The bench figures below were
-measured on commit e8f7a55 and again on the revision that carries this README,
-with the same results. The layout figures come from run p3 (runs/runs.rst),
-the flow that CI ran on commit c13eef1, whose RTL is that of this revision.
+**The design is not signed off.** It is placed at 889 ps but not routed, and
+setup misses by 154 ps at placement. The bench, mutant and coverage figures
+below were measured on the RTL of commit 54c29a7, which is the RTL of this
+revision. The layout figures come from the runs named in the table
+(runs/runs.rst); run p6 placed that same RTL.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, warm check cache | 1 line per cycle (1000 per kcycle) | 1000 per kcycle | bench test=workload |
-| Partial writes to non-zero lines, 100-cycle round trip | 200 per kcycle or more | 232 per kcycle (232.5 cold, 232 warm) | bench test=partial |
-| Cold stream beyond the cache's reach | 16/17 line per cycle (about 941 per kcycle) | 916.4 per kcycle | bench test=stream |
+| Partial writes to non-zero lines, 100-cycle round trip | 200 per kcycle or more | 224 per kcycle (232 warm, 224 cold) | bench test=partial |
+| Cold stream beyond the cache's reach | 16/17 line per cycle (about 941 per kcycle) | 911.6 per kcycle | bench test=stream |
 | Read hit, AR to command or zero return | 6 cycles at most | 5 cycles (bench assertion) | bench |
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (bench assertion) | bench |
-| Cells | about 50,000 | 147,363 placed (136,241 synthesized, 122,713 without buffers and ties) | p3 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -1,619 ps (placement) | p3 |
-| Hold at SS and FF | slack 0 or more | not measured (no clock tree) | none |
-| Clock insertion delay, skew | 350 ps, 80 ps at most | not measured | none |
-| SLVT share | 25% of cells at most | 16.7% | p3 |
-| Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p3 |
-| Signal layers, power layers | M1 to M7, M8 and M9 | set in the flow, not yet routed | p3 |
-| Static IR drop | 3% per rail (block 2%) | not measured | none |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches | signoff coverage |
+| Cells | about 50,000 | 138,813 placed | p6 |
+| Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | -154 ps at placement, 1,145 failing endpoints | p6 |
+| Hold at SS and FF | slack 0 or more | not measured with a clock tree (-0.3 ps with ideal clocks) | p6 |
+| Clock insertion delay, skew | 350 ps, 80 ps at most | 1,022 ps and 392 ps at SS (stock tree trial, no repair) | g1 |
+| SLVT share | 25% of cells at most | 14.7% | p6 |
+| Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p6 |
+| Global route overflow | none | 0 after 9 passes (trial route without the clock net) | g1 |
+| Signal layers, power layers | M1 to M7, M8 and M9 | set in the flow, not yet routed | p6 |
+| Static IR drop | 3% per rail (block 2%) | 5.8% estimated with 25 mW over the cells (review F3) | g1 |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 18 of 20 | signoff mutants |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | signoff coverage |
+| Scan chains | 16 chains, balanced to one flop | 16 chains of 1,894 and 1,895, shift simulation passes | p6 |
 | Sign-off | SIGNOFF PASS at every target | not run past placement | none |
 
 ## What is closed and what is open
@@ -46,23 +49,44 @@ Closed:
 - the specification, interface, review and integration documents, the
   reference model and the two Murphi models of the ordering protocol;
 - the RTL of every unit, which passes all twelve runs of the self-checking
-  testbench, with the throughput goals, the mutant bars and coverage met;
+  testbench, with the throughput goals, the mutant bars and coverage met
+  (coverage is part of CI);
+- the tracker size (32 entries, run z1);
 - the four-state Icarus run (`scripts/fourstate.sh`), in which no control
   output is unknown after reset;
+- the scan shift simulation (`scripts/scan_shift.py`), which shifts a pattern
+  through all 16 chains of the placed netlist, and the SLVT share check
+  (`scripts/check_cells.py`), both in CI;
 - the constraints of both modes and the flow through placement, which passes
-  the early sign-off checks and the floorplan and scan check.
+  the early sign-off checks and the floorplan and scan check;
+- the check-data row floorplan, whose trial global route has no overflow.
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- setup timing (-1,619 ps at placement): the L1 admission decision chains the
-  check cache, the lookup pipeline and the line tracker in one cycle, and must
-  be split over registers;
-- the cell count, three times the estimate, though below the sign-off size bar;
-- the clock tree, routing, GDS and every sign-off check that needs them
-  (gate-level simulation, equivalence, crossings, power, IR drop, DRC, LVS);
-- the scan shift simulation and the clock insertion and skew script;
-- RTL freeze, both ECOs and the hand-off views, which follow from a routed
-  database.
+- setup timing, -154 ps at placement (run p6): the L1 grant is ready at about
+  650 ps and then drives the check-data macro enables in the north row, the
+  merge macro addresses and the tracker's allocation state. The macro inputs
+  must leave registers in the pockets (review fault F1);
+- the clock tree: the stock tree misses insertion delay and skew by far, and
+  hold repair did not converge on it (run g1, review fault F2);
+- the power grid: static IR drop is estimated at 5.8% against the block's 2%
+  (review fault F3);
+- the cell count, near three times the estimate, though below the sign-off
+  size bar;
+- global route with the tree, detailed routing, GDS and every sign-off check
+  that needs them (gate-level simulation, equivalence, crossings, power, IR
+  drop, DRC, LVS), the scan shift simulation of the final netlist, and the
+  hand-off views, which `flow/views.tcl` writes but only trial databases
+  have been through. The hand-off SDC still sources the sign-off command's
+  helper and the shift-mode SDC is not yet among the views;
+- RTL freeze and both ECOs, which follow from a routed database;
+- weaknesses found and not yet closed: mutant 105 (a tracker clock-gate
+  enable) survives; mutant 92 (the reset of a flop that is reloaded in every
+  reset cycle) cannot be seen at the ports; the victim reservation at the
+  miss, the four-row bank buffers with drain blocking and the stall-free
+  stages after L1 departed from the plan without their own design review;
+  coverage does not reach two check-cache branches and the read return path
+  for data that returns in the cycle after its READ.
 
 ## Building and testing
 
@@ -74,11 +98,13 @@ Debian package rumur, which it installs when missing.
 | Command | What it does |
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then runs `make ci` |
-| `make ci` | reference model tests, `signoff run --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database, and the floorplan and scan check (about an hour on 15 cores) |
+| `make ci` | reference model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share check and the scan shift simulation (about an hour on 15 cores) |
 | `make model` | the Murphi models with rumur (outside CI, under three minutes) |
-| `make place`, `make cts`, `make route`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change |
+| `make congestion`, `make congestion-picture` | trial global route of the placed design and its overflow picture |
+| `make clock-check` | insertion delay and skew over every sink, one corner to a session |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | the level from a clean checkout to GDS, then `signoff run` |
+| `make signoff` | the level from a clean checkout to GDS, then `signoff run` and the own checks on the final database |
 | `scripts/fourstate.sh` | the four-state Icarus run after reset |
 
 `build/` is the only output folder and is never committed.
@@ -95,5 +121,5 @@ Debian package rumur, which it installs when missing.
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, interface, design review, integration notes |
 | `runs/` | run table, run records, pictures |
-| `scripts/` | the project's own checks (floorplan and scan, four-state run) |
+| `scripts/` | the project's own checks (floorplan and scan, cell shares, scan shift, clock tree, four-state run) |
 | `tests/` | reference model tests and vectors |
