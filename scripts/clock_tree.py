@@ -76,18 +76,35 @@ def sinks(block):
 # ============================================================================
 def arrivals(design, pins):
     # Each sink takes the mean of its early and late arrival of the rising
-    # edge, which is how the sign-off places its port budgets.
-    timing = openroad.Timing(design)
+    # edge, which is how the sign-off places its port budgets. The arrivals
+    # are read through the timer's Tcl, because the Python binding returns the
+    # late arrival for both.
+    design.evalTclString("""
+        proc clock_tree_arrivals {names} {
+          set result {}
+          foreach name $names {
+            set pin [get_pins $name]
+            lappend result [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+          }
+          return $result
+        }""")
+    names = ["%s/%s" % (iterm.getInst().getName(), iterm.getMTerm().getName()) for iterm in pins]
+    values = design.evalTclString("clock_tree_arrivals {%s}" % " ".join("{%s}" % name for name in names)).split()
+    if len(values) != 2 * len(names):
+        sys.exit("clock_tree: FAIL read %d arrivals for %d sinks" % (len(values) // 2, len(names)))
     measured, unclocked = [], []
-    for iterm in pins:
-        early = timing.getPinArrival(iterm, timing.Rise, timing.Min)
-        late = timing.getPinArrival(iterm, timing.Rise, timing.Max)
-        if timing.isTimeInf(early) or timing.isTimeInf(late):
+    for index, iterm in enumerate(pins):
+        early, late = values[2 * index], values[2 * index + 1]
+        try:
+            early, late = float(early), float(late)
+        except ValueError:
             unclocked.append(iterm)
             continue
-        name = "%s/%s" % (iterm.getInst().getName(), iterm.getMTerm().getName())
+        if abs(early) > 1e6 or abs(late) > 1e6:
+            unclocked.append(iterm)
+            continue
         macro = iterm.getInst().getMaster().isBlock()
-        measured.append(((early + late) / 2 * 1e12, late * 1e12, name, macro))
+        measured.append(((early + late) / 2, late, names[index], macro))
     return measured, unclocked
 
 
