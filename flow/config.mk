@@ -74,7 +74,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_BUF_LIST           = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# cts_pre.tcl builds the trunk to clock_core and makes the clock gates and
+# leaf buffers the last stage, so the tree is built on clock_core alone.
+export CTS_ARGS               = -clk_nets clock_core -sink_clustering_enable \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets \
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 export HOLD_SLACK_MARGIN      = 15
 
 # ============================================================================
