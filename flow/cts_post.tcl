@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl : scan inputs, early port taps and gate enables
+# cts_post.tcl : scan inputs, port budgets and gate enables
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -16,50 +16,6 @@ foreach port [$block getBTerms] {
     -location [list [expr {[$box xMin] / $micron}] [expr {[$box yMin] / $micron}]] \
     -buffer_name scan_input -net_name scan_input
 }
-
-# ============================================================================
-# Input port registers
-# ============================================================================
-# An input's hold budget counts from the mean clock arrival, so a register
-# that takes an input port through its input buffer must be clocked ahead of
-# the mean. The leaf driver of each such register is moved up one stage of
-# the tree, past its leaf buffer.
-set early_drivers {}
-foreach port [$block getBTerms] {
-  if {[$port getIoType] ne "INPUT" || [$port getName] in {clk test_se rst_n}} continue
-  set loads {}
-  foreach iterm [[$port getNet] getITerms] {
-    set buffer [$iterm getInst]
-    if {![string match BUF* [[$buffer getMaster] getName]]} continue
-    foreach output [$buffer getITerms] {
-      if {[$output isOutputSignal]} {
-        set loads [concat $loads [[$output getNet] getITerms]]
-      }
-    }
-  }
-  foreach iterm $loads {
-    set register [$iterm getInst]
-    if {![string match SDFH* [[$register getMaster] getName]]} continue
-    set driver [[[$register findITerm CLK] getNet] getFirstOutput]
-    if {$driver ne "NULL"} {
-      dict set early_drivers [[$driver getInst] getName] [$driver getInst]
-    }
-  }
-}
-
-set moved 0
-dict for {name driver} $early_drivers {
-  foreach input [$driver getITerms] {
-    if {![$input isInputSignal] || [[$input getMTerm] getName] ni {CLK A}} continue
-    set leaf_buffer [[$input getNet] getFirstOutput]
-    if {$leaf_buffer eq "NULL" || ![string match clkbuf_leaf_* [[$leaf_buffer getInst] getName]]} continue
-    set upstream [[[$leaf_buffer getInst] findITerm A] getNet]
-    $input disconnect
-    $input connect $upstream
-    incr moved
-  }
-}
-puts "cts_post: $moved leaf drivers of input port registers moved up one stage"
 
 # ============================================================================
 # Port budgets
