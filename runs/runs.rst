@@ -107,6 +107,16 @@ that the stage does not give is marked none.
      - none
      - 138,813
      - 39,299
+   * - c1
+     - eda4247, row floorplan
+     - clock tree
+     - none
+     - none
+     - -59.7 (FF)
+     - none
+     - none
+     - 154,416
+     - none
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -139,3 +149,5 @@ The record of each run that decided something is kept beside this table.
      - *Check-Data Row*
    * - p4, p5, p6
      - *Timing Rounds*
+   * - c1
+     - *Clock Trunk*
