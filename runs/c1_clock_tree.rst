@@ -92,9 +92,43 @@ the worst hold slack stayed at -32.8 ps while buffers were still being added.
 Those registers also risk the sign-off window for port registers (30 ps of the
 mean), and need an early branch of their own.
 
+Run c2
+======
+
+Run c2 built the same tree on the placement of run p6 (RTL of 54c29a7) with
+``make cts`` at 8 threads (4_1_cts in 451 s, 3.3 GB). The tree split 737
+clock gates into 3,444 and gave 301 register leaves and 21 SRAM leaves.
+``make clock-check`` read the figures below, and an OpenROAD session with
+propagated clocks and placement parasitics read the slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - Corner
+     - Insertion / skew (ps)
+     - Macro clock pins (ps)
+     - Setup WNS / TNS
+     - Hold WNS / TNS
+   * - SS
+     - 439.1 / 67.8
+     - 384.8 to 439.1
+     - -312.5 ps / -234.9 ns
+     - -73.8 ps / -26.3 ns
+   * - FF
+     - 313.8 / 52.8
+     - 270.5 to 313.8
+     - +70.5 ps
+     - -69.7 ps / -48.2 ns
+
+Setup at SS fell from -154 ps with ideal clocks to -312.5 ps with the tree:
+the skew of 67.8 ps, the clock gates' setup time on enables that now drive
+many gate copies, and the enable buffers all count against the L1 paths that
+already missed.
+
 Not run
 =======
 
-The tree was not built on the placement of run p6, no global route was run
+No global route was run with the tree, no global route was run
 with it, and the split clock gates have not been through an equivalence
 check.

@@ -117,6 +117,16 @@ that the stage does not give is marked none.
      - none
      - 154,416
      - none
+   * - c2
+     - 54c29a7, row floorplan
+     - clock tree
+     - -313
+     - -235
+     - -73.8
+     - none
+     - none
+     - 142,676
+     - 40,456
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -149,5 +159,5 @@ The record of each run that decided something is kept beside this table.
      - *Check-Data Row*
    * - p4, p5, p6
      - *Timing Rounds*
-   * - c1
+   * - c1, c2
      - *Clock Trunk*

@@ -30,9 +30,9 @@ revision. The layout figures come from the runs named in the table
 | Cells | about 50,000 | 138,813 placed | p6 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
 | Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | -154 ps at placement, 1,145 failing endpoints | p6 |
-| Hold at SS and FF | slack 0 or more | not measured with a clock tree (-0.3 ps with ideal clocks) | p6 |
-| Clock insertion delay, skew | 350 ps, 80 ps at most | 433.6 ps and 61.4 ps at SS, 308.4 ps and 47.8 ps at FF (trunk trial on the RTL of eda4247, no hold repair) | c1 |
-| SLVT share | 25% of cells at most | 14.7% | p6 |
+| Hold at SS and FF | slack 0 or more | -73.8 ps at SS, -69.7 ps at FF with the tree, before any hold repair | c2 |
+| Clock insertion delay, skew | 350 ps, 80 ps at most | 439.1 ps and 67.8 ps at SS, 313.8 ps and 52.8 ps at FF (no hold repair) | c2 |
+| SLVT share | 25% of cells at most | 14.7% placed, 17.2% with the tree | p6, c2 |
 | Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p6 |
 | Global route overflow | none | 0 after 9 passes (trial route without the clock net) | g1 |
 | Signal layers, power layers | M1 to M7, M8 and M9 | set in the flow, not yet routed | p6 |
@@ -68,9 +68,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   merge macro addresses and the tracker's allocation state. The macro inputs
   must leave registers in the pockets (review fault F1);
 - the clock tree: the trunk and split clock gates meet skew at both corners
-  but miss insertion delay at SS by 84 ps, and hold repair at the tree does
-  not converge, stalling on scan inputs and input-port registers (run c1,
-  review fault F2);
+  but miss insertion delay at SS by 89 ps, setup with the tree falls to
+  -312.5 ps at SS, and hold repair at the tree does not converge, stalling on
+  scan inputs and input-port registers (runs c1 and c2, review fault F2);
 - the power grid: static IR drop is estimated at 5.8% against the block's 2%
   (review fault F3);
 - the cell count, near three times the estimate, though below the sign-off
