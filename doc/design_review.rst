@@ -183,9 +183,10 @@ them.
        before the drain is still short of L3. It then sees neither the buffer
        nor the new macro row.
      - serious
-     - A drained row also overwrites the bank data held for a lookup of that
-       row in L2, and in L3 while L3 is stalled. Retaining drained rows instead
-       would need four rows per bank.
+     - A row does not drain while a lookup of it is in L2 or L3, so the
+       lookup finds the new row in the bank buffer. The pipeline model checks
+       the plan's form of the fix, in which a drained row overwrites the bank
+       data held for such a lookup.
      - test=hazards, row updates with stalls and hazard_drain_stall (passes);
        pipeline model with ``DRAIN_UPDATES_HELD`` off (run, fails)
 
