@@ -275,9 +275,11 @@ listed below.
        channel. The M7 strap that collects the current of the row's data
        macros drops about 4.8 mV alone.
      - serious
-     - Grid coverage of the east strip and a tighter M7 pitch over the row,
-       with an M7 term in the drop budget of the specification.
-     - signoff ir on the first routed database (planned)
+     - M7 to M9 straps every 10.8 um over the whole core and denser M5 and
+       M6 straps over the macros. The estimate fell to 10.5 mV (1.67%), at a
+       cost of 60 ps of setup at placement (run i1).
+     - drop estimate of run i1 (run, passes); signoff ir on the first routed
+       database (planned)
    * - F4
      - The clock budget of the specification was derived from the plan's core
        of 267 by 243 um. The core is 298 by 271 um, and the same method then

@@ -127,6 +127,16 @@ that the stage does not give is marked none.
      - none
      - 142,676
      - 40,456
+   * - i1
+     - 54c29a7, denser grid
+     - global route (trial)
+     - -214
+     - -85
+     - 0.35
+     - 0
+     - none
+     - 138,739
+     - 39,290
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -161,3 +171,5 @@ The record of each run that decided something is kept beside this table.
      - *Timing Rounds*
    * - c1, c2
      - *Clock Trunk*
+   * - i1
+     - *Denser Power Grid*

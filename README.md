@@ -13,10 +13,11 @@ a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
 <img src="runs/p6_place.png" width="320" alt="Placement of run p6">
 
 **The design is not signed off.** It is placed at 889 ps but not routed, and
-setup misses by 154 ps at placement. The bench, mutant and coverage figures
+setup misses by 214 ps at placement. The bench, mutant and coverage figures
 below were measured on the RTL of commit 54c29a7, which is the RTL of this
-revision. The layout figures come from the runs named in the table
-(runs/runs.rst); run p6 placed that same RTL.
+revision, and CI passed on that commit. The layout figures come from the runs
+named in the table (runs/runs.rst). Runs p6, c2 and i1 placed that same RTL,
+and i1 also has this revision's power grid.
 
 ## Targets and results
 
@@ -29,14 +30,14 @@ revision. The layout figures come from the runs named in the table
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (bench assertion) | bench |
 | Cells | about 50,000 | 138,813 placed | p6 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | -154 ps at placement, 1,145 failing endpoints | p6 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | -214 ps at placement with this revision's grid (-154 ps with the previous grid) | i1, p6 |
 | Hold at SS and FF | slack 0 or more | -73.8 ps at SS, -69.7 ps at FF with the tree, before any hold repair | c2 |
 | Clock insertion delay, skew | 350 ps, 80 ps at most | 439.1 ps and 67.8 ps at SS, 313.8 ps and 52.8 ps at FF (no hold repair) | c2 |
 | SLVT share | 25% of cells at most | 14.7% placed, 17.2% with the tree | p6, c2 |
 | Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p6 |
-| Global route overflow | none | 0 after 9 passes (trial route without the clock net) | g1 |
+| Global route overflow | none | 0 after 16 passes (trial route without the clock net) | i1 |
 | Signal layers, power layers | M1 to M7, M8 and M9 | set in the flow, not yet routed | p6 |
-| Static IR drop | 3% per rail (block 2%) | 5.8% estimated with 25 mW over the cells (review F3) | g1 |
+| Static IR drop | 3% per rail (block 2%) | 1.67% estimated with the macro powers and 25 mW over the cells | i1 |
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | signoff coverage |
 | Scan chains | 16 chains, balanced to one flop | 16 chains of 1,894 and 1,895, shift simulation passes | p6 |
@@ -63,16 +64,17 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- setup timing, -154 ps at placement (run p6): the L1 grant is ready at about
-  650 ps and then drives the check-data macro enables in the north row, the
+- setup timing, -214 ps at placement (run i1; -154 ps in run p6 before the
+  denser power grid cost 60 ps): the L1 grant is ready at about 650 ps and then drives the check-data macro enables in the north row, the
   merge macro addresses and the tracker's allocation state. The macro inputs
   must leave registers in the pockets (review fault F1);
 - the clock tree: the trunk and split clock gates meet skew at both corners
   but miss insertion delay at SS by 89 ps, setup with the tree falls to
   -312.5 ps at SS, and hold repair at the tree does not converge, stalling on
   scan inputs and input-port registers (runs c1 and c2, review fault F2);
-- the power grid: static IR drop is estimated at 5.8% against the block's 2%
-  (review fault F3);
+- static IR drop from sign-off: the denser grid of run i1 brings the
+  estimate to 1.67% against the block's 2% (review fault F3), but signoff's
+  ir check needs a routed database;
 - the cell count, near three times the estimate, though below the sign-off
   size bar;
 - global route with the tree, detailed routing, GDS and every sign-off check
