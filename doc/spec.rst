@@ -850,8 +850,11 @@ estimate until the workload run gives its activity.
      - 72
 
 The total draws about 115 mA. The eight check data macros take 51 mA in the
-centre of the core, which is where the drop is largest. The block's share is
-split between its grid levels as follows.
+row along the north edge, and the nine register files draw theirs through the
+straps over them, which are therefore denser over every macro than in the core. The block's share is split between its grid
+levels as follows. The grid of run i1 (straps on M7 to M9 every 10.8 um, and
+M5 and M6 straps over the macros every 1.08 to 2.7 um) gave an estimated worst
+drop of 10.5 mV, at standard cells, with the powers of the table above.
 
 .. list-table::
    :header-rows: 1
@@ -860,11 +863,13 @@ split between its grid levels as follows.
    * - Level
      - Budget (mV)
    * - M8 and M9 straps
-     - 3
+     - 2
+   * - M7 straps
+     - 2
    * - M5 and M6 straps, including the macro M4 pin crossings
-     - 4
+     - 3.6
    * - M1 and M2 rails and the via stacks
-     - 5.6
+     - 5
    * - total of the block, each rail
      - 12.6
 
@@ -1004,7 +1009,7 @@ Power
 =====
 
 The grid uses M1 and M2 rails, M5 and M6 straps that also cross the macros' M4
-supply pins, and wide M8 and M9 straps. The block's supply pins are its M9
+supply pins, M7 straps, and wide M8 and M9 straps. The block's supply pins are its M9
 straps, and signals route on M2 to M7. Static IR drop must stay within 3% on
 each rail with the budget of section 7.6. The sustained workload run of the
 testbench gives the activity for the power analysis.
