@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl : scan inputs, port budgets and gate enables
+# cts_post.tcl : scan order, port budgets and repair after the tree
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -18,6 +18,11 @@ foreach port [$block getBTerms] {
 }
 
 # ============================================================================
+# Scan order
+# ============================================================================
+source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# ============================================================================
 # Port budgets
 # ============================================================================
 # Port delays count from the mean clock arrival, which exists only now.
@@ -34,15 +39,26 @@ repair_design_helper
 estimate_parasitics -placement
 
 # ============================================================================
-# Legalisation and figures
+# Timing repair
 # ============================================================================
-# Hold is repaired after global route, together with setup. Repaired here,
-# it fixed the register paths but never finished on the input port paths.
+# Setup is repaired for the worst endpoint only, since the total is repaired
+# again with global route parasitics. Hold gets one pass at the fast corner
+# with the margin. A second pass added buffers without moving the worst
+# slack or the total, which sit on input port registers clocked after the
+# mean.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0 -repair_tns 0 -max_iterations 800 -verbose
+write_db $::env(RESULTS_DIR)/4_1_cts_setup.odb
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 1 -verbose
 detailed_placement
 check_placement -verbose
 
+# ============================================================================
+# Figures
+# ============================================================================
 estimate_parasitics -placement
 puts "cts_post: hold misses at [sta::endpoint_violation_count min] endpoints,\
   setup at [sta::endpoint_violation_count max]"
 report_worst_slack -min
 report_worst_slack -max
+report_tns

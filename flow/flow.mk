@@ -56,7 +56,7 @@ $(FLOW_DIGESTS)/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 
 $(FLOW_DIGESTS)/cts: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/constraints/func.sdc \
-	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc cts_pre.tcl cts_post.tcl parasitics.tcl),Global route)
+	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc cts_pre.tcl cts_post.tcl scan_restitch.tcl parasitics.tcl),Global route)
 
 $(FLOW_DIGESTS)/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Detailed route)
