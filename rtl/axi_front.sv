@@ -225,6 +225,7 @@ module axi_front
   logic           aw_spare_valid_q;
   logic           aw_check_load;
   logic           aw_check_pop;
+  logic           aw_check_enable;
   logic           aw_spare_load;
   logic           aw_check_clk;
   logic           aw_spare_clk;
@@ -245,9 +246,11 @@ module axi_front
   assign aw_new.bidx = bq_push_idx;
   assign aw_new.len  = aw_main_q.len;
 
+  assign aw_check_enable = aw_check_load & (aw_spare_valid_q | aw_main_pop);
+
   clock_gate u_aw_check_gate (
     .clk         (clk),
-    .enable      (aw_check_load & (aw_spare_valid_q | aw_main_pop)),
+    .enable      (aw_check_enable),
     .test_enable (test_se),
     .gated_clk   (aw_check_clk)
   );
@@ -300,6 +303,8 @@ module axi_front
 
   logic [DATA_W-1:0] w_main_data_q;
   logic [STRB_W-1:0] w_main_strb_q;
+  logic              w_skid_strobed_q;
+  logic              w_main_strobed_q;
 
   assign w_accept      = axi_wvalid & w_ready_q;
   assign w_main_load   = ~w_main_valid_q | w_main_pop;
@@ -357,6 +362,17 @@ module axi_front
     assign w_main_strb_q[slice*S_SLICE_W +: S_SLICE_W] = ~main_strb_n_q;
   end
 
+  // The OR of the 64 strobes is taken at the input and kept beside the
+  // strobes in both registers. Taken at wreq it sat in front of the L1 grant.
+  always_ff @(posedge clk) begin
+    if (w_accept) begin
+      w_skid_strobed_q <= |axi_wstrb;
+    end
+    if (w_main_enable) begin
+      w_main_strobed_q <= (w_skid_valid_q & w_skid_strobed_q) | (w_input_select_q & (|axi_wstrb));
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       w_ready_q        <= 1'b0;
@@ -382,13 +398,12 @@ module axi_front
   // Good requests have one beat. A bad burst drops its beats until the last,
   // which goes out with the error request.
   logic [LEN_W-1:0] beat_q;
-  logic             last_beat;
+  logic             last_beat_q;
   logic             beat_drop;
   logic             wreq_fire;
 
-  assign last_beat    = (beat_q == aw_check_q.len);
-  assign wreq_valid   = aw_check_valid_q & w_main_valid_q & last_beat;
-  assign beat_drop    = aw_check_valid_q & w_main_valid_q & ~last_beat;
+  assign wreq_valid   = aw_check_valid_q & w_main_valid_q & last_beat_q;
+  assign beat_drop    = aw_check_valid_q & w_main_valid_q & ~last_beat_q;
   assign wreq_fire    = wreq_valid & wreq_ready;
   assign w_main_pop   = beat_drop | wreq_fire;
   assign aw_check_pop = wreq_fire;
@@ -405,13 +420,33 @@ module axi_front
     end
   end
 
-  assign wreq.kind = aw_check_q.kind;
-  assign wreq.resp = aw_check_q.resp;
-  assign wreq.id   = aw_check_q.id;
-  assign wreq.line = aw_check_q.line;
-  assign wreq.bidx = aw_check_q.bidx;
-  assign wreq.strb = w_main_strb_q;
-  assign wreq.data = w_main_data_q;
+  // Last beat flag, compared a cycle ahead because wreq_valid feeds the L1
+  // grant. A new address always meets beat 0, since the count clears on the
+  // pop that lets it in and stays clear while the check register is empty.
+  logic next_single;
+
+  assign next_single = aw_spare_valid_q ? (aw_spare_q.len == '0) : (aw_main_q.len == '0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_beat_q <= 1'b0;
+    end
+    else if (aw_check_enable) begin
+      last_beat_q <= next_single;
+    end
+    else if (beat_drop) begin
+      last_beat_q <= (beat_q + 1'b1 == aw_check_q.len);
+    end
+  end
+
+  assign wreq.kind    = aw_check_q.kind;
+  assign wreq.resp    = aw_check_q.resp;
+  assign wreq.id      = aw_check_q.id;
+  assign wreq.line    = aw_check_q.line;
+  assign wreq.bidx    = aw_check_q.bidx;
+  assign wreq.strb    = w_main_strb_q;
+  assign wreq.strobed = w_main_strobed_q;
+  assign wreq.data    = w_main_data_q;
 
   // ==========================================================================
   // AR skid buffer
@@ -561,6 +596,8 @@ module axi_front
   // ==========================================================================
   assert property (@(posedge clk) rst || !(aw_accept || aw_skid_valid_q) || (aw_ready_q != aw_skid_valid_q));
   assert property (@(posedge clk) rst || w_input_select_q != w_skid_valid_q);
+  assert property (@(posedge clk) rst || !aw_check_valid_q || (last_beat_q == (beat_q == aw_check_q.len)));
+  assert property (@(posedge clk) rst || aw_check_valid_q || (beat_q == '0));
   assert property (@(posedge clk) rst || !(ar_accept || ar_skid_valid_q) || (ar_ready_q != ar_skid_valid_q));
 
 endmodule

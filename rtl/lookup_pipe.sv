@@ -352,7 +352,7 @@ module lookup_pipe
   logic read_pick;
   logic prefer_write;
 
-  assign write_entry = (wreq.kind == REQ_DATA) & (|wreq.strb);
+  assign write_entry = (wreq.kind == REQ_DATA) & wreq.strobed;
   assign entry_ok    = entry_free_valid & ~merge_port_busy;
 
   assign trk_line_ok = line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
@@ -366,7 +366,7 @@ module lookup_pipe
                                hold_set_valid, hold_set)
                      & order_ok;
 
-  // Winner, expanded on the strobe OR, which settles last
+  // Winner, expanded on the entry need
   logic win_write_full;
   logic win_write_entry;
   logic win_read_full;

@@ -57,6 +57,7 @@ package orlop_pkg;
     logic [LINE_W-1:0]        line;
     logic [BQ_IDX_W-1:0]      bidx;
     logic [STRB_W-1:0]        strb;
+    logic                     strobed;
     logic [DATA_W-1:0]        data;
   } wreq_t;
 
