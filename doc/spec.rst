@@ -397,6 +397,11 @@ its check line, which carry the data of its field updates, and then goes ahead
 of every other queued command. Waiting for the whole queue would slow evictions
 so much under read load that fills would return before their victims left.
 
+An INIT WRITE is taken from ``check_maint`` whenever the init spare register of
+``cmd_issue`` is empty, and it waits there when the output register cannot
+load it. The scheduler's ready therefore never reaches the init counters. A
+scheduler stall during an init costs one idle cycle after it.
+
 The tracker marks a B done at the handshake of its command, at most two in a
 cycle. ``write_resp`` registers the marks before it decodes them into the B
 queue, so ``axi_bvalid`` rises at the third clock edge after that handshake at

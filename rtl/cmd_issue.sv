@@ -84,6 +84,34 @@ module cmd_issue
   end
 
   // ==========================================================================
+  // Init spare register
+  // ==========================================================================
+  // An init WRITE is taken whenever the spare is empty and waits there when the
+  // output register does not load it, so the take stays off the scheduler's
+  // ready, which would otherwise reach the counters of check_maint. After a
+  // stall the spare costs one idle cycle.
+  logic              init_spare_valid_q;
+  logic [LINE_W-1:0] init_spare_addr_q;
+  logic              init_pending;
+  logic [LINE_W-1:0] init_next_addr;
+  logic              init_spare_clk;
+
+  assign init_taken     = init_valid & ~init_spare_valid_q;
+  assign init_pending   = init_spare_valid_q | init_valid;
+  assign init_next_addr = init_spare_valid_q ? init_spare_addr_q : init_addr;
+
+  clock_gate u_init_spare_gate (
+    .clk         (clk),
+    .enable      (init_taken),
+    .test_enable (test_se),
+    .gated_clk   (init_spare_clk)
+  );
+
+  always_ff @(posedge init_spare_clk) begin
+    init_spare_addr_q <= init_addr;
+  end
+
+  // ==========================================================================
   // Output source selection
   // ==========================================================================
   logic sel_wb;
@@ -130,10 +158,10 @@ module cmd_issue
   // load, so the late ready input does not reach the data selects.
   always_comb begin
     sel_wb    = wb_ready;
-    sel_init  = ~wb_ready & init_valid;
-    sel_queue = ~wb_ready & ~init_valid & ~cmd_empty;
-    sel_fill  = ~wb_ready & ~init_valid & cmd_empty & fill_valid;
-    sel_main  = ~wb_ready & ~init_valid & cmd_empty & ~fill_valid & main_valid;
+    sel_init  = ~wb_ready & init_pending;
+    sel_queue = ~wb_ready & ~init_pending & ~cmd_empty;
+    sel_fill  = ~wb_ready & ~init_pending & cmd_empty & fill_valid;
+    sel_main  = ~wb_ready & ~init_pending & cmd_empty & ~fill_valid & main_valid;
   end
 
   assign take_wb    = out_free & sel_wb;
@@ -143,7 +171,18 @@ module cmd_issue
   assign take_main  = out_free & sel_main;
 
   assign wb_taken   = take_wb;
-  assign init_taken = take_init;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      init_spare_valid_q <= 1'b0;
+    end
+    else if (init_spare_valid_q) begin
+      init_spare_valid_q <= ~take_init;
+    end
+    else begin
+      init_spare_valid_q <= init_taken & ~take_init;
+    end
+  end
 
   // ==========================================================================
   // Queue writes
@@ -263,7 +302,7 @@ module cmd_issue
   end
 
   assign cmd_empty = (cmd_free == 5'(CMD_DEPTH));
-  assign idle      = cmd_empty & ~out_valid;
+  assign idle      = cmd_empty & ~out_valid & ~init_spare_valid_q;
 
   // ==========================================================================
   // Output register
@@ -282,7 +321,7 @@ module cmd_issue
     end
     else if (sel_init) begin
       next_cmd.op   = OP_WRITE;
-      next_cmd.addr = init_addr;
+      next_cmd.addr = init_next_addr;
       next_data     = ZERO_CHECK_LINE;
     end
     else if (sel_queue) begin
@@ -377,5 +416,6 @@ module cmd_issue
   assert property (@(posedge clk) disable iff (rst) cmd_free <= 5'(CMD_DEPTH));
   assert property (@(posedge clk) disable iff (rst) data_free <= 3'(DATA_DEPTH));
   assert property (@(posedge clk) disable iff (rst) !(pop_cmd && cmd_empty));
+  assert property (@(posedge clk) disable iff (rst) !(init_spare_valid_q && init_taken));
 
 endmodule
