@@ -363,7 +363,7 @@ module axi_front
   end
 
   // The OR of the 64 strobes is taken at the input and kept beside the
-  // strobes in both registers. Taken at wreq it sat in front of the L1 grant.
+  // strobes in both registers, so that the L1 grant reads it from a flop.
   always_ff @(posedge clk) begin
     if (w_accept) begin
       w_skid_strobed_q <= |axi_wstrb;
