@@ -67,6 +67,7 @@ export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 # ============================================================================
 export PLACE_DENSITY         = 0.50
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 
 # ============================================================================
 # Clock tree

@@ -52,7 +52,7 @@ $(FLOW_DIGESTS)/floorplan: $(FLOW_RESULTS)/1_synth.odb FORCE
 
 $(FLOW_DIGESTS)/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/2_floorplan.sdc \
-	  $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl parasitics.tcl supplies.tcl),Clock tree)
+	  $(addprefix $(FLOW_ROOT)/flow/,scan_stitch.tcl place_repair.tcl parasitics.tcl supplies.tcl),Clock tree)
 
 $(FLOW_DIGESTS)/cts: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/constraints/func.sdc \
