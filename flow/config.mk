@@ -85,13 +85,15 @@ export HOLD_SLACK_MARGIN      = 15
 # ============================================================================
 # Global route
 # ============================================================================
-export MIN_ROUTING_LAYER     = M2
-export MAX_ROUTING_LAYER     = M7
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
 # The tree is estimated on M5 at every stage before routing, so route it there.
-export MIN_CLK_ROUTING_LAYER = M5
-# Repair after global route works through the worst tenth of the failing
-# endpoints. All of them took hours at the tree without changing the worst.
-export TNS_END_PERCENT       = 10
+export MIN_CLK_ROUTING_LAYER   = M5
+# grt_post.tcl repairs in place of the flow, through the worst tenth of the
+# failing endpoints.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
+export TNS_END_PERCENT         = 10
 
 # ============================================================================
 # Detailed route

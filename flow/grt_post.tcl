@@ -1,0 +1,36 @@
+# ----------------------------------------------------------------------------
+# grt_post.tcl : repair with global route parasitics
+# ----------------------------------------------------------------------------
+# The flow's own repair at this stage has no bound on its hold passes, which
+# stalled after the tree on input port registers clocked after the mean. It
+# is skipped, and the same steps run here with bounds.
+
+# ============================================================================
+# Electrical
+# ============================================================================
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental
+
+# ============================================================================
+# Setup and hold
+# ============================================================================
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 800 -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 1 -verbose
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+check_placement -verbose
+
+# ============================================================================
+# Figures
+# ============================================================================
+estimate_parasitics -global_routing
+puts "grt_post: hold misses at [sta::endpoint_violation_count min] endpoints,\
+  setup at [sta::endpoint_violation_count max]"
+report_worst_slack -min
+report_worst_slack -max
+report_tns
