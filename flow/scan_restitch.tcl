@@ -9,40 +9,47 @@
 set block  [ord::get_db_block]
 set chains 16
 
-proc scan_loads {net} {
+# Scan inputs and ports reached from a net, through the buffers that repair
+# may have put on the way
+proc scan_reach {net} {
   set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
-      lappend loads [$iterm getInst]
+  set ports {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach bterm [$current getBTerms] {
+      lappend ports $bterm
+    }
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SI"} {
+        lappend loads $inst
+      } elseif {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend ::scan_passed $inst
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+        }
+      }
     }
   }
-  return $loads
+  return [list $loads $ports]
 }
 
 # ============================================================================
 # Present chains
 # ============================================================================
 set changed 0
+set ::scan_passed {}
 set record [open $::env(RESULTS_DIR)/scan_chains.txt w]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set scan_in  [$block findBTerm "test_si\[$chain\]"]
   set scan_out [$block findBTerm "test_so\[$chain\]"]
 
-  # The scan input may have a buffer of its own ahead of the first flop.
-  set head [$scan_in getNet]
-  if {[llength [scan_loads $head]] == 0} {
-    foreach iterm [$head getITerms] {
-      set inst [$iterm getInst]
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal]} { set head [$output getNet] }
-      }
-    }
-  }
-
   set members {}
-  set net $head
+  set net [$scan_in getNet]
   while {1} {
-    set loads [scan_loads $net]
+    lassign [scan_reach $net] loads ports
     if {[llength $loads] == 0} break
     if {[llength $loads] > 1} {
       error "scan_restitch: chain $chain forks at [$net getName]"
@@ -50,9 +57,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     lappend members [lindex $loads 0]
     set net [[[lindex $loads 0] findITerm QN] getNet]
   }
-  if {[$scan_out getNet] ne $net} {
+  if {[lsearch -exact $ports $scan_out] < 0} {
     error "scan_restitch: chain $chain does not end at test_so\[$chain\]"
   }
+  set head [[[lindex $members 0] findITerm SI] getNet]
 
   # ==========================================================================
   # Order by leaf
@@ -114,4 +122,31 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
 }
 close $record
-puts "scan_restitch: $changed scan inputs moved"
+
+# Buffers that fed only scan inputs or a scan output and now feed nothing
+set removed 0
+set again 1
+while {$again} {
+  set again 0
+  set kept {}
+  foreach inst [lsort -unique $::scan_passed] {
+    set output {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} { set output [$iterm getNet] }
+    }
+    set used [llength [$output getBTerms]]
+    foreach iterm [$output getITerms] {
+      if {[$iterm isInputSignal]} { incr used }
+    }
+    if {$used} {
+      lappend kept $inst
+      continue
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $output
+    incr removed
+    set again 1
+  }
+  set ::scan_passed $kept
+}
+puts "scan_restitch: $changed scan inputs moved, $removed buffers left without load removed"
