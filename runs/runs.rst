@@ -137,6 +137,16 @@ that the stage does not give is marked none.
      - none
      - 138,739
      - 39,290
+   * - p7
+     - 87a67e8 (third round, edge units), placement repair
+     - placement
+     - -12.6
+     - -0.14
+     - -1.1
+     - none
+     - none
+     - 137,506
+     - 39,230
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -173,3 +183,5 @@ The record of each run that decided something is kept beside this table.
      - *Clock Trunk*
    * - i1
      - *Denser Power Grid*
+   * - p7
+     - *Third Timing Round and Placement Repair*
