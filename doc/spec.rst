@@ -1329,11 +1329,10 @@ take about 20 s together, one after the other on one thread.
 
 The throughput goals are 1000 lines per 1000 cycles for the workload and 200
 partial writes per 1000 cycles. The figures are listed below. The bench
-figures come from a sign-off bench run on this revision. The mutant and
-coverage figures come from ``make mutants`` on the RTL before the second round
-of timing changes, whose bench figures were the same, and that run has not
-been repeated on this revision. The bounds are the worst latencies that the
-runs judged, and the bar of each mutant figure is the sign-off bar.
+figures, the mutant and the coverage figures come from ``make mutants`` on
+the frozen RTL (commit 87a67e8), in the CI run of commit 473d88e. The bounds
+are the worst latencies that the runs judged, and the bar of each mutant
+figure is the sign-off bar.
 
 .. list-table::
    :header-rows: 1
@@ -1364,13 +1363,13 @@ runs judged, and the bar of each mutant figure is the sign-off bar.
      - 30 of 30
      - 26 of 30
    * - mutants caught in control logic
-     - 19 of 20
+     - 18 of 20
      - 14 of 20
    * - line coverage
-     - 99.2%
+     - 99.1%
      - 90%
    * - branch coverage
-     - 98.0%
+     - 97.8%
      - 90%
 
 The one control mutant that survives removes the reset of ``flush_start_q`` in

@@ -12,12 +12,14 @@ a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
 
 <img src="runs/p6_place.png" width="320" alt="Placement of run p6">
 
-**The design is not signed off.** It is placed at 889 ps but not routed, and
-setup misses by 214 ps at placement. The bench, mutant and coverage figures
-below were measured on the RTL of commit 54c29a7, which is the RTL of this
-revision, and CI passed on that commit. The layout figures come from the runs
-named in the table (runs/runs.rst). Runs p6, c2 and i1 placed that same RTL,
-and i1 also has this revision's power grid.
+**The design is not signed off.** The RTL is frozen at commit 87a67e8 (see
+below). Its placement at 889 ps (run p7) meets the placement bar with a worst
+setup slack of -12.6 ps at SS. The design has not been routed yet: the clock
+tree and global route runs so far used the RTL of 54c29a7 (run c3). The bench,
+mutant and coverage figures below were measured on the frozen RTL, in a CI
+run of commit 473d88e, whose RTL and flow through placement are those of this
+revision. The layout figures come from the runs named in the table
+(runs/runs.rst).
 
 ## Targets and results
 
@@ -28,19 +30,19 @@ and i1 also has this revision's power grid.
 | Cold stream beyond the cache's reach | 16/17 line per cycle (about 941 per kcycle) | 911.6 per kcycle | bench test=stream |
 | Read hit, AR to command or zero return | 6 cycles at most | 5 cycles (bench assertion) | bench |
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (bench assertion) | bench |
-| Cells | about 50,000 | 138,813 placed | p6 |
+| Cells | about 50,000 | 137,506 placed, 149,786 with the tree and hold repair (RTL of 54c29a7) | p7, c3 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | -214 ps at placement with this revision's grid (-154 ps with the previous grid) | i1, p6 |
-| Hold at SS and FF | slack 0 or more | -73.8 ps at SS, -69.7 ps at FF with the tree, before any hold repair | c2 |
-| Clock insertion delay, skew | 350 ps, 80 ps at most | 439.1 ps and 67.8 ps at SS, 313.8 ps and 52.8 ps at FF (no hold repair) | c2 |
-| SLVT share | 25% of cells at most | 14.7% placed, 17.2% with the tree | p6, c2 |
-| Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p6 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | -12.6 ps at placement; -63.2 ps with the tree on the RTL of 54c29a7 | p7, c3 |
+| Hold at SS and FF | slack 0 or more | -41.0 ps at FF on 103 endpoints after one hold repair pass with the tree (RTL of 54c29a7) | c3 |
+| Clock insertion delay, skew | 350 ps, 80 ps at most | 438.6 ps and 81.0 ps at SS, 313.7 ps and 62.0 ps at FF | c3 |
+| SLVT share | 25% of cells at most | 15.7% placed, 17.3% with the tree | p7, c3 |
+| Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p7 |
 | Global route overflow | none | 0 after 16 passes (trial route without the clock net) | i1 |
 | Signal layers, power layers | M1 to M7, M8 and M9 | set in the flow, not yet routed | p6 |
 | Static IR drop | 3% per rail (block 2%) | 1.67% estimated with the macro powers and 25 mW over the cells | i1 |
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 18 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | signoff coverage |
-| Scan chains | 16 chains, balanced to one flop | 16 chains of 1,894 and 1,895, shift simulation passes | p6 |
+| Coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches | signoff coverage |
+| Scan chains | 16 chains, balanced to one flop | 16 chains of 1,897 and 1,898, shift simulation passes | p7 |
 | Sign-off | SIGNOFF PASS at every target | not run past placement | none |
 
 ## What is closed and what is open
@@ -52,6 +54,8 @@ Closed:
 - the RTL of every unit, which passes all twelve runs of the self-checking
   testbench, with the throughput goals, the mutant bars and coverage met
   (coverage is part of CI);
+- setup at placement: -12.6 ps at SS against the -45 ps bar (run p7), after
+  three rounds of RTL fixes and a bounded setup repair at placement;
 - the tracker size (32 entries, run z1);
 - the four-state Icarus run (`scripts/fourstate.sh`), in which no control
   output is unknown after reset;
@@ -64,33 +68,42 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- setup timing, -214 ps at placement (run i1; -154 ps in run p6 before the
-  denser power grid cost 60 ps): the L1 grant is ready at about 650 ps and then drives the check-data macro enables in the north row, the
-  merge macro addresses and the tracker's allocation state. The macro inputs
-  must leave registers in the pockets (review fault F1);
-- the clock tree: the trunk and split clock gates meet skew at both corners
-  but miss insertion delay at SS by 89 ps, setup with the tree falls to
-  -312.5 ps at SS, and hold repair at the tree does not converge, stalling on
-  scan inputs and input-port registers (runs c1 and c2, review fault F2);
+- the clock tree: the trunk and split clock gates meet skew at FF but miss
+  insertion delay at SS by 89 ps and skew at SS by 1 ps (run c3, review
+  fault F2). Setup with the tree and bounded repair is -63.2 ps at SS on the
+  RTL of 54c29a7. Reordering the scan chains by clock leaf cut the hold
+  misses after the tree from about 18,200 to 5,722 endpoints, and one repair
+  pass leaves 103 endpoints at up to -41.0 ps at FF, on input port registers
+  and scan inputs clocked 40 to 60 ps after the mean arrival. Those
+  registers also stand outside the sign-off window for port registers, and
+  need an early branch of the tree;
 - static IR drop from sign-off: the denser grid of run i1 brings the
   estimate to 1.67% against the block's 2% (review fault F3), but signoff's
   ir check needs a routed database;
 - the cell count, near three times the estimate, though below the sign-off
   size bar;
-- global route with the tree, detailed routing, GDS and every sign-off check
-  that needs them (gate-level simulation, equivalence, crossings, power, IR
-  drop, DRC, LVS), the scan shift simulation of the final netlist, and the
-  hand-off views, which `flow/views.tcl` writes but only trial databases
-  have been through. The hand-off SDC still sources the sign-off command's
-  helper and the shift-mode SDC is not yet among the views;
-- RTL freeze and both ECOs, which follow from a routed database;
-- weaknesses found and not yet closed: mutant 105 (a tracker clock-gate
+- detailed routing, GDS and every sign-off check that needs them
+  (gate-level simulation, equivalence, crossings, power, IR drop, DRC, LVS),
+  the scan shift simulation of the final netlist, and the hand-off views,
+  which `flow/views.tcl` writes but only trial databases have been through.
+  The hand-off SDC still sources the sign-off command's helper and the
+  shift-mode SDC is not yet among the views;
+- both ECOs, which follow from a routed database;
+- weaknesses found and not yet closed: mutant 106 (a tracker clock-gate
   enable) survives; mutant 92 (the reset of a flop that is reloaded in every
   reset cycle) cannot be seen at the ports; the victim reservation at the
   miss, the four-row bank buffers with drain blocking and the stall-free
   stages after L1 departed from the plan without their own design review;
   coverage does not reach two check-cache branches and the read return path
-  for data that returns in the cycle after its READ.
+  for data that returns in the cycle after its READ; the check-data macros
+  of the north row are still reached by long wires from the L1 grant, and
+  with the tree their inputs are among the worst paths (review fault F1).
+
+## RTL freeze
+
+The RTL is frozen at commit 87a67e8, the merge of the third timing round.
+Every later RTL change needs a reason from a report, a review or a failing
+test, named in its commit message.
 
 ## Building and testing
 
