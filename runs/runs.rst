@@ -137,6 +137,16 @@ that the stage does not give is marked none.
      - none
      - 138,739
      - 39,290
+   * - c3
+     - 54c29a7, placement of i1, branch run-r1
+     - clock tree
+     - -63.2
+     - -44.5
+     - -41.0 (FF)
+     - none
+     - none
+     - 149,786
+     - none
    * - p7
      - 87a67e8 (third round, edge units), placement repair
      - placement
@@ -183,5 +193,7 @@ The record of each run that decided something is kept beside this table.
      - *Clock Trunk*
    * - i1
      - *Denser Power Grid*
+   * - c3
+     - *Scan Order and Tree Repair*
    * - p7
      - *Third Timing Round and Placement Repair*
