@@ -13,8 +13,10 @@ FLOW_DIGESTS := $(FLOW_WORK)/digests
 FLOW_VIEWS   := $(FLOW_WORK)/views
 PLACED_ODB   := $(FLOW_RESULTS)/3_place.odb
 
-# Results repeat exactly only at one thread count.
-NUM_CORES ?= 8
+# Results repeat exactly only at one thread count. Detailed routing, the
+# longest stage, runs alone and gets a count of its own.
+NUM_CORES   ?= 8
+ROUTE_CORES ?= 14
 
 # The platform resets DONT_USE_CELLS, so it goes on the command line. DFFHQx4
 # has no scan twin.
@@ -62,7 +64,7 @@ $(FLOW_DIGESTS)/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(addprefix $(FLOW_ROOT)/flow/,grt_post.tcl parasitics.tcl),Detailed route)
 
 $(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
-	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Reports)
+	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Reports,$(ROUTE_CORES))
 
 $(FLOW_DIGESTS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Views)
@@ -115,7 +117,7 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIGESTS)/grt
 
 route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/route
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/final
