@@ -188,3 +188,14 @@ $(FLOW_WORK)/congestion.png: $(FLOW_WORK)/congestion.rpt $(FLOW_RESULTS)/3_place
 	lefs="$$($(ORFS) print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"; \
 	klayout -zz -r $(FLOW_ROOT)/flow/picture.py -rd def_file=$(FLOW_RESULTS)/3_place.odb.def \
 	  -rd lef_files="$$lefs" -rd congestion_file=$< -rd out_file=$@
+
+# Layout and routing congestion pictures of a routed or globally routed
+# database, from the GUI without a display
+PICTURE_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+.PHONY: pictures
+pictures: $(PICTURE_ODB)
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) \
+	  PICTURE_PREFIX=$(FLOW_WORK)/$(basename $(notdir $(PICTURE_ODB))) \
+	  openroad -no_splash -exit $(FLOW_ROOT)/flow/pictures.tcl > $(FLOW_LOGS)/pictures.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/pictures.log; exit 1; }
+	@grep -h "GUI-0066" $(FLOW_LOGS)/pictures.log || true
