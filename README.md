@@ -18,7 +18,8 @@ setup slack of -12.6 ps at SS. The design has not been routed yet: the clock
 tree and global route runs so far used the RTL of 54c29a7 (run c3). The bench,
 mutant and coverage figures below were measured on the frozen RTL, in a CI
 run of commit 473d88e, whose RTL and flow through placement are those of this
-revision. The layout figures come from the runs named in the table
+revision. That run passed in 56 minutes, and its placement is bit for bit
+that of run p7. The layout figures come from the runs named in the table
 (runs/runs.rst).
 
 ## Targets and results
