@@ -8,6 +8,17 @@
 # ============================================================================
 # Electrical
 # ============================================================================
+# Setup repair inside the incremental router stopped with GRT-0228 (an edge
+# usage of 65535, a count that has wrapped below zero). Non-default rules on
+# the trunk and root nets are a known cause of such counts, so the rule is
+# dropped before any repair, and the routes found with it stay. Buffer
+# removal, which destroys nets, is left out of the setup repair too.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
@@ -19,7 +30,8 @@ global_route -end_incremental
 # ============================================================================
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 800 -verbose
+repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 800 \
+  -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 1 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
