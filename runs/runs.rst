@@ -147,6 +147,16 @@ that the stage does not give is marked none.
      - none
      - 149,786
      - none
+   * - r1
+     - 54c29a7, tree of c3, branch run-r1
+     - global route (repair stopped)
+     - -266.8
+     - -166.0
+     - none
+     - 0
+     - none
+     - none
+     - none
    * - p7
      - 87a67e8 (third round, edge units), placement repair
      - placement
@@ -195,5 +205,7 @@ The record of each run that decided something is kept beside this table.
      - *Denser Power Grid*
    * - c3
      - *Scan Order and Tree Repair*
+   * - r1
+     - *Global Route with the Tree*
    * - p7
      - *Third Timing Round and Placement Repair*

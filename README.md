@@ -14,8 +14,9 @@ a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
 
 **The design is not signed off.** The RTL is frozen at commit 87a67e8 (see
 below). Its placement at 889 ps (run p7) meets the placement bar with a worst
-setup slack of -12.6 ps at SS. The design has not been routed yet: the clock
-tree and global route runs so far used the RTL of 54c29a7 (run c3). The bench,
+setup slack of -12.6 ps at SS. The design has not been routed: the clock tree
+and global route runs so far used the RTL of 54c29a7 (runs c3 and r1), and
+setup with global route parasitics is far from met. The bench,
 mutant and coverage figures below were measured on the frozen RTL, in a CI
 run of commit 473d88e, whose RTL and flow through placement are those of this
 revision. That run passed in 56 minutes, and its placement is bit for bit
@@ -38,8 +39,8 @@ that of run p7. The layout figures come from the runs named in the table
 | Clock insertion delay, skew | 350 ps, 80 ps at most | 438.6 ps and 81.0 ps at SS, 313.7 ps and 62.0 ps at FF | c3 |
 | SLVT share | 25% of cells at most | 15.7% placed, 17.3% with the tree | p7, c3 |
 | Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p7 |
-| Global route overflow | none | 0 after 16 passes (trial route without the clock net) | i1 |
-| Signal layers, power layers | M1 to M7, M8 and M9 | set in the flow, not yet routed | p6 |
+| Global route overflow | none | 0 after 18 passes, with the tree and pin access | r1 |
+| Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r1 |
 | Static IR drop | 3% per rail (block 2%) | 1.67% estimated with the macro powers and 25 mW over the cells | i1 |
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches | signoff coverage |
@@ -83,6 +84,12 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   ir check needs a routed database;
 - the cell count, near three times the estimate, though below the sign-off
   size bar;
+- setup with global route parasitics: -266.8 ps at SS before repair (run
+  r1, RTL of 54c29a7), on the write data and address pins of the check-data
+  macros, which the bank buffers and the L1 select reach over about 150 um of
+  wire. The macro inputs need registers in the pockets beside the macros
+  (review fault F1). The repair at global route stopped on a router error
+  (GRT-0228), for which the hook now drops the trunk's non-default rules;
 - detailed routing, GDS and every sign-off check that needs them
   (gate-level simulation, equivalence, crossings, power, IR drop, DRC, LVS),
   the scan shift simulation of the final netlist, and the hand-off views,
@@ -96,9 +103,7 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   miss, the four-row bank buffers with drain blocking and the stall-free
   stages after L1 departed from the plan without their own design review;
   coverage does not reach two check-cache branches and the read return path
-  for data that returns in the cycle after its READ; the check-data macros
-  of the north row are still reached by long wires from the L1 grant, and
-  with the tree their inputs are among the worst paths (review fault F1).
+  for data that returns in the cycle after its READ.
 
 ## RTL freeze
 
