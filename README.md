@@ -123,8 +123,9 @@ Debian package rumur, which it installs when missing.
 | `bash .ci/run` | the test command: installs what it needs, then runs `make ci` |
 | `make ci` | reference model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share check and the scan shift simulation (about an hour on 15 cores) |
 | `make model` | the Murphi models with rumur (outside CI, under three minutes) |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change; 8 threads, and 14 for detailed routing |
 | `make congestion`, `make congestion-picture` | trial global route of the placed design and its overflow picture |
+| `make pictures` | layout and routing congestion pictures of `5_1_grt.odb` (or `PICTURE_ODB`) |
 | `make clock-check` | insertion delay and skew over every sink, one corner to a session |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | the level from a clean checkout to GDS, then `signoff run` and the own checks on the final database |
