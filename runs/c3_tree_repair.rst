@@ -93,8 +93,11 @@ latter at FF:
    331.1   clock network delay (propagated) at the flop
    -60.5   slack (VIOLATED)
 
-These registers are clocked 40 to 60 ps after the mean arrival that the port
-budgets count from, so they also fall outside the sign-off window for port
+A session on the finished tree (functional SDC, FF only, placement
+parasitics) reads 95 hold misses: -36.7 ps at that same flop, then at most
+-15.5 ps elsewhere, 59 of them on the input slice registers of
+``read_return``. These registers are clocked 40 to 60 ps after the mean
+arrival that the port budgets count from, so they also fall outside the sign-off window for port
 registers. They need an early branch of the tree, which was not built.
 
 Not run
