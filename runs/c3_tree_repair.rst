@@ -100,8 +100,41 @@ parasitics) reads 95 hold misses: -36.7 ps at that same flop, then at most
 arrival that the port budgets count from, so they also fall outside the sign-off window for port
 registers. They need an early branch of the tree, which was not built.
 
+Run c4
+======
+
+Run c4 built the tree on the placement of run p7 (the frozen RTL) with the
+same scripts on main, where the scan order now follows the chains through
+the buffers that the placement repair adds (one such buffer was left without
+a load and removed). It took 1 h 32 min beside other runs, and 4.0 GB.
+
+.. code-block:: text
+
+   cts_pre: trunk of 3 stages, 3475 clock gates (738 before), 300 register leaves, 21 SRAM leaves on clock_core
+   scan_restitch: 21874 scan inputs moved, 1 buffers left without load removed
+   [INFO RSZ-0046] Found 5958 endpoints with hold violations.
+   cts_post: hold misses at 199 endpoints, setup at 345
+   worst slack min -25.35
+   worst slack max -46.76
+   tns max -3643.23
+
+Setup with the tree went from -317.4 ps (2,844 endpoints) to -46.8 ps (345
+endpoints, -3.6 ns), and hold at FF from 5,958 misses to 199, the worst
+-25.4 ps. The design has 148,635 cells, 18.0% of them SLVT. ``make
+clock-check`` read 431.0 ps of insertion and 72.6 ps of skew at SS and
+304.4 ps and 54.1 ps at FF, so skew now meets its limit at both corners and
+insertion misses at SS by 81 ps.
+
+The worst setup endpoint after the repair is the first stage of the reset
+synchronizer. The bound on ``rst_n`` (``set_max_delay 889
+-ignore_clock_latency``) ignores the capture latency, while its input delay
+of 440 ps counts from the mean clock arrival, which the tree moves to about
+400 ps at SS. Before the tree the path had 350 ps to spare. The constraint
+has to be settled before sign-off, since the specification's port budget
+fixes the input delay.
+
 Not run
 =======
 
 No extraction was run at this stage; every figure uses placement
-parasitics.
+parasitics. No global route was run on the tree of c4.

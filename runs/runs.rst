@@ -167,6 +167,16 @@ that the stage does not give is marked none.
      - none
      - 137,506
      - 39,230
+   * - c4
+     - 87a67e8, placement of p7
+     - clock tree
+     - -46.8
+     - -3.6
+     - -25.4 (FF)
+     - none
+     - none
+     - 148,635
+     - none
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -203,7 +213,7 @@ The record of each run that decided something is kept beside this table.
      - *Clock Trunk*
    * - i1
      - *Denser Power Grid*
-   * - c3
+   * - c3, c4
      - *Scan Order and Tree Repair*
    * - r1
      - *Global Route with the Tree*

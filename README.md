@@ -14,9 +14,9 @@ a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
 
 **The design is not signed off.** The RTL is frozen at commit 87a67e8 (see
 below). Its placement at 889 ps (run p7) meets the placement bar with a worst
-setup slack of -12.6 ps at SS. The design has not been routed: the clock tree
-and global route runs so far used the RTL of 54c29a7 (runs c3 and r1), and
-setup with global route parasitics is far from met. The bench,
+setup slack of -12.6 ps at SS, and its clock tree was built (run c4). The
+design has not been routed: the one global route so far used the RTL of
+54c29a7 (run r1), and setup with global route parasitics is far from met. The bench,
 mutant and coverage figures below were measured on the frozen RTL, in a CI
 run of commit 473d88e, whose RTL and flow through placement are those of this
 revision. That run passed in 56 minutes, and its placement is bit for bit
@@ -32,12 +32,12 @@ that of run p7. The layout figures come from the runs named in the table
 | Cold stream beyond the cache's reach | 16/17 line per cycle (about 941 per kcycle) | 911.6 per kcycle | bench test=stream |
 | Read hit, AR to command or zero return | 6 cycles at most | 5 cycles (bench assertion) | bench |
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (bench assertion) | bench |
-| Cells | about 50,000 | 137,506 placed, 149,786 with the tree and hold repair (RTL of 54c29a7) | p7, c3 |
+| Cells | about 50,000 | 137,506 placed, 148,635 with the tree and hold repair | p7, c4 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | -12.6 ps at placement; -63.2 ps with the tree on the RTL of 54c29a7 | p7, c3 |
-| Hold at SS and FF | slack 0 or more | -41.0 ps at FF on 103 endpoints after one hold repair pass with the tree (RTL of 54c29a7) | c3 |
-| Clock insertion delay, skew | 350 ps, 80 ps at most | 438.6 ps and 81.0 ps at SS, 313.7 ps and 62.0 ps at FF | c3 |
-| SLVT share | 25% of cells at most | 15.7% placed, 17.3% with the tree | p7, c3 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | -12.6 ps at placement, -46.8 ps with the tree (placement parasitics); -266.8 ps at global route before repair on the RTL of 54c29a7 | p7, c4, r1 |
+| Hold at SS and FF | slack 0 or more | -25.4 ps at FF on 199 endpoints after one hold repair pass with the tree | c4 |
+| Clock insertion delay, skew | 350 ps, 80 ps at most | 431.0 ps and 72.6 ps at SS, 304.4 ps and 54.1 ps at FF | c4 |
+| SLVT share | 25% of cells at most | 15.7% placed, 18.0% with the tree | p7, c4 |
 | Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p7 |
 | Global route overflow | none | 0 after 18 passes, with the tree and pin access | r1 |
 | Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r1 |
@@ -70,15 +70,17 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- the clock tree: the trunk and split clock gates meet skew at FF but miss
-  insertion delay at SS by 89 ps and skew at SS by 1 ps (run c3, review
-  fault F2). Setup with the tree and bounded repair is -63.2 ps at SS on the
-  RTL of 54c29a7. Reordering the scan chains by clock leaf cut the hold
-  misses after the tree from about 18,200 to 5,722 endpoints, and one repair
-  pass leaves 103 endpoints at up to -41.0 ps at FF, on input port registers
-  and scan inputs clocked 40 to 60 ps after the mean arrival. Those
-  registers also stand outside the sign-off window for port registers, and
-  need an early branch of the tree;
+- the clock tree: the trunk and split clock gates meet skew at both corners
+  but miss insertion delay at SS by 81 ps (run c4, review fault F2). With
+  the tree and a bounded repair, setup is -46.8 ps at SS, on the first stage
+  of the reset synchronizer, whose one-period bound ignores the capture
+  latency while its input delay counts from the mean arrival. Reordering
+  the scan chains by clock leaf cut the hold misses after the tree from
+  about 18,200 to under 6,000 endpoints, and one repair pass leaves 199 at
+  up to -25.4 ps at FF, on input port registers and scan inputs clocked 40 to
+  60 ps after the mean arrival (run c3). Those registers also stand outside
+  the sign-off window for port registers, and need an early branch of the
+  tree;
 - static IR drop from sign-off: the denser grid of run i1 brings the
   estimate to 1.67% against the block's 2% (review fault F3), but signoff's
   ir check needs a routed database;
