@@ -108,10 +108,13 @@ made the worst slack 24 ps worse, because its candidate picks reach the
 north row only after the holds of ``check_cache`` cross the core (about
 500 ps). It also left a drain-block mutant alive. It was not merged.
 
+The placement picture of run p7, coloured by unit, is
+``runs/p7_place.png`` (``make place-picture``).
+
 Not run
 =======
 
-Run p7 went through the checks of CI (early sign-off, floorplan and scan
-check, SLVT share, scan shift simulation) as recorded in the run table. No
-clock tree, global route or routing was run on the placement of p7 before
-the clock tree run named in the run table.
+Run p7 passed the checks of CI (early sign-off, floorplan and scan check,
+SLVT share, scan shift simulation), in this run and in the CI run of
+473d88e, whose placement is identical. Its clock tree is run c4. No global
+route of it has finished.

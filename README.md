@@ -10,7 +10,7 @@ writes become the device's Write-X command, and partial writes are ordered by
 a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
 1.125 GHz (889 ps) with 21 SRAM macros.
 
-<img src="runs/p6_place.png" width="320" alt="Placement of run p6">
+<img src="runs/p7_place.png" width="320" alt="Placement of run p7, coloured by unit">
 
 **The design is not signed off.** The RTL is frozen at commit 87a67e8 (see
 below). Its placement at 889 ps (run p7) meets the placement bar with a worst
