@@ -45,7 +45,7 @@ that of run p7. The layout figures come from the runs named in the table
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 18 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches | signoff coverage |
 | Scan chains | 16 chains, balanced to one flop | 16 chains of 1,897 and 1,898, shift simulation passes | p7 |
-| Sign-off | SIGNOFF PASS at every target | not run past placement | none |
+| Sign-off | SIGNOFF PASS at every target | only the early run on the placed database, which passes; no whole run yet | p7 |
 
 ## What is closed and what is open
 
