@@ -14,6 +14,7 @@ module check_cache
   // L1 lookup and admission
   // ==========================================================================
   input  logic                   trk_waiting,
+  input  logic                   trk_next,
   input  logic                   look_valid,
   input  logic [3:0]             look_block,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -30,8 +31,8 @@ module check_cache
   output logic [5:0]             slot_free_count,
   output logic                   evict_backlog,
 
-  input  logic [2:0]             stage_look,
-  input  logic [2:0][LINE_W-1:0] stage_line,
+  input  logic [3:0]             stage_look,
+  input  logic [3:0][LINE_W-1:0] stage_line,
 
   // ==========================================================================
   // L3 results
@@ -218,20 +219,20 @@ module check_cache
     slot_decode[slot] = 1'b1;
   endfunction
 
-  function automatic logic line_in_flight(input logic [2:0]             look,
-                                          input logic [2:0][LINE_W-1:0] lines,
+  function automatic logic line_in_flight(input logic [3:0]             look,
+                                          input logic [3:0][LINE_W-1:0] lines,
                                           input logic [CLINE_W-1:0]     cline);
     line_in_flight = 1'b0;
-    for (int unsigned stage = 0; stage < 3; stage++) begin
+    for (int unsigned stage = 0; stage < 4; stage++) begin
       line_in_flight = line_in_flight | (look[stage] & (lines[stage][LINE_W-1:4] == cline));
     end
   endfunction
 
-  function automatic logic set_in_flight(input logic [2:0]             look,
-                                         input logic [2:0][LINE_W-1:0] lines,
+  function automatic logic set_in_flight(input logic [3:0]             look,
+                                         input logic [3:0][LINE_W-1:0] lines,
                                          input logic [7:0]             set);
     set_in_flight = 1'b0;
-    for (int unsigned stage = 0; stage < 3; stage++) begin
+    for (int unsigned stage = 0; stage < 4; stage++) begin
       set_in_flight = set_in_flight | (look[stage] & (lines[stage][11:4] == set));
     end
   endfunction
@@ -628,10 +629,15 @@ module check_cache
   logic evict_want;
   logic stage_evicting;
 
+  // A returning fill with a line buffer leaves L1 to a tracker request that
+  // arrives there in the next cycle, and is installed later from its buffer.
+  // In a stream of partial writes that miss, the install otherwise met most
+  // requests at L1 and held the merge sequencer behind them. A fill without
+  // a buffer does not wait, because the next fill would drop it.
   assign op_late        = op_install & res_late_q;
   assign op_evict       = op_read & ~op_walk;
   assign stage_evicting = (op_evict | evict_clean) & (evict_slot_q == stage_slot);
-  assign fill_want      = fill_stage & (|(fill_decode & s_evicted)) & banks_ok;
+  assign fill_want      = fill_stage & (|(fill_decode & s_evicted)) & banks_ok & ~(trk_next & fill_rich);
   assign keep_want      = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok;
   assign late_want      = late_ok & ~op_late;
   assign walk_want      = walk_ok & ~op_walk;
@@ -690,8 +696,10 @@ module check_cache
 
   // The row is picked without the L1 grant, which only decides whether it
   // drains, so that the grant stays off the macro data inputs. A row may not
-  // drain while a lookup of it is in L2 or L3. That block is registered from
-  // the row as it will be loaded and the lookups in L1 and L2. Drains keep
+  // drain while a lookup of it is in LA, L2 or L3. A lookup in LA reads its
+  // bank a cycle before the drained row reaches the macro, and would find the
+  // row neither there nor in the buffer. That block is registered from the
+  // row as it will be loaded and the lookups in L1, LA and L2. Drains keep
   // out of the banks of all L1 candidates in a cycle with a grant, so that
   // the grant itself reaches only the macro enables.
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_pick;
@@ -700,6 +708,7 @@ module check_cache
   logic [BANKS-1:0][BUF_ROWS-1:0] row_load;
 
   logic [BANKS-1:0]               look_here;
+  logic [BANKS-1:0]               la_here;
   logic [BANKS-1:0]               l2_here;
   logic [BANKS-1:0]               push_block;
   logic [BANKS-1:0][BUF_ROWS-1:0] keep_block;
@@ -707,11 +716,15 @@ module check_cache
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
       look_here[bank]  = look_block[bank];
-      l2_here[bank]    = stage_look[0] & (stage_line[0][1:0] == 2'(bank));
-      push_block[bank] = (look_here[bank] & (look_set == l4_set)) | (l2_here[bank] & (stage_line[0][11:4] == l4_set));
+      la_here[bank]    = stage_look[0] & (stage_line[0][1:0] == 2'(bank));
+      l2_here[bank]    = stage_look[1] & (stage_line[1][1:0] == 2'(bank));
+      push_block[bank] = (look_here[bank] & (look_set == l4_set))
+                       | (la_here[bank] & (stage_line[0][11:4] == l4_set))
+                       | (l2_here[bank] & (stage_line[1][11:4] == l4_set));
       for (int unsigned row = 0; row < BUF_ROWS; row++) begin
         keep_block[bank][row] = (look_here[bank] & (look_set == bb_set[bank][row]))
-                              | (l2_here[bank] & (stage_line[0][11:4] == bb_set[bank][row]));
+                              | (la_here[bank] & (stage_line[0][11:4] == bb_set[bank][row]))
+                              | (l2_here[bank] & (stage_line[1][11:4] == bb_set[bank][row]));
       end
     end
   end
@@ -794,28 +807,42 @@ module check_cache
       end
 
       sram_check_data u_data (
-        .clk   (clk),
-        .ce    (ce),
-        .we    (we),
-        .addr  (addr),
-        .wdata (wdata),
-        .rdata (data_rdata[way][bank])
+        .clk     (clk),
+        .rst     (rst),
+        .test_se (test_se),
+        .ce      (ce),
+        .we      (we),
+        .addr    (addr),
+        .wdata   (wdata),
+        .rdata   (data_rdata[way][bank])
       );
     end
 
     sram_check_tag u_tag (
-      .clk   (clk),
-      .ce    (look_valid | (op_any & (op_way == 1'(way)))),
-      .we    (op_install),
-      .addr  (l1_reserve_q ? op_set : look_set),
-      .wdata ({10'b0, op_cline[CLINE_W-1:8]}),
-      .rdata (tag_rdata[way])
+      .clk     (clk),
+      .rst     (rst),
+      .test_se (test_se),
+      .ce      (look_valid | (op_any & (op_way == 1'(way)))),
+      .we      (op_install & (op_way == 1'(way))),
+      .addr    (l1_reserve_q ? op_set : look_set),
+      .wdata   ({10'b0, op_cline[CLINE_W-1:8]}),
+      .rdata   (tag_rdata[way])
     );
   end
 
   // ==========================================================================
-  // L2 registers
+  // LA and L2 registers
   // ==========================================================================
+  // The macros are accessed in LA from their own input flops, and their data
+  // is read in L2
+  logic        la_look;
+  logic [7:0]  la_set;
+  logic [1:0]  la_bank;
+  logic [21:0] la_tag;
+  logic        la_wb;
+  logic        la_wb_way;
+  logic [7:0]  la_wb_set;
+
   logic        l2_look;
   logic [7:0]  l2_set;
   logic [1:0]  l2_bank;
@@ -826,18 +853,27 @@ module check_cache
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      la_look <= 1'b0;
+      la_wb   <= 1'b0;
       l2_look <= 1'b0;
       l2_wb   <= 1'b0;
     end
     else begin
-      l2_look <= look_valid;
-      l2_wb   <= op_read;
+      la_look <= look_valid;
+      la_wb   <= op_read;
+      l2_look <= la_look;
+      l2_wb   <= la_wb;
     end
-    l2_set    <= look_set;
-    l2_bank   <= look_bank;
-    l2_tag    <= look_line[LINE_W-1:12];
-    l2_wb_way <= op_way;
-    l2_wb_set <= op_set;
+    la_set    <= look_set;
+    la_bank   <= look_bank;
+    la_tag    <= look_line[LINE_W-1:12];
+    la_wb_way <= op_way;
+    la_wb_set <= op_set;
+    l2_set    <= la_set;
+    l2_bank   <= la_bank;
+    l2_tag    <= la_tag;
+    l2_wb_way <= la_wb_way;
+    l2_wb_set <= la_wb_set;
   end
 
   // ==========================================================================
@@ -847,22 +883,26 @@ module check_cache
   logic [CLINE_W-1:0] l2_cline;
   logic [3:0]         l2_offset;
 
-  assign l2_cline  = stage_line[0][LINE_W-1:4];
-  assign l2_offset = stage_line[0][3:0];
+  assign l2_cline  = stage_line[1][LINE_W-1:4];
+  assign l2_offset = stage_line[1][3:0];
 
-  // Valid and LRU bits are read in L2, off the L1 grant. No op can change
-  // the set between the tag read and this cycle, because ops reserve L1 and
-  // a victim waits for its set to leave L2 to L4; the pending state update is
-  // applied all the same.
+  // Valid and LRU bits are read in L2, off the L1 grant. The hit takes the
+  // valid bits as they stood when LA read the tags. An op granted while the
+  // lookup was in LA writes its way only after that read and sets its valid
+  // bit at the end of this cycle, so the pending update would pair a new
+  // valid bit with an old tag. The way choice needs that update all the
+  // same, because the installing slot has already given up its reservation.
   logic [SETS-1:0] l2_decode;
+  logic [1:0]      l2_vb_read;
   logic [1:0]      l2_vb;
   logic            l2_lru;
   logic            l2_upd;
 
-  assign l2_decode = set_decode(l2_set);
+  assign l2_decode  = set_decode(l2_set);
+  assign l2_vb_read = {|(valid_q[1] & l2_decode), |(valid_q[0] & l2_decode)};
 
   always_comb begin
-    l2_vb  = {|(valid_q[1] & l2_decode), |(valid_q[0] & l2_decode)};
+    l2_vb  = l2_vb_read;
     l2_lru = |(lru_q & l2_decode);
     l2_upd = (upd_install | upd_read) & (upd_set == l2_set);
     for (int unsigned way = 0; way < 2; way++) begin
@@ -876,7 +916,7 @@ module check_cache
   end
 
   for (genvar way = 0; way < 2; way++) begin : g_hit
-    assign l2_hit[way] = l2_vb[way] & (tag_rdata[way][21:0] == l2_tag);
+    assign l2_hit[way] = l2_vb_read[way] & (tag_rdata[way][21:0] == l2_tag);
   end
 
   logic [FILL_SLOTS-1:0] l2_match;
@@ -935,7 +975,7 @@ module check_cache
 
   // Bank buffer rows of both ways as L3 will find them, with the row pushed
   // from L4 in this cycle applied. The row cannot drain while the lookup is
-  // in L2 or L3, and a push in the L3 cycle is forwarded from L4 there.
+  // in LA, L2 or L3, and a push in the L3 cycle is forwarded from L4 there.
   logic [1:0]        l2_buf_valid;
   logic [1:0][127:0] l2_buf_rows;
 
@@ -1442,8 +1482,8 @@ module check_cache
     end
   end
 
-  // In the cycle after a flush write-back read all of L1 is held, because the
-  // tag of that way is known only when the rows are loaded. The hold is
+  // After a flush write-back read all of L1 is held until the rows are
+  // loaded, because the tag of that way is known only then. The hold is
   // registered from the next values of the reservation and the buffer state.
   logic l1_busy_q;
 

@@ -4,8 +4,8 @@
 module cmd_issue
   import orlop_pkg::*;
 #(
-  parameter int unsigned CMD_DEPTH  = 10,
-  parameter int unsigned DATA_DEPTH = 4
+  parameter int unsigned CMD_DEPTH  = 12,
+  parameter int unsigned DATA_DEPTH = 5
 )
 (
   input  logic                clk,

@@ -34,7 +34,7 @@ module line_tracker
   input  logic [SLOT_W-1:0]        t_wait_slot,
   input  resp_t                    t_resp,
 
-  input  logic [2:0]               stage_write,
+  input  logic [3:0]               stage_write,
 
   input  logic                     old_valid,
   input  logic [ENTRY_W-1:0]       old_entry,
@@ -51,6 +51,7 @@ module line_tracker
   input  logic                     acc_valid,
 
   output logic                     trk_valid,
+  output logic                     trk_next,
   output logic [ENTRY_W-1:0]       trk_entry,
   output logic [LINE_W-1:0]        trk_line,
   output logic                     trk_group,
@@ -196,8 +197,8 @@ module line_tracker
 
   // Entries whose line has a write in L3 or L4. A write still in L2 decides
   // at L3 from the state after this cycle, so it already sees a closed head.
-  assign in_flight = ({E{stage_write[1]}} & equal_q)
-                   | ({E{stage_write[2]}} & equal_l4_q);
+  assign in_flight = ({E{stage_write[2]}} & equal_q)
+                   | ({E{stage_write[3]}} & equal_l4_q);
 
   function automatic logic live(input entry_state_t value);
     live = (value == S_RMW) | (value == S_READY) | (value == S_MERGE) | (value == S_WAIT);
@@ -295,8 +296,8 @@ module line_tracker
   logic [E-1:0] in_flight_next;
   logic [E-1:0] complete_free;
 
-  assign in_flight_next = ({E{stage_write[0]}} & equal_now)
-                        | ({E{stage_write[1]}} & equal_q);
+  assign in_flight_next = ({E{stage_write[1]}} & equal_now)
+                        | ({E{stage_write[2]}} & equal_q);
   assign complete_free  = complete_need & ~in_flight_next;
 
   always_ff @(posedge clk) begin
@@ -414,6 +415,17 @@ module line_tracker
   end
 
   assign trk_valid      = request_pending & acc_valid;
+
+  // The last row read of a sequence shows a cycle ahead that the request
+  // will be at L1 in the next cycle
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trk_next <= 1'b0;
+    end
+    else begin
+      trk_next <= read_valid & read_grant & read_last;
+    end
+  end
   assign trk_entry      = seq_entry;
   logic [LINE_W-1:0] request_line;
   logic              request_clk;

@@ -68,9 +68,9 @@ module lookup_pipe
   // ==========================================================================
   // Stage lines for hazard checks
   // ==========================================================================
-  output logic [2:0]           stage_look,
-  output logic [2:0]           stage_write,
-  output logic [2:0][LINE_W-1:0] stage_line,
+  output logic [3:0]           stage_look,
+  output logic [3:0]           stage_write,
+  output logic [3:0][LINE_W-1:0] stage_line,
 
   // ==========================================================================
   // Write path
@@ -229,29 +229,34 @@ module lookup_pipe
     logic                 tail_clear;
   } decision_t;
 
+  stage_t            la;
   stage_t            l2;
   stage_t            l3;
   decision_t         decision_q;
+  logic [DATA_W-1:0] la_data;
   logic [DATA_W-1:0] l2_data;
   logic [DATA_W-1:0] l3_data;
   logic [DATA_W-1:0] l4_data;
+  logic [STRB_W-1:0] la_strb;
   logic [STRB_W-1:0] l2_strb;
 
   // ==========================================================================
   // L1 admission
   // ==========================================================================
-  // The stages after L1 never stall, so every resource that L2 to L4 may
+  // The stages after L1 never stall, so every resource that LA to L4 may
   // still claim is reserved here. Each operation may queue two commands.
-  // The checks are registered a cycle ahead for what L2 to L4 will then hold.
+  // The checks are registered a cycle ahead for what LA to L4 will then hold.
   // Rooms are taken after this cycle's L4 pushes and before its returns, so
   // they can see room a cycle late but never early.
   logic [1:0] busy_now;
   logic [1:0] reads_now;
   logic [1:0] writes_now;
 
-  assign busy_now   = 2'(l2.valid) + 2'(l3.valid);
-  assign reads_now  = 2'(l2.valid & (l2.src == SRC_READ)) + 2'(l3.valid & (l3.src == SRC_READ));
-  assign writes_now = 2'(l2.valid & (l2.src != SRC_READ)) + 2'(l3.valid & (l3.src != SRC_READ));
+  assign busy_now   = 2'(la.valid) + 2'(l2.valid) + 2'(l3.valid);
+  assign reads_now  = 2'(la.valid & (la.src == SRC_READ)) + 2'(l2.valid & (l2.src == SRC_READ))
+                    + 2'(l3.valid & (l3.src == SRC_READ));
+  assign writes_now = 2'(la.valid & (la.src != SRC_READ)) + 2'(l2.valid & (l2.src != SRC_READ))
+                    + 2'(l3.valid & (l3.src != SRC_READ));
 
   logic [1:0] cmd_push;
   logic [1:0] read_push;
@@ -284,21 +289,22 @@ module lookup_pipe
   logic       grant_read;
 
   // The checks are registered for both outcomes of this cycle's grant and
-  // picked next cycle by what entered L2, so the grant stays off their inputs
+  // picked next cycle by what entered LA, so the grant stays off their inputs
   logic       packet_next;
   logic [1:0] room_ok_q;
   logic [1:0] order_ok_q;
   logic [2:0] data_need_q;
-  logic       l2_any;
-  logic       l2_read;
-  logic       l2_write;
-  logic       l2_packet;
+  logic       la_any;
+  logic       la_read;
+  logic       la_write;
+  logic       la_packet;
   logic       room_ok;
   logic       order_ok;
   logic       data_ok;
 
   assign grant_any   = grant_trk | grant_write | grant_read;
-  assign packet_next = (l2.valid & (l2.src == SRC_WRITE) & (l2.kind == REQ_CONFIG))
+  assign packet_next = (la.valid & (la.src == SRC_WRITE) & (la.kind == REQ_CONFIG))
+                     | (l2.valid & (l2.src == SRC_WRITE) & (l2.kind == REQ_CONFIG))
                      | (l3.valid & (l3.src == SRC_WRITE) & (l3.kind == REQ_CONFIG))
                      | (decision_q.valid & decision_q.pkt);
 
@@ -315,13 +321,13 @@ module lookup_pipe
     end
   end
 
-  assign l2_any    = l2.valid;
-  assign l2_read   = l2.valid & (l2.src == SRC_READ);
-  assign l2_write  = l2.valid & (l2.src != SRC_READ);
-  assign l2_packet = l2.valid & (l2.src == SRC_WRITE) & (l2.kind == REQ_CONFIG);
-  assign room_ok   = room_ok_q[l2_any] & ~l2_packet;
-  assign order_ok  = order_ok_q[l2_read];
-  assign data_ok   = l2_write ? ({1'b0, data_free} >= 4'(data_need_q) + 4'd1) : (data_free >= data_need_q);
+  assign la_any    = la.valid;
+  assign la_read   = la.valid & (la.src == SRC_READ);
+  assign la_write  = la.valid & (la.src != SRC_READ);
+  assign la_packet = la.valid & (la.src == SRC_WRITE) & (la.kind == REQ_CONFIG);
+  assign room_ok   = room_ok_q[la_any] & ~la_packet;
+  assign order_ok  = order_ok_q[la_read];
+  assign data_ok   = la_write ? ({1'b0, data_free} >= 4'(data_need_q) + 4'd1) : (data_free >= data_need_q);
 
   logic common_ok;
 
@@ -432,7 +438,7 @@ module lookup_pipe
   end
 
   // The data select leaves out the common resource checks, which decide only
-  // whether the L2 data register loads at all
+  // whether the LA data register loads at all
   always_comb begin
     l1_data = (wreq.kind == REQ_CONFIG) ? wreq.data : write_masked;
     l1_strb = wreq.strb;
@@ -483,20 +489,32 @@ module lookup_pipe
   assign pre_strb    = wreq.strb;
 
   // ==========================================================================
-  // L2 and L3 stage registers
+  // LA, L2 and L3 stage registers
   // ==========================================================================
+  // LA carries the request while the check macros are accessed from their
+  // own input flops
+  logic la_data_clk;
   logic l2_data_clk;
   logic l3_data_clk;
   logic l4_data_clk;
+  logic l2_load;
   logic l3_load;
   logic l4_load;
 
+  assign l2_load = la.valid & (la.src != SRC_READ);
   assign l3_load = l2.valid & (l2.src != SRC_READ);
   assign l4_load = l3.valid & (l3.src != SRC_READ);
 
-  clock_gate u_l2_gate (
+  clock_gate u_la_gate (
     .clk         (clk),
     .enable      (l1.valid & (l1.src != SRC_READ)),
+    .test_enable (test_se),
+    .gated_clk   (la_data_clk)
+  );
+
+  clock_gate u_l2_gate (
+    .clk         (clk),
+    .enable      (l2_load),
     .test_enable (test_se),
     .gated_clk   (l2_data_clk)
   );
@@ -515,9 +533,14 @@ module lookup_pipe
     .gated_clk   (l4_data_clk)
   );
 
+  always_ff @(posedge la_data_clk) begin
+    la_data <= l1_data;
+    la_strb <= l1_strb;
+  end
+
   always_ff @(posedge l2_data_clk) begin
-    l2_data <= l1_data;
-    l2_strb <= l1_strb;
+    l2_data <= la_data;
+    l2_strb <= la_strb;
   end
 
   always_ff @(posedge l3_data_clk) begin
@@ -530,11 +553,13 @@ module lookup_pipe
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      la <= '0;
       l2 <= '0;
       l3 <= '0;
     end
     else begin
-      l2 <= l1;
+      la <= l1;
+      l2 <= la;
       l3 <= l2;
     end
   end
@@ -545,11 +570,15 @@ module lookup_pipe
   assign l2_line_out = l2.line;
   assign l3_entry_out = l3.entry;
 
-  assign stage_look  = {decision_q.valid, l3.valid & (l3.kind == REQ_DATA), l2.valid & (l2.kind == REQ_DATA)};
+  assign stage_look  = {decision_q.valid,
+                        l3.valid & (l3.kind == REQ_DATA),
+                        l2.valid & (l2.kind == REQ_DATA),
+                        la.valid & (la.kind == REQ_DATA)};
   assign stage_write = {decision_q.valid & decision_q.is_write,
                         l3.valid & (l3.src != SRC_READ),
-                        l2.valid & (l2.src != SRC_READ)};
-  assign stage_line  = {decision_q.line, l3.line, l2.line};
+                        l2.valid & (l2.src != SRC_READ),
+                        la.valid & (la.src != SRC_READ)};
+  assign stage_line  = {decision_q.line, l3.line, l2.line, la.line};
 
   // ==========================================================================
   // L3 view of the field

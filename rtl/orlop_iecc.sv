@@ -273,6 +273,7 @@ module orlop_iecc
   logic                  acc_valid;
 
   logic                  cache_l1_busy;
+  logic                  trk_next;
   logic [3:0]            bank_full;
   logic                  wb_hold_valid;
   logic [CLINE_W-1:0]    wb_hold_cline;
@@ -300,9 +301,9 @@ module orlop_iecc
   logic [DATA_W-1:0]     pre_data;
   logic [STRB_W-1:0]     pre_strb;
 
-  logic [2:0]              stage_look;
-  logic [2:0]              stage_write;
-  logic [2:0][LINE_W-1:0]  stage_line;
+  logic [3:0]              stage_look;
+  logic [3:0]              stage_write;
+  logic [3:0][LINE_W-1:0]  stage_line;
   logic [LINE_W-1:0]       l2_line;
   logic [ENTRY_W-1:0]      l3_entry;
 
@@ -508,6 +509,7 @@ module orlop_iecc
     .test_se              (test_se),
     .carve_base           (carve_base),
     .trk_waiting          (trk_valid),
+    .trk_next             (trk_next),
     .look_valid           (look_valid),
     .look_block           (look_block),
     .look_line            (look_line),
@@ -658,6 +660,7 @@ module orlop_iecc
     .read_grant       (read_grant),
     .acc_valid        (acc_valid),
     .trk_valid        (trk_valid),
+    .trk_next         (trk_next),
     .trk_entry        (trk_entry),
     .trk_line         (trk_line),
     .trk_group        (trk_group),

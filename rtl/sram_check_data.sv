@@ -3,6 +3,8 @@
 // ----------------------------------------------------------------------------
 module sram_check_data (
   input  logic         clk,
+  input  logic         rst,
+  input  logic         test_se,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -10,12 +12,51 @@ module sram_check_data (
   output logic [127:0] rdata
 );
 
+  // ==========================================================================
+  // LA access registers
+  // ==========================================================================
+  // Every macro pin is driven straight from a flop of this instance, so that
+  // the flops are placed in the macro's pocket and the long wire from the
+  // lookup logic ends at a flop. The macro sees an access one cycle after
+  // the cycle that decided it.
+  logic         ce_q;
+  logic         we_q;
+  logic [7:0]   addr_q;
+  logic [127:0] wdata_q;
+  logic         write_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ce_q <= 1'b0;
+      we_q <= 1'b0;
+    end
+    else begin
+      ce_q <= ce;
+      we_q <= we;
+    end
+    addr_q <= addr;
+  end
+
+  clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (ce & we),
+    .test_enable (test_se),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    wdata_q <= wdata;
+  end
+
+  // ==========================================================================
+  // Macro
+  // ==========================================================================
   fakeram_256x128 u_ram (
     .clk     (clk),
-    .ce_in   (ce),
-    .we_in   (we),
-    .addr_in (addr),
-    .wd_in   (wdata),
+    .ce_in   (ce_q),
+    .we_in   (we_q),
+    .addr_in (addr_q),
+    .wd_in   (wdata_q),
     .rd_out  (rdata)
   );
 
