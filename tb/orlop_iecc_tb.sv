@@ -2215,6 +2215,36 @@ module orlop_iecc_tb;
       wait_idle("quarter read-back");
     endtask
 
+    // Groups of three partial writes to one line from an idle tracker. Entries
+    // are taken in order, so the heads sit on every third entry and each
+    // takes two members. The third write follows a few cycles behind, so the
+    // head's last member must be kept between the two joins.
+    task automatic joined_writes(input logic [33:0] first, input int groups);
+      int writes_before [];
+
+      writes_before = new[groups];
+      for (int group = 0; group < groups; group++) begin
+        preload_line(first + 34'(group), random_line(), 1'b0);
+        writes_before[group] = writes_of(first + 34'(group));
+      end
+      for (int group = 0; group < groups; group++) begin
+        for (int part = 0; part < 3; part++) begin
+          void'(write_line(8'(8'h50 + part), first + 34'(group), 64'hFFFF << (16 * part), random_line()));
+          if (part == 1) begin
+            while (aw_queue.size() != 0) tick(1);
+            tick(2 + group % 3);
+          end
+        end
+      end
+      wait_idle("joined writes");
+      for (int group = 0; group < groups; group++) begin
+        report($sformatf("three joined writes to line %h: one WRITE", first + 34'(group)),
+               writes_of(first + 34'(group)) - writes_before[group] == 1);
+        void'(read_line(8'h53, first + 34'(group)));
+      end
+      wait_idle("joined read-back");
+    endtask
+
     task automatic test_hazards();
       logic [511:0] value;
       int           flush_uid;
@@ -2250,6 +2280,7 @@ module orlop_iecc_tb;
       quarter_writes(34'h3104, 1'b1);
       quarter_writes(34'h3204, 1'b0);
       quarter_writes(34'h3288, 1'b0);
+      joined_writes(34'h3180, 8);
       step_end("quarter-line writes: merged data and every B");
 
       // Write that misses, flush at once, reset, read back
