@@ -11,8 +11,8 @@ const
 
   STALLS                 : true;   -- L1 to L3 may hold for a cycle (decision stall)
   WRITE_BUFFER           : true;   -- bank write buffer, forwarding from L4 and the buffer
-  VICTIM_READ_WAITS      : true;   -- victim row read waits for L2 to L4 and the buffer
-  DRAIN_UPDATES_HELD     : true;   -- a drain also updates the bank data of L2 and L3
+  VICTIM_READ_WAITS      : true;   -- victim row read waits for LA to L4 and the buffer
+  DRAIN_UPDATES_HELD     : true;   -- a drain also updates the bank data of LA, L2 and L3
 
 type
   field_t  : 0..FIELDS-1;
@@ -25,7 +25,7 @@ type
     kind  : kind_t;
     field : field_t;
     value : value_t;
-    macro : row_t;          -- bank data read at L1
+    macro : row_t;          -- bank data read in LA
   end;
 
   buffer_rec : record
@@ -38,6 +38,10 @@ type
 -- ============================================================================
 var
   l1        : lookup_rec;
+  la        : lookup_rec;            -- bank access decided at L1, made from registers
+  la_read   : boolean;               -- the LA lookup reads the bank in this cycle
+  la_drain  : buffer_rec;            -- drained row written to the bank in this cycle
+  la_victim : boolean;               -- victim rows read in this cycle
   l2        : lookup_rec;
   l3        : lookup_rec;
   l4        : buffer_rec;            -- row write decided at L3
@@ -77,7 +81,7 @@ end;
 
 function row_pending(): boolean;
 begin
-  return l2.valid | l3.valid | l4.valid | buffer_count() > 0;
+  return la.valid | l2.valid | l3.valid | l4.valid | buffer_count() > 0 | la_drain.valid;
 end;
 
 -- ============================================================================
@@ -86,6 +90,11 @@ end;
 startstate "reset"
 begin
   clear_lookup(l1);
+  clear_lookup(la);
+  la_read := false;
+  undefine la_drain;
+  la_drain.valid := false;
+  la_victim := false;
   clear_lookup(l2);
   clear_lookup(l3);
   undefine l4;
@@ -117,9 +126,11 @@ end;
 -- request: 0 none or another bank, 1 read, 2 write
 -- port: 0 a free bank cycle drains the buffer, 1 it goes to a fill or to
 -- the victim read. A full buffer drains first, or L4 would overflow it.
+-- L1 decides the bank access and LA makes it in the next cycle, from the
+-- access registers beside the macro.
 ruleset request: 0..2; field: field_t; value: value_t; stall: boolean; port: 0..1 do
   rule "clock"
-    (STALLS | !stall) & (!stall | l3.valid)
+    (STALLS | !stall) & (!stall | (l3.valid & !la.valid))
     & (request = 2 | value = 0) & (request != 0 | (field = 0 & value = 0))
   ==>
   var
@@ -127,7 +138,7 @@ ruleset request: 0..2; field: field_t; value: value_t; stall: boolean; port: 0..
     bank_read : boolean;
     seen      : row_t;
     next_l4   : buffer_rec;
-    next_l2   : lookup_rec;
+    next_la   : lookup_rec;
     drained   : buffer_rec;
     pushes    : 0..1;
   begin
@@ -155,27 +166,41 @@ ruleset request: 0..2; field: field_t; value: value_t; stall: boolean; port: 0..
       if WRITE_BUFFER then
         pushes := 1;
       else
-        assert !bank_read "bank read at L1 and row write at L4 in one cycle";
+        assert !la_read "bank read in LA and row write at L4 in one cycle";
         macro := l4.row;
       endif;
     endif;
 
-    -- Bank port
-    undefine next_l2;
-    next_l2.valid := false;
+    -- LA bank access, decided in the cycle before
+    if la_read then
+      la.macro := macro;
+      la_read := false;
+    endif;
+    if la_victim then
+      assert macro = newest "victim write-back reads a stale row";
+      victim := false;
+      la_victim := false;
+    endif;
+    if la_drain.valid then
+      macro := la_drain.row;
+      undefine la_drain;
+      la_drain.valid := false;
+    endif;
+
+    -- L1 bank port decision
+    undefine next_la;
+    next_la.valid := false;
     undefine drained;
     drained.valid := false;
     if bank_read then
-      next_l2 := l1;
-      next_l2.macro := macro;
+      next_la := l1;
     elsif port = 1 & buffer_count() < BUFFER then
-      if victim & (!VICTIM_READ_WAITS | !row_pending()) then
-        assert macro = newest "victim write-back reads a stale row";
-        victim := false;
+      if victim & !la_victim & (!VICTIM_READ_WAITS | !row_pending()) then
+        la_victim := true;
       endif;
     elsif buffer[0].valid then
       drained := buffer[0];
-      macro := buffer[0].row;
+      la_drain := buffer[0];
       for index: 0..BUFFER-2 do
         buffer[index] := buffer[index + 1];
       endfor;
@@ -189,8 +214,11 @@ ruleset request: 0..2; field: field_t; value: value_t; stall: boolean; port: 0..
     endif;
     l4 := next_l4;
 
-    -- A drained row replaces the bank data held by older lookups
+    -- A drained row leaves the buffer a cycle before it reaches the bank, so
+    -- it replaces the bank data held by every lookup that read the bank
+    -- before then
     if DRAIN_UPDATES_HELD & drained.valid then
+      if la.valid then la.macro := drained.row; endif;
       if l2.valid then l2.macro := drained.row; endif;
       if l3.valid & stall then l3.macro := drained.row; endif;
     endif;
@@ -198,7 +226,12 @@ ruleset request: 0..2; field: field_t; value: value_t; stall: boolean; port: 0..
     -- Stage registers
     if !stall then
       l3 := l2;
-      l2 := next_l2;
+      l2 := la;
+      clear_lookup(la);
+    endif;
+    if bank_read then
+      la := next_la;
+      la_read := true;
     endif;
     if l1_go | !l1.valid then
       clear_lookup(l1);
