@@ -2524,6 +2524,41 @@ module orlop_iecc_tb;
       settle();
     endtask
 
+    // CB misses over a clean CA and takes a write to B + 1 while its fill is
+    // held. A read of D, under a fourth check line CD of the set, is sent
+    // delta cycles from the release of the fill. In some variants the miss of
+    // D is in LA when CB installs, so its valid bit is not yet set and its
+    // slot no longer reserves the way. CD must then take the way of CC, or CB
+    // is replaced without its write-back and the write to B + 1 is lost.
+    task automatic install_behind_lookup(input int delta);
+      logic [33:0] base;
+      longint      seen;
+      longint      sample;
+      set_prepare(base);
+      preload_line(base + 34'h3000, random_line(), 1'b0);
+      void'(read_newest(8'h63, base));
+      wait_idle("install warm-up");
+      touch_other(base);
+      wait_idle("install touch");
+      return_credit = 0;
+      void'(read_newest(8'h64, base + 34'h1000));
+      wait_command_read(check_line_of(base + 34'h1000), 0, seen);
+      void'(write_line(8'h65, base + 34'h1001, '1, random_line()));
+      tick(12);
+      sample = cycle + 10;
+      for (longint at = sample - 6; at <= sample + 4; at++) begin
+        wait_to_send(at);
+        if (at == sample) release_through(check_line_of(base + 34'h1000));
+        if (at == sample + delta) void'(read_newest(8'h66, base + 34'h3000));
+      end
+      return_credit = -1;
+      wait_idle("install behind a lookup");
+      void'(read_newest(8'h67, base + 34'h1001));
+      void'(read_newest(8'h67, base + 34'h1000));
+      void'(read_newest(8'h67, base));
+      wait_idle("install behind a lookup read-back");
+    endtask
+
     // hazard_installed_slot
     task automatic model_installed_slot(input bit completion, output bit refilled, output bit evicted);
       logic [33:0] base;
@@ -2820,6 +2855,10 @@ module orlop_iecc_tb;
       report("hazard_installed_slot: the completion of PW(A) after the eviction sent a second fill READ of CA",
              refilled && installed_evicted);
       step_end("hazard_installed_slot: held read of A returns the old data, A then the new");
+
+      step_begin();
+      for (int delta = -6; delta <= 4; delta++) install_behind_lookup(delta);
+      step_end("install of a dirty fill while a miss of its set is one stage behind");
 
       step_begin();
       for (int delay = 1; delay <= 5; delay++) begin
