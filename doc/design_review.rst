@@ -150,7 +150,7 @@ them.
      - A victim write-back reads its rows while an update to that check line is
        still in L2 to L4 or in a bank buffer. DRAM receives a stale field.
      - serious
-     - The write-back, and each step of a flush, waits until L2 to L4 and the
+     - The write-back, and each step of a flush, waits until LA to L4 and the
        bank buffers hold nothing for that check line.
      - test=cases and test=hazards, hazard_victim_row_read (passes); pipeline
        model with ``VICTIM_READ_WAITS`` off (run, fails)
@@ -183,7 +183,7 @@ them.
        before the drain is still short of L3. It then sees neither the buffer
        nor the new macro row.
      - serious
-     - A row does not drain while a lookup of it is in L2 or L3, so the
+     - A row does not drain while a lookup of it is in LA, L2 or L3, so the
        lookup finds the new row in the bank buffer. The pipeline model checks
        the plan's form of the fix, in which a drained row overwrites the bank
        data held for such a lookup.
@@ -217,8 +217,8 @@ also found the fault below.
        dirty one while a read of line 0 is past L1. That read returns the old
        value.
      - serious
-     - The eviction and the install wait until L1 to L3 hold no lookup of the
-       victim's check line.
+     - The eviction and the install wait until no lookup of the victim's check
+       line is past L1 (LA to L4).
      - test=hazards, hazard_evict_in_flight (passes); message model with
        ``EVICT_AFTER_DRAIN`` off (run, fails)
 
@@ -251,12 +251,23 @@ listed below.
        154 to 244 ps, of which wire is 96 to 181 ps. With the trial tree the
        write data pins of banks 0 and 1 also fail hold at FF by 47 to 126 ps.
      - serious
-     - Macro inputs are driven by registers placed in each pocket, with only a
-       late select sent up from the lookup logic. Open: the lookup address
-       and enables were taken off the L1 grant instead, which shortens the
-       paths but keeps them combinational.
-     - placement timing of each run (runs/runs.rst); hold at the first clock
-       tree that repairs hold (planned)
+     - Every input of each check data and check tag macro (enable, write
+       enable, address and write data) is driven straight from a flop of that
+       macro's own wrapper, through one inverter in the netlist. L1 loads these
+       access registers and the macro is accessed in a new stage LA, a cycle
+       later. Every rule that covered L2 to L4 now also covers LA, write-back
+       rows load a cycle later, and ``cmd_issue`` holds 12 commands and 5 data
+       lines (*Orlop-IECC Inline ECC Data Path: Specification*, section 3).
+       The read hit and zero return bounds are met at their limit of six
+       cycles.
+     - all bench runs (pass): read hit worst 6 cycles, partial writes 246
+       warm and 213.5 cold per 1000 cycles, case 5 at 202.6; mutants and
+       coverage (pass); placement of the RTL of 5014ec5 at SS with placement
+       parasitics: WNS +2.7 ps, no failing endpoint, every one of the 1,188
+       check macro input pins starts at a flop of its own wrapper (1,148
+       through the inverter alone, 40 with buffers that placement added),
+       with at least 523.9 ps of slack (pass); global route and hold at the
+       first clock tree that repairs hold (planned)
    * - F2
      - The macro clock pins sit at the closed north end of the pockets and are
        joined to the nearest ungated register leaf after the tree. Bank 0
@@ -287,3 +298,77 @@ listed below.
      - minor
      - The budget is derived again from the core of the row floorplan.
      - clock budget in the specification (planned)
+
+Faults of the Macro Access Stage
+================================
+
+The fix of F1 adds the stage LA between L1 and L2. Every hazard rule of the
+specification was worked through the extra cycle, and the bench and the
+protocol models were run on the result. The change has not yet been reviewed
+by anyone who had no part in it. The faults found are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - A1
+     - With LA, an install granted while a lookup of the same set is in LA
+       writes its tag after that lookup's tag read, and its valid bit is set
+       at the end of the lookup's L2 cycle. Applying that pending install to
+       the hit pairs the new valid bit with the old tag, which can hit the
+       evicted check line. Leaving it out of the way choice lets a miss
+       reserve the way just installed, with no victim, because the
+       installing slot has already dropped its reservation.
+     - serious
+     - The hit takes the valid bits as they stood at the tag read. The way
+       choice still applies the pending install.
+     - test=hazards, install of a dirty fill while a miss of its set is one
+       stage behind, which fails without the way-choice rule; dirty eviction
+       and immediate access, which fails when the hit applies the pending
+       install (both pass)
+   * - A2
+     - With LA, a stream of partial writes that miss (test=cases, case 5)
+       runs at 181 per 1000 cycles against 200. The fill installs reserve L1
+       in the cycles in which the merge sequencer's completions arrive there,
+       so each completion waits a cycle and the sequencer falls behind the
+       old data.
+     - serious
+     - A fill with a line buffer does not reserve L1 when a completion will
+       reach L1 in the next cycle, and is installed later from its buffer.
+       Case 5 then runs at 202.6 and the cold partial writes at 213.5. A fill
+       without a buffer is not held back, because the next fill would drop it.
+     - test=cases, case 5, and test=partial, cold (pass); margin on case 5 is
+       1.3%
+   * - A3
+     - With LA, a dirty victim takes five cycles from its L1 reservation to the
+       write-back WRITE in the command output register, one more than before,
+       so evictions run at one per five cycles at most.
+     - minor
+     - No change. The cold partial-write rate of 213.5 per 1000 cycles meets
+       its goal at this eviction rate.
+     - test=partial, cold (pass)
+   * - A4
+     - The pipeline model (``model/pipeline.m``) had no LA stage, so it no
+       longer checked the bank port order of the RTL.
+     - moderate
+     - LA added to the model. Stalls of L2 and L3 are allowed only while LA is
+       empty, to keep the run under five minutes. The message model takes the
+       lookup as one step at L3 and needs no change.
+     - ``make model`` (run, 2 models pass and 8 variants fail as expected)
+   * - A5
+     - The long wires into the pockets now end at the D inputs of the access
+       flops. At placement the enable flops of the data macros keep only 4.6
+       to 21.5 ps, worst on ``we_q`` of way 1, bank 3. The path starts at the
+       LA line register of ``lookup_pipe``, compares it for the install check
+       (no lookup of the fill's check line in LA to L4), and reaches ``we``
+       and ``ce`` of every data macro through the L1 op select.
+     - moderate
+     - None yet. The install and victim checks could be registered a cycle
+       ahead as the reservations are, if global route shows these paths
+       failing.
+     - global route of this RTL (planned)

@@ -765,8 +765,8 @@ resource is given below. Where the outcome lists no order, only latency changes.
    * - ``axi_bready`` low
      - AW stops after 128 writes without B
    * - ``sch_cmd_ready`` low
-     - requests continue while the block's command queue (ten commands and
-       four WRITE data lines behind the one shown) has room for two commands
+     - requests continue while the block's command queue (twelve commands and
+       five WRITE data lines behind the one shown) has room for two commands
        for each request in its pipeline and fewer than eight fills wait for
        their victims; then requests stop, and then AXI stops; no command is
        lost

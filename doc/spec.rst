@@ -139,7 +139,10 @@ are given below.
      - AXI handshake into the input register of ``axi_front``, request checks
        into the check register
    * - L1
-     - arbitration, admission, holds, macro address and enables
+     - arbitration, admission, holds, macro address, enables and write data
+       into the access registers
+   * - LA
+     - macro access from the access registers in each macro's wrapper
    * - L2
      - macro data out, tag compare, hit way, field select of the macro and
        bank buffer rows
@@ -150,13 +153,21 @@ are given below.
      - command register, R order queue push, field row write into the bank
        write buffer, packet to ``cfg_regs``
 
+Every input of a check data or check tag macro is driven straight from a flop
+of that macro's own wrapper, so the flops are placed in the macro's pocket
+beside its pins. L1 decides each access and loads these access registers, and
+the macro is accessed in LA. The long wires from the bank buffers and the L1
+select therefore end at flops with a full cycle, and not at macro pins. A macro
+access happens one cycle after the cycle that decided it, and every check
+below that covers L2 to L4 also covers LA.
+
 The check registers of AW and AR each hold a spare request. The input register
 then empties whenever the spare is free (on AW, and the B queue has room), and
 neither the B queue push nor the AXI ready waits for the L1 grant. After a hold at L1 the spare costs one idle
 cycle.
 
 The stages after L1 never stall, so L1 admits a request only when every
-resource that L2 to L4 may still claim is free. At L1, tracker completions and
+resource that LA to L4 may still claim is free. At L1, tracker completions and
 replays have priority, then reads and writes alternate. An AXI write with
 strobes takes a free tracker entry at L1, and it is admitted only while one is
 free and the merge buffer write port is not busy. A write at L3 that must chain
@@ -164,7 +175,7 @@ behind a busy entry therefore never needs a free entry there. Otherwise it
 could wait for one while the completion that would free it waits behind it at
 L1.
 
-The room that L1 needs for a request is listed below, where a request in L2 to
+The room that L1 needs for a request is listed below, where a request in LA to
 L4 counts as ahead of it.
 
 .. list-table::
@@ -188,9 +199,14 @@ L4 counts as ahead of it.
 The data slot check compares the free count register of ``cmd_issue`` with a
 need registered a cycle ahead. The other checks are registered a cycle ahead,
 from the counts after that cycle's L4 pushes and for both outcomes of that
-cycle's grant, and the next cycle picks one by what entered L2. Room that frees
+cycle's grant, and the next cycle picks one by what entered LA. Room that frees
 is therefore seen up to a cycle late, and never early. The candidates at L1 are
 chosen without these checks, which gate only the grants.
+
+Up to four requests are ahead of one at L1 (LA to L4), so a grant needs ten
+free commands and five free data lines. ``cmd_issue`` holds 12 commands and 5
+data lines. The two commands over the need let one request's commands wait in
+the queue while requests still pass at one a cycle.
 
 Requests are also held at L1 in the following cases.
 
@@ -201,7 +217,7 @@ Requests are also held at L1 in the following cases.
 * The bank write buffer of the line's bank is full (section 3.1).
 * The check cache has reserved L1 for an install, a victim row read or a flush
   row read.
-* A packet is in L2 to L4, or a FLUSH or INIT runs. Completions and replays
+* A packet is in LA to L4, or a FLUSH or INIT runs. Completions and replays
   pass during a flush or init, and AXI requests wait until it is done.
 * Eight or more fills wait for their victims to be taken. Only AXI requests
   are held.
@@ -210,15 +226,17 @@ L1 asserts the bank enable only in the cycle in which it advances. A held L1
 then leaves its bank free, and the bank write buffer can drain. A bank read
 during a hold for a full buffer would keep that buffer full.
 
-A read hit is loaded into the command output register at the fifth clock edge
-after the AXI handshake (A0, L1 to L4 and the register of ``cmd_issue``), and a
-zero return into the R output register at the fifth edge as well. The bound
+A read hit is loaded into the command output register at the sixth clock edge
+after the AXI handshake (A0, L1, LA, L2 to L4 and the register of
+``cmd_issue``), and a zero return into the R output register at the sixth edge
+as well. LA adds one edge to both, and both stay within the specification's
+bound of six cycles with no margin left. The bound
 and its conditions are stated in *Orlop-IECC Interface*, section 8.
 
 Bank write buffer and forwarding
 --------------------------------
 
-A field update reads a 128-bit row at L1, merges the field at L3 and writes the
+A field update reads a 128-bit row in LA, merges the field at L3 and writes the
 row back at L4. Row writes go into a four-row write buffer for each bank. A row
 pushed while the same row (set and way) waits in the buffer replaces it, so a
 row has at most one entry. A waiting row drains in a cycle in which no L1
@@ -230,13 +248,15 @@ rows as they will be after each edge.
 
 Back-to-back updates to one row must forward in a single cycle. L3 takes the
 row from L4 first, then from the bank buffer, and otherwise uses the bank data
-read at L1. The buffer row is taken at L2 with the push of that cycle applied,
+read in LA. The buffer row is taken at L2 with the push of that cycle applied,
 and the fields of the buffer row and the bank row are selected there.
 
 A lookup that read its bank before a drain holds the old row, and it must find
-the new row in the buffer. A row therefore does not drain while a lookup of the
-same bank and set is in L2 or L3. The block is registered from the row as it
-will be loaded and the lookups in L1 and L2.
+the new row in the buffer. A drain decided in one cycle writes the macro in LA
+in the next, so a lookup in LA reads the bank before the drained row arrives.
+A row therefore does not drain while a lookup of the same bank and set is in
+LA, L2 or L3. The block is registered from the row as it will be loaded and the
+lookups in L1, LA and L2.
 
 Memories
 ========
@@ -285,8 +305,14 @@ degrees. The macros and their use are listed below.
 Banks are interleaved by L[1:0], and consecutive lines use different banks. A
 lookup reads bank b of both ways and both tag macros. Fills write and
 write-backs read all four banks of one way, in an L1 cycle that the check cache
-reserves a cycle ahead and in which no lookup is admitted. Valid, dirty and LRU
-bits are flops, and a reset clears the cache without a sweep. Replacement is
+reserves a cycle ahead and in which no lookup is admitted. The macros see
+these accesses in LA, as they see lookups. Valid, dirty and LRU
+bits are flops, and a reset clears the cache without a sweep. The hit at L2
+takes the valid bits as they stood when the tags were read in LA. An install
+granted while the lookup was in LA writes its way only after that read, so its
+valid bit, set at the end of the lookup's L2 cycle, is left out of the hit. The
+way choice of a miss includes it, because the installing slot no longer holds
+its way reservation. Replacement is
 LRU within the set, and the victim way is reserved at the miss (section 6.2).
 
 Simulation uses macro models written for the project (``tb/models``) with the
@@ -506,7 +532,7 @@ eviction takes the following steps.
    goes first.
 #. While a candidate waits, lookups of every line of its set are held at L1.
    The hold comes from a register, a cycle after the candidate has settled.
-#. The victim is taken when that hold is in force and L2 to L4 hold no lookup
+#. The victim is taken when that hold is in force and LA to L4 hold no lookup
    of the set. A lookup that passed L1 before the hold would otherwise hit the
    victim after its rows were read, or miss and send its fill READ ahead of the
    write-back WRITE.
@@ -529,7 +555,7 @@ The order stays safe for the following reasons.
   the write-back WRITE is in the command output register, and every lookup that
   passed earlier has left L4 before the rows are read. A later miss on the
   victim therefore sends its fill READ behind the write-back WRITE.
-* The rows are read only when no update of the victim is in L2 to L4 or in a
+* The rows are read only when no update of the victim is in LA to L4 or in a
   bank buffer, so the write-back carries every field update.
 * The valid bit is cleared when the rows are read, and the set is held until
   then, so no lookup can hit the victim after its write-back was taken.
@@ -543,7 +569,7 @@ AXI lookups are held while eight or more fills wait for their victims, so that
 fills rarely return before their victims have left.
 
 A flush first waits until the tracker, the fill slots, the write-back buffer and
-the bank buffers are empty and no lookup is in L2 to L4. It then reads each
+the bank buffers are empty and no lookup is in LA to L4. It then reads each
 dirty check line into the write-back buffer in an L1 cycle reserved for it.
 
 Line tracker
@@ -562,7 +588,7 @@ B is marked done. The entry states are listed below.
      - Held while
      - Next
    * - pipe
-     - the write is in L2 to L4
+     - the write is in LA to L4
      - the state that its L3 decision gives
    * - issued
      - its WRITE or WRITEX waits in ``cmd_issue``
@@ -651,7 +677,7 @@ are set after trial synthesis, and the value shown is that of the RTL.
      - 4 rows per bank
      - implementation
    * - command queue of ``cmd_issue``
-     - 10 commands, 4 data lines
+     - 12 commands, 5 data lines
      - implementation
    * - placed cells
      - about 50,000
@@ -682,32 +708,44 @@ A partial write to a non-zero line holds its tracker entry as follows.
 
    * - Step
      - Cycles
-   * - L1 to L4 and the READ command register
-     - 4
+   * - L1, LA, L2 to L4 and the READ command register
+     - 5
    * - command handshake
      - 1
    * - DRAM round trip
      - 100
    * - read data register, decode, correction, merge
      - 3
-   * - completion through L1 to L4 and the WRITE command
-     - 4
+   * - completion through L1, LA, L2 to L4 and the WRITE command
+     - 5
    * - total
-     - 112
+     - 114
 
-With N entries, partial writes run at one per 112/N cycles. The requirement of
-one per five cycles needs N of at least 22.4. The planned 32 entries give one per
-3.5 cycles (286 per 1000 cycles) and the accepted minimum of 24 gives one per
-4.7 cycles (214 per 1000 cycles). A miss adds one cycle because the old-data
+With N entries, partial writes run at one per 114/N cycles. The requirement of
+one per five cycles needs N of at least 22.8. The planned 32 entries give one per
+3.6 cycles (281 per 1000 cycles) and the accepted minimum of 24 gives one per
+4.75 cycles (211 per 1000 cycles). A miss adds one cycle because the old-data
 READ follows the fill READ. ``TRACKER_ENTRIES`` is set within 24 to 48 to bring
 the cell count nearest 50,000, but not below what this rate needs.
 
 The RTL holds an entry longer than the table shows, because the entry is taken
 at L1 and freed only when its B is marked. With 32 entries the testbench
-measures 232 partial writes per 1000 cycles on a warm check cache and 224 on a
-cold one, an entry hold of about 138 and 143 cycles. With 24 entries the cold
+measures 246 partial writes per 1000 cycles on a warm check cache and 213.5 on
+a cold one, an entry hold of about 130 and 150 cycles. With 24 entries the cold
 rate falls below 200 per 1000 cycles, and 32 entries are kept (*Tracker
 Size*).
+
+A cold stream of partial writes is bounded by the merge sequencer and by the
+write-back buffer, and not by the entries alone. The sequencer handles one
+completion at a time and hands it to L1, and a fill install reserves L1 for a
+cycle. A fill with a line buffer therefore does not reserve L1 in a cycle in
+which a completion will reach L1 in the next one, and is installed later from
+its buffer. Without this rule the LA cycle placed most installs on the
+completions' L1 cycles, and partial writes that miss ran at 181 per 1000
+cycles. A fill without a line buffer is not held back, because the next fill
+would drop it from the fill register. A dirty victim takes five cycles from
+its L1 reservation to the write-back WRITE in the output register, one more
+than before LA, which limits evictions to one per five cycles.
 
 Fill slot count
 ---------------
@@ -1057,7 +1095,7 @@ Protocol models
 Two Murphi models of the ordering protocol are checked with rumur v2025.02.02
 before ``line_tracker``, ``lookup_pipe`` and ``check_cache`` are written. The
 rules that they decided are stated in sections 3, 5 and 6. ``make model`` runs
-both models and their variants outside CI in under three minutes. The C output
+both models and their variants outside CI in about five minutes. The C output
 of rumur is compiled with -O2 and -mcx16 and searched on four threads, and a
 deadlock is detected as stuttering.
 
@@ -1078,7 +1116,11 @@ the following properties.
 
 The pipeline model (``model/pipeline.m``) steps L1 to L4 cycle by cycle over
 one row of one bank, with the bank write buffer, stalls of L1 to L3 and the
-victim row read. It checks that every L3 lookup and the victim row read see the
+victim row read. L1 decides each bank access (lookup read, drain or victim
+read) and the bank is accessed in LA in the next cycle, as in the RTL. The
+model stalls L2 and L3 only while LA is empty, which keeps its run under five
+minutes. The RTL has no stall after L1, so this leaves out no case of the
+RTL. It checks that every L3 lookup and the victim row read see the
 newest row, that the bank port serves one access in a cycle and that the buffer
 never overflows. Two liveness properties require that from every state the
 buffer can drain below full and a chosen victim can be written back.
@@ -1099,12 +1141,13 @@ The sizes of the models and the results of the last run are listed below.
        only), lines of two halves, 2 tracker entries, 2 fill slots, 1
        write-back entry, 5 AXI requests, 4 outstanding B, 2 outstanding reads
      - 22,515,496
-     - 79 s
+     - 91 s
      - pass
    * - pipeline
-     - one bank, one row of one way, 2 fields of 1 bit, 2 buffer rows, stalls
-     - 142,688
-     - 14 s
+     - one bank, one row of one way, 2 fields of 1 bit, 2 buffer rows, LA,
+       stalls while LA is empty
+     - 1,426,908
+     - 183 s
      - pass, both liveness properties hold
 
 Each rule that the models check against a fault of *Orlop-IECC Design Review*
@@ -1155,15 +1198,17 @@ unless marked zero, and R a read.
      - M1
    * - ``WRITE_BUFFER``
      - W(A), two cycles without a request to the bank, R(A). The bank is read
-       at L1 and written at L4 in one cycle.
+       in LA and written at L4 in one cycle.
      - R1
    * - ``VICTIM_READ_WAITS``
-     - W(A+4), two free cycles, R(A), W(A), then CA is chosen as victim. Its row
-       is read for the write-back while W(A) is in L4, and the row is stale.
+     - Writes to A and A+4 one or two cycles apart, then CA is chosen as
+       victim. Its row is read for the write-back while a write is still in LA
+       to L4, and the row is stale.
      - H2
    * - ``DRAIN_UPDATES_HELD``
-     - W(A), two free cycles, R(A). The row drains while R(A) is in L2, and L3
-       sees the old row. Stalls are not needed.
+     - R(A+4), then W(A) in the next cycle and again two cycles later. The
+       row of the first W(A) drains while a stall holds the second at L3, and
+       L3 sees the old row.
      - H6
 
 Two further runs of the pipeline model, outside ``make model``, kept drained
@@ -1253,8 +1298,9 @@ The message model leaves out the following.
 
 The pipeline model reduces the decision to a read or a field update, treats
 requests to other banks as idle cycles and fills as other users of free bank
-cycles, and models a stall as a hold of L1 to L3 while L3 is valid. Neither
-model covers an install of tags racing a lookup between L2 and L3. The RTL must
+cycles, and models a stall as a hold of L1 to L3 while L3 is valid and LA is
+empty. Neither model covers an install of tags racing a lookup between LA and
+L3 (*Orlop-IECC Design Review*, fault A1). The RTL must
 make an install or an eviction visible to L3 no later than to the lookups that
 enter L1 after it.
 
@@ -1266,10 +1312,10 @@ them in simulation only.
   before its fill returns (section 6.2). The message model chooses the victim
   at the install.
 * The bank buffer has four rows, a pushed row replaces a waiting copy of the
-  same row, and a row does not drain while a lookup of it is in L2 or L3
+  same row, and a row does not drain while a lookup of it is in LA, L2 or L3
   (section 3.1). The pipeline model has two rows and instead lets a drained row
-  overwrite the bank data held in L2 and L3 (``DRAIN_UPDATES_HELD``).
-* No stage after L1 stalls, because L1 reserves every resource that L2 to L4
+  overwrite the bank data held in LA, L2 and L3 (``DRAIN_UPDATES_HELD``).
+* No stage after L1 stalls, because L1 reserves every resource that LA to L4
   may claim (section 3). The pipeline model stalls L1 to L3.
 * Fills that reserve no way, and the fill register that serves slots without
   a line buffer, are not in the message model.
@@ -1306,8 +1352,10 @@ take about 20 s together, one after the other on one thread.
        with ``sch_cmd_ready`` held low while dirty victims wait
    * - test=hazards
      - row updates at distances 1 to 4, dirty eviction and immediate access,
-       four quarter-line writes to one line, write miss then flush then reset,
-       LRU replacement, and the directed tests of section 14.2
+       four quarter-line writes to one line, heads with two joined writes on
+       every third tracker entry, write miss then flush then reset, LRU
+       replacement, an install of a dirty fill while a miss of its set is in
+       LA, and the directed tests of section 14.2
    * - test=cases
      - the six hazard cases of *Orlop-IECC Design Review*, section 2
    * - test=errors
@@ -1330,7 +1378,7 @@ take about 20 s together, one after the other on one thread.
 The throughput goals are 1000 lines per 1000 cycles for the workload and 200
 partial writes per 1000 cycles. The figures are listed below. The bench
 figures, the mutant and the coverage figures come from ``make mutants`` on
-the frozen RTL (commit 87a67e8), in the CI run of commit 473d88e. The bounds
+commit cda7907, the RTL with the macro access stage LA and its tests. The bounds
 are the worst latencies that the runs judged, and the bar of each mutant
 figure is the sign-off bar.
 
@@ -1345,16 +1393,19 @@ figure is the sign-off bar.
      - 1000.0
      - 1000
    * - partial writes, warm and cold
-     - 232.0 and 224.0
+     - 246.0 and 213.5
+     - 200
+   * - partial writes that miss (test=cases, case 5)
+     - 202.6
      - 200
    * - cold stream
-     - 911.6
+     - 907.1
      - 894.1
    * - read hit bound, worst
-     - 5 cycles
+     - 6 cycles
      - 6
    * - zero return bound with commands held, worst
-     - 5 cycles
+     - 6 cycles
      - 6
    * - read return bound, worst
      - 3 cycles
@@ -1363,13 +1414,13 @@ figure is the sign-off bar.
      - 30 of 30
      - 26 of 30
    * - mutants caught in control logic
-     - 18 of 20
+     - 19 of 20
      - 14 of 20
    * - line coverage
-     - 99.1%
+     - 99.3%
      - 90%
    * - branch coverage
-     - 97.8%
+     - 98.1%
      - 90%
 
 The one control mutant that survives removes the reset of ``flush_start_q`` in
