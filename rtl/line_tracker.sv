@@ -426,6 +426,7 @@ module line_tracker
       trk_next <= read_valid & read_grant & read_last;
     end
   end
+
   assign trk_entry      = seq_entry;
   logic [LINE_W-1:0] request_line;
   logic              request_clk;

@@ -15,7 +15,7 @@ module sram_check_data (
   // ==========================================================================
   // LA access registers
   // ==========================================================================
-  // Every macro pin is driven straight from a flop of this instance, so that
+  // Every macro input is driven straight from a flop of this instance, so that
   // the flops are placed in the macro's pocket and the long wire from the
   // lookup logic ends at a flop. The macro sees an access one cycle after
   // the cycle that decided it.
