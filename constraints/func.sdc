@@ -69,7 +69,11 @@ set_output_delay {*}$outside -min   0 $west_outputs
 # Reset
 # ============================================================================
 # rst_n is asynchronous and enters a two-stage synchronizer. Its path to the
-# first stage is bounded to one period instead of the clocked check, and its
-# hold check is dropped because the first stage may sample either value.
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+# first stage is bounded instead of the clocked check, and its hold check is
+# dropped because the first stage may sample either value. The bound drops
+# the capture latency, but the input delay still counts from the mean clock
+# arrival, so it is one period plus the insertion delay of the clock plan
+# (889 + 350 ps). At that insertion delay the wire from the pin gets about
+# the time that the other west inputs get.
+set_max_delay 1239 -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
