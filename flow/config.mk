@@ -76,10 +76,12 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 # cts_pre.tcl builds the trunk to clock_core and makes the clock gates and
-# leaf buffers the last stage, so the tree is built on clock_core alone.
+# leaf buffers the last stage, so the tree is built on clock_core alone. The
+# root nets get no non-default rule, since timing repair with the router's
+# edge counts failed on such nets (run r1, GRT-0228).
 export CTS_ARGS               = -clk_nets clock_core -sink_clustering_enable \
   -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets \
-  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -apply_ndr none
 export HOLD_SLACK_MARGIN      = 15
 
 # ============================================================================

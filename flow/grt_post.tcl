@@ -28,10 +28,16 @@ global_route -end_incremental
 # ============================================================================
 # Setup and hold
 # ============================================================================
+# A router error inside the setup repair ends the stage without a database,
+# so the electrically repaired design is kept, and an error is reported and
+# the stage goes on to hold repair with the moves made so far.
+write_db $::env(RESULTS_DIR)/5_1_grt_electrical.odb
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) -max_iterations 800 \
-  -skip_buffer_removal -verbose
+if {[catch {repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+      -max_iterations 800 -skip_buffer_removal -verbose} message]} {
+  puts "grt_post: setup repair stopped: $message"
+}
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 1 -verbose
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
