@@ -395,9 +395,12 @@ placed in ``build/flow/views`` as follows.
    * - parasitics
      - ``orlop_iecc.spef``
      - extracted parasitics of the routed block
-   * - constraints
-     - ``orlop_iecc.sdc``
+   * - constraints, functional
+     - ``orlop_iecc_func.sdc``
      - the functional constraints of the block
+   * - constraints, scan shift
+     - ``orlop_iecc_shift.sdc``
+     - the scan shift constraints of the block
 
 The Liberty models are timed with propagated clocks on the routed parasitics,
 in the functional mode with ``test_se`` at 0. Their constraints are the
@@ -409,8 +412,11 @@ the block. The SRAM arcs rest on typical-only views with a 10% derate, so the
 models are estimates where they pass through a macro.
 
 The GDS holds the 21 macros as empty cells, because the fakeram views of the
-platform have no layout. The SDC obtains the mean clock arrival from the
-``sdc.tcl`` of the sign-off installation, which it sources.
+platform have no layout. The constraint files in the project obtain the mean
+clock arrival from the ``sdc.tcl`` of the sign-off installation. The two
+hand-off SDC files are written back from the timer on the final database at
+SS, so each port delay names its reference register with ``-reference_pin``
+and neither file needs that helper.
 
 ECO Provisions
 ==============

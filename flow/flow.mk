@@ -70,7 +70,8 @@ $(FLOW_DIGESTS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Views)
 
 $(FLOW_DIGESTS)/views: $(FLOW_RESULTS)/6_final.odb FORCE
-	$(call flow_digest,$< $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/flow/views.tcl,)
+	$(call flow_digest,$< $(FLOW_ROOT)/constraints/func.sdc $(FLOW_ROOT)/constraints/shift.sdc \
+	  $(addprefix $(FLOW_ROOT)/flow/,views.tcl views_sdc.tcl),)
 
 .PHONY: FORCE
 FORCE:
@@ -165,10 +166,16 @@ $(FLOW_VIEWS)/orlop_iecc.lef: $(FLOW_DIGESTS)/views
 	    openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_ROOT)/flow/views.tcl \
 	    > $(FLOW_LOGS)/7_views_$$corner.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_views_$$corner.log; exit 1; }; \
 	done
+	libs=$$($(ORFS) print-SLOW_LIB_FILES | sed 's/^[A-Z_]*: //'); \
+	for mode in func shift; do \
+	  VIEW_MODE=$$mode VIEW_MODE_SDC=$(FLOW_ROOT)/constraints/$$mode.sdc VIEW_LIBS="$$libs" \
+	  VIEW_DIR=$(FLOW_VIEWS) VIEW_ODB=$(FLOW_RESULTS)/6_final.odb VIEW_SPEF=$(FLOW_RESULTS)/6_final.spef \
+	    openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_ROOT)/flow/views_sdc.tcl \
+	    > $(FLOW_LOGS)/7_views_$$mode.log 2>&1 || { tail -20 $(FLOW_LOGS)/7_views_$$mode.log; exit 1; }; \
+	done
 	cp $(FLOW_RESULTS)/6_final.gds  $(FLOW_VIEWS)/orlop_iecc.gds
 	cp $(FLOW_RESULTS)/6_final.v    $(FLOW_VIEWS)/orlop_iecc.v
 	cp $(FLOW_RESULTS)/6_final.spef $(FLOW_VIEWS)/orlop_iecc.spef
-	cp $(FLOW_ROOT)/constraints/func.sdc $(FLOW_VIEWS)/orlop_iecc.sdc
 
 # ============================================================================
 # Placement picture
