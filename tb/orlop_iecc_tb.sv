@@ -2215,6 +2215,36 @@ module orlop_iecc_tb;
       wait_idle("quarter read-back");
     endtask
 
+    // Groups of three partial writes to one line from an idle tracker. Entries
+    // are taken in order, so the heads sit on every third entry and each
+    // takes two members. The third write follows a few cycles behind, so the
+    // head's last member must be kept between the two joins.
+    task automatic joined_writes(input logic [33:0] first, input int groups);
+      int writes_before [];
+
+      writes_before = new[groups];
+      for (int group = 0; group < groups; group++) begin
+        preload_line(first + 34'(group), random_line(), 1'b0);
+        writes_before[group] = writes_of(first + 34'(group));
+      end
+      for (int group = 0; group < groups; group++) begin
+        for (int part = 0; part < 3; part++) begin
+          void'(write_line(8'(8'h50 + part), first + 34'(group), 64'hFFFF << (16 * part), random_line()));
+          if (part == 1) begin
+            while (aw_queue.size() != 0) tick(1);
+            tick(2 + group % 3);
+          end
+        end
+      end
+      wait_idle("joined writes");
+      for (int group = 0; group < groups; group++) begin
+        report($sformatf("three joined writes to line %h: one WRITE", first + 34'(group)),
+               writes_of(first + 34'(group)) - writes_before[group] == 1);
+        void'(read_line(8'h53, first + 34'(group)));
+      end
+      wait_idle("joined read-back");
+    endtask
+
     task automatic test_hazards();
       logic [511:0] value;
       int           flush_uid;
@@ -2250,6 +2280,7 @@ module orlop_iecc_tb;
       quarter_writes(34'h3104, 1'b1);
       quarter_writes(34'h3204, 1'b0);
       quarter_writes(34'h3288, 1'b0);
+      joined_writes(34'h3180, 8);
       step_end("quarter-line writes: merged data and every B");
 
       // Write that misses, flush at once, reset, read back
@@ -2491,6 +2522,41 @@ module orlop_iecc_tb;
       settle();
       void'(read_newest(8'h5E, line));
       settle();
+    endtask
+
+    // CB misses over a clean CA and takes a write to B + 1 while its fill is
+    // held. A read of D, under a fourth check line CD of the set, is sent
+    // delta cycles from the release of the fill. In some variants the miss of
+    // D is in LA when CB installs, so its valid bit is not yet set and its
+    // slot no longer reserves the way. CD must then take the way of CC, or CB
+    // is replaced without its write-back and the write to B + 1 is lost.
+    task automatic install_behind_lookup(input int delta);
+      logic [33:0] base;
+      longint      seen;
+      longint      sample;
+      set_prepare(base);
+      preload_line(base + 34'h3000, random_line(), 1'b0);
+      void'(read_newest(8'h63, base));
+      wait_idle("install warm-up");
+      touch_other(base);
+      wait_idle("install touch");
+      return_credit = 0;
+      void'(read_newest(8'h64, base + 34'h1000));
+      wait_command_read(check_line_of(base + 34'h1000), 0, seen);
+      void'(write_line(8'h65, base + 34'h1001, '1, random_line()));
+      tick(12);
+      sample = cycle + 10;
+      for (longint at = sample - 6; at <= sample + 4; at++) begin
+        wait_to_send(at);
+        if (at == sample) release_through(check_line_of(base + 34'h1000));
+        if (at == sample + delta) void'(read_newest(8'h66, base + 34'h3000));
+      end
+      return_credit = -1;
+      wait_idle("install behind a lookup");
+      void'(read_newest(8'h67, base + 34'h1001));
+      void'(read_newest(8'h67, base + 34'h1000));
+      void'(read_newest(8'h67, base));
+      wait_idle("install behind a lookup read-back");
     endtask
 
     // hazard_installed_slot
@@ -2789,6 +2855,10 @@ module orlop_iecc_tb;
       report("hazard_installed_slot: the completion of PW(A) after the eviction sent a second fill READ of CA",
              refilled && installed_evicted);
       step_end("hazard_installed_slot: held read of A returns the old data, A then the new");
+
+      step_begin();
+      for (int delta = -6; delta <= 4; delta++) install_behind_lookup(delta);
+      step_end("install of a dirty fill while a miss of its set is one stage behind");
 
       step_begin();
       for (int delay = 1; delay <= 5; delay++) begin
