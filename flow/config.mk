@@ -91,11 +91,18 @@ export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 # The tree is estimated on M5 at every stage before routing, so route it there.
 export MIN_CLK_ROUTING_LAYER   = M5
-# grt_post.tcl repairs in place of the flow, through the worst tenth of the
-# failing endpoints.
+# grt_post.tcl repairs slew and capacitance in place of the flow, and
+# grt_repair.tcl repairs timing in a step of its own, through the worst tenth
+# of the failing endpoints.
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
 export TNS_END_PERCENT         = 10
+# Layer assignment weighs resistance for the tenth of the nets with the least
+# slack. Without it, setup before repair was -196.0 ps on 1,644 endpoints, and
+# with it -59.2 ps on 600 (runs r2 and r2b).
+export ENABLE_RESISTANCE_AWARE = 1
+export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 \
+  -critical_nets_percentage 10 -verbose
 
 # ============================================================================
 # Detailed route

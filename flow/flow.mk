@@ -61,7 +61,7 @@ $(FLOW_DIGESTS)/cts: $(FLOW_RESULTS)/3_place.odb FORCE
 	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc cts_pre.tcl cts_post.tcl scan_restitch.tcl parasitics.tcl),Global route)
 
 $(FLOW_DIGESTS)/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
-	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(addprefix $(FLOW_ROOT)/flow/,grt_post.tcl parasitics.tcl),Detailed route)
+	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(addprefix $(FLOW_ROOT)/flow/,grt_post.tcl grt_repair.tcl parasitics.tcl),Detailed route)
 
 $(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Reports,$(ROUTE_CORES))
@@ -115,6 +115,7 @@ $(FLOW_RESULTS)/4_cts.odb: $(FLOW_DIGESTS)/cts
 grt: $(FLOW_RESULTS)/5_1_grt.odb
 $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIGESTS)/grt
 	$(ORFS) do-5_1_grt
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair > /dev/null
 
 route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/route
