@@ -177,6 +177,66 @@ that the stage does not give is marked none.
      - none
      - 148,635
      - none
+   * - p8
+     - 2bce1e9 (RTL 87a67e8)
+     - placement
+     - -12.6
+     - -0.14
+     - -1.1
+     - none
+     - none
+     - 137,506
+     - 39,230
+   * - c5
+     - 2bce1e9, placement of p8
+     - clock tree
+     - -44.3
+     - -3.6
+     - -25.4 (FF)
+     - none
+     - none
+     - 148,635
+     - not read
+   * - r2
+     - 2bce1e9, tree of c5
+     - global route (stopped in repair)
+     - -196.0 before repair
+     - -39.3
+     - not read
+     - 0
+     - none
+     - not read
+     - not read
+   * - r2b
+     - 0465529, tree of c5
+     - global route
+     - -17.9
+     - -0.59
+     - -10.5 (FF), 4 endpoints
+     - 0
+     - none
+     - not read
+     - not read
+   * - p9
+     - 08098b3 (macro access stage)
+     - placement
+     - +2.7
+     - 0
+     - -5.5
+     - none
+     - none
+     - 144,380
+     - not read
+   * - c6
+     - 08098b3, placement of p9
+     - clock tree
+     - -35.5
+     - -3.6
+     - -36.8 (FF)
+     - none
+     - none
+     - not read
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -219,3 +279,7 @@ The record of each run that decided something is kept beside this table.
      - *Global Route with the Tree*
    * - p7
      - *Third Timing Round and Placement Repair*
+   * - p8, c5, r2, r2b
+     - *First Full Pass*
+   * - p9, c6
+     - *Macro Access Stage*

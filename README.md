@@ -12,15 +12,17 @@ a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
 
 <img src="runs/p7_place.png" width="320" alt="Placement of run p7, coloured by unit">
 
-**The design is not signed off.** The RTL is frozen at commit 87a67e8 (see
-below). Its placement at 889 ps (run p7) meets the placement bar with a worst
-setup slack of -12.6 ps at SS, and its clock tree was built (run c4). The
-design has not been routed: the one global route so far used the RTL of
-54c29a7 (run r1), and setup with global route parasitics is far from met. The bench,
-mutant and coverage figures below were measured on the frozen RTL, in a CI
-run of commit 473d88e, whose RTL and flow through placement are those of this
-revision. That run passed in 56 minutes, and its placement is bit for bit
-that of run p7. The layout figures come from the runs named in the table
+**The design is not signed off.** The RTL was frozen at commit 87a67e8,
+and the macro access stage (review fault F1) was merged after the freeze at
+08098b3, for the setup misses of the check-data macro pins at global route.
+The frozen RTL has been through the tree and global route with timing repair
+(runs p8, c5, r2b): setup is -17.9 ps at SS on 125 endpoints and hold -10.5
+ps at FF on 4, with global route parasitics and no overflow. Its detailed
+routing (run d1) had not finished when this page was written, so no GDS,
+extraction or whole sign-off run exists yet. The current RTL has been
+placed and given its tree (runs p9, c6). The bench, mutant and coverage
+figures below were measured on the current RTL (commit cda7907 of the merged
+branch), and the layout figures come from the runs named in the table
 (runs/runs.rst).
 
 ## Targets and results
@@ -28,36 +30,37 @@ that of run p7. The layout figures come from the runs named in the table
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, warm check cache | 1 line per cycle (1000 per kcycle) | 1000 per kcycle | bench test=workload |
-| Partial writes to non-zero lines, 100-cycle round trip | 200 per kcycle or more | 224 per kcycle (232 warm, 224 cold) | bench test=partial |
-| Cold stream beyond the cache's reach | 16/17 line per cycle (about 941 per kcycle) | 911.6 per kcycle | bench test=stream |
-| Read hit, AR to command or zero return | 6 cycles at most | 5 cycles (bench assertion) | bench |
+| Partial writes to non-zero lines, 100-cycle round trip | 200 per kcycle or more | 213.5 per kcycle cold, 246 warm; 202.6 for partial writes that miss (case 5) | bench test=partial, test=cases |
+| Cold stream beyond the cache's reach | 16/17 line per cycle (about 941 per kcycle) | 907.1 per kcycle | bench test=stream |
+| Read hit, AR to command or zero return | 6 cycles at most | 6 cycles (bench assertion) | bench |
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (bench assertion) | bench |
-| Cells | about 50,000 | 137,506 placed, 148,635 with the tree and hold repair | p7, c4 |
+| Cells | about 50,000 | 144,380 placed (current RTL); 148,635 with the tree on the frozen RTL | p9, c5 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | -12.6 ps at placement, -46.8 ps with the tree (placement parasitics); -266.8 ps at global route before repair on the RTL of 54c29a7 | p7, c4, r1 |
-| Hold at SS and FF | slack 0 or more | -25.4 ps at FF on 199 endpoints after one hold repair pass with the tree | c4 |
-| Clock insertion delay, skew | 350 ps, 80 ps at most | 431.0 ps and 72.6 ps at SS, 304.4 ps and 54.1 ps at FF | c4 |
-| SLVT share | 25% of cells at most | 15.7% placed, 18.0% with the tree | p7, c4 |
-| Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p7 |
-| Global route overflow | none | 0 after 18 passes, with the tree and pin access | r1 |
-| Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r1 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | frozen RTL: -12.6 ps at placement, -44.3 ps with the tree, -17.9 ps on 125 endpoints at global route after repair; current RTL: +2.7 ps at placement, -35.5 ps with the tree | p8, c5, r2b, p9, c6 |
+| Hold at SS and FF | slack 0 or more | frozen RTL: -10.5 ps at FF on 4 endpoints at global route; current RTL: -36.8 ps at FF on 479 endpoints with the tree | r2b, c6 |
+| Clock insertion delay, skew | 350 ps, 80 ps at most | 431.0 ps and 72.6 ps at SS, 304.4 ps and 54.1 ps at FF | c5 |
+| SLVT share | 25% of cells at most | 15.1% placed (current RTL), 18.0% with the tree (frozen RTL) | p9, c5 |
+| Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p8, p9 |
+| Global route overflow | none | 0 after 18 passes | r2b |
+| Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r2b |
 | Static IR drop | 3% per rail (block 2%) | 1.67% estimated with the macro powers and 25 mW over the cells | i1 |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 18 of 20 | signoff mutants |
-| Coverage | 90% of lines and branches | 99.1% of lines, 97.8% of branches | signoff coverage |
-| Scan chains | 16 chains, balanced to one flop | 16 chains of 1,897 and 1,898, shift simulation passes | p7 |
-| Sign-off | SIGNOFF PASS at every target | only the early run on the placed database, which passes; no whole run yet | p7 |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 19 of 20 | signoff mutants |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | signoff coverage |
+| Scan chains | 16 chains, balanced to one flop | 16 chains of 2,058 and 2,059, shift simulation passes | p9 |
+| Sign-off | SIGNOFF PASS at every target | only the early run on the placed database, which passes; no whole run yet | p8, p9 |
 
 ## What is closed and what is open
 
 Closed:
 
 - the specification, interface, review and integration documents, the
-  reference model and the two Murphi models of the ordering protocol;
-- the RTL of every unit, which passes all twelve runs of the self-checking
+  reference model and the two Murphi models of the ordering protocol, the
+  pipeline model with the macro access stage;
+- the RTL of every unit, which passes all fifteen runs of the self-checking
   testbench, with the throughput goals, the mutant bars and coverage met
   (coverage is part of CI);
-- setup at placement: -12.6 ps at SS against the -45 ps bar (run p7), after
-  three rounds of RTL fixes and a bounded setup repair at placement;
+- setup at placement: +2.7 ps at SS on the current RTL (run p9), and -12.6
+  ps on the frozen RTL (run p8) against the -45 ps bar;
 - the tracker size (32 entries, run z1);
 - the four-state Icarus run (`scripts/fourstate.sh`), in which no control
   output is unknown after reset;
@@ -66,52 +69,55 @@ Closed:
   (`scripts/check_cells.py`), both in CI;
 - the constraints of both modes and the flow through placement, which passes
   the early sign-off checks and the floorplan and scan check;
-- the check-data row floorplan, whose trial global route has no overflow.
+- global route of the frozen RTL with the tree: no overflow, with
+  resistance-aware layer assignment for the most critical nets (run r2b);
+- the bound on `rst_n`, which now allows for the capture latency that its
+  input delay counts from.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- the clock tree: the trunk and split clock gates meet skew at both corners
-  but miss insertion delay at SS by 81 ps (run c4, review fault F2). With
-  the tree and a bounded repair, setup is -46.8 ps at SS, on the first stage
-  of the reset synchronizer, whose one-period bound ignores the capture
-  latency while its input delay counts from the mean arrival. Reordering
-  the scan chains by clock leaf cut the hold misses after the tree from
-  about 18,200 to under 6,000 endpoints, and one repair pass leaves 199 at
-  up to -25.4 ps at FF, on input port registers and scan inputs clocked 40 to
-  60 ps after the mean arrival (run c3). Those registers also stand outside
-  the sign-off window for port registers, and need an early branch of the
-  tree;
+- detailed routing, GDS and every sign-off check that needs them
+  (gate-level simulation, equivalence, crossings, power, IR drop, DRC, LVS,
+  extracted timing), the scan shift simulation of the final netlist and the
+  hand-off views. The detailed routing of the frozen RTL (run d1) was started
+  on the database of r2b and had not finished when this page was written;
+- setup with global route parasitics on the frozen RTL: -17.9 ps on 125
+  endpoints (-0.59 ns), on the check-data macro inputs that the macro access
+  stage now registers. The current RTL has not been through global route;
+- the clock tree: it meets skew at both corners but misses insertion delay
+  at SS by 81 ps (run c5, review fault F2). Input port registers and scan
+  inputs are clocked 40 to 60 ps after the mean arrival (run c3), which keeps
+  hold misses after one repair pass (run c6: 479 endpoints at up to -36.8 ps
+  at FF on the current RTL) and puts those registers outside the sign-off
+  window for port registers. They need an early branch of the tree;
 - static IR drop from sign-off: the denser grid of run i1 brings the
   estimate to 1.67% against the block's 2% (review fault F3), but signoff's
   ir check needs a routed database;
 - the cell count, near three times the estimate, though below the sign-off
   size bar;
-- setup with global route parasitics: -266.8 ps at SS before repair (run
-  r1, RTL of 54c29a7), on the write data and address pins of the check-data
-  macros, which the bank buffers and the L1 select reach over about 150 um of
-  wire. The macro inputs need registers in the pockets beside the macros
-  (review fault F1). The repair at global route stopped on a router error
-  (GRT-0228), for which the hook now drops the trunk's non-default rules;
-- detailed routing, GDS and every sign-off check that needs them
-  (gate-level simulation, equivalence, crossings, power, IR drop, DRC, LVS),
-  the scan shift simulation of the final netlist, and the hand-off views,
-  which `flow/views.tcl` writes but only trial databases have been through.
-  The hand-off SDC still sources the sign-off command's helper and the
-  shift-mode SDC is not yet among the views;
 - both ECOs, which follow from a routed database;
-- weaknesses found and not yet closed: mutant 106 (a tracker clock-gate
-  enable) survives; mutant 92 (the reset of a flop that is reloaded in every
-  reset cycle) cannot be seen at the ports; the victim reservation at the
-  miss, the four-row bank buffers with drain blocking and the stall-free
-  stages after L1 departed from the plan without their own design review;
+- weaknesses found and not yet closed: the merge buffer macros are still
+  driven through logic, and their enable is the worst endpoint at placement
+  of the current RTL (+2.7 ps); the enable flops of the data macros keep
+  only 4.6 to 21.5 ps at placement (review row A5); the read hit bound is met
+  with no cycle to spare and case 5 of the partial writes by 1.3%; the macro
+  access stage, the victim reservation at the miss, the four-row bank
+  buffers with drain blocking and the stall-free stages after L1 have had no
+  design review outside the work that made them; mutant 91 (the reset of a
+  flop that is reloaded in every reset cycle) cannot be seen at the ports;
   coverage does not reach two check-cache branches and the read return path
-  for data that returns in the cycle after its READ.
+  for data that returns in the cycle after its READ; the global route
+  congestion picture of `make pictures` is empty on a database read from
+  disk (GUI-0066), so the congestion record rests on the router's overflow
+  reports.
 
 ## RTL freeze
 
 The RTL is frozen at commit 87a67e8, the merge of the third timing round.
 Every later RTL change needs a reason from a report, a review or a failing
-test, named in its commit message.
+test, named in its commit message. The macro access stage (08098b3) is the
+one change since, for the setup misses of run r1 on the check-data macro
+pins.
 
 ## Building and testing
 
