@@ -125,8 +125,8 @@ one track, all of them horizontal and most on the read data nets of the
 check-data macros (``u_check_cache/data_rdata``). The picture below marks
 them in red on the placement, whose cells are coloured by unit. They lie
 over the macros of the check-data row and in the pockets between them, at a
-height of about 217 to 237 um. Ten passes later 11 remained, and after 18
-none. The map of the finished route was not written, because the repair
+height of about 217 to 237 um. After ten passes 31 remained, after fifteen 11, and
+after 18 none. The map of the finished route was not written, because the repair
 inside r2b was stopped before the hook reached that step, and ``make
 pictures`` finds no congestion data in a database read from disk
 (GUI-0066).
@@ -182,8 +182,9 @@ changed nets again. It took 33 min.
 The setup repair spent most of its moves on the check-data macro enables,
 addresses and write data, which stood at -28.9 ps from its hundredth move to
 its two hundredth. These pins are the ones that the macro access stage
-registers (*Macro Access Stage*). The hold repair fixed the misses that the
-tree stage had left at the scan inputs and the read return slices.
+registers (*Macro Access Stage*). The hold repair began at the read return
+slices (-22.5 ps against the margin) and left 4 endpoints, which were not
+read one by one.
 
 Detailed Route
 ==============
