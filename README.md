@@ -8,7 +8,9 @@ line carries two Hsiao SEC-DED codewords and a triple-stored zero flag in a
 cache. Reads of zero lines return zeros without a DRAM read, full-line zero
 writes become the device's Write-X command, and partial writes are ordered by
 a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
-1.125 GHz (889 ps) with 21 SRAM macros.
+1.125 GHz (889 ps) with 21 SRAM macros. It has no hardened partitions, so
+the flat timing of the sign-off run is the block's timing, and no separate
+flat timing script is needed.
 
 <img src="runs/p7_place.png" width="320" alt="Placement of run p7, coloured by unit">
 
