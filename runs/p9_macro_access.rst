@@ -80,5 +80,6 @@ endpoints keep a hold miss after the one repair pass.
 Not Run
 =======
 
-The global route of c6 was started and had not finished when this record was
-written. No detailed routing was run on this RTL.
+The global route of c6 was started and stopped at its sixteenth extra pass,
+at the landing of this work, so this RTL has no global route figures. No
+detailed routing was run on it.

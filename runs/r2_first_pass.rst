@@ -10,9 +10,9 @@ Runs
 
 This record covers the first pass of the frozen RTL (87a67e8) through the
 tree, global route and detailed routing. Every stage ran at 8 threads and
-detailed routing at 14, from commit 2bce1e9 and the global route commit
-0465529 on branch ``d1-route``, which carry the flow of main before the
-macro access stage was merged.
+detailed routing at 14, from commit 2bce1e9 with the global route change
+of 6308845 applied on top, so that the RTL stayed that of the freeze while
+main took the macro access stage.
 
 .. list-table::
    :header-rows: 1
@@ -190,12 +190,32 @@ Detailed Route
 ==============
 
 With no overflow and setup within 18 ps, run d1 started detailed routing on
-the database of r2b at 14 threads. It had not finished when this record was
-written.
+the database of r2b at 14 threads, beside the global route of the macro
+access stage (about 6.5 GB). Pin access took 10 min. In the first iteration
+the router's memory grew from 6.1 GB to 40.5 GB within 20 minutes, and the
+kernel then stopped it for lack of memory, at 40% of the iteration:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       elapsed time = 00:04:16, memory = 23065.80 (MB).
+       Completing 20% with 14940 violations.
+       elapsed time = 00:09:35, memory = 39869.91 (MB).
+       Completing 30% with 17455 violations.
+       elapsed time = 00:12:57, memory = 40424.32 (MB).
+       Completing 40% with 17455 violations.
+       elapsed time = 00:18:36, memory = 40500.78 (MB).
+   Command terminated by signal 9
+   Out of memory: Killed process 23212 (openroad.bin) total-vm:43833512kB, anon-rss:42832288kB
+
+The machine has 47 GB. The next attempt runs alone. Whether the memory
+follows the thread count was not measured, so the count of 14 stands until a
+run at fewer threads shows it.
 
 Not Run
 =======
 
 No detailed routing result, extraction, GDS or whole sign-off run exists for
-these runs yet. The layers that the router gave the worst nets of r2 were not
-read.
+these runs. The layers that the router gave the worst nets of r2 were not
+read, and neither were the first iteration's 17,455 violations of d1.

@@ -208,13 +208,23 @@ that the stage does not give is marked none.
      - not read
      - not read
    * - r2b
-     - 0465529, tree of c5
+     - 2bce1e9 with 6308845, tree of c5
      - global route
      - -17.9
      - -0.59
      - -10.5 (FF), 4 endpoints
      - 0
      - none
+     - not read
+     - not read
+   * - d1
+     - 2bce1e9 with 6308845, global route of r2b
+     - detailed route (stopped, out of memory)
+     - none
+     - none
+     - none
+     - 0
+     - 17,455 at 40% of the first iteration
      - not read
      - not read
    * - p9
@@ -279,7 +289,7 @@ The record of each run that decided something is kept beside this table.
      - *Global Route with the Tree*
    * - p7
      - *Third Timing Round and Placement Repair*
-   * - p8, c5, r2, r2b
+   * - p8, c5, r2, r2b, d1
      - *First Full Pass*
    * - p9, c6
      - *Macro Access Stage*

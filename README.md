@@ -20,8 +20,9 @@ and the macro access stage (review fault F1) was merged after the freeze at
 The frozen RTL has been through the tree and global route with timing repair
 (runs p8, c5, r2b): setup is -17.9 ps at SS on 125 endpoints and hold -10.5
 ps at FF on 4, with global route parasitics and no overflow. Its detailed
-routing (run d1) had not finished when this page was written, so no GDS,
-extraction or whole sign-off run exists yet. The current RTL has been
+routing (run d1) ran out of memory in the first iteration (42.8 GB on a
+47 GB machine, beside another run), so no GDS, extraction or whole sign-off
+run exists yet. The current RTL has been
 placed and given its tree (runs p9, c6). The bench, mutant and coverage
 figures below were measured on the current RTL (commit cda7907 of the merged
 branch), and the layout figures come from the runs named in the table
@@ -81,8 +82,9 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - detailed routing, GDS and every sign-off check that needs them
   (gate-level simulation, equivalence, crossings, power, IR drop, DRC, LVS,
   extracted timing), the scan shift simulation of the final netlist and the
-  hand-off views. The detailed routing of the frozen RTL (run d1) was started
-  on the database of r2b and had not finished when this page was written;
+  hand-off views. The detailed routing of the frozen RTL (run d1) on the
+  database of r2b was stopped by the kernel at 42.8 GB, 40% into its first
+  iteration, with 17,455 violations counted so far;
 - setup with global route parasitics on the frozen RTL: -17.9 ps on 125
   endpoints (-0.59 ns), on the check-data macro inputs that the macro access
   stage now registers. The current RTL has not been through global route;
