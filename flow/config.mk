@@ -112,6 +112,10 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# A bound on the router's time. Violations left after the last iteration
+# stand in the routing check of the sign-off run.
+export DETAILED_ROUTE_END_ITERATION = 30
+
 # The platform's filler cells close the rows. It has no metal fill rules, so
 # density fill stays off.
 export USE_FILL = 0

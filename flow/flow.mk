@@ -117,9 +117,13 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIGESTS)/grt
 	$(ORFS) do-5_1_grt
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair > /dev/null
 
+# Detailed routing of the frozen RTL at 14 threads reached 40.5 GB in its
+# first iteration (run d1) and was stopped out of memory beside another run.
+# Four malloc arenas keep the heap that its threads leave behind from growing
+# once per thread; it must still run alone.
 route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/route
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	MALLOC_ARENA_MAX=4 $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/final
