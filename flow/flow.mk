@@ -118,12 +118,12 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIGESTS)/grt
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair > /dev/null
 
 # Detailed routing of the frozen RTL at 14 threads reached 40.5 GB in its
-# first iteration (run d1) and was stopped out of memory beside another run.
-# Four malloc arenas keep the heap that its threads leave behind from growing
-# once per thread; it must still run alone.
+# first iteration (run d1) and was stopped out of memory beside another run,
+# so it runs alone. With MALLOC_ARENA_MAX=4 its pin access ran at a third of
+# its speed, with a fifth of the time in the kernel (run d2, first start).
 route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/route
-	MALLOC_ARENA_MAX=4 $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/final
