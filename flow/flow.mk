@@ -121,8 +121,21 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIGESTS)/grt
 # first iteration (run d1) and was stopped out of memory beside another run,
 # so it runs alone. With MALLOC_ARENA_MAX=4 its pin access ran at a third of
 # its speed, with a fifth of the time in the kernel (run d2, first start).
+# Run d2 of the current RTL peaked at 47.8 GB resident with 14 GB more in
+# swap, so the stage stops at once where memory and swap are below
+# ROUTE_MEMORY_GB.
+ROUTE_MEMORY_GB ?= 64
+
+.PHONY: route-memory
+route-memory:
+	@have=$$(awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo); \
+	if [ "$$have" -lt $(ROUTE_MEMORY_GB) ]; then \
+	  echo "route: $$have GB of memory and swap, $(ROUTE_MEMORY_GB) GB needed: add swap (run d2)"; exit 1; \
+	else echo "route: $$have GB of memory and swap"; fi
+
 route: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/route
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile route-memory
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 final: $(FLOW_RESULTS)/6_final.odb

@@ -247,6 +247,16 @@ that the stage does not give is marked none.
      - none
      - not read
      - not read
+   * - r3
+     - f9400cf (RTL of 08098b3), tree of c6
+     - global route
+     - -17.8
+     - -1.33
+     - +6.6 (FF)
+     - 0
+     - none
+     - 161,438 in the legalizer
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -293,3 +303,5 @@ The record of each run that decided something is kept beside this table.
      - *First Full Pass*
    * - p9, c6
      - *Macro Access Stage*
+   * - r3, d2
+     - *Routed Pass*

@@ -17,16 +17,15 @@ flat timing script is needed.
 **The design is not signed off.** The RTL was frozen at commit 87a67e8,
 and the macro access stage (review fault F1) was merged after the freeze at
 08098b3, for the setup misses of the check-data macro pins at global route.
-The frozen RTL has been through the tree and global route with timing repair
-(runs p8, c5, r2b): setup is -17.9 ps at SS on 125 endpoints and hold -10.5
-ps at FF on 4, with global route parasitics and no overflow. Its detailed
-routing (run d1) ran out of memory in the first iteration (42.8 GB on a
-47 GB machine, beside another run), so no GDS, extraction or whole sign-off
-run exists yet. The current RTL has been
-placed and given its tree (runs p9, c6). The bench, mutant and coverage
-figures below were measured on the current RTL (commit cda7907 of the merged
-branch), and the layout figures come from the runs named in the table
-(runs/runs.rst).
+The current RTL has been placed, given its tree and globally routed with
+timing repair (runs p9, c6, r3): no overflow, setup -17.8 ps at SS on 196
+endpoints and hold met at FF (+6.6 ps), with global route parasitics. Its
+detailed routing (run d2) needs more memory than the machine's 47 GB and ran
+with swap added by hand; it had not ended when these figures were written,
+so no GDS, extraction or whole sign-off run exists yet. The bench, mutant and
+coverage figures below were measured on the current RTL (commit cda7907 of
+the merged branch), and the layout figures come from the runs named in the
+table (runs/runs.rst), as of commit b49a54e.
 
 ## Targets and results
 
@@ -39,13 +38,13 @@ branch), and the layout figures come from the runs named in the table
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (bench assertion) | bench |
 | Cells | about 50,000 | 144,380 placed (current RTL); 148,635 with the tree on the frozen RTL | p9, c5 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | frozen RTL: -12.6 ps at placement, -44.3 ps with the tree, -17.9 ps on 125 endpoints at global route after repair; current RTL: +2.7 ps at placement, -35.5 ps with the tree | p8, c5, r2b, p9, c6 |
-| Hold at SS and FF | slack 0 or more | frozen RTL: -10.5 ps at FF on 4 endpoints at global route; current RTL: -36.8 ps at FF on 479 endpoints with the tree | r2b, c6 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | current RTL: +2.7 ps at placement, -35.5 ps with the tree, -17.8 ps on 196 endpoints (-1.33 ns) at global route after repair; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | p9, c6, r3, p8, r2b |
+| Hold at SS and FF | slack 0 or more | current RTL: +6.6 ps at FF at global route after repair (-36.8 ps on 479 endpoints with the tree); frozen RTL: -10.5 ps at FF on 4 endpoints at global route | r3, c6, r2b |
 | Clock insertion delay, skew | 350 ps, 80 ps at most | 431.0 ps and 72.6 ps at SS, 304.4 ps and 54.1 ps at FF | c5 |
 | SLVT share | 25% of cells at most | 15.1% placed (current RTL), 18.0% with the tree (frozen RTL) | p9, c5 |
 | Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p8, p9 |
-| Global route overflow | none | 0 after 18 passes | r2b |
-| Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r2b |
+| Global route overflow | none | 0 after 16 extra passes (current RTL), 18 (frozen RTL) | r3, r2b |
+| Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r3 |
 | Static IR drop | 3% per rail (block 2%) | 1.67% estimated with the macro powers and 25 mW over the cells | i1 |
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 19 of 20 | signoff mutants |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | signoff coverage |
@@ -72,8 +71,10 @@ Closed:
   (`scripts/check_cells.py`), both in CI;
 - the constraints of both modes and the flow through placement, which passes
   the early sign-off checks and the floorplan and scan check;
-- global route of the frozen RTL with the tree: no overflow, with
-  resistance-aware layer assignment for the most critical nets (run r2b);
+- global route with the tree, on the frozen RTL (run r2b) and on the
+  current RTL (run r3): no overflow, with resistance-aware layer assignment
+  for the most critical nets; on the current RTL hold is met at FF after the
+  repair step (+6.6 ps);
 - the bound on `rst_n`, which now allows for the capture latency that its
   input delay counts from.
 
@@ -82,18 +83,21 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - detailed routing, GDS and every sign-off check that needs them
   (gate-level simulation, equivalence, crossings, power, IR drop, DRC, LVS,
   extracted timing), the scan shift simulation of the final netlist and the
-  hand-off views. The detailed routing of the frozen RTL (run d1) on the
-  database of r2b was stopped by the kernel at 42.8 GB, 40% into its first
-  iteration, with 17,455 violations counted so far;
-- setup with global route parasitics on the frozen RTL: -17.9 ps on 125
-  endpoints (-0.59 ns), on the check-data macro inputs that the macro access
-  stage now registers. The current RTL has not been through global route;
+  hand-off views. The detailed routing of the current RTL (run d2) peaked at
+  47.8 GB resident in its first iteration, which took 54 min and left 80,568
+  violations, and went on with swap; the record *Routed Pass* gives its
+  state. The routing of the frozen RTL (run d1) had been stopped by the
+  kernel at 42.8 GB;
+- setup with global route parasitics on the current RTL: -17.8 ps on 196
+  endpoints (-1.33 ns), worst at the enable of a clock gate of the check
+  cache's bank buffers (run r3);
 - the clock tree: it meets skew at both corners but misses insertion delay
   at SS by 81 ps (run c5, review fault F2). Input port registers and scan
   inputs are clocked 40 to 60 ps after the mean arrival (run c3), which keeps
   hold misses after one repair pass (run c6: 479 endpoints at up to -36.8 ps
-  at FF on the current RTL) and puts those registers outside the sign-off
-  window for port registers. They need an early branch of the tree;
+  at FF with the tree on the current RTL, repaired at global route in run
+  r3) and puts those registers outside the sign-off window for port
+  registers. They need an early branch of the tree;
 - static IR drop from sign-off: the denser grid of run i1 brings the
   estimate to 1.67% against the block's 2% (review fault F3), but signoff's
   ir check needs a routed database;
@@ -135,7 +139,7 @@ Debian package rumur, which it installs when missing.
 | `bash .ci/run` | the test command: installs what it needs, then runs `make ci` |
 | `make ci` | reference model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share check and the scan shift simulation (about an hour on 15 cores) |
 | `make model` | the Murphi models with rumur (outside CI, under three minutes) |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change; 8 threads, and 14 for detailed routing |
+| `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change; 8 threads, and 14 for detailed routing, which must run alone and stops at once below 64 GB of memory and swap (`make route-memory`) |
 | `make congestion`, `make congestion-picture` | trial global route of the placed design and its overflow picture |
 | `make pictures` | layout and routing congestion pictures of `5_1_grt.odb` (or `PICTURE_ODB`) |
 | `make clock-check` | insertion delay and skew over every sink, one corner to a session |
@@ -144,6 +148,12 @@ Debian package rumur, which it installs when missing.
 | `scripts/fourstate.sh` | the four-state Icarus run after reset |
 
 `build/` is the only output folder and is never committed.
+
+Detailed routing needs more memory than a 48 GB machine has (run d2). Add
+swap before `make route` or `make signoff`, for example 32 GB:
+
+    fallocate -l 32G /var/swapfile && chmod 600 /var/swapfile
+    mkswap /var/swapfile && swapon /var/swapfile
 
 ## Layout of the repository
 
