@@ -150,3 +150,21 @@ iteration ended. The machine has 47 GB. Swap files of 32 GB in all were added
 by hand at 46 GB resident, 17 min into the iteration; without them the run would have
 been stopped as d1 was. Detailed routing of this design therefore needs
 about 60 GB of memory, or swap beside 48 GB.
+
+The second iteration took 68 min and left 16,606 violations (4,956 of them
+end-of-line keep-out on M2), at 2,208,028 um of wire.
+The third took 45 min and left 13,386.
+
+The first three iterations cover the whole die; the later ones work only
+where violations are left. The drop from the second to the third iteration
+(16,606 to 13,386) is slow; where the remaining violations lie is not read
+yet, since the router writes its first violation report after the fifth
+iteration.
+
+Not Run
+=======
+
+Run d2 had not ended when this record was written, so there is no routed
+database, layout picture, extraction, GDS or sign-off run of it yet. Its
+remaining iterations, the final stage and ``make signoff`` follow from the
+same build folder.

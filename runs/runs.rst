@@ -257,6 +257,16 @@ that the stage does not give is marked none.
      - none
      - 161,438 in the legalizer
      - not read
+   * - d2
+     - ecb2764, global route of r3
+     - detailed route (not ended at this writing)
+     - none
+     - none
+     - none
+     - 0
+     - 80,568 / 16,606 / 13,386 after iterations 1 to 3
+     - not read
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis

@@ -25,7 +25,8 @@ with swap added by hand; it had not ended when these figures were written,
 so no GDS, extraction or whole sign-off run exists yet. The bench, mutant and
 coverage figures below were measured on the current RTL (commit cda7907 of
 the merged branch), and the layout figures come from the runs named in the
-table (runs/runs.rst), as of commit b49a54e.
+table (runs/runs.rst): runs r3 and d2 ran the flow of commits f9400cf and
+ecb2764 on the RTL of 08098b3.
 
 ## Targets and results
 
@@ -85,8 +86,8 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   extracted timing), the scan shift simulation of the final netlist and the
   hand-off views. The detailed routing of the current RTL (run d2) peaked at
   47.8 GB resident in its first iteration, which took 54 min and left 80,568
-  violations, and went on with swap; the record *Routed Pass* gives its
-  state. The routing of the frozen RTL (run d1) had been stopped by the
+  violations, and went on with swap. Its third iteration left 13,386, and
+  the run had not ended when this was written (record *Routed Pass*). The routing of the frozen RTL (run d1) had been stopped by the
   kernel at 42.8 GB;
 - setup with global route parasitics on the current RTL: -17.8 ps on 196
   endpoints (-1.33 ns), worst at the enable of a clock gate of the check
