@@ -153,11 +153,10 @@ about 60 GB of memory, or swap beside 48 GB.
 
 The second iteration took 68 min and left 16,606 violations (4,956 of them
 end-of-line keep-out on M2), at 2,208,028 um of wire.
-The third took 45 min and left 13,386.
+The third took 45 min and left 13,386, and the fourth 21 min and 420.
 
 The first three iterations cover the whole die; the later ones work only
-where violations are left. The drop from the second to the third iteration
-(16,606 to 13,386) is slow; where the remaining violations lie is not read
+where violations are left. Where the remaining violations lie is not read
 yet, since the router writes its first violation report after the fifth
 iteration.
 

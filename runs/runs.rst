@@ -264,7 +264,7 @@ that the stage does not give is marked none.
      - none
      - none
      - 0
-     - 80,568 / 16,606 / 13,386 after iterations 1 to 3
+     - 80,568 / 16,606 / 13,386 / 420 after iterations 1 to 4
      - not read
      - not read
    * - z1

@@ -86,7 +86,7 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   extracted timing), the scan shift simulation of the final netlist and the
   hand-off views. The detailed routing of the current RTL (run d2) peaked at
   47.8 GB resident in its first iteration, which took 54 min and left 80,568
-  violations, and went on with swap. Its third iteration left 13,386, and
+  violations, and went on with swap. Its fourth iteration left 420, and
   the run had not ended when this was written (record *Routed Pass*). The routing of the frozen RTL (run d1) had been stopped by the
   kernel at 42.8 GB;
 - setup with global route parasitics on the current RTL: -17.8 ps on 196
