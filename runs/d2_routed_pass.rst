@@ -153,17 +153,24 @@ about 60 GB of memory, or swap beside 48 GB.
 
 The second iteration took 68 min and left 16,606 violations (4,956 of them
 end-of-line keep-out on M2), at 2,208,028 um of wire.
-The third took 45 min and left 13,386, and the fourth 21 min and 420.
+The third took 45 min and left 13,386, and the fourth 21 min and 420. The
+router stopped at its bound of 30 iterations after 3 h 25 min in all, with
+one violation left, a short on M6 between a net of a staging register file
+of the return stage and VDD, in the window of the worst global route
+overflow:
+
+.. code-block:: text
+
+   violation type: Short
+   	srcs: net:u_return_stage/g_staging\[6\].u_regfile/net36956 net:VDD
+   	bbox = (21.8700, 173.0760) - (21.9950, 173.0880) on Layer M6
 
 The first three iterations cover the whole die; the later ones work only
-where violations are left. Where the remaining violations lie is not read
-yet, since the router writes its first violation report after the fifth
-iteration.
+where violations are left.
 
 Not Run
 =======
 
-Run d2 had not ended when this record was written, so there is no routed
-database, layout picture, extraction, GDS or sign-off run of it yet. Its
-remaining iterations, the final stage and ``make signoff`` follow from the
-same build folder.
+The fill, final stage and GDS of d2 had not ended when this record was
+written, so there is no layout picture, extraction or sign-off run of it
+yet. The final stage and ``make signoff`` follow from the same build folder.

@@ -259,12 +259,12 @@ that the stage does not give is marked none.
      - not read
    * - d2
      - ecb2764, global route of r3
-     - detailed route (not ended at this writing)
+     - detailed route
      - none
      - none
      - none
      - 0
-     - 80,568 / 16,606 / 13,386 / 420 after iterations 1 to 4
+     - 1 (a short on M6) after 30 iterations; 80,568 / 16,606 / 13,386 / 420 after iterations 1 to 4
      - not read
      - not read
    * - z1

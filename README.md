@@ -21,8 +21,9 @@ The current RTL has been placed, given its tree and globally routed with
 timing repair (runs p9, c6, r3): no overflow, setup -17.8 ps at SS on 196
 endpoints and hold met at FF (+6.6 ps), with global route parasitics. Its
 detailed routing (run d2) needs more memory than the machine's 47 GB and ran
-with swap added by hand; it had not ended when these figures were written,
-so no GDS, extraction or whole sign-off run exists yet. The bench, mutant and
+with swap added by hand; it left one short on M6. Its final stage had not
+ended when these figures were written, so no GDS, extraction or whole
+sign-off run exists yet. The bench, mutant and
 coverage figures below were measured on the current RTL (commit cda7907 of
 the merged branch), and the layout figures come from the runs named in the
 table (runs/runs.rst): runs r3 and d2 ran the flow of commits f9400cf and
@@ -86,8 +87,10 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   extracted timing), the scan shift simulation of the final netlist and the
   hand-off views. The detailed routing of the current RTL (run d2) peaked at
   47.8 GB resident in its first iteration, which took 54 min and left 80,568
-  violations, and went on with swap. Its fourth iteration left 420, and
-  the run had not ended when this was written (record *Routed Pass*). The routing of the frozen RTL (run d1) had been stopped by the
+  violations, and went on with swap. It ended at its bound of 30
+  iterations after 3 h 25 min with one violation, a short to VDD on M6 in
+  the return stage's staging register files (record *Routed Pass*). The
+  final stage had not ended when this was written. The routing of the frozen RTL (run d1) had been stopped by the
   kernel at 42.8 GB;
 - setup with global route parasitics on the current RTL: -17.8 ps on 196
   endpoints (-1.33 ns), worst at the enable of a clock gate of the check
