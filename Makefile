@@ -62,8 +62,11 @@ own-checks: final
 # ============================================================================
 test ci: refmodel mutants early floorplan-check cells-check scan-shift
 
+# SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
+SIGNOFF_ARGS ?=
+
 signoff: final
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --out build/signoff || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status

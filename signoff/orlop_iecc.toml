@@ -49,6 +49,14 @@ stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched in the layout database, where test_so loses its tie"
 
 # ============================================================================
+# Unread inputs
+# ============================================================================
+[[allow]]
+what   = "unread_input"
+names  = ["axi_awburst", "axi_arburst", "axi_wlast"]
+reason = "transfers are single beats (AxLEN 0, AxSIZE 6, line-aligned), so the burst type does not change the address, and W beats are counted from AWLEN; a bad burst is judged by AxLEN and AxSIZE alone"
+
+# ============================================================================
 # Crossings
 # ============================================================================
 [[crossing]]
