@@ -894,7 +894,8 @@ module orlop_iecc_tb;
     // Timing bounds
     // ==========================================================================
     // Latencies count clock edges: a register loaded at edge c + n after a
-    // handshake at edge c is seen at sample c + n + 1.
+    // handshake at edge c is seen at sample c + n + 1. A wait still open at
+    // sample c + n + 1 has missed a bound of n edges.
     bit           hit_bound_on    = 1'b0;
     bit           return_bound_on = 1'b0;
     hit_wait_t    hit_waits    [$];
@@ -933,7 +934,7 @@ module orlop_iecc_tb;
           if (command_new && sch_cmd_op == OP_READ) command_new = 1'b0;
           else r_new = 1'b0;
           index--;
-        end else if (cycle > hit_waits[index].start + 7) begin
+        end else if (cycle > hit_waits[index].start + 6) begin
           if (!hit_waits[index].busy) begin
             fail($sformatf("read of line %h (ID %h) neither issued nor returned within 6 cycles of AR", hit_waits[index].line,
                            hit_waits[index].id));
@@ -954,7 +955,7 @@ module orlop_iecc_tb;
           return_waits.delete(index);
           r_new = 1'b0;
           index--;
-        end else if (cycle > return_waits[index].start + 6) begin
+        end else if (cycle > return_waits[index].start + 5) begin
           fail($sformatf("scheduler data accepted at cycle %0d did not reach R within 5 cycles",
                          return_waits[index].start));
           return_waits.delete(index);
@@ -3081,65 +3082,227 @@ module orlop_iecc_tb;
       wait_idle("full write over a poisoned line");
     endtask
 
+    function automatic logic [33:0] line_at(input int tag, input int set, input int slot, input int bank);
+      return (34'(tag) << 12) | (34'(set) << 4) | (34'(slot) << 2) | 34'(bank);
+    endfunction
+
+    // Case 7: a read of a cached line is sent delta cycles after the held
+    // fill of another check line is let through, so that one round meets the
+    // install reservation at L1
+    task automatic hit_across_install(input int delta, input bit zero);
+      logic [33:0] hit;
+      logic [33:0] miss;
+      longint      seen;
+      longint      sample;
+      int          round;
+      round = delta + (zero ? 16 : 0);
+      hit   = line_at(16'h200 + round, 8'h20 + round, 1, 2);
+      miss  = line_at(16'h300 + round, 8'h80 + round, 0, 1);
+      preload_line(hit, random_line(), zero);
+      preload_line(miss, random_line(), 1'b0);
+      void'(read_line(8'h40, hit));
+      wait_idle("install sweep warm-up");
+
+      return_credit = 0;
+      void'(read_line(8'h41, miss));
+      wait_command_read(check_line_of(miss), 0, seen);
+      wait_cycle(seen + 110);
+      sample = cycle + 10;
+      for (longint at = sample - 4; at <= sample + 14; at++) begin
+        wait_to_send(at);
+        if (at == sample) release_through(check_line_of(miss));
+        if (at == sample + delta) begin
+          hit_bound_on = 1'b1;
+          void'(read_line(8'h42, hit));
+        end
+      end
+      return_credit = -1;
+      wait_idle("install sweep");
+      hit_bound_on = 1'b0;
+    endtask
+
+    // Case 8: SET_CARVE with the carve-out unchanged, sent at offset cycles
+    // after the fill READ of a read or write miss. The fill is let through
+    // at offset 120, so the packets meet it pending, at its install and just
+    // after. The check line is pending or valid throughout.
+    task automatic carve_across_fill(input int offset, input bit write_miss, inout int refused);
+      logic [33:0] line;
+      longint      seen;
+      longint      sample;
+      int          round;
+      int          uid;
+      round = (offset % 32) + (write_miss ? 32 : 0);
+      line  = line_at(16'h400 + round, 8'h10 + round, 0, 0);
+      flush_cache("flush before SET_CARVE");
+      preload_line(line, random_line(), 1'b0);
+
+      return_credit = 0;
+      if (write_miss) void'(write_line(8'h46, line, '1, random_line()));
+      else void'(read_line(8'h45, line));
+      wait_command_read(check_line_of(line), 0, seen);
+      sample = seen + 120;
+      uid    = -1;
+      for (longint at = seen + 4; at <= sample + 14; at++) begin
+        wait_to_send(at);
+        if (at == sample) release_through(check_line_of(line));
+        if (at == seen + offset) begin
+          uid = send_packet(PKT_SET_CARVE, carve_base[31:0], {30'd0, carve_base[33:32]}, carve_limit[31:0],
+                            {30'd0, carve_limit[33:32]}, SLVERR);
+        end
+      end
+      return_credit = -1;
+      wait_idle("SET_CARVE around a fill");
+      if (write_resp[uid] == SLVERR) refused++;
+    endtask
+
+    // Case 9: five writes fill the write buffer of one bank while reads of
+    // the buffered sets are in LA to L3 and keep its rows from draining
+    task automatic bank_buffer_fill(input int bank, input int shift);
+      logic [33:0] writes [5];
+      logic [33:0] reads  [$];
+      int          sets   [5];
+      sets = '{8'h40, 8'h40, 8'h41, 8'h41, 8'h42};
+      for (int index = 0; index < 5; index++) begin
+        writes[index] = line_at(16'h100 + (index % 2) + 2 * shift, sets[index] + 4 * shift, 0, bank);
+        preload_line(writes[index], random_line(), 1'b0);
+      end
+      for (int index = 0; index < 4; index++) reads.push_back(line_at(16'h100 + 2 * shift, 8'h43 + 4 * shift, index, bank));
+      for (int index = 0; index < 6; index++) begin
+        reads.push_back(line_at(16'h100 + 2 * shift, 8'h40 + 4 * shift + (index % 2), 1 + index / 2, bank));
+      end
+      foreach (reads[index]) preload_line(reads[index], random_line(), 1'b0);
+
+      // Both ways of the first two sets hold a check line
+      foreach (writes[index]) begin
+        void'(read_line(8'h30, writes[index]));
+        wait_idle("bank buffer warm-up");
+      end
+      foreach (reads[index]) begin
+        void'(read_line(8'h31, reads[index]));
+        wait_idle("bank buffer warm-up");
+      end
+      tick(20);
+
+      // Writes and reads back to back, then every written line read back
+      for (int index = 0; index < 10; index++) begin
+        if (index < 5) void'(write_line(8'h32, writes[index], '1, random_line()));
+        void'(read_line(8'h33, reads[index]));
+      end
+      wait_idle("bank buffer fill");
+      foreach (writes[index]) void'(read_newest(8'h34, writes[index]));
+      wait_idle("bank buffer read-back");
+    endtask
+
     task automatic test_cases();
       real    rate;
       longint start_cycle;
       longint end_cycle;
       int     first_acks;
+      int     which;
+      int     judged_before;
+      int     refused;
 
-      step_begin();
-      case_merge_race();
-      step_end("case 1: write merged as the entry's completion starts");
+      if (!$value$plusargs("case=%d", which)) which = 0;
 
-      step_begin();
-      case_victim_rows();
-      step_end("case 2: victim and flush with row updates in flight");
+      if (which == 0 || which == 1) begin
+        step_begin();
+        case_merge_race();
+        step_end("case 1: write merged as the entry's completion starts");
+      end
 
-      step_begin();
-      case_slot_after_install(carve_base + 34'h740);
-      case_slot_after_install(carve_base + 34'h741);
-      case_slot_after_install(carve_base + 34'h742);
-      flush_cache("slot flush");
-      step_end("case 3: field written after its slot was installed and evicted");
+      if (which == 0 || which == 2) begin
+        step_begin();
+        case_victim_rows();
+        step_end("case 2: victim and flush with row updates in flight");
+      end
 
-      step_begin();
-      errors_allowed = 1'b1;
-      case_poison(34'h7800);
-      expect_events("case 4 poison");
-      errors_allowed = 1'b0;
-      step_end("case 4: poison survives partial writes, wins over zero");
+      if (which == 0 || which == 3) begin
+        step_begin();
+        case_slot_after_install(carve_base + 34'h740);
+        case_slot_after_install(carve_base + 34'h741);
+        case_slot_after_install(carve_base + 34'h742);
+        flush_cache("slot flush");
+        step_end("case 3: field written after its slot was installed and evicted");
+      end
+
+      if (which == 0 || which == 4) begin
+        step_begin();
+        errors_allowed = 1'b1;
+        case_poison(34'h7800);
+        expect_events("case 4 poison");
+        errors_allowed = 1'b0;
+        step_end("case 4: poison survives partial writes, wins over zero");
+      end
 
       // Case 5: partial writes that miss, each under its own check line
-      step_begin();
-      line_list.delete();
-      for (int index = 0; index < 300; index++) begin
-        line_list.push_back(34'h4_0000 + 34'(16 * index) + 34'(below(16)));
-        preload_line(line_list[index], random_line(), 1'b0);
+      if (which == 0 || which == 5) begin
+        step_begin();
+        line_list.delete();
+        for (int index = 0; index < 300; index++) begin
+          line_list.push_back(34'h4_0000 + 34'(16 * index) + 34'(below(16)));
+          preload_line(line_list[index], random_line(), 1'b0);
+        end
+        first_acks = int'(data_write_acks);
+        foreach (line_list[index]) void'(write_line(8'(index % 16), line_list[index], random_partial_strobes(), random_line()));
+        while (data_write_acks < longint'(first_acks) + 25) tick(1);
+        start_cycle = cycle;
+        while (data_write_acks < longint'(first_acks) + 275) tick(1);
+        end_cycle = cycle;
+        wait_idle("partial writes that miss");
+        rate = 250.0 * 1000.0 / real'(end_cycle - start_cycle);
+        report($sformatf("case 5: partial writes that miss run at %0.1f per kcycle (at least 200)", rate), rate >= 200.0);
+        step_end("case 5: partial writes that miss, each under its own check line");
       end
-      first_acks = int'(data_write_acks);
-      foreach (line_list[index]) void'(write_line(8'(index % 16), line_list[index], random_partial_strobes(), random_line()));
-      while (data_write_acks < longint'(first_acks) + 25) tick(1);
-      start_cycle = cycle;
-      while (data_write_acks < longint'(first_acks) + 275) tick(1);
-      end_cycle = cycle;
-      wait_idle("partial writes that miss");
-      rate = 250.0 * 1000.0 / real'(end_cycle - start_cycle);
-      report($sformatf("case 5: partial writes that miss run at %0.1f per kcycle (at least 200)", rate), rate >= 200.0);
-      step_end("case 5: partial writes that miss, each under its own check line");
 
       // Case 6: row updates while the pipeline stalls
-      step_begin();
-      for (int index = 0; index < 16; index++) preload_line(34'h3800 + 34'(index), random_line(), index % 3 == 0);
-      void'(read_line(8'h01, 34'h3801));
-      wait_idle("stall warm-up");
-      cmd_stall_percent  = 40;
-      r_stall_percent    = 20;
-      return_gap_percent = 30;
-      row_pattern(34'h3800, 12, 25);
-      all_ready();
-      flush_cache("stall flush");
-      sweep("stall read-back", 64);
-      step_end("case 6: row updates with command and R stalls");
+      if (which == 0 || which == 6) begin
+        step_begin();
+        for (int index = 0; index < 16; index++) preload_line(34'h3800 + 34'(index), random_line(), index % 3 == 0);
+        void'(read_line(8'h01, 34'h3801));
+        wait_idle("stall warm-up");
+        cmd_stall_percent  = 40;
+        r_stall_percent    = 20;
+        return_gap_percent = 30;
+        row_pattern(34'h3800, 12, 25);
+        all_ready();
+        flush_cache("stall flush");
+        sweep("stall read-back", 64);
+        step_end("case 6: row updates with command and R stalls");
+      end
+
+      // Case 7: read hits and zero returns keep their bound when L1 meets an install
+      if (which == 0 || which == 7) begin
+        step_begin();
+        flush_cache("flush before the install sweep");
+        judged_before = hit_judged;
+        for (int delta = 0; delta <= 12; delta++) hit_across_install(delta, 1'b0);
+        for (int delta = 0; delta <= 12; delta++) hit_across_install(delta, 1'b1);
+        report($sformatf("case 7: bound judged on %0d of 26 reads, worst %0d, bound 6", hit_judged - judged_before,
+                         hit_worst), hit_judged - judged_before == 26 && hit_worst <= 6);
+        step_end("case 7: read hit and zero return across an install");
+      end
+
+      // Case 8: SET_CARVE while a check line is pending or just installed
+      if (which == 0 || which == 8) begin
+        step_begin();
+        refused = 0;
+        for (int write_miss = 0; write_miss < 2; write_miss++) begin
+          carve_across_fill(4, 1'(write_miss), refused);
+          for (int offset = 116; offset <= 130; offset++) carve_across_fill(offset, 1'(write_miss), refused);
+        end
+        report($sformatf("case 8: SET_CARVE refused in %0d of 32 rounds", refused), refused == 32);
+        flush_cache("flush after SET_CARVE");
+        step_end("case 8: SET_CARVE with a fill pending or just installed: SLVERR");
+      end
+
+      // Case 9: a bank write buffer filled while reads hold its rows
+      if (which == 0 || which == 9) begin
+        step_begin();
+        flush_cache("flush before the bank buffer fill");
+        for (int shift = 0; shift < 4; shift++) bank_buffer_fill(1, shift);
+        flush_cache("flush after the bank buffer fill");
+        step_end("case 9: bank write buffer filled under reads of its sets");
+      end
     endtask
 
     // ==========================================================================
