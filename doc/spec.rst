@@ -240,23 +240,28 @@ A field update reads a 128-bit row in LA, merges the field at L3 and writes the
 row back at L4. Row writes go into a four-row write buffer for each bank. A row
 pushed while the same row (set and way) waits in the buffer replaces it, so a
 row has at most one entry. A waiting row drains in a cycle in which no L1
-candidate addresses that bank, or in which no request is granted. Fill writes and write-back row reads need every bank
-buffer below full, so a full buffer drains ahead of them and a row pushed by a
-lookup admitted before the buffer filled finds room. L1 holds a lookup of a
-bank whose buffer holds four rows. The full flag is a register loaded from the
-rows as they will be after each edge.
+candidate addresses that bank, or in which no request is granted. L1 holds a
+lookup of a bank whose buffer holds four rows, and fill writes and write-back
+row reads need every bank buffer below full, so a full buffer always has its
+bank to itself. The full flag is a register loaded from the rows as they will
+be after each edge.
 
 Back-to-back updates to one row must forward in a single cycle. L3 takes the
 row from L4 first, then from the bank buffer, and otherwise uses the bank data
 read in LA. The buffer row is taken at L2 with the push of that cycle applied,
 and the fields of the buffer row and the bank row are selected there.
 
-A lookup that read its bank before a drain holds the old row, and it must find
-the new row in the buffer. A drain decided in one cycle writes the macro in LA
-in the next, so a lookup in LA reads the bank before the drained row arrives.
-A row therefore does not drain while a lookup of the same bank and set is in
-LA, L2 or L3. The block is registered from the row as it will be loaded and the
-lookups in L1, LA and L2.
+A drain decided in one cycle writes the macro in LA in the next. A lookup that
+is in LA in the drain cycle therefore reads the old row from the bank, and at
+L2 it no longer finds the row in the buffer. A row does not drain while a
+lookup of the same bank and set is in LA. A lookup in L2 takes the row from
+the buffer in the drain cycle and one in L3 has taken it already, so neither
+blocks the drain. The block is registered from the row as it will be loaded
+and the lookup granted at L1.
+
+Only the rows of one set, at most two, are blocked in a cycle. A full buffer
+therefore drains a row in every cycle in which it holds L1, and a row pushed
+at L4 by a write admitted before the buffer filled always finds room.
 
 Memories
 ========
@@ -1312,9 +1317,10 @@ them in simulation only.
   before its fill returns (section 6.2). The message model chooses the victim
   at the install.
 * The bank buffer has four rows, a pushed row replaces a waiting copy of the
-  same row, and a row does not drain while a lookup of it is in LA, L2 or L3
+  same row, and a row does not drain while a lookup of its set is in LA
   (section 3.1). The pipeline model has two rows and instead lets a drained row
-  overwrite the bank data held in LA, L2 and L3 (``DRAIN_UPDATES_HELD``).
+  overwrite the bank data held in LA, L2 and L3 (``DRAIN_UPDATES_HELD``). With
+  one row of one way it cannot show a full buffer whose rows are all blocked.
 * No stage after L1 stalls, because L1 reserves every resource that LA to L4
   may claim (section 3). The pipeline model stalls L1 to L3.
 * Fills that reserve no way, and the fill register that serves slots without

@@ -696,35 +696,27 @@ module check_cache
 
   // The row is picked without the L1 grant, which only decides whether it
   // drains, so that the grant stays off the macro data inputs. A row may not
-  // drain while a lookup of it is in LA, L2 or L3. A lookup in LA reads its
-  // bank a cycle before the drained row reaches the macro, and would find the
-  // row neither there nor in the buffer. That block is registered from the
-  // row as it will be loaded and the lookups in L1, LA and L2. Drains keep
-  // out of the banks of all L1 candidates in a cycle with a grant, so that
-  // the grant itself reaches only the macro enables.
+  // drain while a lookup of its set is in LA. That lookup reads its bank a
+  // cycle before the drained row reaches the macro, and would find the row
+  // neither there nor in the buffer. A lookup in L2 or L3 has already taken
+  // the row from the buffer, so it does not block, and at most the two rows
+  // of one set are blocked in a cycle. The block is registered from the row
+  // as it will be loaded and the lookup granted at L1. Drains keep out of the
+  // banks of all L1 candidates in a cycle with a grant, so that the grant
+  // itself reaches only the macro enables.
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_pick;
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_row;
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_block;
   logic [BANKS-1:0][BUF_ROWS-1:0] row_load;
 
-  logic [BANKS-1:0]               look_here;
-  logic [BANKS-1:0]               la_here;
-  logic [BANKS-1:0]               l2_here;
   logic [BANKS-1:0]               push_block;
   logic [BANKS-1:0][BUF_ROWS-1:0] keep_block;
 
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
-      look_here[bank]  = look_block[bank];
-      la_here[bank]    = stage_look[0] & (stage_line[0][1:0] == 2'(bank));
-      l2_here[bank]    = stage_look[1] & (stage_line[1][1:0] == 2'(bank));
-      push_block[bank] = (look_here[bank] & (look_set == l4_set))
-                       | (la_here[bank] & (stage_line[0][11:4] == l4_set))
-                       | (l2_here[bank] & (stage_line[1][11:4] == l4_set));
+      push_block[bank] = look_block[bank] & (look_set == l4_set);
       for (int unsigned row = 0; row < BUF_ROWS; row++) begin
-        keep_block[bank][row] = (look_here[bank] & (look_set == bb_set[bank][row]))
-                              | (la_here[bank] & (stage_line[0][11:4] == bb_set[bank][row]))
-                              | (l2_here[bank] & (stage_line[1][11:4] == bb_set[bank][row]));
+        keep_block[bank][row] = look_block[bank] & (look_set == bb_set[bank][row]);
       end
     end
   end
@@ -974,8 +966,8 @@ module check_cache
   end
 
   // Bank buffer rows of both ways as L3 will find them, with the row pushed
-  // from L4 in this cycle applied. The row cannot drain while the lookup is
-  // in LA, L2 or L3, and a push in the L3 cycle is forwarded from L4 there.
+  // from L4 in this cycle applied. A row that drains in this cycle is still
+  // taken, and a push in the L3 cycle is forwarded from L4 there.
   logic [1:0]        l2_buf_valid;
   logic [1:0][127:0] l2_buf_rows;
 
