@@ -23,6 +23,7 @@ module cfg_regs
   input  logic              flush_busy,
   input  logic              init_busy,
   input  logic              cache_empty,
+  input  logic              slots_empty,
 
   output logic [LINE_W-1:0] carve_base,
   output logic [LINE_W-1:0] carve_limit,
@@ -139,7 +140,8 @@ module cfg_regs
   assign room_prefix   = prefix_carry(room_sum, room_carry, 1'b1);
   assign room_negative = room_sum[SUM_W-1] ^ room_carry[SUM_W-1] ^ room_prefix[SUM_W-2];
 
-  assign carve_ok = cache_empty & ~busy & base_below_limit;
+  // A pending fill would install a check line read from the old carve-out
+  assign carve_ok = cache_empty & slots_empty & ~busy & base_below_limit;
   assign init_ok  = ~busy & (arg_count != '0) & first_in_carve & ~room_negative;
 
 

@@ -155,6 +155,7 @@ module orlop_iecc
   logic                flush_busy;
   logic                init_busy;
   logic                cache_empty;
+  logic                slots_empty;
 
   // ==========================================================================
   // AXI front end and configuration
@@ -214,6 +215,7 @@ module orlop_iecc
     .flush_busy     (flush_busy),
     .init_busy      (init_busy),
     .cache_empty    (cache_empty),
+    .slots_empty    (slots_empty),
     .carve_base     (carve_base),
     .carve_limit    (carve_limit),
     .protected_top  (protected_top),
@@ -494,7 +496,6 @@ module orlop_iecc
   logic [3:0]            walk_group;
   logic                  walk_found;
   logic                  invalidate_all;
-  logic                  slots_empty;
   logic                  wb_idle;
   logic                  bank_empty;
   logic                  tracker_empty;
