@@ -1400,6 +1400,9 @@ module check_cache
     end
   end
 
+  // The valid bits take an install a cycle after the op, and this flag a
+  // cycle after them. The pending install is counted here, because its slot
+  // may free before the flag falls and SET_CARVE checks both.
   logic empty_q;
 
   always_ff @(posedge clk) begin
@@ -1407,7 +1410,7 @@ module check_cache
       empty_q <= 1'b1;
     end
     else begin
-      empty_q <= ~|valid_q;
+      empty_q <= ~|valid_q & ~upd_install;
     end
   end
 
