@@ -216,7 +216,8 @@ Requests are also held at L1 in the following cases.
   into the write-back buffer (section 6.2).
 * The bank write buffer of the line's bank is full (section 3.1).
 * The check cache has reserved L1 for an install, a victim row read or a flush
-  row read.
+  row read. An install or a victim row read is not reserved for a cycle in
+  which an AXI read enters an empty read register at L1, and waits one cycle.
 * A packet is in LA to L4, or a FLUSH or INIT runs. Completions and replays
   pass during a flush or init, and AXI requests wait until it is done.
 * Eight or more fills wait for their victims to be taken. Only AXI requests
@@ -230,8 +231,14 @@ A read hit is loaded into the command output register at the sixth clock edge
 after the AXI handshake (A0, L1, LA, L2 to L4 and the register of
 ``cmd_issue``), and a zero return into the R output register at the sixth edge
 as well. LA adds one edge to both, and both stay within the specification's
-bound of six cycles with no margin left. The bound
-and its conditions are stated in *Orlop-IECC Interface*, section 8.
+bound of six cycles with no margin left, so a read that meets no other request
+at L1 must not be held there. An install or a victim row read therefore leaves
+L1 to an AXI read that enters the empty read register in the next cycle. The
+read register is full in the cycle after, so an op never waits twice in a row.
+A fill without a line buffer that waits stays in the fill register, or is
+dropped and read again if the next fill returns first. A read whose bank write
+buffer is full is still held until a row drains. The bound and its conditions
+are stated in *Orlop-IECC Interface*, section 8.
 
 Bank write buffer and forwarding
 --------------------------------
@@ -747,8 +754,9 @@ cycle. A fill with a line buffer therefore does not reserve L1 in a cycle in
 which a completion will reach L1 in the next one, and is installed later from
 its buffer. Without this rule the LA cycle placed most installs on the
 completions' L1 cycles, and partial writes that miss ran at 181 per 1000
-cycles. A fill without a line buffer is not held back, because the next fill
-would drop it from the fill register. A dirty victim takes five cycles from
+cycles. A fill without a line buffer is not held back for a completion,
+because a stream of completions would keep it waiting until the next fill
+dropped it from the fill register. A dirty victim takes five cycles from
 its L1 reservation to the write-back WRITE in the output register, one more
 than before LA, which limits evictions to one per five cycles.
 

@@ -50,6 +50,7 @@ module axi_front
   output logic                rreq_valid,
   input  logic                rreq_ready,
   output rreq_t               rreq,
+  output logic                rreq_next,
 
   output logic                bq_push,
   output logic [ID_W-1:0]     bq_push_id,
@@ -590,6 +591,7 @@ module axi_front
 
   assign rreq_valid = ar_check_valid_q;
   assign rreq       = ar_check_q;
+  assign rreq_next  = ~ar_check_valid_q & (ar_spare_valid_q | ar_main_valid_q);
 
   // ==========================================================================
   // Checks

@@ -15,6 +15,7 @@ module check_cache
   // ==========================================================================
   input  logic                   trk_waiting,
   input  logic                   trk_next,
+  input  logic                   rreq_next,
   input  logic                   look_valid,
   input  logic [3:0]             look_block,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -633,15 +634,24 @@ module check_cache
   // arrives there in the next cycle, and is installed later from its buffer.
   // In a stream of partial writes that miss, the install otherwise met most
   // requests at L1 and held the merge sequencer behind them. A fill without
-  // a buffer does not wait, because the next fill would drop it.
+  // a buffer does not wait for the tracker, because a stream of completions
+  // would keep it waiting until the next fill dropped it.
+  //
+  // Installs and victim row reads also leave L1 to an AXI read that enters
+  // the empty read register in the next cycle, so that a read hit or zero
+  // return keeps its six-cycle bound. The register is then full, so an op
+  // never waits twice in a row. A fill without a buffer that waits is kept
+  // in the fill register, or dropped and read again if the next fill
+  // returns first.
   assign op_late        = op_install & res_late_q;
   assign op_evict       = op_read & ~op_walk;
   assign stage_evicting = (op_evict | evict_clean) & (evict_slot_q == stage_slot);
-  assign fill_want      = fill_stage & (|(fill_decode & s_evicted)) & banks_ok & ~(trk_next & fill_rich);
-  assign keep_want      = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok;
-  assign late_want      = late_ok & ~op_late;
+  assign fill_want      = fill_stage & (|(fill_decode & s_evicted)) & banks_ok & ~(trk_next & fill_rich)
+                        & ~rreq_next;
+  assign keep_want      = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok & ~rreq_next;
+  assign late_want      = late_ok & ~op_late & ~rreq_next;
   assign walk_want      = walk_ok & ~op_walk;
-  assign evict_want     = evict_next & ~op_evict;
+  assign evict_want     = evict_next & ~op_evict & ~rreq_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin

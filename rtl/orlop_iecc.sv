@@ -95,6 +95,7 @@ module orlop_iecc
   wreq_t               wreq;
   logic                rreq_valid;
   logic                rreq_ready;
+  logic                rreq_next;
   rreq_t               rreq;
 
   logic                bq_push;
@@ -194,6 +195,7 @@ module orlop_iecc
     .rreq_valid    (rreq_valid),
     .rreq_ready    (rreq_ready),
     .rreq          (rreq),
+    .rreq_next     (rreq_next),
     .bq_push       (bq_push),
     .bq_push_id    (bq_push_id),
     .bq_push_idx   (bq_push_idx),
@@ -511,6 +513,7 @@ module orlop_iecc
     .carve_base           (carve_base),
     .trk_waiting          (trk_valid),
     .trk_next             (trk_next),
+    .rreq_next            (rreq_next),
     .look_valid           (look_valid),
     .look_block           (look_block),
     .look_line            (look_line),

@@ -3121,6 +3121,43 @@ module orlop_iecc_tb;
       hit_bound_on = 1'b0;
     endtask
 
+    // Case 7, victims: three misses on sets whose ways are both dirty, and
+    // a read of a cached line delta cycles after the bound may be judged
+    // again, so that one round meets a victim row read at L1
+    task automatic hit_across_victims(input int delta, input bit zero);
+      logic [33:0] hit;
+      logic [33:0] lines [3][3];
+      longint      sample;
+      int          round;
+      round = delta + (zero ? 16 : 0);
+      hit   = line_at(16'h280 + round, 8'h60 + round, 1, 2);
+      flush_cache("flush before the victim sweep");
+      preload_line(hit, random_line(), zero);
+      for (int set = 0; set < 3; set++) begin
+        for (int tag = 0; tag < 3; tag++) begin
+          lines[set][tag] = line_at(16'h500 + 3 * round + tag, 8'hA0 + set, 0, 0);
+          preload_line(lines[set][tag], random_line(), 1'b0);
+        end
+      end
+      for (int set = 0; set < 3; set++) begin
+        for (int tag = 0; tag < 2; tag++) void'(write_line(8'h43, lines[set][tag], '1, random_line()));
+      end
+      void'(read_line(8'h40, hit));
+      wait_idle("victim sweep warm-up");
+
+      sample = cycle + 10;
+      for (longint at = sample; at <= sample + 2 + 9 + delta; at++) begin
+        wait_to_send(at);
+        if (at < sample + 3) void'(read_line(8'h44, lines[at - sample][2]));
+        if (at == sample + 2 + 9 + delta) begin
+          hit_bound_on = 1'b1;
+          void'(read_line(8'h42, hit));
+        end
+      end
+      wait_idle("victim sweep");
+      hit_bound_on = 1'b0;
+    endtask
+
     // Case 8: SET_CARVE with the carve-out unchanged, sent at offset cycles
     // after the fill READ of a read or write miss. The fill is let through
     // at offset 120, so the packets meet it pending, at its install and just
@@ -3277,9 +3314,11 @@ module orlop_iecc_tb;
         judged_before = hit_judged;
         for (int delta = 0; delta <= 12; delta++) hit_across_install(delta, 1'b0);
         for (int delta = 0; delta <= 12; delta++) hit_across_install(delta, 1'b1);
-        report($sformatf("case 7: bound judged on %0d of 26 reads, worst %0d, bound 6", hit_judged - judged_before,
-                         hit_worst), hit_judged - judged_before == 26 && hit_worst <= 6);
-        step_end("case 7: read hit and zero return across an install");
+        for (int delta = 0; delta <= 12; delta++) hit_across_victims(delta, 1'b0);
+        for (int delta = 0; delta <= 12; delta++) hit_across_victims(delta, 1'b1);
+        report($sformatf("case 7: bound judged on %0d of 52 reads, worst %0d, bound 6", hit_judged - judged_before,
+                         hit_worst), hit_judged - judged_before == 52 && hit_worst <= 6);
+        step_end("case 7: read hit and zero return across an install or a victim");
       end
 
       // Case 8: SET_CARVE while a check line is pending or just installed
