@@ -304,8 +304,8 @@ Faults of the Macro Access Stage
 
 The fix of F1 adds the stage LA between L1 and L2. Every hazard rule of the
 specification was worked through the extra cycle, and the bench and the
-protocol models were run on the result. The change has not yet been reviewed
-by anyone who had no part in it. The faults found are listed below.
+protocol models were run on the result. The faults found are listed below,
+and section 6 gives those of the independent review that followed.
 
 .. list-table::
    :header-rows: 1
@@ -372,3 +372,73 @@ by anyone who had no part in it. The faults found are listed below.
        ahead as the reservations are, if global route shows these paths
        failing.
      - global route of this RTL (planned)
+
+Review of the Macro Access Stage
+================================
+
+The stage LA and the access registers of the check macro wrappers were then
+reviewed by reviewers who had no part in them. They read the specification
+and the RTL, worked each hazard rule through the extra cycle, and ran their
+failing cases on a copy of the testbench. The faults they showed are listed
+below. Cases 7 to 9 of test=cases repeat their sequences.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - LR1
+     - A row may not drain while a lookup of its set is in LA, L2 or L3, and
+       L1 holds a lookup only when its bank buffer holds four rows. Five
+       writes and ten reads to bank 1, back to back, fill the buffer with
+       rows of sets 40 and 41 while reads of both sets are in LA and L2. The
+       write to set 42 admitted before the buffer filled finds no row at L4,
+       and its field update is lost (SLVERR and ``err_ue`` on every read-back).
+     - serious
+     - A lookup takes its buffer row at L2, so only a lookup in LA blocks a
+       drain. At most two rows are blocked in a cycle, and a full buffer
+       drains a row in every cycle in which it holds L1. A row reservation at
+       L1 also fixed the case but cost the workload 1.6 lines per 1000 cycles.
+     - test=cases, case 9 (passes); test=hazards, test=backpressure and
+       test=random fail with no drain block at all
+   * - LR2
+     - A read hit or zero return whose L1 cycle meets an install or a victim
+       row read waits a cycle and takes 7 cycles against 6.
+     - moderate
+     - An install or a victim row read is not reserved for a cycle in which a
+       read enters the empty L1 read register, and waits one cycle. A read
+       whose bank buffer is full is still held until a row drains, which can
+       exceed the bound after a burst of writes to that bank (open, not
+       tested).
+     - test=cases, case 7, 52 reads across installs and victim row reads
+       (passes)
+   * - LR3
+     - The testbench judged the read hit and zero return bounds at 7 cycles and
+       the read return bound at 6, which hid LR2.
+     - moderate
+     - Each wait fails at the first sample at which its bound is missed.
+     - every run that judges a bound (passes)
+   * - LR4
+     - SET_CARVE is accepted while a fill is pending. The fill installs a check
+       line read from the old carve-out and writes it back to the new one.
+     - moderate
+     - SET_CARVE also needs every fill slot free.
+     - test=cases, case 8 (passes)
+   * - LR5
+     - ``cache_empty`` takes an install two cycles after its op. A full-write
+       miss frees its slot one cycle earlier, and a SET_CARVE decided in that
+       cycle is accepted with a valid line in the cache.
+     - minor
+     - ``cache_empty`` also falls on the pending install.
+     - test=cases, case 8, which fails with LR4 fixed alone (passes)
+   * - LR6
+     - A fill that returns without a line buffer while a lookup of its check
+       line is in LA to L4 is dropped and read again.
+     - minor
+     - None. The result is correct and only the rate changes, by one more
+       stage than before LA.
+     - none

@@ -1371,7 +1371,11 @@ take about 20 s together, one after the other on one thread.
        replacement, an install of a dirty fill while a miss of its set is in
        LA, and the directed tests of section 14.2
    * - test=cases
-     - the six hazard cases of *Orlop-IECC Design Review*, section 2
+     - the six hazard cases of *Orlop-IECC Design Review*, section 2, and
+       cases 7 to 9 of its section 6: read hits and zero returns swept across
+       installs and victim row reads, SET_CARVE with a fill pending or just
+       installed, a bank write buffer filled under reads of its sets;
+       ``+case=N`` runs one case alone
    * - test=errors
      - check-field vectors, CE, UE, poison, bad bursts on both channels, DECERR
    * - test=config
@@ -1391,8 +1395,9 @@ take about 20 s together, one after the other on one thread.
 
 The throughput goals are 1000 lines per 1000 cycles for the workload and 200
 partial writes per 1000 cycles. The figures are listed below. The bench
-figures, the mutant and the coverage figures come from ``make mutants`` on
-commit cda7907, the RTL with the macro access stage LA and its tests. The bounds
+figures, the mutant and the coverage figures come from the sign-off run of
+``make mutants`` on commit a8f5cc2, the RTL with the fixes of the review of the
+macro access stage (*Orlop-IECC Design Review*, section 6). The bounds
 are the worst latencies that the runs judged, and the bar of each mutant
 figure is the sign-off bar.
 
@@ -1428,7 +1433,7 @@ figure is the sign-off bar.
      - 30 of 30
      - 26 of 30
    * - mutants caught in control logic
-     - 19 of 20
+     - 18 of 20
      - 14 of 20
    * - line coverage
      - 99.3%
@@ -1437,8 +1442,13 @@ figure is the sign-off bar.
      - 98.1%
      - 90%
 
-The one control mutant that survives removes the reset of ``flush_start_q`` in
-``cfg_regs``. It cannot be seen at the ports, because the flop is loaded in
+Two control mutants survive. The first removes the reset of ``flush_start_q``
+in ``cfg_regs``. It cannot be seen at the ports, because the flop is loaded in
 every cycle from logic that is itself reset, and ``rst_n`` is held low for at
-least four edges. Sign-off is
+least four edges. The second reserves L1 for a victim row read while the
+write-back buffer is still busy (``wb_busy`` stuck at 0 in ``evict_next``).
+The reservation finds nothing to do and leaves a bubble. Because victim row
+reads yield to an arriving read, only requests that already wait at L1 lose
+cycles, which no bench check bounds. The zero-return bound under a command
+stall caught it before that change. Sign-off is
 the installed ``signoff`` command with the configuration in ``signoff/``.
