@@ -411,9 +411,12 @@ below. Cases 7 to 9 of test=cases repeat their sequences.
      - moderate
      - An install or a victim row read is not reserved for a cycle in which a
        read enters the empty L1 read register, and waits one cycle. A read
-       whose bank buffer is full is still held until a row drains, which can
-       exceed the bound after a burst of writes to that bank (open, not
-       tested).
+       whose bank buffer is full is still held until a row drains. A zero read
+       sent right after eight back-to-back full writes to its bank, with no
+       request waiting at L1, took 10 cycles in a directed run outside the
+       bench, also on the RTL before LA. This case is open: reads could pass a
+       full buffer only with rows reserved at L1 for writes, which costs the
+       workload goal, or the bound needs a further condition.
      - test=cases, case 7, 52 reads across installs and victim row reads
        (passes)
    * - LR3
