@@ -216,7 +216,8 @@ Requests are also held at L1 in the following cases.
   into the write-back buffer (section 6.2).
 * The bank write buffer of the line's bank is full (section 3.1).
 * The check cache has reserved L1 for an install, a victim row read or a flush
-  row read.
+  row read. An install or a victim row read is not reserved for a cycle in
+  which an AXI read enters an empty read register at L1, and waits one cycle.
 * A packet is in LA to L4, or a FLUSH or INIT runs. Completions and replays
   pass during a flush or init, and AXI requests wait until it is done.
 * Eight or more fills wait for their victims to be taken. Only AXI requests
@@ -230,8 +231,14 @@ A read hit is loaded into the command output register at the sixth clock edge
 after the AXI handshake (A0, L1, LA, L2 to L4 and the register of
 ``cmd_issue``), and a zero return into the R output register at the sixth edge
 as well. LA adds one edge to both, and both stay within the specification's
-bound of six cycles with no margin left. The bound
-and its conditions are stated in *Orlop-IECC Interface*, section 8.
+bound of six cycles with no margin left, so a read that meets no other request
+at L1 must not be held there. An install or a victim row read therefore leaves
+L1 to an AXI read that enters the empty read register in the next cycle. The
+read register is full in the cycle after, so an op never waits twice in a row.
+A fill without a line buffer that waits stays in the fill register, or is
+dropped and read again if the next fill returns first. A read whose bank write
+buffer is full is still held until a row drains. The bound and its conditions
+are stated in *Orlop-IECC Interface*, section 8.
 
 Bank write buffer and forwarding
 --------------------------------
@@ -240,23 +247,28 @@ A field update reads a 128-bit row in LA, merges the field at L3 and writes the
 row back at L4. Row writes go into a four-row write buffer for each bank. A row
 pushed while the same row (set and way) waits in the buffer replaces it, so a
 row has at most one entry. A waiting row drains in a cycle in which no L1
-candidate addresses that bank, or in which no request is granted. Fill writes and write-back row reads need every bank
-buffer below full, so a full buffer drains ahead of them and a row pushed by a
-lookup admitted before the buffer filled finds room. L1 holds a lookup of a
-bank whose buffer holds four rows. The full flag is a register loaded from the
-rows as they will be after each edge.
+candidate addresses that bank, or in which no request is granted. L1 holds a
+lookup of a bank whose buffer holds four rows, and fill writes and write-back
+row reads need every bank buffer below full, so a full buffer always has its
+bank to itself. The full flag is a register loaded from the rows as they will
+be after each edge.
 
 Back-to-back updates to one row must forward in a single cycle. L3 takes the
 row from L4 first, then from the bank buffer, and otherwise uses the bank data
 read in LA. The buffer row is taken at L2 with the push of that cycle applied,
 and the fields of the buffer row and the bank row are selected there.
 
-A lookup that read its bank before a drain holds the old row, and it must find
-the new row in the buffer. A drain decided in one cycle writes the macro in LA
-in the next, so a lookup in LA reads the bank before the drained row arrives.
-A row therefore does not drain while a lookup of the same bank and set is in
-LA, L2 or L3. The block is registered from the row as it will be loaded and the
-lookups in L1, LA and L2.
+A drain decided in one cycle writes the macro in LA in the next. A lookup that
+is in LA in the drain cycle therefore reads the old row from the bank, and at
+L2 it no longer finds the row in the buffer. A row does not drain while a
+lookup of the same bank and set is in LA. A lookup in L2 takes the row from
+the buffer in the drain cycle and one in L3 has taken it already, so neither
+blocks the drain. The block is registered from the row as it will be loaded
+and the lookup granted at L1.
+
+Only the rows of one set, at most two, are blocked in a cycle. A full buffer
+therefore drains a row in every cycle in which it holds L1, and a row pushed
+at L4 by a write admitted before the buffer filled always finds room.
 
 Memories
 ========
@@ -742,8 +754,9 @@ cycle. A fill with a line buffer therefore does not reserve L1 in a cycle in
 which a completion will reach L1 in the next one, and is installed later from
 its buffer. Without this rule the LA cycle placed most installs on the
 completions' L1 cycles, and partial writes that miss ran at 181 per 1000
-cycles. A fill without a line buffer is not held back, because the next fill
-would drop it from the fill register. A dirty victim takes five cycles from
+cycles. A fill without a line buffer is not held back for a completion,
+because a stream of completions would keep it waiting until the next fill
+dropped it from the fill register. A dirty victim takes five cycles from
 its L1 reservation to the write-back WRITE in the output register, one more
 than before LA, which limits evictions to one per five cycles.
 
@@ -1312,9 +1325,10 @@ them in simulation only.
   before its fill returns (section 6.2). The message model chooses the victim
   at the install.
 * The bank buffer has four rows, a pushed row replaces a waiting copy of the
-  same row, and a row does not drain while a lookup of it is in LA, L2 or L3
+  same row, and a row does not drain while a lookup of its set is in LA
   (section 3.1). The pipeline model has two rows and instead lets a drained row
-  overwrite the bank data held in LA, L2 and L3 (``DRAIN_UPDATES_HELD``).
+  overwrite the bank data held in LA, L2 and L3 (``DRAIN_UPDATES_HELD``). With
+  one row of one way it cannot show a full buffer whose rows are all blocked.
 * No stage after L1 stalls, because L1 reserves every resource that LA to L4
   may claim (section 3). The pipeline model stalls L1 to L3.
 * Fills that reserve no way, and the fill register that serves slots without
@@ -1357,7 +1371,11 @@ take about 20 s together, one after the other on one thread.
        replacement, an install of a dirty fill while a miss of its set is in
        LA, and the directed tests of section 14.2
    * - test=cases
-     - the six hazard cases of *Orlop-IECC Design Review*, section 2
+     - the six hazard cases of *Orlop-IECC Design Review*, section 2, and
+       cases 7 to 9 of its section 6: read hits and zero returns swept across
+       installs and victim row reads, SET_CARVE with a fill pending or just
+       installed, a bank write buffer filled under reads of its sets;
+       ``+case=N`` runs one case alone
    * - test=errors
      - check-field vectors, CE, UE, poison, bad bursts on both channels, DECERR
    * - test=config
@@ -1377,8 +1395,9 @@ take about 20 s together, one after the other on one thread.
 
 The throughput goals are 1000 lines per 1000 cycles for the workload and 200
 partial writes per 1000 cycles. The figures are listed below. The bench
-figures, the mutant and the coverage figures come from ``make mutants`` on
-commit cda7907, the RTL with the macro access stage LA and its tests. The bounds
+figures, the mutant and the coverage figures come from the sign-off run of
+``make mutants`` on commit a8f5cc2, the RTL with the fixes of the review of the
+macro access stage (*Orlop-IECC Design Review*, section 6). The bounds
 are the worst latencies that the runs judged, and the bar of each mutant
 figure is the sign-off bar.
 
@@ -1414,7 +1433,7 @@ figure is the sign-off bar.
      - 30 of 30
      - 26 of 30
    * - mutants caught in control logic
-     - 19 of 20
+     - 18 of 20
      - 14 of 20
    * - line coverage
      - 99.3%
@@ -1423,8 +1442,13 @@ figure is the sign-off bar.
      - 98.1%
      - 90%
 
-The one control mutant that survives removes the reset of ``flush_start_q`` in
-``cfg_regs``. It cannot be seen at the ports, because the flop is loaded in
+Two control mutants survive. The first removes the reset of ``flush_start_q``
+in ``cfg_regs``. It cannot be seen at the ports, because the flop is loaded in
 every cycle from logic that is itself reset, and ``rst_n`` is held low for at
-least four edges. Sign-off is
+least four edges. The second reserves L1 for a victim row read while the
+write-back buffer is still busy (``wb_busy`` stuck at 0 in ``evict_next``).
+The reservation finds nothing to do and leaves a bubble. Because victim row
+reads yield to an arriving read, only requests that already wait at L1 lose
+cycles, which no bench check bounds. The zero-return bound under a command
+stall caught it before that change. Sign-off is
 the installed ``signoff`` command with the configuration in ``signoff/``.

@@ -15,6 +15,7 @@ module check_cache
   // ==========================================================================
   input  logic                   trk_waiting,
   input  logic                   trk_next,
+  input  logic                   rreq_next,
   input  logic                   look_valid,
   input  logic [3:0]             look_block,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -633,15 +634,24 @@ module check_cache
   // arrives there in the next cycle, and is installed later from its buffer.
   // In a stream of partial writes that miss, the install otherwise met most
   // requests at L1 and held the merge sequencer behind them. A fill without
-  // a buffer does not wait, because the next fill would drop it.
+  // a buffer does not wait for the tracker, because a stream of completions
+  // would keep it waiting until the next fill dropped it.
+  //
+  // Installs and victim row reads also leave L1 to an AXI read that enters
+  // the empty read register in the next cycle, so that a read hit or zero
+  // return keeps its six-cycle bound. The register is then full, so an op
+  // never waits twice in a row. A fill without a buffer that waits is kept
+  // in the fill register, or dropped and read again if the next fill
+  // returns first.
   assign op_late        = op_install & res_late_q;
   assign op_evict       = op_read & ~op_walk;
   assign stage_evicting = (op_evict | evict_clean) & (evict_slot_q == stage_slot);
-  assign fill_want      = fill_stage & (|(fill_decode & s_evicted)) & banks_ok & ~(trk_next & fill_rich);
-  assign keep_want      = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok;
-  assign late_want      = late_ok & ~op_late;
+  assign fill_want      = fill_stage & (|(fill_decode & s_evicted)) & banks_ok & ~(trk_next & fill_rich)
+                        & ~rreq_next;
+  assign keep_want      = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok & ~rreq_next;
+  assign late_want      = late_ok & ~op_late & ~rreq_next;
   assign walk_want      = walk_ok & ~op_walk;
-  assign evict_want     = evict_next & ~op_evict;
+  assign evict_want     = evict_next & ~op_evict & ~rreq_next;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -696,35 +706,27 @@ module check_cache
 
   // The row is picked without the L1 grant, which only decides whether it
   // drains, so that the grant stays off the macro data inputs. A row may not
-  // drain while a lookup of it is in LA, L2 or L3. A lookup in LA reads its
-  // bank a cycle before the drained row reaches the macro, and would find the
-  // row neither there nor in the buffer. That block is registered from the
-  // row as it will be loaded and the lookups in L1, LA and L2. Drains keep
-  // out of the banks of all L1 candidates in a cycle with a grant, so that
-  // the grant itself reaches only the macro enables.
+  // drain while a lookup of its set is in LA. That lookup reads its bank a
+  // cycle before the drained row reaches the macro, and would find the row
+  // neither there nor in the buffer. A lookup in L2 or L3 has already taken
+  // the row from the buffer, so it does not block, and at most the two rows
+  // of one set are blocked in a cycle. The block is registered from the row
+  // as it will be loaded and the lookup granted at L1. Drains keep out of the
+  // banks of all L1 candidates in a cycle with a grant, so that the grant
+  // itself reaches only the macro enables.
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_pick;
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_row;
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_block;
   logic [BANKS-1:0][BUF_ROWS-1:0] row_load;
 
-  logic [BANKS-1:0]               look_here;
-  logic [BANKS-1:0]               la_here;
-  logic [BANKS-1:0]               l2_here;
   logic [BANKS-1:0]               push_block;
   logic [BANKS-1:0][BUF_ROWS-1:0] keep_block;
 
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
-      look_here[bank]  = look_block[bank];
-      la_here[bank]    = stage_look[0] & (stage_line[0][1:0] == 2'(bank));
-      l2_here[bank]    = stage_look[1] & (stage_line[1][1:0] == 2'(bank));
-      push_block[bank] = (look_here[bank] & (look_set == l4_set))
-                       | (la_here[bank] & (stage_line[0][11:4] == l4_set))
-                       | (l2_here[bank] & (stage_line[1][11:4] == l4_set));
+      push_block[bank] = look_block[bank] & (look_set == l4_set);
       for (int unsigned row = 0; row < BUF_ROWS; row++) begin
-        keep_block[bank][row] = (look_here[bank] & (look_set == bb_set[bank][row]))
-                              | (la_here[bank] & (stage_line[0][11:4] == bb_set[bank][row]))
-                              | (l2_here[bank] & (stage_line[1][11:4] == bb_set[bank][row]));
+        keep_block[bank][row] = look_block[bank] & (look_set == bb_set[bank][row]);
       end
     end
   end
@@ -974,8 +976,8 @@ module check_cache
   end
 
   // Bank buffer rows of both ways as L3 will find them, with the row pushed
-  // from L4 in this cycle applied. The row cannot drain while the lookup is
-  // in LA, L2 or L3, and a push in the L3 cycle is forwarded from L4 there.
+  // from L4 in this cycle applied. A row that drains in this cycle is still
+  // taken, and a push in the L3 cycle is forwarded from L4 there.
   logic [1:0]        l2_buf_valid;
   logic [1:0][127:0] l2_buf_rows;
 
@@ -1408,6 +1410,9 @@ module check_cache
     end
   end
 
+  // The valid bits take an install a cycle after the op, and this flag a
+  // cycle after them. The pending install is counted here, because its slot
+  // may free before the flag falls and SET_CARVE checks both.
   logic empty_q;
 
   always_ff @(posedge clk) begin
@@ -1415,7 +1420,7 @@ module check_cache
       empty_q <= 1'b1;
     end
     else begin
-      empty_q <= ~|valid_q;
+      empty_q <= ~|valid_q & ~upd_install;
     end
   end
 

@@ -95,6 +95,7 @@ module orlop_iecc
   wreq_t               wreq;
   logic                rreq_valid;
   logic                rreq_ready;
+  logic                rreq_next;
   rreq_t               rreq;
 
   logic                bq_push;
@@ -155,6 +156,7 @@ module orlop_iecc
   logic                flush_busy;
   logic                init_busy;
   logic                cache_empty;
+  logic                slots_empty;
 
   // ==========================================================================
   // AXI front end and configuration
@@ -193,6 +195,7 @@ module orlop_iecc
     .rreq_valid    (rreq_valid),
     .rreq_ready    (rreq_ready),
     .rreq          (rreq),
+    .rreq_next     (rreq_next),
     .bq_push       (bq_push),
     .bq_push_id    (bq_push_id),
     .bq_push_idx   (bq_push_idx),
@@ -214,6 +217,7 @@ module orlop_iecc
     .flush_busy     (flush_busy),
     .init_busy      (init_busy),
     .cache_empty    (cache_empty),
+    .slots_empty    (slots_empty),
     .carve_base     (carve_base),
     .carve_limit    (carve_limit),
     .protected_top  (protected_top),
@@ -494,7 +498,6 @@ module orlop_iecc
   logic [3:0]            walk_group;
   logic                  walk_found;
   logic                  invalidate_all;
-  logic                  slots_empty;
   logic                  wb_idle;
   logic                  bank_empty;
   logic                  tracker_empty;
@@ -510,6 +513,7 @@ module orlop_iecc
     .carve_base           (carve_base),
     .trk_waiting          (trk_valid),
     .trk_next             (trk_next),
+    .rreq_next            (rreq_next),
     .look_valid           (look_valid),
     .look_block           (look_block),
     .look_line            (look_line),
