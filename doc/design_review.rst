@@ -305,7 +305,8 @@ Faults of the Macro Access Stage
 The fix of F1 adds the stage LA between L1 and L2. Every hazard rule of the
 specification was worked through the extra cycle, and the bench and the
 protocol models were run on the result. The faults found are listed below,
-and section 6 gives those of the independent review that followed.
+and *Review of the Macro Access Stage* below gives those of a second review
+made without these rows.
 
 .. list-table::
    :header-rows: 1
@@ -377,10 +378,17 @@ Review of the Macro Access Stage
 ================================
 
 The stage LA and the access registers of the check macro wrappers were then
-reviewed by reviewers who had no part in them. They read the specification
-and the RTL, worked each hazard rule through the extra cycle, and ran their
-failing cases on a copy of the testbench. The faults they showed are listed
-below. Cases 7 to 9 of test=cases repeat their sequences.
+reviewed again from the specification and the RTL of 33a570f, before the
+rows above were read. Each hazard rule was worked through the extra cycle,
+and each suspected fault was run as a directed case in a copy of the
+testbench, and on the RTL before the stage (2bce1e9) to see whether the stage
+causes it. The review read ``lookup_pipe`` and ``check_cache`` in full, the
+check macro wrappers, ``check_maint``, and the parts of ``line_tracker``,
+``cmd_issue``, ``return_stage`` and ``cfg_regs`` that meet the stage. It did
+not read ``axi_front``, ``write_path``, ``merge_buffer``, ``read_return``,
+``write_resp`` or the Murphi models. The faults found are listed below, with
+their fixes (merged at 6512f70). Cases 7 to 9 of test=cases repeat their
+sequences.
 
 .. list-table::
    :header-rows: 1
