@@ -124,3 +124,18 @@ export USE_FILL = 0
 # Reports
 # ============================================================================
 export SKIP_REPORT_METRICS = 1
+
+# ============================================================================
+# ECO
+# ============================================================================
+# Setup repair on the routed database by Vt swaps alone (flow/eco.tcl).
+# Margins are in ps. Swapped cells are timed on the extracted wires, whose
+# pin loads change a little with the swap, so the setup margin keeps a few
+# ps. A cell is not swapped where a hold path through it has less than the
+# hold guard. The SLVT share limit (percent of cells) stays under the 25% of
+# the specification, which scripts/check_cells.py checks.
+export ECO_SETUP_MARGIN = 5
+export ECO_SETUP_ROUNDS = 20
+export ECO_SETUP_PATHS  = 1000
+export ECO_HOLD_GUARD   = 10
+export ECO_SLVT_SHARE   = 24

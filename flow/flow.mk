@@ -66,6 +66,9 @@ $(FLOW_DIGESTS)/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
 $(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Reports,$(ROUTE_CORES))
 
+$(FLOW_DIGESTS)/eco: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
+	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_swap.tcl $(FLOW_ROOT)/flow/parasitics.tcl,Views)
+
 $(FLOW_DIGESTS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Views)
 
@@ -79,7 +82,7 @@ FORCE:
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: synth floorplan place cts grt route final views
+.PHONY: synth floorplan place cts grt route eco final views
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_DIGESTS)/synth
@@ -133,10 +136,16 @@ route-memory:
 	  echo "route: $$have GB of memory and swap, $(ROUTE_MEMORY_GB) GB needed: add swap (run d2)"; exit 1; \
 	else echo "route: $$have GB of memory and swap"; fi
 
-route: $(FLOW_RESULTS)/5_route.odb
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/route
+route: $(FLOW_RESULTS)/5_3_fillcell.odb
+$(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_DIGESTS)/route
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile route-memory
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
+
+# Net names that clash with instance names, and setup by Vt swaps timed on
+# the extracted wires. Nothing is routed again.
+eco: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/eco
+	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 
 final: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/final
