@@ -267,6 +267,36 @@ that the stage does not give is marked none.
      - 1 (a short on M6) after 30 iterations; 80,568 / 16,606 / 13,386 / 420 after iterations 1 to 4
      - not read
      - not read
+   * - p10
+     - 7bd6e6b (macro access stage review fixes LR1 to LR5)
+     - placement
+     - -7.1 (estimates, read by the Vt swap test)
+     - not read
+     - not judged
+     - none
+     - none
+     - 144,539 logic
+     - not read
+   * - c7
+     - 7bd6e6b, placement of p10
+     - clock tree
+     - -80.7 on 760 endpoints
+     - -16.4
+     - -27.9 on 870 endpoints
+     - none
+     - none
+     - 158,580
+     - not read
+   * - r4
+     - 7bd6e6b, tree of c7
+     - global route and repair
+     - -66.7 on 924 endpoints before repair, -37.5 on 507 after
+     - -14.3 before, -4.33 after
+     - -32.9 before, -7.66 on 4 endpoints after
+     - 0
+     - none
+     - not read
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis

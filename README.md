@@ -14,20 +14,18 @@ flat timing script is needed.
 
 <img src="runs/p7_place.png" width="320" alt="Placement of run p7, coloured by unit">
 
-**The design is not signed off.** The RTL was frozen at commit 87a67e8,
-and the macro access stage (review fault F1) was merged after the freeze at
-08098b3, for the setup misses of the check-data macro pins at global route.
-The current RTL has been placed, given its tree and globally routed with
-timing repair (runs p9, c6, r3): no overflow, setup -17.8 ps at SS on 196
-endpoints and hold met at FF (+6.6 ps), with global route parasitics. Its
-detailed routing (run d2) needs more memory than the machine's 47 GB and ran
-with swap added by hand; it left one short on M6. Its final stage had not
-ended when these figures were written, so no GDS, extraction or whole
-sign-off run exists yet. The bench, mutant and
-coverage figures below were measured on the current RTL (commit cda7907 of
-the merged branch), and the layout figures come from the runs named in the
-table (runs/runs.rst): runs r3 and d2 ran the flow of commits f9400cf and
-ecb2764 on the RTL of 08098b3.
+**The design is not signed off.** The RTL was frozen at commit 87a67e8.
+Two changes followed, each for a report or a review: the macro access stage
+(review fault F1, 08098b3) and the fixes of its second review (rows LR1 to
+LR5 of *Orlop-IECC Design Review*, merged at 6512f70). The current RTL
+(7bd6e6b) has been placed, given its tree and globally routed with timing
+repair (runs p10, c7, r4): no overflow, setup -37.5 ps at SS on 507
+endpoints and hold -7.66 ps on 4 endpoints, with global route parasitics.
+It has not been detail-routed. The earlier RTL of 08098b3 was detail-routed
+(run d2, one short on M6), but that database was lost with its machine
+before its final stage, so no GDS, extraction or whole sign-off run exists.
+The bench, mutant and coverage figures below were measured on 7bd6e6b, and
+the layout figures come from the runs named in the table (runs/runs.rst).
 
 ## Targets and results
 
@@ -36,7 +34,7 @@ ecb2764 on the RTL of 08098b3.
 | Throughput, warm check cache | 1 line per cycle (1000 per kcycle) | 1000 per kcycle | bench test=workload |
 | Partial writes to non-zero lines, 100-cycle round trip | 200 per kcycle or more | 213.5 per kcycle cold, 246 warm; 202.6 for partial writes that miss (case 5) | bench test=partial, test=cases |
 | Cold stream beyond the cache's reach | 16/17 line per cycle (about 941 per kcycle) | 907.1 per kcycle | bench test=stream |
-| Read hit, AR to command or zero return | 6 cycles at most | 6 cycles (bench assertion) | bench |
+| Read hit, AR to command or zero return | 6 cycles at most | 6 cycles, judged exactly by the bench (LR2, LR3); a zero read held by a full bank buffer took 10 cycles in a directed run outside the bench (open under LR2) | bench test=cases |
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (bench assertion) | bench |
 | Cells | about 50,000 | 144,380 placed (current RTL); 148,635 with the tree on the frozen RTL | p9, c5 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
@@ -48,7 +46,7 @@ ecb2764 on the RTL of 08098b3.
 | Global route overflow | none | 0 after 16 extra passes (current RTL), 18 (frozen RTL) | r3, r2b |
 | Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r3 |
 | Static IR drop | 3% per rail (block 2%) | 1.67% estimated with the macro powers and 25 mW over the cells | i1 |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 19 of 20 | signoff mutants |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 18 of 20 (survivors 91 and 94) | signoff mutants |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | signoff coverage |
 | Scan chains | 16 chains, balanced to one flop | 16 chains of 2,058 and 2,059, shift simulation passes | p9 |
 | Sign-off | SIGNOFF PASS at every target | only the early run on the placed database, which passes; no whole run yet | p8, p9 |
@@ -107,15 +105,28 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   ir check needs a routed database;
 - the cell count, near three times the estimate, though below the sign-off
   size bar;
-- both ECOs, which follow from a routed database;
+- both ECOs, which follow from a routed database. `make eco` (net renames
+  and setup repair by Vt swaps on the routed database) has run only as a
+  test of its swap loop on the placed database of 7bd6e6b, where the count
+  of failing endpoints and the worst slack disagreed after the swaps (0
+  against -61.98 ps), which is not yet understood;
+- setup with global route parasitics on the current RTL: -37.5 ps on 507
+  endpoints (run r4), worse than the -17.8 ps of the RTL before the review
+  fixes (run r3); the paths have not been read yet;
+- mutant 94 (the write-back buffer busy term of the next-victim
+  reservation, stuck at 0) survives the bench: it is expected to cost only
+  L1 cycles, and no test yet measures them closely enough;
 - weaknesses found and not yet closed: the merge buffer macros are still
-  driven through logic, and their enable is the worst endpoint at placement
-  of the current RTL (+2.7 ps); the enable flops of the data macros keep
+  driven through logic, and their enable was the worst endpoint at placement
+  of the RTL of 08098b3 (+2.7 ps, run p9); the enable flops of the data macros keep
   only 4.6 to 21.5 ps at placement (review row A5); the read hit bound is met
   with no cycle to spare and case 5 of the partial writes by 1.3%; the macro
-  access stage, the victim reservation at the miss, the four-row bank
-  buffers with drain blocking and the stall-free stages after L1 have had no
-  design review outside the work that made them; mutant 91 (the reset of a
+  access stage had a second review of its own (rows LR1 to LR6, which read
+  neither `axi_front`, `write_path`, `merge_buffer`, `read_return`,
+  `write_resp` nor the Murphi models), while the victim reservation at the
+  miss, the four-row bank buffers and the stall-free stages after L1 have had
+  no design review outside the work that made them; the Murphi pipeline
+  model has no LA stage; mutant 91 (the reset of a
   flop that is reloaded in every reset cycle) cannot be seen at the ports;
   coverage does not reach two check-cache branches and the read return path
   for data that returns in the cycle after its READ; the global route
@@ -143,7 +154,7 @@ Debian package rumur, which it installs when missing.
 | `bash .ci/run` | the test command: installs what it needs, then runs `make ci` |
 | `make ci` | reference model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share check and the scan shift simulation (about an hour on 15 cores) |
 | `make model` | the Murphi models with rumur (outside CI, under three minutes) |
-| `make place`, `make cts`, `make grt`, `make route`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change; 8 threads, and 14 for detailed routing, which must run alone and stops at once below 64 GB of memory and swap (`make route-memory`) |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change; 8 threads, and 14 for detailed routing, which must run alone and stops at once below 64 GB of memory and swap (`make route-memory`) |
 | `make congestion`, `make congestion-picture` | trial global route of the placed design and its overflow picture |
 | `make pictures` | layout and routing congestion pictures of `5_1_grt.odb` (or `PICTURE_ODB`) |
 | `make clock-check` | insertion delay and skew over every sink, one corner to a session |
