@@ -125,8 +125,7 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   neither `axi_front`, `write_path`, `merge_buffer`, `read_return`,
   `write_resp` nor the Murphi models), while the victim reservation at the
   miss, the four-row bank buffers and the stall-free stages after L1 have had
-  no design review outside the work that made them; the Murphi pipeline
-  model has no LA stage; mutant 91 (the reset of a
+  no design review outside the work that made them; mutant 91 (the reset of a
   flop that is reloaded in every reset cycle) cannot be seen at the ports;
   coverage does not reach two check-cache branches and the read return path
   for data that returns in the cycle after its READ; the global route
