@@ -233,3 +233,19 @@ pictures: $(PICTURE_ODB)
 	  openroad -no_splash -exit $(FLOW_ROOT)/flow/pictures.tcl > $(FLOW_LOGS)/pictures.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/pictures.log; exit 1; }
 	@grep -h "GUI-0066" $(FLOW_LOGS)/pictures.log || true
+
+# ============================================================================
+# Test of the ECO's Vt swap loop
+# ============================================================================
+# One round of flow/vt_swap.tcl on a copy of the placed database, with
+# placement estimates; the log holds the figures before and after. It reads
+# the placed database as it stands and never builds it, since a thread count
+# other than the build's would start the flow again from synthesis.
+.PHONY: vt-swap-probe
+vt-swap-probe:
+	@test -f $(FLOW_RESULTS)/3_place.odb || { echo "vt-swap-probe: no placed database; run make place"; exit 1; }
+	@mkdir -p $(FLOW_WORK)/probe/results/asap7/orlop_iecc/base
+	cp $(FLOW_RESULTS)/3_place.odb $(FLOW_RESULTS)/3_place.sdc $(FLOW_WORK)/probe/results/asap7/orlop_iecc/base/
+	$(ORFS) WORK_HOME=$(FLOW_WORK)/probe run RUN_SCRIPT=$(FLOW_ROOT)/flow/vt_swap_probe.tcl \
+	  RUN_LOG_NAME_STEM=vt_swap_probe > /dev/null
+	grep -A2 "^vt_swap_probe\|^eco:" $(FLOW_WORK)/probe/logs/asap7/orlop_iecc/base/vt_swap_probe.log

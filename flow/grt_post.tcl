@@ -27,6 +27,47 @@ set layers [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_awar
 estimate_parasitics -global_routing
 repair_design_helper
 global_route -start_incremental
+
+# ============================================================================
+# Scan output buffers
+# ============================================================================
+# Each chain ends on a functional flop whose output also drives its own
+# logic, and the stitching joins test_so to that net, so 14 of the 16 scan
+# outputs had no port buffer (probe sign-off of run d2, electrical). Each
+# such port gets a buffer of its own beside it, and the flop's net keeps its
+# other loads. They are added inside the incremental route, which routes
+# their nets; made before it, they left the wire estimates stale for the
+# repair (EST-0104).
+set block [ord::get_db_block]
+set so_buffer [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set so_added 0
+foreach bterm [$block getBTerms] {
+  if {![string match {test_so*} [$bterm getName]]} { continue }
+  set net [$bterm getNet]
+  set iterms [$net getITerms]
+  if {[llength $iterms] == 1 && [llength [$net getBTerms]] == 1
+      && [string match BUF* [[[[lindex $iterms 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  regexp {\[([0-9]+)\]} [$bterm getName] -> chain
+  set inst [odb::dbInst_create $block $so_buffer "test_so_buffer_$chain"]
+  set port_net [odb::dbNet_create $block "test_so_port_$chain"]
+  $bterm disconnect
+  $bterm connect $port_net
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $port_net
+  # Beside the port, inside the core; detailed placement legalizes it.
+  set box  [$bterm getBBox]
+  set core [$block getCoreArea]
+  set x [expr {min(max([$box xMin], [$core xMin]), [$core xMax] - [$so_buffer getWidth])}]
+  set y [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - [$so_buffer getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+  incr so_added
+}
+global_connect
+puts "grt_post: $so_added scan output buffers added"
+
 detailed_placement
 global_route -end_incremental {*}$layers
 
