@@ -254,6 +254,9 @@ All flops are scan flops in 16 chains, chain k running from ``test_si[k]`` to
 so one load takes 1,981 shift cycles, or 19.8 us at 100 MHz. The chains are
 stitched by placement in the layout database. In the RTL ``test_si`` is unused
 and ``test_so`` is tied low, so scan is simulated on the netlist and not at RTL.
+Each ``test_so`` port is driven by a buffer of its own placed beside it
+(``test_so_buffer_k``, added at global route), so the chain's last flop keeps
+its functional loads and the port sees one driver.
 The macros are outside the chains, and the clock gates pass the clock while
 ``test_se`` is high. Chain lengths change with the netlist until RTL freeze, and
 by the flops that an ECO adds.

@@ -223,6 +223,20 @@ $(FLOW_WORK)/congestion.png: $(FLOW_WORK)/congestion.rpt $(FLOW_RESULTS)/3_place
 	klayout -zz -r $(FLOW_ROOT)/flow/picture.py -rd def_file=$(FLOW_RESULTS)/3_place.odb.def \
 	  -rd lef_files="$$lefs" -rd congestion_file=$< -rd out_file=$@
 
+# Cells of any database coloured by unit, like the placement picture.
+# The GUI's layout view draws no standard cell at the size of a whole-die
+# picture, so this one is drawn by KLayout from a DEF.
+UNIT_PICTURE_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+.PHONY: unit-picture
+unit-picture:
+	@test -f $(UNIT_PICTURE_ODB) || { echo "unit-picture: $(UNIT_PICTURE_ODB) does not exist"; exit 1; }
+	echo 'read_db $(UNIT_PICTURE_ODB); write_def $(FLOW_WORK)/unit_picture.def' | \
+	  openroad -exit -no_splash > $(FLOW_LOGS)/unit_picture.log 2>&1 || { tail -5 $(FLOW_LOGS)/unit_picture.log; exit 1; }
+	lefs="$$($(ORFS) print-SC_LEF print-ADDITIONAL_LEFS | sed 's/^[A-Z_]*: //' | tr '\n' ' ')"; \
+	klayout -zz -r $(FLOW_ROOT)/flow/picture.py -rd def_file=$(FLOW_WORK)/unit_picture.def \
+	  -rd lef_files="$$lefs" -rd out_file=$(FLOW_WORK)/$(basename $(notdir $(UNIT_PICTURE_ODB)))_units.png
+	rm -f $(FLOW_WORK)/unit_picture.def
+
 # Layout and routing congestion pictures of a routed or globally routed
 # database, from the GUI without a display
 PICTURE_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb

@@ -297,6 +297,26 @@ that the stage does not give is marked none.
      - none
      - not read
      - not read
+   * - r5
+     - 7bd6e6b with the flow of 75b6839 (scan output buffers), placement and tree of p10 and c7 built again
+     - global route and repair
+     - -66.7 on 924 endpoints before repair, -37.5 on 507 after (225 of them clock gate enables)
+     - -14.3 before, -4.33 after
+     - -32.9 before, -7.66 on 4 endpoints after
+     - 0
+     - none
+     - not read
+     - not read
+   * - r5b
+     - as r5, with layer adjustments of 0.50 on M2 and 0.35 on M3
+     - global route
+     - none
+     - none
+     - none
+     - 175 after 30 extra passes (172 on M6)
+     - none
+     - none
+     - none
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -345,3 +365,5 @@ The record of each run that decided something is kept beside this table.
      - *Macro Access Stage*
    * - r3, d2
      - *Routed Pass*
+   * - r5, r5b, d3
+     - *Global Route of the Reviewed RTL*

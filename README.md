@@ -19,13 +19,16 @@ Two changes followed, each for a report or a review: the macro access stage
 (review fault F1, 08098b3) and the fixes of its second review (rows LR1 to
 LR5 of *Orlop-IECC Design Review*, merged at 6512f70). The current RTL
 (7bd6e6b) has been placed, given its tree and globally routed with timing
-repair (runs p10, c7, r4): no overflow, setup -37.5 ps at SS on 507
-endpoints and hold -7.66 ps on 4 endpoints, with global route parasitics.
-It has not been detail-routed. The earlier RTL of 08098b3 was detail-routed
-(run d2, one short on M6), but that database was lost with its machine
-before its final stage, so no GDS, extraction or whole sign-off run exists.
-The bench, mutant and coverage figures below were measured on 7bd6e6b, and
-the layout figures come from the runs named in the table (runs/runs.rst).
+repair, and built again from synthesis with the same figures (runs p10, c7,
+r5 with the flow of 75b6839): no overflow, setup -37.5 ps at SS on 507
+endpoints, 225 of them clock gate enables, and hold -7.66 ps on 4 endpoints,
+with global route parasitics. It has not been detail-routed to the end. The
+earlier RTL of 08098b3 was detail-routed (run d2, one short on M6), but that
+database was lost with its machine before its final stage, so no GDS,
+extraction or whole sign-off run exists. The bench, mutant and coverage
+figures below were measured on 7bd6e6b, and the layout figures come from the
+runs named in the table (runs/runs.rst). The figures of this README come
+from the commits named with them; runs r5 and d3 ran on commit 75b6839.
 
 ## Targets and results
 
@@ -36,15 +39,15 @@ the layout figures come from the runs named in the table (runs/runs.rst).
 | Cold stream beyond the cache's reach | 16/17 line per cycle (about 941 per kcycle) | 907.1 per kcycle | bench test=stream |
 | Read hit, AR to command or zero return | 6 cycles at most | 6 cycles, judged exactly by the bench (LR2, LR3); a zero read held by a full bank buffer took 10 cycles in a directed run outside the bench (open under LR2) | bench test=cases |
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (bench assertion) | bench |
-| Cells | about 50,000 | 144,380 placed (current RTL); 148,635 with the tree on the frozen RTL | p9, c5 |
+| Cells | about 50,000 | 144,539 logic cells placed (current RTL), 158,580 with the tree; 148,635 with the tree on the frozen RTL | p10, c7, c5 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | current RTL: +2.7 ps at placement, -35.5 ps with the tree, -17.8 ps on 196 endpoints (-1.33 ns) at global route after repair; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | p9, c6, r3, p8, r2b |
-| Hold at SS and FF | slack 0 or more | current RTL: +6.6 ps at FF at global route after repair (-36.8 ps on 479 endpoints with the tree); frozen RTL: -10.5 ps at FF on 4 endpoints at global route | r3, c6, r2b |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | current RTL (7bd6e6b): -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints (-4.33 ns) at global route after repair; RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | p10, c7, r5, p9, r3, p8, r2b |
+| Hold at SS and FF | slack 0 or more | current RTL: -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | r5, c7, r3, r2b |
 | Clock insertion delay, skew | 350 ps, 80 ps at most | 431.0 ps and 72.6 ps at SS, 304.4 ps and 54.1 ps at FF | c5 |
 | SLVT share | 25% of cells at most | 15.1% placed (current RTL), 18.0% with the tree (frozen RTL) | p9, c5 |
 | Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p8, p9 |
-| Global route overflow | none | 0 after 16 extra passes (current RTL), 18 (frozen RTL) | r3, r2b |
-| Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r3 |
+| Global route overflow | none | 0 after 15 extra passes (current RTL), 0 after 16 (RTL of 08098b3), 18 (frozen RTL) | r5, r3, r2b |
+| Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r5 |
 | Static IR drop | 3% per rail (block 2%) | 1.67% estimated with the macro powers and 25 mW over the cells | i1 |
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 18 of 20 (survivors 91 and 94) | signoff mutants |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | signoff coverage |
@@ -106,13 +109,25 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - the cell count, near three times the estimate, though below the sign-off
   size bar;
 - both ECOs, which follow from a routed database. `make eco` (net renames
-  and setup repair by Vt swaps on the routed database) has run only as a
-  test of its swap loop on the placed database of 7bd6e6b, where the count
-  of failing endpoints and the worst slack disagreed after the swaps (0
-  against -61.98 ps), which is not yet understood;
+  and setup repair by Vt swaps on the routed database) has not run on a
+  routed database. Its swap loop runs on the placed database in `make
+  vt-swap-probe`: one round swapped 38 cells and took setup there from
+  -7.14 ps on 4 endpoints to +0.20 ps, and the failing endpoint count and
+  the worst slack agree before and after. An earlier test that read 0
+  failing endpoints against -61.98 ps was lost with its machine, and its
+  cause is not known;
 - setup with global route parasitics on the current RTL: -37.5 ps on 507
-  endpoints (run r4), worse than the -17.8 ps of the RTL before the review
-  fixes (run r3); the paths have not been read yet;
+  endpoints (runs r4 and r5), worse than the -17.8 ps of the RTL before the
+  review fixes (run r3). 225 of the 507 endpoints are clock gate enables,
+  and the worst 40 are all enables but four, 33 of them of the check
+  cache's bank buffer rows: a gate at the last stage of the tree is clocked
+  100 ps before the flops, and the tree's clones of one gate share one
+  enable net (20 clones, 46 ps of wire on the worst). A copy of the
+  enable's last gate for each cluster of clones has not been tried (record
+  *Global Route of the Reviewed RTL*);
+- giving the global route less of M2 and M3 (adjustments of 0.50 and 0.35)
+  to shorten detailed routing overflowed M6 by 172 (run r5b) and was not
+  kept;
 - mutant 94 (the write-back buffer busy term of the next-victim
   reservation, stuck at 0) survives the bench: it is expected to cost only
   L1 cycles, and no test yet measures them closely enough;
@@ -129,9 +144,8 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   flop that is reloaded in every reset cycle) cannot be seen at the ports;
   coverage does not reach two check-cache branches and the read return path
   for data that returns in the cycle after its READ; the global route
-  congestion picture of `make pictures` is empty on a database read from
-  disk (GUI-0066), so the congestion record rests on the router's overflow
-  reports.
+  layout picture of `make pictures` draws no standard cell at the size of
+  the whole die, so the cells are drawn by `make unit-picture`.
 
 ## RTL freeze
 
@@ -156,6 +170,8 @@ Debian package rumur, which it installs when missing.
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change; 8 threads, and 14 for detailed routing, which must run alone and stops at once below 64 GB of memory and swap (`make route-memory`) |
 | `make congestion`, `make congestion-picture` | trial global route of the placed design and its overflow picture |
 | `make pictures` | layout and routing congestion pictures of `5_1_grt.odb` (or `PICTURE_ODB`) |
+| `make unit-picture` | cells of `5_1_grt.odb` (or `UNIT_PICTURE_ODB`) coloured by unit, drawn by KLayout |
+| `make vt-swap-probe` | one round of the ECO's Vt swap loop on a copy of the placed database |
 | `make clock-check` | insertion delay and skew over every sink, one corner to a session |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | the level from a clean checkout to GDS, then `signoff run` and the own checks on the final database |
