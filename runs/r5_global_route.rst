@@ -38,6 +38,32 @@ route and its repair, at 8 threads.
      - a measurement of the detailed routing of r5 (section *Detailed
        Route*)
 
+Clock Tree
+==========
+
+``scripts/clock_tree.py`` on the tree of c7 (placement estimates, every sink,
+macro clock pins included, one corner to a session) reads:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Corner
+     - Sinks
+     - Arrival (ps)
+     - Insertion (limit 350 ps)
+     - Skew (limit 80 ps)
+   * - SS
+     - 32,959 (30 macro pins)
+     - 373.9 to 440.5
+     - 440.5, fails
+     - 66.5
+   * - FF
+     - 32,959
+     - 260.7 to 315.9
+     - 315.9
+     - 55.2
+
 Scan Output Buffers
 ===================
 

@@ -43,7 +43,7 @@ from the commits named with them; runs r5 and d3 ran on commit 75b6839.
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
 | Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | current RTL (7bd6e6b): -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints (-4.33 ns) at global route after repair; RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | p10, c7, r5, p9, r3, p8, r2b |
 | Hold at SS and FF | slack 0 or more | current RTL: -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | r5, c7, r3, r2b |
-| Clock insertion delay, skew | 350 ps, 80 ps at most | 431.0 ps and 72.6 ps at SS, 304.4 ps and 54.1 ps at FF | c5 |
+| Clock insertion delay, skew | 350 ps, 80 ps at most | current RTL: 440.5 ps and 66.5 ps at SS, 315.9 ps and 55.2 ps at FF; frozen RTL: 431.0 ps and 72.6 ps at SS | c7, c5 |
 | SLVT share | 25% of cells at most | 15.1% placed (current RTL), 18.0% with the tree (frozen RTL) | p9, c5 |
 | Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p8, p9 |
 | Global route overflow | none | 0 after 15 extra passes (current RTL), 0 after 16 (RTL of 08098b3), 18 (frozen RTL) | r5, r3, r2b |
@@ -97,7 +97,8 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   endpoints (-1.33 ns), worst at the enable of a clock gate of the check
   cache's bank buffers (run r3);
 - the clock tree: it meets skew at both corners but misses insertion delay
-  at SS by 81 ps (run c5, review fault F2). Input port registers and scan
+  at SS by 90.5 ps on the current RTL (run c7, 440.5 ps; run c5 of the
+  frozen RTL read 431.0 ps; review fault F2). Input port registers and scan
   inputs are clocked 40 to 60 ps after the mean arrival (run c3), which keeps
   hold misses after one repair pass (run c6: 479 endpoints at up to -36.8 ps
   at FF with the tree on the current RTL, repaired at global route in run
