@@ -34,9 +34,8 @@ route and its repair, at 8 threads.
      - the layer adjustments of the global route raised to 0.50 on M2 and
        0.35 on M3 (0.25 on M4 to M7, as before), from the same tree
    * - d3
-     - detailed route
-     - a measurement of the detailed routing of r5 (section *Detailed
-       Route*)
+     - detailed route and fill
+     - none (flow of commit 75b6839), from r5
 
 Clock Tree
 ==========
@@ -250,8 +249,7 @@ Whether to Route
 Global route has no overflow. Setup is 37.5 ps short on 507 endpoints, with
 global route estimates. The estimates are known to read worse than the
 extracted wires on this kit, and the ECO stage swaps Vt on the routed
-database, so the routing was started, as a measurement first (section
-*Detailed Route*).
+database, so detailed routing was started (run d3).
 
 Swap Loop Probe
 ===============
@@ -280,5 +278,81 @@ the 4-thread start. The probe target no longer builds anything.
 Detailed Route
 ==============
 
-Run d3 started the detailed routing of r5 at 14 threads (``make route``).
-Its figures follow.
+Run d3 is the detailed routing of r5 at 14 threads (``make route``, with 48
+GB of swap added by hand beside the 47 GB of memory). Pin access took 5 min.
+The iterations read:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Iteration
+     - Time
+     - Violations left
+     - d2 (RTL of 08098b3)
+   * - 1
+     - 26.8 min
+     - 80,489
+     - 54 min, 80,568
+   * - 2
+     - 37.9 min
+     - 16,226
+     - 68 min, 16,606
+   * - 3
+     - 24.5 min
+     - 13,669
+     - 45 min, 13,386
+   * - 4
+     - 10.4 min
+     - 591
+     - 21 min, 420
+   * - 5
+     - 1.4 min
+     - 19
+     - not recorded
+   * - 6 and 7 (guide tiles)
+     - 0.2 min
+     - 4
+     - not recorded
+   * - 8 (stubborn tiles)
+     - 0.4 min
+     - 0
+     - 1 left after 30 iterations (a short on M6)
+
+Memory rose to 41 GB resident in the first five minutes of the first
+iteration, peaked at 47.7 GB, and swap use reached 22 GB during the second.
+The violations of the first iteration are spread as in d2, most of them on
+M2 (22,389 end-of-line keep-out, 9,532 rechecks, 6,235 shorts):
+
+.. code-block:: text
+
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0      0    902      0    444      0    600      0    767      0
+   EOL                  0   4313      0   1119      0    643      0    112      0     69      0     12
+   Metal Spacing      473   1694      0   3950      0    760      0    183      0    308      0     51
+   Recheck             64   9532      0   7044      0   2512      0   1390      0    674      0     81
+   Short                0   6235    280   1935     46   1060     98    513    201   1791     65    693
+   eolKeepOut           0  22389      0   3610      0   2978      0    532      0    326      0     39
+   [INFO DRT-0267] cpu time = 05:15:12, elapsed time = 00:26:50, memory = 43213.96 (MB), peak = 47726.56 (MB)
+
+The counts after the first three iterations are within 3% of d2's, at half
+its time a pass; the cause of d2's slower passes was not found (it was
+started with swap added by hand while its first iteration ran). The router
+ended after its eighth iteration with no violation, in 1 h 42 min (1 h 49
+min for the stage, 48.9 GB peak), with 2,219,878 um of wire:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO DRT-0198] Complete detail routing.
+   Total wire length = 2219878 um.
+   Total wire length on LAYER M2 = 331636 um.
+   Total wire length on LAYER M3 = 682940 um.
+   Total wire length on LAYER M4 = 437297 um.
+   Total wire length on LAYER M5 = 350172 um.
+   Total wire length on LAYER M6 = 258819 um.
+   Total wire length on LAYER M7 = 159011 um.
+   Total wire length on LAYER M8 = 0 um.
+   Total wire length on LAYER M9 = 0 um.
+
+No signal wire lies on M1, M8 or M9. Filler cells followed in 20 s.

@@ -317,6 +317,16 @@ that the stage does not give is marked none.
      - none
      - none
      - none
+   * - d3
+     - 75b6839, global route of r5
+     - detailed route and fill
+     - none
+     - none
+     - none
+     - 0
+     - 0 after 8 iterations; 80,489 / 16,226 / 13,669 / 591 after iterations 1 to 4
+     - not read
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
