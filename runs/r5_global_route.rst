@@ -36,6 +36,9 @@ route and its repair, at 8 threads.
    * - d3
      - detailed route and fill
      - none (flow of commit 75b6839), from r5
+   * - e2
+     - ECO on the routed database (``make eco``)
+     - its first run on a routed database
 
 Clock Tree
 ==========
@@ -356,3 +359,50 @@ min for the stage, 48.9 GB peak), with 2,219,878 um of wire:
    Total wire length on LAYER M9 = 0 um.
 
 No signal wire lies on M1, M8 or M9. Filler cells followed in 20 s.
+
+ECO
+===
+
+Run e2 is ``make eco`` on the filled database of d3, at 8 threads. It renamed
+332 nets that bore an instance's name, extracted 166,428 nets with OpenRCX
+(2,125,787 resistor segments), and timed them at each corner. With the
+extracted wires, setup at SS read -94.91 ps on 1,347 endpoints (-27.05 ns),
+against -37.47 ps on 507 with the global route estimates of r5, and hold read
+-12.78 ps on 5 endpoints. The swap loop then ran its 20 rounds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Round
+     - Endpoints under the 5 ps margin
+     - Cells swapped one Vt step faster
+   * - 1
+     - 1,000 (the bound of the path search)
+     - 1,377
+   * - 2
+     - 263
+     - 166
+   * - 3
+     - 215
+     - 37
+   * - 14 to 20
+     - 197
+     - 3, 2, 2, 1, 2, 3, 0
+
+.. code-block:: text
+
+   eco: 27572 of 163116 cells are SLVT, limit 39147
+   eco: 1622 cells swapped to another Vt
+   worst slack max -83.02
+   worst slack min -12.78
+   tns max -3908.96
+   eco after: setup misses at 197 endpoints, hold at 5
+
+In the last round no cell on the worst paths of the 197 endpoints left
+could be swapped: by the loop's rules each is SLVT already, has no faster
+cell of its footprint, would become a don't-use cell, or carries a hold path
+with less than the 10 ps guard. The cells of those paths were not read one
+by one. Setup stays open by 83.02 ps, and the hold
+misses are not repaired at this stage (no cell is added on the routed
+database).
