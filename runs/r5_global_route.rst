@@ -406,3 +406,25 @@ with less than the 10 ps guard. The cells of those paths were not read one
 by one. Setup stays open by 83.02 ps, and the hold
 misses are not repaired at this stage (no cell is added on the routed
 database).
+
+Final Stage and GDS
+===================
+
+``make final`` on the ECO's database wrote the final database, netlist,
+SPEF and a GDS of 306 MB (the register file macro has no layout and is left
+empty by ``GDS_ALLOW_EMPTY``), in 12 min. The flow's own report of that stage
+counts 434,338 instances: 21 macros, 260,920 fill cells, 10,281 tap cells,
+32,929 flops, 3,605 clock gates, 31,331 timing repair buffers, 78,852 other
+logic cells and 14,628 inverters, with 79,473 um2 of cell area (36,399 of it
+fill). Its drop analysis, at SS with the flow's own power estimate (0.225 W)
+and its own source points, read 21.0 mV (3.34%) on VDD and 19.0 mV (3.01%) on
+VSS. That analysis is not the sign-off's; the ir check of ``signoff run``
+judges the block's 2%.
+
+The routed layout is ``runs/d3_layout.png`` (from ``make pictures`` on the
+final database), with M7 (pink, vertical) and M6 (cyan, horizontal) on top;
+``runs/d3_units.png`` shows its cells by unit (``make unit-picture``).
+
+The sign-off run of this database (``make signoff``) was started at once; its
+outcome stands in the README and ``signoff/pending`` as far as it had
+reached when they were last written.

@@ -22,13 +22,16 @@ LR5 of *Orlop-IECC Design Review*, merged at 6512f70). The current RTL
 repair, and built again from synthesis with the same figures (runs p10, c7,
 r5 with the flow of 75b6839): no overflow, setup -37.5 ps at SS on 507
 endpoints, 225 of them clock gate enables, and hold -7.66 ps on 4 endpoints,
-with global route parasitics. It has not been detail-routed to the end. The
-earlier RTL of 08098b3 was detail-routed (run d2, one short on M6), but that
-database was lost with its machine before its final stage, so no GDS,
-extraction or whole sign-off run exists. The bench, mutant and coverage
-figures below were measured on 7bd6e6b, and the layout figures come from the
-runs named in the table (runs/runs.rst). The figures of this README come
-from the commits named with them; runs r5 and d3 ran on commit 75b6839.
+with global route parasitics. Detailed routing (run d3) ended with no
+violation after 8 iterations in 1 h 42 min, and the ECO stage (run e2)
+swapped 1,622 cells to a faster Vt on the extracted wires, which took setup
+at SS from -94.91 ps on 1,347 endpoints to -83.02 ps on 197 endpoints
+(-3.91 ns); hold reads -12.78 ps on 5 endpoints. The final stage and GDS of
+that database are reported in *Global Route of the Reviewed RTL*. No whole
+sign-off run has ended yet. The bench, mutant and coverage figures below
+were measured on 7bd6e6b, and the layout figures come from the runs named in
+the table (runs/runs.rst). Runs r5, d3 and e2 ran on the flow of commit
+75b6839.
 
 ## Targets and results
 
@@ -41,8 +44,8 @@ from the commits named with them; runs r5 and d3 ran on commit 75b6839.
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (bench assertion) | bench |
 | Cells | about 50,000 | 144,539 logic cells placed (current RTL), 158,580 with the tree; 148,635 with the tree on the frozen RTL | p10, c7, c5 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | current RTL (7bd6e6b): -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints (-4.33 ns) at global route after repair; RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | p10, c7, r5, p9, r3, p8, r2b |
-| Hold at SS and FF | slack 0 or more | current RTL: -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | r5, c7, r3, r2b |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | current RTL (7bd6e6b): -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints (-4.33 ns) at global route after repair, -83.0 ps on 197 endpoints (-3.91 ns) with extracted wires after the ECO's Vt swaps; RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | p10, c7, r5, e2, p9, r3, p8, r2b |
+| Hold at SS and FF | slack 0 or more | current RTL: -12.78 ps on 5 endpoints with extracted wires (e2), -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | e2, r5, c7, r3, r2b |
 | Clock insertion delay, skew | 350 ps, 80 ps at most | current RTL: 440.5 ps and 66.5 ps at SS, 315.9 ps and 55.2 ps at FF; frozen RTL: 431.0 ps and 72.6 ps at SS | c7, c5 |
 | SLVT share | 25% of cells at most | 15.1% placed (current RTL), 18.0% with the tree (frozen RTL) | p9, c5 |
 | Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p8, p9 |
@@ -83,19 +86,16 @@ Closed:
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- detailed routing, GDS and every sign-off check that needs them
-  (gate-level simulation, equivalence, crossings, power, IR drop, DRC, LVS,
-  extracted timing), the scan shift simulation of the final netlist and the
-  hand-off views. The detailed routing of the current RTL (run d2) peaked at
-  47.8 GB resident in its first iteration, which took 54 min and left 80,568
-  violations, and went on with swap. It ended at its bound of 30
-  iterations after 3 h 25 min with one violation, a short to VDD on M6 in
-  the return stage's staging register files (record *Routed Pass*). The
-  final stage had not ended when this was written. The routing of the frozen RTL (run d1) had been stopped by the
-  kernel at 42.8 GB;
-- setup with global route parasitics on the current RTL: -17.8 ps on 196
-  endpoints (-1.33 ns), worst at the enable of a clock gate of the check
-  cache's bank buffers (run r3);
+- every sign-off check that needs the final database (gate-level
+  simulation, equivalence, crossings, power, IR drop, DRC, LVS, extracted
+  timing), the scan shift simulation of the final netlist and the hand-off
+  views: no whole `make signoff` run has ended. Detailed routing of the
+  current RTL (run d3) ended with no violation; it needs about 48 GB and
+  swap (peak 48.9 GB with 22 GB in swap);
+- setup with the extracted wires after the ECO's Vt swaps: -83.02 ps on 197
+  endpoints (-3.91 ns) at SS, and hold -12.78 ps on 5 endpoints, the worst of the
+  two corners (run e2). The extracted wires read 57 ps worse than the global route estimates
+  (-94.91 against -37.47 ps before the swaps);
 - the clock tree: it meets skew at both corners but misses insertion delay
   at SS by 90.5 ps on the current RTL (run c7, 440.5 ps; run c5 of the
   frozen RTL read 431.0 ps; review fault F2). Input port registers and scan
