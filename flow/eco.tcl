@@ -25,10 +25,18 @@ proc eco_figures {tag} {
 # hold a wire and an instance of one name, so the final netlist did not read,
 # and the SPEF node names of 344 such nets were taken for instance pins (run
 # d2). Each such net gets the suffix _net.
+#
+# A net can also keep a port's name after the port moved to another net:
+# the scan output buffers of flow/grt_post.tcl leave the chain's net named
+# test_so[5] with the port on the buffer's net, and the final netlist then
+# joined the chain's flop and the buffer on the port (sign-off of run d3,
+# structure, drivers). Such a net gets the suffix too.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
-  if {[$block findInst $name] eq "NULL"} { continue }
+  set port [$block findBTerm $name]
+  set port_elsewhere [expr {$port ne "NULL" && [$port getNet] ne $net}]
+  if {[$block findInst $name] eq "NULL" && !$port_elsewhere} { continue }
   set new "${name}_net"
   while {[$block findNet $new] ne "NULL"} { append new "_" }
   if {![$net rename $new]} { error "eco: cannot rename net $name" }
