@@ -26,11 +26,13 @@ proc eco_figures {tag} {
 # and the SPEF node names of 344 such nets were taken for instance pins (run
 # d2). Each such net gets the suffix _net.
 #
-# A net can also keep a port's name after the port moved to another net:
-# the scan output buffers of flow/grt_post.tcl leave the chain's net named
-# test_so[5] with the port on the buffer's net, and the final netlist then
-# joined the chain's flop and the buffer on the port (sign-off of run d3,
-# structure, drivers). Such a net gets the suffix too.
+# A net can also keep a port's name after the port moved to another net. In
+# run d3 a functional net of the read return, buffered by placement repair,
+# still bore the name test_so[5] after the chain's end had moved off it, so
+# the final netlist drove the port bit from that net and from the scan
+# output buffer at once (sign-off of d3: structure, drivers), and the read
+# return's loads of that net read the clash (gate-level simulation and
+# equivalence failed). Such a net gets the suffix too.
 set renamed 0
 foreach net [$block getNets] {
   set name [$net getName]
