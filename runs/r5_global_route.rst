@@ -428,3 +428,37 @@ final database), with M7 (pink, vertical) and M6 (cyan, horizontal) on top;
 The sign-off run of this database (``make signoff``) was started at once; its
 outcome stands in the README and ``signoff/pending`` as far as it had
 reached when they were last written.
+
+Sign-off Run
+============
+
+``make signoff SIGNOFF_ARGS=--record`` started on the final database of d3 at
+23:22 and was stopped by the end of the session while DRC and the later
+checks ran, so it gave no verdict and wrote no ``runs/signoff.csv``. What it
+had printed by then:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed
+   FAIL  antenna      nothing fails under the pending row orlop_iecc:antenna: remove the row
+                      note: the kit has no antenna rules
+   PASS  size         2 of 2 items passed
+   OPEN  structure    6 of 7 items passed; drivers: test_so[5]
+   PASS  bench        15 of 15 items passed
+   PASS  design       14 of 14 items passed
+   PASS  coverage     3 of 3 items passed
+   OPEN  gatesim      12 of 24 items passed; every final netlist run fails
+                      (err_ce pulse with no error injected, from cycle 131)
+   PASS  mutants      2 of 2 items passed (survivors 91 and 94)
+   OPEN  equiv        5 of 6 items passed; 7 of 32929 registers' next states differ
+
+The three failures have one cause, read in the final netlist: the port bit
+``test_so[5]`` is driven by ``wire43981`` (a placement repair buffer of the
+read return's net ``_04991_``, read by ``load_slew43980``), whose net kept the
+port's name, and, through ``assign test_so[5] = test_so_port_5``, by the scan
+output buffer of the chain's flop (net ``_04977_``). The read return's loads
+therefore read a net with two drivers of different signals. ``flow/eco.tcl``
+now renames a net that bears a port's name while the port lies on another net
+(commits 9d90be6 and 9d6d4c1); on the final database of d3 that rule matches
+this one net. The ECO, final stage and sign-off have not been run again
+since. The antenna row was removed from the pending list.

@@ -26,9 +26,16 @@ with global route parasitics. Detailed routing (run d3) ended with no
 violation after 8 iterations in 1 h 42 min, and the ECO stage (run e2)
 swapped 1,622 cells to a faster Vt on the extracted wires, which took setup
 at SS from -94.91 ps on 1,347 endpoints to -83.02 ps on 197 endpoints
-(-3.91 ns); hold reads -12.78 ps on 5 endpoints. The final stage and GDS of
-that database are reported in *Global Route of the Reviewed RTL*. No whole
-sign-off run has ended yet. The bench, mutant and coverage figures below
+(-3.91 ns); hold reads -12.78 ps on 5 endpoints. The final stage wrote a
+GDS of that database (record *Global Route of the Reviewed RTL*). Its
+`make signoff` run was stopped by the end of the session before its
+verdict: lock, size, bench, design, coverage and mutants passed; structure,
+gate-level simulation (all 12 runs) and equivalence (7 registers) failed on
+one cause read in the final netlist, the port bit `test_so[5]` driven both by
+a functional net that kept the port's name and by the scan output buffer,
+which `flow/eco.tcl` now renames (commit 9d90be6, not yet run again); the
+antenna row was removed since nothing fails under it; timing, layout, DRC,
+LVS, power and drop had not ended. The bench, mutant and coverage figures below
 were measured on 7bd6e6b, and the layout figures come from the runs named in
 the table (runs/runs.rst). Runs r5, d3 and e2 ran on the flow of commit
 75b6839.
@@ -55,7 +62,7 @@ the table (runs/runs.rst). Runs r5, d3 and e2 ran on the flow of commit
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 18 of 20 (survivors 91 and 94) | signoff mutants |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | signoff coverage |
 | Scan chains | 16 chains, balanced to one flop | 16 chains of 2,058 and 2,059, shift simulation passes | p9 |
-| Sign-off | SIGNOFF PASS at every target | only the early run on the placed database, which passes; no whole run yet | p8, p9 |
+| Sign-off | SIGNOFF PASS at every target | the run on the final database of d3 was stopped before its verdict (six checks passed, three failed on the test_so[5] name clash); the early run on the placed database passes | d3, p8, p9 |
 
 ## What is closed and what is open
 
@@ -89,7 +96,10 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - every sign-off check that needs the final database (gate-level
   simulation, equivalence, crossings, power, IR drop, DRC, LVS, extracted
   timing), the scan shift simulation of the final netlist and the hand-off
-  views: no whole `make signoff` run has ended. Detailed routing of the
+  views: no whole `make signoff` run has ended. The run on d3 was stopped
+  with the session; gate-level simulation, equivalence and structure failed
+  on the `test_so[5]` name clash, whose rename in the ECO stage has not run
+  yet. Detailed routing of the
   current RTL (run d3) ended with no violation; it needs about 48 GB and
   swap (peak 48.9 GB with 22 GB in swap);
 - setup with the extracted wires after the ECO's Vt swaps: -83.02 ps on 197
