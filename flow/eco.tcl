@@ -98,5 +98,5 @@ foreach corner $::env(CORNERS) {
 }
 eco_figures after
 
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc

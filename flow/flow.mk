@@ -67,7 +67,8 @@ $(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Reports,$(ROUTE_CORES))
 
 $(FLOW_DIGESTS)/eco: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
-	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_swap.tcl $(FLOW_ROOT)/flow/parasitics.tcl,Views)
+	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_swap.tcl \
+	  $(FLOW_ROOT)/flow/via_patch.py $(FLOW_ROOT)/flow/parasitics.tcl,Views)
 
 $(FLOW_DIGESTS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Views)
@@ -143,9 +144,17 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_DIGESTS)/route
 
 # Net names that clash with instance names, and setup by Vt swaps timed on
 # the extracted wires. Nothing is routed again.
+#
+# The router leaves the bare 5 nm M2 end-cap of the kit's VIA12 under each
+# VIA12-VIA23 stack, which the KLayout deck flags as V1.M2.EN.2, and some M2
+# path ends that the GDS merge shortens. via_patch.py adds M2 patches to
+# those nets' own wires, so the database, DEF and GDS carry the same shapes.
 eco: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/eco
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
+	$(OPENROAD_PYTHON) $(FLOW_ROOT)/flow/via_patch.py $(FLOW_RESULTS)/5_4_eco.odb $@ \
+	  > $(FLOW_LOGS)/5_5_via_patch.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_5_via_patch.log; exit 1; }
+	@grep "^via_patch:" $(FLOW_LOGS)/5_5_via_patch.log
 
 final: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/final
