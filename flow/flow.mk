@@ -68,7 +68,7 @@ $(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 
 $(FLOW_DIGESTS)/eco: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_swap.tcl \
-	  $(FLOW_ROOT)/flow/via_patch.py $(FLOW_ROOT)/flow/parasitics.tcl,Views)
+	  $(FLOW_ROOT)/flow/eco_replay.py $(FLOW_ROOT)/flow/parasitics.tcl,Views)
 
 $(FLOW_DIGESTS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Views)
@@ -145,16 +145,19 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_DIGESTS)/route
 # Net names that clash with instance names, and setup by Vt swaps timed on
 # the extracted wires. Nothing is routed again.
 #
-# The router leaves the bare 5 nm M2 end-cap of the kit's VIA12 under each
-# VIA12-VIA23 stack, which the KLayout deck flags as V1.M2.EN.2, and some M2
-# path ends that the GDS merge shortens. via_patch.py adds M2 patches to
-# those nets' own wires, so the database, DEF and GDS carry the same shapes.
+# Extraction rewrites every wire in path order and drops the router's patches
+# on the way (365,845 on M2 to M7 in run d3). A database written after it gave
+# a GDS with bare VIA12 pads and pad corners that the KLayout deck flags
+# (V1.M2.EN.2, M2.S.6, M3.S.6) and 35 M2 path ends that the GDS merge cut
+# short. eco_replay.py therefore carries the ECO's net names and swaps over
+# to the router's own database, and that one goes on to the final stage.
 eco: $(FLOW_RESULTS)/5_route.odb
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/eco
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
-	$(OPENROAD_PYTHON) $(FLOW_ROOT)/flow/via_patch.py $(FLOW_RESULTS)/5_4_eco.odb $@ \
-	  > $(FLOW_LOGS)/5_5_via_patch.log 2>&1 || { tail -20 $(FLOW_LOGS)/5_5_via_patch.log; exit 1; }
-	@grep "^via_patch:" $(FLOW_LOGS)/5_5_via_patch.log
+	$(OPENROAD_PYTHON) $(FLOW_ROOT)/flow/eco_replay.py $(FLOW_RESULTS)/5_3_fillcell.odb \
+	  $(FLOW_RESULTS)/5_4_eco.odb $@ > $(FLOW_LOGS)/5_5_eco_replay.log 2>&1 \
+	  || { tail -20 $(FLOW_LOGS)/5_5_eco_replay.log; exit 1; }
+	@grep "^eco_replay:" $(FLOW_LOGS)/5_5_eco_replay.log
 
 final: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/final
