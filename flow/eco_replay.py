@@ -57,7 +57,7 @@ def main(argv):
         if not inst.swapMaster(masters[name]):
             sys.exit("eco_replay: cannot swap %s to %s" % (inst.getName(), name))
         swapped += 1
-    if block.getInsts().__len__() != eco_block.getInsts().__len__():
+    if len(block.getInsts()) != len(eco_block.getInsts()):
         sys.exit("eco_replay: the ECO database has other instances than the routed one")
 
     print("eco_replay: %d nets renamed, %d cells swapped to another Vt" % (renamed, swapped))

@@ -377,3 +377,5 @@ The record of each run that decided something is kept beside this table.
      - *Routed Pass*
    * - r5, r5b, d3
      - *Global Route of the Reviewed RTL*
+   * - d3 (layout)
+     - *DRC Classes of the d3 Layout*
