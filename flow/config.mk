@@ -97,6 +97,9 @@ export MIN_CLK_ROUTING_LAYER   = M5
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
 export TNS_END_PERCENT         = 10
+# Slew margin (percent) of the electrical repair at this stage, for the gap
+# between these estimates and the extracted wires (grt_post.tcl).
+export GRT_SLEW_MARGIN         = 30
 # Layer assignment weighs resistance for the tenth of the nets with the least
 # slack. Without it, setup before repair was -196.0 ps on 1,644 endpoints, and
 # with it -59.2 ps on 600 (runs r2 and r2b).

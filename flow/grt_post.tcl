@@ -24,8 +24,12 @@ foreach net [[ord::get_db_block] getNets] {
 # ============================================================================
 set layers [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_aware" : ""}]
 
+# The extracted wires of run d3 gave up to 1.44 times the slew that these
+# estimates gave (301 against 432 ps on a scan enable net), and 679 pins over
+# the 320 ps limit at SS, so slew is repaired here with a margin. On the tree
+# of c7 the margin cost 1.2 ps of setup after repair (runs r5 and r6b).
 estimate_parasitics -global_routing
-repair_design_helper
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -verbose
 global_route -start_incremental
 
 # ============================================================================
