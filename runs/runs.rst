@@ -327,6 +327,56 @@ that the stage does not give is marked none.
      - 0 after 8 iterations; 80,489 / 16,226 / 13,669 / 591 after iterations 1 to 4
      - not read
      - not read
+   * - e2
+     - 75b6839, routed database of d3
+     - ECO (Vt swaps on the extracted wires)
+     - -94.9 on 1,347 endpoints before, -83.0 on 197 after
+     - -27.1 before, -3.91 after
+     - -12.8 on 5 endpoints
+     - none
+     - not read
+     - 163,116
+     - not read
+   * - e3
+     - 680d5cd, routed database of d3
+     - ECO, final stage and sign-off run
+     - -83.0 on 206 endpoints (sign-off, SS)
+     - -3.99
+     - -10.7 on 5 endpoints (sign-off, FF)
+     - none
+     - 78,299 router rules; 44,188 V1.M2.EN.2 and 5,623 other deck markers on 174 of 868 windows
+     - 163,116
+     - 79,473 with fill (flow report)
+   * - r6
+     - 680d5cd with a slew margin of 30% and clock gate enable buffers, tree of c7
+     - global route and repair
+     - -98.9 on 1,086 endpoints before repair, -71.3 on 862 after
+     - -24.4 before, -13.9 after
+     - -32.9 before, -2.24 on 3 endpoints after
+     - 0
+     - none
+     - not read
+     - not read
+   * - r6b
+     - 680d5cd with a slew margin of 30%, tree of c7
+     - global route and repair
+     - -66.9 on 932 endpoints before repair, -38.6 on 524 after
+     - -15.0 before, -4.90 after
+     - -33.0 before, -2.20 on 3 endpoints after
+     - 0
+     - none
+     - not read
+     - not read
+   * - e4
+     - 1540523, routed database of d3
+     - ECO carried over to the router's wires, final stage
+     - as e3
+     - as e3
+     - as e3
+     - none
+     - see the record *First Sign-off Run*
+     - 163,116
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -375,7 +425,9 @@ The record of each run that decided something is kept beside this table.
      - *Macro Access Stage*
    * - r3, d2
      - *Routed Pass*
-   * - r5, r5b, d3
+   * - r5, r5b, d3, e2
      - *Global Route of the Reviewed RTL*
    * - d3 (layout)
      - *DRC Classes of the d3 Layout*
+   * - e3, r6, r6b, e4
+     - *First Sign-off Run*

@@ -12,33 +12,29 @@ a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
 the flat timing of the sign-off run is the block's timing, and no separate
 flat timing script is needed.
 
-<img src="runs/p7_place.png" width="320" alt="Placement of run p7, coloured by unit">
+<img src="runs/d3_units.png" width="320" alt="Routed layout of run d3, cells coloured by unit">
 
 **The design is not signed off.** The RTL was frozen at commit 87a67e8.
 Two changes followed, each for a report or a review: the macro access stage
 (review fault F1, 08098b3) and the fixes of its second review (rows LR1 to
 LR5 of *Orlop-IECC Design Review*, merged at 6512f70). The current RTL
-(7bd6e6b) has been placed, given its tree and globally routed with timing
-repair, and built again from synthesis with the same figures (runs p10, c7,
-r5 with the flow of 75b6839): no overflow, setup -37.5 ps at SS on 507
-endpoints, 225 of them clock gate enables, and hold -7.66 ps on 4 endpoints,
-with global route parasitics. Detailed routing (run d3) ended with no
-violation after 8 iterations in 1 h 42 min, and the ECO stage (run e2)
-swapped 1,622 cells to a faster Vt on the extracted wires, which took setup
-at SS from -94.91 ps on 1,347 endpoints to -83.02 ps on 197 endpoints
-(-3.91 ns); hold reads -12.78 ps on 5 endpoints. The final stage wrote a
-GDS of that database (record *Global Route of the Reviewed RTL*). Its
-`make signoff` run was stopped by the end of the session before its
-verdict: lock, size, bench, design, coverage and mutants passed; structure,
-gate-level simulation (all 12 runs) and equivalence (7 registers) failed on
-one cause read in the final netlist, the port bit `test_so[5]` driven both by
-a functional net that kept the port's name and by the scan output buffer,
-which `flow/eco.tcl` now renames (commit 9d90be6, not yet run again); the
-antenna row was removed since nothing fails under it; timing, layout, DRC,
-LVS, power and drop had not ended. The bench, mutant and coverage figures below
-were measured on 7bd6e6b, and the layout figures come from the runs named in
-the table (runs/runs.rst). Runs r5, d3 and e2 ran on the flow of commit
-75b6839.
+(7bd6e6b) has been placed, given its tree, routed (run d3, no router
+violation after 8 iterations) and taken through the ECO and final stages
+to a GDS. The first whole `make signoff` run on it (run e3, flow of commit
+680d5cd) ended with SIGNOFF FAIL: every check passes except routing, DRC,
+LVS, slack and electrical. Setup at SS misses by 83.0 ps on 206 endpoints
+(-3.99 ns), 204 of them clock gate enables; hold misses by up to 10.7 ps at
+FF on 5 endpoints, three of them registers of input ports; 679 pins exceed the 320 ps slew
+limit at SS. The routing, DRC and LVS failures all come from the ECO stage,
+which wrote its database after extraction and so lost the router's patches
+(record *DRC Classes of the d3 Layout*). Commit 1540523 carries the ECO over
+to the router's own wires (run e4), and commit ee24e43 adds a 30% slew
+margin to the global route repair (run r6b); neither has had a whole
+sign-off run. Of the project's own checks on the final database, all
+pass except the clock tree script, which reads 448.6 ps of insertion delay
+at SS against 350 ps. The bench, mutant and coverage figures below were
+measured on 7bd6e6b, the sign-off figures come from run e3, and the other
+layout figures from the runs named in the table (runs/runs.rst).
 
 ## Targets and results
 
@@ -51,18 +47,20 @@ the table (runs/runs.rst). Runs r5, d3 and e2 ran on the flow of commit
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (bench assertion) | bench |
 | Cells | about 50,000 | 144,539 logic cells placed (current RTL), 158,580 with the tree; 148,635 with the tree on the frozen RTL | p10, c7, c5 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | current RTL (7bd6e6b): -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints (-4.33 ns) at global route after repair, -83.0 ps on 197 endpoints (-3.91 ns) with extracted wires after the ECO's Vt swaps; RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | p10, c7, r5, e2, p9, r3, p8, r2b |
-| Hold at SS and FF | slack 0 or more | current RTL: -12.78 ps on 5 endpoints with extracted wires (e2), -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | e2, r5, c7, r3, r2b |
-| Clock insertion delay, skew | 350 ps, 80 ps at most | current RTL: 440.5 ps and 66.5 ps at SS, 315.9 ps and 55.2 ps at FF; frozen RTL: 431.0 ps and 72.6 ps at SS | c7, c5 |
-| SLVT share | 25% of cells at most | 15.1% placed (current RTL), 18.0% with the tree (frozen RTL) | p9, c5 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | current RTL (7bd6e6b): -83.0 ps on 206 endpoints (-3.99 ns) at sign-off after the ECO's Vt swaps; -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints at global route after repair (-38.6 ps with the slew margin); RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | e3, p10, c7, r5, r6b, p9, r3, p8, r2b |
+| Hold at SS and FF | slack 0 or more | current RTL: -10.7 ps at FF on 5 endpoints (-18.1 ps in all), -7.2 ps at SS, at sign-off; -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | e3, r5, c7, r3, r2b |
+| Clock insertion delay, skew | 350 ps, 80 ps at most | current RTL: 448.6 ps and 67.6 ps at SS, 322.0 ps and 54.1 ps at FF with the extracted wires; 440.5 ps and 66.5 ps at SS with placement estimates; frozen RTL: 431.0 ps and 72.6 ps at SS | e3, c7, c5 |
+| SLVT share | 25% of cells at most | 17.2% of 163,116 logic cells in the final database (current RTL), 15.1% placed | e3, p9 |
 | Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p8, p9 |
 | Global route overflow | none | 0 after 15 extra passes (current RTL), 0 after 16 (RTL of 08098b3), 18 (frozen RTL) | r5, r3, r2b |
+| Slew, capacitance | within Liberty's limits (320 ps slew) | 679 pins over the slew limit at SS, 302 at FF, worst 431.9 ps; capacitance within | e3 |
+| DRC, LVS | no class of error beyond a stock block's | 44,188 V1.M2.EN.2 and 5,623 other markers in six classes on 174 of 868 windows, 31 wire pieces missing from the GDS, 78,299 router rule violations, all traced to the patches lost in the ECO stage; none of the six classes on 20 clips after the fix (e4) | e3, e4 |
 | Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r5 |
-| Static IR drop | 3% per rail (block 2%) | 1.67% estimated with the macro powers and 25 mW over the cells | i1 |
+| Static IR drop | 3% per rail (block 2%) | 1.64% on VDD and 1.16% on VSS at sign-off (0.193 W, macro power from Liberty, an estimate) | e3 |
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 18 of 20 (survivors 91 and 94) | signoff mutants |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | signoff coverage |
-| Scan chains | 16 chains, balanced to one flop | 16 chains of 2,058 and 2,059, shift simulation passes | p9 |
-| Sign-off | SIGNOFF PASS at every target | the run on the final database of d3 was stopped before its verdict (six checks passed, three failed on the test_so[5] name clash); the early run on the placed database passes | d3, p8, p9 |
+| Scan chains | 16 chains, balanced to one flop | 16 chains of 2,058 and 2,059; the shift simulation of the final netlist passes | e3 |
+| Sign-off | SIGNOFF PASS at every target | SIGNOFF FAIL: open routing, DRC, LVS, slack and electrical; every other check passes | e3 |
 
 ## What is closed and what is open
 
@@ -74,89 +72,80 @@ Closed:
 - the RTL of every unit, which passes all fifteen runs of the self-checking
   testbench, with the throughput goals, the mutant bars and coverage met
   (coverage is part of CI);
-- setup at placement: +2.7 ps at SS on the current RTL (run p9), and -12.6
-  ps on the frozen RTL (run p8) against the -45 ps bar;
-- the tracker size (32 entries, run z1);
-- the four-state Icarus run (`scripts/fourstate.sh`), in which no control
-  output is unknown after reset;
-- the scan shift simulation (`scripts/scan_shift.py`), which shifts a pattern
-  through all 16 chains of the placed netlist, and the SLVT share check
-  (`scripts/check_cells.py`), both in CI;
+- in the sign-off run of the final database (run e3): gate-level
+  simulation of the final netlist, equivalence, crossings, structure,
+  placement, macros, power grid, power and static IR drop (1.64%),
+  parasitics, corners, clocks (port register window and clock pin slew),
+  SDC, constraints and exceptions;
+- the project's own checks on the final database: the floorplan and scan
+  check, the SLVT share (17.2%), the scan shift simulation through all 16
+  chains of the final netlist and the four-state Icarus run, in which no
+  control output is unknown after reset; the scan shift simulation and the
+  SLVT share check also run in CI on the placed netlist;
+- skew at both corners and insertion delay at FF (clock tree script);
 - the constraints of both modes and the flow through placement, which passes
   the early sign-off checks and the floorplan and scan check;
-- global route with the tree, on the frozen RTL (run r2b) and on the
-  current RTL (run r3): no overflow, with resistance-aware layer assignment
-  for the most critical nets; on the current RTL hold is met at FF after the
-  repair step (+6.6 ps);
-- the bound on `rst_n`, which now allows for the capture latency that its
-  input delay counts from.
+- global route with the tree and no overflow on every RTL so far (runs r2b,
+  r3, r5, r6b);
+- the tracker size (32 entries, run z1).
 
-Open, each with its figure in `signoff/pending` where sign-off judges it:
+Open, each with its figure in `signoff/pending`:
 
-- every sign-off check that needs the final database (gate-level
-  simulation, equivalence, crossings, power, IR drop, DRC, LVS, extracted
-  timing), the scan shift simulation of the final netlist and the hand-off
-  views: no whole `make signoff` run has ended. The run on d3 was stopped
-  with the session; gate-level simulation, equivalence and structure failed
-  on the `test_so[5]` name clash, whose rename in the ECO stage has not run
-  yet. Detailed routing of the
-  current RTL (run d3) ended with no violation; it needs about 48 GB and
-  swap (peak 48.9 GB with 22 GB in swap);
-- setup with the extracted wires after the ECO's Vt swaps: -83.02 ps on 197
-  endpoints (-3.91 ns) at SS, and hold -12.78 ps on 5 endpoints, the worst of the
-  two corners (run e2). The extracted wires read 57 ps worse than the global route estimates
-  (-94.91 against -37.47 ps before the swaps);
-- the clock tree: it meets skew at both corners but misses insertion delay
-  at SS by 90.5 ps on the current RTL (run c7, 440.5 ps; run c5 of the
-  frozen RTL read 431.0 ps; review fault F2). Input port registers and scan
-  inputs are clocked 40 to 60 ps after the mean arrival (run c3), which keeps
-  hold misses after one repair pass (run c6: 479 endpoints at up to -36.8 ps
-  at FF with the tree on the current RTL, repaired at global route in run
-  r3) and puts those registers outside the sign-off window for port
-  registers. They need an early branch of the tree;
-- static IR drop from sign-off: the denser grid of run i1 brings the
-  estimate to 1.67% against the block's 2% (review fault F3), but signoff's
-  ir check needs a routed database;
-- the cell count, near three times the estimate, though below the sign-off
+- setup at SS: -83.0 ps on 206 endpoints (-3.99 ns) with the extracted
+  wires after the ECO's Vt swaps. 204 of the 206 endpoints are clock gate
+  enables, and 163 of the 206 lie in the check cache (28 in the return
+  stage, 12 in the line tracker, 3 in the AXI front), the worst on the
+  check cache bank buffers. A gate at the last stage of the
+  tree is clocked 100 ps before the flops, its setup time is 44 to 72 ps,
+  and the tree's clones of one gate share one enable net (20 clones, 90 ps
+  of extracted wire on the worst). A buffer for each group of clones (run
+  r6) cost more than it saved at global route and was not kept. The enable
+  logic needs either a shorter path in the RTL or a gate placed earlier in
+  the tree, and neither has been tried;
+- the extracted wires read 45 to 57 ps worse than the global route
+  estimates on long nets of many loads; the reason was not found (record
+  *First Sign-off Run*);
+- hold: -10.7 ps at FF on 5 endpoints at sign-off: three input port
+  registers (sch_rd_addr[5], axi_wdata[114], test_si[0]), a check-data
+  macro write data pin and one register pair of the read return. The ECO
+  stage repairs no hold;
+- slew over 320 ps on 679 pins at SS. The global route stage now repairs
+  slew with a 30% margin (run r6b, setup -38.6 ps against -37.5 ps at
+  global route), which has not been routed in detail;
+- routing, DRC and LVS: the ECO stage lost the router's patches, which gave
+  78,299 router rule violations, six DRC classes and 31 wire pieces missing
+  from the GDS. `flow/eco_replay.py` carries the ECO over to the router's
+  own wires (run e4). On 20 clips of the kit's deck the six classes are
+  gone, but two classes that stock blocks also break (M4.S.5, M5.S.5) grew
+  threefold there, for a reason not found. The whole sign-off has not run on
+  e4;
+- clock insertion delay at SS: 448.6 ps with the extracted wires against
+  350 ps (review fault F2);
+- the cell count, over three times the estimate, though below the sign-off
   size bar;
-- both ECOs, which follow from a routed database. `make eco` (net renames
-  and setup repair by Vt swaps on the routed database) has not run on a
-  routed database. Its swap loop runs on the placed database in `make
-  vt-swap-probe`: one round swapped 38 cells and took setup there from
-  -7.14 ps on 4 endpoints to +0.20 ps, and the failing endpoint count and
-  the worst slack agree before and after. An earlier test that read 0
-  failing endpoints against -61.98 ps was lost with its machine, and its
-  cause is not known;
-- setup with global route parasitics on the current RTL: -37.5 ps on 507
-  endpoints (runs r4 and r5), worse than the -17.8 ps of the RTL before the
-  review fixes (run r3). 225 of the 507 endpoints are clock gate enables,
-  and the worst 40 are all enables but four, 33 of them of the check
-  cache's bank buffer rows: a gate at the last stage of the tree is clocked
-  100 ps before the flops, and the tree's clones of one gate share one
-  enable net (20 clones, 46 ps of wire on the worst). A copy of the
-  enable's last gate for each cluster of clones has not been tried (record
-  *Global Route of the Reviewed RTL*);
-- giving the global route less of M2 and M3 (adjustments of 0.50 and 0.35)
-  to shorten detailed routing overflowed M6 by 172 (run r5b) and was not
-  kept;
+- both functional ECOs, which start from a routed base that passes
+  sign-off;
 - mutant 94 (the write-back buffer busy term of the next-victim
   reservation, stuck at 0) survives the bench: it is expected to cost only
-  L1 cycles, and no test yet measures them closely enough;
+  L1 cycles, and no test yet measures them closely enough; mutant 91 (the
+  reset of a flop that is reloaded in every reset cycle) cannot be seen at
+  the ports;
 - weaknesses found and not yet closed: the merge buffer macros are still
-  driven through logic, and their enable was the worst endpoint at placement
-  of the RTL of 08098b3 (+2.7 ps, run p9); the enable flops of the data macros keep
-  only 4.6 to 21.5 ps at placement (review row A5); the read hit bound is met
-  with no cycle to spare and case 5 of the partial writes by 1.3%; the macro
-  access stage had a second review of its own (rows LR1 to LR6, which read
-  neither `axi_front`, `write_path`, `merge_buffer`, `read_return`,
+  driven through logic; the enable flops of the data macros keep only 4.6
+  to 21.5 ps at placement (review row A5); the read hit bound is met with
+  no cycle to spare and case 5 of the partial writes by 1.3%; a zero read
+  held by a full bank buffer took 10 cycles in a directed run (LR2); the
+  macro access stage had a second review of its own (rows LR1 to LR6, which
+  read neither `axi_front`, `write_path`, `merge_buffer`, `read_return`,
   `write_resp` nor the Murphi models), while the victim reservation at the
-  miss, the four-row bank buffers and the stall-free stages after L1 have had
-  no design review outside the work that made them; mutant 91 (the reset of a
-  flop that is reloaded in every reset cycle) cannot be seen at the ports;
-  coverage does not reach two check-cache branches and the read return path
-  for data that returns in the cycle after its READ; the global route
-  layout picture of `make pictures` draws no standard cell at the size of
-  the whole die, so the cells are drawn by `make unit-picture`.
+  miss, the four-row bank buffers and the stall-free stages after L1 have
+  had no design review outside the work that made them; coverage does not
+  reach two check-cache branches and the read return path for data that
+  returns in the cycle after its READ; detailed routing needs about 49 GB
+  and swap; a sign-off run takes about 3 h 30 min, most of it in the timing
+  audit of each mode; the global route layout picture of `make pictures`
+  draws no standard cell at the size of the whole die, so the cells are
+  drawn by `make unit-picture`.
 
 ## RTL freeze
 
