@@ -223,4 +223,59 @@ renames and swaps to the router's database:
    eco_replay: 333 nets renamed, 1622 cells swapped to another Vt
 
 The GDS merge of its final stage gave no "Joining path" warning, where that
-of e3 gave 36.
+of e3 gave 36. The ECO's timing figures are those of e3, since the swaps were
+chosen on the same extracted wires; the final stage extracts again with the
+patches, and sign-off's timing of e4 is given below where it ran.
+
+``signoff run --only lock,routing,drc,lvs`` then ran on the final database
+of e4 in its own output folder. Routing, DRC and LVS pass there. The router
+rules read no violation (78,299 on e3), no class beyond a
+stock block's is left on the same 174 windows, and every wire of the
+database is in the GDS. The following table compares the deck's markers of
+e3 and e4 by class, where they differ.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 20 30
+
+   * - Class
+     - e3
+     - e4
+     - Judged
+   * - V1.M2.EN.2
+     - 44,188
+     - 0
+     - yes
+   * - M3.S.6
+     - 4,700
+     - 0
+     - yes
+   * - M2.S.6
+     - 863
+     - 0
+     - yes
+   * - V1.S.3, M4.S.2, M2.S.2
+     - 49, 8, 3
+     - 0
+     - yes
+   * - M4.S.3, M4.S.4
+     - 2,043, 1,699
+     - 78, 53
+     - no (stock blocks break them)
+   * - M6.S.3, M6.S.4
+     - 81, 71
+     - 0
+     - no
+   * - M4.S.5
+     - 2,810
+     - 9,146
+     - no
+   * - M5.S.5
+     - 662
+     - 1,938
+     - no
+
+M4.S.5 and M5.S.5 (parallel run on adjacent tracks) grew about threefold
+with the router's patches back, as on the clips; their cause was not found.
+The rows of routing, DRC and LVS were removed from the pending list, since
+the committed flow gives e4. The other checks have not run on e4.

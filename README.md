@@ -24,13 +24,14 @@ to a GDS. The first whole `make signoff` run on it (run e3, flow of commit
 680d5cd) ended with SIGNOFF FAIL: every check passes except routing, DRC,
 LVS, slack and electrical. Setup at SS misses by 83.0 ps on 206 endpoints
 (-3.99 ns), 204 of them clock gate enables; hold misses by up to 10.7 ps at
-FF on 5 endpoints, three of them registers of input ports; 679 pins exceed the 320 ps slew
-limit at SS. The routing, DRC and LVS failures all come from the ECO stage,
+FF on 5 endpoints, three of them registers of input ports; 679 pins exceed
+the 320 ps slew limit at SS. The routing, DRC and LVS failures all come from the ECO stage,
 which wrote its database after extraction and so lost the router's patches
 (record *DRC Classes of the d3 Layout*). Commit 1540523 carries the ECO over
-to the router's own wires (run e4), and commit ee24e43 adds a 30% slew
-margin to the global route repair (run r6b); neither has had a whole
-sign-off run. Of the project's own checks on the final database, all
+to the router's own wires (run e4), and on e4 the routing, DRC and LVS
+checks pass (`signoff run --only`, the other checks not run on e4). Commit
+ee24e43 adds a 30% slew margin to the global route repair (run r6b), which
+has not been routed in detail. Of the project's own checks on the final database, all
 pass except the clock tree script, which reads 448.6 ps of insertion delay
 at SS against 350 ps. The bench, mutant and coverage figures below were
 measured on 7bd6e6b, the sign-off figures come from run e3, and the other
@@ -54,13 +55,13 @@ layout figures from the runs named in the table (runs/runs.rst).
 | Utilization, aspect | 45% start, about 1.1:1 | 45.0% start, 1.100 | p8, p9 |
 | Global route overflow | none | 0 after 15 extra passes (current RTL), 0 after 16 (RTL of 08098b3), 18 (frozen RTL) | r5, r3, r2b |
 | Slew, capacitance | within Liberty's limits (320 ps slew) | 679 pins over the slew limit at SS, 302 at FF, worst 431.9 ps; capacitance within | e3 |
-| DRC, LVS | no class of error beyond a stock block's | 44,188 V1.M2.EN.2 and 5,623 other markers in six classes on 174 of 868 windows, 31 wire pieces missing from the GDS, 78,299 router rule violations, all traced to the patches lost in the ECO stage; none of the six classes on 20 clips after the fix (e4) | e3, e4 |
+| DRC, LVS | no class of error beyond a stock block's | pass on e4 (routing, DRC and LVS checks alone); on e3, 44,188 V1.M2.EN.2 and 5,623 other markers in six classes on 174 of 868 windows, 31 wire pieces missing from the GDS and 78,299 router rule violations, all from the patches lost in the ECO stage | e4, e3 |
 | Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r5 |
 | Static IR drop | 3% per rail (block 2%) | 1.64% on VDD and 1.16% on VSS at sign-off (0.193 W, macro power from Liberty, an estimate) | e3 |
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 18 of 20 (survivors 91 and 94) | signoff mutants |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.1% of branches | signoff coverage |
 | Scan chains | 16 chains, balanced to one flop | 16 chains of 2,058 and 2,059; the shift simulation of the final netlist passes | e3 |
-| Sign-off | SIGNOFF PASS at every target | SIGNOFF FAIL: open routing, DRC, LVS, slack and electrical; every other check passes | e3 |
+| Sign-off | SIGNOFF PASS at every target | SIGNOFF FAIL on e3: open routing, DRC, LVS, slack and electrical, every other check passes; routing, DRC and LVS pass on e4 | e3, e4 |
 
 ## What is closed and what is open
 
@@ -112,13 +113,10 @@ Open, each with its figure in `signoff/pending`:
 - slew over 320 ps on 679 pins at SS. The global route stage now repairs
   slew with a 30% margin (run r6b, setup -38.6 ps against -37.5 ps at
   global route), which has not been routed in detail;
-- routing, DRC and LVS: the ECO stage lost the router's patches, which gave
-  78,299 router rule violations, six DRC classes and 31 wire pieces missing
-  from the GDS. `flow/eco_replay.py` carries the ECO over to the router's
-  own wires (run e4). On 20 clips of the kit's deck the six classes are
-  gone, but two classes that stock blocks also break (M4.S.5, M5.S.5) grew
-  threefold there, for a reason not found. The whole sign-off has not run on
-  e4;
+- routing, DRC and LVS pass on e4 but have not had a whole sign-off run
+  with the other checks. With the router's patches back, two DRC classes
+  that stock blocks also break (M4.S.5, M5.S.5) grew about threefold, for a
+  reason not found;
 - clock insertion delay at SS: 448.6 ps with the extracted wires against
   350 ps (review fault F2);
 - the cell count, over three times the estimate, though below the sign-off
