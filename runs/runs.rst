@@ -374,7 +374,7 @@ that the stage does not give is marked none.
      - as e3
      - as e3
      - none
-     - see the record *First Sign-off Run*
+     - 0 router rules; no judged deck class on 174 of 868 windows (9,146 M4.S.5 and 1,938 M5.S.5, not judged)
      - 163,116
      - not read
    * - z1
