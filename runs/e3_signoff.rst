@@ -279,3 +279,15 @@ M4.S.5 and M5.S.5 (parallel run on adjacent tracks) grew about threefold
 with the router's patches back, as on the clips; their cause was not found.
 The rows of routing, DRC and LVS were removed from the pending list, since
 the committed flow gives e4. The other checks have not run on e4.
+
+``signoff run --only lock,slack,electrical`` on e4 (14 min) gave the
+figures of e3 exactly: setup -83.03 ps on 206 endpoints (-3.99 ns), hold
+-10.65 ps at FF on 5 endpoints, and 679, 277 and 302 slew pins at SS, TT
+and FF. The patches change no timing figure that sign-off reports.
+
+Not Run
+=======
+
+No whole sign-off run has used e4, and none has used the slew margin of
+r6b, which has not been routed in detail. The hold misses were not
+repaired, and no change to the clock gate enable paths was tried after r6.
