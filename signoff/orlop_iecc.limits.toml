@@ -2,7 +2,8 @@
 
 kind  = "block"
 kit   = "asap7"
-cells = 100000          # ceiling: twice the planned 50,000
+cells = 290000          # ceiling: twice the planned size, corrected to
+                        # about 145,000 synthesized cells at 32 tracker entries
 
 [limits]
 ir_drop_pct = 3.0       # per rail
@@ -75,3 +76,8 @@ min    = 1000
 [[goal]]
 figure = "bench_partial_writes_per_kcycle"
 min    = 200
+
+# Outline at RTL freeze: 45% utilization of the frozen netlist, 1.1:1
+[[goal]]
+figure = "die_area_um2"
+max    = 85000
