@@ -23,13 +23,12 @@ the system cache across the die.
 Outline
 =======
 
-The outline is a rectangle derived from the synthesized netlist by the
-floorplan generator (``flow/floorplan.py``). The area of the cells and macros is
-divided by the starting utilization of 45%, and the core is given a width to
-height ratio of 1.1. The height is rounded up to whole rows of 0.27 um, the
-width to whole sites of 0.054 um, and 1.08 um is added on each side from core to
-die edge. The outline therefore follows each synthesis until RTL freeze,
-when it is fixed and joins the sign-off limits.
+The outline is a rectangle of 305.64 by 278.10 um (84,998.5 um2), with the core
+1.08 um inside the die edge on each side. It was derived from the netlist at RTL
+freeze, whose cell and macro area divided by the starting utilization of 45%
+gave the core area at a width to height ratio of 1.1, with the height in whole
+rows of 0.27 um and the width in whole sites of 0.054 um. The outline is now
+fixed, and the flow's configuration gives it as numbers.
 
 The figures of runs p1 and p3 (*First Synthesis and Placement* and *Second
 Placement*) are given below beside the plan. Run p3 is the latest, and the pin
@@ -69,7 +68,8 @@ positions and scan figures further below are still those of run p1.
      - 21
 
 The core of run p1 is larger than planned because its netlist is far above the
-estimate of about 50,000 cells (section 12).
+first estimate of about 50,000 cells. The plan has since been corrected to about
+145,000 synthesized cells (*Orlop-IECC Specification*, section 7).
 
 Pins
 ====

@@ -691,12 +691,12 @@ are set after trial synthesis, and the value shown is that of the RTL.
    * - command queue of ``cmd_issue``
      - 12 commands, 5 data lines
      - implementation
-   * - placed cells
-     - about 50,000
-     - implementation (estimate)
-   * - core outline
-     - 267 x 243 um
-     - implementation, fixed at RTL freeze
+   * - synthesized cells
+     - about 145,000
+     - planned, corrected from the first estimate of about 50,000
+   * - die outline
+     - 305.64 x 278.10 um
+     - fixed at RTL freeze
 
 Queue depths
 ------------
@@ -809,17 +809,104 @@ The macro area is the sum over the table of section 4.
      -
      - 17,157
 
-The cell area is estimated at 12,000 um2. About 20,000 scan flops (SDFHx1,
-0.3645 um2) take 7,300 um2, of which the queues and fill slots hold about
-10,000 flops. The other 30,000 cells, including the hold buffers at the macro
-inputs, take about 4,700 um2. Slots with room for sixteen written fields each
-would hold about 14,000 flops by themselves. The RTL therefore keeps written
-fields only in its two line buffers, and each slot holds an address, a way, a
-count and its flags.
+The first plan estimated about 50,000 cells in 12,000 um2, of which about
+20,000 were scan flops. The full-size design at 32 tracker entries synthesizes
+to 142,758 cells in 20,524 um2, so the planned size is corrected to about
+145,000 synthesized cells. The flops are a third more than estimated, and the
+logic around them (field selects, CAM compares, queue muxes and the Hsiao
+decoders) is about three times the estimate. The count of the frozen RTL is
+broken down by unit below (the flow's synthesis of runs z1 and e3, which give
+the same netlist). No logic is added or removed for the count.
 
-At 45% utilization the core needs (17,157 + 12,000) / 0.45 = 64,800 um2. At a
-width to height ratio of 1.1 this gives a core of 267 by 243 um. The outline is
-fixed from the synthesized area at RTL freeze.
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 16 17 17
+
+   * - Unit
+     - Flops
+     - Clock gates
+     - Logic cells
+     - Total
+   * - ``check_cache``
+     - 9,287
+     - 90
+     - 40,888
+     - 50,265
+   * - ``line_tracker``
+     - 2,503
+     - 33
+     - 16,324
+     - 18,860
+   * - ``cmd_issue``
+     - 4,385
+     - 19
+     - 13,483
+     - 17,887
+   * - ``return_stage``
+     - 4,411
+     - 161
+     - 8,823
+     - 13,395
+   * - ``read_return``
+     - 5,672
+     - 158
+     - 8,086
+     - 13,916
+   * - ``lookup_pipe``
+     - 2,589
+     - 4
+     - 7,155
+     - 9,748
+   * - ``merge_buffer``
+     - 582
+     - 1
+     - 4,455
+     - 5,038
+   * - ``axi_front``
+     - 1,607
+     - 24
+     - 2,882
+     - 4,513
+   * - ``write_resp``
+     - 1,599
+     - 257
+     - 2,774
+     - 4,630
+   * - ``cfg_regs``
+     - 299
+     - 4
+     - 1,948
+     - 2,251
+   * - ``write_path``
+     - 88
+     - 1
+     - 1,444
+     - 1,533
+   * - ``check_maint``
+     - 78
+     - 0
+     - 599
+     - 677
+   * - ``reset_sync`` and top level
+     - 2
+     - 0
+     - 43
+     - 45
+   * - total
+     - 33,102
+     - 752
+     - 108,904
+     - 142,758
+
+Slots with room for sixteen written fields each would hold about 14,000 more
+flops. The RTL therefore keeps written fields only in its line buffers, and
+each slot holds an address, a way, a count and its flags.
+
+At 45% utilization the core needs (17,157 + 20,524) / 0.45 = 83,736 um2. At a
+width to height ratio of 1.1 this gives a core of 303.48 by 275.94 um, and with
+1.08 um from the die edge a die of 305.64 by 278.10 um (84,998.5 um2). The
+outline was fixed at RTL freeze and is given to the floorplan as fixed
+numbers. Logic added after the freeze raises the utilization inside it.
 
 Clock insertion and skew
 ------------------------

@@ -52,7 +52,10 @@ export ABC_CLOCK_PERIOD_IN_PS  = 889
 # ============================================================================
 # Floorplan
 # ============================================================================
-# The outline comes from flow/floorplan.py as DIE_AREA and CORE_AREA.
+# Outline fixed at RTL freeze: 45% utilization of the frozen netlist at a
+# width to height ratio of 1.1, with 1.08 um from the die edge to the core.
+export DIE_AREA           = 0.000 0.000 305.640 278.100
+export CORE_AREA          = 1.080 1.080 304.560 277.020
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
 
 # Drop the synthesis buffers instead of repairing timing before placement.

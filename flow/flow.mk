@@ -94,10 +94,7 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_DIGESTS)/synth
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 $(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_DIGESTS)/floorplan
 	cp $(FLOW_ROOT)/flow/flow.sdc $(FLOW_RESULTS)/1_synth.sdc
-	$(OPENROAD_PYTHON) $(FLOW_ROOT)/flow/floorplan.py outline \
-	  $(FLOW_RESULTS)/1_synth.odb $(FLOW_RESULTS)/outline.sh
-	. $(FLOW_RESULTS)/outline.sh && \
-	  $(ORFS) do-2_1_floorplan DIE_AREA="$$DIE_AREA" CORE_AREA="$$CORE_AREA"
+	$(ORFS) do-2_1_floorplan
 	$(OPENROAD_PYTHON) $(FLOW_ROOT)/flow/floorplan.py place \
 	  $(FLOW_RESULTS)/2_1_floorplan.odb $(FLOW_RESULTS)/2_2_floorplan_macro.odb \
 	  > $(FLOW_LOGS)/2_2_floorplan_macro.log 2>&1 || { tail -20 $(FLOW_LOGS)/2_2_floorplan_macro.log; exit 1; }

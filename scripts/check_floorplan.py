@@ -6,6 +6,7 @@ import argparse
 import os
 import re
 import sys
+import tomllib
 
 # The database module lives in OpenROAD's interpreter, so hand over to it.
 try:
@@ -15,7 +16,6 @@ except ImportError:
 
 RESULTS = "build/flow/results/asap7/orlop_iecc/base"
 
-UTILIZATION   = (0.445, 0.455)  # cells and macros of the netlist over the core
 ASPECT        = (1.05, 1.15)    # core width over height
 HALO          = 2.0             # um from a macro to any standard cell
 FACING        = 5.0             # um of free core in front of a macro's pin edge
@@ -88,21 +88,48 @@ def check_settings(config):
     bottom = settings.get("MIN_ROUTING_LAYER", "")
     report("routing layers", layer_number(top) <= layer_number(SIGNAL_TOP) and
            layer_number(bottom) >= 1, "signals on %s to %s" % (bottom, top))
+    return settings
 
 
 # ============================================================================
 # Outline and macros
 # ============================================================================
-def check_outline(block, synth):
+def box_microns(rect, dbu):
+    return tuple(round(value / dbu, 3) for value in
+                 (rect.xMin(), rect.yMin(), rect.xMax(), rect.yMax()))
+
+
+def area_goal(limits):
+    with open(limits, "rb") as source:
+        goals = tomllib.load(source).get("goal", [])
+    found = [goal["max"] for goal in goals if goal.get("figure") == "die_area_um2"]
+    if len(found) != 1:
+        raise ValueError("%s: expected one die_area_um2 goal, found %d" % (limits, len(found)))
+    return found[0]
+
+
+def check_outline(block, synth, settings, limits):
     dbu = block.getDbUnitsPerMicron()
-    core = block.getCoreArea()
-    width, height = core.dx() / dbu, core.dy() / dbu
+    die = box_microns(block.getDieArea(), dbu)
+    core = box_microns(block.getCoreArea(), dbu)
+    fixed_die = tuple(float(value) for value in settings["DIE_AREA"].split())
+    fixed_core = tuple(float(value) for value in settings["CORE_AREA"].split())
+    report("die outline", die == fixed_die, "%s um, fixed %s" % (die, fixed_die))
+    report("core outline", core == fixed_core, "%s um, fixed %s" % (core, fixed_core))
+
+    die_area = (die[2] - die[0]) * (die[3] - die[1])
+    goal = area_goal(limits)
+    report("die area", die_area <= goal, "%.1f um2, at most %.0f" % (die_area, goal))
+
+    # Global placement needs the netlist below its target density.
+    width, height = core[2] - core[0], core[3] - core[1]
     area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
                for inst in synth.getInsts()) / dbu / dbu
     utilization = area / (width * height)
-    report("utilization", UTILIZATION[0] <= utilization <= UTILIZATION[1],
-           "%.1f%% of %.1f x %.1f um from the netlist's %.0f um2" %
-           (100 * utilization, width, height, area))
+    density = float(settings["PLACE_DENSITY"])
+    report("utilization", utilization < density,
+           "%.1f%% of %.1f x %.1f um from the netlist's %.0f um2, below the density %.2f" %
+           (100 * utilization, width, height, area, density))
     report("aspect", ASPECT[0] <= width / height <= ASPECT[1], "%.3f" % (width / height))
 
 
@@ -261,11 +288,12 @@ def main():
     parser.add_argument("--odb", default=RESULTS + "/3_place.odb")
     parser.add_argument("--synth", default=RESULTS + "/1_synth.odb")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--limits", default="signoff/orlop_iecc.limits.toml")
     args = parser.parse_args()
     try:
-        check_settings(args.config)
+        settings = check_settings(args.config)
         block = load(args.odb)
-        check_outline(block, load(args.synth))
+        check_outline(block, load(args.synth), settings, args.limits)
         check_macros(block)
         check_pins(block)
         check_chains(block)
