@@ -594,6 +594,9 @@ module orlop_iecc_tb;
           hit_waits.push_back(wait_entry);
         end
       end
+      note_request(record.uid, 1'b0, record.line,
+                   record.kind != KIND_DATA || (sure_cached.exists(check_line_of(record.line)) && surely_zero(record)));
+      exact_accept(record, reads_by_id[record.id].size() != 0);
       reads[record.uid] = record;
       reads_by_id[record.id].push_back(record.uid);
       open_reads[record.seq] = record.uid;
@@ -797,6 +800,7 @@ module orlop_iecc_tb;
           end
         end
       endcase
+      note_request(record.uid, 1'b1, record.line, 1'b0);
       writes.push_back(record);
     endfunction
 
@@ -965,6 +969,215 @@ module orlop_iecc_tb;
     endfunction
 
     // ==========================================================================
+    // Exact read bounds
+    // ==========================================================================
+    // The read hit bound is judged here on every read of a check line that the
+    // test has marked as cached, not only on reads that meet no other request.
+    // A read is let off while the scheduler or R holds back, until the output
+    // that was held has been empty once, and when it reaches L1 while a request
+    // accepted up to 16 edges before it may still wait there. Every request
+    // shows its first command, beat or response at the sixth edge after its L1
+    // cycle at the earliest, so one that showed it no later than six edges
+    // after the read reached L1 had left L1 by then. One that showed it later
+    // is taken to have waited at L1 only if its output was idle meanwhile,
+    // because a command held in the queue of cmd_issue is the block's own
+    // delay. Zero returns are also judged under a scheduler stall where the
+    // test keeps the command queue short (zero_under_stall), since they send
+    // no command.
+    bit             exact_on         = 1'b0;
+    bit             zero_under_stall = 1'b0;
+    bit             sure_cached      [logic [33:0]];
+    request_note_t  request_notes    [$];
+    exact_wait_t    exact_waits      [$];
+    bit             cmd_backlog      = 1'b0;
+    bit             r_backlog        = 1'b0;
+    int             exact_judged     = 0;
+    int             exact_late       = 0;
+    int             exact_excused    = 0;
+    int             exact_worst      = 0;
+
+    // The read return bound is judged on data that returns for the oldest
+    // outstanding read, which leaves staging empty and no older beat waiting.
+    bit             return_strict_on = 1'b0;
+    strict_return_t strict_returns   [$];
+    int             strict_judged    = 0;
+    int             strict_late      = 0;
+    int             strict_worst     = 0;
+
+    function automatic void note_request(input int uid, input bit write, input logic [33:0] line, input bit beat_first);
+      request_note_t note;
+      note.uid        = uid;
+      note.sample     = cycle;
+      note.write      = write;
+      note.line       = line;
+      note.check      = check_line_of(line);
+      note.first_out  = -1;
+      note.beat_first = beat_first;
+      note.idle_seen  = 1'b0;
+      request_notes.push_back(note);
+      if (request_notes.size() > 64) void'(request_notes.pop_front());
+    endfunction
+
+    // A data read whose every possible state is a zero line
+    function automatic bit surely_zero(input read_t record);
+      if (record.kind != KIND_DATA) return 1'b0;
+      for (int index = record.low; index < versions[record.line].size(); index++) begin
+        version_t state;
+        state = versions[record.line][index];
+        if (state.data != '0 || state.poison || state.ue) return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    function automatic void exact_accept(input read_t record, input bit id_busy);
+      exact_wait_t entry;
+      bit          zero;
+      if (!exact_on || record.kind != KIND_DATA || r_backlog || partials_pending != 0) return;
+      if (!sure_cached.exists(check_line_of(record.line))) return;
+      if (surely_data(record) && !cmd_backlog) zero = 1'b0;
+      else if (surely_zero(record) && !id_busy && (zero_under_stall || !cmd_backlog)) zero = 1'b1;
+      else return;
+      entry.uid        = record.uid;
+      entry.line       = record.line;
+      entry.id         = record.id;
+      entry.start      = cycle;
+      entry.zero       = zero;
+      entry.excused    = 1'b0;
+      entry.before_uid = 0;
+      exact_waits.push_back(entry);
+    endfunction
+
+    function automatic bit earlier_may_wait(input exact_wait_t entry);
+      foreach (request_notes[index]) begin
+        if (request_notes[index].uid == entry.uid) continue;
+        if (request_notes[index].sample < entry.start - 16 || request_notes[index].sample > entry.start) continue;
+        if (request_notes[index].sample == entry.start) return 1'b1;
+        if (request_notes[index].first_out < 0) return 1'b1;
+        if (request_notes[index].first_out >= entry.start + 7 && request_notes[index].idle_seen) return 1'b1;
+      end
+      return 1'b0;
+    endfunction
+
+    function automatic void exact_step(input bit command_new, input bit r_new, input bit b_new);
+      bit cmd_free;
+      bit r_free;
+      bit data_matched;
+      int r_uid;
+
+      if (sch_cmd_valid && !sch_cmd_ready) cmd_backlog = 1'b1;
+      else if (!sch_cmd_valid) cmd_backlog = 1'b0;
+      if (axi_rvalid && !axi_rready) r_backlog = 1'b1;
+      else if (!axi_rvalid) r_backlog = 1'b0;
+
+      // First outputs of the requests
+      r_uid = -1;
+      if (r_new && reads_by_id[axi_rid].size() != 0) r_uid = reads_by_id[axi_rid][0];
+      data_matched = 1'b0;
+      foreach (request_notes[index]) begin
+        if (request_notes[index].first_out >= 0 || request_notes[index].sample >= cycle) continue;
+        if (cycle >= request_notes[index].sample + 7) begin
+          if (request_notes[index].beat_first ? !axi_rvalid : !sch_cmd_valid) request_notes[index].idle_seen = 1'b1;
+        end
+        if (command_new && sch_cmd_op == OP_READ && sch_cmd_addr == request_notes[index].check) begin
+          request_notes[index].first_out = cycle;
+        end else if (command_new && !data_matched && sch_cmd_addr == request_notes[index].line) begin
+          request_notes[index].first_out = cycle;
+          data_matched = 1'b1;
+        end else if (!request_notes[index].write && request_notes[index].uid == r_uid) begin
+          request_notes[index].first_out = cycle;
+        end else if (request_notes[index].write && b_new && writes.size() != 0) begin
+          if (writes[0].uid == request_notes[index].uid) request_notes[index].first_out = cycle;
+        end
+      end
+
+      // Read hits and zero returns
+      cmd_free = command_new && sch_cmd_op == OP_READ;
+      r_free   = r_uid >= 0;
+      for (int index = 0; index < exact_waits.size(); index++) begin
+        exact_wait_t entry;
+        bit          done;
+        entry = exact_waits[index];
+        if ((cmd_backlog && !(entry.zero && zero_under_stall)) || r_backlog) entry.excused = 1'b1;
+        if (entry.zero) begin
+          done = r_free && r_uid == entry.uid;
+          if (r_free && !done && cycle >= entry.start + 7) entry.excused = 1'b1;
+        end else begin
+          done = cmd_free && sch_cmd_addr == entry.line;
+        end
+        if (done) begin
+          int latency;
+          latency = int'(cycle - entry.start) - 1;
+          if (entry.zero) r_free = 1'b0;
+          else cmd_free = 1'b0;
+          if (latency > 6 && !entry.excused) entry.excused = earlier_may_wait(entry);
+          if (trace_on) $display("TRACE %0d: bound of line %h, AR at %0d, %0d cycles%s", cycle, entry.line, entry.start, latency,
+                                 entry.excused ? ", let off" : "");
+          if (entry.excused) begin
+            exact_excused++;
+          end else begin
+            exact_judged++;
+            if (latency > exact_worst) exact_worst = latency;
+            if (latency > 6) begin
+              exact_late++;
+              fail($sformatf("%s of line %h (ID %h, AR at %0d) shown after %0d cycles, bound 6",
+                             entry.zero ? "zero return" : "read hit READ", entry.line, entry.id, entry.start, latency));
+            end
+          end
+          exact_waits.delete(index);
+          index--;
+        end else if (cycle > entry.start + 4000) begin
+          fail($sformatf("read of line %h (ID %h, AR at %0d) judged for the hit bound never showed its %s",
+                         entry.line, entry.id, entry.start, entry.zero ? "beat" : "READ"));
+          exact_waits.delete(index);
+          index--;
+        end else begin
+          exact_waits[index] = entry;
+        end
+      end
+
+      // Read returns
+      if (!axi_rready) strict_returns.delete();
+      for (int index = 0; index < strict_returns.size(); index++) begin
+        strict_return_t entry;
+        entry = strict_returns[index];
+        if (r_uid >= 0 && r_uid == entry.uid) begin
+          int latency;
+          latency = int'(cycle - entry.start) - 1;
+          strict_judged++;
+          if (latency > strict_worst) strict_worst = latency;
+          strict_returns.delete(index);
+          index--;
+        end else begin
+          if (cycle > entry.start + 5 && !entry.late) begin
+            entry.late = 1'b1;
+            strict_late++;
+            fail($sformatf("data of line %h taken from sch_rd at %0d not shown on R within 5 cycles", entry.line,
+                           entry.start));
+          end
+          strict_returns[index] = entry;
+        end
+      end
+    endfunction
+
+    // Data for the oldest outstanding read, taken at sch_rd this edge
+    function automatic void strict_return_taken(input logic [33:0] address);
+      strict_return_t entry;
+      read_t          record;
+      if (!return_strict_on || !axi_rready || is_check_line(address) || open_reads.num() == 0) return;
+      foreach (open_reads[seq]) begin
+        record = reads[open_reads[seq]];
+        break;
+      end
+      if (record.kind != KIND_DATA || record.line != address || !surely_data(record)) return;
+      if (partial_writes[address] != 0) return;
+      entry.uid   = record.uid;
+      entry.line  = address;
+      entry.start = cycle;
+      entry.late  = 1'b0;
+      strict_returns.push_back(entry);
+    endfunction
+
+    // ==========================================================================
     // Rules on sch_rd_ready
     // ==========================================================================
     bit     ready_rule_on    = 1'b0;
@@ -1035,6 +1248,10 @@ module orlop_iecc_tb;
       write_back_owed.delete();
       hit_waits.delete();
       return_waits.delete();
+      exact_waits.delete();
+      strict_returns.delete();
+      request_notes.delete();
+      sure_cached.delete();
       touched.delete();
       dirty.delete();
       set_carve(CARVE_BASE_RESET, CARVE_LIMIT_RESET);
@@ -1177,6 +1394,7 @@ module orlop_iecc_tb;
           entry = returns.pop_front();
           ret_shown = 1'b0;
           if (!is_check_line(entry.addr)) data_returns++;
+          strict_return_taken(entry.addr);
           if (return_bound_on && rready_run > 80 && return_predictable(entry.addr)) begin
             return_wait_t wait_entry;
             wait_entry.data  = entry.data;
@@ -1185,6 +1403,7 @@ module orlop_iecc_tb;
           end
         end
         bounds_step(command_new, r_new);
+        exact_step(command_new, r_new, b_new);
         if (burst_open && !(axi_rvalid && axi_rid == burst_id)) begin
           fail($sformatf("beats of a read with ID %h not sent back to back", burst_id));
           burst_open = 1'b0;
@@ -1498,6 +1717,8 @@ module orlop_iecc_tb;
       report("no request left without its response", reads.num() == 0 && writes.size() == 0);
       $display("NOTE  reset samples judged %0d, hit bounds judged %0d (worst %0d), return bounds judged %0d (worst %0d)",
                reset_samples, hit_judged, hit_worst, return_judged, return_worst);
+      $display("NOTE  exact hit bound judged %0d (worst %0d, late %0d, let off %0d), exact return bound judged %0d (worst %0d, late %0d)",
+               exact_judged, exact_worst, exact_late, exact_excused, strict_judged, strict_worst, strict_late);
       $display("NOTE  %0d checks, %0d errors, %0d cycles", checks, errors, cycle);
       if (errors == 0) $display("BENCH PASS");
       else $display("BENCH FAIL %0d errors in test %s", errors, test_name);
@@ -1736,9 +1957,26 @@ module orlop_iecc_tb;
     // ==========================================================================
     // Test: partial writes
     // ==========================================================================
+    // Both ways of every set hold a dirty check line, lines under first from
+    // 16 apart, so that every later miss evicts a dirty victim
+    task automatic dirty_cache(input logic [33:0] first);
+      for (int check = 0; check < 512; check++) preload_line(first + 34'(16 * check), random_line(), 1'b0);
+      for (int check = 0; check < 512; check++) begin
+        while (ar_queue.size() > 4) tick(1);
+        void'(read_line(8'(check % 16), first + 34'(16 * check)));
+      end
+      wait_idle("dirty cache warm-up");
+      for (int check = 0; check < 512; check++) begin
+        while (aw_queue.size() > 4) tick(1);
+        void'(write_line(8'(check % 16), first + 34'(16 * check), '1, random_line()));
+      end
+      wait_idle("dirty cache");
+    endtask
+
     task automatic test_partial();
       real    warm_rate;
       real    cold_rate;
+      real    dirty_rate;
 
       // Warm check cache
       preload_range(34'h0, 4096, 0);
@@ -1793,6 +2031,23 @@ module orlop_iecc_tb;
       void'(read_newest(8'h13, 34'h0F01));
       wait_idle("merge flood read-back");
       step_end("merge flood under held commands: every B and the merged line");
+
+      // Misses on a warm cache whose every check line is dirty, so that each
+      // write evicts a dirty victim
+      step_begin();
+      flush_cache("flush before the dirty cache");
+      dirty_cache(34'h5_0000);
+      line_list.delete();
+      for (int index = 0; index < 1200; index++) begin
+        line_list.push_back(34'h6_0000 + 34'(16 * index) + 34'(below(16)));
+        preload_line(line_list[index], random_line(), 1'b0);
+      end
+      partial_rate("partial writes that miss, dirty cache", dirty_rate);
+      flush_cache("flush after the dirty cache");
+      step_end("partial writes that miss on a dirty cache: merged data and responses");
+      report($sformatf("partial writes that miss on a dirty cache: %0.1f per kcycle, at least 200", dirty_rate),
+             dirty_rate >= 200.0);
+      $display("FIGURE partial_writes_dirty_miss_per_kcycle %0.1f", dirty_rate);
     endtask
 
     // ==========================================================================
@@ -1902,6 +2157,101 @@ module orlop_iecc_tb;
       wait_idle("set thrash read-back");
     endtask
 
+    // Check lines of sets 0 to 127 under hit_base are cached and stay so, and
+    // both ways of sets 128 to 255 hold dirty check lines under miss_base
+    // (tags 0 and 1, tag 0 the older).
+    task automatic hit_stream_setup(input logic [33:0] hit_base, input logic [33:0] miss_base);
+      for (int set = 0; set < 128; set++) begin
+        for (int slot = 0; slot < 16; slot++) preload_line(hit_base + 34'(16 * set + slot), random_line(), 1'b0);
+      end
+      for (int tag = 0; tag < 2; tag++) begin
+        for (int set = 128; set < 256; set++) preload_line(miss_base + 34'(tag) * 34'h1000 + 34'(16 * set), random_line(), 1'b0);
+      end
+      for (int set = 0; set < 128; set++) begin
+        while (ar_queue.size() > 4) tick(1);
+        void'(read_line(8'(set % 16), hit_base + 34'(16 * set + below(16))));
+      end
+      for (int tag = 0; tag < 2; tag++) begin
+        for (int set = 128; set < 256; set++) begin
+          while (ar_queue.size() > 4) tick(1);
+          void'(read_line(8'(set % 16), miss_base + 34'(tag) * 34'h1000 + 34'(16 * set)));
+        end
+      end
+      wait_idle("hit stream warm-up");
+      for (int tag = 0; tag < 2; tag++) begin
+        for (int set = 128; set < 256; set++) begin
+          while (aw_queue.size() > 4) tick(1);
+          void'(write_line(8'(set % 16), miss_base + 34'(tag) * 34'h1000 + 34'(16 * set), '1, random_line()));
+        end
+      end
+      wait_idle("hit stream dirty ways");
+      for (int set = 0; set < 128; set++) sure_cached[check_line_of(hit_base + 34'(16 * set))] = 1'b1;
+      tick(20);
+    endtask
+
+    // Blocks of twelve samples: a read miss that evicts a dirty victim, a
+    // read hit right behind it, then six hits and four gaps. The gaps leave
+    // room at L1 and at sch_cmd for the fill READ, the write-back and the
+    // install, 10 of 12 cycles in all. With mixed, the gaps are placed at
+    // random and one hit in five is a full write.
+    task automatic hit_stream(input logic [33:0] hit_base, input logic [33:0] miss_base, input int blocks, input bit mixed);
+      bit     gap [12];
+      longint start;
+      int     miss;
+      exact_on = 1'b1;
+      miss = 0;
+      for (int block = 0; block < blocks; block++) begin
+        foreach (gap[index]) gap[index] = index == 4 || index == 7 || index == 9 || index == 11;
+        if (mixed) begin
+          foreach (gap[index]) gap[index] = 1'b0;
+          for (int count = 0; count < 4; count++) begin
+            int position;
+            position = 2 + below(10);
+            while (gap[position]) position = 2 + below(10);
+            gap[position] = 1'b1;
+          end
+        end
+        start = cycle + 2;
+        for (int position = 0; position < 12; position++) begin
+          logic [33:0] line;
+          wait_to_send(start + position);
+          if (gap[position]) continue;
+          if (position == 0) begin
+            line = miss_base + 34'(2 + miss / 128) * 34'h1000 + 34'(16 * (128 + miss % 128) + below(16));
+            preload_line(line, random_line(), 1'b0);
+            void'(read_line(8'(below(16)), line));
+            miss++;
+          end else begin
+            line = hit_base + 34'(16 * below(128) + below(16));
+            if (mixed && position > 1 && chance(20)) void'(write_line(8'(below(16)), line, '1, chance(10) ? '0 : random_line()));
+            else void'(read_line(8'(below(16)), line));
+          end
+        end
+      end
+      wait_idle("hit stream");
+      exact_on = 1'b0;
+    endtask
+
+    // The read hit bound among misses, victims and installs
+    task automatic hit_bound_stream(input string what, input logic [33:0] hit_base, input logic [33:0] miss_base,
+                                    input int blocks, input bit mixed);
+      int judged_before;
+      int late_before;
+      int excused_before;
+      judged_before  = exact_judged;
+      late_before    = exact_late;
+      excused_before = exact_excused;
+      exact_worst    = 0;
+      flush_cache($sformatf("flush before the %s", what));
+      hit_stream_setup(hit_base, miss_base);
+      hit_stream(hit_base, miss_base, blocks, mixed);
+      report($sformatf("%s: %0d hits judged, %0d late, worst %0d, bound 6 (%0d let off)", what,
+                       exact_judged - judged_before, exact_late - late_before, exact_worst,
+                       exact_excused - excused_before),
+             exact_late == late_before && exact_judged - judged_before >= blocks * (mixed ? 2 : 5));
+      sure_cached.delete();
+    endtask
+
     // Sequential reads from a cold cache, 12,288 lines (768 KiB) beyond the
     // 512 KiB that the cache covers. Each check line of the stream must be
     // fetched once, and the rate must reach 95% of 16/17 of a line per cycle.
@@ -1979,11 +2329,74 @@ module orlop_iecc_tb;
         bank_load(bank, 4, 4);
         step_end($sformatf("bank %0d under load, writes to four tags of a set", bank));
       end
+
+      step_begin();
+      hit_bound_stream("hit stream", 34'h20_0000, 34'h30_0000, 160, 1'b0);
+      step_end("read hit bound among misses, dirty victims and installs");
+
+      // Sequential full writes, one offered a cycle, to lines whose check
+      // lines are not cached, on a cache full of dirty check lines as past
+      // 512 KiB. Each check line costs a fill READ, 16 WRITEs and a
+      // write-back, so sch_cmd limits the stream to 16/18 of a line a cycle.
+      step_begin();
+      flush_cache("flush before the write stream");
+      dirty_cache(34'h70_0000);
+      first        = 34'h80_0000;
+      next         = 0;
+      window_start = cycle + 1000;
+      window_end   = window_start + 4000;
+      beats_before = 0;
+      while (cycle < window_end) begin
+        tick(1);
+        if (cycle == window_start) beats_before = data_write_acks;
+        if (aw_queue.size() < 2) begin
+          void'(write_line(8'(next % 16), first + 34'(next), '1, chance(10) ? '0 : random_line()));
+          next++;
+        end
+      end
+      rate = real'(data_write_acks - beats_before) * 1000.0 / 4000.0;
+      wait_idle("write stream");
+      $display("NOTE  write stream: %0d sequential full writes (%0d KiB), rate over a 4000-cycle window", next, next / 16);
+      for (int index = 0; index < 64; index++) void'(read_newest(8'h7C, first + 34'(below(next))));
+      wait_idle("write stream read-back");
+      flush_cache("flush after the write stream");
+      step_end("write stream: data, responses and write-backs");
+      report($sformatf("write stream: %0.1f lines per kcycle, at least %0.1f", rate, 0.95 * 16000.0 / 18.0),
+             rate >= 0.95 * 16000.0 / 18.0);
+      $display("FIGURE write_stream_lines_per_kcycle %0.1f", rate);
     endtask
 
     // ==========================================================================
     // Test: zero lines
     // ==========================================================================
+    // Data of a read hit returns at sample 0 while younger reads that need no
+    // DRAM data claim the R output: zero reads of three fresh IDs, or a bad
+    // read of 256 beats, taken from offset on. The return is judged against
+    // the five-cycle bound.
+    task automatic return_beside_immediate(input int offset, input bit burst);
+      logic [33:0] data_line;
+      longint      seen;
+      longint      sample;
+      int          count_before;
+      data_line    = 34'h2400 + 34'(2 * below(8) + 1);
+      count_before = reads_of(data_line);
+      return_credit = 0;
+      void'(read_line(8'h01, data_line));
+      wait_command_read(data_line, count_before, seen);
+      wait_cycle(seen + round_trip + 2);
+      sample = cycle + 10;
+      for (longint at = sample - 8; at <= sample + 4; at++) begin
+        wait_to_send(at);
+        if (at == sample) release_through(data_line);
+        if (burst && at == sample + offset) void'(issue_read(8'h05, {34'h2400, 6'd0}, 8'd255, 3'd6, 1'b0));
+        if (!burst && at >= sample + offset && at < sample + offset + 3) begin
+          void'(read_line(8'(8'h02 + (at - sample - offset)), 34'h2400 + 34'(2 * below(8))));
+        end
+      end
+      return_credit = -1;
+      wait_idle("return beside immediate beats");
+    endtask
+
     task automatic test_zero();
       logic [33:0] base;
       int          data_uid [8];
@@ -2144,6 +2557,31 @@ module orlop_iecc_tb;
       end
       wait_idle("read-back after the command stall");
       step_end("zero returns keep their bound while write-backs wait at sch_cmd");
+
+      // Read return bound beside zero reads of fresh IDs and a long bad burst
+      step_begin();
+      for (int index = 0; index < 16; index++) preload_line(34'h2400 + 34'(index), random_line(), index % 2 == 0);
+      void'(read_line(8'h01, 34'h2401));
+      wait_idle("immediate beats warm-up");
+      judged_before    = strict_judged;
+      strict_worst     = 0;
+      first_uid        = round_trip;
+      round_trip       = 24;
+      return_strict_on = 1'b1;
+      for (int offset = -8; offset <= 1; offset++) return_beside_immediate(offset, 1'b0);
+      report($sformatf("read return beside zero reads of fresh IDs: %0d of 10 judged, %0d late, worst %0d, bound 5",
+                       strict_judged - judged_before, strict_late, strict_worst),
+             strict_judged - judged_before == 10 && strict_late == 0);
+      judged_before = strict_judged;
+      stall_worst   = strict_late;
+      strict_worst  = 0;
+      for (int offset = -8; offset <= 1; offset++) return_beside_immediate(offset, 1'b1);
+      report($sformatf("read return beside a bad read of 256 beats: %0d of 10 judged, %0d late, worst %0d, bound 5",
+                       strict_judged - judged_before, strict_late - stall_worst, strict_worst),
+             strict_judged - judged_before == 10 && strict_late == stall_worst);
+      return_strict_on = 1'b0;
+      round_trip       = first_uid;
+      step_end("read return bound beside immediate beats");
 
       step_begin();
       flush_cache("zero flush");
@@ -3230,6 +3668,273 @@ module orlop_iecc_tb;
       wait_idle("bank buffer read-back");
     endtask
 
+    // Case 10: field updates to a bank write buffer that holds three rows
+    // when L1 is reserved for a dirty victim's row read or for an install.
+    // Full writes to bank 1 lines of sets 10 to 14 are taken at samples -6,
+    // -4, -2, 0 and 1, and reads of other bank 1 sets take the samples
+    // between, so that no row drains. The miss that brings the dirty victim,
+    // or the return of a held fill, is placed at offset.
+    task automatic buffer_under_reservation(input int offset, input bit install, input int round, inout int failed);
+      logic [33:0] written [5];
+      logic [33:0] miss;
+      longint      sample;
+      longint      seen;
+      int          errors_before;
+
+      errors_before = errors;
+      foreach (written[index]) written[index] = line_at(16'h600, 8'h0A + index, 0, 1);
+      if (install) begin
+        miss = line_at(16'h620, 8'hA0 + round, 0, 2);
+        preload_line(miss, random_line(), 1'b0);
+        return_credit = 0;
+        void'(read_line(8'h63, miss));
+        wait_command_read(check_line_of(miss), 0, seen);
+        wait_cycle(seen + round_trip + 4);
+      end else begin
+        miss = line_at(16'h612, 8'h80 + round, 0, 1);
+        preload_line(miss, random_line(), 1'b0);
+      end
+
+      sample = cycle + 16;
+      for (int at = -14; at <= 12; at++) begin
+        wait_to_send(sample + at);
+        if (at == offset && install) release_through(check_line_of(miss));
+        if (at == offset && !install) begin
+          void'(read_line(8'h62, miss));
+          if (at != -6 && at != -4 && at != -2 && at != 0 && at != 1) continue;
+        end
+        case (at)
+          -6, -4, -2: void'(write_line(8'h60, written[(at + 6) / 2], '1, random_line()));
+          0, 1:       void'(write_line(8'h60, written[3 + at], '1, random_line()));
+          default:    void'(read_line(8'h61, line_at(16'h600, 8'h0F + (at + 14) % 4, (at + 14) % 4, 1)));
+        endcase
+      end
+      return_credit = -1;
+      wait_idle("writes beside a reserved L1 cycle");
+
+      foreach (written[index]) void'(read_newest(8'h64, written[index]));
+      void'(read_newest(8'h64, miss));
+      wait_idle("read-back of writes beside a reserved L1 cycle");
+      if (errors != errors_before) begin
+        failed++;
+        $display("NOTE  case 10: %s at offset %0d lost data or responses", install ? "install" : "victim", offset);
+      end
+    endtask
+
+    task automatic case_buffer_reservation();
+      int failed;
+      for (int set = 8'h0A; set <= 8'h12; set++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          for (int bank = 0; bank < 4; bank++) preload_line(line_at(16'h600, set, slot, bank), random_line(), 1'b0);
+        end
+      end
+      for (int set = 8'h0A; set <= 8'h12; set++) void'(read_line(8'h65, line_at(16'h600, set, 1, 1)));
+      wait_idle("buffer reservation warm-up");
+
+      // Sets 0x80 to 0x90: the older way dirty, the newer clean
+      for (int round = 0; round < 17; round++) begin
+        preload_line(line_at(16'h610, 8'h80 + round, 0, 0), random_line(), 1'b0);
+        preload_line(line_at(16'h611, 8'h80 + round, 0, 0), random_line(), 1'b0);
+        void'(read_line(8'h66, line_at(16'h610, 8'h80 + round, 0, 0)));
+      end
+      wait_idle("victim ways");
+      for (int round = 0; round < 17; round++) void'(write_line(8'h67, line_at(16'h610, 8'h80 + round, 0, 0), '1, random_line()));
+      wait_idle("victim ways dirty");
+      for (int round = 0; round < 17; round++) void'(read_line(8'h66, line_at(16'h611, 8'h80 + round, 0, 0)));
+      wait_idle("victim ways newer");
+      tick(20);
+
+      failed = 0;
+      for (int offset = -12; offset <= 4; offset++) buffer_under_reservation(offset, 1'b0, offset + 12, failed);
+      report($sformatf("case 10: writes beside a victim row read kept in %0d of 17 rounds", 17 - failed), failed == 0);
+      failed = 0;
+      for (int offset = -12; offset <= 4; offset++) buffer_under_reservation(offset, 1'b1, offset + 12, failed);
+      report($sformatf("case 10: writes beside an install kept in %0d of 17 rounds", 17 - failed), failed == 0);
+      flush_cache("flush after the buffer reservation");
+    endtask
+
+    // Case 11: reads of bank 2 just behind four writes that fill its write
+    // buffer, the last read a zero read of a fresh ID. Every read hits and
+    // is judged against the six-cycle bound.
+    task automatic zero_read_beside_full_buffer(input int distance, inout int worst_zero);
+      longint sample;
+      int     uid;
+      int     judged_before;
+      sample = cycle + 12;
+      judged_before = exact_judged;
+      exact_on = 1'b1;
+      uid = 0;
+      for (int at = -8; at <= distance; at++) begin
+        wait_to_send(sample + at);
+        case (at)
+          -6, -4, -2, 0: void'(write_line(8'h68, line_at(16'h640, 8'h20 + (at + 6) / 2, 0, 2), '1, random_line()));
+          distance:      uid = read_line(8'h70 + 8'(distance), line_at(16'h640, 8'h28 + distance % 4, 1, 2));
+          default:       void'(read_line(8'h69, line_at(16'h640, 8'h24 + (at + 8) % 4, (at + 8) % 4, 2)));
+        endcase
+      end
+      wait_idle("zero read beside a full bank buffer");
+      exact_on = 1'b0;
+      if (read_done.exists(uid) && read_done[uid] - sample - distance - 1 > worst_zero) begin
+        worst_zero = int'(read_done[uid] - sample - distance - 1);
+      end
+    endtask
+
+    task automatic case_zero_beside_buffer();
+      int judged_before;
+      int late_before;
+      int worst_before;
+      int worst_zero;
+      for (int set = 8'h20; set <= 8'h2B; set++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          for (int bank = 0; bank < 4; bank++) preload_line(line_at(16'h640, set, slot, bank), random_line(), set >= 8'h28);
+        end
+        sure_cached[check_line_of(line_at(16'h640, set, 0, 0))] = 1'b1;
+      end
+      for (int set = 8'h20; set <= 8'h2B; set++) void'(read_line(8'h6A, line_at(16'h640, set, 3, 3)));
+      wait_idle("zero read warm-up");
+      tick(20);
+      judged_before = exact_judged;
+      late_before   = exact_late;
+      worst_before  = exact_worst;
+      exact_worst   = 0;
+      worst_zero    = 0;
+      for (int distance = 1; distance <= 8; distance++) zero_read_beside_full_buffer(distance, worst_zero);
+      report($sformatf("case 11: reads beside a full bank buffer: %0d judged, %0d late, worst %0d, zero reads worst %0d",
+                       exact_judged - judged_before, exact_late - late_before, exact_worst, worst_zero),
+             exact_late == late_before && exact_judged - judged_before >= 60);
+      if (worst_before > exact_worst) exact_worst = worst_before;
+      sure_cached.delete();
+      flush_cache("flush after the zero reads");
+    endtask
+
+    // Case 12: read misses on six sets whose older way is dirty, taken back
+    // to back, then 60 read hits, one a sample. The write-back buffer takes
+    // one victim in five cycles, so the later victims wait for it. Each
+    // victim costs one L1 cycle for its row read and each miss two more
+    // commands, so the stream needs 78 command cycles, and its last READ is
+    // due at the 85th edge after the first AR, with no install in between.
+    task automatic victims_back_to_back(input int round, inout int worst);
+      logic [33:0] line;
+      longint      sample;
+      longint      last_read;
+      int          from;
+      for (int set = 0; set < 6; set++) begin
+        preload_line(line_at(16'h670, 8'hC0 + 8 * round + set, 0, 0), random_line(), 1'b0);
+        preload_line(line_at(16'h671, 8'hC0 + 8 * round + set, 0, 0), random_line(), 1'b0);
+        preload_line(line_at(16'h672, 8'hC0 + 8 * round + set, 0, 1), random_line(), 1'b0);
+        void'(read_line(8'h71, line_at(16'h670, 8'hC0 + 8 * round + set, 0, 0)));
+      end
+      wait_idle("victim ways");
+      for (int set = 0; set < 6; set++) void'(write_line(8'h72, line_at(16'h670, 8'hC0 + 8 * round + set, 0, 0), '1, random_line()));
+      for (int set = 0; set < 6; set++) void'(read_line(8'h71, line_at(16'h671, 8'hC0 + 8 * round + set, 0, 0)));
+      wait_idle("victim ways dirty");
+      tick(20);
+
+      from   = command_log.size();
+      sample = cycle + 4;
+      for (int at = 0; at < 66; at++) begin
+        wait_to_send(sample + at);
+        if (at < 6) line = line_at(16'h672, 8'hC0 + 8 * round + at, 0, 1);
+        else line = line_at(16'h660, 8'h30 + below(8), below(4), below(4));
+        void'(read_line(8'(below(16)), line));
+      end
+      wait_idle("victims back to back");
+      last_read = 0;
+      for (int index = from; index < command_log.size(); index++) begin
+        if (command_log[index].op == OP_READ && !is_check_line(command_log[index].addr)) last_read = command_log[index].cycle;
+      end
+      if (last_read - sample - 1 > worst) worst = int'(last_read - sample - 1);
+    endtask
+
+    // Four read misses evict dirty victims. Once the first write-back has
+    // been taken, sch_cmd_ready is held low, so the second write-back waits
+    // in the output register, the third in the write-back buffer and the
+    // fourth victim behind it. Zero reads then come one a sample; they send
+    // no command and the queue holds at most two, so each must return
+    // within six cycles.
+    task automatic zero_reads_beside_victims(input int round);
+      logic [33:0] zero_line;
+      longint      sample;
+      int          from;
+      int          reads_seen;
+      int          writes_seen;
+      int          judged_before;
+      int          late_before;
+      zero_line = line_at(16'h668, 8'h3C, 0, 0);
+      if (round == 0) begin
+        for (int index = 0; index < 16; index++) preload_line(zero_line + 34'(index), random_line(), 1'b1);
+      end
+      void'(read_line(8'h74, zero_line));
+      for (int set = 0; set < 4; set++) begin
+        preload_line(line_at(16'h680, 8'hE0 + 4 * round + set, 0, 0), random_line(), 1'b0);
+        preload_line(line_at(16'h681, 8'hE0 + 4 * round + set, 0, 0), random_line(), 1'b0);
+        preload_line(line_at(16'h682, 8'hE0 + 4 * round + set, 0, 1), random_line(), 1'b0);
+        void'(read_line(8'h71, line_at(16'h680, 8'hE0 + 4 * round + set, 0, 0)));
+      end
+      wait_idle("victim ways");
+      for (int set = 0; set < 4; set++) void'(write_line(8'h72, line_at(16'h680, 8'hE0 + 4 * round + set, 0, 0), '1, random_line()));
+      for (int set = 0; set < 4; set++) void'(read_line(8'h71, line_at(16'h681, 8'hE0 + 4 * round + set, 0, 0)));
+      wait_idle("victim ways dirty");
+      sure_cached[check_line_of(zero_line)] = 1'b1;
+      tick(20);
+
+      from = command_log.size();
+      for (int set = 0; set < 4; set++) void'(read_line(8'h75, line_at(16'h682, 8'hE0 + 4 * round + set, 0, 1)));
+      writes_seen = 0;
+      while (writes_seen == 0) begin
+        tick(1);
+        for (int index = from; index < command_log.size(); index++) begin
+          if (command_log[index].op == OP_WRITE) writes_seen++;
+        end
+        if (cycle > last_request + 200) begin
+          fail("no write-back of the victims beside the zero reads");
+          break;
+        end
+      end
+      cmd_hold_until = cycle + 80;
+
+      judged_before    = exact_judged;
+      late_before      = exact_late;
+      exact_on         = 1'b1;
+      zero_under_stall = 1'b1;
+      sample = cycle + 6;
+      for (int at = 0; at < 48; at++) begin
+        wait_to_send(sample + at);
+        void'(read_line(8'(8'h80 + at % 16), zero_line + 34'(below(16))));
+      end
+      wait_idle("zero reads beside waiting victims");
+      exact_on         = 1'b0;
+      zero_under_stall = 1'b0;
+      reads_seen = 0;
+      writes_seen = 0;
+      for (int index = from; index < command_log.size(); index++) begin
+        if (command_log[index].op == OP_READ) reads_seen++;
+        if (command_log[index].op == OP_WRITE && command_log[index].cycle < sample + 48) writes_seen++;
+      end
+      report($sformatf("case 12: zero reads beside waiting victims: %0d of 48 judged, %0d late", exact_judged - judged_before,
+                       exact_late - late_before),
+             exact_judged - judged_before >= 44 && exact_late == late_before);
+      sure_cached.delete();
+    endtask
+
+    task automatic case_victims_back_to_back();
+      int worst;
+      for (int set = 8'h30; set < 8'h38; set++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          for (int bank = 0; bank < 4; bank++) preload_line(line_at(16'h660, set, slot, bank), random_line(), 1'b0);
+        end
+        void'(read_line(8'h73, line_at(16'h660, set, 0, 0)));
+      end
+      wait_idle("hit lines warm-up");
+      worst = 0;
+      for (int round = 0; round < 4; round++) victims_back_to_back(round, worst);
+      report($sformatf("case 12: 60 hits behind six dirty victims: last READ at edge %0d, at most 85", worst), worst <= 85);
+      $display("FIGURE victim_stream_last_read_edge %0d", worst);
+      flush_cache("flush after the victims");
+      for (int round = 0; round < 4; round++) zero_reads_beside_victims(round);
+      flush_cache("flush after the zero reads beside victims");
+    endtask
+
     task automatic test_cases();
       real    rate;
       longint start_cycle;
@@ -3341,6 +4046,30 @@ module orlop_iecc_tb;
         for (int shift = 0; shift < 4; shift++) bank_buffer_fill(1, shift);
         flush_cache("flush after the bank buffer fill");
         step_end("case 9: bank write buffer filled under reads of its sets");
+      end
+
+      // Case 10: a bank write buffer filling on an L1 cycle reserved by the check cache
+      if (which == 0 || which == 10) begin
+        step_begin();
+        flush_cache("flush before the buffer reservation");
+        case_buffer_reservation();
+        step_end("case 10: field updates kept beside a reserved L1 cycle");
+      end
+
+      // Case 11: a zero read held by a full bank write buffer
+      if (which == 0 || which == 11) begin
+        step_begin();
+        flush_cache("flush before the zero reads");
+        case_zero_beside_buffer();
+        step_end("case 11: zero read and read hits beside a full bank buffer");
+      end
+
+      // Case 12: back-to-back dirty victims under a stream of read hits
+      if (which == 0 || which == 12) begin
+        step_begin();
+        flush_cache("flush before the victims");
+        case_victims_back_to_back();
+        step_end("case 12: read hits pass while dirty victims wait for the write-back buffer");
       end
     endtask
 
@@ -4212,6 +4941,14 @@ module orlop_iecc_tb;
       flush_cache("random flush");
       sweep("random read-back", 4200);
       step_end("random: lines read back");
+
+      // Read hit bound with random gaps, full writes and light stalls
+      step_begin();
+      cmd_stall_percent = below(4);
+      r_stall_percent   = below(4);
+      hit_bound_stream("random hit stream", 34'h40_0000, 34'h50_0000, 100, 1'b1);
+      all_ready();
+      step_end("random: read hit bound among misses, dirty victims and installs");
     endtask
 
     // ==========================================================================

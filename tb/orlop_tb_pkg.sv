@@ -168,6 +168,37 @@ package orlop_tb_pkg;
     longint       start;
   } return_wait_t;
 
+  // An AXI request as the bound checks see it: first_out is the first sample
+  // at which a command, beat or response of the request was shown, and
+  // idle_seen marks an idle output while that was overdue.
+  typedef struct packed {
+    int           uid;
+    longint       sample;
+    logic         write;
+    logic [33:0]  line;
+    logic [33:0]  check;
+    longint       first_out;
+    logic         beat_first;
+    logic         idle_seen;
+  } request_note_t;
+
+  typedef struct packed {
+    int           uid;
+    logic [33:0]  line;
+    logic [7:0]   id;
+    longint       start;
+    logic         zero;
+    logic         excused;
+    int           before_uid;
+  } exact_wait_t;
+
+  typedef struct packed {
+    int           uid;
+    logic [33:0]  line;
+    longint       start;
+    logic         late;
+  } strict_return_t;
+
   // ==========================================================================
   // Hsiao (266,256) code
   // ==========================================================================
