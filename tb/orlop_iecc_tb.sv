@@ -2318,6 +2318,31 @@ module orlop_iecc_tb;
       $display("FIGURE cold_stream_lines_per_kcycle %0.1f", rate);
       $display("FIGURE cold_stream_fill_reads %0d", fill_reads);
 
+      // From check line 512 of the stream on, every fill evicts a clean
+      // victim, as in a stream that has left the cache's reach for good.
+      // The rate there runs from the READ of line 0 of check line 512 to
+      // that of the last whole check line.
+      begin
+        longint first_read [logic [33:0]];
+        int     last_check;
+        for (int index = from; index < command_log.size(); index++) begin
+          if (command_log[index].op == OP_READ && !is_check_line(command_log[index].addr)
+              && !first_read.exists(command_log[index].addr)) begin
+            first_read[command_log[index].addr] = command_log[index].cycle;
+          end
+        end
+        last_check = next / 16 - 1;
+        if (last_check > 512 && first_read.exists(first + 34'(16 * 512)) && first_read.exists(first + 34'(16 * last_check))) begin
+          rate = real'(16 * (last_check - 512)) * 1000.0
+                 / real'(first_read[first + 34'(16 * last_check)] - first_read[first + 34'(16 * 512)]);
+        end else begin
+          rate = 0.0;
+        end
+        report($sformatf("cold stream past the cache's reach (check lines 512 to %0d): %0.1f lines per kcycle, at least %0.1f",
+                         last_check, rate, 0.95 * 16000.0 / 17.0), rate >= 0.95 * 16000.0 / 17.0);
+        $display("FIGURE cold_stream_evicting_lines_per_kcycle %0.1f", rate);
+      end
+
       step_begin();
       flush_cache("flush before the set thrash");
       set_thrash();
@@ -3748,7 +3773,7 @@ module orlop_iecc_tb;
       for (int offset = -12; offset <= 4; offset++) buffer_under_reservation(offset, 1'b0, offset + 12, failed);
       report($sformatf("case 10: writes beside a victim row read kept in %0d of 17 rounds", 17 - failed), failed == 0);
       failed = 0;
-      for (int offset = -12; offset <= 4; offset++) buffer_under_reservation(offset, 1'b1, offset + 12, failed);
+      for (int offset = -8; offset <= 8; offset++) buffer_under_reservation(offset, 1'b1, offset + 8, failed);
       report($sformatf("case 10: writes beside an install kept in %0d of 17 rounds", 17 - failed), failed == 0);
       flush_cache("flush after the buffer reservation");
     endtask
