@@ -531,6 +531,7 @@ module axi_front
   rreq_t    ar_spare_q;
   verdict_t ar_verdict;
   logic     ar_check_valid_q;
+  logic     ar_check_fresh_q;
   logic     ar_spare_valid_q;
   logic     ar_check_load;
   logic     ar_spare_load;
@@ -574,9 +575,11 @@ module axi_front
   always_ff @(posedge clk) begin
     if (rst) begin
       ar_check_valid_q <= 1'b0;
+      ar_check_fresh_q <= 1'b0;
       ar_spare_valid_q <= 1'b0;
     end
     else begin
+      ar_check_fresh_q <= ar_check_load & ar_main_pop;
       if (ar_check_load) begin
         ar_check_valid_q <= ar_spare_valid_q | ar_main_pop;
       end
@@ -591,7 +594,11 @@ module axi_front
 
   assign rreq_valid = ar_check_valid_q;
   assign rreq       = ar_check_q;
-  assign rreq_next  = ~ar_check_valid_q & (ar_spare_valid_q | ar_main_valid_q);
+  // A read that enters L1 straight from the main register has waited behind
+  // no other read, so it is announced to the check cache a cycle ahead. One
+  // that follows a read in its first L1 cycle is announced too, because that
+  // read is normally granted there. A read that has waited at L1 is not.
+  assign rreq_next  = (ar_spare_valid_q | ar_main_valid_q) & (~ar_check_valid_q | ar_check_fresh_q);
 
   // ==========================================================================
   // Checks

@@ -16,6 +16,7 @@ module check_cache
   input  logic                   trk_waiting,
   input  logic                   trk_next,
   input  logic                   rreq_next,
+  input  logic                   read_held_next,
   input  logic                   look_valid,
   input  logic [3:0]             look_block,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -90,6 +91,7 @@ module check_cache
   input  logic                   fill_valid,
   input  logic [SLOT_W-1:0]      fill_slot,
   input  logic [DATA_W-1:0]      fill_data,
+  input  logic                   fill_next,
 
   output logic [FILL_SLOTS-1:0]  slot_open,
   output logic [FILL_SLOTS-1:0]  slot_event,
@@ -637,21 +639,32 @@ module check_cache
   // a buffer does not wait for the tracker, because a stream of completions
   // would keep it waiting until the next fill dropped it.
   //
-  // Installs and victim row reads also leave L1 to an AXI read that enters
-  // the empty read register in the next cycle, so that a read hit or zero
-  // return keeps its six-cycle bound. The register is then full, so an op
-  // never waits twice in a row. A fill without a buffer that waits is kept
-  // in the fill register, or dropped and read again if the next fill
-  // returns first.
+  // Installs and victim row reads also leave L1 to an AXI read that arrives
+  // there in the next cycle without having waited, so that a read hit or
+  // zero return keeps its six-cycle bound. They then wait for a cycle in
+  // which no such read arrives, which a stream of reads gives whenever L1
+  // holds one. A fill without a buffer waits only while no other fill is to
+  // return in the next cycle, because that fill would drop it from the fill
+  // register, and so does the victim row read that it waits for.
+  logic read_first;
+  logic stage_waits;
+  logic stage_yield;
+  logic evict_yield;
+
+  assign read_first     = rreq_next & ~read_held_next;
+  assign stage_waits    = stage_valid & ~stage_rich;
+  assign stage_yield    = read_first & ~fill_next;
+  assign evict_yield    = read_first & ~(fill_next & stage_waits & (evict_slot_q == stage_slot));
+
   assign op_late        = op_install & res_late_q;
   assign op_evict       = op_read & ~op_walk;
   assign stage_evicting = (op_evict | evict_clean) & (evict_slot_q == stage_slot);
   assign fill_want      = fill_stage & (|(fill_decode & s_evicted)) & banks_ok & ~(trk_next & fill_rich)
-                        & ~rreq_next;
-  assign keep_want      = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok & ~rreq_next;
-  assign late_want      = late_ok & ~op_late & ~rreq_next;
+                        & ~(fill_rich ? read_first : stage_yield);
+  assign keep_want      = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok & ~stage_yield;
+  assign late_want      = late_ok & ~op_late & ~read_first;
   assign walk_want      = walk_ok & ~op_walk;
-  assign evict_want     = evict_next & ~op_evict & ~rreq_next;
+  assign evict_want     = evict_next & ~op_evict & ~evict_yield;
 
   always_ff @(posedge clk) begin
     if (rst) begin

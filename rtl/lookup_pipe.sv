@@ -54,6 +54,7 @@ module lookup_pipe
   // ==========================================================================
   // L1 outputs
   // ==========================================================================
+  output logic                 read_held_next,
   output logic                 look_valid,
   output logic [3:0]           look_block,
   output logic [LINE_W-1:0]    look_line,
@@ -320,6 +321,15 @@ module lookup_pipe
       data_need_q <= 3'(writes_now) + 3'd1;
     end
   end
+
+  // A read that reaches L1 in the next cycle is held there for room when the
+  // check of its outcome fails. The check cache then reserves that cycle for
+  // an op instead of leaving it to the read. A read in the register now is
+  // taken as granted, because one that waits is not announced anyway.
+  logic [1:0] room_next;
+
+  assign room_next      = {2{~packet_next}} & cmd_ok_next & read_room_next & slot_ok_next & order_ok_next;
+  assign read_held_next = ~room_next[rreq_valid];
 
   assign la_any    = la.valid;
   assign la_read   = la.valid & (la.src == SRC_READ);

@@ -96,6 +96,7 @@ module orlop_iecc
   logic                rreq_valid;
   logic                rreq_ready;
   logic                rreq_next;
+  logic                read_held_next;
   rreq_t               rreq;
 
   logic                bq_push;
@@ -126,6 +127,7 @@ module orlop_iecc
   logic                fill_valid;
   logic [SLOT_W-1:0]   fill_slot;
   logic [DATA_W-1:0]   fill_data;
+  logic                fill_next;
   logic                old_valid;
   logic [ENTRY_W-1:0]  old_entry;
   logic [DATA_W-1:0]   old_data;
@@ -386,6 +388,7 @@ module orlop_iecc
     .trk_taken            (trk_taken),
     .maint_hold           (maint_busy),
     .cache_l1_busy        (cache_l1_busy),
+    .read_held_next       (read_held_next),
     .bank_full            (bank_full),
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
@@ -514,6 +517,7 @@ module orlop_iecc
     .trk_waiting          (trk_valid),
     .trk_next             (trk_next),
     .rreq_next            (rreq_next),
+    .read_held_next       (read_held_next),
     .look_valid           (look_valid),
     .look_block           (look_block),
     .look_line            (look_line),
@@ -571,6 +575,7 @@ module orlop_iecc
     .fill_valid           (fill_valid),
     .fill_slot            (fill_slot),
     .fill_data            (fill_data),
+    .fill_next            (fill_next),
     .slot_open            (slot_open),
     .slot_event           (slot_event),
     .wb_valid             (wb_valid),
@@ -793,6 +798,7 @@ module orlop_iecc
     .fill_valid        (fill_valid),
     .fill_slot         (fill_slot),
     .fill_data         (fill_data),
+    .fill_next         (fill_next),
     .old_valid         (old_valid),
     .old_entry         (old_entry),
     .old_data          (old_data),

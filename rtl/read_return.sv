@@ -29,6 +29,7 @@ module read_return
   output logic                fill_valid,
   output logic [SLOT_W-1:0]   fill_slot,
   output logic [DATA_W-1:0]   fill_data,
+  output logic                fill_next,
 
   output logic                old_valid,
   output logic [ENTRY_W-1:0]  old_entry,
@@ -363,6 +364,7 @@ module read_return
   assign in_slot      = in_entry_q.payload[LOCATION_W-1:4];
 
   assign fill_valid = in_fill;
+  assign fill_next  = accept & head_entry.is_fill;
   assign fill_slot  = in_slot;
   assign fill_data  = in_data_q;
 
