@@ -1792,6 +1792,7 @@ module check_cache
   assert property (@(posedge clk) disable iff (rst) !(u_alloc && s_valid[u_alloc_slot]));
   assert property (@(posedge clk) disable iff (rst) !(look_valid && l1_busy));
   assert property (@(posedge clk) disable iff (rst) !((op_install || op_read) && !l1_reserve_q));
+  assert property (@(posedge clk) disable iff (rst) !((op_install || op_read || op_slot_held) && !banks_ok));
   assert property (@(posedge clk) disable iff (rst) !(l3_look && (&l3_hit)));
 
 endmodule
