@@ -18,12 +18,14 @@ module check_cache
   input  logic                   rreq_next,
   input  logic                   read_held_next,
   input  logic                   look_valid,
+  input  logic                   look_write,
   input  logic [3:0]             look_block,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LINE_W-1:0]      look_line,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                   l1_busy,
   output logic [3:0]             bank_full,
+  output logic [3:0]             bank_write_full,
   output logic                   wb_hold_valid,
   output logic [CLINE_W-1:0]     wb_hold_cline,
   output logic                   stage_hold_valid,
@@ -34,6 +36,7 @@ module check_cache
   output logic                   evict_backlog,
 
   input  logic [3:0]             stage_look,
+  input  logic [3:0]             stage_write,
   input  logic [3:0][LINE_W-1:0] stage_line,
 
   // ==========================================================================
@@ -246,7 +249,10 @@ module check_cache
   logic [BANKS-1:0] banks_ok_each;
   logic             banks_ok;
 
-  // The full flags that hold L1 are registered from the rows' next state
+  // The full flags that hold L1 are registered from the rows' next state. A
+  // read of a full bank is held only in a cycle in which L4 pushes a row of
+  // that bank, because that push needs the drain. In any other cycle the
+  // read takes the bank and the rows simply wait.
   logic [BANKS-1:0][BUF_ROWS-1:0] row_valid_next;
   logic [BANKS-1:0]               bank_full_q;
 
@@ -256,7 +262,7 @@ module check_cache
     end
     else begin
       for (int unsigned bank = 0; bank < BANKS; bank++) begin
-        bank_full_q[bank] <= &row_valid_next[bank];
+        bank_full_q[bank] <= &row_valid_next[bank] & stage_write[2] & (stage_line[2][1:0] == 2'(bank));
       end
     end
   end
@@ -265,6 +271,35 @@ module check_cache
     assign bank_full[bank]     = bank_full_q[bank];
     assign banks_ok_each[bank] = ~&bb_valid[bank];
   end
+
+  // Writes and completions are also held while the rows of their bank and
+  // the writes of that bank in LA to L4 are five or more. A burst of writes
+  // to one bank then leaves it cycles to drain, so a read that follows the
+  // burst finds the buffer below full. Every write in LA to L4 counts, also
+  // one that will push no row. A limit of four also held writes in random
+  // traffic and cost the workload 1.6 lines per 1000 cycles.
+  logic [BANKS-1:0] bank_write_full_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_write_full_q <= '0;
+    end
+    else begin
+      for (int unsigned bank = 0; bank < BANKS; bank++) begin
+        logic [2:0] ahead;
+        logic [3:0] rows;
+        ahead = '0;
+        for (int unsigned stage = 0; stage < 3; stage++) begin
+          ahead = ahead + 3'(stage_write[stage] & (stage_line[stage][1:0] == 2'(bank)));
+        end
+        rows = 4'($countones(row_valid_next[bank])) + 4'(ahead);
+        bank_write_full_q[bank] <= (&row_valid_next[bank]) | (rows >= 4'd5)
+                                 | (look_write & (look_line[1:0] == 2'(bank)) & (rows >= 4'd4));
+      end
+    end
+  end
+
+  assign bank_write_full = bank_write_full_q;
 
   assign banks_ok   = &banks_ok_each;
   assign bank_empty = ~|bb_valid;

@@ -34,6 +34,7 @@ module lookup_pipe
   input  logic                 maint_hold,
   input  logic                 cache_l1_busy,
   input  logic [3:0]           bank_full,
+  input  logic [3:0]           bank_write_full,
   input  logic                 wb_hold_valid,
   input  logic [CLINE_W-1:0]   wb_hold_cline,
   input  logic                 stage_hold_valid,
@@ -56,6 +57,7 @@ module lookup_pipe
   // ==========================================================================
   output logic                 read_held_next,
   output logic                 look_valid,
+  output logic                 look_write,
   output logic [3:0]           look_block,
   output logic [LINE_W-1:0]    look_line,
   output logic                 alloc_valid,
@@ -371,11 +373,11 @@ module lookup_pipe
   assign write_entry = (wreq.kind == REQ_DATA) & wreq.strobed;
   assign entry_ok    = entry_free_valid & ~merge_port_busy;
 
-  assign trk_line_ok = line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
+  assign trk_line_ok = line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_write_full, wb_hold_valid, wb_hold_cline,
                                hold_set_valid, hold_set);
   assign trk_pick    = trk_valid & trk_line_ok;
   assign write_open  = wreq_valid & ~maint_hold & ~evict_backlog
-                     & line_ok(wreq.line[LINE_W-1:4], wreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
+                     & line_ok(wreq.line[LINE_W-1:4], wreq.line[1:0], bank_write_full, wb_hold_valid, wb_hold_cline,
                                hold_set_valid, hold_set);
   assign read_pick   = rreq_valid & ~maint_hold & ~evict_backlog
                      & line_ok(rreq.line[LINE_W-1:4], rreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
@@ -489,6 +491,7 @@ module lookup_pipe
   end
 
   assign look_valid  = grant_any & (l1.kind == REQ_DATA);
+  assign look_write  = look_valid & (l1.src != SRC_READ);
   assign look_line   = l1.line;
   assign alloc_valid = grant_write & write_entry;
   assign alloc_line  = wreq.line;

@@ -281,6 +281,7 @@ module orlop_iecc
   logic                  cache_l1_busy;
   logic                  trk_next;
   logic [3:0]            bank_full;
+  logic [3:0]            bank_write_full;
   logic                  wb_hold_valid;
   logic [CLINE_W-1:0]    wb_hold_cline;
   logic                  stage_hold_valid;
@@ -297,6 +298,7 @@ module orlop_iecc
   logic                  merge_port_busy;
 
   logic                  look_valid;
+  logic                  look_write;
   logic [3:0]            look_block;
   logic [LINE_W-1:0]     look_line;
   logic                  alloc_valid;
@@ -390,6 +392,7 @@ module orlop_iecc
     .cache_l1_busy        (cache_l1_busy),
     .read_held_next       (read_held_next),
     .bank_full            (bank_full),
+    .bank_write_full      (bank_write_full),
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
     .stage_hold_valid     (stage_hold_valid),
@@ -407,6 +410,7 @@ module orlop_iecc
     .entry_free           (entry_free),
     .merge_port_busy      (merge_port_busy),
     .look_valid           (look_valid),
+    .look_write           (look_write),
     .look_block           (look_block),
     .look_line            (look_line),
     .alloc_valid          (alloc_valid),
@@ -519,10 +523,12 @@ module orlop_iecc
     .rreq_next            (rreq_next),
     .read_held_next       (read_held_next),
     .look_valid           (look_valid),
+    .look_write           (look_write),
     .look_block           (look_block),
     .look_line            (look_line),
     .l1_busy              (cache_l1_busy),
     .bank_full            (bank_full),
+    .bank_write_full      (bank_write_full),
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
     .stage_hold_valid     (stage_hold_valid),
@@ -532,6 +538,7 @@ module orlop_iecc
     .hold_set             (hold_set),
     .slot_free_count      (slot_free_count),
     .stage_look           (stage_look),
+    .stage_write          (stage_write),
     .stage_line           (stage_line),
     .c_hit                (c_hit),
     .c_field              (c_field),
