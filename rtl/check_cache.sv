@@ -16,13 +16,16 @@ module check_cache
   input  logic                   trk_waiting,
   input  logic                   trk_next,
   input  logic                   rreq_next,
+  input  logic                   read_held_next,
   input  logic                   look_valid,
+  input  logic                   look_write,
   input  logic [3:0]             look_block,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LINE_W-1:0]      look_line,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                   l1_busy,
   output logic [3:0]             bank_full,
+  output logic [3:0]             bank_write_full,
   output logic                   wb_hold_valid,
   output logic [CLINE_W-1:0]     wb_hold_cline,
   output logic                   stage_hold_valid,
@@ -33,6 +36,7 @@ module check_cache
   output logic                   evict_backlog,
 
   input  logic [3:0]             stage_look,
+  input  logic [3:0]             stage_write,
   input  logic [3:0][LINE_W-1:0] stage_line,
 
   // ==========================================================================
@@ -90,6 +94,7 @@ module check_cache
   input  logic                   fill_valid,
   input  logic [SLOT_W-1:0]      fill_slot,
   input  logic [DATA_W-1:0]      fill_data,
+  input  logic                   fill_next,
 
   output logic [FILL_SLOTS-1:0]  slot_open,
   output logic [FILL_SLOTS-1:0]  slot_event,
@@ -244,7 +249,10 @@ module check_cache
   logic [BANKS-1:0] banks_ok_each;
   logic             banks_ok;
 
-  // The full flags that hold L1 are registered from the rows' next state
+  // The full flags that hold L1 are registered from the rows' next state. A
+  // read of a full bank is held only in a cycle in which L4 pushes a row of
+  // that bank, because that push needs the drain. In any other cycle the
+  // read takes the bank and the rows simply wait.
   logic [BANKS-1:0][BUF_ROWS-1:0] row_valid_next;
   logic [BANKS-1:0]               bank_full_q;
 
@@ -254,7 +262,7 @@ module check_cache
     end
     else begin
       for (int unsigned bank = 0; bank < BANKS; bank++) begin
-        bank_full_q[bank] <= &row_valid_next[bank];
+        bank_full_q[bank] <= &row_valid_next[bank] & stage_write[2] & (stage_line[2][1:0] == 2'(bank));
       end
     end
   end
@@ -263,6 +271,35 @@ module check_cache
     assign bank_full[bank]     = bank_full_q[bank];
     assign banks_ok_each[bank] = ~&bb_valid[bank];
   end
+
+  // Writes and completions are also held while the rows of their bank and
+  // the writes of that bank in LA to L4 are five or more. A burst of writes
+  // to one bank then leaves it cycles to drain, so a read that follows the
+  // burst finds the buffer below full. Every write in LA to L4 counts, also
+  // one that will push no row. A limit of four also held writes in random
+  // traffic and cost the workload 1.6 lines per 1000 cycles.
+  logic [BANKS-1:0] bank_write_full_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      bank_write_full_q <= '0;
+    end
+    else begin
+      for (int unsigned bank = 0; bank < BANKS; bank++) begin
+        logic [2:0] ahead;
+        logic [3:0] rows;
+        ahead = '0;
+        for (int unsigned stage = 0; stage < 3; stage++) begin
+          ahead = ahead + 3'(stage_write[stage] & (stage_line[stage][1:0] == 2'(bank)));
+        end
+        rows = 4'($countones(row_valid_next[bank])) + 4'(ahead);
+        bank_write_full_q[bank] <= (&row_valid_next[bank]) | (rows >= 4'd5)
+                                 | (look_write & (look_line[1:0] == 2'(bank)) & (rows >= 4'd4));
+      end
+    end
+  end
+
+  assign bank_write_full = bank_write_full_q;
 
   assign banks_ok   = &banks_ok_each;
   assign bank_empty = ~|bb_valid;
@@ -637,21 +674,32 @@ module check_cache
   // a buffer does not wait for the tracker, because a stream of completions
   // would keep it waiting until the next fill dropped it.
   //
-  // Installs and victim row reads also leave L1 to an AXI read that enters
-  // the empty read register in the next cycle, so that a read hit or zero
-  // return keeps its six-cycle bound. The register is then full, so an op
-  // never waits twice in a row. A fill without a buffer that waits is kept
-  // in the fill register, or dropped and read again if the next fill
-  // returns first.
+  // Installs and victim row reads also leave L1 to an AXI read that arrives
+  // there in the next cycle without having waited, so that a read hit or
+  // zero return keeps its six-cycle bound. They then wait for a cycle in
+  // which no such read arrives, which a stream of reads gives whenever L1
+  // holds one. A fill without a buffer waits only while no other fill is to
+  // return in the next cycle, because that fill would drop it from the fill
+  // register, and so does the victim row read that it waits for.
+  logic read_first;
+  logic stage_waits;
+  logic stage_yield;
+  logic evict_yield;
+
+  assign read_first     = rreq_next & ~read_held_next;
+  assign stage_waits    = stage_valid & ~stage_rich;
+  assign stage_yield    = read_first & ~fill_next;
+  assign evict_yield    = read_first & ~(fill_next & stage_waits & (evict_slot_q == stage_slot));
+
   assign op_late        = op_install & res_late_q;
   assign op_evict       = op_read & ~op_walk;
   assign stage_evicting = (op_evict | evict_clean) & (evict_slot_q == stage_slot);
   assign fill_want      = fill_stage & (|(fill_decode & s_evicted)) & banks_ok & ~(trk_next & fill_rich)
-                        & ~rreq_next;
-  assign keep_want      = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok & ~rreq_next;
-  assign late_want      = late_ok & ~op_late & ~rreq_next;
+                        & ~(fill_rich ? read_first : stage_yield);
+  assign keep_want      = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok & ~stage_yield;
+  assign late_want      = late_ok & ~op_late & ~read_first;
   assign walk_want      = walk_ok & ~op_walk;
-  assign evict_want     = evict_next & ~op_evict & ~rreq_next;
+  assign evict_want     = evict_next & ~op_evict & ~evict_yield;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1779,6 +1827,7 @@ module check_cache
   assert property (@(posedge clk) disable iff (rst) !(u_alloc && s_valid[u_alloc_slot]));
   assert property (@(posedge clk) disable iff (rst) !(look_valid && l1_busy));
   assert property (@(posedge clk) disable iff (rst) !((op_install || op_read) && !l1_reserve_q));
+  assert property (@(posedge clk) disable iff (rst) !((op_install || op_read || op_slot_held) && !banks_ok));
   assert property (@(posedge clk) disable iff (rst) !(l3_look && (&l3_hit)));
 
 endmodule

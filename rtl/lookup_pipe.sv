@@ -34,6 +34,7 @@ module lookup_pipe
   input  logic                 maint_hold,
   input  logic                 cache_l1_busy,
   input  logic [3:0]           bank_full,
+  input  logic [3:0]           bank_write_full,
   input  logic                 wb_hold_valid,
   input  logic [CLINE_W-1:0]   wb_hold_cline,
   input  logic                 stage_hold_valid,
@@ -54,7 +55,9 @@ module lookup_pipe
   // ==========================================================================
   // L1 outputs
   // ==========================================================================
+  output logic                 read_held_next,
   output logic                 look_valid,
+  output logic                 look_write,
   output logic [3:0]           look_block,
   output logic [LINE_W-1:0]    look_line,
   output logic                 alloc_valid,
@@ -321,6 +324,15 @@ module lookup_pipe
     end
   end
 
+  // A read that reaches L1 in the next cycle is held there for room when the
+  // check of its outcome fails. The check cache then reserves that cycle for
+  // an op instead of leaving it to the read. A read in the register now is
+  // taken as granted, because one that waits is not announced anyway.
+  logic [1:0] room_next;
+
+  assign room_next      = {2{~packet_next}} & cmd_ok_next & read_room_next & slot_ok_next & order_ok_next;
+  assign read_held_next = ~room_next[rreq_valid];
+
   assign la_any    = la.valid;
   assign la_read   = la.valid & (la.src == SRC_READ);
   assign la_write  = la.valid & (la.src != SRC_READ);
@@ -361,11 +373,11 @@ module lookup_pipe
   assign write_entry = (wreq.kind == REQ_DATA) & wreq.strobed;
   assign entry_ok    = entry_free_valid & ~merge_port_busy;
 
-  assign trk_line_ok = line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
+  assign trk_line_ok = line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_write_full, wb_hold_valid, wb_hold_cline,
                                hold_set_valid, hold_set);
   assign trk_pick    = trk_valid & trk_line_ok;
   assign write_open  = wreq_valid & ~maint_hold & ~evict_backlog
-                     & line_ok(wreq.line[LINE_W-1:4], wreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
+                     & line_ok(wreq.line[LINE_W-1:4], wreq.line[1:0], bank_write_full, wb_hold_valid, wb_hold_cline,
                                hold_set_valid, hold_set);
   assign read_pick   = rreq_valid & ~maint_hold & ~evict_backlog
                      & line_ok(rreq.line[LINE_W-1:4], rreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
@@ -479,6 +491,7 @@ module lookup_pipe
   end
 
   assign look_valid  = grant_any & (l1.kind == REQ_DATA);
+  assign look_write  = look_valid & (l1.src != SRC_READ);
   assign look_line   = l1.line;
   assign alloc_valid = grant_write & write_entry;
   assign alloc_line  = wreq.line;

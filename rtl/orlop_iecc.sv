@@ -96,6 +96,7 @@ module orlop_iecc
   logic                rreq_valid;
   logic                rreq_ready;
   logic                rreq_next;
+  logic                read_held_next;
   rreq_t               rreq;
 
   logic                bq_push;
@@ -126,6 +127,7 @@ module orlop_iecc
   logic                fill_valid;
   logic [SLOT_W-1:0]   fill_slot;
   logic [DATA_W-1:0]   fill_data;
+  logic                fill_next;
   logic                old_valid;
   logic [ENTRY_W-1:0]  old_entry;
   logic [DATA_W-1:0]   old_data;
@@ -279,6 +281,7 @@ module orlop_iecc
   logic                  cache_l1_busy;
   logic                  trk_next;
   logic [3:0]            bank_full;
+  logic [3:0]            bank_write_full;
   logic                  wb_hold_valid;
   logic [CLINE_W-1:0]    wb_hold_cline;
   logic                  stage_hold_valid;
@@ -295,6 +298,7 @@ module orlop_iecc
   logic                  merge_port_busy;
 
   logic                  look_valid;
+  logic                  look_write;
   logic [3:0]            look_block;
   logic [LINE_W-1:0]     look_line;
   logic                  alloc_valid;
@@ -386,7 +390,9 @@ module orlop_iecc
     .trk_taken            (trk_taken),
     .maint_hold           (maint_busy),
     .cache_l1_busy        (cache_l1_busy),
+    .read_held_next       (read_held_next),
     .bank_full            (bank_full),
+    .bank_write_full      (bank_write_full),
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
     .stage_hold_valid     (stage_hold_valid),
@@ -404,6 +410,7 @@ module orlop_iecc
     .entry_free           (entry_free),
     .merge_port_busy      (merge_port_busy),
     .look_valid           (look_valid),
+    .look_write           (look_write),
     .look_block           (look_block),
     .look_line            (look_line),
     .alloc_valid          (alloc_valid),
@@ -514,11 +521,14 @@ module orlop_iecc
     .trk_waiting          (trk_valid),
     .trk_next             (trk_next),
     .rreq_next            (rreq_next),
+    .read_held_next       (read_held_next),
     .look_valid           (look_valid),
+    .look_write           (look_write),
     .look_block           (look_block),
     .look_line            (look_line),
     .l1_busy              (cache_l1_busy),
     .bank_full            (bank_full),
+    .bank_write_full      (bank_write_full),
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
     .stage_hold_valid     (stage_hold_valid),
@@ -528,6 +538,7 @@ module orlop_iecc
     .hold_set             (hold_set),
     .slot_free_count      (slot_free_count),
     .stage_look           (stage_look),
+    .stage_write          (stage_write),
     .stage_line           (stage_line),
     .c_hit                (c_hit),
     .c_field              (c_field),
@@ -571,6 +582,7 @@ module orlop_iecc
     .fill_valid           (fill_valid),
     .fill_slot            (fill_slot),
     .fill_data            (fill_data),
+    .fill_next            (fill_next),
     .slot_open            (slot_open),
     .slot_event           (slot_event),
     .wb_valid             (wb_valid),
@@ -793,6 +805,7 @@ module orlop_iecc
     .fill_valid        (fill_valid),
     .fill_slot         (fill_slot),
     .fill_data         (fill_data),
+    .fill_next         (fill_next),
     .old_valid         (old_valid),
     .old_entry         (old_entry),
     .old_data          (old_data),
