@@ -74,6 +74,7 @@ module return_stage
 
   rq_push_t [IMM_DEPTH-1:0] imm_entry_q;
   logic [IMM_DEPTH-1:0]     imm_ptr_q;
+  logic [IMM_DEPTH-1:0]     imm_valid_q;
   logic [IMM_PTR_W-1:0]     imm_tail_q;
   logic [IMM_PTR_W:0]       imm_count_q;
   rq_push_t                 imm_head_q;
@@ -86,8 +87,8 @@ module return_stage
   logic                     commit_oq;
   logic                     commit_imm;
 
-  logic                     burst_active_q;
-  logic                     burst_from_imm_q;
+  logic                     oq_held_q;
+  logic                     oq_first;
   logic [LEN_W-1:0]         beat_q;
   logic                     skid_valid_q;
   logic                     out_free;
@@ -100,6 +101,9 @@ module return_stage
   // still held in the pending register. In the push cycle the result only
   // decides whether the read goes straight to the R output. The push joins a
   // queue from the pending register on the next edge.
+  //
+  // A bad burst always joins the order queue. Its beats go back to back, so
+  // an early burst would hold R for up to 256 cycles ahead of older data.
   logic id_match;
   logic push_data;
   logic push_other;
@@ -119,7 +123,7 @@ module return_stage
   assign push_other  = rq_push & (rq_push_entry.kind != RK_DATA);
   assign push_single = (rq_push_entry.kind != RK_ERROR) | (rq_push_entry.len == '0);
   assign pend_imm    = pend_valid_q & ~pend_to_oq_q;
-  assign sel_direct  = ~burst_active_q & imm_empty & ~pend_imm & push_other & push_single;
+  assign sel_direct  = ~oq_first & imm_empty & ~pend_imm & push_other & push_single;
   assign direct_load = out_free & sel_direct & ~id_match;
 
   always_ff @(posedge clk) begin
@@ -129,7 +133,7 @@ module return_stage
     end
     else begin
       pend_valid_q <= rq_push & ~direct_load;
-      pend_to_oq_q <= push_data | id_match;
+      pend_to_oq_q <= push_data | id_match | ~push_single;
     end
   end
 
@@ -250,7 +254,10 @@ module return_stage
   // ==========================================================================
   // Immediate FIFO
   // ==========================================================================
-  rq_push_t imm_second;
+  rq_push_t             imm_second;
+  logic [IMM_DEPTH-1:0] imm_write;
+
+  assign imm_write = {{(IMM_DEPTH-1){1'b0}}, commit_imm} << imm_tail_q;
 
   for (genvar index = 0; index < IMM_DEPTH; index++) begin : g_imm_entry
     logic     entry_clk;
@@ -258,7 +265,7 @@ module return_stage
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (commit_imm && imm_tail_q == IMM_PTR_W'(index)),
+      .enable      (imm_write[index]),
       .test_enable (test_se),
       .gated_clk   (entry_clk)
     );
@@ -300,8 +307,10 @@ module return_stage
       imm_tail_q  <= '0;
       imm_count_q <= '0;
       imm_empty_q <= 1'b1;
+      imm_valid_q <= '0;
     end
     else begin
+      imm_valid_q <= (imm_valid_q & ~({IMM_DEPTH{imm_pop}} & imm_ptr_q)) | imm_write;
       if (imm_pop) begin
         imm_ptr_q <= {imm_ptr_q[IMM_DEPTH-2:0], imm_ptr_q[IMM_DEPTH-1]};
       end
@@ -316,6 +325,44 @@ module return_stage
         imm_count_q <= imm_count_q - 1'b1;
         imm_empty_q <= (imm_count_q == (IMM_PTR_W+1)'(1));
       end
+    end
+  end
+
+  // ==========================================================================
+  // Order across the queues
+  // ==========================================================================
+  // An immediate beat is always older than an order queue entry of its ID,
+  // because a later read of that ID finds the entry and joins the order
+  // queue. The head therefore waits while the immediate FIFO holds its ID.
+  // The flag is registered for the head after each edge and compared against
+  // the FIFO before that edge's pop, so it may clear one cycle late.
+  logic held_head;
+  logic held_second;
+  logic held_pend;
+
+  always_comb begin
+    held_head   = 1'b0;
+    held_second = 1'b0;
+    held_pend   = 1'b0;
+    for (int unsigned index = 0; index < IMM_DEPTH; index++) begin
+      held_head   = held_head   | (imm_valid_q[index] & (imm_entry_q[index].id == oq_head_q.id));
+      held_second = held_second | (imm_valid_q[index] & (imm_entry_q[index].id == oq_second.id));
+      held_pend   = held_pend   | (imm_valid_q[index] & (imm_entry_q[index].id == pend_entry_q.id));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      oq_held_q <= 1'b0;
+    end
+    else if (oq_pop) begin
+      oq_held_q <= (oq_count_q > (OQ_PTR_W+1)'(1)) ? held_second : held_pend;
+    end
+    else if (oq_empty) begin
+      oq_held_q <= held_pend;
+    end
+    else begin
+      oq_held_q <= held_head;
     end
   end
 
@@ -368,11 +415,15 @@ module return_stage
   // ==========================================================================
   // Beat selection
   // ==========================================================================
-  // A burst keeps its source until its last beat. Otherwise the immediate
-  // FIFO comes first, then a single-beat push that may go straight out, then
-  // the order queue. A cycle with such a push is given to the push even when
-  // the compare sends it to the order queue, which keeps the compare out of
-  // the data select.
+  // The order queue head comes first when it is ready and is not a data line
+  // that could still bypass staging. A line that gives up its bypass cycle
+  // is read from staging and still reaches R by the fifth edge, so only a
+  // staged line is due. Then the immediate FIFO, a single-beat push that may
+  // go straight out, and the order queue follow. A cycle with such a push is
+  // given to the push even when the compare sends it to the order queue,
+  // which keeps the compare out of the data select. A burst keeps the head
+  // until its last beat, because the head is never a data line then.
+  logic     oq_ok;
   logic     sel_imm;
   logic     sel_oq;
   rq_push_t source;
@@ -387,8 +438,10 @@ module return_stage
   resp_t    beat_resp;
 
   assign out_free = ~skid_valid_q;
-  assign sel_imm  = burst_active_q ? burst_from_imm_q : ~imm_empty;
-  assign sel_oq   = burst_active_q ? ~burst_from_imm_q : (imm_empty & ~(push_other & push_single & ~pend_imm));
+  assign oq_ok    = ~oq_empty & ~oq_held_q;
+  assign oq_first = oq_ok & ((oq_head_q.kind != RK_DATA) | st_loaded_q);
+  assign sel_imm  = ~oq_first & ~imm_empty;
+  assign sel_oq   = oq_first | (imm_empty & ~(push_other & push_single & ~pend_imm));
 
   always_comb begin
     if (sel_imm) begin
@@ -403,8 +456,8 @@ module return_stage
   end
 
   assign line_ready  = st_loaded_q | ((st_count_q == '0) & ret_valid);
-  assign use_stage   = sel_oq & ~oq_empty & (oq_head_q.kind == RK_DATA) & st_loaded_q;
-  assign use_bypass  = sel_oq & ~oq_empty & (oq_head_q.kind == RK_DATA) & ~st_loaded_q & (st_count_q == '0) & ret_valid;
+  assign use_stage   = sel_oq & oq_ok & (oq_head_q.kind == RK_DATA) & st_loaded_q;
+  assign use_bypass  = sel_oq & oq_ok & (oq_head_q.kind == RK_DATA) & ~st_loaded_q & (st_count_q == '0) & ret_valid;
   assign source_last = (source.kind != RK_ERROR) | (beat_q == source.len);
 
   always_comb begin
@@ -413,7 +466,7 @@ module return_stage
       source_ready = 1'b1;
     end
     else if (sel_oq) begin
-      source_ready = ~oq_empty & ((oq_head_q.kind != RK_DATA) | line_ready);
+      source_ready = oq_ok & ((oq_head_q.kind != RK_DATA) | line_ready);
     end
   end
 
@@ -439,19 +492,14 @@ module return_stage
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      burst_active_q   <= 1'b0;
-      burst_from_imm_q <= 1'b0;
-      beat_q           <= '0;
+      beat_q <= '0;
     end
     else if (queue_load) begin
       if (source_last) begin
-        burst_active_q <= 1'b0;
-        beat_q         <= '0;
+        beat_q <= '0;
       end
       else begin
-        burst_active_q   <= 1'b1;
-        burst_from_imm_q <= sel_imm;
-        beat_q           <= beat_q + 1'b1;
+        beat_q <= beat_q + 1'b1;
       end
     end
   end
@@ -536,10 +584,10 @@ module return_stage
 
   logic [DATA_W-1:0] queue_data;
 
-  assign queue_oq     = burst_active_q ? ~burst_from_imm_q : imm_empty;
+  assign queue_oq     = oq_first | imm_empty;
   assign queue_source = sel_imm ? imm_head_q : oq_head_q;
-  assign beat_stage   = out_free & queue_oq & ~oq_empty & (oq_head_q.kind == RK_DATA) & st_loaded_q;
-  assign beat_bypass  = out_free & queue_oq & ~oq_empty & (oq_head_q.kind == RK_DATA) & ~st_loaded_q
+  assign beat_stage   = out_free & queue_oq & oq_ok & (oq_head_q.kind == RK_DATA) & st_loaded_q;
+  assign beat_bypass  = out_free & queue_oq & oq_ok & (oq_head_q.kind == RK_DATA) & ~st_loaded_q
                       & (st_count_q == '0) & ret_valid;
   assign beat_reg     = out_free & (queue_source.kind == RK_REG);
   assign direct_reg   = out_free & (rq_push_entry.kind == RK_REG);
@@ -652,8 +700,8 @@ module return_stage
       free_q     <= 8'(IMM_DEPTH);
     end
     else begin
-      oq_back_q  <= {1'b0, oq_pop} + {1'b0, push_other & ~id_match};
-      imm_back_q <= {1'b0, imm_pop} + {1'b0, push_other & (id_match | direct_load)};
+      oq_back_q  <= {1'b0, oq_pop} + {1'b0, push_other & push_single & ~id_match};
+      imm_back_q <= {1'b0, imm_pop} + {1'b0, push_other & (id_match | ~push_single | direct_load)};
       oq_free_q  <= oq_free_next;
       imm_free_q <= imm_free_next;
       free_q     <= (oq_free_next < imm_free_next) ? oq_free_next : imm_free_next;
@@ -665,9 +713,19 @@ module return_stage
   // ==========================================================================
   // Checks
   // ==========================================================================
+  logic [RQ_DEPTH-1:0] oq_same_id;
+
+  always_comb begin
+    for (int unsigned index = 0; index < RQ_DEPTH; index++) begin
+      oq_same_id[index] = oq_live[index] & (oq_entry_q[index].id == pend_entry_q.id);
+    end
+  end
+
   assert property (@(posedge clk) rst || !commit_oq || oq_count_q != (OQ_PTR_W+1)'(RQ_DEPTH) || oq_pop);
   assert property (@(posedge clk) rst || !commit_imm || imm_count_q != (IMM_PTR_W+1)'(IMM_DEPTH) || imm_pop);
   assert property (@(posedge clk) rst || !ret_valid || st_count_q != (STAGE_PTR_W+1)'(STAGE_DEPTH) || st_consume);
   assert property (@(posedge clk) rst || !ret_valid || ret_resp == RESP_OKAY || ret_resp == RESP_SLVERR);
+  assert property (@(posedge clk) rst || !commit_imm || pend_entry_q.kind != RK_ERROR || pend_entry_q.len == '0);
+  assert property (@(posedge clk) rst || !commit_imm || oq_same_id == '0);
 
 endmodule
