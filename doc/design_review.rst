@@ -453,3 +453,42 @@ sequences.
      - None. The result is correct and only the rate changes, by one more
        stage than before LA.
      - none
+
+Review of the Departures from the Plan
+======================================
+
+The victim reservation at the miss, the bank buffers with drain blocking, the
+stall-free stages after L1 and the stage LA were then reviewed against the
+requirements, reading the specification and the interface as they stood. The
+faults found are listed below with their fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D5
+     - Immediate beats take the R output ahead of a returned line. Data read D
+       (ID 1) returns with ``axi_rready`` high and staging empty and would be
+       shown after edge 3. Younger zero reads of IDs 2, 3 and 4, none with a
+       read outstanding, take the output first, and D took 6 cycles against 5.
+       A younger bad read with ARLEN 255 kept the output for its burst, and D
+       took 259 cycles. The same priority let reads at one a cycle, a third of
+       them to zero lines, complete only 761 beats per 1000 cycles.
+     - serious
+     - A data line read from staging and any head of the R order queue that
+       is not a data read come before the immediate FIFO, and a line on the
+       staging bypass comes last. A line that yields its bypass cycle is sent
+       from staging at the fifth edge. Bad bursts join the R order queue. The
+       head of that queue waits while the immediate FIFO holds an older beat of
+       its ID. The FIFO keeps 16 entries, whose room L1 already checked
+       (*Orlop-IECC Inline ECC Data Path: Specification*, sections 5.3 and
+       7.1). In directed runs outside the testbench D then took 5 cycles
+       beside the zero reads and 3 beside the burst, and the read stream
+       completed 999 beats per 1000 cycles.
+     - test=cases, read return bound beside zero reads of fresh IDs and a
+       bad burst (planned)

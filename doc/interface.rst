@@ -690,6 +690,7 @@ DRAM. The R beats obey the following rules.
 * A zero, error or register read with no older outstanding read of its own ID
   may return ahead of older reads of other IDs. One with an older read of its ID
   outstanding returns in order with the data reads.
+* A bad burst of more than one beat returns in order with the data reads.
 * The beats of one read are sent back to back.
 
 Reads and writes of one line
@@ -793,16 +794,20 @@ The block meets the bounds below. Edge 0 is the handshake edge named.
      - AR handshake to the edge after which ``axi_rvalid`` shows its beat
      - the check line is cached, no other request waits at L1, no hold of
        section 7.4; the line is zero, no older read of its ID outstanding, R
-       output free, ``sch_cmd_ready`` high or low
+       output free and no beat of another read waiting for it (a line in
+       staging counts), ``sch_cmd_ready`` high or low
    * - read return, 5 cycles
      - ``sch_rd`` handshake to the edge after which ``axi_rvalid`` shows its
        beat
      - ``axi_rready`` high, staging empty, no older beat waiting
 
-A zero return sends no command, so it keeps its bound while ``sch_cmd_ready``
-is low and write-backs wait, until the held commands stop requests (row
-``sch_cmd_ready`` low of section 7.4). A read hit needs ``sch_cmd_ready`` high,
-because its READ is shown only after the commands ahead of it have left.
+A returned line keeps its bound whatever younger reads do. It gives up at
+most one cycle to a zero, error or register beat and is then sent from
+staging, still at the fifth edge. A zero return sends no command, so it keeps
+its bound while ``sch_cmd_ready`` is low and write-backs wait, until the held
+commands stop requests (row ``sch_cmd_ready`` low of section 7.4). A read hit
+needs ``sch_cmd_ready`` high, because its READ is shown only after the commands
+ahead of it have left.
 
 ``sch_rd_ready`` is low only when the next line to return is a data read and
 staging is full, so it stays high while ``axi_rready`` stays high. Staging

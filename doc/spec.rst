@@ -193,8 +193,8 @@ L4 counts as ahead of it.
        for each request ahead, and two to spare
    * - command data slots
      - one for the request and for each write ahead
-   * - R order queue (reads only)
-     - one for the read and for each read ahead, and one to spare
+   * - R order queue and immediate FIFO (reads only)
+     - one in each for the read and for each read ahead, and one to spare
 
 The data slot check compares the free count register of ``cmd_issue`` with a
 need registered a cycle ahead. The other checks are registered a cycle ahead,
@@ -463,9 +463,44 @@ the entry behind the head, so data returned in the cycle right after the
 handshake still finds it. The R order queue takes its pushes from L4 through a
 pending register in the same way.
 
-The R order queue holds data reads, and the zero, error and register reads that
-must wait for an older read of their own ID. Zero, error and register reads with
-no such older read take an immediate path with priority at the R output.
+The R order queue holds data reads, bad bursts, and the zero, error and
+register reads that must wait for an older read of their own ID. The other
+zero, error and register reads take the immediate path. Such a read is loaded
+into the R output straight from L4 when nothing else claims it, and otherwise
+waits in the immediate FIFO of 16 entries. A bad burst always joins the order
+queue, because its beats are sent back to back and a burst of 256 beats ahead
+of older data would hold R for 256 cycles.
+
+The R output is given to the first ready source in the list below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Order
+     - Source
+   * - 1
+     - head of the R order queue, if it is a data line read from staging or is
+       not a data read (a burst beat, or a read that waited for its ID)
+   * - 2
+     - head of the immediate FIFO
+   * - 3
+     - a single-beat push from L4 that may leave early
+   * - 4
+     - head of the R order queue, if it is a data line that bypasses staging
+
+Every returned line is written into staging, also when it bypasses it. A line
+that gives up its bypass cycle to an immediate beat is read from staging two
+cycles later and then comes first, so it still reaches R within the bound of
+five cycles. A staged line never waits for an immediate beat, and a data read
+waits for an immediate beat at most once.
+
+A read of the immediate path is always older than any order queue entry of its
+ID, because a later read of that ID finds the older one in the order queue or
+in the pending register and joins the order queue behind it. The head of the
+order queue therefore waits while the immediate FIFO holds a beat of its own
+ID. The flag that shows this is registered, so the head may wait one cycle more
+after that beat has left.
 
 Fill Slots, Victims and Line Tracker
 ====================================
@@ -676,6 +711,9 @@ are set after trial synthesis, and the value shown is that of the RTL.
    * - return staging
      - 64 lines
      - planned (macro depth)
+   * - immediate FIFO of ``return_stage``
+     - 16
+     - implementation
    * - ``TRACKER_ENTRIES``
      - 32
      - implementation, 24 to 48 accepted
@@ -708,6 +746,17 @@ leaves 18 entries for scheduler jitter. The R order queue holds a read from L4
 until its beat leaves, which is the same span. The B order queue must hold the
 writes that follow an RMW in order while its old data is read, about 112 at one
 write per cycle, and 128 entries also serve there.
+
+The immediate FIFO fills only while staged lines or burst beats take the R
+output, and R then sends a beat in every cycle. A full FIFO holds reads at L1
+and costs no R cycle. Its depth is chosen so that the room check alone does
+not hold reads while zero returns pass through the FIFO at one a cycle. A read
+needs six free entries at L1 (one for itself and for each of the four reads in
+LA to L4, and one to spare), and a pop is counted by the grant three cycles
+later, so about nine entries serve the check. Sixteen entries leave seven for
+beats that wait behind staged lines. In a directed run outside the testbench,
+reads alone at one a cycle to lines of which a third are zero completed 2997
+beats in 3000 cycles with 16 entries and 2919 with 8.
 
 Tracker entries
 ---------------
