@@ -747,9 +747,9 @@ until its beat leaves, which is the same span. The B order queue must hold the
 writes that follow an RMW in order while its old data is read, about 112 at one
 write per cycle, and 128 entries also serve there.
 
-The immediate FIFO fills only while staged lines or burst beats take the R
-output, and R then sends a beat in every cycle. A full FIFO holds reads at L1
-and costs no R cycle. Its depth is chosen so that the room check alone does
+While R is ready, the immediate FIFO fills only when staged lines or beats of
+the R order queue take the R output, and R then sends a beat in every cycle.
+A full FIFO holds reads at L1 and costs no R cycle. Its depth is chosen so that the room check alone does
 not hold reads while zero returns pass through the FIFO at one a cycle. A read
 needs six free entries at L1 (one for itself and for each of the four reads in
 LA to L4, and one to spare), and a pop is counted by the grant three cycles
