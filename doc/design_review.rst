@@ -490,5 +490,6 @@ faults found are listed below with their fixes.
        7.1). In directed runs outside the testbench D then took 5 cycles
        beside the zero reads and 3 beside the burst, and the read stream
        completed 999 beats per 1000 cycles.
-     - test=cases, read return bound beside zero reads of fresh IDs and a
-       bad burst (planned)
+     - test=zero, read return bound beside zero reads of fresh IDs and
+       beside a bad read of 256 beats, ten offsets each (passes, worst 5 and
+       3 cycles; on the RTL before the fix 1 and 4 of 10 rounds late)
