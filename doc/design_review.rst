@@ -492,4 +492,4 @@ faults found are listed below with their fixes.
        completed 999 beats per 1000 cycles.
      - test=zero, read return bound beside zero reads of fresh IDs and
        beside a bad read of 256 beats, ten offsets each (passes, worst 5 and
-       3 cycles; on the RTL before the fix 1 and 4 of 10 rounds late)
+       3 cycles; 1 and 4 of 10 rounds late on the RTL of e86d93b)
