@@ -492,4 +492,7 @@ faults found are listed below with their fixes.
        completed 999 beats per 1000 cycles.
      - test=zero, read return bound beside zero reads of fresh IDs and
        beside a bad read of 256 beats, ten offsets each (passes, worst 5 and
-       3 cycles; 1 and 4 of 10 rounds late on the RTL of e86d93b)
+       3 cycles; 1 and 4 of 10 rounds late on the RTL of e86d93b). The
+       order across the two queues within one ID is not covered: a copy of
+       the RTL without the ID flag passes every run that passes here, and
+       fails only a directed run outside the testbench.
