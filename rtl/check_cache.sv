@@ -166,8 +166,6 @@ module check_cache
   logic                  res_late_q;
   logic                  res_walk_q;
   logic                  res_install_q;
-  logic                  hold_live_q;
-  logic [7:0]            hold_set_q;
   logic                  upd_install;
   logic                  upd_read;
   logic [7:0]            upd_set;
@@ -175,10 +173,8 @@ module check_cache
   logic                  upd_dirty;
 
   logic               wb_busy;
-  logic               wb_loaded;
+  logic               wb_full;
   logic               wb_walk;
-  logic [7:0]         wb_set;
-  logic [CLINE_W-1:0] wb_cline;
 
   // ==========================================================================
   // Helpers
@@ -299,25 +295,34 @@ module check_cache
 
   // The victim of a line waiting in the stage register goes first. Otherwise
   // a candidate is kept until it is taken, and the next one is found in turn
-  // from the last one taken, so that no fill outlives its victim.
+  // from the last one taken, so that no fill outlives its victim. The slot
+  // taken in this cycle is passed over at once, so that the next candidate
+  // settles while the rows of this one are read.
+  logic                  evict_taken;
+  logic [FILL_SLOTS-1:0] evict_rest;
   logic [SLOT_W-1:0]     evict_turn;
+  logic [SLOT_W-1:0]     evict_turn_now;
   logic [FILL_SLOTS-1:0] evict_later;
+
+  assign evict_taken    = op_evict | evict_clean;
+  assign evict_rest     = evict_need & ~(evict_taken ? slot_decode(evict_slot_q) : '0);
+  assign evict_turn_now = evict_taken ? evict_slot_q + 1'b1 : evict_turn;
 
   always_comb begin
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      evict_later[slot] = evict_need[slot] & (SLOT_W'(slot) >= evict_turn);
+      evict_later[slot] = evict_rest[slot] & (SLOT_W'(slot) >= evict_turn_now);
     end
-    if (stage_valid && !stage_rich && evict_need[stage_slot]) begin
+    if (stage_valid && !stage_rich && evict_rest[stage_slot]) begin
       evict_first = slot_decode(stage_slot);
     end
-    else if (evict_any_q && evict_need[evict_slot_q]) begin
+    else if (evict_any_q && evict_rest[evict_slot_q]) begin
       evict_first = slot_decode(evict_slot_q);
     end
     else if (|evict_later) begin
       evict_first = first_slot(evict_later);
     end
     else begin
-      evict_first = first_slot(evict_need);
+      evict_first = first_slot(evict_rest);
     end
     evict_set_next = '0;
     evict_way_next = 1'b0;
@@ -363,8 +368,8 @@ module check_cache
       late_any_q     <= 1'b0;
     end
     else begin
-      evict_any_q    <= |evict_need;
-      evict_stable_q <= |evict_need & evict_any_q & (evict_slot_next == evict_slot_q);
+      evict_any_q    <= |evict_rest;
+      evict_stable_q <= |evict_rest & evict_any_q & (evict_slot_next == evict_slot_q);
       late_any_q     <= |late_need;
     end
     evict_slot_q  <= evict_slot_next;
@@ -399,18 +404,19 @@ module check_cache
     end
   end
 
-  // Lookups of the whole set are held while its victim waits, so the victim
-  // needs no stored tag and no lookup can hit it as it goes. A clean victim is
-  // dropped without an L1 cycle, because only its valid bit changes.
-  assign evict_free  = evict_live & hold_live_q & ~set_in_flight(stage_look, stage_line, evict_set_q);
+  // Lookups of the whole set are held from the candidate register, so the
+  // victim needs no stored tag and no lookup can hit it as it goes. The hold
+  // is in force from the cycle before the candidate settles. A clean victim
+  // is dropped without an L1 cycle, because only its valid bit changes.
+  assign evict_free  = evict_live & ~set_in_flight(stage_look, stage_line, evict_set_q);
   assign evict_clean = evict_free & ~evict_dirty_q;
-  assign evict_ok    = evict_free & evict_dirty_q & banks_ok & ~evict_pending_row & ~wb_busy;
+  assign evict_ok    = evict_free & evict_dirty_q & banks_ok & ~evict_pending_row & ~wb_full;
 
-  // The next victim read may follow in the cycle after the write-back buffer
+  // The next victim read may follow in the cycle after a write-back buffer
   // is taken, so its L1 reservation is made in the taking cycle.
   logic evict_next;
 
-  assign evict_next = evict_free & evict_dirty_q & banks_ok & ~evict_pending_row & (~wb_busy | wb_taken);
+  assign evict_next = evict_free & evict_dirty_q & banks_ok & ~evict_pending_row & (~wb_full | wb_taken);
 
   // AXI lookups are held while many victims wait, so that no fill returns
   // before its victim has left
@@ -672,8 +678,8 @@ module check_cache
     if (rst) begin
       evict_turn <= '0;
     end
-    else if ((op_read && !op_walk) || evict_clean) begin
-      evict_turn <= evict_slot_q + 1'b1;
+    else begin
+      evict_turn <= evict_turn_now;
     end
   end
 
@@ -1427,68 +1433,163 @@ module check_cache
   assign cache_empty = empty_q;
 
   // ==========================================================================
-  // Write-back buffer
+  // Write-back buffers
   // ==========================================================================
-  logic wb_clk;
-
-  clock_gate u_wb_gate (
-    .clk         (clk),
-    .enable      (l2_wb),
-    .test_enable (test_se),
-    .gated_clk   (wb_clk)
-  );
-
-  always_ff @(posedge wb_clk) begin
-    wb_data  <= rows_line(data_rdata[l2_wb_way]);
-    wb_cline <= {tag_rdata[l2_wb_way][21:0], l2_wb_set};
+  // Two buffers leave in the order of their row reads, so the rows of one
+  // victim can be read while the write-back of the one before waits for the
+  // scheduler. L1 keeps its two hold ports: the head's check line is held from
+  // the cline register, and the other buffer's set from the second set hold
+  // until it becomes the head.
+  if (WB_BUFFERS != 2) begin : g_wb_check
+    $error("check_cache holds exactly two write-back buffers");
   end
 
+  logic [1:0]              wbb_busy;
+  logic [1:0]              wbb_loaded;
+  logic [1:0][7:0]         wbb_set;
+  logic [1:0][CLINE_W-1:0] wbb_cline;
+  logic [1:0][DATA_W-1:0]  wbb_data;
+  logic                    wb_head;
+  logic                    wb_tail;
+  logic                    la_wb_buf;
+  logic                    l2_wb_buf;
+  logic [DATA_W-1:0]       wb_line;
+  logic [CLINE_W-1:0]      wb_line_cline;
+
+  assign wb_tail = wbb_busy[wb_head] ? ~wb_head : wb_head;
+  assign wb_busy = |wbb_busy;
+  assign wb_full = &wbb_busy;
+
+  assign wb_line       = rows_line(data_rdata[l2_wb_way]);
+  assign wb_line_cline = {tag_rdata[l2_wb_way][21:0], l2_wb_set};
+
   always_ff @(posedge clk) begin
+    la_wb_buf <= wb_tail;
+    l2_wb_buf <= la_wb_buf;
     if (op_read) begin
       wb_walk <= op_walk;
-      wb_set  <= op_set;
     end
   end
 
-  // The address is added a cycle after the line is loaded, off the tag read.
+  for (genvar index = 0; index < 2; index++) begin : g_wb
+    logic load;
+    logic gated_clk;
+
+    assign load = l2_wb & (l2_wb_buf == 1'(index));
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (test_se),
+      .gated_clk   (gated_clk)
+    );
+
+    always_ff @(posedge gated_clk) begin
+      wbb_data[index]  <= wb_line;
+      wbb_cline[index] <= wb_line_cline;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        wbb_busy[index]   <= 1'b0;
+        wbb_loaded[index] <= 1'b0;
+      end
+      else begin
+        if (op_read && wb_tail == 1'(index)) begin
+          wbb_busy[index] <= 1'b1;
+        end
+        else if (wb_taken && wb_head == 1'(index)) begin
+          wbb_busy[index] <= 1'b0;
+        end
+        if (load) begin
+          wbb_loaded[index] <= 1'b1;
+        end
+        else if (wb_taken && wb_head == 1'(index)) begin
+          wbb_loaded[index] <= 1'b0;
+        end
+      end
+      if (op_read && wb_tail == 1'(index)) begin
+        wbb_set[index] <= op_set;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_head <= 1'b0;
+    end
+    else if (wb_taken) begin
+      wb_head <= ~wb_head;
+    end
+  end
+
+  assign wb_valid = wbb_loaded[wb_head];
+  assign wb_data  = wbb_data[wb_head];
+
+  // The address is added a cycle after the head is loaded, off the tag read.
   // cmd_issue takes a write-back no earlier than the second cycle of
-  // wb_valid, and the carve-out base only changes while the cache is empty.
+  // wb_valid, also after the head moves on, and the carve-out base only
+  // changes while the cache is empty.
   logic wb_addr_clk;
 
   clock_gate u_wb_addr_gate (
     .clk         (clk),
-    .enable      (wb_loaded),
+    .enable      (wb_valid),
     .test_enable (test_se),
     .gated_clk   (wb_addr_clk)
   );
 
   always_ff @(posedge wb_addr_clk) begin
-    wb_addr <= carve_base + {4'b0, wb_cline};
+    wb_addr <= carve_base + {4'b0, wbb_cline[wb_head]};
+  end
+
+  // The L1 holds are registered from the buffers' next state, so that the
+  // hold compares at L1 start at flops. A row read is never made in the
+  // cycle after another, so both buffers are busy only while the head is
+  // loaded.
+  logic                    head_next;
+  logic [1:0]              busy_next;
+  logic [1:0]              loaded_next;
+  logic [1:0][7:0]         set_next;
+  logic [1:0][CLINE_W-1:0] cline_next;
+  logic                    hold_cline_valid_q;
+  logic [CLINE_W-1:0]      hold_cline_q;
+  logic                    hold_rows_valid_q;
+  logic [7:0]              hold_rows_set_q;
+
+  assign head_next = wb_head ^ wb_taken;
+
+  always_comb begin
+    for (int unsigned index = 0; index < 2; index++) begin
+      logic alloc;
+      logic leave;
+      logic load;
+      alloc              = op_read & (wb_tail == 1'(index));
+      leave              = wb_taken & (wb_head == 1'(index));
+      load               = l2_wb & (l2_wb_buf == 1'(index));
+      busy_next[index]   = alloc | (wbb_busy[index] & ~leave);
+      loaded_next[index] = load | (wbb_loaded[index] & ~leave);
+      set_next[index]    = alloc ? op_set : wbb_set[index];
+      cline_next[index]  = load ? wb_line_cline : wbb_cline[index];
+    end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      wb_busy   <= 1'b0;
-      wb_loaded <= 1'b0;
+      hold_cline_valid_q <= 1'b0;
+      hold_rows_valid_q  <= 1'b0;
     end
     else begin
-      if (op_read) begin
-        wb_busy <= 1'b1;
-      end
-      else if (wb_taken) begin
-        wb_busy <= 1'b0;
-      end
-      if (l2_wb) begin
-        wb_loaded <= 1'b1;
-      end
-      else if (wb_taken) begin
-        wb_loaded <= 1'b0;
-      end
+      hold_cline_valid_q <= loaded_next[head_next];
+      hold_rows_valid_q  <= busy_next[~head_next] | (busy_next[head_next] & ~loaded_next[head_next]);
     end
+    hold_cline_q    <= cline_next[head_next];
+    hold_rows_set_q <= busy_next[~head_next] ? set_next[~head_next] : set_next[head_next];
   end
 
   // After a flush write-back read all of L1 is held until the rows are
-  // loaded, because the tag of that way is known only then. The hold is
+  // loaded, because the tag of that way is known only then. A flush reads
+  // only while both buffers are free, so its rows go to the head. The hold is
   // registered from the next values of the reservation and the buffer state.
   logic l1_busy_q;
 
@@ -1498,32 +1599,19 @@ module check_cache
     end
     else begin
       l1_busy_q <= fill_want | keep_want | late_want | walk_want | evict_want
-                 | ((op_read | (wb_busy & ~wb_taken)) & ~(l2_wb | (wb_loaded & ~wb_taken))
+                 | ((op_read | (wbb_busy[wb_head] & ~wb_taken)) & ~(l2_wb | (wbb_loaded[wb_head] & ~wb_taken))
                     & (op_read ? op_walk : wb_walk));
     end
   end
 
   assign l1_busy           = l1_busy_q;
-  assign wb_valid          = wb_loaded;
-  assign wb_hold_valid     = wb_loaded;
-  assign wb_hold_cline     = wb_cline;
+  assign wb_hold_valid     = hold_cline_valid_q;
+  assign wb_hold_cline     = hold_cline_q;
   assign wb_idle           = ~wb_busy;
-  // The set hold is taken from a register a cycle late, and a victim is
-  // taken only once its hold is in force
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      hold_live_q <= 1'b0;
-    end
-    else begin
-      hold_live_q <= evict_live;
-    end
-    hold_set_q <= evict_set_q;
-  end
-
-  assign hold_set_valid[0] = hold_live_q;
-  assign hold_set[0]       = hold_set_q;
-  assign hold_set_valid[1] = wb_busy & ~wb_loaded;
-  assign hold_set[1]       = wb_set;
+  assign hold_set_valid[0] = evict_any_q;
+  assign hold_set[0]       = evict_set_q;
+  assign hold_set_valid[1] = hold_rows_valid_q;
+  assign hold_set[1]       = hold_rows_set_q;
 
   // ==========================================================================
   // Fill slots
@@ -1780,5 +1868,7 @@ module check_cache
   assert property (@(posedge clk) disable iff (rst) !(look_valid && l1_busy));
   assert property (@(posedge clk) disable iff (rst) !((op_install || op_read) && !l1_reserve_q));
   assert property (@(posedge clk) disable iff (rst) !(l3_look && (&l3_hit)));
+  assert property (@(posedge clk) disable iff (rst) !(op_read && wb_full));
+  assert property (@(posedge clk) disable iff (rst) !(wb_full && !wbb_loaded[wb_head]));
 
 endmodule

@@ -21,6 +21,7 @@ package orlop_pkg;
   localparam int unsigned FILL_SLOTS   = 28;
   localparam int unsigned SLOT_W       = 5;
   localparam int unsigned LINE_BUFFERS = 2;
+  localparam int unsigned WB_BUFFERS   = 2;
   localparam int unsigned CLINE_W      = 30;
   localparam int unsigned ENTRY_W      = 6;
 
