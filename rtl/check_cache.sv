@@ -266,14 +266,24 @@ module check_cache
   // ==========================================================================
   // Eviction and late install candidates, chosen a cycle ahead
   // ==========================================================================
-  logic [FILL_SLOTS-1:0] evict_need;
-  logic [FILL_SLOTS-1:0] late_need;
+  logic [FILL_SLOTS-1:0]   evict_need;
+  logic [FILL_SLOTS-1:0]   late_need;
+  logic [LINE_BUFFERS-1:0] b_complete;
+  logic [FILL_SLOTS-1:0]   slot_complete;
 
+  // A slot whose line buffer holds all 16 fields written and which has no
+  // read outstanding needs nothing from its fill, so it is installed as soon
+  // as its victim has gone. A stream of full writes then gives its buffer
+  // back after about 20 cycles instead of a round trip.
   always_comb begin
+    for (int unsigned index = 0; index < LINE_BUFFERS; index++) begin
+      b_complete[index] = &b_written[index];
+    end
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      evict_need[slot] = s_valid[slot] & s_reserve[slot] & ~s_evicted[slot];
-      late_need[slot]  = s_valid[slot] & s_open[slot] & s_rich[slot] & s_returned[slot]
-                       & s_reserve[slot] & s_evicted[slot];
+      slot_complete[slot] = b_complete[s_buf[slot]] & (s_count[slot] == '0);
+      evict_need[slot]    = s_valid[slot] & s_reserve[slot] & ~s_evicted[slot];
+      late_need[slot]     = s_valid[slot] & s_open[slot] & s_rich[slot] & (s_returned[slot] | slot_complete[slot])
+                          & s_reserve[slot] & s_evicted[slot];
     end
   end
 
@@ -1748,9 +1758,15 @@ module check_cache
   for (genvar index = 0; index < LINE_BUFFERS; index++) begin : g_linebuf
     logic              take;
     logic [SLOT_W-1:0] owner;
+    logic              early;
 
     assign take  = buf_take & new_buf_any & (new_buf == BUF_W'(index));
     assign owner = take ? buf_take_slot : b_owner[index];
+
+    // A slot installed before its fill returns has no read left on it, so
+    // its buffer is free at the install. Its fill later returns to a closed
+    // slot and is not kept.
+    assign early = op_install & op_rich & (op_buf == BUF_W'(index)) & ~s_returned[op_slot];
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -1759,7 +1775,7 @@ module check_cache
       else if (take) begin
         b_used[index] <= 1'b1;
       end
-      else if (b_used[index] && slot_free[b_owner[index]]) begin
+      else if (b_used[index] && (slot_free[b_owner[index]] || early)) begin
         b_used[index] <= 1'b0;
       end
       if (take) begin
