@@ -293,6 +293,7 @@ module check_cache
   logic               evict_way_q;
   logic               evict_stable_q;
   logic               evict_dirty_q;
+  logic [21:0]        evict_tag_q;
   logic               late_any_q;
   logic [SLOT_W-1:0]  late_slot_q;
   logic [CLINE_W-1:0] late_cline_q;
@@ -301,6 +302,7 @@ module check_cache
 
   logic [FILL_SLOTS-1:0] evict_first;
   logic [7:0]            evict_set_next;
+  logic [21:0]           evict_tag_next;
   logic                  evict_way_next;
 
   // The victim of a line waiting in the stage register goes first. Otherwise
@@ -335,9 +337,11 @@ module check_cache
       evict_first = first_slot(evict_rest);
     end
     evict_set_next = '0;
+    evict_tag_next = '0;
     evict_way_next = 1'b0;
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
       evict_set_next = evict_set_next | ({8{evict_first[slot]}} & s_cline[slot][7:0]);
+      evict_tag_next = evict_tag_next | ({22{evict_first[slot]}} & s_cline[slot][CLINE_W-1:8]);
       evict_way_next = evict_way_next | (evict_first[slot] & s_way[slot]);
     end
   end
@@ -384,6 +388,7 @@ module check_cache
     end
     evict_slot_q  <= evict_slot_next;
     evict_set_q   <= evict_set_next;
+    evict_tag_q   <= evict_tag_next;
     evict_way_q   <= evict_way_next;
     evict_dirty_q <= evict_dirty_now;
     late_slot_q   <= slot_index(late_first);
@@ -416,9 +421,22 @@ module check_cache
 
   // Lookups of the whole set are held from the candidate register, so the
   // victim needs no stored tag and no lookup can hit it as it goes. The hold
-  // is in force from the cycle before the candidate settles. A clean victim
-  // is dropped without an L1 cycle, because only its valid bit changes.
-  assign evict_free  = evict_live & ~set_in_flight(stage_look, stage_line, evict_set_q);
+  // is in force from the cycle before the candidate settles. A lookup of the
+  // fill's own check line that passed L1 before the hold does not delay the
+  // victim: that line is not cached while its slot is open, so the lookup
+  // misses into the slot and touches no row of the victim. Each stage's
+  // compare with the candidate's tag is registered a stage earlier, and it
+  // holds in the cycle of a take because the candidate has then settled.
+  logic [3:0] own_line_q;
+
+  always_ff @(posedge clk) begin
+    own_line_q[0] <= look_line[LINE_W-1:12] == evict_tag_q;
+    for (int unsigned stage = 1; stage < 4; stage++) begin
+      own_line_q[stage] <= stage_line[stage - 1][LINE_W-1:12] == evict_tag_q;
+    end
+  end
+
+  assign evict_free  = evict_live & ~set_in_flight(stage_look & ~own_line_q, stage_line, evict_set_q);
   assign evict_clean = evict_free & ~evict_dirty_q;
   assign evict_ok    = evict_free & evict_dirty_q & banks_ok & ~evict_pending_row & ~wb_full;
 
