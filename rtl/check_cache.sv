@@ -29,6 +29,8 @@ module check_cache
   output logic [CLINE_W-1:0]     stage_hold_cline,
   output logic [1:0]             hold_set_valid,
   output logic [1:0][7:0]        hold_set,
+  output logic [1:0]             hold_pass_valid,
+  output logic [1:0][21:0]       hold_pass_tag,
   output logic [5:0]             slot_free_count,
   output logic                   evict_backlog,
 
@@ -1477,6 +1479,8 @@ module check_cache
   logic [1:0][7:0]         wbb_set;
   logic [1:0][CLINE_W-1:0] wbb_cline;
   logic [1:0][DATA_W-1:0]  wbb_data;
+  logic [1:0]              wbb_pass;
+  logic [1:0][21:0]        wbb_tag;
   logic                    wb_head;
   logic                    wb_tail;
   logic                    la_wb_buf;
@@ -1537,7 +1541,9 @@ module check_cache
         end
       end
       if (op_read && wb_tail == 1'(index)) begin
-        wbb_set[index] <= op_set;
+        wbb_set[index]  <= op_set;
+        wbb_pass[index] <= ~op_walk;
+        wbb_tag[index]  <= evict_tag_q;
       end
     end
   end
@@ -1579,11 +1585,15 @@ module check_cache
   logic [1:0]              busy_next;
   logic [1:0]              loaded_next;
   logic [1:0][7:0]         set_next;
+  logic [1:0]              pass_next;
+  logic [1:0][21:0]        tag_next;
   logic [1:0][CLINE_W-1:0] cline_next;
   logic                    hold_cline_valid_q;
   logic [CLINE_W-1:0]      hold_cline_q;
   logic                    hold_rows_valid_q;
   logic [7:0]              hold_rows_set_q;
+  logic                    hold_rows_pass_q;
+  logic [21:0]             hold_rows_tag_q;
 
   assign head_next = wb_head ^ wb_taken;
 
@@ -1598,6 +1608,8 @@ module check_cache
       busy_next[index]   = alloc | (wbb_busy[index] & ~leave);
       loaded_next[index] = load | (wbb_loaded[index] & ~leave);
       set_next[index]    = alloc ? op_set : wbb_set[index];
+      pass_next[index]   = alloc ? ~op_walk : wbb_pass[index];
+      tag_next[index]    = alloc ? evict_tag_q : wbb_tag[index];
       cline_next[index]  = load ? wb_line_cline : wbb_cline[index];
     end
   end
@@ -1612,7 +1624,9 @@ module check_cache
       hold_rows_valid_q  <= busy_next[~head_next] | (busy_next[head_next] & ~loaded_next[head_next]);
     end
     hold_cline_q    <= cline_next[head_next];
-    hold_rows_set_q <= busy_next[~head_next] ? set_next[~head_next] : set_next[head_next];
+    hold_rows_set_q  <= busy_next[~head_next] ? set_next[~head_next] : set_next[head_next];
+    hold_rows_pass_q <= busy_next[~head_next] ? pass_next[~head_next] : pass_next[head_next];
+    hold_rows_tag_q  <= busy_next[~head_next] ? tag_next[~head_next] : tag_next[head_next];
   end
 
   // After a flush write-back read all of L1 is held until the rows are
@@ -1640,6 +1654,11 @@ module check_cache
   assign hold_set[0]       = evict_set_q;
   assign hold_set_valid[1] = hold_rows_valid_q;
   assign hold_set[1]       = hold_rows_set_q;
+
+  // A set hold lets the fill's own check line pass, because that line is not
+  // the victim. A flush row read lets nothing pass.
+  assign hold_pass_valid   = {hold_rows_pass_q, 1'b1};
+  assign hold_pass_tag     = {hold_rows_tag_q, evict_tag_q};
 
   // ==========================================================================
   // Fill slots

@@ -41,6 +41,8 @@ module lookup_pipe
   input  logic [CLINE_W-1:0]   stage_hold_cline,
   input  logic [1:0]           hold_set_valid,
   input  logic [1:0][7:0]      hold_set,
+  input  logic [1:0]           hold_pass_valid,
+  input  logic [1:0][21:0]     hold_pass_tag,
   input  logic [5:0]           slot_free_count,
   input  logic [4:0]           cmd_free,
   input  logic [2:0]           data_free,
@@ -343,8 +345,8 @@ module lookup_pipe
     line_ok = ~full[bank]
             & ~(wb_valid & (cline == wb_cline))
             & ~(stage_hold_valid & (cline == stage_hold_cline))
-            & ~(set_valid[0] & (cline[7:0] == set[0]))
-            & ~(set_valid[1] & (cline[7:0] == set[1]));
+            & ~(set_valid[0] & (cline[7:0] == set[0]) & ~(hold_pass_valid[0] & (cline[CLINE_W-1:8] == hold_pass_tag[0])))
+            & ~(set_valid[1] & (cline[7:0] == set[1]) & ~(hold_pass_valid[1] & (cline[CLINE_W-1:8] == hold_pass_tag[1])));
   endfunction
 
   // Candidates are picked without the common resource checks, which gate

@@ -286,6 +286,8 @@ module orlop_iecc
   logic [CLINE_W-1:0]    stage_hold_cline;
   logic [1:0]            hold_set_valid;
   logic [1:0][7:0]       hold_set;
+  logic [1:0]            hold_pass_valid;
+  logic [1:0][21:0]      hold_pass_tag;
   logic [5:0]            slot_free_count;
   logic [4:0]            cmd_free;
   logic [2:0]            data_free;
@@ -394,6 +396,8 @@ module orlop_iecc
     .stage_hold_cline     (stage_hold_cline),
     .hold_set_valid       (hold_set_valid),
     .hold_set             (hold_set),
+    .hold_pass_valid      (hold_pass_valid),
+    .hold_pass_tag        (hold_pass_tag),
     .slot_free_count      (slot_free_count),
     .cmd_free             (cmd_free),
     .data_free            (data_free),
@@ -526,6 +530,8 @@ module orlop_iecc
     .stage_hold_cline     (stage_hold_cline),
     .hold_set_valid       (hold_set_valid),
     .hold_set             (hold_set),
+    .hold_pass_valid      (hold_pass_valid),
+    .hold_pass_tag        (hold_pass_tag),
     .slot_free_count      (slot_free_count),
     .stage_look           (stage_look),
     .stage_line           (stage_line),
