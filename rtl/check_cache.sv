@@ -199,6 +199,21 @@ module check_cache
     end
   endfunction
 
+  function automatic logic [BUF_ROWS-1:0] first_row(input logic [BUF_ROWS-1:0] same,
+                                                     input logic [BUF_ROWS-1:0] open);
+    first_row = '0;
+    if (|same) begin
+      first_row = same;
+    end
+    else begin
+      for (int row = BUF_ROWS - 1; row >= 0; row--) begin
+        if (open[row]) begin
+          first_row = BUF_ROWS'(1) << row;
+        end
+      end
+    end
+  endfunction
+
   function automatic logic [SETS-1:0] set_decode(input logic [7:0] set);
     set_decode = '0;
     set_decode[set] = 1'b1;
@@ -1262,31 +1277,37 @@ module check_cache
   // ==========================================================================
   // A push coalesces into a pending entry of the same row unless that entry
   // drains in this cycle, because a drained entry is no longer forwarded.
+  // The row is found from registers twice, as if the bank keeps its rows and
+  // as if it drains its picked row, and the L1 grant of this cycle selects
+  // last. The grant comes late, so it must reach the row gate enables through
+  // this select alone. The kept wires hold synthesis to that order, and the
+  // select repeats the drain condition, which the assertion below compares.
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_buffer
     logic                push;
-    logic [BUF_ROWS-1:0] same_row;
-    logic [BUF_ROWS-1:0] open_row;
+    logic [BUF_ROWS-1:0] match_row;
+    logic [BUF_ROWS-1:0] open_kept;
+    logic [BUF_ROWS-1:0] same_drained;
+    logic [BUF_ROWS-1:0] open_drained;
+    logic [BUF_ROWS-1:0] target_drained;
+    (* keep *)
+    logic [BUF_ROWS-1:0] target_kept;
+    (* keep *)
+    logic [BUF_ROWS-1:0] target_free;
     logic [BUF_ROWS-1:0] target;
 
     assign push = u_row_push & (l4_bank == 2'(bank));
 
     always_comb begin
       for (int unsigned row = 0; row < BUF_ROWS; row++) begin
-        same_row[row] = bb_valid[bank][row] & ~drain_row[bank][row]
-                      & (bb_set[bank][row] == l4_set) & (bb_way[bank][row] == l4_way);
-        open_row[row] = ~bb_valid[bank][row] | drain_row[bank][row];
+        match_row[row]    = bb_valid[bank][row] & (bb_set[bank][row] == l4_set) & (bb_way[bank][row] == l4_way);
+        open_kept[row]    = ~bb_valid[bank][row];
+        same_drained[row] = match_row[row] & ~drain_pick[bank][row];
+        open_drained[row] = ~bb_valid[bank][row] | drain_pick[bank][row];
       end
-      target = '0;
-      if (|same_row) begin
-        target = same_row;
-      end
-      else begin
-        for (int row = BUF_ROWS - 1; row >= 0; row--) begin
-          if (open_row[row]) begin
-            target = BUF_ROWS'(1) << row;
-          end
-        end
-      end
+      target_kept    = first_row(match_row, open_kept);
+      target_drained = first_row(same_drained, open_drained);
+      target_free    = op_slot_held ? target_kept : target_drained;
+      target         = look_block[bank] ? target_kept : target_free;
     end
 
     for (genvar row = 0; row < BUF_ROWS; row++) begin : g_row
@@ -1330,8 +1351,10 @@ module check_cache
       end
     end
 
-    assert property (@(posedge clk) disable iff (rst) !(push && !(|same_row) && !(|open_row)));
-    assert property (@(posedge clk) disable iff (rst) (same_row & (same_row - 1'b1)) == '0);
+    assert property (@(posedge clk) disable iff (rst) !(push && !(|target)));
+    assert property (@(posedge clk) disable iff (rst)
+                     target == ((|drain_row[bank]) ? target_drained : target_kept));
+    assert property (@(posedge clk) disable iff (rst) (match_row & (match_row - 1'b1)) == '0);
   end
 
   // ==========================================================================
