@@ -506,12 +506,19 @@ module line_tracker
 
   assign slot_done = slot_event_q | ~slot_open;
 
+  // The allocating grant comes late from L1, so it meets the decode of the
+  // free entry in the last gate alone, which the kept wire holds in place
   for (genvar index = 0; index < E; index++) begin : g_entry
     logic update_here;
     logic join_target;
     logic chain_wake;
     logic slot_wake;
+    logic alloc_here;
+    (* keep *)
+    logic free_here;
 
+    assign free_here   = entry_free == ENTRY_W'(index);
+    assign alloc_here  = alloc_valid & free_here;
     assign update_here = t_update & (t_entry == ENTRY_W'(index));
     assign join_target = t_update & (t_action == T_JOIN) & (last[t_link[IDX_W-1:0]] == ENTRY_W'(index))
                        & (state[t_link[IDX_W-1:0]] != S_FREE);
@@ -531,7 +538,7 @@ module line_tracker
       end
       else begin
         // Allocation at L1
-        if (alloc_valid && entry_free == ENTRY_W'(index)) begin
+        if (alloc_here) begin
           state[index]    <= S_PIPE;
           tail[index]     <= 1'b0;
           group[index]    <= 1'b0;
@@ -635,12 +642,9 @@ module line_tracker
       end
     end
 
-    logic                alloc_here;
     logic                alloc_clk;
     logic [LINE_W-1:0]   line_q;
     logic [BQ_IDX_W-1:0] bidx_q;
-
-    assign alloc_here = alloc_valid & (entry_free == ENTRY_W'(index));
 
     clock_gate u_alloc_gate (
       .clk         (clk),
