@@ -431,3 +431,5 @@ The record of each run that decided something is kept beside this table.
      - *DRC Classes of the d3 Layout*
    * - e3, r6, r6b, e4
      - *First Sign-off Run*
+   * - e4 (layout)
+     - *Parallel Run Markers of e4*
