@@ -189,9 +189,11 @@ def merge_bytes(old, new, strobes):
 
 
 # A zero line is sent as WRITEX unless it carries poison, which must reach DRAM.
-def write_command(line, poison=False, code=HSIAO):
+# With Write-X disabled (ECO 2) it is a WRITE of zeros whose field keeps the
+# zero flag, because the check bits of a zero line are zero.
+def write_command(line, poison=False, code=HSIAO, writex=True):
     if line == 0 and not poison:
-        return OP_WRITEX, ZERO_FIELD
+        return (OP_WRITEX if writex else OP_WRITE), ZERO_FIELD
     return OP_WRITE, encode_field(line, poison, code)
 
 
@@ -301,7 +303,8 @@ class Row(Enum):
     READ_MISS    = "fill READ, then speculative data READ"
     WRITE_HIT    = "WRITE or WRITEX, field update"
     WRITE_MISS   = "fill READ, then WRITE or WRITEX, field into the fill slot"
-    PARTIAL_ZERO = "strobed bytes merged with zeros, WRITE or WRITEX, field update"
+    PARTIAL_ZERO = "strobed bytes merged with zeros, WRITE, field update"
+    ZERO_RETIRE  = "zero line stays zero: retired with OKAY, no command, no field update"
     PARTIAL_RMW  = "tracker RMW, old-data READ"
     PARTIAL_MISS = "fill READ, then tracker RMW old-data READ"
 
@@ -314,6 +317,7 @@ class CheckState:
     tracker:             Tracker = Tracker.NONE
     speculative_pending: bool    = False
     write_back:          bool    = False
+    replay:              bool    = False
 
 
 # Commands are (opcode, target) with target "check" for the carve-out line.
@@ -337,7 +341,9 @@ def field_says_zero(field):
     return field_zero(field) and not field_poison(field)
 
 
-def decide(access, state, data=0, strobes=FULL_STROBES):
+# eco1 retires a partial write that leaves a cached zero line zero, except a
+# tracker replay; writex_disable is CONTROL bit 0 of ECO 2.
+def decide(access, state, data=0, strobes=FULL_STROBES, eco1=False, writex_disable=False):
     if state.write_back:
         return Decision(Row.HOLD)
 
@@ -365,15 +371,16 @@ def decide(access, state, data=0, strobes=FULL_STROBES):
     # Writes
     written = merge_bytes(0, data, strobes)
     if kind is StrobeClass.FULL:
-        opcode, field = write_command(written)
+        opcode, field = write_command(written, writex=not writex_disable)
         if state.hit:
             return Decision(Row.WRITE_HIT, ((opcode, "data"),), field)
         return Decision(Row.WRITE_MISS, fill + ((opcode, "data"),), field)
     if not state.hit:
         return Decision(Row.PARTIAL_MISS, fill + ((OP_READ, "data"),), tracker=True)
     if field_says_zero(state.field):
-        opcode, field = write_command(written)
-        return Decision(Row.PARTIAL_ZERO, ((opcode, "data"),), field)
+        if eco1 and written == 0 and not state.replay:
+            return Decision(Row.ZERO_RETIRE)
+        return Decision(Row.PARTIAL_ZERO, ((OP_WRITE, "data"),), encode_field(written))
     return Decision(Row.PARTIAL_RMW, ((OP_READ, "data"),), tracker=True)
 
 
@@ -387,11 +394,11 @@ class RmwResult:
 
 
 # The old line keeps its poison until every byte has been overwritten.
-def complete_rmw(raw, field, data, strobes, code=HSIAO):
+def complete_rmw(raw, field, data, strobes, code=HSIAO, writex=True):
     old = decode_line(raw, field, code)
     merged = merge_bytes(old.data, data, strobes)
     poison = old.outcome in (Outcome.POISON, Outcome.UNCORRECTABLE) and strobes != FULL_STROBES
-    opcode, new_field = write_command(merged, poison, code)
+    opcode, new_field = write_command(merged, poison, code, writex)
     return RmwResult(opcode, new_field, merged, SLVERR if poison else OKAY, old.outcome)
 
 
@@ -518,13 +525,19 @@ class ReadResult:
 
 
 # Requests complete one at a time in acceptance order. Timing hazards
-# (merging, chaining, holds) do not arise here; decide() covers them.
+# (merging, chaining, holds) do not arise here; decide() covers them. The
+# switches eco1 and eco2 select the revisions; ECO 2 includes ECO 1.
 class ReferenceModel:
-    def __init__(self, config_base=CONFIG_BASE, code=HSIAO):
+    def __init__(self, config_base=CONFIG_BASE, code=HSIAO, eco1=False, eco2=False):
         self.config_base = config_base
         self.code = code
+        self.eco1 = eco1 or eco2
+        self.eco2 = eco2
         self.dram = {}
         self.reset()
+
+    def writex_enabled(self):
+        return not (self.eco2 and self.registers.control & 1)
 
     def reset(self):
         self.registers = Registers()
@@ -635,6 +648,8 @@ class ReferenceModel:
             return OKAY, commands
 
         if opcode == PKT_SET_CONTROL:
+            if self.eco2:
+                registers.control = packet_word(packet, 1) & 1
             return OKAY, commands
 
         return SLVERR, commands
@@ -660,20 +675,21 @@ class ReferenceModel:
         current = field_of(way.data, field_index(line))
 
         if kind is StrobeClass.FULL:
-            opcode, value = write_command(data & DATA_MASK, code=self.code)
+            opcode, value = write_command(data & DATA_MASK, code=self.code, writex=self.writex_enabled())
             self._issue(commands, opcode, line, data & DATA_MASK)
             self._set_field(way, line, value)
             return WriteResult(OKAY, commands)
 
         if hit and field_says_zero(current):
             written = merge_bytes(0, data, strobes)
-            opcode, value = write_command(written, code=self.code)
-            self._issue(commands, opcode, line, written)
-            self._set_field(way, line, value)
+            if self.eco1 and written == 0:
+                return WriteResult(OKAY, commands)
+            self._issue(commands, OP_WRITE, line, written)
+            self._set_field(way, line, encode_field(written, code=self.code))
             return WriteResult(OKAY, commands)
 
         raw = self._issue(commands, OP_READ, line)
-        result = complete_rmw(raw, current, data, strobes, self.code)
+        result = complete_rmw(raw, current, data, strobes, self.code, self.writex_enabled())
         event = self._log(result.old, line)
         self._issue(commands, result.opcode, line, result.line)
         self._set_field(way, line, result.field)

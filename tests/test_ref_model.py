@@ -180,7 +180,7 @@ DECISIONS = [
     (Access.WRITE, MISS,         LINE, FULL, Row.WRITE_MISS,   (FILL, WRITE)),
     (Access.WRITE, MISS_IN_SLOT, 0,    FULL, Row.WRITE_MISS,   (WRITEX,)),
     (Access.WRITE, HIT_ZERO,     LINE, HALF, Row.PARTIAL_ZERO, (WRITE,)),
-    (Access.WRITE, HIT_ZERO,     LINE << 256, HALF, Row.PARTIAL_ZERO, (WRITEX,)),
+    (Access.WRITE, HIT_ZERO,     LINE << 256, HALF, Row.PARTIAL_ZERO, (WRITE,)),
     (Access.WRITE, HIT_DATA,     LINE, HALF, Row.PARTIAL_RMW,  (READ,)),
     (Access.WRITE, HIT_POISON,   LINE, HALF, Row.PARTIAL_RMW,  (READ,)),
     (Access.WRITE, MISS,         LINE, HALF, Row.PARTIAL_MISS, (FILL, READ)),
@@ -420,6 +420,129 @@ def test_bad_bursts():
     assert model.write(0x40, LINE, FULL, length=7).response == ref.SLVERR
     decerr = model.read(BASE << 6)
     assert decerr.beats == [ref.Beat(0, ref.DECERR, True)] and decerr.commands == []
+
+
+# ============================================================================
+# Revisions ECO 1 and ECO 2
+# ============================================================================
+ZERO_BYTES = LINE << 256
+HALF_BYTES_MASK = (1 << 256) - 1
+ECO_DECISIONS = [
+    (HIT_ZERO,                                      ZERO_BYTES, HALF, False, Row.ZERO_RETIRE,  ()),
+    (HIT_ZERO,                                      LINE,       HALF, False, Row.PARTIAL_ZERO, (WRITE,)),
+    (CheckState(hit=True, field=ref.ZERO_FIELD, replay=True), ZERO_BYTES, HALF, False,
+     Row.PARTIAL_ZERO, (WRITE,)),
+    (HIT_DATA,                                      ZERO_BYTES, HALF, False, Row.PARTIAL_RMW,  (READ,)),
+    (HIT_POISON,                                    ZERO_BYTES, HALF, False, Row.PARTIAL_RMW,  (READ,)),
+    (MISS,                                          ZERO_BYTES, HALF, False, Row.PARTIAL_MISS, (FILL, READ)),
+    (CheckState(tracker=Tracker.OPEN),              ZERO_BYTES, HALF, False, Row.MERGE,        ()),
+    (CheckState(tracker=Tracker.ISSUED),            ZERO_BYTES, HALF, False, Row.CHAIN,        ()),
+    (HIT_ZERO,                                      ZERO_BYTES, HALF, True,  Row.ZERO_RETIRE,  ()),
+    (HIT_DATA,                                      0,          FULL, True,  Row.WRITE_HIT,    (WRITE,)),
+    (MISS,                                          0,          FULL, True,  Row.WRITE_MISS,   (FILL, WRITE)),
+    (HIT_DATA,                                      LINE,       FULL, True,  Row.WRITE_HIT,    (WRITE,)),
+    (HIT_ZERO,                                      LINE,       HALF, True,  Row.PARTIAL_ZERO, (WRITE,)),
+]
+
+
+@pytest.mark.parametrize("state, data, strobes, writex_disable, row, commands", ECO_DECISIONS)
+def test_eco_decision_rows(state, data, strobes, writex_disable, row, commands):
+    decision = ref.decide(Access.WRITE, state, data, strobes, eco1=True, writex_disable=writex_disable)
+    assert decision.row is row
+    assert decision.commands == commands
+
+
+def test_eco1_switch_off_keeps_the_write():
+    decision = ref.decide(Access.WRITE, HIT_ZERO, ZERO_BYTES, HALF)
+    assert decision.row is Row.PARTIAL_ZERO and decision.field == ref.ZERO_FIELD
+
+
+def test_eco2_field_keeps_the_zero_flag():
+    decision = ref.decide(Access.WRITE, HIT_DATA, 0, FULL, writex_disable=True)
+    assert decision.field == ref.ZERO_FIELD
+    assert ref.write_command(0, writex=False) == (ref.OP_WRITE, ref.ZERO_FIELD)
+    assert ref.write_command(0, poison=True, writex=False)[1] == ref.make_field(0, zero=False, poison=True)
+    merged = ref.complete_rmw(LINE & ~ref.HALF_MASK, ref.encode_field(LINE & ~ref.HALF_MASK), 0,
+                              ref.FULL_STROBES & ~HALF, writex=False)
+    assert merged.opcode == ref.OP_WRITE and merged.field == ref.ZERO_FIELD and merged.line == 0
+
+
+def zero_line_model(**switches):
+    model = ref.ReferenceModel(**switches)
+    model.write(0x40 << 6, 0, FULL)
+    model.write(WINDOW, packet(0x02), FULL)
+    model.read(0x41 << 6)
+    return model
+
+
+def test_eco1_retires_a_zero_write_to_a_cached_zero_line():
+    model = zero_line_model(eco1=True)
+    retired = model.write(0x40 << 6, ZERO_BYTES, HALF)
+    assert retired.response == ref.OKAY and retired.commands == []
+    read = model.read(0x40 << 6)
+    assert read.commands == [] and read.outcome is ref.Outcome.ZERO
+    assert model.write(WINDOW, packet(0x02), FULL).commands == []
+
+    base = zero_line_model()
+    assert opcodes(base.write(0x40 << 6, ZERO_BYTES, HALF)) == [ref.OP_WRITE]
+    assert opcodes(base.write(WINDOW, packet(0x02), FULL)) == [ref.OP_WRITE]
+
+
+def test_eco1_keeps_other_partial_writes():
+    model = zero_line_model(eco1=True)
+    assert opcodes(model.write(0x40 << 6, LINE, HALF)) == [ref.OP_WRITE]
+    assert opcodes(model.write(0x40 << 6, ZERO_BYTES, 0xFF)) == [ref.OP_READ, ref.OP_WRITE]
+    assert model.read(0x40 << 6).beats[0].data == ref.merge_bytes(0, LINE, HALF) & ~0xFFFF_FFFF_FFFF_FFFF
+    assert opcodes(model.write(0x40 << 6, ZERO_BYTES, HALF)) == [ref.OP_READ, ref.OP_WRITEX]
+    assert model.read(0x40 << 6).outcome is ref.Outcome.ZERO
+
+    cold = ref.ReferenceModel(eco1=True)
+    cold.write(WINDOW, packet(0x03, 0, 2, 1), FULL)
+    missed = cold.write(0x40 << 6, ZERO_BYTES, HALF)
+    assert opcodes(missed) == [ref.OP_READ, ref.OP_READ, ref.OP_WRITEX]
+
+
+def test_eco1_then_flush_and_carve_out():
+    model = zero_line_model(eco1=True)
+    model.write(0x40 << 6, ZERO_BYTES, HALF)
+    assert model.write(WINDOW, packet(0x01, 0, 1, 0x1000_0000, 1), FULL).response == ref.SLVERR
+    model.write(WINDOW, packet(0x02), FULL)
+    assert model.write(WINDOW, packet(0x01, 0, 1, 0x1000_0000, 1), FULL).response == ref.OKAY
+
+
+def test_eco2_control_bit():
+    model = ref.ReferenceModel(eco2=True)
+    assert register_word(model, 2) == 0
+    assert model.write(WINDOW, packet(0x05, 0xFFFF_FFFF), FULL).response == ref.OKAY
+    assert register_word(model, 2) == 1
+    model.write(WINDOW, packet(0x05, 0xFFFF_FFFE), FULL)
+    assert register_word(model, 2) == 0
+    model.write(WINDOW, packet(0x05, 1), FULL)
+    model.reset()
+    assert register_word(model, 2) == 0
+
+    eco1 = ref.ReferenceModel(eco1=True)
+    eco1.write(WINDOW, packet(0x05, 1), FULL)
+    assert register_word(eco1, 2) == 0
+
+
+def test_eco2_zero_lines_are_written_as_encoded_zeros():
+    model = zero_line_model(eco2=True)
+    model.write(WINDOW, packet(0x05, 1), FULL)
+    full = model.write(0x42 << 6, 0, FULL)
+    assert [(command.opcode, command.data) for command in full.commands] == [(ref.OP_WRITE, 0)]
+    read = model.read(0x42 << 6)
+    assert read.commands == [] and read.outcome is ref.Outcome.ZERO
+    assert model.write(0x40 << 6, ZERO_BYTES, HALF).commands == []
+
+    model.write(0x43 << 6, LINE & ~HALF_BYTES_MASK, FULL)
+    rmw = model.write(0x43 << 6, 0, ref.FULL_STROBES & ~HALF)
+    assert opcodes(rmw) == [ref.OP_READ, ref.OP_WRITE] and rmw.commands[1].data == 0
+
+    flushed = model.write(WINDOW, packet(0x02), FULL)
+    assert ref.field_of(flushed.commands[0].data, 2) == ref.ZERO_FIELD
+    model.write(WINDOW, packet(0x05, 0), FULL)
+    assert opcodes(model.write(0x44 << 6, 0, FULL)) == [ref.OP_READ, ref.OP_WRITEX]
 
 
 # ============================================================================
