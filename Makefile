@@ -25,6 +25,9 @@ model:
 	command -v rumur >/dev/null || (apt-get update -q && apt-get install -y -q rumur)
 	$(MAKE) -C model model
 
+# ECO revisions: patched trees and their benches
+include eco/eco.mk
+
 # ============================================================================
 # Implementation
 # ============================================================================

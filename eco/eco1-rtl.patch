@@ -1,0 +1,38 @@
+diff --git a/rtl/lookup_pipe.sv b/rtl/lookup_pipe.sv
+index 82428a0..f603438 100644
+--- a/rtl/lookup_pipe.sv
++++ b/rtl/lookup_pipe.sv
+@@ -157,10 +157,11 @@ module lookup_pipe
+   output logic [SLOT_W-1:0]    t_wait_slot,
+   output resp_t                t_resp
+ );
+ 
+   // Tracker actions
++  localparam logic [2:0] T_FREE       = 3'd0;
+   localparam logic [2:0] T_ISSUE      = 3'd1;
+   localparam logic [2:0] T_HEAD       = 3'd2;
+   localparam logic [2:0] T_JOIN       = 3'd3;
+   localparam logic [2:0] T_WAIT_CHAIN = 3'd4;
+   localparam logic [2:0] T_WAIT_SLOT  = 3'd5;
+@@ -751,11 +752,20 @@ module lookup_pipe
+     end
+ 
+     // Partial writes
+     else if (!full_write) begin
+       decision.t_update = 1'b1;
+-      if (c_hit && old_zero && !old_poison) begin
++      // A zero line that stays zero needs no command and no field update. The
++      // pipeline marks the B because a replay's B index is held only in its
++      // tracker entry, so a replay is still sent as a WRITE.
++      if (c_hit && old_zero && !old_poison && wp_line_zero && is_axi_write) begin
++        decision.t_action  = T_FREE;
++        decision.done      = 1'b1;
++        decision.done_idx  = l3.bidx;
++        decision.done_resp = RESP_OKAY;
++      end
++      else if (c_hit && old_zero && !old_poison) begin
+         issue_write       = 1'b1;
+         decision.row_push = 1'b1;
+       end
+       else if (t_oldrow_busy) begin
+         decision.t_action = T_WAIT_ROW;
