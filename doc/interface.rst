@@ -12,7 +12,8 @@ Block
 scheduler of an LPDDR5X controller and protects each of them with a 32-bit check
 field kept in a DRAM carve-out. This document defines everything that is seen at
 its ports. It is complete enough to verify the block from, and the reference
-model ``model/orlop_ref.py`` follows it.
+model ``model/orlop_ref.py`` follows it. Sections 1 to 10 define the base
+revision, and sections 11 and 12 the changes of revisions ECO 1 and ECO 2.
 
 The block has one clock, ``clk``, and one clock domain. A transfer happens at the
 rising edge of ``clk`` at which its valid and ready are both high. Cycle counts
@@ -484,7 +485,8 @@ matches gives them.
    * - partial write, cached
      - zero flag 1, poison 0
      - WRITE L of the strobed bytes merged with zeros, a masked full-line
-       write, also when the merged line is zero
+       write, also when the merged line is zero (retired with no command in
+       revision ECO 1, section 11)
    * - partial write, cached
      - other
      - READ L, then WRITE L of the merge (WRITEX L if the merge is zero and
@@ -582,7 +584,7 @@ word are ignored. The opcodes are as follows.
    * - 8'h05
      - SET_CONTROL
      - word 1 control
-     - OKAY; no bit changes in this revision
+     - OKAY; no bit changes in this revision (revision ECO 2, section 12)
    * - other
      -
      -
@@ -619,7 +621,8 @@ formed. The words are as follows.
      - 32'h0000_0004
    * - 2
      - CONTROL
-     - bit 0 Write-X disable, reserved, reads 0
+     - bit 0 Write-X disable, reserved, reads 0 (written in revision ECO 2,
+       section 12)
      - 0
    * - 3, 4
      - CARVE_BASE
@@ -858,3 +861,185 @@ The first transfer can complete at the fourth rising edge after ``rst_n`` goes
 high. ``axi_awready``, ``axi_wready``, ``axi_arready`` and ``sch_rd_ready`` are
 high by the eighth. The scheduler must be reset with the block, so that no read
 data of a command issued before the reset reaches ``sch_rd`` after it.
+
+Revision ECO 1
+==============
+
+In revision ECO 1 a partial write that leaves a zero line zero retires without
+a DRAM command. Everything else at the ports stays as in sections 1 to 10.
+
+Retired writes
+--------------
+
+A data write is retired when all of the following hold at its lookup: it is a
+partial write, every strobed byte is zero, the field of its line says zero
+(poison flag 0, zero flag 1), and the check line is held by the check cache
+with its fill installed. A retired write gets OKAY in B order, like every other
+write (section 7.1), and causes no command. Its line stays a zero line, and its
+check line is not changed, so a flush or eviction writes that check line back
+only if another write changed it. A later read of the line returns zeros with
+no DRAM read while the check line stays cached.
+
+The rows of the command table of section 5 that change are listed below. The
+first row that matches gives the commands, as in section 5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Request
+     - Field of the line
+     - Commands and result
+   * - partial write, cached, strobed bytes all zero
+     - zero flag 1, poison 0
+     - none; OKAY in B order, field unchanged
+   * - partial write, cached, a strobed byte not zero
+     - zero flag 1, poison 0
+     - WRITE L of the strobed bytes merged with zeros, as in section 5
+   * - partial write, not cached, strobed bytes all zero
+     - zero flag 1 (from the fill)
+     - fill READ, READ L, WRITEX L (WRITE L with Write-X disabled, section 12),
+       as in section 5
+
+A testbench that models the cache one request at a time predicts every
+retirement exactly when the requests to one line are more than a round trip
+apart. Closer requests give one of the outcomes of section 11.2.
+
+Requests that meet on one line
+------------------------------
+
+The outcomes where a zero partial write (a partial write whose strobed bytes
+are all zero) meets another request to its line are listed below. Writes to
+one line take effect in AW acceptance order in every case (section 7.3).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - an older write of data (full or partial) to the line, accepted just
+       before
+     - the line is not zero at the lookup of the zero partial write, which is
+       an RMW: READ L and WRITE L of the merge, after the older write's WRITE
+   * - an older full zero write to the line, or an older retired write
+     - retired; the older full write sends its WRITEX, and the B of the
+       retired write follows the older B
+   * - an older partial write to the line whose RMW waits for its old data
+     - merged into that RMW; one WRITE or WRITEX for both, every B after it
+   * - an older write to the line that has not sent its command otherwise (an
+       RMW whose merge has started, or a write that waits for a fill or for
+       another write)
+     - sent after the older write's command as section 5 gives for the line
+       that this command leaves, except that it is never retired: a WRITE of
+       zeros if the line is zero, else an RMW
+   * - a younger read of the line
+     - zeros with OKAY; no READ while the check line stays cached; when both
+       are accepted before the write's B the order is free, and the data is
+       zeros either way
+   * - a younger write to the line
+     - as in sections 5 and 7; no outstanding state of the retired write
+       remains
+   * - a FLUSH accepted after the write
+     - the flush waits for the write's B; the check line is written back only
+       if another write changed it
+   * - a SET_CARVE accepted after the write
+     - SLVERR while the check line is cached (section 6.1), as for any cached
+       line
+   * - an INIT over the line's check line, accepted before the write
+     - the INIT flushes the cache first, so the write misses: fill READ,
+       READ L, WRITEX L
+   * - a reset before the write's B
+     - the write is discarded without a response (section 10)
+
+Revision ECO 2
+==============
+
+Revision ECO 2 contains revision ECO 1 and adds the Write-X disable, CONTROL
+bit 0. With the bit clear, which is its reset value, the block behaves as
+revision ECO 1. With the bit set, no WRITEX is sent, and every line that would
+be sent as WRITEX is sent as WRITE with ``sch_cmd_data`` all zero.
+
+Register and packet
+-------------------
+
+The rows of section 6 that change are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 40 22
+
+   * - Item
+     - Name
+     - Content
+     - Reset value
+   * - opcode 8'h05
+     - SET_CONTROL
+     - word 1 bit 0 is written to CONTROL bit 0; the other bits of word 1 are
+       ignored; always OKAY
+     - (none)
+   * - register word 2
+     - CONTROL
+     - bit 0 Write-X disable; bits 31:1 read 0
+     - 0
+
+A reset clears the bit (section 10). Like every register, the bit acts on each
+request looked up after the packet (section 6.1).
+
+Commands and check field
+------------------------
+
+The rows of the command table of section 5 that change with the bit set are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Request
+     - Field of the line
+     - Commands and result
+   * - full write of zeros
+     - any
+     - (fill READ if not cached) then WRITE L with zero data
+   * - partial write, cached
+     - other than zero flag 1, poison 0
+     - READ L, then WRITE L of the merge, with zero data if the merge is zero
+       and not poisoned
+   * - partial write, cached, strobed bytes all zero
+     - zero flag 1, poison 0
+     - none (section 11.1)
+
+A line written as WRITE of zeros gets the field 32'h0070_0000, the same as a
+line written with WRITEX. Its check bits are those of a zero line, so the
+DRAM copy is correctly encoded, and its zero flag is set, so reads of it
+return zeros without a DRAM read while the check line is cached and ignore the
+DRAM data otherwise (section 4.3). Check lines written back or written by INIT
+are unchanged. B responses follow the rules of section 7.1, and the B of a
+full zero write is sent after its WRITE has been accepted.
+
+Order of the bit
+----------------
+
+The bit and the requests around its packet meet as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Outcome
+   * - a write accepted after the SET_CONTROL packet (AW after the packet's
+       AW)
+     - follows the new value of the bit
+   * - a write accepted before the packet
+     - follows the old value, or the new one when its command is decided after
+       the packet (an RMW completion, or a write that waited for a fill); the
+       order is free
+   * - commands shown after the B of a packet that sets the bit
+     - no WRITEX until a SET_CONTROL packet that clears the bit is accepted
+   * - a register read and the packet
+     - as in section 7.4: the read sees the new value if its AR is accepted
+       after the packet's B
+   * - a reset after the packet
+     - the bit is 0 again, and zero lines are sent as WRITEX

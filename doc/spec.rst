@@ -1086,7 +1086,7 @@ zero line. It needs the flop ``writex_disable_q`` in ``cfg_regs``, which reads 0
 is not written in the base revision, and a change of the WRITEX opcode to
 WRITE. The write-path decision region and ``cfg_regs`` are placed with local
 density below 60%. The 200 new cells then fit without moving more than 2% of
-the cells.
+the cells. The two revisions are specified in sections 15 and 16.
 
 Verification
 ============
@@ -1452,3 +1452,230 @@ reads yield to an arriving read, only requests that already wait at L1 lose
 cycles, which no bench check bounds. The zero-return bound under a command
 stall caught it before that change. Sign-off is
 the installed ``signoff`` command with the configuration in ``signoff/``.
+
+Revision ECO 1
+==============
+
+Revision ECO 1 retires a partial write that leaves a zero line zero. The write
+is answered OKAY in B order, no command is sent and the field is not updated,
+so the line stays a zero line and its check line is not made dirty. The change
+is confined to the L3 decision of ``lookup_pipe``, at the output of the zero
+detect of ``write_path``. For a partial AXI write that output (``line_zero``)
+is the zero detect of the strobed bytes merged with zeros, so it is 1 exactly
+when every strobed byte is zero. The patch is ``eco/eco1-rtl.patch``.
+
+Decision
+--------
+
+The new row and the rows that it splits are listed below. They replace the row
+"partial write, hit, zero" of the table in section 5.1. Every other row, and
+the order in which the rows are checked, stays as in the base revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Request
+     - Check state
+     - Action
+   * - partial AXI write, strobed bytes all zero
+     - hit, zero
+     - retired with OKAY, no command, no field update; the tracker entry is
+       freed at L4 and the pipeline marks the B
+   * - partial AXI write, a strobed byte not zero
+     - hit, zero
+     - as in the base revision: WRITE of the strobed bytes merged with zeros,
+       field update
+   * - partial write replayed by the tracker
+     - hit, zero
+     - as in the base revision, also when the strobed bytes are all zero
+
+The decision sets ``t_action`` to ``T_FREE`` with ``t_update``, and
+``done`` with the B index of the request (``l3.bidx``) and OKAY. ``main`` and
+``row_push`` stay clear. ``line_tracker`` frees an entry on ``T_FREE``, which
+the base revision already decodes, and ``write_resp`` takes the mark on its
+port 0 as for a write without strobes. The entry was never a live tail, so no
+entry can wait behind it.
+
+A replay is excluded because its B index is held only in its tracker entry,
+and the tracker marks an entry's B only at the handshake of its command.
+Retiring a replay would need a new entry state and its decode in all 32
+entries, about 150 cells, against the 200 cells of the ECO. A replay of a
+partial write is sent, as in the base revision, as a WRITE of zeros whose
+field keeps the zero flag.
+
+A partial write that misses is not changed. Its fill READ and old-data READ
+are sent, the old data is zero-filled, and the completion takes the decision
+of a full write, so a merged line that is zero is sent as WRITEX and sets the
+zero flag.
+
+Ordering
+--------
+
+The outcomes at the ports are given in *Orlop-IECC Interface*, section 11.
+They follow from the order of lookups, as below.
+
+* An older write to the same line that is in LA to L4 has its field update
+  forwarded to L3 (section 3.1). A line that it makes non-zero is therefore
+  not retired, and the partial write takes the RMW row.
+* An older write whose command still waits in ``cmd_issue`` keeps its B
+  ahead in the B order queue. The B of the retired write therefore leaves
+  after that command has been accepted.
+* The tracker CAM is checked before the field. A partial write to a line with
+  an open RMW head is merged into it, and one behind a closed entry is
+  chained and replays as above.
+* A younger read is looked up after the write and finds the unchanged zero
+  field, so it returns zeros without a DRAM read. A younger write finds no
+  tracker entry of the retired write.
+* A flush waits until the tracker is empty, which the retired entry leaves at
+  L4. The check line is written back only if another update made it dirty.
+* A retirement needs a hit, so the cache holds a valid check line at that
+  time and a SET_CARVE packet behind it is refused with SLVERR, as for any
+  cached line. An INIT flushes the cache first, and the next partial write to
+  a line in its range misses.
+* A reset discards a retired write whose B has not left, as every other
+  request.
+
+A retired write holds its tracker entry from L1 to L4 only, five cycles,
+which leaves the throughput of section 7.2 unchanged. The message model of
+section 14.2 leaves out this decision, so these rules rest on the tests below
+and have not been model-checked.
+
+Size and verification
+---------------------
+
+The patch adds one row to the decision and touches the next-state logic of
+about twelve bits of ``decision_q`` (``main``, ``main_has_entry``,
+``main_has_data``, ``main_op``, ``t_action``, ``tail_clear``, ``row_push``,
+``done``, ``done_resp`` and the gating of ``done_idx``). It is estimated at 20
+to 40 cells and adds no flop and no clock gate. The estimate is not a
+synthesis result.
+
+The reference model takes the revision with the switch ``eco1`` (section
+14.1). The testbench patch ``eco/eco1-tb.patch`` lets a partial write that
+leaves a zero line zero retire without a command in the checks of every run,
+and adds the directed tests of test=zero listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Test
+     - Expected
+   * - zero partial writes to cached zero lines, then reads of them
+     - no command for the writes, no READ for the reads, every B OKAY
+   * - zero partial write right behind a full zero write, a full write of
+       data or a partial write of data to the line
+     - one WRITEX only; one READ and two WRITEs; one READ and two WRITEs
+   * - zero partial write right ahead of a read, a full write or a partial
+       write of data to the line
+     - no command; one WRITE; one WRITE
+   * - zero partial write to an uncached zero line
+     - one READ and one WRITEX of the line
+   * - zero partial writes to a clean check line, then SET_CARVE and FLUSH
+       right behind them
+     - SET_CARVE refused, no READ for reads of the lines, the check line not
+       written back
+
+Revision ECO 2
+==============
+
+Revision ECO 2 is applied on top of revision ECO 1. It adds the Write-X
+disable, CONTROL bit 0, for DRAM devices that must not receive WRITEX. With
+the bit set, every line that the base revision would send as WRITEX is sent as
+a WRITE with 512 zero bits of data. The field of the line is the same as for
+WRITEX (32'h0070_0000), whose check bits are the Hsiao check bits of a zero
+line, so the line is written encoded and keeps its zero flag. Reads of the
+line return zeros without a DRAM read, as before. The reset value of the bit
+is 0, which keeps the behaviour of revision ECO 1. The patch is
+``eco/eco2-rtl.patch``.
+
+Register bit
+------------
+
+``cfg_regs`` loads ``writex_disable_q`` from word 1 bit 0 of the packet
+(``pkt_data[32]``) at the L4 cycle of every SET_CONTROL packet, and clears it
+at reset. The other bits of word 1 are ignored. The flop is clocked by ``clk``
+with a load enable, so it needs no clock gate, and it joins an existing clock
+leaf and scan chain. It drives CONTROL bit 0 of the register line and the new
+input ``writex_disable`` of ``lookup_pipe``. The base revision holds the flop
+at its reset value, so synthesis can have removed it as a constant, and the
+ECO then adds it as one flop.
+
+Decision
+--------
+
+The direct-write branch of the L3 decision sends WRITEX only when the line is
+zero, the write is a full write or a completion, and ``writex_disable`` is
+clear. Otherwise it sends WRITE with ``main_has_data``, and the command data
+is the line itself (zeros). The rows of section 5.1 that change with the bit
+set are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 28 48
+
+   * - Request
+     - Check state
+     - Action with CONTROL bit 0 set
+   * - full write of zeros
+     - hit, or miss with a slot write
+     - WRITE of zeros; field 32'h0070_0000
+   * - RMW completion whose merge is zero, not poisoned
+     - any
+     - WRITE of zeros; field 32'h0070_0000
+   * - partial AXI write, strobed bytes all zero
+     - hit, zero
+     - retired, no command (revision ECO 1, independent of the bit)
+
+A WRITE takes a command data slot, which L1 already reserves for every write
+(section 3), so admission does not change. INIT writes check lines with WRITE
+and is not affected.
+
+Order of the bit
+----------------
+
+A SET_CONTROL packet changes the bit at its L4 cycle, and L1 admits no
+request while a packet is in LA to L4 (section 3). Every decision after the
+packet, including completions and replays of writes accepted before it, uses
+the new value. A WRITEX decided before the packet stays WRITEX in
+``cmd_issue``. It belongs to a write accepted before the packet, whose B
+precedes the packet's B, so no WRITEX is shown after the B of a packet that
+sets the bit until a packet that clears it is accepted. The rules at the ports
+are given in *Orlop-IECC Interface*, section 12.
+
+Size and verification
+---------------------
+
+The patch adds the flop and its load enable (a decode of the opcode, about
+five cells), a term in the WRITEX condition and a change of ``main_op`` and
+``main_has_data`` (about five cells), and CONTROL bit 0 of the register line,
+which was a constant in the base revision (a few cells in the R data select).
+It is estimated at 10 to 20 cells, one of them a flop, and adds no clock gate.
+The estimate is not a synthesis result.
+
+The reference model takes the revision with the switch ``eco2``, which
+includes ``eco1``. The testbench patch ``eco/eco2-tb.patch`` tracks the bit
+from SET_CONTROL, checks CONTROL in every register read, fails any WRITEX after
+the B of a packet that set the bit, and expects a full zero write to become
+one WRITE while the bit is set. Its directed tests are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Test
+     - Expected
+   * - test=config, SET_CONTROL with bit 0 set, then with bit 0 clear and the
+       other bits set
+     - CONTROL reads 1, then 0
+   * - test=config, with the bit set: full zero writes on a hit and on a miss,
+       a partial write that merges a non-zero line to zero, a zero partial
+       write to a zero line, then reads
+     - one WRITE each, one READ and one WRITE for the RMW, no command for the
+       zero partial write, no READ for the reads
+   * - test=config, a full zero write right behind SET_CONTROL clearing and
+       then setting the bit, then a flush and read-back
+     - one WRITEX, then one WRITE; the written-back fields agree with the data
+   * - test=reset, the bit set, then a reset alone
+     - CONTROL reads 0, and a full zero write is one WRITEX
