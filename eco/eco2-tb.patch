@@ -1,5 +1,5 @@
 diff --git a/tb/orlop_iecc_tb.sv b/tb/orlop_iecc_tb.sv
-index 2f221ce..b5c4224 100644
+index 2f221ce..58a18e8 100644
 --- a/tb/orlop_iecc_tb.sv
 +++ b/tb/orlop_iecc_tb.sv
 @@ -438,10 +438,11 @@ module orlop_iecc_tb;
@@ -216,13 +216,15 @@ index 2f221ce..b5c4224 100644
        set_sweep();
        step_end("every set and way: dirty check lines through eviction and flush");
      endtask
-@@ -4155,15 +4227,20 @@ module orlop_iecc_tb;
+@@ -4155,15 +4227,22 @@ module orlop_iecc_tb;
        logic [511:0] value;
        int           uid;
  
        // Reset alone
        step_begin();
 +      packet_and_wait("SET_CONTROL disabling Write-X before reset", PKT_SET_CONTROL, 32'd1, 0, 0, 0, OKAY);
++      read_registers(value);
++      report("CONTROL reads 1 before the reset", value[32*REG_CONTROL +: 32] == 32'd1);
        pulse_reset(20, 1'b1, 1'b0, 34'h0, 34'h0);
        tick(4);
        read_registers(value);
