@@ -1678,4 +1678,5 @@ one WRITE while the bit is set. Its directed tests are listed below.
        then setting the bit, then a flush and read-back
      - one WRITEX, then one WRITE; the written-back fields agree with the data
    * - test=reset, the bit set, then a reset alone
-     - CONTROL reads 0, and a full zero write is one WRITEX
+     - CONTROL reads 1 before the reset and 0 after it, and a full zero write
+       is one WRITEX
