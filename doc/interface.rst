@@ -873,12 +873,13 @@ Retired writes
 
 A data write is retired when all of the following hold at its lookup: it is a
 partial write, every strobed byte is zero, the field of its line says zero
-(poison flag 0, zero flag 1), and the check line is held by the check cache
-with its fill installed. A retired write gets OKAY in B order, like every other
-write (section 7.1), and causes no command. Its line stays a zero line, and its
-check line is not changed, so a flush or eviction writes that check line back
-only if another write changed it. A later read of the line returns zeros with
-no DRAM read while the check line stays cached.
+(poison flag 0, zero flag 1), the check line is held by the check cache with
+its fill installed, and no older write to the line is outstanding. A retired
+write gets OKAY in B order, like every other write (section 7.1), and causes
+no command. Its line stays a zero line, and its check line is not changed, so
+a flush or eviction writes that check line back only if another write changed
+it. A later read of the line returns zeros with no DRAM read while the check
+line stays cached.
 
 The rows of the command table of section 5 that change are listed below. The
 first row that matches gives the commands, as in section 5.
@@ -903,14 +904,16 @@ first row that matches gives the commands, as in section 5.
 
 A testbench that models the cache one request at a time predicts every
 retirement exactly when the requests to one line are more than a round trip
-apart. Closer requests give one of the outcomes of section 11.2.
+apart. A zero partial write that meets an outstanding older write to its line
+gives one of the outcomes of section 11.2.
 
 Requests that meet on one line
 ------------------------------
 
 The outcomes where a zero partial write (a partial write whose strobed bytes
-are all zero) meets another request to its line are listed below. Writes to
-one line take effect in AW acceptance order in every case (section 7.3).
+are all zero) meets another request to its line are listed below. The first
+row that matches gives the outcome. Writes to one line take effect in AW
+acceptance order in every case (section 7.3).
 
 .. list-table::
    :header-rows: 1
@@ -918,21 +921,20 @@ one line take effect in AW acceptance order in every case (section 7.3).
 
    * - Case
      - Outcome
-   * - an older write of data (full or partial) to the line, accepted just
-       before
-     - the line is not zero at the lookup of the zero partial write, which is
-       an RMW: READ L and WRITE L of the merge, after the older write's WRITE
-   * - an older full zero write to the line, or an older retired write
-     - retired; the older full write sends its WRITEX, and the B of the
-       retired write follows the older B
    * - an older partial write to the line whose RMW waits for its old data
      - merged into that RMW; one WRITE or WRITEX for both, every B after it
-   * - an older write to the line that has not sent its command otherwise (an
+   * - an older write to the line that has not taken its command otherwise (an
        RMW whose merge has started, or a write that waits for a fill or for
        another write)
      - sent after the older write's command as section 5 gives for the line
        that this command leaves, except that it is never retired: a WRITE of
        zeros if the line is zero, else an RMW
+   * - an older write of data (full or partial) to the line
+     - the line is not zero at the lookup of the zero partial write, which is
+       an RMW: READ L and WRITE L of the merge, after the older write's WRITE
+   * - an older full zero write to the line, or an older retired write
+     - retired; the older full write sends its WRITEX, and the B of the
+       retired write follows the older B
    * - a younger read of the line
      - zeros with OKAY; no READ while the check line stays cached; when both
        are accepted before the write's B the order is free, and the data is
@@ -1006,6 +1008,10 @@ listed below.
      - other than zero flag 1, poison 0
      - READ L, then WRITE L of the merge, with zero data if the merge is zero
        and not poisoned
+   * - partial write, not cached
+     - any
+     - fill READ, READ L, then WRITE L of the merge, with zero data if the
+       merge is zero and not poisoned
    * - partial write, cached, strobed bytes all zero
      - zero flag 1, poison 0
      - none (section 11.1)
