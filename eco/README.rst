@@ -70,7 +70,7 @@ Building
      - the bench of one revision, ``signoff run --only lock,design,bench`` with
        ``signoff/orlop_iecc_eco1.toml`` or ``signoff/orlop_iecc_eco2.toml``
    * - ``eco-bench``
-     - both benches
+     - both benches, the second also when the first fails
    * - ``eco-cross``
      - the bench of each revision on the RTL before its patch (ECO 1 bench on
        the frozen RTL, ECO 2 bench on the ECO 1 RTL); these runs must fail,
@@ -88,8 +88,11 @@ Tests Before and After Each Patch
 =================================
 
 Each revision's new tests were run once on the RTL before its patch and once
-on the patched RTL (``make eco-cross`` and ``make eco-bench``, on commit
-d3ae649 of the patches, one CPU). The results are listed below.
+on the patched RTL (``make eco-cross`` and ``make eco-bench``), with the RTL
+and bench of commit bb424be and the patches as carried onto it (section 5),
+on four CPUs. The results are listed below. The base RTL of that commit fails
+test=stream and both random runs on the read hit bound (``signoff/pending``),
+and these three runs fail in the same checks on every row of the table.
 
 .. list-table::
    :header-rows: 1
@@ -98,10 +101,10 @@ d3ae649 of the patches, one CPU). The results are listed below.
    * - Bench
      - RTL
      - Bench items
-     - Failed runs and checks
+     - Failed runs and checks beside the three of the base
    * - ECO 1
-     - frozen
-     - 14 of 15
+     - base
+     - 11 of 15
      - test=zero, 7 errors: partial write of zero bytes to line 204b with no
        command, zero partial writes to cached zero lines with no command, zero
        partial write behind a full zero write, ahead of a read, a full write
@@ -109,21 +112,21 @@ d3ae649 of the patches, one CPU). The results are listed below.
        flush
    * - ECO 1
      - ECO 1
-     - 15 of 15
+     - 12 of 15
      - none
    * - ECO 2
      - ECO 1
-     - 13 of 15
+     - 10 of 15
      - test=config, 14 errors: CONTROL reads 0 after SET_CONTROL with bit 0
-       set, WRITEX of lines 7802, 7903, 7804 and 7807 after the B of the
-       packet that disabled Write-X, and the checks of one WRITE for each;
-       test=reset, 2 errors: CONTROL reads 1 before the reset
+       set, WRITEX after the B of the packet that disabled Write-X, and the
+       checks of one WRITE for each; test=reset, 2 errors: CONTROL reads 1
+       before the reset
    * - ECO 2
      - ECO 2
-     - 15 of 15
+     - 12 of 15
      - none
 
-Every other run of the ECO 1 bench passes on the frozen RTL, so its relaxed B
+Every other run of the ECO 1 bench passes on the base RTL, so its relaxed B
 check (a write that may retire needs no command before its B) raises no false
 failure on the base behaviour. A first version of the ECO 2 reset test passed
 on the ECO 1 RTL, because it only read CONTROL as 0 after the reset. It now
@@ -132,8 +135,9 @@ also reads CONTROL as 1 before the reset.
 Bench Results per Revision
 ==========================
 
-The whole bench passes on each revision. The figures of the runs of section 3
-are listed below, beside the base run of the same commit.
+Each revision's bench passes wherever the base bench passes. The figures of
+the runs of section 3 are listed below, beside the base bench of the same
+commit (``signoff run signoff/orlop_iecc.toml --only lock,design,bench``).
 
 .. list-table::
    :header-rows: 1
@@ -144,38 +148,61 @@ are listed below, beside the base run of the same commit.
      - ECO 1
      - ECO 2
    * - bench items passed
-     - 15 of 15
-     - 15 of 15
-     - 15 of 15
+     - 12 of 15
+     - 12 of 15
+     - 12 of 15
+   * - checks in test=zero, test=config, test=reset
+     - 30, 55, 12
+     - 45, 55, 12
+     - 45, 67, 15
    * - workload, lines per 1000 cycles
      - 1000
      - 1000
      - 1000
    * - partial writes per 1000 cycles, warm and cold
-     - 246, 213.5
-     - 246, 213.5
-     - 246, 213.5
+     - 246, 219.5
+     - 246, 219.5
+     - 246, 219.5
    * - cold stream, lines per 1000 cycles
-     - 907.1
-     - 907.1
-     - 907.1
+     - 941.2
+     - 941.2
+     - 941.2
+   * - test=stream, read hits late of those judged
+     - 724 of 1120
+     - 724 of 1120
+     - 724 of 1120
+   * - test=random seed 1, read hits late of those judged
+     - 169 of 309
+     - 199 of 334
+     - 199 of 334
+   * - test=random seed 2, read hits late of those judged
+     - 128 of 276
+     - 161 of 346
+     - 161 of 346
    * - twelve runs together, simulation time
-     - 19.9 s
-     - 22.7 s
-     - 16.1 s
+     - 37.3 s
+     - 37.3 s
+     - 39.4 s
 
-The run times are the sums of the simulator's wall times on a shared machine
-and vary from run to run by a few seconds. Mutants, coverage, gate-level
-simulation and every layout check have not been run on either revision.
+The random runs draw the same requests on every revision, but a retired
+partial write shortens the run, so later requests meet other cache states and
+the counts of judged and late hits differ. Every failure in them is the read
+hit bound, as on the base. The three failing runs of each revision stand in
+``signoff/pending``. The run times are the sums of the simulator's wall times
+on a shared machine and vary from run to run by a few seconds. Mutants,
+coverage and gate-level simulation have not been run on either revision.
 
 Rebasing onto a Changed Base
 ============================
 
 The base RTL can still change before the ECOs are applied to the final
 database. The patches carry five lines of context and the blob names of
-their preimages, so that ``git apply -3`` can merge them. A dry run on the
-branch ``bufs`` at b866e33, which changes ``check_cache`` and ``cmd_issue``,
-applied all four patches with fuzz 0. The hunks lie in these places:
+their preimages, so that ``git apply -3`` can merge them. The patches were
+written against the RTL and bench of the previous freeze and carried onto
+those of commit bb424be in this way. ``git apply -3`` merged every hunk
+without a conflict, although plain ``patch --fuzz=0`` refused one hunk of
+``eco1-tb.patch`` and two of ``eco2-tb.patch``, and the patches written back
+apply there with fuzz 0 and no offset. The hunks lie in these places:
 
 * ``lookup_pipe``: the tracker action constants, the partial-write branch of
   the L3 decision, the WRITEX condition of the direct-write branch, and the
@@ -192,15 +219,16 @@ To rebase the patches onto a new base commit:
 
 #. Make a scratch worktree of the new base,
    ``git worktree add --detach build/eco-rebase BASE``, and change into it.
-#. Apply ECO 1 with ``git apply -3 ../../eco/eco1-rtl.patch
-   ../../eco/eco1-tb.patch``, resolve any conflict in the files, stage them
-   and commit the result in the scratch worktree.
+#. Apply ECO 1 with ``git apply -3 $ROOT/eco/eco1-rtl.patch
+   $ROOT/eco/eco1-tb.patch``, where ``$ROOT`` is the checkout (``build/`` may
+   be a link out of it, so a relative path can miss), resolve any conflict in
+   the files, stage them and commit the result in the scratch worktree.
 #. Apply ECO 2 in the same way on top of that commit, and commit it.
 #. Write the patches back with ``git diff -U5 HEAD~2 HEAD~1 -- rtl`` and
    ``-- tb`` for ECO 1, and ``git diff -U5 HEAD~1 HEAD -- rtl`` and ``-- tb``
    for ECO 2, into ``eco/`` of the branch.
 #. Remove the scratch worktree (``git worktree remove build/eco-rebase``).
-#. Run ``make eco-bench`` and ``make eco-cross`` and update section 3 and 4.
+#. Run ``make eco-bench`` and ``make eco-cross`` and update sections 3 and 4.
 
 Open Items
 ==========

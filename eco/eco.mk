@@ -40,7 +40,12 @@ eco1-bench: $(ECO_WORK)/eco1/design.json
 eco2-bench: $(ECO_WORK)/eco2/design.json
 	signoff run signoff/orlop_iecc_eco2.toml --only lock,design,bench --out build/signoff-eco2-bench
 
-eco-bench: eco1-bench eco2-bench
+# Both benches run even when the first fails
+eco-bench: eco-trees
+	@status=0; \
+	$(MAKE) --no-print-directory eco1-bench || status=1; \
+	$(MAKE) --no-print-directory eco2-bench || status=1; \
+	exit $$status
 
 # Each revision's bench on the RTL before its patch. The new tests must fail
 # there, so these runs end in SIGNOFF FAIL and the target ignores the status.

@@ -1,8 +1,8 @@
 diff --git a/rtl/lookup_pipe.sv b/rtl/lookup_pipe.sv
-index 82428a0..f603438 100644
+index 5269fad..41f6b7a 100644
 --- a/rtl/lookup_pipe.sv
 +++ b/rtl/lookup_pipe.sv
-@@ -157,10 +157,11 @@ module lookup_pipe
+@@ -162,10 +162,11 @@ module lookup_pipe
    output logic [SLOT_W-1:0]    t_wait_slot,
    output resp_t                t_resp
  );
@@ -14,7 +14,7 @@ index 82428a0..f603438 100644
    localparam logic [2:0] T_JOIN       = 3'd3;
    localparam logic [2:0] T_WAIT_CHAIN = 3'd4;
    localparam logic [2:0] T_WAIT_SLOT  = 3'd5;
-@@ -751,11 +752,20 @@ module lookup_pipe
+@@ -766,11 +767,20 @@ module lookup_pipe
      end
  
      // Partial writes

@@ -1,5 +1,5 @@
 diff --git a/tb/orlop_iecc_tb.sv b/tb/orlop_iecc_tb.sv
-index 5650a45..2f221ce 100644
+index 18ee343..2d1a090 100644
 --- a/tb/orlop_iecc_tb.sv
 +++ b/tb/orlop_iecc_tb.sv
 @@ -431,19 +431,21 @@ module orlop_iecc_tb;
@@ -24,7 +24,7 @@ index 5650a45..2f221ce 100644
          default: fail($sformatf("scheduler command with opcode %0d", sch_cmd_op));
        endcase
      endfunction
-@@ -783,19 +785,24 @@ module orlop_iecc_tb;
+@@ -786,19 +788,24 @@ module orlop_iecc_tb;
              record.ue_event       = !record.full && previous.ue;
              record.ce_event       = !record.full && previous.ce;
              record.writes_before  = writes_of(line);
@@ -48,9 +48,9 @@ index 5650a45..2f221ce 100644
            end
          end
        endcase
+       note_request(record.uid, 1'b1, record.line, 1'b0);
        writes.push_back(record);
-     endfunction
-@@ -831,11 +838,11 @@ module orlop_iecc_tb;
+@@ -835,11 +842,11 @@ module orlop_iecc_tb;
        if (writes.size() == 0) return;
        record = writes[0];
        if (w_beats_taken < record.w_end) begin
@@ -63,7 +63,7 @@ index 5650a45..2f221ce 100644
        end
      endfunction
  
-@@ -1994,10 +2001,12 @@ module orlop_iecc_tb;
+@@ -2432,10 +2439,12 @@ module orlop_iecc_tb;
        longint      latest_zero;
        longint      earliest_data;
        logic [33:0] line;
@@ -76,7 +76,7 @@ index 5650a45..2f221ce 100644
        base = 34'h2000;
        for (int index = 0; index < 256; index++) preload_line(base + 34'(index), random_line(), index % 3 == 0);
        for (int index = 0; index < 16; index++) preload_line(34'h2100 + 34'(index), random_line(), index % 2 == 0);
-@@ -2083,20 +2092,91 @@ module orlop_iecc_tb;
+@@ -2521,20 +2530,91 @@ module orlop_iecc_tb;
          line = base + 34'(index);
          report($sformatf("partial write to zero line %h: one WRITE, no READ", line),
                 writes_of(line) == 1 && reads_of(line) == 0 && writex_of(line) == 0);
@@ -171,7 +171,7 @@ index 5650a45..2f221ce 100644
        void'(write_line(8'h0B, base + 34'd7, '0, random_line()));
        void'(write_line(8'h0B, base + 34'd9, '0, random_line()));
 diff --git a/tb/orlop_tb_pkg.sv b/tb/orlop_tb_pkg.sv
-index 1df56fe..2e2cfbc 100644
+index be43379..5885beb 100644
 --- a/tb/orlop_tb_pkg.sv
 +++ b/tb/orlop_tb_pkg.sv
 @@ -110,10 +110,11 @@ package orlop_tb_pkg;

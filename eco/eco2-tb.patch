@@ -1,5 +1,5 @@
 diff --git a/tb/orlop_iecc_tb.sv b/tb/orlop_iecc_tb.sv
-index 2f221ce..58a18e8 100644
+index 2d1a090..abcf5b9 100644
 --- a/tb/orlop_iecc_tb.sv
 +++ b/tb/orlop_iecc_tb.sv
 @@ -438,10 +438,11 @@ module orlop_iecc_tb;
@@ -44,7 +44,7 @@ index 2f221ce..58a18e8 100644
          record.low = item.strict ? versions[record.line].size() - 1 : committed[record.line];
          touched[check_line_of(record.line)] = 1'b1;
          // The bounds hold for a read that meets no other request at L1.
-@@ -666,11 +675,12 @@ module orlop_iecc_tb;
+@@ -669,11 +678,12 @@ module orlop_iecc_tb;
        logic [31:0] status;
        status = axi_rdata[32*REG_STATUS +: 32];
        expect_that(axi_rresp == OKAY, $sformatf("register read (ID %h) got resp %0d", record.id, axi_rresp));
@@ -58,7 +58,7 @@ index 2f221ce..58a18e8 100644
                    $sformatf("CARVE_BASE reads %h", axi_rdata[32*REG_CARVE_BASE +: 64]));
        expect_that(axi_rdata[32*REG_CARVE_LIMIT +: 34] == carve_limit && axi_rdata[32*REG_CARVE_LIMIT + 34 +: 30] == '0,
                    $sformatf("CARVE_LIMIT reads %h", axi_rdata[32*REG_CARVE_LIMIT +: 64]));
-@@ -743,10 +753,14 @@ module orlop_iecc_tb;
+@@ -746,10 +756,14 @@ module orlop_iecc_tb;
        case (record.kind)
          KIND_BAD:    record.resp = SLVERR;
          KIND_DECERR: record.resp = DECERR;
@@ -73,7 +73,7 @@ index 2f221ce..58a18e8 100644
              first = {item.data[65:64], item.data[63:32]};
              for (int check = 0; check < int'(item.data[127:96]); check++) begin
                for (int slot = 0; slot < 16; slot++) begin
-@@ -790,10 +804,11 @@ module orlop_iecc_tb;
+@@ -793,10 +807,11 @@ module orlop_iecc_tb;
              // A partial write that leaves a zero line zero may retire with no
              // command and no field update, so its check line turns dirty only
              // with a command.
@@ -85,7 +85,7 @@ index 2f221ce..58a18e8 100644
              pending_writes[line]++;
              if (!record.full) begin
                partial_writes[line]++;
-@@ -826,10 +841,14 @@ module orlop_iecc_tb;
+@@ -830,10 +845,14 @@ module orlop_iecc_tb;
          end
          PKT_CLEAR_LOG: begin
            log_ce_count = 0;
@@ -100,7 +100,7 @@ index 2f221ce..58a18e8 100644
      endfunction
  
      // The B of a write with a command follows the acceptance of that command.
-@@ -878,11 +897,11 @@ module orlop_iecc_tb;
+@@ -882,11 +901,11 @@ module orlop_iecc_tb;
              ce_expected++;
              expect_that(ce_seen >= ce_expected, $sformatf("B of an RMW of line %h came before its err_ce", line));
            end
@@ -113,9 +113,9 @@ index 2f221ce..58a18e8 100644
              end else begin
                expect_that(writes_of(line) == record.writes_before + 1 && writex_of(line) == record.writex_before,
                            $sformatf("full write to line %h did not become one WRITE", line));
-@@ -1043,12 +1062,15 @@ module orlop_iecc_tb;
-       hit_waits.delete();
-       return_waits.delete();
+@@ -1260,12 +1279,15 @@ module orlop_iecc_tb;
+       request_notes.delete();
+       sure_cached.delete();
        touched.delete();
        dirty.delete();
        set_carve(CARVE_BASE_RESET, CARVE_LIMIT_RESET);
@@ -131,7 +131,7 @@ index 2f221ce..58a18e8 100644
            pending_writes[line] = 0;
            partial_writes[line] = 0;
            committed[line]      = versions[line].size() - 1;
-@@ -3735,10 +3757,12 @@ module orlop_iecc_tb;
+@@ -4489,10 +4511,12 @@ module orlop_iecc_tb;
        int           uid;
        int           read_uid;
        bit           each_once;
@@ -144,7 +144,7 @@ index 2f221ce..58a18e8 100644
        step_begin();
        read_registers(value);
        report("registers after reset: ID, STATUS idle and empty", value[31:0] == ID_VALUE && value[32*REG_STATUS +: 32] == 32'd4);
-@@ -3759,11 +3783,14 @@ module orlop_iecc_tb;
+@@ -4513,11 +4537,14 @@ module orlop_iecc_tb;
        packet_and_wait("opcode 0xFF", 8'hFF, 0, 0, 0, 0, SLVERR);
        packet_and_wait("SET_CONTROL with bit 0 set", PKT_SET_CONTROL, 32'd1, 0, 0, 0, OKAY);
        void'(issue_write(8'hC4, CONFIG_BASE + 40'h7C0, 8'd0, 3'd6, '1, {480'd0, 32'(PKT_CLEAR_LOG)}, OKAY));
@@ -160,7 +160,7 @@ index 2f221ce..58a18e8 100644
        // Traffic fills the cache, so the carve-out cannot move
        step_begin();
        for (int index = 0; index < 96; index++) preload_line(34'h7000 + 34'(index), random_line(), index % 5 == 0);
-@@ -3903,10 +3930,55 @@ module orlop_iecc_tb;
+@@ -4657,10 +4684,55 @@ module orlop_iecc_tb;
        set_carve_packet("SET_CARVE back to the reset values", CARVE_BASE_RESET, CARVE_LIMIT_RESET, OKAY);
        foreach (old_lines[index]) void'(read_line(8'h09, old_lines[index]));
        wait_idle("lines written under the first carve-out");
@@ -216,7 +216,7 @@ index 2f221ce..58a18e8 100644
        set_sweep();
        step_end("every set and way: dirty check lines through eviction and flush");
      endtask
-@@ -4155,15 +4227,22 @@ module orlop_iecc_tb;
+@@ -4909,15 +4981,22 @@ module orlop_iecc_tb;
        logic [511:0] value;
        int           uid;
  
@@ -242,7 +242,7 @@ index 2f221ce..58a18e8 100644
        step_begin();
        preload_range(34'h9000, 64, 20);
 diff --git a/tb/orlop_tb_pkg.sv b/tb/orlop_tb_pkg.sv
-index 2e2cfbc..5c5ec9a 100644
+index 5885beb..2fa4b78 100644
 --- a/tb/orlop_tb_pkg.sv
 +++ b/tb/orlop_tb_pkg.sv
 @@ -97,10 +97,11 @@ package orlop_tb_pkg;
