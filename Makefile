@@ -25,13 +25,13 @@ model:
 	command -v rumur >/dev/null || (apt-get update -q && apt-get install -y -q rumur)
 	$(MAKE) -C model model
 
-# ECO revisions: patched trees and their benches
-include eco/eco.mk
-
 # ============================================================================
 # Implementation
 # ============================================================================
 include flow/flow.mk
+
+# ECO revisions: patched trees, their benches and their layout stages
+include eco/eco.mk
 
 early: place
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_ODB) --out build/signoff-early
