@@ -42,13 +42,12 @@ lines.
      - 86, 7
      - ``tb/`` of revision ECO 1
 
-The cell counts of the RTL patches are estimated by hand from the logic they
-change, as no synthesis of the patched RTL has been run. ECO 1 changes the
-next-state logic of about twelve bits of ``decision_q`` and is estimated at 20
-to 40 cells, with no flop. ECO 2 adds the flop ``writex_disable_q`` with its
-load enable, a term in the WRITEX condition and CONTROL bit 0 of the register
-line, and is estimated at 10 to 20 cells, one of them a flop. Neither adds a
-clock gate or a port.
+The specification estimated ECO 1 at 20 to 40 cells with no flop (about
+twelve bits of ``decision_q``) and ECO 2 at 10 to 20 cells with one flop
+(``writex_disable_q``, its load enable, a term in the WRITEX condition and
+CONTROL bit 0 of the register line). The cones derived from the synthesized
+patches hold 23 and 21 cells (section 3). Neither patch adds a clock gate or
+a port of the block.
 
 Building
 ========
@@ -80,16 +79,128 @@ Patches are applied with ``patch --fuzz=0``, so a patch whose context no longer
 matches fails the build instead of landing on other lines. The two sign-off
 configurations include ``signoff/orlop_iecc.limits.toml`` unchanged and take
 the tree from ``[vars] tree``, which ``eco-cross`` overrides with ``-D``. They
-name the databases of each revision under
-``build/flow/results/asap7/orlop_iecc/eco1`` and ``eco2``, which the ECO
-scripts have yet to write, and have no ``[frozen]`` table yet.
+name the netlist and databases of each revision under
+``build/flow/results/asap7/orlop_iecc/eco1`` and ``eco2``, which the stages of
+section 3 write, and have no ``[frozen]`` table yet.
+
+ECO Stages on the Routed Database
+=================================
+
+Stages
+------
+
+The ECO scripts are make stages of ``eco/eco.mk``, one set for each revision.
+Each revision is a flow variant of its own (``eco1``, ``eco2``) beside
+``base``, so its results lie in ``build/flow/results/asap7/orlop_iecc/eco1``
+and ``eco2``. The stages run at ``ECO_CORES`` threads (4). They are listed
+below in their order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Target
+     - Work
+   * - ``eco1-synth``
+     - synthesis of the revision's tree with the settings of
+       ``flow/config.mk`` (``1_2_yosys.v``), then ``eco/splice.py``, which
+       takes every module whose source did not change from the base
+       netlist (``1_2_yosys_eco.v``, the ``files.synth`` of the revision)
+   * - ``eco1-patch``
+     - ``eco/eco_patch.py`` on the start database: the changed cones of the
+       new netlist are copied into a copy of it (``5_0_eco_patch.odb``)
+   * - ``eco1-layout``
+     - ``eco/eco_layout.tcl``: legalization, repair of setup and hold, and
+       the incremental route (``5_route.odb``)
+   * - ``eco1-final``
+     - the flow's own final stage and GDS of the variant (``do-finish
+       do-gds``: ``6_final.odb``, ``6_final.gds``, ``6_final.v``,
+       ``6_final.spef``)
+   * - ``eco1-check``, ``eco1``
+     - ``scripts/check_eco.py`` on the start and the final database
+   * - ``eco2-...``
+     - the same for ECO 2
+
+ECO 1 starts from the base's ``6_final.odb`` and ECO 2 from ECO 1's.
+``ECO1_START`` and ``ECO2_START`` name another start (its ``.sdc`` beside
+it) to rehearse the stages, and a stamp of the start's path and date makes
+the stages run again when the start changes.
+
+Changed logic
+-------------
+
+A whole new synthesis maps even unchanged modules to other gates (the
+cell mix differed in ``check_cache``, ``line_tracker`` and four other modules
+between two runs of the same source), so the netlists are not compared gate
+by gate. ``eco_patch.py`` compares only the instances of modules whose
+source file changed (``lookup_pipe`` for ECO 1; ``cfg_regs``, ``lookup_pipe``
+and the top for ECO 2). Inside each, its leaves are named in the module's
+own terms (its input ports, its registers, the output ports of its
+children), so both netlists give the same names to them. An endpoint (a
+register input, a clock gate enable, an output port or a child's input) is
+unchanged when its cone has the same structure. Where the structure differs
+it is changed if a simulation of 4,096 random patterns tells the two apart,
+and otherwise it is proved equal with yosys ``equiv_simple``, or else taken
+as changed. ``equiv_simple`` takes every other ``$equiv`` cell in a cone as
+given, so a claim proved beside one that failed can be false. The failed
+claims are therefore dropped and the rest proved again until one run proves
+all that are left. Without that step the rehearsal of section 3.4 proved
+``cmd_main_valid`` (the register of ``decision_q.main``) unchanged, and the
+sign-off equivalence check found it and ``cmd_main[92]`` different from the
+patched netlist.
+
+The cones of the changed endpoints are copied from the new netlist. A copy
+stops at an old net of the same structure, or at one whose signature equals
+the new net's (or its inverse, through one inverter) once yosys has proved
+the two equal. A claim that the proof refuses is left out and the cone is
+copied further, so a difference that the random patterns miss never makes a
+wrong net reusable. Synthesis buffers are bypassed, as the flow removes them
+too. Old nets are found in the database by the instance that drives them,
+past buffers that the flow removed and ties that it replaced. The endpoints'
+old pins, on the cell and on its tree copies (``_copy`` clones of a clock
+gate), are moved to the new nets, and gates and buffers left without a load
+are swept back to the registers.
+
+A new register gets the scan twin of its cell (``SDFH``), joins the leaf of
+its own clock (a copy of its clock gate, or a ``clock_leaf`` buffer of the
+free clock) whose driver is nearest, and is stitched into the shortest chain
+right after the nearest flop of that chain on the same leaf, never between
+the stages of the reset synchronizer. Each patch also writes the old netlist
+with its edits and the database's names (``build/eco/eco1-patch/
+lineage.json``), which ECO 2 compares against, since ECO 1's database is no
+longer the base netlist.
+
+Layout
+------
+
+``eco_layout.tcl`` removes the fillers within two rows and four rows'
+width of each new cell, locks every old cell, runs ``detailed_placement``
+and sets the old cells back to PLACED, so only new cells move. Repair
+(``repair_design``, ``repair_timing -setup`` and ``-hold``) runs with every
+net but the ECO's own set ``dont_touch``, and every cell but those on them,
+with buffer insertion bounded by half of the cells left in the budget of
+200. Its buffers are legalized in the same way. On a routed database the
+touched nets (new nets, nets that lost or gained a pin, clock leaves and
+scan links of new flops) have their wires destroyed between
+``global_route -start_incremental`` and ``-end_incremental``, then
+``detailed_route`` runs and the fillers are placed again.
+
+``scripts/check_eco.py`` compares the start with the final database. It
+counts cells added, resized, removed and moved (fillers and taps apart),
+finds added clock buffers and gates by their loads, checks that each new flop
+sits on a leaf that the start already had, traces every scan chain and fails
+when more than 200 cells are added or resized, more than 2% of the start's
+placed cells moved, a clock cell was added, a new flop is off an existing
+leaf or off every chain, or the chains differ by more than one flop. It was
+seen to fail on the placed base database against the same database after
+its tree (17,278 cells added, 53,928 moved, 3,514 clock cells).
 
 Tests Before and After Each Patch
 =================================
 
 Each revision's new tests were run once on the RTL before its patch and once
 on the patched RTL (``make eco-cross`` and ``make eco-bench``), with the RTL
-and bench of commit bb424be and the patches as carried onto it (section 5),
+and bench of commit bb424be and the patches as carried onto it (section 6),
 on four CPUs. The results are listed below. The base RTL of that commit fails
 test=stream and both random runs on the read hit bound (``signoff/pending``),
 and these three runs fail in the same checks on every row of the table.
@@ -136,7 +247,7 @@ Bench Results per Revision
 ==========================
 
 Each revision's bench passes wherever the base bench passes. The figures of
-the runs of section 3 are listed below, beside the base bench of the same
+the runs of section 4 are listed below, beside the base bench of the same
 commit (``signoff run signoff/orlop_iecc.toml --only lock,design,bench``).
 
 .. list-table::
@@ -228,7 +339,7 @@ To rebase the patches onto a new base commit:
    ``-- tb`` for ECO 1, and ``git diff -U5 HEAD~1 HEAD -- rtl`` and ``-- tb``
    for ECO 2, into ``eco/`` of the branch.
 #. Remove the scratch worktree (``git worktree remove build/eco-rebase``).
-#. Run ``make eco-bench`` and ``make eco-cross`` and update sections 3 and 4.
+#. Run ``make eco-bench`` and ``make eco-cross`` and update sections 4 and 5.
 
 Open Items
 ==========

@@ -76,11 +76,19 @@ eco_files = $$($(PYTHON) -c "import json; \
   print(' '.join('$(FLOW_ROOT)/' + name for name in json.load(open('$(ECO_WORK)/$(1)/design.json'))['files']))")
 
 .PHONY: eco1-synth eco2-synth
-eco1-synth: $(call eco_results,eco1)/1_2_yosys.v
-eco2-synth: $(call eco_results,eco2)/1_2_yosys.v
+eco1-synth: $(call eco_results,eco1)/1_2_yosys_eco.v
+eco2-synth: $(call eco_results,eco2)/1_2_yosys_eco.v
 
 $(call eco_results,%)/1_2_yosys.v: $(ECO_WORK)/%/design.json
 	$(ECO_ORFS) FLOW_VARIANT=$* VERILOG_FILES="$(call eco_files,$*)" do-yosys-canonicalize do-yosys
+
+# The revision's netlist keeps the base's gates in every module whose source
+# did not change (eco/splice.py). A whole new synthesis maps those modules to
+# other gates, and 16 check bits of write_path then stayed undecided in the
+# equivalence check of a rehearsal.
+$(call eco_results,%)/1_2_yosys_eco.v: $(call eco_results,%)/1_2_yosys.v $(ECO_BASE_V) $(FLOW_ROOT)/eco/splice.py
+	$(PYTHON) $(FLOW_ROOT)/eco/splice.py $(ECO_BASE_V) $< $(FLOW_ROOT)/rtl $(ECO_WORK)/$*/rtl > $@.new
+	mv $@.new $@
 
 # ============================================================================
 # Layout of the revisions
@@ -104,12 +112,21 @@ define eco_stages
 .PHONY: $(1)-patch $(1)-layout $(1)-final $(1)-check $(1)
 $(1): $(1)-check
 
+# The stamp names the start and its date, so another start reruns the stages.
+# Prerequisites are absolute paths, so that a start given relative to the
+# checkout still meets the rule that builds it.
+$(ECO_WORK)/$(1)-patch/start: FORCE
+	@mkdir -p $$(@D)
+	@echo "$(abspath $(2)) $$$$(stat -c %Y $(2))" > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): start $(2)"; fi
+
 $(1)-patch: $(call eco_results,$(1))/5_0_eco_patch.odb
-$(call eco_results,$(1))/5_0_eco_patch.odb: $(2) $(3) $(call eco_results,$(1))/1_2_yosys.v $(FLOW_ROOT)/eco/eco_patch.py
+$(call eco_results,$(1))/5_0_eco_patch.odb: $(ECO_WORK)/$(1)-patch/start $(abspath $(2) $(3)) \
+    $(call eco_results,$(1))/1_2_yosys_eco.v $(FLOW_ROOT)/eco/eco_patch.py
 	@mkdir -p $(ECO_WORK)/$(1)-patch $(call eco_logs,$(1))
 	cp $(basename $(2)).sdc $(call eco_results,$(1))/5_0_eco_patch.sdc
 	TMPDIR=/tmp openroad -python -exit -no_splash -threads $(ECO_CORES) $(FLOW_ROOT)/eco/eco_patch.py \
-	  --odb $(2) --base-netlist $(3) --eco-netlist $(call eco_results,$(1))/1_2_yosys.v \
+	  --odb $(2) --base-netlist $(3) --eco-netlist $(call eco_results,$(1))/1_2_yosys_eco.v \
 	  --base-rtl $(4) --eco-rtl $(ECO_WORK)/$(1)/rtl --liberty "$$(ECO_LIBS)" --prefix $(1) \
 	  --work $(ECO_WORK)/$(1)-patch --out $$@ --report $(ECO_WORK)/$(1)-patch/report.json \
 	  --lineage $(ECO_WORK)/$(1)-patch/lineage.json --cells $(ECO_WORK)/$(1)-patch/cells.txt \

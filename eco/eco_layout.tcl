@@ -139,6 +139,12 @@ foreach net [$block getNets] {
   lappend held $net
 }
 
+set masters {}
+foreach id [dict keys $free_ids] {
+  set inst [odb::dbInst_getInst $block $id]
+  dict set masters $id [[$inst getMaster] getName]
+}
+
 estimate_parasitics -placement
 proc eco_slack {cells kind} {
   set worst ""
@@ -168,7 +174,8 @@ foreach command [list repair_design \
   }
 }
 puts "eco_layout: after repair, worst setup slack through the ECO cells [eco_slack $new_cells max],\
-  hold [eco_slack $new_cells min]"
+  hold [eco_slack $new_cells min]; design [format %.1f [expr {1e12 * [sta::worst_slack_cmd max]}]],\
+  hold [format %.1f [expr {1e12 * [sta::worst_slack_cmd min]}]] (ps)"
 
 foreach object $held { $object setDoNotTouch 0 }
 
@@ -186,8 +193,18 @@ foreach inst [$block getInsts] {
   }
 }
 set touched_nets [lsort -unique $touched_nets]
-puts "eco_layout: repair added $added cells"
-legalize $new_ids
+# Resized neighbours move too, as they may now overlap the next cell
+set movable $new_ids
+set resized 0
+dict for {id master} $masters {
+  if {[dict exists $new_ids $id]} continue
+  if {[[[odb::dbInst_getInst $block $id] getMaster] getName] ne $master} {
+    dict set movable $id 1
+    incr resized
+  }
+}
+puts "eco_layout: repair added $added cells and resized $resized old cells"
+legalize $movable
 check_placement
 
 set moved 0

@@ -8,7 +8,7 @@ patience = 4
 tree = "build/eco/eco1"
 
 [files]
-synth = "build/flow/results/asap7/orlop_iecc/eco1/1_2_yosys.v"
+synth = "build/flow/results/asap7/orlop_iecc/eco1/1_2_yosys_eco.v"
 odb   = "build/flow/results/asap7/orlop_iecc/eco1/6_final.odb"
 gds   = "build/flow/results/asap7/orlop_iecc/eco1/6_final.gds"
 

@@ -8,7 +8,7 @@ patience = 4
 tree = "build/eco/eco2"
 
 [files]
-synth = "build/flow/results/asap7/orlop_iecc/eco2/1_2_yosys.v"
+synth = "build/flow/results/asap7/orlop_iecc/eco2/1_2_yosys_eco.v"
 odb   = "build/flow/results/asap7/orlop_iecc/eco2/6_final.odb"
 gds   = "build/flow/results/asap7/orlop_iecc/eco2/6_final.gds"
 
