@@ -210,10 +210,11 @@ the queue while requests still pass at one a cycle.
 
 Requests are also held at L1 in the following cases.
 
-* The check line is in the write-back buffer, or its fill has returned without
-  a line buffer and waits in the fill register (section 6.1).
+* The check line is in the oldest write-back buffer, or its fill has returned
+  without a line buffer and waits in the fill register (section 6.1).
 * The set has a victim that is being taken, or rows of the set are being read
-  into the write-back buffer (section 6.2).
+  into a write-back buffer or wait in the newer one (section 6.2). A lookup of
+  the check line that the victim makes room for is not held.
 * The bank write buffer of the line's bank is full (section 3.1).
 * The check cache has reserved L1 for an install, a victim row read or a flush
   row read. An install or a victim row read is not reserved for a cycle in
@@ -397,7 +398,8 @@ first, from the bottom up.
      - any
      - retired with OKAY, no command
    * - any request
-     - check line in the write-back buffer or its set taking a victim
+     - check line in a write-back buffer, or its set taking a victim for the
+       fill of another check line
      - held at L1 (section 3)
 
 The tracker CAM is thus checked before the fill slots. A line then has at most
@@ -463,11 +465,12 @@ the entry behind the head, so data returned in the cycle right after the
 handshake still finds it. The R order queue takes its pushes from L4 through a
 pending register in the same way.
 
-The R order queue holds data reads, bad bursts, and the zero, error and
-register reads that must wait for an older read of their own ID. The other
+The R order queue holds data reads, bad bursts of more than one beat, and the
+zero, error and register reads that must wait for an older read of their own
+ID. The other
 zero, error and register reads take the immediate path. Such a read is loaded
 into the R output straight from L4 when nothing else claims it, and otherwise
-waits in the immediate FIFO of 16 entries. A bad burst always joins the order
+waits in the immediate FIFO (section 7.1). A bad burst always joins the order
 queue, because its beats are sent back to back and a burst of 256 beats ahead
 of older data would hold R for 256 cycles.
 
@@ -560,6 +563,14 @@ A miss on a check line whose slot is closed allocates a new slot and a new
 fill READ, because the installed line may already have been evicted and a field
 written into the old slot would be lost.
 
+A slot whose line buffer holds all 16 fields written and which has no counted
+read outstanding needs nothing from its fill. It is installed from its buffer
+as soon as its victim has gone, also while it is pending, and the buffer is
+freed at that install. The slot is then closed, its fill returns later and is
+not kept, and the slot is freed at the return. A stream of full writes
+therefore holds a line buffer for about 22 cycles instead of a round trip
+(section 7.3).
+
 Victims and write-backs
 -----------------------
 
@@ -572,42 +583,93 @@ installed.
 
 A reserved way that holds a valid check line is evicted without waiting for the
 fill, and a dirty victim is normally written back before its fill returns. The
-eviction takes the following steps.
+check cache has ``WB_BUFFERS`` (2) write-back buffers of 512 bits, which leave
+in the order of their row reads. The eviction takes the following steps.
 
 #. Slots that wait for their victims are taken one at a time, in turn from the
    last one taken. The victim of a fill that already waits in the fill register
-   goes first.
-#. While a candidate waits, lookups of every line of its set are held at L1.
-   The hold comes from a register, a cycle after the candidate has settled.
-#. The victim is taken when that hold is in force and LA to L4 hold no lookup
-   of the set. A lookup that passed L1 before the hold would otherwise hit the
-   victim after its rows were read, or miss and send its fill READ ahead of the
+   goes first. The slot taken in a cycle is passed over in that cycle, so the
+   next candidate is in the candidate register in the cycle after a take.
+#. From the cycle in which a candidate is in the candidate register, lookups
+   of every line of its set are held at L1, except lookups of the fill's own
+   check line. The candidate settles a cycle later, once its dirty bit has been
+   read.
+#. The victim is taken when its candidate has settled and LA to L4 hold no
+   lookup of the set other than lookups of the fill's own check line. A lookup
+   of the victim that passed L1 before the hold would otherwise hit the victim
+   after its rows were read, or miss and send its fill READ ahead of the
    write-back WRITE.
 #. A clean victim is dropped by clearing its valid bit. For a dirty victim the
    check cache waits until no bank buffer is full or holds a row of the
-   victim and the write-back buffer is free. It then reserves L1 and reads the
-   four rows into the write-back buffer, which clears the valid and dirty bits.
-   The set stays held until the rows are loaded.
+   victim and a write-back buffer is free. It then reserves L1 and reads the
+   four rows into that buffer, which clears the valid and dirty bits. The set
+   stays held while the rows load, and after that while an older write-back
+   waits in the other buffer.
 #. Lookups of the victim's check line stay held at L1 while it is in the
-   write-back buffer. ``cmd_issue`` takes the write-back WRITE into its output
-   register after the queued commands of data lines in that check line (section
-   5.2), and the hold ends there.
-#. The fill is installed in the reserved way once it has returned and its
-   victim is gone, in an L1 cycle reserved for it. It waits meanwhile in its
-   line buffer or in the fill register.
+   oldest write-back buffer. ``cmd_issue`` takes the write-back WRITE into its
+   output register after the queued commands of data lines in that check line
+   (section 5.2), and the hold ends there. The other buffer then becomes the
+   oldest.
+#. The fill is installed in the reserved way once its victim is gone and its
+   fill has returned, or its line buffer holds every field (section 6.1), in an
+   L1 cycle reserved for it. It waits meanwhile in its line buffer or in the
+   fill register.
+
+L1 sees the eviction through the three holds listed below. Each is a register,
+so the compares at L1 start at flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Hold
+     - Compare
+     - In force
+   * - candidate set
+     - set, the fill's own check line passes
+     - while a slot is in the candidate register
+   * - rows set
+     - set, the fill's own check line passes (nothing passes for a flush)
+     - while rows load into a buffer, and while the newer buffer waits
+       behind the oldest
+   * - write-back line
+     - check line
+     - while the oldest buffer holds loaded rows, until ``cmd_issue`` takes
+       its WRITE
 
 The order stays safe for the following reasons.
 
-* A lookup of the victim's check line cannot pass L1 from the set hold until
-  the write-back WRITE is in the command output register, and every lookup that
-  passed earlier has left L4 before the rows are read. A later miss on the
-  victim therefore sends its fill READ behind the write-back WRITE.
+* A lookup of the victim's check line cannot pass L1 from the candidate hold
+  until the write-back WRITE is in the command output register. The candidate
+  hold gives way to the rows hold in the cycle after the row read, and the
+  rows hold to the write-back line hold when the buffer is loaded and the
+  oldest, with no cycle between. Every lookup that passed earlier has left L4
+  before the rows are read. A later miss on the victim therefore sends its fill
+  READ behind the write-back WRITE.
+* The fill's own check line is never the victim, and it is not cached while
+  its slot is open, because a second slot of a check line opens only after the
+  first has closed. Its lookups pass the set holds and miss into the slot, so
+  they cannot hit the victim and push no row of it.
+* Row reads are at least three cycles apart, because a new candidate settles in
+  the second cycle after a take. At most one buffer loads at a time, and both
+  buffers are busy only while the oldest is loaded, so one rows hold and one
+  line hold cover both buffers.
+* Write-backs leave in the order of their row reads. ``cmd_issue`` notes the
+  queued commands of a write-back's check line when the write-back is first
+  offered, which for the newer buffer is when it becomes the oldest. By then
+  every lookup of that check line that passed L1 before its row read has
+  queued its commands, so none of them is left behind the write-back.
 * The rows are read only when no update of the victim is in LA to L4 or in a
   bank buffer, so the write-back carries every field update.
 * The valid bit is cleared when the rows are read, and the set is held until
   then, so no lookup can hit the victim after its write-back was taken.
 * The fill is installed only after its victim has gone, so no check line is
   overwritten before it has been written back.
+* An install before the fill returns takes every field from the line buffer,
+  and no read counted on the slot is outstanding to need the buffer later. The
+  fill READ returns to the closed slot and its data is not used. If the
+  installed line is evicted before that, its write-back WRITE reaches
+  ``sch_cmd`` after the fill READ.
 * From the miss to the install the new check line is matched in its slot, or
   held at L1 while its fill waits in the fill register. A field update either
   goes into the slot's line buffer or waits for the install (section 5.1).
@@ -615,9 +677,10 @@ The order stays safe for the following reasons.
 AXI lookups are held while eight or more fills wait for their victims, so that
 fills rarely return before their victims have left.
 
-A flush first waits until the tracker, the fill slots, the write-back buffer and
-the bank buffers are empty and no lookup is in LA to L4. It then reads each
-dirty check line into the write-back buffer in an L1 cycle reserved for it.
+A flush first waits until the tracker, the fill slots, the write-back buffers
+and the bank buffers are empty and no lookup is in LA to L4. It then reads each
+dirty check line into a write-back buffer in an L1 cycle reserved for it, one
+at a time while both buffers are free.
 
 Line tracker
 ------------
@@ -723,6 +786,9 @@ are set after trial synthesis, and the value shown is that of the RTL.
    * - fill line buffers (``LINE_BUFFERS``)
      - 2
      - implementation
+   * - write-back buffers (``WB_BUFFERS``)
+     - 2
+     - implementation
    * - bank write buffer
      - 4 rows per bank
      - implementation
@@ -791,13 +857,13 @@ the cell count nearest 50,000, but not below what this rate needs.
 
 The RTL holds an entry longer than the table shows, because the entry is taken
 at L1 and freed only when its B is marked. With 32 entries the testbench
-measures 246 partial writes per 1000 cycles on a warm check cache and 213.5 on
-a cold one, an entry hold of about 130 and 150 cycles. With 24 entries the cold
-rate falls below 200 per 1000 cycles, and 32 entries are kept (*Tracker
-Size*).
+measures 246 partial writes per 1000 cycles on a warm check cache and 219.5 on
+a cold one (test=partial, bench of this round), an entry hold of about 130 and
+146 cycles. With 24 entries the cold rate fell below 200 per 1000 cycles on the
+RTL with one write-back buffer, and 32 entries are kept (*Tracker Size*).
 
 A cold stream of partial writes is bounded by the merge sequencer and by the
-write-back buffer, and not by the entries alone. The sequencer handles one
+evictions, and not by the entries alone. The sequencer handles one
 completion at a time and hands it to L1, and a fill install reserves L1 for a
 cycle. A fill with a line buffer therefore does not reserve L1 in a cycle in
 which a completion will reach L1 in the next one, and is installed later from
@@ -805,12 +871,10 @@ its buffer. Without this rule the LA cycle placed most installs on the
 completions' L1 cycles, and partial writes that miss ran at 181 per 1000
 cycles. A fill without a line buffer is not held back for a completion,
 because a stream of completions would keep it waiting until the next fill
-dropped it from the fill register. A dirty victim takes five cycles from
-its L1 reservation to the write-back WRITE in the output register, one more
-than before LA, which limits evictions to one per five cycles.
+dropped it from the fill register. Evictions are derived in section 7.3.
 
-Fill slot count
----------------
+Fill slots and buffers
+----------------------
 
 A slot that serves one miss is held for about 105 cycles (fill READ, the data
 READ after it, the round trip and the return). Partial writes that miss each
@@ -823,6 +887,55 @@ A sequential read stream beyond the cache reach needs one fill READ for every 16
 lines and runs at 16/17 of a line per cycle. Its slot is held about 118 cycles
 while sixteen reads return through it. The stream needs seven or eight slots
 and does not limit the partial-write case.
+
+A partial write that misses on a warm check cache whose lines are all dirty
+needs four L1 cycles (the write, its completion, the install and the victim
+row read) and four commands (the fill READ, the old-data READ, the write-back
+WRITE and the WRITE). L1 and ``sch_cmd`` therefore allow at most one such write
+per four cycles (250 per 1000 cycles), and each needs one dirty eviction. A
+dirty victim holds a write-back buffer for at least five cycles: the L1
+reservation, the macro read in LA, the rows loaded at L2, the address added,
+and the take by ``cmd_issue`` in the second cycle in which the write-back is
+offered. One buffer limits evictions to one per five cycles, which is the
+requirement itself, so any cycle lost elsewhere falls below it. On the RTL with
+one buffer, test=partial measured 195.5 per 1000 cycles (commit 8f25dbc). Two
+buffers allow one eviction per 2.5 cycles, and the candidate that follows a
+take settles in the second cycle after it, so evictions are limited to one per
+three cycles (333 per 1000 cycles). This lies above the 250 of L1 and
+``sch_cmd``, and a third buffer would gain nothing. The bench of this round
+measures 224.0 per 1000 cycles (test=partial,
+``partial_writes_dirty_miss_per_kcycle``).
+
+A sequential stream of full writes opens a check line every 16 cycles. If its
+line buffer were held until the fill returns, about 105 cycles after the miss,
+the stream would need 105 / 16 = 6.6 buffers, so seven or eight, about 550
+flops each with an eight-way select of 512 bits into the install. A check line
+whose 16 fields are all written is installed without its fill (section 6.1).
+Its buffer is then held for the 16 writes, the 4 cycles of the last write from
+L1 to L4 and about 2 cycles to the install, about 22 cycles in all. The victim
+is gone by then, because a dirty eviction takes about 8 cycles from the miss.
+Two buffers cover 32 cycles of the stream, and ``LINE_BUFFERS`` stays at 2. A
+stream that leaves fields of its check lines unwritten still holds each buffer
+for the round trip.
+
+The full-write stream sends 16 WRITEs, one fill READ and, for a dirty victim,
+one write-back WRITE per check line, and L1 takes 16 writes, one install and
+one victim row read. It is thus limited to 16/18 of a line per cycle (889 per
+1000 cycles) over dirty victims and 16/17 (941) over clean or invalid ones. The
+bench of this round measures 847.2 over dirty victims (test=stream,
+``write_stream_lines_per_kcycle``). About one more cycle per check line is lost
+to the data lines of ``cmd_issue``: the fill READ keeps a WRITE in the queue
+for a cycle, and a grant needs all five data lines free (section 3). The set
+holds of a victim let the fill's own check line pass (section 6.2). Without
+that the stream waited three to four cycles at every check line (730.8 per
+1000 cycles on the RTL of commit 844085e).
+
+The cold read stream past the cache's reach meets the same holds, because each
+of its fills evicts a clean victim in the set of its own check line. On the RTL
+before the pass (commit 8f25dbc) it lost six command cycles at every such check
+line and ran at 727.3 lines per 1000 cycles from check line 512 on. With the
+pass it runs at 941.2, which is 16/17, both over the whole stream and past the
+cache's reach (test=stream, ``cold_stream_evicting_lines_per_kcycle``).
 
 Cell area and outline
 ---------------------
@@ -946,6 +1059,41 @@ the same netlist). No logic is added or removed for the count.
      - 752
      - 108,904
      - 142,758
+
+The RTL of this round has not been synthesized. Counted as flop bits after
+the Yosys ``proc`` pass, it holds 701 flops more than the RTL of commit e86d93b
+before the round, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Change
+     - Flops
+     - Unit
+   * - second write-back buffer and its holds at L1
+     - 586
+     - ``check_cache``
+   * - tags and compares that let the fill's own check line pass the holds
+       of its victim
+     - 95
+     - ``check_cache``
+   * - write hold flags of the bank buffers
+     - 4
+     - ``check_cache``
+   * - valid flags of the immediate FIFO entries and the ID flag of the
+       order queue head, less two burst flags
+     - 15
+     - ``return_stage``
+   * - read announcement flag of the read register
+     - 1
+     - ``axi_front``
+   * - total
+     - 701
+     -
+
+The install of a fully written check line adds no flop, because the line
+buffer count stays at two (section 7.3).
 
 Slots with room for sixteen written fields each would hold about 14,000 more
 flops. The RTL therefore keeps written fields only in its line buffers, and
@@ -1139,7 +1287,7 @@ asynchronous one. Macros are not reset, and no macro row is used after a reset
 before it has been written.
 
 A reset returns the block to its reset state. The check cache is discarded,
-dirty check lines included, and the tracker, fill slots, write-back buffer and
+dirty check lines included, and the tracker, fill slots, write-back buffers and
 every queue are emptied. A flush or init that is running stops. Registers take
 their reset values and the error log is cleared. Requests accepted before the
 reset get no response. DRAM keeps its contents, carve-out included, so software
@@ -1177,7 +1325,7 @@ edge. The macros are placed by ``flow/floorplan.py`` in the regions below.
      - write path: merge data and strobe macros at the core's east edge below
        the row, facing west
    * - rest of the core
-     - lookup pipeline, tracker, fill slots, write-back buffer and command
+     - lookup pipeline, tracker, fill slots, write-back buffers and command
        issue, placed by the placer between the macro groups
 
 A macro blocks M1 to M4, so east-west wiring over it has only M6, which also
@@ -1454,8 +1602,9 @@ make an install or an eviction visible to L3 no later than to the lookups that
 enter L1 after it.
 
 The RTL departs from the models in the following points, and neither model has
-been run again for them. The tests of test=hazards and test=backpressure cover
-them in simulation only.
+been run again for them. The testbench covers them in simulation only, the
+first four in test=hazards and test=backpressure and the last two in
+test=partial, test=stream and test=cases.
 
 * The victim way is reserved at the miss, and a dirty victim is written back
   before its fill returns (section 6.2). The message model chooses the victim
@@ -1469,6 +1618,12 @@ them in simulation only.
   may claim (section 3). The pipeline model stalls L1 to L3.
 * Fills that reserve no way, and the fill register that serves slots without
   a line buffer, are not in the message model.
+* The check cache has two write-back buffers, and the holds of a victim let
+  lookups of the fill's own check line pass (section 6.2). The message model
+  has one write-back entry and holds every lookup of the set.
+* A check line whose 16 fields have been written while its fill is pending is
+  installed before the fill returns (section 6.1). The message model installs
+  only returned fills.
 
 Testbench
 ---------
