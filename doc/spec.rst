@@ -215,7 +215,8 @@ Requests are also held at L1 in the following cases.
 * The set has a victim that is being taken, or rows of the set are being read
   into a write-back buffer or wait in the newer one (section 6.2). A lookup of
   the check line that the victim makes room for is not held.
-* The bank write buffer of the line's bank is full (section 3.1).
+* The bank write buffer of the line's bank lacks room by the rules of section
+  3.1.
 * The check cache has reserved L1 for an install, a victim row read or a flush
   row read. An install or a victim row read is not reserved for a cycle in
   which an AXI read enters an empty read register at L1, and waits one cycle.
@@ -237,9 +238,10 @@ at L1 must not be held there. An install or a victim row read therefore leaves
 L1 to an AXI read that enters the empty read register in the next cycle. The
 read register is full in the cycle after, so an op never waits twice in a row.
 A fill without a line buffer that waits stays in the fill register, or is
-dropped and read again if the next fill returns first. A read whose bank write
-buffer is full is still held until a row drains. The bound and its conditions
-are stated in *Orlop-IECC Interface*, section 8.
+dropped and read again if the next fill returns first. A read is held for its
+bank write buffer only in a cycle in which a row is pushed into the full buffer
+(section 3.1). The bound and its conditions are stated in *Orlop-IECC
+Interface*, section 8.
 
 Bank write buffer and forwarding
 --------------------------------
@@ -248,11 +250,45 @@ A field update reads a 128-bit row in LA, merges the field at L3 and writes the
 row back at L4. Row writes go into a four-row write buffer for each bank. A row
 pushed while the same row (set and way) waits in the buffer replaces it, so a
 row has at most one entry. A waiting row drains in a cycle in which no L1
-candidate addresses that bank, or in which no request is granted. L1 holds a
-lookup of a bank whose buffer holds four rows, and fill writes and write-back
-row reads need every bank buffer below full, so a full buffer always has its
-bank to itself. The full flag is a register loaded from the rows as they will
-be after each edge.
+candidate addresses that bank, or in which no request is granted.
+
+L1 holds requests and ops for the bank buffers by the rules below. Here a
+write is any request other than a read (completions, replays and packets
+included), whether or not it will push a row. Each flag is a register loaded
+from the rows as they will be after the edge and from the requests that will
+be in LA to L4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Held at L1
+     - While
+   * - write
+     - the buffer of its bank holds four rows, or the rows of that buffer and
+       the writes of that bank in LA to L4 are five or more
+   * - read
+     - the buffer of its bank holds four rows and a write of that bank is in
+       L4
+   * - install, victim row read or flush row read
+     - any bank buffer holds four rows in the op's reserved cycle
+
+A row is pushed into a full buffer only by a write in L4. In that cycle reads
+and writes of the bank are held and no op takes the banks, so a row drains and
+the push always finds room. In any other cycle a read of a full bank takes the
+bank and the rows wait. The write rule leaves a bank cycles to drain during a
+burst of writes, so that reads behind the burst are seldom held. A limit of
+four also held writes in random traffic, and test=workload then ran at 998.4
+lines per 1000 cycles instead of 1000.0 (commit ca1e18d). Reads of the bank in
+the cycles right after a burst of five writes still keep its rows from
+draining, and the read in the cycle of the fifth write's push is held
+(*Orlop-IECC Design Review*, row LR2).
+
+An op is reserved a cycle ahead while every buffer has room, and is judged
+again in its reserved cycle on the rows as they stand then, with the push of
+the reserving cycle applied. If that push has filled a buffer, the op gives up
+the cycle, which no lookup takes, and the drains use the banks. The op is
+reserved again later.
 
 Back-to-back updates to one row must forward in a single cycle. L3 takes the
 row from L4 first, then from the bank buffer, and otherwise uses the bank data
@@ -267,9 +303,8 @@ the buffer in the drain cycle and one in L3 has taken it already, so neither
 blocks the drain. The block is registered from the row as it will be loaded
 and the lookup granted at L1.
 
-Only the rows of one set, at most two, are blocked in a cycle. A full buffer
-therefore drains a row in every cycle in which it holds L1, and a row pushed
-at L4 by a write admitted before the buffer filled always finds room.
+Only the rows of one set, at most two, are blocked in a cycle, so a full
+buffer can always drain a row in the cycle of a push.
 
 Memories
 ========
@@ -319,7 +354,7 @@ Banks are interleaved by L[1:0], and consecutive lines use different banks. A
 lookup reads bank b of both ways and both tag macros. Fills write and
 write-backs read all four banks of one way, in an L1 cycle that the check cache
 reserves a cycle ahead and in which no lookup is admitted. The macros see
-these accesses in LA, as they see lookups. Valid, dirty and LRU
+these accesses in LA, as they see lookups (section 3.1). Valid, dirty and LRU
 bits are flops, and a reset clears the cache without a sweep. The hit at L2
 takes the valid bits as they stood when the tags were read in LA. An install
 granted while the lookup was in LA writes its way only after that read, so its
