@@ -1665,8 +1665,13 @@ Testbench
 
 The self-checking testbench is written from *Orlop-IECC Interface* by an
 engineer other than the RTL's author. It has eleven tests in twelve runs,
-listed below, and all of them pass on the RTL of this revision. The twelve runs
-take about 20 s together, one after the other on one thread.
+listed below. The twelve runs take about 20 s together, one after the other on
+one thread. In the bench of this round (``signoff run --only
+lock,design,bench`` on commit bb424be) every run passes except test=stream and
+the two runs of test=random. Those three fail only on the read hit bound among
+misses with dirty victims and installs: 724 of 1120 judged hits late in
+test=stream, 169 of 309 and 128 of 276 in test=random, worst 8 and 10 cycles
+against 6.
 
 .. list-table::
    :header-rows: 1
@@ -1682,14 +1687,22 @@ take about 20 s together, one after the other on one thread.
      - partial writes to non-zero lines at a 100-cycle round trip, warm and
        cold; prints ``FIGURE partial_writes_per_kcycle``; flood with more writes
        than tracker entries; merge flood on one line with commands held, a full
-       write of the next line and four writes more than tracker entries
+       write of the next line and four writes more than tracker entries;
+       partial writes that miss on a check cache of dirty lines, at least 200
+       per 1000 cycles (``FIGURE partial_writes_dirty_miss_per_kcycle``)
    * - test=stream
      - cold read stream beyond 512 KiB, one fill READ per check line and at
-       least 894.1 lines per 1000 cycles (95% of 16/17); prints
-       ``FIGURE cold_stream_lines_per_kcycle``; set thrash and bank load
+       least 894.1 lines per 1000 cycles (95% of 16/17) over the whole stream
+       and from check line 512 on; prints
+       ``FIGURE cold_stream_lines_per_kcycle``; set thrash and bank load; the
+       read hit bound judged exactly on hits among misses with dirty victims;
+       sequential full writes over dirty victims, at least 844.4 lines per 1000
+       cycles (95% of 16/18, ``FIGURE write_stream_lines_per_kcycle``)
    * - test=zero
      - zero reads, WRITEX, partial writes to zero lines; the zero-return bound
-       with ``sch_cmd_ready`` held low while dirty victims wait
+       with ``sch_cmd_ready`` held low while dirty victims wait; the read
+       return bound beside zero reads of fresh IDs and beside a bad read of
+       256 beats
    * - test=hazards
      - row updates at distances 1 to 4, dirty eviction and immediate access,
        four quarter-line writes to one line, heads with two joined writes on
@@ -1700,8 +1713,11 @@ take about 20 s together, one after the other on one thread.
      - the six hazard cases of *Orlop-IECC Design Review*, section 2, and
        cases 7 to 9 of its section 6: read hits and zero returns swept across
        installs and victim row reads, SET_CARVE with a fill pending or just
-       installed, a bank write buffer filled under reads of its sets;
-       ``+case=N`` runs one case alone
+       installed, a bank write buffer filled under reads of its sets; case 10,
+       writes that fill a bank buffer beside a reserved install or victim row
+       read; case 11, reads beside a full bank buffer; case 12, read hits and
+       zero reads behind dirty victims that wait; ``+case=N`` runs one case
+       alone
    * - test=errors
      - check-field vectors, CE, UE, poison, bad bursts on both channels, DECERR
    * - test=config
@@ -1717,58 +1733,80 @@ take about 20 s together, one after the other on one thread.
      - reset alone, reset in mid-traffic, access in the first cycle after reset
    * - test=random
      - seeded random traffic, in two runs (seed 1, and seed 2 at a 40-cycle
-       round trip)
+       round trip); the read hit bound judged exactly on a random stream of
+       hits, misses and full writes
 
 The throughput goals are 1000 lines per 1000 cycles for the workload and 200
-partial writes per 1000 cycles. The figures are listed below. The bench
-figures, the mutant and the coverage figures come from the sign-off run of
-``make mutants`` on commit a8f5cc2, the RTL with the fixes of the review of the
-macro access stage (*Orlop-IECC Design Review*, section 6). The bounds
-are the worst latencies that the runs judged, and the bar of each mutant
-figure is the sign-off bar.
+partial writes per 1000 cycles. The figures are listed below. The first column
+comes from the sign-off run of ``make mutants`` on commit a8f5cc2, the RTL with
+the fixes of the review of the macro access stage (*Orlop-IECC Design Review*,
+section 6). The second comes from the bench of this round on commit bb424be,
+in which mutants and coverage were not run. The bounds are the worst latencies
+that the runs judged, and the bar of each mutant figure is the sign-off bar.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 38 20 26 16
 
    * - Figure
-     - Result
+     - a8f5cc2
+     - This round
      - Bar
    * - workload
+     - 1000.0
      - 1000.0
      - 1000
    * - partial writes, warm and cold
      - 246.0 and 213.5
+     - 246.0 and 219.5
      - 200
    * - partial writes that miss (test=cases, case 5)
      - 202.6
+     - 202.6
      - 200
-   * - cold stream
-     - 907.1
+   * - partial writes that miss on a dirty check cache
+     - not measured
+     - 224.0
+     - 200
+   * - cold stream, whole and from check line 512 on
+     - 907.1 and not measured
+     - 941.2 and 941.2
      - 894.1
+   * - write stream over dirty victims
+     - not measured
+     - 847.2
+     - 844.4
    * - read hit bound, worst
      - 6 cycles
+     - 6 cycles in test=workload and test=cases, 8 in test=stream and 10 in
+       test=random (fail)
      - 6
    * - zero return bound with commands held, worst
+     - 6 cycles
      - 6 cycles
      - 6
    * - read return bound, worst
      - 3 cycles
+     - 3 cycles in test=workload, 5 beside immediate beats
      - 5
    * - mutants caught
      - 30 of 30
+     - not run
      - 26 of 30
    * - mutants caught in control logic
      - 18 of 20
+     - not run
      - 14 of 20
    * - line coverage
      - 99.3%
+     - not run
      - 90%
    * - branch coverage
      - 98.1%
+     - not run
      - 90%
 
-Two control mutants survive. The first removes the reset of ``flush_start_q``
+Two control mutants survived on commit a8f5cc2. The first removes the reset of ``flush_start_q``
 in ``cfg_regs``. It cannot be seen at the ports, because the flop is loaded in
 every cycle from logic that is itself reset, and ``rst_n`` is held low for at
 least four edges. The second reserves L1 for a victim row read while the
@@ -1776,5 +1814,7 @@ write-back buffer is still busy (``wb_busy`` stuck at 0 in ``evict_next``).
 The reservation finds nothing to do and leaves a bubble. Because victim row
 reads yield to an arriving read, only requests that already wait at L1 lose
 cycles, which no bench check bounds. The zero-return bound under a command
-stall caught it before that change. Sign-off is
-the installed ``signoff`` command with the configuration in ``signoff/``.
+stall caught it before that change. In the RTL of this round the reservation
+tests instead whether both write-back buffers are busy (``wb_full``), and the
+mutants have not been drawn again. Sign-off is the installed ``signoff``
+command with the configuration in ``signoff/``.
