@@ -454,7 +454,12 @@ the least recently used way. A dirty victim is written back with a WRITE of its
 check line without waiting for the fill, usually before the fill data returns.
 The check line counts as cached from the lookup that missed, while its fill is
 pending too, and the fill is installed when its data has returned and the
-victim has gone.
+victim has gone. A check line whose 16 fields have all been written while its
+fill is pending, with no read that missed on it still outstanding, is installed
+as soon as the victim has gone, and its fill data is not used when it returns.
+Its write-back WRITE can then be shown before that data returns, always after
+the fill READ.
+
 The commands that each data request causes are listed below. The first row that
 matches gives them.
 
@@ -727,10 +732,12 @@ resource is given below. Where the outcome lists no order, only latency changes.
        sixteen fields)
    * - a request to a line of a set whose victim is being evicted, or to a
        check line that is being written back
-     - held until the victim is dropped (clean) or its rows are read (dirty),
-       and for the written-back check line until its WRITE is shown on
-       ``sch_cmd``; at ``sch_cmd`` the write-back of a check line precedes any
-       later fill READ of it
+     - held until the victim is dropped (clean), or until its rows are read
+       and every older write-back WRITE is shown (dirty), and for the
+       written-back check line until its WRITE is shown on
+       ``sch_cmd``; a line of the check line whose fill the victim makes room
+       for is not held; at ``sch_cmd`` the write-back of a check line precedes
+       any later fill READ of it
    * - two misses on one check line while its fill is pending
      - one fill READ, or a second one when other fills were sent in between
        (section 5); after the fill has been installed and evicted, a further
