@@ -291,7 +291,7 @@ class Tracker(Enum):
 
 
 class Row(Enum):
-    HOLD         = "held at L1 until the write-back WRITE is issued"
+    HOLD         = "held at L1 by a write-back or a victim of its set"
     RETIRE       = "no strobes: retired with OKAY, no command"
     WAIT_SLOT    = "tracker entry waits for the fill slot release"
     CHAIN        = "new tracker entry chained behind the issued one"
@@ -314,6 +314,8 @@ class CheckState:
     tracker:             Tracker = Tracker.NONE
     speculative_pending: bool    = False
     write_back:          bool    = False
+    victim_set:          bool    = False
+    own_fill:            bool    = False
 
 
 # Commands are (opcode, target) with target "check" for the carve-out line.
@@ -337,8 +339,9 @@ def field_says_zero(field):
     return field_zero(field) and not field_poison(field)
 
 
+# The set holds of a victim let the check line that it makes room for pass.
 def decide(access, state, data=0, strobes=FULL_STROBES):
-    if state.write_back:
+    if state.write_back or (state.victim_set and not state.own_fill):
         return Decision(Row.HOLD)
 
     fill = () if state.hit or state.slot_pending else ((OP_READ, "check"),)
@@ -438,11 +441,15 @@ def register_line(registers, cache_empty):
 # ============================================================================
 # Response order rules
 # ============================================================================
+# A burst is a bad read of more than one beat. A waited read is a zero, error
+# or register read that found an older read of its ID outstanding.
 @dataclass(frozen=True)
 class ReadRecord:
-    tag:  int
-    id:   int
-    data: bool
+    tag:    int
+    id:     int
+    data:   bool
+    burst:  bool = False
+    waited: bool = False
 
 
 def b_order_violations(accepted_tags, returned_tags):
@@ -454,7 +461,8 @@ def b_order_violations(accepted_tags, returned_tags):
     return problems
 
 
-# Same-ID reads keep acceptance order, and data reads keep it among themselves.
+# Same-ID reads keep acceptance order. Data reads, bad bursts and reads that
+# waited for their ID keep it among themselves.
 def r_order_violations(accepted, returned_tags):
     problems = []
     order = {record.tag: position for position, record in enumerate(accepted)}
@@ -471,9 +479,9 @@ def r_order_violations(accepted, returned_tags):
         if order[tag] < last_of_id.get(record.id, -1):
             problems.append(f"R tag {tag} passes an older read of ID {record.id}")
         last_of_id[record.id] = order[tag]
-        if record.data:
+        if record.data or record.burst or record.waited:
             if order[tag] < last_data:
-                problems.append(f"data read {tag} passes an older data read")
+                problems.append(f"read {tag} passes an older read of the data order")
             last_data = order[tag]
     return problems
 

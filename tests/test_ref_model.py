@@ -191,6 +191,13 @@ DECISIONS = [
      Row.WAIT_SLOT, ()),
     (Access.READ,  CheckState(write_back=True, tracker=Tracker.OPEN), 0, FULL, Row.HOLD, ()),
     (Access.WRITE, CheckState(write_back=True), LINE, 0, Row.HOLD, ()),
+    (Access.READ,  CheckState(hit=True, victim_set=True), 0, FULL, Row.HOLD, ()),
+    (Access.WRITE, CheckState(hit=True, victim_set=True), LINE, HALF, Row.HOLD, ()),
+    (Access.READ,  CheckState(hit=False, slot_pending=True, victim_set=True, own_fill=True), 0, FULL,
+     Row.READ_MISS, (READ,)),
+    (Access.WRITE, CheckState(hit=False, slot_pending=True, victim_set=True, own_fill=True), LINE, FULL,
+     Row.WRITE_MISS, (WRITE,)),
+    (Access.WRITE, CheckState(write_back=True, victim_set=True, own_fill=True), LINE, FULL, Row.HOLD, ()),
 ]
 
 
@@ -442,6 +449,30 @@ def test_r_order():
     assert ref.r_order_violations(accepted, [2, 0, 1, 3]) != []
     assert ref.r_order_violations(accepted, [3, 0, 1, 2]) != []
     assert ref.r_order_violations(accepted, [0, 0]) != []
+
+
+def test_r_order_burst():
+    accepted = [
+        ref.ReadRecord(0, 5, True),
+        ref.ReadRecord(1, 6, False, True),
+        ref.ReadRecord(2, 7, True),
+        ref.ReadRecord(3, 8, False),
+    ]
+    assert ref.r_order_violations(accepted, [3, 0, 1, 2]) == []
+    assert ref.r_order_violations(accepted, [1, 0, 2, 3]) != []
+    assert ref.r_order_violations(accepted, [0, 2, 1, 3]) != []
+
+
+def test_r_order_waited():
+    accepted = [
+        ref.ReadRecord(0, 5, True),
+        ref.ReadRecord(1, 6, False),
+        ref.ReadRecord(2, 6, False, waited=True),
+        ref.ReadRecord(3, 7, True),
+    ]
+    assert ref.r_order_violations(accepted, [1, 0, 2, 3]) == []
+    assert ref.r_order_violations(accepted, [1, 2, 0, 3]) != []
+    assert ref.r_order_violations(accepted, [1, 0, 3, 2]) != []
 
 
 # ============================================================================
