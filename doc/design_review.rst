@@ -415,18 +415,28 @@ sequences.
        test=random fail with no drain block at all
    * - LR2
      - A read hit or zero return whose L1 cycle meets an install or a victim
-       row read waits a cycle and takes 7 cycles against 6.
+       row read waits a cycle and takes 7 cycles against 6. A zero read sent
+       right after eight back-to-back full writes to its bank, with no request
+       waiting at L1, waits for the full bank buffer to drain and took 10
+       cycles in a directed run outside the bench, also on the RTL before LA.
      - moderate
      - An install or a victim row read is not reserved for a cycle in which a
-       read enters the empty L1 read register, and waits one cycle. A read
-       whose bank buffer is full is still held until a row drains. A zero read
-       sent right after eight back-to-back full writes to its bank, with no
-       request waiting at L1, took 10 cycles in a directed run outside the
-       bench, also on the RTL before LA. This case is open: reads could pass a
-       full buffer only with rows reserved at L1 for writes, which costs the
-       workload goal, or the bound needs a further condition.
-     - test=cases, case 7, 52 reads across installs and victim row reads
-       (passes)
+       read enters the empty L1 read register, and waits one cycle. Writes are
+       held while the rows of their bank buffer and the writes of that bank in
+       LA to L4 are five or more, and a read of a full buffer is held only in a
+       cycle in which a write of its bank is in L4 (commit ca1e18d, "Keep bank
+       write buffers from holding reads after write bursts"; specification,
+       section 3.1). Still open: five back-to-back full writes to distinct rows
+       of bank 2, followed by reads of that bank in every cycle, left 21 of 60
+       reads at 7 cycles, 2 of 8 zero reads among them, in a directed run
+       outside the bench on the RTL of bb424be. The first late read of each
+       round is the one at L1 while the fifth write pushes its row at L4,
+       because the reads before it kept the rows from draining.
+     - test=cases, case 7 (``case 7: bound judged on 52 of 52 reads, worst
+       6, bound 6``) and case 11 (``case 11: reads beside a full bank buffer:
+       76 judged, 0 late, worst 6, zero reads worst 6``), both pass; case 11
+       had 7 of 73 reads late before commit ca1e18d; the burst of five writes
+       is not in the bench
    * - LR3
      - The testbench judged the read hit and zero return bounds at 7 cycles and
        the read return bound at 6, which hid LR2.
@@ -460,7 +470,11 @@ Review of the Departures from the Plan
 The victim reservation at the miss, the bank buffers with drain blocking, the
 stall-free stages after L1 and the stage LA were then reviewed against the
 requirements, reading the specification and the interface as they stood. The
-faults found are listed below with their fixes.
+faults found are listed below with their fixes, each named by its commit.
+Row D6 was found by a bench check of the same round. The CHECK lines quoted
+are those of the bench of this round (``signoff run --only lock,design,bench``
+on commit bb424be), and the figures before each fix come from the bench on
+the RTL without it.
 
 .. list-table::
    :header-rows: 1
@@ -471,6 +485,64 @@ faults found are listed below with their fixes.
      - Severity
      - Fix or reason
      - Covered by
+   * - D1
+     - An install or a victim row read reserves L1 a cycle ahead, while every
+       bank buffer has room. A row pushed at L4 at the end of the reserving
+       cycle fills the buffer of bank 1. If the op then took every bank in
+       its reserved cycle, that buffer could not drain, and a write admitted
+       before it filled would find no row at L4. The specification did not
+       say in which cycle the op's room is judged.
+     - moderate
+     - No RTL change. The op is judged again in its reserved cycle on the
+       rows as they stand then, and gives up the cycle to the drains when a
+       buffer is full. The specification states the rule (section 3.1), and an
+       assertion checks that no op takes the banks while a bank buffer is full
+       (commit 3226e18, "Assert that no op takes the banks while a bank buffer
+       is full"). On a copy of ``check_cache`` that judges the op only at its
+       reservation, the assertion fails in test=reset and test=stream and the
+       overflow assertion of the bank buffers in test=backpressure.
+     - test=cases, case 10, writes that fill the bank 1 buffer swept over 17
+       offsets of a reserved victim row read and of an install, every line
+       read back (``case 10: writes beside a victim row read kept in 17 of 17
+       rounds``, ``case 10: writes beside an install kept in 17 of 17
+       rounds``); the assertion in every run (passes)
+   * - D3
+     - Partial writes that miss on a warm check cache whose lines are all
+       dirty need one dirty eviction each. The single write-back buffer is
+       busy for five cycles a victim, and the next candidate took five cycles
+       to settle, so the writes ran at 195.5 per 1000 cycles against 200.
+     - serious
+     - Two write-back buffers leave in the order of their row reads. The
+       candidate passes over the slot taken in its cycle and its set hold comes
+       from the candidate register, so a victim row read can follow every third
+       cycle (commit b866e33, "Overlap dirty evictions with a second write-back
+       buffer (review case D3)"; specification, sections 6.2 and 7.3). The
+       buffer and its holds add 586 flops.
+     - test=partial (``partial writes that miss on a dirty cache: 224.0 per
+       kcycle, at least 200``, passes; 195.5 on the RTL of 8f25dbc)
+   * - D4
+     - Sequential full writes to check lines beyond the cache's reach open a
+       check line every 16 cycles. Each check line held one of the two line
+       buffers from its miss to its install, about 105 cycles, so later
+       writes waited in tracker entries until AW stopped, and the stream ran
+       at 391.5 lines per 1000 cycles over dirty victims against 844.4 (95%
+       of the 16/18 that ``sch_cmd`` allows). The holds of each victim also
+       stopped the stream's next writes to the fill's own check line at L1
+       for three to four cycles at every check line.
+     - serious
+     - A check line whose 16 fields are written and which has no counted read
+       is installed from its buffer once its victim has gone, without waiting
+       for the fill (commit e52b220, "Install a fully written check line
+       without waiting for its fill (review case D4)"). Lookups of the fill's
+       own check line neither delay the victim nor are held by it (commit
+       844085e, "Let lookups of a fill's own check line pass its victim's
+       in-flight check (review case D4)", and commit 82f8752, "Let a fill's own
+       check line pass the set holds of its victim (review case D4)").
+       ``LINE_BUFFERS`` stays at 2, and the compares add 95 flops
+       (specification, sections 6.1, 6.2 and 7.3).
+     - test=stream (``write stream: 847.2 lines per kcycle, at least 844.4``,
+       passes; 391.5 on the RTL of 8f25dbc, and 730.8 on that of 844085e,
+       before the set holds let the check line pass)
    * - D5
      - Immediate beats take the R output ahead of a returned line. Data read D
        (ID 1) returns with ``axi_rready`` high and staging empty and would be
@@ -485,14 +557,32 @@ faults found are listed below with their fixes.
        staging bypass comes last. A line that yields its bypass cycle is sent
        from staging at the fifth edge. Bad bursts join the R order queue. The
        head of that queue waits while the immediate FIFO holds an older beat of
-       its ID. The FIFO keeps 16 entries, whose room L1 already checked
-       (*Orlop-IECC Inline ECC Data Path: Specification*, sections 5.3 and
-       7.1). In directed runs outside the testbench D then took 5 cycles
-       beside the zero reads and 3 beside the burst, and the read stream
-       completed 999 beats per 1000 cycles.
-     - test=zero, read return bound beside zero reads of fresh IDs and
-       beside a bad read of 256 beats, ten offsets each (passes, worst 5 and
-       3 cycles; 1 and 4 of 10 rounds late on the RTL of e86d93b). The
-       order across the two queues within one ID is not covered: a copy of
-       the RTL without the ID flag passes every run that passes here, and
-       fails only a directed run outside the testbench.
+       its ID. The FIFO keeps 16 entries, whose room L1 already checked (commit
+       b0cd938, "Give a staged data line the R output ahead of immediate beats
+       (review case D5)"; *Orlop-IECC Inline ECC Data Path: Specification*,
+       sections 5.3 and 7.1). In directed runs outside the testbench D then
+       took 5 cycles beside the zero reads and 3 beside the burst, and the read
+       stream completed 999 beats per 1000 cycles.
+     - test=zero (``read return beside zero reads of fresh IDs: 10 of 10
+       judged, 0 late, worst 5, bound 5``, ``read return beside a bad read
+       of 256 beats: 10 of 10 judged, 0 late, worst 3, bound 5``, passes; 1
+       and 4 of 10 rounds late on the RTL of e86d93b). The order across the
+       two queues within one ID is not covered: a copy of the RTL without the
+       ID flag passes every run that passes here, and fails only a directed
+       run outside the testbench.
+   * - D6
+     - The cold read stream past the cache's reach evicts a clean victim in
+       the set of each new check line. The holds of that victim stopped the
+       stream's next reads of its own check line at L1, and six command
+       cycles were lost at every such check line. From check line 512 on the
+       stream ran at 727.3 lines per 1000 cycles against 894.1 (95% of 16/17)
+       on the RTL of 8f25dbc, and at 907.1 over the whole stream on that of
+       a8f5cc2.
+     - serious
+     - The pass of the fill's own check line of row D4 (commits 844085e
+       and 82f8752). The fix of LR2 (ca1e18d) does not change this
+       figure: the bench on the RTL of 8f25dbc, which has that fix and not
+       these, reads 727.3.
+     - test=stream (``cold stream: 941.2 lines per kcycle, at least 894.1``,
+       ``cold stream past the cache's reach (check lines 512 to 587): 941.2
+       lines per kcycle, at least 894.1``, passes; 16/17 is 941.2)
