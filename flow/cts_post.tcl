@@ -23,6 +23,11 @@ foreach port [$block getBTerms] {
 source [file join [file dirname [info script]] scan_restitch.tcl]
 
 # ============================================================================
+# Scan enable tree
+# ============================================================================
+source [file join [file dirname [info script]] se_tree.tcl]
+
+# ============================================================================
 # Port budgets
 # ============================================================================
 # Port delays count from the mean clock arrival, which exists only now.
