@@ -145,3 +145,14 @@ export ECO_SETUP_ROUNDS = 20
 export ECO_SETUP_PATHS  = 1000
 export ECO_HOLD_GUARD   = 10
 export ECO_SLVT_SHARE   = 24
+
+# ============================================================================
+# Hold
+# ============================================================================
+# Routed hold repair and its checks (flow/hold_route.tcl, flow/hold_check.tcl)
+# time the typical corner too, as sign-off does.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# Margin (ps) of the repair over the extracted wires of the new nets, and the
+# delay cell for endpoints that repair_timing leaves
+export HOLD_ROUTE_MARGIN = 5
+export HOLD_ROUTE_CELL   = HB1xp67_ASAP7_75t_L

@@ -58,7 +58,7 @@ $(FLOW_DIGESTS)/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 
 $(FLOW_DIGESTS)/cts: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/constraints/func.sdc \
-	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc cts_pre.tcl cts_post.tcl scan_restitch.tcl parasitics.tcl),Global route)
+	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc cts_pre.tcl cts_post.tcl scan_restitch.tcl se_tree.tcl parasitics.tcl),Global route)
 
 $(FLOW_DIGESTS)/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(addprefix $(FLOW_ROOT)/flow/,grt_post.tcl grt_repair.tcl parasitics.tcl),Detailed route)
@@ -69,6 +69,10 @@ $(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 $(FLOW_DIGESTS)/eco: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_swap.tcl \
 	  $(FLOW_ROOT)/flow/eco_replay.py $(FLOW_ROOT)/flow/parasitics.tcl,Views)
+
+$(FLOW_DIGESTS)/hold: $(FLOW_RESULTS)/5_5_eco.odb FORCE
+	$(call flow_digest,$< $(FLOW_ROOT)/constraints/func.sdc $(addprefix $(FLOW_ROOT)/flow/,flow.sdc \
+	  hold_route.tcl hold_check.tcl parasitics.tcl),Views,$(HOLD_CORES))
 
 $(FLOW_DIGESTS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Views)
@@ -83,7 +87,7 @@ FORCE:
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: synth floorplan place cts grt route eco final views
+.PHONY: synth floorplan place cts grt route eco hold final views
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_DIGESTS)/synth
@@ -147,14 +151,42 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_DIGESTS)/route
 # a GDS with bare VIA12 pads and pad corners that the KLayout deck flags
 # (V1.M2.EN.2, M2.S.6, M3.S.6) and 35 M2 path ends that the GDS merge cut
 # short. eco_replay.py therefore carries the ECO's net names and swaps over
-# to the router's own database, and that one goes on to the final stage.
-eco: $(FLOW_RESULTS)/5_route.odb
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/eco
+# to the router's own database, and that one goes on to the hold stage.
+eco: $(FLOW_RESULTS)/5_5_eco.odb
+$(FLOW_RESULTS)/5_5_eco.odb: $(FLOW_DIGESTS)/eco
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	$(OPENROAD_PYTHON) $(FLOW_ROOT)/flow/eco_replay.py $(FLOW_RESULTS)/5_3_fillcell.odb \
 	  $(FLOW_RESULTS)/5_4_eco.odb $@ > $(FLOW_LOGS)/5_5_eco_replay.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/5_5_eco_replay.log; exit 1; }
 	@grep "^eco_replay:" $(FLOW_LOGS)/5_5_eco_replay.log
+
+# Hold by delay cells on the routed wires, with the nets of the new cells
+# routed again. Sign-off times each corner in a session of its own, and so
+# do the checks before and after the repair. The first check extracts and
+# the others read its SPEF, which the repair reads too.
+HOLD_CORNERS := slow typical fast
+HOLD_CORES   ?= $(NUM_CORES)
+HOLD_CHECK    = HOLD_CHECK_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_check.tcl
+
+define hold_checks
+	extract=1; for corner in $(HOLD_CORNERS); do \
+	  HOLD_CHECK_ODB=$(1).odb HOLD_CHECK_EXTRACT=$$extract $(HOLD_CHECK) CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=$(2)_$$corner > /dev/null || exit 1; \
+	  extract=0; \
+	done
+endef
+
+hold: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/hold
+	$(call hold_checks,5_5_eco,5_6_hold_before)
+	$(ORFS) NUM_CORES=$(HOLD_CORES) run CORNERS='$(HOLD_CORNERS)' RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_route.tcl \
+	  RUN_LOG_NAME_STEM=5_6_hold > /dev/null
+	rm -f $(FLOW_RESULTS)/5_5_eco.spef
+	$(call hold_checks,5_route,5_7_hold_after)
+	rm -f $(FLOW_RESULTS)/5_route.spef
+	@grep -h "^hold_check:\|^hold_route:" $(FLOW_LOGS)/5_6_hold_before_*.log $(FLOW_LOGS)/5_6_hold.log \
+	  $(FLOW_LOGS)/5_7_hold_after_*.log
 
 final: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/final

@@ -1,0 +1,134 @@
+# ----------------------------------------------------------------------------
+# hold_route.tcl : hold repair and incremental route after the ECO
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_5_eco.odb
+source $::env(LAYER_PARASITICS_FILE)
+set block [ord::get_db_block]
+
+# ============================================================================
+# Timing from the routed wires
+# ============================================================================
+# Extraction drops the router's patches, so this session never extracts. It
+# reads the SPEF that hold_check.tcl wrote from the same database. The
+# platform has one set of extraction rules, so one SPEF serves every corner.
+set spef $::env(RESULTS_DIR)/5_5_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(FLOW_SDC)
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+# Nets made by the repair get placement estimates.
+est::set_parasitics_src placement
+
+proc hold_figures {tag} {
+  foreach corner $::env(CORNERS) {
+    report_checks -path_delay min -corner $corner -group_path_count 6 -format end
+    report_checks -path_delay max -corner $corner -group_path_count 3 -format end
+  }
+  report_worst_slack -min
+  report_worst_slack -max
+  puts "hold_route $tag: hold misses at [sta::endpoint_violation_count min] endpoints,\
+    setup at [sta::endpoint_violation_count max]"
+}
+hold_figures before
+
+# ============================================================================
+# Hold repair
+# ============================================================================
+# Only new cells may move, so every placed cell is locked until they are
+# legal.
+remove_fillers
+array set master_before {}
+set locked {}
+foreach inst [$block getInsts] {
+  set master_before([$inst getName]) [[$inst getMaster] getName]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# The platform bars the HB delay cells with every *xp* cell. They give the
+# most hold delay for their area, so they are freed here.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells HB*xp67_ASAP7_75t_*]
+repair_timing -hold -hold_margin $::env(HOLD_ROUTE_MARGIN) -verbose
+
+# repair_timing can leave endpoints (RSZ-0064). Each gets one delay cell at
+# its own pin, placed beside it.
+set micron [expr {double([$block getDbUnitsPerMicron])}]
+set mended 0
+for {set round 0} {$round < 3} {incr round} {
+  set names {}
+  foreach end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 50 -endpoint_path_count 1] {
+    lappend names [get_full_name [$end pin]]
+  }
+  if {[llength $names] == 0} { break }
+  foreach name [lsort -unique $names] {
+    set iterm [$block findITerm $name]
+    if {$iterm eq "NULL"} { puts "hold_route: $name is no instance pin, left"; continue }
+    set origin [[$iterm getInst] getLocation]
+    insert_buffer -buffer_cell $::env(HOLD_ROUTE_CELL) -load_pins [list $name] \
+      -location [list [expr {[lindex $origin 0] / $micron}] [expr {[lindex $origin 1] / $micron}]] \
+      -buffer_name hold_pin -net_name hold_pin
+    incr mended
+  }
+}
+puts "hold_route: $mended delay cells put in by hand"
+
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+hold_figures after
+
+# ============================================================================
+# Incremental route
+# ============================================================================
+# The nets of every new or resized cell lose their wires, and the router
+# draws them again from the new guides.
+set added 0
+set resized 0
+array set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists master_before($name)]} {
+    incr added
+  } elseif {[[$inst getMaster] getName] ne $master_before($name)} {
+    incr resized
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} { set touched([$net getName]) $net }
+  }
+}
+foreach {name net} [array get touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "hold_route: $added cells added, $resized resized, [array size touched] nets to route again"
+
+global_route -end_incremental
+
+detailed_route -output_drc $::env(REPORTS_DIR)/5_6_hold_drc.rpt \
+  -output_maze $::env(RESULTS_DIR)/5_6_hold_maze.log \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+if {![design_is_routed]} { error "hold_route: nets left unrouted" }
+
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
