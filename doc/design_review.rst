@@ -184,11 +184,10 @@ them.
        nor the new macro row.
      - serious
      - A row does not drain while a lookup of it is in LA, L2 or L3, so the
-       lookup finds the new row in the bank buffer. The pipeline model checks
-       the plan's form of the fix, in which a drained row overwrites the bank
-       data held for such a lookup.
+       lookup finds the new row in the bank buffer. The RTL later narrowed the
+       block to a lookup in LA (LR1), which the pipeline model now checks.
      - test=hazards, row updates with stalls and hazard_drain_stall (passes);
-       pipeline model with ``DRAIN_UPDATES_HELD`` off (run, fails)
+       pipeline model with ``DRAIN_BLOCK`` off (run, fails)
 
 Faults Found by the Protocol Models
 ===================================
@@ -360,7 +359,8 @@ made without these rows.
      - LA added to the model. Stalls of L2 and L3 are allowed only while LA is
        empty, to keep the run under five minutes. The message model takes the
        lookup as one step at L3 and needs no change.
-     - ``make model`` (run, 2 models pass and 8 variants fail as expected)
+     - ``make model`` (run, 2 models pass and 8 variants fail as expected;
+       15 variants since the models follow review cases D1, D3 and D4)
    * - A5
      - The long wires into the pockets now end at the D inputs of the access
        flops. At placement the enable flops of the data macros keep only 4.6

@@ -248,10 +248,14 @@ row back at L4. Row writes go into a four-row write buffer for each bank. A row
 pushed while the same row (set and way) waits in the buffer replaces it, so a
 row has at most one entry. A waiting row drains in a cycle in which no L1
 candidate addresses that bank, or in which no request is granted. L1 holds a
-lookup of a bank whose buffer holds four rows, and fill writes and write-back
-row reads need every bank buffer below full, so a full buffer always has its
-bank to itself. The full flag is a register loaded from the rows as they will
-be after each edge.
+read of a bank whose buffer holds four rows in a cycle in which L4 holds a
+write of that bank, because only that write's push needs the drain. It holds a write or
+a completion while the buffer of its bank is full, or while its rows and the
+writes of that bank in LA to L4 are five or more. Fill writes and
+write-back row reads take their reserved L1 cycle only while every bank buffer
+is below full in that cycle, and otherwise leave it to the drains (review case
+D1). The flags are registers loaded from the rows as they will be after each
+edge.
 
 Back-to-back updates to one row must forward in a single cycle. L3 takes the
 row from L4 first, then from the bank buffer, and otherwise uses the bank data
@@ -1244,37 +1248,62 @@ Protocol models
 Two Murphi models of the ordering protocol are checked with rumur v2025.02.02
 before ``line_tracker``, ``lookup_pipe`` and ``check_cache`` are written. The
 rules that they decided are stated in sections 3, 5 and 6. ``make model`` runs
-both models and their variants outside CI in about five minutes. The C output
+both models and their variants outside CI in about four minutes. The C output
 of rumur is compiled with -O2 and -mcx16 and searched on four threads, and a
 deadlock is detected as stuttering.
 
 The message model (``model/messages.m``) contains AXI requests, the tracker,
-fill slots, the write-back buffer, the check cache and a DRAM that executes
-commands in order. Its lookup is one atomic step at L3, which compares tags,
-slots, the write-back buffer and the CAM. A fill, old-data or speculative
-return that its slot or entry does not expect is an error. The model checks
-the following properties.
+fill slots with shared line buffers, two write-back buffers, the check cache
+and a DRAM that executes commands in order. Its lookup is one atomic step at
+L3, which compares tags, slots, the write-back buffers and the CAM. As in the
+RTL, the L3 decision that allocates a slot reserves the way of its install,
+and the victim of that way leaves without waiting for the fill (section 6.2).
+A slot whose line buffer holds every field of its check line and which has no
+read counted is installed without its fill, and the fill that returns later
+is dropped. A fill, old-data or speculative return that its slot or entry does
+not expect is an error. The model checks the following properties.
 
 * A read returns the value of its line in lookup order, and every ECC decode
   agrees (field equal to the data, or zero flag set).
 * When the model is idle, DRAM data equals the lookup-order value and the
   effective check field (cache way, else DRAM) agrees with it.
-* No two ways hold one check line.
+* A check line has at most one copy in the cache and the write-back buffers.
 * A B leaves in acceptance order and only after its write has taken effect.
+* No return arrives that its slot or entry does not wait for.
 * Nothing deadlocks while requests remain.
 
 The pipeline model (``model/pipeline.m``) steps L1 to L4 cycle by cycle over
-one row of one bank, with the bank write buffer, stalls of L1 to L3 and the
-victim row read. L1 decides each bank access (lookup read, drain or victim
-read) and the bank is accessed in LA in the next cycle, as in the RTL. The
-model stalls L2 and L3 only while LA is empty, which keeps its run under five
-minutes. The RTL has no stall after L1, so this leaves out no case of the
-RTL. It checks that every L3 lookup and the victim row read see the
-newest row, that the bank port serves one access in a cycle and that the buffer
-never overflows. Two liveness properties require that from every state the
-buffer can drain below full and a chosen victim can be written back.
+one bank of one way, with three rows (sets), the bank write buffer, the victim
+row read of set 0 and installs of other check lines. L1 decides each bank
+access (lookup read, drain, victim row read or install) and the bank is
+accessed in LA in the next cycle, as in the RTL. No stage after L1 stalls. The
+model has the RTL's rules for the buffer: a pushed row replaces a waiting copy
+of the same row, a row does not drain while a lookup of its set is in LA, L2
+takes the buffer row with the push of its cycle applied, and a held L1
+candidate leaves its bank to the drains. Reads are held only when the buffer
+is full and L4 will push a row in the next cycle, and writes while the rows
+and the writes in LA to L4 would exceed the buffer by one. L1 is reserved a
+cycle ahead for the victim row read and for installs, and the reserved cycle
+takes the bank only while the buffer is below full in that cycle (review case
+D1). A copy of a row (bank, buffer, L4, or a lookup's bank data) is tracked
+only as fresh or stale, and every field update is taken to change its row, so
+no stale copy can equal the newest row by chance. The model checks the
+following properties.
 
-The sizes of the models and the results of the last run are listed below.
+* Every L3 lookup and the victim row read see the newest row.
+* The bank serves one access in a cycle, and the buffer never overflows.
+* From every state the buffer can drain below full, and a chosen victim can
+  be read.
+* Nothing deadlocks.
+
+The sizes are the smallest at which the rules of each model meet. The message
+model needs a third check line in the set so that both write-back buffers can
+be busy, and four requests reach every counterexample below. A fifth request
+raised the state count past 108 million in ten minutes without finishing. The
+pipeline model needs three sets with two buffer rows, because the overflow of
+review case D1 takes one waiting row and two pushes of other sets. Three rows
+and four sets did not finish the liveness check in under seven minutes. The sizes
+and the results of ``make model`` on this revision are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1286,17 +1315,17 @@ The sizes of the models and the results of the last run are listed below.
      - Time
      - Result
    * - messages
-     - one set of one way, check line C0 (lines 0 and 1) and C1 (line 2, read
-       only), lines of two halves, 2 tracker entries, 2 fill slots, 1
-       write-back entry, 5 AXI requests, 4 outstanding B, 2 outstanding reads
-     - 22,515,496
-     - 91 s
+     - one set of one way, check line CA (lines A and A+1), CB (line B, full
+       writes and reads) and CC (line C, reads only), lines of two halves,
+       2 tracker entries, 2 fill slots, 1 line buffer, 2 write-back buffers,
+       4 AXI requests, 4 outstanding B, 2 outstanding reads
+     - 7,323,722
+     - 30 s
      - pass
    * - pipeline
-     - one bank, one row of one way, 2 fields of 1 bit, 2 buffer rows, LA,
-       stalls while LA is empty
-     - 1,426,908
-     - 183 s
+     - one bank of one way, 3 sets, 2 buffer rows, LA, installs and one victim
+     - 476,770
+     - 35 s
      - pass, both liveness properties hold
 
 Each rule that the models check against a fault of *Orlop-IECC Design Review*
@@ -1304,10 +1333,11 @@ has a switch in its model. ``make model`` also builds a copy of the model with
 each switch turned off and requires that copy to report an error. The
 counterexamples of these variants are listed below. Each variant fails within a
 few seconds. The search runs on four threads, so the state count and the trace
-can differ from one run to the next. Lines A and A+1 share check line CA, A+4 lies in the same
-128-bit row as A, and line B = A + 4096 has a check line CB in the same set as
-CA. PW is a partial write of the low 32 bytes, W a full write of non-zero data
-unless marked zero, and R a read.
+can differ from one run to the next. Lines A and A+1 share check line CA, A+4
+lies in the same 128-bit row as A, and lines B and C have check lines CB and CC
+in the same set as CA. PW is a partial write of the low 32 bytes, W a full write
+of non-zero data unless marked zero, and R a read. Cycles of the pipeline model
+are counted from the request's entry into L1.
 
 .. list-table::
    :header-rows: 1
@@ -1317,63 +1347,94 @@ unless marked zero, and R a read.
      - Counterexample
      - Fault
    * - ``VICTIM_HOLD``
-     - PW(A), W(A, zero), W(A+1), R(B). CA installs dirty and the install of CB
-       evicts it. The completion of A and R(A+1) pass L1 without a hold, and the
-       completion sends a fill READ of CA ahead of the write-back WRITE. The
-       fill returns the stale field of A+1, and R(A+1) reads zeros.
+     - W(A+1, zero), W(A), W(B). CA installs dirty and the miss of CB evicts
+       it into a write-back buffer. R(A) passes L1 without a hold, and its fill
+       READ of CA leaves ahead of the write-back, so R(A) returns the old
+       value.
      - R2
    * - ``WRITE_ADMISSION``
-     - PW(A), W(A, zero) merged into it, PW(A+1), W(A, zero). The tracker is
-       full when the completion of A enters L1 behind the second W(A, zero),
-       which must chain behind the closed entry of A. The model deadlocks.
+     - W(A), PW(A+1), PW(A), W(A, zero). The tracker is full when a completion
+       enters L1 behind a write that must chain behind a closed entry. The
+       model deadlocks.
      - R4
    * - ``CLOSE_AT_COMPLETION``
-     - A cached and non-zero. PW(A), then W(A, zero), which is in L1 to L3 when
-       the old data returns. It merges into the entry after its completion has
-       entered L1, and the completion writes the older merge. DRAM disagrees
+     - PW(A), then W(A), which merges into the entry after its completion has
+       entered L1. The completion writes the older merge, and DRAM disagrees
        with lookup order when idle.
      - H1
    * - ``INSTALLED_SLOT_PRIVATE``
-     - W(A, zero), W(A+1, zero), PW(A+1), R(B), R(A+1). PW(A+1) and R(A+1)
-       count on the slot of CA. The install of CB evicts CA while R(A+1) is
-       outstanding, and the completion of PW(A+1) misses and writes its field
-       into the installed slot. R(A+1) decodes the old data with that field.
+     - PW(A+1), PW(A), R(C), R(A). R(A) matches the closed slot of CA, which
+       the miss of CC has evicted after its install, and does not return the
+       newest value.
      - H3
    * - ``EVICT_AFTER_DRAIN``
-     - W(A+1), W(A+1, zero), W(A), R(B), R(A). CA installs dirty, and the
-       install of CB evicts it while R(A) is already past L1. R(A) misses and
-       its fill READ of CA leaves ahead of the write-back WRITE, so R(A) returns
-       the old value.
+     - R(C), W(A), W(B), R(A). CA installs dirty and is evicted while R(A) is
+       already past L1. R(A) misses and its fill READ of CA leaves ahead of the
+       write-back, so R(A) returns the old value.
      - M1
+   * - ``SECOND_WB_HOLD``
+     - W(A), W(B), R(C), W(B). CA and then CB are evicted dirty, so both
+       write-back buffers are busy. Only the head is held, W(B) passes L1 and
+       misses, and CB is installed again while its write-back still waits.
+     - D3
+   * - ``EARLY_INSTALL_COMPLETE``
+     - W(A), W(B): CA installs dirty and is written back. W(A+1, zero), R(A):
+       CA misses again, and its slot is installed from the line buffer with
+       only A+1 written, so R(A) reads zeros.
+     - D4
+   * - ``LATE_FILL_KEEPS_SLOT``
+     - W(A+1, zero), W(A, zero). CA is installed from its full line buffer
+       before its fill returns and the slot is freed. The fill then returns to
+       a slot that does not wait for it.
+     - D4
+   * - ``B_AFTER_WRITE``
+     - PW(A). Its B is sent when the old data returns, before the completion
+       has taken effect.
+     - R5
    * - ``WRITE_BUFFER``
-     - W(A), two cycles without a request to the bank, R(A). The bank is read
-       in LA and written at L4 in one cycle.
+     - W(A), then an install reserved while W(A) is in L2. The row write at
+       L4 meets the install's bank access in LA.
      - R1
    * - ``VICTIM_READ_WAITS``
-     - Writes to A and A+4 one or two cycles apart, then CA is chosen as
-       victim. Its row is read for the write-back while a write is still in LA
-       to L4, and the row is stale.
+     - W(A), then CA is chosen as victim. Its row is read while the write is
+       still in L2 to L4, and the row is stale.
      - H2
-   * - ``DRAIN_UPDATES_HELD``
-     - R(A+4), then W(A) in the next cycle and again two cycles later. The
-       row of the first W(A) drains while a stall holds the second at L3, and
-       L3 sees the old row.
-     - H6
+   * - ``DRAIN_BLOCK``
+     - W(A), three cycles without a request to the bank, R(A). The row drains
+       in the cycle in which R(A) reads the bank in LA, and at L2 R(A) no
+       longer finds it in the buffer.
+     - H6, LR1
+   * - ``RESERVED_ROOM``
+     - Writes of three sets of one bank beside an install. The buffer holds
+       one row when L1 is reserved, fills at the end of the reserving cycle,
+       and the reserved cycle drains nothing while L4 pushes a row of the third
+       set.
+     - D1
+   * - ``HELD_L1_FREES_BANK``
+     - Writes of two sets fill the buffer, and a read of the victim's set is
+       held at L1 by the set hold. The held read keeps its bank from the
+       drains, the victim waits for room, and the model deadlocks.
+     - section 3
+   * - ``VICTIM_IGNORES_L1``
+     - A read of set 0 waits at L1 under the victim's set hold, and the victim
+       row read waits for it. The victim is never read (liveness).
+     - section 6.2
 
-Two further runs of the pipeline model, outside ``make model``, kept drained
-rows visible for forwarding in place of ``DRAIN_UPDATES_HELD``. With three
-retained rows per bank the retained rows overflow, and with four the model
-passes (2,227,120 states in 299 s).
-
-Each counterexample becomes a directed test in test=hazards, and every one of
-them passes on the RTL of this revision. Every test checks all B responses and
-their order, the final read data, and that no ECC error is logged. For the
-two-way cache, a third check line CC of the same set is read so that it is the
-most recently used way when CB misses, which makes CA the victim. The sequences
-name the eviction at the install of CB, as in the message model. The RTL evicts
-CA right after the miss of CB (section 6.2), and the three eviction tests
-require that CA is written back in at least one of their variants. Request
-cycles are counted at the AXI handshake. The tests are listed below.
+Neither model reports an error on the rules of this revision, so no
+counterexample stands against the design. The counterexamples of the first
+eight switches, found on the plan's first form, became directed tests in
+test=hazards, and every one of them passes on the RTL of this revision. Every
+test checks all B responses and their order, the final read data, and that no
+ECC error is logged. For the two-way cache, a third check line of the same set
+is read so that it is the most recently used way when CB misses, which makes CA
+the victim. The RTL evicts CA right after the miss of CB (section 6.2), and the
+three eviction tests require that CA is written back in at least one of their
+variants. Request cycles are counted at the AXI handshake. The tests are listed
+below. The case of ``RESERVED_ROOM`` is case 10 of test=cases, and the rates of
+review cases D3 and D4 are measured in test=partial and test=stream. The cases
+of ``SECOND_WB_HOLD``, ``EARLY_INSTALL_COMPLETE``, ``LATE_FILL_KEEPS_SLOT``,
+``HELD_L1_FREES_BANK`` and ``VICTIM_IGNORES_L1`` have no directed test of
+their own.
 
 .. list-table::
    :header-rows: 1
@@ -1439,36 +1500,33 @@ The message model leaves out the following.
 
 * a second way and LRU replacement
 * poisoned and uncorrectable data, flush, init and configuration packets
-* R channel order and ``return_stage``
+* R channel order, ``return_stage`` and the immediate FIFO (review case D5)
 * reordering by the scheduler across addresses (a command executes when it is
   accepted)
-* sharing of the 512-bit buffers of the fill slots
+* the fill register that serves slots without a line buffer, and fills
+  dropped from it (reads counted on a slot take its fill data)
+* the pass of the set holds for the fill's own check line
 * the decision of ECO 1
 
 The pipeline model reduces the decision to a read or a field update, treats
-requests to other banks as idle cycles and fills as other users of free bank
-cycles, and models a stall as a hold of L1 to L3 while L3 is valid and LA is
-empty. Neither model covers an install of tags racing a lookup between LA and
-L3 (*Orlop-IECC Design Review*, fault A1). The RTL must
-make an install or an eviction visible to L3 no later than to the lookups that
+requests to other banks as idle cycles, and shows the victim row read and
+installs in one bank of the four. It has no tags, so installs write only rows of
+other check lines, and it leaves out the flush walk, the late install from a
+line buffer, the yield of reserved cycles to arriving reads and the second
+write-back buffer. Neither model covers an install of tags racing a lookup
+between LA and L3 (*Orlop-IECC Design Review*, fault A1). The RTL must make
+an install or an eviction visible to L3 no later than to the lookups that
 enter L1 after it.
 
-The RTL departs from the models in the following points, and neither model has
-been run again for them. The tests of test=hazards and test=backpressure cover
-them in simulation only.
+The RTL departs from the models in the following points. The tests of
+test=hazards, test=cases and test=backpressure cover them in simulation only.
 
-* The victim way is reserved at the miss, and a dirty victim is written back
-  before its fill returns (section 6.2). The message model chooses the victim
-  at the install.
-* The bank buffer has four rows, a pushed row replaces a waiting copy of the
-  same row, and a row does not drain while a lookup of its set is in LA
-  (section 3.1). The pipeline model has two rows and instead lets a drained row
-  overwrite the bank data held in LA, L2 and L3 (``DRAIN_UPDATES_HELD``). With
-  one row of one way it cannot show a full buffer whose rows are all blocked.
-* No stage after L1 stalls, because L1 reserves every resource that LA to L4
-  may claim (section 3). The pipeline model stalls L1 to L3.
-* Fills that reserve no way, and the fill register that serves slots without
-  a line buffer, are not in the message model.
+* The bank buffer has four rows and the RTL has four banks, so at most the
+  rows of one set are blocked in a bank while the other banks drain freely.
+  The pipeline model has two rows of one bank.
+* The R output priority, the immediate FIFO and the per-ID order across the
+  two queues (section 5.3) are in neither model. test=zero checks the return
+  bound beside immediate beats.
 
 Testbench
 ---------

@@ -12,8 +12,9 @@ TIMEOUT  := 300
 MODELS   := messages pipeline
 
 # Variants with one rule removed, each expected to fail
-MESSAGES_FAIL := VICTIM_HOLD WRITE_ADMISSION CLOSE_AT_COMPLETION INSTALLED_SLOT_PRIVATE EVICT_AFTER_DRAIN
-PIPELINE_FAIL := WRITE_BUFFER VICTIM_READ_WAITS DRAIN_UPDATES_HELD
+MESSAGES_FAIL := VICTIM_HOLD WRITE_ADMISSION CLOSE_AT_COMPLETION INSTALLED_SLOT_PRIVATE EVICT_AFTER_DRAIN \
+                 SECOND_WB_HOLD EARLY_INSTALL_COMPLETE LATE_FILL_KEEPS_SLOT B_AFTER_WRITE
+PIPELINE_FAIL := WRITE_BUFFER VICTIM_READ_WAITS DRAIN_BLOCK RESERVED_ROOM HELD_L1_FREES_BANK VICTIM_IGNORES_L1
 
 PASS_RUNS := $(addprefix $(BUILD)/,$(addsuffix .pass,$(MODELS)))
 FAIL_RUNS := $(foreach switch,$(MESSAGES_FAIL),$(BUILD)/messages_no_$(switch).fail) \

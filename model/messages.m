@@ -6,16 +6,18 @@
 -- Sizes and rule switches
 -- ============================================================================
 const
-  LINES      : 3;      -- lines 0 and 1 share check line 0, line 2 has check line 1
-  CHECKS     : 2;      -- both check lines map to the one modelled set
+  LINES      : 4;      -- lines 0 and 1 share check line 0, lines 2 and 3 have check lines 1 and 2
+  CHECKS     : 3;      -- every check line maps to the one modelled set
   WAYS       : 1;
   SLOTS      : 2;
+  BUFFERS    : 1;      -- line buffers shared by the slots
+  WBS        : 2;      -- write-back buffers
   ENTRIES    : 2;
   PIPE_DEPTH : 2;      -- L1 and L3 of the lookup pipe
   CMDQ_DEPTH : 3;
   RETQ_DEPTH : 4;
   BIDS       : 4;
-  REQUESTS   : 5;      -- AXI requests in one run
+  REQUESTS   : 4;      -- AXI requests in one run
   RIDS       : 2;
   ZERO_FIELD : 4;
 
@@ -24,6 +26,10 @@ const
   CLOSE_AT_COMPLETION    : true;   -- entry closed to merging once its completion starts
   INSTALLED_SLOT_PRIVATE : true;   -- installed slot serves only its own speculative reads
   EVICT_AFTER_DRAIN      : true;   -- eviction waits until L1 to L3 hold no request for the victim
+  SECOND_WB_HOLD         : true;   -- hold at L1 also for the write-back buffer behind the head
+  EARLY_INSTALL_COMPLETE : true;   -- install without the fill only with every field written
+  LATE_FILL_KEEPS_SLOT   : true;   -- a slot installed early stays allocated until its fill returns
+  B_AFTER_WRITE          : true;   -- an RMW's B waits for its WRITE, not for its old data
 
 type
   line_t   : 0..LINES-1;
@@ -47,19 +53,23 @@ type
     fields : array [line_t] of field_t;
   end;
 
-  slot_state_t : enum { SLOT_FREE, SLOT_PENDING, SLOT_RETURNED, SLOT_INSTALLED };
+  -- A closed slot is installed, dropped or returned without a way, and
+  -- serves only the reads already counted on it
+  slot_state_t : enum { SLOT_FREE, SLOT_PENDING, SLOT_RETURNED, SLOT_CLOSED };
   slot_rec : record
-    state   : slot_state_t;
-    check   : check_t;
-    fill    : array [line_t] of field_t;
-    written : array [line_t] of boolean;
-    wfield  : array [line_t] of field_t;
-    reads   : array [line_t] of count_t;
+    state    : slot_state_t;
+    check    : check_t;
+    reserve  : boolean;      -- holds the way for its install
+    evicted  : boolean;      -- victim of that way has gone
+    buffered : boolean;      -- holds a line buffer
+    fill_out : boolean;      -- fill READ not returned yet
+    fill     : array [line_t] of field_t;
+    written  : array [line_t] of boolean;
+    wfield   : array [line_t] of field_t;
+    reads    : array [line_t] of count_t;
   end;
 
-  wb_state_t : enum { WB_FREE, WB_READING };
   wb_rec : record
-    state  : wb_state_t;
     check  : check_t;
     fields : array [line_t] of field_t;
   end;
@@ -104,6 +114,7 @@ type
 
   ret_rec : record
     kind      : ret_kind_t;
+    check     : check_t;
     line      : line_t;
     data      : data_t;
     fill      : array [line_t] of field_t;
@@ -112,12 +123,6 @@ type
     field     : field_t;
     rid       : rid_t;
     entry     : entry_t;
-  end;
-
-  install_rec : record
-    active : boolean;
-    slot   : slot_t;
-    way    : way_t;
   end;
 
 -- ============================================================================
@@ -129,8 +134,8 @@ var
   mem_field  : array [line_t] of field_t;
   cache      : array [way_t] of way_rec;
   slots      : array [slot_t] of slot_rec;
-  wb         : wb_rec;
-  install    : install_rec;
+  wb         : array [0..WBS-1] of wb_rec;   -- leave in the order of their row reads
+  wb_count   : 0..WBS;
   entries    : array [entry_t] of entry_rec;
   pipe       : array [0..PIPE_DEPTH-1] of req_rec;
   pipe_count : 0..PIPE_DEPTH;
@@ -154,7 +159,7 @@ var
 function check_of(line: line_t): check_t;
 begin
   if line < 2 then return 0; endif;
-  return 1;
+  return line - 1;
 end;
 
 function half_bit(value: data_t; half: half_t): 0..1;
@@ -254,6 +259,54 @@ begin
   return SLOTS;
 end;
 
+function buffers_used(): 0..SLOTS;
+var count: 0..SLOTS;
+begin
+  count := 0;
+  for slot: slot_t do
+    if slots[slot].state != SLOT_FREE then
+      if slots[slot].buffered then count := count + 1; endif;
+    endif;
+  endfor;
+  return count;
+end;
+
+function way_reserved(): boolean;
+begin
+  for slot: slot_t do
+    if slot_pending(slot) then
+      if slots[slot].reserve then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+-- A field goes into a slot with a reserved way and a line buffer (or a free
+-- one), and only while no read of its line is counted on the slot
+function slot_takes_field(slot: slot_t; line: line_t): boolean;
+begin
+  if !slot_pending(slot) | !slots[slot].reserve then return false; endif;
+  if slots[slot].reads[line] > 0 then return false; endif;
+  return slots[slot].buffered | buffers_used() < BUFFERS;
+end;
+
+function slot_complete(slot: slot_t): boolean;
+begin
+  for line: line_t do
+    if check_of(line) = slots[slot].check then
+      if slots[slot].reads[line] > 0 then return false; endif;
+      if EARLY_INSTALL_COMPLETE & !slots[slot].written[line] then return false; endif;
+    endif;
+  endfor;
+  if !EARLY_INSTALL_COMPLETE then
+    for line: line_t do
+      if check_of(line) = slots[slot].check & slots[slot].written[line] then return true; endif;
+    endfor;
+    return false;
+  endif;
+  return true;
+end;
+
 function free_slot(): 0..SLOTS;
 begin
   for slot: slot_t do
@@ -318,12 +371,20 @@ begin
   return found;
 end;
 
+-- Lookups of a check line in a write-back buffer are held, and while a
+-- victim waits so are those of its set, except the fill's own check line
 function victim_check_held(check: check_t): boolean;
 begin
-  if wb.state != WB_FREE & wb.check = check then return true; endif;
-  if install.active then
-    if cache[install.way].valid & cache[install.way].check = check then return true; endif;
-  endif;
+  for index: 0..WBS-1 do
+    if index < wb_count & (index = 0 | SECOND_WB_HOLD) then
+      if wb[index].check = check then return true; endif;
+    endif;
+  endfor;
+  for slot: slot_t do
+    if slot_pending(slot) then
+      if slots[slot].reserve & !slots[slot].evicted & slots[slot].check != check then return true; endif;
+    endif;
+  endfor;
   return false;
 end;
 
@@ -336,6 +397,21 @@ function spec_read_waiting(slot: slot_t; line: line_t): boolean;
 begin
   if !slot_pending(slot) | slots[slot].check != check_of(line) then return false; endif;
   return slots[slot].reads[line] > 0;
+end;
+
+function copies(check: check_t): 0..WBS+WAYS;
+var count: 0..WBS+WAYS;
+begin
+  count := 0;
+  for way: way_t do
+    if cache[way].valid & cache[way].check = check then count := count + 1; endif;
+  endfor;
+  for index: 0..WBS-1 do
+    if index < wb_count then
+      if wb[index].check = check then count := count + 1; endif;
+    endif;
+  endfor;
+  return count;
 end;
 
 function line_agrees(line: line_t): boolean;
@@ -381,7 +457,7 @@ end;
 function quiet(): boolean;
 begin
   if pipe_count > 0 | cmdq_count > 0 | retq_count > 0 | bq_count > 0 then return false; endif;
-  if wb.state != WB_FREE | install.active | reads_busy() then return false; endif;
+  if wb_count > 0 | reads_busy() then return false; endif;
   for entry: entry_t do
     if entries[entry].state != E_FREE then return false; endif;
   endfor;
@@ -415,7 +491,8 @@ begin
       if slots[slot].reads[line] > 0 then busy := true; endif;
     endif;
   endfor;
-  if slots[slot].state = SLOT_INSTALLED & !busy then clear_slot(slot); endif;
+  if LATE_FILL_KEEPS_SLOT & slots[slot].fill_out then busy := true; endif;
+  if slots[slot].state = SLOT_CLOSED & !busy then clear_slot(slot); endif;
 end;
 
 procedure push_cmd(cmd: cmd_rec);
@@ -441,11 +518,17 @@ begin
 end;
 
 procedure alloc_slot(slot: slot_t; check: check_t);
-var cmd: cmd_rec;
+var cmd: cmd_rec; reserve: boolean; buffered: boolean;
 begin
+  reserve := !way_reserved();
+  buffered := buffers_used() < BUFFERS;
   clear_slot(slot);
   slots[slot].state := SLOT_PENDING;
   slots[slot].check := check;
+  slots[slot].reserve := reserve;
+  slots[slot].evicted := !cache[0].valid;
+  slots[slot].buffered := buffered;
+  slots[slot].fill_out := true;
   for line: line_t do
     if check_of(line) = check then
       slots[slot].written[line] := false;
@@ -488,7 +571,9 @@ begin
         undefine entries[entry].pred;
       endif;
     elsif entries[entry].state = E_WAIT_SLOT then
-      if !spec_read_waiting(entries[entry].slot, entries[entry].line) then
+      if !slot_pending(entries[entry].slot)
+         | slots[entries[entry].slot].check != check_of(entries[entry].line)
+         | slot_takes_field(entries[entry].slot, entries[entry].line) then
         entries[entry].state := E_READY;
         undefine entries[entry].slot;
       endif;
@@ -652,11 +737,31 @@ begin
       if slot = SLOTS then return; endif;
       alloc_slot(slot, check);
     endif;
+    if way = WAYS then
+      if !slot_takes_field(slot, request.line) then
+        entry := self;
+        if entry = ENTRIES then
+          entry := free_entry();
+          if entry = ENTRIES then return; endif;
+          clear_entry(entry);
+          entries[entry].line := request.line;
+          entries[entry].strb := strb;
+          entries[entry].data := request.data;
+          entries[entry].bmask := bmask;
+        endif;
+        entries[entry].state := E_WAIT_SLOT;
+        entries[entry].slot := slot;
+        undefine entries[entry].pred;
+        pop_pipe();
+        return;
+      endif;
+    endif;
     push_write(request.line, request.data, bmask);
     if way < WAYS then
       cache[way].fields[request.line] := field_of(request.data);
       cache[way].dirty := true;
     else
+      slots[slot].buffered := true;
       slots[slot].written[request.line] := true;
       slots[slot].wfield[request.line] := field_of(request.data);
     endif;
@@ -738,9 +843,7 @@ begin
     clear_slot(slot);
   endfor;
   undefine wb;
-  wb.state := WB_FREE;
-  undefine install;
-  install.active := false;
+  wb_count := 0;
   for entry: entry_t do
     clear_entry(entry);
   endfor;
@@ -768,10 +871,10 @@ end;
 -- ============================================================================
 -- AXI requests into L1
 -- ============================================================================
--- Line 2 only reads, to evict check line 0
-ruleset line: 0..1; kind: 0..2 do
+-- Line 2 takes full non-zero writes only, and line 3 only reads
+ruleset line: 0..2; kind: 0..2 do
   rule "axi write"
-    budget > 0 & pipe_count < PIPE_DEPTH & bq_count < BIDS & !entry_ready() & !held_at_l1(line)
+    (line < 2 | kind = 1) & budget > 0 & pipe_count < PIPE_DEPTH & bq_count < BIDS & !entry_ready() & !held_at_l1(line)
     & (!WRITE_ADMISSION | free_entries() > writes_in_pipe())
   ==>
   var request: req_rec; bid: bid_t;
@@ -875,6 +978,7 @@ begin
     ret.kind := cmd.kind;
     if cmd.op = CMD_FILL then
       ret.slot := cmd.slot;
+      ret.check := cmd.check;
       for line: line_t do
         if check_of(line) = cmd.check then ret.fill[line] := mem_field[line]; endif;
       endfor;
@@ -898,16 +1002,19 @@ begin
   endif;
 end;
 
--- Row reads of the victim take an unknown number of free bank cycles
+-- The head write-back buffer leaves first
 rule "issue write-back"
-  wb.state = WB_READING
+  wb_count > 0
 ==>
 begin
   for line: line_t do
-    if check_of(line) = wb.check then mem_field[line] := wb.fields[line]; endif;
+    if check_of(line) = wb[0].check then mem_field[line] := wb[0].fields[line]; endif;
   endfor;
-  undefine wb;
-  wb.state := WB_FREE;
+  for index: 0..WBS-2 do
+    wb[index] := wb[index + 1];
+  endfor;
+  undefine wb[WBS-1];
+  wb_count := wb_count - 1;
 end;
 
 -- ============================================================================
@@ -927,15 +1034,24 @@ begin
 
   switch ret.kind
   case RET_FILL:
-    if slots[ret.slot].state != SLOT_PENDING then
-      error "fill return to a slot that is not pending";
+    if slots[ret.slot].state = SLOT_FREE | slots[ret.slot].check != ret.check
+       | !slots[ret.slot].fill_out then
+      error "fill return to a slot that does not wait for it";
     endif;
-    for line: line_t do
-      if check_of(line) = slots[ret.slot].check then
-        slots[ret.slot].fill[line] := ret.fill[line];
+    slots[ret.slot].fill_out := false;
+    if slots[ret.slot].state = SLOT_PENDING then
+      for line: line_t do
+        if check_of(line) = slots[ret.slot].check then
+          slots[ret.slot].fill[line] := ret.fill[line];
+        endif;
+      endfor;
+      slots[ret.slot].state := SLOT_RETURNED;
+      if !slots[ret.slot].reserve then
+        slots[ret.slot].state := SLOT_CLOSED;
+        slots[ret.slot].buffered := false;
       endif;
-    endfor;
-    slots[ret.slot].state := SLOT_RETURNED;
+    endif;
+    release_slot_if_done(ret.slot);
 
   case RET_DATA, RET_RMW:
     if ret.from_slot then
@@ -966,56 +1082,71 @@ begin
       entries[entry].data := merge(old, entries[entry].data, entries[entry].strb);
       entries[entry].strb := 3;
       entries[entry].state := E_READY;
+      if !B_AFTER_WRITE then
+        for bid: bid_t do
+          if entries[entry].bmask[bid] then bid_done[bid] := true; endif;
+        endfor;
+        send_b();
+      endif;
     endif;
   endswitch;
   wake_entries();
 end;
 
 -- ============================================================================
--- Fill install and eviction
+-- Eviction at the miss and fill install
 -- ============================================================================
-ruleset slot: slot_t; way: way_t do
-  rule "choose victim"
-    !install.active & slots[slot].state = SLOT_RETURNED
-    & (!cache[way].valid | invalid_way() = WAYS)
+-- The victim of a slot's reserved way leaves without waiting for the fill
+ruleset slot: slot_t do
+  rule "evict victim"
+    slot_pending(slot) & slots[slot].reserve & !slots[slot].evicted & cache[0].valid
+    & (!EVICT_AFTER_DRAIN | !pipe_has_check(cache[0].check))
+    & (!cache[0].dirty | wb_count < WBS)
   ==>
   begin
-    install.active := true;
-    install.slot := slot;
-    install.way := way;
+    if cache[0].dirty then
+      wb[wb_count].check := cache[0].check;
+      wb[wb_count].fields := cache[0].fields;
+      wb_count := wb_count + 1;
+    endif;
+    undefine cache[0];
+    cache[0].valid := false;
+    slots[slot].evicted := true;
   end;
 end;
 
-rule "evict and install"
-  install.active
-  & (!cache[install.way].valid | !EVICT_AFTER_DRAIN | !pipe_has_check(cache[install.way].check))
-  & (!cache[install.way].valid | !cache[install.way].dirty | wb.state = WB_FREE)
-==>
-var slot: slot_t; way: way_t; dirty: boolean;
-begin
-  slot := install.slot;
-  way := install.way;
-  if cache[way].valid & cache[way].dirty then
-    wb.state := WB_READING;
-    wb.check := cache[way].check;
-    wb.fields := cache[way].fields;
-  endif;
-  undefine cache[way];
-  cache[way].valid := true;
-  cache[way].check := slots[slot].check;
-  dirty := false;
-  for line: line_t do
-    if check_of(line) = slots[slot].check then
-      cache[way].fields[line] := slot_field(slot, line);
-      if slots[slot].written[line] then dirty := true; endif;
-    endif;
-  endfor;
-  cache[way].dirty := dirty;
-  slots[slot].state := SLOT_INSTALLED;
-  release_slot_if_done(slot);
-  undefine install;
-  install.active := false;
-  wake_entries();
+-- A returned fill is installed once its victim has gone, and a slot whose
+-- line buffer holds every field of its check line needs no fill
+ruleset slot: slot_t do
+  rule "install"
+    slot_pending(slot) & slots[slot].reserve & slots[slot].evicted
+    & (slots[slot].state = SLOT_RETURNED | slots[slot].buffered & slot_complete(slot))
+  ==>
+  var dirty: boolean;
+  begin
+    undefine cache[0];
+    cache[0].valid := true;
+    cache[0].check := slots[slot].check;
+    dirty := false;
+    for line: line_t do
+      if check_of(line) = slots[slot].check then
+        if slots[slot].buffered & slots[slot].written[line] then
+          cache[0].fields[line] := slots[slot].wfield[line];
+          dirty := true;
+        elsif slots[slot].state = SLOT_RETURNED then
+          cache[0].fields[line] := slots[slot].fill[line];
+        else
+          cache[0].fields[line] := ZERO_FIELD;
+        endif;
+      endif;
+    endfor;
+    cache[0].dirty := dirty;
+    slots[slot].state := SLOT_CLOSED;
+    slots[slot].reserve := false;
+    slots[slot].buffered := false;
+    release_slot_if_done(slot);
+    wake_entries();
+  end;
 end;
 
 -- An idle state with the request budget spent is not a deadlock. The
@@ -1031,11 +1162,8 @@ end;
 -- ============================================================================
 -- Properties
 -- ============================================================================
-invariant "one way per check line"
-  forall first: way_t do forall second: way_t do
-    (first = second | !cache[first].valid | !cache[second].valid
-     | cache[first].check != cache[second].check)
-  endforall endforall;
+invariant "one copy of a check line in the cache and the write-back buffers"
+  forall check: check_t do copies(check) <= 1 endforall;
 
 invariant "DRAM agrees with the check field and lookup order when idle"
   quiet() -> forall line: line_t do line_agrees(line) endforall;

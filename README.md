@@ -162,7 +162,7 @@ Debian package rumur, which it installs when missing.
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then runs `make ci` |
 | `make ci` | reference model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share check and the scan shift simulation (about an hour on 15 cores) |
-| `make model` | the Murphi models with rumur (outside CI, under three minutes) |
+| `make model` | the Murphi models with rumur (outside CI, about four minutes) |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change; 8 threads, and 14 for detailed routing, which must run alone and stops at once below 64 GB of memory and swap (`make route-memory`) |
 | `make congestion`, `make congestion-picture` | trial global route of the placed design and its overflow picture |
 | `make pictures` | layout and routing congestion pictures of `5_1_grt.odb` (or `PICTURE_ODB`) |
