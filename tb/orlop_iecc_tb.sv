@@ -3942,6 +3942,75 @@ module orlop_iecc_tb;
       sure_cached.delete();
     endtask
 
+    // Case 13: writes without strobes beside waiting victims. Six read
+    // misses evict dirty victims and sch_cmd_ready is held low once the
+    // first write-back has been taken, so both write-back buffers stay busy
+    // and two more victims wait for them. A write without strobes sends no
+    // command and takes no tracker entry, and the queue holds at most two
+    // commands, so nothing holds it at L1: a victim row read reserves L1 only
+    // with a write-back buffer free. The 32 writes come one a sample, so the
+    // last AW is at edge 31 and its B follows eight edges later, through L4
+    // and the registers of write_resp. The bar of edge 42 leaves three more,
+    // and the stall lasts past it.
+    task automatic writes_beside_victims(input int round, inout int worst);
+      logic [33:0] quiet_line;
+      longint      sample;
+      longint      last_b;
+      int          uid [32];
+      int          from;
+      int          writes_seen;
+      quiet_line = line_at(16'h6B0, 8'h50, 0, 0);
+      for (int set = 0; set < 6; set++) begin
+        preload_line(line_at(16'h6A0, 8'h90 + 8 * round + set, 0, 0), random_line(), 1'b0);
+        preload_line(line_at(16'h6A1, 8'h90 + 8 * round + set, 0, 0), random_line(), 1'b0);
+        preload_line(line_at(16'h6A2, 8'h90 + 8 * round + set, 0, 1), random_line(), 1'b0);
+        void'(read_line(8'h76, line_at(16'h6A0, 8'h90 + 8 * round + set, 0, 0)));
+      end
+      wait_idle("stall victim ways");
+      for (int set = 0; set < 6; set++) void'(write_line(8'h77, line_at(16'h6A0, 8'h90 + 8 * round + set, 0, 0), '1, random_line()));
+      for (int set = 0; set < 6; set++) void'(read_line(8'h76, line_at(16'h6A1, 8'h90 + 8 * round + set, 0, 0)));
+      wait_idle("stall victim ways dirty");
+      tick(20);
+
+      from = command_log.size();
+      for (int set = 0; set < 6; set++) void'(read_line(8'h78, line_at(16'h6A2, 8'h90 + 8 * round + set, 0, 1)));
+      writes_seen = 0;
+      while (writes_seen == 0) begin
+        tick(1);
+        for (int index = from; index < command_log.size(); index++) begin
+          if (command_log[index].op == OP_WRITE) writes_seen++;
+        end
+        if (cycle > last_request + 200) begin
+          fail("no write-back of the victims beside the writes without strobes");
+          break;
+        end
+      end
+      cmd_hold_until = cycle + 80;
+
+      sample = cycle + 6;
+      for (int at = 0; at < 32; at++) begin
+        wait_to_send(sample + at);
+        uid[at] = write_line(8'(8'h90 + at % 16), quiet_line + 34'(at % 16), '0, random_line());
+      end
+      wait_idle("writes without strobes beside waiting victims");
+      last_b = 0;
+      for (int at = 0; at < 32; at++) begin
+        if (!write_done.exists(uid[at])) fail($sformatf("no B for write %0d without strobes", at));
+        else if (write_done[uid[at]] > last_b) last_b = write_done[uid[at]];
+      end
+      if (last_b - sample - 1 > worst) worst = int'(last_b - sample - 1);
+    endtask
+
+    task automatic case_writes_beside_victims();
+      int worst;
+      worst = 0;
+      for (int round = 0; round < 4; round++) writes_beside_victims(round, worst);
+      report($sformatf("case 13: 32 writes without strobes beside waiting victims: last B at edge %0d, at most 42", worst),
+             worst <= 42);
+      $display("FIGURE victim_stall_last_b_edge %0d", worst);
+      flush_cache("flush after the writes beside victims");
+    endtask
+
     task automatic case_victims_back_to_back();
       int worst;
       for (int set = 8'h30; set < 8'h38; set++) begin
@@ -4095,6 +4164,14 @@ module orlop_iecc_tb;
         flush_cache("flush before the victims");
         case_victims_back_to_back();
         step_end("case 12: read hits pass while dirty victims wait for the write-back buffer");
+      end
+
+      // Case 13: writes without strobes while victims wait under a command stall
+      if (which == 0 || which == 13) begin
+        step_begin();
+        flush_cache("flush before the writes beside victims");
+        case_writes_beside_victims();
+        step_end("case 13: writes without strobes pass while victims wait for the write-back buffers");
       end
     endtask
 
