@@ -496,3 +496,49 @@ faults found are listed below with their fixes.
        order across the two queues within one ID is not covered: a copy of
        the RTL without the ID flag passes every run that passes here, and
        fails only a directed run outside the testbench.
+
+Surviving Mutants
+=================
+
+Two control mutants survived the mutant run of the macro access stage round
+(commit a8f5cc2). Each was worked through the RTL as it now stands. The
+results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - MU1
+     - Mutant 94: the write-back buffer term of the next-victim reservation
+       stuck at 0 (now ``wb_full`` in ``evict_next`` of ``check_cache``). L1
+       is then reserved for a victim row read while both write-back buffers
+       are busy, and the reserved cycle finds nothing to do. Reservations
+       yield to a read that has not waited, so read hits and zero returns keep
+       their bounds, and only requests that already wait at L1 lose cycles.
+       Six read misses evict dirty victims and ``sch_cmd_ready`` is held low
+       after the first write-back, so two victims wait behind full buffers.
+       Thirty-two writes without strobes, one a cycle, then had their last B
+       at edge 120 after the first AW instead of edge 39.
+     - minor
+     - No change to the design. The term changed with the second write-back
+       buffer, so the current draw no longer holds this mutant, and it was
+       applied by hand to a copy of the RTL.
+     - test=cases, case 13: last B at edge 39 against 42 (passes); edge 120
+       with the mutation (fails)
+   * - MU2
+     - Mutant 91: the reset of ``flush_start_q`` in ``cfg_regs`` removed.
+     - none
+     - None possible. The flop is loaded at every edge from ``flush_accept``,
+       which needs the packet flag of ``decision_q`` in ``lookup_pipe``. That
+       register is reset at the first edge of the internal reset, so
+       ``flush_start_q`` is 0 from the second edge on. The internal reset
+       lasts at least four edges (*Orlop-IECC Interface*, section 10), and
+       the loads of the flop (``check_maint`` and the packet checks of
+       ``cfg_regs``) are in reset or idle while it lasts, so no port sees the
+       difference.
+     - none; read from the RTL, and the mutant survives every run

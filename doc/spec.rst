@@ -1568,8 +1568,10 @@ take about 20 s together, one after the other on one thread.
      - the six hazard cases of *Orlop-IECC Design Review*, section 2, and
        cases 7 to 9 of its section 6: read hits and zero returns swept across
        installs and victim row reads, SET_CARVE with a fill pending or just
-       installed, a bank write buffer filled under reads of its sets;
-       ``+case=N`` runs one case alone
+       installed, a bank write buffer filled under reads of its sets; field
+       updates beside a reserved L1 cycle (case 10), reads beside a full bank
+       buffer (case 11), read hits and writes without strobes beside waiting
+       dirty victims (cases 12 and 13); ``+case=N`` runs one case alone
    * - test=errors
      - check-field vectors, CE, UE, poison, bad bursts on both channels, DECERR
    * - test=config
@@ -1636,13 +1638,12 @@ figure is the sign-off bar.
      - 98.1%
      - 90%
 
-Two control mutants survive. The first removes the reset of ``flush_start_q``
-in ``cfg_regs``. It cannot be seen at the ports, because the flop is loaded in
-every cycle from logic that is itself reset, and ``rst_n`` is held low for at
-least four edges. The second reserves L1 for a victim row read while the
-write-back buffer is still busy (``wb_busy`` stuck at 0 in ``evict_next``).
-The reservation finds nothing to do and leaves a bubble. Because victim row
-reads yield to an arriving read, only requests that already wait at L1 lose
-cycles, which no bench check bounds. The zero-return bound under a command
-stall caught it before that change. Sign-off is
+Two control mutants survived that run. The first (mutant 91) removes the
+reset of ``flush_start_q`` in ``cfg_regs`` and cannot be seen at the ports
+(*Orlop-IECC Design Review*, row MU2). The second (mutant 94) reserved L1 for
+a victim row read while the write-back buffer was still busy. With two
+write-back buffers the term is ``wb_full`` in ``evict_next``, and the draw no
+longer holds it. Applied by hand, it delays writes without strobes beside
+waiting victims under a command stall, which case 13 of test=cases now
+bounds (row MU1). Sign-off is
 the installed ``signoff`` command with the configuration in ``signoff/``.

@@ -121,11 +121,13 @@ Open, each with its figure in `signoff/pending`:
   350 ps (review fault F2);
 - both functional ECOs, which start from a routed base that passes
   sign-off;
-- mutant 94 (the write-back buffer busy term of the next-victim
-  reservation, stuck at 0) survives the bench: it is expected to cost only
-  L1 cycles, and no test yet measures them closely enough; mutant 91 (the
-  reset of a flop that is reloaded in every reset cycle) cannot be seen at
-  the ports;
+- the mutant check does not run on this revision, because test=stream and
+  both random runs fail with no mutant on (the read hit bound); mutant 94
+  of the last run (the write-back buffer term of the next-victim
+  reservation, stuck at 0) is no longer drawn, and applied by hand it fails
+  case 13 of test=cases (row MU1 of *Orlop-IECC Design Review*); mutant 91
+  (the reset of a flop that is reloaded in every reset cycle) cannot be
+  seen at the ports (row MU2);
 - weaknesses found and not yet closed: the merge buffer macros are still
   driven through logic; the enable flops of the data macros keep only 4.6
   to 21.5 ps at placement (review row A5); the read hit bound is met with
