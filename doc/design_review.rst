@@ -184,11 +184,10 @@ them.
        nor the new macro row.
      - serious
      - A row does not drain while a lookup of it is in LA, L2 or L3, so the
-       lookup finds the new row in the bank buffer. The pipeline model checks
-       the plan's form of the fix, in which a drained row overwrites the bank
-       data held for such a lookup.
+       lookup finds the new row in the bank buffer. The RTL later narrowed the
+       block to a lookup in LA (LR1), which the pipeline model now checks.
      - test=hazards, row updates with stalls and hazard_drain_stall (passes);
-       pipeline model with ``DRAIN_UPDATES_HELD`` off (run, fails)
+       pipeline model with ``DRAIN_BLOCK`` off (run, fails)
 
 Faults Found by the Protocol Models
 ===================================
@@ -360,7 +359,8 @@ made without these rows.
      - LA added to the model. Stalls of L2 and L3 are allowed only while LA is
        empty, to keep the run under five minutes. The message model takes the
        lookup as one step at L3 and needs no change.
-     - ``make model`` (run, 2 models pass and 8 variants fail as expected)
+     - ``make model`` (run, 2 models pass and 8 variants fail as expected;
+       15 variants since the models follow review cases D1, D3 and D4)
    * - A5
      - The long wires into the pockets now end at the D inputs of the access
        flops. At placement the enable flops of the data macros keep only 4.6
@@ -586,3 +586,49 @@ the RTL without it.
      - test=stream (``cold stream: 941.2 lines per kcycle, at least 894.1``,
        ``cold stream past the cache's reach (check lines 512 to 587): 941.2
        lines per kcycle, at least 894.1``, passes; 16/17 is 941.2)
+
+Surviving Mutants
+=================
+
+Two control mutants survived the mutant run of the macro access stage round
+(commit a8f5cc2). Each was worked through the RTL as it now stands. The
+results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - MU1
+     - Mutant 94: the write-back buffer term of the next-victim reservation
+       stuck at 0 (now ``wb_full`` in ``evict_next`` of ``check_cache``). L1
+       is then reserved for a victim row read while both write-back buffers
+       are busy, and the reserved cycle finds nothing to do. Reservations
+       yield to a read that has not waited, so read hits and zero returns keep
+       their bounds, and only requests that already wait at L1 lose cycles.
+       Six read misses evict dirty victims and ``sch_cmd_ready`` is held low
+       after the first write-back, so two victims wait behind full buffers.
+       Thirty-two writes without strobes, one a cycle, then had their last B
+       at edge 120 after the first AW instead of edge 39.
+     - minor
+     - No change to the design. The term changed with the second write-back
+       buffer, so the current draw no longer holds this mutant, and it was
+       applied by hand to a copy of the RTL.
+     - test=cases, case 13: last B at edge 39 against 42 (passes); edge 120
+       with the mutation (fails)
+   * - MU2
+     - Mutant 91: the reset of ``flush_start_q`` in ``cfg_regs`` removed.
+     - none
+     - None possible. The flop is loaded at every edge from ``flush_accept``,
+       which needs the packet flag of ``decision_q`` in ``lookup_pipe``. That
+       register is reset at the first edge of the internal reset, so
+       ``flush_start_q`` is 0 from the second edge on. The internal reset
+       lasts at least four edges (*Orlop-IECC Interface*, section 10), and
+       the loads of the flop (``check_maint`` and the packet checks of
+       ``cfg_regs``) are in reset or idle while it lasts, so no port sees the
+       difference.
+     - none; read from the RTL, and the mutant survives every run
