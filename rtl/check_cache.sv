@@ -718,37 +718,39 @@ module check_cache
   logic evict_want;
   logic stage_evicting;
 
-  // A returning fill with a line buffer leaves L1 to a tracker request that
-  // arrives there in the next cycle, and is installed later from its buffer.
-  // In a stream of partial writes that miss, the install otherwise met most
+  // A returning fill leaves L1 to a tracker request that arrives there in
+  // the next cycle. One with a line buffer is installed later from it. In a
+  // stream of partial writes that miss, the install otherwise met most
   // requests at L1 and held the merge sequencer behind them. A fill without
-  // a buffer does not wait for the tracker, because a stream of completions
-  // would keep it waiting until the next fill dropped it.
+  // a buffer yields only in its first cycle and only while no other fill is
+  // to return, because a stream of completions would otherwise keep it
+  // waiting until the next fill dropped it.
   //
   // Installs and victim row reads also leave L1 to an AXI read that arrives
   // there in the next cycle without having waited, so that a read hit or
   // zero return keeps its six-cycle bound. They then wait for a cycle in
   // which no such read arrives, which a stream of reads gives whenever L1
-  // holds one. A fill without a buffer waits only while no other fill is to
-  // return in the next cycle, because that fill would drop it from the fill
-  // register, and so does the victim row read that it waits for.
-  logic read_first;
+  // holds one. A fill
+  // without a buffer waits only while no other fill is to return in the next
+  // cycle, because that fill would drop it from the fill register, and so
+  // does the victim row read that it waits for.
+  logic request_first;
   logic stage_waits;
   logic stage_yield;
   logic evict_yield;
 
-  assign read_first     = rreq_next & ~read_held_next;
+  assign request_first  = rreq_next & ~read_held_next;
   assign stage_waits    = stage_valid & ~stage_rich;
-  assign stage_yield    = read_first & ~fill_next;
-  assign evict_yield    = read_first & ~(fill_next & stage_waits & (evict_slot_q == stage_slot));
+  assign stage_yield    = request_first & ~fill_next;
+  assign evict_yield    = request_first & ~(fill_next & stage_waits & (evict_slot_q == stage_slot));
 
   assign op_late        = op_install & res_late_q;
   assign op_evict       = op_read & ~op_walk;
   assign stage_evicting = (op_evict | evict_clean) & (evict_slot_q == stage_slot);
-  assign fill_want      = fill_stage & (|(fill_decode & s_evicted)) & banks_ok & ~(trk_next & fill_rich)
-                        & ~(fill_rich ? read_first : stage_yield);
+  assign fill_want      = fill_stage & (|(fill_decode & s_evicted)) & banks_ok
+                        & ~((trk_next | request_first) & (fill_rich | ~fill_next));
   assign keep_want      = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok & ~stage_yield;
-  assign late_want      = late_ok & ~op_late & ~read_first;
+  assign late_want      = late_ok & ~op_late & ~request_first;
   assign walk_want      = walk_ok & ~op_walk;
   assign evict_want     = evict_next & ~op_evict & ~evict_yield;
 

@@ -17,6 +17,11 @@ module cmd_issue
   input  logic                main_valid,
   input  cmd_t                main_cmd,
   input  logic [DATA_W-1:0]   main_data,
+  input  logic                early_valid,
+  input  logic                early_live,
+  input  cmd_t                early_cmd,
+  input  logic [DATA_W-1:0]   early_data,
+  output logic                early_taken,
   output logic [4:0]          cmd_free,
   output logic [2:0]          data_free,
   output logic [7:0]          reads_held,
@@ -119,16 +124,19 @@ module cmd_issue
   logic sel_queue;
   logic sel_fill;
   logic sel_main;
+  logic sel_early;
   logic take_wb;
   logic take_init;
   logic take_queue;
   logic take_fill;
   logic take_main;
+  logic take_early;
 
   // A write-back waits for the queued commands of lines in its check line,
-  // which carry the data of its field changes, and then goes ahead of the
-  // rest. Waiting for every queued command would slow evictions down so much
-  // under read load that fills return before their victims leave.
+  // which carry the data of its field changes, and then goes ahead of queued
+  // writes and old-data READs. Waiting for every queued command would slow
+  // evictions down so much under read load that fills return before their
+  // victims leave.
   logic                 wb_seen;
   logic [CMD_DEPTH-1:0] wb_wait;
   logic [CMD_DEPTH-1:0] wb_match;
@@ -154,14 +162,49 @@ module cmd_issue
 
   assign wb_ready = wb_valid & wb_seen & ~|wb_wait;
 
+  // Data and fill READs and an early command from L3 go ahead of a ready
+  // write-back, so that it costs no read hit its bound. After 15 cycles of
+  // waiting it goes first, so that a dense read stream cannot keep its check
+  // line held at L1 for long.
+  function automatic logic passes_write_back(input cmd_t command);
+    passes_write_back = (command.op == OP_READ) & (command.rrq.kind != RET_RMW);
+  endfunction
+
+  logic       read_next;
+  logic       wb_overdue;
+  logic [3:0] wb_yield_q;
+
+  assign read_next  = cmd_empty ? (fill_valid | (main_valid & passes_write_back(main_cmd)) | early_valid)
+                                : passes_write_back(cmd_mem[cmd_head]);
+  assign wb_overdue = &wb_yield_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wb_yield_q <= '0;
+    end
+    else if (!wb_ready || take_wb) begin
+      wb_yield_q <= '0;
+    end
+    else if (!wb_overdue) begin
+      wb_yield_q <= wb_yield_q + 1'b1;
+    end
+  end
+
   // The source is chosen without the scheduler's ready, which only gates the
-  // load, so the late ready input does not reach the data selects.
+  // load, so the late ready input does not reach the data selects. The early
+  // command of L3 is selected from its offer alone, and only the valid flags
+  // take its decision.
+  logic wb_first;
+
+  assign wb_first = wb_ready & (~read_next | wb_overdue);
+
   always_comb begin
-    sel_wb    = wb_ready;
-    sel_init  = ~wb_ready & init_pending;
-    sel_queue = ~wb_ready & ~init_pending & ~cmd_empty;
-    sel_fill  = ~wb_ready & ~init_pending & cmd_empty & fill_valid;
-    sel_main  = ~wb_ready & ~init_pending & cmd_empty & ~fill_valid & main_valid;
+    sel_wb    = wb_first;
+    sel_init  = ~wb_first & init_pending;
+    sel_queue = ~wb_first & ~init_pending & ~cmd_empty;
+    sel_fill  = ~wb_first & ~init_pending & cmd_empty & fill_valid;
+    sel_main  = ~wb_first & ~init_pending & cmd_empty & ~fill_valid & main_valid;
+    sel_early = ~wb_first & ~init_pending & cmd_empty & ~fill_valid & ~main_valid & early_valid;
   end
 
   assign take_wb    = out_free & sel_wb;
@@ -169,6 +212,9 @@ module cmd_issue
   assign take_queue = out_free & sel_queue;
   assign take_fill  = out_free & sel_fill;
   assign take_main  = out_free & sel_main;
+  assign take_early = out_free & sel_early & early_live;
+
+  assign early_taken = take_early;
 
   assign wb_taken   = take_wb;
 
@@ -331,18 +377,27 @@ module cmd_issue
     else if (sel_fill) begin
       next_cmd = fill_cmd;
     end
-    else begin
+    else if (sel_main) begin
       next_cmd = main_cmd;
+    end
+    else begin
+      next_cmd  = early_cmd;
+      next_data = early_data;
     end
   end
 
-  assign load_out = take_wb | take_init | take_queue | take_fill | take_main;
+  assign load_out = take_wb | take_init | take_queue | take_fill | take_main | take_early;
+
+  // The register clock is enabled on the early offer, without its decision
+  logic load_enable;
+
+  assign load_enable = out_free & (sel_wb | sel_init | sel_queue | sel_fill | sel_main | sel_early);
 
   logic out_gated_clk;
 
   clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (load_out),
+    .enable      (load_enable),
     .test_enable (test_se),
     .gated_clk   (out_gated_clk)
   );
@@ -375,14 +430,16 @@ module cmd_issue
   // ==========================================================================
   logic read_in_fill;
   logic read_in_main;
+  logic read_in_early;
   logic read_out;
 
-  assign read_in_fill = fill_valid & (fill_cmd.op == OP_READ);
-  assign read_in_main = main_valid & (main_cmd.op == OP_READ);
+  assign read_in_fill  = fill_valid & (fill_cmd.op == OP_READ);
+  assign read_in_main  = main_valid & (main_cmd.op == OP_READ);
+  assign read_in_early = take_early & (early_cmd.op == OP_READ);
   logic [7:0] reads_entered;
 
   assign read_out      = out_read & sch_cmd_ready;
-  assign reads_entered = reads_held + 8'(read_in_fill) + 8'(read_in_main);
+  assign reads_entered = reads_held + 8'(read_in_fill) + 8'(read_in_main) + 8'(read_in_early);
 
   // The scheduler's ready only selects the result
   always_ff @(posedge clk) begin
@@ -407,8 +464,25 @@ module cmd_issue
 
   assign rrq_push       = read_out;
   assign rrq_push_entry = out_cmd.rrq;
-  assign issued_valid   = out_issue & sch_cmd_ready;
-  assign issued_entry   = out_cmd.entry;
+
+  // The issue report is registered. A WRITE taken early can be accepted at
+  // the edge at which the tracker takes its L4 update, and the tracker needs
+  // that update first.
+  logic               issued_q;
+  logic [ENTRY_W-1:0] issued_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      issued_q <= 1'b0;
+    end
+    else begin
+      issued_q <= out_issue & sch_cmd_ready;
+    end
+    issued_entry_q <= out_cmd.entry;
+  end
+
+  assign issued_valid = issued_q;
+  assign issued_entry = issued_entry_q;
 
   // ==========================================================================
   // Assertions

@@ -122,6 +122,11 @@ module lookup_pipe
   output logic                 cmd_main_valid,
   output cmd_t                 cmd_main,
   output logic [DATA_W-1:0]    cmd_data,
+  output logic                 early_valid,
+  output logic                 early_live,
+  output cmd_t                 early_cmd,
+  output logic [DATA_W-1:0]    early_data,
+  input  logic                 early_taken,
 
   output logic                 rq_push,
   output rq_push_t             rq_push_entry,
@@ -879,14 +884,49 @@ module lookup_pipe
   end
 
   // ==========================================================================
+  // L3 early command
+  // ==========================================================================
+  // The first command of a decision is offered to cmd_issue at L3, which
+  // loads it into its output register at the end of L3 when that register
+  // would otherwise stay empty. An idle command cycle then gives the next
+  // requests a cycle in hand, which the fill READ of a miss or a write-back
+  // can take without delaying a read hit. The offer is made for every data
+  // lookup at L3, and the decision only tells whether it holds a command.
+  cmd_t early_fill;
+  cmd_t early_main;
+
+  always_comb begin
+    early_fill           = '0;
+    early_fill.op        = OP_READ;
+    early_fill.addr      = carve_base + {4'b0, l3.line[LINE_W-1:4]};
+    early_fill.rrq.kind  = RET_FILL;
+    early_fill.rrq.slot  = decision.alloc_slot;
+    early_main           = '0;
+    early_main.op        = decision.main_op;
+    early_main.addr      = decision.line;
+    early_main.has_data  = decision.main_has_data;
+    early_main.has_entry = decision.main_has_entry;
+    early_main.entry     = decision.t_entry;
+    early_main.rrq       = decision.main_rrq;
+  end
+
+  assign early_valid = l3.valid & (l3.kind == REQ_DATA);
+  assign early_live  = decision.fill | decision.main;
+  assign early_cmd   = decision.fill ? early_fill : early_main;
+  assign early_data  = l3_data;
+
+  // ==========================================================================
   // Decision register
   // ==========================================================================
+  // A command taken early is not pushed again at L4
   always_ff @(posedge clk) begin
     if (rst) begin
       decision_q <= '0;
     end
     else begin
-      decision_q <= decision;
+      decision_q      <= decision;
+      decision_q.fill <= decision.fill & ~early_taken;
+      decision_q.main <= decision.main & ~(early_taken & ~decision.fill);
     end
   end
 
@@ -959,6 +999,7 @@ module lookup_pipe
   // Assertions
   // ==========================================================================
   assert property (@(posedge clk) disable iff (rst) (3'(grant_trk) + 3'(grant_write) + 3'(grant_read)) <= 3'd1);
+  assert property (@(posedge clk) disable iff (rst) !early_taken || (early_valid && early_live));
   assert property (@(posedge clk) disable iff (rst) !(decision_q.valid && decision_q.spec && decision_q.swrite));
   assert property (@(posedge clk) disable iff (rst)
                    decision_q.valid || !(decision_q.fill || decision_q.main || decision_q.rq_push || decision_q.done

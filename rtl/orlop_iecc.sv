@@ -342,6 +342,11 @@ module orlop_iecc
   logic                  cmd_main_valid;
   cmd_t                  cmd_main;
   logic [DATA_W-1:0]     cmd_data;
+  logic                  early_valid;
+  logic                  early_live;
+  cmd_t                  early_cmd;
+  logic [DATA_W-1:0]     early_data;
+  logic                  early_taken;
 
   logic                  u_row_push;
   logic                  u_alloc;
@@ -460,6 +465,11 @@ module orlop_iecc
     .cmd_main_valid       (cmd_main_valid),
     .cmd_main             (cmd_main),
     .cmd_data             (cmd_data),
+    .early_valid          (early_valid),
+    .early_live           (early_live),
+    .early_cmd            (early_cmd),
+    .early_data           (early_data),
+    .early_taken          (early_taken),
     .rq_push              (rq_push),
     .rq_push_entry        (rq_push_entry),
     .done_valid           (pipe_done_valid),
@@ -765,6 +775,11 @@ module orlop_iecc
     .main_valid     (cmd_main_valid),
     .main_cmd       (cmd_main),
     .main_data      (cmd_data),
+    .early_valid    (early_valid),
+    .early_live     (early_live),
+    .early_cmd      (early_cmd),
+    .early_data     (early_data),
+    .early_taken    (early_taken),
     .cmd_free       (cmd_free),
     .data_free      (data_free),
     .reads_held     (reads_held),
