@@ -44,6 +44,7 @@ module axi_front
   input  logic [LINE_W-1:0]   protected_top,
 
   output logic                wreq_valid,
+  output logic                wreq_next,
   input  logic                wreq_ready,
   output wreq_t               wreq,
 
@@ -289,6 +290,20 @@ module axi_front
     end
   end
 
+  // A write address that enters the empty check register in the next cycle
+  // with its data already taken is announced to the check cache, as on AR.
+  // So is one that follows a write in its first L1 cycle.
+  logic aw_check_fresh_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_check_fresh_q <= 1'b0;
+    end
+    else begin
+      aw_check_fresh_q <= aw_check_load & aw_main_pop;
+    end
+  end
+
   // ==========================================================================
   // W skid buffer
   // ==========================================================================
@@ -404,6 +419,8 @@ module axi_front
   logic             wreq_fire;
 
   assign wreq_valid   = aw_check_valid_q & w_main_valid_q & last_beat_q;
+  assign wreq_next    = (aw_spare_valid_q | aw_main_pop)
+                      & (aw_check_valid_q ? aw_check_fresh_q & w_skid_valid_q : w_main_valid_q | w_skid_valid_q);
   assign beat_drop    = aw_check_valid_q & w_main_valid_q & ~last_beat_q;
   assign wreq_fire    = wreq_valid & wreq_ready;
   assign w_main_pop   = beat_drop | wreq_fire;

@@ -16,6 +16,7 @@ module check_cache
   input  logic                   trk_waiting,
   input  logic                   trk_next,
   input  logic                   rreq_next,
+  input  logic                   wreq_next,
   input  logic                   read_held_next,
   input  logic                   look_valid,
   input  logic                   look_write,
@@ -726,20 +727,20 @@ module check_cache
   // to return, because a stream of completions would otherwise keep it
   // waiting until the next fill dropped it.
   //
-  // Installs and victim row reads also leave L1 to an AXI read that arrives
-  // there in the next cycle without having waited, so that a read hit or
-  // zero return keeps its six-cycle bound. They then wait for a cycle in
-  // which no such read arrives, which a stream of reads gives whenever L1
-  // holds one. A fill
-  // without a buffer waits only while no other fill is to return in the next
-  // cycle, because that fill would drop it from the fill register, and so
-  // does the victim row read that it waits for.
+  // Installs and victim row reads also leave L1 to an AXI read or write that
+  // arrives there in the next cycle without having waited, so that a read
+  // hit or zero return keeps its six-cycle bound and no write held by an op
+  // meets a later read at L1. They then wait for a cycle in which no such
+  // request arrives, which a stream gives whenever L1 holds one. A fill
+  // without a buffer waits only while no other fill is to return in the
+  // next cycle, because that fill would drop it from the fill register, and
+  // so does the victim row read that it waits for.
   logic request_first;
   logic stage_waits;
   logic stage_yield;
   logic evict_yield;
 
-  assign request_first  = rreq_next & ~read_held_next;
+  assign request_first  = (rreq_next & ~read_held_next) | wreq_next;
   assign stage_waits    = stage_valid & ~stage_rich;
   assign stage_yield    = request_first & ~fill_next;
   assign evict_yield    = request_first & ~(fill_next & stage_waits & (evict_slot_q == stage_slot));

@@ -96,6 +96,7 @@ module orlop_iecc
   logic                rreq_valid;
   logic                rreq_ready;
   logic                rreq_next;
+  logic                wreq_next;
   logic                read_held_next;
   rreq_t               rreq;
 
@@ -192,6 +193,7 @@ module orlop_iecc
     .carve_limit   (carve_limit),
     .protected_top (protected_top),
     .wreq_valid    (wreq_valid),
+    .wreq_next     (wreq_next),
     .wreq_ready    (wreq_ready),
     .wreq          (wreq),
     .rreq_valid    (rreq_valid),
@@ -535,6 +537,7 @@ module orlop_iecc
     .trk_waiting          (trk_valid),
     .trk_next             (trk_next),
     .rreq_next            (rreq_next),
+    .wreq_next            (wreq_next),
     .read_held_next       (read_held_next),
     .look_valid           (look_valid),
     .look_write           (look_write),
