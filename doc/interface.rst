@@ -807,7 +807,9 @@ staging, still at the fifth edge. A zero return sends no command, so it keeps
 its bound while ``sch_cmd_ready`` is low and write-backs wait, until the held
 commands stop requests (row ``sch_cmd_ready`` low of section 7.4). A read hit
 needs ``sch_cmd_ready`` high, because its READ is shown only after the commands
-ahead of it have left.
+ahead of it have left. The first command of a request can be shown from the
+fifth edge after its handshake, when no command ahead of it is still to be
+shown.
 
 ``sch_rd_ready`` is low only when the next line to return is a data read and
 staging is full, so it stays high while ``axi_rready`` stays high. Staging

@@ -148,7 +148,8 @@ are given below.
        bank buffer rows
    * - L3
      - field select of the L4 row, forwarding, way select, zero and poison
-       vote, decision into ``decision_q``
+       vote, decision into ``decision_q``, first command offered to an idle
+       command output register
    * - L4
      - command register, R order queue push, field row write into the bank
        write buffer, packet to ``cfg_regs``
@@ -217,7 +218,7 @@ Requests are also held at L1 in the following cases.
 * The bank write buffer of the line's bank is full (section 3.1).
 * The check cache has reserved L1 for an install, a victim row read or a flush
   row read. An install or a victim row read is not reserved for a cycle in
-  which an AXI read enters an empty read register at L1, and waits one cycle.
+  which an AXI read or write arrives at L1 without having waited, and waits.
 * A packet is in LA to L4, or a FLUSH or INIT runs. Completions and replays
   pass during a flush or init, and AXI requests wait until it is done.
 * Eight or more fills wait for their victims to be taken. Only AXI requests
@@ -229,16 +230,20 @@ during a hold for a full buffer would keep that buffer full.
 
 A read hit is loaded into the command output register at the sixth clock edge
 after the AXI handshake (A0, L1, LA, L2 to L4 and the register of
-``cmd_issue``), and a zero return into the R output register at the sixth edge
-as well. LA adds one edge to both, and both stay within the specification's
-bound of six cycles with no margin left, so a read that meets no other request
-at L1 must not be held there. An install or a victim row read therefore leaves
-L1 to an AXI read that enters the empty read register in the next cycle. The
-read register is full in the cycle after, so an op never waits twice in a row.
-A fill without a line buffer that waits stays in the fill register, or is
-dropped and read again if the next fill returns first. A read whose bank write
-buffer is full is still held until a row drains. The bound and its conditions
-are stated in *Orlop-IECC Interface*, section 8.
+``cmd_issue``), or at the fifth when the register takes it from L3 (section
+5.2). A zero return is loaded into the R output register at the sixth edge.
+LA adds one edge to both, and the specification's bound of six cycles leaves
+no margin on the path through L4, so a read that meets no other request at L1
+must not be held there. An install or a victim row read therefore leaves L1 to
+an AXI read or write that arrives there in the next cycle without having
+waited. Such a request enters the empty check register of ``axi_front``, or
+follows a request in its first L1 cycle, and a write has its W beat taken
+already. The op then waits for a cycle in which no such request arrives, which
+a stream gives whenever L1 holds a request. A fill without a line buffer waits
+only while no other fill is to return in the next cycle, and otherwise takes
+the cycle, because that fill would drop it from the fill register. A read
+whose bank write buffer is full is still held until a row drains. The bound
+and its conditions are stated in *Orlop-IECC Interface*, section 8.
 
 Bank write buffer and forwarding
 --------------------------------
@@ -430,20 +435,89 @@ therefore sees the write, and reads do not consult the tracker. A read that
 misses is issued at once and is not held behind a fill. The READ commands of
 data reads thus leave in acceptance order.
 
-In ``cmd_issue`` a write-back waits for the queued commands of data lines in
-its check line, which carry the data of its field updates, and then goes ahead
-of every other queued command. Waiting for the whole queue would slow evictions
-so much under read load that fills would return before their victims left.
+The command port takes one command a cycle. ``cmd_issue`` loads its output
+register from the first source in the list below that has a command. The
+queue and the two commands that L4 gives in one cycle (a fill READ, then the
+main command) are in lookup order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Order
+     - Source
+   * - 1
+     - write-back WRITE, once the queued commands of data lines in its check
+       line have left, unless a data or fill READ or an offer of L3 would be
+       loaded instead; after 15 cycles of waiting it goes first
+   * - 2
+     - INIT WRITE from the init spare register
+   * - 3
+     - head of the command queue
+   * - 4
+     - fill READ from L4
+   * - 5
+     - main command from L4
+   * - 6
+     - first command of the L3 decision (the fill READ of a miss, else the main
+       command), which is then not given again at L4
+
+The write-back waits for the queued commands of data lines in its check line
+because they carry the data of its field updates. It goes ahead of queued
+writes and old-data READs, because waiting for the whole queue would slow
+evictions so much under load that fills would return before their victims
+left. It lets READs go first so that it costs no read hit its bound. The
+offer of L3 is taken only when the output register would otherwise stay empty,
+so it passes no command. It is made only for a data lookup, and the register
+clock is enabled on the offer alone, so a lookup without a command costs a
+ready write-back a cycle. An idle command cycle thus gives the requests after
+it a cycle in hand, which the fill READ of a miss or a write-back can take
+without delaying a read hit behind them.
+
+The READ of a read hit therefore passes only write-back WRITEs. The orders
+that the requirements need, and that any further pass would have to keep, are
+the following.
+
+* Commands to one line address, and the READs of data reads among themselves,
+  leave in lookup order (*Orlop-IECC Interface*, section 5).
+* The fill READ of a check line precedes every READ counted on its slot, the
+  data READ of the miss itself included. ``read_return`` takes their fields
+  from the slot when their data returns, and the scheduler returns data in
+  READ order. A read hit is counted on no slot.
+* The write-back WRITE of a check line follows the queued commands of data
+  lines in that check line and precedes any later fill READ of it. Lookups of
+  the check line are held at L1 until the WRITE is in the output register
+  (section 6.2), so no command of that check line can be passed.
+
+A read hit may thus pass writes and old-data READs of other lines as well, and
+the write-back and fill READs of other check lines, but not the fill READ of a
+read miss ahead of it, since the data READ of that miss follows the fill and
+precedes the hit. When three requests with commands reach L1 in consecutive
+cycles and the middle one is a read miss, four commands are due in the three
+edges up to the bound of the third, and its READ is shown after seven cycles.
+The fill READ cannot be given before the end of the miss's L3. Meeting the
+bound there would need the fill READ after the hit, with the data line of the
+miss held in ``read_return`` until its check line returns, or data READs out of
+acceptance order with staging in READ order. This design has neither.
+
+A fill READ taken from L3 can return while lookups of its check line are still
+in LA to L4. At round trips below about ten cycles a fill without a line buffer
+is then dropped and read again more often (fault LR6 of *Orlop-IECC Design
+Review*). Testbench runs at round trips of 2 to 7 cycles, outside its twelve
+runs, showed this as extra fill READs and a lower partial-write rate. At the
+planned round trip of 100 cycles and at 40 the case was not seen.
 
 An INIT WRITE is taken from ``check_maint`` whenever the init spare register of
 ``cmd_issue`` is empty, and it waits there when the output register cannot
 load it. The scheduler's ready therefore never reaches the init counters. A
 scheduler stall during an init costs one idle cycle after it.
 
-The tracker marks a B done at the handshake of its command, at most two in a
-cycle. ``write_resp`` registers the marks before it decodes them into the B
-queue, so ``axi_bvalid`` rises at the third clock edge after that handshake at
-the earliest.
+The tracker marks a B done in the cycle after the handshake of its command, at
+most two in a cycle. ``cmd_issue`` registers its issue report because a
+command taken from L3 can be accepted at the edge at which the tracker takes
+the L4 update of that write. ``write_resp`` registers the marks before it
+decodes them into the B queue, so ``axi_bvalid`` rises at the fourth clock
+edge after that handshake at the earliest.
 
 Read return
 -----------
@@ -639,7 +713,7 @@ B is marked done. The entry states are listed below.
      - the state that its L3 decision gives
    * - issued
      - its WRITE or WRITEX waits in ``cmd_issue``
-     - marked, at the command handshake
+     - marked, a cycle after the command handshake
    * - wait old
      - RMW head, its old-data READ is outstanding
      - ready when the old data is written into its merge buffer row, or merge
@@ -649,7 +723,7 @@ B is marked done. The entry states are listed below.
      - merge, when the sequencer starts it
    * - member
      - merged into the RMW head of its line
-     - marked, at the handshake of the head's WRITE or WRITEX
+     - marked, a cycle after the handshake of the head's WRITE or WRITEX
    * - wait
      - chained behind the live tail of its line until that entry issues its
        command, waiting for a fill slot to close, or (above 32 entries)
@@ -679,8 +753,8 @@ other than that of their old data. Old data that returns while the sequencer is
 idle is merged at once. Slot events reach the tracker one cycle late, so an
 entry that waits for a slot wakes one cycle after the slot closes.
 
-The B of every write merged into a head is marked done when the head's command
-is accepted by the scheduler. The tracker passes at most two marks in a cycle,
+The B of every write merged into a head is marked done in the cycle after the
+head's command is accepted by the scheduler. The tracker passes at most two marks in a cycle,
 and one in a cycle in which the pipeline marks a B of its own. A replay takes a
 fresh decision, which can also place the entry in a wait state again (an RMW
 READ, for example).
