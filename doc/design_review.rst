@@ -417,9 +417,10 @@ sequences.
      - A read hit or zero return whose L1 cycle meets an install or a victim
        row read waits a cycle and takes 7 cycles against 6.
      - moderate
-     - An install or a victim row read is not reserved for a cycle in which a
-       read enters the empty L1 read register, and waits one cycle. A read
-       whose bank buffer is full is still held until a row drains. A zero read
+     - An install or a victim row read is not reserved for a cycle in which an
+       AXI read, and since D2 an AXI write, arrives at L1 without having
+       waited, and waits for a cycle with no such arrival. A read whose bank
+       buffer is full is still held until a row drains. A zero read
        sent right after eight back-to-back full writes to its bank, with no
        request waiting at L1, took 10 cycles in a directed run outside the
        bench, also on the RTL before LA. This case is open: reads could pass a
@@ -471,6 +472,32 @@ faults found are listed below with their fixes.
      - Severity
      - Fix or reason
      - Covered by
+   * - D2
+     - The six-cycle read hit bound fails in ordinary read streams. Hits at
+       edges 0 and 1 meet an install that waits for the first and takes the
+       cycle of the second, whose READ is shown from edge 8. A read miss and a
+       read hit at edges 0 and 1 put the fill READ at edge 6 and the miss's
+       data READ at edge 7, so the hit's READ waits to edge 8, and a ready
+       write-back goes ahead of queued hits. In the hit streams of test=stream
+       and test=random (seed 1), 724 of 1120 and 198 of 261 hits were late
+       on the RTL of 4462178 (worst 8 and 10 cycles).
+     - serious
+     - The first command of an L3 decision is loaded into the command output
+       register at the end of L3 when that register would otherwise stay
+       empty, so an idle command cycle leaves the next hits a cycle for a
+       fill READ or a write-back. A ready write-back lets data and fill READs
+       and that command go first, for 15 cycles at most. Installs and victim
+       row reads leave L1 to arriving writes as well as reads. The orders
+       that must hold at the scheduler port are stated in *Orlop-IECC Inline
+       ECC Data Path: Specification*, section 5.2. Open: three requests with
+       commands in consecutive cycles with a read miss in the middle need
+       four command cycles in three, so the third is shown after 7 cycles.
+       Only a fill READ after the hit, with the miss's data line held in
+       ``read_return``, or staging in READ order would meet the bound there.
+     - test=stream, hit stream (passes: 1120 hits, worst 6 cycles);
+       test=random, hit stream (fails: 18 of 337 and 13 of 326 late for
+       seeds 1 and 2, worst 8, each behind a request still at L1 or a write that met it there,
+       which the testbench cannot tell from the ports); signoff/pending
    * - D5
      - Immediate beats take the R output ahead of a returned line. Data read D
        (ID 1) returns with ``axi_rready`` high and staging empty and would be
