@@ -377,6 +377,16 @@ that the stage does not give is marked none.
      - 0 router rules; no judged deck class on 174 of 868 windows (9,146 M4.S.5 and 1,938 M5.S.5, not judged)
      - 163,116
      - not read
+   * - a1
+     - 4462178, review round before its timing fixes
+     - placement, tree, global route
+     - -201
+     - -21.6
+     - -3.9
+     - 0
+     - none
+     - 170,584
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -433,3 +443,5 @@ The record of each run that decided something is kept beside this table.
      - *First Sign-off Run*
    * - e4 (layout)
      - *Parallel Run Markers of e4*
+   * - a1
+     - *Layout of the Review Round Before Its Timing*
