@@ -187,6 +187,32 @@ clock-check: $(CLOCK_ODB)
 	exit $$status
 
 # ============================================================================
+# Wire estimates against extracted wires
+# ============================================================================
+# The routed view picks the nets of the worst paths and a random sample, the
+# estimate view times them with placement and global route estimates, and
+# wire_gap.py splits each net's difference into length, capacitance and
+# resistance per um and vias. An empty GAP_SPEF extracts the routed database
+# as sign-off does.
+GAP_GRT_ODB    ?= $(FLOW_RESULTS)/5_1_grt.odb
+GAP_ROUTED_ODB ?= $(FLOW_RESULTS)/6_final.odb
+GAP_SPEF       ?= $(FLOW_RESULTS)/6_final.spef
+GAP_SDC        ?= $(FLOW_RESULTS)/5_1_grt.sdc
+GAP_DIR        ?= $(FLOW_WORK)/wire_gap
+GAP_SETTINGS    = GAP_SDC=$(GAP_SDC) GAP_DIR=$(GAP_DIR) GAP_PATHS=50 GAP_NETS=50 GAP_SAMPLE=50 GAP_SEED=1
+
+.PHONY: wire-gap
+wire-gap:
+	@for file in $(GAP_GRT_ODB) $(GAP_ROUTED_ODB) $(GAP_SDC) $(GAP_SPEF); do \
+	  test -f $$file || { echo "wire-gap: $$file does not exist"; exit 1; }; done
+	@rm -rf $(GAP_DIR) && mkdir -p $(GAP_DIR)
+	$(GAP_SETTINGS) GAP_VIEW=routed GAP_ODB=$(GAP_ROUTED_ODB) GAP_SPEF=$(GAP_SPEF) \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/wire_gap.tcl RUN_LOG_NAME_STEM=wire_gap_routed > /dev/null
+	$(GAP_SETTINGS) GAP_VIEW=estimate GAP_ODB=$(GAP_GRT_ODB) \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/wire_gap.tcl RUN_LOG_NAME_STEM=wire_gap_estimate > /dev/null
+	$(PYTHON) $(FLOW_ROOT)/scripts/wire_gap.py $(GAP_DIR)
+
+# ============================================================================
 # Hand-off views
 # ============================================================================
 # Each Liberty corner is written in a session of its own, since a session with
