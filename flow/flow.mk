@@ -189,17 +189,18 @@ clock-check: $(CLOCK_ODB)
 # ============================================================================
 # Wire estimates against extracted wires
 # ============================================================================
-# The routed view picks the nets of the worst paths and a random sample, the
-# estimate view times them with placement and global route estimates, and
-# wire_gap.py splits each net's difference into length, capacitance and
-# resistance per um and vias. An empty GAP_SPEF extracts the routed database
-# as sign-off does.
+# The routed view picks the nets of the worst paths, the nets of more than
+# eight pins with the widest spread and a random sample. The estimate view times them with
+# placement and global route estimates, and wire_gap.py splits each net's
+# difference into length, capacitance and resistance per um and vias. An
+# empty GAP_SPEF extracts the routed database as sign-off does.
 GAP_GRT_ODB    ?= $(FLOW_RESULTS)/5_1_grt.odb
 GAP_ROUTED_ODB ?= $(FLOW_RESULTS)/6_final.odb
 GAP_SPEF       ?= $(FLOW_RESULTS)/6_final.spef
 GAP_SDC        ?= $(FLOW_RESULTS)/5_1_grt.sdc
 GAP_DIR        ?= $(FLOW_WORK)/wire_gap
-GAP_SETTINGS    = GAP_SDC=$(GAP_SDC) GAP_DIR=$(GAP_DIR) GAP_PATHS=50 GAP_NETS=50 GAP_SAMPLE=50 GAP_SEED=1
+GAP_SETTINGS    = GAP_SDC=$(GAP_SDC) GAP_DIR=$(GAP_DIR) GAP_PATHS=50 GAP_NETS=50 GAP_SAMPLE=50 GAP_SEED=1 \
+  GAP_LONG_PINS=8
 
 .PHONY: wire-gap
 wire-gap:

@@ -152,23 +152,36 @@ if {$view eq "routed"} {
     }
   }
   set candidates {}
+  set spans {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [$net getWire] eq "NULL"} { continue }
-    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} { continue }
+    set terms [expr {[llength [$net getITerms]] + [llength [$net getBTerms]]}]
+    if {$terms < 2} { continue }
     lappend candidates [$net getName]
+    if {$terms > $::env(GAP_LONG_PINS)} {
+      set box [$net getTermBBox]
+      lappend spans [list [$net getName] [expr {[$box dx] + [$box dy]}]]
+    }
+  }
+
+  # Nets of many loads with the widest spread of pins
+  set long {}
+  foreach span [lrange [lsort -integer -decreasing -index 1 $spans] 0 [expr {$net_count - 1}]] {
+    lappend long [lindex $span 0]
   }
   set candidates [lsort $candidates]
   expr {srand($::env(GAP_SEED))}
   set sample {}
   while {[llength $sample] < $::env(GAP_SAMPLE) && [llength $sample] < [llength $candidates]} {
     set name [lindex $candidates [expr {int(rand() * [llength $candidates])}]]
-    if {[lsearch -exact $sample $name] < 0 && [lsearch -exact $worst $name] < 0} {
+    if {[lsearch -exact $sample $name] < 0 && [lsearch -exact $worst $name] < 0
+        && [lsearch -exact $long $name] < 0} {
       lappend sample $name
     }
   }
 
   set out [open $dir/nets.tsv w]
-  foreach group {worst sample clock} names [list $worst $sample $clocks] {
+  foreach group {worst long sample clock} names [list $worst $long $sample $clocks] {
     foreach name $names { puts $out "$group\t$name" }
   }
   close $out
@@ -178,7 +191,7 @@ if {$view eq "routed"} {
 
   # Vias of each chosen net by cut layer
   set out [open $dir/routed.vias.tsv w]
-  foreach name [concat $worst $sample $clocks] {
+  foreach name [concat $worst $long $sample $clocks] {
     set wire [[$block findNet $name] getWire]
     if {$wire eq "NULL"} { continue }
     set decoder [odb::dbWireDecoder]
@@ -201,7 +214,7 @@ if {$view eq "routed"} {
   }
   close $out
 
-  set nets [concat $worst $sample $clocks]
+  set nets [concat $worst $long $sample $clocks]
   set pins [net_pins $nets]
   dump_pins $dir/routed.pins.tsv $pins
   dump_nets $dir/routed.nets.rpt $nets

@@ -381,6 +381,7 @@ def main():
         return "median routed over global route: " + ", ".join(parts) + total
 
     titles = {"worst": "Nets on the worst paths (extracted), worst first",
+              "long": "Nets of more than eight pins with the widest spread of pins",
               "sample": "Random sample of routed signal nets",
               "clock": "Clock nets of the worst path's launch"}
     emit("")
@@ -389,7 +390,7 @@ def main():
     emit("capacitance per um of the estimate's layers and extracted, with their ratio;")
     emit("wire resistance per um less vias; vias and their resistance; largest wire delay")
     emit("and load slew (ps); extracted slack at the driver (ps).")
-    for group in ("worst", "sample", "clock"):
+    for group in ("worst", "long", "sample", "clock"):
         names = groups.get(group, [])
         if not names:
             continue
