@@ -377,6 +377,16 @@ that the stage does not give is marked none.
      - 0 router rules; no judged deck class on 174 of 868 windows (9,146 M4.S.5 and 1,938 M5.S.5, not judged)
      - 163,116
      - not read
+   * - x1d
+     - a1b2216, global route database after the electrical repair
+     - global route estimates only, platform values and corrected values
+     - -213.7 on 1,957 endpoints, -222.8 on 2,362 corrected
+     - -52.1, -70.1 corrected
+     - not read
+     - 0
+     - none
+     - not read
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -431,3 +441,5 @@ The record of each run that decided something is kept beside this table.
      - *DRC Classes of the d3 Layout*
    * - e3, r6, r6b, e4
      - *First Sign-off Run*
+   * - x1a to x1d
+     - *Wire Estimates against Extracted Wires*

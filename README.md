@@ -104,8 +104,12 @@ Open, each with its figure in `signoff/pending`:
   logic needs either a shorter path in the RTL or a gate placed earlier in
   the tree, and neither has been tried;
 - the extracted wires read 45 to 57 ps worse than the global route
-  estimates on long nets of many loads; the reason was not found (record
-  *First Sign-off Run*);
+  estimates on long nets of many loads (record *First Sign-off Run*). The
+  estimates now take the extraction rules' values layer by layer, which
+  accounts for only part of it; routed nets of many loads carry about twice
+  the global route's vias on a small block, which is not yet measured on
+  this design. `make wire-gap` splits the gap by term on the next routed
+  database (record *Wire Estimates against Extracted Wires*);
 - hold: -10.7 ps at FF on 5 endpoints at sign-off: three input port
   registers (sch_rd_addr[5], axi_wdata[114], test_si[0]), a check-data
   macro write data pin and one register pair of the read return. The ECO
@@ -169,6 +173,7 @@ Debian package rumur, which it installs when missing.
 | `make unit-picture` | cells of `5_1_grt.odb` (or `UNIT_PICTURE_ODB`) coloured by unit, drawn by KLayout |
 | `make vt-swap-probe` | one round of the ECO's Vt swap loop on a copy of the placed database |
 | `make clock-check` | insertion delay and skew over every sink, one corner to a session |
+| `make wire-gap` | global route estimates against the extracted wires of a routed database, net by net and by term (length, capacitance and resistance per um, vias), and the slack of the worst endpoints |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | the level from a clean checkout to GDS, then `signoff run` and the own checks on the final database |
 | `scripts/fourstate.sh` | the four-state Icarus run after reset |
