@@ -387,6 +387,16 @@ that the stage does not give is marked none.
      - none
      - 170,584
      - not read
+   * - x1d
+     - a1b2216, global route database after the electrical repair
+     - global route estimates only, platform values and corrected values
+     - -213.7 on 1,957 endpoints, -222.8 on 2,362 corrected
+     - -52.1, -70.1 corrected
+     - not read
+     - 0
+     - none
+     - not read
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -445,3 +455,5 @@ The record of each run that decided something is kept beside this table.
      - *Parallel Run Markers of e4*
    * - a1
      - *Layout of the Review Round Before Its Timing*
+   * - x1a to x1d
+     - *Wire Estimates against Extracted Wires*
