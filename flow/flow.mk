@@ -165,7 +165,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/final
 # ============================================================================
 # A floorplan is judged by a global route of the placed design, before the
 # tree and without repair.
-.PHONY: congestion clock-check
+.PHONY: congestion clock-check clock-budget
 congestion: $(FLOW_WORK)/congestion.rpt
 $(FLOW_WORK)/congestion.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/congestion.tcl
 	CONGESTION_ODB=$< CONGESTION_REPORT=$@.new \
@@ -183,6 +183,18 @@ clock-check: $(CLOCK_ODB)
 	  python3 $(FLOW_ROOT)/scripts/clock_tree.py --odb $(CLOCK_ODB) --corner $$corner --liberty $$libs \
 	    $(if $(CLOCK_SPEF),--spef $(CLOCK_SPEF)) > $(FLOW_LOGS)/clock_tree_$$corner.log 2>&1 || status=1; \
 	  grep -A8 "^clock_tree: corner" $(FLOW_LOGS)/clock_tree_$$corner.log || tail -5 $(FLOW_LOGS)/clock_tree_$$corner.log; \
+	done; \
+	exit $$status
+
+# Insertion delay by segment of the tree, one corner to a session
+clock-budget: $(CLOCK_ODB)
+	status=0; \
+	for corner in slow fast; do \
+	  libs=$$($(ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //'); \
+	  BUDGET_ODB=$(CLOCK_ODB) BUDGET_CORNER=$$corner BUDGET_LIBS="$$libs" BUDGET_SPEF=$(CLOCK_SPEF) \
+	    openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_ROOT)/scripts/clock_budget.tcl \
+	    > $(FLOW_LOGS)/clock_budget_$$corner.log 2>&1 || status=1; \
+	  grep -A16 "^clock_budget: corner" $(FLOW_LOGS)/clock_budget_$$corner.log || tail -5 $(FLOW_LOGS)/clock_budget_$$corner.log; \
 	done; \
 	exit $$status
 
