@@ -81,19 +81,26 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # cts_pre.tcl builds the trunk to clock_core and makes the clock gates and
 # leaf buffers the last stage, so the tree is built on clock_core alone. The
 # root nets get no non-default rule, since timing repair with the router's
-# edge counts failed on such nets (run r1, GRT-0228).
+# edge counts failed on such nets (run r1, GRT-0228). Each tree stage drives
+# a few buffers over a short wire, where BUFx12f is 4 to 5 ps faster than
+# BUFx24 at SS. A buffer at least every 80 um takes the tree from 7 or 8
+# stages to 5 or 6 (run t1).
 export CTS_ARGS               = -clk_nets clock_core -sink_clustering_enable \
   -sink_clustering_size 16 -sink_clustering_max_diameter 40 -repair_clock_nets \
-  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} -apply_ndr none
+  -distance_between_buffers 80 -buf_list {BUFx12f_ASAP7_75t_SL} -apply_ndr none
 export HOLD_SLACK_MARGIN      = 15
+# Leaf drivers that the tree clocks more than this before the latest get a
+# delay buffer ahead of them (cts_post.tcl), in ps of late arrival at SS.
+export CTS_SKEW_WINDOW        = 70
 
 # ============================================================================
 # Global route
 # ============================================================================
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
-# The tree is estimated on M5 at every stage before routing, so route it there.
-export MIN_CLK_ROUTING_LAYER   = M5
+# The tree is estimated on M6 and M7 at every stage before routing
+# (parasitics.tcl), so route it there.
+export MIN_CLK_ROUTING_LAYER   = M6
 # grt_post.tcl repairs slew and capacitance in place of the flow, and
 # grt_repair.tcl repairs timing in a step of its own, through the worst tenth
 # of the failing endpoints.

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# cts_post.tcl : scan order, port budgets and repair after the tree
+# cts_post.tcl : scan order, leaf balance, port budgets and repair
 # ----------------------------------------------------------------------------
 
 # ============================================================================
@@ -21,6 +21,44 @@ foreach port [$block getBTerms] {
 # Scan order
 # ============================================================================
 source [file join [file dirname [info script]] scan_restitch.tcl]
+
+# ============================================================================
+# Leaf balance
+# ============================================================================
+# The tree builder hangs a lone leaf driver one stage above the others, and
+# a leaf driver with few registers switches early. Each leaf driver whose
+# output leads the latest by more than the window gets a delay buffer in
+# front of it, in up to three passes.
+set_propagated_clock [all_clocks]
+set leaf_drivers {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend leaf_drivers [list $inst CLK GCLK]
+  } elseif {[string match clock_leaf_* [$inst getName]] || [string match clock_sram_* [$inst getName]]} {
+    lappend leaf_drivers [list $inst A Y]
+  }
+}
+set trim_count 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set arrivals {}
+  foreach driver $leaf_drivers {
+    lassign $driver inst input output
+    lappend arrivals [get_property [get_pins [$inst getName]/$output] arrival_max_rise]
+  }
+  set latest [tcl::mathfunc::max {*}$arrivals]
+  set early 0
+  foreach driver $leaf_drivers arrival $arrivals {
+    if {$arrival >= $latest - $::env(CTS_SKEW_WINDOW)} continue
+    lassign $driver inst input output
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/$input] \
+      -buffer_name clock_trim -net_name clock_trim
+    incr early
+  }
+  incr trim_count $early
+  if {$early == 0} break
+}
+puts "cts_post: $trim_count delay buffers ahead of early leaf drivers, latest [format %.1f $latest] ps"
 
 # ============================================================================
 # Port budgets

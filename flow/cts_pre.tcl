@@ -102,24 +102,26 @@ foreach iterm [$clock_net getITerms] {
 # ============================================================================
 # Trunk
 # ============================================================================
-# The port is at the southwest corner. A chain of wide buffers on a double
-# width rule carries the clock toward the centre of the core. The last link
-# is left to the root buffer of the tree, which stands at the centre.
+# The port is at the southwest corner. The first buffer stands at the port,
+# so that the port's driver sees no long wire, one stands midway and the last
+# at the centre of the core. The tree builder makes the last one its root and
+# moves it to the centre in any case. Links of about 145 um are the cheapest
+# spacing for BUFx24 on the M6 and M7 estimate (about 40 ps a link).
 set core [$block getCoreArea]
 set core_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set core_y [expr {([$core yMin] + [$core yMax]) / 2}]
 set port_box [lindex [[$block findBTerm clk] getBPins] 0]
 set port_box [$port_box getBBox]
-set port_x [$port_box xMin]
-set port_y [$port_box yMin]
+set port_x [expr {max([$port_box xMin], [$core xMin])}]
+set port_y [expr {max([$port_box yMin], [$core yMin])}]
 
 create_ndr -name clock_trunk -width {*2} -spacing {*2}
 
 set trunk_stages 3
-set trunk_buffer [find_master BUFx16f_ASAP7_75t_SL]
+set trunk_buffer [find_master BUFx24_ASAP7_75t_SL]
 set upstream $clock_net
 for {set stage 1} {$stage <= $trunk_stages} {incr stage} {
-  set fraction [expr {double($stage) / ($trunk_stages + 1)}]
+  set fraction [expr {double($stage - 1) / ($trunk_stages - 1)}]
   set buffer [odb::dbInst_create $block $trunk_buffer clock_trunk_$stage]
   place_at $buffer [list \
     [expr {round($port_x + $fraction * ($core_x - $port_x))}] \
@@ -142,7 +144,7 @@ set core_clock $upstream
 # subtrees of their own.
 set leaf_sinks 24
 set leaf_span  [expr {40 * $micron}]
-set gate_cell  [find_master ICGx4_ASAP7_75t_SL]
+set gate_cell  [find_master ICGx5_ASAP7_75t_SL]
 set gate_count 0
 foreach gate $gates {
   set gated_net [[output_of $gate] getNet]
@@ -185,7 +187,7 @@ foreach gate $gates {
 # ============================================================================
 # Free registers
 # ============================================================================
-set leaf_cell [find_master BUFx4_ASAP7_75t_SL]
+set leaf_cell [find_master BUFx6f_ASAP7_75t_SL]
 set leaf_count 0
 foreach group [split_sinks [sink_list $free_sinks] $leaf_sinks $leaf_span] {
   incr leaf_count
@@ -205,23 +207,25 @@ foreach group [split_sinks [sink_list $free_sinks] $leaf_sinks $leaf_span] {
 # ============================================================================
 # SRAM clock pins
 # ============================================================================
-# Each macro gets a leaf buffer of its own beside its clock pins, so that the
-# macros are balanced with the registers instead of forming a macro tree.
+# Each macro clock pin gets a leaf buffer of its own beside it, so that the
+# macros are balanced with the registers instead of forming a macro tree. A
+# pin loads 25 fF, and one buffer for both pins of a register file was the
+# last stage of the tree (run t1).
 set sram_cell [find_master BUFx12f_ASAP7_75t_SL]
 set sram_count 0
 dict for {name pins} $sram_pins {
-  incr sram_count
-  set buffer [odb::dbInst_create $block $sram_cell clock_sram_$sram_count]
-  set sram_net [odb::dbNet_create $block clock_sram_$sram_count]
-  $sram_net setSigType CLOCK
-  [input_of $buffer] connect $core_clock
-  [output_of $buffer] connect $sram_net
   foreach iterm $pins {
+    incr sram_count
+    set buffer [odb::dbInst_create $block $sram_cell clock_sram_$sram_count]
+    set sram_net [odb::dbNet_create $block clock_sram_$sram_count]
+    $sram_net setSigType CLOCK
+    [input_of $buffer] connect $core_clock
+    [output_of $buffer] connect $sram_net
     $iterm disconnect
     $iterm connect $sram_net
+    set box [$iterm getBBox]
+    place_at $buffer [list [$box xMin] [$box yMin]]
   }
-  set box [[lindex $pins 0] getBBox]
-  place_at $buffer [list [$box xMin] [$box yMin]]
 }
 
 puts "cts_pre: trunk of $trunk_stages stages, $gate_count clock gates ([llength $gates] before),\
