@@ -377,6 +377,26 @@ that the stage does not give is marked none.
      - 0 router rules; no judged deck class on 174 of 868 windows (9,146 M4.S.5 and 1,938 M5.S.5, not judged)
      - 163,116
      - not read
+   * - t0
+     - 28f7308 (placement), flow of 4462178
+     - clock tree
+     - -190.5 on 1,675 endpoints
+     - -48.5
+     - -52.1 on 941 endpoints
+     - none
+     - none
+     - 164,942
+     - not read
+   * - t1
+     - 28f7308 (placement of t0), tree built for M6 and M7
+     - clock tree
+     - -177.0 on 1,229 endpoints
+     - -31.6
+     - -34.9 on 549 endpoints
+     - none
+     - none
+     - 163,853
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -431,3 +451,5 @@ The record of each run that decided something is kept beside this table.
      - *DRC Classes of the d3 Layout*
    * - e3, r6, r6b, e4
      - *First Sign-off Run*
+   * - t0, t1
+     - *Clock Latency Budget*
