@@ -29,10 +29,10 @@ set_layer_rc -layer M7 -resistance 1.251E-02 -capacitance 0.180
 set_wire_rc -signal -h_resistance 2.93E-02 -h_capacitance 0.182 \
   -v_resistance 3.42E-02 -v_capacitance 0.174
 
-# The global route puts the tree on M6 and M7, but the M5 values gave an
-# insertion delay only 8.1 ps under the extracted one (runs c7 and e3), so
-# the tree is still estimated on M5.
-set_wire_rc -clock -layer M5
+# The platform prices clock wire at 51 ohm/um. The tree is routed on M6
+# (horizontal) and M7 (vertical), so each direction is estimated on its own
+# layer (run t1).
+set_wire_rc -clock -layers {M6 M7}
 
 # ============================================================================
 # Supply layers
