@@ -17,19 +17,132 @@ for file in $(git ls-tree --name-only "$revision" rtl/); do
   git show "$revision:$file" > "$work/gold/$file"
 done
 
-# Clock gate for the proof
-# The gated clock is the clock ANDed with the enable. The solver steps every
-# flop on each cycle, so the gated clocks are compared as signals, which
-# compares the enables of every gate.
-cat > "$work/clock_gate.sv" <<'EOF'
+# Clock gate and register cut
+# The gate is read as a black box, and a flop on its gated clock is taken
+# as a flop on the gate's clock that loads when the gate's enable is high.
+# The proof compares register contents, so a gate that opens more often
+# than before passes when its flops hold their value in the extra cycles.
+# The test enable is left out, since it is low in the functional mode and
+# the scan flops take their scan input while it is high. Every flop is then
+# cut into an input for its output and an output for its next value.
+cat > "$work/clock_gate.v" <<'EOF'
 module clock_gate (
-  input  logic clk,
-  input  logic enable,
-  input  logic test_enable,
-  output logic gated_clk
+  input  clk,
+  input  enable,
+  input  test_enable,
+  output gated_clk
 );
-  assign gated_clk = clk & (enable | test_enable);
 endmodule
+EOF
+
+cat > "$work/cut_flops.py" <<'EOF'
+import re
+import sys
+
+source, target = sys.argv[1], sys.argv[2]
+lines = open(source).read().split('\n')
+
+# Cell blocks and the unit's module, which holds the cells
+blocks = []
+start = None
+for number, line in enumerate(lines):
+    if line.startswith('  cell '):
+        start = number
+    elif line == '  end' and start is not None:
+        blocks.append((start, number))
+        start = None
+module = max(number for number, line in enumerate(lines) if line.startswith('module ') and number < blocks[0][0])
+end = next(number for number, line in enumerate(lines) if line == 'end' and number > module)
+ports = [int(match.group(1)) for line in lines[module:end]
+         for match in [re.search(r' (?:input|output|inout) (\d+) ', line)] if match]
+
+def pins_of(first, last):
+    found = {}
+    for line in lines[first + 1:last]:
+        match = re.match(r'    (connect|parameter) (\\\S+) (.+)$', line)
+        if match:
+            found[match.group(2)] = match.group(3)
+    return found
+
+gates = {}
+gate_blocks = set()
+for first, last in blocks:
+    if lines[first].split()[1] == '\\clock_gate':
+        pins = pins_of(first, last)
+        gates[pins['\\gated_clk']] = (pins['\\clk'], pins['\\enable'])
+        gate_blocks.add((first, last))
+
+# Flops become an input for their output and an output for their next value
+wires = []
+cells = []
+cut = []
+flops = 0
+gated = 0
+bits = 0
+for first, last in blocks:
+    if (first, last) in gate_blocks:
+        continue
+    kind = lines[first].split()[1]
+    pins = pins_of(first, last)
+    clock = pins.get('\\CLK') if kind in ('$dff', '$dffe') else None
+    for pin, signal in pins.items():
+        if signal in gates and pin != '\\CLK':
+            sys.exit(f'gated clock {signal} reaches {kind} pin {pin}')
+    if re.search(r'ff|latch|mem|sr', kind) and clock is None:
+        sys.exit(f'no model of {kind} in the proof')
+    if clock is None:
+        if any(signal in gates for signal in pins.values()):
+            sys.exit(f'gated clock reaches {kind}')
+        continue
+    if pins['\\CLK_POLARITY'] != '1' or pins.get('\\EN_POLARITY', '1') != '1':
+        sys.exit(f'flop {lines[first].split()[2]} of another polarity')
+    enables = [pins['\\EN']] if kind == '$dffe' else []
+    if clock in gates:
+        clock, gate_enable = gates[clock]
+        enables.append(gate_enable)
+        gated += 1
+    if clock != '\\clk':
+        sys.exit(f'flop {lines[first].split()[2]} on clock {clock}')
+    width = int(pins['\\WIDTH'])
+    q = pins['\\Q']
+    d = pins['\\D']
+    base = re.sub(r'\s+', '', q) if not pins['\\Q'].startswith('{') else lines[first].split()[2]
+    base = base.lstrip('\\$')
+    ports += [max(ports, default=0) + 1, max(ports, default=0) + 2]
+    wires += [f'  wire width {width} input {ports[-2]} \\{base}.q',
+              f'  wire width {width} output {ports[-1]} \\{base}.d']
+    cells.append(f'  connect {q} \\{base}.q')
+    if len(enables) == 2:
+        wires.append(f'  wire $cut_enable${flops}')
+        cells += [f'  cell $and $cut_and${flops}',
+                  '    parameter \\A_SIGNED 0', '    parameter \\A_WIDTH 1',
+                  '    parameter \\B_SIGNED 0', '    parameter \\B_WIDTH 1', '    parameter \\Y_WIDTH 1',
+                  f'    connect \\A {enables[0]}', f'    connect \\B {enables[1]}',
+                  f'    connect \\Y $cut_enable${flops}', '  end']
+        enables = [f'$cut_enable${flops}']
+    if enables:
+        cells += [f'  cell $mux $cut_mux${flops}', f'    parameter \\WIDTH {width}',
+                  f'    connect \\A \\{base}.q', f'    connect \\B {d}',
+                  f'    connect \\S {enables[0]}', f'    connect \\Y \\{base}.d', '  end']
+    else:
+        cells.append(f'  connect \\{base}.d {d}')
+    cut.append((first, last))
+    flops += 1
+    bits += width
+
+for line in lines[module:end]:
+    if line.startswith('  connect ') and any(part in gates for part in line.split()[1:]):
+        sys.exit(f'gated clock in {line.strip()}')
+
+# Edits from the bottom up
+lines[end:end] = cells
+for first, last in sorted(gate_blocks | set(cut), reverse=True):
+    while lines[first - 1].startswith('  attribute'):
+        first -= 1
+    del lines[first:last + 1]
+lines[module + 1:module + 1] = wires
+open(target, 'w').write('\n'.join(lines))
+print(f'{flops} registers of {bits} bits, {gated} of them behind {len(gates)} clock gates')
 EOF
 
 # One side of the proof
@@ -39,8 +152,8 @@ side() {
   local source=$1 unit=$2 name=$3
   local models=$root/tb/models
   cat > "$work/$name.ys" <<EOF
-read_verilog -lib $models/fakeram7_256x32.v $models/fakeregfile_64x64.v $models/fakeram7_64x256.v $models/fakeram_256x128.v
-read_slang --top $unit --ignore-assertions $source/rtl/orlop_pkg.sv $work/clock_gate.sv $source/rtl/sram_check_data.sv $source/rtl/sram_check_tag.sv $source/rtl/sram_merge_data.sv $source/rtl/regfile_64x64.sv $source/rtl/$unit.sv
+read_verilog -lib $work/clock_gate.v $models/fakeram7_256x32.v $models/fakeregfile_64x64.v $models/fakeram7_64x256.v $models/fakeram_256x128.v
+read_slang --top $unit --ignore-assertions --allow-use-before-declare $source/rtl/orlop_pkg.sv $source/rtl/sram_check_data.sv $source/rtl/sram_check_tag.sv $source/rtl/sram_merge_data.sv $source/rtl/regfile_64x64.sv $source/rtl/$unit.sv
 hierarchy -top $unit
 proc
 flatten
@@ -49,9 +162,10 @@ expose -cut t:fakeram* %co:+[rd_out] t:fakeregfile* %co:+[rdata_out] %u w:* %i
 delete t:fakeram* t:fakeregfile*
 opt_clean
 rename $unit $name
-write_rtlil $work/$name.il
+write_rtlil $work/$name.raw.il
 EOF
-  yosys -q -l "$work/$name.log" "$work/$name.ys"
+  yosys -q -l "$work/$name.log" "$work/$name.ys" &&
+    python3 "$work/cut_flops.py" "$work/$name.raw.il" "$work/$name.il" > "$work/$name.flops"
 }
 
 status=0
@@ -59,24 +173,32 @@ for unit in "$@"; do
   side "$work/gold" "$unit" gold_$unit || { echo "FAIL $unit: gold does not build"; status=1; continue; }
   side "$root" "$unit" gate_$unit || { echo "FAIL $unit: worktree does not build"; status=1; continue; }
 
-  # Register correspondence by name, proven by induction
+  # Register correspondence by name
+  # ABC proves one combinational miter over the unit's outputs and the next
+  # state of every register, as functions of the same state and inputs. A
+  # plain SAT call does not finish on the decoder's XOR trees. Constant x
+  # bits become 0 on both sides.
   cat > "$work/prove_$unit.ys" <<EOF
 read_rtlil $work/gold_$unit.il
 read_rtlil $work/gate_$unit.il
-equiv_make gold_$unit gate_$unit equiv
-hierarchy -top equiv
-async2sync
-equiv_simple -seq 1
-equiv_induct -seq 1
-equiv_status -assert
+miter -equiv -flatten gold_$unit gate_$unit miter
+hierarchy -top miter
+flatten
+techmap
+opt_clean
+setundef -zero
+select -assert-none t:\$*ff* t:\$*latch* t:\$mem*
+aigmap
+write_aiger -zinit $work/miter_$unit.aig
 EOF
+  verdict=""
   if yosys -q -l "$work/prove_$unit.log" "$work/prove_$unit.ys" > /dev/null 2>&1; then
-    cells=$(grep -o 'Of those cells [0-9]* are proven' "$work/prove_$unit.log" | grep -o '[0-9]*')
-    gates=$(grep -c 'Trying to prove .*gated_clk:' "$work/prove_$unit.log")
-    echo "PASS $unit: $cells signals equal to $revision, $gates of them gated clock nets"
+    verdict=$(yosys-abc -c "read_aiger $work/miter_$unit.aig; &get; &cec -m" 2>&1 | tee "$work/abc_$unit.log" | grep -o 'Networks are [A-Z ]*equivalent')
+  fi
+  if [ "$verdict" = "Networks are equivalent" ]; then
+    echo "PASS $unit: outputs and next state equal to $revision, $(cat "$work/gate_$unit.flops")"
   else
-    unproven=$(grep -o '[0-9]* are unproven' "$work/prove_$unit.log" | grep -o '[0-9]*')
-    echo "FAIL $unit: ${unproven:-?} signals not proven equal to $revision (build/rtl_equiv/prove_$unit.log)"
+    echo "FAIL $unit: not proven equal to $revision (build/rtl_equiv/prove_$unit.log, abc_$unit.log)"
     status=1
   fi
 done
