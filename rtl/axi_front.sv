@@ -229,6 +229,8 @@ module axi_front
   logic           aw_check_pop;
   logic           aw_check_enable;
   logic           aw_spare_load;
+  logic           aw_check_open;
+  logic           aw_spare_open;
   logic           aw_check_clk;
   logic           aw_spare_clk;
 
@@ -250,26 +252,36 @@ module axi_front
 
   assign aw_check_enable = aw_check_load & (aw_spare_valid_q | aw_main_pop);
 
+  // The gates open on any address that may move, and the late wreq_ready
+  // decides at the flops whether it does. A gate enable is checked about
+  // 100 ps ahead of its flops, so the ready is kept off the enables.
+  assign aw_check_open = aw_spare_valid_q | aw_main_pop;
+  assign aw_spare_open = aw_main_pop & aw_check_valid_q;
+
   clock_gate u_aw_check_gate (
     .clk         (clk),
-    .enable      (aw_check_enable),
+    .enable      (aw_check_open),
     .test_enable (test_se),
     .gated_clk   (aw_check_clk)
   );
 
   clock_gate u_aw_spare_gate (
     .clk         (clk),
-    .enable      (aw_spare_load),
+    .enable      (aw_spare_open),
     .test_enable (test_se),
     .gated_clk   (aw_spare_clk)
   );
 
   always_ff @(posedge aw_check_clk) begin
-    aw_check_q <= aw_spare_valid_q ? aw_spare_q : aw_new;
+    if (aw_check_load) begin
+      aw_check_q <= aw_spare_valid_q ? aw_spare_q : aw_new;
+    end
   end
 
   always_ff @(posedge aw_spare_clk) begin
-    aw_spare_q <= aw_new;
+    if (!aw_check_pop) begin
+      aw_spare_q <= aw_new;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -552,6 +564,8 @@ module axi_front
   logic     ar_spare_valid_q;
   logic     ar_check_load;
   logic     ar_spare_load;
+  logic     ar_check_open;
+  logic     ar_spare_open;
   logic     ar_check_clk;
   logic     ar_spare_clk;
 
@@ -567,26 +581,34 @@ module axi_front
   assign ar_new.len  = ar_main_q.len;
   assign ar_new.line = ar_main_q.line;
 
+  // Gates opened without rreq_ready, which decides at the flops as on AW
+  assign ar_check_open = ar_spare_valid_q | ar_main_pop;
+  assign ar_spare_open = ar_main_pop & ar_check_valid_q;
+
   clock_gate u_ar_check_gate (
     .clk         (clk),
-    .enable      (ar_check_load & (ar_spare_valid_q | ar_main_pop)),
+    .enable      (ar_check_open),
     .test_enable (test_se),
     .gated_clk   (ar_check_clk)
   );
 
   clock_gate u_ar_spare_gate (
     .clk         (clk),
-    .enable      (ar_spare_load),
+    .enable      (ar_spare_open),
     .test_enable (test_se),
     .gated_clk   (ar_spare_clk)
   );
 
   always_ff @(posedge ar_check_clk) begin
-    ar_check_q <= ar_spare_valid_q ? ar_spare_q : ar_new;
+    if (ar_check_load) begin
+      ar_check_q <= ar_spare_valid_q ? ar_spare_q : ar_new;
+    end
   end
 
   always_ff @(posedge ar_spare_clk) begin
-    ar_spare_q <= ar_new;
+    if (!rreq_ready) begin
+      ar_spare_q <= ar_new;
+    end
   end
 
   always_ff @(posedge clk) begin
