@@ -217,9 +217,11 @@ module return_stage
 
   assign oq_empty = (oq_count_q == '0);
 
+  // The gate opens while the queue holds an entry, and the pop, which comes
+  // from the R beat logic, rotates the pointer at the flops
   clock_gate u_oq_ptr_gate (
     .clk         (clk),
-    .enable      (rst | oq_pop),
+    .enable      (rst | ~oq_empty),
     .test_enable (test_se),
     .gated_clk   (oq_ptr_clk)
   );
@@ -228,7 +230,7 @@ module return_stage
     if (rst) begin
       oq_ptr_q <= RQ_DEPTH'(1);
     end
-    else begin
+    else if (oq_pop) begin
       oq_ptr_q <= {oq_ptr_q[RQ_DEPTH-2:0], oq_ptr_q[RQ_DEPTH-1]};
     end
   end
@@ -475,6 +477,14 @@ module return_stage
   assign queue_load = out_free & source_ready;
   assign beat_offer = queue_load | (out_free & sel_direct);
   assign beat_send  = queue_load | direct_load;
+
+  // Any beat that may be offered, from registers. The R output gates open on
+  // it, since a gate enable is checked about 100 ps ahead of the flops, and
+  // the offer and the late axi_rready select at the flops.
+  logic offer_open;
+
+  assign offer_open = out_free & (~oq_empty | ~imm_empty_q | rq_push);
+
   always_comb begin
     if (!sel_oq || oq_head_q.kind != RK_DATA) begin
       beat_resp = source.resp;
@@ -652,7 +662,7 @@ module return_stage
 
     clock_gate u_out_gate (
       .clk         (clk),
-      .enable      (r_take & (skid_valid_q | beat_offer)),
+      .enable      (skid_valid_q | offer_open),
       .test_enable (test_se),
       .gated_clk   (out_clk)
     );
@@ -662,7 +672,9 @@ module return_stage
     end
 
     always_ff @(posedge out_clk) begin
-      out_data_n_q <= ~(({SLICE_W{skid_valid_q}} & skid_data_q) | beat_data[slice*SLICE_W +: SLICE_W]);
+      if (r_take & (skid_valid_q | beat_offer)) begin
+        out_data_n_q <= ~(({SLICE_W{skid_valid_q}} & skid_data_q) | beat_data[slice*SLICE_W +: SLICE_W]);
+      end
     end
 
     assign axi_rdata[slice*SLICE_W +: SLICE_W] = ~out_data_n_q;
