@@ -430,16 +430,25 @@ module line_tracker
   assign trk_entry      = seq_entry;
   logic [LINE_W-1:0] request_line;
   logic              request_clk;
+  logic              request_open;
+
+  // The gate opens on a start or fast load that the L1 grant may allow, and
+  // the grant (trk_taken) decides at the flops, because a gate enable is
+  // checked about 100 ps ahead of its flops
+  assign request_open = ~seq_busy & ((old_valid & (state[old_entry[IDX_W-1:0]] == S_RMW) & fast_guard)
+                                     | complete_live | replay_live);
 
   clock_gate u_request_gate (
     .clk         (clk),
-    .enable      (old_fast | seq_start),
+    .enable      (request_open),
     .test_enable (test_se),
     .gated_clk   (request_clk)
   );
 
   always_ff @(posedge request_clk) begin
-    request_line <= old_fast ? line[old_entry[IDX_W-1:0]] : line[start_entry[IDX_W-1:0]];
+    if (~request_pending | trk_taken) begin
+      request_line <= old_fast ? line[old_entry[IDX_W-1:0]] : line[start_entry[IDX_W-1:0]];
+    end
   end
 
   assign trk_line       = request_line;
