@@ -659,3 +659,46 @@ results are listed below.
        ``cfg_regs``) are in reset or idle while it lasts, so no port sees the
        difference.
      - none; read from the RTL, and the mutant survives every run
+
+Clock Gate Enables
+==================
+
+The setup misses of sign-off run e3 were traced to their causes. Of its
+206 failing endpoints at SS, 204 are clock gate enables: 163 in the check
+cache, 28 in the return stage, 12 in the line tracker and 3 in the AXI
+front. The fault and its fix are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - A clock gate at the last stage of the tree is clocked about 100 ps
+       before its flops and needs 44 to 72 ps of setup on its enable, and
+       the clones of one gate share one enable net. Enables that take the
+       L1 grant (bank buffer rows, tracker entries and request line, AW and
+       AR check and spare registers), ``axi_rready`` (R output) or the end
+       of the beat selection (order queue pointer) missed setup by up to
+       83.0 ps with the extracted wires of e3, worst on a bank buffer row.
+     - serious
+     - Each such gate opens on a condition formed from registers, wider
+       than the load where needed, and the late term selects at the flops,
+       which hold their value in the extra cycles (commits 4fa38f1, 8a16703
+       and efbbe94). The bank buffer row is picked ahead of the grant, and
+       the tracker's grant meets the free entry decode in the last gate
+       (9a3e35c, de46c30), so the grant still reaches those enables through
+       one to three cells. Every register loads exactly as before. The W
+       main registers and the merge accumulator keep the grant in their
+       enables, and the check macro write data registers the L1 op select,
+       because holding their 576, 576 and 1,024 bits at the flops would
+       cost a select cell for each bit.
+     - ``scripts/rtl_equiv.sh`` against the revision before the change
+       (1d700e9), outputs and the next state of every register of
+       ``axi_front``, ``return_stage`` and ``line_tracker`` (passes); every
+       bench run gives the same result and FIGURE lines as on that revision
+       (passes); setup at SS on a routed database of this RTL (planned)
