@@ -59,7 +59,8 @@ listed below.
        completions that would free entries wait behind it at L1.
      - serious
      - Admission at L1 keeps entries for the writes in L1 to L3. Completions
-       and replays go first at L1.
+       and replays go ahead of writes at L1, and ahead of reads once they
+       have waited 15 cycles (since D2).
      - test=partial, flood beyond the tracker size, and test=hazards,
        hazard_admission (passes); message model with ``WRITE_ADMISSION`` off
        (run, fails)

@@ -168,13 +168,42 @@ neither the B queue push nor the AXI ready waits for the L1 grant. After a hold 
 cycle.
 
 The stages after L1 never stall, so L1 admits a request only when every
-resource that LA to L4 may still claim is free. At L1, tracker completions and
-replays have priority, then reads and writes alternate. An AXI write with
-strobes takes a free tracker entry at L1, and it is admitted only while one is
-free and the merge buffer write port is not busy. A write at L3 that must chain
-behind a busy entry therefore never needs a free entry there. Otherwise it
-could wait for one while the completion that would free it waits behind it at
-L1.
+resource that LA to L4 may still claim is free. An AXI write with strobes takes
+a free tracker entry at L1, and it is admitted only while one is free and the
+merge buffer write port is not busy. A write at L3 that must chain behind a
+busy entry therefore never needs a free entry there. Otherwise it could wait
+for one while the completion that would free it waits behind it at L1.
+
+The candidates at L1 are granted in the order below. A request that has waited
+15 cycles at L1 without a grant is old. The age of the tracker request and of
+the AXI write is counted in a register of its own, so the grant reads only a
+flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Order
+     - Candidate
+   * - 1
+     - tracker completion or replay, when it is old
+   * - 2
+     - AXI write, when it is old and no tracker request is a candidate
+   * - 3
+     - AXI read
+   * - 4
+     - tracker completion or replay
+   * - 5
+     - AXI write
+
+Reads arrive at most one a cycle, so a read that meets no hold and no old
+request is granted in its first L1 cycle, and the reads behind it keep their
+cycles. A write or tracker request waits for a cycle without a read candidate,
+which a stream of reads leaves at its gaps, and after 15 cycles it goes first,
+so neither starves. A write never passes a tracker request, which keeps the
+completion that frees a tracker entry ahead of the writes that wait for one
+(*Orlop-IECC Design Review*, fault R4), and lets the data select of L1 follow
+the tracker candidate alone.
 
 The room that L1 needs for a request is listed below, where a request in LA to
 L4 counts as ahead of it.
@@ -240,13 +269,14 @@ must not be held there. An install or a victim row read therefore leaves L1 to
 an AXI read or write that arrives there in the next cycle without having
 waited. Such a request enters the empty check register of ``axi_front``, or
 follows a request in its first L1 cycle, and a write has its W beat taken
-already. The op then waits for a cycle in which no such request arrives, which
-a stream gives whenever L1 holds a request. A fill without a line buffer waits
-only while no other fill is to return in the next cycle, and otherwise takes
-the cycle, because that fill would drop it from the fill register. A read is
-held for its bank write buffer only in a cycle in which a row is pushed into
-the full buffer (section 3.1). The bound
-and its conditions are stated in *Orlop-IECC Interface*, section 8.
+already. The op then waits for a cycle in which no such request arrives,
+which a stream gives whenever L1 holds a request. A fill without a line buffer
+waits only while no other fill is to return in the next cycle, and otherwise
+takes the cycle, because that fill would drop it from the fill register.
+
+A read is held for its bank write buffer only in a cycle in which a row is
+pushed into the full buffer (section 3.1). The bound and its conditions are
+stated in *Orlop-IECC Interface*, section 8.
 
 Bank write buffer and forwarding
 --------------------------------
@@ -1511,6 +1541,9 @@ and a DRAM that executes commands in order. Its lookup is one atomic step at
 L3, which compares tags, slots, the write-back buffers and the CAM. As in the
 RTL, the L3 decision that allocates a slot reserves the way of its install,
 and the victim of that way leaves without waiting for the fill (section 6.2).
+Tracker completions and replays enter L1 ahead of AXI writes, and AXI reads
+enter in any order with them, because an untimed model cannot hold the bounded
+wait after which an old request goes first (section 3).
 A slot whose line buffer holds every field of its check line and which has no
 read counted is installed without its fill, and the fill that returns later
 is dropped. A fill, old-data or speculative return that its slot or entry does
@@ -1556,7 +1589,8 @@ raised the state count past 108 million in ten minutes without finishing. The
 pipeline model needs three sets with two buffer rows, because the overflow of
 review case D1 takes one waiting row and two pushes of other sets. Three rows
 and four sets did not finish the liveness check in under seven minutes. The sizes
-and the results of ``make model`` on this revision are listed below.
+and the results of ``make model`` on this revision, searched on three threads,
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1572,13 +1606,13 @@ and the results of ``make model`` on this revision are listed below.
        writes and reads) and CC (line C, reads only), lines of two halves,
        2 tracker entries, 2 fill slots, 1 line buffer, 2 write-back buffers,
        4 AXI requests, 4 outstanding B, 2 outstanding reads
-     - 7,323,722
-     - 30 s
+     - 7,490,118
+     - 37 s
      - pass
    * - pipeline
      - one bank of one way, 3 sets, 2 buffer rows, LA, installs and one victim
      - 476,770
-     - 35 s
+     - 34 s
      - pass, both liveness properties hold
 
 Each rule that the models check against a fault of *Orlop-IECC Design Review*

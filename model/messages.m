@@ -905,7 +905,7 @@ end;
 ruleset line: line_t; rid: rid_t do
   rule "axi read"
     budget > 0 & pipe_count < PIPE_DEPTH & !rid_busy[rid] & (rid = 0 | rid_busy[0])
-    & !entry_ready() & !held_at_l1(line)
+    & !held_at_l1(line)
   ==>
   var request: req_rec;
   begin
@@ -919,7 +919,8 @@ ruleset line: line_t; rid: rid_t do
   end;
 end;
 
--- Completions and replays have priority at L1
+-- Completions and replays go ahead of writes at L1. Reads may pass them for
+-- a bounded time, which an untimed model takes as any order.
 ruleset entry: entry_t do
   rule "tracker replay into L1"
     entries[entry].state = E_READY & pipe_count < PIPE_DEPTH & !held_at_l1(entries[entry].line)
