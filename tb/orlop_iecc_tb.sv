@@ -2802,6 +2802,13 @@ module orlop_iecc_tb;
       wait_cycle(sample - 2);
     endtask
 
+    // A read goes ahead of a write that reaches L1 with it, so a write that
+    // must be looked up first is given time to pass L1 alone
+    task automatic wait_writes_sent();
+      while (aw_queue.size() != 0 || w_queue.size() != 0) tick(1);
+      tick(2);
+    endtask
+
     // Held scheduler returns up to the first one of address go on
     function automatic void release_through(input logic [33:0] address);
       int first;
@@ -2867,6 +2874,7 @@ module orlop_iecc_tb;
         wait_command_read(base + 34'h1000, 0, seen);
       end else begin
         void'(write_line(8'h52, base + 34'd1, '1, random_line()));
+        wait_writes_sent();
         void'(read_line(8'h53, base + 34'h1000));
         wait_command_read(base + 34'h1000, 0, seen);
         void'(write_line(8'h52, base, 64'h0000_0000_FFFF_FFFF, random_line()));
@@ -3033,12 +3041,14 @@ module orlop_iecc_tb;
       return_credit = 0;
       if (completion) begin
         void'(write_line(8'h60, base + 34'd2, '1, '0));
+        wait_writes_sent();
         void'(read_line(8'h61, base + 34'h1000));
         wait_command_read(base + 34'h1000, 0, seen);
         void'(write_line(8'h60, base, 64'h0000_0000_FFFF_FFFF, random_line()));
         void'(read_line(8'h62, base));
       end else begin
         void'(write_line(8'h60, base + 34'd1, '1, random_line()));
+        wait_writes_sent();
         void'(read_line(8'h61, base + 34'h1000));
         void'(read_newest(8'h62, base));
       end
@@ -3126,6 +3136,7 @@ module orlop_iecc_tb;
       end else begin
         void'(write_line(8'h65, base, '1, random_line()));
       end
+      wait_writes_sent();
       void'(read_line(8'h66, base + 34'h1000));
       wait_command_read(base + 34'h1000, 0, seen);
 
