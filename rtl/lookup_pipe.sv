@@ -375,7 +375,6 @@ module lookup_pipe
   logic trk_pick;
   logic write_open;
   logic read_pick;
-  logic prefer_write;
 
   assign write_entry = (wreq.kind == REQ_DATA) & wreq.strobed;
   assign entry_ok    = entry_free_valid & ~merge_port_busy;
@@ -391,7 +390,39 @@ module lookup_pipe
                                hold_set_valid, hold_set)
                      & order_ok;
 
-  // Winner, expanded on the entry need
+  // Reads go ahead of completions, replays and writes, so that a read does
+  // not wait behind a request that arrived with it, and the reads behind
+  // it keep their L1 cycles. A completion or write that has waited WAIT_LIMIT
+  // cycles goes ahead of reads, so that neither starves. The grant sees only
+  // the age flags, which are registered.
+  localparam int unsigned WAIT_LIMIT = 15;
+  localparam int unsigned WAIT_W     = $clog2(WAIT_LIMIT + 1);
+
+  logic [WAIT_W-1:0] trk_wait_q;
+  logic [WAIT_W-1:0] write_wait_q;
+  logic              trk_old_q;
+  logic              write_old_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trk_wait_q   <= '0;
+      write_wait_q <= '0;
+      trk_old_q    <= 1'b0;
+      write_old_q  <= 1'b0;
+    end
+    else begin
+      trk_wait_q   <= (trk_valid & ~grant_trk) ? trk_wait_q + WAIT_W'(trk_wait_q != WAIT_W'(WAIT_LIMIT)) : '0;
+      write_wait_q <= (wreq_valid & ~grant_write) ? write_wait_q + WAIT_W'(write_wait_q != WAIT_W'(WAIT_LIMIT)) : '0;
+      trk_old_q    <= trk_valid & ~grant_trk & (trk_wait_q >= WAIT_W'(WAIT_LIMIT - 1));
+      write_old_q  <= wreq_valid & ~grant_write & (write_wait_q >= WAIT_W'(WAIT_LIMIT - 1));
+    end
+  end
+
+  // Winner, expanded on the entry need. A write never goes ahead of a
+  // completion at L1, so the data select needs only trk_pick.
+  logic win_trk;
+  logic trk_first;
+  logic write_first;
   logic win_write_full;
   logic win_write_entry;
   logic win_read_full;
@@ -399,14 +430,17 @@ module lookup_pipe
   logic win_write;
   logic win_read;
 
-  assign win_write_full  = ~trk_pick & write_open & (prefer_write | ~read_pick);
+  assign trk_first       = trk_pick & trk_old_q;
+  assign write_first     = ~trk_pick & write_open & write_old_q;
+  assign win_trk         = trk_pick & (trk_old_q | ~read_pick);
+  assign win_write_full  = ~trk_pick & write_open & (write_old_q | ~read_pick);
   assign win_write_entry = win_write_full & entry_ok;
-  assign win_read_full   = ~trk_pick & read_pick & ~(write_open & prefer_write);
-  assign win_read_entry  = ~trk_pick & read_pick & ~(write_open & entry_ok & prefer_write);
+  assign win_read_full   = read_pick & ~trk_first & ~write_first;
+  assign win_read_entry  = read_pick & ~trk_first & ~(write_first & entry_ok);
   assign win_write       = write_entry ? win_write_entry : win_write_full;
   assign win_read        = write_entry ? win_read_entry : win_read_full;
 
-  assign grant_trk   = common_ok & trk_pick;
+  assign grant_trk   = common_ok & win_trk;
   assign grant_write = common_ok & win_write;
   assign grant_read  = common_ok & win_read;
 
@@ -423,18 +457,6 @@ module lookup_pipe
                        & ((trk_pick & (trk_line[1:0] == 2'(bank)))
                           | (write_pick & (wreq.line[1:0] == 2'(bank)))
                           | (read_pick & (rreq.line[1:0] == 2'(bank))));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      prefer_write <= 1'b0;
-    end
-    else if (grant_write) begin
-      prefer_write <= 1'b0;
-    end
-    else if (grant_read) begin
-      prefer_write <= 1'b1;
     end
   end
 
@@ -470,7 +492,7 @@ module lookup_pipe
   always_comb begin
     l1       = '0;
     l1.valid = grant_any;
-    if (trk_pick) begin
+    if (win_trk) begin
       l1.src    = SRC_TRK;
       l1.kind   = REQ_DATA;
       l1.line   = trk_line;
