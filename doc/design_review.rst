@@ -525,15 +525,29 @@ the RTL without it.
        and that command go first, for 15 cycles at most. Installs and victim
        row reads leave L1 to arriving writes as well as reads. The orders
        that must hold at the scheduler port are stated in *Orlop-IECC Inline
-       ECC Data Path: Specification*, section 5.2. Open: three requests with
-       commands in consecutive cycles with a read miss in the middle need
-       four command cycles in three, so the third is shown after 7 cycles.
-       Only a fill READ after the hit, with the miss's data line held in
+       ECC Data Path: Specification*, section 5.2. In the random hit stream
+       a hit still lost its L1 cycle to a write or completion that arrived
+       with it, because completions went first and reads and writes took
+       turns, and the reads behind it came from the spare a cycle late and
+       lost more cycles to unannounced ops. L1 now grants reads ahead of
+       tracker requests and writes until those have waited 15 cycles, and a
+       read that lost its L1 cycle to an op is announced again, with the
+       read behind it (specification, section 3). Open: requests with
+       commands in consecutive cycles around a read miss, with no idle
+       command cycle before them, need one command cycle more than the
+       bound leaves, so a later hit is shown after 7 cycles. Only a fill
+       READ after the hit, with the miss's data line held in
        ``read_return``, or staging in READ order would meet the bound there.
+       A fill without a line buffer also still takes the L1 cycle of an
+       arriving read when another fill returns in the next cycle.
      - test=stream, hit stream (passes: 1120 hits, worst 6 cycles);
-       test=random, hit stream (fails: 18 of 337 and 13 of 326 late for
-       seeds 1 and 2, worst 8, each behind a request still at L1 or a write that met it there,
-       which the testbench cannot tell from the ports); signoff/pending
+       test=random, hit stream (passes: 361 and 297 hits judged, 0 late,
+       worst 6, for seed 1 and for seed 2 at a 40-cycle round trip; 18 of
+       337 and 13 of 326 late on the RTL of 1d700e9). The open command case
+       was seen outside the bench's runs: test=random at seeds 1 to 9 and a
+       100-cycle round trip left 2 and 3 hits at 7 cycles at seeds 5 and 7,
+       each granted in its first L1 cycle, and none at the others; seeds 1
+       to 8 left 12 to 37 late hits each on the RTL of 1d700e9
    * - D3
      - Partial writes that miss on a warm check cache whose lines are all
        dirty need one dirty eviction each. The single write-back buffer is

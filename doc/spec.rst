@@ -249,7 +249,8 @@ Requests are also held at L1 in the following cases.
   3.1.
 * The check cache has reserved L1 for an install, a victim row read or a flush
   row read. An install or a victim row read is not reserved for a cycle in
-  which an AXI read or write arrives at L1 without having waited, and waits.
+  which an AXI read or write arrives at L1 without having waited, or a read
+  that lost its L1 cycle to an op is at L1 again, and waits.
 * A packet is in LA to L4, or a FLUSH or INIT runs. Completions and replays
   pass during a flush or init, and AXI requests wait until it is done.
 * Eight or more fills wait for their victims to be taken. Only AXI requests
@@ -269,10 +270,20 @@ must not be held there. An install or a victim row read therefore leaves L1 to
 an AXI read or write that arrives there in the next cycle without having
 waited. Such a request enters the empty check register of ``axi_front``, or
 follows a request in its first L1 cycle, and a write has its W beat taken
-already. The op then waits for a cycle in which no such request arrives,
+already. A read that enters the check register from the spare is in its first
+L1 cycle too. The op then waits for a cycle in which no such request arrives,
 which a stream gives whenever L1 holds a request. A fill without a line buffer
 waits only while no other fill is to return in the next cycle, and otherwise
 takes the cycle, because that fill would drop it from the fill register.
+
+A read that loses its L1 cycle to an op, and is not held for a flush, an init
+or the victim backlog, is announced to the check cache again, and in the next
+cycle it counts as being in its first L1 cycle, so the read behind it is
+announced as well. Without this the ops that follow a fill without a line
+buffer took the next cycles of the read and of the reads behind it, and hits
+in the random hit stream of the testbench that lost one cycle to such a fill
+were shown after eight cycles. A read held for any other reason is not
+announced again, so that no op waits for a read that cannot go.
 
 A read is held for its bank write buffer only in a cycle in which a row is
 pushed into the full buffer (section 3.1). The bound and its conditions are

@@ -52,6 +52,7 @@ module axi_front
   input  logic                rreq_ready,
   output rreq_t               rreq,
   output logic                rreq_next,
+  input  logic                read_retry,
 
   output logic                bq_push,
   output logic [ID_W-1:0]     bq_push_id,
@@ -596,7 +597,7 @@ module axi_front
       ar_spare_valid_q <= 1'b0;
     end
     else begin
-      ar_check_fresh_q <= ar_check_load & ar_main_pop;
+      ar_check_fresh_q <= (ar_check_load & (ar_spare_valid_q | ar_main_pop)) | (ar_check_valid_q & read_retry);
       if (ar_check_load) begin
         ar_check_valid_q <= ar_spare_valid_q | ar_main_pop;
       end
@@ -611,11 +612,16 @@ module axi_front
 
   assign rreq_valid = ar_check_valid_q;
   assign rreq       = ar_check_q;
-  // A read that enters L1 straight from the main register has waited behind
-  // no other read, so it is announced to the check cache a cycle ahead. One
-  // that follows a read in its first L1 cycle is announced too, because that
-  // read is normally granted there. A read that has waited at L1 is not.
-  assign rreq_next  = (ar_spare_valid_q | ar_main_valid_q) & (~ar_check_valid_q | ar_check_fresh_q);
+  // A read that enters the empty check register is announced to the check
+  // cache a cycle ahead, so that its ops leave that L1 cycle to the read. So is
+  // one that follows a read in its first L1 cycle, because reads go first and
+  // that read is normally granted there. A read that lost its L1 cycle to an
+  // op, and is not held for a flush, an init or the victim backlog, is
+  // announced again (read_retry) and then counts as being in its first L1
+  // cycle once more. A read that waits for any other reason is not announced,
+  // so that no op keeps waiting for it.
+  assign rreq_next  = ((ar_spare_valid_q | ar_main_valid_q) & (~ar_check_valid_q | ar_check_fresh_q))
+                    | read_retry;
 
   // ==========================================================================
   // Checks

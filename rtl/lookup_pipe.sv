@@ -58,6 +58,7 @@ module lookup_pipe
   // L1 outputs
   // ==========================================================================
   output logic                 read_held_next,
+  output logic                 read_retry,
   output logic                 look_valid,
   output logic                 look_write,
   output logic [3:0]           look_block,
@@ -417,6 +418,11 @@ module lookup_pipe
       write_old_q  <= wreq_valid & ~grant_write & (write_wait_q >= WAIT_W'(WAIT_LIMIT - 1));
     end
   end
+
+  // A read that loses its L1 cycle to an op of the check cache, and is not
+  // held for a flush, an init or the victim backlog, is at L1 again in the
+  // next cycle
+  assign read_retry = rreq_valid & cache_l1_busy & ~maint_hold & ~evict_backlog;
 
   // Winner, expanded on the entry need. A write never goes ahead of a
   // completion at L1, so the data select needs only trk_pick.

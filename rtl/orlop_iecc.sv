@@ -98,6 +98,7 @@ module orlop_iecc
   logic                rreq_next;
   logic                wreq_next;
   logic                read_held_next;
+  logic                read_retry;
   rreq_t               rreq;
 
   logic                bq_push;
@@ -200,6 +201,7 @@ module orlop_iecc
     .rreq_ready    (rreq_ready),
     .rreq          (rreq),
     .rreq_next     (rreq_next),
+    .read_retry    (read_retry),
     .bq_push       (bq_push),
     .bq_push_id    (bq_push_id),
     .bq_push_idx   (bq_push_idx),
@@ -400,6 +402,7 @@ module orlop_iecc
     .maint_hold           (maint_busy),
     .cache_l1_busy        (cache_l1_busy),
     .read_held_next       (read_held_next),
+    .read_retry           (read_retry),
     .bank_full            (bank_full),
     .bank_write_full      (bank_write_full),
     .wb_hold_valid        (wb_hold_valid),
