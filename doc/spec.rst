@@ -1727,12 +1727,14 @@ ECC error is logged. For the two-way cache, a third check line of the same set
 is read so that it is the most recently used way when CB misses, which makes CA
 the victim. The RTL evicts CA right after the miss of CB (section 6.2), and the
 three eviction tests require that CA is written back in at least one of their
-variants. Request cycles are counted at the AXI handshake. The tests are listed
-below. The case of ``RESERVED_ROOM`` is case 10 of test=cases, and the rates of
-review cases D3 and D4 are measured in test=partial and test=stream. The cases
-of ``SECOND_WB_HOLD``, ``EARLY_INSTALL_COMPLETE``, ``LATE_FILL_KEEPS_SLOT``,
-``HELD_L1_FREES_BANK`` and ``VICTIM_IGNORES_L1`` have no directed test of
-their own.
+variants. Request cycles are counted at the AXI handshake. A read listed after
+writes is sent once their AW and W have been taken and two cycles more, because
+a read goes ahead of a write that reaches L1 with it (section 3). The tests are
+listed below. The case of ``RESERVED_ROOM`` is case 10 of test=cases, and the
+rates of review cases D3 and D4 are measured in test=partial and test=stream.
+The cases of ``SECOND_WB_HOLD``, ``EARLY_INSTALL_COMPLETE``,
+``LATE_FILL_KEEPS_SLOT``, ``HELD_L1_FREES_BANK`` and ``VICTIM_IGNORES_L1`` have
+no directed test of their own.
 
 .. list-table::
    :header-rows: 1
