@@ -168,13 +168,42 @@ neither the B queue push nor the AXI ready waits for the L1 grant. After a hold 
 cycle.
 
 The stages after L1 never stall, so L1 admits a request only when every
-resource that LA to L4 may still claim is free. At L1, tracker completions and
-replays have priority, then reads and writes alternate. An AXI write with
-strobes takes a free tracker entry at L1, and it is admitted only while one is
-free and the merge buffer write port is not busy. A write at L3 that must chain
-behind a busy entry therefore never needs a free entry there. Otherwise it
-could wait for one while the completion that would free it waits behind it at
-L1.
+resource that LA to L4 may still claim is free. An AXI write with strobes takes
+a free tracker entry at L1, and it is admitted only while one is free and the
+merge buffer write port is not busy. A write at L3 that must chain behind a
+busy entry therefore never needs a free entry there. Otherwise it could wait
+for one while the completion that would free it waits behind it at L1.
+
+The candidates at L1 are granted in the order below. A request that has waited
+15 cycles at L1 without a grant is old. The age of the tracker request and of
+the AXI write is counted in a register of its own, so the grant reads only a
+flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Order
+     - Candidate
+   * - 1
+     - tracker completion or replay, when it is old
+   * - 2
+     - AXI write, when it is old and no tracker request is a candidate
+   * - 3
+     - AXI read
+   * - 4
+     - tracker completion or replay
+   * - 5
+     - AXI write
+
+Reads arrive at most one a cycle, so a read that meets no hold and no old
+request is granted in its first L1 cycle, and the reads behind it keep their
+cycles. A write or tracker request waits for a cycle without a read candidate,
+which a stream of reads leaves at its gaps, and after 15 cycles it goes first,
+so neither starves. A write never passes a tracker request, which keeps the
+completion that frees a tracker entry ahead of the writes that wait for one
+(*Orlop-IECC Design Review*, fault R4), and lets the data select of L1 follow
+the tracker candidate alone.
 
 The room that L1 needs for a request is listed below, where a request in LA to
 L4 counts as ahead of it.
@@ -220,7 +249,8 @@ Requests are also held at L1 in the following cases.
   3.1.
 * The check cache has reserved L1 for an install, a victim row read or a flush
   row read. An install or a victim row read is not reserved for a cycle in
-  which an AXI read or write arrives at L1 without having waited, and waits.
+  which an AXI read or write arrives at L1 without having waited, or a read
+  that lost its L1 cycle to an op is at L1 again, and waits.
 * A packet is in LA to L4, or a FLUSH or INIT runs. Completions and replays
   pass during a flush or init, and AXI requests wait until it is done.
 * Eight or more fills wait for their victims to be taken. Only AXI requests
@@ -240,13 +270,24 @@ must not be held there. An install or a victim row read therefore leaves L1 to
 an AXI read or write that arrives there in the next cycle without having
 waited. Such a request enters the empty check register of ``axi_front``, or
 follows a request in its first L1 cycle, and a write has its W beat taken
-already. The op then waits for a cycle in which no such request arrives, which
-a stream gives whenever L1 holds a request. A fill without a line buffer waits
-only while no other fill is to return in the next cycle, and otherwise takes
-the cycle, because that fill would drop it from the fill register. A read is
-held for its bank write buffer only in a cycle in which a row is pushed into
-the full buffer (section 3.1). The bound
-and its conditions are stated in *Orlop-IECC Interface*, section 8.
+already. A read that enters the check register from the spare is in its first
+L1 cycle too. The op then waits for a cycle in which no such request arrives,
+which a stream gives whenever L1 holds a request. A fill without a line buffer
+waits only while no other fill is to return in the next cycle, and otherwise
+takes the cycle, because that fill would drop it from the fill register.
+
+A read that loses its L1 cycle to an op, and is not held for a flush, an init
+or the victim backlog, is announced to the check cache again, and in the next
+cycle it counts as being in its first L1 cycle, so the read behind it is
+announced as well. Without this the ops that follow a fill without a line
+buffer took the next cycles of the read and of the reads behind it, and hits
+in the random hit stream of the testbench that lost one cycle to such a fill
+were shown after eight cycles. A read held for any other reason is not
+announced again, so that no op waits for a read that cannot go.
+
+A read is held for its bank write buffer only in a cycle in which a row is
+pushed into the full buffer (section 3.1). The bound and its conditions are
+stated in *Orlop-IECC Interface*, section 8.
 
 Bank write buffer and forwarding
 --------------------------------
@@ -1511,6 +1552,9 @@ and a DRAM that executes commands in order. Its lookup is one atomic step at
 L3, which compares tags, slots, the write-back buffers and the CAM. As in the
 RTL, the L3 decision that allocates a slot reserves the way of its install,
 and the victim of that way leaves without waiting for the fill (section 6.2).
+Tracker completions and replays enter L1 ahead of AXI writes, and AXI reads
+enter in any order with them, because an untimed model cannot hold the bounded
+wait after which an old request goes first (section 3).
 A slot whose line buffer holds every field of its check line and which has no
 read counted is installed without its fill, and the fill that returns later
 is dropped. A fill, old-data or speculative return that its slot or entry does
@@ -1556,7 +1600,8 @@ raised the state count past 108 million in ten minutes without finishing. The
 pipeline model needs three sets with two buffer rows, because the overflow of
 review case D1 takes one waiting row and two pushes of other sets. Three rows
 and four sets did not finish the liveness check in under seven minutes. The sizes
-and the results of ``make model`` on this revision are listed below.
+and the results of ``make model`` on this revision, searched on three threads,
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1572,13 +1617,13 @@ and the results of ``make model`` on this revision are listed below.
        writes and reads) and CC (line C, reads only), lines of two halves,
        2 tracker entries, 2 fill slots, 1 line buffer, 2 write-back buffers,
        4 AXI requests, 4 outstanding B, 2 outstanding reads
-     - 7,323,722
-     - 30 s
+     - 7,490,118
+     - 37 s
      - pass
    * - pipeline
      - one bank of one way, 3 sets, 2 buffer rows, LA, installs and one victim
      - 476,770
-     - 35 s
+     - 34 s
      - pass, both liveness properties hold
 
 Each rule that the models check against a fault of *Orlop-IECC Design Review*
@@ -1682,12 +1727,14 @@ ECC error is logged. For the two-way cache, a third check line of the same set
 is read so that it is the most recently used way when CB misses, which makes CA
 the victim. The RTL evicts CA right after the miss of CB (section 6.2), and the
 three eviction tests require that CA is written back in at least one of their
-variants. Request cycles are counted at the AXI handshake. The tests are listed
-below. The case of ``RESERVED_ROOM`` is case 10 of test=cases, and the rates of
-review cases D3 and D4 are measured in test=partial and test=stream. The cases
-of ``SECOND_WB_HOLD``, ``EARLY_INSTALL_COMPLETE``, ``LATE_FILL_KEEPS_SLOT``,
-``HELD_L1_FREES_BANK`` and ``VICTIM_IGNORES_L1`` have no directed test of
-their own.
+variants. Request cycles are counted at the AXI handshake. A read listed after
+writes is sent once their AW and W have been taken and two cycles more, because
+a read goes ahead of a write that reaches L1 with it (section 3). The tests are
+listed below. The case of ``RESERVED_ROOM`` is case 10 of test=cases, and the
+rates of review cases D3 and D4 are measured in test=partial and test=stream.
+The cases of ``SECOND_WB_HOLD``, ``EARLY_INSTALL_COMPLETE``,
+``LATE_FILL_KEEPS_SLOT``, ``HELD_L1_FREES_BANK`` and ``VICTIM_IGNORES_L1`` have
+no directed test of their own.
 
 .. list-table::
    :header-rows: 1
