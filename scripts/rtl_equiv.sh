@@ -3,7 +3,11 @@
 # rtl_equiv.sh : register equivalence of units against a revision
 # ----------------------------------------------------------------------------
 # usage: scripts/rtl_equiv.sh REVISION UNIT...   (from the project's root)
+# EQUIV_DEPTH=2 proves over two cycles, for a register that the revision
+# does not have and whose value follows from the cycle before.
 set -u
+
+depth=${EQUIV_DEPTH:-1}
 
 revision=$1
 shift
@@ -40,7 +44,7 @@ side() {
   local models=$root/tb/models
   cat > "$work/$name.ys" <<EOF
 read_verilog -lib $models/fakeram7_256x32.v $models/fakeregfile_64x64.v $models/fakeram7_64x256.v $models/fakeram_256x128.v
-read_slang --top $unit --ignore-assertions $source/rtl/orlop_pkg.sv $work/clock_gate.sv $source/rtl/sram_check_data.sv $source/rtl/sram_check_tag.sv $source/rtl/sram_merge_data.sv $source/rtl/regfile_64x64.sv $source/rtl/$unit.sv
+read_slang --compat=vcs --top $unit --ignore-assertions $source/rtl/orlop_pkg.sv $work/clock_gate.sv $source/rtl/sram_check_data.sv $source/rtl/sram_check_tag.sv $source/rtl/sram_merge_data.sv $source/rtl/regfile_64x64.sv $source/rtl/$unit.sv
 hierarchy -top $unit
 proc
 flatten
@@ -66,14 +70,14 @@ read_rtlil $work/gate_$unit.il
 equiv_make gold_$unit gate_$unit equiv
 hierarchy -top equiv
 async2sync
-equiv_simple -seq 1
-equiv_induct -seq 1
+equiv_simple -seq $depth
+equiv_induct -seq $depth
 equiv_status -assert
 EOF
   if yosys -q -l "$work/prove_$unit.log" "$work/prove_$unit.ys" > /dev/null 2>&1; then
     cells=$(grep -o 'Of those cells [0-9]* are proven' "$work/prove_$unit.log" | grep -o '[0-9]*')
     gates=$(grep -c 'Trying to prove .*gated_clk:' "$work/prove_$unit.log")
-    echo "PASS $unit: $cells signals equal to $revision, $gates of them gated clock nets"
+    echo "PASS $unit: $cells signals equal to $revision over $depth cycle(s), $gates of them gated clock nets"
   else
     unproven=$(grep -o '[0-9]* are unproven' "$work/prove_$unit.log" | grep -o '[0-9]*')
     echo "FAIL $unit: ${unproven:-?} signals not proven equal to $revision (build/rtl_equiv/prove_$unit.log)"
