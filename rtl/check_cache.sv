@@ -321,6 +321,7 @@ module check_cache
   // Eviction and late install candidates, chosen a cycle ahead
   // ==========================================================================
   logic [FILL_SLOTS-1:0]   evict_need;
+  logic [FILL_SLOTS-1:0]   evict_need_next;
   logic [FILL_SLOTS-1:0]   late_need;
   logic [LINE_BUFFERS-1:0] b_complete;
   logic [FILL_SLOTS-1:0]   slot_complete;
@@ -354,53 +355,96 @@ module check_cache
   logic               late_way_q;
   logic [BUF_W-1:0]   late_buf_q;
 
-  logic [FILL_SLOTS-1:0] evict_first;
   logic [7:0]            evict_set_next;
   logic [21:0]           evict_tag_next;
   logic                  evict_way_next;
+  logic [SLOT_W-1:0]     evict_slot_next;
+  logic                  evict_any_next;
+  logic                  evict_stable_next;
+  logic [FILL_SLOTS-1:0] evict_onehot_q;
+  logic [FILL_SLOTS-1:0] evict_onehot_next;
 
   // The victim of a line waiting in the stage register goes first. Otherwise
   // a candidate is kept until it is taken, and the next one is found in turn
   // from the last one taken, so that no fill outlives its victim. The slot
   // taken in this cycle is passed over at once, so that the next candidate
   // settles while the rows of this one are read.
-  logic                  evict_taken;
-  logic [FILL_SLOTS-1:0] evict_rest;
-  logic [SLOT_W-1:0]     evict_turn;
-  logic [SLOT_W-1:0]     evict_turn_now;
-  logic [FILL_SLOTS-1:0] evict_later;
+  //
+  // The take comes late, so the next candidate is found for both outcomes
+  // and the take selects last. The way and check line of each kind of
+  // candidate are read out before the kind is chosen, and the kept candidate
+  // is also held one-hot, so that its own flags need no decode.
+  logic                       evict_taken;
+  logic [SLOT_W-1:0]          evict_turn;
+  logic [SLOT_W-1:0]          evict_turn_now;
+  logic [CLINE_W:0]           victim_stage;
+  logic [CLINE_W:0]           victim_kept;
+  logic [1:0][CLINE_W:0]      pick_victim;
+  logic [1:0][FILL_SLOTS-1:0] pick_first;
+  logic [1:0][SLOT_W-1:0]     pick_slot;
+  logic [1:0]                 pick_any;
+  logic [1:0]                 pick_stable;
 
   assign evict_taken    = op_evict | evict_clean;
-  assign evict_rest     = evict_need & ~(evict_taken ? slot_decode(evict_slot_q) : '0);
   assign evict_turn_now = evict_taken ? evict_slot_q + 1'b1 : evict_turn;
 
   always_comb begin
+    victim_stage = '0;
+    victim_kept  = '0;
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      evict_later[slot] = evict_rest[slot] & (SLOT_W'(slot) >= evict_turn_now);
+      victim_stage = victim_stage | ({(CLINE_W + 1){stage_slot == SLOT_W'(slot)}} & {s_way[slot], s_cline[slot]});
+      victim_kept  = victim_kept | ({(CLINE_W + 1){evict_onehot_q[slot]}} & {s_way[slot], s_cline[slot]});
     end
-    if (stage_valid && !stage_rich && evict_rest[stage_slot]) begin
-      evict_first = slot_decode(stage_slot);
-    end
-    else if (evict_any_q && evict_rest[evict_slot_q]) begin
-      evict_first = slot_decode(evict_slot_q);
-    end
-    else if (|evict_later) begin
-      evict_first = first_slot(evict_later);
-    end
-    else begin
-      evict_first = first_slot(evict_rest);
-    end
-    evict_set_next = '0;
-    evict_tag_next = '0;
-    evict_way_next = 1'b0;
-    for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
-      evict_set_next = evict_set_next | ({8{evict_first[slot]}} & s_cline[slot][7:0]);
-      evict_tag_next = evict_tag_next | ({22{evict_first[slot]}} & s_cline[slot][CLINE_W-1:8]);
-      evict_way_next = evict_way_next | (evict_first[slot] & s_way[slot]);
+    for (int unsigned taken = 0; taken < 2; taken++) begin
+      logic [FILL_SLOTS-1:0] rest;
+      logic [SLOT_W-1:0]     turn;
+      logic [FILL_SLOTS-1:0] later;
+      logic [FILL_SLOTS-1:0] circle;
+      logic [CLINE_W:0]      victim_circle;
+      logic                  staged;
+      logic                  kept;
+      rest = evict_need & ~((taken == 1) ? evict_onehot_q : '0);
+      turn = (taken == 1) ? evict_slot_q + 1'b1 : evict_turn;
+      for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+        later[slot] = rest[slot] & (SLOT_W'(slot) >= turn);
+      end
+      circle        = (|later) ? first_slot(later) : first_slot(rest);
+      victim_circle = '0;
+      for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
+        victim_circle = victim_circle | ({(CLINE_W + 1){circle[slot]}} & {s_way[slot], s_cline[slot]});
+      end
+      staged = stage_valid & ~stage_rich & rest[stage_slot];
+      kept   = (taken == 0) & evict_any_q & (|(evict_need & evict_onehot_q));
+      if (staged) begin
+        pick_first[taken]  = slot_decode(stage_slot);
+        pick_victim[taken] = victim_stage;
+        pick_slot[taken]   = stage_slot;
+      end
+      else if (kept) begin
+        pick_first[taken]  = slot_decode(evict_slot_q);
+        pick_victim[taken] = victim_kept;
+        pick_slot[taken]   = evict_slot_q;
+      end
+      else begin
+        pick_first[taken]  = circle;
+        pick_victim[taken] = victim_circle;
+        pick_slot[taken]   = slot_index(circle);
+      end
+      pick_any[taken]    = |rest;
+      pick_stable[taken] = |rest & evict_any_q & (pick_slot[taken] == evict_slot_q);
     end
   end
 
+  assign evict_onehot_next = pick_first[evict_taken];
+  assign evict_way_next    = pick_victim[evict_taken][CLINE_W];
+  assign evict_tag_next    = pick_victim[evict_taken][CLINE_W-1:8];
+  assign evict_set_next    = pick_victim[evict_taken][7:0];
+  assign evict_slot_next   = pick_slot[evict_taken];
+  assign evict_any_next    = pick_any[evict_taken];
+  assign evict_stable_next = pick_stable[evict_taken];
+
   logic [FILL_SLOTS-1:0] late_first;
+  logic [FILL_SLOTS-1:0] late_onehot_q;
   logic [CLINE_W-1:0]    late_cline_next;
   logic                  late_way_next;
   logic [BUF_W-1:0]      late_buf_next;
@@ -420,11 +464,9 @@ module check_cache
   // The dirty bit of a candidate is read in its first cycle, with this
   // cycle's row push applied, and used from its second cycle on, to keep the
   // 256-way select off the macro inputs.
-  logic [SLOT_W-1:0] evict_slot_next;
   logic [SETS-1:0]   evict_decode;
   logic              evict_dirty_now;
 
-  assign evict_slot_next = slot_index(evict_first);
   assign evict_decode    = set_decode(evict_set_q);
   assign evict_dirty_now = |(dirty_q[evict_way_q] & valid_q[evict_way_q] & evict_decode)
                          | (u_row_push & (l4_set == evict_set_q) & (l4_way == evict_way_q));
@@ -436,31 +478,41 @@ module check_cache
       late_any_q     <= 1'b0;
     end
     else begin
-      evict_any_q    <= |evict_rest;
-      evict_stable_q <= |evict_rest & evict_any_q & (evict_slot_next == evict_slot_q);
+      evict_any_q    <= evict_any_next;
+      evict_stable_q <= evict_stable_next;
       late_any_q     <= |late_need;
     end
-    evict_slot_q  <= evict_slot_next;
-    evict_set_q   <= evict_set_next;
-    evict_tag_q   <= evict_tag_next;
-    evict_way_q   <= evict_way_next;
-    evict_dirty_q <= evict_dirty_now;
-    late_slot_q   <= slot_index(late_first);
-    late_cline_q  <= late_cline_next;
-    late_way_q    <= late_way_next;
-    late_buf_q    <= late_buf_next;
+    evict_slot_q   <= evict_slot_next;
+    evict_onehot_q <= evict_onehot_next;
+    evict_set_q    <= evict_set_next;
+    evict_tag_q    <= evict_tag_next;
+    evict_way_q    <= evict_way_next;
+    evict_dirty_q  <= evict_dirty_now;
+    late_slot_q    <= slot_index(late_first);
+    late_onehot_q  <= late_first;
+    late_cline_q   <= late_cline_next;
+    late_way_q     <= late_way_next;
+    late_buf_q     <= late_buf_next;
   end
 
-  // A candidate is acted on only while its slot still needs it.
+  // A candidate is acted on only while its slot still needs it. A victim
+  // candidate acts only once it is stable, so its slot is the one of the
+  // cycle before, and the need of that slot is registered from the slots'
+  // next state.
   logic              evict_live;
   logic              late_live;
   logic              evict_pending_row;
   logic              evict_free;
   logic              evict_clean;
   logic              evict_ok;
+  logic              evict_kept_q;
 
-  assign evict_live = evict_any_q & evict_stable_q & evict_need[evict_slot_q];
-  assign late_live  = late_any_q & late_need[late_slot_q];
+  always_ff @(posedge clk) begin
+    evict_kept_q <= evict_need_next[evict_slot_q];
+  end
+
+  assign evict_live = evict_any_q & evict_stable_q & evict_kept_q;
+  assign late_live  = late_any_q & (|(late_need & late_onehot_q));
 
   always_comb begin
     evict_pending_row = 1'b0;
@@ -711,11 +763,7 @@ module check_cache
 
   logic op_late;
   logic op_evict;
-  logic fill_want;
-  logic keep_want;
-  logic late_want;
   logic walk_want;
-  logic evict_want;
   logic stage_evicting;
 
   // A returning fill with a line buffer leaves L1 to a tracker request that
@@ -732,25 +780,57 @@ module check_cache
   // holds one. A fill without a buffer waits only while no other fill is to
   // return in the next cycle, because that fill would drop it from the fill
   // register, and so does the victim row read that it waits for.
-  logic read_first;
-  logic stage_waits;
-  logic stage_yield;
-  logic evict_yield;
+  //
+  // The read announcement comes late from L1, so each reservation is found
+  // for both of its values and the announcement selects last. The kept wires
+  // hold synthesis to that order.
+  logic       read_first;
+  logic       stage_waits;
+  logic       fill_ready;
+  logic       keep_ready;
+  logic       late_ready;
+  logic       evict_ready;
+  (* keep *)
+  logic [1:0] reserve_next;
+  (* keep *)
+  logic [1:0] res_stage_next;
+  (* keep *)
+  logic [1:0] res_late_next;
+  (* keep *)
+  logic [1:0] res_walk_next;
 
   assign read_first     = rreq_next & ~read_held_next;
   assign stage_waits    = stage_valid & ~stage_rich;
-  assign stage_yield    = read_first & ~fill_next;
-  assign evict_yield    = read_first & ~(fill_next & stage_waits & (evict_slot_q == stage_slot));
 
   assign op_late        = op_install & res_late_q;
   assign op_evict       = op_read & ~op_walk;
   assign stage_evicting = (op_evict | evict_clean) & (evict_slot_q == stage_slot);
-  assign fill_want      = fill_stage & (|(fill_decode & s_evicted)) & banks_ok & ~(trk_next & fill_rich)
-                        & ~(fill_rich ? read_first : stage_yield);
-  assign keep_want      = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok & ~stage_yield;
-  assign late_want      = late_ok & ~op_late & ~read_first;
+  assign fill_ready     = fill_stage & (|(fill_decode & s_evicted)) & banks_ok & ~(trk_next & fill_rich);
+  assign keep_ready     = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok;
+  assign late_ready     = late_ok & ~op_late;
   assign walk_want      = walk_ok & ~op_walk;
-  assign evict_want     = evict_next & ~op_evict & ~evict_yield;
+  assign evict_ready    = evict_next & ~op_evict;
+
+  for (genvar read = 0; read < 2; read++) begin : g_read_first
+    logic stage_yield;
+    logic evict_yield;
+    logic fill_here;
+    logic keep_here;
+    logic late_here;
+    logic evict_here;
+
+    assign stage_yield = (read == 1) & ~fill_next;
+    assign evict_yield = (read == 1) & ~(fill_next & stage_waits & (evict_slot_q == stage_slot));
+    assign fill_here   = fill_ready & ~(fill_rich ? (read == 1) : stage_yield);
+    assign keep_here   = keep_ready & ~stage_yield;
+    assign late_here   = late_ready & ~(read == 1);
+    assign evict_here  = evict_ready & ~evict_yield;
+
+    assign reserve_next[read]   = fill_here | keep_here | late_here | walk_want | evict_here;
+    assign res_stage_next[read] = fill_here | keep_here;
+    assign res_late_next[read]  = ~fill_here & ~keep_here & late_here;
+    assign res_walk_next[read]  = ~fill_here & ~keep_here & ~late_here & walk_want;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -760,10 +840,10 @@ module check_cache
       res_walk_q   <= 1'b0;
     end
     else begin
-      l1_reserve_q <= fill_want | keep_want | late_want | walk_want | evict_want;
-      res_stage_q  <= fill_want | keep_want;
-      res_late_q   <= ~fill_want & ~keep_want & late_want;
-      res_walk_q   <= ~fill_want & ~keep_want & ~late_want & walk_want;
+      l1_reserve_q <= reserve_next[read_first];
+      res_stage_q  <= res_stage_next[read_first];
+      res_late_q   <= res_late_next[read_first];
+      res_walk_q   <= res_walk_next[read_first];
     end
   end
 
@@ -1711,7 +1791,7 @@ module check_cache
       l1_busy_q <= 1'b0;
     end
     else begin
-      l1_busy_q <= fill_want | keep_want | late_want | walk_want | evict_want
+      l1_busy_q <= reserve_next[read_first]
                  | ((op_read | (wbb_busy[wb_head] & ~wb_taken)) & ~(l2_wb | (wbb_loaded[wb_head] & ~wb_taken))
                     & (op_read ? op_walk : wb_walk));
     end
@@ -1773,7 +1853,17 @@ module check_cache
     assign fill_here    = fill_decode[slot];
     assign release_here = slot_release & (slot_release_slot == SLOT_W'(slot));
 
-    assign valid_next[slot] = ~rst & (alloc_here | (s_valid[slot] & ~slot_free[slot]));
+    logic reserve_clear;
+    logic evict_mark;
+
+    assign reserve_clear = install_decode[slot] | (u_close & (u_close_slot == SLOT_W'(slot)))
+                         | (stage_drop & (stage_slot == SLOT_W'(slot)) & ~rich_now[slot]);
+    assign evict_mark    = evict_taken & (evict_slot_q == SLOT_W'(slot));
+
+    assign valid_next[slot]      = ~rst & (alloc_here | (s_valid[slot] & ~slot_free[slot]));
+    assign evict_need_next[slot] = valid_next[slot]
+                                 & (alloc_here ? u_alloc_reserve & u_alloc_victim_valid
+                                               : s_reserve[slot] & ~reserve_clear & ~s_evicted[slot] & ~evict_mark);
 
     always_ff @(posedge clk) begin
       if (rst) begin
@@ -1813,14 +1903,11 @@ module check_cache
         if (upgrade_here) begin
           s_rich[slot] <= 1'b1;
         end
-        if (install_decode[slot] || (u_close && u_close_slot == SLOT_W'(slot))
-            || (stage_drop && stage_slot == SLOT_W'(slot) && !rich_now[slot])) begin
+        if (reserve_clear) begin
           s_reserve[slot] <= 1'b0;
         end
-        if ((op_read && !op_walk) || evict_clean) begin
-          if (evict_slot_q == SLOT_W'(slot)) begin
-            s_evicted[slot] <= 1'b1;
-          end
+        if (evict_mark) begin
+          s_evicted[slot] <= 1'b1;
         end
       end
     end
@@ -1857,7 +1944,24 @@ module check_cache
   assign slot_open  = s_valid & s_open;
   assign slot_event = slot_close | slot_free;
 
-  assign slot_free_count = 6'($countones(~s_valid));
+  // The free count is registered from the slots' next state as four counts
+  // of seven slots, so that the L1 room checks start two adders from a flop
+  if (FILL_SLOTS != 28) begin : g_free_check
+    $error("check_cache counts exactly 28 fill slots in four parts");
+  end
+
+  logic [3:0][2:0] free_part_q;
+  logic [1:0][3:0] free_half;
+
+  always_ff @(posedge clk) begin
+    for (int unsigned part = 0; part < 4; part++) begin
+      free_part_q[part] <= 3'($countones(~valid_next[7*part +: 7]));
+    end
+  end
+
+  assign free_half[0]    = 4'(free_part_q[0]) + 4'(free_part_q[1]);
+  assign free_half[1]    = 4'(free_part_q[2]) + 4'(free_part_q[3]);
+  assign slot_free_count = 6'(free_half[0]) + 6'(free_half[1]);
   assign slots_empty     = ~|s_valid;
 
   // ==========================================================================
@@ -1989,6 +2093,10 @@ module check_cache
                    !(slot_query_valid && !(|(slot_query_slot & s_rich)) && !slot_query_slot[stage_slot]));
   assert property (@(posedge clk) disable iff (rst) !(fill_valid && !s_valid[fill_slot]));
   assert property (@(posedge clk) disable iff (rst) !(u_alloc && s_valid[u_alloc_slot]));
+  assert property (@(posedge clk) disable iff (rst) slot_free_count == 6'($countones(~s_valid)));
+  assert property (@(posedge clk) disable iff (rst) !(evict_stable_q && evict_kept_q != evict_need[evict_slot_q]));
+  assert property (@(posedge clk) disable iff (rst) !(evict_any_q && evict_onehot_q != slot_decode(evict_slot_q)));
+  assert property (@(posedge clk) disable iff (rst) !(late_any_q && late_onehot_q != slot_decode(late_slot_q)));
   assert property (@(posedge clk) disable iff (rst) !(look_valid && l1_busy));
   assert property (@(posedge clk) disable iff (rst) !((op_install || op_read) && !l1_reserve_q));
   assert property (@(posedge clk) disable iff (rst) !((op_install || op_read || op_slot_held) && !banks_ok));
