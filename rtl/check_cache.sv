@@ -16,6 +16,7 @@ module check_cache
   input  logic                   trk_waiting,
   input  logic                   trk_next,
   input  logic                   rreq_next,
+  input  logic                   wreq_next,
   input  logic                   read_held_next,
   input  logic                   look_valid,
   input  logic                   look_write,
@@ -766,25 +767,27 @@ module check_cache
   logic walk_want;
   logic stage_evicting;
 
-  // A returning fill with a line buffer leaves L1 to a tracker request that
-  // arrives there in the next cycle, and is installed later from its buffer.
-  // In a stream of partial writes that miss, the install otherwise met most
+  // A returning fill leaves L1 to a tracker request that arrives there in
+  // the next cycle. One with a line buffer is installed later from it. In a
+  // stream of partial writes that miss, the install otherwise met most
   // requests at L1 and held the merge sequencer behind them. A fill without
-  // a buffer does not wait for the tracker, because a stream of completions
-  // would keep it waiting until the next fill dropped it.
+  // a buffer yields only in its first cycle and only while no other fill is
+  // to return, because a stream of completions would otherwise keep it
+  // waiting until the next fill dropped it.
   //
-  // Installs and victim row reads also leave L1 to an AXI read that arrives
-  // there in the next cycle without having waited, so that a read hit or
-  // zero return keeps its six-cycle bound. They then wait for a cycle in
-  // which no such read arrives, which a stream of reads gives whenever L1
-  // holds one. A fill without a buffer waits only while no other fill is to
-  // return in the next cycle, because that fill would drop it from the fill
-  // register, and so does the victim row read that it waits for.
+  // Installs and victim row reads also leave L1 to an AXI read or write that
+  // arrives there in the next cycle without having waited, so that a read
+  // hit or zero return keeps its six-cycle bound and no write held by an op
+  // meets a later read at L1. They then wait for a cycle in which no such
+  // request arrives, which a stream gives whenever L1 holds one. A fill
+  // without a buffer waits only while no other fill is to return in the
+  // next cycle, because that fill would drop it from the fill register, and
+  // so does the victim row read that it waits for.
   //
   // The read announcement comes late from L1, so each reservation is found
-  // for both of its values and the announcement selects last. The kept wires
+  // for both values of request_first and it selects last. The kept wires
   // hold synthesis to that order.
-  logic       read_first;
+  logic       request_first;
   logic       stage_waits;
   logic       fill_ready;
   logic       keep_ready;
@@ -799,19 +802,19 @@ module check_cache
   (* keep *)
   logic [1:0] res_walk_next;
 
-  assign read_first     = rreq_next & ~read_held_next;
+  assign request_first  = (rreq_next & ~read_held_next) | wreq_next;
   assign stage_waits    = stage_valid & ~stage_rich;
 
   assign op_late        = op_install & res_late_q;
   assign op_evict       = op_read & ~op_walk;
   assign stage_evicting = (op_evict | evict_clean) & (evict_slot_q == stage_slot);
-  assign fill_ready     = fill_stage & (|(fill_decode & s_evicted)) & banks_ok & ~(trk_next & fill_rich);
+  assign fill_ready     = fill_stage & (|(fill_decode & s_evicted)) & banks_ok;
   assign keep_ready     = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok;
   assign late_ready     = late_ok & ~op_late;
   assign walk_want      = walk_ok & ~op_walk;
   assign evict_ready    = evict_next & ~op_evict;
 
-  for (genvar read = 0; read < 2; read++) begin : g_read_first
+  for (genvar first = 0; first < 2; first++) begin : g_request_first
     logic stage_yield;
     logic evict_yield;
     logic fill_here;
@@ -819,17 +822,17 @@ module check_cache
     logic late_here;
     logic evict_here;
 
-    assign stage_yield = (read == 1) & ~fill_next;
-    assign evict_yield = (read == 1) & ~(fill_next & stage_waits & (evict_slot_q == stage_slot));
-    assign fill_here   = fill_ready & ~(fill_rich ? (read == 1) : stage_yield);
+    assign stage_yield = (first == 1) & ~fill_next;
+    assign evict_yield = (first == 1) & ~(fill_next & stage_waits & (evict_slot_q == stage_slot));
+    assign fill_here   = fill_ready & ~((trk_next | (first == 1)) & (fill_rich | ~fill_next));
     assign keep_here   = keep_ready & ~stage_yield;
-    assign late_here   = late_ready & ~(read == 1);
+    assign late_here   = late_ready & ~(first == 1);
     assign evict_here  = evict_ready & ~evict_yield;
 
-    assign reserve_next[read]   = fill_here | keep_here | late_here | walk_want | evict_here;
-    assign res_stage_next[read] = fill_here | keep_here;
-    assign res_late_next[read]  = ~fill_here & ~keep_here & late_here;
-    assign res_walk_next[read]  = ~fill_here & ~keep_here & ~late_here & walk_want;
+    assign reserve_next[first]   = fill_here | keep_here | late_here | walk_want | evict_here;
+    assign res_stage_next[first] = fill_here | keep_here;
+    assign res_late_next[first]  = ~fill_here & ~keep_here & late_here;
+    assign res_walk_next[first]  = ~fill_here & ~keep_here & ~late_here & walk_want;
   end
 
   always_ff @(posedge clk) begin
@@ -840,10 +843,10 @@ module check_cache
       res_walk_q   <= 1'b0;
     end
     else begin
-      l1_reserve_q <= reserve_next[read_first];
-      res_stage_q  <= res_stage_next[read_first];
-      res_late_q   <= res_late_next[read_first];
-      res_walk_q   <= res_walk_next[read_first];
+      l1_reserve_q <= reserve_next[request_first];
+      res_stage_q  <= res_stage_next[request_first];
+      res_late_q   <= res_late_next[request_first];
+      res_walk_q   <= res_walk_next[request_first];
     end
   end
 
@@ -1791,7 +1794,7 @@ module check_cache
       l1_busy_q <= 1'b0;
     end
     else begin
-      l1_busy_q <= reserve_next[read_first]
+      l1_busy_q <= reserve_next[request_first]
                  | ((op_read | (wbb_busy[wb_head] & ~wb_taken)) & ~(l2_wb | (wbb_loaded[wb_head] & ~wb_taken))
                     & (op_read ? op_walk : wb_walk));
     end

@@ -96,6 +96,7 @@ module orlop_iecc
   logic                rreq_valid;
   logic                rreq_ready;
   logic                rreq_next;
+  logic                wreq_next;
   logic                read_held_next;
   rreq_t               rreq;
 
@@ -192,6 +193,7 @@ module orlop_iecc
     .carve_limit   (carve_limit),
     .protected_top (protected_top),
     .wreq_valid    (wreq_valid),
+    .wreq_next     (wreq_next),
     .wreq_ready    (wreq_ready),
     .wreq          (wreq),
     .rreq_valid    (rreq_valid),
@@ -342,6 +344,11 @@ module orlop_iecc
   logic                  cmd_main_valid;
   cmd_t                  cmd_main;
   logic [DATA_W-1:0]     cmd_data;
+  logic                  early_valid;
+  logic                  early_live;
+  cmd_t                  early_cmd;
+  logic [DATA_W-1:0]     early_data;
+  logic                  early_taken;
 
   logic                  u_row_push;
   logic                  u_alloc;
@@ -460,6 +467,11 @@ module orlop_iecc
     .cmd_main_valid       (cmd_main_valid),
     .cmd_main             (cmd_main),
     .cmd_data             (cmd_data),
+    .early_valid          (early_valid),
+    .early_live           (early_live),
+    .early_cmd            (early_cmd),
+    .early_data           (early_data),
+    .early_taken          (early_taken),
     .rq_push              (rq_push),
     .rq_push_entry        (rq_push_entry),
     .done_valid           (pipe_done_valid),
@@ -525,6 +537,7 @@ module orlop_iecc
     .trk_waiting          (trk_valid),
     .trk_next             (trk_next),
     .rreq_next            (rreq_next),
+    .wreq_next            (wreq_next),
     .read_held_next       (read_held_next),
     .look_valid           (look_valid),
     .look_write           (look_write),
@@ -765,6 +778,11 @@ module orlop_iecc
     .main_valid     (cmd_main_valid),
     .main_cmd       (cmd_main),
     .main_data      (cmd_data),
+    .early_valid    (early_valid),
+    .early_live     (early_live),
+    .early_cmd      (early_cmd),
+    .early_data     (early_data),
+    .early_taken    (early_taken),
     .cmd_free       (cmd_free),
     .data_free      (data_free),
     .reads_held     (reads_held),
