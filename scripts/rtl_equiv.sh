@@ -153,7 +153,7 @@ side() {
   local models=$root/tb/models
   cat > "$work/$name.ys" <<EOF
 read_verilog -lib $work/clock_gate.v $models/fakeram7_256x32.v $models/fakeregfile_64x64.v $models/fakeram7_64x256.v $models/fakeram_256x128.v
-read_slang --top $unit --ignore-assertions --allow-use-before-declare $source/rtl/orlop_pkg.sv $source/rtl/sram_check_data.sv $source/rtl/sram_check_tag.sv $source/rtl/sram_merge_data.sv $source/rtl/regfile_64x64.sv $source/rtl/$unit.sv
+read_slang --compat=vcs --top $unit --ignore-assertions $source/rtl/orlop_pkg.sv $source/rtl/sram_check_data.sv $source/rtl/sram_check_tag.sv $source/rtl/sram_merge_data.sv $source/rtl/regfile_64x64.sv $source/rtl/$unit.sv
 hierarchy -top $unit
 proc
 flatten
