@@ -59,7 +59,8 @@ listed below.
        completions that would free entries wait behind it at L1.
      - serious
      - Admission at L1 keeps entries for the writes in L1 to L3. Completions
-       and replays go first at L1.
+       and replays go ahead of writes at L1, and ahead of reads once they
+       have waited 15 cycles (since D2).
      - test=partial, flood beyond the tracker size, and test=hazards,
        hazard_admission (passes); message model with ``WRITE_ADMISSION`` off
        (run, fails)
@@ -184,11 +185,10 @@ them.
        nor the new macro row.
      - serious
      - A row does not drain while a lookup of it is in LA, L2 or L3, so the
-       lookup finds the new row in the bank buffer. The pipeline model checks
-       the plan's form of the fix, in which a drained row overwrites the bank
-       data held for such a lookup.
+       lookup finds the new row in the bank buffer. The RTL later narrowed the
+       block to a lookup in LA (LR1), which the pipeline model now checks.
      - test=hazards, row updates with stalls and hazard_drain_stall (passes);
-       pipeline model with ``DRAIN_UPDATES_HELD`` off (run, fails)
+       pipeline model with ``DRAIN_BLOCK`` off (run, fails)
 
 Faults Found by the Protocol Models
 ===================================
@@ -360,7 +360,8 @@ made without these rows.
      - LA added to the model. Stalls of L2 and L3 are allowed only while LA is
        empty, to keep the run under five minutes. The message model takes the
        lookup as one step at L3 and needs no change.
-     - ``make model`` (run, 2 models pass and 8 variants fail as expected)
+     - ``make model`` (run, 2 models pass and 8 variants fail as expected;
+       15 variants since the models follow review cases D1, D3 and D4)
    * - A5
      - The long wires into the pockets now end at the D inputs of the access
        flops. At placement the enable flops of the data macros keep only 4.6
@@ -415,18 +416,29 @@ sequences.
        test=random fail with no drain block at all
    * - LR2
      - A read hit or zero return whose L1 cycle meets an install or a victim
-       row read waits a cycle and takes 7 cycles against 6.
+       row read waits a cycle and takes 7 cycles against 6. A zero read sent
+       right after eight back-to-back full writes to its bank, with no request
+       waiting at L1, waits for the full bank buffer to drain and took 10
+       cycles in a directed run outside the bench, also on the RTL before LA.
      - moderate
-     - An install or a victim row read is not reserved for a cycle in which a
-       read enters the empty L1 read register, and waits one cycle. A read
-       whose bank buffer is full is still held until a row drains. A zero read
-       sent right after eight back-to-back full writes to its bank, with no
-       request waiting at L1, took 10 cycles in a directed run outside the
-       bench, also on the RTL before LA. This case is open: reads could pass a
-       full buffer only with rows reserved at L1 for writes, which costs the
-       workload goal, or the bound needs a further condition.
-     - test=cases, case 7, 52 reads across installs and victim row reads
-       (passes)
+     - An install or a victim row read is not reserved for a cycle in which an
+       AXI read, and since D2 an AXI write, arrives at L1 without having
+       waited, and waits for a cycle with no such arrival. Writes are
+       held while the rows of their bank buffer and the writes of that bank in
+       LA to L4 are five or more, and a read of a full buffer is held only in a
+       cycle in which a write of its bank is in L4 (commit ca1e18d, "Keep bank
+       write buffers from holding reads after write bursts"; specification,
+       section 3.1). Still open: five back-to-back full writes to distinct rows
+       of bank 2, followed by reads of that bank in every cycle, left 21 of 60
+       reads at 7 cycles, 2 of 8 zero reads among them, in a directed run
+       outside the bench on the RTL of bb424be. The first late read of each
+       round is the one at L1 while the fifth write pushes its row at L4,
+       because the reads before it kept the rows from draining.
+     - test=cases, case 7 (``case 7: bound judged on 52 of 52 reads, worst
+       6, bound 6``) and case 11 (``case 11: reads beside a full bank buffer:
+       76 judged, 0 late, worst 6, zero reads worst 6``), both pass; case 11
+       had 7 of 73 reads late before commit ca1e18d; the burst of five writes
+       is not in the bench
    * - LR3
      - The testbench judged the read hit and zero return bounds at 7 cycles and
        the read return bound at 6, which hid LR2.
@@ -460,7 +472,11 @@ Review of the Departures from the Plan
 The victim reservation at the miss, the bank buffers with drain blocking, the
 stall-free stages after L1 and the stage LA were then reviewed against the
 requirements, reading the specification and the interface as they stood. The
-faults found are listed below with their fixes.
+faults found are listed below with their fixes, each named by its commit.
+Row D6 was found by a bench check of the same round. The CHECK lines quoted
+are those of the bench of this round (``signoff run --only lock,design,bench``
+on commit bb424be), and the figures before each fix come from the bench on
+the RTL without it.
 
 .. list-table::
    :header-rows: 1
@@ -471,6 +487,104 @@ faults found are listed below with their fixes.
      - Severity
      - Fix or reason
      - Covered by
+   * - D1
+     - An install or a victim row read reserves L1 a cycle ahead, while every
+       bank buffer has room. A row pushed at L4 at the end of the reserving
+       cycle fills the buffer of bank 1. If the op then took every bank in
+       its reserved cycle, that buffer could not drain, and a write admitted
+       before it filled would find no row at L4. The specification did not
+       say in which cycle the op's room is judged.
+     - moderate
+     - No RTL change. The op is judged again in its reserved cycle on the
+       rows as they stand then, and gives up the cycle to the drains when a
+       buffer is full. The specification states the rule (section 3.1), and an
+       assertion checks that no op takes the banks while a bank buffer is full
+       (commit 3226e18, "Assert that no op takes the banks while a bank buffer
+       is full"). On a copy of ``check_cache`` that judges the op only at its
+       reservation, the assertion fails in test=reset and test=stream and the
+       overflow assertion of the bank buffers in test=backpressure.
+     - test=cases, case 10, writes that fill the bank 1 buffer swept over 17
+       offsets of a reserved victim row read and of an install, every line
+       read back (``case 10: writes beside a victim row read kept in 17 of 17
+       rounds``, ``case 10: writes beside an install kept in 17 of 17
+       rounds``); the assertion in every run (passes)
+   * - D2
+     - The six-cycle read hit bound fails in ordinary read streams. Hits at
+       edges 0 and 1 meet an install that waits for the first and takes the
+       cycle of the second, whose READ is shown from edge 8. A read miss and a
+       read hit at edges 0 and 1 put the fill READ at edge 6 and the miss's
+       data READ at edge 7, so the hit's READ waits to edge 8, and a ready
+       write-back goes ahead of queued hits. In the hit streams of test=stream
+       and test=random (seed 1), 724 of 1120 and 198 of 261 hits were late
+       on the RTL of 4462178 (worst 8 and 10 cycles).
+     - serious
+     - The first command of an L3 decision is loaded into the command output
+       register at the end of L3 when that register would otherwise stay
+       empty, so an idle command cycle leaves the next hits a cycle for a
+       fill READ or a write-back. A ready write-back lets data and fill READs
+       and that command go first, for 15 cycles at most. Installs and victim
+       row reads leave L1 to arriving writes as well as reads. The orders
+       that must hold at the scheduler port are stated in *Orlop-IECC Inline
+       ECC Data Path: Specification*, section 5.2. In the random hit stream
+       a hit still lost its L1 cycle to a write or completion that arrived
+       with it, because completions went first and reads and writes took
+       turns, and the reads behind it came from the spare a cycle late and
+       lost more cycles to unannounced ops. L1 now grants reads ahead of
+       tracker requests and writes until those have waited 15 cycles, and a
+       read that lost its L1 cycle to an op is announced again, with the
+       read behind it (specification, section 3). Open: requests with
+       commands in consecutive cycles around a read miss, with no idle
+       command cycle before them, need one command cycle more than the
+       bound leaves, so a later hit is shown after 7 cycles. Only a fill
+       READ after the hit, with the miss's data line held in
+       ``read_return``, or staging in READ order would meet the bound there.
+       A fill without a line buffer also still takes the L1 cycle of an
+       arriving read when another fill returns in the next cycle.
+     - test=stream, hit stream (passes: 1120 hits, worst 6 cycles);
+       test=random, hit stream (passes: 361 and 297 hits judged, 0 late,
+       worst 6, for seed 1 and for seed 2 at a 40-cycle round trip; 18 of
+       337 and 13 of 326 late on the RTL of 1d700e9). The open command case
+       was seen outside the bench's runs: test=random at seeds 1 to 9 and a
+       100-cycle round trip left 2 and 3 hits at 7 cycles at seeds 5 and 7,
+       each granted in its first L1 cycle, and none at the others; seeds 1
+       to 8 left 12 to 37 late hits each on the RTL of 1d700e9
+   * - D3
+     - Partial writes that miss on a warm check cache whose lines are all
+       dirty need one dirty eviction each. The single write-back buffer is
+       busy for five cycles a victim, and the next candidate took five cycles
+       to settle, so the writes ran at 195.5 per 1000 cycles against 200.
+     - serious
+     - Two write-back buffers leave in the order of their row reads. The
+       candidate passes over the slot taken in its cycle and its set hold comes
+       from the candidate register, so a victim row read can follow every third
+       cycle (commit b866e33, "Overlap dirty evictions with a second write-back
+       buffer (review case D3)"; specification, sections 6.2 and 7.3). The
+       buffer and its holds add 586 flops.
+     - test=partial (``partial writes that miss on a dirty cache: 224.0 per
+       kcycle, at least 200``, passes; 195.5 on the RTL of 8f25dbc)
+   * - D4
+     - Sequential full writes to check lines beyond the cache's reach open a
+       check line every 16 cycles. Each check line held one of the two line
+       buffers from its miss to its install, about 105 cycles, so later
+       writes waited in tracker entries until AW stopped, and the stream ran
+       at 391.5 lines per 1000 cycles over dirty victims against 844.4 (95%
+       of the 16/18 that ``sch_cmd`` allows). The holds of each victim also
+       stopped the stream's next writes to the fill's own check line at L1
+       for three to four cycles at every check line.
+     - serious
+     - A check line whose 16 fields are written and which has no counted read
+       is installed from its buffer once its victim has gone, without waiting
+       for the fill (commit e52b220, "Install a fully written check line
+       without waiting for its fill (review case D4)"). Lookups of the fill's
+       own check line neither delay the victim nor are held by it (commit
+       844085e, "Let lookups of a fill's own check line pass its victim's
+       in-flight check (review case D4)", and commit 82f8752, "Let a fill's own
+       check line pass the set holds of its victim (review case D4)").
+       ``LINE_BUFFERS`` stays at 2, and the compares add 95 flops
+       (specification, sections 6.1, 6.2 and 7.3).
+     - test=stream (``write stream: 847.2 lines per kcycle, at least 844.4``,
+       passes; 391.5 on the RTL of 8f25dbc, and 730.8 on that of 844085e,
+       before the set holds let the check line pass)
    * - D5
      - Immediate beats take the R output ahead of a returned line. Data read D
        (ID 1) returns with ``axi_rready`` high and staging empty and would be
@@ -485,14 +599,121 @@ faults found are listed below with their fixes.
        staging bypass comes last. A line that yields its bypass cycle is sent
        from staging at the fifth edge. Bad bursts join the R order queue. The
        head of that queue waits while the immediate FIFO holds an older beat of
-       its ID. The FIFO keeps 16 entries, whose room L1 already checked
-       (*Orlop-IECC Inline ECC Data Path: Specification*, sections 5.3 and
-       7.1). In directed runs outside the testbench D then took 5 cycles
-       beside the zero reads and 3 beside the burst, and the read stream
-       completed 999 beats per 1000 cycles.
-     - test=zero, read return bound beside zero reads of fresh IDs and
-       beside a bad read of 256 beats, ten offsets each (passes, worst 5 and
-       3 cycles; 1 and 4 of 10 rounds late on the RTL of e86d93b). The
-       order across the two queues within one ID is not covered: a copy of
-       the RTL without the ID flag passes every run that passes here, and
-       fails only a directed run outside the testbench.
+       its ID. The FIFO keeps 16 entries, whose room L1 already checked (commit
+       b0cd938, "Give a staged data line the R output ahead of immediate beats
+       (review case D5)"; *Orlop-IECC Inline ECC Data Path: Specification*,
+       sections 5.3 and 7.1). In directed runs outside the testbench D then
+       took 5 cycles beside the zero reads and 3 beside the burst, and the read
+       stream completed 999 beats per 1000 cycles.
+     - test=zero (``read return beside zero reads of fresh IDs: 10 of 10
+       judged, 0 late, worst 5, bound 5``, ``read return beside a bad read
+       of 256 beats: 10 of 10 judged, 0 late, worst 3, bound 5``, passes; 1
+       and 4 of 10 rounds late on the RTL of e86d93b). The order across the
+       two queues within one ID is not covered: a copy of the RTL without the
+       ID flag passes every run that passes here, and fails only a directed
+       run outside the testbench.
+   * - D6
+     - The cold read stream past the cache's reach evicts a clean victim in
+       the set of each new check line. The holds of that victim stopped the
+       stream's next reads of its own check line at L1, and six command
+       cycles were lost at every such check line. From check line 512 on the
+       stream ran at 727.3 lines per 1000 cycles against 894.1 (95% of 16/17)
+       on the RTL of 8f25dbc, and at 907.1 over the whole stream on that of
+       a8f5cc2.
+     - serious
+     - The pass of the fill's own check line of row D4 (commits 844085e
+       and 82f8752). The fix of LR2 (ca1e18d) does not change this
+       figure: the bench on the RTL of 8f25dbc, which has that fix and not
+       these, reads 727.3.
+     - test=stream (``cold stream: 941.2 lines per kcycle, at least 894.1``,
+       ``cold stream past the cache's reach (check lines 512 to 587): 941.2
+       lines per kcycle, at least 894.1``, passes; 16/17 is 941.2)
+
+Surviving Mutants
+=================
+
+Two control mutants survived the mutant run of the macro access stage round
+(commit a8f5cc2). Each was worked through the RTL as it now stands. The
+results are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - MU1
+     - Mutant 94: the write-back buffer term of the next-victim reservation
+       stuck at 0 (now ``wb_full`` in ``evict_next`` of ``check_cache``). L1
+       is then reserved for a victim row read while both write-back buffers
+       are busy, and the reserved cycle finds nothing to do. Reservations
+       yield to a read that has not waited, so read hits and zero returns keep
+       their bounds, and only requests that already wait at L1 lose cycles.
+       Six read misses evict dirty victims and ``sch_cmd_ready`` is held low
+       after the first write-back, so two victims wait behind full buffers.
+       Thirty-two writes without strobes, one a cycle, then had their last B
+       at edge 120 after the first AW instead of edge 39.
+     - minor
+     - No change to the design. The term changed with the second write-back
+       buffer, so the current draw no longer holds this mutant, and it was
+       applied by hand to a copy of the RTL.
+     - test=cases, case 13: last B at edge 39 against 42 (passes); edge 120
+       with the mutation (fails)
+   * - MU2
+     - Mutant 91: the reset of ``flush_start_q`` in ``cfg_regs`` removed.
+     - none
+     - None possible. The flop is loaded at every edge from ``flush_accept``,
+       which needs the packet flag of ``decision_q`` in ``lookup_pipe``. That
+       register is reset at the first edge of the internal reset, so
+       ``flush_start_q`` is 0 from the second edge on. The internal reset
+       lasts at least four edges (*Orlop-IECC Interface*, section 10), and
+       the loads of the flop (``check_maint`` and the packet checks of
+       ``cfg_regs``) are in reset or idle while it lasts, so no port sees the
+       difference.
+     - none; read from the RTL, and the mutant survives every run
+
+Clock Gate Enables
+==================
+
+The setup misses of sign-off run e3 were traced to their causes. Of its
+206 failing endpoints at SS, 204 are clock gate enables: 163 in the check
+cache, 28 in the return stage, 12 in the line tracker and 3 in the AXI
+front. The fault and its fix are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - A clock gate at the last stage of the tree is clocked about 100 ps
+       before its flops and needs 44 to 72 ps of setup on its enable, and
+       the clones of one gate share one enable net. Enables that take the
+       L1 grant (bank buffer rows, tracker entries and request line, AW and
+       AR check and spare registers), ``axi_rready`` (R output) or the end
+       of the beat selection (order queue pointer) missed setup by up to
+       83.0 ps with the extracted wires of e3, worst on a bank buffer row.
+     - serious
+     - Each such gate opens on a condition formed from registers, wider
+       than the load where needed, and the late term selects at the flops,
+       which hold their value in the extra cycles (commits 4fa38f1, 8a16703
+       and efbbe94). The bank buffer row is picked ahead of the grant, and
+       the tracker's grant meets the free entry decode in the last gate
+       (9a3e35c, de46c30), so the grant still reaches those enables through
+       one to three cells. Every register loads exactly as before. The W
+       main registers and the merge accumulator keep the grant in their
+       enables, and the check macro write data registers the L1 op select,
+       because holding their 576, 576 and 1,024 bits at the flops would
+       cost a select cell for each bit.
+     - ``scripts/rtl_equiv.sh`` against the revision before the change
+       (1d700e9), outputs and the next state of every register of
+       ``axi_front``, ``return_stage`` and ``line_tracker`` (passes); every
+       bench run gives the same result and FIGURE lines as on that revision
+       (passes); setup at SS on a routed database of this RTL (planned)

@@ -455,7 +455,12 @@ the least recently used way. A dirty victim is written back with a WRITE of its
 check line without waiting for the fill, usually before the fill data returns.
 The check line counts as cached from the lookup that missed, while its fill is
 pending too, and the fill is installed when its data has returned and the
-victim has gone.
+victim has gone. A check line whose 16 fields have all been written while its
+fill is pending, with no read that missed on it still outstanding, is installed
+as soon as the victim has gone, and its fill data is not used when it returns.
+Its write-back WRITE can then be shown before that data returns, always after
+the fill READ.
+
 The commands that each data request causes are listed below. The first row that
 matches gives them.
 
@@ -730,10 +735,12 @@ resource is given below. Where the outcome lists no order, only latency changes.
        sixteen fields)
    * - a request to a line of a set whose victim is being evicted, or to a
        check line that is being written back
-     - held until the victim is dropped (clean) or its rows are read (dirty),
-       and for the written-back check line until its WRITE is shown on
-       ``sch_cmd``; at ``sch_cmd`` the write-back of a check line precedes any
-       later fill READ of it
+     - held until the victim is dropped (clean), or until its rows are read
+       and every older write-back WRITE is shown (dirty), and for the
+       written-back check line until its WRITE is shown on
+       ``sch_cmd``; a line of the check line whose fill the victim makes room
+       for is not held; at ``sch_cmd`` the write-back of a check line precedes
+       any later fill READ of it
    * - two misses on one check line while its fill is pending
      - one fill READ, or a second one when other fills were sent in between
        (section 5); after the fill has been installed and evicted, a further
@@ -791,18 +798,24 @@ The block meets the bounds below. Edge 0 is the handshake edge named.
      - Conditions
    * - read hit, 6 cycles
      - AR handshake to the edge after which ``sch_cmd_valid`` shows its READ
-     - the check line is cached, no other request waits at L1, no hold of
-       section 7.4; the line is not zero, ``sch_cmd_ready`` high
+     - the check line is cached, no other read waits at L1 and no write has
+       waited there for 15 cycles, no hold of section 7.4; the line is not
+       zero, ``sch_cmd_ready`` high
    * - zero return, 6 cycles
      - AR handshake to the edge after which ``axi_rvalid`` shows its beat
-     - the check line is cached, no other request waits at L1, no hold of
-       section 7.4; the line is zero, no older read of its ID outstanding, R
-       output free and no beat of another read waiting for it (a line in
-       staging counts), ``sch_cmd_ready`` high or low
+     - the check line is cached, no other read waits at L1 and no write has
+       waited there for 15 cycles, no hold of section 7.4; the line is zero,
+       no older read of its ID outstanding, R output free and no beat of
+       another read waiting for it (a line in staging counts),
+       ``sch_cmd_ready`` high or low
    * - read return, 5 cycles
      - ``sch_rd`` handshake to the edge after which ``axi_rvalid`` shows its
        beat
      - ``axi_rready`` high, staging empty, no older beat waiting
+
+A write in these conditions includes the merge of a partial write, which
+passes L1 again when its old data has returned. A write that reaches L1 with
+the read, or has waited there for fewer than 15 cycles, goes after the read.
 
 A returned line keeps its bound whatever younger reads do. It gives up at
 most one cycle to a zero, error or register beat and is then sent from
@@ -810,7 +823,9 @@ staging, still at the fifth edge. A zero return sends no command, so it keeps
 its bound while ``sch_cmd_ready`` is low and write-backs wait, until the held
 commands stop requests (row ``sch_cmd_ready`` low of section 7.4). A read hit
 needs ``sch_cmd_ready`` high, because its READ is shown only after the commands
-ahead of it have left.
+ahead of it have left. The first command of a request can be shown from the
+fifth edge after its handshake, when no command ahead of it is still to be
+shown.
 
 ``sch_rd_ready`` is low only when the next line to return is a data read and
 staging is full, so it stays high while ``axi_rready`` stays high. Staging

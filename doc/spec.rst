@@ -148,7 +148,8 @@ are given below.
        bank buffer rows
    * - L3
      - field select of the L4 row, forwarding, way select, zero and poison
-       vote, decision into ``decision_q``
+       vote, decision into ``decision_q``, first command offered to an idle
+       command output register
    * - L4
      - command register, R order queue push, field row write into the bank
        write buffer, packet to ``cfg_regs``
@@ -167,13 +168,42 @@ neither the B queue push nor the AXI ready waits for the L1 grant. After a hold 
 cycle.
 
 The stages after L1 never stall, so L1 admits a request only when every
-resource that LA to L4 may still claim is free. At L1, tracker completions and
-replays have priority, then reads and writes alternate. An AXI write with
-strobes takes a free tracker entry at L1, and it is admitted only while one is
-free and the merge buffer write port is not busy. A write at L3 that must chain
-behind a busy entry therefore never needs a free entry there. Otherwise it
-could wait for one while the completion that would free it waits behind it at
-L1.
+resource that LA to L4 may still claim is free. An AXI write with strobes takes
+a free tracker entry at L1, and it is admitted only while one is free and the
+merge buffer write port is not busy. A write at L3 that must chain behind a
+busy entry therefore never needs a free entry there. Otherwise it could wait
+for one while the completion that would free it waits behind it at L1.
+
+The candidates at L1 are granted in the order below. A request that has waited
+15 cycles at L1 without a grant is old. The age of the tracker request and of
+the AXI write is counted in a register of its own, so the grant reads only a
+flag.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Order
+     - Candidate
+   * - 1
+     - tracker completion or replay, when it is old
+   * - 2
+     - AXI write, when it is old and no tracker request is a candidate
+   * - 3
+     - AXI read
+   * - 4
+     - tracker completion or replay
+   * - 5
+     - AXI write
+
+Reads arrive at most one a cycle, so a read that meets no hold and no old
+request is granted in its first L1 cycle, and the reads behind it keep their
+cycles. A write or tracker request waits for a cycle without a read candidate,
+which a stream of reads leaves at its gaps, and after 15 cycles it goes first,
+so neither starves. A write never passes a tracker request, which keeps the
+completion that frees a tracker entry ahead of the writes that wait for one
+(*Orlop-IECC Design Review*, fault R4), and lets the data select of L1 follow
+the tracker candidate alone.
 
 The room that L1 needs for a request is listed below, where a request in LA to
 L4 counts as ahead of it.
@@ -210,14 +240,17 @@ the queue while requests still pass at one a cycle.
 
 Requests are also held at L1 in the following cases.
 
-* The check line is in the write-back buffer, or its fill has returned without
-  a line buffer and waits in the fill register (section 6.1).
+* The check line is in the oldest write-back buffer, or its fill has returned
+  without a line buffer and waits in the fill register (section 6.1).
 * The set has a victim that is being taken, or rows of the set are being read
-  into the write-back buffer (section 6.2).
-* The bank write buffer of the line's bank is full (section 3.1).
+  into a write-back buffer or wait in the newer one (section 6.2). A lookup of
+  the check line that the victim makes room for is not held.
+* The bank write buffer of the line's bank lacks room by the rules of section
+  3.1.
 * The check cache has reserved L1 for an install, a victim row read or a flush
   row read. An install or a victim row read is not reserved for a cycle in
-  which an AXI read enters an empty read register at L1, and waits one cycle.
+  which an AXI read or write arrives at L1 without having waited, or a read
+  that lost its L1 cycle to an op is at L1 again, and waits.
 * A packet is in LA to L4, or a FLUSH or INIT runs. Completions and replays
   pass during a flush or init, and AXI requests wait until it is done.
 * Eight or more fills wait for their victims to be taken. Only AXI requests
@@ -229,16 +262,32 @@ during a hold for a full buffer would keep that buffer full.
 
 A read hit is loaded into the command output register at the sixth clock edge
 after the AXI handshake (A0, L1, LA, L2 to L4 and the register of
-``cmd_issue``), and a zero return into the R output register at the sixth edge
-as well. LA adds one edge to both, and both stay within the specification's
-bound of six cycles with no margin left, so a read that meets no other request
-at L1 must not be held there. An install or a victim row read therefore leaves
-L1 to an AXI read that enters the empty read register in the next cycle. The
-read register is full in the cycle after, so an op never waits twice in a row.
-A fill without a line buffer that waits stays in the fill register, or is
-dropped and read again if the next fill returns first. A read whose bank write
-buffer is full is still held until a row drains. The bound and its conditions
-are stated in *Orlop-IECC Interface*, section 8.
+``cmd_issue``), or at the fifth when the register takes it from L3 (section
+5.2). A zero return is loaded into the R output register at the sixth edge.
+LA adds one edge to both, and the specification's bound of six cycles leaves
+no margin on the path through L4, so a read that meets no other request at L1
+must not be held there. An install or a victim row read therefore leaves L1 to
+an AXI read or write that arrives there in the next cycle without having
+waited. Such a request enters the empty check register of ``axi_front``, or
+follows a request in its first L1 cycle, and a write has its W beat taken
+already. A read that enters the check register from the spare is in its first
+L1 cycle too. The op then waits for a cycle in which no such request arrives,
+which a stream gives whenever L1 holds a request. A fill without a line buffer
+waits only while no other fill is to return in the next cycle, and otherwise
+takes the cycle, because that fill would drop it from the fill register.
+
+A read that loses its L1 cycle to an op, and is not held for a flush, an init
+or the victim backlog, is announced to the check cache again, and in the next
+cycle it counts as being in its first L1 cycle, so the read behind it is
+announced as well. Without this the ops that follow a fill without a line
+buffer took the next cycles of the read and of the reads behind it, and hits
+in the random hit stream of the testbench that lost one cycle to such a fill
+were shown after eight cycles. A read held for any other reason is not
+announced again, so that no op waits for a read that cannot go.
+
+A read is held for its bank write buffer only in a cycle in which a row is
+pushed into the full buffer (section 3.1). The bound and its conditions are
+stated in *Orlop-IECC Interface*, section 8.
 
 Bank write buffer and forwarding
 --------------------------------
@@ -247,11 +296,45 @@ A field update reads a 128-bit row in LA, merges the field at L3 and writes the
 row back at L4. Row writes go into a four-row write buffer for each bank. A row
 pushed while the same row (set and way) waits in the buffer replaces it, so a
 row has at most one entry. A waiting row drains in a cycle in which no L1
-candidate addresses that bank, or in which no request is granted. L1 holds a
-lookup of a bank whose buffer holds four rows, and fill writes and write-back
-row reads need every bank buffer below full, so a full buffer always has its
-bank to itself. The full flag is a register loaded from the rows as they will
-be after each edge.
+candidate addresses that bank, or in which no request is granted.
+
+L1 holds requests and ops for the bank buffers by the rules below. Here a
+write is any request other than a read (completions, replays and packets
+included), whether or not it will push a row. Each flag is a register loaded
+from the rows as they will be after the edge and from the requests that will
+be in LA to L4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Held at L1
+     - While
+   * - write
+     - the buffer of its bank holds four rows, or the rows of that buffer and
+       the writes of that bank in LA to L4 are five or more
+   * - read
+     - the buffer of its bank holds four rows and a write of that bank is in
+       L4
+   * - install, victim row read or flush row read
+     - any bank buffer holds four rows in the op's reserved cycle
+
+A row is pushed into a full buffer only by a write in L4. In that cycle reads
+and writes of the bank are held and no op takes the banks, so a row drains and
+the push always finds room. In any other cycle a read of a full bank takes the
+bank and the rows wait. The write rule leaves a bank cycles to drain during a
+burst of writes, so that reads behind the burst are seldom held. A limit of
+four also held writes in random traffic, and test=workload then ran at 998.4
+lines per 1000 cycles instead of 1000.0 (commit ca1e18d). Reads of the bank in
+the cycles right after a burst of five writes still keep its rows from
+draining, and the read in the cycle of the fifth write's push is held
+(*Orlop-IECC Design Review*, row LR2).
+
+An op is reserved a cycle ahead while every buffer has room, and is judged
+again in its reserved cycle on the rows as they stand then, with the push of
+the reserving cycle applied. If that push has filled a buffer, the op gives up
+the cycle, which no lookup takes, and the drains use the banks. The op is
+reserved again later.
 
 Back-to-back updates to one row must forward in a single cycle. L3 takes the
 row from L4 first, then from the bank buffer, and otherwise uses the bank data
@@ -266,9 +349,8 @@ the buffer in the drain cycle and one in L3 has taken it already, so neither
 blocks the drain. The block is registered from the row as it will be loaded
 and the lookup granted at L1.
 
-Only the rows of one set, at most two, are blocked in a cycle. A full buffer
-therefore drains a row in every cycle in which it holds L1, and a row pushed
-at L4 by a write admitted before the buffer filled always finds room.
+Only the rows of one set, at most two, are blocked in a cycle, so a full
+buffer can always drain a row in the cycle of a push.
 
 Memories
 ========
@@ -318,7 +400,7 @@ Banks are interleaved by L[1:0], and consecutive lines use different banks. A
 lookup reads bank b of both ways and both tag macros. Fills write and
 write-backs read all four banks of one way, in an L1 cycle that the check cache
 reserves a cycle ahead and in which no lookup is admitted. The macros see
-these accesses in LA, as they see lookups. Valid, dirty and LRU
+these accesses in LA, as they see lookups (section 3.1). Valid, dirty and LRU
 bits are flops, and a reset clears the cache without a sweep. The hit at L2
 takes the valid bits as they stood when the tags were read in LA. An install
 granted while the lookup was in LA writes its way only after that read, so its
@@ -397,7 +479,8 @@ first, from the bottom up.
      - any
      - retired with OKAY, no command
    * - any request
-     - check line in the write-back buffer or its set taking a victim
+     - check line in a write-back buffer, or its set taking a victim for the
+       fill of another check line
      - held at L1 (section 3)
 
 The tracker CAM is thus checked before the fill slots. A line then has at most
@@ -430,20 +513,89 @@ therefore sees the write, and reads do not consult the tracker. A read that
 misses is issued at once and is not held behind a fill. The READ commands of
 data reads thus leave in acceptance order.
 
-In ``cmd_issue`` a write-back waits for the queued commands of data lines in
-its check line, which carry the data of its field updates, and then goes ahead
-of every other queued command. Waiting for the whole queue would slow evictions
-so much under read load that fills would return before their victims left.
+The command port takes one command a cycle. ``cmd_issue`` loads its output
+register from the first source in the list below that has a command. The
+queue and the two commands that L4 gives in one cycle (a fill READ, then the
+main command) are in lookup order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - Order
+     - Source
+   * - 1
+     - write-back WRITE, once the queued commands of data lines in its check
+       line have left, unless a data or fill READ or an offer of L3 would be
+       loaded instead; after 15 cycles of waiting it goes first
+   * - 2
+     - INIT WRITE from the init spare register
+   * - 3
+     - head of the command queue
+   * - 4
+     - fill READ from L4
+   * - 5
+     - main command from L4
+   * - 6
+     - first command of the L3 decision (the fill READ of a miss, else the main
+       command), which is then not given again at L4
+
+The write-back waits for the queued commands of data lines in its check line
+because they carry the data of its field updates. It goes ahead of queued
+writes and old-data READs, because waiting for the whole queue would slow
+evictions so much under load that fills would return before their victims
+left. It lets READs go first so that it costs no read hit its bound. The
+offer of L3 is taken only when the output register would otherwise stay empty,
+so it passes no command. It is made only for a data lookup, and the register
+clock is enabled on the offer alone, so a lookup without a command costs a
+ready write-back a cycle. An idle command cycle thus gives the requests after
+it a cycle in hand, which the fill READ of a miss or a write-back can take
+without delaying a read hit behind them.
+
+The READ of a read hit therefore passes only write-back WRITEs. The orders
+that the requirements need, and that any further pass would have to keep, are
+the following.
+
+* Commands to one line address, and the READs of data reads among themselves,
+  leave in lookup order (*Orlop-IECC Interface*, section 5).
+* The fill READ of a check line precedes every READ counted on its slot, the
+  data READ of the miss itself included. ``read_return`` takes their fields
+  from the slot when their data returns, and the scheduler returns data in
+  READ order. A read hit is counted on no slot.
+* The write-back WRITE of a check line follows the queued commands of data
+  lines in that check line and precedes any later fill READ of it. Lookups of
+  the check line are held at L1 until the WRITE is in the output register
+  (section 6.2), so no command of that check line can be passed.
+
+A read hit may thus pass writes and old-data READs of other lines as well, and
+the write-back and fill READs of other check lines, but not the fill READ of a
+read miss ahead of it, since the data READ of that miss follows the fill and
+precedes the hit. When three requests with commands reach L1 in consecutive
+cycles and the middle one is a read miss, four commands are due in the three
+edges up to the bound of the third, and its READ is shown after seven cycles.
+The fill READ cannot be given before the end of the miss's L3. Meeting the
+bound there would need the fill READ after the hit, with the data line of the
+miss held in ``read_return`` until its check line returns, or data READs out of
+acceptance order with staging in READ order. This design has neither.
+
+A fill READ taken from L3 can return while lookups of its check line are still
+in LA to L4. At round trips below about ten cycles a fill without a line buffer
+is then dropped and read again more often (fault LR6 of *Orlop-IECC Design
+Review*). Testbench runs at round trips of 2 to 7 cycles, outside its twelve
+runs, showed this as extra fill READs and a lower partial-write rate. At the
+planned round trip of 100 cycles and at 40 the case was not seen.
 
 An INIT WRITE is taken from ``check_maint`` whenever the init spare register of
 ``cmd_issue`` is empty, and it waits there when the output register cannot
 load it. The scheduler's ready therefore never reaches the init counters. A
 scheduler stall during an init costs one idle cycle after it.
 
-The tracker marks a B done at the handshake of its command, at most two in a
-cycle. ``write_resp`` registers the marks before it decodes them into the B
-queue, so ``axi_bvalid`` rises at the third clock edge after that handshake at
-the earliest.
+The tracker marks a B done in the cycle after the handshake of its command, at
+most two in a cycle. ``cmd_issue`` registers its issue report because a
+command taken from L3 can be accepted at the edge at which the tracker takes
+the L4 update of that write. ``write_resp`` registers the marks before it
+decodes them into the B queue, so ``axi_bvalid`` rises at the fourth clock
+edge after that handshake at the earliest.
 
 Read return
 -----------
@@ -463,11 +615,12 @@ the entry behind the head, so data returned in the cycle right after the
 handshake still finds it. The R order queue takes its pushes from L4 through a
 pending register in the same way.
 
-The R order queue holds data reads, bad bursts, and the zero, error and
-register reads that must wait for an older read of their own ID. The other
+The R order queue holds data reads, bad bursts of more than one beat, and the
+zero, error and register reads that must wait for an older read of their own
+ID. The other
 zero, error and register reads take the immediate path. Such a read is loaded
 into the R output straight from L4 when nothing else claims it, and otherwise
-waits in the immediate FIFO of 16 entries. A bad burst always joins the order
+waits in the immediate FIFO (section 7.1). A bad burst always joins the order
 queue, because its beats are sent back to back and a burst of 256 beats ahead
 of older data would hold R for 256 cycles.
 
@@ -560,6 +713,14 @@ A miss on a check line whose slot is closed allocates a new slot and a new
 fill READ, because the installed line may already have been evicted and a field
 written into the old slot would be lost.
 
+A slot whose line buffer holds all 16 fields written and which has no counted
+read outstanding needs nothing from its fill. It is installed from its buffer
+as soon as its victim has gone, also while it is pending, and the buffer is
+freed at that install. The slot is then closed, its fill returns later and is
+not kept, and the slot is freed at the return. A stream of full writes
+therefore holds a line buffer for about 22 cycles instead of a round trip
+(section 7.3).
+
 Victims and write-backs
 -----------------------
 
@@ -572,42 +733,93 @@ installed.
 
 A reserved way that holds a valid check line is evicted without waiting for the
 fill, and a dirty victim is normally written back before its fill returns. The
-eviction takes the following steps.
+check cache has ``WB_BUFFERS`` (2) write-back buffers of 512 bits, which leave
+in the order of their row reads. The eviction takes the following steps.
 
 #. Slots that wait for their victims are taken one at a time, in turn from the
    last one taken. The victim of a fill that already waits in the fill register
-   goes first.
-#. While a candidate waits, lookups of every line of its set are held at L1.
-   The hold comes from a register, a cycle after the candidate has settled.
-#. The victim is taken when that hold is in force and LA to L4 hold no lookup
-   of the set. A lookup that passed L1 before the hold would otherwise hit the
-   victim after its rows were read, or miss and send its fill READ ahead of the
+   goes first. The slot taken in a cycle is passed over in that cycle, so the
+   next candidate is in the candidate register in the cycle after a take.
+#. From the cycle in which a candidate is in the candidate register, lookups
+   of every line of its set are held at L1, except lookups of the fill's own
+   check line. The candidate settles a cycle later, once its dirty bit has been
+   read.
+#. The victim is taken when its candidate has settled and LA to L4 hold no
+   lookup of the set other than lookups of the fill's own check line. A lookup
+   of the victim that passed L1 before the hold would otherwise hit the victim
+   after its rows were read, or miss and send its fill READ ahead of the
    write-back WRITE.
 #. A clean victim is dropped by clearing its valid bit. For a dirty victim the
    check cache waits until no bank buffer is full or holds a row of the
-   victim and the write-back buffer is free. It then reserves L1 and reads the
-   four rows into the write-back buffer, which clears the valid and dirty bits.
-   The set stays held until the rows are loaded.
+   victim and a write-back buffer is free. It then reserves L1 and reads the
+   four rows into that buffer, which clears the valid and dirty bits. The set
+   stays held while the rows load, and after that while an older write-back
+   waits in the other buffer.
 #. Lookups of the victim's check line stay held at L1 while it is in the
-   write-back buffer. ``cmd_issue`` takes the write-back WRITE into its output
-   register after the queued commands of data lines in that check line (section
-   5.2), and the hold ends there.
-#. The fill is installed in the reserved way once it has returned and its
-   victim is gone, in an L1 cycle reserved for it. It waits meanwhile in its
-   line buffer or in the fill register.
+   oldest write-back buffer. ``cmd_issue`` takes the write-back WRITE into its
+   output register after the queued commands of data lines in that check line
+   (section 5.2), and the hold ends there. The other buffer then becomes the
+   oldest.
+#. The fill is installed in the reserved way once its victim is gone and its
+   fill has returned, or its line buffer holds every field (section 6.1), in an
+   L1 cycle reserved for it. It waits meanwhile in its line buffer or in the
+   fill register.
+
+L1 sees the eviction through the three holds listed below. Each is a register,
+so the compares at L1 start at flops.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 36 44
+
+   * - Hold
+     - Compare
+     - In force
+   * - candidate set
+     - set, the fill's own check line passes
+     - while a slot is in the candidate register
+   * - rows set
+     - set, the fill's own check line passes (nothing passes for a flush)
+     - while rows load into a buffer, and while the newer buffer waits
+       behind the oldest
+   * - write-back line
+     - check line
+     - while the oldest buffer holds loaded rows, until ``cmd_issue`` takes
+       its WRITE
 
 The order stays safe for the following reasons.
 
-* A lookup of the victim's check line cannot pass L1 from the set hold until
-  the write-back WRITE is in the command output register, and every lookup that
-  passed earlier has left L4 before the rows are read. A later miss on the
-  victim therefore sends its fill READ behind the write-back WRITE.
+* A lookup of the victim's check line cannot pass L1 from the candidate hold
+  until the write-back WRITE is in the command output register. The candidate
+  hold gives way to the rows hold in the cycle after the row read, and the
+  rows hold to the write-back line hold when the buffer is loaded and the
+  oldest, with no cycle between. Every lookup that passed earlier has left L4
+  before the rows are read. A later miss on the victim therefore sends its fill
+  READ behind the write-back WRITE.
+* The fill's own check line is never the victim, and it is not cached while
+  its slot is open, because a second slot of a check line opens only after the
+  first has closed. Its lookups pass the set holds and miss into the slot, so
+  they cannot hit the victim and push no row of it.
+* Row reads are at least three cycles apart, because a new candidate settles in
+  the second cycle after a take. At most one buffer loads at a time, and both
+  buffers are busy only while the oldest is loaded, so one rows hold and one
+  line hold cover both buffers.
+* Write-backs leave in the order of their row reads. ``cmd_issue`` notes the
+  queued commands of a write-back's check line when the write-back is first
+  offered, which for the newer buffer is when it becomes the oldest. By then
+  every lookup of that check line that passed L1 before its row read has
+  queued its commands, so none of them is left behind the write-back.
 * The rows are read only when no update of the victim is in LA to L4 or in a
   bank buffer, so the write-back carries every field update.
 * The valid bit is cleared when the rows are read, and the set is held until
   then, so no lookup can hit the victim after its write-back was taken.
 * The fill is installed only after its victim has gone, so no check line is
   overwritten before it has been written back.
+* An install before the fill returns takes every field from the line buffer,
+  and no read counted on the slot is outstanding to need the buffer later. The
+  fill READ returns to the closed slot and its data is not used. If the
+  installed line is evicted before that, its write-back WRITE reaches
+  ``sch_cmd`` after the fill READ.
 * From the miss to the install the new check line is matched in its slot, or
   held at L1 while its fill waits in the fill register. A field update either
   goes into the slot's line buffer or waits for the install (section 5.1).
@@ -615,9 +827,10 @@ The order stays safe for the following reasons.
 AXI lookups are held while eight or more fills wait for their victims, so that
 fills rarely return before their victims have left.
 
-A flush first waits until the tracker, the fill slots, the write-back buffer and
-the bank buffers are empty and no lookup is in LA to L4. It then reads each
-dirty check line into the write-back buffer in an L1 cycle reserved for it.
+A flush first waits until the tracker, the fill slots, the write-back buffers
+and the bank buffers are empty and no lookup is in LA to L4. It then reads each
+dirty check line into a write-back buffer in an L1 cycle reserved for it, one
+at a time while both buffers are free.
 
 Line tracker
 ------------
@@ -639,7 +852,7 @@ B is marked done. The entry states are listed below.
      - the state that its L3 decision gives
    * - issued
      - its WRITE or WRITEX waits in ``cmd_issue``
-     - marked, at the command handshake
+     - marked, a cycle after the command handshake
    * - wait old
      - RMW head, its old-data READ is outstanding
      - ready when the old data is written into its merge buffer row, or merge
@@ -649,7 +862,7 @@ B is marked done. The entry states are listed below.
      - merge, when the sequencer starts it
    * - member
      - merged into the RMW head of its line
-     - marked, at the handshake of the head's WRITE or WRITEX
+     - marked, a cycle after the handshake of the head's WRITE or WRITEX
    * - wait
      - chained behind the live tail of its line until that entry issues its
        command, waiting for a fill slot to close, or (above 32 entries)
@@ -679,8 +892,8 @@ other than that of their old data. Old data that returns while the sequencer is
 idle is merged at once. Slot events reach the tracker one cycle late, so an
 entry that waits for a slot wakes one cycle after the slot closes.
 
-The B of every write merged into a head is marked done when the head's command
-is accepted by the scheduler. The tracker passes at most two marks in a cycle,
+The B of every write merged into a head is marked done in the cycle after the
+head's command is accepted by the scheduler. The tracker passes at most two marks in a cycle,
 and one in a cycle in which the pipeline marks a B of its own. A replay takes a
 fresh decision, which can also place the entry in a wait state again (an RMW
 READ, for example).
@@ -721,6 +934,9 @@ are set after trial synthesis, and the value shown is that of the RTL.
      - 28
      - implementation, at least 24
    * - fill line buffers (``LINE_BUFFERS``)
+     - 2
+     - implementation
+   * - write-back buffers (``WB_BUFFERS``)
      - 2
      - implementation
    * - bank write buffer
@@ -791,13 +1007,13 @@ the cell count nearest 50,000, but not below what this rate needs.
 
 The RTL holds an entry longer than the table shows, because the entry is taken
 at L1 and freed only when its B is marked. With 32 entries the testbench
-measures 246 partial writes per 1000 cycles on a warm check cache and 213.5 on
-a cold one, an entry hold of about 130 and 150 cycles. With 24 entries the cold
-rate falls below 200 per 1000 cycles, and 32 entries are kept (*Tracker
-Size*).
+measures 246 partial writes per 1000 cycles on a warm check cache and 219.5 on
+a cold one (test=partial, bench of this round), an entry hold of about 130 and
+146 cycles. With 24 entries the cold rate fell below 200 per 1000 cycles on the
+RTL with one write-back buffer, and 32 entries are kept (*Tracker Size*).
 
 A cold stream of partial writes is bounded by the merge sequencer and by the
-write-back buffer, and not by the entries alone. The sequencer handles one
+evictions, and not by the entries alone. The sequencer handles one
 completion at a time and hands it to L1, and a fill install reserves L1 for a
 cycle. A fill with a line buffer therefore does not reserve L1 in a cycle in
 which a completion will reach L1 in the next one, and is installed later from
@@ -805,12 +1021,10 @@ its buffer. Without this rule the LA cycle placed most installs on the
 completions' L1 cycles, and partial writes that miss ran at 181 per 1000
 cycles. A fill without a line buffer is not held back for a completion,
 because a stream of completions would keep it waiting until the next fill
-dropped it from the fill register. A dirty victim takes five cycles from
-its L1 reservation to the write-back WRITE in the output register, one more
-than before LA, which limits evictions to one per five cycles.
+dropped it from the fill register. Evictions are derived in section 7.3.
 
-Fill slot count
----------------
+Fill slots and buffers
+----------------------
 
 A slot that serves one miss is held for about 105 cycles (fill READ, the data
 READ after it, the round trip and the return). Partial writes that miss each
@@ -823,6 +1037,55 @@ A sequential read stream beyond the cache reach needs one fill READ for every 16
 lines and runs at 16/17 of a line per cycle. Its slot is held about 118 cycles
 while sixteen reads return through it. The stream needs seven or eight slots
 and does not limit the partial-write case.
+
+A partial write that misses on a warm check cache whose lines are all dirty
+needs four L1 cycles (the write, its completion, the install and the victim
+row read) and four commands (the fill READ, the old-data READ, the write-back
+WRITE and the WRITE). L1 and ``sch_cmd`` therefore allow at most one such write
+per four cycles (250 per 1000 cycles), and each needs one dirty eviction. A
+dirty victim holds a write-back buffer for at least five cycles: the L1
+reservation, the macro read in LA, the rows loaded at L2, the address added,
+and the take by ``cmd_issue`` in the second cycle in which the write-back is
+offered. One buffer limits evictions to one per five cycles, which is the
+requirement itself, so any cycle lost elsewhere falls below it. On the RTL with
+one buffer, test=partial measured 195.5 per 1000 cycles (commit 8f25dbc). Two
+buffers allow one eviction per 2.5 cycles, and the candidate that follows a
+take settles in the second cycle after it, so evictions are limited to one per
+three cycles (333 per 1000 cycles). This lies above the 250 of L1 and
+``sch_cmd``, and a third buffer would gain nothing. The bench of this round
+measures 224.0 per 1000 cycles (test=partial,
+``partial_writes_dirty_miss_per_kcycle``).
+
+A sequential stream of full writes opens a check line every 16 cycles. If its
+line buffer were held until the fill returns, about 105 cycles after the miss,
+the stream would need 105 / 16 = 6.6 buffers, so seven or eight, about 550
+flops each with an eight-way select of 512 bits into the install. A check line
+whose 16 fields are all written is installed without its fill (section 6.1).
+Its buffer is then held for the 16 writes, the 4 cycles of the last write from
+L1 to L4 and about 2 cycles to the install, about 22 cycles in all. The victim
+is gone by then, because a dirty eviction takes about 8 cycles from the miss.
+Two buffers cover 32 cycles of the stream, and ``LINE_BUFFERS`` stays at 2. A
+stream that leaves fields of its check lines unwritten still holds each buffer
+for the round trip.
+
+The full-write stream sends 16 WRITEs, one fill READ and, for a dirty victim,
+one write-back WRITE per check line, and L1 takes 16 writes, one install and
+one victim row read. It is thus limited to 16/18 of a line per cycle (889 per
+1000 cycles) over dirty victims and 16/17 (941) over clean or invalid ones. The
+bench of this round measures 847.2 over dirty victims (test=stream,
+``write_stream_lines_per_kcycle``). About one more cycle per check line is lost
+to the data lines of ``cmd_issue``: the fill READ keeps a WRITE in the queue
+for a cycle, and a grant needs all five data lines free (section 3). The set
+holds of a victim let the fill's own check line pass (section 6.2). Without
+that the stream waited three to four cycles at every check line (730.8 per
+1000 cycles on the RTL of commit 844085e).
+
+The cold read stream past the cache's reach meets the same holds, because each
+of its fills evicts a clean victim in the set of its own check line. On the RTL
+before the pass (commit 8f25dbc) it lost six command cycles at every such check
+line and ran at 727.3 lines per 1000 cycles from check line 512 on. With the
+pass it runs at 941.2, which is 16/17, both over the whole stream and past the
+cache's reach (test=stream, ``cold_stream_evicting_lines_per_kcycle``).
 
 Cell area and outline
 ---------------------
@@ -946,6 +1209,41 @@ the same netlist). No logic is added or removed for the count.
      - 752
      - 108,904
      - 142,758
+
+The RTL of this round has not been synthesized. Counted as flop bits after
+the Yosys ``proc`` pass, it holds 701 flops more than the RTL of commit e86d93b
+before the round, as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Change
+     - Flops
+     - Unit
+   * - second write-back buffer and its holds at L1
+     - 586
+     - ``check_cache``
+   * - tags and compares that let the fill's own check line pass the holds
+       of its victim
+     - 95
+     - ``check_cache``
+   * - write hold flags of the bank buffers
+     - 4
+     - ``check_cache``
+   * - valid flags of the immediate FIFO entries and the ID flag of the
+       order queue head, less two burst flags
+     - 15
+     - ``return_stage``
+   * - read announcement flag of the read register
+     - 1
+     - ``axi_front``
+   * - total
+     - 701
+     -
+
+The install of a fully written check line adds no flop, because the line
+buffer count stays at two (section 7.3).
 
 Slots with room for sixteen written fields each would hold about 14,000 more
 flops. The RTL therefore keeps written fields only in its line buffers, and
@@ -1139,7 +1437,7 @@ asynchronous one. Macros are not reset, and no macro row is used after a reset
 before it has been written.
 
 A reset returns the block to its reset state. The check cache is discarded,
-dirty check lines included, and the tracker, fill slots, write-back buffer and
+dirty check lines included, and the tracker, fill slots, write-back buffers and
 every queue are emptied. A flush or init that is running stops. Registers take
 their reset values and the error log is cleared. Requests accepted before the
 reset get no response. DRAM keeps its contents, carve-out included, so software
@@ -1177,7 +1475,7 @@ edge. The macros are placed by ``flow/floorplan.py`` in the regions below.
      - write path: merge data and strobe macros at the core's east edge below
        the row, facing west
    * - rest of the core
-     - lookup pipeline, tracker, fill slots, write-back buffer and command
+     - lookup pipeline, tracker, fill slots, write-back buffers and command
        issue, placed by the placer between the macro groups
 
 A macro blocks M1 to M4, so east-west wiring over it has only M6, which also
@@ -1244,37 +1542,66 @@ Protocol models
 Two Murphi models of the ordering protocol are checked with rumur v2025.02.02
 before ``line_tracker``, ``lookup_pipe`` and ``check_cache`` are written. The
 rules that they decided are stated in sections 3, 5 and 6. ``make model`` runs
-both models and their variants outside CI in about five minutes. The C output
+both models and their variants outside CI in about four minutes. The C output
 of rumur is compiled with -O2 and -mcx16 and searched on four threads, and a
 deadlock is detected as stuttering.
 
 The message model (``model/messages.m``) contains AXI requests, the tracker,
-fill slots, the write-back buffer, the check cache and a DRAM that executes
-commands in order. Its lookup is one atomic step at L3, which compares tags,
-slots, the write-back buffer and the CAM. A fill, old-data or speculative
-return that its slot or entry does not expect is an error. The model checks
-the following properties.
+fill slots with shared line buffers, two write-back buffers, the check cache
+and a DRAM that executes commands in order. Its lookup is one atomic step at
+L3, which compares tags, slots, the write-back buffers and the CAM. As in the
+RTL, the L3 decision that allocates a slot reserves the way of its install,
+and the victim of that way leaves without waiting for the fill (section 6.2).
+Tracker completions and replays enter L1 ahead of AXI writes, and AXI reads
+enter in any order with them, because an untimed model cannot hold the bounded
+wait after which an old request goes first (section 3).
+A slot whose line buffer holds every field of its check line and which has no
+read counted is installed without its fill, and the fill that returns later
+is dropped. A fill, old-data or speculative return that its slot or entry does
+not expect is an error. The model checks the following properties.
 
 * A read returns the value of its line in lookup order, and every ECC decode
   agrees (field equal to the data, or zero flag set).
 * When the model is idle, DRAM data equals the lookup-order value and the
   effective check field (cache way, else DRAM) agrees with it.
-* No two ways hold one check line.
+* A check line has at most one copy in the cache and the write-back buffers.
 * A B leaves in acceptance order and only after its write has taken effect.
+* No return arrives that its slot or entry does not wait for.
 * Nothing deadlocks while requests remain.
 
 The pipeline model (``model/pipeline.m``) steps L1 to L4 cycle by cycle over
-one row of one bank, with the bank write buffer, stalls of L1 to L3 and the
-victim row read. L1 decides each bank access (lookup read, drain or victim
-read) and the bank is accessed in LA in the next cycle, as in the RTL. The
-model stalls L2 and L3 only while LA is empty, which keeps its run under five
-minutes. The RTL has no stall after L1, so this leaves out no case of the
-RTL. It checks that every L3 lookup and the victim row read see the
-newest row, that the bank port serves one access in a cycle and that the buffer
-never overflows. Two liveness properties require that from every state the
-buffer can drain below full and a chosen victim can be written back.
+one bank of one way, with three rows (sets), the bank write buffer, the victim
+row read of set 0 and installs of other check lines. L1 decides each bank
+access (lookup read, drain, victim row read or install) and the bank is
+accessed in LA in the next cycle, as in the RTL. No stage after L1 stalls. The
+model has the RTL's rules for the buffer: a pushed row replaces a waiting copy
+of the same row, a row does not drain while a lookup of its set is in LA, L2
+takes the buffer row with the push of its cycle applied, and a held L1
+candidate leaves its bank to the drains. Reads are held only when the buffer
+is full and L4 will push a row in the next cycle, and writes while the rows
+and the writes in LA to L4 would exceed the buffer by one. L1 is reserved a
+cycle ahead for the victim row read and for installs, and the reserved cycle
+takes the bank only while the buffer is below full in that cycle (review case
+D1). A copy of a row (bank, buffer, L4, or a lookup's bank data) is tracked
+only as fresh or stale, and every field update is taken to change its row, so
+no stale copy can equal the newest row by chance. The model checks the
+following properties.
 
-The sizes of the models and the results of the last run are listed below.
+* Every L3 lookup and the victim row read see the newest row.
+* The bank serves one access in a cycle, and the buffer never overflows.
+* From every state the buffer can drain below full, and a chosen victim can
+  be read.
+* Nothing deadlocks.
+
+The sizes are the smallest at which the rules of each model meet. The message
+model needs a third check line in the set so that both write-back buffers can
+be busy, and four requests reach every counterexample below. A fifth request
+raised the state count past 108 million in ten minutes without finishing. The
+pipeline model needs three sets with two buffer rows, because the overflow of
+review case D1 takes one waiting row and two pushes of other sets. Three rows
+and four sets did not finish the liveness check in under seven minutes. The sizes
+and the results of ``make model`` on this revision, searched on three threads,
+are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -1286,17 +1613,17 @@ The sizes of the models and the results of the last run are listed below.
      - Time
      - Result
    * - messages
-     - one set of one way, check line C0 (lines 0 and 1) and C1 (line 2, read
-       only), lines of two halves, 2 tracker entries, 2 fill slots, 1
-       write-back entry, 5 AXI requests, 4 outstanding B, 2 outstanding reads
-     - 22,515,496
-     - 91 s
+     - one set of one way, check line CA (lines A and A+1), CB (line B, full
+       writes and reads) and CC (line C, reads only), lines of two halves,
+       2 tracker entries, 2 fill slots, 1 line buffer, 2 write-back buffers,
+       4 AXI requests, 4 outstanding B, 2 outstanding reads
+     - 7,490,118
+     - 37 s
      - pass
    * - pipeline
-     - one bank, one row of one way, 2 fields of 1 bit, 2 buffer rows, LA,
-       stalls while LA is empty
-     - 1,426,908
-     - 183 s
+     - one bank of one way, 3 sets, 2 buffer rows, LA, installs and one victim
+     - 476,770
+     - 34 s
      - pass, both liveness properties hold
 
 Each rule that the models check against a fault of *Orlop-IECC Design Review*
@@ -1304,10 +1631,11 @@ has a switch in its model. ``make model`` also builds a copy of the model with
 each switch turned off and requires that copy to report an error. The
 counterexamples of these variants are listed below. Each variant fails within a
 few seconds. The search runs on four threads, so the state count and the trace
-can differ from one run to the next. Lines A and A+1 share check line CA, A+4 lies in the same
-128-bit row as A, and line B = A + 4096 has a check line CB in the same set as
-CA. PW is a partial write of the low 32 bytes, W a full write of non-zero data
-unless marked zero, and R a read.
+can differ from one run to the next. Lines A and A+1 share check line CA, A+4
+lies in the same 128-bit row as A, and lines B and C have check lines CB and CC
+in the same set as CA. PW is a partial write of the low 32 bytes, W a full write
+of non-zero data unless marked zero, and R a read. Cycles of the pipeline model
+are counted from the request's entry into L1.
 
 .. list-table::
    :header-rows: 1
@@ -1317,63 +1645,96 @@ unless marked zero, and R a read.
      - Counterexample
      - Fault
    * - ``VICTIM_HOLD``
-     - PW(A), W(A, zero), W(A+1), R(B). CA installs dirty and the install of CB
-       evicts it. The completion of A and R(A+1) pass L1 without a hold, and the
-       completion sends a fill READ of CA ahead of the write-back WRITE. The
-       fill returns the stale field of A+1, and R(A+1) reads zeros.
+     - W(A+1, zero), W(A), W(B). CA installs dirty and the miss of CB evicts
+       it into a write-back buffer. R(A) passes L1 without a hold, and its fill
+       READ of CA leaves ahead of the write-back, so R(A) returns the old
+       value.
      - R2
    * - ``WRITE_ADMISSION``
-     - PW(A), W(A, zero) merged into it, PW(A+1), W(A, zero). The tracker is
-       full when the completion of A enters L1 behind the second W(A, zero),
-       which must chain behind the closed entry of A. The model deadlocks.
+     - W(A), PW(A+1), PW(A), W(A, zero). The tracker is full when a completion
+       enters L1 behind a write that must chain behind a closed entry. The
+       model deadlocks.
      - R4
    * - ``CLOSE_AT_COMPLETION``
-     - A cached and non-zero. PW(A), then W(A, zero), which is in L1 to L3 when
-       the old data returns. It merges into the entry after its completion has
-       entered L1, and the completion writes the older merge. DRAM disagrees
+     - PW(A), then W(A), which merges into the entry after its completion has
+       entered L1. The completion writes the older merge, and DRAM disagrees
        with lookup order when idle.
      - H1
    * - ``INSTALLED_SLOT_PRIVATE``
-     - W(A, zero), W(A+1, zero), PW(A+1), R(B), R(A+1). PW(A+1) and R(A+1)
-       count on the slot of CA. The install of CB evicts CA while R(A+1) is
-       outstanding, and the completion of PW(A+1) misses and writes its field
-       into the installed slot. R(A+1) decodes the old data with that field.
+     - PW(A+1), PW(A), R(C), R(A). R(A) matches the closed slot of CA, which
+       the miss of CC has evicted after its install, and does not return the
+       newest value.
      - H3
    * - ``EVICT_AFTER_DRAIN``
-     - W(A+1), W(A+1, zero), W(A), R(B), R(A). CA installs dirty, and the
-       install of CB evicts it while R(A) is already past L1. R(A) misses and
-       its fill READ of CA leaves ahead of the write-back WRITE, so R(A) returns
-       the old value.
+     - R(C), W(A), W(B), R(A). CA installs dirty and is evicted while R(A) is
+       already past L1. R(A) misses and its fill READ of CA leaves ahead of the
+       write-back, so R(A) returns the old value.
      - M1
+   * - ``SECOND_WB_HOLD``
+     - W(A), W(B), R(C), W(B). CA and then CB are evicted dirty, so both
+       write-back buffers are busy. Only the head is held, W(B) passes L1 and
+       misses, and CB is installed again while its write-back still waits.
+     - D3
+   * - ``EARLY_INSTALL_COMPLETE``
+     - W(A), W(B): CA installs dirty and is written back. W(A+1, zero), R(A):
+       CA misses again, and its slot is installed from the line buffer with
+       only A+1 written, so R(A) reads zeros.
+     - D4
+   * - ``LATE_FILL_KEEPS_SLOT``
+     - W(A+1, zero), W(A, zero). CA is installed from its full line buffer
+       before its fill returns and the slot is freed. The fill then returns to
+       a slot that does not wait for it.
+     - D4
+   * - ``B_AFTER_WRITE``
+     - PW(A). Its B is sent when the old data returns, before the completion
+       has taken effect.
+     - R5
    * - ``WRITE_BUFFER``
-     - W(A), two cycles without a request to the bank, R(A). The bank is read
-       in LA and written at L4 in one cycle.
+     - W(A), then an install reserved while W(A) is in L2. The row write at
+       L4 meets the install's bank access in LA.
      - R1
    * - ``VICTIM_READ_WAITS``
-     - Writes to A and A+4 one or two cycles apart, then CA is chosen as
-       victim. Its row is read for the write-back while a write is still in LA
-       to L4, and the row is stale.
+     - W(A), then CA is chosen as victim. Its row is read while the write is
+       still in L2 to L4, and the row is stale.
      - H2
-   * - ``DRAIN_UPDATES_HELD``
-     - R(A+4), then W(A) in the next cycle and again two cycles later. The
-       row of the first W(A) drains while a stall holds the second at L3, and
-       L3 sees the old row.
-     - H6
+   * - ``DRAIN_BLOCK``
+     - W(A), three cycles without a request to the bank, R(A). The row drains
+       in the cycle in which R(A) reads the bank in LA, and at L2 R(A) no
+       longer finds it in the buffer.
+     - H6, LR1
+   * - ``RESERVED_ROOM``
+     - Writes of three sets of one bank beside an install. The buffer holds
+       one row when L1 is reserved, fills at the end of the reserving cycle,
+       and the reserved cycle drains nothing while L4 pushes a row of the third
+       set.
+     - D1
+   * - ``HELD_L1_FREES_BANK``
+     - Writes of two sets fill the buffer, and a read of the victim's set is
+       held at L1 by the set hold. The held read keeps its bank from the
+       drains, the victim waits for room, and the model deadlocks.
+     - section 3
+   * - ``VICTIM_IGNORES_L1``
+     - A read of set 0 waits at L1 under the victim's set hold, and the victim
+       row read waits for it. The victim is never read (liveness).
+     - section 6.2
 
-Two further runs of the pipeline model, outside ``make model``, kept drained
-rows visible for forwarding in place of ``DRAIN_UPDATES_HELD``. With three
-retained rows per bank the retained rows overflow, and with four the model
-passes (2,227,120 states in 299 s).
-
-Each counterexample becomes a directed test in test=hazards, and every one of
-them passes on the RTL of this revision. Every test checks all B responses and
-their order, the final read data, and that no ECC error is logged. For the
-two-way cache, a third check line CC of the same set is read so that it is the
-most recently used way when CB misses, which makes CA the victim. The sequences
-name the eviction at the install of CB, as in the message model. The RTL evicts
-CA right after the miss of CB (section 6.2), and the three eviction tests
-require that CA is written back in at least one of their variants. Request
-cycles are counted at the AXI handshake. The tests are listed below.
+Neither model reports an error on the rules of this revision, so no
+counterexample stands against the design. The counterexamples of the first
+eight switches, found on the plan's first form, became directed tests in
+test=hazards, and every one of them passes on the RTL of this revision. Every
+test checks all B responses and their order, the final read data, and that no
+ECC error is logged. For the two-way cache, a third check line of the same set
+is read so that it is the most recently used way when CB misses, which makes CA
+the victim. The RTL evicts CA right after the miss of CB (section 6.2), and the
+three eviction tests require that CA is written back in at least one of their
+variants. Request cycles are counted at the AXI handshake. A read listed after
+writes is sent once their AW and W have been taken and two cycles more, because
+a read goes ahead of a write that reaches L1 with it (section 3). The tests are
+listed below. The case of ``RESERVED_ROOM`` is case 10 of test=cases, and the
+rates of review cases D3 and D4 are measured in test=partial and test=stream.
+The cases of ``SECOND_WB_HOLD``, ``EARLY_INSTALL_COMPLETE``,
+``LATE_FILL_KEEPS_SLOT``, ``HELD_L1_FREES_BANK`` and ``VICTIM_IGNORES_L1`` have
+no directed test of their own.
 
 .. list-table::
    :header-rows: 1
@@ -1439,44 +1800,46 @@ The message model leaves out the following.
 
 * a second way and LRU replacement
 * poisoned and uncorrectable data, flush, init and configuration packets
-* R channel order and ``return_stage``
+* R channel order, ``return_stage`` and the immediate FIFO (review case D5)
 * reordering by the scheduler across addresses (a command executes when it is
   accepted)
-* sharing of the 512-bit buffers of the fill slots
+* the fill register that serves slots without a line buffer, and fills
+  dropped from it (reads counted on a slot take its fill data)
+* the pass of the set holds for the fill's own check line
 * the decision of ECO 1
 
 The pipeline model reduces the decision to a read or a field update, treats
-requests to other banks as idle cycles and fills as other users of free bank
-cycles, and models a stall as a hold of L1 to L3 while L3 is valid and LA is
-empty. Neither model covers an install of tags racing a lookup between LA and
-L3 (*Orlop-IECC Design Review*, fault A1). The RTL must
-make an install or an eviction visible to L3 no later than to the lookups that
+requests to other banks as idle cycles, and shows the victim row read and
+installs in one bank of the four. It has no tags, so installs write only rows of
+other check lines, and it leaves out the flush walk, the late install from a
+line buffer, the yield of reserved cycles to arriving reads and the second
+write-back buffer. Neither model covers an install of tags racing a lookup
+between LA and L3 (*Orlop-IECC Design Review*, fault A1). The RTL must make
+an install or an eviction visible to L3 no later than to the lookups that
 enter L1 after it.
 
-The RTL departs from the models in the following points, and neither model has
-been run again for them. The tests of test=hazards and test=backpressure cover
-them in simulation only.
+The RTL departs from the models in the following points. The tests of
+test=hazards, test=cases and test=backpressure cover them in simulation only.
 
-* The victim way is reserved at the miss, and a dirty victim is written back
-  before its fill returns (section 6.2). The message model chooses the victim
-  at the install.
-* The bank buffer has four rows, a pushed row replaces a waiting copy of the
-  same row, and a row does not drain while a lookup of its set is in LA
-  (section 3.1). The pipeline model has two rows and instead lets a drained row
-  overwrite the bank data held in LA, L2 and L3 (``DRAIN_UPDATES_HELD``). With
-  one row of one way it cannot show a full buffer whose rows are all blocked.
-* No stage after L1 stalls, because L1 reserves every resource that LA to L4
-  may claim (section 3). The pipeline model stalls L1 to L3.
-* Fills that reserve no way, and the fill register that serves slots without
-  a line buffer, are not in the message model.
+* The bank buffer has four rows and the RTL has four banks, so at most the
+  rows of one set are blocked in a bank while the other banks drain freely.
+  The pipeline model has two rows of one bank.
+* The R output priority, the immediate FIFO and the per-ID order across the
+  two queues (section 5.3) are in neither model. test=zero checks the return
+  bound beside immediate beats.
 
 Testbench
 ---------
 
 The self-checking testbench is written from *Orlop-IECC Interface* by an
 engineer other than the RTL's author. It has eleven tests in twelve runs,
-listed below, and all of them pass on the RTL of this revision. The twelve runs
-take about 20 s together, one after the other on one thread.
+listed below. The twelve runs take about 20 s together, one after the other on
+one thread. In the bench of this round (``signoff run --only
+lock,design,bench`` on commit bb424be) every run passes except test=stream and
+the two runs of test=random. Those three fail only on the read hit bound among
+misses with dirty victims and installs: 724 of 1120 judged hits late in
+test=stream, 169 of 309 and 128 of 276 in test=random, worst 8 and 10 cycles
+against 6.
 
 .. list-table::
    :header-rows: 1
@@ -1492,14 +1855,22 @@ take about 20 s together, one after the other on one thread.
      - partial writes to non-zero lines at a 100-cycle round trip, warm and
        cold; prints ``FIGURE partial_writes_per_kcycle``; flood with more writes
        than tracker entries; merge flood on one line with commands held, a full
-       write of the next line and four writes more than tracker entries
+       write of the next line and four writes more than tracker entries;
+       partial writes that miss on a check cache of dirty lines, at least 200
+       per 1000 cycles (``FIGURE partial_writes_dirty_miss_per_kcycle``)
    * - test=stream
      - cold read stream beyond 512 KiB, one fill READ per check line and at
-       least 894.1 lines per 1000 cycles (95% of 16/17); prints
-       ``FIGURE cold_stream_lines_per_kcycle``; set thrash and bank load
+       least 894.1 lines per 1000 cycles (95% of 16/17) over the whole stream
+       and from check line 512 on; prints
+       ``FIGURE cold_stream_lines_per_kcycle``; set thrash and bank load; the
+       read hit bound judged exactly on hits among misses with dirty victims;
+       sequential full writes over dirty victims, at least 844.4 lines per 1000
+       cycles (95% of 16/18, ``FIGURE write_stream_lines_per_kcycle``)
    * - test=zero
      - zero reads, WRITEX, partial writes to zero lines; the zero-return bound
-       with ``sch_cmd_ready`` held low while dirty victims wait
+       with ``sch_cmd_ready`` held low while dirty victims wait; the read
+       return bound beside zero reads of fresh IDs and beside a bad read of
+       256 beats
    * - test=hazards
      - row updates at distances 1 to 4, dirty eviction and immediate access,
        four quarter-line writes to one line, heads with two joined writes on
@@ -1510,8 +1881,10 @@ take about 20 s together, one after the other on one thread.
      - the six hazard cases of *Orlop-IECC Design Review*, section 2, and
        cases 7 to 9 of its section 6: read hits and zero returns swept across
        installs and victim row reads, SET_CARVE with a fill pending or just
-       installed, a bank write buffer filled under reads of its sets;
-       ``+case=N`` runs one case alone
+       installed, a bank write buffer filled under reads of its sets; field
+       updates beside a reserved L1 cycle (case 10), reads beside a full bank
+       buffer (case 11), read hits and writes without strobes beside waiting
+       dirty victims (cases 12 and 13); ``+case=N`` runs one case alone
    * - test=errors
      - check-field vectors, CE, UE, poison, bad bursts on both channels, DECERR
    * - test=config
@@ -1527,66 +1900,87 @@ take about 20 s together, one after the other on one thread.
      - reset alone, reset in mid-traffic, access in the first cycle after reset
    * - test=random
      - seeded random traffic, in two runs (seed 1, and seed 2 at a 40-cycle
-       round trip)
+       round trip); the read hit bound judged exactly on a random stream of
+       hits, misses and full writes
 
 The throughput goals are 1000 lines per 1000 cycles for the workload and 200
-partial writes per 1000 cycles. The figures are listed below. The bench
-figures, the mutant and the coverage figures come from the sign-off run of
-``make mutants`` on commit a8f5cc2, the RTL with the fixes of the review of the
-macro access stage (*Orlop-IECC Design Review*, section 6). The bounds
-are the worst latencies that the runs judged, and the bar of each mutant
-figure is the sign-off bar.
+partial writes per 1000 cycles. The figures are listed below. The first column
+comes from the sign-off run of ``make mutants`` on commit a8f5cc2, the RTL with
+the fixes of the review of the macro access stage (*Orlop-IECC Design Review*,
+section 6). The second comes from the bench of this round on commit bb424be,
+in which mutants and coverage were not run. The bounds are the worst latencies
+that the runs judged, and the bar of each mutant figure is the sign-off bar.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 38 20 26 16
 
    * - Figure
-     - Result
+     - a8f5cc2
+     - This round
      - Bar
    * - workload
+     - 1000.0
      - 1000.0
      - 1000
    * - partial writes, warm and cold
      - 246.0 and 213.5
+     - 246.0 and 219.5
      - 200
    * - partial writes that miss (test=cases, case 5)
      - 202.6
+     - 202.6
      - 200
-   * - cold stream
-     - 907.1
+   * - partial writes that miss on a dirty check cache
+     - not measured
+     - 224.0
+     - 200
+   * - cold stream, whole and from check line 512 on
+     - 907.1 and not measured
+     - 941.2 and 941.2
      - 894.1
+   * - write stream over dirty victims
+     - not measured
+     - 847.2
+     - 844.4
    * - read hit bound, worst
      - 6 cycles
+     - 6 cycles in test=workload and test=cases, 8 in test=stream and 10 in
+       test=random (fail)
      - 6
    * - zero return bound with commands held, worst
+     - 6 cycles
      - 6 cycles
      - 6
    * - read return bound, worst
      - 3 cycles
+     - 3 cycles in test=workload, 5 beside immediate beats
      - 5
    * - mutants caught
      - 30 of 30
+     - not run
      - 26 of 30
    * - mutants caught in control logic
      - 18 of 20
+     - not run
      - 14 of 20
    * - line coverage
      - 99.3%
+     - not run
      - 90%
    * - branch coverage
      - 98.1%
+     - not run
      - 90%
 
-Two control mutants survive. The first removes the reset of ``flush_start_q``
-in ``cfg_regs``. It cannot be seen at the ports, because the flop is loaded in
-every cycle from logic that is itself reset, and ``rst_n`` is held low for at
-least four edges. The second reserves L1 for a victim row read while the
-write-back buffer is still busy (``wb_busy`` stuck at 0 in ``evict_next``).
-The reservation finds nothing to do and leaves a bubble. Because victim row
-reads yield to an arriving read, only requests that already wait at L1 lose
-cycles, which no bench check bounds. The zero-return bound under a command
-stall caught it before that change. Sign-off is
+Two control mutants survived that run. The first (mutant 91) removes the
+reset of ``flush_start_q`` in ``cfg_regs`` and cannot be seen at the ports
+(*Orlop-IECC Design Review*, row MU2). The second (mutant 94) reserved L1 for
+a victim row read while the write-back buffer was still busy. With two
+write-back buffers the term is ``wb_full`` in ``evict_next``, and the draw no
+longer holds it. Applied by hand, it delays writes without strobes beside
+waiting victims under a command stall, which case 13 of test=cases now
+bounds (row MU1). Sign-off is
 the installed ``signoff`` command with the configuration in ``signoff/``.
 
 Revision ECO 1

@@ -58,7 +58,7 @@ $(FLOW_DIGESTS)/place: $(FLOW_RESULTS)/2_floorplan.odb FORCE
 
 $(FLOW_DIGESTS)/cts: $(FLOW_RESULTS)/3_place.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/3_place.sdc $(FLOW_ROOT)/constraints/func.sdc \
-	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc cts_pre.tcl cts_post.tcl scan_restitch.tcl parasitics.tcl),Global route)
+	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc cts_pre.tcl cts_post.tcl scan_restitch.tcl se_tree.tcl parasitics.tcl),Global route)
 
 $(FLOW_DIGESTS)/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(addprefix $(FLOW_ROOT)/flow/,grt_post.tcl grt_repair.tcl parasitics.tcl),Detailed route)
@@ -69,6 +69,10 @@ $(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 $(FLOW_DIGESTS)/eco: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_swap.tcl \
 	  $(FLOW_ROOT)/flow/eco_replay.py $(FLOW_ROOT)/flow/parasitics.tcl,Views)
+
+$(FLOW_DIGESTS)/hold: $(FLOW_RESULTS)/5_5_eco.odb FORCE
+	$(call flow_digest,$< $(FLOW_ROOT)/constraints/func.sdc $(addprefix $(FLOW_ROOT)/flow/,flow.sdc \
+	  hold_route.tcl hold_check.tcl parasitics.tcl),Views,$(HOLD_CORES))
 
 $(FLOW_DIGESTS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Views)
@@ -83,7 +87,7 @@ FORCE:
 # ============================================================================
 # Stages
 # ============================================================================
-.PHONY: synth floorplan place cts grt route eco final views
+.PHONY: synth floorplan place cts grt route eco hold final views
 
 synth: $(FLOW_RESULTS)/1_synth.odb
 $(FLOW_RESULTS)/1_synth.odb: $(FLOW_DIGESTS)/synth
@@ -147,14 +151,42 @@ $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_DIGESTS)/route
 # a GDS with bare VIA12 pads and pad corners that the KLayout deck flags
 # (V1.M2.EN.2, M2.S.6, M3.S.6) and 35 M2 path ends that the GDS merge cut
 # short. eco_replay.py therefore carries the ECO's net names and swaps over
-# to the router's own database, and that one goes on to the final stage.
-eco: $(FLOW_RESULTS)/5_route.odb
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/eco
+# to the router's own database, and that one goes on to the hold stage.
+eco: $(FLOW_RESULTS)/5_5_eco.odb
+$(FLOW_RESULTS)/5_5_eco.odb: $(FLOW_DIGESTS)/eco
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco > /dev/null
 	$(OPENROAD_PYTHON) $(FLOW_ROOT)/flow/eco_replay.py $(FLOW_RESULTS)/5_3_fillcell.odb \
 	  $(FLOW_RESULTS)/5_4_eco.odb $@ > $(FLOW_LOGS)/5_5_eco_replay.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/5_5_eco_replay.log; exit 1; }
 	@grep "^eco_replay:" $(FLOW_LOGS)/5_5_eco_replay.log
+
+# Hold by delay cells on the routed wires, with the nets of the new cells
+# routed again. Sign-off times each corner in a session of its own, and so
+# do the checks before and after the repair. The first check extracts and
+# the others read its SPEF, which the repair reads too.
+HOLD_CORNERS := slow typical fast
+HOLD_CORES   ?= $(NUM_CORES)
+HOLD_CHECK    = HOLD_CHECK_SDC=$(FLOW_ROOT)/constraints/func.sdc \
+  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_check.tcl
+
+define hold_checks
+	extract=1; for corner in $(HOLD_CORNERS); do \
+	  HOLD_CHECK_ODB=$(1).odb HOLD_CHECK_EXTRACT=$$extract $(HOLD_CHECK) CORNERS=$$corner \
+	    RUN_LOG_NAME_STEM=$(2)_$$corner > /dev/null || exit 1; \
+	  extract=0; \
+	done
+endef
+
+hold: $(FLOW_RESULTS)/5_route.odb
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/hold
+	$(call hold_checks,5_5_eco,5_6_hold_before)
+	$(ORFS) NUM_CORES=$(HOLD_CORES) run CORNERS='$(HOLD_CORNERS)' RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_route.tcl \
+	  RUN_LOG_NAME_STEM=5_6_hold > /dev/null
+	rm -f $(FLOW_RESULTS)/5_5_eco.spef
+	$(call hold_checks,5_route,5_7_hold_after)
+	rm -f $(FLOW_RESULTS)/5_route.spef
+	@grep -h "^hold_check:\|^hold_route:" $(FLOW_LOGS)/5_6_hold_before_*.log $(FLOW_LOGS)/5_6_hold.log \
+	  $(FLOW_LOGS)/5_7_hold_after_*.log
 
 final: $(FLOW_RESULTS)/6_final.odb
 $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/final
@@ -165,7 +197,7 @@ $(FLOW_RESULTS)/6_final.odb: $(FLOW_DIGESTS)/final
 # ============================================================================
 # A floorplan is judged by a global route of the placed design, before the
 # tree and without repair.
-.PHONY: congestion clock-check
+.PHONY: congestion clock-check clock-budget
 congestion: $(FLOW_WORK)/congestion.rpt
 $(FLOW_WORK)/congestion.rpt: $(FLOW_RESULTS)/3_place.odb $(FLOW_ROOT)/flow/congestion.tcl
 	CONGESTION_ODB=$< CONGESTION_REPORT=$@.new \
@@ -185,6 +217,45 @@ clock-check: $(CLOCK_ODB)
 	  grep -A8 "^clock_tree: corner" $(FLOW_LOGS)/clock_tree_$$corner.log || tail -5 $(FLOW_LOGS)/clock_tree_$$corner.log; \
 	done; \
 	exit $$status
+
+# Insertion delay by segment of the tree, one corner to a session
+clock-budget: $(CLOCK_ODB)
+	status=0; \
+	for corner in slow fast; do \
+	  libs=$$($(ORFS) print-$$(echo $$corner | tr a-z A-Z)_LIB_FILES | sed 's/^[A-Z_]*: //'); \
+	  BUDGET_ODB=$(CLOCK_ODB) BUDGET_CORNER=$$corner BUDGET_LIBS="$$libs" BUDGET_SPEF=$(CLOCK_SPEF) \
+	    openroad -exit -no_splash -threads $(NUM_CORES) $(FLOW_ROOT)/scripts/clock_budget.tcl \
+	    > $(FLOW_LOGS)/clock_budget_$$corner.log 2>&1 || status=1; \
+	  grep -A16 "^clock_budget: corner" $(FLOW_LOGS)/clock_budget_$$corner.log || tail -5 $(FLOW_LOGS)/clock_budget_$$corner.log; \
+	done; \
+	exit $$status
+
+# ============================================================================
+# Wire estimates against extracted wires
+# ============================================================================
+# The routed view picks the nets of the worst paths, the nets of more than
+# eight pins with the widest spread and a random sample. The estimate view times them with
+# placement and global route estimates, and wire_gap.py splits each net's
+# difference into length, capacitance and resistance per um and vias. An
+# empty GAP_SPEF extracts the routed database as sign-off does.
+GAP_GRT_ODB    ?= $(FLOW_RESULTS)/5_1_grt.odb
+GAP_ROUTED_ODB ?= $(FLOW_RESULTS)/6_final.odb
+GAP_SPEF       ?= $(FLOW_RESULTS)/6_final.spef
+GAP_SDC        ?= $(FLOW_RESULTS)/5_1_grt.sdc
+GAP_DIR        ?= $(FLOW_WORK)/wire_gap
+GAP_SETTINGS    = GAP_SDC=$(GAP_SDC) GAP_DIR=$(GAP_DIR) GAP_PATHS=50 GAP_NETS=50 GAP_SAMPLE=50 GAP_SEED=1 \
+  GAP_LONG_PINS=8
+
+.PHONY: wire-gap
+wire-gap:
+	@for file in $(GAP_GRT_ODB) $(GAP_ROUTED_ODB) $(GAP_SDC) $(GAP_SPEF); do \
+	  test -f $$file || { echo "wire-gap: $$file does not exist"; exit 1; }; done
+	@rm -rf $(GAP_DIR) && mkdir -p $(GAP_DIR)
+	$(GAP_SETTINGS) GAP_VIEW=routed GAP_ODB=$(GAP_ROUTED_ODB) GAP_SPEF=$(GAP_SPEF) \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/wire_gap.tcl RUN_LOG_NAME_STEM=wire_gap_routed > /dev/null
+	$(GAP_SETTINGS) GAP_VIEW=estimate GAP_ODB=$(GAP_GRT_ODB) \
+	  $(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/wire_gap.tcl RUN_LOG_NAME_STEM=wire_gap_estimate > /dev/null
+	$(PYTHON) $(FLOW_ROOT)/scripts/wire_gap.py $(GAP_DIR)
 
 # ============================================================================
 # Hand-off views

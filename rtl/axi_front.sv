@@ -44,6 +44,7 @@ module axi_front
   input  logic [LINE_W-1:0]   protected_top,
 
   output logic                wreq_valid,
+  output logic                wreq_next,
   input  logic                wreq_ready,
   output wreq_t               wreq,
 
@@ -51,6 +52,7 @@ module axi_front
   input  logic                rreq_ready,
   output rreq_t               rreq,
   output logic                rreq_next,
+  input  logic                read_retry,
 
   output logic                bq_push,
   output logic [ID_W-1:0]     bq_push_id,
@@ -228,6 +230,8 @@ module axi_front
   logic           aw_check_pop;
   logic           aw_check_enable;
   logic           aw_spare_load;
+  logic           aw_check_open;
+  logic           aw_spare_open;
   logic           aw_check_clk;
   logic           aw_spare_clk;
 
@@ -249,26 +253,36 @@ module axi_front
 
   assign aw_check_enable = aw_check_load & (aw_spare_valid_q | aw_main_pop);
 
+  // The gates open on any address that may move, and the late wreq_ready
+  // decides at the flops whether it does. A gate enable is checked about
+  // 100 ps ahead of its flops, so the ready is kept off the enables.
+  assign aw_check_open = aw_spare_valid_q | aw_main_pop;
+  assign aw_spare_open = aw_main_pop & aw_check_valid_q;
+
   clock_gate u_aw_check_gate (
     .clk         (clk),
-    .enable      (aw_check_enable),
+    .enable      (aw_check_open),
     .test_enable (test_se),
     .gated_clk   (aw_check_clk)
   );
 
   clock_gate u_aw_spare_gate (
     .clk         (clk),
-    .enable      (aw_spare_load),
+    .enable      (aw_spare_open),
     .test_enable (test_se),
     .gated_clk   (aw_spare_clk)
   );
 
   always_ff @(posedge aw_check_clk) begin
-    aw_check_q <= aw_spare_valid_q ? aw_spare_q : aw_new;
+    if (aw_check_load) begin
+      aw_check_q <= aw_spare_valid_q ? aw_spare_q : aw_new;
+    end
   end
 
   always_ff @(posedge aw_spare_clk) begin
-    aw_spare_q <= aw_new;
+    if (!aw_check_pop) begin
+      aw_spare_q <= aw_new;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -286,6 +300,20 @@ module axi_front
       else begin
         aw_spare_valid_q <= aw_spare_load;
       end
+    end
+  end
+
+  // A write address that enters the empty check register in the next cycle
+  // with its data already taken is announced to the check cache, as on AR.
+  // So is one that follows a write in its first L1 cycle.
+  logic aw_check_fresh_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      aw_check_fresh_q <= 1'b0;
+    end
+    else begin
+      aw_check_fresh_q <= aw_check_load & aw_main_pop;
     end
   end
 
@@ -404,6 +432,8 @@ module axi_front
   logic             wreq_fire;
 
   assign wreq_valid   = aw_check_valid_q & w_main_valid_q & last_beat_q;
+  assign wreq_next    = (aw_spare_valid_q | aw_main_pop)
+                      & (aw_check_valid_q ? aw_check_fresh_q & w_skid_valid_q : w_main_valid_q | w_skid_valid_q);
   assign beat_drop    = aw_check_valid_q & w_main_valid_q & ~last_beat_q;
   assign wreq_fire    = wreq_valid & wreq_ready;
   assign w_main_pop   = beat_drop | wreq_fire;
@@ -535,6 +565,8 @@ module axi_front
   logic     ar_spare_valid_q;
   logic     ar_check_load;
   logic     ar_spare_load;
+  logic     ar_check_open;
+  logic     ar_spare_open;
   logic     ar_check_clk;
   logic     ar_spare_clk;
 
@@ -550,26 +582,34 @@ module axi_front
   assign ar_new.len  = ar_main_q.len;
   assign ar_new.line = ar_main_q.line;
 
+  // Gates opened without rreq_ready, which decides at the flops as on AW
+  assign ar_check_open = ar_spare_valid_q | ar_main_pop;
+  assign ar_spare_open = ar_main_pop & ar_check_valid_q;
+
   clock_gate u_ar_check_gate (
     .clk         (clk),
-    .enable      (ar_check_load & (ar_spare_valid_q | ar_main_pop)),
+    .enable      (ar_check_open),
     .test_enable (test_se),
     .gated_clk   (ar_check_clk)
   );
 
   clock_gate u_ar_spare_gate (
     .clk         (clk),
-    .enable      (ar_spare_load),
+    .enable      (ar_spare_open),
     .test_enable (test_se),
     .gated_clk   (ar_spare_clk)
   );
 
   always_ff @(posedge ar_check_clk) begin
-    ar_check_q <= ar_spare_valid_q ? ar_spare_q : ar_new;
+    if (ar_check_load) begin
+      ar_check_q <= ar_spare_valid_q ? ar_spare_q : ar_new;
+    end
   end
 
   always_ff @(posedge ar_spare_clk) begin
-    ar_spare_q <= ar_new;
+    if (!rreq_ready) begin
+      ar_spare_q <= ar_new;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -579,7 +619,7 @@ module axi_front
       ar_spare_valid_q <= 1'b0;
     end
     else begin
-      ar_check_fresh_q <= ar_check_load & ar_main_pop;
+      ar_check_fresh_q <= (ar_check_load & (ar_spare_valid_q | ar_main_pop)) | (ar_check_valid_q & read_retry);
       if (ar_check_load) begin
         ar_check_valid_q <= ar_spare_valid_q | ar_main_pop;
       end
@@ -594,11 +634,16 @@ module axi_front
 
   assign rreq_valid = ar_check_valid_q;
   assign rreq       = ar_check_q;
-  // A read that enters L1 straight from the main register has waited behind
-  // no other read, so it is announced to the check cache a cycle ahead. One
-  // that follows a read in its first L1 cycle is announced too, because that
-  // read is normally granted there. A read that has waited at L1 is not.
-  assign rreq_next  = (ar_spare_valid_q | ar_main_valid_q) & (~ar_check_valid_q | ar_check_fresh_q);
+  // A read that enters the empty check register is announced to the check
+  // cache a cycle ahead, so that its ops leave that L1 cycle to the read. So is
+  // one that follows a read in its first L1 cycle, because reads go first and
+  // that read is normally granted there. A read that lost its L1 cycle to an
+  // op, and is not held for a flush, an init or the victim backlog, is
+  // announced again (read_retry) and then counts as being in its first L1
+  // cycle once more. A read that waits for any other reason is not announced,
+  // so that no op keeps waiting for it.
+  assign rreq_next  = ((ar_spare_valid_q | ar_main_valid_q) & (~ar_check_valid_q | ar_check_fresh_q))
+                    | read_retry;
 
   // ==========================================================================
   // Checks

@@ -58,6 +58,7 @@ module lookup_pipe
   // L1 outputs
   // ==========================================================================
   output logic                 read_held_next,
+  output logic                 read_retry,
   output logic                 look_valid,
   output logic                 look_write,
   output logic [3:0]           look_block,
@@ -122,6 +123,11 @@ module lookup_pipe
   output logic                 cmd_main_valid,
   output cmd_t                 cmd_main,
   output logic [DATA_W-1:0]    cmd_data,
+  output logic                 early_valid,
+  output logic                 early_live,
+  output cmd_t                 early_cmd,
+  output logic [DATA_W-1:0]    early_data,
+  input  logic                 early_taken,
 
   output logic                 rq_push,
   output rq_push_t             rq_push_entry,
@@ -370,7 +376,6 @@ module lookup_pipe
   logic trk_pick;
   logic write_open;
   logic read_pick;
-  logic prefer_write;
 
   assign write_entry = (wreq.kind == REQ_DATA) & wreq.strobed;
   assign entry_ok    = entry_free_valid & ~merge_port_busy;
@@ -386,7 +391,44 @@ module lookup_pipe
                                hold_set_valid, hold_set)
                      & order_ok;
 
-  // Winner, expanded on the entry need
+  // Reads go ahead of completions, replays and writes, so that a read does
+  // not wait behind a request that arrived with it, and the reads behind
+  // it keep their L1 cycles. A completion or write that has waited WAIT_LIMIT
+  // cycles goes ahead of reads, so that neither starves. The grant sees only
+  // the age flags, which are registered.
+  localparam int unsigned WAIT_LIMIT = 15;
+  localparam int unsigned WAIT_W     = $clog2(WAIT_LIMIT + 1);
+
+  logic [WAIT_W-1:0] trk_wait_q;
+  logic [WAIT_W-1:0] write_wait_q;
+  logic              trk_old_q;
+  logic              write_old_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      trk_wait_q   <= '0;
+      write_wait_q <= '0;
+      trk_old_q    <= 1'b0;
+      write_old_q  <= 1'b0;
+    end
+    else begin
+      trk_wait_q   <= (trk_valid & ~grant_trk) ? trk_wait_q + WAIT_W'(trk_wait_q != WAIT_W'(WAIT_LIMIT)) : '0;
+      write_wait_q <= (wreq_valid & ~grant_write) ? write_wait_q + WAIT_W'(write_wait_q != WAIT_W'(WAIT_LIMIT)) : '0;
+      trk_old_q    <= trk_valid & ~grant_trk & (trk_wait_q >= WAIT_W'(WAIT_LIMIT - 1));
+      write_old_q  <= wreq_valid & ~grant_write & (write_wait_q >= WAIT_W'(WAIT_LIMIT - 1));
+    end
+  end
+
+  // A read that loses its L1 cycle to an op of the check cache, and is not
+  // held for a flush, an init or the victim backlog, is at L1 again in the
+  // next cycle
+  assign read_retry = rreq_valid & cache_l1_busy & ~maint_hold & ~evict_backlog;
+
+  // Winner, expanded on the entry need. A write never goes ahead of a
+  // completion at L1, so the data select needs only trk_pick.
+  logic win_trk;
+  logic trk_first;
+  logic write_first;
   logic win_write_full;
   logic win_write_entry;
   logic win_read_full;
@@ -394,14 +436,17 @@ module lookup_pipe
   logic win_write;
   logic win_read;
 
-  assign win_write_full  = ~trk_pick & write_open & (prefer_write | ~read_pick);
+  assign trk_first       = trk_pick & trk_old_q;
+  assign write_first     = ~trk_pick & write_open & write_old_q;
+  assign win_trk         = trk_pick & (trk_old_q | ~read_pick);
+  assign win_write_full  = ~trk_pick & write_open & (write_old_q | ~read_pick);
   assign win_write_entry = win_write_full & entry_ok;
-  assign win_read_full   = ~trk_pick & read_pick & ~(write_open & prefer_write);
-  assign win_read_entry  = ~trk_pick & read_pick & ~(write_open & entry_ok & prefer_write);
+  assign win_read_full   = read_pick & ~trk_first & ~write_first;
+  assign win_read_entry  = read_pick & ~trk_first & ~(write_first & entry_ok);
   assign win_write       = write_entry ? win_write_entry : win_write_full;
   assign win_read        = write_entry ? win_read_entry : win_read_full;
 
-  assign grant_trk   = common_ok & trk_pick;
+  assign grant_trk   = common_ok & win_trk;
   assign grant_write = common_ok & win_write;
   assign grant_read  = common_ok & win_read;
 
@@ -418,18 +463,6 @@ module lookup_pipe
                        & ((trk_pick & (trk_line[1:0] == 2'(bank)))
                           | (write_pick & (wreq.line[1:0] == 2'(bank)))
                           | (read_pick & (rreq.line[1:0] == 2'(bank))));
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      prefer_write <= 1'b0;
-    end
-    else if (grant_write) begin
-      prefer_write <= 1'b0;
-    end
-    else if (grant_read) begin
-      prefer_write <= 1'b1;
     end
   end
 
@@ -465,7 +498,7 @@ module lookup_pipe
   always_comb begin
     l1       = '0;
     l1.valid = grant_any;
-    if (trk_pick) begin
+    if (win_trk) begin
       l1.src    = SRC_TRK;
       l1.kind   = REQ_DATA;
       l1.line   = trk_line;
@@ -879,14 +912,49 @@ module lookup_pipe
   end
 
   // ==========================================================================
+  // L3 early command
+  // ==========================================================================
+  // The first command of a decision is offered to cmd_issue at L3, which
+  // loads it into its output register at the end of L3 when that register
+  // would otherwise stay empty. An idle command cycle then gives the next
+  // requests a cycle in hand, which the fill READ of a miss or a write-back
+  // can take without delaying a read hit. The offer is made for every data
+  // lookup at L3, and the decision only tells whether it holds a command.
+  cmd_t early_fill;
+  cmd_t early_main;
+
+  always_comb begin
+    early_fill           = '0;
+    early_fill.op        = OP_READ;
+    early_fill.addr      = carve_base + {4'b0, l3.line[LINE_W-1:4]};
+    early_fill.rrq.kind  = RET_FILL;
+    early_fill.rrq.slot  = decision.alloc_slot;
+    early_main           = '0;
+    early_main.op        = decision.main_op;
+    early_main.addr      = decision.line;
+    early_main.has_data  = decision.main_has_data;
+    early_main.has_entry = decision.main_has_entry;
+    early_main.entry     = decision.t_entry;
+    early_main.rrq       = decision.main_rrq;
+  end
+
+  assign early_valid = l3.valid & (l3.kind == REQ_DATA);
+  assign early_live  = decision.fill | decision.main;
+  assign early_cmd   = decision.fill ? early_fill : early_main;
+  assign early_data  = l3_data;
+
+  // ==========================================================================
   // Decision register
   // ==========================================================================
+  // A command taken early is not pushed again at L4
   always_ff @(posedge clk) begin
     if (rst) begin
       decision_q <= '0;
     end
     else begin
-      decision_q <= decision;
+      decision_q      <= decision;
+      decision_q.fill <= decision.fill & ~early_taken;
+      decision_q.main <= decision.main & ~(early_taken & ~decision.fill);
     end
   end
 
@@ -959,6 +1027,7 @@ module lookup_pipe
   // Assertions
   // ==========================================================================
   assert property (@(posedge clk) disable iff (rst) (3'(grant_trk) + 3'(grant_write) + 3'(grant_read)) <= 3'd1);
+  assert property (@(posedge clk) disable iff (rst) !early_taken || (early_valid && early_live));
   assert property (@(posedge clk) disable iff (rst) !(decision_q.valid && decision_q.spec && decision_q.swrite));
   assert property (@(posedge clk) disable iff (rst)
                    decision_q.valid || !(decision_q.fill || decision_q.main || decision_q.rq_push || decision_q.done

@@ -96,7 +96,9 @@ module orlop_iecc
   logic                rreq_valid;
   logic                rreq_ready;
   logic                rreq_next;
+  logic                wreq_next;
   logic                read_held_next;
+  logic                read_retry;
   rreq_t               rreq;
 
   logic                bq_push;
@@ -192,12 +194,14 @@ module orlop_iecc
     .carve_limit   (carve_limit),
     .protected_top (protected_top),
     .wreq_valid    (wreq_valid),
+    .wreq_next     (wreq_next),
     .wreq_ready    (wreq_ready),
     .wreq          (wreq),
     .rreq_valid    (rreq_valid),
     .rreq_ready    (rreq_ready),
     .rreq          (rreq),
     .rreq_next     (rreq_next),
+    .read_retry    (read_retry),
     .bq_push       (bq_push),
     .bq_push_id    (bq_push_id),
     .bq_push_idx   (bq_push_idx),
@@ -342,6 +346,11 @@ module orlop_iecc
   logic                  cmd_main_valid;
   cmd_t                  cmd_main;
   logic [DATA_W-1:0]     cmd_data;
+  logic                  early_valid;
+  logic                  early_live;
+  cmd_t                  early_cmd;
+  logic [DATA_W-1:0]     early_data;
+  logic                  early_taken;
 
   logic                  u_row_push;
   logic                  u_alloc;
@@ -393,6 +402,7 @@ module orlop_iecc
     .maint_hold           (maint_busy),
     .cache_l1_busy        (cache_l1_busy),
     .read_held_next       (read_held_next),
+    .read_retry           (read_retry),
     .bank_full            (bank_full),
     .bank_write_full      (bank_write_full),
     .wb_hold_valid        (wb_hold_valid),
@@ -460,6 +470,11 @@ module orlop_iecc
     .cmd_main_valid       (cmd_main_valid),
     .cmd_main             (cmd_main),
     .cmd_data             (cmd_data),
+    .early_valid          (early_valid),
+    .early_live           (early_live),
+    .early_cmd            (early_cmd),
+    .early_data           (early_data),
+    .early_taken          (early_taken),
     .rq_push              (rq_push),
     .rq_push_entry        (rq_push_entry),
     .done_valid           (pipe_done_valid),
@@ -525,6 +540,7 @@ module orlop_iecc
     .trk_waiting          (trk_valid),
     .trk_next             (trk_next),
     .rreq_next            (rreq_next),
+    .wreq_next            (wreq_next),
     .read_held_next       (read_held_next),
     .look_valid           (look_valid),
     .look_write           (look_write),
@@ -765,6 +781,11 @@ module orlop_iecc
     .main_valid     (cmd_main_valid),
     .main_cmd       (cmd_main),
     .main_data      (cmd_data),
+    .early_valid    (early_valid),
+    .early_live     (early_live),
+    .early_cmd      (early_cmd),
+    .early_data     (early_data),
+    .early_taken    (early_taken),
     .cmd_free       (cmd_free),
     .data_free      (data_free),
     .reads_held     (reads_held),

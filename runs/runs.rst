@@ -377,6 +377,46 @@ that the stage does not give is marked none.
      - 0 router rules; no judged deck class on 174 of 868 windows (9,146 M4.S.5 and 1,938 M5.S.5, not judged)
      - 163,116
      - not read
+   * - a1
+     - 4462178, review round before its timing fixes
+     - placement, tree, global route
+     - -201
+     - -21.6
+     - -3.9
+     - 0
+     - none
+     - 170,584
+     - not read
+   * - x1d
+     - a1b2216, global route database after the electrical repair
+     - global route estimates only, platform values and corrected values
+     - -213.7 on 1,957 endpoints, -222.8 on 2,362 corrected
+     - -52.1, -70.1 corrected
+     - not read
+     - 0
+     - none
+     - not read
+     - not read
+   * - t0
+     - 28f7308 (placement), flow of 4462178
+     - clock tree
+     - -190.5 on 1,675 endpoints
+     - -48.5
+     - -52.1 on 941 endpoints
+     - none
+     - none
+     - 164,942
+     - not read
+   * - t1
+     - 28f7308 (placement of t0), tree built for M6 and M7
+     - clock tree
+     - -177.0 on 1,229 endpoints
+     - -31.6
+     - -34.9 on 549 endpoints
+     - none
+     - none
+     - 163,853
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -433,3 +473,10 @@ The record of each run that decided something is kept beside this table.
      - *First Sign-off Run*
    * - e4 (layout)
      - *Parallel Run Markers of e4*
+   * - a1
+     - *Layout of the Review Round Before Its Timing*
+   * - x1a to x1d
+     - *Wire Estimates against Extracted Wires*
+     - not read
+   * - t0, t1
+     - *Clock Latency Budget*

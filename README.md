@@ -104,8 +104,12 @@ Open, each with its figure in `signoff/pending`:
   logic needs either a shorter path in the RTL or a gate placed earlier in
   the tree, and neither has been tried;
 - the extracted wires read 45 to 57 ps worse than the global route
-  estimates on long nets of many loads; the reason was not found (record
-  *First Sign-off Run*);
+  estimates on long nets of many loads (record *First Sign-off Run*). The
+  estimates now take the extraction rules' values layer by layer, which
+  accounts for only part of it; routed nets of many loads carry about twice
+  the global route's vias on a small block, which is not yet measured on
+  this design. `make wire-gap` splits the gap by term on the next routed
+  database (record *Wire Estimates against Extracted Wires*);
 - hold: -10.7 ps at FF on 5 endpoints at sign-off: three input port
   registers (sch_rd_addr[5], axi_wdata[114], test_si[0]), a check-data
   macro write data pin and one register pair of the read return. The ECO
@@ -121,11 +125,13 @@ Open, each with its figure in `signoff/pending`:
   350 ps (review fault F2);
 - both functional ECOs, which start from a routed base that passes
   sign-off;
-- mutant 94 (the write-back buffer busy term of the next-victim
-  reservation, stuck at 0) survives the bench: it is expected to cost only
-  L1 cycles, and no test yet measures them closely enough; mutant 91 (the
-  reset of a flop that is reloaded in every reset cycle) cannot be seen at
-  the ports;
+- the mutant check does not run on this revision, because test=stream and
+  both random runs fail with no mutant on (the read hit bound); mutant 94
+  of the last run (the write-back buffer term of the next-victim
+  reservation, stuck at 0) is no longer drawn, and applied by hand it fails
+  case 13 of test=cases (row MU1 of *Orlop-IECC Design Review*); mutant 91
+  (the reset of a flop that is reloaded in every reset cycle) cannot be
+  seen at the ports (row MU2);
 - weaknesses found and not yet closed: the merge buffer macros are still
   driven through logic; the enable flops of the data macros keep only 4.6
   to 21.5 ps at placement (review row A5); the read hit bound is met with
@@ -162,13 +168,14 @@ Debian package rumur, which it installs when missing.
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs, then runs `make ci` |
 | `make ci` | reference model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share check and the scan shift simulation (about an hour on 15 cores) |
-| `make model` | the Murphi models with rumur (outside CI, under three minutes) |
+| `make model` | the Murphi models with rumur (outside CI, about four minutes) |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change; 8 threads, and 14 for detailed routing, which must run alone and stops at once below 64 GB of memory and swap (`make route-memory`) |
 | `make congestion`, `make congestion-picture` | trial global route of the placed design and its overflow picture |
 | `make pictures` | layout and routing congestion pictures of `5_1_grt.odb` (or `PICTURE_ODB`) |
 | `make unit-picture` | cells of `5_1_grt.odb` (or `UNIT_PICTURE_ODB`) coloured by unit, drawn by KLayout |
 | `make vt-swap-probe` | one round of the ECO's Vt swap loop on a copy of the placed database |
 | `make clock-check` | insertion delay and skew over every sink, one corner to a session |
+| `make wire-gap` | global route estimates against the extracted wires of a routed database, net by net and by term (length, capacitance and resistance per um, vias), and the slack of the worst endpoints |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | the level from a clean checkout to GDS, then `signoff run` and the own checks on the final database |
 | `scripts/fourstate.sh` | the four-state Icarus run after reset |
