@@ -200,10 +200,9 @@ Tests Before and After Each Patch
 
 Each revision's new tests were run once on the RTL before its patch and once
 on the patched RTL (``make eco-cross`` and ``make eco-bench``), with the RTL
-and bench of commit bb424be and the patches as carried onto it (section 6),
-on four CPUs. The results are listed below. The base RTL of that commit fails
-test=stream and both random runs on the read hit bound (``signoff/pending``),
-and these three runs fail in the same checks on every row of the table.
+and bench of commit 884b44f (review case D2 and the clock gate enables of
+this round) and the patches as carried onto it (section 6), on four CPUs.
+The results are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -212,10 +211,10 @@ and these three runs fail in the same checks on every row of the table.
    * - Bench
      - RTL
      - Bench items
-     - Failed runs and checks beside the three of the base
+     - Failed runs and checks
    * - ECO 1
      - base
-     - 11 of 15
+     - 14 of 15
      - test=zero, 7 errors: partial write of zero bytes to line 204b with no
        command, zero partial writes to cached zero lines with no command, zero
        partial write behind a full zero write, ahead of a read, a full write
@@ -223,18 +222,18 @@ and these three runs fail in the same checks on every row of the table.
        flush
    * - ECO 1
      - ECO 1
-     - 12 of 15
+     - 15 of 15
      - none
    * - ECO 2
      - ECO 1
-     - 10 of 15
+     - 13 of 15
      - test=config, 14 errors: CONTROL reads 0 after SET_CONTROL with bit 0
        set, WRITEX after the B of the packet that disabled Write-X, and the
        checks of one WRITE for each; test=reset, 2 errors: CONTROL reads 1
        before the reset
    * - ECO 2
      - ECO 2
-     - 12 of 15
+     - 15 of 15
      - none
 
 Every other run of the ECO 1 bench passes on the base RTL, so its relaxed B
@@ -246,9 +245,9 @@ also reads CONTROL as 1 before the reset.
 Bench Results per Revision
 ==========================
 
-Each revision's bench passes wherever the base bench passes. The figures of
-the runs of section 4 are listed below, beside the base bench of the same
-commit (``signoff run signoff/orlop_iecc.toml --only lock,design,bench``).
+The whole bench passes on each revision. The figures of the runs of
+section 4 are listed below, beside the base bench of the same commit
+(``signoff run signoff/orlop_iecc.toml --only lock,design,bench``).
 
 .. list-table::
    :header-rows: 1
@@ -259,9 +258,9 @@ commit (``signoff run signoff/orlop_iecc.toml --only lock,design,bench``).
      - ECO 1
      - ECO 2
    * - bench items passed
-     - 12 of 15
-     - 12 of 15
-     - 12 of 15
+     - 15 of 15
+     - 15 of 15
+     - 15 of 15
    * - checks in test=zero, test=config, test=reset
      - 30, 55, 12
      - 45, 55, 12
@@ -271,37 +270,21 @@ commit (``signoff run signoff/orlop_iecc.toml --only lock,design,bench``).
      - 1000
      - 1000
    * - partial writes per 1000 cycles, warm and cold
-     - 246, 219.5
-     - 246, 219.5
-     - 246, 219.5
+     - 249, 231.5
+     - 249, 231.5
+     - 249, 231.5
    * - cold stream, lines per 1000 cycles
      - 941.2
      - 941.2
      - 941.2
-   * - test=stream, read hits late of those judged
-     - 724 of 1120
-     - 724 of 1120
-     - 724 of 1120
-   * - test=random seed 1, read hits late of those judged
-     - 169 of 309
-     - 199 of 334
-     - 199 of 334
-   * - test=random seed 2, read hits late of those judged
-     - 128 of 276
-     - 161 of 346
-     - 161 of 346
    * - twelve runs together, simulation time
-     - 37.3 s
-     - 37.3 s
-     - 39.4 s
+     - 21.4 s
+     - 21.6 s
+     - 23.1 s
 
-The random runs draw the same requests on every revision, but a retired
-partial write shortens the run, so later requests meet other cache states and
-the counts of judged and late hits differ. Every failure in them is the read
-hit bound, as on the base. The three failing runs of each revision stand in
-``signoff/pending``. The run times are the sums of the simulator's wall times
-on a shared machine and vary from run to run by a few seconds. Mutants,
-coverage and gate-level simulation have not been run on either revision.
+The run times are the sums of the simulator's wall times on a shared machine
+and vary from run to run by a few seconds. Mutants, coverage and gate-level
+simulation have not been run on either revision.
 
 Rebasing onto a Changed Base
 ============================
@@ -309,11 +292,12 @@ Rebasing onto a Changed Base
 The base RTL can still change before the ECOs are applied to the final
 database. The patches carry five lines of context and the blob names of
 their preimages, so that ``git apply -3`` can merge them. The patches were
-written against the RTL and bench of the previous freeze and carried onto
-those of commit bb424be in this way. ``git apply -3`` merged every hunk
-without a conflict, although plain ``patch --fuzz=0`` refused one hunk of
-``eco1-tb.patch`` and two of ``eco2-tb.patch``, and the patches written back
-apply there with fuzz 0 and no offset. The hunks lie in these places:
+written against the RTL and bench of the previous freeze and carried in this
+way onto those of commit bb424be and then of 884b44f. ``git apply -3``
+merged every hunk without a conflict both times, although plain ``patch
+--fuzz=0`` refused one hunk of ``eco1-tb.patch`` and two of ``eco2-tb.patch``
+at bb424be, and the patches written back apply with fuzz 0 and no offset.
+The hunks lie in these places:
 
 * ``lookup_pipe``: the tracker action constants, the partial-write branch of
   the L3 decision, the WRITEX condition of the direct-write branch, and the

@@ -1,8 +1,8 @@
 diff --git a/rtl/lookup_pipe.sv b/rtl/lookup_pipe.sv
-index 5269fad..41f6b7a 100644
+index 72c519b..4750397 100644
 --- a/rtl/lookup_pipe.sv
 +++ b/rtl/lookup_pipe.sv
-@@ -162,10 +162,11 @@ module lookup_pipe
+@@ -168,10 +168,11 @@ module lookup_pipe
    output logic [SLOT_W-1:0]    t_wait_slot,
    output resp_t                t_resp
  );
@@ -14,7 +14,7 @@ index 5269fad..41f6b7a 100644
    localparam logic [2:0] T_JOIN       = 3'd3;
    localparam logic [2:0] T_WAIT_CHAIN = 3'd4;
    localparam logic [2:0] T_WAIT_SLOT  = 3'd5;
-@@ -766,11 +767,20 @@ module lookup_pipe
+@@ -799,11 +800,20 @@ module lookup_pipe
      end
  
      // Partial writes

@@ -41,10 +41,10 @@ index b2e506c..3b18837 100644
    // Error log
    // ==========================================================================
 diff --git a/rtl/lookup_pipe.sv b/rtl/lookup_pipe.sv
-index 41f6b7a..afcbd8b 100644
+index 4750397..6aac819 100644
 --- a/rtl/lookup_pipe.sv
 +++ b/rtl/lookup_pipe.sv
-@@ -115,10 +115,11 @@ module lookup_pipe
+@@ -116,10 +116,11 @@ module lookup_pipe
  
    // ==========================================================================
    // L4 actions
@@ -56,7 +56,7 @@ index 41f6b7a..afcbd8b 100644
    output logic                 cmd_main_valid,
    output cmd_t                 cmd_main,
    output logic [DATA_W-1:0]    cmd_data,
-@@ -859,11 +860,11 @@ module lookup_pipe
+@@ -892,11 +893,11 @@ module lookup_pipe
      if (issue_write) begin
        decision.main           = 1'b1;
        decision.main_has_entry = 1'b1;
@@ -70,10 +70,10 @@ index 41f6b7a..afcbd8b 100644
          decision.main_op       = OP_WRITE;
          decision.main_has_data = 1'b1;
 diff --git a/rtl/orlop_iecc.sv b/rtl/orlop_iecc.sv
-index c5c943d..b40044e 100644
+index 452e7cf..7cf7d47 100644
 --- a/rtl/orlop_iecc.sv
 +++ b/rtl/orlop_iecc.sv
-@@ -260,11 +260,11 @@ module orlop_iecc
+@@ -264,11 +264,11 @@ module orlop_iecc
    );
  
    // Byte flags are kept for the zero-line retire change
@@ -86,7 +86,7 @@ index c5c943d..b40044e 100644
    // Lookup pipeline
    // ==========================================================================
    logic                  trk_valid;
-@@ -453,10 +453,11 @@ module orlop_iecc
+@@ -463,10 +463,11 @@ module orlop_iecc
      .t_tail_valid         (t_tail_valid),
      .t_tail_entry         (t_tail_entry),
      .t_tail_open          (t_tail_open),
