@@ -46,8 +46,8 @@ The specification estimated ECO 1 at 20 to 40 cells with no flop (about
 twelve bits of ``decision_q``) and ECO 2 at 10 to 20 cells with one flop
 (``writex_disable_q``, its load enable, a term in the WRITEX condition and
 CONTROL bit 0 of the register line). The cones derived from the synthesized
-patches hold 23 and 21 cells (section 3). Neither patch adds a clock gate or
-a port of the block.
+patches hold 31 and 13 cells before repair (section 3). Neither patch adds a
+clock gate or a port of the block.
 
 Building
 ========
@@ -144,7 +144,7 @@ and otherwise it is proved equal with yosys ``equiv_simple``, or else taken
 as changed. ``equiv_simple`` takes every other ``$equiv`` cell in a cone as
 given, so a claim proved beside one that failed can be false. The failed
 claims are therefore dropped and the rest proved again until one run proves
-all that are left. Without that step the rehearsal of section 3.4 proved
+all that are left. Without that step a first rehearsal proved
 ``cmd_main_valid`` (the register of ``decision_q.main``) unchanged, and the
 sign-off equivalence check found it and ``cmd_main[92]`` different from the
 patched netlist.
@@ -194,6 +194,52 @@ placed cells moved, a clock cell was added, a new flop is off an existing
 leaf or off every chain, or the chains differ by more than one flop. It was
 seen to fail on the placed base database against the same database after
 its tree (17,278 cells added, 53,928 moved, 3,514 clock cells).
+
+Rehearsal
+---------
+
+No routed database of the current RTL existed when the stages were
+written. They were rehearsed on copies of the base's databases of the RTL of
+bb424be, after the clock tree (runs k1 and k2, record *ECO Stages Rehearsed
+on the Tree Stage*), where the layout stage legalizes and repairs but has
+nothing to route. The figures are listed below. Sign-off ``equiv`` passes on
+both rehearsal databases against the spliced netlists, and the scan shift
+simulation passes through all 16 chains of k2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - ECO 1 (k1)
+     - ECO 2 (k2)
+     - Limit
+   * - changed endpoints
+     - 13
+     - 6
+     -
+   * - cells added (repair buffers), resized
+     - 44 (13), 17
+     - 16 (3), 0
+     - 200 added plus resized
+   * - cells moved
+     - 0
+     - 0
+     - 3,299 (2%)
+   * - clock cells added
+     - 0
+     - 0
+     - 0
+   * - setup through the ECO's cells after repair
+     - -16.4 ps
+     - -4.4 ps
+     - 0
+
+The incremental route of ``eco_layout.tcl`` ran only on a copy of the
+routed ORFS asap7 ``gcd`` with an inverter pair patched in (0 router
+violations, every net routed). The final stage, the GDS and every sign-off
+check but ``equiv`` have not run on either revision, and the patches of
+884b44f have not been through the layout stages.
 
 Tests Before and After Each Patch
 =================================
@@ -330,9 +376,18 @@ Open Items
 
 The following items are open.
 
-* The cell counts are hand estimates. The ECO scripts, which derive the
-  changed cone from the patched RTL, give the counts that the limit of 200
-  cells is judged by.
+* Neither revision has been built from a routed base. The incremental
+  route, the final stage and the GDS wait for the base's final database of
+  the current RTL, and so do the ``[frozen]`` tables and goals of the two
+  sign-off configurations.
+* ECO 1 left ``done_idx`` 16.5 ps short of setup at the tree stage in its
+  rehearsal (k1), where the endpoints had about 200 ps before, because the
+  retirement puts the mux of ``l3.bidx`` behind the hit of the check cache.
+  Repair is held to the ECO's own nets and the cells on them, and no other
+  patch or repair has been tried.
+* ``eco_patch.py`` stops on a register that the new RTL removes, on a
+  changed driver of a top-level port and on a new register that is not a
+  plain flop; neither ECO needs them.
 * The decision of ECO 1 is not in the message model, so its ordering rules
   rest on the directed tests and the bench's checks in every run.
 * A partial write that is replayed by the tracker is not retired

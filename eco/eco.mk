@@ -115,7 +115,7 @@ $(1): $(1)-check
 # The stamp names the start and its date, so another start reruns the stages.
 # Prerequisites are absolute paths, so that a start given relative to the
 # checkout still meets the rule that builds it.
-$(ECO_WORK)/$(1)-patch/start: FORCE
+$(ECO_WORK)/$(1)-patch/start: $(abspath $(2)) FORCE
 	@mkdir -p $$(@D)
 	@echo "$(abspath $(2)) $$$$(stat -c %Y $(2))" > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1): start $(2)"; fi

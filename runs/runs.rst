@@ -417,6 +417,26 @@ that the stage does not give is marked none.
      - none
      - 163,853
      - not read
+   * - k1
+     - bb424be with the ECO 1 patch, on a copy of the tree stage database of the same RTL
+     - ECO 1 patch, legalization and repair (no routing)
+     - -190.5 (the start's), -16.4 through the ECO's cells
+     - not read
+     - -52.1 (the start's)
+     - none
+     - none
+     - 164,989
+     - not read
+   * - k2
+     - bb424be with the ECO 1 and ECO 2 patches, on the database of k1
+     - ECO 2 patch, legalization and repair (no routing)
+     - -190.5 (the start's), -4.4 through the ECO's cells
+     - not read
+     - -52.1 (the start's)
+     - none
+     - none
+     - 165,001
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -480,3 +500,5 @@ The record of each run that decided something is kept beside this table.
      - not read
    * - t0, t1
      - *Clock Latency Budget*
+   * - k1, k2
+     - *ECO Stages Rehearsed on the Tree Stage*

@@ -1,0 +1,156 @@
+=======================================
+ECO Stages Rehearsed on the Tree Stage
+=======================================
+
+.. sectnum::
+   :suffix: .
+
+Runs
+====
+
+No routed database of the current RTL existed while the ECO stages were
+written, so they were rehearsed on copies of the base's own earlier
+databases of the RTL of commit bb424be, with the patches as carried onto that
+RTL. Run k1 is ECO 1 from the database after the clock tree (``4_cts.odb``)
+and run k2 is ECO 2 from the result of k1 (``make eco2-layout
+ECO1_START=... ECO2_START=...``, four threads). The start has no wires, so
+the layout stage legalized and repaired but routed nothing, and the final
+stage and GDS did not run. The incremental route of the same script ran on a
+copy of the routed ORFS asap7 ``gcd`` with an inverter pair patched in, where
+it left no net without wires and ended with 0 router violations. The RTL of
+commit 884b44f, onto which the patches were carried afterwards, has no
+database yet, so neither run has been repeated on it.
+
+Changed logic
+=============
+
+The patch stage printed the following lines for k1 and k2.
+
+::
+
+    eco_patch: u_lookup_pipe: 5438 endpoints, 13 changed, 940 proved unchanged after restructuring, 0 removed
+    eco_patch: u_lookup_pipe round 6: 26 cells to copy, 4 nets reused by structure, 16 by proof, 0 claims refused
+    eco_patch: 31 cells added (0 registers), 18 removed, 13 pins rewired
+
+    eco_patch: u_cfg_regs: 997 endpoints, 3 changed, 361 proved unchanged after restructuring, 0 removed
+    eco_patch: u_lookup_pipe: 5438 endpoints, 2 changed, 1001 proved unchanged after restructuring, 0 removed
+    eco_patch: 13 cells added (1 registers), 4 removed, 3 pins rewired
+
+ECO 1 changes the next state of ``decision_q`` bits ``main`` (the register
+``cmd_main_valid``), ``done``, ``done_idx``, ``t_action[0]``, ``row_push``,
+``cmd_main[92]`` and the bit that synthesis named ``decision_q[0]``. ECO 2 changes ``cmd_main`` bits 92 and 93,
+adds the register ``writex_disable`` of ``cfg_regs`` and drives bit 64 of
+the register line and the new input ``writex_disable`` of ``lookup_pipe``.
+
+A first rehearsal stopped at two faults of the method, both found by the
+sign-off equivalence check (``signoff run ... --only equiv`` on the
+rehearsal database, copied to ``6_final.odb`` with the net names that the
+base ECO stage gives):
+
+* With the whole new synthesis as ``files.synth``, 16 check bits of
+  ``write_path``, a module that neither ECO touches, stayed undecided,
+  because the new synthesis had mapped its XOR trees to other gates.
+  ``eco/splice.py`` now takes every unchanged module from the base netlist.
+* ``cmd_main_valid`` and ``cmd_main[92]`` differed from the patched
+  netlist. The random patterns had not told them apart, and
+  ``equiv_simple`` proved them equal beside a failed claim, because it takes
+  every other ``$equiv`` of a cone as given. Failed claims are now dropped
+  and the rest proved again, and ECO 1 grew from 11 to 13 changed endpoints
+  and from 23 to 31 cells.
+
+With both fixes, ``equiv`` passes on k1 and on k2 (6 of 6 items each, with
+``test_se`` at 0 and the scan outputs not compared), and the scan shift
+simulation of ``scripts/scan_shift.py`` passes through all 16 chains of k2.
+
+Layout and limits
+=================
+
+Repair ran on the ECO's own nets and the cells on them, with placement
+estimates and the propagated tree. The layout stage printed:
+
+::
+
+    eco_layout: before repair, worst setup slack through the ECO cells -300.161011, hold 38.248211
+    eco_layout: after repair, worst setup slack through the ECO cells -16.369017, hold 33.474308; design -190.5, hold -52.1 (ps)
+    eco_layout: repair added 13 cells and resized 17 old cells
+
+``scripts/check_eco.py`` gave the figures below, and passed on both runs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - k1 (ECO 1)
+     - k2 (ECO 2)
+     - Limit
+   * - cells added, of them repair buffers
+     - 44, 13
+     - 16, 3
+     -
+   * - cells resized
+     - 17
+     - 0
+     -
+   * - added plus resized
+     - 61
+     - 16
+     - 200
+   * - cells removed
+     - 18
+     - 4
+     -
+   * - cells moved, of the start's placed cells
+     - 0 of 164,963
+     - 0 of 164,989
+     - 2% (3,299 and 3,300)
+   * - clock buffers or gates added
+     - 0
+     - 0
+     - 0
+   * - new flop and its leaf
+     - none
+     - ``clock_leaf_231``, 20 sinks before
+     - an existing leaf
+   * - scan chains
+     - 16 of 2,101 to 2,102
+     - 16 of 2,101 to 2,102
+     - balanced to one flop
+
+The setup slack of the changed endpoints was read before and after k1 in a
+session of its own (placement estimates, propagated tree). The table below
+gives it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Endpoint (register of ``u_lookup_pipe``)
+     - Start (ps)
+     - After k1 (ps)
+   * - ``done_idx[0]`` to ``done_idx[6]``
+     - +197.5 to +200.5
+     - -16.5 to -11.1
+   * - ``cmd_main_valid``
+     - +3.6
+     - +7.7
+   * - ``done_valid``, ``t_action[0]``, ``cmd_main[92]``
+     - +204.4, +67.7, +35.1
+     - +1.1, +2.0, +2.2
+
+The retirement puts ``done_idx`` behind the hit of the check cache
+(``c_hit``), whose path already ends 3.6 ps from the clock at
+``cmd_main_valid``, and the patch's mux from ``l3.bidx`` adds four levels to
+it. Repair within the budget left -16.5 ps. The setup of the whole design
+(-190.5 ps) is the start's own, and every hold figure is the start's.
+
+Open
+====
+
+* ECO 1 leaves ``done_idx`` 16.5 ps short at the tree stage. Neither a
+  change of the patch that keeps ``done_idx`` off the hit, nor a repair that
+  may resize the hit path's old cells, has been tried.
+* The incremental route, the final stage and the GDS of both revisions, and
+  every other sign-off check on them, wait for a routed base.
+* The rehearsal used the RTL of bb424be. The patches of 884b44f have passed
+  the benches only.
