@@ -1,5 +1,5 @@
 diff --git a/rtl/lookup_pipe.sv b/rtl/lookup_pipe.sv
-index 72c519b..4750397 100644
+index 72c519b..11d6293 100644
 --- a/rtl/lookup_pipe.sv
 +++ b/rtl/lookup_pipe.sv
 @@ -168,10 +168,11 @@ module lookup_pipe
@@ -14,7 +14,21 @@ index 72c519b..4750397 100644
    localparam logic [2:0] T_JOIN       = 3'd3;
    localparam logic [2:0] T_WAIT_CHAIN = 3'd4;
    localparam logic [2:0] T_WAIT_SLOT  = 3'd5;
-@@ -799,11 +800,20 @@ module lookup_pipe
+@@ -705,10 +706,13 @@ module lookup_pipe
+     logic [SLOT_W-1:0] target_slot;
+ 
+     decision       = '0;
+     decision.valid = l3.valid;
+     decision.line  = l3.line;
++    // The B index is read only with done, so it follows the request
++    // throughout and stays off the hit path of the retirement.
++    decision.done_idx = l3.bidx;
+     decision.is_write  = ~is_read;
+     decision.field_new = l3_field_new;
+     decision.t_entry   = l3.entry;
+     decision.t_resp    = l3.poison ? RESP_SLVERR : RESP_OKAY;
+ 
+@@ -799,11 +803,19 @@ module lookup_pipe
      end
  
      // Partial writes
@@ -27,7 +41,6 @@ index 72c519b..4750397 100644
 +      if (c_hit && old_zero && !old_poison && wp_line_zero && is_axi_write) begin
 +        decision.t_action  = T_FREE;
 +        decision.done      = 1'b1;
-+        decision.done_idx  = l3.bidx;
 +        decision.done_resp = RESP_OKAY;
 +      end
 +      else if (c_hit && old_zero && !old_poison) begin

@@ -41,7 +41,7 @@ index b2e506c..3b18837 100644
    // Error log
    // ==========================================================================
 diff --git a/rtl/lookup_pipe.sv b/rtl/lookup_pipe.sv
-index 4750397..6aac819 100644
+index 11d6293..6c1bf74 100644
 --- a/rtl/lookup_pipe.sv
 +++ b/rtl/lookup_pipe.sv
 @@ -116,10 +116,11 @@ module lookup_pipe
@@ -56,7 +56,7 @@ index 4750397..6aac819 100644
    output logic                 cmd_main_valid,
    output cmd_t                 cmd_main,
    output logic [DATA_W-1:0]    cmd_data,
-@@ -892,11 +893,11 @@ module lookup_pipe
+@@ -894,11 +895,11 @@ module lookup_pipe
      if (issue_write) begin
        decision.main           = 1'b1;
        decision.main_has_entry = 1'b1;

@@ -12,8 +12,9 @@ No routed database of the current RTL existed while the ECO stages were
 written, so they were rehearsed on copies of the base's own earlier
 databases of the RTL of commit bb424be, with the patches as carried onto that
 RTL. Run k1 is ECO 1 from the database after the clock tree (``4_cts.odb``)
-and run k2 is ECO 2 from the result of k1 (``make eco2-layout
-ECO1_START=... ECO2_START=...``, four threads). The start has no wires, so
+run k2 is ECO 2 from the result of k1 (``make eco2-layout
+ECO1_START=... ECO2_START=...``, four threads), and run k3 is ECO 1 again
+with the patch as it now stands (section 4). The start has no wires, so
 the layout stage legalized and repaired but routed nothing, and the final
 stage and GDS did not run. The incremental route of the same script ran on a
 copy of the routed ORFS asap7 ``gcd`` with an inverter pair patched in, where
@@ -138,19 +139,55 @@ gives it.
      - +204.4, +67.7, +35.1
      - +1.1, +2.0, +2.2
 
-The retirement puts ``done_idx`` behind the hit of the check cache
-(``c_hit``), whose path already ends 3.6 ps from the clock at
-``cmd_main_valid``, and the patch's mux from ``l3.bidx`` adds four levels to
-it. Repair within the budget left -16.5 ps. The setup of the whole design
-(-190.5 ps) is the start's own, and every hold figure is the start's.
+The retirement put ``done_idx`` behind the hit of the check cache
+(``c_hit``), whose path already ends within a few ps of the clock at
+``cmd_main_valid``, and the patch's mux from ``l3.bidx`` added four levels to
+it. Repair within the budget left -16.5 ps. The worst setup of the design
+(-190.5 ps) and its worst hold (-52.1 ps) lie off the ECO's cells.
+
+Run k3
+======
+
+``done_idx`` is read only with ``done`` (``write_resp`` takes it on port 0
+only when the pipeline marks a B), so the ECO 1 patch now sets it to
+``l3.bidx`` for every request, and the retirement row sets only ``done``,
+its response and the tracker action. Run k3 repeats k1 with that patch,
+carried onto the RTL of bb424be, from the same start. It changes the same
+13 endpoints with 23 cells before repair and 24 repair buffers; with 14
+cells resized, 61 cells count against the budget, no cell moved, no clock
+cell was added, and ``equiv`` passes (6 of 6). The slack of the changed
+endpoints was read for the start and for k3 in sessions of their own, as
+below. The start read 4 to 8 ps lower here than in the session of k1 on the
+same database, for a reason not found, so only figures of one session are
+compared.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Endpoint (register of ``u_lookup_pipe``)
+     - Start (ps)
+     - After k3 (ps)
+   * - ``done_idx[0]`` to ``done_idx[6]``
+     - +198.5 to +201.8
+     - +400.9 to +408.7
+   * - ``t_action[0]``
+     - +63.3
+     - -3.2
+   * - ``done_valid``, ``cmd_main[92]``, ``cmd_main_valid``
+     - +205.4, +27.5, -0.9
+     - +2.5, +4.8, +6.4
+   * - design (``u_check_cache/l1_busy``)
+     - -194.2
+     - -194.2
 
 Open
 ====
 
-* ECO 1 leaves ``done_idx`` 16.5 ps short at the tree stage. Neither a
-  change of the patch that keeps ``done_idx`` off the hit, nor a repair that
-  may resize the hit path's old cells, has been tried.
+* ECO 1 leaves ``t_action[0]`` 3.2 ps short at the tree stage (run k3), an
+  endpoint that had 63.3 ps before. Repair is held to the ECO's own nets
+  and the cells on them.
 * The incremental route, the final stage and the GDS of both revisions, and
   every other sign-off check on them, wait for a routed base.
-* The rehearsal used the RTL of bb424be. The patches of 884b44f have passed
+* The rehearsals used the RTL of bb424be. The patches of 884b44f have passed
   the benches only.

@@ -420,9 +420,9 @@ that the stage does not give is marked none.
    * - k1
      - bb424be with the ECO 1 patch, on a copy of the tree stage database of the same RTL
      - ECO 1 patch, legalization and repair (no routing)
-     - -190.5 (the start's), -16.4 through the ECO's cells
+     - -190.5 in the design, -16.4 through the ECO's cells
      - not read
-     - -52.1 (the start's)
+     - -52.1 in the design, +33.5 through the ECO's cells
      - none
      - none
      - 164,989
@@ -430,12 +430,22 @@ that the stage does not give is marked none.
    * - k2
      - bb424be with the ECO 1 and ECO 2 patches, on the database of k1
      - ECO 2 patch, legalization and repair (no routing)
-     - -190.5 (the start's), -4.4 through the ECO's cells
+     - -190.5 in the design, -4.4 through the ECO's cells
      - not read
-     - -52.1 (the start's)
+     - -52.1 in the design, +33.4 through the ECO's cells
      - none
      - none
      - 165,001
+     - not read
+   * - k3
+     - bb424be with the ECO 1 patch of 884b44f (B index off the hit), on the start of k1
+     - ECO 1 patch, legalization and repair (no routing)
+     - -194.2 in the design (as the start), -3.2 at t_action[0]
+     - not read
+     - -35.7 in the design, +50.2 through the ECO's cells
+     - none
+     - none
+     - 164,993
      - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
@@ -500,5 +510,5 @@ The record of each run that decided something is kept beside this table.
      - not read
    * - t0, t1
      - *Clock Latency Budget*
-   * - k1, k2
+   * - k1, k2, k3
      - *ECO Stages Rehearsed on the Tree Stage*
