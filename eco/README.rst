@@ -176,10 +176,13 @@ Layout
 ``eco_layout.tcl`` removes the fillers within two rows and four rows'
 width of each new cell, locks every old cell, runs ``detailed_placement``
 and sets the old cells back to PLACED, so only new cells move. Repair
-(``repair_design``, ``repair_timing -setup`` and ``-hold``) runs with every
-net but the ECO's own set ``dont_touch``, and every cell but those on them,
-with buffer insertion bounded by half of the cells left in the budget of
-200. Its buffers are legalized in the same way. On a routed database the
+(``repair_design``, ``repair_timing -setup`` without pin swaps, gate clones
+or buffer removal, and ``-hold``) runs with every net but the ECO's own set
+``dont_touch``, and every cell but those on them (clock nets and nets of more
+than 32 pins aside), with buffer insertion bounded by half of the cells left
+in the budget of 200. Its buffers, and old cells that it resized, are
+legalized in the same way. A start from before the tree is timed with ideal
+clocks. On a routed database the
 touched nets (new nets, nets that lost or gained a pin, clock leaves and
 scan links of new flops) have their wires destroyed between
 ``global_route -start_incremental`` and ``-end_incremental``, then
