@@ -46,7 +46,7 @@ The specification estimated ECO 1 at 20 to 40 cells with no flop (about
 twelve bits of ``decision_q``) and ECO 2 at 10 to 20 cells with one flop
 (``writex_disable_q``, its load enable, a term in the WRITEX condition and
 CONTROL bit 0 of the register line). The cones derived from the synthesized
-patches hold 23 and 13 cells before repair (section 3). Neither patch adds a
+patches hold 23 and 12 cells before repair (section 3). Neither patch adds a
 clock gate or a port of the block.
 
 Building
@@ -203,15 +203,15 @@ Rehearsal
 
 No routed database of the current RTL existed when the stages were
 written. They were rehearsed on copies of the base's databases of the RTL of
-bb424be, after the clock tree (runs k1 to k3, record *ECO Stages Rehearsed
+bb424be, after the clock tree (runs k1 to k4, record *ECO Stages Rehearsed
 on the Tree Stage*), where the layout stage legalizes and repairs but has
 nothing to route. Run k1 used an ECO 1 patch that muxed ``done_idx`` behind
 the check cache hit and left it 16.5 ps short of setup. The patch now sets
 ``done_idx`` to ``l3.bidx`` for every request, as it is read only with
-``done``, and run k3 repeats ECO 1 with it. The figures of k3 and k2 are
-listed below. Sign-off ``equiv`` passes on all three rehearsal databases
-against the spliced netlists, and the scan shift simulation passes through
-all 16 chains of k2.
+``done``, and runs k3 and k4 repeat both ECOs with the current patches.
+Their figures are listed below. Sign-off ``equiv`` passes on all four
+rehearsal databases against the spliced netlists, and the scan shift
+simulation passes through all 16 chains of k2 and k4.
 
 .. list-table::
    :header-rows: 1
@@ -219,7 +219,7 @@ all 16 chains of k2.
 
    * - Figure
      - ECO 1 (k3)
-     - ECO 2 (k2)
+     - ECO 2 (k4)
      - Limit
    * - changed endpoints
      - 13
@@ -227,7 +227,7 @@ all 16 chains of k2.
      -
    * - cells added (repair buffers), resized
      - 47 (24), 14
-     - 16 (3), 0
+     - 16 (4), 1
      - 200 added plus resized
    * - cells moved
      - 0
@@ -239,7 +239,7 @@ all 16 chains of k2.
      - 0
    * - worst setup of the changed endpoints after repair
      - -3.2 ps (``t_action[0]``)
-     - -4.4 ps
+     - +6.2 ps
      - 0
 
 The incremental route of ``eco_layout.tcl`` ran only on a copy of the
@@ -388,9 +388,8 @@ The following items are open.
   the current RTL, and so do the ``[frozen]`` tables and goals of the two
   sign-off configurations.
 * ECO 1 left ``t_action[0]`` 3.2 ps short of setup at the tree stage in
-  its rehearsal (k3), where it had 63.3 ps before, and ECO 2 its own cells
-  4.4 ps short (k2, run on the result of k1). Repair is held to the ECO's
-  own nets and the cells on them. ECO 2 has not been rehearsed on k3.
+  its rehearsal (k3), where it had 63.3 ps before. Repair is held to the
+  ECO's own nets and the cells on them.
 * ``eco_patch.py`` stops on a register that the new RTL removes, on a
   changed driver of a top-level port and on a new register that is not a
   plain flop; neither ECO needs them.

@@ -13,8 +13,8 @@ written, so they were rehearsed on copies of the base's own earlier
 databases of the RTL of commit bb424be, with the patches as carried onto that
 RTL. Run k1 is ECO 1 from the database after the clock tree (``4_cts.odb``)
 run k2 is ECO 2 from the result of k1 (``make eco2-layout
-ECO1_START=... ECO2_START=...``, four threads), and run k3 is ECO 1 again
-with the patch as it now stands (section 4). The start has no wires, so
+ECO1_START=... ECO2_START=...``, four threads). Runs k3 and k4 repeat them
+with the patches as they now stand (sections 4 and 5). The start has no wires, so
 the layout stage legalized and repaired but routed nothing, and the final
 stage and GDS did not run. The incremental route of the same script ran on a
 copy of the routed ORFS asap7 ``gcd`` with an inverter pair patched in, where
@@ -181,12 +181,28 @@ compared.
      - -194.2
      - -194.2
 
+Run k4
+======
+
+Run k4 is ECO 2 with its current patch from the result of k3. It changes
+the same six endpoints as k2 with 12 cells before repair (one flop) and 4
+repair buffers; with one cell resized, 17 cells count against the budget,
+no cell moved and no clock cell was added. The new flop joined
+``clock_leaf_229`` (20 sinks before) and chain 14 after
+``u_check_cache/l3_row_field[22]``, which leaves 15 chains of 2,102 flops and
+one of 2,101. The layout stage read the ECO's cells at +6.2 ps of setup
+after repair (-53.3 ps before) and the design at -194.2 ps as in k3.
+``equiv`` passes (6 of 6), and the scan shift simulation passes through all
+16 chains, on a copy with the nets renamed as the base ECO stage renames
+them (Verilator stops on a net and an instance of one name, such as
+``clock_leaf_142``, in the databases before that stage).
+
 Open
 ====
 
 * ECO 1 leaves ``t_action[0]`` 3.2 ps short at the tree stage (run k3), an
   endpoint that had 63.3 ps before. Repair is held to the ECO's own nets
-  and the cells on them.
+  and the cells on them. ECO 2 meets setup on its own cells (k4).
 * The incremental route, the final stage and the GDS of both revisions, and
   every other sign-off check on them, wait for a routed base.
 * The rehearsals used the RTL of bb424be. The patches of 884b44f have passed

@@ -447,6 +447,16 @@ that the stage does not give is marked none.
      - none
      - 164,993
      - not read
+   * - k4
+     - bb424be with the ECO 1 and ECO 2 patches of 884b44f, on the database of k3
+     - ECO 2 patch, legalization and repair (no routing)
+     - -194.2 in the design, +6.2 through the ECO's cells
+     - not read
+     - -35.7 in the design, +44.4 through the ECO's cells
+     - none
+     - none
+     - 165,005
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -510,5 +520,5 @@ The record of each run that decided something is kept beside this table.
      - not read
    * - t0, t1
      - *Clock Latency Budget*
-   * - k1, k2, k3
+   * - k1 to k4
      - *ECO Stages Rehearsed on the Tree Stage*
