@@ -375,6 +375,8 @@ module check_cache
   // and the take selects last. The way and check line of each kind of
   // candidate are read out before the kind is chosen, and the kept candidate
   // is also held one-hot, so that its own flags need no decode.
+  logic                       op_evict;
+  logic                       evict_clean;
   logic                       evict_taken;
   logic [SLOT_W-1:0]          evict_turn;
   logic [SLOT_W-1:0]          evict_turn_now;
@@ -504,7 +506,6 @@ module check_cache
   logic              late_live;
   logic              evict_pending_row;
   logic              evict_free;
-  logic              evict_clean;
   logic              evict_ok;
   logic              evict_kept_q;
 
@@ -763,7 +764,6 @@ module check_cache
   end
 
   logic op_late;
-  logic op_evict;
   logic walk_want;
   logic stage_evicting;
 
