@@ -33,7 +33,8 @@ source [file join [file dirname [info script]] se_tree.tcl]
 # The tree builder hangs a lone leaf driver one stage above the others, and
 # a leaf driver with few registers switches early. Each leaf driver whose
 # output leads the latest by more than the window gets a delay buffer in
-# front of it, in up to three passes.
+# front of it, in up to three passes. The buffer is built in the database,
+# since insert_buffer found no net on pins with escaped names (RSZ-3014).
 set_propagated_clock [all_clocks]
 set leaf_drivers {}
 foreach inst [$block getInsts] {
@@ -56,14 +57,27 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   foreach driver $leaf_drivers arrival $arrivals {
     if {$arrival >= $latest - $::env(CTS_SKEW_WINDOW)} continue
     lassign $driver inst input output
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/$input] \
-      -buffer_name clock_trim -net_name clock_trim
+    set pin [$inst findITerm $input]
+    set name clock_trim_$trim_count\_$early
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] $name]
+    set trim_net [odb::dbNet_create $block $name]
+    $trim_net setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $trim setLocation $x $y
+    $trim setPlacementStatus PLACED
+    [$trim findITerm A] connect [$pin getNet]
+    $pin disconnect
+    $pin connect $trim_net
+    [$trim findITerm Y] connect $trim_net
     incr early
   }
   incr trim_count $early
   if {$early == 0} break
 }
 puts "cts_post: $trim_count delay buffers ahead of early leaf drivers, latest [format %.1f $latest] ps"
+if {$trim_count > 0} {
+  detailed_placement
+}
 
 # ============================================================================
 # Port budgets
