@@ -633,8 +633,9 @@ Surviving Mutants
 =================
 
 Two control mutants survived the mutant run of the macro access stage round
-(commit a8f5cc2). Each was worked through the RTL as it now stands. The
-results are listed below.
+(commit a8f5cc2), and mutants 24 and 108 survived the run of commit 2f441af.
+Each was worked through the RTL as it now stands. The results are listed
+below.
 
 .. list-table::
    :header-rows: 1
@@ -674,6 +675,32 @@ results are listed below.
        ``cfg_regs``) are in reset or idle while it lasts, so no port sees the
        difference.
      - none; read from the RTL, and the mutant survives every run
+   * - MU3
+     - Mutant 24: the bank 0 term of ``banks_ok`` in ``check_cache`` stuck
+       at 1. An install reserved for the cycle in which a write in L4 pushes
+       a new row into the full bank 0 buffer then takes the banks, no row
+       drains, and the push is lost. The check field of that line keeps its
+       old value.
+     - minor
+     - No change to the design. Case 10 ran its sweeps on bank 1 alone, so
+       no field update met an op while the bank 0 buffer was full.
+     - test=cases, case 10, bank 0 rounds with one sample after the writes
+       left free: 9 of 9 kept (passes); with the mutation, the read-back of
+       line 6000E0 in the round with gap 5 shows an error that was never
+       injected (fails)
+   * - MU4
+     - Mutant 108: the allocation condition of ``last`` inverted in tracker
+       entry 16. The entry's last member then returns to the entry itself in
+       every cycle without an allocation, so a join that comes two or more
+       cycles after the previous one links from the head, and the member
+       between is left out of the merge.
+     - minor
+     - No change to the design. The joined writes placed their heads on
+       every third entry from 0, which never reaches entry 16.
+     - test=hazards, joined writes after one and after two lead writes
+       (heads on entries 1 to 22 and 2 to 23): every WRITE and read-back
+       matches (passes); with the mutation, the WRITE of line 3195 carries
+       data of no write in flight and its read-back differs (fails)
 
 Clock Gate Enables
 ==================

@@ -2680,16 +2680,23 @@ module orlop_iecc_tb;
     endtask
 
     // Groups of three partial writes to one line from an idle tracker. Entries
-    // are taken in order, so the heads sit on every third entry and each
-    // takes two members. The third write follows a few cycles behind, so the
-    // head's last member must be kept between the two joins.
-    task automatic joined_writes(input logic [33:0] first, input int groups);
+    // are taken in order, so the heads sit on every third entry after the
+    // lead writes and each takes two members. The third write follows a few
+    // cycles behind, so the head's last member must be kept between the two
+    // joins. The lead writes go to lines of their own under the same check
+    // line, which is then read first so that every group finds it cached.
+    task automatic joined_writes(input logic [33:0] first, input int groups, input int lead);
       int writes_before [];
 
       writes_before = new[groups];
-      for (int group = 0; group < groups; group++) begin
-        preload_line(first + 34'(group), random_line(), 1'b0);
-        writes_before[group] = writes_of(first + 34'(group));
+      for (int group = 0; group < groups + lead; group++) preload_line(first + 34'(group), random_line(), 1'b0);
+      for (int group = 0; group < groups; group++) writes_before[group] = writes_of(first + 34'(group));
+      if (lead > 0) begin
+        void'(read_line(8'h54, first + 34'(groups)));
+        wait_idle("joined warm-up");
+      end
+      for (int index = 0; index < lead; index++) begin
+        void'(write_line(8'h55, first + 34'(groups + index), 64'hFF00 << (8 * index), random_line()));
       end
       for (int group = 0; group < groups; group++) begin
         for (int part = 0; part < 3; part++) begin
@@ -2706,6 +2713,7 @@ module orlop_iecc_tb;
                writes_of(first + 34'(group)) - writes_before[group] == 1);
         void'(read_line(8'h53, first + 34'(group)));
       end
+      for (int index = 0; index < lead; index++) void'(read_line(8'h53, first + 34'(groups + index)));
       wait_idle("joined read-back");
     endtask
 
@@ -2744,7 +2752,9 @@ module orlop_iecc_tb;
       quarter_writes(34'h3104, 1'b1);
       quarter_writes(34'h3204, 1'b0);
       quarter_writes(34'h3288, 1'b0);
-      joined_writes(34'h3180, 8);
+      joined_writes(34'h3180, 8, 0);
+      joined_writes(34'h3190, 8, 1);
+      joined_writes(34'h31A0, 8, 2);
       step_end("quarter-line writes: merged data and every B");
 
       // Write that misses, flush at once, reset, read back
@@ -3706,11 +3716,14 @@ module orlop_iecc_tb;
 
     // Case 10: field updates to a bank write buffer that holds three rows
     // when L1 is reserved for a dirty victim's row read or for an install.
-    // Full writes to bank 1 lines of sets 10 to 14 are taken at samples -6,
-    // -4, -2, 0 and 1, and reads of other bank 1 sets take the samples
-    // between, so that no row drains. The miss that brings the dirty victim,
-    // or the return of a held fill, is placed at offset.
-    task automatic buffer_under_reservation(input int offset, input bit install, input int round, inout int failed);
+    // Full writes to lines of sets 10 to 14 in one bank are taken at samples
+    // -6, -4, -2, 0 and 1, and reads of other sets of that bank take the
+    // samples between, so that no row drains. The miss that brings the dirty
+    // victim, or the return of a held fill, is placed at offset. A sample
+    // after the writes may be left without a request (gap), which lets the
+    // waiting op take L1 as the last write pushes into a full buffer.
+    task automatic buffer_under_reservation(input int offset, input bit install, input int round, input int bank,
+                                            input int gap, inout int failed);
       logic [33:0] written [5];
       logic [33:0] miss;
       longint      sample;
@@ -3718,9 +3731,9 @@ module orlop_iecc_tb;
       int          errors_before;
 
       errors_before = errors;
-      foreach (written[index]) written[index] = line_at(16'h600, 8'h0A + index, 0, 1);
+      foreach (written[index]) written[index] = line_at(16'h600, 8'h0A + index, 0, bank);
       if (install) begin
-        miss = line_at(16'h620, 8'hA0 + round, 0, 2);
+        miss = line_at(16'h620 + 16'(bank != 1), 8'hA0 + round, 0, 2);
         preload_line(miss, random_line(), 1'b0);
         return_credit = 0;
         void'(read_line(8'h63, miss));
@@ -3739,10 +3752,11 @@ module orlop_iecc_tb;
           void'(read_line(8'h62, miss));
           if (at != -6 && at != -4 && at != -2 && at != 0 && at != 1) continue;
         end
+        if (gap > 1 && at == gap) continue;
         case (at)
           -6, -4, -2: void'(write_line(8'h60, written[(at + 6) / 2], '1, random_line()));
           0, 1:       void'(write_line(8'h60, written[3 + at], '1, random_line()));
-          default:    void'(read_line(8'h61, line_at(16'h600, 8'h0F + (at + 14) % 4, (at + 14) % 4, 1)));
+          default:    void'(read_line(8'h61, line_at(16'h600, 8'h0F + (at + 14) % 4, (at + 14) % 4, bank)));
         endcase
       end
       return_credit = -1;
@@ -3753,7 +3767,8 @@ module orlop_iecc_tb;
       wait_idle("read-back of writes beside a reserved L1 cycle");
       if (errors != errors_before) begin
         failed++;
-        $display("NOTE  case 10: %s at offset %0d lost data or responses", install ? "install" : "victim", offset);
+        $display("NOTE  case 10: %s at offset %0d in bank %0d, gap %0d, lost data or responses",
+                 install ? "install" : "victim", offset, bank, gap);
       end
     endtask
 
@@ -3781,11 +3796,17 @@ module orlop_iecc_tb;
       tick(20);
 
       failed = 0;
-      for (int offset = -12; offset <= 4; offset++) buffer_under_reservation(offset, 1'b0, offset + 12, failed);
+      for (int offset = -12; offset <= 4; offset++) buffer_under_reservation(offset, 1'b0, offset + 12, 1, 0, failed);
       report($sformatf("case 10: writes beside a victim row read kept in %0d of 17 rounds", 17 - failed), failed == 0);
       failed = 0;
-      for (int offset = -8; offset <= 8; offset++) buffer_under_reservation(offset, 1'b1, offset + 8, failed);
+      for (int offset = -8; offset <= 8; offset++) buffer_under_reservation(offset, 1'b1, offset + 8, 1, 0, failed);
       report($sformatf("case 10: writes beside an install kept in %0d of 17 rounds", 17 - failed), failed == 0);
+
+      // Bank 0, the fill let through early and one sample after the writes left free
+      failed = 0;
+      for (int gap = 2; gap <= 10; gap++) buffer_under_reservation(-14, 1'b1, gap, 0, gap, failed);
+      report($sformatf("case 10: bank 0 writes beside an install in a free L1 cycle kept in %0d of 9 rounds", 9 - failed),
+             failed == 0);
       flush_cache("flush after the buffer reservation");
     endtask
 
