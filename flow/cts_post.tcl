@@ -37,12 +37,25 @@ source [file join [file dirname [info script]] se_tree.tcl]
 # since insert_buffer found no net on pins with escaped names (RSZ-3014).
 set_propagated_clock [all_clocks]
 set leaf_drivers {}
+set unclocked {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend leaf_drivers [list $inst CLK GCLK]
+    set driver [list $inst CLK GCLK]
   } elseif {[string match clock_leaf_* [$inst getName]] || [string match clock_sram_* [$inst getName]]} {
-    lappend leaf_drivers [list $inst A Y]
+    set driver [list $inst A Y]
+  } else {
+    continue
   }
+  if {[[$inst findITerm [lindex $driver 1]] getNet] eq "NULL"} {
+    lappend unclocked [$inst getName]
+    continue
+  }
+  lappend leaf_drivers $driver
+}
+# A leaf driver without a clock net cannot be trimmed, and sign-off fails
+# its registers, so the stage names them.
+if {[llength $unclocked]} {
+  puts "cts_post: [llength $unclocked] leaf drivers without a clock net: [lrange $unclocked 0 9]"
 }
 set trim_count 0
 for {set pass 1} {$pass <= 3} {incr pass} {
