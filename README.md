@@ -18,13 +18,13 @@ flat timing script is needed.
 Three changes followed, each for a report or a review: the macro access
 stage (review fault F1, 08098b3), the fixes of its second review (rows LR1
 to LR5 of *Orlop-IECC Design Review*, 6512f70), and the review round that
-this revision closes (rows D1 to D6, LR2, G1, MU1 and MU2, merged on the
-line of commits that ends at 2f441af). The review round fixes the read hit
+this revision closes (rows D1 to D6, LR2, G1 and MU1 to MU4, merged up to
+commit 719dba5). The review round fixes the read hit
 bound in ordinary streams, the partial-write rate on a dirty check cache,
 sequential full writes beyond the cache's reach, the read return bound
 beside immediate beats and the cold stream rate, takes the late terms off
 seven clock gate enables, and shortens the cones that its own changes made
-too long for 889 ps. On 2f441af the testbench passes all 15 runs, and the
+too long for 889 ps. On 719dba5 the testbench passes all 15 runs, and the
 mutant and coverage checks pass (`signoff run --only
 lock,design,bench,mutants,coverage`).
 
@@ -37,7 +37,7 @@ enable tree, a clock tree built for M6 and M7 with a measured latency
 budget, wire estimates corrected to the extraction rules layer by layer, and
 a routed hold stage between the ECO and the final stage. The hold stage has
 not yet run on a routed database. The bench, mutant and coverage figures
-below come from 2f441af, and the other figures from the runs named in the
+below come from 719dba5, and the other figures from the runs named in the
 table (runs/runs.rst).
 
 ## Targets and results
@@ -62,8 +62,8 @@ table (runs/runs.rst).
 | DRC, LVS | no class of error beyond a stock block's | pass on e4 (routing, DRC and LVS checks alone); on e3, 44,188 V1.M2.EN.2 and 5,623 other markers in six classes on 174 of 868 windows, 31 wire pieces missing from the GDS and 78,299 router rule violations, all from the patches lost in the ECO stage | e4, e3 |
 | Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r5 |
 | Static IR drop | 3% per rail (block 2%) | 1.64% on VDD and 1.16% on VSS at sign-off (0.193 W, macro power from Liberty, an estimate) | e3 |
-| Mutants caught | 85% of all, 70% in control | 29 of 30, 18 of 20 (survivors 24; 91 and 108), one set aside by rule | signoff mutants, 2f441af |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | signoff coverage, 2f441af |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 19 of 20 (survivor 91, row MU2), one set aside by rule | signoff mutants, 719dba5 |
+| Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | signoff coverage, 719dba5 |
 | Scan chains | 16 chains, balanced to one flop | 16 chains of 2,101 and 2,102 placed (a1); the shift simulation of the final netlist of e3 passes | a1, e3 |
 | Sign-off | SIGNOFF PASS at every target | SIGNOFF FAIL on e3: open routing, DRC, LVS, slack and electrical, every other check passes; routing, DRC and LVS pass on e4 | e3, e4 |
 
@@ -76,12 +76,14 @@ Closed:
   and the two Murphi models of the ordering protocol and the pipeline, both
   brought up to the review round (LA stage, two write-back buffers, early
   install, the room rule of D1), with every failing variant seen to fail;
-- the RTL of every unit at 2f441af, which passes all fifteen runs of the
+- the RTL of every unit at 719dba5, which passes all fifteen runs of the
   self-checking testbench with the throughput goals, and the mutant and
   coverage checks (coverage is part of CI);
 - the review cases D1 to D6 and LR2 of *Orlop-IECC Design Review*, each with
   its directed test in the bench, and mutant 94 of the previous draw, which
-  case 13 of test=cases now catches when it is applied by hand (row MU1);
+  case 13 of test=cases now catches when it is applied by hand (row MU1),
+  and mutants 24 and 108 of this draw, which new directed tests catch (rows
+  MU3 and MU4);
 - in the sign-off run of the final database of 7bd6e6b (run e3): gate-level
   simulation of the final netlist, equivalence, crossings, structure,
   placement, macros, power grid, power and static IR drop (1.64%),
@@ -137,9 +139,7 @@ Open, each with its figure in `signoff/pending`:
   consecutive cycles around a read miss (row D2) and reads right after a
   burst of five writes to one bank (row LR2); the random runs let 54 and 75
   hits off as queued at L1, since an L1 wait and a late pipeline look alike
-  at the ports; mutant 24 (a bank room term stuck at 1) and mutant 108 (a
-  tracker clock gate enable in the logic of `last`) survive, and mutant 91
-  cannot be seen at the ports (row MU2); the register equivalence script
+  at the ports; mutant 91 cannot be seen at the ports (row MU2); the register equivalence script
   proves each unit against a revision register by register, and the new
   registers of commit 7941fd6 were proven with an earlier two-cycle version
   of it; the merge buffer macros are still driven through logic; the order
@@ -156,7 +156,7 @@ Every later RTL change needs a reason from a report, a review or a failing
 test, named in its commit message. Three changes followed: the macro access
 stage (08098b3) for the setup misses of run r1 on the check-data macro pins,
 the fixes of its second review (6512f70), and the review round up to
-2f441af, whose rows in *Orlop-IECC Design Review* name each commit.
+719dba5, whose rows in *Orlop-IECC Design Review* name each commit.
 
 ## Building and testing
 
