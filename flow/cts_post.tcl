@@ -33,8 +33,7 @@ source [file join [file dirname [info script]] se_tree.tcl]
 # The tree builder hangs a lone leaf driver one stage above the others, and
 # a leaf driver with few registers switches early. Each leaf driver whose
 # output leads the latest by more than the window gets a delay buffer in
-# front of it, in up to three passes. The buffer is built in the database,
-# since insert_buffer found no net on pins with escaped names (RSZ-3014).
+# front of it, in up to three passes.
 set_propagated_clock [all_clocks]
 set leaf_drivers {}
 set unclocked {}
@@ -52,10 +51,29 @@ foreach inst [$block getInsts] {
   }
   lappend leaf_drivers $driver
 }
-# A leaf driver without a clock net cannot be trimmed, and sign-off fails
-# its registers, so the stage names them.
-if {[llength $unclocked]} {
-  puts "cts_post: [llength $unclocked] leaf drivers without a clock net: [lrange $unclocked 0 9]"
+# The tree builder left one gate copy of the read return without a clock
+# net in run b1 (u_icg_copy7 of g_entry[124], four registers). Such a driver
+# joins the leaf net of the nearest clocked leaf driver, so that it stays at
+# the last stage of the tree.
+foreach name $unclocked {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set nearest {}
+  set best 0
+  foreach driver $leaf_drivers {
+    lassign [[lindex $driver 0] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$nearest eq {} || $distance < $best} {
+      set nearest $driver
+      set best $distance
+    }
+  }
+  lassign $nearest other input
+  set input_name [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  [$inst findITerm $input_name] connect [[$other findITerm $input] getNet]
+  lappend leaf_drivers [list $inst $input_name [expr {$input_name eq "CLK" ? "GCLK" : "Y"}]]
+  puts "cts_post: $name had no clock net, joined [[[$other findITerm $input] getNet] getName]\
+    [format %.1f [expr {$best / double([$block getDbUnitsPerMicron])}]] um away"
 }
 set trim_count 0
 for {set pass 1} {$pass <= 3} {incr pass} {
