@@ -417,6 +417,16 @@ that the stage does not give is marked none.
      - none
      - 163,853
      - not read
+   * - b1
+     - 2f441af, review round with its timing and L1 priority changes
+     - placement, tree (global route below)
+     - -124
+     - -26.8
+     - -23.8
+     - none
+     - none
+     - 167,916
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -480,3 +490,5 @@ The record of each run that decided something is kept beside this table.
      - not read
    * - t0, t1
      - *Clock Latency Budget*
+   * - b1
+     - *Layout of the Review Round (b1)*
