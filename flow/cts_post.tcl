@@ -36,12 +36,44 @@ source [file join [file dirname [info script]] se_tree.tcl]
 # front of it, in up to three passes.
 set_propagated_clock [all_clocks]
 set leaf_drivers {}
+set unclocked {}
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
-    lappend leaf_drivers [list $inst CLK GCLK]
+    set driver [list $inst CLK GCLK]
   } elseif {[string match clock_leaf_* [$inst getName]] || [string match clock_sram_* [$inst getName]]} {
-    lappend leaf_drivers [list $inst A Y]
+    set driver [list $inst A Y]
+  } else {
+    continue
   }
+  if {[[$inst findITerm [lindex $driver 1]] getNet] eq "NULL"} {
+    lappend unclocked [$inst getName]
+    continue
+  }
+  lappend leaf_drivers $driver
+}
+# The tree builder left one gate copy of the read return without a clock
+# net in run b1 (u_icg_copy7 of g_entry[124], four registers). Such a driver
+# joins the leaf net of the nearest clocked leaf driver, so that it stays at
+# the last stage of the tree.
+foreach name $unclocked {
+  set inst [$block findInst $name]
+  lassign [$inst getLocation] x y
+  set nearest {}
+  set best 0
+  foreach driver $leaf_drivers {
+    lassign [[lindex $driver 0] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$nearest eq {} || $distance < $best} {
+      set nearest $driver
+      set best $distance
+    }
+  }
+  lassign $nearest other input
+  set input_name [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
+  [$inst findITerm $input_name] connect [[$other findITerm $input] getNet]
+  lappend leaf_drivers [list $inst $input_name [expr {$input_name eq "CLK" ? "GCLK" : "Y"}]]
+  puts "cts_post: $name had no clock net, joined [[[$other findITerm $input] getNet] getName]\
+    [format %.1f [expr {$best / double([$block getDbUnitsPerMicron])}]] um away"
 }
 set trim_count 0
 for {set pass 1} {$pass <= 3} {incr pass} {
@@ -56,14 +88,27 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   foreach driver $leaf_drivers arrival $arrivals {
     if {$arrival >= $latest - $::env(CTS_SKEW_WINDOW)} continue
     lassign $driver inst input output
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_SL -load_pins [get_pins [$inst getName]/$input] \
-      -buffer_name clock_trim -net_name clock_trim
+    set pin [$inst findITerm $input]
+    set name clock_trim_$trim_count\_$early
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_SL] $name]
+    set trim_net [odb::dbNet_create $block $name]
+    $trim_net setSigType CLOCK
+    lassign [$inst getLocation] x y
+    $trim setLocation $x $y
+    $trim setPlacementStatus PLACED
+    [$trim findITerm A] connect [$pin getNet]
+    $pin disconnect
+    $pin connect $trim_net
+    [$trim findITerm Y] connect $trim_net
     incr early
   }
   incr trim_count $early
   if {$early == 0} break
 }
 puts "cts_post: $trim_count delay buffers ahead of early leaf drivers, latest [format %.1f $latest] ps"
+if {$trim_count > 0} {
+  detailed_placement
+}
 
 # ============================================================================
 # Port budgets
