@@ -245,16 +245,17 @@ simulation passes through all 16 chains of k2 and k4.
 The incremental route of ``eco_layout.tcl`` ran only on a copy of the
 routed ORFS asap7 ``gcd`` with an inverter pair patched in (0 router
 violations, every net routed). The final stage, the GDS and every sign-off
-check but ``equiv`` have not run on either revision, and the patches of
-884b44f have not been through the layout stages.
+check but ``equiv`` have not run on either revision, and the patches have
+not been through the layout stages on the RTL of 530ed53.
 
 Tests Before and After Each Patch
 =================================
 
 Each revision's new tests were run once on the RTL before its patch and once
 on the patched RTL (``make eco-cross`` and ``make eco-bench``), with the RTL
-and bench of commit 884b44f (review case D2 and the clock gate enables of
-this round) and the patches as carried onto it (section 6), on four CPUs.
+and bench of commit 530ed53 (review case D2, the clock gate enables and the
+mutant tests of this round) and the patches as carried onto it (section 6),
+on four CPUs.
 The results are listed below.
 
 .. list-table::
@@ -331,9 +332,9 @@ section 4 are listed below, beside the base bench of the same commit
      - 941.2
      - 941.2
    * - twelve runs together, simulation time
-     - 21.4 s
-     - 21.6 s
-     - 23.1 s
+     - 22.4 s
+     - 22.1 s
+     - 22.2 s
 
 The run times are the sums of the simulator's wall times on a shared machine
 and vary from run to run by a few seconds. Mutants, coverage and gate-level
@@ -346,8 +347,8 @@ The base RTL can still change before the ECOs are applied to the final
 database. The patches carry five lines of context and the blob names of
 their preimages, so that ``git apply -3`` can merge them. The patches were
 written against the RTL and bench of the previous freeze and carried in this
-way onto those of commit bb424be and then of 884b44f. ``git apply -3``
-merged every hunk without a conflict both times, although plain ``patch
+way onto those of commits bb424be, 884b44f and 530ed53. ``git apply -3``
+merged every hunk without a conflict each time, although plain ``patch
 --fuzz=0`` refused one hunk of ``eco1-tb.patch`` and two of ``eco2-tb.patch``
 at bb424be, and the patches written back apply with fuzz 0 and no offset.
 The hunks lie in these places:

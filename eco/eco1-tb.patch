@@ -1,5 +1,5 @@
 diff --git a/tb/orlop_iecc_tb.sv b/tb/orlop_iecc_tb.sv
-index 5f2d21a..c3dd989 100644
+index 42d2863..d69f72d 100644
 --- a/tb/orlop_iecc_tb.sv
 +++ b/tb/orlop_iecc_tb.sv
 @@ -431,19 +431,21 @@ module orlop_iecc_tb;

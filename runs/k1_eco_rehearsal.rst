@@ -19,8 +19,8 @@ the layout stage legalized and repaired but routed nothing, and the final
 stage and GDS did not run. The incremental route of the same script ran on a
 copy of the routed ORFS asap7 ``gcd`` with an inverter pair patched in, where
 it left no net without wires and ended with 0 router violations. The RTL of
-commit 884b44f, onto which the patches were carried afterwards, has no
-database yet, so neither run has been repeated on it.
+commit 530ed53, onto which the patches were carried afterwards, has no
+database of its own here, so no run has been repeated on it.
 
 Changed logic
 =============
@@ -205,5 +205,5 @@ Open
   and the cells on them. ECO 2 meets setup on its own cells (k4).
 * The incremental route, the final stage and the GDS of both revisions, and
   every other sign-off check on them, wait for a routed base.
-* The rehearsals used the RTL of bb424be. The patches of 884b44f have passed
-  the benches only.
+* The rehearsals used the RTL of bb424be. On the RTL of 530ed53 the patches
+  have passed the benches only.

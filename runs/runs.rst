@@ -438,7 +438,7 @@ that the stage does not give is marked none.
      - 165,001
      - not read
    * - k3
-     - bb424be with the ECO 1 patch of 884b44f (B index off the hit), on the start of k1
+     - bb424be with the ECO 1 patch of 5666f43 (B index off the hit), on the start of k1
      - ECO 1 patch, legalization and repair (no routing)
      - -194.2 in the design (as the start), -3.2 at t_action[0]
      - not read
@@ -448,7 +448,7 @@ that the stage does not give is marked none.
      - 164,993
      - not read
    * - k4
-     - bb424be with the ECO 1 and ECO 2 patches of 884b44f, on the database of k3
+     - bb424be with the ECO 1 and ECO 2 patches of 5666f43, on the database of k3
      - ECO 2 patch, legalization and repair (no routing)
      - -194.2 in the design, +6.2 through the ECO's cells
      - not read
