@@ -95,7 +95,7 @@ $(call eco_results,%)/1_2_yosys_eco.v: $(call eco_results,%)/1_2_yosys.v $(ECO_B
 # ============================================================================
 # ECO 1 starts from the base's final database and ECO 2 from ECO 1's. Either
 # start can be set to a copy of another database to rehearse the stages, for
-# example ECO1_START=build/eco/start/5_1_grt.odb (its .sdc beside it).
+# example ECO1_START=build/eco/start/4_cts.odb (its .sdc beside it).
 ECO1_START      ?= $(FLOW_RESULTS)/6_final.odb
 ECO1_OLD        ?= $(ECO_BASE_V)
 ECO2_START      ?= $(call eco_results,eco1)/6_final.odb
@@ -151,6 +151,9 @@ $(1)-check: $(call eco_results,$(1))/6_final.odb
 	openroad -python -exit -no_splash $(FLOW_ROOT)/scripts/check_eco.py --start $(2) --final $$< \
 	  --cell-limit $(ECO_CELL_LIMIT) --moved-percent $(ECO_MOVED_PCT)
 endef
+
+# ECO 1's patch writes the old netlist that ECO 2 compares against
+$(ECO_WORK)/eco1-patch/lineage.json: $(call eco_results,eco1)/5_0_eco_patch.odb ;
 
 $(eval $(call eco_stages,eco1,$(ECO1_START),$(ECO1_OLD),rtl))
 $(eval $(call eco_stages,eco2,$(ECO2_START),$(ECO2_OLD),$(ECO_WORK)/eco1/rtl))
