@@ -124,7 +124,10 @@ below in their order.
 ECO 1 starts from the base's ``6_final.odb`` and ECO 2 from ECO 1's.
 ``ECO1_START`` and ``ECO2_START`` name another start (its ``.sdc`` beside
 it) to rehearse the stages, and a stamp of the start's path and date makes
-the stages run again when the start changes.
+the stages run again when the start changes. The base netlist
+(``base/1_2_yosys.v``) and the start must come from the RTL of ``rtl/``, since
+the patch is found against it. Runs k1 to k4 were made from trees of the
+commit of their start database, by the same commands.
 
 Changed logic
 -------------
