@@ -126,8 +126,9 @@ ECO 1 starts from the base's ``6_final.odb`` and ECO 2 from ECO 1's.
 it) to rehearse the stages, and a stamp of the start's path and date makes
 the stages run again when the start changes. The base netlist
 (``base/1_2_yosys.v``) and the start must come from the RTL of ``rtl/``, since
-the patch is found against it. Runs k1 to k4 were made from trees of the
-commit of their start database, by the same commands.
+the patch is found against it. Runs k1 and k2 ran through make while
+``rtl/`` was at bb424be, the commit of their start, and runs k3 and k4 ran
+the stages' commands by hand on trees of bb424be with the later patches.
 
 Changed logic
 -------------

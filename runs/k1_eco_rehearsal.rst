@@ -14,7 +14,8 @@ databases of the RTL of commit bb424be, with the patches as carried onto that
 RTL. Run k1 is ECO 1 from the database after the clock tree (``4_cts.odb``)
 run k2 is ECO 2 from the result of k1 (``make eco2-layout
 ECO1_START=... ECO2_START=...``, four threads). Runs k3 and k4 repeat them
-with the patches as they now stand (sections 4 and 5). The start has no wires, so
+with the patches as they now stand (sections 4 and 5), carried onto a tree
+of bb424be, by the stages' own commands run by hand. The start has no wires, so
 the layout stage legalized and repaired but routed nothing, and the final
 stage and GDS did not run. The incremental route of the same script ran on a
 copy of the routed ORFS asap7 ``gcd`` with an inverter pair patched in, where
