@@ -527,7 +527,6 @@ The record of each run that decided something is kept beside this table.
      - *Layout of the Review Round Before Its Timing*
    * - x1a to x1d
      - *Wire Estimates against Extracted Wires*
-     - not read
    * - t0, t1
      - *Clock Latency Budget*
    * - b1
