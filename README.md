@@ -72,7 +72,7 @@ table (runs/runs.rst).
 Closed:
 
 - the specification, interface, review and integration documents, the
-  reference model (with both ECOs behind switches on the ECO line of work)
+  reference model (with both ECOs behind switches)
   and the two Murphi models of the ordering protocol and the pipeline, both
   brought up to the review round (LA stage, two write-back buffers, early
   install, the room rule of D1), with every failing variant seen to fail;
@@ -137,9 +137,14 @@ Open, each with its figure in `signoff/pending`:
   with the other checks. The growth of two DRC classes that stock blocks
   also break (M4.S.5, M5.S.5) comes from the router's line-end patches
   (record *Parallel Run Markers of e4*);
-- both functional ECOs: the patches, their benches and the ECO stages on
-  the routed database are written, and start from a routed base that passes
-  sign-off, which does not yet exist;
+- both functional ECOs. The patches apply exactly to the current RTL, and
+  each revision's bench passes 15 of 15, with the new tests failing on the
+  RTL before each patch (`make eco-bench`, `make eco-cross`). The ECO stages
+  (`make eco1`, `make eco2`) were rehearsed on copies of a tree-stage
+  database only (runs k1 to k4, record *ECO Stages Rehearsed on the Tree
+  Stage*), where ECO 1 is 3.2 ps short at one changed endpoint; their
+  incremental route, final stage and GDS wait for a routed base, and no
+  hand-off view or release has been built;
 - weaknesses found and not yet closed: two cases outside the bench's runs
   miss the read hit bound by a cycle, three requests with commands in
   consecutive cycles around a read miss (row D2) and reads right after a
