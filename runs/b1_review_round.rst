@@ -61,6 +61,15 @@ stage's own after its repair, and the clock budget is that of
    * - logic cells with the tree, SLVT share
      - not read
      - 167,916, 16.1%
+   * - global route overflow
+     - 0 (24 min)
+     - 0 (21 min)
+   * - setup at global route after the slew repair, before timing repair
+     - -213.7 ps, 1,957 endpoints, -52.1 ns
+     - -145.2 ps, 1,366 endpoints, -36.4 ns
+   * - hold at global route before timing repair
+     - -40.4 ps, 815 endpoints
+     - -29.3 ps, 806 endpoints
 
 The worst endpoints at placement and with the tree are now the read hold
 flags of ``cmd_issue`` (``reads_held``, -96.0 ps placed), which the command
@@ -90,6 +99,8 @@ sink was not found.
 Not Run
 =======
 
-b1 was not routed in detail: setup is far from met with the tree. The tree
+The timing repair of the global route stage was started on b1 and stopped
+at the landing of this work, so b1 has no figure after it. b1 was not routed
+in detail, since setup is far from met. The tree
 stage with the join of commit 7b3e552 has not been run as a whole. The
 timing branch's later cones (``reads_held`` and others) are not in b1.

@@ -459,11 +459,11 @@ that the stage does not give is marked none.
      - not read
    * - b1
      - 2f441af, review round with its timing and L1 priority changes
-     - placement, tree (global route below)
-     - -124
-     - -26.8
-     - -23.8
-     - none
+     - global route, before its timing repair (tree: -124, -26.8, -23.8)
+     - -145
+     - -36.4
+     - -29.3
+     - 0
      - none
      - 167,916
      - not read

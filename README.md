@@ -29,7 +29,7 @@ mutant and coverage checks pass (`signoff run --only
 lock,design,bench,mutants,coverage`).
 
 The layout of the review round has been taken through placement, the tree
-(run b1, see the table) and has not been routed in detail,
+and global route before its timing repair (run b1, see the table) and has not been routed in detail,
 so every sign-off figure in the table still comes from run e3 on the RTL of
 7bd6e6b (SIGNOFF FAIL: routing, DRC, LVS, slack and electrical open; routing,
 DRC and LVS pass on e4). The flow of this revision adds a planned scan
@@ -52,12 +52,12 @@ table (runs/runs.rst).
 | Controller read data to AXI R | 5 cycles at most | 3 cycles in test=workload, 5 beside immediate beats (test=zero) | bench |
 | Cells | first estimate about 50,000; plan corrected to about 145,000 synthesized (ceiling 290,000) | review round: 145,907 synthesized, 150,086 logic cells placed, 170,584 at global route (a1); RTL of 7bd6e6b: 142,758 synthesized, 163,116 in the final database | a1, z1, e3 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | review round (2f441af, b1): -96.0 ps on 824 endpoints at placement, -124.2 ps on 1,258 endpoints with the tree after repair; before its timing fixes (a1): -156.2 ps at placement, -201.4 ps at global route; RTL of 7bd6e6b: -83.0 ps on 206 endpoints (-3.99 ns) at sign-off after the ECO's Vt swaps; -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints at global route after repair (-38.6 ps with the slew margin); RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | b1, a1, e3, p10, c7, r5, r6b, p9, r3, p8, r2b |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | review round (2f441af, b1): -96.0 ps on 824 endpoints at placement, -124.2 ps on 1,258 endpoints with the tree after repair, -145.2 ps on 1,366 endpoints at global route before its timing repair; before its timing fixes (a1): -156.2 ps at placement, -201.4 ps at global route; RTL of 7bd6e6b: -83.0 ps on 206 endpoints (-3.99 ns) at sign-off after the ECO's Vt swaps; -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints at global route after repair (-38.6 ps with the slew margin); RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | b1, a1, e3, p10, c7, r5, r6b, p9, r3, p8, r2b |
 | Hold at SS and FF | slack 0 or more | review round (b1): -23.8 ps at FF on 727 endpoints with the tree after one pass; RTL of 7bd6e6b: -10.7 ps at FF on 5 endpoints (-18.1 ps in all), -7.2 ps at SS, at sign-off; -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | b1, e3, r5, c7, r3, r2b |
 | Clock insertion delay, skew | 350 ps, 80 ps at most | review round (b1): 352.6 ps and 59.9 ps at SS, 242.8 ps and 40.5 ps at FF with placement estimates and the corrected wire values; tree for M6 and M7 (t1): 348.9 ps and 61.5 ps at SS, 246.6 ps and 50.4 ps at FF with placement estimates; RTL of 7bd6e6b: 448.6 ps and 67.6 ps at SS, 322.0 ps and 54.1 ps at FF with the extracted wires | b1, t1, e3 |
 | SLVT share | 25% of cells at most | 17.2% of 163,116 logic cells in the final database (current RTL), 15.1% placed | e3, p9 |
 | Outline | 85,000 um2 at most, fixed at RTL freeze (45% of the frozen netlist, 1.1:1) | 305.64 x 278.10 um (84,998.5 um2), 45.0% start, 1.100 | e3 |
-| Global route overflow | none | 0 after 15 extra passes (current RTL), 0 after 16 (RTL of 08098b3), 18 (frozen RTL) | r5, r3, r2b |
+| Global route overflow | none | 0 on the review round (b1, a1); 0 after 15 extra passes (RTL of 7bd6e6b), 0 after 16 (RTL of 08098b3), 18 (frozen RTL) | b1, a1, r5, r3, r2b |
 | Slew, capacitance | within Liberty's limits (320 ps slew) | e3: 679 pins over the slew limit at SS, 302 at FF, worst 431.9 ps; capacitance within. With the scan enable tree the worst SE pin reads 72.2 ps at the tree stage with placement estimates (318.6 ps on the tree of e3), and 36 clock gate enable pins read over 300 ps | e3, a1 |
 | DRC, LVS | no class of error beyond a stock block's | pass on e4 (routing, DRC and LVS checks alone); on e3, 44,188 V1.M2.EN.2 and 5,623 other markers in six classes on 174 of 868 windows, 31 wire pieces missing from the GDS and 78,299 router rule violations, all from the patches lost in the ECO stage | e4, e3 |
 | Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r5 |
