@@ -2,9 +2,14 @@
 # ----------------------------------------------------------------------------
 # rtl_equiv.sh : register equivalence of units against a revision
 # ----------------------------------------------------------------------------
-# usage: scripts/rtl_equiv.sh REVISION UNIT...   (from the project's root)
+# usage: [EQUIV_DEPTH=2] scripts/rtl_equiv.sh REVISION UNIT...   (from the project's root)
 set -u
 
+depth=${EQUIV_DEPTH:-1}
+if [ "$depth" != 1 ] && [ "$depth" != 2 ]; then
+  echo "FAIL: EQUIV_DEPTH must be 1 or 2"
+  exit 1
+fi
 revision=$1
 shift
 root=$(pwd)
@@ -145,6 +150,175 @@ open(target, 'w').write('\n'.join(lines))
 print(f'{flops} registers of {bits} bits, {gated} of them behind {len(gates)} clock gates')
 EOF
 
+# Two-cycle proof
+# A register that holds a copy or an earlier computation has no partner in
+# the revision, so its cut output is free and the plain proof fails on it.
+# EQUIV_DEPTH=2 joins two copies of each cut side, the second loaded from the
+# first, and proves two cases. The step case shows that when the outputs and
+# shared registers agree after one cycle they agree after the next, with
+# every register of either side free before the first. The base case shows
+# that they agree after the first two cycles when the first holds reset. The
+# proof covers every cycle from the second after a reset on, from equal
+# contents of the shared registers. A new register whose next value reads
+# its own contents, such as a copy that holds, stays free after one cycle,
+# so it fails this proof as well.
+cat > "$work/unroll.py" <<'EOF'
+import re
+import sys
+
+gold_file, gate_file, gold_name, gate_name, mode, target = sys.argv[1:7]
+
+
+def ports_of(path, name):
+    inputs, outputs = {}, {}
+    inside = False
+    for line in open(path):
+        line = line.rstrip('\n')
+        if line.startswith('module '):
+            inside = line.split()[1] == '\\' + name
+            continue
+        if not inside:
+            continue
+        if line == 'end':
+            break
+        match = re.match(r'  wire (?:width (\d+) )?(input|output) \d+ \\(\S+)$', line)
+        if match:
+            width = int(match.group(1) or 1)
+            (inputs if match.group(2) == 'input' else outputs)[match.group(3)] = width
+    return inputs, outputs
+
+
+gold_in, gold_out = ports_of(gold_file, gold_name)
+gate_in, gate_out = ports_of(gate_file, gate_name)
+gold_state = {name[:-2] for name in gold_in if name.endswith('.q')}
+gate_state = {name[:-2] for name in gate_in if name.endswith('.q')}
+gold_ports = {name: width for name, width in gold_in.items() if not name.endswith('.q')}
+gate_ports = {name: width for name, width in gate_in.items() if not name.endswith('.q')}
+if gold_ports != gate_ports:
+    sys.exit('the unit inputs differ: ' + ' '.join(sorted(set(gold_ports) ^ set(gate_ports))))
+shared = sorted(gold_state & gate_state)
+for name in shared:
+    if gold_in[name + '.q'] != gate_in[name + '.q']:
+        sys.exit(f'register {name} changed width')
+outputs = sorted(name for name in gold_out if not name.endswith('.d'))
+if outputs != sorted(name for name in gate_out if not name.endswith('.d')):
+    sys.exit('the unit outputs differ')
+if mode == 'base' and 'rst' not in gold_ports:
+    sys.exit('no rst input for the base case')
+
+wires = []
+cells = []
+port_number = [0]
+count = [0]
+
+
+def wire(name, width, direction=None):
+    text = f'  wire width {width} '
+    if direction:
+        port_number[0] += 1
+        text += f'{direction} {port_number[0]} '
+    wires.append(text + name)
+    return name
+
+
+def fresh(prefix):
+    count[0] += 1
+    return f'${prefix}${count[0]}'
+
+
+# Inputs of each step, shared by both sides
+step_inputs = []
+for step in range(2):
+    names = {}
+    for name, width in gold_ports.items():
+        if mode == 'base' and step == 0 and name == 'rst':
+            names[name] = "1'1"
+        else:
+            names[name] = wire(f'\\s{step}.{name}', width, 'input')
+    step_inputs.append(names)
+
+# Register contents at the first step: shared where both sides keep the
+# register, free where only one does
+first_state = {}
+for name in shared:
+    first_state[('gold', name)] = first_state[('gate', name)] = wire(f'\\s0.{name}.q', gold_in[name + '.q'], 'input')
+for side, state, widths in (('gold', gold_state, gold_in), ('gate', gate_state, gate_in)):
+    for name in sorted(state - set(shared)):
+        first_state[(side, name)] = wire(f'\\s0.{side}.{name}.q', widths[name + '.q'], 'input')
+
+# Two steps of each side, the second loaded from the first
+values = {}
+for step in range(2):
+    for side, module, state, ins, outs in (('gold', gold_name, gold_state, gold_in, gold_out),
+                                           ('gate', gate_name, gate_state, gate_in, gate_out)):
+        instance = f'\\{side}{step}'
+        lines = [f'  cell \\{module} {instance}']
+        for name in gold_ports:
+            lines.append(f'    connect \\{name} {step_inputs[step][name]}')
+        for name in sorted(state):
+            source = first_state[(side, name)] if step == 0 else values[(side, 0, name + '.d')]
+            lines.append(f'    connect \\{name}.q {source}')
+        for name, width in outs.items():
+            values[(side, step, name)] = wire(f'\\{side}{step}.{name}', width)
+            lines.append(f'    connect \\{name} {values[(side, step, name)]}')
+        cells += lines + ['  end']
+
+
+def agree(step, names):
+    flags = []
+    for name in names:
+        width = gold_out[name]
+        if gate_out[name] != width:
+            sys.exit(f'{name} changed width')
+        flag = wire(fresh('eq'), 1)
+        cells.extend([f'  cell $eq {fresh("cell")}',
+                      '    parameter \\A_SIGNED 0', f'    parameter \\A_WIDTH {width}',
+                      '    parameter \\B_SIGNED 0', f'    parameter \\B_WIDTH {width}',
+                      '    parameter \\Y_WIDTH 1',
+                      f'    connect \\A {values[("gold", step, name)]}',
+                      f'    connect \\B {values[("gate", step, name)]}',
+                      f'    connect \\Y {flag}', '  end'])
+        flags.append(flag)
+    result = wire(fresh('all'), 1)
+    cells.extend([f'  cell $reduce_and {fresh("cell")}',
+                  '    parameter \\A_SIGNED 0', f'    parameter \\A_WIDTH {len(flags)}',
+                  '    parameter \\Y_WIDTH 1',
+                  f'    connect \\A {{ {" ".join(reversed(flags))} }}',
+                  f'    connect \\Y {result}', '  end'])
+    return result
+
+
+next_state = [name + '.d' for name in shared]
+second = agree(1, outputs + next_state)
+if mode == 'step':
+    first = agree(0, outputs + next_state)
+else:
+    first = agree(0, next_state) if next_state else "1'1"
+
+# Failure: the first step agrees (step case) or the first step holds reset
+# and its next state differs (base case), and the second step does not agree
+bad = wire('\\trigger', 1, 'output')
+second_bad = wire(fresh('bad'), 1)
+cells.extend([f'  cell $not {fresh("cell")}', '    parameter \\A_SIGNED 0', '    parameter \\A_WIDTH 1',
+              '    parameter \\Y_WIDTH 1', f'    connect \\A {second}', f'    connect \\Y {second_bad}', '  end'])
+if mode == 'step':
+    combine, first_term = '$and', first
+else:
+    combine, first_term = '$or', wire(fresh('bad'), 1)
+    cells.extend([f'  cell $not {fresh("cell")}', '    parameter \\A_SIGNED 0', '    parameter \\A_WIDTH 1',
+                  '    parameter \\Y_WIDTH 1', f'    connect \\A {first}', f'    connect \\Y {first_term}', '  end'])
+cells.extend([f'  cell {combine} {fresh("cell")}', '    parameter \\A_SIGNED 0', '    parameter \\A_WIDTH 1',
+              '    parameter \\B_SIGNED 0', '    parameter \\B_WIDTH 1', '    parameter \\Y_WIDTH 1',
+              f'    connect \\A {first_term}', f'    connect \\B {second_bad}', f'    connect \\Y {bad}', '  end'])
+
+with open(target, 'w') as out:
+    out.write('module \\unrolled\n')
+    out.write('\n'.join(wires + cells))
+    out.write('\nend\n')
+print(f'{len(shared)} shared registers, {len(gold_state - gate_state)} only in the revision, '
+      f'{len(gate_state - gold_state)} only in the worktree')
+EOF
+
 # One side of the proof
 # The macro outputs become inputs shared by both sides, since the macro
 # inputs are registers that the proof compares.
@@ -191,14 +365,47 @@ select -assert-none t:\$*ff* t:\$*latch* t:\$mem*
 aigmap
 write_aiger -zinit $work/miter_$unit.aig
 EOF
-  verdict=""
-  if yosys -q -l "$work/prove_$unit.log" "$work/prove_$unit.ys" > /dev/null 2>&1; then
-    verdict=$(yosys-abc -c "read_aiger $work/miter_$unit.aig; &get; &cec -m" 2>&1 | tee "$work/abc_$unit.log" | grep -o 'Networks are [A-Z ]*equivalent')
+  if [ "$depth" = 1 ]; then
+    verdict=""
+    if yosys -q -l "$work/prove_$unit.log" "$work/prove_$unit.ys" > /dev/null 2>&1; then
+      verdict=$(yosys-abc -c "read_aiger $work/miter_$unit.aig; &get; &cec -m" 2>&1 | tee "$work/abc_$unit.log" | grep -o 'Networks are [A-Z ]*equivalent')
+    fi
+    if [ "$verdict" = "Networks are equivalent" ]; then
+      echo "PASS $unit: outputs and next state equal to $revision, $(cat "$work/gate_$unit.flops")"
+    else
+      echo "FAIL $unit: not proven equal to $revision (build/rtl_equiv/prove_$unit.log, abc_$unit.log)"
+      status=1
+    fi
+    continue
   fi
-  if [ "$verdict" = "Networks are equivalent" ]; then
-    echo "PASS $unit: outputs and next state equal to $revision, $(cat "$work/gate_$unit.flops")"
+
+  # Base and step cases of the two-cycle proof
+  proven=0
+  for case in base step; do
+    python3 "$work/unroll.py" "$work/gold_$unit.il" "$work/gate_$unit.il" gold_$unit gate_$unit $case \
+      "$work/unrolled_${case}_$unit.il" > "$work/unrolled_${case}_$unit.count" || break
+    cat > "$work/prove_${case}_$unit.ys" <<EOF
+read_rtlil $work/gold_$unit.il
+read_rtlil $work/gate_$unit.il
+read_rtlil $work/unrolled_${case}_$unit.il
+hierarchy -top unrolled
+flatten
+techmap
+opt_clean
+setundef -zero
+select -assert-none t:\$*ff* t:\$*latch* t:\$mem*
+aigmap
+write_aiger -zinit $work/unrolled_${case}_$unit.aig
+EOF
+    yosys -q -l "$work/prove_${case}_$unit.log" "$work/prove_${case}_$unit.ys" > /dev/null 2>&1 || break
+    verdict=$(yosys-abc -c "read_aiger $work/unrolled_${case}_$unit.aig; &get; &cec -m" 2>&1 | tee "$work/abc_${case}_$unit.log" | grep -o 'Networks are [A-Z ]*equivalent')
+    [ "$verdict" = "Networks are equivalent" ] || break
+    proven=$((proven + 1))
+  done
+  if [ "$proven" = 2 ]; then
+    echo "PASS $unit: outputs and next state equal to $revision over two cycles from reset, $(cat "$work/unrolled_step_$unit.count"), $(cat "$work/gate_$unit.flops")"
   else
-    echo "FAIL $unit: not proven equal to $revision (build/rtl_equiv/prove_$unit.log, abc_$unit.log)"
+    echo "FAIL $unit: not proven equal to $revision over two cycles (build/rtl_equiv/prove_${case}_$unit.log, abc_${case}_$unit.log)"
     status=1
   fi
 done
