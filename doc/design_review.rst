@@ -744,3 +744,37 @@ front. The fault and its fix are listed below.
        ``axi_front``, ``return_stage`` and ``line_tracker`` (passes); every
        bench run gives the same result and FIGURE lines as on that revision
        (passes); setup at SS on a routed database of this RTL (planned)
+
+Setup Cones of the Review Round
+===============================
+
+The placed database of the review round (run b1) misses setup at SS by
+96.0 ps on 824 endpoints with ideal clocks. The worst cone was traced on
+that database and is fixed as listed below. The other cones of b1 (the
+victim candidate, the line buffer fields and the command register loads)
+are unchanged in this revision.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - T1
+     - ``reads_held`` of the command issue unit, -96.0 ps at placement in
+       b1 (``u_cmd_issue/reads_held[4]``, arrival 935.1 ps against 839.1 ps
+       required). The fill or main valid of L4 reaches the unit at
+       674.7 ps and then passes an 8-bit adder, the decrement and the
+       select of the scheduler's ready.
+     - serious
+     - The count is summed from its register alone (one less, one and two
+       more). The early offer, the pop and the arrivals choose among those
+       sums, and the L4 valids and ``sch_cmd_ready`` only select. The count
+       loads exactly as before.
+     - ``scripts/rtl_equiv.sh`` against ff6a147, outputs and next state of
+       every register of ``cmd_issue`` at depth 1 and 2 (passes); every
+       bench run (passes); setup at SS on a placed database of this RTL
+       (planned)
