@@ -776,5 +776,8 @@ are unchanged in this revision.
        loads exactly as before.
      - ``scripts/rtl_equiv.sh`` against ff6a147, outputs and next state of
        every register of ``cmd_issue`` at depth 1 and 2 (passes); every
-       bench run (passes); setup at SS on a placed database of this RTL
-       (planned)
+       bench run (passes); setup at SS on a placement of this RTL at 4
+       threads, timed as b1: ``reads_held[3]`` -64.4 ps, still the worst
+       endpoint, with 57 failing endpoints (-0.87 ns). Synthesis made the
+       count a flop with a load enable, and the late terms reach it at
+       642 ps through nine cells (open)
