@@ -104,3 +104,63 @@ at the landing of this work, so b1 has no figure after it. b1 was not routed
 in detail, since setup is far from met. The tree
 stage with the join of commit 7b3e552 has not been run as a whole. The
 timing branch's later cones (``reads_held`` and others) are not in b1.
+
+Repeat on a New Machine (b2)
+============================
+
+Run b2 took the same RTL (2f441af) through the same stages at 8 threads
+with the flow of commit 47a7482, on a machine that had none of b1's
+databases. Its tree stage gave b1's figures to the last digit: -124.18 ps
+on 1,258 endpoints (-26.8 ns) after repair, hold -23.78 ps on 726
+endpoints, 9,412 hold buffers. The tree stage with the join of commit
+7b3e552 ran as a whole for the first time, and joined the same gate copy::
+
+    cts_post: u_read_return/g_entry\[124\].u_gate/u_icg_copy7 had no clock net, joined clknet_leaf_32_clock_core 0.8 um away
+
+Global route ended with no overflow after 18 extra passes (58 min), and
+its timing repair, which b1 did not finish, ran to its end in 14 minutes::
+
+    [INFO RSZ-0094] Found 1357 endpoints with setup violations.
+    [INFO RSZ-0032] Inserted 4258 hold buffers.
+    grt_repair: hold misses at 23 endpoints, setup at 727
+    worst slack min -15.18
+    worst slack max -145.94
+    tns max -14154.65
+
+The following table gives the global route figures of b2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - before timing repair
+     - after timing repair
+   * - setup at SS
+     - -144.5 ps, 1,357 endpoints, -36.7 ns
+     - -145.9 ps, 727 endpoints, -14.2 ns
+   * - hold at FF
+     - -29.8 ps
+     - -15.2 ps, 23 endpoints
+   * - cells
+     - not read
+     - 173,353
+
+The repair halved the failing endpoints and the total, but not the worst,
+which stays on ``reads_held`` of ``cmd_issue``, a cone of the RTL. A timing
+of b2's tree database at SS with propagated clocks shows the next class:
+the data macro write gates of the check cache (``u_data/u_write_gate``)
+are clocked at level five of the tree, 243 ps after the clock port, while
+the register that starts their enable path is clocked at 347.7 ps at a
+leaf. The gate loses that 105 ps and its 46.2 ps setup time, and misses by
+-68.9 ps at the worst of its eight copies::
+
+    ^ clkbuf_leaf_228_clock_core/Y (BUFx12f_ASAP7_75t_SL)      311.8
+    ^ u_lookup_pipe/l2_line_out[28]$_SDFF_PP0_/CLK              347.7
+    v u_check_cache/g_way[1].g_bank[1].u_data/_277_/Y (AND2x2)  1129.9
+    ^ u_check_cache/g_way[1].g_bank[1].u_data/u_write_gate/u_icg_copy4/CLK  1132.3
+      library setup time                                         -46.2
+      slack (VIOLATED)                                           -68.9
+
+Such an enable needs a register of its own beside the gate, which the next
+RTL round gives. b2 was not routed.

@@ -467,6 +467,16 @@ that the stage does not give is marked none.
      - none
      - 167,916
      - not read
+   * - b2
+     - 47a7482's flow on the RTL of 2f441af (b1 repeated on a new machine)
+     - global route after its timing repair (tree: -124, -26.8, -23.8)
+     - -146
+     - -14.2
+     - -15.2
+     - 0
+     - none
+     - 173,353
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -529,7 +539,7 @@ The record of each run that decided something is kept beside this table.
      - *Wire Estimates against Extracted Wires*
    * - t0, t1
      - *Clock Latency Budget*
-   * - b1
+   * - b1, b2
      - *Layout of the Review Round (b1)*
    * - k1 to k4
      - *ECO Stages Rehearsed on the Tree Stage*
