@@ -76,3 +76,27 @@ reason = "asynchronous reset pin, two-stage synchronizer"
 [[goal]]
 figure = "ir_drop_pct"
 max    = 2.0
+
+# ============================================================================
+# Frozen against the start
+# ============================================================================
+# The SoC top is built on the start's abstract, so ports, pin shapes, pin
+# order and outline stay. Cells and wires change only inside the ECO's cone.
+[frozen]
+start  = "build/flow/results/asap7/orlop_iecc/eco1/6_final.odb"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "a functional ECO on the final database of ECO 1, handed to the same SoC top"
+
+# ============================================================================
+# ECO limits
+# ============================================================================
+# The limit is 200 cells added and resized together, and 2% of the start's
+# placed cells moved. The sum and the share of the start are computed by
+# scripts/check_eco.py on the two databases; each term alone is bounded here.
+[[goal]]
+figure = "cells_added"
+max    = 200
+
+[[goal]]
+figure = "cells_resized"
+max    = 200
