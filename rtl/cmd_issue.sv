@@ -353,38 +353,43 @@ module cmd_issue
   // ==========================================================================
   // Output register
   // ==========================================================================
+  cmd_t              queued_cmd;
+  logic [DATA_W-1:0] queued_data;
   cmd_t              next_cmd;
   logic [DATA_W-1:0] next_data;
   logic              load_out;
+  logic              pick_early;
 
   always_comb begin
-    next_cmd  = '0;
-    next_data = main_data;
+    queued_cmd  = '0;
+    queued_data = main_data;
     if (sel_wb) begin
-      next_cmd.op   = OP_WRITE;
-      next_cmd.addr = wb_addr;
-      next_data     = wb_data;
+      queued_cmd.op   = OP_WRITE;
+      queued_cmd.addr = wb_addr;
+      queued_data     = wb_data;
     end
     else if (sel_init) begin
-      next_cmd.op   = OP_WRITE;
-      next_cmd.addr = init_next_addr;
-      next_data     = ZERO_CHECK_LINE;
+      queued_cmd.op   = OP_WRITE;
+      queued_cmd.addr = init_next_addr;
+      queued_data     = ZERO_CHECK_LINE;
     end
     else if (sel_queue) begin
-      next_cmd  = cmd_mem[cmd_head];
-      next_data = data_mem[data_head];
+      queued_cmd  = cmd_mem[cmd_head];
+      queued_data = data_mem[data_head];
     end
     else if (sel_fill) begin
-      next_cmd = fill_cmd;
+      queued_cmd = fill_cmd;
     end
     else if (sel_main) begin
-      next_cmd = main_cmd;
-    end
-    else begin
-      next_cmd  = early_cmd;
-      next_data = early_data;
+      queued_cmd = main_cmd;
     end
   end
+
+  // The early command of L3 meets the other sources in the last mux level,
+  // because its fields depend on the L3 decision and arrive late.
+  assign pick_early = ~sel_wb & ~sel_init & ~sel_queue & ~sel_fill & ~sel_main;
+  assign next_cmd   = pick_early ? early_cmd : queued_cmd;
+  assign next_data  = pick_early ? early_data : queued_data;
 
   assign load_out = take_wb | take_init | take_queue | take_fill | take_main | take_early;
 
