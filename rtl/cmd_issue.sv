@@ -435,57 +435,36 @@ module cmd_issue
   // ==========================================================================
   logic       read_in_fill;
   logic       read_in_main;
-  logic       read_early_offer;
+  logic       early_room;
+  logic       early_read;
   logic       read_out;
-  logic       queue_quiet;
   logic [1:0] read_arrivals;
 
   // The early offer leaves out the fill and main commands, which block it
-  assign read_in_fill     = fill_valid & (fill_cmd.op == OP_READ);
-  assign read_in_main     = main_valid & (main_cmd.op == OP_READ);
-  assign read_early_offer = ~wb_first & ~init_pending & cmd_empty & early_valid & early_live
-                          & (early_cmd.op == OP_READ);
-  assign read_out         = out_read & sch_cmd_ready;
-  assign queue_quiet      = ~fill_valid & ~main_valid;
-  assign read_arrivals    = 2'(read_in_fill) + 2'(read_in_main);
+  assign read_in_fill  = fill_valid & (fill_cmd.op == OP_READ);
+  assign read_in_main  = main_valid & (main_cmd.op == OP_READ);
+  assign early_room    = ~wb_first & ~init_pending & cmd_empty & early_valid & ~fill_valid & ~main_valid & out_free;
+  assign early_read    = early_live & (early_cmd.op == OP_READ);
+  assign read_out      = out_read & sch_cmd_ready;
+  assign read_arrivals = 2'(read_in_fill) + 2'(read_in_main);
 
-  // Count outcomes from registers
-  // The fill and main valids arrive late from L4, and the scheduler's ready
-  // from the port. Every count that they can select is summed from the
-  // register and the early terms, and the late terms only select.
-  logic [7:0]      reads_less;
-  logic [7:0]      reads_more;
-  logic [7:0]      reads_two_more;
-  logic [7:0]      reads_quiet_ready;
-  logic [7:0]      reads_quiet_stalled;
-  logic [2:0][7:0] reads_ready;
-  logic [2:0][7:0] reads_stalled;
+  // Count candidates
+  // The decision of the early offer arrives late from the L3 decision of
+  // lookup_pipe. Both counts are summed without it, and it only selects at
+  // the register. The count is written as sums and loaded every cycle, so
+  // that synthesis finds no hold term to turn into a load enable.
+  logic [7:0] reads_without_early;
+  logic [7:0] reads_with_early;
 
-  assign reads_less     = reads_held - 1'b1;
-  assign reads_more     = reads_held + 1'b1;
-  assign reads_two_more = reads_held + 2'd2;
-
-  always_comb begin
-    case ({read_early_offer, out_read})
-      2'b10:   reads_quiet_ready = reads_more;
-      2'b01:   reads_quiet_ready = reads_less;
-      default: reads_quiet_ready = reads_held;
-    endcase
-    reads_quiet_stalled = (read_early_offer & ~out_valid) ? reads_more : reads_held;
-    reads_ready         = out_read ? {reads_more, reads_held, reads_less}
-                                   : {reads_two_more, reads_more, reads_held};
-    reads_stalled       = {reads_two_more, reads_more, reads_held};
-  end
+  assign reads_without_early = reads_held + 8'(read_arrivals) - 8'(read_out);
+  assign reads_with_early    = reads_held + 8'd1 - 8'(read_out);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       reads_held <= '0;
     end
-    else if (queue_quiet) begin
-      reads_held <= sch_cmd_ready ? reads_quiet_ready : reads_quiet_stalled;
-    end
     else begin
-      reads_held <= sch_cmd_ready ? reads_ready[read_arrivals] : reads_stalled[read_arrivals];
+      reads_held <= (early_read & early_room) ? reads_with_early : reads_without_early;
     end
   end
 
