@@ -781,3 +781,38 @@ are unchanged in this revision.
        endpoint, with 57 failing endpoints (-0.87 ns). Synthesis made the
        count a flop with a load enable, and the late terms reach it at
        642 ps through nine cells (open)
+   * - T2
+     - ``reads_held`` of the command issue unit after T1, -64.4 ps at
+       placement of 47a7482 (``reads_held[3]``, arrival 890.1 ps against
+       825.7 ps required). The path starts in the check cache at L3, and
+       the early offer's decision of lookup_pipe (``early_live`` and the op
+       of ``early_cmd``) reaches the unit at 642.2 ps. Synthesis made the
+       count a flop with a load enable, and the decision passes nine cells
+       into its enable and data.
+     - serious
+     - The count is formed as two sums, without and with the early offer,
+       from the register, the arrivals, the pop and the room for the
+       offer. The offer's decision selects between them at the register,
+       which loads every cycle, so synthesis finds no load enable. The
+       count loads exactly as before.
+     - ``scripts/rtl_equiv.sh`` against 47a7482, outputs and next state of
+       every register of ``cmd_issue`` (passes); a generic yosys synthesis
+       of the unit gives a flop without load enable for the count; every
+       bench run (passes); setup at SS on a placement of this RTL (not run)
+   * - T3
+     - ``sch_cmd_addr`` and ``rrq_push_entry`` of the command issue unit,
+       -50.3 ps at placement of 47a7482 (``sch_cmd_addr[31]``, arrival
+       888.5 ps against 838.3 ps required), one of 21 failing endpoints
+       of the two outputs (-50.3 to -0.4 ps). The fill select of the L3
+       decision (fanout 33, 651.1 ps) picks the early command's fields in
+       lookup_pipe, which reach the unit at 743.6 ps and then pass five
+       cells of the source priority chain, because the early command was
+       its last choice.
+     - serious
+     - The other sources are chosen first from their own selects, and the
+       early command meets their result in one final mux whose select is
+       formed from those selects alone. The output register and the read
+       and issue reports load exactly as before.
+     - ``scripts/rtl_equiv.sh`` against 47a7482, outputs and next state of
+       every register of ``cmd_issue`` (passes); every bench run (passes);
+       setup at SS on a placement of this RTL (not run)
