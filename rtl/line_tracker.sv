@@ -204,19 +204,17 @@ module line_tracker
     live = (value == S_RMW) | (value == S_READY) | (value == S_MERGE) | (value == S_WAIT);
   endfunction
 
+  // The tail flags of live and of open entries are registers (tail_live,
+  // tail_open), so that the tail outputs to the decision stage take only
+  // the line match and the index encode after their flops.
+  logic [E-1:0] tail_live;
+  logic [E-1:0] tail_open;
   logic [E-1:0] tail_match;
-  logic [E-1:0] open_vector;
 
-  always_comb begin
-    for (int unsigned index = 0; index < E; index++) begin
-      tail_match[index]  = equal_q[index] & tail[index] & live(state[index]);
-      open_vector[index] = (state[index] == S_RMW) | (state[index] == S_READY);
-    end
-  end
-
+  assign tail_match   = equal_q & tail_live;
   assign t_tail_valid = |tail_match;
   assign t_tail_entry = entry_index(tail_match);
-  assign t_tail_open  = |(tail_match & open_vector);
+  assign t_tail_open  = |(equal_q & tail_open);
 
   // ==========================================================================
   // Old data rows
@@ -341,11 +339,24 @@ module line_tracker
 
   // Old data also goes straight into a free accumulator, and the merge then
   // starts at the head row
-  logic fast_guard;
+  logic [E-1:0] old_select;
+  logic [E-1:0] rmw_vector;
+  logic         old_rmw;
+  logic         fast_guard;
 
-  assign fast_guard = ~in_flight[old_entry[IDX_W-1:0]];
+  // The old entry is decoded once and selects one-hot, which keeps the
+  // fanout of its register bits to the decoder.
+  always_comb begin
+    for (int unsigned index = 0; index < E; index++) begin
+      old_select[index] = old_entry[IDX_W-1:0] == IDX_W'(index);
+      rmw_vector[index] = state[index] == S_RMW;
+    end
+  end
 
-  assign old_fast = old_valid & (state[old_entry[IDX_W-1:0]] == S_RMW)
+  assign old_rmw    = |(old_select & rmw_vector);
+  assign fast_guard = ~|(old_select & in_flight);
+
+  assign old_fast = old_valid & old_rmw
                   & ~seq_busy & (~request_pending | trk_taken) & fast_guard;
 
   assign seq_start      = ~seq_busy & (~request_pending | trk_taken) & ~old_fast
@@ -435,7 +446,7 @@ module line_tracker
   // The gate opens on a start or fast load that the L1 grant may allow, and
   // the grant (trk_taken) decides at the flops, because a gate enable is
   // checked about 100 ps ahead of its flops
-  assign request_open = ~seq_busy & ((old_valid & (state[old_entry[IDX_W-1:0]] == S_RMW) & fast_guard)
+  assign request_open = ~seq_busy & ((old_valid & old_rmw & fast_guard)
                                      | complete_live | replay_live);
 
   clock_gate u_request_gate (
@@ -445,9 +456,26 @@ module line_tracker
     .gated_clk   (request_clk)
   );
 
+  // Line of each candidate
+  // The three lines are selected from registers in parallel, and the late
+  // starts only choose among them.
+  logic [LINE_W-1:0] old_line;
+  logic [LINE_W-1:0] complete_line;
+  logic [LINE_W-1:0] replay_line;
+
+  always_comb begin
+    old_line = '0;
+    for (int unsigned index = 0; index < E; index++) begin
+      old_line = old_line | ({LINE_W{old_select[index]}} & line[index]);
+    end
+  end
+
+  assign complete_line = line[complete_pick[IDX_W-1:0]];
+  assign replay_line   = line[replay_pick[IDX_W-1:0]];
+
   always_ff @(posedge request_clk) begin
     if (~request_pending | trk_taken) begin
-      request_line <= old_fast ? line[old_entry[IDX_W-1:0]] : line[start_entry[IDX_W-1:0]];
+      request_line <= old_fast ? old_line : (complete_live ? complete_line : replay_line);
     end
   end
 
@@ -534,10 +562,70 @@ module line_tracker
     assign chain_wake  = t_update & (t_action == T_ISSUE) & (link[index] == t_entry);
     assign slot_wake   = slot_done[link[index][SLOT_W-1:0]];
 
+    // Late state changes
+    logic old_here;
+    logic start_here;
+    logic close_here;
+
+    assign old_here   = old_valid & (old_entry == ENTRY_W'(index)) & (state[index] == S_RMW);
+    assign start_here = seq_start & (start_entry == ENTRY_W'(index));
+    assign close_here = (issued_valid & (state[index] == S_ISSUED) & (issued_entry == ENTRY_W'(index)))
+                      | (issued_valid & (state[index] == S_MEMBER) & (link[index] == issued_entry))
+                      | (done_valid[1] & (mark_low == ENTRY_W'(index)))
+                      | (done_valid[0] & (mark_high == ENTRY_W'(index)));
+
+    // Tail after this edge
+    logic tail_next;
+
+    always_comb begin
+      tail_next = tail[index];
+      if (alloc_here) begin
+        tail_next = 1'b0;
+      end
+      if (update_here) begin
+        case (t_action)
+          T_FREE, T_ISSUE: tail_next = 1'b0;
+          T_JOIN:          ;
+          T_WAIT_CHAIN:    tail_next = 1'b1;
+          default:         if (t_tail) tail_next = 1'b1;
+        endcase
+      end
+      if (t_update && t_action == T_WAIT_CHAIN && t_link == ENTRY_W'(index)) begin
+        tail_next = 1'b0;
+      end
+    end
+
+    // Live and open after this edge
+    // These repeat the state updates below in their order: the allocation,
+    // the decision, old data and a start, then the closing handshakes.
+    logic live_early;
+    logic open_early;
+    logic live_next;
+    logic open_next;
+
+    assign live_early = update_here ? ~((t_action == T_FREE) | (t_action == T_ISSUE) | (t_action == T_JOIN))
+                                    : ~alloc_here & live(state[index]);
+    assign open_early = update_here ? (t_action == T_HEAD)
+                                    : ~alloc_here & ((state[index] == S_RMW) | (state[index] == S_READY));
+    assign live_next  = ~close_here & (start_here | old_here | live_early);
+    assign open_next  = ~close_here & ~start_here & (old_here ? ~old_fast : open_early);
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        tail[index]      <= 1'b0;
+        tail_live[index] <= 1'b0;
+        tail_open[index] <= 1'b0;
+      end
+      else begin
+        tail[index]      <= tail_next;
+        tail_live[index] <= tail_next & live_next;
+        tail_open[index] <= tail_next & open_next;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
         state[index]    <= S_FREE;
-        tail[index]     <= 1'b0;
         group[index]    <= 1'b0;
         has_next[index] <= 1'b0;
         ready[index]    <= 1'b0;
@@ -549,7 +637,6 @@ module line_tracker
         // Allocation at L1
         if (alloc_here) begin
           state[index]    <= S_PIPE;
-          tail[index]     <= 1'b0;
           group[index]    <= 1'b0;
           has_next[index] <= 1'b0;
           ready[index]    <= 1'b0;
@@ -564,19 +651,14 @@ module line_tracker
           case (t_action)
             T_FREE: begin
               state[index] <= S_FREE;
-              tail[index]  <= 1'b0;
             end
             T_ISSUE: begin
               state[index] <= S_ISSUED;
-              tail[index]  <= 1'b0;
               resp[index]  <= t_resp;
             end
             T_HEAD: begin
               state[index]    <= S_RMW;
               group[index]    <= 1'b1;
-              if (t_tail) begin
-                tail[index] <= 1'b1;
-              end
               has_next[index] <= 1'b0;
             end
             T_JOIN: begin
@@ -585,28 +667,16 @@ module line_tracker
             end
             T_WAIT_CHAIN: begin
               state[index] <= S_WAIT;
-              tail[index]  <= 1'b1;
               ready[index] <= ~live(state[t_link[IDX_W-1:0]]);
             end
             T_WAIT_SLOT: begin
               state[index] <= S_WAIT;
-              if (t_tail) begin
-                tail[index] <= 1'b1;
-              end
               ready[index] <= slot_done[t_wait_slot];
             end
             default: begin
               state[index] <= S_WAIT;
-              if (t_tail) begin
-                tail[index] <= 1'b1;
-              end
             end
           endcase
-        end
-
-        // Older tail replaced by a chained entry
-        if (t_update && t_action == T_WAIT_CHAIN && t_link == ENTRY_W'(index)) begin
-          tail[index] <= 1'b0;
         end
 
         // Member list append
@@ -615,14 +685,14 @@ module line_tracker
         end
 
         // Old data written into the old row, or merged at once
-        if (old_valid && old_entry == ENTRY_W'(index) && state[index] == S_RMW) begin
+        if (old_here) begin
           state[index]  <= old_fast ? S_MERGE : S_READY;
           ue[index]     <= old_ue;
           poison[index] <= old_poison;
         end
 
         // Merge or replay started
-        if (seq_start && start_entry == ENTRY_W'(index)) begin
+        if (start_here) begin
           state[index] <= S_MERGE;
         end
 
