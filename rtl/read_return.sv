@@ -260,7 +260,9 @@ module read_return
     end
   end
 
-  // The count moves only when exactly one of push and accept is seen
+  // The count moves only when exactly one of push and accept is seen. The
+  // direction is then selected by the accept, which arrives well ahead of
+  // the push from the command port.
   clock_gate u_free_gate (
     .clk         (clk),
     .enable      (rst | (rrq_push ^ accept)),
@@ -272,11 +274,11 @@ module read_return
     if (rst) begin
       free_q <= 8'(RRQ_DEPTH);
     end
-    else if (rrq_push) begin
-      free_q <= free_down;
+    else if (accept) begin
+      free_q <= free_up;
     end
     else begin
-      free_q <= free_up;
+      free_q <= free_down;
     end
   end
 
