@@ -781,3 +781,40 @@ are unchanged in this revision.
        endpoint, with 57 failing endpoints (-0.87 ns). Synthesis made the
        count a flop with a load enable, and the late terms reach it at
        642 ps through nine cells (open)
+   * - T20
+     - The tail outputs of the line tracker start the path to
+       ``u_cmd_issue/sch_cmd_addr[31]``, -50.3 ps at placement of 47a7482
+       at 4 threads (arrival 888.5 ps against 838.3 ps required). From
+       ``state[61]`` the live decode, the tail match and the index encode
+       bring ``t_tail_entry`` to the decision stage at 259.8 ps.
+     - serious
+     - The tail of a live entry and of an open entry are registers, loaded
+       from the next tail and state, so the line match and the index encode
+       alone follow their flops. The tail outputs keep their meaning and
+       every port is unchanged.
+     - ``scripts/rtl_equiv.sh`` against 47a7482, outputs and next state of
+       every register of ``line_tracker`` at EQUIV_DEPTH=2 (passes, and
+       fails with the start term removed from the next live flag); every
+       bench run (passes); setup at SS on a placement of this RTL (not run)
+   * - T21
+     - ``u_line_tracker/trk_line[28]``, -7.0 ps at placement of 47a7482.
+       The old entry register of the read return drives the 32-way line
+       select through a buffer tree of about 900 loads and reaches the
+       tracker's first cell at 517.9 ps.
+     - minor
+     - The old entry is decoded once and selects one-hot. The lines of the
+       complete and replay picks are selected in parallel from registers,
+       and the late start chooses among the three.
+     - As row T20
+   * - T22
+     - ``u_read_return/rrq_free[4]``, -4.8 ps at placement of 47a7482.
+       The push from the command port reaches the unit at 553.1 ps and
+       then passes the count's adder in seven cells.
+     - minor
+     - The count loads only when exactly one of push and accept is seen,
+       so the accept, which arrives from the scheduler port with a
+       registered ready, selects the direction. The push stays on the gate
+       enable only.
+     - ``scripts/rtl_equiv.sh`` against 47a7482, ``read_return`` at depth 1
+       (passes); every bench run (passes); setup at SS on a placement of
+       this RTL (not run)
