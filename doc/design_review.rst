@@ -781,3 +781,21 @@ are unchanged in this revision.
        endpoint, with 57 failing endpoints (-0.87 ns). Synthesis made the
        count a flop with a load enable, and the late terms reach it at
        642 ps through nine cells (open)
+   * - T10
+     - Bank buffer row gates of the check cache, the worst misses of e3
+       (-83.0 ps with the extracted wires). On the placement of 47a7482
+       timed as b1 the enable of ``g_buffer[3].g_row[3].u_gate`` arrives at
+       732.7 ps (+84.4 ps with ideal clocks, before the 60 to 100 ps that
+       the tree takes from a gate enable). The L1 grant leaves the lookup
+       pipe at 514.8 ps and the row pick, the kept and drained targets and
+       the push reach the gate through six more cells.
+     - serious
+     - The gate opens on every push to its bank (``u_row_push`` and the L4
+       bank, both registers), and the row pick selects at the set, way and
+       row flops, which hold their value when another row of the bank is
+       loaded. The row flops load exactly as before. The push leaves its
+       register at 63.7 ps on that database.
+     - ``scripts/rtl_equiv.sh`` against 47a7482, outputs and next state of
+       every register of ``check_cache`` (passes; fails when the row flops
+       also load on the drain pick); every bench run (passes); setup at SS
+       on a placement of this RTL (not run)

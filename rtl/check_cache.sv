@@ -1488,17 +1488,22 @@ module check_cache
       assign row_load[bank][row] = load;
       assign row_valid_next[bank][row] = load | (bb_valid[bank][row] & ~drain_row[bank][row]);
 
+      // The gate opens on every push to the bank, which comes from registers,
+      // and the row choice selects at the flops. The choice takes the L1
+      // grant, which comes too late for a gate enable.
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (push),
         .test_enable (test_se),
         .gated_clk   (gated_clk)
       );
 
       always_ff @(posedge gated_clk) begin
-        set_q <= l4_set;
-        way_q <= l4_way;
-        row_q <= l4_row;
+        if (target[row]) begin
+          set_q <= l4_set;
+          way_q <= l4_way;
+          row_q <= l4_row;
+        end
       end
 
       assign bb_set[bank][row] = set_q;
