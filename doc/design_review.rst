@@ -816,6 +816,24 @@ are unchanged in this revision.
      - ``scripts/rtl_equiv.sh`` against 47a7482, outputs and next state of
        every register of ``cmd_issue`` (passes); every bench run (passes);
        setup at SS on a placement of this RTL (not run)
+   * - T10
+     - Bank buffer row gates of the check cache, the worst misses of e3
+       (-83.0 ps with the extracted wires). On the placement of 47a7482
+       timed as b1 the enable of ``g_buffer[3].g_row[3].u_gate`` arrives at
+       732.7 ps (+84.4 ps with ideal clocks, before the 60 to 100 ps that
+       the tree takes from a gate enable). The L1 grant leaves the lookup
+       pipe at 514.8 ps and the row pick, the kept and drained targets and
+       the push reach the gate through six more cells.
+     - serious
+     - The gate opens on every push to its bank (``u_row_push`` and the L4
+       bank, both registers), and the row pick selects at the set, way and
+       row flops, which hold their value when another row of the bank is
+       loaded. The row flops load exactly as before. The push leaves its
+       register at 63.7 ps on that database.
+     - ``scripts/rtl_equiv.sh`` against 47a7482, outputs and next state of
+       every register of ``check_cache`` (passes; fails when the row flops
+       also load on the drain pick); every bench run (passes); setup at SS
+       on a placement of this RTL (not run)
    * - T20
      - The tail outputs of the line tracker start the path to
        ``u_cmd_issue/sch_cmd_addr[31]``, -50.3 ps at placement of 47a7482
@@ -853,21 +871,3 @@ are unchanged in this revision.
      - ``scripts/rtl_equiv.sh`` against 47a7482, ``read_return`` at depth 1
        (passes); every bench run (passes); setup at SS on a placement of
        this RTL (not run)
-   * - T10
-     - Bank buffer row gates of the check cache, the worst misses of e3
-       (-83.0 ps with the extracted wires). On the placement of 47a7482
-       timed as b1 the enable of ``g_buffer[3].g_row[3].u_gate`` arrives at
-       732.7 ps (+84.4 ps with ideal clocks, before the 60 to 100 ps that
-       the tree takes from a gate enable). The L1 grant leaves the lookup
-       pipe at 514.8 ps and the row pick, the kept and drained targets and
-       the push reach the gate through six more cells.
-     - serious
-     - The gate opens on every push to its bank (``u_row_push`` and the L4
-       bank, both registers), and the row pick selects at the set, way and
-       row flops, which hold their value when another row of the bank is
-       loaded. The row flops load exactly as before. The push leaves its
-       register at 63.7 ps on that database.
-     - ``scripts/rtl_equiv.sh`` against 47a7482, outputs and next state of
-       every register of ``check_cache`` (passes; fails when the row flops
-       also load on the drain pick); every bench run (passes); setup at SS
-       on a placement of this RTL (not run)
