@@ -2048,16 +2048,28 @@ module check_cache
       assign fill_here  = fill_valid & (fill_slot == owner) & (take | (b_used[index] & ~b_written[index][field]));
       assign load       = write_here | fill_here;
 
+      // The gate opens on any fill while the buffer is used or can be taken,
+      // and on any write of the field's offset, so that its enable comes from
+      // registers. The owner compare selects at the flops, because it arrives
+      // too late for a gate enable.
+      logic open_field;
+
+      assign open_field = (fill_valid & (b_used[index] | buf_take)) | (u_swrite & (u_swrite_offset == 4'(field)));
+
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (load),
+        .enable      (open_field),
         .test_enable (test_se),
         .gated_clk   (gated_clk)
       );
 
       always_ff @(posedge gated_clk) begin
-        field_q <= write_here ? u_swrite_field : fill_data[32*field +: 32];
+        if (load) begin
+          field_q <= write_here ? u_swrite_field : fill_data[32*field +: 32];
+        end
       end
+
+      assert property (@(posedge clk) disable iff (rst) !(load && !open_field));
 
       assign b_field[index][field] = field_q;
 
