@@ -871,3 +871,88 @@ are unchanged in this revision.
      - ``scripts/rtl_equiv.sh`` against 47a7482, ``read_return`` at depth 1
        (passes); every bench run (passes); setup at SS on a placement of
        this RTL (not run)
+
+Check Cache Write and Field Gates
+=================================
+
+After the clock tree a clock gate is clocked about 105 ps before the
+registers that start its enable path, and its enable needs 46 ps of setup,
+so an enable path with less than about 110 ps of slack at placement fails
+after the tree. The gates of the check cache listed below were found on the
+placement of bd7f964 (run b3, SS, ideal clocks) and are fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G10
+     - Write gates of the eight check data macros
+       (``g_way[*].g_bank[*].u_data/u_write_gate``), 5.3 to 22.0 ps at
+       placement of b3, so about -100 ps after the tree (-68.9 ps on the
+       older tree of b2). The enable is the macro's ``ce & we`` of the
+       cycle, and it takes the L2 line compare of the staged fill
+       (``stage_hold_cline[20]`` to the gate at 819.7 ps).
+     - serious
+     - Each gate opens on its own register in the wrapper
+       (``write_open_q``), loaded from a superset of a write in the next
+       cycle: a fill, staged line or late install candidate of its way, or
+       a row of its way that stays in, or is pushed to, its bank buffer. The
+       gate is also open in reset, and the reset reaches the wrappers at
+       576.7 ps on b3, so the enable is expected at about +215 ps at
+       placement and +110 ps after the tree (estimate). The write selects
+       at the 128 data flops, which hold in the other cycles, so they load
+       exactly as before. Cost: eight flops, 1,024 hold selects, and the
+       data flops are clocked whenever a row of their way waits in the
+       bank buffer or an install to their way is pending. The late
+       ``ce & we`` now ends at the hold selects of flops that lose nothing
+       to the tree, but it needs a buffer tree to 128 loads there, and the
+       write data (5.5 ps at placement of b3) passes the select as well,
+       so about -20 to -50 ps is expected on those D pins at placement
+       (estimate, not run).
+     - ``scripts/rtl_equiv.sh`` against bd7f964, ``check_cache`` at
+       EQUIV_DEPTH=2, with its cut changed to keep the macro input
+       registers and to share the macro outputs (passes; fails when the
+       waiting rows are left out of the superset). The script as committed
+       deletes the macro input registers with the macros, so it does not
+       compare them, and its two-cycle proof of ``check_cache`` fails on
+       bd7f964 against itself. Every bench run (passes), with the wrapper
+       assertion that every write finds its gate open, which fires in 10
+       of the 12 runs when the waiting rows are left out. Setup at SS on a
+       placement of this RTL (not run)
+   * - G11
+     - Write gates of the two check tag macros (``g_way[*].u_tag/u_write_gate``),
+       33.9 and 36.1 ps at placement of b3. The enable is the install of
+       the op select, with the same L2 line compare.
+     - serious
+     - As row G10, with the install part of the superset alone. Cost: two
+       flops, 32 hold selects per way, and the tag flops are clocked while
+       an install to their way is pending.
+     - As row G10
+   * - G12
+     - Line buffer field gates (``g_linebuf[1].g_field[13]`` and ``[15]``
+       ``u_gate``), 103.0 and 107.5 ps at placement of b3, and the other
+       30 field gates from 129.8 ps. The enable compares the write and
+       fill slots with the buffer's owner, which takes the L4 buffer take
+       (``u_close_slot[0]`` to the gate at 712.9 ps).
+     - minor
+     - The gate opens on a fill while its buffer is used or a buffer is
+       taken, or on a write of its field's offset. Its enable comes from
+       registers of the lookup pipe, the read return and the buffer
+       through three or four cells, since the next values of those
+       registers are not seen in the check cache. Those registers reach
+       the check cache at about 200 ps on b3, so the enable is expected
+       above +300 ps after the tree (estimate). The field flops had 81.1 ps
+       at placement and lose about one select to the hold. The owner compare
+       selects at the 32 flops, so they load exactly as before. Cost:
+       1,024 hold selects, and the field flops of a used buffer are
+       clocked on every fill.
+     - As row G10, and ``scripts/rtl_equiv.sh`` as committed at depth 1
+       (passes). The two-cycle proof fails when the buffer take is left out
+       of the gate's condition, and the assertion that every load finds its
+       gate open then fires in test=random (seed 1) but not in test=partial
+       or test=cases
