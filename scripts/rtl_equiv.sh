@@ -332,7 +332,10 @@ hierarchy -top $unit
 proc
 flatten
 opt_clean
-expose -cut t:fakeram* %co:+[rd_out] t:fakeregfile* %co:+[rdata_out] %u w:* %i
+# Macro outputs become shared inputs, and macro inputs outputs, so that the
+# registers ahead of a macro are compared before the macro is deleted.
+expose -input t:fakeram* %co:+[rd_out] t:fakeregfile* %co:+[rdata_out] %u w:* %i
+expose t:fakeram* %ci:+[ce_in,we_in,addr_in,wd_in] w:* %i
 delete t:fakeram* t:fakeregfile*
 opt_clean
 rename $unit $name
