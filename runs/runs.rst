@@ -477,6 +477,16 @@ that the stage does not give is marked none.
      - none
      - 173,353
      - not read
+   * - b3
+     - bd7f964, two timing rounds on the review round (rows T1 to T22)
+     - tree, after its repair (placement: -16.6, -0.29, none)
+     - -53
+     - -9.4
+     - -22.9
+     - none
+     - none
+     - 157,117 synthesized
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -543,3 +553,5 @@ The record of each run that decided something is kept beside this table.
      - *Layout of the Review Round (b1)*
    * - k1 to k4
      - *ECO Stages Rehearsed on the Tree Stage*
+   * - b3
+     - *Timing Rounds of the Review Round (b3)*
