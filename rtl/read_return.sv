@@ -203,7 +203,9 @@ module read_return
   // The push and the accept both arrive late from ports. They enable the
   // gate of the tail, whose next value comes from the register alone,
   // because synthesis folds a plain enable into the adder.
+  (* keep *)
   logic [7:0]       free_up;
+  (* keep *)
   logic [7:0]       free_down;
   logic [PTR_W-1:0] tail_up;
   logic             tail_clk;
@@ -262,17 +264,25 @@ module read_return
   // The free count has no clock gate. The push comes from the command
   // port's ready through cmd_issue and is too late for a gate enable, which
   // is clocked about 100 ps ahead of its flops, and no register here covers
-  // it. The push is the last select, because the accept arrives well ahead
-  // of it.
+  // it. The push and the accept pick one of the three counts in an AND-OR
+  // select, and the two sums are kept wires, because synthesis otherwise
+  // shares one adder between them and puts the push ahead of its carry.
+  logic free_count_up;
+  logic free_count_down;
+  logic free_count_hold;
+
+  assign free_count_up   = accept & ~rrq_push;
+  assign free_count_down = rrq_push & ~accept;
+  assign free_count_hold = ~(rrq_push ^ accept);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       free_q <= 8'(RRQ_DEPTH);
     end
-    else if (rrq_push) begin
-      free_q <= accept ? free_q : free_down;
-    end
-    else if (accept) begin
-      free_q <= free_up;
+    else begin
+      free_q <= ({8{free_count_up}} & free_up)
+              | ({8{free_count_down}} & free_down)
+              | ({8{free_count_hold}} & free_q);
     end
   end
 
