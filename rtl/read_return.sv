@@ -200,8 +200,8 @@ module read_return
 
   assign head_is_data = head_entry.is_data;
 
-  // The push and the accept both arrive late from ports. They enable the
-  // gate of the tail, whose next value comes from the register alone,
+  // The push and the accept both arrive late from ports. The push enables
+  // the gate of the tail, whose next value comes from the register alone,
   // because synthesis folds a plain enable into the adder.
   (* keep *)
   logic [7:0]       free_up;
