@@ -871,3 +871,106 @@ are unchanged in this revision.
      - ``scripts/rtl_equiv.sh`` against 47a7482, ``read_return`` at depth 1
        (passes); every bench run (passes); setup at SS on a placement of
        this RTL (not run)
+
+Front Clock Gate Enables after the Tree
+=======================================
+
+On the placement of bd7f964 (run b3, SS, ideal clocks) a clock gate at
+level five of the tree is clocked about 105 ps before the leaf registers
+that start its enable path, and the gate needs 46 ps of setup. An enable
+with less than about 110 ps of slack at placement therefore fails after
+the tree. The gates of the AXI front, the line tracker, the read return
+and the merge buffer below that margin are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G20
+     - The eight W slice main gates (``g_w_slice[*].u_main_gate``) take
+       ``w_main_enable``, whose last term is the L1 grant's
+       ``wreq_ready``. On b3 the enable of slice 5 arrives at 783.5 ps
+       with 36.9 ps of slack, from ``u_check_cache/wb_hold_cline[10]``
+       through the lookup pipe, which leaves about -70 ps after the tree.
+     - serious
+     - The gates open when the main register is empty or an address is
+       in check, and a beat is in the skid register or on ``axi_wvalid``.
+       That is one cell from three registers and the W valid port, the
+       inputs of the skid gates, which had 152.7 ps on b3. The main flops
+       load on ``w_main_take``, the old enable restated for an open gate
+       with ``wreq_ready`` alone in its last term, and hold otherwise.
+       Cost: 576 hold selects, and the flops are clocked while a full
+       main register waits for ``wreq_ready``. A generic synthesis of the
+       unit puts five cells between ``wreq_ready`` and a main flop, the
+       third of which drives the 576 selects. With that tree buffered in
+       three levels of about 45 ps, as the critical enable nets of b3,
+       about +50 ps is expected at placement (an estimate), which the
+       tree does not reduce. The unbuffered select trees of b3 take 260
+       to 390 ps for 576 loads, so the figure rests on timing repair.
+     - ``scripts/rtl_equiv.sh`` against bd7f964, outputs and next state
+       of every register of ``axi_front`` (passes, and fails with the
+       hold removed or with the last beat term left out of
+       ``w_main_take``); every bench run (passes); setup at SS on a
+       placement of this RTL (not run)
+   * - G21
+     - The alloc gates of the tracker entries (``g_entry[*].u_alloc_gate``)
+       take ``alloc_here``, the L1 grant ``alloc_valid`` with the free
+       entry decode. On b3 entries 4, 12, 15 and 18 have 92.5 to
+       109.6 ps of slack from the same start point, which the tree takes
+       away.
+     - serious
+     - The gates of entries 1 to 31 open on the entry's free state, one
+       cell from its state register, and ``line_q`` and ``bidx_q`` load
+       on ``alloc_here`` alone. Entry 0 keeps the exact enable
+       (170.4 ps on b3), because the decode also points at entry 0 when
+       no entry is free, which its free state does not cover. Cost:
+       1,271 hold selects (31 entries of 41 bits), and the line and index
+       flops of every free entry are clocked each cycle, idle cycles
+       included. In a generic synthesis the grant reaches these flops
+       through four cells, against two before the gate on b3, and each
+       grant term drives 41 selects, so about +50 ps is expected at
+       placement (an estimate, buffered as in row G20).
+     - ``scripts/rtl_equiv.sh`` against bd7f964, ``line_tracker``
+       (passes, and fails with entry 0 on its free state or with the hold
+       removed); every bench run (passes); setup at SS on a placement of
+       this RTL (not run)
+   * - G22
+     - The free count gate of the read return (``u_free_gate``) takes the
+       push, which is ``sch_cmd_ready`` through the command issue unit,
+       XOR the accept. On b3 it has 108.6 ps of slack, about 4 ps after
+       the tree.
+     - serious
+     - No register of the unit covers the push, so no superset gate is
+       exact (a gate on ``rst``, ``ready_q`` or ``pending_q`` with the
+       exact load fails the proof). The gate is removed and the eight
+       count flops load on the plain clock. The push and the accept pick
+       the up, down or held count in an AND-OR select of two kept sums.
+       Without the kept sums a generic synthesis shares one adder and
+       puts the push ahead of its carry (nine cells, the fault of row
+       T22), and with them the push passes four cells. Cost: eight flops
+       clocked every cycle and their selects.
+     - ``scripts/rtl_equiv.sh`` against bd7f964, ``read_return``
+       (passes, and fails for the superset gate named); every bench run
+       (passes); setup at SS on a placement of this RTL (not run)
+   * - G23
+     - The accumulator gate of the merge buffer (``u_acc_gate``) takes
+       ``merge_valid`` or ``old_fast``. The line tracker forms
+       ``old_fast`` from the L3 stage of the lookup pipe
+       (``u_lookup_pipe/l3[71]``), and the enable arrives at 708.8 ps
+       with 106.6 ps of slack on b3, about 2 ps after the tree.
+     - serious
+     - Not fixed. No earlier register holds ``old_fast``. A gate on
+       ``merge_valid`` or ``old_valid`` with the exact load fails the
+       proof of the unit, because ``old_fast`` is an input there and is
+       bounded by ``old_valid`` only in the whole block. A load enable
+       passes the proof but was left out, because ``old_fast`` reaches
+       the unit at 659.6 ps on b3 and would then drive 576 selects
+       through a buffer tree, about -45 ps when buffered as in row G20
+       (an estimate), worse than the gate. A fix forms ``old_fast``
+       earlier in the line tracker.
+     - Setup at SS with the tree (open)
