@@ -974,3 +974,17 @@ and the merge buffer below that margin are listed below.
        (an estimate), worse than the gate. A fix forms ``old_fast``
        earlier in the line tracker.
      - Setup at SS with the tree (open)
+   * - G24
+     - Mutant 101 of the mutant check on this revision: ``free_vector[9]``
+       of the line tracker inverted. Entry 9 then reads as free while it
+       is live and as taken while it is free. The draw differs from that
+       of bd7f964 because the netlist changed.
+     - minor
+     - No change to the design. The same change made to bd7f964 also
+       passes every bench run, where the partial-write rates fall from
+       231.5 to 226 per kcycle cold and from 249 to 245.5 warm, still
+       above 200, so the gap is in the testbench and not from rows G20 to
+       G22. Why no run allocates over a live entry 9 has not been worked
+       out.
+     - None yet (open); control mutants 18 of 20 caught, survivors 91 and
+       101
