@@ -1973,6 +1973,50 @@ module orlop_iecc_tb;
       wait_idle("dirty cache");
     endtask
 
+    // One partial write more than the tracker holds, to cached non-zero lines
+    // from first, while every scheduler return is held. An RMW is marked done
+    // only after its WRITE, which needs its old data, so exactly
+    // TRACKER_ENTRIES of them pass L1 and send their READ.
+    task automatic tracker_capacity(input logic [33:0] first);
+      logic [33:0] beyond;
+      int          from;
+      int          held_reads;
+      int          others;
+
+      beyond = first + 34'(TRACKER_ENTRIES);
+      for (int index = 0; index <= TRACKER_ENTRIES; index++) preload_line(first + 34'(index), random_line(), 1'b0);
+      warm_range(first, TRACKER_ENTRIES / 16 + 1);
+      all_ready();
+
+      // Writes with returns held
+      from          = command_log.size();
+      return_credit = 0;
+      for (int index = 0; index <= TRACKER_ENTRIES; index++) begin
+        void'(write_line(8'(index % 8), first + 34'(index), random_partial_strobes(), random_line()));
+      end
+      tick(200);
+
+      // Commands shown meanwhile
+      held_reads = 0;
+      others     = 0;
+      for (int index = from; index < command_log.size(); index++) begin
+        if (command_log[index].op == OP_READ && command_log[index].addr >= first && command_log[index].addr < beyond) begin
+          held_reads++;
+        end else begin
+          others++;
+        end
+      end
+      report($sformatf("tracker capacity: %0d RMW READs with old data held, %0d expected", held_reads, TRACKER_ENTRIES),
+             held_reads == TRACKER_ENTRIES);
+      report($sformatf("tracker capacity: no other command before the returns (%0d shown)", others), others == 0);
+
+      // Returns released
+      return_credit = -1;
+      wait_idle("tracker capacity");
+      for (int index = 0; index <= TRACKER_ENTRIES; index++) void'(read_newest(8'h14, first + 34'(index)));
+      wait_idle("tracker capacity read-back");
+    endtask
+
     task automatic test_partial();
       real    warm_rate;
       real    cold_rate;
@@ -2031,6 +2075,11 @@ module orlop_iecc_tb;
       void'(read_newest(8'h13, 34'h0F01));
       wait_idle("merge flood read-back");
       step_end("merge flood under held commands: every B and the merged line");
+
+      // Tracker capacity with old data held
+      step_begin();
+      tracker_capacity(34'h7_0000);
+      step_end("tracker capacity: one RMW per entry while old data is held");
 
       // Misses on a warm cache whose every check line is dirty, so that each
       // write evicts a dirty victim
