@@ -981,10 +981,14 @@ and the merge buffer below that margin are listed below.
        of bd7f964 because the netlist changed.
      - minor
      - No change to the design. The same change made to bd7f964 also
-       passes every bench run, where the partial-write rates fall from
+       passed every bench run, where the partial-write rates fell from
        231.5 to 226 per kcycle cold and from 249 to 245.5 warm, still
-       above 200, so the gap is in the testbench and not from rows G20 to
-       G22. Why no run allocates over a live entry 9 has not been worked
-       out.
-     - None yet (open); control mutants 18 of 20 caught, survivors 91 and
-       101
+       above 200, so the gap was in the testbench and not from rows G20 to
+       G22. A free entry 9 reads as taken and so cannot be allocated,
+       which leaves a tracker of 31 entries, as the count of held READs
+       below shows. No run held every entry long enough to count them.
+     - test=partial, tracker capacity: 33 partial writes to cached
+       non-zero lines with every scheduler return held show exactly 32
+       old-data READs and no other command (passes); with the mutation,
+       31 READs (fails). The mutant check of b4bc7ae catches 101 with
+       test=partial, control mutants 19 of 20 (survivor 91, row MU2)
