@@ -1907,8 +1907,8 @@ The throughput goals are 1000 lines per 1000 cycles for the workload and 200
 partial writes per 1000 cycles. The figures are listed below. The first column
 comes from the sign-off run of ``make mutants`` on commit a8f5cc2, the RTL with
 the fixes of the review of the macro access stage (*Orlop-IECC Design Review*,
-section 6). The second comes from the bench of this round on commit bb424be,
-in which mutants and coverage were not run. The bounds are the worst latencies
+section 6). The second comes from the sign-off run of ``make mutants`` on commit
+4ba2760, the RTL of the review round with its timing and clock gate rounds. The bounds are the worst latencies
 that the runs judged, and the bar of each mutant figure is the sign-off bar.
 
 .. list-table::
@@ -1925,15 +1925,15 @@ that the runs judged, and the bar of each mutant figure is the sign-off bar.
      - 1000
    * - partial writes, warm and cold
      - 246.0 and 213.5
-     - 246.0 and 219.5
+     - 249.0 and 231.5
      - 200
    * - partial writes that miss (test=cases, case 5)
      - 202.6
-     - 202.6
+     - 236.3
      - 200
    * - partial writes that miss on a dirty check cache
      - not measured
-     - 224.0
+     - 222.0
      - 200
    * - cold stream, whole and from check line 512 on
      - 907.1 and not measured
@@ -1941,16 +1941,16 @@ that the runs judged, and the bar of each mutant figure is the sign-off bar.
      - 894.1
    * - write stream over dirty victims
      - not measured
-     - 847.2
+     - 888.8
      - 844.4
    * - read hit bound, worst
      - 6 cycles
-     - 6 cycles in test=workload and test=cases, 8 in test=stream and 10 in
-       test=random (fail)
+     - 6 cycles in every run (1,120 hits judged in test=stream, 361 and 297 in
+       test=random, of which 54 and 75 were let off as queued at L1)
      - 6
    * - zero return bound with commands held, worst
      - 6 cycles
-     - 6 cycles
+     - 6 cycles at most (checked; the worst is not printed)
      - 6
    * - read return bound, worst
      - 3 cycles
@@ -1958,22 +1958,22 @@ that the runs judged, and the bar of each mutant figure is the sign-off bar.
      - 5
    * - mutants caught
      - 30 of 30
-     - not run
+     - 30 of 30
      - 26 of 30
    * - mutants caught in control logic
      - 18 of 20
-     - not run
+     - 19 of 20
      - 14 of 20
    * - line coverage
      - 99.3%
-     - not run
+     - 99.3%
      - 90%
    * - branch coverage
      - 98.1%
-     - not run
+     - 98.5%
      - 90%
 
-Two control mutants survived that run. The first (mutant 91) removes the
+Two control mutants survived the first run, and only mutant 91 the second. The first (mutant 91) removes the
 reset of ``flush_start_q`` in ``cfg_regs`` and cannot be seen at the ports
 (*Orlop-IECC Design Review*, row MU2). The second (mutant 94) reserved L1 for
 a victim row read while the write-back buffer was still busy. With two
