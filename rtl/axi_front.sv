@@ -329,8 +329,6 @@ module axi_front
   logic w_main_load;
   logic w_main_pop;
   logic w_main_enable;
-  logic w_main_open;
-  logic w_main_take;
 
   logic [DATA_W-1:0] w_main_data_q;
   logic [STRB_W-1:0] w_main_strb_q;
@@ -355,14 +353,6 @@ module axi_front
   // complement of the skid valid, which keeps the 576 selects off the ready
   // port. The main register holds the line inverted, so the QN output of the
   // scan flops drives wreq without inverters.
-  //
-  // The gates open on a beat that may move into a main register that is
-  // empty or paired with an address, and the flops load only when it does
-  // (w_main_take, below the pairing). The load depends on the late
-  // wreq_ready, which the gate enables must not see, because a gate is
-  // clocked about 100 ps ahead of its flops.
-  assign w_main_open = (~w_main_valid_q | aw_check_valid_q) & (w_skid_valid_q | axi_wvalid);
-
   for (genvar slice = 0; slice < W_SLICES; slice++) begin : g_w_slice
     logic                 skid_clk;
     logic                 main_clk;
@@ -380,7 +370,7 @@ module axi_front
 
     clock_gate u_main_gate (
       .clk         (clk),
-      .enable      (w_main_open),
+      .enable      (w_main_enable),
       .test_enable (test_se),
       .gated_clk   (main_clk)
     );
@@ -391,12 +381,10 @@ module axi_front
     end
 
     always_ff @(posedge main_clk) begin
-      if (w_main_take) begin
-        main_data_n_q <= ~(({W_SLICE_W{w_skid_valid_q}} & skid_data_q)
-                         | ({W_SLICE_W{w_input_select_q}} & axi_wdata[slice*W_SLICE_W +: W_SLICE_W]));
-        main_strb_n_q <= ~(({S_SLICE_W{w_skid_valid_q}} & skid_strb_q)
-                         | ({S_SLICE_W{w_input_select_q}} & axi_wstrb[slice*S_SLICE_W +: S_SLICE_W]));
-      end
+      main_data_n_q <= ~(({W_SLICE_W{w_skid_valid_q}} & skid_data_q)
+                       | ({W_SLICE_W{w_input_select_q}} & axi_wdata[slice*W_SLICE_W +: W_SLICE_W]));
+      main_strb_n_q <= ~(({S_SLICE_W{w_skid_valid_q}} & skid_strb_q)
+                       | ({S_SLICE_W{w_input_select_q}} & axi_wstrb[slice*S_SLICE_W +: S_SLICE_W]));
     end
 
     assign w_main_data_q[slice*W_SLICE_W +: W_SLICE_W] = ~main_data_n_q;
@@ -450,11 +438,6 @@ module axi_front
   assign wreq_fire    = wreq_valid & wreq_ready;
   assign w_main_pop   = beat_drop | wreq_fire;
   assign aw_check_pop = wreq_fire;
-
-  // The main enable as seen behind an open slice gate, with wreq_ready alone
-  // in its last term, which keeps the 576 hold selects short
-  assign w_main_take = (~w_main_valid_q | (aw_check_valid_q & (~last_beat_q | wreq_ready)))
-                     & (w_skid_valid_q | w_ready_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -962,28 +962,6 @@ module check_cache
 
   assign op_any = op_install | op_read;
 
-  // Writes that can come in the next cycle
-  // An install to a way needs the fill or staged line of that way, or a late
-  // install candidate of it. A drain needs a row of the way left in its bank
-  // buffer. Both ignore the checks of their own cycle, so they open the write
-  // gates of the macros more often than the writes themselves.
-  logic [1:0]            install_next;
-  logic [1:0][BANKS-1:0] drain_next;
-
-  always_comb begin
-    for (int unsigned way = 0; way < 2; way++) begin
-      install_next[way] = (fill_valid & (fill_way == 1'(way))) | (stage_valid & (stage_way == 1'(way)))
-                        | (late_any_q & (late_way_next == 1'(way)));
-      for (int unsigned bank = 0; bank < BANKS; bank++) begin
-        drain_next[way][bank] = u_row_push & (l4_bank == 2'(bank)) & (l4_way == 1'(way));
-        for (int unsigned row = 0; row < BUF_ROWS; row++) begin
-          drain_next[way][bank] = drain_next[way][bank]
-                                | (bb_valid[bank][row] & ~drain_row[bank][row] & (bb_way[bank][row] == 1'(way)));
-        end
-      end
-    end
-  end
-
   for (genvar way = 0; way < 2; way++) begin : g_way
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       logic         ce;
@@ -1013,28 +991,26 @@ module check_cache
       end
 
       sram_check_data u_data (
-        .clk        (clk),
-        .rst        (rst),
-        .test_se    (test_se),
-        .ce         (ce),
-        .we         (we),
-        .write_next (install_next[way] | drain_next[way][bank]),
-        .addr       (addr),
-        .wdata      (wdata),
-        .rdata      (data_rdata[way][bank])
+        .clk     (clk),
+        .rst     (rst),
+        .test_se (test_se),
+        .ce      (ce),
+        .we      (we),
+        .addr    (addr),
+        .wdata   (wdata),
+        .rdata   (data_rdata[way][bank])
       );
     end
 
     sram_check_tag u_tag (
-      .clk        (clk),
-      .rst        (rst),
-      .test_se    (test_se),
-      .ce         (look_valid | (op_any & (op_way == 1'(way)))),
-      .we         (op_install & (op_way == 1'(way))),
-      .write_next (install_next[way]),
-      .addr       (l1_reserve_q ? op_set : look_set),
-      .wdata      ({10'b0, op_cline[CLINE_W-1:8]}),
-      .rdata      (tag_rdata[way])
+      .clk     (clk),
+      .rst     (rst),
+      .test_se (test_se),
+      .ce      (look_valid | (op_any & (op_way == 1'(way)))),
+      .we      (op_install & (op_way == 1'(way))),
+      .addr    (l1_reserve_q ? op_set : look_set),
+      .wdata   ({10'b0, op_cline[CLINE_W-1:8]}),
+      .rdata   (tag_rdata[way])
     );
   end
 
@@ -2048,28 +2024,16 @@ module check_cache
       assign fill_here  = fill_valid & (fill_slot == owner) & (take | (b_used[index] & ~b_written[index][field]));
       assign load       = write_here | fill_here;
 
-      // The gate opens on any fill while the buffer is used or can be taken,
-      // and on any write of the field's offset, so that its enable comes from
-      // registers. The owner compare selects at the flops, because it arrives
-      // too late for a gate enable.
-      logic open_field;
-
-      assign open_field = (fill_valid & (b_used[index] | buf_take)) | (u_swrite & (u_swrite_offset == 4'(field)));
-
       clock_gate u_gate (
         .clk         (clk),
-        .enable      (open_field),
+        .enable      (load),
         .test_enable (test_se),
         .gated_clk   (gated_clk)
       );
 
       always_ff @(posedge gated_clk) begin
-        if (load) begin
-          field_q <= write_here ? u_swrite_field : fill_data[32*field +: 32];
-        end
+        field_q <= write_here ? u_swrite_field : fill_data[32*field +: 32];
       end
-
-      assert property (@(posedge clk) disable iff (rst) !(load && !open_field));
 
       assign b_field[index][field] = field_q;
 

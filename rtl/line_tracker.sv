@@ -722,37 +722,19 @@ module line_tracker
     end
 
     logic                alloc_clk;
-    logic                alloc_open;
-    logic                alloc_load;
     logic [LINE_W-1:0]   line_q;
     logic [BQ_IDX_W-1:0] bidx_q;
 
-    // The gate opens on a free entry, from the state register, and the
-    // late allocating grant reaches only the hold select, because a gate is
-    // clocked about 100 ps ahead of its flops. Entry 0 is also the decode's
-    // answer when no entry is free, which its state does not cover, so it
-    // keeps the exact enable.
-    if (index == 0) begin : g_exact
-      assign alloc_open = alloc_here;
-      assign alloc_load = 1'b1;
-    end
-    else begin : g_free
-      assign alloc_open = free_vector[index];
-      assign alloc_load = alloc_here;
-    end
-
     clock_gate u_alloc_gate (
       .clk         (clk),
-      .enable      (alloc_open),
+      .enable      (alloc_here),
       .test_enable (test_se),
       .gated_clk   (alloc_clk)
     );
 
     always_ff @(posedge alloc_clk) begin
-      if (alloc_load) begin
-        line_q <= alloc_line;
-        bidx_q <= alloc_bidx;
-      end
+      line_q <= alloc_line;
+      bidx_q <= alloc_bidx;
     end
 
     assign line[index] = line_q;

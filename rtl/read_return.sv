@@ -200,15 +200,14 @@ module read_return
 
   assign head_is_data = head_entry.is_data;
 
-  // The push and the accept both arrive late from ports. The push enables
-  // the gate of the tail, whose next value comes from the register alone,
-  // because synthesis folds a plain enable into the adder.
-  (* keep *)
+  // The push and the accept both arrive late from ports. They enable the
+  // gates of the tail and the free count, whose next values come from the
+  // registers alone, because synthesis folds a plain enable into the adder.
   logic [7:0]       free_up;
-  (* keep *)
   logic [7:0]       free_down;
   logic [PTR_W-1:0] tail_up;
   logic             tail_clk;
+  logic             free_clk;
 
   assign free_up   = free_q + 1'b1;
   assign free_down = free_q - 1'b1;
@@ -261,28 +260,25 @@ module read_return
     end
   end
 
-  // The free count has no clock gate. The push comes from the command
-  // port's ready through cmd_issue and is too late for a gate enable, which
-  // is clocked about 100 ps ahead of its flops, and no register here covers
-  // it. The push and the accept pick one of the three counts in an AND-OR
-  // select, and the two sums are kept wires, because synthesis otherwise
-  // shares one adder between them and puts the push ahead of its carry.
-  logic free_count_up;
-  logic free_count_down;
-  logic free_count_hold;
+  // The count moves only when exactly one of push and accept is seen. The
+  // direction is then selected by the accept, which arrives well ahead of
+  // the push from the command port.
+  clock_gate u_free_gate (
+    .clk         (clk),
+    .enable      (rst | (rrq_push ^ accept)),
+    .test_enable (test_se),
+    .gated_clk   (free_clk)
+  );
 
-  assign free_count_up   = accept & ~rrq_push;
-  assign free_count_down = rrq_push & ~accept;
-  assign free_count_hold = ~(rrq_push ^ accept);
-
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (rst) begin
       free_q <= 8'(RRQ_DEPTH);
     end
+    else if (accept) begin
+      free_q <= free_up;
+    end
     else begin
-      free_q <= ({8{free_count_up}} & free_up)
-              | ({8{free_count_down}} & free_down)
-              | ({8{free_count_hold}} & free_q);
+      free_q <= free_down;
     end
   end
 

@@ -7,7 +7,6 @@ module sram_check_tag (
   input  logic        test_se,
   input  logic        ce,
   input  logic        we,
-  input  logic        write_next,
   input  logic [7:0]  addr,
   input  logic [31:0] wdata,
   output logic [31:0] rdata
@@ -24,7 +23,6 @@ module sram_check_tag (
   logic        we_q;
   logic [7:0]  addr_q;
   logic [31:0] wdata_q;
-  logic        write_open_q;
   logic        write_clk;
 
   always_ff @(posedge clk) begin
@@ -39,30 +37,16 @@ module sram_check_tag (
     addr_q <= addr;
   end
 
-  // The write gate opens on a registered superset of the write, because the
-  // write itself is decided too late in the cycle for a gate enable. The
-  // write then selects at the data flops, which hold in the other cycles.
-  // The gate is also open in reset. The superset holds from the cycle after
-  // a reset cycle on, and the open gate keeps the flops exact before that,
-  // from any power-up state.
-  always_ff @(posedge clk) begin
-    write_open_q <= write_next;
-  end
-
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (write_open_q | rst),
+    .enable      (ce & we),
     .test_enable (test_se),
     .gated_clk   (write_clk)
   );
 
   always_ff @(posedge write_clk) begin
-    if (ce && we) begin
-      wdata_q <= wdata;
-    end
+    wdata_q <= wdata;
   end
-
-  assert property (@(posedge clk) disable iff (rst) !(ce && we && !write_open_q));
 
   // ==========================================================================
   // Macro
