@@ -879,7 +879,13 @@ After the clock tree a clock gate is clocked about 105 ps before the
 registers that start its enable path, and its enable needs 46 ps of setup,
 so an enable path with less than about 110 ps of slack at placement fails
 after the tree. The gates of the check cache listed below were found on the
-placement of bd7f964 (run b3, SS, ideal clocks) and are fixed as follows.
+placement of bd7f964 (run b3, SS, ideal clocks) and were changed as follows.
+
+The changes of these rows were placed in run b4 (commit 4ba2760) and taken
+back at commit 3600449. Setup at placement read -68.8 ps and -142.9 ns
+against -16.6 ps and -0.29 ns on bd7f964 (run b3), because the hold muxes
+bring the late load terms to the D pins of every gated register. The rows
+stay as the record of the attempt, and their gates remain open items.
 
 .. list-table::
    :header-rows: 1
@@ -966,6 +972,12 @@ that start its enable path, and the gate needs 46 ps of setup. An enable
 with less than about 110 ps of slack at placement therefore fails after
 the tree. The gates of the AXI front, the line tracker, the read return
 and the merge buffer below that margin are listed below.
+
+The changes of these rows were placed in run b4 (commit 4ba2760) and taken
+back at commit 3600449. Setup at placement read -68.8 ps and -142.9 ns
+against -16.6 ps and -0.29 ns on bd7f964 (run b3), because the hold muxes
+bring the late load terms to the D pins of every gated register. The rows
+stay as the record of the attempt, and their gates remain open items.
 
 .. list-table::
    :header-rows: 1

@@ -89,3 +89,38 @@ The insertion delay, skew and SLVT share of b3's tree were not read. b3's
 global route figures are in the run table. b3 was not routed in detail.
 The gate changes of rows G10 to G12 and G20 to G23 came after bd7f964 and
 have not been placed.
+
+Clock Gate Round Placed (b4)
+============================
+
+Run b4 placed the RTL of commit 4ba2760 at 8 threads with the same flow.
+It adds the clock gate round of rows G10 to G12 and G20 to G23: the check
+data and tag macro write gates and the line buffer field gates open on a
+registered superset of their load, the write slice main gates of
+``axi_front`` and the tracker's alloc gates open on registers, the read
+return's free count loses its gate, and every such register takes its
+exact load through a hold mux. Timed as b3:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - b3 (bd7f964)
+     - b4 (4ba2760)
+   * - setup at placement, SS
+     - -16.6 ps, 59 endpoints, -0.29 ns
+     - -68.8 ps, -142.9 ns
+   * - placement repair, final line
+     - -39.6 ps, 3,683 endpoints
+     - -68.8 ps, 5,120 endpoints
+
+Of the 300 worst endpoints of b4, 252 are ``wdata_q`` of the check data
+macros, whose hold muxes now carry the late write decision, ten are the
+data registers of the write slices, whose hold muxes carry ``wreq_ready``,
+and the new ``write_open_q`` registers miss by -67.6 ps. The gates that
+the tree costs b3 (-52.9 ps on 767 endpoints after repair) are cheaper
+than that, so the round was taken back at commit 3600449 and the design
+is at bd7f964's RTL again. b4 was not taken through the tree. The gate
+enables stay open: a fix must take the late term off both the enable and
+the D pins, for example by deciding the write a stage earlier.

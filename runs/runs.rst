@@ -487,6 +487,16 @@ that the stage does not give is marked none.
      - none
      - 157,117 synthesized
      - not read
+   * - b4
+     - 4ba2760, clock gate round on bd7f964 (rows G10 to G23), taken back
+     - placement, SS, ideal clocks
+     - -69
+     - -142.9
+     - none
+     - none
+     - none
+     - not read
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -553,5 +563,5 @@ The record of each run that decided something is kept beside this table.
      - *Layout of the Review Round (b1)*
    * - k1 to k4
      - *ECO Stages Rehearsed on the Tree Stage*
-   * - b3
+   * - b3, b4
      - *Timing Rounds of the Review Round (b3)*
