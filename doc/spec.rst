@@ -1908,7 +1908,7 @@ partial writes per 1000 cycles. The figures are listed below. The first column
 comes from the sign-off run of ``make mutants`` on commit a8f5cc2, the RTL with
 the fixes of the review of the macro access stage (*Orlop-IECC Design Review*,
 section 6). The second comes from the sign-off run of ``make mutants`` on commit
-4ba2760, the RTL of the review round with its timing and clock gate rounds. The bounds are the worst latencies
+3600449, the RTL of the review round with its timing rounds. The bounds are the worst latencies
 that the runs judged, and the bar of each mutant figure is the sign-off bar.
 
 .. list-table::
@@ -1970,7 +1970,7 @@ that the runs judged, and the bar of each mutant figure is the sign-off bar.
      - 90%
    * - branch coverage
      - 98.1%
-     - 98.5%
+     - 98.4%
      - 90%
 
 Two control mutants survived the first run, and only mutant 91 the second. The first (mutant 91) removes the

@@ -17,28 +17,31 @@ flat timing script is needed.
 **The design is not signed off.** The RTL was frozen at commit 87a67e8.
 Three changes followed, each for a report or a review: the macro access
 stage (review fault F1, 08098b3), the fixes of its second review (rows LR1
-to LR5 of *Orlop-IECC Design Review*, 6512f70), and the review round that
-this revision closes (rows D1 to D6, LR2, G1 and MU1 to MU4, merged up to
-commit 719dba5). The review round fixes the read hit
-bound in ordinary streams, the partial-write rate on a dirty check cache,
-sequential full writes beyond the cache's reach, the read return bound
-beside immediate beats and the cold stream rate, takes the late terms off
-seven clock gate enables, and shortens the cones that its own changes made
-too long for 889 ps. On 719dba5 the testbench passes all 15 runs, and the
-mutant and coverage checks pass (`signoff run --only
-lock,design,bench,mutants,coverage`).
+to LR5 of *Orlop-IECC Design Review*, 6512f70), and the review round (rows
+D1 to D6, LR2, G1 and MU1 to MU4, merged up to commit 719dba5) with its
+timing rounds (rows T1 to T3, T10 and T20 to T22, commit bd7f964). The
+review round fixes the read hit bound in ordinary streams, the
+partial-write rate on a dirty check cache, sequential full writes beyond
+the cache's reach, the read return bound beside immediate beats and the
+cold stream rate, and takes the late terms off seven clock gate enables.
+The timing rounds cut the cones that it made too long for 889 ps. A clock
+gate round (rows G10 to G23) was placed in run b4, read worse, and was
+taken back, so the RTL of main is that of bd7f964. On that RTL with the
+tracker capacity step of the bench, the testbench passes all 15 runs, and
+the mutant and coverage checks pass (`signoff run --only
+lock,design,bench,mutants,coverage` on commit 3600449).
 
-The layout of the review round has been taken through placement, the tree
-and global route before its timing repair (run b1, see the table) and has not been routed in detail,
-so every sign-off figure in the table still comes from run e3 on the RTL of
-7bd6e6b (SIGNOFF FAIL: routing, DRC, LVS, slack and electrical open; routing,
-DRC and LVS pass on e4). The flow of this revision adds a planned scan
-enable tree, a clock tree built for M6 and M7 with a measured latency
-budget, wire estimates corrected to the extraction rules layer by layer, and
-a routed hold stage between the ECO and the final stage. The hold stage has
-not yet run on a routed database. The bench, mutant and coverage figures
-below come from 719dba5, and the other figures from the runs named in the
-table (runs/runs.rst).
+The layout of the timing rounds has been taken through placement, the tree
+and global route (run b3) and has not been routed in detail, so every
+sign-off figure in the table still comes from run e3 on the RTL of 7bd6e6b
+(SIGNOFF FAIL: routing, DRC, LVS, slack and electrical open; routing, DRC
+and LVS pass on e4). The flow adds a planned scan enable tree, a clock tree
+built for M6 and M7 with a measured latency budget, wire estimates
+corrected to the extraction rules layer by layer, and a routed hold stage
+between the ECO and the final stage, which has not yet run on a routed
+database. The figures below come from the runs named in the table
+(runs/runs.rst), the bench, mutant and coverage figures from commit
+3600449.
 
 ## Targets and results
 
@@ -52,18 +55,18 @@ table (runs/runs.rst).
 | Controller read data to AXI R | 5 cycles at most | 3 cycles in test=workload, 5 beside immediate beats (test=zero) | bench |
 | Cells | first estimate about 50,000; plan corrected to about 145,000 synthesized (ceiling 290,000) | review round: 145,907 synthesized, 150,086 logic cells placed, 170,584 at global route (a1); RTL of 7bd6e6b: 142,758 synthesized, 163,116 in the final database | a1, z1, e3 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | review round (2f441af, b1): -96.0 ps on 824 endpoints at placement, -124.2 ps on 1,258 endpoints with the tree after repair, -145.2 ps on 1,366 endpoints at global route before its timing repair; before its timing fixes (a1): -156.2 ps at placement, -201.4 ps at global route; RTL of 7bd6e6b: -83.0 ps on 206 endpoints (-3.99 ns) at sign-off after the ECO's Vt swaps; -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints at global route after repair (-38.6 ps with the slew margin); RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | b1, a1, e3, p10, c7, r5, r6b, p9, r3, p8, r2b |
-| Hold at SS and FF | slack 0 or more | review round (b1): -23.8 ps at FF on 727 endpoints with the tree after one pass; RTL of 7bd6e6b: -10.7 ps at FF on 5 endpoints (-18.1 ps in all), -7.2 ps at SS, at sign-off; -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | b1, e3, r5, c7, r3, r2b |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | timing rounds (bd7f964, b3): -16.6 ps on 59 endpoints at placement, -52.9 ps on 767 endpoints (-9.4 ns) with the tree after repair, GRT_B3; clock gate round (4ba2760, b4, taken back): -68.8 ps and -142.9 ns at placement; review round (2f441af, b1 and b2): -96.0 ps on 824 endpoints at placement, -124.2 ps on 1,258 endpoints with the tree after repair, -145.2 ps on 1,366 endpoints at global route before its timing repair and -145.9 ps on 727 endpoints (-14.2 ns) after it (b2); before its timing fixes (a1): -156.2 ps at placement, -201.4 ps at global route; RTL of 7bd6e6b: -83.0 ps on 206 endpoints (-3.99 ns) at sign-off after the ECO's Vt swaps; -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints at global route after repair (-38.6 ps with the slew margin); RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | b3, b4, b2, b1, a1, e3, p10, c7, r5, r6b, p9, r3, p8, r2b |
+| Hold at SS and FF | slack 0 or more | timing rounds (b3): -22.9 ps at FF on 823 endpoints with the tree after one pass; review round (b1): -23.8 ps at FF on 727 endpoints with the tree after one pass, -15.2 ps on 23 endpoints after the global route repair (b2); RTL of 7bd6e6b: -10.7 ps at FF on 5 endpoints (-18.1 ps in all), -7.2 ps at SS, at sign-off; -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | b3, b2, b1, e3, r5, c7, r3, r2b |
 | Clock insertion delay, skew | 350 ps, 80 ps at most | review round (b1): 352.6 ps and 59.9 ps at SS, 242.8 ps and 40.5 ps at FF with placement estimates and the corrected wire values; tree for M6 and M7 (t1): 348.9 ps and 61.5 ps at SS, 246.6 ps and 50.4 ps at FF with placement estimates; RTL of 7bd6e6b: 448.6 ps and 67.6 ps at SS, 322.0 ps and 54.1 ps at FF with the extracted wires | b1, t1, e3 |
 | SLVT share | 25% of cells at most | 17.2% of 163,116 logic cells in the final database (current RTL), 15.1% placed | e3, p9 |
 | Outline | 85,000 um2 at most, fixed at RTL freeze (45% of the frozen netlist, 1.1:1) | 305.64 x 278.10 um (84,998.5 um2), 45.0% start, 1.100 | e3 |
-| Global route overflow | none | 0 on the review round (b1, a1); 0 after 15 extra passes (RTL of 7bd6e6b), 0 after 16 (RTL of 08098b3), 18 (frozen RTL) | b1, a1, r5, r3, r2b |
+| Global route overflow | none | 0 on the timing rounds after 20 extra passes (b3); 0 on the review round (b1, b2, a1); 0 after 15 extra passes (RTL of 7bd6e6b), 0 after 16 (RTL of 08098b3), 18 (frozen RTL) | b3, b2, b1, a1, r5, r3, r2b |
 | Slew, capacitance | within Liberty's limits (320 ps slew) | e3: 679 pins over the slew limit at SS, 302 at FF, worst 431.9 ps; capacitance within. With the scan enable tree the worst SE pin reads 72.2 ps at the tree stage with placement estimates (318.6 ps on the tree of e3), and 36 clock gate enable pins read over 300 ps | e3, a1 |
 | DRC, LVS | no class of error beyond a stock block's | pass on e4 (routing, DRC and LVS checks alone); on e3, 44,188 V1.M2.EN.2 and 5,623 other markers in six classes on 174 of 868 windows, 31 wire pieces missing from the GDS and 78,299 router rule violations, all from the patches lost in the ECO stage | e4, e3 |
 | Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r5 |
 | Static IR drop | 3% per rail (block 2%) | 1.64% on VDD and 1.16% on VSS at sign-off (0.193 W, macro power from Liberty, an estimate) | e3 |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 19 of 20 (survivor 91, row MU2), one set aside by rule | signoff mutants, 719dba5 |
-| Coverage | 90% of lines and branches | 99.2% of lines, 98.1% of branches | signoff coverage, 719dba5 |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 19 of 20 (survivor 91, row MU2), one set aside by rule | signoff mutants, 3600449 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff coverage, 3600449 |
 | Scan chains | 16 chains, balanced to one flop | 16 chains of 2,101 and 2,102 placed (a1); the shift simulation of the final netlist of e3 passes | a1, e3 |
 | Sign-off | SIGNOFF PASS at every target | SIGNOFF FAIL on e3: open routing, DRC, LVS, slack and electrical, every other check passes; routing, DRC and LVS pass on e4 | e3, e4 |
 
@@ -102,13 +105,17 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- setup at SS. On the review round the cones that its own changes made too
-  long were cut (commit 7941fd6, -156.2 ps at placement before), and run b1
-  reads the figures in the table. The bank buffer row gates of the check
-  cache, which held the worst misses of e3 (-83.0 ps with the extracted
-  wires), still have the L1 grant on their enables, three cells ahead of the
-  gate. Other gates with deep enables are listed under row G1 of the design
-  review;
+- setup at SS. The timing rounds (rows T1 to T22) take placement to
+  -16.6 ps and the tree to -52.9 ps after repair (run b3). The bank buffer
+  row gates now open on the bank push from registers (row T10). With the
+  tree, about 26 clock gates whose enables have less than 110 ps at
+  placement fail, because a gate is clocked about 105 ps before its leaf
+  registers and needs 46 ps of setup: the check data and tag macro write
+  gates, the write slice main gates of the AXI front, the tracker's alloc
+  gates and a few more (record *Timing Rounds of the Review Round (b3)*). A
+  round that opened them on registered supersets with hold muxes on the
+  registers read -68.8 ps and -142.9 ns at placement (run b4) and was taken
+  back; a fix must take the late term off the D pins too;
 - the extracted wires read 45 to 57 ps worse than the global route
   estimates on long nets of many loads (record *First Sign-off Run*). The
   estimates now take the extraction rules' values layer by layer, which
@@ -127,18 +134,16 @@ Open, each with its figure in `signoff/pending`:
   estimates and the corrected wire values (348.9 ps on t1 with the
   platform's), skew 59.9 ps; the extracted wires added 8 ps on e3, so the
   target of 350 ps is missed by about 10 ps (record *Clock Latency Budget*);
-- the tree builder left one gate copy of the read return without a clock
-  net on b1, so four registers had no clock there. The tree stage now joins
-  such a driver to the nearest leaf net (commit 7b3e552), which was tried on
-  a copy of b1's tree database and has not run in a whole tree stage; the
-  cause in the builder was not found (record *Layout of the Review Round
-  (b1)*);
+- the tree builder leaves one gate copy of the read return without a clock
+  net. The tree stage joins it to the nearest leaf net (commit 7b3e552),
+  which ran in whole tree stages in runs b2 and b3; the cause in the
+  builder was not found (record *Layout of the Review Round (b1)*);
 - routing, DRC and LVS pass on e4 but have not had a whole sign-off run
   with the other checks. The growth of two DRC classes that stock blocks
   also break (M4.S.5, M5.S.5) comes from the router's line-end patches
   (record *Parallel Run Markers of e4*);
 - both functional ECOs. The patches apply exactly to the current RTL, and
-  each revision's bench passes 15 of 15, with the new tests failing on the
+  each revision's bench passes 15 of 15 on commit 3600449, with the new tests failing on the
   RTL before each patch (`make eco-bench`, `make eco-cross`). The ECO stages
   (`make eco1`, `make eco2`) were rehearsed on copies of a tree-stage
   database only (runs k1 to k4, record *ECO Stages Rehearsed on the Tree
@@ -151,9 +156,11 @@ Open, each with its figure in `signoff/pending`:
   burst of five writes to one bank (row LR2); the random runs let 54 and 75
   hits off as queued at L1, since an L1 wait and a late pipeline look alike
   at the ports; mutant 91 cannot be seen at the ports (row MU2); the register equivalence script
-  proves each unit against a revision register by register, and the new
-  registers of commit 7941fd6 were proven with an earlier two-cycle version
-  of it; the merge buffer macros are still driven through logic; the order
+  proves each unit against a revision register by register, over two
+  cycles from reset with EQUIV_DEPTH=2, and cannot prove a new register
+  whose next value depends on its own content; before commit b3676d4 it did
+  not compare the registers ahead of a macro, so the proofs of earlier
+  rounds do not cover them; the merge buffer macros are still driven through logic; the order
   across the two R queues within one ID is not covered by a bench run (row
   D5); coverage does not reach four check-cache lines and 14 branches
   (listed by the coverage check); detailed routing needs about 49 GB and
