@@ -85,8 +85,16 @@ G20 to G23).
 Not Run
 =======
 
-The insertion delay, skew and SLVT share of b3's tree were not read. b3's
-global route figures are in the run table. b3 was not routed in detail.
+Global route ended with no overflow after 20 extra passes. Before its
+timing repair it reads::
+
+    [INFO FLW-0009] Clock clk slack -57.477
+    grt_post: hold misses at 874 endpoints, setup at 832
+    worst slack min -32.26
+    tns max -10651.27
+
+against -144.5 ps and -36.7 ns on b2 at the same point. The insertion
+delay, skew and SLVT share of b3's tree were not read. b3 was not routed in detail.
 The gate changes of rows G10 to G12 and G20 to G23 came after bd7f964 and
 have not been placed.
 

@@ -479,11 +479,11 @@ that the stage does not give is marked none.
      - not read
    * - b3
      - bd7f964, two timing rounds on the review round (rows T1 to T22)
-     - tree, after its repair (placement: -16.6, -0.29, none)
-     - -53
-     - -9.4
-     - -22.9
-     - none
+     - global route, before its timing repair (placement: -16.6, -0.29; tree: -53, -9.4, -22.9)
+     - -57
+     - -10.7
+     - -32.3
+     - 0
      - none
      - 157,117 synthesized
      - not read
