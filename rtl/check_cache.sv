@@ -966,10 +966,19 @@ module check_cache
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
       logic         ce;
       logic         we;
+      logic         load;
       logic [7:0]   addr;
       logic [127:0] wdata;
 
       assign wdata = (res_install_q & banks_ok) ? install_rows[bank] : drain_data[bank];
+
+      // The write data register loads in every cycle that may write this
+      // way: a held install reservation of the way, or else a drain of the
+      // way that a lookup may still take the bank from. Both come from
+      // registers, so the cycle's grant (look_block) stays off the gate.
+      // Every write (ce and we high) falls under it.
+      assign load = op_slot_held ? (res_install_q & (op_way == 1'(way)))
+                                 : ((|drain_pick[bank]) & (drain_way[bank] == 1'(way)));
 
       always_comb begin
         ce    = 1'b0;
@@ -996,6 +1005,7 @@ module check_cache
         .test_se (test_se),
         .ce      (ce),
         .we      (we),
+        .load    (load),
         .addr    (addr),
         .wdata   (wdata),
         .rdata   (data_rdata[way][bank])
@@ -1008,6 +1018,7 @@ module check_cache
       .test_se (test_se),
       .ce      (look_valid | (op_any & (op_way == 1'(way)))),
       .we      (op_install & (op_way == 1'(way))),
+      .load    (op_slot_held & res_install_q & (op_way == 1'(way))),
       .addr    (l1_reserve_q ? op_set : look_set),
       .wdata   ({10'b0, op_cline[CLINE_W-1:8]}),
       .rdata   (tag_rdata[way])

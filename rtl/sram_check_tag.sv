@@ -7,6 +7,7 @@ module sram_check_tag (
   input  logic        test_se,
   input  logic        ce,
   input  logic        we,
+  input  logic        load,
   input  logic [7:0]  addr,
   input  logic [31:0] wdata,
   output logic [31:0] rdata
@@ -37,9 +38,15 @@ module sram_check_tag (
     addr_q <= addr;
   end
 
+  // The write data register loads whenever load is high, which the caller
+  // raises in every cycle that writes and in cycles that may write, from
+  // registers only. The macro reads wdata_q only with we_q and ce_q high,
+  // that is only after a cycle with ce and we high, and that cycle loaded
+  // it, so the value taken in any other cycle is never written. The gate's
+  // enable then carries no term of the cycle's lookup grant.
   clock_gate u_write_gate (
     .clk         (clk),
-    .enable      (ce & we),
+    .enable      (load),
     .test_enable (test_se),
     .gated_clk   (write_clk)
   );
@@ -59,5 +66,8 @@ module sram_check_tag (
     .wd_in   (wdata_q),
     .rd_out  (rdata)
   );
+
+  // Every write loads the write data register
+  assert property (@(posedge clk) disable iff (rst) !(ce && we && !load));
 
 endmodule
