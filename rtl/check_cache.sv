@@ -1018,7 +1018,7 @@ module check_cache
       .test_se (test_se),
       .ce      (look_valid | (op_any & (op_way == 1'(way)))),
       .we      (op_install & (op_way == 1'(way))),
-      .load    (op_slot_held & res_install_q & (op_way == 1'(way))),
+      .load    (res_install_q & (op_way == 1'(way))),
       .addr    (l1_reserve_q ? op_set : look_set),
       .wdata   ({10'b0, op_cline[CLINE_W-1:8]}),
       .rdata   (tag_rdata[way])

@@ -22,6 +22,16 @@ for file in $(git ls-tree --name-only "$revision" rtl/); do
   git show "$revision:$file" > "$work/gold/$file"
 done
 
+# Write data of a macro
+# A macro takes its write data pin only in a cycle with its enable and write
+# enable high. Where that pin is driven by a register of its own whose only
+# load is the pin, and both enables by registers, the pin is compared only in
+# cycles that write, and the register's next value only in cycles that load
+# it for a write (both enable registers' next values high). Its contents in
+# any other cycle never reach a macro, so a gate that opens more often than
+# before may load it with other data. Every other macro input is compared in
+# every cycle. The script stops where such a register has another load.
+#
 # Clock gate and register cut
 # The gate is read as a black box, and a flop on its gated clock is taken
 # as a flop on the gate's clock that loads when the gate's enable is high.
@@ -44,8 +54,23 @@ cat > "$work/cut_flops.py" <<'EOF'
 import re
 import sys
 
-source, target = sys.argv[1], sys.argv[2]
+source, target, macro_source = sys.argv[1], sys.argv[2], sys.argv[3]
 lines = open(source).read().split('\n')
+
+# Macro pins, from the netlist before the macros were deleted
+macros = []
+macro_lines = open(macro_source).read().split('\n')
+current = None
+for line in macro_lines:
+    if line.startswith('  cell \\fakeram'):
+        current = {}
+    elif current is not None and line == '  end':
+        macros.append(current)
+        current = None
+    elif current is not None:
+        match = re.match(r'    connect \\(ce_in|we_in|wd_in) (.+)$', line)
+        if match:
+            current[match.group(1)] = match.group(2)
 
 # Cell blocks and the unit's module, which holds the cells
 blocks = []
@@ -76,6 +101,36 @@ for first, last in blocks:
         pins = pins_of(first, last)
         gates[pins['\\gated_clk']] = (pins['\\clk'], pins['\\enable'])
         gate_blocks.add((first, last))
+
+# Registers on a macro's write data pin, with the registers of its enables
+flop_of_q = {}
+for first, last in blocks:
+    if lines[first].split()[1] in ('$dff', '$dffe'):
+        pins = pins_of(first, last)
+        flop_of_q[pins['\\Q']] = first
+def base_of(first):
+    pins = pins_of(first, blocks[[b[0] for b in blocks].index(first)][1])
+    q = pins['\\Q']
+    name = re.sub(r'\s+', '', q) if not q.startswith('{') else lines[first].split()[2]
+    return name.lstrip('\\$')
+masked = {}
+masked_pins = []
+for pins in macros:
+    if set(pins) != {'ce_in', 'we_in', 'wd_in'}:
+        sys.exit('a macro without ce_in, we_in and wd_in')
+    if not all(pins[pin] in flop_of_q for pin in pins):
+        continue
+    wd = pins['wd_in']
+    if not wd.startswith('\\') or ' ' in wd:
+        continue
+    token = re.compile(re.escape(wd) + r'(?![\w.$\\])')
+    uses = [number for number, line in enumerate(lines[module:end], module)
+            if token.search(line) and not line.startswith('  wire ')]
+    if uses != [number for number in uses if number > flop_of_q[wd] and
+                any(first <= number <= last for first, last in blocks if first == flop_of_q[wd])]:
+        sys.exit(f'write data register {wd} has a load beside the macro')
+    masked[base_of(flop_of_q[wd])] = (base_of(flop_of_q[pins['ce_in']]), base_of(flop_of_q[pins['we_in']]))
+    masked_pins.append((wd, pins['ce_in'], pins['we_in']))
 
 # Flops become an input for their output and an output for their next value
 wires = []
@@ -125,12 +180,25 @@ for first, last in blocks:
                   f'    connect \\A {enables[0]}', f'    connect \\B {enables[1]}',
                   f'    connect \\Y $cut_enable${flops}', '  end']
         enables = [f'$cut_enable${flops}']
+    next_name = f'\\{base}.d'
+    if base in masked:
+        next_name = f'\\{base}.next'
+        ce_base, we_base = masked[base]
+        wires += [f'  wire width {width} {next_name}', f'  wire \\{base}.write_cycle']
+        cells += [f'  cell $and $cut_written${flops}',
+                  '    parameter \\A_SIGNED 0', '    parameter \\A_WIDTH 1',
+                  '    parameter \\B_SIGNED 0', '    parameter \\B_WIDTH 1', '    parameter \\Y_WIDTH 1',
+                  f'    connect \\A \\{ce_base}.d', f'    connect \\B \\{we_base}.d',
+                  f'    connect \\Y \\{base}.write_cycle', '  end',
+                  f'  cell $mux $cut_masked${flops}', f'    parameter \\WIDTH {width}',
+                  f"    connect \\A {width}'" + '0' * width, f'    connect \\B {next_name}',
+                  f'    connect \\S \\{base}.write_cycle', f'    connect \\Y \\{base}.d', '  end']
     if enables:
         cells += [f'  cell $mux $cut_mux${flops}', f'    parameter \\WIDTH {width}',
                   f'    connect \\A \\{base}.q', f'    connect \\B {d}',
-                  f'    connect \\S {enables[0]}', f'    connect \\Y \\{base}.d', '  end']
+                  f'    connect \\S {enables[0]}', f'    connect \\Y {next_name}', '  end']
     else:
-        cells.append(f'  connect \\{base}.d {d}')
+        cells.append(f'  connect {next_name} {d}')
     cut.append((first, last))
     flops += 1
     bits += width
@@ -138,6 +206,26 @@ for first, last in blocks:
 for line in lines[module:end]:
     if line.startswith('  connect ') and any(part in gates for part in line.split()[1:]):
         sys.exit(f'gated clock in {line.strip()}')
+
+# Write data pins become outputs that read zero in cycles that do not write
+for number, (wd, ce, we) in enumerate(masked_pins):
+    for index in range(module, end):
+        match = re.match(r'  wire (width \d+ )?output \d+ ' + re.escape(wd) + '$', lines[index])
+        if match:
+            width = int((match.group(1) or 'width 1 ').split()[1])
+            lines[index] = f'  wire width {width} {wd}'
+            break
+    else:
+        sys.exit(f'write data pin {wd} is not an output')
+    ports.append(max(ports) + 1)
+    wires += [f'  wire width {width} output {ports[-1]} {wd}.written', f'  wire $cut_write_pin{number}']
+    cells += [f'  cell $and $cut_pin_and{number}',
+              '    parameter \\A_SIGNED 0', '    parameter \\A_WIDTH 1',
+              '    parameter \\B_SIGNED 0', '    parameter \\B_WIDTH 1', '    parameter \\Y_WIDTH 1',
+              f'    connect \\A {ce}', f'    connect \\B {we}', f'    connect \\Y $cut_write_pin{number}', '  end',
+              f'  cell $mux $cut_pin_mux{number}', f'    parameter \\WIDTH {width}',
+              f"    connect \\A {width}'" + '0' * width, f'    connect \\B {wd}',
+              f'    connect \\S $cut_write_pin{number}', f'    connect \\Y {wd}.written', '  end']
 
 # Edits from the bottom up
 lines[end:end] = cells
@@ -147,7 +235,8 @@ for first, last in sorted(gate_blocks | set(cut), reverse=True):
     del lines[first:last + 1]
 lines[module + 1:module + 1] = wires
 open(target, 'w').write('\n'.join(lines))
-print(f'{flops} registers of {bits} bits, {gated} of them behind {len(gates)} clock gates')
+print(f'{flops} registers of {bits} bits, {gated} of them behind {len(gates)} clock gates, '
+      f'{len(masked)} write data registers compared in writing cycles')
 EOF
 
 # Two-cycle proof
@@ -336,13 +425,14 @@ opt_clean
 # registers ahead of a macro are compared before the macro is deleted.
 expose -input t:fakeram* %co:+[rd_out] t:fakeregfile* %co:+[rdata_out] %u w:* %i
 expose t:fakeram* %ci:+[ce_in,we_in,addr_in,wd_in] w:* %i
+write_rtlil $work/$name.macros.il
 delete t:fakeram* t:fakeregfile*
 opt_clean
 rename $unit $name
 write_rtlil $work/$name.raw.il
 EOF
   yosys -q -l "$work/$name.log" "$work/$name.ys" &&
-    python3 "$work/cut_flops.py" "$work/$name.raw.il" "$work/$name.il" > "$work/$name.flops"
+    python3 "$work/cut_flops.py" "$work/$name.raw.il" "$work/$name.il" "$work/$name.macros.il" > "$work/$name.flops"
 }
 
 status=0
