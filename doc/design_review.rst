@@ -1089,3 +1089,102 @@ stay as the record of the attempt, and their gates remain open items.
        old-data READs and no other command (passes); with the mutation,
        31 READs (fails). The mutant check of b4bc7ae catches 101 with
        test=partial, control mutants 19 of 20 (survivor 91, row MU2)
+
+Macro Write Data Gates on Registers
+===================================
+
+Run b3 (bd7f964) ended its tree stage at -52.9 ps after repair, worst on the
+write gates of the check data macros. The same RTL repeated in run b5a gave
+the same repair line (-52.664 ps, -8,897.2 ps, 779 endpoints, worst
+``u_check_cache/g_way[0].g_bank[0].u_data/u_write_gate/u_icg/ENA``). The
+round of rows G10 and G11 (run b4) kept the macro write data registers
+exact with hold selects, which brought the late write decision to their D
+pins. The rows below drop that: the registers load a superset, and the
+value they take in a cycle that does not write never reaches the macro.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G30
+     - Write gates of the eight check data macros
+       (``g_way[*].g_bank[*].u_data/u_write_gate``): the enable is the
+       cycle's ``ce & we``, whose drain term waits for ``look_block``, the
+       L1 grant of the lookup pipe with its line compares. The gate is
+       clocked about 105 ps before the registers that start that path.
+     - serious
+     - The wrapper takes a third input, ``load``, for its gate. The check
+       cache raises it for a held install reservation of the way
+       (``res_install_q`` and ``op_way``), and otherwise for a drain pick of
+       the way, before the grant is known. Both come from registers. Every
+       write falls under it. The write data register then loads in cycles
+       that do not write, when a lookup takes the bank or a reserved
+       install finds nothing to do. The macro reads ``wd_in`` only with
+       ``ce_q`` and ``we_q`` high, which follow a cycle with ``ce`` and
+       ``we`` high, and that cycle loaded the register, so a value taken
+       in any other cycle is never written. The register contents differ
+       from bd7f964 in those cycles, and nothing else reads them. The D
+       pins are unchanged. Cost: the 128 flops are clocked while a row of
+       their way waits for a drain.
+     - ``scripts/rtl_equiv.sh`` against afbc58b, every unit (passes), with
+       its rule for macro write data: such a register is compared only in
+       cycles that load it for a write and the pin only in cycles that
+       write; the proof fails when the drain term is left out of
+       ``load``, and the script stops when the register has another load
+       (both seen once). Every bench run (passes, same figures); the
+       wrapper assertion that every write finds ``load`` high fires in
+       every run when the drain term is left out. The mutant and coverage
+       checks on 6be56b9: 30 of 30, control 19 of 20 (survivor 91, row
+       MU2), 99.3% of lines and 98.4% of branches. The reference model
+       (108 tests) and both Murphi models pass, with their 15 variants
+       failing as expected. Setup with the tree in run b5 (below).
+   * - G31
+     - Write gates of the two check tag macros (``g_way[*].u_tag/u_write_gate``),
+       with the install of the op select as enable.
+     - serious
+     - As row G30, with ``load`` the held install reservation of the way
+       (``res_install_q`` and ``op_way``), without the bank buffer room
+       that an install also needs. With ``op_slot_held`` in it the proof
+       failed, since the proof also takes states that reset does not reach,
+       where an install runs without the reservation held.
+     - As row G30
+
+Run b5 placed and built the tree of the RTL of commit cba3ba4 (row G30, and
+row G31 with ``op_slot_held``) at 8 threads with the flow of afbc58b. Timed
+by the tree stage (SS, placement estimates, propagated clock):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Tree stage, after its setup and hold repair
+     - b5a (afbc58b, as b3)
+     - b5 (cba3ba4)
+   * - setup, worst
+     - -52.88 ps, data macro write gate
+     - -44.08 ps, write slice main gate from ``axi_wvalid``
+   * - setup, failing endpoints
+     - 767
+     - 586
+   * - setup, TNS
+     - -9.43 ns
+     - -5.35 ns
+   * - hold, worst and failing endpoints
+     - -22.85 ps, 823
+     - -21.28 ps, 697
+
+The data and tag macro write gates are off the list of b5. What remains at
+the tree stage is, by unit and pin (586 endpoints): 22 write slice gates of
+the AXI front (-44.1 ps, from ``axi_wvalid`` with its input budget of
+440 ps), 30 ``reads_held`` and command flops of the command issue unit
+(-40.8 ps, from the tracker's ``tail_live[31]``), 30 ``complete_pick``
+flops of the tracker (-39.8 ps, from the lookup pipe's ``l2_line_out``), 239
+R output data flops of the return stage (-25.8 ps, from ``axi_rready``), 144
+flops of the check cache (-23.6 ps, ``evict_kept_q`` worst), and 95 gate
+enables of the tracker, check cache, return stage, write response and read
+return (-19.4 ps and better).

@@ -497,6 +497,26 @@ that the stage does not give is marked none.
      - none
      - not read
      - not read
+   * - b5a
+     - afbc58b (b3 repeated on a new machine)
+     - tree, after setup and hold repair (placement repair: -19.1 on 71 endpoints)
+     - -53
+     - -9.4
+     - -22.9
+     - none
+     - none
+     - not read
+     - not read
+   * - b5
+     - cba3ba4, macro write data gates on registers (rows G30, G31)
+     - tree, after setup and hold repair (placement repair: -28.4 on 17 endpoints)
+     - -44
+     - -5.4
+     - -21.3
+     - none
+     - none
+     - not read
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -565,3 +585,5 @@ The record of each run that decided something is kept beside this table.
      - *ECO Stages Rehearsed on the Tree Stage*
    * - b3, b4
      - *Timing Rounds of the Review Round (b3)*
+   * - b5a, b5, b6
+     - *Macro Write Data Gates on Registers (b5, b6)*

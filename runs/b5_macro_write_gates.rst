@@ -1,0 +1,133 @@
+===========================================
+Macro Write Data Gates on Registers (b5, b6)
+===========================================
+
+.. sectnum::
+   :suffix: .
+
+Runs
+====
+
+The machine was new, so the chain was built again from committed files at 8
+threads with the flow of afbc58b.
+
+* b5a: the RTL of afbc58b (that of bd7f964 with the tracker capacity step
+  of the bench), synthesis, floorplan, placement and the tree. It repeats b3
+  and was stopped after the tree.
+* b5: the RTL of commit cba3ba4, which adds rows G30 and G31 of *Orlop-IECC
+  Design Review*: the write data registers of the check data and tag macros
+  load on a registered superset of a write (``load``), so the L1 grant no
+  longer reaches their clock gates. Synthesis to the tree, beside b5a.
+* b6: the RTL of commit 6be56b9, which is that of b5 with ``op_slot_held``
+  taken out of the tag macros' ``load`` (row G31; the proof takes states
+  that reset does not reach), from synthesis through global route and its
+  timing repair.
+
+Each figure is the stage's own: SS, the flow's placement estimates, and
+the propagated clock from the tree on.
+
+Results
+=======
+
+b5a repeats b3 to the last digit at the tree (-52.664 ps in the repair's
+final line, -52.88 ps, 767 and 823 endpoints after hold repair, 9,790 hold
+buffers), so the machine change does not move the figures.
+
+Placement repair, final lines::
+
+    b5a  final | 2 | 1069 | 41 | 1 | 30 | +0.0% | -19.125 | -2518.6 | -437.5 | 71 | u_cmd_issue/reads_held\[5\]$_SDFF_PP0_/D
+    b5   final | 7 | 1147 | 61 | 1 | 51 | +0.0% | -28.353 | -2820.7 | -116.5 | 17 | u_cmd_issue/reads_held\[7\]$_SDFF_PP0_/D
+
+Tree stage::
+
+    b5a  cts_pre: trunk of 3 stages, 3822 clock gates (753 before), 298 register leaves, 30 SRAM leaves on clock_core
+    b5a      0* | ... | -278.223 | -70901.0 | ... | 4927 | u_axi_front/g_w_slice\[1\].u_main_gate/u_icg_copy2/ENA
+    b5a  final | ... |  -52.664 |  -8897.2 | ... |  779 | u_check_cache/g_way\[0\].g_bank\[0\].u_data/u_write_gate/u_icg/ENA
+    b5a  cts_post: hold misses at 823 endpoints, setup at 767
+    b5a  worst slack min -22.85, worst slack max -52.88, tns max -9425.41
+
+    b5   cts_pre: trunk of 3 stages, 3807 clock gates (753 before), 303 register leaves, 30 SRAM leaves on clock_core
+    b5   cts_post: u_check_cache/g_wb\[0\].u_gate/u_icg_copy28 had no clock net, joined clknet_leaf_228_clock_core 0.5 um away
+    b5       0* | ... | -298.566 | -76753.6 | ... | 3337 | u_axi_front/g_w_slice\[0\].u_main_gate/u_icg_copy2/ENA
+    b5   final | ... |  -44.642 | -12000.0 | ... |  579 | u_axi_front/g_w_slice\[0\].u_main_gate/u_icg_copy2/ENA
+    b5   cts_post: hold misses at 697 endpoints, setup at 586
+    b5   worst slack min -21.28, worst slack max -44.08, tns max -5352.67
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Figure
+     - b5a (afbc58b)
+     - b5 (cba3ba4)
+   * - setup with the tree, after setup and hold repair
+     - -52.88 ps, 767 endpoints, -9.43 ns
+     - -44.08 ps, 586 endpoints, -5.35 ns
+   * - hold with the tree after one pass
+     - -22.85 ps, 823 endpoints
+     - -21.28 ps, 697 endpoints
+   * - hold buffers of the tree stage
+     - 9,790
+     - 9,970
+   * - worst class
+     - check data macro write gates
+     - write slice main gates of the AXI front, from ``axi_wvalid``
+
+The 586 failing endpoints of b5 fall into these classes, read from the
+tree database with the flow's placement estimates and the propagated clock
+(a script outside the repository, single run)::
+
+      22 worst   -44.08  u_axi_front ICG/ENA
+      30 worst   -40.81  u_cmd_issue FF/D
+      30 worst   -39.79  u_line_tracker FF/D
+     239 worst   -25.80  u_return_stage FF/D
+     144 worst   -23.60  u_check_cache FF/D
+       2 worst   -23.51  u_merge_buffer fakeram7_64x256/addr_in[3]
+       1 worst   -20.11  u_read_return FF/D
+      15 worst   -19.43  u_check_cache ICG/ENA
+      45 worst   -17.77  u_line_tracker ICG/ENA
+       6 worst   -17.75  u_write_resp FF/D
+      17 worst   -15.01  u_return_stage ICG/ENA
+       5 worst   -11.78  u_write_resp ICG/ENA
+      12 worst    -5.91  u_read_return ICG/ENA
+       (and 9 more endpoints between -9.6 and -1.9 ps)
+
+The write slice gates start at ``axi_wvalid``, whose input budget is 440 ps.
+The command issue flops start at the tracker's ``tail_live`` and pass about
+25 cells through the lookup pipe (-28.5 ps on b5a for ``reads_held[5]``).
+The tracker's ``complete_pick`` flops start at the lookup pipe's
+``l2_line_out``, a weak scan flop with a 99 ps output slew on four loads.
+The R output data flops of the return stage start at ``axi_rready``.
+
+Clock Latency with the Tree
+===========================
+
+``make clock-budget`` on the tree of b5a, with placement estimates::
+
+    clock_budget: corner slow, 33815 sinks (30 macro pins) below clock_core, 1 root, levels 4 to 5 from root to gate
+      segment               worst   median   spread   latest
+      port to trunk end     115.1    115.1      0.0    115.1
+      root to gate          200.9    184.2     53.2    193.2
+      gate                   43.5     31.4     25.5     43.5
+      leaf                    6.6      0.7      6.6      5.5
+      insertion  357.7 ps
+      skew        62.9 ps
+    clock_budget: corner fast ...
+      insertion  244.6 ps
+      skew        38.8 ps
+
+A clock gate's own delay is 31.4 ps at the median and 43.5 ps at worst at
+SS. Its clock pin is reached 184.2 ps after the root at the median, with a
+spread of 53.2 ps across the leaf drivers. A gate's enable path starts at a
+register whose clock arrives after the gate's own clock pin by the gate
+delay of that register's driver plus the difference of the two arrivals at
+root to gate, so by about 30 ps typically and by up to the gate delay and
+the spread together (about 97 ps, derived from the table, not read path by
+path), on top of the gate's 40 to 46 ps of setup. Insertion delay at SS
+(357.7 ps) is over the 350 ps target by 7.7 ps with placement estimates.
+
+Not Run
+=======
+
+b5 and b5a were not taken past the tree. None of the three runs was routed
+in detail. The insertion delay of the tree of b5 and b6 was not read.
