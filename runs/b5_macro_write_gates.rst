@@ -126,6 +126,50 @@ the spread together (about 97 ps, derived from the table, not read path by
 path), on top of the gate's 40 to 46 ps of setup. Insertion delay at SS
 (357.7 ps) is over the 350 ps target by 7.7 ps with placement estimates.
 
+Committed RTL (b6)
+==================
+
+b6 built the RTL of 6be56b9 from synthesis at 8 threads. Its placement and
+tree differ from b5's by the tag macros' ``load`` term and by the placer's
+response to it::
+
+    b6   final | 5 | 1026 | 57 | 0 | 29 | +0.0% | -43.811 | -3995.8 | -231.2 | 25 | u_cmd_issue/reads_held\[7\]$_SDFF_PP0_/D   (placement repair)
+    b6   cts_pre: trunk of 3 stages, 3841 clock gates (753 before), 305 register leaves, 30 SRAM leaves on clock_core
+    b6   cts_post: 0 delay buffers ahead of early leaf drivers, latest 375.9 ps
+    b6       0* | ... | -215.657 | -43748.4 | ... | 3967 | u_axi_front/g_w_slice\[0\].u_main_gate/u_icg_copy4/ENA
+    b6   final | ... |  -47.238 |  -6565.5 | ... |  411 | u_cmd_issue/reads_held\[7\]$_SDFF_PP0_/D
+    b6   final | 0 | 9999 | 0 | +1.6% | -26.348 | -5608.677 | u_axi_front/aw_skid_q[21]$_DFF_P_/D   (hold repair)
+    b6   cts_post: hold misses at 729 endpoints, setup at 408
+    b6   worst slack min -26.36, worst slack max -47.69, tns max -3276.30
+
+With the tree, b6 fails setup at 408 endpoints for -3.28 ns, against 767
+and -9.43 ns on b5a, and its worst endpoint is a command issue register,
+not a clock gate. No gate copy was left without a clock net in b6.
+
+Tighter Leaf Balance Tried (b5s)
+================================
+
+The spread of 53 ps at the gate clock pins suggested delaying the early
+leaf drivers, so that a gate's clock pin comes nearer its launching
+registers. Run b5s took b5's placement through the tree stage again with
+``CTS_SKEW_WINDOW`` at 30 ps instead of 70 ps: ``cts_post.tcl`` puts a
+delay buffer ahead of every leaf driver clocked more than the window before
+the latest one. The ORFS tree step was run by hand on a copy of b5's
+placement with the flow of cba3ba4 and that one setting changed, at 8
+threads::
+
+    b5s  cts_post: 2081 delay buffers ahead of early leaf drivers, latest 378.5 ps
+    b5s      0* | ... | -299.380 | -75958.0 | ... | 3163 | u_axi_front/g_w_slice\[0\].u_main_gate/u_icg/ENA
+    b5s  final | ... |  -51.443 | -11363.9 | ... |  797 | u_cmd_issue/reads_held\[7\]$_SDFF_PP0_/D
+    b5s  cts_post: hold misses at 923 endpoints, setup at 799
+    b5s  worst slack min -19.20, worst slack max -51.44, tns max -8200.53
+
+Against b5 (-44.08 ps on 586 endpoints, -5.35 ns), setup is worse, since
+the delayed drivers also delay the capture of paths that start behind
+other drivers and the registers they clock now launch later. Hold improves
+by 2 ps at the worst and fails at more endpoints. The setting stays at
+70 ps.
+
 Not Run
 =======
 

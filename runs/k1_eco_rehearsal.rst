@@ -198,6 +198,57 @@ after repair (-53.3 ps before) and the design at -194.2 ps as in k3.
 them (Verilator stops on a net and an instance of one name, such as
 ``clock_leaf_142``, in the databases before that stage).
 
+Runs k5 and k6 on the Current RTL
+=================================
+
+Runs k5 and k6 repeat the stages on the RTL of 6be56b9 with the patches as
+they stand: k5 is ECO 1 from a copy of the tree database of run b6
+(``make eco1-layout ECO1_START=build/eco/start/4_cts.odb``), and k6 is
+ECO 2 from the result of k5 (``make eco2-layout`` with ``ECO2_START`` set to
+k5's ``5_route.odb``), four threads each. The start has no wires, so
+nothing was routed, and neither the final stage nor the GDS ran. The
+patches apply exactly to 6be56b9 and both revisions' benches pass 15 of 15
+there (``make eco-bench``). The stages printed::
+
+    k5  eco_patch: changed modules lookup_pipe
+    k5  eco_patch: u_lookup_pipe: 6057 endpoints, 17 changed, 1081 proved unchanged after restructuring, 0 removed
+    k5  eco_patch: 34 cells added (0 registers), 23 removed, 18 pins rewired
+    k5  eco_layout: before repair, worst setup slack through the ECO cells -330.772980, hold 62.395367
+    k5  eco_layout: after repair, worst setup slack through the ECO cells -65.301872, hold 62.393951; design -68.9, hold -26.4 (ps)
+    k5  eco_layout: repair added 12 cells and resized 11 old cells
+    k5  eco_layout: 2 old cells moved
+
+    k6  eco_patch: changed modules cfg_regs lookup_pipe orlop_iecc
+    k6  eco_patch: 12 cells added (1 registers), 6 removed, 5 pins rewired
+    k6  eco_layout: before repair, worst setup slack through the ECO cells -244.309799, hold 21.265516
+    k6  eco_layout: after repair, worst setup slack through the ECO cells -72.234993, hold 21.265516; design -75.7, hold -26.4 (ps)
+    k6  eco_layout: repair added 5 cells and resized 4 old cells
+    k6  eco_layout: 1 old cells moved
+
+``scripts/check_eco.py`` on the start and result of each run::
+
+    k5  check_eco: 46 cells added, 11 resized, 23 removed, 0 fillers and taps placed anew
+    k5  check_eco: 2 of 175011 placed cells moved (limit 3500, 2.0%)
+    k5  check_eco: 0 clock buffers or gates added
+    k5  check_eco: 16 chains of 2111 to 2112 flops, 0 scan flops off every chain
+    k5  check_eco: PASS
+    k6  check_eco: 17 cells added, 4 resized, 6 removed, 0 fillers and taps placed anew
+    k6  check_eco: 1 of 175034 placed cells moved (limit 3501, 2.0%)
+    k6  check_eco: 0 clock buffers or gates added
+    k6  check_eco: new flop u_cfg_regs/writex_disable$_SDFFE_PP0P_ on leaf clock_leaf_102 (driver clock_leaf_102, 12 sinks)
+    k6  check_eco: 16 chains of 2111 to 2112 flops, 0 scan flops off every chain
+    k6  check_eco: PASS
+
+Both revisions stay within the budget (57 and 21 cells added or resized
+against 200, 2 and 1 cells moved against 3,500), add no clock cell, and
+keep the chains balanced. Setup through the ECO's cells is not met: ECO 1
+ends at -65.3 ps, where the tree of b6 reads -47.7 ps for the whole design,
+and its repair left the design at -68.9 ps, worst on the command issue's
+``reads_held[7]``, a path through the lookup pipe that ECO 1 changes. ECO 2
+ends at -72.2 ps. The repair is held to the ECO's own nets and the cells
+on them. ``equiv`` and the scan shift simulation were not run on k5 and
+k6.
+
 Open
 ====
 
@@ -206,5 +257,5 @@ Open
   and the cells on them. ECO 2 meets setup on its own cells (k4).
 * The incremental route, the final stage and the GDS of both revisions, and
   every other sign-off check on them, wait for a routed base.
-* The rehearsals used the RTL of bb424be. On the RTL of 530ed53 the patches
-  have passed the benches only.
+* Runs k1 to k4 used the RTL of bb424be; k5 and k6 use 6be56b9, where the
+  ECO cells miss setup by 65.3 and 72.2 ps after repair at the tree stage.

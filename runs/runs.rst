@@ -517,6 +517,46 @@ that the stage does not give is marked none.
      - none
      - not read
      - not read
+   * - b6
+     - 6be56b9, as b5 with the tag macros' load of row G31 as committed
+     - tree, after setup and hold repair (placement repair: -43.8 on 25 endpoints)
+     - -48
+     - -3.3
+     - -26.4
+     - none
+     - none
+     - not read
+     - not read
+   * - b5s
+     - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
+     - tree, after setup and hold repair
+     - -51
+     - -8.2
+     - -19.2
+     - none
+     - none
+     - not read
+     - not read
+   * - k5
+     - 6be56b9 with the ECO 1 patch, on the tree of b6
+     - ECO 1 patch, legalization and repair (no routing)
+     - -68.9 in the design, -65.3 through the ECO's cells
+     - not read
+     - -26.4 in the design, +62.4 through the ECO's cells
+     - none
+     - none
+     - 175,011 placed at the start
+     - not read
+   * - k6
+     - 6be56b9 with the ECO 1 and ECO 2 patches, on the database of k5
+     - ECO 2 patch, legalization and repair (no routing)
+     - -75.7 in the design, -72.2 through the ECO's cells
+     - not read
+     - -26.4 in the design, +21.3 through the ECO's cells
+     - none
+     - none
+     - 175,034 placed at the start
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -585,5 +625,7 @@ The record of each run that decided something is kept beside this table.
      - *ECO Stages Rehearsed on the Tree Stage*
    * - b3, b4
      - *Timing Rounds of the Review Round (b3)*
-   * - b5a, b5, b6
+   * - b5a, b5, b5s, b6
      - *Macro Write Data Gates on Registers (b5, b6)*
+   * - k5, k6
+     - *ECO Stages Rehearsed on the Tree Stage*

@@ -15,24 +15,26 @@ flat timing script is needed.
 <img src="runs/d3_units.png" width="320" alt="Routed layout of run d3, cells coloured by unit">
 
 **The design is not signed off.** The RTL was frozen at commit 87a67e8.
-Three changes followed, each for a report or a review: the macro access
+Four changes followed, each for a report or a review: the macro access
 stage (review fault F1, 08098b3), the fixes of its second review (rows LR1
-to LR5 of *Orlop-IECC Design Review*, 6512f70), and the review round (rows
-D1 to D6, LR2, G1 and MU1 to MU4, merged up to commit 719dba5) with its
-timing rounds (rows T1 to T3, T10 and T20 to T22, commit bd7f964). The
+to LR5 of *Orlop-IECC Design Review*, 6512f70), the review round (rows D1
+to D6, LR2, G1 and MU1 to MU4, merged up to commit 719dba5) with its timing
+rounds (rows T1 to T3, T10 and T20 to T22, commit bd7f964), and the macro
+write data gates (rows G30 and G31, commits cba3ba4 and 6be56b9). The
 review round fixes the read hit bound in ordinary streams, the
 partial-write rate on a dirty check cache, sequential full writes beyond
 the cache's reach, the read return bound beside immediate beats and the
 cold stream rate, and takes the late terms off seven clock gate enables.
 The timing rounds cut the cones that it made too long for 889 ps. A clock
-gate round (rows G10 to G23) was placed in run b4, read worse, and was
-taken back, so the RTL of main is that of bd7f964. On that RTL with the
-tracker capacity step of the bench, the testbench passes all 15 runs, and
-the mutant and coverage checks pass (`signoff run --only
-lock,design,bench,mutants,coverage` on commit 3600449).
+gate round with hold selects (rows G10 to G23) was placed in run b4, read
+worse, and was taken back. The write data registers of the check macros now
+load on a registered superset of a write, since the macro reads them only
+after a writing cycle (rows G30, G31). On the RTL of 6be56b9 the testbench
+passes all 15 runs, and the mutant and coverage checks pass (`signoff run
+--only lock,design,bench,mutants,coverage`).
 
-The layout of the timing rounds has been taken through placement, the tree
-and global route (run b3) and has not been routed in detail, so every
+The layout of the current RTL has been taken through placement, the tree
+and global route (run b6) and has not been routed in detail, so every
 sign-off figure in the table still comes from run e3 on the RTL of 7bd6e6b
 (SIGNOFF FAIL: routing, DRC, LVS, slack and electrical open; routing, DRC
 and LVS pass on e4). The flow adds a planned scan enable tree, a clock tree
@@ -41,7 +43,7 @@ corrected to the extraction rules layer by layer, and a routed hold stage
 between the ECO and the final stage, which has not yet run on a routed
 database. The figures below come from the runs named in the table
 (runs/runs.rst), the bench, mutant and coverage figures from commit
-3600449.
+6be56b9.
 
 ## Targets and results
 
@@ -55,9 +57,9 @@ database. The figures below come from the runs named in the table
 | Controller read data to AXI R | 5 cycles at most | 3 cycles in test=workload, 5 beside immediate beats (test=zero) | bench |
 | Cells | first estimate about 50,000; plan corrected to about 145,000 synthesized (ceiling 290,000) | review round: 145,907 synthesized, 150,086 logic cells placed, 170,584 at global route (a1); RTL of 7bd6e6b: 142,758 synthesized, 163,116 in the final database | a1, z1, e3 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | timing rounds (bd7f964, b3): -16.6 ps on 59 endpoints at placement, -52.9 ps on 767 endpoints (-9.4 ns) with the tree after repair, -57.5 ps on 832 endpoints (-10.7 ns) at global route before its timing repair; clock gate round (4ba2760, b4, taken back): -68.8 ps and -142.9 ns at placement; review round (2f441af, b1 and b2): -96.0 ps on 824 endpoints at placement, -124.2 ps on 1,258 endpoints with the tree after repair, -145.2 ps on 1,366 endpoints at global route before its timing repair and -145.9 ps on 727 endpoints (-14.2 ns) after it (b2); before its timing fixes (a1): -156.2 ps at placement, -201.4 ps at global route; RTL of 7bd6e6b: -83.0 ps on 206 endpoints (-3.99 ns) at sign-off after the ECO's Vt swaps; -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints at global route after repair (-38.6 ps with the slew margin); RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | b3, b4, b2, b1, a1, e3, p10, c7, r5, r6b, p9, r3, p8, r2b |
-| Hold at SS and FF | slack 0 or more | timing rounds (b3): -22.9 ps at FF on 823 endpoints with the tree after one pass; review round (b1): -23.8 ps at FF on 727 endpoints with the tree after one pass, -15.2 ps on 23 endpoints after the global route repair (b2); RTL of 7bd6e6b: -10.7 ps at FF on 5 endpoints (-18.1 ps in all), -7.2 ps at SS, at sign-off; -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | b3, b2, b1, e3, r5, c7, r3, r2b |
-| Clock insertion delay, skew | 350 ps, 80 ps at most | review round (b1): 352.6 ps and 59.9 ps at SS, 242.8 ps and 40.5 ps at FF with placement estimates and the corrected wire values; tree for M6 and M7 (t1): 348.9 ps and 61.5 ps at SS, 246.6 ps and 50.4 ps at FF with placement estimates; RTL of 7bd6e6b: 448.6 ps and 67.6 ps at SS, 322.0 ps and 54.1 ps at FF with the extracted wires | b1, t1, e3 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | macro write data gates (6be56b9, b6): -43.8 ps on 25 endpoints after placement repair, -47.7 ps on 408 endpoints (-3.28 ns) with the tree after repair, GRT_B6_SETUP; (cba3ba4, b5): -44.1 ps on 586 endpoints (-5.35 ns) with the tree; timing rounds (bd7f964, b3, repeated as b5a): -16.6 ps on 59 endpoints at placement, -52.9 ps on 767 endpoints (-9.4 ns) with the tree after repair, -57.5 ps on 832 endpoints (-10.7 ns) at global route before its timing repair; clock gate round (4ba2760, b4, taken back): -68.8 ps and -142.9 ns at placement; review round (2f441af, b1 and b2): -96.0 ps on 824 endpoints at placement, -124.2 ps on 1,258 endpoints with the tree after repair, -145.2 ps on 1,366 endpoints at global route before its timing repair and -145.9 ps on 727 endpoints (-14.2 ns) after it (b2); before its timing fixes (a1): -156.2 ps at placement, -201.4 ps at global route; RTL of 7bd6e6b: -83.0 ps on 206 endpoints (-3.99 ns) at sign-off after the ECO's Vt swaps; -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints at global route after repair (-38.6 ps with the slew margin); RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | b6, b5, b5a, b3, b4, b2, b1, a1, e3, p10, c7, r5, r6b, p9, r3, p8, r2b |
+| Hold at SS and FF | slack 0 or more | macro write data gates (b6): -26.4 ps on 729 endpoints with the tree after one pass, GRT_B6_HOLD; timing rounds (b3): -22.9 ps at FF on 823 endpoints with the tree after one pass; review round (b1): -23.8 ps at FF on 727 endpoints with the tree after one pass, -15.2 ps on 23 endpoints after the global route repair (b2); RTL of 7bd6e6b: -10.7 ps at FF on 5 endpoints (-18.1 ps in all), -7.2 ps at SS, at sign-off; -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | b6, b3, b2, b1, e3, r5, c7, r3, r2b |
+| Clock insertion delay, skew | 350 ps, 80 ps at most | timing rounds (b5a): 357.7 ps and 62.9 ps at SS, 244.6 ps and 38.8 ps at FF with placement estimates (`make clock-budget`); review round (b1): 352.6 ps and 59.9 ps at SS, 242.8 ps and 40.5 ps at FF with placement estimates and the corrected wire values; tree for M6 and M7 (t1): 348.9 ps and 61.5 ps at SS, 246.6 ps and 50.4 ps at FF with placement estimates; RTL of 7bd6e6b: 448.6 ps and 67.6 ps at SS, 322.0 ps and 54.1 ps at FF with the extracted wires | b5a, b1, t1, e3 |
 | SLVT share | 25% of cells at most | 17.2% of 163,116 logic cells in the final database (current RTL), 15.1% placed | e3, p9 |
 | Outline | 85,000 um2 at most, fixed at RTL freeze (45% of the frozen netlist, 1.1:1) | 305.64 x 278.10 um (84,998.5 um2), 45.0% start, 1.100 | e3 |
 | Global route overflow | none | 0 on the timing rounds after 20 extra passes (b3); 0 on the review round (b1, b2, a1); 0 after 15 extra passes (RTL of 7bd6e6b), 0 after 16 (RTL of 08098b3), 18 (frozen RTL) | b3, b2, b1, a1, r5, r3, r2b |
@@ -65,8 +67,8 @@ database. The figures below come from the runs named in the table
 | DRC, LVS | no class of error beyond a stock block's | pass on e4 (routing, DRC and LVS checks alone); on e3, 44,188 V1.M2.EN.2 and 5,623 other markers in six classes on 174 of 868 windows, 31 wire pieces missing from the GDS and 78,299 router rule violations, all from the patches lost in the ECO stage | e4, e3 |
 | Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r5 |
 | Static IR drop | 3% per rail (block 2%) | 1.64% on VDD and 1.16% on VSS at sign-off (0.193 W, macro power from Liberty, an estimate) | e3 |
-| Mutants caught | 85% of all, 70% in control | 30 of 30, 19 of 20 (survivor 91, row MU2), one set aside by rule | signoff mutants, 3600449 |
-| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff coverage, 3600449 |
+| Mutants caught | 85% of all, 70% in control | 30 of 30, 19 of 20 (survivor 91, row MU2), one set aside by rule | signoff mutants, 6be56b9 |
+| Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff coverage, 6be56b9 |
 | Scan chains | 16 chains, balanced to one flop | 16 chains of 2,101 and 2,102 placed (a1); the shift simulation of the final netlist of e3 passes | a1, e3 |
 | Sign-off | SIGNOFF PASS at every target | SIGNOFF FAIL on e3: open routing, DRC, LVS, slack and electrical, every other check passes; routing, DRC and LVS pass on e4 | e3, e4 |
 
@@ -105,17 +107,20 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-- setup at SS. The timing rounds (rows T1 to T22) take placement to
-  -16.6 ps and the tree to -52.9 ps after repair (run b3). The bank buffer
-  row gates now open on the bank push from registers (row T10). With the
-  tree, about 26 clock gates whose enables have less than 110 ps at
-  placement fail, because a gate is clocked about 105 ps before its leaf
-  registers and needs 46 ps of setup: the check data and tag macro write
-  gates, the write slice main gates of the AXI front, the tracker's alloc
-  gates and a few more (record *Timing Rounds of the Review Round (b3)*). A
-  round that opened them on registered supersets with hold muxes on the
-  registers read -68.8 ps and -142.9 ns at placement (run b4) and was taken
-  back; a fix must take the late term off the D pins too;
+- setup at SS. The timing rounds (rows T1 to T22) took placement to
+  -16.6 ps and the tree to -52.9 ps after repair (run b3), worst on the
+  check data macro write gates. With their write data registers loading
+  on a registered superset (rows G30, G31), the tree ends at -47.7 ps on
+  408 endpoints (-3.28 ns, run b6) and GRT_B6_OPEN. What remains is led by
+  deep register paths of the command issue unit and the tracker (about 25
+  cells from the tracker's tail flags and the lookup pipe's L2 line), the
+  write slice gates of the AXI front (the L1 grant and `axi_wvalid`), the R
+  output data flops behind `axi_rready`, and about a hundred gate enables
+  of the tracker, check cache and return stage (record *Macro Write Data
+  Gates on Registers (b5, b6)*). A gate's clock pin is reached up to about
+  97 ps before the registers that start its enable path (53 ps of spread
+  across the gates and up to 43.5 ps of gate delay at SS); a tighter leaf
+  balance (run b5s) read worse;
 - the extracted wires read 45 to 57 ps worse than the global route
   estimates on long nets of many loads (record *First Sign-off Run*). The
   estimates now take the extraction rules' values layer by layer, which
@@ -143,11 +148,14 @@ Open, each with its figure in `signoff/pending`:
   also break (M4.S.5, M5.S.5) comes from the router's line-end patches
   (record *Parallel Run Markers of e4*);
 - both functional ECOs. The patches apply exactly to the current RTL, and
-  each revision's bench passes 15 of 15 on commit 3600449, with the new tests failing on the
+  each revision's bench passes 15 of 15 on commit 6be56b9, with the new tests failing on the
   RTL before each patch (`make eco-bench`, `make eco-cross`). The ECO stages
-  (`make eco1`, `make eco2`) were rehearsed on copies of a tree-stage
-  database only (runs k1 to k4, record *ECO Stages Rehearsed on the Tree
-  Stage*), where ECO 1 is 3.2 ps short at one changed endpoint; their
+  (`make eco1`, `make eco2`) were rehearsed on copies of tree-stage
+  databases only (runs k1 to k4 on older RTL, k5 and k6 on the tree of b6,
+  record *ECO Stages Rehearsed on the Tree Stage*). On k5 and k6 both
+  revisions stay within the cell, movement and clock limits and keep the
+  chains balanced (`scripts/check_eco.py` passes), but the ECO cells miss
+  setup by 65.3 ps (ECO 1) and 72.2 ps (ECO 2) after their repair. Their
   incremental route, final stage and GDS wait for a routed base, and no
   hand-off view or release has been built;
 - weaknesses found and not yet closed: two cases outside the bench's runs
@@ -158,7 +166,11 @@ Open, each with its figure in `signoff/pending`:
   at the ports; mutant 91 cannot be seen at the ports (row MU2); the register equivalence script
   proves each unit against a revision register by register, over two
   cycles from reset with EQUIV_DEPTH=2, and cannot prove a new register
-  whose next value depends on its own content; before commit b3676d4 it did
+  whose next value depends on its own content; since 6be56b9 it compares
+  a register that drives only a macro's write data pin only in cycles that
+  load it for a write, so the write data registers of the check macros
+  (rows G30, G31) are not shown equal to those of earlier revisions in
+  other cycles, where nothing reads them; before commit b3676d4 it did
   not compare the registers ahead of a macro, so the proofs of earlier
   rounds do not cover them; the merge buffer macros are still driven through logic; the order
   across the two R queues within one ID is not covered by a bench run (row
