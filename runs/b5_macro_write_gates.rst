@@ -142,6 +142,19 @@ response to it::
     b6   cts_post: hold misses at 729 endpoints, setup at 408
     b6   worst slack min -26.36, worst slack max -47.69, tns max -3276.30
 
+``make clock-budget`` on the tree of b6 (placement estimates)::
+
+    clock_budget: corner slow, 33815 sinks (30 macro pins) below clock_core, 1 root, levels 5 to 5 from root to gate
+      port to trunk end     115.3    115.3      0.0    115.3
+      root to gate          200.2    182.5     37.8    189.2
+      gate                   44.9     31.2     27.8     44.9
+      leaf                    6.3      0.7      6.3      4.2
+      insertion  353.9 ps
+      skew        52.6 ps
+    clock_budget: corner fast ...
+      insertion  245.3 ps
+      skew        39.1 ps
+
 With the tree, b6 fails setup at 408 endpoints for -3.28 ns, against 767
 and -9.43 ns on b5a, and its worst endpoint is a command issue register,
 not a clock gate. No gate copy was left without a clock net in b6.
@@ -173,5 +186,5 @@ by 2 ps at the worst and fails at more endpoints. The setting stays at
 Not Run
 =======
 
-b5 and b5a were not taken past the tree. None of the three runs was routed
-in detail. The insertion delay of the tree of b5 and b6 was not read.
+b5, b5a and b5s were not taken past the tree. None of the runs was routed
+in detail. The insertion delay of the trees of b5 and b5s was not read.
