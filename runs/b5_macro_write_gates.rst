@@ -142,6 +142,42 @@ response to it::
     b6   cts_post: hold misses at 729 endpoints, setup at 408
     b6   worst slack min -26.36, worst slack max -47.69, tns max -3276.30
 
+Global route ended with no overflow after 13 extra passes (21 min) and its
+timing repair ran whole::
+
+    b6   [INFO FLW-0009] Clock clk slack -53.235
+    b6   grt_post: hold misses at 744 endpoints, setup at 838
+    b6   worst slack min -32.56, worst slack max -53.23, tns max -10344.27
+    b6       0* | ... | -53.235 | -10371.5 | -10344.3 | 838 | u_cmd_issue/reads_held\[7\]$_SDFF_PP0_/D   (timing repair)
+    b6   final | 0 | 1023 | 40 | 0 | 11 | +0.0% | -46.397 | -6027.8 | -749.2 | 122 | u_cmd_issue/reads_held\[7\]$_SDFF_PP0_/D
+    b6   grt_repair: hold misses at 0 endpoints, setup at 123
+    b6   worst slack min 1.37, worst slack max -46.93, tns max -756.16
+
+The chain from synthesis through the global route repair took 2 h 4 min at
+8 threads. The 123 endpoints that still fail after the repair, read from
+its database with the global route estimates (same script as above)::
+
+      14 worst   -46.93  u_cmd_issue FF/D
+      14 worst   -16.19  u_return_stage FF/D
+      22 worst   -12.41  u_lookup_pipe FF/D
+      21 worst   -12.04  u_check_cache FF/D
+       8 worst   -11.52  u_merge_buffer fakeram7_64x256/wd_in[*]
+      13 worst   -11.29  u_line_tracker FF/D
+       9 worst   -10.12  u_check_cache ICG/ENA
+       6 worst    -7.83  u_write_resp ICG/ENA
+       3 worst    -6.76  u_axi_front FF/D
+      12 worst    -5.86  u_line_tracker ICG/ENA
+       1 worst    -2.18  u_write_resp FF/D
+
+Only the read hold count of the command issue unit is beyond -16.2 ps:
+``reads_held[1]`` to ``[7]`` from the tracker's ``equal_q[31]`` through the
+lookup pipe, -46.9 to -16.0 ps. The rest are the R output data flops behind
+``axi_rready`` (-16.2 ps), tracker and lookup flops from ``trk_line``
+(-12.4 ps), the check cache's ``l3_hit`` (-12.0 ps), merge buffer write
+data pins from ``old_valid`` (-11.5 ps), and gate enables of at most
+-10.1 ps, among them the data macro write gate of way 0, bank 0 from
+``res_late_q``, the install part of its new ``load``.
+
 ``make clock-budget`` on the tree of b6 (placement estimates)::
 
     clock_budget: corner slow, 33815 sinks (30 macro pins) below clock_core, 1 root, levels 5 to 5 from root to gate

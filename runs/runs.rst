@@ -519,11 +519,11 @@ that the stage does not give is marked none.
      - not read
    * - b6
      - 6be56b9, as b5 with the tag macros' load of row G31 as committed
-     - tree, after setup and hold repair (placement repair: -43.8 on 25 endpoints)
-     - -48
-     - -3.3
-     - -26.4
-     - none
+     - global route after its timing repair (placement repair: -43.8 on 25 endpoints; tree: -47.7, -3.28, -26.4; before repair: -53.2, -10.3, -32.6)
+     - -47
+     - -0.76
+     - +1.4
+     - 0
      - none
      - not read
      - not read
