@@ -111,19 +111,18 @@ Open, each with its figure in `signoff/pending`:
   -16.6 ps and the tree to -52.9 ps after repair (run b3), worst on the
   check data macro write gates. With their write data registers loading
   on a registered superset (rows G30, G31), the tree ends at -47.7 ps on
-  408 endpoints (-3.28 ns, run b6) and global route after its repair at -46.9 ps on
-  123 endpoints (-0.76 ns). Only the read hold count of the command issue
-  unit (`reads_held`, from the tracker's `equal_q` through the lookup
-  pipe) is beyond -16.2 ps. What remains is led by
-  deep register paths of the command issue unit and the tracker (about 25
-  cells from the tracker's tail flags and the lookup pipe's L2 line), the
-  write slice gates of the AXI front (the L1 grant and `axi_wvalid`), the R
-  output data flops behind `axi_rready`, and about a hundred gate enables
-  of the tracker, check cache and return stage (record *Macro Write Data
-  Gates on Registers (b5, b6)*). A gate's clock pin is reached up to about
+  408 endpoints (-3.28 ns) and global route after its repair at -46.9 ps
+  on 123 endpoints (-0.76 ns, run b6). Only the read hold count of the
+  command issue unit (`reads_held`, from the tracker's `equal_q` through
+  the lookup pipe, about 25 cells) is beyond -16.2 ps there; the rest are
+  the R output data flops behind `axi_rready`, tracker and lookup flops,
+  merge buffer write data pins and gate enables of at most -10.1 ps
+  (record *Macro Write Data Gates on Registers (b5, b6)*). The extracted
+  wires have read worse than the global route estimates on every routed
+  run so far. With the tree, a gate's clock pin is reached up to about
   97 ps before the registers that start its enable path (53 ps of spread
-  across the gates and up to 43.5 ps of gate delay at SS); a tighter leaf
-  balance (run b5s) read worse;
+  across the gates and up to 43.5 ps of gate delay at SS, run b5a); a
+  tighter leaf balance (run b5s) read worse;
 - the extracted wires read 45 to 57 ps worse than the global route
   estimates on long nets of many loads (record *First Sign-off Run*). The
   estimates now take the extraction rules' values layer by layer, which
