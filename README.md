@@ -117,9 +117,7 @@ Open, each with its figure in `signoff/pending`:
   the lookup pipe, about 25 cells) is beyond -16.2 ps there; the rest are
   the R output data flops behind `axi_rready`, tracker and lookup flops,
   merge buffer write data pins and gate enables of at most -10.1 ps
-  (record *Macro Write Data Gates on Registers (b5, b6)*). The extracted
-  wires have read worse than the global route estimates on every routed
-  run so far. With the tree, a gate's clock pin is reached up to about
+  (record *Macro Write Data Gates on Registers (b5, b6)*). With the tree, a gate's clock pin is reached up to about
   97 ps before the registers that start its enable path (53 ps of spread
   across the gates and up to 43.5 ps of gate delay at SS, run b5a); a
   tighter leaf balance (run b5s) read worse;
