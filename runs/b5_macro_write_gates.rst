@@ -178,6 +178,28 @@ data pins from ``old_valid`` (-11.5 ps), and gate enables of at most
 -10.1 ps, among them the data macro write gate of way 0, bank 0 from
 ``res_late_q``, the install part of its new ``load``.
 
+The worst path after the repair, timed alone on a copy of the database
+with the global route estimates (``report_checks -format
+full_clock_expanded``, clock network lines left out)::
+
+    Startpoint: u_line_tracker/equal_q[31]$_DFF_P_
+    Endpoint: u_cmd_issue/reads_held[7]$_SDFF_PP0_
+                    31.5    1.1  388.8 ^ u_line_tracker/equal_q[31]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+         3    2.5   44.3   76.8  465.6 ^ u_line_tracker/equal_q[31]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+         2    2.5   33.6   49.6  599.5 v u_line_tracker/_32435_/Y (OR5x1_ASAP7_75t_SL)
+         3   12.7   56.9   46.8  747.3 v u_lookup_pipe/_07834_/Y (AO21x2_ASAP7_75t_SL)
+         4   15.1   66.6   41.8  965.4 v u_lookup_pipe/_07850_/Y (OA21x2_ASAP7_75t_SL)
+         2    2.5   30.8   43.8 1073.4 v u_cmd_issue/_29854_/Y (OR4x1_ASAP7_75t_SL)
+                    42.1    0.1 1236.9 ^ u_cmd_issue/reads_held[7]$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_L)
+                    33.7    2.3 1223.2 ^ u_cmd_issue/reads_held[7]$_SDFF_PP0_/CLK (SDFHx1_ASAP7_75t_L)
+                          -46.9   slack (VIOLATED)
+
+The path passes 25 cells from the tracker through the lookup pipe to the
+command issue unit, and its launch flop is clocked 58.2 ps after its
+capture flop (388.8 ps against 330.6 ps from the clock edge, after the
+clock port's 3.6 ps). The same path with the two flops clocked alike would
+pass by about 11 ps.
+
 ``make clock-budget`` on the tree of b6 (placement estimates)::
 
     clock_budget: corner slow, 33815 sinks (30 macro pins) below clock_core, 1 root, levels 5 to 5 from root to gate
