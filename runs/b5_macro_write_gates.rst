@@ -23,8 +23,9 @@ threads with the flow of afbc58b.
   that reset does not reach), from synthesis through global route and its
   timing repair.
 
-Each figure is the stage's own: SS, the flow's placement estimates, and
-the propagated clock from the tree on.
+Each figure is the stage's own at SS: the flow's placement estimates up
+to the tree and its global route estimates at global route, with the
+propagated clock from the tree on.
 
 Results
 =======
