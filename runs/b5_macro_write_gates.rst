@@ -218,6 +218,40 @@ With the tree, b6 fails setup at 408 endpoints for -3.28 ns, against 767
 and -9.43 ns on b5a, and its worst endpoint is a command issue register,
 not a clock gate. No gate copy was left without a clock net in b6.
 
+Detailed Route of b6
+====================
+
+Detailed routing of b6 (``make route``, 14 threads, alone, with 48 GB of
+swap) started from the global route database after its repair. Pin access
+took about 30 minutes. The router printed::
+
+    [INFO DRT-0195] Start 0th optimization iteration.
+    [INFO DRT-0199]   Number of violations = 81548.
+    [INFO DRT-0267] cpu time = 05:35:05, elapsed time = 00:28:41, memory = 43142.76 (MB), peak = 47734.66 (MB)
+    [INFO DRT-0195] Start 1st optimization iteration.
+    [INFO DRT-0199]   Number of violations = 15692.
+    [INFO DRT-0267] cpu time = 06:41:39, elapsed time = 00:39:22, memory = 37870.53 (MB), peak = 47734.66 (MB)
+    [INFO DRT-0195] Start 2nd optimization iteration.
+
+The machine held 46 to 47 GB resident with 14 GB in swap. The counts follow
+those of d3 (80,489 and 16,226 after the first two iterations, 0 after
+eight). It went on::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.     Number of violations = 12241.
+    [INFO DRT-0195] Start 3rd optimization iteration.     Number of violations = 392.
+    [INFO DRT-0195] Start 4th optimization iteration.     Number of violations = 25.
+    [INFO DRT-0195] Start 5th guides tiles iteration.     Number of violations = 2.
+    [INFO DRT-0195] Start 6th guides tiles iteration.     Number of violations = 2.
+    [INFO DRT-0195] Start 7th stubborn tiles iteration.   Number of violations = 0.
+    [INFO DRT-0267] cpu time = 18:42:19, elapsed time = 01:43:16, memory = 39999.45 (MB), peak = 47734.66 (MB)
+    Total wire length = 2362745 um.
+    Elapsed time: 1:53:08[h:]min:sec. CPU time: user 68395.28 sys 5218.25 (1084%). Peak memory: 48880288KB.
+    [INFO DPL-0001] Placed 267154 filler instances.
+
+The current RTL routes with no router violation after eight iterations, in
+1 h 54 min with the fill stage, at a peak of 48.9 GB. Its wire length is
+2,362,745 um routed against 2,741,025 um at global route.
+
 Tighter Leaf Balance Tried (b5s)
 ================================
 
@@ -245,5 +279,5 @@ by 2 ps at the worst and fails at more endpoints. The setting stays at
 Not Run
 =======
 
-b5, b5a and b5s were not taken past the tree. None of the runs was routed
-in detail. The insertion delay of the trees of b5 and b5s was not read.
+b5, b5a and b5s were not taken past the tree. The ECO, hold and final
+stages, extraction and ``make wire-gap`` did not run on b6. The insertion delay of the trees of b5 and b5s was not read.

@@ -527,6 +527,16 @@ that the stage does not give is marked none.
      - none
      - not read
      - not read
+   * - b6 (route)
+     - 6be56b9, global route database of b6
+     - detailed route and fill
+     - none
+     - none
+     - none
+     - 0
+     - 0 after 8 iterations; 81,548 / 15,692 / 12,241 / 392 / 25 after iterations 1 to 5
+     - not read
+     - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
      - tree, after setup and hold repair

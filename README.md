@@ -33,9 +33,10 @@ after a writing cycle (rows G30, G31). On the RTL of 6be56b9 the testbench
 passes all 15 runs, and the mutant and coverage checks pass (`signoff run
 --only lock,design,bench,mutants,coverage`).
 
-The layout of the current RTL has been taken through placement, the tree
-and global route (run b6) and has not been routed in detail, so every
-sign-off figure in the table still comes from run e3 on the RTL of 7bd6e6b
+The layout of the current RTL has been taken through placement, the tree,
+global route and detailed routing, which ended with no router violation
+(run b6); the ECO, hold and final stages and sign-off have not run on it,
+so every sign-off figure in the table still comes from run e3 on the RTL of 7bd6e6b
 (SIGNOFF FAIL: routing, DRC, LVS, slack and electrical open; routing, DRC
 and LVS pass on e4). The flow adds a planned scan enable tree, a clock tree
 built for M6 and M7 with a measured latency budget, wire estimates
