@@ -63,7 +63,7 @@ database. The figures below come from the runs named in the table
 | Clock insertion delay, skew | 350 ps, 80 ps at most | macro write data gates (b6): 353.9 ps and 52.6 ps at SS, 245.3 ps and 39.1 ps at FF with placement estimates; timing rounds (b5a): 357.7 ps and 62.9 ps at SS, 244.6 ps and 38.8 ps at FF with placement estimates (`make clock-budget`); review round (b1): 352.6 ps and 59.9 ps at SS, 242.8 ps and 40.5 ps at FF with placement estimates and the corrected wire values; tree for M6 and M7 (t1): 348.9 ps and 61.5 ps at SS, 246.6 ps and 50.4 ps at FF with placement estimates; RTL of 7bd6e6b: 448.6 ps and 67.6 ps at SS, 322.0 ps and 54.1 ps at FF with the extracted wires | b6, b5a, b1, t1, e3 |
 | SLVT share | 25% of cells at most | 17.2% of 163,116 logic cells in the final database (current RTL), 15.1% placed | e3, p9 |
 | Outline | 85,000 um2 at most, fixed at RTL freeze (45% of the frozen netlist, 1.1:1) | 305.64 x 278.10 um (84,998.5 um2), 45.0% start, 1.100 | e3 |
-| Global route overflow | none | 0 on the timing rounds after 20 extra passes (b3); 0 on the review round (b1, b2, a1); 0 after 15 extra passes (RTL of 7bd6e6b), 0 after 16 (RTL of 08098b3), 18 (frozen RTL) | b3, b2, b1, a1, r5, r3, r2b |
+| Global route overflow | none | 0 on the current RTL after 13 extra passes (b6), which then routes in detail with no router violation; 0 on the timing rounds after 20 extra passes (b3); 0 on the review round (b1, b2, a1); 0 after 15 extra passes (RTL of 7bd6e6b), 0 after 16 (RTL of 08098b3), 18 (frozen RTL) | b6, b3, b2, b1, a1, r5, r3, r2b |
 | Slew, capacitance | within Liberty's limits (320 ps slew) | e3: 679 pins over the slew limit at SS, 302 at FF, worst 431.9 ps; capacitance within. With the scan enable tree the worst SE pin reads 72.2 ps at the tree stage with placement estimates (318.6 ps on the tree of e3), and 36 clock gate enable pins read over 300 ps | e3, a1 |
 | DRC, LVS | no class of error beyond a stock block's | pass on e4 (routing, DRC and LVS checks alone); on e3, 44,188 V1.M2.EN.2 and 5,623 other markers in six classes on 174 of 868 windows, 31 wire pieces missing from the GDS and 78,299 router rule violations, all from the patches lost in the ECO stage | e4, e3 |
 | Signal layers, power layers | M1 to M7, M8 and M9 | signals M2 to M7 and the tree M5 to M7 at global route, power M8 and M9 | r5 |
