@@ -68,8 +68,26 @@ test ci: refmodel mutants early floorplan-check cells-check scan-shift
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
 
+# The base first, then each ECO revision on the final database before it.
+# Every run goes on when one before it fails, and the target fails if any did.
 signoff: final
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS) --out build/signoff || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory signoff-eco1 || status=1; \
+	$(MAKE) --no-print-directory signoff-eco2 || status=1; \
 	exit $$status
+
+# A revision's sign-off, then its own checks: cells, movement, clock buffers
+# and leaves (check_eco.py) and the scan shift through every chain.
+.PHONY: signoff-eco1 signoff-eco2
+define signoff_revision
+signoff-$(1): $(1)-final
+	@status=0; \
+	signoff run signoff/orlop_iecc_$(1).toml $$(SIGNOFF_ARGS) --out build/signoff-$(1) || status=1; \
+	$$(MAKE) --no-print-directory $(1)-check || status=1; \
+	$$(PYTHON) scripts/scan_shift.py $$(call eco_results,$(1))/6_final.odb --out build/scan_shift_$(1) || status=1; \
+	exit $$$$status
+endef
+$(eval $(call signoff_revision,eco1))
+$(eval $(call signoff_revision,eco2))
