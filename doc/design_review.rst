@@ -1188,3 +1188,41 @@ R output data flops of the return stage (-25.8 ps, from ``axi_rready``), 144
 flops of the check cache (-23.6 ps, ``evict_kept_q`` worst), and 95 gate
 enables of the tracker, check cache, return stage, write response and read
 return (-19.4 ps and better).
+
+Read Count Select of the Command Issue Unit
+===========================================
+
+After the global route repair of run b6 (6be56b9) the worst setup path at SS
+ends on ``u_cmd_issue/reads_held[7]`` (-46.9 ps, 25 cells): it starts at the
+tracker's ``equal_q[31]``, reaches the early offer's decision
+``early_live`` through the lookup pipe at 1,029.6 ps, and then passes six
+gates of the command issue unit (OR4, OR4, AOI21, AND4, OAI21, AOI21,
+207 ps) before the register. The RTL sums both counts without the decision
+and selects last, but the synthesized netlist had folded the select into
+the carry logic of the sum. After the Vt swaps of the ECO stage on the
+extracted wires of b6 the nine endpoints left (-26.8 ps worst) are of the
+same count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G32
+     - ``reads_held`` of the command issue unit, from the early offer's
+       decision ``early_live`` through the folded sum and select.
+     - serious
+     - Both sums (``reads_with_early``, ``reads_without_early``) are kept
+       wires, as the check cache already does for its reservation
+       selects, so that synthesis must build them whole and the decision
+       selects after them. In the synthesized netlist of the change each
+       bit of the count is an OR2 and an OA211 behind its two sums, with
+       the select on one input of each. No logic function changes.
+     - ``scripts/rtl_equiv.sh`` against 74d8c5f for ``cmd_issue``
+       (passes, 176 registers of 4,396 bits); every bench run (passes,
+       same figures). Setup of the count at global route in run b7
+       (below).

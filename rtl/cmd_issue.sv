@@ -452,8 +452,13 @@ module cmd_issue
   // The decision of the early offer arrives late from the L3 decision of
   // lookup_pipe. Both counts are summed without it, and it only selects at
   // the register. The count is written as sums and loaded every cycle, so
-  // that synthesis finds no hold term to turn into a load enable.
+  // that synthesis finds no hold term to turn into a load enable. The kept
+  // wires hold synthesis to that order: without them the select was folded
+  // into the carry chain of the sum, and the late decision passed six gates
+  // of this unit before the count register.
+  (* keep *)
   logic [7:0] reads_without_early;
+  (* keep *)
   logic [7:0] reads_with_early;
 
   assign reads_without_early = reads_held + 8'(read_arrivals) - 8'(read_out);
