@@ -1224,5 +1224,14 @@ same count.
        the select on one input of each. No logic function changes.
      - ``scripts/rtl_equiv.sh`` against 74d8c5f for ``cmd_issue``
        (passes, 176 registers of 4,396 bits); every bench run (passes,
-       same figures). Setup of the count at global route in run b7
-       (below).
+       same figures); the mutant and coverage checks on b3a5664: 30 of
+       30, control 19 of 20 (survivor 91, row MU2), 99.3% of lines and
+       98.4% of branches. The reference model and the Murphi models were
+       not run again, since no behaviour changed. Setup at global route
+       in run b7 (below).
+
+Run b7 took the RTL of b3a5664 to global route with its repair (SS,
+estimates): -14.17 ps on 81 endpoints (-0.30 ns) against -46.93 ps on 123
+endpoints (-0.76 ns) for b6, with 0 overflow after 20 extra passes and
+-5.95 ps of hold on 2 endpoints. Its worst paths were not read (record
+*Macro Write Data Gates on Registers (b5, b6)*, section on b7).

@@ -1908,8 +1908,8 @@ partial writes per 1000 cycles. The figures are listed below. The first column
 comes from the sign-off run of ``make mutants`` on commit a8f5cc2, the RTL with
 the fixes of the review of the macro access stage (*Orlop-IECC Design Review*,
 section 6). The second comes from the sign-off run of ``make mutants`` on commit
-6be56b9, the RTL of the review round with its timing rounds and the macro write
-data gates. The bounds are the worst latencies
+b3a5664, the RTL of the review round with its timing rounds, the macro write
+data gates and the kept read count sums (figures unchanged from 6be56b9). The bounds are the worst latencies
 that the runs judged, and the bar of each mutant figure is the sign-off bar.
 
 .. list-table::

@@ -252,6 +252,89 @@ The current RTL routes with no router violation after eight iterations, in
 1 h 54 min with the fill stage, at a peak of 48.9 GB. Its wire length is
 2,362,745 um routed against 2,741,025 um at global route.
 
+ECO, Hold and Final Stages of b6
+================================
+
+The routed database of b6 went through ``make eco hold final`` at 8 threads
+with the flow of 74d8c5f. The ECO stage renamed 1,671 nets, extracted the
+routed wires (183,531 nets) and swapped cells to a faster Vt on the worst
+paths, timed at SS on the extracted wires::
+
+    worst slack max -48.68
+    tns max -4656.43
+    eco before: setup misses at 406 endpoints, hold at 19
+    eco: 28225 of 180229 cells are SLVT, limit 43254
+    eco: round 1, 407 endpoints under the margin, 1000 cells swapped
+    eco: round 2, 25 endpoints under the margin, 59 cells swapped
+    ...
+    eco: round 8, 9 endpoints under the margin, 0 cells swapped
+    eco: 1095 cells swapped to another Vt
+    worst slack max -26.76
+    tns max -109.77
+    eco after: setup misses at 9 endpoints, hold at 19
+
+The hold stage timed each corner in a session of its own before and after
+its repair, which added 53 delay cells and routed 106 nets again::
+
+    hold_check: 5_5_eco.odb slow setup -26.76 ps on 12 endpoints, hold 28.56 ps on 0 endpoints
+    hold_check: 5_5_eco.odb typical setup 90.53 ps on 0 endpoints, hold 9.11 ps on 0 endpoints
+    hold_check: 5_5_eco.odb fast setup 128.25 ps on 0 endpoints, hold -6.33 ps on 16 endpoints
+    hold_route: 53 cells added, 0 resized, 106 nets to route again
+    hold_check: 5_route.odb slow setup -26.77 ps on 14 endpoints, hold 30.54 ps on 0 endpoints
+    hold_check: 5_route.odb typical setup 90.53 ps on 0 endpoints, hold 16.20 ps on 0 endpoints
+    hold_check: 5_route.odb fast setup 128.54 ps on 0 endpoints, hold 5.03 ps on 0 endpoints
+
+Its detailed route ran beside the global route of b7, with up to 39 GB in
+swap, and ended with no router violation and 2,362,797 um of wire after
+1 h 52 min (``cpu time = 08:26:25, elapsed time = 01:52:10``, peak
+46.8 GB). The final stage then wrote the GDS
+(6_final.gds) and the SPEF of the final database. With the extracted wires
+before the swaps, setup read 1.8 ps worse at the worst than the global
+route repair of b6 (-46.9 ps) and failed at 406 endpoints against 123
+(-4.66 ns against -0.76 ns). The endpoints left after the swaps are the
+read count of the command issue unit (row G32).
+
+Kept Count Sums (b7)
+====================
+
+Run b7 took the RTL of b3a5664 (row G32: both sums of the read count kept
+as wires) from synthesis to global route with its repair, at 8 threads with
+the flow of 74d8c5f, beside the hold stage of b6. In the synthesized
+netlist each count bit is an OR2 and an OA211 behind its two sums.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SS, estimates
+     - b6 (6be56b9)
+     - b7 (b3a5664)
+   * - tree, after repair: setup, failing endpoints, TNS
+     - -47.69 ps, 408, -3.28 ns
+     - -35.63 ps, 404, -3.36 ns
+   * - tree, after repair: hold
+     - -26.36 ps, 729
+     - -23.23 ps, 740
+   * - global route, before repair: setup, TNS
+     - -53.2 ps, -10.3 ns
+     - -49.00 ps, -7.82 ns
+   * - global route, after repair: setup, failing endpoints, TNS
+     - -46.93 ps, 123, -0.76 ns
+     - -14.17 ps, 81, -0.30 ns
+   * - global route, after repair: hold
+     - +1.37 ps, 0
+     - -5.95 ps, 2
+   * - overflow
+     - 0 after 13 extra passes
+     - 0 after 20 extra passes
+   * - wire at global route
+     - 2,741,025 um
+     - 2,754,622 um
+
+The global route repair of b7 inserted 4,883 hold buffers, and 182,037
+cells stood after it. Its worst paths were not read, and b7 was not routed
+in detail.
+
 Tighter Leaf Balance Tried (b5s)
 ================================
 
@@ -279,5 +362,6 @@ by 2 ps at the worst and fails at more endpoints. The setting stays at
 Not Run
 =======
 
-b5, b5a and b5s were not taken past the tree. The ECO, hold and final
-stages, extraction and ``make wire-gap`` did not run on b6. The insertion delay of the trees of b5 and b5s was not read.
+b5, b5a and b5s were not taken past the tree, and b7 not past global
+route. ``make wire-gap`` did not run on b6. The insertion delay of the
+trees of b5, b5s and b7 was not read.

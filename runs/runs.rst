@@ -537,6 +537,26 @@ that the stage does not give is marked none.
      - 0 after 8 iterations; 81,548 / 15,692 / 12,241 / 392 / 25 after iterations 1 to 5
      - not read
      - not read
+   * - b6 (final)
+     - 6be56b9 with the flow of 74d8c5f, routed database of b6
+     - ECO Vt swaps (1,095 cells), hold repair (53 cells, 106 nets routed again), final stage; SS on the extracted wires (before the swaps: -48.7 on 406 endpoints, -4.66 ns); clock tree at SS 386.2 ps, skew 70.8 ps
+     - -26.8
+     - -0.11 (after the swaps)
+     - +5.0 (FF)
+     - none
+     - 0 (hold stage's route)
+     - 180,229 logic cells at the ECO stage
+     - not read
+   * - b7
+     - b3a5664, read count sums kept (row G32), flow of 74d8c5f
+     - global route after its timing repair (tree: -35.6, -3.36, -23.2; before repair: -49.0, -7.82)
+     - -14
+     - -0.30
+     - -6.0
+     - 0 after 20 extra passes
+     - none
+     - 182,037 cells after the repair
+     - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
      - tree, after setup and hold repair
@@ -635,7 +655,7 @@ The record of each run that decided something is kept beside this table.
      - *ECO Stages Rehearsed on the Tree Stage*
    * - b3, b4
      - *Timing Rounds of the Review Round (b3)*
-   * - b5a, b5, b5s, b6
+   * - b5a, b5, b5s, b6, b7
      - *Macro Write Data Gates on Registers (b5, b6)*
    * - k5, k6
      - *ECO Stages Rehearsed on the Tree Stage*

@@ -19,8 +19,9 @@ Four changes followed, each for a report or a review: the macro access
 stage (review fault F1, 08098b3), the fixes of its second review (rows LR1
 to LR5 of *Orlop-IECC Design Review*, 6512f70), the review round (rows D1
 to D6, LR2, G1 and MU1 to MU4, merged up to commit 719dba5) with its timing
-rounds (rows T1 to T3, T10 and T20 to T22, commit bd7f964), and the macro
-write data gates (rows G30 and G31, commits cba3ba4 and 6be56b9). The
+rounds (rows T1 to T3, T10 and T20 to T22, commit bd7f964), the macro
+write data gates (rows G30 and G31, commits cba3ba4 and 6be56b9), and the
+kept read count sums of the command issue unit (row G32, b3a5664). The
 review round fixes the read hit bound in ordinary streams, the
 partial-write rate on a dirty check cache, sequential full writes beyond
 the cache's reach, the read return bound beside immediate beats and the
@@ -29,22 +30,29 @@ The timing rounds cut the cones that it made too long for 889 ps. A clock
 gate round with hold selects (rows G10 to G23) was placed in run b4, read
 worse, and was taken back. The write data registers of the check macros now
 load on a registered superset of a write, since the macro reads them only
-after a writing cycle (rows G30, G31). On the RTL of 6be56b9 the testbench
-passes all 15 runs, and the mutant and coverage checks pass (`signoff run
---only lock,design,bench,mutants,coverage`).
+after a writing cycle (rows G30, G31), and synthesis keeps both sums of the
+read count whole, so that the late early-offer decision only selects between
+them (row G32). On the RTL of b3a5664 the testbench passes all 15 runs, and
+the mutant and coverage checks pass (`signoff run --only
+lock,design,bench,mutants,coverage`).
 
-The layout of the current RTL has been taken through placement, the tree,
-global route and detailed routing, which ended with no router violation
-(run b6); the ECO, hold and final stages and sign-off have not run on it,
-so every sign-off figure in the table still comes from run e3 on the RTL of 7bd6e6b
-(SIGNOFF FAIL: routing, DRC, LVS, slack and electrical open; routing, DRC
-and LVS pass on e4). The flow adds a planned scan enable tree, a clock tree
+The layout of 6be56b9 has been taken through every stage to the final
+database and GDS (run b6): no router violation, no hold miss at SS, TT or
+FF on the extracted wires after the routed hold stage, and setup at SS
+-26.8 ps on 14 endpoints after the ECO's Vt swaps, all on the read count
+that row G32 then fixed; its clock insertion delay at SS is 386.2 ps
+against 350. The RTL of b3a5664 (row G32) reaches global route at -14.2 ps
+on 81 endpoints after repair (run b7) and has not been routed in detail.
+No full sign-off run has been made on either, so the sign-off verdict in
+the table still comes from run e3 on the RTL of 7bd6e6b (SIGNOFF FAIL:
+routing, DRC, LVS, slack and electrical open; routing, DRC and LVS pass on
+e4). The flow adds a planned scan enable tree, a clock tree
 built for M6 and M7 with a measured latency budget, wire estimates
 corrected to the extraction rules layer by layer, and a routed hold stage
 between the ECO and the final stage, which has not yet run on a routed
 database. The figures below come from the runs named in the table
 (runs/runs.rst), the bench, mutant and coverage figures from commit
-6be56b9.
+b3a5664.
 
 ## Targets and results
 
@@ -58,9 +66,9 @@ database. The figures below come from the runs named in the table
 | Controller read data to AXI R | 5 cycles at most | 3 cycles in test=workload, 5 beside immediate beats (test=zero) | bench |
 | Cells | first estimate about 50,000; plan corrected to about 145,000 synthesized (ceiling 290,000) | review round: 145,907 synthesized, 150,086 logic cells placed, 170,584 at global route (a1); RTL of 7bd6e6b: 142,758 synthesized, 163,116 in the final database | a1, z1, e3 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache) | z1 |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | macro write data gates (6be56b9, b6): -43.8 ps on 25 endpoints after placement repair, -47.7 ps on 408 endpoints (-3.28 ns) with the tree after repair, -46.9 ps on 123 endpoints (-0.76 ns) at global route after its timing repair (-53.2 ps on 838 before it); (cba3ba4, b5): -44.1 ps on 586 endpoints (-5.35 ns) with the tree; timing rounds (bd7f964, b3, repeated as b5a): -16.6 ps on 59 endpoints at placement, -52.9 ps on 767 endpoints (-9.4 ns) with the tree after repair, -57.5 ps on 832 endpoints (-10.7 ns) at global route before its timing repair; clock gate round (4ba2760, b4, taken back): -68.8 ps and -142.9 ns at placement; review round (2f441af, b1 and b2): -96.0 ps on 824 endpoints at placement, -124.2 ps on 1,258 endpoints with the tree after repair, -145.2 ps on 1,366 endpoints at global route before its timing repair and -145.9 ps on 727 endpoints (-14.2 ns) after it (b2); before its timing fixes (a1): -156.2 ps at placement, -201.4 ps at global route; RTL of 7bd6e6b: -83.0 ps on 206 endpoints (-3.99 ns) at sign-off after the ECO's Vt swaps; -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints at global route after repair (-38.6 ps with the slew margin); RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | b6, b5, b5a, b3, b4, b2, b1, a1, e3, p10, c7, r5, r6b, p9, r3, p8, r2b |
-| Hold at SS and FF | slack 0 or more | macro write data gates (b6): -26.4 ps on 729 endpoints with the tree after one pass, +1.4 ps (no miss) at global route after its timing repair; timing rounds (b3): -22.9 ps at FF on 823 endpoints with the tree after one pass; review round (b1): -23.8 ps at FF on 727 endpoints with the tree after one pass, -15.2 ps on 23 endpoints after the global route repair (b2); RTL of 7bd6e6b: -10.7 ps at FF on 5 endpoints (-18.1 ps in all), -7.2 ps at SS, at sign-off; -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | b6, b3, b2, b1, e3, r5, c7, r3, r2b |
-| Clock insertion delay, skew | 350 ps, 80 ps at most | macro write data gates (b6): 353.9 ps and 52.6 ps at SS, 245.3 ps and 39.1 ps at FF with placement estimates; timing rounds (b5a): 357.7 ps and 62.9 ps at SS, 244.6 ps and 38.8 ps at FF with placement estimates (`make clock-budget`); review round (b1): 352.6 ps and 59.9 ps at SS, 242.8 ps and 40.5 ps at FF with placement estimates and the corrected wire values; tree for M6 and M7 (t1): 348.9 ps and 61.5 ps at SS, 246.6 ps and 50.4 ps at FF with placement estimates; RTL of 7bd6e6b: 448.6 ps and 67.6 ps at SS, 322.0 ps and 54.1 ps at FF with the extracted wires | b6, b5a, b1, t1, e3 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | kept read count sums (b3a5664, b7): -35.6 ps on 404 endpoints (-3.36 ns) with the tree after repair, -14.2 ps on 81 endpoints (-0.30 ns) at global route after its timing repair; macro write data gates (6be56b9, b6): on the extracted wires of the routed database -48.7 ps on 406 endpoints (-4.66 ns) before the ECO's 1,095 Vt swaps, -26.8 ps on 9 endpoints (-0.11 ns) after them, -26.8 ps on 14 endpoints after the hold stage; -43.8 ps on 25 endpoints after placement repair, -47.7 ps on 408 endpoints (-3.28 ns) with the tree after repair, -46.9 ps on 123 endpoints (-0.76 ns) at global route after its timing repair (-53.2 ps on 838 before it); (cba3ba4, b5): -44.1 ps on 586 endpoints (-5.35 ns) with the tree; timing rounds (bd7f964, b3, repeated as b5a): -16.6 ps on 59 endpoints at placement, -52.9 ps on 767 endpoints (-9.4 ns) with the tree after repair, -57.5 ps on 832 endpoints (-10.7 ns) at global route before its timing repair; clock gate round (4ba2760, b4, taken back): -68.8 ps and -142.9 ns at placement; review round (2f441af, b1 and b2): -96.0 ps on 824 endpoints at placement, -124.2 ps on 1,258 endpoints with the tree after repair, -145.2 ps on 1,366 endpoints at global route before its timing repair and -145.9 ps on 727 endpoints (-14.2 ns) after it (b2); before its timing fixes (a1): -156.2 ps at placement, -201.4 ps at global route; RTL of 7bd6e6b: -83.0 ps on 206 endpoints (-3.99 ns) at sign-off after the ECO's Vt swaps; -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints at global route after repair (-38.6 ps with the slew margin); RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | b7, b6, b5, b5a, b3, b4, b2, b1, a1, e3, p10, c7, r5, r6b, p9, r3, p8, r2b |
+| Hold at SS and FF | slack 0 or more | macro write data gates (b6): no miss at SS (+30.5 ps), TT (+16.2 ps) or FF (+5.0 ps) on the extracted wires after the routed hold stage (53 delay cells; -6.3 ps on 16 endpoints at FF before it); kept read count sums (b7): -6.0 ps on 2 endpoints at global route after its repair; b6 at the earlier stages: -26.4 ps on 729 endpoints with the tree after one pass, +1.4 ps (no miss) at global route after its timing repair; timing rounds (b3): -22.9 ps at FF on 823 endpoints with the tree after one pass; review round (b1): -23.8 ps at FF on 727 endpoints with the tree after one pass, -15.2 ps on 23 endpoints after the global route repair (b2); RTL of 7bd6e6b: -10.7 ps at FF on 5 endpoints (-18.1 ps in all), -7.2 ps at SS, at sign-off; -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | b6, b3, b2, b1, e3, r5, c7, r3, r2b |
+| Clock insertion delay, skew | 350 ps, 80 ps at most | macro write data gates (b6): 386.2 ps and 70.8 ps at SS, 282.3 ps and 60.1 ps at FF with the extracted wires of the final database (`make clock-check`); with placement estimates 353.9 ps and 52.6 ps at SS, 245.3 ps and 39.1 ps at FF with placement estimates; timing rounds (b5a): 357.7 ps and 62.9 ps at SS, 244.6 ps and 38.8 ps at FF with placement estimates (`make clock-budget`); review round (b1): 352.6 ps and 59.9 ps at SS, 242.8 ps and 40.5 ps at FF with placement estimates and the corrected wire values; tree for M6 and M7 (t1): 348.9 ps and 61.5 ps at SS, 246.6 ps and 50.4 ps at FF with placement estimates; RTL of 7bd6e6b: 448.6 ps and 67.6 ps at SS, 322.0 ps and 54.1 ps at FF with the extracted wires | b6, b5a, b1, t1, e3 |
 | SLVT share | 25% of cells at most | 17.2% of 163,116 logic cells in the final database (current RTL), 15.1% placed | e3, p9 |
 | Outline | 85,000 um2 at most, fixed at RTL freeze (45% of the frozen netlist, 1.1:1) | 305.64 x 278.10 um (84,998.5 um2), 45.0% start, 1.100 | e3 |
 | Global route overflow | none | 0 on the current RTL after 13 extra passes (b6), which then routes in detail with no router violation; 0 on the timing rounds after 20 extra passes (b3); 0 on the review round (b1, b2, a1); 0 after 15 extra passes (RTL of 7bd6e6b), 0 after 16 (RTL of 08098b3), 18 (frozen RTL) | b6, b3, b2, b1, a1, r5, r3, r2b |
@@ -109,37 +117,32 @@ Closed:
 Open, each with its figure in `signoff/pending`:
 
 - setup at SS. The timing rounds (rows T1 to T22) took placement to
-  -16.6 ps and the tree to -52.9 ps after repair (run b3), worst on the
-  check data macro write gates. With their write data registers loading
-  on a registered superset (rows G30, G31), the tree ends at -47.7 ps on
-  408 endpoints (-3.28 ns) and global route after its repair at -46.9 ps
-  on 123 endpoints (-0.76 ns, run b6). Only the read hold count of the
-  command issue unit (`reads_held`, from the tracker's `equal_q` through
-  the lookup pipe, about 25 cells) is beyond -16.2 ps there; the rest are
-  the R output data flops behind `axi_rready`, tracker and lookup flops,
-  merge buffer write data pins and gate enables of at most -10.1 ps
-  (record *Macro Write Data Gates on Registers (b5, b6)*). With the tree, a gate's clock pin is reached up to about
-  97 ps before the registers that start its enable path (53 ps of spread
-  across the gates and up to 43.5 ps of gate delay at SS, run b5a); a
-  tighter leaf balance (run b5s) read worse;
-- the extracted wires read 45 to 57 ps worse than the global route
-  estimates on long nets of many loads (record *First Sign-off Run*). The
-  estimates now take the extraction rules' values layer by layer, which
-  accounts for only part of it; routed nets of many loads carry about twice
-  the global route's vias on a small block, which is not yet measured on
-  this design. `make wire-gap` splits the gap by term on the next routed
-  database (record *Wire Estimates against Extracted Wires*);
-- hold at every corner: -10.7 ps at FF on 5 endpoints at sign-off of e3. The
-  routed hold stage (`make hold`) repairs on the extracted wires, one corner
-  a session, and has not yet run on a routed database;
+  -16.6 ps and the tree to -52.9 ps after repair (run b3). With the macro
+  write data registers loading on a registered superset (rows G30, G31),
+  run b6 reads -46.9 ps on 123 endpoints (-0.76 ns) at global route after
+  its repair, and on the extracted wires of its routed database -48.7 ps
+  on 406 endpoints (-4.66 ns) before the ECO's Vt swaps and -26.8 ps on 14
+  endpoints after them and the hold stage, all on the read count of the
+  command issue unit (`reads_held`). With both sums of that count kept
+  (row G32), run b7 reads -14.2 ps on 81 endpoints (-0.30 ns) at global
+  route after its repair; its paths have not been read, and it has not
+  been routed in detail (record *Macro Write Data Gates on Registers (b5,
+  b6)*). The ECO stage's Vt swaps took the 406 misses of b6 down to 9;
+- the extracted wires of b6 fail setup at 406 endpoints where its global
+  route repair left 123, and the worst path reads 1.8 ps worse. `make
+  wire-gap` splits the gap by term and has not run on b6 (record *Wire
+  Estimates against Extracted Wires*);
+- hold: no miss at SS, TT or FF on the extracted wires of b6 after the
+  routed hold stage (`make hold`, 53 delay cells, +5.0 ps at FF); not yet
+  confirmed by a sign-off run;
 - slew over 320 ps on 679 pins at SS on e3, half of them SE pins. The scan
-  enable is now a planned buffer tree (72.2 ps worst at the tree stage), and
-  the clock gate enables are still repaired by the flow with a 30% margin;
-  neither has been routed in detail;
-- clock insertion delay at SS: 352.6 ps on the tree of b1 with placement
-  estimates and the corrected wire values (348.9 ps on t1 with the
-  platform's), skew 59.9 ps; the extracted wires added 8 ps on e3, so the
-  target of 350 ps is missed by about 10 ps (record *Clock Latency Budget*);
+  enable is now a planned buffer tree, and the clock gate enables are
+  repaired by the flow with a 30% margin; b6 is routed with both, and
+  sign-off's electrical check has not been read on it;
+- clock insertion delay at SS: 386.2 ps against 350 with the extracted
+  wires of b6, skew 70.8 ps (FF passes: 282.3 ps and 60.1 ps); the tree
+  read 353.9 ps with placement estimates, so the routed wires add about
+  32 ps (record *Clock Latency Budget*);
 - the tree builder leaves one gate copy of the read return without a clock
   net. The tree stage joins it to the nearest leaf net (commit 7b3e552),
   which ran in whole tree stages in runs b2 and b3; the cause in the
@@ -152,7 +155,8 @@ Open, each with its figure in `signoff/pending`:
   each revision's bench passes 15 of 15 on commit 6be56b9, with the new tests failing on the
   RTL before each patch (`make eco-bench`, `make eco-cross`). The ECO stages
   (`make eco1`, `make eco2`) were rehearsed on copies of tree-stage
-  databases only (runs k1 to k4 on older RTL, k5 and k6 on the tree of b6,
+  databases only, and have not run on the final database of b6, which
+  exists now (runs k1 to k4 on older RTL, k5 and k6 on the tree of b6,
   record *ECO Stages Rehearsed on the Tree Stage*). On k5 and k6 both
   revisions stay within the cell, movement and clock limits and keep the
   chains balanced (`scripts/check_eco.py` passes), but the ECO cells miss
@@ -212,7 +216,7 @@ Debian package rumur, which it installs when missing.
 | `make clock-budget` | the clock latency budget by segment (port to trunk end, trunk to root, root to gate, gate, leaf) over every sink, one corner to a session |
 | `make wire-gap` | global route estimates against the extracted wires of a routed database, net by net and by term (length, capacitance and resistance per um, vias), and the slack of the worst endpoints |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
-| `make signoff` | the level from a clean checkout to GDS, then `signoff run` and the own checks on the final database |
+| `make signoff` | the level from a clean checkout to GDS, then `signoff run` and the own checks on the final database, then each ECO revision from the final database before it, with its sign-off run, `scripts/check_eco.py` and the scan shift |
 | `scripts/fourstate.sh` | the four-state Icarus run after reset |
 
 `build/` is the only output folder and is never committed.
