@@ -294,6 +294,11 @@ route repair of b6 (-46.9 ps) and failed at 406 endpoints against 123
 (-4.66 ns against -0.76 ns). The endpoints left after the swaps are the
 read count of the command issue unit (row G32).
 
+The routed layout of b6's final database (``make pictures``, all layers):
+
+.. image:: b6_layout.png
+   :width: 420
+
 Kept Count Sums (b7)
 ====================
 
