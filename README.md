@@ -135,10 +135,11 @@ Open, each with its figure in `signoff/pending`:
 - hold: no miss at SS, TT or FF on the extracted wires of b6 after the
   routed hold stage (`make hold`, 53 delay cells, +5.0 ps at FF); not yet
   confirmed by a sign-off run;
-- slew over 320 ps on 679 pins at SS on e3, half of them SE pins. The scan
-  enable is now a planned buffer tree, and the clock gate enables are
-  repaired by the flow with a 30% margin; b6 is routed with both, and
-  sign-off's electrical check has not been read on it;
+- slew over 320 ps: on the final database of b6, sign-off's timing reports
+  give 20 pins at FF and 11 at TT (worst 364.4 ps at FF, all in the check
+  cache), against 679 pins at SS on e3; its SS corners had not ended when
+  these figures were read, and the hold and setup reports of the same run
+  show no miss at FF (hold +5.0 ps) or TT;
 - clock insertion delay at SS: 386.2 ps against 350 with the extracted
   wires of b6, skew 70.8 ps (FF passes: 282.3 ps and 60.1 ps); the tree
   read 353.9 ps with placement estimates, so the routed wires add about
