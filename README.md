@@ -153,7 +153,7 @@ Open, each with its figure in `signoff/pending`:
   also break (M4.S.5, M5.S.5) comes from the router's line-end patches
   (record *Parallel Run Markers of e4*);
 - both functional ECOs. The patches apply exactly to the current RTL, and
-  each revision's bench passes 15 of 15 on commit 6be56b9, with the new tests failing on the
+  each revision's bench passes 15 of 15 on commit b3a5664, with the new tests failing on the
   RTL before each patch (`make eco-bench`, `make eco-cross`). The ECO stages
   (`make eco1`, `make eco2`) were rehearsed on copies of tree-stage
   databases only, and have not run on the final database of b6, which
