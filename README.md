@@ -136,10 +136,11 @@ Open, each with its figure in `signoff/pending`:
   routed hold stage (`make hold`, 53 delay cells, +5.0 ps at FF); not yet
   confirmed by a sign-off run;
 - slew over 320 ps: on the final database of b6, sign-off's timing reports
-  give 20 pins at FF and 11 at TT (worst 364.4 ps at FF, all in the check
-  cache), against 679 pins at SS on e3; its SS corners had not ended when
-  these figures were read, and the hold and setup reports of the same run
-  show no miss at FF (hold +5.0 ps) or TT;
+  give 20 pins at FF and, in shift mode, 11 at TT and 10 at SS (worst
+  364.4 ps at FF, all in the check cache), against 679 pins at SS on e3;
+  its func mode at SS and TT had not ended when these figures were read,
+  and the hold and setup reports of the same run show no miss at FF (hold
+  +5.0 ps) or in shift mode at TT and SS;
 - clock insertion delay at SS: 386.2 ps against 350 with the extracted
   wires of b6, skew 70.8 ps (FF passes: 282.3 ps and 60.1 ps); the tree
   read 353.9 ps with placement estimates, so the routed wires add about
