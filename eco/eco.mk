@@ -135,7 +135,8 @@ $(call eco_results,$(1))/5_0_eco_patch.odb: $(ECO_WORK)/$(1)-patch/start $(abspa
 	@grep "^eco_patch:" $(call eco_logs,$(1))/5_0_eco_patch.log
 
 $(1)-layout: $(call eco_results,$(1))/5_route.odb
-$(call eco_results,$(1))/5_route.odb: $(call eco_results,$(1))/5_0_eco_patch.odb $(FLOW_ROOT)/eco/eco_layout.tcl
+$(call eco_results,$(1))/5_route.odb: $(call eco_results,$(1))/5_0_eco_patch.odb $(FLOW_ROOT)/eco/eco_layout.tcl \
+  $(FLOW_ROOT)/flow/trunk_rule.tcl
 	$(ECO_ORFS) FLOW_VARIANT=$(1) ECO_ODB=5_0_eco_patch.odb ECO_SDC=5_0_eco_patch.sdc \
 	  ECO_CELLS=$(ECO_WORK)/$(1)-patch/cells.txt ECO_NETS=$(ECO_WORK)/$(1)-patch/nets.txt \
 	  ECO_CELLS_OUT=$(ECO_WORK)/$(1)-patch/cells_final.txt ECO_CELL_LIMIT=$(ECO_CELL_LIMIT) \

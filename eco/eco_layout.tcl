@@ -54,7 +54,11 @@ set routed 0
 foreach net [$block getNets] {
   if {[$net getWire] ne "NULL"} { set routed 1; break }
 }
+# The trunk's rule is dropped for the repairs inside the router (GRT-0228)
+# and put back before detailed routing.
+source [file join [file dirname [info script]] .. flow trunk_rule.tcl]
 if {$routed} {
+  trunk_rule_drop
   global_route -start_incremental
 }
 
@@ -228,6 +232,7 @@ if {$routed} {
   }
   puts "eco_layout: $rerouted nets to route again, $pins pins on them"
   global_route -end_incremental
+  trunk_rule_restore eco_layout
   detailed_route -output_drc $::env(REPORTS_DIR)/5_eco_route_drc.rpt \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
   filler_placement $::env(FILL_CELLS)

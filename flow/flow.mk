@@ -61,7 +61,7 @@ $(FLOW_DIGESTS)/cts: $(FLOW_RESULTS)/3_place.odb FORCE
 	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc cts_pre.tcl cts_post.tcl scan_restitch.tcl se_tree.tcl parasitics.tcl),Global route)
 
 $(FLOW_DIGESTS)/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
-	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(addprefix $(FLOW_ROOT)/flow/,grt_post.tcl grt_repair.tcl parasitics.tcl),Detailed route)
+	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(addprefix $(FLOW_ROOT)/flow/,grt_post.tcl grt_repair.tcl trunk_rule.tcl parasitics.tcl),Detailed route)
 
 $(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Reports,$(ROUTE_CORES))
@@ -72,7 +72,7 @@ $(FLOW_DIGESTS)/eco: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
 
 $(FLOW_DIGESTS)/hold: $(FLOW_RESULTS)/5_5_eco.odb FORCE
 	$(call flow_digest,$< $(FLOW_ROOT)/constraints/func.sdc $(addprefix $(FLOW_ROOT)/flow/,flow.sdc \
-	  hold_route.tcl hold_check.tcl parasitics.tcl),Views,$(HOLD_CORES))
+	  hold_route.tcl hold_check.tcl trunk_rule.tcl parasitics.tcl),Views,$(HOLD_CORES))
 
 $(FLOW_DIGESTS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Views)

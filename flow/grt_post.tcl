@@ -9,16 +9,10 @@
 # ============================================================================
 # Non-default rules
 # ============================================================================
-# Setup repair inside the incremental router stopped with GRT-0228 (an edge
-# usage of 65535, a count that has wrapped below zero). Non-default rules on
-# the trunk nets are a known cause of such counts, so the rule is dropped
-# before any repair, and the routes found with it stay. grt_repair.tcl puts
-# it back before detailed routing.
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
+# Dropped for the repairs here and in grt_repair.tcl, which puts the trunk's
+# rule back before the database is written.
+source [file join [file dirname [info script]] trunk_rule.tcl]
+trunk_rule_drop
 
 # ============================================================================
 # Electrical

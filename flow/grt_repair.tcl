@@ -45,18 +45,9 @@ report_tns
 # ============================================================================
 # Trunk rule
 # ============================================================================
-# grt_post.tcl drops the double-width rule of the trunk before the repairs,
-# which fail with it (GRT-0228). It is put back here, after the last
-# incremental route, so that detailed routing draws the trunk at the width
-# that the clock budget counts on. The global route guides of the trunk
-# nets were found with the rule and are unchanged by the repairs.
-set block [ord::get_db_block]
-set trunk_rule [$block findNonDefaultRule clock_trunk]
-foreach stage {1 2 3} {
-  set trunk_net [[[$block findInst clock_trunk_$stage] findITerm A] getNet]
-  $trunk_net setNonDefaultRule $trunk_rule
-  puts "grt_repair: rule [$trunk_rule getName] on [$trunk_net getName]"
-}
+# Dropped in grt_post.tcl for the repairs, and put back for detailed routing.
+source [file join [file dirname [info script]] trunk_rule.tcl]
+trunk_rule_restore grt_repair
 
 orfs_write_db $::env(RESULTS_DIR)/5_1_grt.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_1_grt.sdc

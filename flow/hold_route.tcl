@@ -55,6 +55,8 @@ foreach inst [$block getInsts] {
 }
 
 source $::env(FASTROUTE_TCL)
+source [file join [file dirname [info script]] trunk_rule.tcl]
+trunk_rule_drop
 global_route -start_incremental
 
 # The platform bars the HB delay cells with every *xp* cell. They give the
@@ -121,6 +123,7 @@ foreach {name net} [array get touched] {
 puts "hold_route: $added cells added, $resized resized, [array size touched] nets to route again"
 
 global_route -end_incremental
+trunk_rule_restore hold_route
 
 detailed_route -output_drc $::env(REPORTS_DIR)/5_6_hold_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/5_6_hold_maze.log \
