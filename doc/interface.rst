@@ -501,6 +501,10 @@ matches gives them.
      - fill READ, READ L, then as the row above; old data is taken as zero if
        the filled field says zero
 
+A full write that misses sends its WRITE or WRITEX right after its fill READ.
+It waits for the fill only when no line buffer is free, no way of the set can
+be reserved, or a read of the line is counted on that fill.
+
 The old data of an RMW is decoded as in section 4.3. The merge writes the
 strobed bytes over the corrected old data, or over the data as read when it is
 poisoned or uncorrectable. The RMW result is as follows.
@@ -697,7 +701,8 @@ DRAM. The R beats obey the following rules.
 * Data reads return in AR acceptance order, whatever their IDs.
 * A zero, error or register read with no older outstanding read of its own ID
   may return ahead of older reads of other IDs. One with an older read of its ID
-  outstanding returns in order with the data reads.
+  outstanding returns after that read, and its order against older reads of
+  other IDs is free.
 * A bad burst of more than one beat returns in order with the data reads.
 * The beats of one read are sent back to back.
 
@@ -774,7 +779,7 @@ resource is given below. Where the outcome lists no order, only latency changes.
    * - ``axi_rready`` low
      - staging fills (64 lines), then ``sch_rd_ready`` drops; no data is lost
    * - ``axi_bready`` low
-     - AW stops after 128 writes without B
+     - AW stops after 130 writes without B, or 131 once the oldest B is shown
    * - ``sch_cmd_ready`` low
      - requests continue while the block's command queue (twelve commands and
        five WRITE data lines behind the one shown) has room for two commands
@@ -828,7 +833,8 @@ fifth edge after its handshake, when no command ahead of it is still to be
 shown.
 
 ``sch_rd_ready`` is low only when the next line to return is a data read and
-staging is full, so it stays high while ``axi_rready`` stays high. Staging
+staging is full. It can also drop while ``axi_rready`` is high, when other
+beats hold R and staging is full. Staging
 counts as full from 58 held data lines on, because up to six more lines can
 still be on their way from ``sch_rd`` to staging when the ready drops.
 ``axi_awready``, ``axi_wready`` and ``axi_arready`` may be low in any cycle.
@@ -954,7 +960,10 @@ acceptance order in every case (section 7.3).
        an RMW: READ L and WRITE L of the merge, after the older write's WRITE
    * - an older full zero write to the line, or an older retired write
      - retired; the older full write sends its WRITEX, and the B of the
-       retired write follows the older B
+       retired write follows the older B. When the older full write missed
+       and its fill is still pending at this lookup, the write is not retired
+       (section 11.1) and sends READ L and WRITEX L (WRITE L with Write-X
+       disabled) after the older WRITEX.
    * - a younger read of the line
      - zeros with OKAY; no READ while the check line stays cached; when both
        are accepted before the write's B the order is free, and the data is
