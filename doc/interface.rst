@@ -440,26 +440,32 @@ The fields of lines L with equal L[33:4] form one 512-bit check line, which is
 stored at line address CARVE_BASE + L[33:4] with field L[3:0] at bits
 32k+31:32k. Check lines are written only with WRITE and carry no code of their
 own. An error in a check bit therefore shows as a corrected or uncorrectable
-error of the data line, and an error in one copy of a flag is outvoted. The
-check line that INIT writes holds 16 copies of 32'h0070_0000, so every data
-line it covers reads as a zero line.
+error of the data line, and an error in one copy of a flag is outvoted. A
+write-back may rewrite the flag copies of each field by majority and bits 31:26
+as 0, and it keeps the check bits. The check line that INIT writes holds 16
+copies of 32'h0070_0000, so every data line it covers reads as a zero line.
 
 DRAM Commands
 =============
 
 The block caches check lines in a 2-way check cache of 256 sets (set L[11:4])
-with LRU replacement. On a miss, a fill READ of the needed check line is sent,
-and the way that the fill will replace is chosen at once. That is a way not
-taken by another pending fill of the set, an invalid way first, and otherwise
-the least recently used way. A dirty victim is written back with a WRITE of its
-check line without waiting for the fill, usually before the fill data returns.
-The check line counts as cached from the lookup that missed, while its fill is
-pending too, and the fill is installed when its data has returned and the
-victim has gone. A check line whose 16 fields have all been written while its
-fill is pending, with no read that missed on it still outstanding, is installed
-as soon as the victim has gone, and its fill data is not used when it returns.
-Its write-back WRITE can then be shown before that data returns, always after
-the fill READ.
+with LRU replacement. Every lookup that hits makes its way the most recently
+used, zero reads, retired writes and writes without strobes included. A write
+without strobes that misses allocates nothing. A WRITE or WRITEX of one of its
+lines makes a check line dirty, also when the field is unchanged, and a retired
+write leaves it as it was. On a miss, a fill READ of the needed check line is
+sent, and the way that the fill will replace is chosen at once. That is a way
+not taken by another pending fill of the set, an invalid way first, and
+otherwise the least recently used way. A dirty victim is written back with a
+WRITE of its check line without waiting for the fill, usually before the fill
+data returns. The check line counts as cached from the lookup that missed, while
+its fill is pending too, and the fill is installed when its data has returned
+and the victim has gone. While the fill of its check line is pending, whether a
+read sends READ L is free, and its data and response follow the filled field. A
+check line whose 16 fields have all been written while its fill is pending, with
+no read that missed on it still outstanding, is installed as soon as the victim
+has gone, and its fill data is not used when it returns. Its write-back WRITE
+can then be shown before that data returns, always after the fill READ.
 
 The commands that each data request causes are listed below. The first row that
 matches gives them.
@@ -531,8 +537,9 @@ poisoned or uncorrectable. The RMW result is as follows.
      - none
 
 Poison is dropped when the strobes of the writes merged into one RMW cover all
-64 bytes. The line is then written clean and every merged write gets OKAY. A
-full write to a poisoned line writes it clean.
+64 bytes. The line is then written clean and every merged write gets OKAY. An
+uncorrectable old line still gives ``err_ue`` and its count. A full write to a
+poisoned line writes it clean.
 
 Packets and the maintenance operations of section 6 cause further commands
 (write-backs and INIT writes). ``sch_cmd_data`` of a check-line WRITE is the
@@ -542,12 +549,13 @@ above) leave in AR acceptance order. Commands to different addresses are
 otherwise in free order.
 
 A testbench that models the cache one request at a time predicts every command
-exactly when requests to one set are more than a round trip apart. Closer
-requests to one set may change the number and place of fill READs and
-write-backs, while the data, responses and order rules stay exact. For example,
-a fill can serve only the reads counted on it when both ways of its set are
-taken by other pending fills, and a second miss on a check line can send a
-second fill READ when other fills were sent in between.
+exactly when requests to one set are more than a round trip apart. Below about
+ten cycles of round trip a fill may be read again. Closer requests to one set
+may change the number and place of fill READs and write-backs, while the data,
+responses and order rules stay exact. For example, a fill can serve only the
+reads counted on it when both ways of its set are taken by other pending fills,
+and a second miss on a check line can send a second fill READ when other fills
+were sent in between.
 
 Configuration Packets and Registers
 ===================================
@@ -626,7 +634,8 @@ formed. The words are as follows.
    * - 1
      - STATUS
      - bit 0 flush busy, bit 1 init busy, bit 2 cache empty (no valid check
-       line)
+       line); bit 1 is set for the whole init, its flush included, and bit 0
+       stays clear
      - 32'h0000_0004
    * - 2
      - CONTROL
@@ -704,7 +713,8 @@ DRAM. The R beats obey the following rules.
   outstanding returns after that read, and its order against older reads of
   other IDs is free.
 * A bad burst of more than one beat returns in order with the data reads.
-* The beats of one read are sent back to back.
+* The beats of one read are sent back to back, with ``axi_rvalid`` high from
+  the first beat to the last.
 
 Reads and writes of one line
 ----------------------------
@@ -885,8 +895,9 @@ flushes before a reset that DRAM contents must survive.
 
 The first transfer can complete at the fourth rising edge after ``rst_n`` goes
 high. ``axi_awready``, ``axi_wready``, ``axi_arready`` and ``sch_rd_ready`` are
-high by the eighth. The scheduler must be reset with the block, so that no read
-data of a command issued before the reset reaches ``sch_rd`` after it.
+high by the eighth, so that a transfer can complete at the eighth edge. The
+scheduler must be reset with the block, so that no read data of a command issued
+before the reset reaches ``sch_rd`` after it.
 
 Revision ECO 1
 ==============
