@@ -32,7 +32,7 @@ fixed, and the flow's configuration gives it as numbers.
 
 The figures of runs p1 and p3 (*First Synthesis and Placement* and *Second
 Placement*) are given below beside the plan. Run p3 is the latest, and the pin
-positions and scan figures further below are still those of run p1.
+positions further below are still those of run p1.
 
 .. list-table::
    :header-rows: 1
@@ -195,8 +195,9 @@ the registers on port paths are held within a narrow window around the mean
 arrival at each corner.
 
 In scan shift all ports have an outside delay of 5 ns at the 10 ns period.
-``rst_n`` is asynchronous. Its path from the pin to the first synchronizer stage
-is bounded at 889 ps without clock latency and has no hold check.
+``rst_n`` is asynchronous. In the functional mode its path from the pin to the
+first synchronizer stage is bounded at 1,239 ps without clock latency, one
+period plus the planned insertion delay of 350 ps, and has no hold check.
 
 Reset
 =====
@@ -250,16 +251,18 @@ below.
      - scan shift
 
 All flops are scan flops in 16 chains, chain k running from ``test_si[k]`` to
-``test_so[k]``. Run p1 had 31,686 scan flops in chains of 1,980 or 1,981 flops,
-so one load takes 1,981 shift cycles, or 19.8 us at 100 MHz. The chains are
-stitched by placement in the layout database. In the RTL ``test_si`` is unused
-and ``test_so`` is tied low, so scan is simulated on the netlist and not at RTL.
-Each ``test_so`` port is driven by a buffer of its own placed beside it
-(``test_so_buffer_k``, added at global route), so the chain's last flop keeps
-its functional loads and the port sees one driver.
-The macros are outside the chains, and the clock gates pass the clock while
-``test_se`` is high. Chain lengths change with the netlist until RTL freeze, and
-by the flops that an ECO adds.
+``test_so[k]``. The chains of the base layout (run b6, RTL of 6be56b9) hold
+2,111 and 2,112 flops. Run k5 counted them on the clock tree database of b6 with
+ECO 1 applied, which adds no flop. One load therefore takes 2,112 shift cycles,
+or 21.1 us at the 100 MHz shift clock. The chains are stitched by placement in
+the layout database. In the RTL ``test_si`` is unused and ``test_so`` is tied
+low, so scan is simulated on the netlist and not at RTL. Each ``test_so`` port
+is driven by a buffer of its own placed beside it (``test_so_buffer_k``, added
+at global route), so the chain's last flop keeps its functional loads and the
+port sees one driver. The macros are outside the chains, and the clock gates
+pass the clock while ``test_se`` is high. Chain lengths change with the netlist,
+and by the flops that an ECO adds. The one flop of ECO 2 leaves the longest
+chain at 2,112 flops (run k6), so the load time is the same in every revision.
 
 Power
 =====

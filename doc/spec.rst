@@ -1422,10 +1422,11 @@ Scan
 
 All flops are scan flops. Synthesis maps to DFFHQN and the database swaps them
 to SDFH, because scan replacement in the flow fails on ASAP7. The flops form 16
-chains stitched by placement and balanced to one flop. A chain holds about
-1,250 flops, and one load takes 12.5 us at 100 MHz. ``test_si`` and ``test_so`` are on the
-west edge. Clock gates are transparent while ``test_se`` is high. Capture runs
-with ``func`` timing. The macros are outside the chains.
+chains stitched by placement and balanced to one flop. The chain lengths and the
+load time of the layout are given in *Orlop-IECC Integration Notes*, section 7.
+``test_si`` and ``test_so`` are on the west edge. Clock gates are transparent
+while ``test_se`` is high. Capture runs with ``func`` timing. The macros are
+outside the chains.
 
 Reset
 =====
