@@ -121,7 +121,8 @@ Clock
 The block has one clock, ``clk``, and one clock domain. The clock comes from the
 clock generator of the memory subsystem beside the PHY, so its pin sits at the
 southwest corner, far from most registers. Inside the block it is carried by a
-double-width M7 trunk to the core centre and from there by a balanced tree
+trunk of three buffers to the core centre and from there by a balanced tree,
+whose leaf drivers clock the registers and each macro clock pin alike
 (specification, section 7.5). The targets are as follows.
 
 .. list-table::

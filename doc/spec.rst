@@ -1258,42 +1258,66 @@ numbers. Logic added after the freeze raises the utilization inside it.
 Clock insertion and skew
 ------------------------
 
-The clock enters at the southwest corner. The core centre lies about 255 um away
-(Manhattan) and the farthest registers about 510 um, and repeated M6 costs about
-0.48 ps/um, so wire alone would take about 240 ps. The tree is therefore built as
-a double-width M7 trunk to the centre and a balanced tree from there. The
-budget below is an estimate until the first clock tree is measured by the
-a script of the project.
+The clock enters at the southwest corner, 287 um (Manhattan) from the core
+centre, and the farthest leaf drivers lie about 290 um beyond the centre (run
+t1). Every sink, whether a register or a macro clock pin, hangs on a leaf
+driver of one tree, which the flow builds in four steps:
+
+* ``flow/cts_pre.tcl`` builds a trunk of three BUFx24 on a double-width,
+  double-spacing rule, one at the port, one midway and one at the core centre.
+* It then makes the last stage of the tree. Each clock gate is cloned into
+  ICGx5 copies that each drive at most 24 registers within 40 um, ungated
+  registers are grouped in the same way behind BUFx6f leaf buffers, and each
+  macro clock pin gets a BUFx12f leaf buffer of its own beside it.
+* The tree builder joins the leaf drivers to the trunk end with BUFx12f, one
+  at least every 80 um, in five or six stages.
+* ``flow/cts_post.tcl`` puts a BUFx2 ahead of each leaf driver whose output
+  leads the latest by more than 70 ps of late arrival at SS.
+
+Clock nets are routed on M6 and M7. The latency budget at SS below is set for
+the tree stage with placement estimates.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 20 20
+   :widths: 28 52 20
 
    * - Segment
-     - Length (um)
+     - Derivation
      - Delay (ps)
-   * - M7 double-width trunk, corner to centre
-     - 255
-     - 90
-   * - balanced tree, centre to farthest leaf buffer
-     - 255
-     - 150
-   * - clock gate, the last stage above its registers
-     -
-     - 40
+   * - port to trunk end
+     - the port's driver and three BUFx24 over two links of 143 um
+     - 105
+   * - trunk to root
+     - the root buffer beside the trunk end
+     - 1
+   * - root to leaf driver
+     - five stages over the 290 um to the farthest leaf driver
+     - 196
+   * - leaf driver
+     - an ICGx5 or a leaf buffer with up to 24 registers within 40 um
+     - 35
    * - leaf net
      -
-     - 20
+     - 5
+   * - extracted wires
+     - the gap between placement estimates and extraction in run e3
+     - 8
    * - total, against 350
      -
-     - 300
+     - 350
 
-The skew limit of 80 ps is shared between the register tree, balanced within
-40 ps, and the macro clock taps, which may be taken up to 40 ps early. About
-3,000 macro inputs each need about 55 ps of hold at every corner (the typical
-macro view with its 10% derate and the 8 ps hold uncertainty). The early tap
-covers 40 ps of it, and delay cells cover the rest. The registers on port paths
-must lie within the sign-off window around the mean clock arrival.
+The skew limit of 80 ps holds for the macro clock pins as for the registers,
+since each macro clock pin is a leaf of the same tree. The leaf balance of
+``flow/cts_post.tcl`` keeps the leaf drivers within 70 ps of each other at SS,
+which leaves 10 ps to the leaf nets and the routed wires. About 3,000 macro
+inputs each need about 55 ps of hold at every corner (the typical macro view
+with its 10% derate and the 8 ps hold uncertainty). The macros get no early
+clock, so delay cells cover all of it. Hold is repaired in one pass with a
+margin of 15 ps at the tree stage and again at global route, and then with a
+margin of 5 ps on the extracted wires at SS, TT and FF after the ECO stage. An
+endpoint that this last repair leaves gets an HB1xp67 delay cell at its pin. The
+registers on port paths must lie within the sign-off window around the mean
+clock arrival.
 
 IR drop
 -------
@@ -1490,11 +1514,8 @@ placement improved from -783 ps to -452 ps. The fabric nets cross the row
 on M5 to M7 to their registers below it.
 
 The clock tree is described in section 7.5. Flops are LVT, and clock buffers may
-be SLVT through the buffer list of the tree builder. Clock gates are the last stage
-above their registers, not an extra level. The SRAM clock pins are taken off the
-clock net before the tree is built and joined to register leaves after it, to
-avoid a separate macro tree. Clock-pin slew must stay within 60 ps at the
-typical corner.
+be SLVT through the buffer list of the tree builder. Clock-pin slew must stay
+within 60 ps at the typical corner.
 
 Power
 =====
