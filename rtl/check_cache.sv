@@ -658,8 +658,7 @@ module check_cache
 
   logic late_ok;
 
-  assign late_ok = late_live & banks_ok & ~trk_waiting
-                 & ~line_in_flight(stage_look, stage_line, late_cline_q);
+  assign late_ok = late_live & banks_ok & ~line_in_flight(stage_look, stage_line, late_cline_q);
 
   // ==========================================================================
   // Flush walk: the first dirty way in a group of 16 sets is written back,
@@ -768,7 +767,9 @@ module check_cache
   logic stage_evicting;
 
   // A returning fill leaves L1 to a tracker request that arrives there in
-  // the next cycle. One with a line buffer is installed later from it. In a
+  // the next cycle. One with a line buffer is installed later from it, and
+  // that late install is not reserved while a tracker request waits there.
+  // Once reserved it takes its cycle, because L1 is held for it anyway. In a
   // stream of partial writes that miss, the install otherwise met most
   // requests at L1 and held the merge sequencer behind them. A fill without
   // a buffer yields only in its first cycle and only while no other fill is
@@ -810,7 +811,7 @@ module check_cache
   assign stage_evicting = (op_evict | evict_clean) & (evict_slot_q == stage_slot);
   assign fill_ready     = fill_stage & (|(fill_decode & s_evicted)) & banks_ok;
   assign keep_ready     = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok;
-  assign late_ready     = late_ok & ~op_late;
+  assign late_ready     = late_ok & ~op_late & ~trk_waiting;
   assign walk_want      = walk_ok & ~op_walk;
   assign evict_ready    = evict_next & ~op_evict;
 

@@ -4110,6 +4110,37 @@ module orlop_iecc_tb;
       flush_cache("flush after the zero reads beside victims");
     endtask
 
+    // Case 14: 60 full writes to random lines of four check lines of one set,
+    // at a 20-cycle round trip. The first two misses reserve both ways, and
+    // the writes to the other two check lines replay at L1 until those fills
+    // have been installed. The last B is due well within 1000 cycles.
+    task automatic case_set_overload();
+      int     uid [60];
+      int     answered;
+      longint start;
+      longint last_b;
+      for (int check = 0; check < 4; check++) begin
+        for (int index = 0; index < 16; index++) preload_line(line_at(16'h500 + check, 8'h10, 0, 0) + 34'(index), random_line(), 1'b0);
+      end
+      round_trip = 20;
+      start = cycle;
+      for (int at = 0; at < 60; at++) begin
+        uid[at] = write_line(8'(at % 8), line_at(16'h500 + below(4), 8'h10, 0, 0) + 34'(below(16)), '1, random_line());
+      end
+      answered = 0;
+      while (answered < 60 && cycle - start < 3000) begin
+        tick(1);
+        answered = 0;
+        foreach (uid[at]) if (write_done.exists(uid[at])) answered++;
+      end
+      last_b = cycle - start;
+      report($sformatf("case 14: 60 full writes to four check lines of one set: %0d B, last at %0d", answered, last_b),
+             answered == 60 && last_b <= 1000);
+      $display("FIGURE set_overload_last_b %0d", last_b);
+      wait_idle("full writes to four check lines of one set");
+      round_trip = 100;
+    endtask
+
     task automatic test_cases();
       real    rate;
       longint start_cycle;
@@ -4253,6 +4284,15 @@ module orlop_iecc_tb;
         flush_cache("flush before the writes beside victims");
         case_writes_beside_victims();
         step_end("case 13: writes without strobes pass while victims wait for the write-back buffers");
+      end
+
+      // Case 14: full writes to more check lines of one set than it has ways
+      if (which == 0 || which == 14) begin
+        step_begin();
+        flush_cache("flush before the writes to one set");
+        case_set_overload();
+        flush_cache("flush after the writes to one set");
+        step_end("case 14: full writes to four check lines of one set all complete");
       end
     endtask
 
