@@ -768,8 +768,7 @@ module check_cache
 
   // A returning fill leaves L1 to a tracker request that arrives there in
   // the next cycle. One with a line buffer is installed later from it, and
-  // that late install is not reserved while a tracker request waits there.
-  // Once reserved it takes its cycle, because L1 is held for it anyway. In a
+  // that late install leaves L1 to a tracker request waiting there. In a
   // stream of partial writes that miss, the install otherwise met most
   // requests at L1 and held the merge sequencer behind them. A fill without
   // a buffer yields only in its first cycle and only while no other fill is
@@ -779,11 +778,18 @@ module check_cache
   // Installs and victim row reads also leave L1 to an AXI read or write that
   // arrives there in the next cycle without having waited, so that a read
   // hit or zero return keeps its six-cycle bound and no write held by an op
-  // meets a later read at L1. They then wait for a cycle in which no such
-  // request arrives, which a stream gives whenever L1 holds one. A fill
-  // without a buffer waits only while no other fill is to return in the
-  // next cycle, because that fill would drop it from the fill register, and
-  // so does the victim row read that it waits for.
+  // meets a later read at L1. A fill without a buffer does not yield while
+  // another fill is to return in the next cycle, because that fill would
+  // drop it from the fill register, and neither does the victim row read
+  // that it waits for.
+  //
+  // Each kind of op (install from the fill register, late install, victim
+  // row read) counts the cycles in which it could have reserved L1 and did
+  // not. After YIELD_LIMIT of them it gives way to no request until it is
+  // done, as a write does after WAIT_LIMIT cycles at L1. Tracker replays
+  // that wait for a way, or a read stream at one per cycle, would otherwise
+  // hold it off without bound. An op takes its reserved cycle whatever
+  // waits at L1, because L1 is held for it in that cycle anyway.
   //
   // The read announcement comes late from L1, so each reservation is found
   // for both values of request_first and it selects last. The kept wires
@@ -811,29 +817,82 @@ module check_cache
   assign stage_evicting = (op_evict | evict_clean) & (evict_slot_q == stage_slot);
   assign fill_ready     = fill_stage & (|(fill_decode & s_evicted)) & banks_ok;
   assign keep_ready     = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok;
-  assign late_ready     = late_ok & ~op_late & ~trk_waiting;
+  assign late_ready     = late_ok & ~op_late;
   assign walk_want      = walk_ok & ~op_walk;
   assign evict_ready    = evict_next & ~op_evict;
+
+  // Cycles given way, saturating at the limit
+  localparam int unsigned YIELD_LIMIT = 15;
+  localparam int unsigned YIELD_W     = $clog2(YIELD_LIMIT + 1);
+
+  logic [YIELD_W-1:0]      stage_wait_q;
+  logic [YIELD_W-1:0]      late_wait_q;
+  logic [YIELD_W-1:0]      evict_wait_q;
+  logic                    stage_old;
+  logic                    late_old;
+  logic                    evict_old;
+  logic                    op_stage;
+  logic [1:0][YIELD_W-1:0] stage_wait_next;
+  logic [1:0][YIELD_W-1:0] late_wait_next;
+  logic [1:0][YIELD_W-1:0] evict_wait_next;
+
+  assign stage_old = stage_wait_q == YIELD_W'(YIELD_LIMIT);
+  assign late_old  = late_wait_q == YIELD_W'(YIELD_LIMIT);
+  assign evict_old = evict_wait_q == YIELD_W'(YIELD_LIMIT);
+  assign op_stage  = op_install & res_stage_q;
 
   for (genvar first = 0; first < 2; first++) begin : g_request_first
     logic stage_yield;
     logic evict_yield;
+    logic late_yield;
     logic fill_here;
     logic keep_here;
     logic late_here;
     logic evict_here;
+    logic res_evict;
 
-    assign stage_yield = (first == 1) & ~fill_next;
-    assign evict_yield = (first == 1) & ~(fill_next & stage_waits & (evict_slot_q == stage_slot));
+    assign stage_yield = (first == 1) & ~fill_next & ~stage_old;
+    assign evict_yield = (first == 1) & ~(fill_next & stage_waits & (evict_slot_q == stage_slot)) & ~evict_old;
+    assign late_yield  = (trk_waiting | (first == 1)) & ~late_old;
     assign fill_here   = fill_ready & ~((trk_next | (first == 1)) & (fill_rich | ~fill_next));
     assign keep_here   = keep_ready & ~stage_yield;
-    assign late_here   = late_ready & ~(first == 1);
+    assign late_here   = late_ready & ~late_yield;
     assign evict_here  = evict_ready & ~evict_yield;
+    assign res_evict   = ~fill_here & ~keep_here & ~late_here & ~walk_want & evict_here;
 
     assign reserve_next[first]   = fill_here | keep_here | late_here | walk_want | evict_here;
     assign res_stage_next[first] = fill_here | keep_here;
     assign res_late_next[first]  = ~fill_here & ~keep_here & late_here;
     assign res_walk_next[first]  = ~fill_here & ~keep_here & ~late_here & walk_want;
+
+    // A returning fill starts the count of the fill register, and each count
+    // clears when its op is done
+    always_comb begin
+      if (fill_valid) begin
+        stage_wait_next[first] = YIELD_W'(fill_ready & ~fill_here);
+      end
+      else if (op_stage) begin
+        stage_wait_next[first] = '0;
+      end
+      else begin
+        stage_wait_next[first] = stage_wait_q + YIELD_W'(keep_ready & ~keep_here & ~stage_old);
+      end
+      late_wait_next[first]  = op_late ? '0 : late_wait_q + YIELD_W'(late_ready & ~res_late_next[first] & ~late_old);
+      evict_wait_next[first] = evict_taken ? '0 : evict_wait_q + YIELD_W'(evict_ready & ~res_evict & ~evict_old);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_wait_q <= '0;
+      late_wait_q  <= '0;
+      evict_wait_q <= '0;
+    end
+    else begin
+      stage_wait_q <= stage_wait_next[request_first];
+      late_wait_q  <= late_wait_next[request_first];
+      evict_wait_q <= evict_wait_next[request_first];
+    end
   end
 
   always_ff @(posedge clk) begin

@@ -4141,6 +4141,89 @@ module orlop_iecc_tb;
       round_trip = 100;
     endtask
 
+    // Case 15: a full write misses in a set whose two ways hold dirty check
+    // lines, while reads that hit in other sets arrive one a cycle. The
+    // victim's write-back must be shown before its fill data returns, with
+    // one fill READ, and the B within a round trip and 60 cycles of the AW.
+    task automatic victim_under_reads(input int round, inout int failed, inout int worst, inout int worst_back);
+      logic [33:0] line;
+      logic [33:0] fill;
+      longint      sample;
+      longint      fill_at;
+      longint      write_back_at;
+      int          fills;
+      int          uid;
+      int          from;
+      line = line_at(16'h402, 8'h0A + round, below(4), below(4));
+      fill = check_line_of(line);
+      from = command_log.size();
+      for (int at = 0; at < 260; at++) void'(read_line(8'(below(16)), line_at(16'h400 + below(2), below(8), below(4), below(4))));
+      wait_cycle(cycle + 20);
+      sample = cycle;
+      uid = write_line(8'hA5, line, '1, random_line());
+      wait_idle("write miss under read hits");
+      fills         = 0;
+      fill_at       = 0;
+      write_back_at = 0;
+      for (int index = from; index < command_log.size(); index++) begin
+        if (command_log[index].op == OP_READ && command_log[index].addr == fill) begin
+          if (fills == 0) fill_at = command_log[index].cycle;
+          fills++;
+        end
+        if (command_log[index].op == OP_WRITE && is_check_line(command_log[index].addr) && write_back_at == 0
+            && (command_log[index].addr == check_line_of(line_at(16'h400, 8'h0A + round, 0, 0))
+                || command_log[index].addr == check_line_of(line_at(16'h401, 8'h0A + round, 0, 0)))) begin
+          write_back_at = command_log[index].cycle;
+        end
+      end
+      if (fills != 1 || write_back_at == 0 || write_back_at >= fill_at + round_trip
+          || write_done[uid] - sample > round_trip + 60) begin
+        failed++;
+        $display("NOTE  case 15 round %0d: %0d fill READs, first at %0d, write-back at %0d, B at %0d", round, fills,
+                 fill_at - sample, write_back_at - sample, write_done[uid] - sample);
+      end
+      if (write_done[uid] - sample > worst) worst = int'(write_done[uid] - sample);
+      if (write_back_at - fill_at > worst_back) worst_back = int'(write_back_at - fill_at);
+    endtask
+
+    task automatic case_victim_under_reads();
+      int failed;
+      int worst;
+      int worst_back;
+      for (int set = 0; set < 8; set++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            preload_line(line_at(16'h400, set, slot, bank), random_line(), 1'b0);
+            preload_line(line_at(16'h401, set, slot, bank), random_line(), 1'b0);
+          end
+        end
+        void'(read_line(8'h60, line_at(16'h400, set, 0, 0)));
+        void'(read_line(8'h60, line_at(16'h401, set, 0, 0)));
+      end
+      for (int round = 0; round < 4; round++) begin
+        for (int tag = 0; tag < 3; tag++) begin
+          for (int slot = 0; slot < 4; slot++) begin
+            for (int bank = 0; bank < 4; bank++) preload_line(line_at(16'h400 + tag, 8'h0A + round, slot, bank), random_line(), 1'b0);
+          end
+        end
+        void'(read_line(8'h61, line_at(16'h400, 8'h0A + round, 0, 0)));
+        void'(read_line(8'h61, line_at(16'h401, 8'h0A + round, 0, 0)));
+      end
+      wait_idle("victim ways and hit lines");
+      for (int round = 0; round < 4; round++) begin
+        void'(write_line(8'h62, line_at(16'h400, 8'h0A + round, 0, 0), '1, random_line()));
+        void'(write_line(8'h62, line_at(16'h401, 8'h0A + round, 0, 0), '1, random_line()));
+      end
+      wait_idle("victim ways dirty");
+      failed     = 0;
+      worst      = 0;
+      worst_back = 0;
+      for (int round = 0; round < 4; round++) victim_under_reads(round, failed, worst, worst_back);
+      report($sformatf("case 15: write miss beside read hits: %0d of 4 rounds late, write-back %0d after the fill READ, B at %0d",
+                       failed, worst_back, worst), failed == 0);
+      $display("FIGURE victim_under_reads_worst_b %0d", worst);
+    endtask
+
     task automatic test_cases();
       real    rate;
       longint start_cycle;
@@ -4293,6 +4376,14 @@ module orlop_iecc_tb;
         case_set_overload();
         flush_cache("flush after the writes to one set");
         step_end("case 14: full writes to four check lines of one set all complete");
+      end
+
+      // Case 15: a victim's row read beside a stream of read hits
+      if (which == 0 || which == 15) begin
+        step_begin();
+        case_victim_under_reads();
+        flush_cache("flush after the victims beside read hits");
+        step_end("case 15: victim written back before its fill returns under read hits");
       end
     endtask
 
