@@ -1235,3 +1235,55 @@ estimates): -14.17 ps on 81 endpoints (-0.30 ns) against -46.93 ps on 123
 endpoints (-0.76 ns) for b6, with 0 overflow after 20 extra passes and
 -5.95 ps of hold on 2 endpoints. Its worst paths were not read (record
 *Macro Write Data Gates on Registers (b5, b6)*, section on b7).
+
+L1 Reservation of Ops
+=====================
+
+Two faults of the L1 reservation of check cache ops were found by directed
+runs at the ports. Both rows change ``check_cache`` and are covered by
+test=cases. The figures before each fix come from the bench on the RTL of
+90b6808 with the new case added.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - Y1
+     - Full writes to four check lines of one set at a 20-cycle round trip.
+       The first two misses reserve both ways. Their late installs are
+       reserved in a cycle without a tracker request at L1 and then give up
+       the reserved cycle when a replay of the other two check lines has
+       arrived (``late_ok`` held ``~trk_waiting``), which happens in two
+       cycles of three. Neither fill is installed and the set livelocks.
+     - serious
+     - The late install takes its reserved cycle whatever waits at L1,
+       since L1 is held for it anyway. A waiting tracker request only keeps
+       the reservation back, within the count of row Y2 (commits 998bb8b
+       and cafd146).
+     - test=cases case 14 (``60 full writes to four check lines of one
+       set: 60 B, last at 180``, passes; 2 of 60 B after 3000 cycles and
+       then no progress before the fix)
+   * - Y2
+     - Read hits in other sets at one per cycle beside a full write that
+       misses in a set with two dirty ways. The victim row read, like every
+       install, gave L1 to each arriving AXI request with no limit, so it
+       waited until the stream paused and the fill returned first.
+     - serious
+     - Each kind of op (install from the fill register, late install,
+       victim row read) counts the cycles in which it could have reserved
+       L1 and did not, and from 15 on yields to no request until it is
+       done (commit cafd146). The read-hit and zero-return bounds of
+       *Orlop-IECC Interface*, section 8, gain the condition that no
+       install or write-back row read has waited 15 cycles.
+     - test=cases case 15 (``write miss beside read hits: 0 of 4 rounds
+       late, write-back 39 after the fill READ``, passes; 4 of 4 late,
+       write-back 227 cycles after the fill READ, before the fix).
+       test=random seed 1 fails its read-hit bound after these rows (two
+       hits at 7 cycles behind a write-back WRITE); the RTL of 90b6808
+       fails the same check at seeds 5, 7, 12 and 13, so that miss is not
+       caused by these rows and stays open.

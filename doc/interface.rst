@@ -798,13 +798,14 @@ The block meets the bounds below. Edge 0 is the handshake edge named.
      - Conditions
    * - read hit, 6 cycles
      - AR handshake to the edge after which ``sch_cmd_valid`` shows its READ
-     - the check line is cached, no other read waits at L1 and no write has
-       waited there for 15 cycles, no hold of section 7.4; the line is not
-       zero, ``sch_cmd_ready`` high
+     - the check line is cached, no other read waits at L1, no write,
+       install or write-back row read has waited there for 15 cycles, no
+       hold of section 7.4; the line is not zero, ``sch_cmd_ready`` high
    * - zero return, 6 cycles
      - AR handshake to the edge after which ``axi_rvalid`` shows its beat
-     - the check line is cached, no other read waits at L1 and no write has
-       waited there for 15 cycles, no hold of section 7.4; the line is zero,
+     - the check line is cached, no other read waits at L1, no write,
+       install or write-back row read has waited there for 15 cycles, no
+       hold of section 7.4; the line is zero,
        no older read of its ID outstanding, R output free and no beat of
        another read waiting for it (a line in staging counts),
        ``sch_cmd_ready`` high or low
@@ -816,6 +817,10 @@ The block meets the bounds below. Edge 0 is the handshake edge named.
 A write in these conditions includes the merge of a partial write, which
 passes L1 again when its old data has returned. A write that reaches L1 with
 the read, or has waited there for fewer than 15 cycles, goes after the read.
+An install of a returned fill and the row read of a dirty victim give L1 to
+arriving requests in the same way. Each counts the cycles in which it could
+have taken L1 and did not, and from the 15th on it goes ahead of a read, so
+a stream of requests delays it by at most 15 cycles.
 
 A returned line keeps its bound whatever younger reads do. It gives up at
 most one cycle to a zero, error or register beat and is then sent from

@@ -250,7 +250,8 @@ Requests are also held at L1 in the following cases.
 * The check cache has reserved L1 for an install, a victim row read or a flush
   row read. An install or a victim row read is not reserved for a cycle in
   which an AXI read or write arrives at L1 without having waited, or a read
-  that lost its L1 cycle to an op is at L1 again, and waits.
+  that lost its L1 cycle to an op is at L1 again, and waits, for at most 15
+  cycles (see below).
 * A packet is in LA to L4, or a FLUSH or INIT runs. Completions and replays
   pass during a flush or init, and AXI requests wait until it is done.
 * Eight or more fills wait for their victims to be taken. Only AXI requests
@@ -272,9 +273,22 @@ waited. Such a request enters the empty check register of ``axi_front``, or
 follows a request in its first L1 cycle, and a write has its W beat taken
 already. A read that enters the check register from the spare is in its first
 L1 cycle too. The op then waits for a cycle in which no such request arrives,
-which a stream gives whenever L1 holds a request. A fill without a line buffer
-waits only while no other fill is to return in the next cycle, and otherwise
-takes the cycle, because that fill would drop it from the fill register.
+which a stream with gaps gives whenever L1 holds a request. A fill without a
+line buffer waits only while no other fill is to return in the next cycle, and
+otherwise takes the cycle, because that fill would drop it from the fill
+register.
+
+A stream without gaps, such as reads at one a cycle, would hold an op off until
+it paused, and a victim row read held so long lets its fill return first and be
+dropped. Each of the three kinds of op (install from the fill register, install
+from a line buffer, victim row read) therefore counts the cycles in which it
+could have been reserved and was not. From the 15th such cycle on it is
+reserved in the next cycle that it can use, whatever arrives, as an old write is
+granted ahead of reads. The count clears when the op is done, and for the fill
+register when a new fill enters it. An op takes its reserved cycle whatever
+waits at L1, because no request can use that cycle. A read that arrives while
+an op has reached its count can be held one cycle beyond the bound, which
+*Orlop-IECC Interface*, section 8, states among the bound's conditions.
 
 A read that loses its L1 cycle to an op, and is not held for a flush, an init
 or the victim backlog, is announced to the check cache again, and in the next
@@ -1017,7 +1031,10 @@ evictions, and not by the entries alone. The sequencer handles one
 completion at a time and hands it to L1, and a fill install reserves L1 for a
 cycle. A fill with a line buffer therefore does not reserve L1 in a cycle in
 which a completion will reach L1 in the next one, and is installed later from
-its buffer. Without this rule the LA cycle placed most installs on the
+its buffer. That install is not reserved while a tracker request waits at L1,
+within the 15-cycle count of section 3, and takes its reserved cycle even
+when a tracker request has arrived since. Replays that wait for a way held by
+the fill would otherwise keep it off L1 for good. Without this rule the LA cycle placed most installs on the
 completions' L1 cycles, and partial writes that miss ran at 181 per 1000
 cycles. A fill without a line buffer is not held back for a completion,
 because a stream of completions would keep it waiting until the next fill
