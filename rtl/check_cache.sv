@@ -31,6 +31,8 @@ module check_cache
   output logic [CLINE_W-1:0]     wb_hold_cline,
   output logic                   stage_hold_valid,
   output logic [CLINE_W-1:0]     stage_hold_cline,
+  output logic                   late_hold_valid,
+  output logic [CLINE_W-1:0]     late_hold_cline,
   output logic [1:0]             hold_set_valid,
   output logic [1:0][7:0]        hold_set,
   output logic [1:0]             hold_pass_valid,
@@ -791,6 +793,12 @@ module check_cache
   // hold it off without bound. An op takes its reserved cycle whatever
   // waits at L1, because L1 is held for it in that cycle anyway.
   //
+  // The late install also counts the cycles in which a lookup of its own
+  // check line in LA to L4 keeps it off, and at the limit lookups of that
+  // check line are held at L1 until it is done. Reads of a returned fill's
+  // check line pass L1 and are counted on its slot, so a stream of them
+  // would otherwise keep one in flight for as long as it lasts.
+  //
   // The read announcement comes late from L1, so each reservation is found
   // for both values of request_first and it selects last. The kept wires
   // hold synthesis to that order.
@@ -799,6 +807,7 @@ module check_cache
   logic       fill_ready;
   logic       keep_ready;
   logic       late_ready;
+  logic       late_wants;
   logic       evict_ready;
   (* keep *)
   logic [1:0] reserve_next;
@@ -818,6 +827,7 @@ module check_cache
   assign fill_ready     = fill_stage & (|(fill_decode & s_evicted)) & banks_ok;
   assign keep_ready     = stage_keep & (s_evicted[stage_slot] | stage_evicting) & banks_ok;
   assign late_ready     = late_ok & ~op_late;
+  assign late_wants     = late_live & banks_ok & ~op_late;
   assign walk_want      = walk_ok & ~op_walk;
   assign evict_ready    = evict_next & ~op_evict;
 
@@ -840,6 +850,9 @@ module check_cache
   assign late_old  = late_wait_q == YIELD_W'(YIELD_LIMIT);
   assign evict_old = evict_wait_q == YIELD_W'(YIELD_LIMIT);
   assign op_stage  = op_install & res_stage_q;
+
+  assign late_hold_valid = late_old;
+  assign late_hold_cline = late_cline_q;
 
   for (genvar first = 0; first < 2; first++) begin : g_request_first
     logic stage_yield;
@@ -877,7 +890,8 @@ module check_cache
       else begin
         stage_wait_next[first] = stage_wait_q + YIELD_W'(keep_ready & ~keep_here & ~stage_old);
       end
-      late_wait_next[first]  = op_late ? '0 : late_wait_q + YIELD_W'(late_ready & ~res_late_next[first] & ~late_old);
+      late_wait_next[first]  = (op_late | ~late_live) ? '0
+                             : late_wait_q + YIELD_W'(late_wants & ~res_late_next[first] & ~late_old);
       evict_wait_next[first] = evict_taken ? '0 : evict_wait_q + YIELD_W'(evict_ready & ~res_evict & ~evict_old);
     end
   end

@@ -40,6 +40,8 @@ module lookup_pipe
   input  logic                 stage_hold_valid,
   input  logic                 evict_backlog,
   input  logic [CLINE_W-1:0]   stage_hold_cline,
+  input  logic                 late_hold_valid,
+  input  logic [CLINE_W-1:0]   late_hold_cline,
   input  logic [1:0]           hold_set_valid,
   input  logic [1:0][7:0]      hold_set,
   input  logic [1:0]           hold_pass_valid,
@@ -363,6 +365,7 @@ module lookup_pipe
     line_ok = ~full[bank]
             & ~(wb_valid & (cline == wb_cline))
             & ~(stage_hold_valid & (cline == stage_hold_cline))
+            & ~(late_hold_valid & (cline == late_hold_cline))
             & ~(set_valid[0] & (cline[7:0] == set[0]) & ~(hold_pass_valid[0] & (cline[CLINE_W-1:8] == hold_pass_tag[0])))
             & ~(set_valid[1] & (cline[7:0] == set[1]) & ~(hold_pass_valid[1] & (cline[CLINE_W-1:8] == hold_pass_tag[1])));
   endfunction

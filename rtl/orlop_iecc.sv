@@ -291,6 +291,8 @@ module orlop_iecc
   logic                  stage_hold_valid;
   logic                  evict_backlog;
   logic [CLINE_W-1:0]    stage_hold_cline;
+  logic                  late_hold_valid;
+  logic [CLINE_W-1:0]    late_hold_cline;
   logic [1:0]            hold_set_valid;
   logic [1:0][7:0]       hold_set;
   logic [1:0]            hold_pass_valid;
@@ -410,6 +412,8 @@ module orlop_iecc
     .stage_hold_valid     (stage_hold_valid),
     .evict_backlog        (evict_backlog),
     .stage_hold_cline     (stage_hold_cline),
+    .late_hold_valid      (late_hold_valid),
+    .late_hold_cline      (late_hold_cline),
     .hold_set_valid       (hold_set_valid),
     .hold_set             (hold_set),
     .hold_pass_valid      (hold_pass_valid),
@@ -554,6 +558,8 @@ module orlop_iecc
     .stage_hold_valid     (stage_hold_valid),
     .evict_backlog        (evict_backlog),
     .stage_hold_cline     (stage_hold_cline),
+    .late_hold_valid      (late_hold_valid),
+    .late_hold_cline      (late_hold_cline),
     .hold_set_valid       (hold_set_valid),
     .hold_set             (hold_set),
     .hold_pass_valid      (hold_pass_valid),

@@ -4224,6 +4224,44 @@ module orlop_iecc_tb;
       $display("FIGURE victim_under_reads_worst_b %0d", worst);
     endtask
 
+    // Case 16: reads of random lines of one uncached check line of zero lines
+    // arrive one a cycle for 300 cycles. The fill returns into a slot with a
+    // line buffer, and its install from that buffer must not wait for the
+    // stream to end. Until the install every read sends its READ; after it
+    // a read of a zero line is a hit and sends none. The last READ may come
+    // 40 cycles after the fill data: 15 cycles of waiting, up to 5 for the
+    // lookups of the check line in LA to L4, the reserved cycle, and the
+    // six-cycle read path.
+    task automatic case_install_under_reads();
+      logic [33:0] base;
+      logic [33:0] fill;
+      longint      fill_at;
+      longint      last_read;
+      int          fills;
+      int          from;
+      base = line_at(16'h700, 8'h5C, 0, 0);
+      fill = check_line_of(base);
+      for (int index = 0; index < 16; index++) preload_line(base + 34'(index), random_line(), 1'b1);
+      from = command_log.size();
+      for (int at = 0; at < 300; at++) void'(read_line(8'(below(16)), base + 34'(below(16))));
+      wait_idle("reads of one check line during its install");
+      fills     = 0;
+      fill_at   = 0;
+      last_read = 0;
+      for (int index = from; index < command_log.size(); index++) begin
+        if (command_log[index].op == OP_READ && command_log[index].addr == fill) begin
+          if (fills == 0) fill_at = command_log[index].cycle;
+          fills++;
+        end
+        if (command_log[index].op == OP_READ && check_line_of(command_log[index].addr) == fill) begin
+          last_read = command_log[index].cycle;
+        end
+      end
+      report($sformatf("case 16: reads of one check line during its install: %0d fill READ, last line READ %0d after the fill data, at most 40",
+                       fills, last_read - fill_at - round_trip), fills == 1 && last_read - fill_at - round_trip <= 40);
+      $display("FIGURE install_under_reads_last_read %0d", last_read - fill_at - round_trip);
+    endtask
+
     task automatic test_cases();
       real    rate;
       longint start_cycle;
@@ -4384,6 +4422,14 @@ module orlop_iecc_tb;
         case_victim_under_reads();
         flush_cache("flush after the victims beside read hits");
         step_end("case 15: victim written back before its fill returns under read hits");
+      end
+
+      // Case 16: a late install beside a stream of reads of its own check line
+      if (which == 0 || which == 16) begin
+        step_begin();
+        case_install_under_reads();
+        flush_cache("flush after the reads of one check line");
+        step_end("case 16: fill installed from its line buffer under reads of its check line");
       end
     endtask
 
