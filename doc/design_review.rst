@@ -1239,10 +1239,11 @@ endpoints (-0.76 ns) for b6, with 0 overflow after 20 extra passes and
 L1 Reservation of Ops
 =====================
 
-Two faults of the L1 reservation of check cache ops were found by directed
-runs at the ports. Both rows change ``check_cache`` and are covered by
-test=cases. The figures before each fix come from the bench on the RTL of
-90b6808 with the new case added.
+Three faults of the L1 reservation of check cache ops were found by directed
+runs at the ports. All rows change ``check_cache`` and are covered by
+test=cases. The figures before each fix come from the bench on the RTL before
+that fix with the new case added (90b6808 for rows Y1 and Y2, cafd146 for row
+Y3).
 
 .. list-table::
    :header-rows: 1
@@ -1287,3 +1288,22 @@ test=cases. The figures before each fix come from the bench on the RTL of
        hits at 7 cycles behind a write-back WRITE); the RTL of 90b6808
        fails the same check at seeds 5, 7, 12 and 13, so that miss is not
        caused by these rows and stays open.
+   * - Y3
+     - Reads of random lines of one uncached check line at one per cycle.
+       Its fill returns into a slot with a line buffer, and the install from
+       that buffer waits while a lookup of the check line is in LA to L4,
+       which the reads, counted on the slot, keep true. The count of row Y2
+       did not rise in those cycles, and a lookup admitted in the reserving
+       cycle could spoil the reserved one, so the install waited for the
+       stream to end.
+     - serious
+     - The late install also counts the cycles in which lookups of its own
+       check line keep it off. From 15 on, L1 holds every request to that
+       check line until the install is done (commit 3d98491). The install
+       from the fill register and the victim row read already hold the
+       lookups that they wait for. The hold falls under the condition that
+       row Y2 added to the bounds of *Orlop-IECC Interface*, section 8.
+     - test=cases case 16 (``reads of one check line during its install: 1
+       fill READ, last line READ 22 after the fill data, at most 40``,
+       passes; 200 after the fill data, when the stream ended, before the
+       fix)

@@ -820,7 +820,11 @@ the read, or has waited there for fewer than 15 cycles, goes after the read.
 An install of a returned fill and the row read of a dirty victim give L1 to
 arriving requests in the same way. Each counts the cycles in which it could
 have taken L1 and did not, and from the 15th on it goes ahead of a read, so
-a stream of requests delays it by at most 15 cycles.
+a stream of requests delays it by at most 15 cycles. An install of a fill
+whose check line has a line buffer also counts the cycles in which requests
+to that check line, still in the pipeline, keep it off. From the 15th on,
+requests to that check line wait at L1 until it is done, which takes six
+cycles unless another install, a row read or a full bank buffer comes first.
 
 A returned line keeps its bound whatever younger reads do. It gives up at
 most one cycle to a zero, error or register beat and is then sent from

@@ -241,7 +241,8 @@ the queue while requests still pass at one a cycle.
 Requests are also held at L1 in the following cases.
 
 * The check line is in the oldest write-back buffer, or its fill has returned
-  without a line buffer and waits in the fill register (section 6.1).
+  without a line buffer and waits in the fill register (section 6.1), or its
+  install from a line buffer has reached its count of 15 cycles (see below).
 * The set has a victim that is being taken, or rows of the set are being read
   into a write-back buffer or wait in the newer one (section 6.2). A lookup of
   the check line that the victim makes room for is not held.
@@ -289,6 +290,18 @@ register when a new fill enters it. An op takes its reserved cycle whatever
 waits at L1, because no request can use that cycle. A read that arrives while
 an op has reached its count can be held one cycle beyond the bound, which
 *Orlop-IECC Interface*, section 8, states among the bound's conditions.
+
+An install from a line buffer is also kept off while a lookup of its own check
+line is in LA to L4, and reads of that check line pass L1 and are counted on
+the slot. It therefore also counts the cycles in which only such a lookup keeps
+it off, and its count clears when its slot no longer needs it. From the 15th
+cycle on, lookups of its check line are held at L1 until it is done, so LA to
+L4 empty of them within four cycles and no lookup admitted in the reserving
+cycle can spoil the reserved one. A request to that check line is then held for
+six cycles, unless another op or a full bank buffer comes first. The install
+from the fill register needs no such hold, because lookups of its check line
+are held from its first cycle there, and the victim row read waits only for
+lookups of its set, which are held from its candidate cycle.
 
 A read that loses its L1 cycle to an op, and is not held for a flush, an init
 or the victim backlog, is announced to the check cache again, and in the next
