@@ -241,7 +241,8 @@ the queue while requests still pass at one a cycle.
 Requests are also held at L1 in the following cases.
 
 * The check line is in the oldest write-back buffer, or its fill has returned
-  without a line buffer and waits in the fill register (section 6.1).
+  without a line buffer and waits in the fill register (section 6.1), or its
+  install from a line buffer has reached its count of 15 cycles (see below).
 * The set has a victim that is being taken, or rows of the set are being read
   into a write-back buffer or wait in the newer one (section 6.2). A lookup of
   the check line that the victim makes room for is not held.
@@ -250,7 +251,8 @@ Requests are also held at L1 in the following cases.
 * The check cache has reserved L1 for an install, a victim row read or a flush
   row read. An install or a victim row read is not reserved for a cycle in
   which an AXI read or write arrives at L1 without having waited, or a read
-  that lost its L1 cycle to an op is at L1 again, and waits.
+  that lost its L1 cycle to an op is at L1 again, and waits, for at most 15
+  cycles (see below).
 * A packet is in LA to L4, or a FLUSH or INIT runs. Completions and replays
   pass during a flush or init, and AXI requests wait until it is done.
 * Eight or more fills wait for their victims to be taken. Only AXI requests
@@ -272,9 +274,34 @@ waited. Such a request enters the empty check register of ``axi_front``, or
 follows a request in its first L1 cycle, and a write has its W beat taken
 already. A read that enters the check register from the spare is in its first
 L1 cycle too. The op then waits for a cycle in which no such request arrives,
-which a stream gives whenever L1 holds a request. A fill without a line buffer
-waits only while no other fill is to return in the next cycle, and otherwise
-takes the cycle, because that fill would drop it from the fill register.
+which a stream with gaps gives whenever L1 holds a request. A fill without a
+line buffer waits only while no other fill is to return in the next cycle, and
+otherwise takes the cycle, because that fill would drop it from the fill
+register.
+
+A stream without gaps, such as reads at one a cycle, would hold an op off until
+it paused, and a victim row read held so long lets its fill return first and be
+dropped. Each of the three kinds of op (install from the fill register, install
+from a line buffer, victim row read) therefore counts the cycles in which it
+could have been reserved and was not. From the 15th such cycle on it is
+reserved in the next cycle that it can use, whatever arrives, as an old write is
+granted ahead of reads. The count clears when the op is done, and for the fill
+register when a new fill enters it. An op takes its reserved cycle whatever
+waits at L1, because no request can use that cycle. A read that arrives while
+an op has reached its count can be held one cycle beyond the bound, which
+*Orlop-IECC Interface*, section 8, states among the bound's conditions.
+
+An install from a line buffer is also kept off while a lookup of its own check
+line is in LA to L4, and reads of that check line pass L1 and are counted on
+the slot. It therefore also counts the cycles in which only such a lookup keeps
+it off, and its count clears when its slot no longer needs it. From the 15th
+cycle on, lookups of its check line are held at L1 until it is done, so LA to
+L4 empty of them within four cycles and no lookup admitted in the reserving
+cycle can spoil the reserved one. A request to that check line is then held for
+six cycles, unless another op or a full bank buffer comes first. The install
+from the fill register needs no such hold, because lookups of its check line
+are held from its first cycle there, and the victim row read waits only for
+lookups of its set, which are held from its candidate cycle.
 
 A read that loses its L1 cycle to an op, and is not held for a flush, an init
 or the victim backlog, is announced to the check cache again, and in the next
@@ -1017,7 +1044,10 @@ evictions, and not by the entries alone. The sequencer handles one
 completion at a time and hands it to L1, and a fill install reserves L1 for a
 cycle. A fill with a line buffer therefore does not reserve L1 in a cycle in
 which a completion will reach L1 in the next one, and is installed later from
-its buffer. Without this rule the LA cycle placed most installs on the
+its buffer. That install is not reserved while a tracker request waits at L1,
+within the 15-cycle count of section 3, and takes its reserved cycle even
+when a tracker request has arrived since. Replays that wait for a way held by
+the fill would otherwise keep it off L1 for good. Without this rule the LA cycle placed most installs on the
 completions' L1 cycles, and partial writes that miss ran at 181 per 1000
 cycles. A fill without a line buffer is not held back for a completion,
 because a stream of completions would keep it waiting until the next fill

@@ -4110,6 +4110,158 @@ module orlop_iecc_tb;
       flush_cache("flush after the zero reads beside victims");
     endtask
 
+    // Case 14: 60 full writes to random lines of four check lines of one set,
+    // at a 20-cycle round trip. The first two misses reserve both ways, and
+    // the writes to the other two check lines replay at L1 until those fills
+    // have been installed. The last B is due well within 1000 cycles.
+    task automatic case_set_overload();
+      int     uid [60];
+      int     answered;
+      longint start;
+      longint last_b;
+      for (int check = 0; check < 4; check++) begin
+        for (int index = 0; index < 16; index++) preload_line(line_at(16'h500 + check, 8'h10, 0, 0) + 34'(index), random_line(), 1'b0);
+      end
+      round_trip = 20;
+      start = cycle;
+      for (int at = 0; at < 60; at++) begin
+        uid[at] = write_line(8'(at % 8), line_at(16'h500 + below(4), 8'h10, 0, 0) + 34'(below(16)), '1, random_line());
+      end
+      answered = 0;
+      while (answered < 60 && cycle - start < 3000) begin
+        tick(1);
+        answered = 0;
+        foreach (uid[at]) if (write_done.exists(uid[at])) answered++;
+      end
+      last_b = cycle - start;
+      report($sformatf("case 14: 60 full writes to four check lines of one set: %0d B, last at %0d", answered, last_b),
+             answered == 60 && last_b <= 1000);
+      $display("FIGURE set_overload_last_b %0d", last_b);
+      wait_idle("full writes to four check lines of one set");
+      round_trip = 100;
+    endtask
+
+    // Case 15: a full write misses in a set whose two ways hold dirty check
+    // lines, while reads that hit in other sets arrive one a cycle. The
+    // victim's write-back must be shown before its fill data returns, with
+    // one fill READ, and the B within a round trip and 60 cycles of the AW.
+    task automatic victim_under_reads(input int round, inout int failed, inout int worst, inout int worst_back);
+      logic [33:0] line;
+      logic [33:0] fill;
+      longint      sample;
+      longint      fill_at;
+      longint      write_back_at;
+      int          fills;
+      int          uid;
+      int          from;
+      line = line_at(16'h402, 8'h0A + round, below(4), below(4));
+      fill = check_line_of(line);
+      from = command_log.size();
+      for (int at = 0; at < 260; at++) void'(read_line(8'(below(16)), line_at(16'h400 + below(2), below(8), below(4), below(4))));
+      wait_cycle(cycle + 20);
+      sample = cycle;
+      uid = write_line(8'hA5, line, '1, random_line());
+      wait_idle("write miss under read hits");
+      fills         = 0;
+      fill_at       = 0;
+      write_back_at = 0;
+      for (int index = from; index < command_log.size(); index++) begin
+        if (command_log[index].op == OP_READ && command_log[index].addr == fill) begin
+          if (fills == 0) fill_at = command_log[index].cycle;
+          fills++;
+        end
+        if (command_log[index].op == OP_WRITE && is_check_line(command_log[index].addr) && write_back_at == 0
+            && (command_log[index].addr == check_line_of(line_at(16'h400, 8'h0A + round, 0, 0))
+                || command_log[index].addr == check_line_of(line_at(16'h401, 8'h0A + round, 0, 0)))) begin
+          write_back_at = command_log[index].cycle;
+        end
+      end
+      if (fills != 1 || write_back_at == 0 || write_back_at >= fill_at + round_trip
+          || write_done[uid] - sample > round_trip + 60) begin
+        failed++;
+        $display("NOTE  case 15 round %0d: %0d fill READs, first at %0d, write-back at %0d, B at %0d", round, fills,
+                 fill_at - sample, write_back_at - sample, write_done[uid] - sample);
+      end
+      if (write_done[uid] - sample > worst) worst = int'(write_done[uid] - sample);
+      if (write_back_at - fill_at > worst_back) worst_back = int'(write_back_at - fill_at);
+    endtask
+
+    task automatic case_victim_under_reads();
+      int failed;
+      int worst;
+      int worst_back;
+      for (int set = 0; set < 8; set++) begin
+        for (int slot = 0; slot < 4; slot++) begin
+          for (int bank = 0; bank < 4; bank++) begin
+            preload_line(line_at(16'h400, set, slot, bank), random_line(), 1'b0);
+            preload_line(line_at(16'h401, set, slot, bank), random_line(), 1'b0);
+          end
+        end
+        void'(read_line(8'h60, line_at(16'h400, set, 0, 0)));
+        void'(read_line(8'h60, line_at(16'h401, set, 0, 0)));
+      end
+      for (int round = 0; round < 4; round++) begin
+        for (int tag = 0; tag < 3; tag++) begin
+          for (int slot = 0; slot < 4; slot++) begin
+            for (int bank = 0; bank < 4; bank++) preload_line(line_at(16'h400 + tag, 8'h0A + round, slot, bank), random_line(), 1'b0);
+          end
+        end
+        void'(read_line(8'h61, line_at(16'h400, 8'h0A + round, 0, 0)));
+        void'(read_line(8'h61, line_at(16'h401, 8'h0A + round, 0, 0)));
+      end
+      wait_idle("victim ways and hit lines");
+      for (int round = 0; round < 4; round++) begin
+        void'(write_line(8'h62, line_at(16'h400, 8'h0A + round, 0, 0), '1, random_line()));
+        void'(write_line(8'h62, line_at(16'h401, 8'h0A + round, 0, 0), '1, random_line()));
+      end
+      wait_idle("victim ways dirty");
+      failed     = 0;
+      worst      = 0;
+      worst_back = 0;
+      for (int round = 0; round < 4; round++) victim_under_reads(round, failed, worst, worst_back);
+      report($sformatf("case 15: write miss beside read hits: %0d of 4 rounds late, write-back %0d after the fill READ, B at %0d",
+                       failed, worst_back, worst), failed == 0);
+      $display("FIGURE victim_under_reads_worst_b %0d", worst);
+    endtask
+
+    // Case 16: reads of random lines of one uncached check line of zero lines
+    // arrive one a cycle for 300 cycles. The fill returns into a slot with a
+    // line buffer, and its install from that buffer must not wait for the
+    // stream to end. Until the install every read sends its READ; after it
+    // a read of a zero line is a hit and sends none. The last READ may come
+    // 40 cycles after the fill data: 15 cycles of waiting, up to 5 for the
+    // lookups of the check line in LA to L4, the reserved cycle, and the
+    // six-cycle read path.
+    task automatic case_install_under_reads();
+      logic [33:0] base;
+      logic [33:0] fill;
+      longint      fill_at;
+      longint      last_read;
+      int          fills;
+      int          from;
+      base = line_at(16'h700, 8'h5C, 0, 0);
+      fill = check_line_of(base);
+      for (int index = 0; index < 16; index++) preload_line(base + 34'(index), random_line(), 1'b1);
+      from = command_log.size();
+      for (int at = 0; at < 300; at++) void'(read_line(8'(below(16)), base + 34'(below(16))));
+      wait_idle("reads of one check line during its install");
+      fills     = 0;
+      fill_at   = 0;
+      last_read = 0;
+      for (int index = from; index < command_log.size(); index++) begin
+        if (command_log[index].op == OP_READ && command_log[index].addr == fill) begin
+          if (fills == 0) fill_at = command_log[index].cycle;
+          fills++;
+        end
+        if (command_log[index].op == OP_READ && check_line_of(command_log[index].addr) == fill) begin
+          last_read = command_log[index].cycle;
+        end
+      end
+      report($sformatf("case 16: reads of one check line during its install: %0d fill READ, last line READ %0d after the fill data, at most 40",
+                       fills, last_read - fill_at - round_trip), fills == 1 && last_read - fill_at - round_trip <= 40);
+      $display("FIGURE install_under_reads_last_read %0d", last_read - fill_at - round_trip);
+    endtask
+
     task automatic test_cases();
       real    rate;
       longint start_cycle;
@@ -4253,6 +4405,31 @@ module orlop_iecc_tb;
         flush_cache("flush before the writes beside victims");
         case_writes_beside_victims();
         step_end("case 13: writes without strobes pass while victims wait for the write-back buffers");
+      end
+
+      // Case 14: full writes to more check lines of one set than it has ways
+      if (which == 0 || which == 14) begin
+        step_begin();
+        flush_cache("flush before the writes to one set");
+        case_set_overload();
+        flush_cache("flush after the writes to one set");
+        step_end("case 14: full writes to four check lines of one set all complete");
+      end
+
+      // Case 15: a victim's row read beside a stream of read hits
+      if (which == 0 || which == 15) begin
+        step_begin();
+        case_victim_under_reads();
+        flush_cache("flush after the victims beside read hits");
+        step_end("case 15: victim written back before its fill returns under read hits");
+      end
+
+      // Case 16: a late install beside a stream of reads of its own check line
+      if (which == 0 || which == 16) begin
+        step_begin();
+        case_install_under_reads();
+        flush_cache("flush after the reads of one check line");
+        step_end("case 16: fill installed from its line buffer under reads of its check line");
       end
     endtask
 
