@@ -571,13 +571,16 @@ The write-back waits for the queued commands of data lines in its check line
 because they carry the data of its field updates. It goes ahead of queued
 writes and old-data READs, because waiting for the whole queue would slow
 evictions so much under load that fills would return before their victims
-left. It lets READs go first so that it costs no read hit its bound. The
+left. It lets the READs at L4 and in the offer of L3 go first, but it does
+not see reads further back, so it can cost a read hit its bound by one cycle
+when a write, a read miss and a read hit reach L1 in consecutive cycles after
+a bubble (the random runs of the testbench show two such hits). The
 offer of L3 is taken only when the output register would otherwise stay empty,
 so it passes no command. It is made only for a data lookup, and the register
 clock is enabled on the offer alone, so a lookup without a command costs a
 ready write-back a cycle. An idle command cycle thus gives the requests after
-it a cycle in hand, which the fill READ of a miss or a write-back can take
-without delaying a read hit behind them.
+it a cycle in hand, which the fill READ of a miss or a write-back can
+usually take without delaying a read hit behind them.
 
 The READ of a read hit therefore passes only write-back WRITEs. The orders
 that the requirements need, and that any further pass would have to keep, are
