@@ -1868,6 +1868,44 @@ module orlop_iecc_tb;
       report($sformatf("%s: writes were offered through the whole window", what), next < line_list.size());
     endtask
 
+    // Full writes of random data to random lines under count cached check
+    // lines from first, one offered a cycle. With repeat_percent, a write
+    // takes the line of the write before it.
+    task automatic cached_write_rate(input string what, input logic [33:0] first, input int count,
+                                     input int repeat_percent, output real rate);
+      logic [33:0] line;
+      longint      window_start;
+      longint      window_end;
+      longint      acks_before;
+      longint      acks_after;
+      int          offered;
+      int          repeated;
+      offered      = 0;
+      repeated     = 0;
+      acks_before  = 0;
+      line         = first;
+      window_start = cycle + 300;
+      window_end   = window_start + 3000;
+      while (cycle < window_end) begin
+        tick(1);
+        if (cycle == window_start) acks_before = data_write_acks;
+        if (aw_queue.size() < 2) begin
+          if (offered > 0 && chance(repeat_percent)) begin
+            repeated++;
+          end else begin
+            line = first + 34'(below(16 * count));
+          end
+          void'(write_line(8'(below(16)), line, '1, random_line()));
+          offered++;
+        end
+      end
+      acks_after = data_write_acks;
+      wait_idle(what);
+      rate = real'(acks_after - acks_before) * 1000.0 / 3000.0;
+      $display("NOTE  %s: %0d full writes completed in a 3000-cycle window, %0d offered, %0d of them rewrites",
+               what, acks_after - acks_before, offered, repeated);
+    endtask
+
     // ==========================================================================
     // Test: workload
     // ==========================================================================
@@ -1883,6 +1921,8 @@ module orlop_iecc_tb;
       int      offered;
       int      held_back;
       real     rate;
+      real     write_rate;
+      real     rewrite_rate;
 
       $display("NOTE  workload: 4096 preloaded lines under a warm check cache, reads and full writes, one request a cycle");
       preload_range(34'h0, 4096, 0);
@@ -1949,9 +1989,23 @@ module orlop_iecc_tb;
       sweep("workload read-back", 1024);
       step_end("workload: lines read back after the run");
 
+      // Full writes on a cache that holds all 512 check lines of the range
+      step_begin();
+      preload_range(34'h10_0000, 8192, 0);
+      warm_range(34'h10_0000, 512);
+      cached_write_rate("cached writes", 34'h10_0000, 512, 0, write_rate);
+      cached_write_rate("cached rewrites", 34'h10_0000, 512, 50, rewrite_rate);
+      for (int index = 0; index < 64; index++) void'(read_newest(8'h7D, 34'h10_0000 + 34'(below(8192))));
+      wait_idle("cached write read-back");
+      step_end("cached writes: data and responses");
+      report($sformatf("cached writes: %0.1f lines per kcycle, at least 1000", write_rate), write_rate >= 1000.0);
+      report($sformatf("cached rewrites: %0.1f lines per kcycle, at least 1000", rewrite_rate), rewrite_rate >= 1000.0);
+
       $display("FIGURE workload_start_ns %0.1f", start_ns);
       $display("FIGURE workload_end_ns %0.1f", end_ns);
       $display("FIGURE lines_per_kcycle %0.1f", rate);
+      $display("FIGURE cached_writes_per_kcycle %0.1f", write_rate);
+      $display("FIGURE cached_rewrites_per_kcycle %0.1f", rewrite_rate);
     endtask
 
     // ==========================================================================
