@@ -1993,6 +1993,7 @@ module orlop_iecc_tb;
       step_begin();
       preload_range(34'h10_0000, 8192, 0);
       warm_range(34'h10_0000, 512);
+      warm_range(34'h10_0000, 512);
       cached_write_rate("cached writes", 34'h10_0000, 512, 0, write_rate);
       cached_write_rate("cached rewrites", 34'h10_0000, 512, 50, rewrite_rate);
       for (int index = 0; index < 64; index++) void'(read_newest(8'h7D, 34'h10_0000 + 34'(below(8192))));
