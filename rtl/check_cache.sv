@@ -19,14 +19,12 @@ module check_cache
   input  logic                   wreq_next,
   input  logic                   read_held_next,
   input  logic                   look_valid,
-  input  logic                   look_write,
   input  logic [3:0]             look_block,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [LINE_W-1:0]      look_line,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic                   l1_busy,
   output logic [3:0]             bank_full,
-  output logic [3:0]             bank_write_full,
   output logic                   wb_hold_valid,
   output logic [CLINE_W-1:0]     wb_hold_cline,
   output logic                   stage_hold_valid,
@@ -123,7 +121,7 @@ module check_cache
 
   localparam int unsigned SETS     = 256;
   localparam int unsigned BANKS    = 4;
-  localparam int unsigned BUF_ROWS = 4;
+  localparam int unsigned BUF_ROWS = 8;
   localparam int unsigned BUF_W    = (LINE_BUFFERS > 1) ? $clog2(LINE_BUFFERS) : 1;
 
   // ==========================================================================
@@ -264,9 +262,9 @@ module check_cache
   logic             banks_ok;
 
   // The full flags that hold L1 are registered from the rows' next state. A
-  // read of a full bank is held only in a cycle in which L4 pushes a row of
-  // that bank, because that push needs the drain. In any other cycle the
-  // read takes the bank and the rows simply wait.
+  // read or write of a full bank is held only in a cycle in which L4 pushes a
+  // row of that bank, because that push needs the drain. In any other cycle
+  // the request takes the bank and the rows simply wait.
   logic [BANKS-1:0][BUF_ROWS-1:0] row_valid_next;
   logic [BANKS-1:0]               bank_full_q;
 
@@ -285,35 +283,6 @@ module check_cache
     assign bank_full[bank]     = bank_full_q[bank];
     assign banks_ok_each[bank] = ~&bb_valid[bank];
   end
-
-  // Writes and completions are also held while the rows of their bank and
-  // the writes of that bank in LA to L4 are five or more. A burst of writes
-  // to one bank then leaves it cycles to drain, so a read that follows the
-  // burst finds the buffer below full. Every write in LA to L4 counts, also
-  // one that will push no row. A limit of four also held writes in random
-  // traffic and cost the workload 1.6 lines per 1000 cycles.
-  logic [BANKS-1:0] bank_write_full_q;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      bank_write_full_q <= '0;
-    end
-    else begin
-      for (int unsigned bank = 0; bank < BANKS; bank++) begin
-        logic [2:0] ahead;
-        logic [3:0] rows;
-        ahead = '0;
-        for (int unsigned stage = 0; stage < 3; stage++) begin
-          ahead = ahead + 3'(stage_write[stage] & (stage_line[stage][1:0] == 2'(bank)));
-        end
-        rows = 4'($countones(row_valid_next[bank])) + 4'(ahead);
-        bank_write_full_q[bank] <= (&row_valid_next[bank]) | (rows >= 4'd5)
-                                 | (look_write & (look_line[1:0] == 2'(bank)) & (rows >= 4'd4));
-      end
-    end
-  end
-
-  assign bank_write_full = bank_write_full_q;
 
   assign banks_ok   = &banks_ok_each;
   assign bank_empty = ~|bb_valid;
@@ -895,9 +864,11 @@ module check_cache
   // of one set are blocked in a cycle. The block is registered from the row
   // as it will be loaded and the lookup granted at L1. Drains keep out of the
   // banks of all L1 candidates in a cycle with a grant, so that the grant
-  // itself reaches only the macro enables.
-  logic [BANKS-1:0][BUF_ROWS-1:0] drain_pick;
-  logic [BANKS-1:0][BUF_ROWS-1:0] drain_row;
+  // itself reaches only the macro enables. The two ways of a bank are
+  // separate macros, so a free bank drains a row of each way.
+  logic [BANKS-1:0][1:0][BUF_ROWS-1:0] way_pick;
+  logic [BANKS-1:0][BUF_ROWS-1:0]      drain_pick;
+  logic [BANKS-1:0][BUF_ROWS-1:0]      drain_row;
   logic [BANKS-1:0][BUF_ROWS-1:0] drain_block;
   logic [BANKS-1:0][BUF_ROWS-1:0] row_load;
 
@@ -925,30 +896,35 @@ module check_cache
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
       logic bank_free;
       bank_free        = ~op_slot_held & ~look_block[bank];
-      drain_pick[bank] = '0;
-      for (int row = BUF_ROWS - 1; row >= 0; row--) begin
-        logic eligible;
-        eligible = bb_valid[bank][row] & ~drain_block[bank][row];
-        if (eligible) begin
-          drain_pick[bank] = BUF_ROWS'(1) << row;
+      for (int unsigned way = 0; way < 2; way++) begin
+        way_pick[bank][way] = '0;
+        for (int row = BUF_ROWS - 1; row >= 0; row--) begin
+          logic eligible;
+          eligible = bb_valid[bank][row] & ~drain_block[bank][row] & (bb_way[bank][row] == 1'(way));
+          if (eligible) begin
+            way_pick[bank][way] = BUF_ROWS'(1) << row;
+          end
         end
       end
-      drain_row[bank] = bank_free ? drain_pick[bank] : '0;
+      drain_pick[bank] = way_pick[bank][0] | way_pick[bank][1];
+      drain_row[bank]  = bank_free ? drain_pick[bank] : '0;
     end
   end
 
-  logic [BANKS-1:0]          drain_way;
-  logic [BANKS-1:0][7:0]     drain_set;
-  logic [BANKS-1:0][127:0]   drain_data;
+  logic [BANKS-1:0][1:0]          drain_any;
+  logic [BANKS-1:0][1:0][7:0]     drain_set;
+  logic [BANKS-1:0][1:0][127:0]   drain_data;
 
   always_comb begin
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
-      drain_way[bank]   = |(drain_pick[bank] & bb_way[bank]);
-      drain_set[bank]   = '0;
-      drain_data[bank]  = '0;
-      for (int unsigned row = 0; row < BUF_ROWS; row++) begin
-        drain_set[bank]  = drain_set[bank] | ({8{drain_pick[bank][row]}} & bb_set[bank][row]);
-        drain_data[bank] = drain_data[bank] | ({128{drain_pick[bank][row]}} & bb_row[bank][row]);
+      for (int unsigned way = 0; way < 2; way++) begin
+        drain_any[bank][way]  = |way_pick[bank][way];
+        drain_set[bank][way]  = '0;
+        drain_data[bank][way] = '0;
+        for (int unsigned row = 0; row < BUF_ROWS; row++) begin
+          drain_set[bank][way]  = drain_set[bank][way] | ({8{way_pick[bank][way][row]}} & bb_set[bank][row]);
+          drain_data[bank][way] = drain_data[bank][way] | ({128{way_pick[bank][way][row]}} & bb_row[bank][row]);
+        end
       end
     end
   end
@@ -970,7 +946,7 @@ module check_cache
       logic [7:0]   addr;
       logic [127:0] wdata;
 
-      assign wdata = (res_install_q & banks_ok) ? install_rows[bank] : drain_data[bank];
+      assign wdata = (res_install_q & banks_ok) ? install_rows[bank] : drain_data[bank][way];
 
       // The write data register loads in every cycle that may write this
       // way: a held install reservation of the way, or else a drain of the
@@ -978,7 +954,7 @@ module check_cache
       // registers, so the cycle's grant (look_block) stays off the gate.
       // Every write (ce and we high) falls under it.
       assign load = op_slot_held ? (res_install_q & (op_way == 1'(way)))
-                                 : ((|drain_pick[bank]) & (drain_way[bank] == 1'(way)));
+                                 : drain_any[bank][way];
 
       always_comb begin
         ce    = 1'b0;
@@ -992,10 +968,10 @@ module check_cache
         else if (look_block[bank]) begin
           ce = look_valid & (look_bank == 2'(bank));
         end
-        else if ((|drain_pick[bank]) && drain_way[bank] == 1'(way)) begin
+        else if (drain_any[bank][way]) begin
           ce    = 1'b1;
           we    = 1'b1;
-          addr  = drain_set[bank];
+          addr  = drain_set[bank][way];
         end
       end
 

@@ -34,7 +34,6 @@ module lookup_pipe
   input  logic                 maint_hold,
   input  logic                 cache_l1_busy,
   input  logic [3:0]           bank_full,
-  input  logic [3:0]           bank_write_full,
   input  logic                 wb_hold_valid,
   input  logic [CLINE_W-1:0]   wb_hold_cline,
   input  logic                 stage_hold_valid,
@@ -60,7 +59,6 @@ module lookup_pipe
   output logic                 read_held_next,
   output logic                 read_retry,
   output logic                 look_valid,
-  output logic                 look_write,
   output logic [3:0]           look_block,
   output logic [LINE_W-1:0]    look_line,
   output logic                 alloc_valid,
@@ -380,11 +378,11 @@ module lookup_pipe
   assign write_entry = (wreq.kind == REQ_DATA) & wreq.strobed;
   assign entry_ok    = entry_free_valid & ~merge_port_busy;
 
-  assign trk_line_ok = line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_write_full, wb_hold_valid, wb_hold_cline,
+  assign trk_line_ok = line_ok(trk_line[LINE_W-1:4], trk_line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
                                hold_set_valid, hold_set);
   assign trk_pick    = trk_valid & trk_line_ok;
   assign write_open  = wreq_valid & ~maint_hold & ~evict_backlog
-                     & line_ok(wreq.line[LINE_W-1:4], wreq.line[1:0], bank_write_full, wb_hold_valid, wb_hold_cline,
+                     & line_ok(wreq.line[LINE_W-1:4], wreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
                                hold_set_valid, hold_set);
   assign read_pick   = rreq_valid & ~maint_hold & ~evict_backlog
                      & line_ok(rreq.line[LINE_W-1:4], rreq.line[1:0], bank_full, wb_hold_valid, wb_hold_cline,
@@ -450,6 +448,18 @@ module lookup_pipe
   assign grant_write = common_ok & win_write;
   assign grant_read  = common_ok & win_read;
 
+  // A full AXI write to the line of the full AXI write in LA reads no data
+  // bank and leaves it to the drains. It hits or misses with that write,
+  // which is at L4 when it is at L3 and forwards the row there, and it meets
+  // the same tracker entries. Another line of the row could find no entry
+  // where the first write joined one, and would then need the bank. The
+  // compare takes registers only.
+  logic la_full_write;
+  logic write_same_line;
+
+  assign la_full_write   = la.valid & (la.src == SRC_WRITE) & (la.kind == REQ_DATA) & (&la_strb);
+  assign write_same_line = la_full_write & (wreq.kind == REQ_DATA) & (&wreq.strb) & (wreq.line == la.line);
+
   // Banks of the candidates in a cycle with a grant, for the drains. The
   // losing candidate holds its bank's drains for that cycle too, but a grant
   // is made in every cycle that holds a drain, so drains always move on.
@@ -461,7 +471,7 @@ module lookup_pipe
     for (int unsigned bank = 0; bank < 4; bank++) begin
       look_block[bank] = common_ok
                        & ((trk_pick & (trk_line[1:0] == 2'(bank)))
-                          | (write_pick & (wreq.line[1:0] == 2'(bank)))
+                          | (write_pick & ~write_same_line & (wreq.line[1:0] == 2'(bank)))
                           | (read_pick & (rreq.line[1:0] == 2'(bank))));
     end
   end
@@ -526,7 +536,6 @@ module lookup_pipe
   end
 
   assign look_valid  = grant_any & (l1.kind == REQ_DATA);
-  assign look_write  = look_valid & (l1.src != SRC_READ);
   assign look_line   = l1.line;
   assign alloc_valid = grant_write & write_entry;
   assign alloc_line  = wreq.line;

@@ -285,7 +285,6 @@ module orlop_iecc
   logic                  cache_l1_busy;
   logic                  trk_next;
   logic [3:0]            bank_full;
-  logic [3:0]            bank_write_full;
   logic                  wb_hold_valid;
   logic [CLINE_W-1:0]    wb_hold_cline;
   logic                  stage_hold_valid;
@@ -304,7 +303,6 @@ module orlop_iecc
   logic                  merge_port_busy;
 
   logic                  look_valid;
-  logic                  look_write;
   logic [3:0]            look_block;
   logic [LINE_W-1:0]     look_line;
   logic                  alloc_valid;
@@ -404,7 +402,6 @@ module orlop_iecc
     .read_held_next       (read_held_next),
     .read_retry           (read_retry),
     .bank_full            (bank_full),
-    .bank_write_full      (bank_write_full),
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
     .stage_hold_valid     (stage_hold_valid),
@@ -424,7 +421,6 @@ module orlop_iecc
     .entry_free           (entry_free),
     .merge_port_busy      (merge_port_busy),
     .look_valid           (look_valid),
-    .look_write           (look_write),
     .look_block           (look_block),
     .look_line            (look_line),
     .alloc_valid          (alloc_valid),
@@ -543,12 +539,10 @@ module orlop_iecc
     .wreq_next            (wreq_next),
     .read_held_next       (read_held_next),
     .look_valid           (look_valid),
-    .look_write           (look_write),
     .look_block           (look_block),
     .look_line            (look_line),
     .l1_busy              (cache_l1_busy),
     .bank_full            (bank_full),
-    .bank_write_full      (bank_write_full),
     .wb_hold_valid        (wb_hold_valid),
     .wb_hold_cline        (wb_hold_cline),
     .stage_hold_valid     (stage_hold_valid),
