@@ -293,16 +293,24 @@ Bank write buffer and forwarding
 --------------------------------
 
 A field update reads a 128-bit row in LA, merges the field at L3 and writes the
-row back at L4. Row writes go into a four-row write buffer for each bank. A row
-pushed while the same row (set and way) waits in the buffer replaces it, so a
-row has at most one entry. A waiting row drains in a cycle in which no L1
-candidate addresses that bank, or in which no request is granted.
+row back at L4. Row writes go into an eight-row write buffer for each bank. A
+row pushed while the same row (set and way) waits in the buffer replaces it, so
+a row has at most one entry. A bank drains in a cycle in which no L1 candidate
+addresses it, or in which no request is granted. The two ways of a bank are
+separate macros, so such a cycle drains a row of each way.
+
+A full AXI write granted at L1 while a full AXI write to the same line is in LA
+reads no data bank, and its bank drains in that cycle. It takes its row from
+that write at L4, as any back-to-back update does, and it hits or misses and
+meets the tracker entries of its line as that write does. A write to another
+line of the same row still reads the bank, because the write ahead of it may
+join a tracker entry of its own line and push no row.
 
 L1 holds requests and ops for the bank buffers by the rules below. Here a
 write is any request other than a read (completions, replays and packets
-included), whether or not it will push a row. Each flag is a register loaded
-from the rows as they will be after the edge and from the requests that will
-be in LA to L4.
+included), whether or not it will push a row. The flag of a bank is a register
+loaded from its rows as they will be after the edge and from the request at
+L3.
 
 .. list-table::
    :header-rows: 1
@@ -310,25 +318,32 @@ be in LA to L4.
 
    * - Held at L1
      - While
-   * - write
-     - the buffer of its bank holds four rows, or the rows of that buffer and
-       the writes of that bank in LA to L4 are five or more
-   * - read
-     - the buffer of its bank holds four rows and a write of that bank is in
+   * - read or write
+     - the buffer of its bank holds eight rows and a write of that bank is in
        L4
    * - install, victim row read or flush row read
-     - any bank buffer holds four rows in the op's reserved cycle
+     - any bank buffer holds eight rows in the op's reserved cycle
 
-A row is pushed into a full buffer only by a write in L4. In that cycle reads
-and writes of the bank are held and no op takes the banks, so a row drains and
-the push always finds room. In any other cycle a read of a full bank takes the
-bank and the rows wait. The write rule leaves a bank cycles to drain during a
-burst of writes, so that reads behind the burst are seldom held. A limit of
-four also held writes in random traffic, and test=workload then ran at 998.4
-lines per 1000 cycles instead of 1000.0 (commit ca1e18d). Reads of the bank in
-the cycles right after a burst of five writes still keep its rows from
-draining, and the read in the cycle of the fifth write's push is held
-(*Orlop-IECC Design Review*, row LR2).
+A row is pushed into a full buffer only by a write in L4. In that cycle the
+requests of the bank are held and no op takes the banks, so a row drains and
+the push always finds room. In any other cycle a request to a full bank takes
+the bank and the rows wait.
+
+The buffer is sized for full writes at one line per cycle. A lookup reads its
+bank, and the update of a new row costs that bank a drain later, so full
+writes to random lines keep each bank busy in about half of the cycles. A
+rewrite of the line written just before costs its bank nothing. The buffer
+takes up the runs in which one bank gets more than its share of lines. The
+rows of the last four lookups are still on their way from LA to L4, so a bank
+read in every cycle holds n - 4 rows after a run of n lookups, and a write is
+held only after a run of at least 13 lookups of one bank, or a longer run with
+few free cycles. In test=workload with ``+seed=11`` to ``22`` and ``30`` to
+``65`` (48 windows of 3,000 cycles of random cached full writes), no write was
+held with eight rows, and with six rows 2 windows lost 5 cycles. Lines of one
+bank alone cannot run at one per
+cycle, because every new row then needs two accesses of that bank. The same
+sizing keeps reads behind a burst of writes to one bank from being held while
+the burst fits in the buffer.
 
 An op is reserved a cycle ahead while every buffer has room, and is judged
 again in its reserved cycle on the rows as they stand then, with the push of
@@ -940,7 +955,7 @@ are set after trial synthesis, and the value shown is that of the RTL.
      - 2
      - implementation
    * - bank write buffer
-     - 4 rows per bank
+     - 8 rows per bank
      - implementation
    * - command queue of ``cmd_issue``
      - 12 commands, 5 data lines
@@ -1211,7 +1226,7 @@ the same netlist). No logic is added or removed for the count.
      - 142,758
 
 The RTL of this round has not been synthesized. Counted as flop bits after
-the Yosys ``proc`` pass, it holds 701 flops more than the RTL of commit e86d93b
+the Yosys ``proc`` pass, it holds 2,921 flops more than the RTL of commit e86d93b
 before the round, as listed below.
 
 .. list-table::
@@ -1228,8 +1243,9 @@ before the round, as listed below.
        of its victim
      - 95
      - ``check_cache``
-   * - write hold flags of the bank buffers
-     - 4
+   * - four more rows in each bank write buffer (row data, set, way, valid
+       and drain block)
+     - 2,224
      - ``check_cache``
    * - valid flags of the immediate FIFO entries and the ID flag of the
        order queue head, less two burst flags
@@ -1239,7 +1255,7 @@ before the round, as listed below.
      - 1
      - ``axi_front``
    * - total
-     - 701
+     - 2,921
      -
 
 The install of a fully written check line adds no flop, because the line
@@ -1821,9 +1837,12 @@ enter L1 after it.
 The RTL departs from the models in the following points. The tests of
 test=hazards, test=cases and test=backpressure cover them in simulation only.
 
-* The bank buffer has four rows and the RTL has four banks, so at most the
+* The bank buffer has eight rows and the RTL has four banks, so at most the
   rows of one set are blocked in a bank while the other banks drain freely.
-  The pipeline model has two rows of one bank.
+  The pipeline model has two rows of one bank and one macro, so it drains one
+  row a cycle. The RTL holds writes for the buffer only in the cycle of a push
+  into a full buffer, as it holds reads, and a full write to the line of the
+  full write ahead of it reads no bank. Neither is in the model.
 * The R output priority, the immediate FIFO and the per-ID order across the
   two queues (section 5.3) are in neither model. test=zero checks the return
   bound beside immediate beats.
