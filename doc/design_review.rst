@@ -1235,3 +1235,40 @@ estimates): -14.17 ps on 81 endpoints (-0.30 ns) against -46.93 ps on 123
 endpoints (-0.76 ns) for b6, with 0 overflow after 20 extra passes and
 -5.95 ps of hold on 2 endpoints. Its worst paths were not read (record
 *Macro Write Data Gates on Registers (b5, b6)*, section on b7).
+
+Cases at the Ports after Layout
+===============================
+
+The cases below were found by directed runs at the ports of the laid-out
+RTL. Each fix is covered by a test of the project's own that fails on the
+RTL without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - Two partial writes in consecutive cycles to a line with a double
+       error in DRAM (check line not cached, round trip 100) merge into one
+       RMW, and their strobes cover all 64 bytes. The merged line was
+       written with poison and both B got SLVERR, and a later read of the
+       line returned SLVERR. A partial write followed by a full write of
+       zeros gave a WRITE with poison instead of WRITEX. The coverage term
+       of the completion's poison applied only to a poisoned old line.
+     - serious
+     - The completion at L1 keeps poison only when its merged strobes
+       leave a byte uncovered, for an uncorrectable and a poisoned old line
+       alike (``l1.poison`` in ``lookup_pipe``). The B response, the
+       poison flag of the field and the choice of WRITEX all follow from
+       that flag. The old line's ``err_ue`` and its count are unchanged
+       (*Orlop-IECC Interface*, section 5).
+     - test=errors, ``merged writes that cover an uncorrectable line:
+       OKAY, clean``: both B, one READ and one WRITE (or WRITEX), the read
+       from the cache and from DRAM after a flush, the written-back field,
+       and the UE count (passes; SLVERR on every B and read, and a WRITE
+       with a poisoned field in place of WRITEX, on the RTL of 90b6808)

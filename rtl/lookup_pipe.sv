@@ -504,7 +504,7 @@ module lookup_pipe
       l1.line   = trk_line;
       l1.entry  = trk_entry;
       l1.group  = trk_group;
-      l1.poison = trk_group & (trk_old_ue | (trk_old_poison & ~&trk_strb));
+      l1.poison = trk_group & (trk_old_ue | trk_old_poison) & ~&trk_strb;
     end
     else if (win_write) begin
       l1.src   = SRC_WRITE;

@@ -4310,6 +4310,71 @@ module orlop_iecc_tb;
       report($sformatf("check-field vectors: %0d read, encoder agrees", count), count >= 100 && encoder_faults == 0);
     endtask
 
+    // Two writes in consecutive cycles to an uncorrectable line whose check
+    // line is not cached. They merge into one RMW, and their strobes cover
+    // the line, so the line is written clean (section 5 of the interface).
+    // The scoreboard takes each write alone, so both records are given the
+    // merged outcome once both are accepted.
+    task automatic covering_merge(input logic [33:0] line, input logic [63:0] strb, input bit zero_second);
+      logic [511:0] data_first;
+      logic [511:0] data_second;
+      logic [511:0] merged;
+      logic [31:0]  field;
+      int           first_uid;
+      int           second_uid;
+      int           read_uid;
+      int           reads_before;
+      int           writes_before;
+      int           writex_before;
+      string        what;
+
+      what = zero_second ? "partial, then full write of zeros" : "two partial writes";
+      preload_line(line, random_line(), 1'b0);
+      flip_data(line, 7, 9);
+      data_first  = random_line() | {64{8'h01}};
+      data_second = zero_second ? '0 : random_line() | {64{8'h01}};
+      merged      = merge_bytes(data_first, data_second, zero_second ? '1 : ~strb);
+      reads_before  = reads_of(line);
+      writes_before = writes_of(line);
+      writex_before = writex_of(line);
+
+      first_uid  = write_line(8'h0C, line, strb, data_first);
+      second_uid = write_line(8'h0D, line, zero_second ? '1 : ~strb, data_second);
+      while (aw_queue.size() != 0) tick(1);
+      foreach (writes[index]) begin
+        if (writes[index].uid == first_uid || writes[index].uid == second_uid) begin
+          writes[index].resp = OKAY;
+          versions[line][writes[index].version].poison = 1'b0;
+        end
+      end
+      wait_write(second_uid);
+      wait_idle(what);
+
+      report($sformatf("covering merge, %s: B %s and %s", what, resp_name(write_resp[first_uid]),
+                       resp_name(write_resp[second_uid])),
+             write_resp[first_uid] == OKAY && write_resp[second_uid] == OKAY);
+      report($sformatf("covering merge, %s: %0d READ, %0d WRITE, %0d WRITEX", what, reads_of(line) - reads_before,
+                       writes_of(line) - writes_before, writex_of(line) - writex_before),
+             reads_of(line) - reads_before == 1
+             && writes_of(line) - writes_before == (zero_second ? 0 : 1)
+             && writex_of(line) - writex_before == (zero_second ? 1 : 0));
+      read_uid = read_line(8'h0E, line);
+      wait_read(read_uid);
+      report($sformatf("covering merge, %s: read from the cache %s", what, resp_name(read_resp[read_uid])),
+             read_resp[read_uid] == OKAY && read_data[read_uid] == merged);
+
+      // Field as written back
+      flush_cache(what);
+      field = dram_field(line);
+      report($sformatf("covering merge, %s: field %h written back", what, field),
+             zero_second ? field == ZERO_FIELD : field == data_field(merged));
+      read_uid = read_line(8'h0E, line);
+      wait_read(read_uid);
+      report($sformatf("covering merge, %s: read from DRAM %s", what, resp_name(read_resp[read_uid])),
+             read_resp[read_uid] == OKAY && read_data[read_uid] == merged);
+      wait_idle(what);
+    endtask
+
     task automatic test_errors();
       int           bits [6];
       logic [33:0]  line;
@@ -4405,6 +4470,14 @@ module orlop_iecc_tb;
       wait_idle("full write over poison");
       expect_events("poison");
       step_end("poison: SLVERR on B and reads, kept until a full write");
+
+      // Merges that cover an uncorrectable line
+      step_begin();
+      covering_merge(34'h3_3FDDA, 64'hF352_520A_97D8_8462, 1'b0);
+      covering_merge(34'h3_3FE5B, 64'h0000_0000_FFFF_0000, 1'b1);
+      expect_events("covering merges");
+      check_log("covering merges", 12, 5, last_ce, 34'h3_3FE5B);
+      step_end("merged writes that cover an uncorrectable line: OKAY, clean");
 
       // Clear the log
       step_begin();
