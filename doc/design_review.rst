@@ -1272,3 +1272,23 @@ RTL without it.
        from the cache and from DRAM after a flush, the written-back field,
        and the UE count (passes; SLVERR on every B and read, and a WRITE
        with a poisoned field in place of WRITEX, on the RTL of 90b6808)
+   * - P2
+     - With 48 tracker entries, partial writes to distinct non-zero lines
+       whose check lines are cached, offered in every cycle at a 100-cycle
+       round trip, completed 80.0 per 1000 cycles against 249.5 with 32
+       entries. Above 32 entries the old-data rows of the merge macros
+       (rows ``TRACKER_ENTRIES`` to 63) were shared by entry number, and a
+       head waited for its row, so 48 entries shared 16 rows.
+     - serious
+     - Above 32 entries a second pair of 64x256 merge macros holds the old
+       data, row n for entry n, and an old-data write holds back only a
+       merge read of an old row. Every head has a row of its own at every
+       size (*Orlop-IECC Inline ECC Data Path: Specification*, section 6.3,
+       with the memory at each size). The 32-entry build is unchanged: the
+       wait for a row stays in the RTL, constant low.
+     - ``make bench-entries`` (``tb/entries_tb.sv``, 48 entries, at least
+       200 per 1000 cycles): passes at 273.5, and at 200.0, 249.5 and 273.0
+       with 24, 32 and 40 entries; 80.0 and 152.5 at 48 and 40 on the RTL
+       of 482ca85. ``scripts/rtl_equiv.sh`` against 482ca85 for
+       ``line_tracker`` and ``merge_buffer`` (passes); a generic Yosys
+       synthesis of both at 32 entries gives the same cells as on 482ca85

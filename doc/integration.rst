@@ -346,7 +346,8 @@ the reset values of the carve-out registers are listed below.
      - 4 KiB window at the top of the 40-bit address space
    * - ``TRACKER_ENTRIES``
      - 32
-     - line tracker size, changes only throughput
+     - line tracker size, changes only throughput at the ports; above 32
+       entries the block has two more merge data macros (23 in all)
    * - CARVE_BASE
      - 34'h2_0000_0000
      - first line of the carve-out, byte address 512 GiB

@@ -384,7 +384,8 @@ degrees. The macros and their use are listed below.
      - fakeram7_64x256
      - 2
      - 33.25 x 46.8
-     - row = tracker entry, low and high 256 bits
+     - rows 0 to 31 write data and rows 32 to 63 old data, by tracker entry;
+       low and high 256 bits
    * - merge strobes
      - fakeregfile_64x64
      - 1
@@ -836,9 +837,10 @@ Line tracker
 ------------
 
 The tracker has ``TRACKER_ENTRIES`` entries, each with a line address in a CAM,
-a state, the B queue index and response of its write, and a row in the merge
-buffer. Every AXI write with strobes takes an entry at L1 and keeps it until its
-B is marked done. The entry states are listed below.
+a state, the B queue index and response of its write, a row for its write data
+and a row for the old data of its RMW in the merge buffer. Every AXI write with
+strobes takes an entry at L1 and keeps it until its B is marked done. The entry
+states are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -865,8 +867,7 @@ B is marked done. The entry states are listed below.
      - marked, a cycle after the handshake of the head's WRITE or WRITEX
    * - wait
      - chained behind the live tail of its line until that entry issues its
-       command, waiting for a fill slot to close, or (above 32 entries)
-       waiting for its old-data row
+       command, or waiting for a fill slot to close
      - merge, when the sequencer starts its replay
    * - merge
      - its merge buffer rows are read and the completion or replay is in L1
@@ -902,6 +903,37 @@ Old data returns through ``read_return``, corrected or zero-filled, with its
 error status and poison. ``merge_buffer`` merges the strobed bytes over it, and
 the completion re-enters L1. A partial write to a zero line is issued at its L3
 decision and holds its entry only until its B is marked.
+
+Row n of the merge data macros holds the write data of entry n, and row n of
+the strobe register file its strobes. Up to 32 entries the old data of entry n
+is held in row ``TRACKER_ENTRIES`` + n of the same macros. Above 32 entries
+those rows are too few, and a second pair of 64x256 macros holds the old data
+of entry n in its row n. Every head therefore has an old-data row of its own at
+every size. The single port of the merge data macros is shared by the old-data
+writes, the pre-writes at L1 and the merge reads. With the second pair an
+old-data write holds back only a merge read of an old row. The memory of the
+merge buffer at each accepted size is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - ``TRACKER_ENTRIES``
+     - Merge data macros (fakeram7_64x256)
+     - Strobe macros (fakeregfile_64x64)
+     - Rows used of 64 (N entries)
+   * - 24 to 32
+     - 2 (4 KiB)
+     - 1 (512 B)
+     - write data 0 to N-1, old data N to 2N-1
+   * - 33 to 48
+     - 4 (8 KiB)
+     - 1 (512 B)
+     - write data 0 to N-1 of the first pair, old data 0 to N-1 of the second
+
+The macros of section 4 and the floorplan are those of the default of 32
+entries, 21 macros in all. A build with more than 32 entries has 23 macros and needs a
+floorplan of its own.
 
 Sizes and Margins
 =================
@@ -1902,6 +1934,29 @@ against 6.
      - seeded random traffic, in two runs (seed 1, and seed 2 at a 40-cycle
        round trip); the read hit bound judged exactly on a random stream of
        hits, misses and full writes
+
+The bench of the sign-off command sets no parameter of the block, so the rate
+of the largest tracker is measured by a bench of its own, ``tb/entries_tb.sv``
+(``make bench-entries``, run in CI). It builds the block with 48 tracker
+entries, caches 128 check lines with one read each, and then offers partial
+writes with random strobes and non-zero bytes to 1000 distinct non-zero lines
+of them in every cycle, at a 100-cycle round trip. It requires at least 200
+B per 1000 cycles over the 2000 cycles after the first 300, OKAY on every B,
+every WRITE equal to the byte merge, and no fill READ. Built with other values
+of its parameter ``ENTRIES``, the bench measures the rates below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``TRACKER_ENTRIES``
+     - 24
+     - 32
+     - 40 and 48
+   * - partial writes per 1000 cycles
+     - 200.0
+     - 249.5
+     - 273.0 and 273.5
 
 The throughput goals are 1000 lines per 1000 cycles for the workload and 200
 partial writes per 1000 cycles. The figures are listed below. The first column

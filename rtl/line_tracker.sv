@@ -137,8 +137,15 @@ module line_tracker
     end
   endfunction
 
+  // Up to 32 entries the old data of entry n is in row E + n of the merge
+  // macros, and above that in row n of the old-data macros
   function automatic logic [5:0] old_row(input logic [ENTRY_W-1:0] entry);
-    old_row = 6'(E) + 6'(entry % ENTRY_W'(OLD_ROWS));
+    if (E > 32) begin
+      old_row = 6'(entry);
+    end
+    else begin
+      old_row = 6'(E) + 6'(entry % ENTRY_W'(OLD_ROWS));
+    end
   endfunction
 
   // ==========================================================================
@@ -219,32 +226,18 @@ module line_tracker
   // ==========================================================================
   // Old data rows
   // ==========================================================================
-  // Rows E to 63 hold old data. With more than 32 entries two heads can map
-  // to one row, and the later one waits until the row is free.
+  // Every entry has an old-data row of its own, so no head waits for a row.
+  // The wait for a row stays in the decision and the entry states, and the
+  // terms below stay in their earlier form, constant low, because that form
+  // sets the synthesized netlist of the 32-entry build, which is laid out.
   logic [E-1:0] row_busy;
 
-  if (E <= 32) begin : g_rows_private
-    assign row_busy = '0;
-  end
-  else begin : g_rows_shared
-    always_comb begin
-      for (int unsigned index = 0; index < E; index++) begin
-        row_busy[index] = 1'b0;
-        for (int unsigned other = 0; other < E; other++) begin
-          if (other != index && (other % OLD_ROWS) == (index % OLD_ROWS)
-              && group[other] && state[other] != S_FREE && state[other] != S_PIPE
-              && state[other] != S_ISSUED && state[other] != S_MARK && state[other] != S_MEMBER) begin
-            row_busy[index] = 1'b1;
-          end
-        end
-      end
-    end
-  end
+  assign row_busy = '0;
 
   // A head decided at L4 in this cycle is not in the states yet
   logic head_at_l4;
 
-  assign head_at_l4 = (E > 32) & t_update & (t_action == T_HEAD) & (t_entry != l3_entry)
+  assign head_at_l4 = 1'b0 & t_update & (t_action == T_HEAD) & (t_entry != l3_entry)
                     & ((t_entry % ENTRY_W'(OLD_ROWS)) == (l3_entry % ENTRY_W'(OLD_ROWS)));
 
   assign t_oldrow_busy = row_busy[l3_entry[IDX_W-1:0]] | head_at_l4;

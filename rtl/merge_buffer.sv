@@ -35,7 +35,11 @@ module merge_buffer
   input  logic                acc_taken
 );
 
-  localparam int unsigned OLD_ROWS = 64 - TRACKER_ENTRIES;
+  // Up to 32 entries the rows above the entries hold old data. A larger
+  // tracker has no room there, and its old data goes to a second pair of
+  // macros, with one row for each entry.
+  localparam bit          OLD_MACROS = TRACKER_ENTRIES > 32;
+  localparam int unsigned OLD_ROWS   = 64 - TRACKER_ENTRIES;
 
   // ==========================================================================
   // Port arbitration
@@ -45,7 +49,8 @@ module merge_buffer
   // merge starts at the head row. The row copy is kept for a merge that has to
   // be repeated. The L1 pre-write and the accumulator reads take turns when
   // both want the port. A read that lost its turn is retried in the next cycle,
-  // so the turn flop alone tells L1 that the port is taken.
+  // so the turn flop alone tells L1 that the port is taken. With old-data
+  // macros of its own, old data holds back only a read of an old row.
   logic [5:0] old_row;
   logic       old_store;
 
@@ -53,8 +58,8 @@ module merge_buffer
   logic read_turn;
 
   assign old_store  = old_valid;
-  assign read_grant = read_valid & ~old_store & ~pre_valid;
-  assign port_busy  = old_valid | read_turn;
+  assign read_grant = read_valid & ~(old_store & (read_old | ~OLD_MACROS)) & ~pre_valid;
+  assign port_busy  = (old_valid & ~OLD_MACROS) | read_turn;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -74,11 +79,11 @@ module merge_buffer
   logic [DATA_W-1:0]  ram_wdata;
 
   always_comb begin
-    ram_ce    = old_valid | read_valid | pre_valid;
-    ram_we    = old_store | pre_valid;
+    ram_ce    = (old_valid & ~OLD_MACROS) | read_valid | pre_valid;
+    ram_we    = (old_store & ~OLD_MACROS) | pre_valid;
     ram_addr  = read_row;
     ram_wdata = pre_data;
-    if (old_store) begin
+    if (old_store && !OLD_MACROS) begin
       ram_addr  = old_row;
       ram_wdata = old_data;
     end
@@ -145,6 +150,39 @@ module merge_buffer
     end
   end
 
+  // Old data of a tracker above 32 entries, written only by old_store and
+  // read only by the first step of a merge (read_old)
+  logic [DATA_W-1:0] old_rdata;
+
+  if (OLD_MACROS) begin : g_old_macros
+    logic       old_ce;
+    logic [5:0] old_addr;
+
+    assign old_ce   = old_valid | (read_valid & read_old);
+    assign old_addr = old_store ? old_entry : read_row;
+
+    sram_merge_data u_old_low (
+      .clk   (clk),
+      .ce    (old_ce),
+      .we    (old_store),
+      .addr  (old_addr),
+      .wdata (old_data[HALF_W-1:0]),
+      .rdata (old_rdata[HALF_W-1:0])
+    );
+
+    sram_merge_data u_old_high (
+      .clk   (clk),
+      .ce    (old_ce),
+      .we    (old_store),
+      .addr  (old_addr),
+      .wdata (old_data[DATA_W-1:HALF_W]),
+      .rdata (old_rdata[DATA_W-1:HALF_W])
+    );
+  end
+  else begin : g_shared_rows
+    assign old_rdata = '0;
+  end
+
   logic [DATA_W-1:0] merged_data;
   logic [STRB_W-1:0] merged_strb;
   logic [STRB_W-1:0] row_strb;
@@ -161,6 +199,9 @@ module merge_buffer
     for (int unsigned index = 0; index < STRB_W; index++) begin
       if (take_old) begin
         merged_data[8*index +: 8] = old_data[8*index +: 8];
+      end
+      else if (OLD_MACROS && merge_old) begin
+        merged_data[8*index +: 8] = old_rdata[8*index +: 8];
       end
       else if (merge_first) begin
         merged_data[8*index +: 8] = ram_rdata[8*index +: 8];
