@@ -5,7 +5,7 @@
 SIGNOFF_CONFIG := signoff/orlop_iecc.toml
 PYTHON         ?= python3
 
-.PHONY: all ci test bench mutants refmodel model signoff early floorplan-check scan-shift cells-check own-checks
+.PHONY: all ci test bench bench-entries mutants refmodel model signoff early floorplan-check scan-shift cells-check own-checks
 
 all: test
 
@@ -14,6 +14,22 @@ all: test
 # ============================================================================
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-bench
+
+# The sign-off bench cannot set TRACKER_ENTRIES, so the rate of the largest
+# tracker is measured by a bench of its own, built as the sign-off bench is.
+RTL_FILES     := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+ENTRIES_BUILD := build/bench-entries
+
+bench-entries:
+	mkdir -p $(ENTRIES_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j 8 \
+	  --Mdir $(ENTRIES_BUILD)/obj --top-module entries_tb -o entries_tb -Itb -Irtl \
+	  tb/models/*.v tb/fourstate/ICGx2_ASAP7_75t_L.v $(RTL_FILES) tb/orlop_tb_pkg.sv tb/entries_tb.sv \
+	  > $(ENTRIES_BUILD)/build.log 2>&1 || (tail -20 $(ENTRIES_BUILD)/build.log; exit 1)
+	$(ENTRIES_BUILD)/obj/entries_tb > $(ENTRIES_BUILD)/run.log 2>&1; grep -E "^(NOTE|ERROR)" $(ENTRIES_BUILD)/run.log
+	@if grep -q "^ENTRIES PASS" $(ENTRIES_BUILD)/run.log; then echo "bench-entries: PASS"; \
+	else echo "bench-entries: FAIL"; exit 1; fi
 
 mutants:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff-function
@@ -63,7 +79,7 @@ own-checks: final
 # ============================================================================
 # Continuous integration
 # ============================================================================
-test ci: refmodel mutants early floorplan-check cells-check scan-shift
+test ci: refmodel bench-entries mutants early floorplan-check cells-check scan-shift
 
 # SIGNOFF_ARGS=--record writes the run's figures to runs/signoff.csv.
 SIGNOFF_ARGS ?=
