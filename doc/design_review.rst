@@ -1284,11 +1284,10 @@ RTL without it.
        data, row n for entry n, and an old-data write holds back only a
        merge read of an old row. Every head has a row of its own at every
        size (*Orlop-IECC Inline ECC Data Path: Specification*, section 6.3,
-       with the memory at each size). The 32-entry build is unchanged: the
-       wait for a row stays in the RTL, constant low.
+       with the memory at each size). The L3 decision therefore has no wait
+       for a row, and the tracker no wait state for one.
      - ``make bench-entries`` (``tb/entries_tb.sv``, 48 entries, at least
        200 per 1000 cycles): passes at 273.5, and at 200.0, 249.5 and 273.0
-       with 24, 32 and 40 entries; 80.0 and 152.5 at 48 and 40 on the RTL
-       of 482ca85. ``scripts/rtl_equiv.sh`` against 482ca85 for
-       ``line_tracker`` and ``merge_buffer`` (passes); a generic Yosys
-       synthesis of both at 32 entries gives the same cells as on 482ca85
+       with 24, 32 and 40 entries. On the RTL of 482ca85 it gives 80.0 at
+       48 entries and 152.5 at 40. ``scripts/rtl_equiv.sh`` against 482ca85
+       for ``merge_buffer`` at 32 entries (passes)

@@ -18,13 +18,9 @@ module line_tracker
   input  logic [BQ_IDX_W-1:0]      alloc_bidx,
 
   input  logic [LINE_W-1:0]        l2_line,
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [ENTRY_W-1:0]       l3_entry,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic                     t_tail_valid,
   output logic [ENTRY_W-1:0]       t_tail_entry,
   output logic                     t_tail_open,
-  output logic                     t_oldrow_busy,
 
   input  logic                     t_update,
   input  logic [2:0]               t_action,
@@ -73,9 +69,8 @@ module line_tracker
   output logic                     empty
 );
 
-  localparam int unsigned E        = TRACKER_ENTRIES;
-  localparam int unsigned IDX_W    = $clog2(TRACKER_ENTRIES);
-  localparam int unsigned OLD_ROWS = 64 - TRACKER_ENTRIES;
+  localparam int unsigned E     = TRACKER_ENTRIES;
+  localparam int unsigned IDX_W = $clog2(TRACKER_ENTRIES);
 
   // Actions from the decision stage
   localparam logic [2:0] T_FREE       = 3'd0;
@@ -84,7 +79,6 @@ module line_tracker
   localparam logic [2:0] T_JOIN       = 3'd3;
   localparam logic [2:0] T_WAIT_CHAIN = 3'd4;
   localparam logic [2:0] T_WAIT_SLOT  = 3'd5;
-  localparam logic [2:0] T_WAIT_ROW   = 3'd6;
 
   typedef enum logic [3:0] {
     S_FREE,
@@ -98,10 +92,9 @@ module line_tracker
     S_MARK
   } entry_state_t;
 
-  typedef enum logic [1:0] {
+  typedef enum logic {
     W_CHAIN,
-    W_SLOT,
-    W_ROW
+    W_SLOT
   } wait_kind_t;
 
   entry_state_t [E-1:0]              state;
@@ -144,7 +137,7 @@ module line_tracker
       old_row = 6'(entry);
     end
     else begin
-      old_row = 6'(E) + 6'(entry % ENTRY_W'(OLD_ROWS));
+      old_row = 6'(E) + 6'(entry[IDX_W-1:0]);
     end
   endfunction
 
@@ -222,25 +215,6 @@ module line_tracker
   assign t_tail_valid = |tail_match;
   assign t_tail_entry = entry_index(tail_match);
   assign t_tail_open  = |(equal_q & tail_open);
-
-  // ==========================================================================
-  // Old data rows
-  // ==========================================================================
-  // Every entry has an old-data row of its own, so no head waits for a row.
-  // The wait for a row stays in the decision and the entry states, and the
-  // terms below stay in their earlier form, constant low, because that form
-  // sets the synthesized netlist of the 32-entry build, which is laid out.
-  logic [E-1:0] row_busy;
-
-  assign row_busy = '0;
-
-  // A head decided at L4 in this cycle is not in the states yet
-  logic head_at_l4;
-
-  assign head_at_l4 = 1'b0 & t_update & (t_action == T_HEAD) & (t_entry != l3_entry)
-                    & ((t_entry % ENTRY_W'(OLD_ROWS)) == (l3_entry % ENTRY_W'(OLD_ROWS)));
-
-  assign t_oldrow_busy = row_busy[l3_entry[IDX_W-1:0]] | head_at_l4;
 
   // ==========================================================================
   // Merge sequencer
@@ -666,9 +640,7 @@ module line_tracker
               state[index] <= S_WAIT;
               ready[index] <= slot_done[t_wait_slot];
             end
-            default: begin
-              state[index] <= S_WAIT;
-            end
+            default: ;
           endcase
         end
 
@@ -694,7 +666,6 @@ module line_tracker
           case (wait_kind[index])
             W_CHAIN: if (chain_wake) ready[index] <= 1'b1;
             W_SLOT:  if (slot_wake) ready[index] <= 1'b1;
-            default: if (!row_busy[index]) ready[index] <= 1'b1;
           endcase
         end
 
@@ -749,7 +720,6 @@ module line_tracker
             link[index]      <= ENTRY_W'(t_wait_slot);
             wait_kind[index] <= W_SLOT;
           end
-          T_WAIT_ROW:   wait_kind[index] <= W_ROW;
           default: ;
         endcase
       end

@@ -93,7 +93,6 @@ module lookup_pipe
   // L3 view of the check cache and tracker
   // ==========================================================================
   output logic [LINE_W-1:0]    l2_line_out,
-  output logic [ENTRY_W-1:0]   l3_entry_out,
   input  logic                 c_hit,
   input  logic [FIELD_W-1:0]   c_field,
   input  logic                 c_slot_match,
@@ -112,7 +111,6 @@ module lookup_pipe
   input  logic                 t_tail_valid,
   input  logic [ENTRY_W-1:0]   t_tail_entry,
   input  logic                 t_tail_open,
-  input  logic                 t_oldrow_busy,
 
   // ==========================================================================
   // L4 actions
@@ -175,7 +173,6 @@ module lookup_pipe
   localparam logic [2:0] T_JOIN       = 3'd3;
   localparam logic [2:0] T_WAIT_CHAIN = 3'd4;
   localparam logic [2:0] T_WAIT_SLOT  = 3'd5;
-  localparam logic [2:0] T_WAIT_ROW   = 3'd6;
 
   // Request sources
   localparam logic [1:0] SRC_READ  = 2'd0;
@@ -616,7 +613,6 @@ module lookup_pipe
   assign wp_data     = l2_data;
   assign wp_strb     = l2_strb;
   assign l2_line_out = l2.line;
-  assign l3_entry_out = l3.entry;
 
   assign stage_look  = {decision_q.valid,
                         l3.valid & (l3.kind == REQ_DATA),
@@ -805,11 +801,11 @@ module lookup_pipe
         issue_write       = 1'b1;
         decision.row_push = 1'b1;
       end
-      else if (t_oldrow_busy) begin
-        decision.t_action = T_WAIT_ROW;
-      end
       else begin
         decision.t_action      = T_HEAD;
+        decision.tail_set      = is_axi_write;
+        decision.tail_entry    = l3.entry;
+        decision.tail_open     = 1'b1;
         decision.main          = 1'b1;
         decision.main_op       = OP_READ;
         decision.main_rrq.kind = RET_RMW;
@@ -820,11 +816,6 @@ module lookup_pipe
           decision.main_rrq.from_slot = 1'b1;
           want_spec                   = 1'b1;
         end
-      end
-      if (decision.t_action == T_HEAD || decision.t_action == T_WAIT_SLOT || decision.t_action == T_WAIT_ROW) begin
-        decision.tail_set   = is_axi_write;
-        decision.tail_entry = l3.entry;
-        decision.tail_open  = decision.t_action == T_HEAD;
       end
     end
 

@@ -39,7 +39,7 @@ module merge_buffer
   // tracker has no room there, and its old data goes to a second pair of
   // macros, with one row for each entry.
   localparam bit          OLD_MACROS = TRACKER_ENTRIES > 32;
-  localparam int unsigned OLD_ROWS   = 64 - TRACKER_ENTRIES;
+  localparam int unsigned IDX_W      = $clog2(TRACKER_ENTRIES);
 
   // ==========================================================================
   // Port arbitration
@@ -54,7 +54,7 @@ module merge_buffer
   logic [5:0] old_row;
   logic       old_store;
 
-  assign old_row    = 6'(TRACKER_ENTRIES) + 6'(old_entry % ENTRY_W'(OLD_ROWS));
+  assign old_row    = 6'(TRACKER_ENTRIES) + 6'(old_entry[IDX_W-1:0]);
   logic read_turn;
 
   assign old_store  = old_valid;

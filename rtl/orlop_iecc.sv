@@ -319,7 +319,6 @@ module orlop_iecc
   logic [3:0]              stage_write;
   logic [3:0][LINE_W-1:0]  stage_line;
   logic [LINE_W-1:0]       l2_line;
-  logic [ENTRY_W-1:0]      l3_entry;
 
   logic                  c_hit;
   logic [FIELD_W-1:0]    c_field;
@@ -339,7 +338,6 @@ module orlop_iecc
   logic                  t_tail_valid;
   logic [ENTRY_W-1:0]    t_tail_entry;
   logic                  t_tail_open;
-  logic                  t_oldrow_busy;
 
   logic                  cmd_fill_valid;
   cmd_t                  cmd_fill;
@@ -445,7 +443,6 @@ module orlop_iecc
     .wp_strb_none         (wp_strb_none),
     .wp_check             (wp_check),
     .l2_line_out          (l2_line),
-    .l3_entry_out         (l3_entry),
     .c_hit                (c_hit),
     .c_field              (c_field),
     .c_slot_match         (c_slot_match),
@@ -463,7 +460,6 @@ module orlop_iecc
     .t_tail_valid         (t_tail_valid),
     .t_tail_entry         (t_tail_entry),
     .t_tail_open          (t_tail_open),
-    .t_oldrow_busy        (t_oldrow_busy),
     .carve_base           (carve_base),
     .cmd_fill_valid       (cmd_fill_valid),
     .cmd_fill             (cmd_fill),
@@ -672,11 +668,9 @@ module orlop_iecc
     .alloc_line       (alloc_line),
     .alloc_bidx       (alloc_bidx),
     .l2_line          (l2_line),
-    .l3_entry         (l3_entry),
     .t_tail_valid     (t_tail_valid),
     .t_tail_entry     (t_tail_entry),
     .t_tail_open      (t_tail_open),
-    .t_oldrow_busy    (t_oldrow_busy),
     .t_update         (t_update),
     .t_action         (t_action),
     .t_entry          (t_entry),
