@@ -1259,14 +1259,7 @@ endpoints (-0.76 ns) for b6, with 0 overflow after 20 extra passes and
 *Macro Write Data Gates on Registers (b5, b6)*, section on b7).
 
 L1 Reservation of Ops
-=====================
-
-Three faults of the L1 reservation of check cache ops were found by directed
-runs at the ports. All rows change ``check_cache`` and are covered by
-test=cases. The figures before each fix come from the bench on the RTL before
-that fix with the new case added (90b6808 for rows Y1 and Y2, cafd146 for row
-Y3).
-
+==============
 .. list-table::
    :header-rows: 1
    :widths: 5 33 9 29 24
@@ -1329,3 +1322,66 @@ Y3).
        fill READ, last line READ 22 after the fill data, at most 40``,
        passes; 200 after the fill data, when the stream ended, before the
        fix)
+
+
+Three faults of the L1 reservation of check cache ops were found by directed
+runs at the ports. All rows change ``check_cache`` and are covered by
+test=cases. The figures before each fix come from the bench on the RTL before
+that fix with the new case added (90b6808 for rows Y1 and Y2, cafd146 for row
+Y3).
+=======
+Cases at the Ports after Layout
+===============================
+
+The cases below were found by directed runs at the ports of the laid-out
+RTL. Each fix is covered by a test of the project's own that fails on the
+RTL without it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - Two partial writes in consecutive cycles to a line with a double
+       error in DRAM (check line not cached, round trip 100) merge into one
+       RMW, and their strobes cover all 64 bytes. The merged line was
+       written with poison and both B got SLVERR, and a later read of the
+       line returned SLVERR. A partial write followed by a full write of
+       zeros gave a WRITE with poison instead of WRITEX. The coverage term
+       of the completion's poison applied only to a poisoned old line.
+     - serious
+     - The completion at L1 keeps poison only when its merged strobes
+       leave a byte uncovered, for an uncorrectable and a poisoned old line
+       alike (``l1.poison`` in ``lookup_pipe``). The B response, the
+       poison flag of the field and the choice of WRITEX all follow from
+       that flag. The old line's ``err_ue`` and its count are unchanged
+       (*Orlop-IECC Interface*, section 5).
+     - test=errors, ``merged writes that cover an uncorrectable line:
+       OKAY, clean``: both B, one READ and one WRITE (or WRITEX), the read
+       from the cache and from DRAM after a flush, the written-back field,
+       and the UE count (passes; SLVERR on every B and read, and a WRITE
+       with a poisoned field in place of WRITEX, on the RTL of 90b6808)
+   * - P2
+     - With 48 tracker entries, partial writes to distinct non-zero lines
+       whose check lines are cached, offered in every cycle at a 100-cycle
+       round trip, completed 80.0 per 1000 cycles against 249.5 with 32
+       entries. Above 32 entries the old-data rows of the merge macros
+       (rows ``TRACKER_ENTRIES`` to 63) were shared by entry number, and a
+       head waited for its row, so 48 entries shared 16 rows.
+     - serious
+     - Above 32 entries a second pair of 64x256 merge macros holds the old
+       data, row n for entry n, and an old-data write holds back only a
+       merge read of an old row. Every head has a row of its own at every
+       size (*Orlop-IECC Inline ECC Data Path: Specification*, section 6.3,
+       with the memory at each size). The L3 decision therefore has no wait
+       for a row, and the tracker no wait state for one.
+     - ``make bench-entries`` (``tb/entries_tb.sv``, 48 entries, at least
+       200 per 1000 cycles): passes at 273.5, and at 200.0, 249.5 and 273.0
+       with 24, 32 and 40 entries. On the RTL of 482ca85 it gives 80.0 at
+       48 entries and 152.5 at 40. ``scripts/rtl_equiv.sh`` against 482ca85
+       for ``merge_buffer`` at 32 entries (passes)
