@@ -1,5 +1,5 @@
 diff --git a/tb/orlop_iecc_tb.sv b/tb/orlop_iecc_tb.sv
-index 42d2863..d69f72d 100644
+index b46a41e..268b39b 100644
 --- a/tb/orlop_iecc_tb.sv
 +++ b/tb/orlop_iecc_tb.sv
 @@ -431,19 +431,21 @@ module orlop_iecc_tb;
@@ -63,7 +63,7 @@ index 42d2863..d69f72d 100644
        end
      endfunction
  
-@@ -2432,10 +2439,12 @@ module orlop_iecc_tb;
+@@ -2536,10 +2543,12 @@ module orlop_iecc_tb;
        longint      latest_zero;
        longint      earliest_data;
        logic [33:0] line;
@@ -76,7 +76,7 @@ index 42d2863..d69f72d 100644
        base = 34'h2000;
        for (int index = 0; index < 256; index++) preload_line(base + 34'(index), random_line(), index % 3 == 0);
        for (int index = 0; index < 16; index++) preload_line(34'h2100 + 34'(index), random_line(), index % 2 == 0);
-@@ -2521,20 +2530,91 @@ module orlop_iecc_tb;
+@@ -2625,20 +2634,91 @@ module orlop_iecc_tb;
          line = base + 34'(index);
          report($sformatf("partial write to zero line %h: one WRITE, no READ", line),
                 writes_of(line) == 1 && reads_of(line) == 0 && writex_of(line) == 0);

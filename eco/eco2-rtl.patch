@@ -41,10 +41,10 @@ index b2e506c..3b18837 100644
    // Error log
    // ==========================================================================
 diff --git a/rtl/lookup_pipe.sv b/rtl/lookup_pipe.sv
-index 11d6293..6c1bf74 100644
+index a722c96..a0464bc 100644
 --- a/rtl/lookup_pipe.sv
 +++ b/rtl/lookup_pipe.sv
-@@ -116,10 +116,11 @@ module lookup_pipe
+@@ -114,10 +114,11 @@ module lookup_pipe
  
    // ==========================================================================
    // L4 actions
@@ -56,7 +56,7 @@ index 11d6293..6c1bf74 100644
    output logic                 cmd_main_valid,
    output cmd_t                 cmd_main,
    output logic [DATA_W-1:0]    cmd_data,
-@@ -894,11 +895,11 @@ module lookup_pipe
+@@ -897,11 +898,11 @@ module lookup_pipe
      if (issue_write) begin
        decision.main           = 1'b1;
        decision.main_has_entry = 1'b1;
@@ -70,7 +70,7 @@ index 11d6293..6c1bf74 100644
          decision.main_op       = OP_WRITE;
          decision.main_has_data = 1'b1;
 diff --git a/rtl/orlop_iecc.sv b/rtl/orlop_iecc.sv
-index 452e7cf..7cf7d47 100644
+index 3a44339..1b6f3a8 100644
 --- a/rtl/orlop_iecc.sv
 +++ b/rtl/orlop_iecc.sv
 @@ -264,11 +264,11 @@ module orlop_iecc
@@ -86,11 +86,11 @@ index 452e7cf..7cf7d47 100644
    // Lookup pipeline
    // ==========================================================================
    logic                  trk_valid;
-@@ -463,10 +463,11 @@ module orlop_iecc
+@@ -459,10 +459,11 @@ module orlop_iecc
+     .l3_field_new         (field_new),
      .t_tail_valid         (t_tail_valid),
      .t_tail_entry         (t_tail_entry),
      .t_tail_open          (t_tail_open),
-     .t_oldrow_busy        (t_oldrow_busy),
      .carve_base           (carve_base),
 +    .writex_disable       (writex_disable),
      .cmd_fill_valid       (cmd_fill_valid),

@@ -1,5 +1,5 @@
 diff --git a/tb/orlop_iecc_tb.sv b/tb/orlop_iecc_tb.sv
-index d69f72d..82424b4 100644
+index 268b39b..1e1a509 100644
 --- a/tb/orlop_iecc_tb.sv
 +++ b/tb/orlop_iecc_tb.sv
 @@ -438,10 +438,11 @@ module orlop_iecc_tb;
@@ -131,7 +131,7 @@ index d69f72d..82424b4 100644
            pending_writes[line] = 0;
            partial_writes[line] = 0;
            committed[line]      = versions[line].size() - 1;
-@@ -4598,10 +4620,12 @@ module orlop_iecc_tb;
+@@ -4952,10 +4974,12 @@ module orlop_iecc_tb;
        int           uid;
        int           read_uid;
        bit           each_once;
@@ -144,7 +144,7 @@ index d69f72d..82424b4 100644
        step_begin();
        read_registers(value);
        report("registers after reset: ID, STATUS idle and empty", value[31:0] == ID_VALUE && value[32*REG_STATUS +: 32] == 32'd4);
-@@ -4622,11 +4646,14 @@ module orlop_iecc_tb;
+@@ -4976,11 +5000,14 @@ module orlop_iecc_tb;
        packet_and_wait("opcode 0xFF", 8'hFF, 0, 0, 0, 0, SLVERR);
        packet_and_wait("SET_CONTROL with bit 0 set", PKT_SET_CONTROL, 32'd1, 0, 0, 0, OKAY);
        void'(issue_write(8'hC4, CONFIG_BASE + 40'h7C0, 8'd0, 3'd6, '1, {480'd0, 32'(PKT_CLEAR_LOG)}, OKAY));
@@ -160,7 +160,7 @@ index d69f72d..82424b4 100644
        // Traffic fills the cache, so the carve-out cannot move
        step_begin();
        for (int index = 0; index < 96; index++) preload_line(34'h7000 + 34'(index), random_line(), index % 5 == 0);
-@@ -4766,10 +4793,55 @@ module orlop_iecc_tb;
+@@ -5120,10 +5147,55 @@ module orlop_iecc_tb;
        set_carve_packet("SET_CARVE back to the reset values", CARVE_BASE_RESET, CARVE_LIMIT_RESET, OKAY);
        foreach (old_lines[index]) void'(read_line(8'h09, old_lines[index]));
        wait_idle("lines written under the first carve-out");
@@ -216,7 +216,7 @@ index d69f72d..82424b4 100644
        set_sweep();
        step_end("every set and way: dirty check lines through eviction and flush");
      endtask
-@@ -5018,15 +5090,22 @@ module orlop_iecc_tb;
+@@ -5372,15 +5444,22 @@ module orlop_iecc_tb;
        logic [511:0] value;
        int           uid;
  
