@@ -326,13 +326,6 @@ a row has at most one entry. A bank drains in a cycle in which no L1 candidate
 addresses it, or in which no request is granted. The two ways of a bank are
 separate macros, so such a cycle drains a row of each way.
 
-A full AXI write granted at L1 while a full AXI write to the same line is in LA
-reads no data bank, and its bank drains in that cycle. It takes its row from
-that write at L4, as any back-to-back update does, and it hits or misses and
-meets the tracker entries of its line as that write does. A write to another
-line of the same row still reads the bank, because the write ahead of it may
-join a tracker entry of its own line and push no row.
-
 L1 holds requests and ops for the bank buffers by the rules below. Here a
 write is any request other than a read (completions, replays and packets
 included), whether or not it will push a row. The flag of a bank is a register
@@ -359,7 +352,8 @@ the bank and the rows wait.
 The buffer is sized for full writes at one line per cycle. A lookup reads its
 bank, and the update of a new row costs that bank a drain later, so full
 writes to random lines keep each bank busy in about half of the cycles. A
-rewrite of the line written just before costs its bank nothing. The buffer
+rewrite of a row that waits in the buffer costs its bank a read but no row.
+The buffer
 takes up the runs in which one bank gets more than its share of lines. The
 rows of the last four lookups are still on their way from LA to L4, so a bank
 read in every cycle holds n - 4 rows after a run of n lookups, and a write is

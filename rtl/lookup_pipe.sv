@@ -448,18 +448,6 @@ module lookup_pipe
   assign grant_write = common_ok & win_write;
   assign grant_read  = common_ok & win_read;
 
-  // A full AXI write to the line of the full AXI write in LA reads no data
-  // bank and leaves it to the drains. It hits or misses with that write,
-  // which is at L4 when it is at L3 and forwards the row there, and it meets
-  // the same tracker entries. Another line of the row could find no entry
-  // where the first write joined one, and would then need the bank. The
-  // compare takes registers only.
-  logic la_full_write;
-  logic write_same_line;
-
-  assign la_full_write   = la.valid & (la.src == SRC_WRITE) & (la.kind == REQ_DATA) & (&la_strb);
-  assign write_same_line = la_full_write & (wreq.kind == REQ_DATA) & (&wreq.strb) & (wreq.line == la.line);
-
   // Banks of the candidates in a cycle with a grant, for the drains. The
   // losing candidate holds its bank's drains for that cycle too, but a grant
   // is made in every cycle that holds a drain, so drains always move on.
@@ -471,7 +459,7 @@ module lookup_pipe
     for (int unsigned bank = 0; bank < 4; bank++) begin
       look_block[bank] = common_ok
                        & ((trk_pick & (trk_line[1:0] == 2'(bank)))
-                          | (write_pick & ~write_same_line & (wreq.line[1:0] == 2'(bank)))
+                          | (write_pick & (wreq.line[1:0] == 2'(bank)))
                           | (read_pick & (rreq.line[1:0] == 2'(bank))));
     end
   end
