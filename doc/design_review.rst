@@ -474,17 +474,18 @@ sequences.
        and a bank that a lookup read in every cycle could not drain.
      - serious
      - Writes are held for the buffer only in the cycle of a push into a
-       full buffer, as reads are. A full AXI write to the line of the full
-       AXI write in LA reads no data bank and takes its row from L4. A free
-       bank drains a row of each way, and each buffer has eight rows (2,224
-       flops). The sizing is derived in the specification, section 3.1.
+       full buffer, as reads are. A free bank drains a row of each way,
+       and each buffer has eight rows (2,224 flops). A first form that let
+       a full write to the line of the full write in LA skip its bank read
+       put a 34-bit compare into the L1 grant and was taken out (e97326c)
+       after run f1 read -188.5 ps at placement. The sizing is derived in the specification, section 3.1.
        Lines of one bank alone still run at half a line per cycle. The reads
        after five writes to one bank that row LR2 leaves open now find room
        for every push, which no bench run checks.
      - test=workload, cached writes and rewrites (``cached writes: 1000.0
        lines per kcycle, at least 1000``, ``cached rewrites: 1000.0 lines
        per kcycle, at least 1000``, passes; 983.3 and 927.7 before the fix),
-       also with ``+seed=11`` to ``22`` and ``30`` to ``65``; a first fix
+       also with ``+seed=11`` to ``22``; a first fix
        that let any write to the same row skip the bank lost a field in
        test=hazards (updates to one row at distances 1 to 4)
 

@@ -358,9 +358,10 @@ takes up the runs in which one bank gets more than its share of lines. The
 rows of the last four lookups are still on their way from LA to L4, so a bank
 read in every cycle holds n - 4 rows after a run of n lookups, and a write is
 held only after a run of at least 13 lookups of one bank, or a longer run with
-few free cycles. In test=workload with ``+seed=11`` to ``22`` and ``30`` to
-``65`` (48 windows of 3,000 cycles of random cached full writes), no write was
-held with eight rows, and with six rows 2 windows lost 5 cycles. Lines of one
+few free cycles. In test=workload with ``+seed=11`` to ``22`` (12 windows of
+3,000 cycles of random cached full writes, and 12 with rewrites) every window
+ran at 1000 lines per 1000 cycles with eight rows, and with four rows the
+bench seed already fails. Lines of one
 bank alone cannot run at one per
 cycle, because every new row then needs two accesses of that bank. The same
 sizing keeps reads behind a burst of writes to one bank from being held while
