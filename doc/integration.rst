@@ -30,52 +30,15 @@ gave the core area at a width to height ratio of 1.1, with the height in whole
 rows of 0.27 um and the width in whole sites of 0.054 um. The outline is now
 fixed, and the flow's configuration gives it as numbers.
 
-The figures of runs p1 and p3 (*First Synthesis and Placement* and *Second
-Placement*) are given below beside the plan. Run p3 is the latest, and the pin
-positions further below are still those of run p1.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 34 22 22 22
-
-   * - Item
-     - Run p1
-     - Run p3
-     - Plan
-   * - die
-     - 321.14 x 292.41 um
-     - 300.35 x 273.24 um
-     -
-   * - core
-     - 318.98 x 290.25 um
-     - 298.19 x 271.08 um
-     - 267 x 243 um
-   * - utilization of the netlist
-     - 45.0%
-     - 45.0%
-     - 45%
-   * - width to height
-     - 1.099
-     - 1.100
-     - 1.1
-   * - utilization after placement
-     - 49.1%
-     - 49.2%
-     -
-   * - macros
-     - 21, R0 or MY
-     - 21, R0 or MY
-     - 21
-
-The core of run p1 is larger than planned because its netlist is far above the
-first estimate of about 50,000 cells. The plan has since been corrected to about
-145,000 synthesized cells (*Orlop-IECC Specification*, section 7).
+The outline was sized for about 145,000 synthesized cells
+(*Orlop-IECC Inline ECC Data Path: Specification*, section 7). The netlist of
+run f1 fills 49.8% of the core with cells and macros at the floorplan.
 
 Pins
 ====
 
 Signal pins are placed on the die boundary of three edges, and the east edge
-has none. The pins of run p1 are listed below, with positions in die
+has none. The pins of run f1 are listed below, with positions in die
 coordinates from the southwest corner.
 
 .. list-table::
@@ -91,18 +54,18 @@ coordinates from the southwest corner.
      - M5
      - ``axi_*``
      - 1,242
-     - x 2.2 to 318.9
+     - x 2.2 to 303.4
    * - south
      - M5
      - ``sch_*``
      - 1,098
-     - x 2.2 to 318.9
+     - x 2.2 to 303.4
    * - west
      - M4
      - ``clk``, ``rst_n``, ``err_ce``, ``err_ue``, ``test_se``,
        ``test_si[15:0]``, ``test_so[15:0]``
      - 37
-     - y 5.4 to 283.5
+     - y 5.2 to 269.3
 
 The AXI channels follow each other along the north edge from west to east in
 the order R, AR, B, AW and W. Read data thus leaves above the read path in the
@@ -112,8 +75,7 @@ pins the eastern half. Each group has a share of its edge in proportion to its
 pin count. The west edge holds, from the south, ``clk``, ``rst_n``, then
 ``test_si[k]`` and ``test_so[k]`` for each chain k, with ``err_ce`` and
 ``err_ue`` after chain 3 and ``test_se`` after chain 7. ``clk`` is the lowest
-pin, 5.4 um above the southwest corner. Pin positions scale with the outline
-until it is fixed.
+pin, 5.2 um above the southwest corner.
 
 Clock
 =====
@@ -270,7 +232,7 @@ Power
 
 The block has one supply domain with the nets VDD and VSS. Its supply pins are
 straps on M9 that run north to south over the full core height. The straps of
-run p1 are as follows, with positions in die coordinates.
+run f1 are as follows, with positions in die coordinates.
 
 .. list-table::
    :header-rows: 1
@@ -284,16 +246,16 @@ run p1 are as follows, with positions in die coordinates.
      - First strap from the west
    * - VDD
      - M9
-     - 15
+     - 28
      - 1.6 um
-     - 21.6 um
-     - x 6.68 um
+     - 10.8 um
+     - x 3.88 um
    * - VSS
      - M9
-     - 15
+     - 29
      - 1.6 um
-     - 21.6 um
-     - x 4.08 um
+     - 10.8 um
+     - x 1.28 um
 
 The grid inside uses M1 and M2 rails, M5 and M6 straps that also cross the M4
 supply pins of the macros, and straps on M7, M8 and M9. M8 and M9 are reserved
@@ -327,8 +289,8 @@ below.
 The block's sign-off feeds its analysis at the M9 straps and holds it to 2%
 by a goal in its sign-off configuration, on top of the specification's 3%.
 The analysis uses the per-macro powers that the specification gives as
-estimates (47 mW for the 21 macros) with the activity of the workload run of the testbench. It has not
-run yet, because the block is not routed.
+estimates (47 mW for the 21 macros) with the activity of the workload run of the testbench. On the
+routed layout of run e3 it gave 1.64% on VDD and 1.16% on VSS.
 
 Configuration
 =============
@@ -460,34 +422,6 @@ cells.
 Status
 ======
 
-The block is not signed off. Runs p1 to p3 placed the block, and run p1 also
-made a trial global route. No clock tree, detailed routing or full sign-off run
-has been made. No view of section 10 exists yet, and the clock and IR-drop
-figures above are targets. The early sign-off run on each placed database
-passed lock, placement and taps, SDC, constrained and exceptions (SIGNOFF
-PARTIAL). The figures of runs p1 and p3 against their targets are listed
-below.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 20 20
-
-   * - Item
-     - Run p1
-     - Run p3
-     - Target
-   * - cells counted against the size bar
-     - 166,660
-     - 122,713
-     - 150,000
-   * - setup slack after placement
-     - -1,633 ps
-     - -1,619 ps
-     - 0
-   * - overflows of the trial global route
-     - 729
-     - not run
-     - 0
-
-The current results against the targets are in the table of the README, and
-each open miss is listed with its figure in ``signoff/pending``.
+The block is not signed off, and no hand-off view of section 10 has been
+built yet. The current results against the targets are in the table of the
+README, and each open miss is listed with its figure in ``signoff/pending``.
