@@ -214,18 +214,18 @@ below.
      - scan shift
 
 All flops are scan flops in 16 chains, chain k running from ``test_si[k]`` to
-``test_so[k]``. The chains of the base layout (run b6, RTL of 6be56b9) hold
-2,111 and 2,112 flops. Run k5 counted them on the clock tree database of b6 with
-ECO 1 applied, which adds no flop. One load therefore takes 2,112 shift cycles,
-or 21.1 us at the 100 MHz shift clock. The chains are stitched by placement in
+``test_so[k]``. The placement of run f1 (RTL of e97326c) stitches its 35,985
+scan flops into chains of 2,249 and 2,250 flops, so one load takes 2,250 shift
+cycles, or 22.5 us at the 100 MHz shift clock. The chains are stitched by placement in
 the layout database. In the RTL ``test_si`` is unused and ``test_so`` is tied
 low, so scan is simulated on the netlist and not at RTL. Each ``test_so`` port
 is driven by a buffer of its own placed beside it (``test_so_buffer_k``, added
 at global route), so the chain's last flop keeps its functional loads and the
 port sees one driver. The macros are outside the chains, and the clock gates
 pass the clock while ``test_se`` is high. Chain lengths change with the netlist,
-and by the flops that an ECO adds. The one flop of ECO 2 leaves the longest
-chain at 2,112 flops (run k6), so the load time is the same in every revision.
+and by the flops that an ECO adds. ECO 1 adds no flop, and the one flop of
+ECO 2 joins a chain that is one flop short (run k6 on the tree of b6), so the
+load time is the same in every revision.
 
 Power
 =====

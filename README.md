@@ -78,7 +78,7 @@ b3a5664.
 | Static IR drop | 3% per rail (block 2%) | 1.64% on VDD and 1.16% on VSS at sign-off (0.193 W, macro power from Liberty, an estimate) | e3 |
 | Mutants caught | 85% of all, 70% in control | 30 of 30, 19 of 20 (survivor 91, row MU2), one set aside by rule | signoff mutants, 6be56b9 |
 | Coverage | 90% of lines and branches | 99.3% of lines, 98.4% of branches | signoff coverage, 6be56b9 |
-| Scan chains | 16 chains, balanced to one flop | 16 chains on the tree database of b6, balanced to one flop (k5, lengths and load time in *Orlop-IECC Integration Notes*, section 7); the shift simulation of the final netlist of e3 passes | k5, e3 |
+| Scan chains | 16 chains, balanced to one flop | 16 chains of 2,249 and 2,250 flops at placement (f1, load time in *Orlop-IECC Integration Notes*, section 7); the shift simulation of the final netlist of e3 passes | f1, e3 |
 | Sign-off | SIGNOFF PASS at every target | SIGNOFF FAIL on e3: open routing, DRC, LVS, slack and electrical, every other check passes; routing, DRC and LVS pass on e4 | e3, e4 |
 
 ## What is closed and what is open
