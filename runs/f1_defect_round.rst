@@ -1,0 +1,95 @@
+=====================================
+Layout of the Port Defect Round (f1)
+=====================================
+
+.. sectnum::
+   :suffix: .
+
+Runs
+====
+
+The machine was new and its build folder empty, so the chain was built from
+committed files at 8 threads. Both runs carry the RTL of the port defect
+round: rows Y1 to Y3 (livelock and bounded yield of check cache ops), P1
+(poison over a covering merge), P2 (old-data rows above 32 entries, which
+leaves the 32-entry build without the row wait) and LR7 (bank write buffers
+of eight rows) of *Orlop-IECC Design Review*. The flow restores the
+double-width rule of the clock trunk before detailed routing
+(``flow/trunk_rule.tcl``), which matters only from the route on.
+
+* f1: the RTL of 1bdcb2a, from synthesis through placement and into the
+  tree. It was stopped in the tree's timing repair.
+* f1b: the RTL of e97326c, which takes the same-line skip of the bank read
+  (the first form of row LR7) out of the L1 grant, from synthesis on.
+
+Each figure is the stage's own at SS with the flow's placement estimates.
+
+Placement
+=========
+
+Placement repair, final lines::
+
+    f1   final | 0 | 1014 | 36 | 10 | 24 | +0.0% | -188.474 |  -75105.7 | -831080.8 | 7570 | u_check_cache/bank_full\[1\]$_SDFF_PP0_/D
+    f1b  final | 8 | 1740 | 73 |  1 | 40 | +0.0% | -129.675 |  -27082.8 | -107690.3 | 3921 | u_check_cache/evict_wait_q\[1\]$_SDFF_PP0_/D
+
+The worst path of f1 ran from the AXI write register through the line
+compare of ``write_same_line`` (a 34-bit compare and a 64-bit strobe AND,
+four OR levels of about 85 ps each) into ``look_block`` and on to the bank
+buffer rows. The skip was not needed for the rate with eight rows
+(test=workload gives 1000.0 lines per kcycle for random writes and for
+rewrites without it, also with ``+seed=11`` to ``22``), so it was taken out.
+
+The worst paths of f1b start at the victim's set and tag registers of the
+check cache (``evict_set_q``, ``evict_tag_q``). The set is compared with
+every bank buffer row, now 32 rows, and the result passes an OR tree into
+the op reservation and its new wait counters::
+
+    u_check_cache/evict_wait_q[1]/D   -123.4   from evict_set_q[4]
+    u_check_cache/l1_busy/D           -120.6   from evict_set_q[4]
+    u_check_cache/late_wait_q[2]/D    -113.4
+    u_check_cache/l3_buf_rows[250]/D   -63.7   from l2_set[6] (L2 forwarding, 32 rows)
+    u_check_cache/drain_block[9]/D     -54.2   from evict_tag_q[12]
+    u_line_tracker/last[65]/D          -48.9   from evict_tag_q[12]
+    u_return_stage/axi_rid[4]/D        -96.9   from axi_rready (input port)
+
+The input port path into ``axi_rid`` passes no changed logic, and its
+buffers read up to 148 ps with fanouts of 3 to 6, so part of the loss is in
+the placement itself. The netlist fills 49.8% of the fixed core at the
+floorplan, and global placement raised its target density to 0.534 after a
+routability pass. The command issue paths that were worst on b6
+(``reads_held``) pass by 2.7 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - SS, estimates
+     - b6 (6be56b9)
+     - f1 (1bdcb2a)
+     - f1b (e97326c)
+   * - placement repair: setup
+     - -43.8 ps
+     - -188.5 ps
+     - -129.7 ps
+   * - failing endpoints
+     - 25
+     - 7,570
+     - 3,921
+   * - scan flops, chains
+     -
+     - 35,985 in 16 of 2,249 and 2,250
+     - 35,985 in 16 of 2,249 and 2,250
+
+Clock Tree
+==========
+
+``cts_pre`` of f1b made 4,647 clock gate copies from 769 gates (3,841 from
+753 on b6), with 335 register leaves and 30 SRAM leaves. ``cts_post`` put
+2 delay buffers ahead of early leaf drivers, with the latest leaf driver at
+388.9 ps at SS, against an insertion delay of 353.9 ps on the tree of b6.
+
+Not Run
+=======
+
+No global route, detailed route or sign-off run has been made on either
+RTL, so the effect of the trunk rule on the insertion delay is not measured.
