@@ -487,16 +487,25 @@ module check_cache
   assign evict_live = evict_any_q & evict_stable_q & evict_kept_q;
   assign late_live  = late_any_q & (|(late_need & late_onehot_q));
 
+  // A candidate acts only once it is stable, and its set and way are then
+  // those of the cycle before. Each buffer row therefore registers its match
+  // with the candidate as it loads or keeps its row, so that the row read
+  // decision starts from flops and not from 32 set compares.
+  logic [BANKS-1:0][BUF_ROWS-1:0] row_victim;
+  logic [BANKS-1:0][BUF_ROWS-1:0] row_victim_q;
+  logic                           push_victim;
+
+  assign push_victim = (l4_set == evict_set_q) & (l4_way == evict_way_q);
+
   always_comb begin
-    evict_pending_row = 1'b0;
     for (int unsigned bank = 0; bank < BANKS; bank++) begin
       for (int unsigned row = 0; row < BUF_ROWS; row++) begin
-        evict_pending_row = evict_pending_row
-                          | (bb_valid[bank][row] & (bb_set[bank][row] == evict_set_q)
-                             & (bb_way[bank][row] == evict_way_q));
+        row_victim[bank][row] = (bb_set[bank][row] == evict_set_q) & (bb_way[bank][row] == evict_way_q);
       end
     end
   end
+
+  assign evict_pending_row = |(bb_valid & row_victim_q);
 
   // Lookups of the whole set are held from the candidate register, so the
   // victim needs no stored tag and no lookup can hit it as it goes. The hold
@@ -504,18 +513,22 @@ module check_cache
   // fill's own check line that passed L1 before the hold does not delay the
   // victim: that line is not cached while its slot is open, so the lookup
   // misses into the slot and touches no row of the victim. Each stage's
-  // compare with the candidate's tag is registered a stage earlier, and it
-  // holds in the cycle of a take because the candidate has then settled.
+  // compares with the candidate's tag and set are registered a stage earlier,
+  // and they hold in the cycle of a take because the candidate has then
+  // settled.
   logic [3:0] own_line_q;
+  logic [3:0] own_set_q;
 
   always_ff @(posedge clk) begin
     own_line_q[0] <= look_line[LINE_W-1:12] == evict_tag_q;
+    own_set_q[0]  <= look_line[11:4] == evict_set_q;
     for (int unsigned stage = 1; stage < 4; stage++) begin
       own_line_q[stage] <= stage_line[stage - 1][LINE_W-1:12] == evict_tag_q;
+      own_set_q[stage]  <= stage_line[stage - 1][11:4] == evict_set_q;
     end
   end
 
-  assign evict_free  = evict_live & ~set_in_flight(stage_look & ~own_line_q, stage_line, evict_set_q);
+  assign evict_free  = evict_live & ~|(stage_look & ~own_line_q & own_set_q);
   assign evict_clean = evict_free & ~evict_dirty_q;
   assign evict_ok    = evict_free & evict_dirty_q & banks_ok & ~evict_pending_row & ~wb_full;
 
@@ -1571,6 +1584,15 @@ module check_cache
       assign bb_way[bank][row] = way_q;
       assign bb_row[bank][row] = row_q;
 
+      // Row compare for the victim read
+      logic victim_q;
+
+      always_ff @(posedge clk) begin
+        victim_q <= load ? push_victim : row_victim[bank][row];
+      end
+
+      assign row_victim_q[bank][row] = victim_q;
+
       always_ff @(posedge clk) begin
         if (rst) begin
           bb_valid[bank][row] <= 1'b0;
@@ -2166,6 +2188,10 @@ module check_cache
   assert property (@(posedge clk) disable iff (rst) !(evict_stable_q && evict_kept_q != evict_need[evict_slot_q]));
   assert property (@(posedge clk) disable iff (rst) !(evict_any_q && evict_onehot_q != slot_decode(evict_slot_q)));
   assert property (@(posedge clk) disable iff (rst) !(late_any_q && late_onehot_q != slot_decode(late_slot_q)));
+  assert property (@(posedge clk) disable iff (rst)
+                   !(evict_live && evict_pending_row != |(bb_valid & row_victim)));
+  assert property (@(posedge clk) disable iff (rst)
+                   !(evict_live && evict_free != ~set_in_flight(stage_look & ~own_line_q, stage_line, evict_set_q)));
   assert property (@(posedge clk) disable iff (rst) !(look_valid && l1_busy));
   assert property (@(posedge clk) disable iff (rst) !((op_install || op_read) && !l1_reserve_q));
   assert property (@(posedge clk) disable iff (rst) !((op_install || op_read || op_slot_held) && !banks_ok));
