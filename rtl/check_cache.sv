@@ -248,6 +248,16 @@ module check_cache
     end
   endfunction
 
+  function automatic logic [BANKS-1:0][BUF_ROWS-1:0] rows_of_set(input logic [BANKS-1:0][BUF_ROWS-1:0][7:0] sets,
+                                                                   input logic [1:0]                        bank,
+                                                                   input logic [7:0]                        set);
+    for (int unsigned index = 0; index < BANKS; index++) begin
+      for (int unsigned row = 0; row < BUF_ROWS; row++) begin
+        rows_of_set[index][row] = (bank == 2'(index)) & (sets[index][row] == set);
+      end
+    end
+  endfunction
+
   function automatic logic set_in_flight(input logic [3:0]             look,
                                          input logic [3:0][LINE_W-1:0] lines,
                                          input logic [7:0]             set);
@@ -1238,7 +1248,14 @@ module check_cache
   logic [1:0][127:0] l2_buf_rows;
 
   // Every entry is matched on its own, so the bank number selects flags and
-  // not rows
+  // not rows. The bank and set compare of each row with the lookup is
+  // registered at LA, with the row that L4 loads in that cycle, so that
+  // only the valid and way bits gate the row select at L2.
+  logic [BANKS-1:0][BUF_ROWS-1:0] row_at_l2_q;
+  logic                           push_at_l2;
+
+  assign push_at_l2 = l4_set == la_set;
+
   always_comb begin
     for (int unsigned way = 0; way < 2; way++) begin
       logic [BANKS-1:0][BUF_ROWS-1:0] hit_row;
@@ -1246,8 +1263,7 @@ module check_cache
       l2_buf_rows[way] = '0;
       for (int unsigned bank = 0; bank < BANKS; bank++) begin
         for (int unsigned row = 0; row < BUF_ROWS; row++) begin
-          hit_row[bank][row] = (l2_bank == 2'(bank)) & bb_valid[bank][row] & (bb_set[bank][row] == l2_set)
-                             & (bb_way[bank][row] == 1'(way));
+          hit_row[bank][row] = bb_valid[bank][row] & row_at_l2_q[bank][row] & (bb_way[bank][row] == 1'(way));
           l2_buf_rows[way]   = l2_buf_rows[way] | ({128{hit_row[bank][row]}} & bb_row[bank][row]);
         end
       end
@@ -1584,14 +1600,17 @@ module check_cache
       assign bb_way[bank][row] = way_q;
       assign bb_row[bank][row] = row_q;
 
-      // Row compare for the victim read
+      // Row compares for the victim read and the L2 forward
       logic victim_q;
+      logic at_l2_q;
 
       always_ff @(posedge clk) begin
         victim_q <= load ? push_victim : row_victim[bank][row];
+        at_l2_q  <= (la_bank == 2'(bank)) & (load ? push_at_l2 : (set_q == la_set));
       end
 
       assign row_victim_q[bank][row] = victim_q;
+      assign row_at_l2_q[bank][row]  = at_l2_q;
 
       always_ff @(posedge clk) begin
         if (rst) begin
@@ -2192,6 +2211,8 @@ module check_cache
                    !(evict_live && evict_pending_row != |(bb_valid & row_victim)));
   assert property (@(posedge clk) disable iff (rst)
                    !(evict_live && evict_free != ~set_in_flight(stage_look & ~own_line_q, stage_line, evict_set_q)));
+  assert property (@(posedge clk) disable iff (rst)
+                   (bb_valid & row_at_l2_q) == (bb_valid & rows_of_set(bb_set, l2_bank, l2_set)));
   assert property (@(posedge clk) disable iff (rst) !(look_valid && l1_busy));
   assert property (@(posedge clk) disable iff (rst) !((op_install || op_read) && !l1_reserve_q));
   assert property (@(posedge clk) disable iff (rst) !((op_install || op_read || op_slot_held) && !banks_ok));
