@@ -1260,7 +1260,17 @@ endpoints (-0.76 ns) for b6, with 0 overflow after 20 extra passes and
 *Macro Write Data Gates on Registers (b5, b6)*, section on b7).
 
 L1 Reservation of Ops
-==============
+=====================
+
+Three faults of the L1 reservation of check cache ops were found by directed
+runs at the ports, and the placement of their fix then missed setup in the
+cones that the fix and the eight-row bank buffers of row LR7 had lengthened.
+All rows change ``check_cache``. Rows Y1 to Y3 are covered by test=cases. The
+figures before each of them come from the bench on the RTL before that fix
+with the new case added (90b6808 for rows Y1 and Y2, cafd146 for row Y3).
+Row T30 is timed on a placement of the RTL of rows Y1 to Y3 and LR7, with
+estimated wires at SS after placement repair.
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 9 29 24
@@ -1323,14 +1333,36 @@ L1 Reservation of Ops
        fill READ, last line READ 22 after the fill data, at most 40``,
        passes; 200 after the fill data, when the stream ended, before the
        fix)
+   * - T30
+     - Setup at SS after placement repair of the RTL of rows Y1 to Y3 and
+       LR7: -129.7 ps on 3,921 endpoints, against -43.8 ps on 25 before
+       that round. The worst path runs from ``evict_set_q[4]`` through a
+       250 ps buffer tree, the set compare against all 32 bank buffer rows
+       (``evict_pending_row``) and its OR tree, which end at 602 ps, into
+       ``evict_ok`` and ``evict_next`` and on to the reservation and its
+       yield counts (``evict_wait_q[1]`` -123.4 ps, ``evict_kept_q``
+       -121.6 ps, ``l1_busy`` -120.6 ps, ``late_wait_q``, ``l1_reserve_q``,
+       ``stage_wait_q``, ``evict_set_q``, ``evict_onehot_q`` and
+       ``wbb_tag`` down to -51.5 ps). The L2 forward from the buffer rows
+       compares all 32 rows with ``l2_set`` before its 128-bit select
+       (``l3_buf_rows[250]`` -63.7 ps).
+     - serious
+     - A victim acts only once its candidate is stable, and its set and way
+       are then those of the cycle before. Each buffer row registers its
+       match with the candidate as it loads or keeps its row, and each
+       lookup stage its set match a stage earlier, so the row read decision
+       starts from flops. Each row also registers its bank and set match
+       with the lookup in LA, so only the valid and way bits gate the L2
+       select. No latency changes and the ports see the same cycles.
+     - Assertions in ``check_cache`` that compare each registered match
+       with the full compare (seen to fire when the load term is left out);
+       every bench run with the same logs and figures as 06a625d (passes,
+       test=random,seed=1 fails as listed in row Y2); setup at SS on a
+       placement of this RTL (not run). ``drain_block`` (-54.2 ps) and
+       ``u_line_tracker/last`` (-48.9 ps) start at ``evict_tag_q`` through
+       the pass compare of the L1 hold in the lookup pipe and are not
+       changed (open)
 
-
-Three faults of the L1 reservation of check cache ops were found by directed
-runs at the ports. All rows change ``check_cache`` and are covered by
-test=cases. The figures before each fix come from the bench on the RTL before
-that fix with the new case added (90b6808 for rows Y1 and Y2, cafd146 for row
-Y3).
-=======
 Cases at the Ports after Layout
 ===============================
 
