@@ -557,6 +557,26 @@ that the stage does not give is marked none.
      - none
      - 182,037 cells after the repair
      - not read
+   * - f1
+     - 1bdcb2a, port defect round (rows Y1 to Y3, P1, P2, LR7)
+     - placement repair (stopped in the tree's repair at -231.2)
+     - -188.5
+     - -75.1
+     - none
+     - none
+     - none
+     - not read
+     - not read
+   * - f1b
+     - e97326c, f1 without the same-line skip of the bank read
+     - tree, after setup repair (placement repair: -129.7 on 3,921 endpoints, -27.1 ns)
+     - -151.9
+     - -62.7
+     - not read
+     - none
+     - none
+     - not read
+     - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
      - tree, after setup and hold repair
@@ -659,3 +679,5 @@ The record of each run that decided something is kept beside this table.
      - *Macro Write Data Gates on Registers (b5, b6)*
    * - k5, k6
      - *ECO Stages Rehearsed on the Tree Stage*
+   * - f1, f1b, f1c
+     - *Layout of the Port Defect Round (f1)*
