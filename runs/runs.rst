@@ -561,7 +561,7 @@ that the stage does not give is marked none.
      - 1bdcb2a, port defect round (rows Y1 to Y3, P1, P2, LR7)
      - placement repair (stopped in the tree's repair at -231.2)
      - -188.5
-     - -75.1
+     - not read
      - none
      - none
      - none
@@ -569,9 +569,9 @@ that the stage does not give is marked none.
      - not read
    * - f1b
      - e97326c, f1 without the same-line skip of the bank read
-     - tree, after setup repair (placement repair: -129.7 on 3,921 endpoints, -27.1 ns)
+     - tree, after setup repair (placement repair: -129.7 on 3,921 endpoints)
      - -151.9
-     - -62.7
+     - not read
      - not read
      - none
      - none
