@@ -83,10 +83,18 @@ routability pass. The command issue paths that were worst on b6
 Clock Tree
 ==========
 
-``cts_pre`` of f1b made 4,647 clock gate copies from 769 gates (3,841 from
-753 on b6), with 335 register leaves and 30 SRAM leaves. ``cts_post`` put
-2 delay buffers ahead of early leaf drivers, with the latest leaf driver at
-388.9 ps at SS, against an insertion delay of 353.9 ps on the tree of b6.
+The tree stage of f1b, from its log::
+
+    cts_pre: trunk of 3 stages, 4647 clock gates (769 before), 335 register leaves, 30 SRAM leaves on clock_core
+    cts_post: 2 delay buffers ahead of early leaf drivers, latest 388.9 ps
+         0* | ... | -293.826 | ... | 9179 | u_merge_buffer/u_acc_gate/u_icg_copy32/ENA
+       200+ | ... | -151.897 | ... | 8493 | u_check_cache/l1_busy$_SDFF_PP0_/D
+
+The setup repair stood at -151.9 ps from its 190th iteration on and was
+stopped at its 200th, when row T30 was ready and f1c was started. The tree
+has 4,647 gate copies against 3,841 on b6, and its latest leaf driver output
+(the maximum rise arrival at SS) is at 388.9 ps, where ``make
+clock-budget`` gave b6 353.9 ps of insertion delay to the registers.
 
 Not Run
 =======
