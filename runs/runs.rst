@@ -569,7 +569,7 @@ that the stage does not give is marked none.
      - not read
    * - f1b
      - e97326c, f1 without the same-line skip of the bank read
-     - tree, after setup repair (placement repair: -129.7 on 3,921 endpoints)
+     - tree, setup repair stopped at its 200th iteration (placement repair: -129.7 on 3,921 endpoints)
      - -151.9
      - not read
      - not read
