@@ -32,13 +32,13 @@ fixed, and the flow's configuration gives it as numbers.
 
 The outline was sized for about 145,000 synthesized cells
 (*Orlop-IECC Inline ECC Data Path: Specification*, section 7). The netlist of
-run f1 fills 49.8% of the core with cells and macros at the floorplan.
+run f1c fills 49.8% of the core with cells and macros at the floorplan.
 
 Pins
 ====
 
 Signal pins are placed on the die boundary of three edges, and the east edge
-has none. The pins of run f1 are listed below, with positions in die
+has none. The pins of run f1b are listed below, with positions in die
 coordinates from the southwest corner.
 
 .. list-table::
@@ -214,8 +214,8 @@ below.
      - scan shift
 
 All flops are scan flops in 16 chains, chain k running from ``test_si[k]`` to
-``test_so[k]``. The placement of run f1 (RTL of e97326c) stitches its 35,985
-scan flops into chains of 2,249 and 2,250 flops, so one load takes 2,250 shift
+``test_so[k]``. The placement of run f1c (RTL of 1bc064c) stitches its 36,053
+scan flops into chains of 2,253 and 2,254 flops, so one load takes 2,254 shift
 cycles, or 22.5 us at the 100 MHz shift clock. The chains are stitched by placement in
 the layout database. In the RTL ``test_si`` is unused and ``test_so`` is tied
 low, so scan is simulated on the netlist and not at RTL. Each ``test_so`` port
@@ -232,7 +232,7 @@ Power
 
 The block has one supply domain with the nets VDD and VSS. Its supply pins are
 straps on M9 that run north to south over the full core height. The straps of
-run f1 are as follows, with positions in die coordinates.
+run f1b are as follows, with positions in die coordinates.
 
 .. list-table::
    :header-rows: 1

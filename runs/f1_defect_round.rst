@@ -21,6 +21,8 @@ double-width rule of the clock trunk before detailed routing
   tree. It was stopped in the tree's timing repair.
 * f1b: the RTL of e97326c, which takes the same-line skip of the bank read
   (the first form of row LR7) out of the L1 grant, from synthesis on.
+* f1c: the RTL of 1bc064c, which registers the victim and forwarding
+  matches of the bank buffer rows (row T30), from synthesis on.
 
 Each figure is the stage's own at SS with the flow's placement estimates.
 
@@ -31,6 +33,7 @@ Placement repair, final lines::
 
     f1   final | 0 | 1014 | 36 | 10 | 24 | +0.0% | -188.474 |  -75105.7 | -831080.8 | 7570 | u_check_cache/bank_full\[1\]$_SDFF_PP0_/D
     f1b  final | 8 | 1740 | 73 |  1 | 40 | +0.0% | -129.675 |  -27082.8 | -107690.3 | 3921 | u_check_cache/evict_wait_q\[1\]$_SDFF_PP0_/D
+    f1c  final | 9 | 1371 | 36 |  0 | 23 | +0.0% |  -67.710 |  -13724.0 |  -67274.7 | 3383 | u_check_cache/g_way\[1\].g_bank\[0\].u_data/wdata_q\[...
 
 The worst path of f1 ran from the AXI write register through the line
 compare of ``write_same_line`` (a 34-bit compare and a 64-bit strobe AND,
@@ -59,26 +62,37 @@ floorplan, and global placement raised its target density to 0.534 after a
 routability pass. The command issue paths that were worst on b6
 (``reads_held``) pass by 2.7 ps.
 
+Row T30 gives each buffer row registered flags for a match with the victim
+and with the lookup, so the reservation and the L2 forwarding no longer
+compare 32 sets. In f1c the victim class is gone from the worst paths. The
+worst path runs from ``bb_valid`` into the write data register of a check
+data macro (-68.7 ps), and the failing endpoints are spread over the LA
+data register (152), the tracker's ``last`` (90), the check cache's
+``valid_q`` (70), the tracker states and the AXI write register.
+
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 32 17 17 17 17
 
    * - SS, estimates
      - b6 (6be56b9)
      - f1 (1bdcb2a)
      - f1b (e97326c)
+     - f1c (1bc064c)
    * - placement repair: setup
      - -43.8 ps
      - -188.5 ps
      - -129.7 ps
+     - -67.7 ps
    * - failing endpoints
      - 25
      - 7,570
      - 3,921
+     - 3,383
    * - scan flops, chains
      -
      - 35,985 in 16 of 2,249 and 2,250
-     - 35,985 in 16 of 2,249 and 2,250
+     - 36,053 in 16 of 2,253 and 2,254
 
 Clock Tree
 ==========

@@ -77,7 +77,7 @@ named in the table (runs/runs.rst), and the bench figures from commit
 | Static IR drop | 3% per rail (block 2%) | 1.64% on VDD and 1.16% on VSS at sign-off (0.193 W, macro power from Liberty, an estimate) | e3 |
 | Mutants caught | 85% of all, 70% in control | cannot draw while test=random,seed=1 fails (listed); with that run left out of a copy of design.json, 29 of 30 (survivor 3) and 19 of 20 (survivor 91, row MU2) on e97326c and 1bc064c; 30 of 30 and 19 of 20 on 6be56b9 | signoff mutants |
 | Coverage | 90% of lines and branches | cannot run while test=random,seed=1 fails (listed); with that run left out, 99.4% of lines and 98.7% of branches on e97326c and 1bc064c | signoff coverage |
-| Scan chains | 16 chains, balanced to one flop | 16 chains of 2,249 and 2,250 flops at placement (f1, load time in *Orlop-IECC Integration Notes*, section 7); the shift simulation of the final netlist of e3 passes | f1, e3 |
+| Scan chains | 16 chains, balanced to one flop | 16 chains of 2,253 and 2,254 flops at placement (f1c, load time in *Orlop-IECC Integration Notes*, section 7); the shift simulation of the final netlist of e3 passes | f1c, e3 |
 | Sign-off | SIGNOFF PASS at every target | SIGNOFF FAIL on e3: open routing, DRC, LVS, slack and electrical, every other check passes; routing, DRC and LVS pass on e4 | e3, e4 |
 
 ## What is closed and what is open
