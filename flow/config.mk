@@ -68,7 +68,7 @@ export PDN_TCL            = $(FLOW_DIR)/pdn.tcl
 # ============================================================================
 # Placement
 # ============================================================================
-export PLACE_DENSITY         = 0.50
+export PLACE_DENSITY         = 0.55
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export POST_RESIZE_TCL       = $(FLOW_DIR)/place_repair.tcl
 
