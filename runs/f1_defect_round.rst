@@ -23,6 +23,8 @@ double-width rule of the clock trunk before detailed routing
   (the first form of row LR7) out of the L1 grant, from synthesis on.
 * f1c: the RTL of 1bc064c, which registers the victim and forwarding
   matches of the bank buffer rows (row T30), from synthesis on.
+* f1d: the netlist and floorplan of f1c, placed again with a target density
+  of 0.55 instead of 0.50 (commit f13f89f), and taken on from there.
 
 Each figure is the stage's own at SS with the flow's placement estimates.
 
@@ -34,6 +36,7 @@ Placement repair, final lines::
     f1   final | 0 | 1014 | 36 | 10 | 24 | +0.0% | -188.474 |  -75105.7 | -831080.8 | 7570 | u_check_cache/bank_full\[1\]$_SDFF_PP0_/D
     f1b  final | 8 | 1740 | 73 |  1 | 40 | +0.0% | -129.675 |  -27082.8 | -107690.3 | 3921 | u_check_cache/evict_wait_q\[1\]$_SDFF_PP0_/D
     f1c  final | 9 | 1371 | 36 |  0 | 23 | +0.0% |  -67.710 |  -13724.0 |  -67274.7 | 3383 | u_check_cache/g_way\[1\].g_bank\[0\].u_data/wdata_q\[...
+    f1d  final | 16 | 1426 | 69 | 2 | 44 | +0.0% |  -33.874 |   -3633.3 |   -6153.0 |  714 | u_return_stage/axi_rid\[0\]$_SDFFE_PP0P_/D
 
 The worst path of f1 ran from the AXI write register through the line
 compare of ``write_same_line`` (a 34-bit compare and a 64-bit strobe AND,
@@ -70,28 +73,40 @@ data macro (-68.7 ps), and the failing endpoints are spread over the LA
 data register (152), the tracker's ``last`` (90), the check cache's
 ``valid_q`` (70), the tracker states and the AXI write register.
 
+The netlist of f1c fills 50.0% of the core, so a target density of 0.50
+left global placement no room, and ``make floorplan-check`` fails its
+utilization item on it. The routability passes of f1b and f1c raised the
+target to 0.534 and 0.531 on their own. f1d places the same netlist at
+0.55 (its routability pass went on to 0.580), and placement repair ends at
+-33.9 ps on 714 endpoints, the worst on the input path from ``axi_rready``
+into the return stage.
+
 .. list-table::
    :header-rows: 1
-   :widths: 32 17 17 17 17
+   :widths: 28 14 14 14 15 15
 
    * - SS, estimates
      - b6 (6be56b9)
      - f1 (1bdcb2a)
      - f1b (e97326c)
      - f1c (1bc064c)
+     - f1d (1bc064c, 0.55)
    * - placement repair: setup
      - -43.8 ps
      - -188.5 ps
      - -129.7 ps
      - -67.7 ps
+     - -33.9 ps
    * - failing endpoints
      - 25
      - 7,570
      - 3,921
      - 3,383
+     - 714
    * - scan flops, chains
      -
      - 35,985 in 16 of 2,249 and 2,250
+     - 36,053 in 16 of 2,253 and 2,254
      - 36,053 in 16 of 2,253 and 2,254
 
 Clock Tree
@@ -109,6 +124,10 @@ stopped at its 200th, when row T30 was ready and f1c was started. The tree
 has 4,647 gate copies against 3,841 on b6, and its latest leaf driver output
 (the maximum rise arrival at SS) is at 388.9 ps, where ``make
 clock-budget`` gave b6 353.9 ps of insertion delay to the registers.
+
+The tree of f1c has 4,689 gate copies, and its latest leaf driver output is
+at 401.1 ps. Its setup repair went from -252.1 ps to -75.2 ps on 8,182
+endpoints by its 450th iteration, where it was stopped for f1d.
 
 Not Run
 =======
