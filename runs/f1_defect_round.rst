@@ -106,6 +106,7 @@ into the return stage.
    * - scan flops, chains
      -
      - 35,985 in 16 of 2,249 and 2,250
+     - 35,985 in 16 of 2,249 and 2,250
      - 36,053 in 16 of 2,253 and 2,254
      - 36,053 in 16 of 2,253 and 2,254
 
