@@ -577,6 +577,26 @@ that the stage does not give is marked none.
      - none
      - not read
      - not read
+   * - f1c
+     - 1bc064c, f1b with registered buffer row matches (row T30)
+     - placement repair (tree: -75.2 on 8,182 endpoints when its repair was stopped)
+     - -67.7
+     - not read
+     - none
+     - none
+     - none
+     - not read
+     - not read
+   * - f1d
+     - 1bc064c, placed again at a target density of 0.55 (f13f89f)
+     - placement repair
+     - -33.9
+     - not read
+     - none
+     - none
+     - none
+     - 181,434 logic cells placed (f1c)
+     - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
      - tree, after setup and hold repair
