@@ -585,7 +585,7 @@ that the stage does not give is marked none.
      - none
      - none
      - none
-     - not read
+     - 181,434 logic cells placed
      - not read
    * - f1d
      - 1bc064c, placed again at a target density of 0.55 (f13f89f)
@@ -595,7 +595,7 @@ that the stage does not give is marked none.
      - none
      - none
      - none
-     - 181,434 logic cells placed (f1c)
+     - not read
      - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
