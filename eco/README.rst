@@ -351,10 +351,14 @@ The base RTL can still change before the ECOs are applied to the final
 database. The patches carry five lines of context and the blob names of
 their preimages, so that ``git apply -3`` can merge them. The patches were
 written against the RTL and bench of the previous freeze and carried in this
-way onto those of commits bb424be, 884b44f and 530ed53. ``git apply -3``
-merged every hunk without a conflict each time, although plain ``patch
---fuzz=0`` refused one hunk of ``eco1-tb.patch`` and two of ``eco2-tb.patch``
-at bb424be, and the patches written back apply with fuzz 0 and no offset.
+way onto those of commits bb424be, 884b44f, 530ed53 and 4da8923 (the port
+defect round). ``git apply -3`` merged every hunk without a conflict each
+time, although plain ``patch --fuzz=0`` refused one hunk of
+``eco1-tb.patch`` and two of ``eco2-tb.patch`` at bb424be, and at 4da8923
+the hunks whose context held the removed old-row wait of the tracker. The
+patches written back apply with fuzz 0 and no offset, and still apply to
+1bc064c. On that RTL each revision's bench passes every run but
+test=random with seed 1, the miss listed for the base.
 The hunks lie in these places:
 
 * ``lookup_pipe``: the tracker action constants, the partial-write branch of
