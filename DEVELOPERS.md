@@ -22,7 +22,7 @@ The testbench is written from the specification and the interface, never from
 the RTL, and drives and checks only the ports. It has twelve runs at most
 (`design.json`), and all of them together stay under 40 seconds, since the gate
 and mutant checks repeat them. New tests go into an existing run. A test that
-fails stays in, listed in `tb/pending` with its reason, and is never swapped for
+fails stays in, listed in `signoff/pending` with its reason (the sign-off keeps one list), and is never swapped for
 one that passes. Every check written here is seen to fail once on a bad input,
 and the commit message says how.
 
