@@ -110,6 +110,20 @@ into the return stage.
      - 36,053 in 16 of 2,253 and 2,254
      - 36,053 in 16 of 2,253 and 2,254
 
+The placed cells of f1d, coloured by unit (``make unit-picture`` on a copy
+of the placed database):
+
+.. image:: f1d_units.png
+   :width: 420
+
+The check cache (blue) no longer lies in one piece below the check data
+macros. A second part of it stands at the south edge, between the command
+issue unit and the tracker, and a third east of the tracker, so its paths
+to the macros and to the L1 grant cross the core. Whether this part holds
+the bank buffer rows was not read. The return stage (light purple) spans
+the west column from the north edge, where ``axi_rready`` enters, to the
+middle of the core, which fits the long input path into its R registers.
+
 Clock Tree
 ==========
 
