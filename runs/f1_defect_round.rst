@@ -118,7 +118,8 @@ of the placed database):
 
 The check cache (blue) no longer lies in one piece below the check data
 macros. A second part of it stands at the south edge, between the command
-issue unit and the tracker, and a third east of the tracker, so its paths
+issue unit and the tracker, and a third at the east edge below the write
+response unit, so its paths
 to the macros and to the L1 grant cross the core. Whether this part holds
 the bank buffer rows was not read. The return stage (light purple) spans
 the west column from the north edge, where ``axi_rready`` enters, to the
