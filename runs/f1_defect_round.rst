@@ -145,8 +145,49 @@ The tree of f1c has 4,689 gate copies, and its latest leaf driver output is
 at 401.1 ps. Its setup repair went from -252.1 ps to -75.2 ps on 8,182
 endpoints by its 450th iteration, where it was stopped for f1d.
 
+The tree of f1d ran to its end::
+
+    cts_pre: trunk of 3 stages, 4355 clock gates (769 before), 324 register leaves, 30 SRAM leaves on clock_core
+    cts_post: 1 delay buffers ahead of early leaf drivers, latest 386.6 ps
+        final | 3 | 828 | 29 | 0 | 23 | +0.0% | -81.790 | ... | 3615 | u_return_stage/axi_rid\[0\]$_SDFFE_PP0P_/D
+        final | 0 | 7816 | 0 | +1.2% | -23.213 | -1544.846 | u_return_stage/g_r_slice[2].skid_data_q[16]$_DFF_P_/SI
+    cts_post: hold misses at 249 endpoints, setup at 3630
+    worst slack min -23.10, worst slack max -81.82, tns max -67065.15
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SS, estimates, tree after repair
+     - b6 (6be56b9)
+     - f1d (1bc064c, 0.55)
+   * - setup: worst, failing endpoints, total
+     - -47.69 ps, 408, -3.28 ns
+     - -81.82 ps, 3,630, -67.07 ns
+   * - hold: worst, failing endpoints
+     - -26.36 ps, 729
+     - -23.10 ps, 249
+   * - gate copies, latest leaf driver output
+     - 3,841, insertion 353.9 ps (``make clock-budget``)
+     - 4,355, 386.6 ps
+
+The setup repair stood at -81.9 ps on the input path from ``axi_rready``
+into the R registers of the return stage from its 210th iteration to its
+end. That port feeds the load enables of the R data registers, which the
+placement spreads along the west column. The tree is later than b6's by
+about 33 ps with placement estimates, before the trunk's rule can act. The
+flow went on to global route, which had not ended when this record was
+written.
+
 Not Run
 =======
 
-No global route, detailed route or sign-off run has been made on either
-RTL, so the effect of the trunk rule on the insertion delay is not measured.
+No global route result, detailed route or sign-off run exists for any of
+these runs, so the effect of the trunk rule on the insertion delay is not
+measured. ``make clock-budget`` was not run on the tree of f1d. The placed
+database of f1d was written without the flow's supplies step (its last
+placement steps were run by hand after a stopped run), which global route
+covers with its own ``global_connect``, and its placement checks were run
+on a copy with the supplies joined: the floorplan and scan check and the
+SLVT share check (14.3%) pass, and the scan shift simulation passes through
+all 16 chains.

@@ -589,10 +589,10 @@ that the stage does not give is marked none.
      - not read
    * - f1d
      - 1bc064c, placed again at a target density of 0.55 (f13f89f)
-     - placement repair
-     - -33.9
-     - not read
-     - none
+     - tree, after setup and hold repair (placement repair: -33.9 on 714 endpoints)
+     - -82
+     - -67.1
+     - -23.1
      - none
      - none
      - not read
