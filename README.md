@@ -71,7 +71,7 @@ named in the table (runs/runs.rst), and the bench figures from commit
 | Cells | first estimate about 50,000; plan corrected to about 145,000 synthesized (ceiling 290,000) | port defect round (1bc064c): 179,794 logic cells placed, 50.0% of the core in the synthesized netlist (f1d); review round: 145,907 synthesized, 150,086 logic cells placed, 170,584 at global route (a1); RTL of 7bd6e6b: 142,758 synthesized, 163,116 in the final database | f1d, a1, z1, e3 |
 | Tracker entries | 24 to 48, nearest 50,000 cells, not below one partial write per 5 cycles | 32 (24 misses the rate on a cold cache); 40 and 48 entries add two merge macros and give 273.0 and 273.5 partial writes per kcycle | z1, `make bench-entries` |
 | Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps (-45 ps at placement) | port defect round with registered buffer matches (1bc064c): -33.9 ps on 714 endpoints after placement repair at a target density of 0.55 and -81.8 ps on 3,630 endpoints (-67.1 ns) with the tree after repair (f1d), -67.7 ps on 3,383 endpoints at 0.50 (f1c); port defect round: -188.5 ps on 7,570 endpoints after placement repair (1bdcb2a, f1), -129.7 ps on 3,921 endpoints after placement repair and -151.9 ps on 8,493 endpoints with the tree after repair (e97326c, f1b); kept read count sums (b3a5664, b7): -35.6 ps on 404 endpoints (-3.36 ns) with the tree after repair, -14.2 ps on 81 endpoints (-0.30 ns) at global route after its timing repair; macro write data gates (6be56b9, b6): on the extracted wires of the routed database -48.7 ps on 406 endpoints (-4.66 ns) before the ECO's 1,095 Vt swaps, -26.8 ps on 9 endpoints (-0.11 ns) after them, -26.8 ps on 14 endpoints after the hold stage; -43.8 ps on 25 endpoints after placement repair, -47.7 ps on 408 endpoints (-3.28 ns) with the tree after repair, -46.9 ps on 123 endpoints (-0.76 ns) at global route after its timing repair (-53.2 ps on 838 before it); (cba3ba4, b5): -44.1 ps on 586 endpoints (-5.35 ns) with the tree; timing rounds (bd7f964, b3, repeated as b5a): -16.6 ps on 59 endpoints at placement, -52.9 ps on 767 endpoints (-9.4 ns) with the tree after repair, -57.5 ps on 832 endpoints (-10.7 ns) at global route before its timing repair; clock gate round (4ba2760, b4, taken back): -68.8 ps and -142.9 ns at placement; review round (2f441af, b1 and b2): -96.0 ps on 824 endpoints at placement, -124.2 ps on 1,258 endpoints with the tree after repair, -145.2 ps on 1,366 endpoints at global route before its timing repair and -145.9 ps on 727 endpoints (-14.2 ns) after it (b2); before its timing fixes (a1): -156.2 ps at placement, -201.4 ps at global route; RTL of 7bd6e6b: -83.0 ps on 206 endpoints (-3.99 ns) at sign-off after the ECO's Vt swaps; -7.1 ps at placement, -80.7 ps with the tree, -37.5 ps on 507 endpoints at global route after repair (-38.6 ps with the slew margin); RTL of 08098b3: +2.7 ps at placement, -17.8 ps at global route; frozen RTL: -12.6 ps at placement, -17.9 ps at global route | f1d, f1c, f1, f1b, b7, b6, b5, b5a, b3, b4, b2, b1, a1, e3, p10, c7, r5, r6b, p9, r3, p8, r2b |
-| Hold at SS and FF | slack 0 or more | port defect round (f1d): -23.1 ps on 249 endpoints with the tree after one pass (7,816 hold buffers); macro write data gates (b6): no miss at SS (+30.5 ps), TT (+16.2 ps) or FF (+5.0 ps) on the extracted wires after the routed hold stage (53 delay cells; -6.3 ps on 16 endpoints at FF before it); kept read count sums (b7): -6.0 ps on 2 endpoints at global route after its repair; b6 at the earlier stages: -26.4 ps on 729 endpoints with the tree after one pass, +1.4 ps (no miss) at global route after its timing repair; timing rounds (b3): -22.9 ps at FF on 823 endpoints with the tree after one pass; review round (b1): -23.8 ps at FF on 727 endpoints with the tree after one pass, -15.2 ps on 23 endpoints after the global route repair (b2); RTL of 7bd6e6b: -10.7 ps at FF on 5 endpoints (-18.1 ps in all), -7.2 ps at SS, at sign-off; -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | b6, b3, b2, b1, e3, r5, c7, r3, r2b |
+| Hold at SS and FF | slack 0 or more | port defect round (f1d): -23.1 ps on 249 endpoints with the tree after one pass (7,816 hold buffers); macro write data gates (b6): no miss at SS (+30.5 ps), TT (+16.2 ps) or FF (+5.0 ps) on the extracted wires after the routed hold stage (53 delay cells; -6.3 ps on 16 endpoints at FF before it); kept read count sums (b7): -6.0 ps on 2 endpoints at global route after its repair; b6 at the earlier stages: -26.4 ps on 729 endpoints with the tree after one pass, +1.4 ps (no miss) at global route after its timing repair; timing rounds (b3): -22.9 ps at FF on 823 endpoints with the tree after one pass; review round (b1): -23.8 ps at FF on 727 endpoints with the tree after one pass, -15.2 ps on 23 endpoints after the global route repair (b2); RTL of 7bd6e6b: -10.7 ps at FF on 5 endpoints (-18.1 ps in all), -7.2 ps at SS, at sign-off; -7.66 ps at FF on 4 endpoints at global route after repair (-27.9 ps on 870 endpoints with the tree); RTL of 08098b3: +6.6 ps at global route; frozen RTL: -10.5 ps on 4 endpoints at global route | f1d, b6, b3, b2, b1, e3, r5, c7, r3, r2b |
 | Clock insertion delay, skew | 350 ps, 80 ps at most | port defect round: latest leaf driver output at 386.6 ps (f1d) and 388.9 ps (f1b) at SS with placement estimates, before the trunk's rule can act; macro write data gates (b6): 386.2 ps and 70.8 ps at SS, 282.3 ps and 60.1 ps at FF with the extracted wires of the final database (`make clock-check`); with placement estimates 353.9 ps and 52.6 ps at SS, 245.3 ps and 39.1 ps at FF with placement estimates; timing rounds (b5a): 357.7 ps and 62.9 ps at SS, 244.6 ps and 38.8 ps at FF with placement estimates (`make clock-budget`); review round (b1): 352.6 ps and 59.9 ps at SS, 242.8 ps and 40.5 ps at FF with placement estimates and the corrected wire values; tree for M6 and M7 (t1): 348.9 ps and 61.5 ps at SS, 246.6 ps and 50.4 ps at FF with placement estimates; RTL of 7bd6e6b: 448.6 ps and 67.6 ps at SS, 322.0 ps and 54.1 ps at FF with the extracted wires | f1d, f1b, b6, b5a, b1, t1, e3 |
 | SLVT share | 25% of cells at most | 14.3% of 179,794 logic cells placed (f1d); 17.2% of 163,116 logic cells in the final database of e3 | f1d, e3 |
 | Outline | 85,000 um2 at most, fixed at RTL freeze (45% of the frozen netlist, 1.1:1) | 305.64 x 278.10 um (84,998.5 um2), 45.0% start, 1.100 | e3 |
