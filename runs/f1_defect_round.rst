@@ -177,7 +177,8 @@ end. That port feeds the load enables of the R data registers, which the
 placement spreads along the west column. The tree is later than b6's by
 about 33 ps with placement estimates, before the trunk's rule can act. The
 flow went on to global route, which had not ended when this record was
-written.
+written: it was in its 17th extra pass to remove overflow (b6 ended with
+none after 13, b7 after 20).
 
 Not Run
 =======
