@@ -105,6 +105,7 @@ export MIN_CLK_ROUTING_LAYER   = M6
 # grt_repair.tcl repairs timing in a step of its own, through the worst tenth
 # of the failing endpoints.
 export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_post.tcl
 export TNS_END_PERCENT         = 10
 # Slew margin (percent) of the electrical repair at this stage, for the gap

@@ -61,7 +61,7 @@ $(FLOW_DIGESTS)/cts: $(FLOW_RESULTS)/3_place.odb FORCE
 	  $(addprefix $(FLOW_ROOT)/flow/,flow.sdc cts_pre.tcl cts_post.tcl scan_restitch.tcl se_tree.tcl parasitics.tcl),Global route)
 
 $(FLOW_DIGESTS)/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
-	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(addprefix $(FLOW_ROOT)/flow/,grt_post.tcl grt_repair.tcl trunk_rule.tcl parasitics.tcl),Detailed route)
+	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(addprefix $(FLOW_ROOT)/flow/,grt_pre.tcl grt_post.tcl grt_repair.tcl trunk_rule.tcl parasitics.tcl),Detailed route)
 
 $(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Reports,$(ROUTE_CORES))
