@@ -25,6 +25,9 @@ double-width rule of the clock trunk before detailed routing
   matches of the bank buffer rows (row T30), from synthesis on.
 * f1d: the netlist and floorplan of f1c, placed again with a target density
   of 0.55 instead of 0.50 (commit f13f89f), and taken on from there.
+* f1e: the tree of f1d, routed globally again without the capacity
+  reduction on M6 and M7 (commit 113be0c), after the global route of f1d
+  stopped on its overflow.
 
 Each figure is the stage's own at SS with the flow's placement estimates.
 
@@ -180,15 +183,133 @@ flow went on to global route, which had not ended when this record was
 written: it was in its 17th extra pass to remove overflow (b6 ended with
 none after 13, b7 after 20).
 
+Global Route
+============
+
+The global route of f1d (flow of f13f89f) did not end. After its 30 extra
+passes the overflow stood at 1,118, and the stage stopped::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M6             1350862        551890           40.85%             2 /  1 / 574
+    M7             1394146        347897           24.95%             1 /  2 / 430
+    Total         10410531       4777886           45.89%             5 /  6 / 1118
+    [ERROR GRT-0116] Global routing finished with congestion.
+
+The overflow swung between 570 and 1,230 from the 5th pass to the 30th,
+and 1,004 of the last 1,118 lay on M6 and M7, mostly in the north-east
+quarter around the write response unit and the east part of the check
+cache. Those two layers carry the clock tree (``MIN_CLK_ROUTING_LAYER``
+is M6) and the nets that layer assignment moves up for their resistance,
+and no pin is reached on them. The platform takes 25% off the capacity of
+every layer for the detailed router's pin access, so M6 and M7 offered 32%
+less than their tracks. Commit 113be0c drops that reduction on M6 and M7
+alone (``flow/grt_pre.tcl``), and run f1e routed the tree of f1d again::
+
+    M6         Horizontal    1991390       1991390          0.00%
+    M7         Vertical      2065445       2065445          0.00%
+    Total         11722358       4490082           38.30%             0 /  0 /  0
+    [INFO GRT-0018] Total wirelength: 3021722 um
+
+The overflow fell to 6 after 5 extra passes and to 0 after 10, and the
+wire length to 3,021,722 um from 3,244,491 um. The electrical repair then
+gave these figures before the timing repair::
+
+    grt_post: hold misses at 823 endpoints, setup at 4325
+    worst slack min -54.62
+    worst slack max -77.75
+
+The failing endpoints before the timing repair, grouped by register (a
+short script on a copy of the database with the same estimates, not
+committed)::
+
+    -77.7  2294  u_check_cache/g_buffer[*].g_row[*].row_q[*]
+    -77.7    11  u_check_cache/bb_valid[*]
+    -64.4    32  u_check_cache/drain_block[*]
+    -64.1   136  u_check_cache/g_buffer[*].g_row[*].set_q[*]
+    -55.9   116  u_lookup_pipe/la_data[*]
+    -55.7    26  u_line_tracker/trk_line[*]
+    -50.1   353  u_return_stage/g_r_slice[*].out_data_n_q[*]
+    -51.0    15  u_line_tracker/g_entry[*].u_alloc_gate (gate enables)
+    -44.7    22  u_check_cache/evict_tag_q[*]
+
+More than half of the failing endpoints are the data registers of the bank
+buffer rows (row LR7). Their worst path starts at the read request
+register of the AXI front end, passes the line compare of the lookup pipe
+(XNOR, AND5 and OR4 levels, about 220 ps) and the row select of the check
+cache, where the gate behind a buffer of 25 loads takes 114 ps. Its launch register is clocked 398 ps after the edge and its capture
+register 337 ps, so 61 ps of skew count against it. The input path from
+``axi_rready``, worst with the tree, now reads -50.1 ps.
+
+``make clock-budget`` on a copy of the database before the timing repair,
+with placement estimates, which do not see the trunk's double width::
+
+    clock_budget: corner slow, 36083 sinks (30 macro pins) below clock_core, 1 root, levels 5 to 5 from root to gate, parasitics estimated at placement
+      trunk arrivals    clock_trunk_1/Y 28.9, clock_trunk_2/Y 85.7, clock_trunk_3/Y 139.0
+      port to trunk end     139.0    139.0      0.0    139.0
+      root to gate          210.1    186.0     44.0    206.3
+      gate                   45.2     31.2     28.5     36.2
+      insertion  385.4 ps
+      skew        61.0 ps
+    clock_budget: corner fast ...
+      insertion  274.5 ps
+      skew        45.2 ps
+
+The tree of f1d is 31.5 ps later than that of b6 with the same estimates
+(353.9 ps). The trunk takes 23.7 ps of it (139.0 ps against 115.3 ps),
+for a cause not yet read, and the levels from the root to the gates,
+which drive 4,355 gate copies against 3,841, take most of the rest.
+
+The timing repair (``flow/grt_repair.tcl``, 73 minutes) worked through the
+worst tenth of the failing endpoints and then the hold misses::
+
+    final |       0 |    1023 |       82 |      4 |    20 |    +0.0% |  -28.376 |    -9575.2 |   -18289.4 |   1989 | u_check_cache/g_buffer\[0\].g_row\[5\].set_q\[1\]$_DFFE_PP_/D
+    [INFO RSZ-0051] Resized 1023 instances: 154 up, 0 up match, 0 down, 869 VT
+    final |       0 |    3216 |            0 |    +0.6% |  -8.903 |  -9.225 | u_return_stage/g_r_slice[2].skid_data_q[16]$_DFF_P_/SI
+    grt_repair: hold misses at 4 endpoints, setup at 2037
+    worst slack min -7.39
+    worst slack max -30.23
+    tns max -19326.51
+
+The following table compares f1e with b6 at the same stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SS, global route estimates, after repair
+     - b6 (6be56b9)
+     - f1e (1bc064c)
+   * - setup: worst, failing endpoints, total
+     - -46.93 ps, 123, -0.76 ns
+     - -30.23 ps, 2,037, -19.33 ns
+   * - hold: worst, failing endpoints
+     - +1.37 ps, 0
+     - -7.39 ps, 4
+   * - extra passes to no overflow
+     - 13
+     - 10
+
+The worst slack is better than b6's, but the misses are spread over
+sixteen times as many endpoints. Before the repair most of them were bank
+buffer rows, and the worst endpoint after it is one too. The endpoints
+after the repair were not grouped. The hold
+repair added 3,216 buffers and stopped at -8.9 ps on a scan input of
+the return stage's skid register. The incremental route after the repair
+wrote no congestion report. ``scripts/check_cells.py`` on the database
+after the repair::
+
+    PASS slvt_share             SLVT 16.3% of 198437 logic cells (LVT 32.0%, RVT 51.8%)
+    INFO utilization            57.5% of the core in logic cells and macros, against the 45% start
+
 Not Run
 =======
 
-No global route result, detailed route or sign-off run exists for any of
-these runs, so the effect of the trunk rule on the insertion delay is not
-measured. ``make clock-budget`` was not run on the tree of f1d. The placed
-database of f1d was written without the flow's supplies step (its last
-placement steps were run by hand after a stopped run), which global route
-covers with its own ``global_connect``, and its placement checks were run
-on a copy with the supplies joined: the floorplan and scan check and the
-SLVT share check (14.3%) pass, and the scan shift simulation passes through
-all 16 chains.
+No run of this round has been routed in detail, so the trunk rule's effect
+on the insertion delay, the ECO stage, the routed hold stage and a sign-off
+run are still to come. The global route database of f1e after its repair
+is the start for detailed routing. The placed database of f1d was written
+without the flow's supplies step (its last placement steps were run by
+hand after a stopped run), which global route covers with its own
+``global_connect``, and its placement checks were run on a copy with the
+supplies joined: the floorplan and scan check and the SLVT share check
+(14.3%) pass, and the scan shift simulation passes through all 16 chains.

@@ -597,6 +597,26 @@ that the stage does not give is marked none.
      - none
      - not read
      - not read
+   * - f1d (grt)
+     - 1bc064c, tree of f1d, flow of f13f89f
+     - global route, stopped with GRT-0116 after 30 extra passes
+     - none
+     - none
+     - none
+     - 1,118 (1,004 on M6 and M7)
+     - none
+     - not read
+     - not read
+   * - f1e
+     - 1bc064c, tree of f1d, flow of 113be0c (no capacity reduction on M6 and M7)
+     - global route after its timing repair (before repair: -77.8 on 4,325 endpoints, -20.9 ns, hold -54.6 on 823)
+     - -30.2 on 2,037 endpoints
+     - -19.3
+     - -7.4 on 4 endpoints
+     - 0 after 10 extra passes
+     - none
+     - 198,437 logic cells
+     - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
      - tree, after setup and hold repair
@@ -699,5 +719,5 @@ The record of each run that decided something is kept beside this table.
      - *Macro Write Data Gates on Registers (b5, b6)*
    * - k5, k6
      - *ECO Stages Rehearsed on the Tree Stage*
-   * - f1, f1b, f1c
+   * - f1, f1b, f1c, f1d, f1e
      - *Layout of the Port Defect Round (f1)*
