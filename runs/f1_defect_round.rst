@@ -260,7 +260,10 @@ for a cause not yet read, and the levels from the root to the gates,
 which drive 4,355 gate copies against 3,841, take most of the rest.
 
 The timing repair (``flow/grt_repair.tcl``, 73 minutes) worked through the
-worst tenth of the failing endpoints and then the hold misses::
+worst tenth of the failing endpoints and then the hold misses. A first run
+of it was stopped, and make deleted the stage's database, so the stage ran
+again from the tree with the same flow and wrote the same global route
+(its database digest ``a5276006915dac2a1129`` both times)::
 
     final |       0 |    1023 |       82 |      4 |    20 |    +0.0% |  -28.376 |    -9575.2 |   -18289.4 |   1989 | u_check_cache/g_buffer\[0\].g_row\[5\].set_q\[1\]$_DFFE_PP_/D
     [INFO RSZ-0051] Resized 1023 instances: 154 up, 0 up match, 0 down, 869 VT
@@ -290,9 +293,19 @@ The following table compares f1e with b6 at the same stage.
      - 10
 
 The worst slack is better than b6's, but the misses are spread over
-sixteen times as many endpoints. Before the repair most of them were bank
-buffer rows, and the worst endpoint after it is one too. The endpoints
-after the repair were not grouped. The hold
+sixteen times as many endpoints. Grouped by register after the repair
+(the same script, which reads -30.24 ps and -18.70 ns)::
+
+    -30.2     2  u_check_cache/g_buffer[*].g_row[*].way_q
+    -30.0    65  u_check_cache/g_buffer[*].g_row[*].set_q[*]
+    -29.3    11  u_axi_front/g_w_slice[*].u_main_gate (gate enables)
+    -28.3  1103  u_check_cache/g_buffer[*].g_row[*].row_q[*]
+    -27.9    31  u_check_cache/g_way[*].g_bank[*].u_data/wdata_q[*]
+    -27.4    18  u_line_tracker/trk_line[*]
+    -24.3    16  u_cmd_issue/sch_cmd_addr[*]
+    -24.0   134  u_return_stage/g_r_slice[*].out_data_n_q[*]
+
+The bank buffer rows still hold more than half of the misses. The hold
 repair added 3,216 buffers and stopped at -8.9 ps on a scan input of
 the return stage's skid register. The incremental route after the repair
 wrote no congestion report. ``scripts/check_cells.py`` on the database
