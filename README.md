@@ -119,6 +119,11 @@ Weaknesses that are known and not closed:
   macros (rows G30, G31) are not shown equal to earlier revisions in other
   cycles, where nothing reads them.
 - The merge buffer macros are still driven through logic.
+- The tree builder leaves one gate copy of the read return without a clock
+  net. The tree stage joins it to the nearest leaf net, and the cause in
+  the builder was not found.
+- Two DRC classes that stock blocks also break (M4.S.5, M5.S.5) grew about
+  threefold on e4, from the router's line-end patches.
 - The bench takes 43 to 48 s of wall time on this machine against 40 s.
 - Detailed routing needs about 49 GB and swap, and a whole sign-off run
   about 3 h 30 min, most of it in the timing audit of each mode.
