@@ -256,8 +256,13 @@ with placement estimates, which do not see the trunk's double width::
 
 The tree of f1d is 31.5 ps later than that of b6 with the same estimates
 (353.9 ps). The trunk takes 23.7 ps of it (139.0 ps against 115.3 ps),
-for a cause not yet read, and the levels from the root to the gates,
-which drive 4,355 gate copies against 3,841, take most of the rest.
+and the levels from the root to the gates, which drive 4,355 gate copies
+against 3,841, take most of the rest. The trunk's three BUFx24 stand at
+(1.2, 5.1), (77.0, 72.1) and (151.7, 139.3) um, beside the root at the
+core's centre, so each of the last two drives about 143 um of wire and
+takes 53 to 57 ps with these estimates, which price the trunk at single
+width. The database of b6 is gone, so the trunk of b6 could not be read
+to find the difference.
 
 The timing repair (``flow/grt_repair.tcl``, 73 minutes) worked through the
 worst tenth of the failing endpoints and then the hold misses. A first run
