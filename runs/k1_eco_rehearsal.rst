@@ -249,6 +249,41 @@ ends at -72.2 ps. The repair is held to the ECO's own nets and the cells
 on them. ``equiv`` and the scan shift simulation were not run on k5 and
 k6.
 
+Patches k7 and k8 on the Port Defect Round
+==========================================
+
+Runs k7 and k8 take the patch step alone on the RTL of 1bc064c: k7 is ECO 1
+on a copy of the global route database of run f1e after its repair (``make
+eco1-patch ECO1_START=build/eco/start/5_1_grt.odb``), and k8 is ECO 2 on
+the result of k7 (``make eco2-patch`` with ``ECO2_START`` set to k7's
+``5_0_eco_patch.odb``), four threads each. The patched trees were built
+with ``make eco-trees`` and synthesized with ``make eco1-synth`` and ``make
+eco2-synth``. The stages printed::
+
+    k7  eco_patch: changed modules lookup_pipe
+    k7  eco_patch: u_lookup_pipe: 6050 endpoints, 17 changed, 1244 proved unchanged after restructuring, 0 removed
+    k7  eco_patch: 31 cells added (0 registers), 25 removed, 20 pins rewired
+    k8  eco_patch: changed modules cfg_regs lookup_pipe orlop_iecc
+    k8  eco_patch: u_lookup_pipe: 6050 endpoints, 7 changed, 1250 proved unchanged after restructuring, 0 removed
+    k8  eco_patch: 14 cells added (1 registers), 9 removed, 9 pins rewired
+
+k7 then went through ``make eco1-layout`` with the same start. Its
+timing uses placement estimates, and the start has global route guides but
+no wires, so nothing was routed::
+
+    k7  eco_layout: 31 new cells, 69 nets touched
+    k7  eco_layout: before repair, worst setup slack through the ECO cells -267.823212, hold 95.751183
+    k7  eco_layout: after repair, worst setup slack through the ECO cells -14.631074, hold 65.297516; design -84.4, hold -5.6 (ps)
+    k7  eco_layout: repair added 36 cells and resized 12 old cells
+    k7  eco_layout: 3 old cells moved
+
+Both cones stay near their size on 6be56b9 (34 and 12 cells added in k5
+and k6). ECO 1 adds 67 cells and resizes 12 in all, against 200, and moves
+3 cells. Its own cells end at -14.6 ps, against -65.3 ps in k5. The
+design's -84.4 ps is read with placement estimates, where the global
+route estimates of the same start read -30.2 ps. ``scripts/check_eco.py``
+was not run on k7, and the layout step was not run on k8.
+
 Open
 ====
 

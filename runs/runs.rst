@@ -647,6 +647,26 @@ that the stage does not give is marked none.
      - none
      - 175,034 placed at the start
      - not read
+   * - k7
+     - 1bc064c with the ECO 1 patch, on the global route database of f1e
+     - ECO 1 patch, legalization and repair (no routing)
+     - -84.4 in the design, -14.6 through the ECO's cells (placement estimates)
+     - not read
+     - -5.6 in the design, +65.3 through the ECO's cells
+     - none
+     - none
+     - not read
+     - not read
+   * - k8
+     - 1bc064c with the ECO 1 and ECO 2 patches, on the patched database of k7
+     - ECO 2 patch alone (14 cells added, 1 of them a register)
+     - not read
+     - not read
+     - not read
+     - none
+     - none
+     - not read
+     - not read
    * - z1
      - eda4247, TRACKER_ENTRIES at 24, 32 and 40
      - synthesis
@@ -717,7 +737,7 @@ The record of each run that decided something is kept beside this table.
      - *Timing Rounds of the Review Round (b3)*
    * - b5a, b5, b5s, b6, b7
      - *Macro Write Data Gates on Registers (b5, b6)*
-   * - k5, k6
+   * - k5 to k8
      - *ECO Stages Rehearsed on the Tree Stage*
    * - f1, f1b, f1c, f1d, f1e
      - *Layout of the Port Defect Round (f1)*

@@ -86,9 +86,11 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - slew over 320 ps, 20 pins at FF on b6;
 - both functional ECOs. Patches, benches and layout stages exist (`make
   eco-bench`, `make eco-cross`, `make eco1`, `make eco2`, eco/README.rst),
-  and each revision's bench passes every run but the listed one. No ECO
-  layout has run on a routed database of this RTL, and no hand-off view or
-  release has been built.
+  and each revision's bench passes every run but the listed one. On the
+  global route database of f1e, ECO 1 adds 67 cells and resizes 12 after
+  its repair, and ECO 2's patch adds 14 (runs k7 and k8). No ECO layout has
+  run on a routed database of this RTL, and no hand-off view or release has
+  been built.
 
 Weaknesses that are known and not closed:
 
