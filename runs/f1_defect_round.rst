@@ -27,7 +27,9 @@ double-width rule of the clock trunk before detailed routing
   of 0.55 instead of 0.50 (commit f13f89f), and taken on from there.
 * f1e: the tree of f1d, routed globally again without the capacity
   reduction on M6 and M7 (commit 113be0c), after the global route of f1d
-  stopped on its overflow.
+  stopped on its overflow, and then routed in detail until it was stopped.
+* f1f: the repaired netlist of f1e, routed globally again in the route
+  stage with M6 reduced by 0.15, on a working copy of the flow.
 
 Each figure is the stage's own at SS with the flow's placement estimates.
 
@@ -319,13 +321,93 @@ after the repair::
     PASS slvt_share             SLVT 16.3% of 198437 logic cells (LVT 32.0%, RVT 51.8%)
     INFO utilization            57.5% of the core in logic cells and macros, against the 45% start
 
+Detailed Route
+==============
+
+``make final`` started the detailed route of f1e alone at 14 threads. Pin
+access took 6 minutes, and the first four iterations 36, 55, 35 and 19
+minutes, at a peak of 47.8 GB resident with up to 24 GB in swap. The
+violations after each iteration were::
+
+    iteration   0        1       2      3      4      5      6      7
+    violations  119,124  28,436  24,389  4,035  2,769  2,392  2,236  2,182
+    iteration   8        9       10     11
+    violations  2,073    1,730   1,500  1,367
+
+From the ninth iteration on each one took longer (7, 11 and 13 minutes)
+and removed about a tenth of what was left, so the bound of 30 iterations
+would have been reached after about four more hours with several hundred
+violations. The route was stopped after 12 iterations, 3 h 40 min in,
+and wrote no database. b6 had none left after its eighth iteration.
+
+The router's report after its tenth iteration holds 1,500 violations: 630
+shorts, 340 end-of-line keep-outs, 242 metal spacings and 201 cut spacings
+on V5 and V6. 1,078 of them lie on M6, and 195 touch a supply net. 971 lie
+over the two staging regfile columns at the west edge (x below 50 um, y
+from 125 to 225 um) and 456 in the north-east (x from 200 um, y from 175
+um), around the merge macros, the strobe regfile and the write response
+unit. The macro grids run M6 straps of 0.288 um every 1.35 um over a
+regfile and every 2.7 um over an SRAM, so about half of M6 over a regfile
+is taken by straps, and wide metal needs 0.072 um of spacing, so the
+tracks beside a strap are lost too. With no M6 reduction (commit 113be0c)
+the guides put more wire on M6 over the macros than its free tracks hold.
+
+A second start (f1f) ran the route stage with a hook on a working copy, not
+committed, that routed the repaired netlist of f1e globally again with M6
+at 0.15 and M7 still without reduction. That adjustment took 22.8% off
+M6 (1,537,919 against 1,991,390). Its last extra pass left an overflow of
+2 (report of the 30th pass), but after layer assignment 509 remained, 163
+on M6 and 346 on M7, and the stage stopped with GRT-0116 after 46
+minutes::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M6             1537919        611803           39.78%             2 /  1 / 163
+    M7             2065445        490591           23.75%             0 /  1 / 346
+    Total         11268886       4821760           42.79%             2 /  2 / 509
+
+Layer assignment weighs resistance for the tenth of the nets with the least
+slack (``ENABLE_RESISTANCE_AWARE``), which draws them onto M6 and M7. Where
+the 3D overflow lay was not read.
+
+A reduction of M6 over the macros alone was tried first, with
+``set_global_routing_region_adjustment`` over each macro and its 2 um grid
+halo, and read from the router's resource table without routing. From
+0.25 to 0.9 it left M6 with as much capacity as before or more, and the
+cause was not found:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Region adjustment on M6
+     - M6 resources
+   * - none
+     - 1,991,390
+   * - 0.25, 0.5, 0.65, 0.7
+     - 2,212,825, 2,117,450, 2,062,431, 2,027,949
+   * - 0.8, 0.85, 0.9
+     - 1,990,607, 1,991,835, 1,993,453
+   * - 1.0
+     - 1,541,932
+
+So the global route of the placement of f1d overflows on M6 and M7 with
+M6 reduced by 0.25 (f1d) or 0.15 (f1f), and without the reduction its
+guides put more on M6 over the macros than the detailed router cleared in
+twelve iterations. The next layout of this RTL needs more free M6 over the
+staging regfiles and less demand for M6 and M7. Regfile straps as far
+apart as the SRAMs' would serve the first, and call for the drop analysis
+of record *Denser Power Grid (run i1)* again. The overflow of f1d lay in
+the north-east, around the write response unit and the check cache.
+Neither change was tried.
+
 Not Run
 =======
 
 No run of this round has been routed in detail, so the trunk rule's effect
 on the insertion delay, the ECO stage, the routed hold stage and a sign-off
 run are still to come. The global route database of f1e after its repair
-is the start for detailed routing. The placed database of f1d was written
+is kept in the build folder, and its digests are current at the flow of
+113be0c. The placed database of f1d was written
 without the flow's supplies step (its last placement steps were run by
 hand after a stopped run), which global route covers with its own
 ``global_connect``, and its placement checks were run on a copy with the

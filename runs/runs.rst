@@ -617,6 +617,26 @@ that the stage does not give is marked none.
      - none
      - 198,437 logic cells
      - not read
+   * - f1e (route)
+     - 1bc064c, global route database of f1e, flow of 113be0c
+     - detailed route, stopped after 12 iterations and 3 h 40 min
+     - none
+     - none
+     - none
+     - 0
+     - 1,367 after iteration 11 (119,124 / 28,436 / 24,389 / 4,035 after iterations 0 to 3); 1,078 of 1,500 on M6 after iteration 10
+     - not read
+     - not read
+   * - f1f
+     - 1bc064c, repaired netlist of f1e, working copy of the flow with M6 at 0.15 before detailed routing
+     - global route again, stopped with GRT-0116 after 30 extra passes (46 min)
+     - none
+     - none
+     - none
+     - 509 after layer assignment (163 on M6, 346 on M7), 2 after the last extra pass
+     - none
+     - not read
+     - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
      - tree, after setup and hold repair
@@ -739,5 +759,5 @@ The record of each run that decided something is kept beside this table.
      - *Macro Write Data Gates on Registers (b5, b6)*
    * - k5 to k8
      - *ECO Stages Rehearsed on the Tree Stage*
-   * - f1, f1b, f1c, f1d, f1e
+   * - f1, f1b, f1c, f1d, f1e, f1f
      - *Layout of the Port Defect Round (f1)*

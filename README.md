@@ -18,9 +18,10 @@ ends the port defect round (rows Y1 to Y3, P1, P2, LR7 and T30 of
 *Orlop-IECC Design Review*). Its layout has reached the global route: run
 f1e, the placement and tree of f1d routed globally with the flow of commit
 113be0c, has no overflow, and after its timing repair it reads -30.2 ps on
-2,037 endpoints at SS. It has not been routed in detail, so this RTL has no
-routed hold stage, no clock figure on routed wires, no ECO layout and no
-sign-off run. Where the
+2,037 endpoints at SS. Its detailed route did not converge and was stopped
+with 1,367 violations, most of them on M6 over the staging regfiles, so
+this RTL has no routed database, no routed hold stage, no clock figure on
+routed wires, no ECO layout and no sign-off run. Where the
 table gives a routed or sign-off figure, it is that of run b6 (RTL of
 6be56b9, routed, ECO and hold stages) or e3 (RTL of 7bd6e6b, the last whole
 sign-off run), and says so. The bench figures are those of commit 1bc064c,
@@ -48,7 +49,7 @@ The following table gives the latest figure for each target.
 | Global route overflow | none | 0 after 10 extra passes | f1e |
 | Signal and power layers | M1 to M7, M8 and M9 | signals on M2 to M7 and the tree on M6 and M7 at global route, power on M8 and M9 | f1e |
 | Slew, capacitance | Liberty's limits (320 ps slew) | no routed figure on this RTL (b6: 20 pins over 320 ps at FF, worst 364.4 ps; capacitance within) | b6 |
-| DRC, LVS | no class of error beyond a stock block's | no routed figure on this RTL (pass on e4) | e4 |
+| DRC, LVS | no class of error beyond a stock block's | no routed figure on this RTL: the detailed route of f1e was stopped after 12 iterations with 1,367 router violations (pass on e4) | f1e, e4 |
 | Static IR drop | 3% per rail (block 2%) | no routed figure on this RTL (e3: 1.64% on VDD and 1.16% on VSS, macro power an estimate) | e3 |
 | Mutants caught | 85% of all, 70% in control | cannot draw while test=random,seed=1 fails (listed); 29 of 30 and 19 of 20 with that run left out of a copy of `design.json` | `make mutants` on 1bc064c |
 | Coverage | 90% of lines and branches | cannot run while test=random,seed=1 fails (listed); 99.4% and 98.7% with that run left out | `make mutants` on 1bc064c |
@@ -79,10 +80,17 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   bank buffer rows, reached from the AXI request registers through the line
   compare of the lookup pipe, and the R data registers behind `axi_rready`
   (record *Layout of the Port Defect Round (f1)*);
-- detailed route, the ECO stage's Vt swaps, the routed hold stage and a
-  sign-off run of this RTL. The trunk's double-width rule is put back before
-  detailed routing, and its effect on clock insertion delay (386.2 ps at SS
-  on the routed b6, against 350) is not yet measured;
+- detailed route. The guides of f1e put more wire on M6 over the macros,
+  whose grids take about half of M6 over a regfile, than the router clears:
+  1,367 violations after 12 iterations and 3 h 40 min, most of them over
+  the staging regfiles. Run again with M6 reduced by 0.15 (f1f), the global
+  route overflows on M6 and M7, as f1d's did at 0.25. The next layout needs
+  more free M6 over the regfiles and less demand for M6 and M7 (record
+  *Layout of the Port Defect Round (f1)*);
+- the ECO stage's Vt swaps, the routed hold stage and a sign-off run of this
+  RTL, which wait for the detailed route. The trunk's double-width rule is
+  put back before detailed routing, and its effect on clock insertion delay
+  (386.2 ps at SS on the routed b6, against 350) is not yet measured;
 - slew over 320 ps, 20 pins at FF on b6;
 - both functional ECOs. Patches, benches and layout stages exist (`make
   eco-bench`, `make eco-cross`, `make eco1`, `make eco2`, eco/README.rst),
