@@ -126,6 +126,15 @@ export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_it
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
+# The macro grids' M6 straps are thinned before the router starts
+# (route_pre.tcl): pairs of grid name and M6 pitch in um. The register file
+# grid goes from 1.35 to 2.70 um and the SRAM grid from 2.70 to 5.40 um, the
+# core pitch. The static drop analysis of run f1g gave the worst drop at the
+# register files as 7.3 mV (VDD) and 8.8 mV (VSS), and at the SRAMs as 4.7 and
+# 5.9 mV, against 15.2 and 10.0 mV at the cells, which are unchanged.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_DIR)/route_pre.tcl
+export ROUTE_PDN_M6_PITCH   = regfile 2.70 sram 5.40
+
 # A bound on the router's time. Violations left after the last iteration
 # stand in the routing check of the sign-off run.
 export DETAILED_ROUTE_END_ITERATION = 30

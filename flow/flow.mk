@@ -64,7 +64,8 @@ $(FLOW_DIGESTS)/grt: $(FLOW_RESULTS)/4_cts.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/4_cts.sdc $(addprefix $(FLOW_ROOT)/flow/,grt_pre.tcl grt_post.tcl grt_repair.tcl trunk_rule.tcl parasitics.tcl),Detailed route)
 
 $(FLOW_DIGESTS)/route: $(FLOW_RESULTS)/5_1_grt.odb FORCE
-	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Reports,$(ROUTE_CORES))
+	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/parasitics.tcl \
+	  $(FLOW_ROOT)/flow/route_pre.tcl $(FLOW_ROOT)/flow/pdn.tcl,Reports,$(ROUTE_CORES))
 
 $(FLOW_DIGESTS)/eco: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_1_grt.sdc $(FLOW_ROOT)/flow/eco.tcl $(FLOW_ROOT)/flow/vt_swap.tcl \
