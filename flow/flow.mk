@@ -231,6 +231,36 @@ clock-budget: $(CLOCK_ODB)
 	done; \
 	exit $$status
 
+# Static drop of the global route database at TT, with the grid that the
+# floorplan built and with the grid that the detailed route stage rebuilds
+# (flow/route_pre.tcl), for choosing the macro grids' M6 pitch (run f1g).
+# Macro powers come from the sign-off limits.
+IR_PROBE_MW = $(shell python3 -c "import tomllib; t = tomllib.load(open('$(FLOW_ROOT)/signoff/orlop_iecc.limits.toml', 'rb')); \
+  print(' '.join(f'{k} {v}' for k, v in t['power']['macro_mw'].items()))")
+# It reads the database that is there and does not bring the chain up to
+# date.
+IR_PROBE_CORES ?= 4
+.PHONY: ir-probe
+ir-probe:
+	test -f $(FLOW_RESULTS)/5_1_grt.odb
+	status=0; \
+	for grid in floorplan route; do \
+	  IR_PROBE_GRID=$$grid IR_PROBE_MACRO_MW='$(IR_PROBE_MW)' IR_PROBE_OUT=$(FLOW_WORK)/ir_probe_$$grid \
+	    $(ORFS) NUM_CORES=$(IR_PROBE_CORES) run CORNERS=typical RUN_SCRIPT=$(FLOW_ROOT)/scripts/ir_probe.tcl \
+	    RUN_LOG_NAME_STEM=ir_probe_$$grid > /dev/null || { status=1; continue; }; \
+	  echo "ir_probe: grid of the $$grid stage"; \
+	  python3 $(FLOW_ROOT)/scripts/ir_split.py 0.7 $(FLOW_WORK)/ir_probe_$$grid || status=1; \
+	done; \
+	exit $$status
+
+# Supply shapes of the global route database against those of the detailed
+# route stage, which rebuilds the grid before routing (flow/route_pre.tcl).
+.PHONY: grid-diff
+grid-diff:
+	test -f $(FLOW_RESULTS)/5_1_grt.odb && test -f $(FLOW_RESULTS)/5_2_route.odb
+	openroad -python -exit -no_splash $(FLOW_ROOT)/scripts/grid_diff.py \
+	  $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_2_route.odb
+
 # ============================================================================
 # Wire estimates against extracted wires
 # ============================================================================

@@ -30,6 +30,8 @@ double-width rule of the clock trunk before detailed routing
   stopped on its overflow, and then routed in detail until it was stopped.
 * f1f: the repaired netlist of f1e, routed globally again in the route
   stage with M6 reduced by 0.15, on a working copy of the flow.
+* f1g: the global route database of f1e, routed in detail with the macro
+  grids' M6 straps thinned by the route stage (commit 4f7f2d0).
 
 Each figure is the stage's own at SS with the flow's placement estimates.
 
@@ -342,15 +344,22 @@ and wrote no database. b6 had none left after its eighth iteration.
 
 The router's report after its tenth iteration holds 1,500 violations: 630
 shorts, 340 end-of-line keep-outs, 242 metal spacings and 201 cut spacings
-on V5 and V6. 1,078 of them lie on M6, and 195 touch a supply net. 971 lie
-over the two staging regfile columns at the west edge (x below 50 um, y
-from 125 to 225 um) and 456 in the north-east (x from 200 um, y from 175
-um), around the merge macros, the strobe regfile and the write response
-unit. The macro grids run M6 straps of 0.288 um every 1.35 um over a
-regfile and every 2.7 um over an SRAM, so about half of M6 over a regfile
-is taken by straps, and wide metal needs 0.072 um of spacing, so the
-tracks beside a strap are lost too. With no M6 reduction (commit 113be0c)
-the guides put more wire on M6 over the macros than its free tracks hold.
+on V5 and V6. 1,078 of them lie on M6, and 195 touch a supply net. Taken
+by macro with its 2 um grid halo (counted for run f1g), 969 lie over
+staging regfiles 5, 6 and 7 (218, 118 and 633), the east column, 427 over
+data banks 2 and 3 of way 1 (122 and 305) in the top row, and 104 over no
+macro; none lie over the west column. Every macro has its pins on its west
+edge on M4 and blocks M1 to M4, so a net that crosses a macro east to west
+has only M6. The east column is crossed by the nets of the channel between
+the two columns. The macro grids run M6 straps of 0.288 um every 1.35 um
+over a regfile and every 2.7 um over an SRAM, so about half of M6 over a
+regfile is taken by straps, and wide metal needs 0.072 um of spacing, so
+the tracks beside a strap are lost too. With no M6 reduction (commit
+113be0c) the guides put more wire on M6 over the macros than its free
+tracks hold. The guides of the global route before its repair cross the
+middle of staging regfile 7 on M6 with 131 nets, against about 170 M6
+tracks that the straps leave over its 28 um (at a pitch of 0.064 um, less
+two straps, their gap and 0.072 um on either side every 1.35 um).
 
 A second start (f1f) ran the route stage with a hook on a working copy, not
 committed, that routed the repaired netlist of f1e globally again with M6
@@ -399,6 +408,47 @@ apart as the SRAMs' would serve the first, and call for the drop analysis
 of record *Denser Power Grid (run i1)* again. The overflow of f1d lay in
 the north-east, around the write response unit and the check cache.
 Neither change was tried.
+
+Macro Grid for the Detailed Route (f1g)
+========================================
+
+The route stage now rebuilds the grid before the router starts
+(``flow/route_pre.tcl``): it rips the grid up and builds it again from
+``flow/pdn.tcl`` with M6 straps every 2.70 um over the regfiles (1.35 in the
+floorplan) and every 5.40 um over the SRAMs (2.70), the core's own pitch.
+Cells do not move and the guides stay, so only the route stage and those
+after it run again. That leaves about 300 M6 tracks over each regfile where
+about 170 were free.
+
+``make ir-probe IR_PROBE_CORES=1`` read the static drop of f1e's global
+route database at TT with each grid: sources on every M9 block pin, the
+macro powers of the sign-off limits (47 mW) and OpenSTA's cell power at its
+default activity (0.19 W in all, against 0.193 W in the sign-off run e3). The following table gives the worst drop at the
+supply pins of each group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Group
+     - Grid of the floorplan, VDD / VSS
+     - Grid of the route stage, VDD / VSS
+   * - standard cells
+     - 15.16 / 10.03 mV (2.17% / 1.43%)
+     - 15.17 / 10.03 mV (2.17% / 1.43%)
+   * - regfiles
+     - 5.61 / 6.77 mV (0.80% / 0.97%)
+     - 7.27 / 8.80 mV (1.04% / 1.26%)
+   * - SRAMs
+     - 2.82 / 4.19 mV (0.40% / 0.60%)
+     - 4.67 / 5.92 mV (0.67% / 0.85%)
+
+The worst drop stays at the standard cells, and the macros stay below it.
+The probe is not the sign-off ir check, which reads the final database with
+its own power figures. Before this, three probes of the same kind on
+scratch copies (the floorplan's grid, the regfile change alone, and both
+changes) gave the same figures, with the regfile change alone leaving the
+SRAMs at 2.82 / 4.19 mV.
 
 Not Run
 =======
