@@ -125,6 +125,40 @@ puts "hold_route: $added cells added, $resized resized, [array size touched] net
 global_route -end_incremental
 trunk_rule_restore hold_route
 
+# ============================================================================
+# Trunk below M6
+# ============================================================================
+# The trunk rule doubles width and spacing on every layer. Where a trunk net
+# drops to a buffer pin or to the clock port, the wide M4 or M5 wire and the
+# via or pin shape join in a shape that is not a rectangle, which the
+# technology LEF forbids there (Rect Only). The detailed route of run f1g
+# ended its 30 iterations with 12 violations, all of this kind, on clk,
+# clock_trunk_1 and clock_trunk_2, and on no other net. Their guides lie on
+# M6 and M7 except at the pins (146 um of M6 and M7 on each trunk net, at
+# most 1.1 um on each lower layer). Below M6 the rule therefore takes each
+# layer's own width and spacing, and the nets that carry it lose their wires
+# and are drawn again along their guides.
+set tech [[ord::get_db] getTech]
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+foreach name {M1 M2 M3 M4 M5} {
+  set layer [$tech findLayer $name]
+  set layer_rule [$trunk_rule getLayerRule $layer]
+  if {$layer_rule eq "NULL"} { error "hold_route: clock_trunk has no rule on $name" }
+  $layer_rule setWidth [$layer getWidth]
+  $layer_rule setSpacing [$layer getSpacing]
+}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] eq $trunk_rule} {
+    if {[llength [$net getGuides]] == 0} { error "hold_route: [$net getName] has no guides" }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    incr trunk_nets
+  }
+}
+if {$trunk_nets != 3} { error "hold_route: $trunk_nets nets carry clock_trunk, 3 expected" }
+puts "hold_route: clock_trunk at the layers' own width below M6, $trunk_nets trunk nets to route again"
+
 detailed_route -output_drc $::env(REPORTS_DIR)/5_6_hold_drc.rpt \
   -output_maze $::env(RESULTS_DIR)/5_6_hold_maze.log \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
