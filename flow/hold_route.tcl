@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# hold_route.tcl : hold repair and incremental route after the ECO
+# hold_route.tcl : setup and hold repair and incremental route after the ECO
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -39,19 +39,14 @@ proc hold_figures {tag} {
 hold_figures before
 
 # ============================================================================
-# Hold repair
+# Repairs
 # ============================================================================
-# Only new cells may move, so every placed cell is locked until they are
-# legal.
+# Each cell's master is noted, so that new and resized cells are known
+# afterwards.
 remove_fillers
 array set master_before {}
-set locked {}
 foreach inst [$block getInsts] {
   set master_before([$inst getName]) [[$inst getMaster] getName]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
 }
 
 source $::env(FASTROUTE_TCL)
@@ -59,6 +54,36 @@ source [file join [file dirname [info script]] trunk_rule.tcl]
 trunk_rule_drop
 global_route -start_incremental
 
+# ============================================================================
+# Setup repair
+# ============================================================================
+# The ECO stage swaps Vt only, and cannot shorten a wire. On the extracted
+# wires of run f1g it read setup at -162.9 ps on 5,353 endpoints before its
+# swaps. The worst were the enables of the bank buffer row clock gates,
+# reached through a chain of four large buffers whose routed wires added
+# 31 to 79 ps each (-159.4 ps at SS alone). Cells are therefore sized here,
+# on the same wires, before the hold repair, and their nets are drawn again
+# with the hold cells' nets. A trial on the routed database before the ECO
+# stage took the worst endpoint from -159.4 to -94.8 ps at SS by sizing in
+# ten moves; with buffering as well the repair stopped with RSZ-0074 (no
+# tree from the global routes of a net) at -109.3 ps, so buffers are not
+# inserted. SLVT cells are barred, so that the Vt share that the ECO stage
+# keeps is not raised. Buffers are not removed, pins are not swapped and
+# gates are not cloned, so that every net that changes has a resized cell
+# on it.
+set_dont_use $::env(DONT_USE_CELLS)
+set_dont_use [get_lib_cells *_ASAP7_75t_SL]
+if {[catch {repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERCENT) \
+      -max_iterations 100 -skip_buffering -skip_buffer_removal -skip_pin_swap -skip_gate_cloning \
+      -verbose} message]} {
+  puts "hold_route: setup repair stopped: $message"
+}
+unset_dont_use [get_lib_cells *_ASAP7_75t_SL]
+hold_figures setup
+
+# ============================================================================
+# Hold repair
+# ============================================================================
 # The platform bars the HB delay cells with every *xp* cell. They give the
 # most hold delay for their area, so they are freed here.
 set_dont_use $::env(DONT_USE_CELLS)
@@ -87,6 +112,17 @@ for {set round 0} {$round < 3} {incr round} {
 }
 puts "hold_route: $mended delay cells put in by hand"
 
+# Only new and resized cells may move, so every other placed cell is locked
+# until they are legal.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists master_before($name)] && [$inst getPlacementStatus] eq "PLACED"
+      && [[$inst getMaster] getName] eq $master_before($name)} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED

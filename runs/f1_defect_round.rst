@@ -450,6 +450,48 @@ scratch copies (the floorplan's grid, the regfile change alone, and both
 changes) gave the same figures, with the regfile change alone leaving the
 SRAMs at 2.82 / 4.19 mV.
 
+``make final`` then routed f1e's global route database in detail with this
+grid, alone at 14 threads, in 2 h 50 min, at a peak of 48.8 GB resident
+with up to 24 GB in swap. The violations after each iteration were::
+
+    iteration   0        1       2       3      4      5    6    7    8    9
+    violations  117,058  26,791  22,682  2,216  1,207  909  737  703  513  379
+    iteration   10   11   12   13   14   15   16 to 29
+    violations  156  90   45   45   14   14   12 to 18
+
+Iterations 0 to 2 took 30, 50 and 29 minutes as in f1e, and each iteration
+from the sixth on about 2 minutes. The route ended at the bound of 30
+iterations with 12 violations, 2,647,037 um of wire and 2,937,697 vias.
+All 12 are Rect Only, on M5 at three trunk buffer pins (clock_trunk_1
+twice, clock_trunk_2 once) and on M4 at the clock port (clk), three markers
+at each place: the trunk rule doubles the width on every layer, and where
+the wide M4 or M5 wire meets the via and pin shapes the union is not a
+rectangle. The trunk's guides lie on M6 and M7 except at the pins (146 um of
+M6 and M7 on each trunk net, at most 1.1 um on each lower layer), so the
+hold stage now sets the rule to each layer's own width and spacing on M1 to
+M5 and draws the three nets again along their guides (commit 6707437).
+
+``make grid-diff`` compared the supply shapes of the global route database
+with those of the routed one: the routed grid lacks 487 M6 straps, 4,048
+V5 arrays and 707 V6 arrays, and 48 M5 and 2 M7 pieces beside them are cut
+differently. Every other supply shape and the block pins are the same.
+
+The ECO stage extracted the routed wires and read setup at -162.9 ps on
+5,353 endpoints and hold misses at 76 endpoints before its Vt swaps. A
+timing session at SS alone on the same SPEF read -159.4 ps (-146.4 ns).
+Its worst endpoints are the enables of the bank buffer 3 row clock gates.
+The worst path runs from ``u_lookup_pipe/u_row_push`` through an OR3x1 at
+209 ps of slew to a chain of four buffers (BUFx12 and three BUFx16f, with
+31, 35, 32 and 35 loads) whose wires add 31.4, 53.2 and 78.9 ps, and
+arrives 239 ps slewed at the gate's enable, which needs 67.2 ps of setup;
+the gate is clocked 90 ps before the launching register. At global route
+after its repair (f1e) the worst endpoint read -30.2 ps on 2,037
+endpoints. The ECO stage swaps Vt only and cannot shorten those wires, so
+the hold stage now repairs setup by sizing and buffering on the extracted
+wires before its hold repair, without SLVT cells, pin swaps, gate clones or
+buffer removal, at most 100 moves, and its nets are drawn again with the
+hold cells' nets.
+
 Not Run
 =======
 

@@ -637,6 +637,16 @@ that the stage does not give is marked none.
      - none
      - not read
      - not read
+   * - f1g
+     - 1bc064c, global route database of f1e, macro grids' M6 straps thinned in the route stage (4f7f2d0)
+     - detailed route, 30 iterations in 2 h 50 min; extracted wires before the ECO stage's swaps
+     - -162.9 on 5,353 endpoints
+     - -146.4 at SS alone
+     - 76 endpoints miss
+     - 0
+     - 12 Rect Only on the trunk nets (117,058 / 26,791 / 22,682 / 2,216 after iterations 0 to 3)
+     - 198,437 logic cells
+     - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
      - tree, after setup and hold repair
@@ -759,5 +769,5 @@ The record of each run that decided something is kept beside this table.
      - *Macro Write Data Gates on Registers (b5, b6)*
    * - k5 to k8
      - *ECO Stages Rehearsed on the Tree Stage*
-   * - f1, f1b, f1c, f1d, f1e, f1f
+   * - f1, f1b, f1c, f1d, f1e, f1f, f1g
      - *Layout of the Port Defect Round (f1)*
