@@ -492,6 +492,21 @@ wires before its hold repair, without SLVT cells, pin swaps, gate clones or
 buffer removal, at most 100 moves, and its nets are drawn again with the
 hold cells' nets.
 
+The ECO stage then swapped 4,571 cells to another Vt in 18 rounds, the
+last without a swap, and read setup at -90.4 ps on 3,073 endpoints (-44.2
+ns), with hold misses still at 76 endpoints (-19.1 ps).
+
+Two trials of the setup repair ran at SS alone on the routed database
+before the ECO stage, with the routed wires' SPEF, SLVT barred, and no pin
+swap, gate clone or buffer removal. With buffering allowed, the first ten
+moves (all sizing) took the worst endpoint from -159.4 to -94.8 ps, and the
+repair then stopped with RSZ-0074 (no tree from the global routes of a net)
+at -109.3 ps after inserting three buffers. With sizing alone it resized 810
+cells (74 up, 736 to another Vt) in 185 s and ended at -84.3 ps on 4,441
+endpoints (-92.5 ns, from -145.9 ns). The hold stage therefore sizes
+without buffering. Its worst endpoints are then the data registers of bank
+buffer 0 row 2.
+
 Not Run
 =======
 

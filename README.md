@@ -15,17 +15,21 @@ the flat timing of the sign-off run is the block's timing.
 
 **The design is not signed off.** The RTL is that of commit 1bc064c, which
 ends the port defect round (rows Y1 to Y3, P1, P2, LR7 and T30 of
-*Orlop-IECC Design Review*). Its layout has reached the global route: run
-f1e, the placement and tree of f1d routed globally with the flow of commit
-113be0c, has no overflow, and after its timing repair it reads -30.2 ps on
-2,037 endpoints at SS. Its detailed route did not converge and was stopped
-with 1,367 violations, most of them on M6 over the staging regfiles, so
-this RTL has no routed database, no routed hold stage, no clock figure on
-routed wires, no ECO layout and no sign-off run. Where the
-table gives a routed or sign-off figure, it is that of run b6 (RTL of
-6be56b9, routed, ECO and hold stages) or e3 (RTL of 7bd6e6b, the last whole
-sign-off run), and says so. The bench figures are those of commit 1bc064c,
-and every layout figure names its run in `runs/runs.rst`.
+*Orlop-IECC Design Review*). Its layout is routed in detail: run f1g, the
+global route database of f1e (placement and tree of f1d, flow of commit
+113be0c) routed with the macro grids' M6 straps thinned in the route stage
+(commit 4f7f2d0), ended its 30 router iterations with 12 violations, all
+Rect Only where the double-width clock trunk meets pins on M4 and M5. On
+the extracted wires setup reads -162.9 ps before the ECO stage's Vt swaps
+and -90.4 ps on 3,073 endpoints after them. The hold stage, which now also
+sizes cells for setup and draws the trunk again at the layers' own width
+below M6 (commits 6707437 and 705256e), was still running when these
+figures were taken, so this RTL has no final database, no clock figure on
+routed wires, no ECO layout and no sign-off run. Where the table gives a
+final or sign-off figure, it is that of run b6 (RTL of 6be56b9, routed,
+ECO and hold stages) or e3 (RTL of 7bd6e6b, the last whole sign-off run),
+and says so. The bench figures are those of commit 1bc064c, and every
+layout figure names its run in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -41,16 +45,16 @@ The following table gives the latest figure for each target.
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (test=workload), 5 beside immediate beats (test=zero) | bench |
 | Cells | about 145,000 synthesized (ceiling 290,000) | 198,437 logic cells at global route after repair, 179,794 placed | f1e, f1d |
 | Tracker entries | 24 to 48 | 32; 48 entries give 273.5 partial writes per kcycle | `make bench-entries` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -30.2 ps on 2,037 endpoints (-19.3 ns) at global route after repair, -77.8 ps on 4,325 endpoints before it | f1e |
-| Hold at SS and FF | slack 0 or more | -7.4 ps on 4 endpoints at global route after repair; no routed figure on this RTL (b6: no miss at SS, TT or FF after the routed hold stage) | f1e |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -90.4 ps on 3,073 endpoints (-44.2 ns) on the extracted routed wires after the ECO stage's Vt swaps, -162.9 ps on 5,353 before them; -30.2 ps on 2,037 endpoints at global route after repair | f1g, f1e |
+| Hold at SS and FF | slack 0 or more | -12.1 ps on 66 endpoints at FF on the extracted routed wires before the hold stage, none at SS or TT; no figure after the hold stage on this RTL (b6: no miss at SS, TT or FF after it) | f1g |
 | Clock insertion delay, skew | 350 ps, 80 ps at most | 385.4 ps and 61.0 ps at SS, 274.5 ps and 45.2 ps at FF, with placement estimates before the global route repair; no routed figure on this RTL (b6: 386.2 ps and 70.8 ps at SS, 282.3 ps and 60.1 ps at FF) | f1e |
 | SLVT share | 25% of cells at most | 16.3% of logic cells at global route after repair | f1e |
 | Outline | 85,000 um2 at most, 1.1:1 | 305.64 x 278.10 um (84,998.5 um2), 1.100 | f1d |
 | Global route overflow | none | 0 after 10 extra passes | f1e |
 | Signal and power layers | M1 to M7, M8 and M9 | signals on M2 to M7 and the tree on M6 and M7 at global route, power on M8 and M9 | f1e |
 | Slew, capacitance | Liberty's limits (320 ps slew) | no routed figure on this RTL (b6: 20 pins over 320 ps at FF, worst 364.4 ps; capacitance within) | b6 |
-| DRC, LVS | no class of error beyond a stock block's | no routed figure on this RTL: the detailed route of f1e was stopped after 12 iterations with 1,367 router violations (pass on e4) | f1e, e4 |
-| Static IR drop | 3% per rail (block 2%) | no routed figure on this RTL (e3: 1.64% on VDD and 1.16% on VSS, macro power an estimate) | e3 |
+| DRC, LVS | no class of error beyond a stock block's | 12 router violations after the detailed route, all Rect Only on the clock trunk nets, which the hold stage draws again; no GDS of this RTL has been checked (pass on e4) | f1g, e4 |
+| Static IR drop | 3% per rail (block 2%) | no sign-off figure on this RTL (e3: 1.64% on VDD and 1.16% on VSS, macro power an estimate); the flow's own probe of the grid of the route stage at TT reads 2.17% on VDD and 1.43% on VSS at the cells, with OpenSTA's default activity | e3, f1g |
 | Mutants caught | 85% of all, 70% in control | cannot draw while test=random,seed=1 fails (listed); 29 of 30 and 19 of 20 with that run left out of a copy of `design.json` | `make mutants` on 1bc064c |
 | Coverage | 90% of lines and branches | cannot run while test=random,seed=1 fails (listed); 99.4% and 98.7% with that run left out | `make mutants` on 1bc064c |
 | Scan chains | 16 chains, balanced to one flop | 16 chains of 2,253 and 2,254 flops; the shift simulation passes | f1d |
@@ -67,7 +71,8 @@ Closed:
   test that fails on the RTL before its fix;
 - the floorplan and scan check, the SLVT share and the scan shift
   simulation on the placed database of f1d, and the fixed outline;
-- global route of this RTL with no overflow (f1e).
+- global route of this RTL with no overflow (f1e), and its detailed route
+  with the macro grids' M6 straps thinned in the route stage (f1g).
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
@@ -76,21 +81,19 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   L3 offer. The RTL before the port defect round misses the same way at
   seeds 5, 7, 12 and 13. While this run fails, the mutant and coverage
   checks cannot draw;
-- setup at SS. The worst endpoints of f1e are the data registers of the
-  bank buffer rows, reached from the AXI request registers through the line
-  compare of the lookup pipe, and the R data registers behind `axi_rready`
-  (record *Layout of the Port Defect Round (f1)*);
-- detailed route. The guides of f1e put more wire on M6 over the macros,
-  whose grids take about half of M6 over a regfile, than the router clears:
-  1,367 violations after 12 iterations and 3 h 40 min, most of them over
-  the staging regfiles. Run again with M6 reduced by 0.15 (f1f), the global
-  route overflows on M6 and M7, as f1d's did at 0.25. The next layout needs
-  more free M6 over the regfiles and less demand for M6 and M7 (record
-  *Layout of the Port Defect Round (f1)*);
-- the ECO stage's Vt swaps, the routed hold stage and a sign-off run of this
-  RTL, which wait for the detailed route. The trunk's double-width rule is
-  put back before detailed routing, and its effect on clock insertion delay
-  (386.2 ps at SS on the routed b6, against 350) is not yet measured;
+- setup at SS. On the routed wires of f1g the worst endpoints before the
+  ECO stage are the enables of the bank buffer row clock gates, behind a
+  chain of large buffers whose routed wires add 31 to 79 ps each, and after
+  sizing the data registers of the bank buffer rows. The ECO stage's Vt
+  swaps took -162.9 ps to -90.4 ps, and the hold stage's sizing went on
+  from there (record *Layout of the Port Defect Round (f1)*);
+- the hold stage, the final database and a sign-off run of this RTL. The
+  detailed route of f1g left 12 Rect Only violations where the
+  double-width trunk meets pins on M4 and M5, and the hold stage draws the
+  three trunk nets again with the rule at the layers' own width below M6
+  (record *Layout of the Port Defect Round (f1)*). The trunk's effect on
+  clock insertion delay (386.2 ps at SS on the routed b6, against 350) is
+  not yet measured;
 - slew over 320 ps, 20 pins at FF on b6;
 - both functional ECOs. Patches, benches and layout stages exist (`make
   eco-bench`, `make eco-cross`, `make eco1`, `make eco2`, eco/README.rst),
@@ -166,6 +169,8 @@ Debian package rumur, which it installs when missing.
 | `make vt-swap-probe` | one round of the ECO's Vt swap loop on a copy of the placed database |
 | `make clock-check` | insertion delay and skew over every sink, one corner to a session |
 | `make clock-budget` | the clock latency budget by segment (port to trunk end, trunk to root, root to gate, gate, leaf) over every sink, one corner to a session |
+| `make ir-probe` | static drop of `5_1_grt.odb` at TT with the floorplan's grid and with the grid that the route stage rebuilds, split into cells, regfiles and SRAMs (a design probe; `IR_PROBE_CORES`, 4 threads) |
+| `make grid-diff` | supply shapes that differ between `5_1_grt.odb` and `5_2_route.odb` |
 | `make wire-gap` | global route estimates against the extracted wires of a routed database, net by net and by term (length, capacitance and resistance per um, vias), and the slack of the worst endpoints |
 | `make views` | hand-off views: GDS, LEF, Liberty per corner, netlist, SPEF, SDC |
 | `make signoff` | the level from a clean checkout to GDS, then `signoff run` and the own checks on the final database, then each ECO revision from the final database before it, with its sign-off run, `scripts/check_eco.py` and the scan shift |
