@@ -507,14 +507,29 @@ endpoints (-92.5 ns, from -145.9 ns). The hold stage therefore sizes
 without buffering. Its worst endpoints are then the data registers of bank
 buffer 0 row 2.
 
+The hold stage (``make final`` went on into it) read, at each corner alone
+on the ECO stage's database and its extracted wires, setup at -90.37 ps on
+3,184 endpoints at SS and none at TT or FF, and hold at -12.11 ps on 66
+endpoints at FF and none at SS or TT. Its repair session, with all three
+corners loaded, resized 265 cells for setup (58 up, 207 to another Vt),
+which took the worst endpoint from -90.37 to -82.92 ps on 2,957 endpoints
+(-40.6 ns), the worst now at the data registers of bank buffer 0 row 2. It
+then put in 138 hold buffers, after which its own estimates showed no hold
+miss, and set 766 nets and the three trunk nets to be drawn again. Its
+detailed route was running at 8 threads, beside no other run, when this
+record was written, so the stage's checks after the route, the final stage
+and the trunk's insertion delay on routed wires have no figure yet.
+
 Not Run
 =======
 
-No run of this round has been routed in detail, so the trunk rule's effect
-on the insertion delay, the ECO stage, the routed hold stage and a sign-off
-run are still to come. The global route database of f1e after its repair
-is kept in the build folder, and its digests are current at the flow of
-113be0c. The placed database of f1d was written
+The hold stage of f1g had not ended when this record was written, so the
+final database, the trunk rule's effect on the insertion delay on routed
+wires, the ECO layouts on a routed base, the views and a sign-off run of
+this RTL are still to come. The build folder keeps the routed database
+(``5_3_fillcell.odb``) and the ECO stage's (``5_5_eco.odb``), and the
+digests are current at the flow of commit 705256e, so ``make final`` goes
+on from the hold stage. The placed database of f1d was written
 without the flow's supplies step (its last placement steps were run by
 hand after a stopped run), which global route covers with its own
 ``global_connect``, and its placement checks were run on a copy with the

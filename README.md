@@ -45,7 +45,7 @@ The following table gives the latest figure for each target.
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (test=workload), 5 beside immediate beats (test=zero) | bench |
 | Cells | about 145,000 synthesized (ceiling 290,000) | 198,437 logic cells at global route after repair, 179,794 placed | f1e, f1d |
 | Tracker entries | 24 to 48 | 32; 48 entries give 273.5 partial writes per kcycle | `make bench-entries` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -90.4 ps on 3,073 endpoints (-44.2 ns) on the extracted routed wires after the ECO stage's Vt swaps, -162.9 ps on 5,353 before them; -30.2 ps on 2,037 endpoints at global route after repair | f1g, f1e |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -90.4 ps on 3,073 endpoints (-44.2 ns) on the extracted routed wires after the ECO stage's Vt swaps, -162.9 ps on 5,353 before them; the hold stage's sizing then read -82.9 ps on 2,957 endpoints before its route, with estimates for the resized cells' nets; -30.2 ps on 2,037 endpoints at global route after repair | f1g, f1e |
 | Hold at SS and FF | slack 0 or more | -12.1 ps on 66 endpoints at FF on the extracted routed wires before the hold stage, none at SS or TT; no figure after the hold stage on this RTL (b6: no miss at SS, TT or FF after it) | f1g |
 | Clock insertion delay, skew | 350 ps, 80 ps at most | 385.4 ps and 61.0 ps at SS, 274.5 ps and 45.2 ps at FF, with placement estimates before the global route repair; no routed figure on this RTL (b6: 386.2 ps and 70.8 ps at SS, 282.3 ps and 60.1 ps at FF) | f1e |
 | SLVT share | 25% of cells at most | 16.3% of logic cells at global route after repair | f1e |
