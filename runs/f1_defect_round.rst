@@ -471,6 +471,13 @@ M6 and M7 on each trunk net, at most 1.1 um on each lower layer), so the
 hold stage now sets the rule to each layer's own width and spacing on M1 to
 M5 and draws the three nets again along their guides (commit 6707437).
 
+Each new check was seen to fail once on a bad input: ``route_pre.tcl`` with
+a grid name that ``pdn.tcl`` does not have (on the floorplan database),
+``ir_split.py`` on a voltage file without a group and on a missing file,
+``grid_diff.py`` on the synthesis database, which has no supply net, and
+the hold stage's trunk check on the routed database with the trunk rule
+taken off the nets.
+
 ``make grid-diff`` compared the supply shapes of the global route database
 with those of the routed one: the routed grid lacks 487 M6 straps, 4,048
 V5 arrays and 707 V6 arrays, and 48 M5 and 2 M7 pieces beside them are cut
