@@ -73,7 +73,7 @@ $(FLOW_DIGESTS)/eco: $(FLOW_RESULTS)/5_3_fillcell.odb FORCE
 
 $(FLOW_DIGESTS)/hold: $(FLOW_RESULTS)/5_5_eco.odb FORCE
 	$(call flow_digest,$< $(FLOW_ROOT)/constraints/func.sdc $(addprefix $(FLOW_ROOT)/flow/,flow.sdc \
-	  hold_route.tcl hold_check.tcl trunk_rule.tcl parasitics.tcl),Views,$(HOLD_CORES))
+	  hold_route.tcl hold_drt.tcl hold_check.tcl trunk_rule.tcl parasitics.tcl),Views,$(HOLD_CORES) $(ROUTE_CORES))
 
 $(FLOW_DIGESTS)/final: $(FLOW_RESULTS)/5_route.odb FORCE
 	$(call flow_digest,$< $(FLOW_RESULTS)/5_route.sdc $(FLOW_ROOT)/flow/parasitics.tcl,Views)
@@ -178,12 +178,20 @@ define hold_checks
 	done
 endef
 
+# The repairs and the detailed route of their nets run in two sessions, so
+# that the router does not share memory with three timing corners, and each
+# writes its database.
 hold: $(FLOW_RESULTS)/5_route.odb
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_DIGESTS)/hold
+$(FLOW_RESULTS)/5_6_hold_repair.odb: $(FLOW_DIGESTS)/hold
 	$(call hold_checks,5_5_eco,5_6_hold_before)
 	$(ORFS) NUM_CORES=$(HOLD_CORES) run CORNERS='$(HOLD_CORNERS)' RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_route.tcl \
 	  RUN_LOG_NAME_STEM=5_6_hold > /dev/null
 	rm -f $(FLOW_RESULTS)/5_5_eco.spef
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_6_hold_repair.odb
+	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile route-memory
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_drt.tcl \
+	  RUN_LOG_NAME_STEM=5_6_hold_drt > /dev/null
 	$(call hold_checks,5_route,5_7_hold_after)
 	rm -f $(FLOW_RESULTS)/5_route.spef
 	@grep -h "^hold_check:\|^hold_route:" $(FLOW_LOGS)/5_6_hold_before_*.log $(FLOW_LOGS)/5_6_hold.log \

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# hold_route.tcl : setup and hold repair and incremental route after the ECO
+# hold_route.tcl : setup and hold repair after the ECO, and new guides
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -195,13 +195,8 @@ foreach net [$block getNets] {
 if {$trunk_nets != 3} { error "hold_route: $trunk_nets nets carry clock_trunk, 3 expected" }
 puts "hold_route: clock_trunk at the layers' own width below M6, $trunk_nets trunk nets to route again"
 
-detailed_route -output_drc $::env(REPORTS_DIR)/5_6_hold_drc.rpt \
-  -output_maze $::env(RESULTS_DIR)/5_6_hold_maze.log \
-  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
-if {![design_is_routed]} { error "hold_route: nets left unrouted" }
-
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# The detailed route runs in a session of its own (hold_drt.tcl), without
+# the three timing corners of this one: routed in the same session, with
+# about 22 GB of timing data loaded, run f1g went 30 GB into swap in its
+# first iteration.
+orfs_write_db $::env(RESULTS_DIR)/5_6_hold_repair.odb
