@@ -523,20 +523,26 @@ which took the worst endpoint from -90.37 to -82.92 ps on 2,957 endpoints
 (-40.6 ns), the worst now at the data registers of bank buffer 0 row 2. It
 then put in 138 hold buffers, after which its own estimates showed no hold
 miss, and set 766 nets and the three trunk nets to be drawn again. Its
-detailed route was running at 8 threads, beside no other run, when this
-record was written, so the stage's checks after the route, the final stage
-and the trunk's insertion delay on routed wires have no figure yet.
+detailed route ran in the same session at 8 threads, beside the three
+loaded corners (21.8 GB before the router started), and went 30 GB into
+swap; after 12.5 minutes its first iteration had done a fifth of its work.
+It was stopped, and the stage now writes its database after the repairs
+(``5_6_hold_repair.odb``) and routes it in a session of its own at 14
+threads with no timing data (``flow/hold_drt.tcl``, commit 1420873). The
+stage was started again with that split.
 
 Not Run
 =======
 
-The hold stage of f1g had not ended when this record was written, so the
+The hold stage of f1g, started again with the split, had not ended when
+this record was written, so the
 final database, the trunk rule's effect on the insertion delay on routed
 wires, the ECO layouts on a routed base, the views and a sign-off run of
 this RTL are still to come. The build folder keeps the routed database
 (``5_3_fillcell.odb``) and the ECO stage's (``5_5_eco.odb``), and the
-digests are current at the flow of commit 705256e, so ``make final`` goes
-on from the hold stage. The placed database of f1d was written
+digests are current at the flow of commit 1420873, so ``make final`` goes
+on from the hold stage, or from its route where the repaired database has
+been written. The placed database of f1d was written
 without the flow's supplies step (its last placement steps were run by
 hand after a stopped run), which global route covers with its own
 ``global_connect``, and its placement checks were run on a copy with the

@@ -22,9 +22,9 @@ global route database of f1e (placement and tree of f1d, flow of commit
 Rect Only where the double-width clock trunk meets pins on M4 and M5. On
 the extracted wires setup reads -162.9 ps before the ECO stage's Vt swaps
 and -90.4 ps on 3,073 endpoints after them. The hold stage, which now also
-sizes cells for setup and draws the trunk again at the layers' own width
-below M6 (commits 6707437 and 705256e), was still running when these
-figures were taken, so this RTL has no final database, no clock figure on
+sizes cells for setup, draws the trunk again at the layers' own width
+below M6 and routes its repairs in a session of its own (commits 6707437,
+705256e and 1420873), was still running when these figures were taken, so this RTL has no final database, no clock figure on
 routed wires, no ECO layout and no sign-off run. Where the table gives a
 final or sign-off figure, it is that of run b6 (RTL of 6be56b9, routed,
 ECO and hold stages) or e3 (RTL of 7bd6e6b, the last whole sign-off run),
