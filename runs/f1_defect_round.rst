@@ -471,6 +471,12 @@ M6 and M7 on each trunk net, at most 1.1 um on each lower layer), so the
 hold stage now sets the rule to each layer's own width and spacing on M1 to
 M5 and draws the three nets again along their guides (commit 6707437).
 
+``make pictures`` drew the routed database (``5_3_fillcell.odb``) with the
+flow's own picture script:
+
+.. image:: f1g_layout.png
+   :width: 420
+
 Each new check was seen to fail once on a bad input: ``route_pre.tcl`` with
 a grid name that ``pdn.tcl`` does not have (on the floorplan database),
 ``ir_split.py`` on a voltage file without a group and on a missing file,

@@ -11,7 +11,7 @@ a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
 1.125 GHz (889 ps) with 21 SRAM macros. It has no hardened partitions, so
 the flat timing of the sign-off run is the block's timing.
 
-<img src="runs/f1d_units.png" width="320" alt="Placed cells of run f1d, coloured by unit">
+<img src="runs/f1d_units.png" width="320" alt="Placed cells of run f1d, coloured by unit"> <img src="runs/f1g_layout.png" width="320" alt="Routed layout of run f1g before the ECO stage">
 
 **The design is not signed off.** The RTL is that of commit 1bc064c, which
 ends the port defect round (rows Y1 to Y3, P1, P2, LR7 and T30 of
