@@ -477,6 +477,25 @@ flow's own picture script:
 .. image:: f1g_layout.png
    :width: 420
 
+``make clock-check`` on the routed database with the wires that the ECO
+stage extracted (before its swaps, and before the hold stage draws the
+trunk again below M6) measured the tree with the trunk at double width on
+every layer::
+
+    clock_tree: corner slow, 36083 sinks on 5069 clock nets (30 macro pins)
+      registers   36053  arrival  266.9 to  345.1 ps
+      macro pins     30  arrival  283.0 to  336.9 ps
+      insertion   345.1 ps (limit 350.0)
+      skew         78.2 ps (limit 80.0)
+    clock_tree: PASS at slow
+    clock_tree: corner fast
+      insertion   249.9 ps (limit 350.0)
+      skew         71.4 ps (limit 80.0)
+    clock_tree: PASS at fast
+
+The routed b6, whose trunk lost its rule before routing, read 386.2 ps at
+SS, and the tree of f1e read 385.4 ps with placement estimates.
+
 Each new check was seen to fail once on a bad input: ``route_pre.tcl`` with
 a grid name that ``pdn.tcl`` does not have (on the floorplan database),
 ``ir_split.py`` on a voltage file without a group and on a missing file,

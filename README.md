@@ -47,7 +47,7 @@ The following table gives the latest figure for each target.
 | Tracker entries | 24 to 48 | 32; 48 entries give 273.5 partial writes per kcycle | `make bench-entries` |
 | Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -90.4 ps on 3,073 endpoints (-44.2 ns) on the extracted routed wires after the ECO stage's Vt swaps, -162.9 ps on 5,353 before them; the hold stage's sizing then read -82.9 ps on 2,957 endpoints before its route, with estimates for the resized cells' nets; -30.2 ps on 2,037 endpoints at global route after repair | f1g, f1e |
 | Hold at SS and FF | slack 0 or more | -12.1 ps on 66 endpoints at FF on the extracted routed wires before the hold stage, none at SS or TT; no figure after the hold stage on this RTL (b6: no miss at SS, TT or FF after it) | f1g |
-| Clock insertion delay, skew | 350 ps, 80 ps at most | 385.4 ps and 61.0 ps at SS, 274.5 ps and 45.2 ps at FF, with placement estimates before the global route repair; no routed figure on this RTL (b6: 386.2 ps and 70.8 ps at SS, 282.3 ps and 60.1 ps at FF) | f1e |
+| Clock insertion delay, skew | 350 ps, 80 ps at most | 345.1 ps and 78.2 ps at SS, 249.9 ps and 71.4 ps at FF, on the extracted wires of the routed database before the ECO and hold stages, with the double-width trunk (`make clock-check`); no figure on a final database of this RTL (b6, trunk at default width: 386.2 ps at SS) | f1g |
 | SLVT share | 25% of cells at most | 16.3% of logic cells at global route after repair | f1e |
 | Outline | 85,000 um2 at most, 1.1:1 | 305.64 x 278.10 um (84,998.5 um2), 1.100 | f1d |
 | Global route overflow | none | 0 after 10 extra passes | f1e |
@@ -91,9 +91,10 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   detailed route of f1g left 12 Rect Only violations where the
   double-width trunk meets pins on M4 and M5, and the hold stage draws the
   three trunk nets again with the rule at the layers' own width below M6
-  (record *Layout of the Port Defect Round (f1)*). The trunk's effect on
-  clock insertion delay (386.2 ps at SS on the routed b6, against 350) is
-  not yet measured;
+  (record *Layout of the Port Defect Round (f1)*). On the routed
+  wires of f1g the double-width trunk brings the insertion delay to 345.1
+  ps at SS (386.2 ps on b6, against 350), with the skew at 78.2 ps against
+  80, and the final database has not been measured;
 - slew over 320 ps, 20 pins at FF on b6;
 - both functional ECOs. Patches, benches and layout stages exist (`make
   eco-bench`, `make eco-cross`, `make eco1`, `make eco2`, eco/README.rst),
