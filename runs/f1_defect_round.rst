@@ -554,7 +554,10 @@ swap; after 12.5 minutes its first iteration had done a fifth of its work.
 It was stopped, and the stage now writes its database after the repairs
 (``5_6_hold_repair.odb``) and routes it in a session of its own at 14
 threads with no timing data (``flow/hold_drt.tcl``, commit 1420873). The
-stage was started again with that split.
+stage was started again with that split: its checks and repairs gave the
+same figures, it wrote the repaired database after 35 minutes, and its
+route reached a tenth of the first iteration in 1 min 20 s at 36 GB, where
+this record ends.
 
 Not Run
 =======
