@@ -53,6 +53,8 @@ module check_cache
   output logic                   c_slot_spec,
   output logic                   c_slot_latest,
   output logic                   c_slot_reserved,
+  output logic                   c_staged,
+  output logic [SLOT_W-1:0]      c_staged_slot,
   output logic [SLOT_W-1:0]      c_free_slot,
   output logic                   c_buffer_free,
   output logic                   c_reserve_ok,
@@ -598,6 +600,12 @@ module check_cache
   // that the install decision starts from registers. One without a buffer
   // waits here for its victim while lookups of its check line are held, and
   // is dropped only when the next fill returns first.
+  //
+  // A lookup of that check line that passed L1 before the hold neither delays
+  // nor drops such a line. It finds the line staged or just installed at L3
+  // (c_staged), so it allocates no way: a write waits for the slot and is
+  // replayed, and a read takes a fill that installs nothing. A line with a
+  // buffer still waits for such lookups, because they join its slot.
   logic                  fill_stage;
   logic [CLINE_W-1:0]    stage_cline;
   logic                  stage_way;
@@ -629,10 +637,9 @@ module check_cache
   logic stage_drop;
 
   assign stage_clear  = ~line_in_flight(stage_look, stage_line, stage_cline);
-  assign fill_install = stage_valid & s_open[stage_slot] & s_evicted[stage_slot] & banks_ok & stage_clear
-                      & res_stage_q;
-  assign stage_keep   = stage_valid & ~stage_rich & ~fill_install & s_open[stage_slot] & stage_clear
-                      & ~fill_valid;
+  assign fill_install = stage_valid & s_open[stage_slot] & s_evicted[stage_slot] & banks_ok
+                      & (stage_clear | ~stage_rich) & res_stage_q;
+  assign stage_keep   = stage_valid & ~stage_rich & ~fill_install & s_open[stage_slot] & ~fill_valid;
   assign stage_drop   = stage_valid & ~stage_rich & ~fill_install & ~stage_keep;
 
   always_ff @(posedge clk) begin
@@ -1191,6 +1198,7 @@ module check_cache
   logic [1:0]            l2_reserved;
 
   logic [FILL_SLOTS-1:0] l2_same_set;
+  logic [FILL_SLOTS-1:0] l2_staged;
 
   always_comb begin
     for (int unsigned slot = 0; slot < FILL_SLOTS; slot++) begin
@@ -1198,6 +1206,8 @@ module check_cache
                         & ~(stage_drop & (stage_slot == SLOT_W'(slot)));
       l2_match[slot]    = s_valid[slot] & s_open[slot] & ~(s_returned[slot] & ~s_rich[slot])
                         & (s_cline[slot] == l2_cline);
+      l2_staged[slot]   = s_valid[slot] & s_open[slot] & s_reserve[slot] & ~rich_now[slot]
+                        & (s_returned[slot] | fill_decode[slot]) & (s_cline[slot] == l2_cline);
     end
     l2_reserved[0] = |(l2_same_set & ~s_way);
     l2_reserved[1] = |(l2_same_set & s_way);
@@ -1298,6 +1308,34 @@ module check_cache
   logic                l3_rich;
   logic                l3_slot_reserved;
   logic                l3_spec;
+  logic                l3_staged;
+  logic [SLOT_W-1:0]   l3_staged_slot;
+
+  // A line staged without a buffer, or installed from the fill register in
+  // the last cycle, so closed now. An install two cycles back met this
+  // lookup in LA, after its tag read.
+  logic              installed_q;
+  logic [CLINE_W-1:0] installed_cline_q;
+  logic [SLOT_W-1:0] installed_slot_q;
+  logic              l2_installed;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      installed_q <= 1'b0;
+    end
+    else begin
+      installed_q <= fill_install & res_stage_q & ~stage_rich;
+    end
+    installed_cline_q <= stage_cline;
+    installed_slot_q  <= stage_slot;
+  end
+
+  assign l2_installed = installed_q & (installed_cline_q == l2_cline);
+
+  always_ff @(posedge clk) begin
+    l3_staged      <= (|l2_staged) | l2_installed;
+    l3_staged_slot <= (|l2_staged) ? slot_index(l2_staged) : installed_slot_q;
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1483,6 +1521,18 @@ module check_cache
     end
   end
 
+  // The staged slot of a line that returned without a buffer before this
+  // lookup reached L3, or that returns now
+  always_comb begin
+    c_staged      = l3_staged;
+    c_staged_slot = l3_staged_slot;
+    if (l3_match && s_valid[l3_slot] && s_open[l3_slot] && s_reserve[l3_slot] && !rich_now[l3_slot]
+        && (s_returned[l3_slot] || (fill_valid && fill_slot == l3_slot))) begin
+      c_staged      = 1'b1;
+      c_staged_slot = l3_slot;
+    end
+  end
+
   // The newest fill: its slot is allocated in L4 now, or was the last one
   logic              latest_valid;
   logic [SLOT_W-1:0] latest_slot;
@@ -1510,7 +1560,7 @@ module check_cache
     if (u_alloc && u_alloc_reserve && l4_same_set) begin
       reserved[u_alloc_way] = 1'b1;
     end
-    c_reserve_ok  = ~&reserved;
+    c_reserve_ok  = ~&reserved & ~c_staged;
     c_reserve_way = 1'b0;
     if (reserved[0]) begin
       c_reserve_way = 1'b1;

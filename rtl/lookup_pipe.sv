@@ -101,6 +101,8 @@ module lookup_pipe
   input  logic                 c_slot_spec,
   input  logic                 c_slot_latest,
   input  logic                 c_slot_reserved,
+  input  logic                 c_staged,
+  input  logic [SLOT_W-1:0]    c_staged_slot,
   input  logic [SLOT_W-1:0]    c_free_slot,
   input  logic                 c_buffer_free,
   input  logic                 c_reserve_ok,
@@ -690,6 +692,12 @@ module lookup_pipe
   assign is_trk       = l3.src == SRC_TRK;
   assign full_write   = (is_trk & l3.group) | wp_strb_full;
 
+  // A write that finds its check line staged without a buffer, or just
+  // installed from the fill register, waits for that slot and is replayed
+  logic staged_wait;
+
+  assign staged_wait = c_staged & ~c_hit & ~c_slot_match;
+
   always_comb begin
     logic want_alloc;
     logic want_close;
@@ -801,6 +809,12 @@ module lookup_pipe
         issue_write       = 1'b1;
         decision.row_push = 1'b1;
       end
+      else if (staged_wait) begin
+        decision.t_action    = T_WAIT_SLOT;
+        decision.t_wait_slot = c_staged_slot;
+        decision.tail_set    = is_axi_write;
+        decision.tail_entry  = l3.entry;
+      end
       else begin
         decision.t_action      = T_HEAD;
         decision.tail_set      = is_axi_write;
@@ -834,6 +848,10 @@ module lookup_pipe
       else if (c_slot_match) begin
         decision.t_action    = T_WAIT_SLOT;
         decision.t_wait_slot = c_slot;
+      end
+      else if (staged_wait) begin
+        decision.t_action    = T_WAIT_SLOT;
+        decision.t_wait_slot = c_staged_slot;
       end
       else begin
         want_alloc = 1'b1;

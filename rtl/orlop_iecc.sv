@@ -331,6 +331,8 @@ module orlop_iecc
   logic [SLOT_W-1:0]     c_free_slot;
   logic                  c_buffer_free;
   logic                  c_reserve_ok;
+  logic                  c_staged;
+  logic [SLOT_W-1:0]     c_staged_slot;
   logic                  c_reserve_way;
   logic                  c_victim_valid;
   logic [FIELD_W-1:0]    field_new;
@@ -451,6 +453,8 @@ module orlop_iecc
     .c_slot_spec          (c_slot_spec),
     .c_slot_latest        (c_slot_latest),
     .c_slot_reserved      (c_slot_reserved),
+    .c_staged             (c_staged),
+    .c_staged_slot        (c_staged_slot),
     .c_free_slot          (c_free_slot),
     .c_buffer_free        (c_buffer_free),
     .c_reserve_ok         (c_reserve_ok),
@@ -566,6 +570,8 @@ module orlop_iecc
     .c_slot_spec          (c_slot_spec),
     .c_slot_latest        (c_slot_latest),
     .c_slot_reserved      (c_slot_reserved),
+    .c_staged             (c_staged),
+    .c_staged_slot        (c_staged_slot),
     .c_free_slot          (c_free_slot),
     .c_buffer_free        (c_buffer_free),
     .c_reserve_ok         (c_reserve_ok),

@@ -4317,6 +4317,70 @@ module orlop_iecc_tb;
       $display("FIGURE install_under_reads_last_read %0d", last_read - fill_at - round_trip);
     endtask
 
+    // Case 17: after a flush, one request to each of the 256 sets in turn,
+    // each a miss into an invalid way of a check line that is not cached.
+    // No set sees a second request and no way holds a victim, so every miss
+    // sends exactly one fill READ and no check line is written back.
+    function automatic logic [511:0] nonzero_bytes();
+      logic [511:0] value;
+      value = random_line();
+      for (int index = 0; index < 64; index++) if (value[8*index +: 8] == 8'h00) value[8*index +: 8] = 8'h5A;
+      return value;
+    endfunction
+
+    task automatic sweep_sets(input int trip, input int tag, inout int failed);
+      logic [33:0] line;
+      int          from;
+      int          fill_reads;
+      int          write_backs;
+      int          repeats;
+      int          fills [logic [33:0]];
+      round_trip = trip;
+      for (int set = 0; set < 256; set++) begin
+        for (int index = 0; index < 16; index++) preload_line(line_at(tag, set, 0, 0) + 34'(index), random_line(), 1'b0);
+      end
+      from = command_log.size();
+      for (int set = 0; set < 256; set++) begin
+        line = line_at(tag, set, below(4), below(4));
+        while (ar_queue.size() + aw_queue.size() >= 3) tick(1);
+        case (below(3))
+          0:       void'(write_line(8'(below(16)), line, '1, random_line()));
+          1:       void'(write_line(8'(below(16)), line, random_partial_strobes(), nonzero_bytes()));
+          default: void'(read_line(8'(below(16)), line));
+        endcase
+      end
+      wait_idle("one request to each set");
+      fill_reads  = 0;
+      write_backs = 0;
+      repeats     = 0;
+      for (int index = from; index < command_log.size(); index++) begin
+        if (!is_check_line(command_log[index].addr)) continue;
+        if (command_log[index].op == OP_READ) begin
+          fill_reads++;
+          if (fills.exists(command_log[index].addr)) repeats++;
+          else fills[command_log[index].addr] = 1;
+        end
+        else begin
+          write_backs++;
+        end
+      end
+      $display("NOTE  case 17 round trip %0d: %0d fill READs for 256 misses, %0d read again, %0d check line writes",
+               trip, fill_reads, repeats, write_backs);
+      if (fill_reads != 256 || repeats != 0 || write_backs != 0) failed++;
+      round_trip = 100;
+    endtask
+
+    task automatic case_sweep_sets();
+      int failed;
+      failed = 0;
+      for (int round = 0; round < 4; round++) begin
+        flush_cache("flush before one request to each set");
+        sweep_sets(round % 2 == 0 ? 100 : 60, 16'hB40 + round, failed);
+      end
+      report($sformatf("case 17: one miss to each set, %0d of 4 rounds with a fill read again or a write-back", failed),
+             failed == 0);
+    endtask
+
     task automatic test_cases();
       real    rate;
       longint start_cycle;
@@ -4485,6 +4549,14 @@ module orlop_iecc_tb;
         case_install_under_reads();
         flush_cache("flush after the reads of one check line");
         step_end("case 16: fill installed from its line buffer under reads of its check line");
+      end
+
+      // Case 17: one miss to each set after a flush
+      if (which == 0 || which == 17) begin
+        step_begin();
+        case_sweep_sets();
+        flush_cache("flush after one request to each set");
+        step_end("case 17: one fill READ for each miss into an invalid way");
       end
     endtask
 
