@@ -1418,3 +1418,25 @@ RTL without it.
        with 24, 32 and 40 entries. On the RTL of 482ca85 it gives 80.0 at
        48 entries and 152.5 at 40. ``scripts/rtl_equiv.sh`` against 482ca85
        for ``merge_buffer`` at 32 entries (passes)
+   * - P3
+     - After a flush, one request to each of the 256 sets in turn (full
+       writes, partial writes and reads at random, each a miss into an
+       invalid way) at round trips of 100 and 60 sent 257 or 258 fill
+       READs. A full write without a line buffer waits for its fill, and
+       its replay, or a completion, passes L1 just before or in the fill's
+       return cycle, ahead of the fill register's hold of that check line.
+       The lookup then kept the install from the fill register off, the
+       register dropped the fill at once or when the next fill returned,
+       and the lookup missed and read the check line again.
+     - medium
+     - A fill without a line buffer is installed from the fill register
+       whatever lookups of its check line are in flight, and is kept while
+       its victim leaves. A lookup that reaches L3 with its check line
+       staged without a buffer, returning, or installed after its tag read
+       (``c_staged``) reserves no way: a write waits for the slot and is
+       replayed, and a read takes a fill that installs nothing. A fill with
+       a line buffer still waits for lookups of its check line, which join
+       its slot (commit 6b69f4d).
+     - test=cases case 17 (``one miss to each set, 0 of 4 rounds with a
+       fill read again or a write-back``, passes; 4 of 4 rounds with 257
+       fill READs on the RTL of 1bc064c)

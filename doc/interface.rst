@@ -550,7 +550,10 @@ otherwise in free order.
 
 A testbench that models the cache one request at a time predicts every command
 exactly when requests to one set are more than a round trip apart. Below about
-ten cycles of round trip a fill may be read again. Closer requests to one set
+ten cycles of round trip a fill may be read again. Below about 60 cycles of
+round trip, misses whose victims are dirty at one a cycle can return a fill
+before its victim has gone, and such a fill serves only the reads counted on
+it. Closer requests to one set
 may change the number and place of fill READs and write-backs, while the data,
 responses and order rules stay exact. For example, a fill can serve only the
 reads counted on it when both ways of its set are taken by other pending fills,
@@ -867,8 +870,10 @@ and R and B always ready. They are listed below.
 
    * - Traffic
      - Rate
-   * - reads and full writes, check lines cached
+   * - reads, and full writes to random lines, check lines cached
      - one line per cycle (at least 1000 per 1000 cycles)
+   * - full writes to lines of one bank (equal L[1:0]) alone, check lines cached
+     - at least 500 per 1000 cycles
    * - partial writes to non-zero lines, cached or not
      - at least 200 per 1000 cycles
    * - sequential reads beyond the 512 KiB that the cache covers

@@ -1,8 +1,8 @@
 diff --git a/rtl/lookup_pipe.sv b/rtl/lookup_pipe.sv
-index aad7be2..a722c96 100644
+index 6d8c26d..c103492 100644
 --- a/rtl/lookup_pipe.sv
 +++ b/rtl/lookup_pipe.sv
-@@ -166,10 +166,11 @@ module lookup_pipe
+@@ -168,10 +168,11 @@ module lookup_pipe
    output logic [SLOT_W-1:0]    t_wait_slot,
    output resp_t                t_resp
  );
@@ -14,7 +14,7 @@ index aad7be2..a722c96 100644
    localparam logic [2:0] T_JOIN       = 3'd3;
    localparam logic [2:0] T_WAIT_CHAIN = 3'd4;
    localparam logic [2:0] T_WAIT_SLOT  = 3'd5;
-@@ -713,10 +714,13 @@ module lookup_pipe
+@@ -709,10 +710,13 @@ module lookup_pipe
      logic [SLOT_W-1:0] target_slot;
  
      decision       = '0;
@@ -28,7 +28,7 @@ index aad7be2..a722c96 100644
      decision.t_entry   = l3.entry;
      decision.t_resp    = l3.poison ? RESP_SLVERR : RESP_OKAY;
  
-@@ -807,11 +811,19 @@ module lookup_pipe
+@@ -803,11 +807,19 @@ module lookup_pipe
      end
  
      // Partial writes
@@ -47,5 +47,5 @@ index aad7be2..a722c96 100644
          issue_write       = 1'b1;
          decision.row_push = 1'b1;
        end
-       else begin
-         decision.t_action      = T_HEAD;
+       else if (staged_wait) begin
+         decision.t_action    = T_WAIT_SLOT;
