@@ -66,6 +66,7 @@ module check_cache
   // L4 updates
   // ==========================================================================
   input  logic                   u_row_push,
+  input  logic [3:0]             u_row_push_bank,
   input  logic                   u_alloc,
   input  logic [SLOT_W-1:0]      u_alloc_slot,
   input  logic [CLINE_W-1:0]     u_alloc_cline,
@@ -1602,7 +1603,7 @@ module check_cache
     logic [BUF_ROWS-1:0] target_free;
     logic [BUF_ROWS-1:0] target;
 
-    assign push = u_row_push & (l4_bank == 2'(bank));
+    assign push = u_row_push_bank[bank];
 
     always_comb begin
       for (int unsigned row = 0; row < BUF_ROWS; row++) begin
@@ -1676,6 +1677,7 @@ module check_cache
     end
 
     assert property (@(posedge clk) disable iff (rst) !(push && !(|target)));
+    assert property (@(posedge clk) disable iff (rst) push == (u_row_push & (l4_bank == 2'(bank))));
     assert property (@(posedge clk) disable iff (rst)
                      target == ((|drain_row[bank]) ? target_drained : target_kept));
     assert property (@(posedge clk) disable iff (rst) (match_row & (match_row - 1'b1)) == '0);

@@ -141,6 +141,7 @@ module lookup_pipe
   input  resp_t                pkt_resp,
 
   output logic                 u_row_push,
+  output logic [3:0]           u_row_push_bank,
   output logic                 u_alloc,
   output logic [SLOT_W-1:0]    u_alloc_slot,
   output logic [CLINE_W-1:0]   u_alloc_cline,
@@ -955,6 +956,23 @@ module lookup_pipe
   // ==========================================================================
   // Decision register
   // ==========================================================================
+  // The row push reaches every set of the check cache. Each bank's row clock
+  // gates take a copy of their own, so that their enables start at a flop
+  // beside the bank instead of at the end of that tree.
+  (* keep *)
+  logic [3:0] row_push_bank_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_push_bank_q <= '0;
+    end
+    else begin
+      for (int unsigned bank = 0; bank < 4; bank++) begin
+        row_push_bank_q[bank] <= decision.row_push & (l3.line[1:0] == 2'(bank));
+      end
+    end
+  end
+
   // A command taken early is not pushed again at L4
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -1005,6 +1023,7 @@ module lookup_pipe
   assign pkt_data       = l4_data;
 
   assign u_row_push           = decision_q.row_push;
+  assign u_row_push_bank      = row_push_bank_q;
   assign u_alloc              = decision_q.alloc;
   assign u_alloc_slot         = decision_q.alloc_slot;
   assign u_alloc_cline        = decision_q.line[LINE_W-1:4];

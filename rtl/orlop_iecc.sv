@@ -353,6 +353,7 @@ module orlop_iecc
   logic                  early_taken;
 
   logic                  u_row_push;
+  logic [3:0]            u_row_push_bank;
   logic                  u_alloc;
   logic [SLOT_W-1:0]     u_alloc_slot;
   logic [CLINE_W-1:0]    u_alloc_cline;
@@ -484,6 +485,7 @@ module orlop_iecc
     .pkt_data             (pkt_data),
     .pkt_resp             (pkt_resp),
     .u_row_push           (u_row_push),
+    .u_row_push_bank      (u_row_push_bank),
     .u_alloc              (u_alloc),
     .u_alloc_slot         (u_alloc_slot),
     .u_alloc_cline        (u_alloc_cline),
@@ -579,6 +581,7 @@ module orlop_iecc
     .c_victim_valid       (c_victim_valid),
     .field_new            (field_new),
     .u_row_push           (u_row_push),
+    .u_row_push_bank      (u_row_push_bank),
     .u_alloc              (u_alloc),
     .u_alloc_slot         (u_alloc_slot),
     .u_alloc_cline        (u_alloc_cline),
