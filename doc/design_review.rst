@@ -462,9 +462,9 @@ sequences.
      - A fill that returns without a line buffer while a lookup of its check
        line is in LA to L4 is dropped and read again.
      - minor
-     - None. The result is correct and only the rate changes, by one more
-       stage than before LA.
-     - none
+     - Fixed with row P3: the fill is installed whatever lookups of its
+       check line are in flight, and those lookups reserve no way.
+     - test=cases, case 17 (passes)
    * - LR7
      - Full writes offered one a cycle to random lines under 512 cached
        check lines ran at 983.3 B per 1000 cycles, and at 927.7 when half of
@@ -1269,7 +1269,8 @@ All rows change ``check_cache``. Rows Y1 to Y3 are covered by test=cases. The
 figures before each of them come from the bench on the RTL before that fix
 with the new case added (90b6808 for rows Y1 and Y2, cafd146 for row Y3).
 Row T30 is timed on a placement of the RTL of rows Y1 to Y3 and LR7, with
-estimated wires at SS after placement repair.
+estimated wires at SS after placement repair, and row T31 on the routed
+wires of that RTL.
 
 .. list-table::
    :header-rows: 1
@@ -1362,6 +1363,23 @@ estimated wires at SS after placement repair.
        ``u_line_tracker/last`` (-48.9 ps) start at ``evict_tag_q`` through
        the pass compare of the L1 hold in the lookup pipe and are not
        changed (open)
+   * - T31
+     - Setup at SS on the extracted routed wires of run f1g, before the ECO
+       stage: -159.4 ps at the enables of the bank buffer 3 row clock
+       gates. The row push left its L4 flop through an OR3x1 at 209 ps of
+       slew and a chain of four large buffers (31 to 35 loads each, 31 to
+       79 ps of wire between them), because the same net also reaches the
+       LRU and dirty bits of every set, and the gate is clocked 90 ps
+       before the launching register.
+     - serious
+     - Each bank's row clock gates and row loads take a row push register
+       of their own (``row_push_bank_q`` in ``lookup_pipe``, kept), loaded
+       with the decision's row push and the L3 bank (commit 6a681a9). No
+       latency changes.
+     - An assertion in ``check_cache`` that compares each copy with the row
+       push and L4 bank (seen to fire when the copy decodes the wrong line
+       bits); every bench run with the same results; setup on a routed
+       layout of this RTL (not run)
 
 Cases at the Ports after Layout
 ===============================

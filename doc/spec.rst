@@ -619,12 +619,14 @@ bound there would need the fill READ after the hit, with the data line of the
 miss held in ``read_return`` until its check line returns, or data READs out of
 acceptance order with staging in READ order. This design has neither.
 
-A fill READ taken from L3 can return while lookups of its check line are still
-in LA to L4. At round trips below about ten cycles a fill without a line buffer
-is then dropped and read again more often (fault LR6 of *Orlop-IECC Design
-Review*). Testbench runs at round trips of 2 to 7 cycles, outside its twelve
-runs, showed this as extra fill READs and a lower partial-write rate. At the
-planned round trip of 100 cycles and at 40 the case was not seen.
+A fill can return while lookups of its check line that passed L1 before the
+fill register's hold are still in LA to L4, such as the replay of the write
+that waits for it. A fill without a line buffer is installed all the same.
+Such a lookup finds at L3 that its check line is staged, returning or just
+installed (``c_staged``) and reserves no way: a write waits for the slot and
+is replayed, and a read takes a fill of its own that installs nothing. A fill
+with a line buffer waits for those lookups instead, because they join its
+slot.
 
 An INIT WRITE is taken from ``check_maint`` whenever the init spare register of
 ``cmd_issue`` is empty, and it waits there when the output register cannot
@@ -736,7 +738,8 @@ the next fill returns. The slot states are listed below.
      - serves only the reads already counted on it
 
 Lookups match a slot while it is pending, or returned with a line buffer.
-Lookups of a check line whose fill waits in the fill register are held at L1. A
+Lookups of a check line whose fill waits in the fill register are held at L1,
+and one that passed L1 before that hold reserves no way (section 5.2). A
 field update to a line whose check line is in a slot with a line buffer is
 written into the buffer and merged over the fill data at the install, under
 the conditions of section 5.1.
