@@ -357,7 +357,10 @@ time, although plain ``patch --fuzz=0`` refused one hunk of
 ``eco1-tb.patch`` and two of ``eco2-tb.patch`` at bb424be, and at 4da8923
 the hunks whose context held the removed old-row wait of the tracker. The
 patches written back apply with fuzz 0 and no offset, and still apply to
-1bc064c. On that RTL each revision's bench passes every run but
+1bc064c. On 6b69f4d the partial-write hunk of ``eco1-rtl.patch`` met the new
+``staged_wait`` branch, and the patch was written again over it with the
+same lines. The patches apply to 6a681a9 with fuzz 0, some hunks at an
+offset, and on that RTL each revision's bench passes every run but
 test=random with seed 1, the miss listed for the base.
 The hunks lie in these places:
 
