@@ -647,6 +647,36 @@ that the stage does not give is marked none.
      - 12 Rect Only on the trunk nets (117,058 / 26,791 / 22,682 / 2,216 after iterations 0 to 3)
      - 198,437 logic cells
      - not read
+   * - h1
+     - 6a681a9, flow of f1g
+     - placement, after placement repair
+     - -101.2 on 3,652 endpoints
+     - -82.8
+     - none
+     - none
+     - none
+     - 181,183 logic cells
+     - not read
+   * - h1 (tree)
+     - 6a681a9, flow of f1g
+     - tree, after setup and hold repair
+     - -71.5 on 5,414 endpoints
+     - -129.8
+     - -24.4 on 296 endpoints
+     - none
+     - none
+     - not read
+     - not read
+   * - h1 (grt)
+     - 6a681a9, tree of h1, flow of f1g
+     - global route after its timing repair (before repair: -101.3 on 6,064 endpoints); detailed route not started
+     - -82.5 on 4,684 endpoints
+     - -94.4
+     - +3.7
+     - 0
+     - none
+     - not read
+     - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
      - tree, after setup and hold repair
@@ -771,3 +801,5 @@ The record of each run that decided something is kept beside this table.
      - *ECO Stages Rehearsed on the Tree Stage*
    * - f1, f1b, f1c, f1d, f1e, f1f, f1g
      - *Layout of the Port Defect Round (f1)*
+   * - h1
+     - *Layout of the Staged Fill Round (h1)*

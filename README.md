@@ -11,25 +11,24 @@ a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
 1.125 GHz (889 ps) with 21 SRAM macros. It has no hardened partitions, so
 the flat timing of the sign-off run is the block's timing.
 
-<img src="runs/f1d_units.png" width="320" alt="Placed cells of run f1d, coloured by unit"> <img src="runs/f1g_layout.png" width="320" alt="Routed layout of run f1g before the ECO stage">
+<img src="runs/h1_units.png" width="320" alt="Cells of run h1 at global route, coloured by unit"> <img src="runs/f1g_layout.png" width="320" alt="Routed layout of run f1g before the ECO stage">
 
-**The design is not signed off.** The RTL is that of commit 1bc064c, which
+**The design is not signed off.** The RTL is that of commit 6a681a9. It
 ends the port defect round (rows Y1 to Y3, P1, P2, LR7 and T30 of
-*Orlop-IECC Design Review*). Its layout is routed in detail: run f1g, the
-global route database of f1e (placement and tree of f1d, flow of commit
-113be0c) routed with the macro grids' M6 straps thinned in the route stage
-(commit 4f7f2d0), ended its 30 router iterations with 12 violations, all
-Rect Only where the double-width clock trunk meets pins on M4 and M5. On
-the extracted wires setup reads -162.9 ps before the ECO stage's Vt swaps
-and -90.4 ps on 3,073 endpoints after them. The hold stage, which now also
-sizes cells for setup, draws the trunk again at the layers' own width
-below M6 and routes its repairs in a session of its own (commits 6707437,
-705256e and 1420873), was still running when these figures were taken, so this RTL has no final database, no clock figure on
-routed wires, no ECO layout and no sign-off run. Where the table gives a
-final or sign-off figure, it is that of run b6 (RTL of 6be56b9, routed,
-ECO and hold stages) or e3 (RTL of 7bd6e6b, the last whole sign-off run),
-and says so. The bench figures are those of commit 1bc064c, and every
-layout figure names its run in `runs/runs.rst`.
+*Orlop-IECC Design Review*) and adds the install of a staged fill past
+older lookups of its check line (row P3) and a row push register for each
+bank's row clock gates (row T31). Its layout, run h1, was built from
+committed files and reached global route with its timing repair, where
+setup reads -82.5 ps. Its detailed route was not started, because f1e
+read -30.2 ps at the same stage and then missed by 162.9 ps on its routed
+wires. This RTL has no routed database, no final database, no ECO layout,
+no hand-off view and no sign-off run. The last finished layout is run b6
+(RTL of 6be56b9, final database after its ECO and hold stages), and the
+last whole sign-off run is e3 (RTL of 7bd6e6b, SIGNOFF FAIL). Run f1g (RTL
+of 1bc064c, before rows P3 and T31) was routed in detail. Where this RTL
+has no figure, the table gives that of f1g, b6 or e3 and says so. The
+bench figures are those of commit 6a681a9, and every layout figure names
+its run in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -43,22 +42,22 @@ The following table gives the latest figure for each target.
 | Sequential full writes beyond the cache's reach | 95% of the 16/18 line per cycle that the command port allows (844.4 per kcycle) | 888.8 per kcycle | bench test=stream |
 | Read hit, AR to command or zero return | 6 cycles at most | 6 cycles in 11 of the 12 bench runs; test=random with seed 1 shows two hits at 7 cycles (listed) | bench |
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (test=workload), 5 beside immediate beats (test=zero) | bench |
-| Cells | about 145,000 synthesized (ceiling 290,000) | 198,437 logic cells at global route after repair, 179,794 placed | f1e, f1d |
+| Cells | about 145,000 synthesized (ceiling 290,000) | 176,061 synthesized, 181,183 logic cells placed | h1 |
 | Tracker entries | 24 to 48 | 32; 48 entries give 273.5 partial writes per kcycle | `make bench-entries` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -90.4 ps on 3,073 endpoints (-44.2 ns) on the extracted routed wires after the ECO stage's Vt swaps, -162.9 ps on 5,353 before them; the hold stage's sizing then read -82.9 ps on 2,957 endpoints before its route, with estimates for the resized cells' nets; -30.2 ps on 2,037 endpoints at global route after repair | f1g, f1e |
-| Hold at SS and FF | slack 0 or more | -12.1 ps on 66 endpoints at FF on the extracted routed wires before the hold stage, none at SS or TT; no figure after the hold stage on this RTL (b6: no miss at SS, TT or FF after it) | f1g |
-| Clock insertion delay, skew | 350 ps, 80 ps at most | 345.1 ps and 78.2 ps at SS, 249.9 ps and 71.4 ps at FF, on the extracted wires of the routed database before the ECO and hold stages, with the double-width trunk (`make clock-check`); no figure on a final database of this RTL (b6, trunk at default width: 386.2 ps at SS) | f1g |
-| SLVT share | 25% of cells at most | 16.3% of logic cells at global route after repair | f1e |
-| Outline | 85,000 um2 at most, 1.1:1 | 305.64 x 278.10 um (84,998.5 um2), 1.100 | f1d |
-| Global route overflow | none | 0 after 10 extra passes | f1e |
-| Signal and power layers | M1 to M7, M8 and M9 | signals on M2 to M7 and the tree on M6 and M7 at global route, power on M8 and M9 | f1e |
-| Slew, capacitance | Liberty's limits (320 ps slew) | no routed figure on this RTL (b6: 20 pins over 320 ps at FF, worst 364.4 ps; capacitance within) | b6 |
-| DRC, LVS | no class of error beyond a stock block's | 12 router violations after the detailed route, all Rect Only on the clock trunk nets, which the hold stage draws again; no GDS of this RTL has been checked (pass on e4) | f1g, e4 |
-| Static IR drop | 3% per rail (block 2%) | no sign-off figure on this RTL (e3: 1.64% on VDD and 1.16% on VSS, macro power an estimate); the flow's own probe of the grid of the route stage at TT reads 2.17% on VDD and 1.43% on VSS at the cells, with OpenSTA's default activity | e3, f1g |
-| Mutants caught | 85% of all, 70% in control | cannot draw while test=random,seed=1 fails (listed); 29 of 30 and 19 of 20 with that run left out of a copy of `design.json` | `make mutants` on 1bc064c |
-| Coverage | 90% of lines and branches | cannot run while test=random,seed=1 fails (listed); 99.4% and 98.7% with that run left out | `make mutants` on 1bc064c |
-| Scan chains | 16 chains, balanced to one flop | 16 chains of 2,253 and 2,254 flops; the shift simulation passes | f1d |
-| Sign-off | SIGNOFF PASS | no run on this RTL (e3: SIGNOFF FAIL) | e3 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -82.5 ps on 4,684 endpoints (-94.4 ns) at global route after repair, with global route estimates (f1e, RTL of 1bc064c: -30.2 ps on 2,037). Run f1g (RTL of 1bc064c) read -90.4 ps on 3,073 endpoints on the extracted routed wires after the ECO stage's Vt swaps, and -82.9 ps on 2,957 endpoints after the hold stage's sizing | h1, f1g |
+| Hold at SS and FF | slack 0 or more | no miss at global route after repair (+3.7 ps, estimates). Run f1g read -12.1 ps on 66 endpoints at FF on the extracted routed wires before its hold stage, and b6 had no miss at SS, TT or FF after its hold stage | h1, f1g, b6 |
+| Clock insertion delay, skew | 350 ps, 80 ps at most | no routed figure of this RTL; run f1g read 345.1 ps and 78.2 ps at SS, 249.9 ps and 71.4 ps at FF, on the extracted wires before its ECO and hold stages, with the double-width trunk (`make clock-check`); b6 (trunk at default width) read 386.2 ps at SS | f1g, b6 |
+| SLVT share | 25% of cells at most | 14.0% of logic cells after placement | h1 |
+| Outline | 85,000 um2 at most, 1.1:1 | 305.64 x 278.10 um (84,998.5 um2), 1.100 | h1 |
+| Global route overflow | none | 0 after 10 extra passes | h1 |
+| Signal and power layers | M1 to M7, M8 and M9 | signal pins up to M7 and supply on M9 after placement; routed layers of this RTL not read (f1e: signals on M2 to M7 and the tree on M6 and M7 at global route) | h1, f1e |
+| Slew, capacitance | Liberty's limits (320 ps slew) | no routed figure of this RTL (b6: 20 pins over 320 ps at FF, worst 364.4 ps; capacitance within) | b6 |
+| DRC, LVS | no class of error beyond a stock block's | no routed database or GDS of this RTL; f1g ended its detailed route with 12 router violations, all Rect Only on the clock trunk nets (GDS checks passed on e4) | f1g, e4 |
+| Static IR drop | 3% per rail (block 2%) | no sign-off figure of this RTL (e3: 1.64% on VDD and 1.16% on VSS, macro power an estimate); the flow's own probe of the global route database at TT with the floorplan's grid reads 2.04% on VDD and 1.33% on VSS at the cells (f1e with the route stage's grid: 2.17% and 1.43%) | h1, e3, f1e |
+| Mutants caught | 85% of all, 70% in control | cannot draw while test=random,seed=1 fails (listed); 29 of 30 and 19 of 20 with that run left out of a copy of `design.json` | `signoff run --only design,bench,mutants,coverage` on a copy of 6a681a9 |
+| Coverage | 90% of lines and branches | cannot run while test=random,seed=1 fails (listed); 99.3% of lines and 98.6% of branches with that run left out | the same run |
+| Scan chains | 16 chains, balanced to one flop | 16 chains of 2,256 and 2,257 flops; the shift simulation passes | h1, placed |
+| Sign-off | SIGNOFF PASS | no run on this RTL; `signoff run --early` on the placed database of h1 passes lock, placement, sdc, constrained and exceptions (e3: SIGNOFF FAIL) | h1, e3 |
 
 ## What is closed and what is open
 
@@ -67,12 +66,12 @@ Closed:
 - the specification, interface, design review and integration documents,
   the reference model with both ECOs behind switches, and the two Murphi
   models, with every failing variant seen to fail (`make model`);
-- every case of the port defect round and of the design review, each with a
-  test that fails on the RTL before its fix;
-- the floorplan and scan check, the SLVT share and the scan shift
-  simulation on the placed database of f1d, and the fixed outline;
-- global route of this RTL with no overflow (f1e), and its detailed route
-  with the macro grids' M6 straps thinned in the route stage (f1g).
+- every case of the port defect round, of the staged fill (row P3) and of
+  the design review, each with a test that fails on the RTL before its
+  fix;
+- the floorplan and scan check, the SLVT share, the scan shift simulation
+  and `signoff run --early` on the placed database of h1, and the fixed
+  outline.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
@@ -81,50 +80,49 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   L3 offer. The RTL before the port defect round misses the same way at
   seeds 5, 7, 12 and 13. While this run fails, the mutant and coverage
   checks cannot draw;
-- setup at SS. On the routed wires of f1g the worst endpoints before the
-  ECO stage are the enables of the bank buffer row clock gates, behind a
-  chain of large buffers whose routed wires add 31 to 79 ps each, and after
-  sizing the data registers of the bank buffer rows. The ECO stage's Vt
-  swaps took -162.9 ps to -90.4 ps, and the hold stage's sizing went on
-  from there (record *Layout of the Port Defect Round (f1)*);
-- the hold stage, the final database and a sign-off run of this RTL. The
-  detailed route of f1g left 12 Rect Only violations where the
-  double-width trunk meets pins on M4 and M5, and the hold stage draws the
-  three trunk nets again with the rule at the layers' own width below M6
-  (record *Layout of the Port Defect Round (f1)*). On the routed
-  wires of f1g the double-width trunk brings the insertion delay to 345.1
-  ps at SS (386.2 ps on b6, against 350), with the skew at 78.2 ps against
-  80, and the final database has not been measured;
+- the layout of this RTL. Run h1 reached global route with no overflow,
+  and setup there reads -82.5 ps on 4,684 endpoints against -30.2 ps for
+  f1e at the same stage. Its worst endpoints are the set and data
+  registers of the bank buffer rows, whose row choice waits for the L1
+  grant and fans out to every register of the row (record *Layout of the
+  Staged Fill Round (h1)*). Its detailed route, ECO and hold stages, final
+  database, ECO layouts, hand-off views and a whole sign-off run are still
+  to come;
+- setup at SS. On the routed wires of f1g (RTL of 1bc064c) the worst
+  endpoints before the ECO stage were the enables of the bank buffer row
+  clock gates, which row T31 now drives from a register of each bank, and
+  after sizing the data registers of the bank buffer rows
+  (record *Layout of the Port Defect Round (f1)*);
+- the clock tree on a final database. On the routed wires of f1g the
+  double-width trunk brought the insertion delay to 345.1 ps at SS (386.2
+  ps on b6, against 350), with the skew at 78.2 ps against 80;
 - slew over 320 ps, 20 pins at FF on b6;
 - both functional ECOs. Patches, benches and layout stages exist (`make
   eco-bench`, `make eco-cross`, `make eco1`, `make eco2`, eco/README.rst),
-  and each revision's bench passes every run but the listed one. On the
-  global route database of f1e, ECO 1 adds 67 cells and resizes 12 after
-  its repair, and ECO 2's patch adds 14 (runs k7 and k8). No ECO layout has
-  run on a routed database of this RTL, and no hand-off view or release has
-  been built.
+  and each revision's bench passes every run but the listed one on this
+  RTL. No ECO layout has run on a routed database of this RTL, and no
+  hand-off view or release has been built.
 
 Weaknesses that are known and not closed:
 
-- A fill without a line buffer is dropped, and read again by a later miss,
-  when a lookup of its check line is admitted in its return cycle.
 - A line buffer install is held off by lookups of its own check line for up
   to 15 cycles, after which they are held (row Y3).
-- Lines of one bank alone run at half a line per cycle.
+- A read that reaches L3 while its check line is staged without a line
+  buffer, or in the two cycles after its install, sends a fill READ of its
+  own (row P3).
 - Two cases outside the bench's runs miss the read hit bound by a cycle:
   three requests with commands in consecutive cycles around a read miss
   (row D2), and reads right after a burst of five writes to one bank (row
   LR2).
-- A 48-entry build fails the set sweep of test=config (260 fill READs
-  against 256), and 24 entries give exactly 200 partial writes per kcycle.
+- 24 tracker entries give exactly 200 partial writes per kcycle.
 - The scoreboard does not model merged writes over a poisoned or
   uncorrectable line, which only the directed step of row P1 checks.
-- The random runs let 54 and 75 hits off as queued at L1, since an L1 wait
+- The random runs let 51 and 64 hits off as queued at L1, since an L1 wait
   and a late pipeline look alike at the ports. Mutant 91 cannot be seen at
   the ports (row MU2).
 - The order across the two R queues within one ID is not covered by a bench
-  run (row D5), and coverage does not reach four check-cache lines and 14
-  branches.
+  run (row D5), and coverage does not reach 16 lines and 11 branches
+  (six of the branches in the init and count saturation logic).
 - The register equivalence script proves each unit against a revision
   register by register, over two cycles from reset (EQUIV_DEPTH=2), and
   cannot prove a new register whose next value depends on its own content.
