@@ -238,8 +238,17 @@ floorplan's grid::
     ir_split: VSS register files: 6.75 mV (0.96%)
     ir_split: VSS SRAMs: 4.18 mV (0.60%)
 
-The cells drop 0.89 mV less on VDD than those of f1e with the same grid
-(15.16 mV). It is a design probe, not the sign-off ir check.
+With the grid that the route stage rebuilds (M6 straps thinned over the
+macros) the cells read the same, and the register files and SRAMs more::
+
+    ir_split: VDD register files: 7.27 mV (1.04%)
+    ir_split: VDD SRAMs: 4.67 mV (0.67%)
+    ir_split: VSS register files: 8.79 mV (1.26%)
+    ir_split: VSS SRAMs: 5.91 mV (0.84%)
+
+The cells drop 0.89 mV less on VDD than those of f1e with the same grids
+(15.16 mV), and the macros within 0.02 mV of f1e. It is a design probe,
+not the sign-off ir check.
 
 Not Run
 =======

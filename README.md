@@ -53,7 +53,7 @@ The following table gives the latest figure for each target.
 | Signal and power layers | M1 to M7, M8 and M9 | signal pins up to M7 and supply on M9 after placement; routed layers of this RTL not read (f1e: signals on M2 to M7 and the tree on M6 and M7 at global route) | h1, f1e |
 | Slew, capacitance | Liberty's limits (320 ps slew) | no routed figure of this RTL (b6: 20 pins over 320 ps at FF, worst 364.4 ps; capacitance within) | b6 |
 | DRC, LVS | no class of error beyond a stock block's | no routed database or GDS of this RTL; f1g ended its detailed route with 12 router violations, all Rect Only on the clock trunk nets (GDS checks passed on e4) | f1g, e4 |
-| Static IR drop | 3% per rail (block 2%) | no sign-off figure of this RTL (e3: 1.64% on VDD and 1.16% on VSS, macro power an estimate); the flow's own probe of the global route database at TT with the floorplan's grid reads 2.04% on VDD and 1.33% on VSS at the cells (f1e with the route stage's grid: 2.17% and 1.43%) | h1, e3, f1e |
+| Static IR drop | 3% per rail (block 2%) | no sign-off figure of this RTL (e3: 1.64% on VDD and 1.16% on VSS, macro power an estimate); the flow's own probe of the global route database at TT reads 2.04% on VDD and 1.33% on VSS at the cells with either grid (f1e: 2.17% and 1.43%) | h1, e3, f1e |
 | Mutants caught | 85% of all, 70% in control | cannot draw while test=random,seed=1 fails (listed); 29 of 30 and 19 of 20 with that run left out of a copy of `design.json` | `signoff run --only design,bench,mutants,coverage` on a copy of 6a681a9 |
 | Coverage | 90% of lines and branches | cannot run while test=random,seed=1 fails (listed); 99.3% of lines and 98.6% of branches with that run left out | the same run |
 | Scan chains | 16 chains, balanced to one flop | 16 chains of 2,256 and 2,257 flops; the shift simulation passes | h1, placed |
