@@ -357,15 +357,21 @@ unit-picture:
 	rm -f $(FLOW_WORK)/unit_picture.def
 
 # Layout and routing congestion pictures of a routed or globally routed
-# database, from the GUI without a display
-PICTURE_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
+# database, and the congestion heat map as a table, from the GUI without a
+# display. The GUI reports an error in the script it runs and goes on, so
+# the target fails on an ERROR line or a missing file.
+PICTURE_ODB    ?= $(FLOW_RESULTS)/5_1_grt.odb
+PICTURE_PREFIX  = $(FLOW_WORK)/$(basename $(notdir $(PICTURE_ODB)))
 .PHONY: pictures
 pictures: $(PICTURE_ODB)
-	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) \
-	  PICTURE_PREFIX=$(FLOW_WORK)/$(basename $(notdir $(PICTURE_ODB))) \
+	rm -f $(PICTURE_PREFIX)_layout.png $(PICTURE_PREFIX)_congestion.png $(PICTURE_PREFIX)_congestion.csv
+	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(PICTURE_ODB) PICTURE_PREFIX=$(PICTURE_PREFIX) \
 	  openroad -no_splash -exit $(FLOW_ROOT)/flow/pictures.tcl > $(FLOW_LOGS)/pictures.log 2>&1 \
 	  || { tail -20 $(FLOW_LOGS)/pictures.log; exit 1; }
 	@grep -h "GUI-0066" $(FLOW_LOGS)/pictures.log || true
+	@! grep -h "^\[ERROR" $(FLOW_LOGS)/pictures.log
+	@for file in $(PICTURE_PREFIX)_layout.png $(PICTURE_PREFIX)_congestion.png $(PICTURE_PREFIX)_congestion.csv; do \
+	  test -s $$file || { echo "pictures: $$file was not written"; exit 1; }; done
 
 # ============================================================================
 # Test of the ECO's Vt swap loop

@@ -79,10 +79,3 @@ puts "grt_post: hold misses at [sta::endpoint_violation_count min] endpoints,\
 report_worst_slack -min
 report_worst_slack -max
 report_tns
-
-# Congestion map for the run record. The heat map exists only where the
-# router's grid does, so a failure to write it is reported and the stage
-# goes on.
-if {[catch {gui::dump_heatmap Routing $::env(REPORTS_DIR)/congestion_map.csv} message]} {
-  puts "grt_post: no congestion map: $message"
-}

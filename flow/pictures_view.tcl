@@ -25,11 +25,14 @@ save_image -resolution $resolution ${prefix}_layout.png
 # ============================================================================
 # Routing congestion
 # ============================================================================
-# The heat map is filled from the router's guides.
+# The heat map is filled from the router's guides, and only in a session
+# with the GUI. Writing it as a table, one line per routing cell, fills it
+# before the picture is saved.
 gui::set_display_controls "Shape Types/Routing/*" visible false
 gui::set_display_controls "Nets/*" visible false
 gui::set_display_controls "Instances/Physical/*" visible false
 gui::set_display_controls "Heat Maps/Routing Congestion" visible true
 gui::set_heatmap Routing ShowLegend 1
+gui::dump_heatmap Routing ${prefix}_congestion.csv
 save_image -resolution $resolution ${prefix}_congestion.png
 gui::set_display_controls "Heat Maps/Routing Congestion" visible false

@@ -161,7 +161,7 @@ Debian package rumur, which it installs when missing.
 | `make model` | the Murphi models with rumur (outside CI, about four minutes) |
 | `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make hold`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change; 8 threads, and 14 for detailed routing, which must run alone and stops at once below 64 GB of memory and swap (`make route-memory`) |
 | `make congestion`, `make congestion-picture` | trial global route of the placed design and its overflow picture |
-| `make pictures` | layout and routing congestion pictures of `5_1_grt.odb` (or `PICTURE_ODB`) |
+| `make pictures` | layout and routing congestion pictures of `5_1_grt.odb` (or `PICTURE_ODB`), and the congestion heat map as a table (`*_congestion.csv`), written by the GUI without a display |
 | `make unit-picture` | cells of `5_1_grt.odb` (or `UNIT_PICTURE_ODB`) coloured by unit, drawn by KLayout |
 | `make eco-bench`, `make eco-cross` | the bench of each ECO revision on its patched tree, and on the RTL before its patch (eco/README.rst) |
 | `make eco1`, `make eco2` | an ECO revision from the routed database before it: synthesis of the patched RTL, cone patch, legalization, repair, incremental route, final stage and `scripts/check_eco.py` (4 threads) |
