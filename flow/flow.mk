@@ -123,26 +123,53 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_DIGESTS)/grt
 	$(ORFS) do-5_1_grt
 	$(ORFS) run RUN_SCRIPT=$(FLOW_ROOT)/flow/grt_repair.tcl RUN_LOG_NAME_STEM=5_1_grt_repair > /dev/null
 
-# Detailed routing of the frozen RTL at 14 threads reached 40.5 GB in its
-# first iteration (run d1) and was stopped out of memory beside another run,
-# so it runs alone. With MALLOC_ARENA_MAX=4 its pin access ran at a third of
-# its speed, with a fifth of the time in the kernel (run d2, first start).
-# Run d2 of the current RTL peaked at 47.8 GB resident with 14 GB more in
-# swap, so the stage stops at once where memory and swap are below
-# ROUTE_MEMORY_GB.
+# Detailed routing works through the die in batches of regions, and its
+# memory rises through each batch and falls at the batch's end. With the C
+# library's allocator the memory freed at a batch's end stays with the
+# process, which held 22.4 GB from a fifth of the first iteration on and 27.6
+# GB after it in probe m2 (7 threads), and 43 GB after the first iteration of
+# run d2 (14 threads). With jemalloc, probe m1 held 6.3 GB at a fifth and 5.9
+# GB after the first iteration, with the same violations at each tenth, and
+# its peak within a batch (27.5 GB) was about that of m2 (29.4 GB). On the
+# stage's own database, in probe m5 (jemalloc, 14 threads), the router's
+# resident and swapped memory reached 57.6 GB within the largest batch and
+# fell to 7 to 10 GB between batches, so the peak still needs swap on a 48 GB
+# machine (record *Memory of the Detailed Route (m1)*). Both detailed route
+# sessions of the flow run with jemalloc, which the check below installs
+# where it is missing (Debian package libjemalloc2).
+ROUTE_MALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+
+# Where memory and swap together are below ROUTE_MEMORY_GB, the check adds a
+# swap file of the difference at ROUTE_SWAP_FILE. That needs root and a file
+# system that takes a swap file; where it cannot, the stage stops at once.
 ROUTE_MEMORY_GB ?= 64
+ROUTE_SWAP_FILE ?= /var/swap/orlop-iecc-route
+
+ROUTE_MEMORY_HAVE = awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo
 
 .PHONY: route-memory
 route-memory:
-	@have=$$(awk '/^(MemTotal|SwapTotal):/ {kb += $$2} END {print int(kb / 1048576)}' /proc/meminfo); \
+	@test -f $(ROUTE_MALLOC) || { apt-get update -q && apt-get install -y -q libjemalloc2; } > /dev/null
+	@test -f $(ROUTE_MALLOC) || { echo "route: $(ROUTE_MALLOC) does not exist"; exit 1; }
+	@have=$$($(ROUTE_MEMORY_HAVE)); \
 	if [ "$$have" -lt $(ROUTE_MEMORY_GB) ]; then \
-	  echo "route: $$have GB of memory and swap, $(ROUTE_MEMORY_GB) GB needed: add swap (run d2)"; exit 1; \
-	else echo "route: $$have GB of memory and swap"; fi
+	  size=$$(($(ROUTE_MEMORY_GB) - have + 1)); \
+	  echo "route: $$have GB of memory and swap, $(ROUTE_MEMORY_GB) GB needed: adding $$size GB of swap at $(ROUTE_SWAP_FILE)"; \
+	  if grep -q "^$(ROUTE_SWAP_FILE) " /proc/swaps; then \
+	    echo "route: $(ROUTE_SWAP_FILE) is already in use; add $$size GB of swap elsewhere"; exit 1; fi; \
+	  { mkdir -p $(dir $(ROUTE_SWAP_FILE)) && rm -f $(ROUTE_SWAP_FILE) && \
+	    fallocate -l $${size}G $(ROUTE_SWAP_FILE) && chmod 600 $(ROUTE_SWAP_FILE) && \
+	    mkswap $(ROUTE_SWAP_FILE) > /dev/null && swapon $(ROUTE_SWAP_FILE); } || \
+	  { rm -f $(ROUTE_SWAP_FILE); echo "route: no swap file could be added; add $$size GB of swap by hand"; exit 1; }; \
+	fi; \
+	have=$$($(ROUTE_MEMORY_HAVE)); \
+	echo "route: $$have GB of memory and swap, $(ROUTE_MEMORY_GB) GB needed"; \
+	test "$$have" -ge $(ROUTE_MEMORY_GB)
 
 route: $(FLOW_RESULTS)/5_3_fillcell.odb
 $(FLOW_RESULTS)/5_3_fillcell.odb: $(FLOW_DIGESTS)/route
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile route-memory
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
+	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell
 
 # Net names that clash with instance names, and setup by Vt swaps timed on
 # the extracted wires. Nothing is routed again.
@@ -190,7 +217,7 @@ $(FLOW_RESULTS)/5_6_hold_repair.odb: $(FLOW_DIGESTS)/hold
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_6_hold_repair.odb
 	$(MAKE) --no-print-directory -f $(FLOW_ROOT)/Makefile route-memory
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_drt.tcl \
+	LD_PRELOAD=$(ROUTE_MALLOC) $(ORFS) NUM_CORES=$(ROUTE_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/hold_drt.tcl \
 	  RUN_LOG_NAME_STEM=5_6_hold_drt > /dev/null
 	$(call hold_checks,5_route,5_7_hold_after)
 	rm -f $(FLOW_RESULTS)/5_route.spef
@@ -268,6 +295,42 @@ grid-diff:
 	test -f $(FLOW_RESULTS)/5_1_grt.odb && test -f $(FLOW_RESULTS)/5_2_route.odb
 	openroad -python -exit -no_splash $(FLOW_ROOT)/scripts/grid_diff.py \
 	  $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_2_route.odb
+
+# ============================================================================
+# Memory of the detailed route
+# ============================================================================
+# A global route of a copy of the placed database, without the tree and
+# without repair (route_probe_grt.tcl) at ROUTE_PROBE_GRT_CORES threads, or a
+# copy of the global route database ROUTE_PROBE_GRT_ODB (its .sdc beside it),
+# then the detailed route stage's first two iterations at ROUTE_PROBE_CORES
+# threads, with the route stage's allocator or, with ROUTE_PROBE_MALLOC
+# empty, the C library's. The router's progress lines give the memory at
+# each tenth of an iteration. It reads the databases that are there and does
+# not build them.
+ROUTE_PROBE_GRT_CORES ?= 6
+ROUTE_PROBE_CORES     ?= 7
+ROUTE_PROBE_MALLOC    ?= $(ROUTE_MALLOC)
+ROUTE_PROBE_GRT_ODB   ?=
+ROUTE_PROBE_WORK       = $(FLOW_WORK)/route_probe
+ROUTE_PROBE_RESULTS    = $(ROUTE_PROBE_WORK)/results/asap7/orlop_iecc/base
+ROUTE_PROBE_ORFS       = $(ORFS) WORK_HOME=$(ROUTE_PROBE_WORK) NUM_CORES=$(ROUTE_PROBE_CORES)
+ROUTE_PROBE_LOGS       = $(ROUTE_PROBE_WORK)/logs/asap7/orlop_iecc/base
+.PHONY: route-probe
+route-probe:
+	rm -rf $(ROUTE_PROBE_WORK) && mkdir -p $(ROUTE_PROBE_RESULTS)
+ifeq ($(ROUTE_PROBE_GRT_ODB),)
+	@test -f $(PLACED_ODB) || { echo "route-probe: no placed database; run make place"; exit 1; }
+	cp $(PLACED_ODB) $(FLOW_RESULTS)/3_place.sdc $(ROUTE_PROBE_RESULTS)/
+	$(ROUTE_PROBE_ORFS) NUM_CORES=$(ROUTE_PROBE_GRT_CORES) run RUN_SCRIPT=$(FLOW_ROOT)/flow/route_probe_grt.tcl \
+	  RUN_LOG_NAME_STEM=5_1_probe_grt > /dev/null
+else
+	cp $(ROUTE_PROBE_GRT_ODB) $(ROUTE_PROBE_RESULTS)/5_1_grt.odb
+	cp $(basename $(ROUTE_PROBE_GRT_ODB)).sdc $(ROUTE_PROBE_RESULTS)/5_1_grt.sdc
+endif
+	$(if $(ROUTE_PROBE_MALLOC),LD_PRELOAD=$(ROUTE_PROBE_MALLOC)) $(ROUTE_PROBE_ORFS) DETAILED_ROUTE_END_ITERATION=1 \
+	  do-5_2_route > /dev/null
+	@grep -h -A1 "Completing\|DRT-0195\|DRT-0199" $(ROUTE_PROBE_LOGS)/5_2_route.log
+	@grep -h "DRT-0267\|Peak memory" $(ROUTE_PROBE_LOGS)/5_2_route.log | tail -3
 
 # ============================================================================
 # Wire estimates against extracted wires

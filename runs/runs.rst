@@ -677,6 +677,56 @@ that the stage does not give is marked none.
      - none
      - not read
      - not read
+   * - h2 (tree)
+     - 6a681a9, flow of 9534a2c, built again from committed files
+     - tree, after setup and hold repair (synthesis, placement and tree as h1)
+     - -71.5 on 5,414 endpoints
+     - -129.8
+     - -24.4 on 296 endpoints
+     - none
+     - none
+     - not read
+     - not read
+   * - h2 (grt)
+     - 6a681a9, tree of h2, flow of 9534a2c
+     - global route before its timing repair (as h1)
+     - -101.3 on 6,064 endpoints
+     - -173.6
+     - -26.6 on 472 endpoints
+     - 0
+     - none
+     - not read
+     - not read
+   * - m1, m2
+     - 6a681a9, a global route of h2's placed database without tree or repair
+     - detailed route, first iteration (7 threads; jemalloc, C library)
+     - none
+     - none
+     - none
+     - not read
+     - 84,188 after the first iteration; peak 27.5 GB and 29.4 GB
+     - not read
+     - not read
+   * - m3, m4
+     - the same database as m1
+     - detailed route, first iteration (14 threads; jemalloc, C library)
+     - none
+     - none
+     - none
+     - not read
+     - 84,188 after the first iteration; peak 28.3 GB and 30.3 GB
+     - not read
+     - not read
+   * - m5
+     - 6a681a9, global route of h2 before its repair
+     - detailed route, first iteration (14 threads, jemalloc)
+     - none
+     - none
+     - none
+     - 0
+     - 98,837 after the first iteration; peak 44.1 GB resident, 57.6 GB with swap
+     - not read
+     - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
      - tree, after setup and hold repair
@@ -803,3 +853,5 @@ The record of each run that decided something is kept beside this table.
      - *Layout of the Port Defect Round (f1)*
    * - h1
      - *Layout of the Staged Fill Round (h1)*
+   * - h2, m1 to m5
+     - *Memory of the Detailed Route (m1)*

@@ -41,8 +41,10 @@ its own `--out` folder, because a run empties its folder first.
 
 Flow stages run at 8 threads and detailed routing at 14, so that a run repeats
 exactly. Never pass another thread count to a chain target. Detailed routing
-needs about 49 GB, which a 48 GB machine reaches only with swap
-(`make route-memory` checks).
+needs 64 GB of memory and swap, more than a 48 GB machine has; before each
+detailed route, `make route-memory` adds a swap file of the difference where
+it can, and stops the stage where it cannot (record *Memory of the Detailed
+Route (m1)*).
 
 ## Judging a layout run
 

@@ -19,7 +19,10 @@ ends the port defect round (rows Y1 to Y3, P1, P2, LR7 and T30 of
 older lookups of its check line (row P3) and a row push register for each
 bank's row clock gates (row T31). Its layout, run h1, was built from
 committed files and reached global route with its timing repair, where
-setup reads -82.5 ps. Its detailed route was not started, because f1e
+setup reads -82.5 ps. Run h2 built it again from a clean checkout with the
+flow of commit 9534a2c and repeats h1 exactly through the global route
+before its repair; the memory that its detailed route needs is in record
+*Memory of the Detailed Route (m1)*. Its detailed route was not started, because f1e
 read -30.2 ps at the same stage and then missed by 162.9 ps on its routed
 wires. This RTL has no routed database, no final database, no ECO layout,
 no hand-off view and no sign-off run. The last finished layout is run b6
@@ -137,8 +140,13 @@ Weaknesses that are known and not closed:
 - Two DRC classes that stock blocks also break (M4.S.5, M5.S.5) grew about
   threefold on e4, from the router's line-end patches.
 - The bench takes 43 to 48 s of wall time on this machine against 40 s.
-- Detailed routing needs about 49 GB and swap, and a whole sign-off run
-  about 3 h 30 min, most of it in the timing audit of each mode.
+- Detailed routing needs more memory than a 48 GB machine has: on the
+  global route database of h2, before its repair, the router reached 57.6
+  GB of resident and swapped memory at 14 threads with jemalloc (probe m5,
+  record *Memory of the Detailed Route (m1)*), so the route stage adds swap
+  where it must. Why this database needs nearly twice the memory of a probe
+  database without the tree was not found. A whole sign-off run takes about
+  3 h 30 min, most of it in the timing audit of each mode.
 
 ## RTL freeze
 
@@ -151,7 +159,9 @@ Design Review* with the commit that made it.
 The project needs the machine's `signoff` command (the sign-off), and
 OpenROAD-flow-scripts with the ASAP7 platform, Yosys with its slang front end,
 Verilator, Icarus Verilog and Python 3 with pytest. `make model` also needs the
-Debian package rumur, which it installs when missing.
+Debian package rumur, which it installs when missing, and detailed routing
+the Debian package libjemalloc2, which `make route-memory` installs when
+missing.
 
 | Command | What it does |
 |---|---|
@@ -159,12 +169,13 @@ Debian package rumur, which it installs when missing.
 | `make ci` | reference model tests, `signoff run --only lock,design,bench,mutants,coverage`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check, the SLVT share check and the scan shift simulation (about an hour on 15 cores) |
 | `make bench-entries` | the partial-write rate of a 48-entry tracker (`tb/entries_tb.sv`, Verilator), also part of `make ci` |
 | `make model` | the Murphi models with rumur (outside CI, about four minutes) |
-| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make hold`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change; 8 threads, and 14 for detailed routing, which must run alone and stops at once below 64 GB of memory and swap (`make route-memory`) |
+| `make place`, `make cts`, `make grt`, `make route`, `make eco`, `make hold`, `make final` | flow stages into `build/flow`, each rerun only when its inputs change; 8 threads, and 14 for detailed routing, which must run alone, runs with jemalloc and needs 64 GB of memory and swap (`make route-memory`, below) |
 | `make congestion`, `make congestion-picture` | trial global route of the placed design and its overflow picture |
 | `make pictures` | layout and routing congestion pictures of `5_1_grt.odb` (or `PICTURE_ODB`), and the congestion heat map as a table (`*_congestion.csv`), written by the GUI without a display |
 | `make unit-picture` | cells of `5_1_grt.odb` (or `UNIT_PICTURE_ODB`) coloured by unit, drawn by KLayout |
 | `make eco-bench`, `make eco-cross` | the bench of each ECO revision on its patched tree, and on the RTL before its patch (eco/README.rst) |
 | `make eco1`, `make eco2` | an ECO revision from the routed database before it: synthesis of the patched RTL, cone patch, legalization, repair, incremental route, final stage and `scripts/check_eco.py` (4 threads) |
+| `make route-probe` | memory of the detailed route's first iterations on a copy of the placed database (or of `ROUTE_PROBE_GRT_ODB`), with jemalloc or the C library's allocator |
 | `make vt-swap-probe` | one round of the ECO's Vt swap loop on a copy of the placed database |
 | `make clock-check` | insertion delay and skew over every sink, one corner to a session |
 | `make clock-budget` | the clock latency budget by segment (port to trunk end, trunk to root, root to gate, gate, leaf) over every sink, one corner to a session |
@@ -177,11 +188,14 @@ Debian package rumur, which it installs when missing.
 
 `build/` is the only output folder and is never committed.
 
-Detailed routing needs more memory than a 48 GB machine has (run d2). Add
-swap before `make route` or `make signoff`, for example 32 GB:
-
-    fallocate -l 32G /var/swapfile && chmod 600 /var/swapfile
-    mkswap /var/swapfile && swapon /var/swapfile
+Detailed routing needs 64 GB of memory and swap, more than a 48 GB machine
+has (record *Memory of the Detailed Route (m1)*). Before each detailed
+route, `make route-memory` installs the Debian package libjemalloc2 where it
+is missing and, where memory and swap fall short, adds a swap file of the
+difference at `/var/swap/orlop-iecc-route` (`ROUTE_SWAP_FILE`). That needs
+root and a file system that takes a swap file; where it cannot, the stage
+stops at once and says how much swap to add by hand. The swap file stays in
+use after the run.
 
 ## Layout of the repository
 
