@@ -131,8 +131,14 @@ Detailed routing of this design needs more than the 47 GB of a 48 GB
 machine whatever the allocator, so the route stage keeps its bound of
 64 GB of memory and swap. Where a machine has less, ``make route-memory``
 now adds a swap file of the difference (``ROUTE_SWAP_FILE``, root only) and
-stops the stage at once where it cannot. Seen on this machine (47 GB and a
-24 GB swap file)::
+stops the stage at once where it cannot. Seen on this machine with its
+swap file removed, as on the machines where ``make signoff`` stopped::
+
+    route: 47 GB of memory and swap, 64 GB needed: adding 18 GB of swap at /var/swap/orlop-iecc-route
+    route: 65 GB of memory and swap, 64 GB needed
+
+and before that, with a 24 GB swap file, with a bound raised to 74 GB and
+80 GB, and with a swap file asked for on ``/dev/shm``::
 
     route: 71 GB of memory and swap, 64 GB needed
     route: 71 GB of memory and swap, 74 GB needed: adding 4 GB of swap at ...
@@ -140,11 +146,9 @@ stops the stage at once where it cannot. Seen on this machine (47 GB and a
     route: ... is already in use; add 6 GB of swap elsewhere
     route: no swap file could be added; add 6 GB of swap by hand
 
-The last line is a swap file asked for on ``/dev/shm``, which takes none.
-
 Both detailed route sessions of the flow (the route stage and the hold
 stage's route of its new nets) run with jemalloc, which lets go of each
-batch's memory, so that the peak of a batch is the only time spent in swap.
+batch's memory, so that only the largest batches reach into swap.
 ``make route-memory`` installs the Debian package libjemalloc2 where it is
 missing.
 
