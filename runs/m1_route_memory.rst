@@ -17,8 +17,9 @@ The chain was built again from committed files at 8 threads (run h2: the
 RTL of 6a681a9 and the flow of commit 9534a2c, whose global route stage no
 longer asks for a heat map; nothing else differs from the flow of h1). Its
 tree stage repeats h1 exactly: 7,688 hold buffers, and hold misses at 296
-endpoints and setup at 5,414 after the tree. Its global route, before the
-timing repair, reads setup misses at 6,064 endpoints, as h1 did.
+endpoints and setup at 5,414 after the tree. Its global route reads setup
+misses at 6,064 endpoints before the timing repair, and -82.5 ps on 4,684
+endpoints with no hold miss after it, as h1 did.
 
 The probes are the steps of ``make route-probe``: a global route without
 the tree and without repair of a copy of h2's placed database at 6 threads
@@ -146,6 +147,16 @@ and before that, with a 24 GB swap file, with a bound raised to 74 GB and
     route: ... is already in use; add 6 GB of swap elsewhere
     route: no swap file could be added; add 6 GB of swap by hand
 
+``make route`` then started the detailed route of h2 on its global route
+database after the repair, alone, at 14 threads with jemalloc and the 18 GB
+swap file, and was stopped by hand at 40% of its first iteration so that
+this round could land. Its resident memory, sampled every 30 s, peaked at
+39.6 GB in the first batch and 44.9 GB in the third, with no page in swap
+yet; its progress lines read 25.1 GB at 10%, 9.8 GB at 20% (25,827
+violations) and 37.9 GB at 40% (33,544), after 11 min. The larger batches
+of m5 came later in the iteration, and the route stage's peak on this
+database is therefore still to be read.
+
 Both detailed route sessions of the flow (the route stage and the hold
 stage's route of its new nets) run with jemalloc, which lets go of each
 batch's memory, so that only the largest batches reach into swap.
@@ -155,8 +166,9 @@ missing.
 Not Run
 =======
 
-- No probe ran the route stage's database after the global route repair;
-  m5 ran the database before it.
+- No probe ran the route stage's database after the global route repair
+  to the end of its first iteration; m5 ran the database before it, and
+  the route of h2 was stopped at 40%.
 - No probe ran past its second iteration. The later iterations of runs d2,
   b6 and f1g held less memory than their first.
 - The ECO revisions' layout stages (4 threads, routing only the nets that

@@ -689,12 +689,22 @@ that the stage does not give is marked none.
      - not read
    * - h2 (grt)
      - 6a681a9, tree of h2, flow of 9534a2c
-     - global route before its timing repair (as h1)
-     - -101.3 on 6,064 endpoints
-     - -173.6
-     - -26.6 on 472 endpoints
+     - global route after its timing repair, as h1 (before repair: -101.3 on 6,064 endpoints, -173.6 ns, hold -26.6 on 472)
+     - -82.5 on 4,684 endpoints
+     - -94.4
+     - +3.7
      - 0
      - none
+     - not read
+     - not read
+   * - h2 (route)
+     - 6a681a9, global route of h2, flow of 2d63768
+     - detailed route (``make route``, 14 threads, jemalloc), stopped by hand at 40% of its first iteration
+     - none
+     - none
+     - none
+     - 0
+     - 33,544 at 40% of the first iteration; peak 44.9 GB resident, none in swap
      - not read
      - not read
    * - m1, m2
@@ -853,5 +863,5 @@ The record of each run that decided something is kept beside this table.
      - *Layout of the Port Defect Round (f1)*
    * - h1
      - *Layout of the Staged Fill Round (h1)*
-   * - h2, m1 to m5
+   * - h2, h2 (route), m1 to m5
      - *Memory of the Detailed Route (m1)*

@@ -19,12 +19,13 @@ ends the port defect round (rows Y1 to Y3, P1, P2, LR7 and T30 of
 older lookups of its check line (row P3) and a row push register for each
 bank's row clock gates (row T31). Its layout, run h1, was built from
 committed files and reached global route with its timing repair, where
-setup reads -82.5 ps. Run h2 built it again from a clean checkout with the
-flow of commit 9534a2c and repeats h1 exactly through the global route
-before its repair; the memory that its detailed route needs is in record
-*Memory of the Detailed Route (m1)*. Its detailed route was not started, because f1e
+setup reads -82.5 ps. Its detailed route was not started, because f1e
 read -30.2 ps at the same stage and then missed by 162.9 ps on its routed
-wires. This RTL has no routed database, no final database, no ECO layout,
+wires. Run h2 built it again from a clean checkout with the flow of commit
+9534a2c and repeats h1 exactly through the global route and its repair.
+Its detailed route was started to measure the memory that it needs
+(record *Memory of the Detailed Route (m1)*) and stopped by hand at 40% of
+the first iteration. This RTL has no routed database, no final database, no ECO layout,
 no hand-off view and no sign-off run. The last finished layout is run b6
 (RTL of 6be56b9, final database after its ECO and hold stages), and the
 last whole sign-off run is e3 (RTL of 7bd6e6b, SIGNOFF FAIL). Run f1g (RTL
