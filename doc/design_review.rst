@@ -1452,9 +1452,55 @@ RTL without it.
        its victim leaves. A lookup that reaches L3 with its check line
        staged without a buffer, returning, or installed after its tag read
        (``c_staged``) reserves no way: a write waits for the slot and is
-       replayed, and a read takes a fill that installs nothing. A fill with
-       a line buffer still waits for lookups of its check line, which join
-       its slot (commit 6b69f4d).
+       replayed, and a read takes its field of the staged line as a hit
+       does (row P4). A fill with a line buffer still waits for lookups of
+       its check line, which join its slot.
      - test=cases case 17 (``one miss to each set, 0 of 4 rounds with a
        fill read again or a write-back``, passes; 4 of 4 rounds with 257
        fill READs on the RTL of 1bc064c)
+   * - P4
+     - Round trip 100, after a flush. Two read misses of other sets take
+       both line buffers, then a read of line 0x37_0037 misses on check
+       line 0x3_7003. A read of line 0x37_0038 reaches L3 as that fill
+       returns without a buffer: it finds the check line staged, reserves
+       no way and sends a fill READ of its own on a new slot, which stays
+       pending beside the installed line. A full write to line 0x37_0039
+       then hits the installed line, two misses of set 0x03 evict it, and
+       a read of 0x37_0039 matches the pending slot and takes the field
+       that it read before the write: OKAY with ``err_ce`` and wrong data,
+       or SLVERR with ``err_ue``. A partial write takes the old field the
+       same way.
+     - serious
+     - A lookup that finds its check line staged, returning or just
+       installed (``c_staged``) allocates no slot. A read takes its field
+       of that line (``c_staged_field``) and is decided as a hit: READ L
+       with the field, or a zero return. The field is taken at L2 from the
+       fill register or the returning fill, at LA for a line installed in
+       that cycle, and at L3 from the fill that returns then. No slot is
+       then allocated while its check line is staged or installed.
+     - test=cases case 18, the case with the second read taken from 8
+       cycles before to 6 after the fill data (``15 offsets: 0 with a
+       second fill READ, 0 with a port error``, passes; 4 offsets with a
+       second fill READ and 3 with a port error on the RTL of 6a681a9)
+   * - P5
+     - Round trips 100 and 60, after a flush. One request to each of the
+       256 sets in turn (full writes, partial writes and reads), and to
+       each set a read of another line of the same check line a round trip
+       and 1 to 40 cycles after the first request was accepted. Between a
+       fifth and a third of the check lines are read twice. The read meets
+       the first fill still pending, not the newest fill, with no line
+       buffer free, and closes that slot and sends a new fill READ (the
+       specification's rule for a read miss that matches an older slot
+       without a line buffer). It follows a write in most cases, whose
+       lookup runs about 15 cycles behind its acceptance.
+     - medium
+     - Open. Reads counted on a slot without a buffer take their fields
+       from the fill register and must return before the next fill
+       replaces it, and the two line buffers are taken by newer misses.
+       Serving such a read without a second fill READ needs a field store
+       for it beyond the two line buffers, which this design does not
+       have. The data, responses and order stay exact.
+     - test=cases cases 19 (first requests one per 4 cycles) and 20 (as
+       fast as AXI takes them), which fail: 88 and 40, and 89 and 54 check
+       lines read twice at round trips 100 and 60 (listed in
+       ``signoff/pending``); the case 18 share of them no longer occurs

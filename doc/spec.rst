@@ -623,10 +623,13 @@ A fill can return while lookups of its check line that passed L1 before the
 fill register's hold are still in LA to L4, such as the replay of the write
 that waits for it. A fill without a line buffer is installed all the same.
 Such a lookup finds at L3 that its check line is staged, returning or just
-installed (``c_staged``) and reserves no way: a write waits for the slot and
-is replayed, and a read takes a fill of its own that installs nothing. A fill
-with a line buffer waits for those lookups instead, because they join its
-slot.
+installed (``c_staged``) and allocates no slot: a write waits for the slot and
+is replayed, and a read takes its field of that line (``c_staged_field``) and
+is decided as a hit. The field is taken at L2 from the fill register or the
+returning fill, at LA for a line installed in that cycle, and at L3 from a
+fill that returns then. No fill slot is therefore pending beside an installed
+copy of its check line. A fill with a line buffer waits for those lookups
+instead, because they join its slot.
 
 An INIT WRITE is taken from ``check_maint`` whenever the init spare register of
 ``cmd_issue`` is empty, and it waits there when the output register cannot

@@ -55,6 +55,7 @@ module check_cache
   output logic                   c_slot_reserved,
   output logic                   c_staged,
   output logic [SLOT_W-1:0]      c_staged_slot,
+  output logic [FIELD_W-1:0]     c_staged_field,
   output logic [SLOT_W-1:0]      c_free_slot,
   output logic                   c_buffer_free,
   output logic                   c_reserve_ok,
@@ -605,8 +606,9 @@ module check_cache
   // A lookup of that check line that passed L1 before the hold neither delays
   // nor drops such a line. It finds the line staged or just installed at L3
   // (c_staged), so it allocates no way: a write waits for the slot and is
-  // replayed, and a read takes a fill that installs nothing. A line with a
-  // buffer still waits for such lookups, because they join its slot.
+  // replayed, and a read takes its field of the line (c_staged_field) as a
+  // hit does, with no fill of its own. A line with a buffer still waits for
+  // such lookups, because they join its slot.
   logic                  fill_stage;
   logic [CLINE_W-1:0]    stage_cline;
   logic                  stage_way;
@@ -1338,6 +1340,28 @@ module check_cache
     l3_staged_slot <= (|l2_staged) ? slot_index(l2_staged) : installed_slot_q;
   end
 
+  // The lookup's field of that line. A staged line is in the fill register,
+  // or returns to it now. An installed line was in the fill register in its
+  // install cycle, when this lookup was in LA, and a fill that returned in
+  // that cycle has replaced it since.
+  logic [FIELD_W-1:0] la_stage_field_q;
+  logic [FIELD_W-1:0] l3_stage_field;
+  logic [15:0]        l3_offset_hot;
+
+  always_ff @(posedge clk) begin
+    la_stage_field_q <= stage_data[32*stage_line[0][3:0] +: 32];
+    if (|(l2_staged & fill_decode)) begin
+      l3_stage_field <= fill_data[32*l2_offset +: 32];
+    end
+    else if (|l2_staged) begin
+      l3_stage_field <= stage_data[32*l2_offset +: 32];
+    end
+    else begin
+      l3_stage_field <= la_stage_field_q;
+    end
+    l3_offset_hot <= 16'(1) << l2_offset;
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       l3_look <= 1'b0;
@@ -1523,14 +1547,28 @@ module check_cache
   end
 
   // The staged slot of a line that returned without a buffer before this
-  // lookup reached L3, or that returns now
+  // lookup reached L3, or that returns now, with the lookup's field of it.
+  // A line that returns now is taken from the fill register's input.
+  logic [FIELD_W-1:0] fill_field_l3;
+
   always_comb begin
-    c_staged      = l3_staged;
-    c_staged_slot = l3_staged_slot;
+    fill_field_l3 = '0;
+    for (int unsigned field = 0; field < 16; field++) begin
+      fill_field_l3 = fill_field_l3 | ({FIELD_W{l3_offset_hot[field]}} & fill_data[32*field +: 32]);
+    end
+  end
+
+  always_comb begin
+    c_staged       = l3_staged;
+    c_staged_slot  = l3_staged_slot;
+    c_staged_field = l3_stage_field;
     if (l3_match && s_valid[l3_slot] && s_open[l3_slot] && s_reserve[l3_slot] && !rich_now[l3_slot]
         && (s_returned[l3_slot] || (fill_valid && fill_slot == l3_slot))) begin
       c_staged      = 1'b1;
       c_staged_slot = l3_slot;
+      if (fill_valid && fill_slot == l3_slot) begin
+        c_staged_field = fill_field_l3;
+      end
     end
   end
 

@@ -103,6 +103,7 @@ module lookup_pipe
   input  logic                 c_slot_reserved,
   input  logic                 c_staged,
   input  logic [SLOT_W-1:0]    c_staged_slot,
+  input  logic [FIELD_W-1:0]   c_staged_field,
   input  logic [SLOT_W-1:0]    c_free_slot,
   input  logic                 c_buffer_free,
   input  logic                 c_reserve_ok,
@@ -630,13 +631,22 @@ module lookup_pipe
   // ==========================================================================
   // L3 view of the field
   // ==========================================================================
+  // A lookup that finds its check line staged without a buffer, or just
+  // installed from the fill register, allocates no slot. A write waits for
+  // that slot and is replayed. A read takes its field of the line, so that
+  // no fill slot is left pending beside the installed line, where a later
+  // lookup would take a field read before the line's updates.
+  logic staged_wait;
+
+  assign staged_wait = c_staged & ~c_hit & ~c_slot_match;
+
   logic [FIELD_W-1:0] known_field;
   logic               field_known;
   logic               old_zero;
   logic               old_poison;
 
-  assign field_known  = c_hit;
-  assign known_field  = c_field;
+  assign field_known  = c_hit | staged_wait;
+  assign known_field  = c_hit ? c_field : c_staged_field;
   assign old_zero     = field_zero(known_field);
   assign old_poison   = field_poison(known_field);
 
@@ -692,12 +702,6 @@ module lookup_pipe
   assign is_axi_write = l3.src == SRC_WRITE;
   assign is_trk       = l3.src == SRC_TRK;
   assign full_write   = (is_trk & l3.group) | wp_strb_full;
-
-  // A write that finds its check line staged without a buffer, or just
-  // installed from the fill register, waits for that slot and is replayed
-  logic staged_wait;
-
-  assign staged_wait = c_staged & ~c_hit & ~c_slot_match;
 
   always_comb begin
     logic want_alloc;

@@ -333,6 +333,7 @@ module orlop_iecc
   logic                  c_reserve_ok;
   logic                  c_staged;
   logic [SLOT_W-1:0]     c_staged_slot;
+  logic [FIELD_W-1:0]    c_staged_field;
   logic                  c_reserve_way;
   logic                  c_victim_valid;
   logic [FIELD_W-1:0]    field_new;
@@ -456,6 +457,7 @@ module orlop_iecc
     .c_slot_reserved      (c_slot_reserved),
     .c_staged             (c_staged),
     .c_staged_slot        (c_staged_slot),
+    .c_staged_field       (c_staged_field),
     .c_free_slot          (c_free_slot),
     .c_buffer_free        (c_buffer_free),
     .c_reserve_ok         (c_reserve_ok),
@@ -574,6 +576,7 @@ module orlop_iecc
     .c_slot_reserved      (c_slot_reserved),
     .c_staged             (c_staged),
     .c_staged_slot        (c_staged_slot),
+    .c_staged_field       (c_staged_field),
     .c_free_slot          (c_free_slot),
     .c_buffer_free        (c_buffer_free),
     .c_reserve_ok         (c_reserve_ok),

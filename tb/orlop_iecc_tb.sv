@@ -4381,6 +4381,179 @@ module orlop_iecc_tb;
              failed == 0);
     endtask
 
+    // Case 18: a read that meets the returning fill of its check line. Two
+    // read misses of other sets take both line buffers, so the fill of the
+    // check line has none. A second read of that check line is taken from 8
+    // cycles before to 6 cycles after the fill data. A full write then
+    // updates the installed line, two misses of the set evict it, and a read
+    // of the written line, accepted after the write's B, must return the new
+    // data. The check line must be read by one fill READ up to that read.
+    task automatic read_meets_fill(input int offset, inout int failed);
+      logic [33:0] lines [7];
+      logic [33:0] check;
+      longint      seen;
+      longint      ret;
+      longint      last_at;
+      int          count_before;
+      int          fills;
+      int          uid;
+      lines = '{34'h38_0588, 34'h38_1ADB, 34'h37_0037, 34'h37_0038, 34'h37_0039, 34'h37_1032, 34'h37_2039};
+      check = check_line_of(lines[2]);
+      round_trip = 100;
+      flush_cache("flush before a read meets its check line's fill");
+      foreach (lines[index]) preload_line(lines[index], nonzero_bytes(), 1'b0);
+      count_before = reads_of(check);
+      void'(read_line(8'h90, lines[0]));
+      tick(1);
+      void'(read_line(8'h91, lines[1]));
+      tick(1);
+      void'(read_line(8'h92, lines[2]));
+      wait_command_read(check, count_before, seen);
+      ret = seen + round_trip;
+      wait_to_send(ret + offset);
+      void'(read_line(8'h93, lines[3]));
+      tick(30);
+      uid = write_line(8'h94, lines[4], '1, nonzero_bytes());
+      void'(read_line(8'h95, lines[5]));
+      tick(1);
+      void'(read_line(8'h96, lines[6]));
+      wait_write(uid);
+      tick(20);
+      last_at = cycle;
+      void'(read_newest(8'h97, lines[4]));
+      wait_idle("a read meets its check line's fill");
+      fills = 0;
+      foreach (command_log[index]) begin
+        if (command_log[index].cycle > seen - 4 && command_log[index].cycle < last_at
+            && command_log[index].op == OP_READ && command_log[index].addr == check) fills++;
+      end
+      if (fills != 1) begin
+        failed++;
+        $display("NOTE  case 18 offset %0d: %0d fill READs of %h before the read-back", offset, fills, check);
+      end
+      round_trip = 100;
+    endtask
+
+    task automatic case_read_meets_fill();
+      int failed;
+      int errors_before;
+      int data_failed;
+      failed      = 0;
+      data_failed = 0;
+      for (int offset = -8; offset <= 6; offset++) begin
+        errors_before = errors;
+        read_meets_fill(offset, failed);
+        if (errors != errors_before) data_failed++;
+      end
+      report($sformatf("case 18: read meets its fill, 15 offsets: %0d with a second fill READ, %0d with a port error",
+                       failed, data_failed), failed == 0 && data_failed == 0);
+    endtask
+
+    // Cases 19 and 20: after a flush, one request to each of the 256 sets in
+    // turn, as in case 17, and to each set a read of another line of the
+    // same check line, presented a round trip and 1 to 40 cycles after the
+    // first request was accepted. The requests to one set are more than a
+    // round trip apart, so each check line must be read by exactly one fill
+    // READ. Case 19 offers a first request every gap cycles, so that the
+    // command port is not saturated and each lookup follows its acceptance
+    // closely. Case 20 (gap 0) offers them as fast as AXI takes them, up to
+    // three waiting, so that lookups fall behind their acceptance.
+    task automatic sweep_second_reads(input int trip, input int tag, input int gap, input int which, inout int failed);
+      typedef struct {
+        int          uid;
+        bit          write;
+        logic [33:0] line;
+        longint      due;
+      } sweep_item_t;
+      sweep_item_t firsts [$];
+      sweep_item_t seconds [$];
+      sweep_item_t item;
+      int          set;
+      int          from;
+      int          fill_reads;
+      int          repeats;
+      int          write_backs;
+      int          fills [logic [33:0]];
+      longint      next_at;
+      round_trip = trip;
+      next_at    = 0;
+      for (int line_set = 0; line_set < 256; line_set++) begin
+        for (int index = 0; index < 16; index++) preload_line(line_at(tag, line_set, 0, 0) + 34'(index), random_line(), 1'b0);
+      end
+      from = command_log.size();
+      set  = 0;
+      while (set < 256 || firsts.size() != 0 || seconds.size() != 0) begin
+        if (set < 256 && ar_queue.size() + aw_queue.size() < 3 && (gap == 0 || cycle >= next_at)) begin
+          next_at    = cycle + gap;
+          item.line  = line_at(tag, set, below(4), below(4));
+          item.write = 1'b1;
+          case (below(3))
+            0:       item.uid = write_line(8'(below(16)), item.line, '1, random_line());
+            1:       item.uid = write_line(8'(below(16)), item.line, random_partial_strobes(), nonzero_bytes());
+            default: begin
+              item.uid   = read_line(8'(below(16)), item.line);
+              item.write = 1'b0;
+            end
+          endcase
+          firsts.push_back(item);
+          set++;
+        end
+        tick(1);
+        for (int index = firsts.size() - 1; index >= 0; index--) begin
+          bit queued;
+          queued = 1'b0;
+          if (firsts[index].write) begin
+            foreach (aw_queue[at]) if (aw_queue[at].uid == firsts[index].uid) queued = 1'b1;
+          end else begin
+            foreach (ar_queue[at]) if (ar_queue[at].uid == firsts[index].uid) queued = 1'b1;
+          end
+          if (!queued) begin
+            item      = firsts[index];
+            item.line = {item.line[33:4], 4'(item.line[3:0] + 4'd1 + 4'(below(15)))};
+            item.due  = cycle + trip + 1 + below(40);
+            seconds.push_back(item);
+            firsts.delete(index);
+          end
+        end
+        for (int index = seconds.size() - 1; index >= 0; index--) begin
+          if (cycle >= seconds[index].due) begin
+            void'(read_line(8'(below(16)), seconds[index].line));
+            seconds.delete(index);
+          end
+        end
+      end
+      wait_idle("one request and a later read to each set");
+      fill_reads  = 0;
+      write_backs = 0;
+      repeats     = 0;
+      for (int index = from; index < command_log.size(); index++) begin
+        if (!is_check_line(command_log[index].addr)) continue;
+        if (command_log[index].op == OP_READ) begin
+          fill_reads++;
+          if (fills.exists(command_log[index].addr)) repeats++;
+          else fills[command_log[index].addr] = 1;
+        end
+        else begin
+          write_backs++;
+        end
+      end
+      $display("NOTE  case %0d round trip %0d: %0d fill READs for 256 check lines, %0d read again, %0d check line writes",
+               which, trip, fill_reads, repeats, write_backs);
+      if (fill_reads != 256 || repeats != 0 || write_backs != 0) failed++;
+      round_trip = 100;
+    endtask
+
+    task automatic case_sweep_second_reads(input int which);
+      int failed;
+      failed = 0;
+      for (int round = 0; round < 2; round++) begin
+        flush_cache("flush before one request and a later read to each set");
+        sweep_second_reads(round == 0 ? 100 : 60, 16'hB50 + 2 * (which - 19) + round, which == 19 ? 4 : 0, which, failed);
+      end
+      report($sformatf("case %0d: a later read to each set, %0d of 2 rounds with a fill read again or a write-back",
+                       which, failed), failed == 0);
+    endtask
+
     task automatic test_cases();
       real    rate;
       longint start_cycle;
@@ -4389,8 +4562,11 @@ module orlop_iecc_tb;
       int     which;
       int     judged_before;
       int     refused;
+      int     last_case;
 
       if (!$value$plusargs("case=%d", which)) which = 0;
+      // +case_last=N ends a run of all cases after case N
+      if (!$value$plusargs("case_last=%d", last_case)) last_case = 20;
 
       if (which == 0 || which == 1) begin
         step_begin();
@@ -4557,6 +4733,30 @@ module orlop_iecc_tb;
         case_sweep_sets();
         flush_cache("flush after one request to each set");
         step_end("case 17: one fill READ for each miss into an invalid way");
+      end
+
+      // Case 18: a read that meets its check line's returning fill
+      if ((which == 0 && last_case >= 18) || which == 18) begin
+        step_begin();
+        case_read_meets_fill();
+        flush_cache("flush after the reads that meet a fill");
+        step_end("case 18: a read that meets its fill takes no fill of its own");
+      end
+
+      // Case 19: a later read to each set after one request to each, paced
+      if ((which == 0 && last_case >= 19) || which == 19) begin
+        step_begin();
+        case_sweep_second_reads(19);
+        flush_cache("flush after the later reads to each set");
+        step_end("case 19: one fill READ for each check line under later reads");
+      end
+
+      // Case 20: the same as fast as AXI takes the requests
+      if ((which == 0 && last_case >= 20) || which == 20) begin
+        step_begin();
+        case_sweep_second_reads(20);
+        flush_cache("flush after the later reads to each set at full rate");
+        step_end("case 20: one fill READ for each check line at full rate");
       end
     endtask
 

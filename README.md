@@ -13,26 +13,25 @@ the flat timing of the sign-off run is the block's timing.
 
 <img src="runs/h1_units.png" width="320" alt="Cells of run h1 at global route, coloured by unit"> <img src="runs/f1g_layout.png" width="320" alt="Routed layout of run f1g before the ECO stage">
 
-**The design is not signed off.** The RTL is that of commit 6a681a9. It
-ends the port defect round (rows Y1 to Y3, P1, P2, LR7 and T30 of
-*Orlop-IECC Design Review*) and adds the install of a staged fill past
-older lookups of its check line (row P3) and a row push register for each
-bank's row clock gates (row T31). Its layout, run h1, was built from
-committed files and reached global route with its timing repair, where
-setup reads -82.5 ps. Its detailed route was not started, because f1e
-read -30.2 ps at the same stage and then missed by 162.9 ps on its routed
-wires. Run h2 built it again from a clean checkout with the flow of commit
-9534a2c and repeats h1 exactly through the global route and its repair.
-Its detailed route was started to measure the memory that it needs
-(record *Memory of the Detailed Route (m1)*) and stopped by hand at 40% of
-the first iteration. This RTL has no routed database, no final database, no ECO layout,
-no hand-off view and no sign-off run. The last finished layout is run b6
-(RTL of 6be56b9, final database after its ECO and hold stages), and the
-last whole sign-off run is e3 (RTL of 7bd6e6b, SIGNOFF FAIL). Run f1g (RTL
-of 1bc064c, before rows P3 and T31) was routed in detail. Where this RTL
-has no figure, the table gives that of f1g, b6 or e3 and says so. The
-bench figures are those of commit 6a681a9, and every layout figure names
-its run in `runs/runs.rst`.
+**The design is not signed off.** The RTL is that of commit 6a681a9 with
+the mend of row P4 of *Orlop-IECC Design Review*: a read that finds its
+check line's fill returning, staged without a line buffer or just installed
+takes its field of that line and sends no fill READ of its own, so that no
+fill slot stays pending beside the installed line. Commit 6a681a9 ended the
+port defect round (rows Y1 to Y3, P1, P2, LR7 and T30) and added the
+install of a staged fill past older lookups of its check line (row P3) and
+a row push register for each bank's row clock gates (row T31). The layout
+of this RTL, run h3, was started from committed files and has not reached
+detailed route. The layout of 6a681a9 (runs h1 and h2) reached global
+route with its timing repair, where setup read -82.5 ps, and h2's detailed
+route was stopped by hand at 40% of its first iteration. This RTL has no
+routed database, no final database, no ECO layout, no hand-off view and no
+sign-off run. The last finished layout is run b6 (RTL of 6be56b9, final
+database after its ECO and hold stages), and the last whole sign-off run is
+e3 (RTL of 7bd6e6b, SIGNOFF FAIL). Run f1g (RTL of 1bc064c, before rows P3
+and T31) was routed in detail. Where this RTL has no figure, the table
+gives that of h1, f1g, b6 or e3 and says so. The bench figures are those of
+this RTL, and every layout figure names its run in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -44,7 +43,7 @@ The following table gives the latest figure for each target.
 | Partial writes to non-zero lines, 100-cycle round trip | 200 per kcycle or more | 231.5 cold, 249 warm, 220.5 on a dirty check cache, 273.5 with 48 tracker entries | bench test=partial and test=cases, `make bench-entries` |
 | Cold stream beyond the cache's reach | 16/17 line per cycle (about 941 per kcycle) | 941.2 per kcycle | bench test=stream |
 | Sequential full writes beyond the cache's reach | 95% of the 16/18 line per cycle that the command port allows (844.4 per kcycle) | 888.8 per kcycle | bench test=stream |
-| Read hit, AR to command or zero return | 6 cycles at most | 6 cycles in 11 of the 12 bench runs; test=random with seed 1 shows two hits at 7 cycles (listed) | bench |
+| Read hit, AR to command or zero return | 6 cycles at most | 6 cycles in all 12 bench runs; in both ECO revisions test=random with seed 1 shows two hits at 7 cycles (listed), and outside the bench seeds 5, 7, 9 and 13 of test=random do on this RTL | bench |
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (test=workload), 5 beside immediate beats (test=zero) | bench |
 | Cells | about 145,000 synthesized (ceiling 290,000) | 176,061 synthesized, 181,183 logic cells placed | h1 |
 | Tracker entries | 24 to 48 | 32; 48 entries give 273.5 partial writes per kcycle | `make bench-entries` |
@@ -58,8 +57,8 @@ The following table gives the latest figure for each target.
 | Slew, capacitance | Liberty's limits (320 ps slew) | no routed figure of this RTL (b6: 20 pins over 320 ps at FF, worst 364.4 ps; capacitance within) | b6 |
 | DRC, LVS | no class of error beyond a stock block's | no routed database or GDS of this RTL; f1g ended its detailed route with 12 router violations, all Rect Only on the clock trunk nets (GDS checks passed on e4) | f1g, e4 |
 | Static IR drop | 3% per rail (block 2%) | no sign-off figure of this RTL (e3: 1.64% on VDD and 1.16% on VSS, macro power an estimate); the flow's own probe of the global route database at TT reads 2.04% on VDD and 1.33% on VSS at the cells with either grid (f1e: 2.17% and 1.43%) | h1, e3, f1e |
-| Mutants caught | 85% of all, 70% in control | cannot draw while test=random,seed=1 fails (listed); 29 of 30 and 19 of 20 with that run left out of a copy of `design.json` | `signoff run --only design,bench,mutants,coverage` on a copy of 6a681a9 |
-| Coverage | 90% of lines and branches | cannot run while test=random,seed=1 fails (listed); 99.3% of lines and 98.6% of branches with that run left out | the same run |
+| Mutants caught | 85% of all, 70% in control | cannot draw while test=cases fails its listed cases 19 and 20; 29 of 30 and 19 of 20 with that run ended after case 18 in a copy of `design.json` | `signoff run --only design,bench,mutants,coverage` on a copy of this RTL |
+| Coverage | 90% of lines and branches | cannot run while test=cases fails (listed); 99.3% of lines and 98.6% of branches with that run ended after case 18 | the same run |
 | Scan chains | 16 chains, balanced to one flop | 16 chains of 2,256 and 2,257 flops; the shift simulation passes | h1, placed |
 | Sign-off | SIGNOFF PASS | no run on this RTL; `signoff run --early` on the placed database of h1 passes lock, placement, sdc, constrained and exceptions (e3: SIGNOFF FAIL) | h1, e3 |
 
@@ -70,20 +69,26 @@ Closed:
 - the specification, interface, design review and integration documents,
   the reference model with both ECOs behind switches, and the two Murphi
   models, with every failing variant seen to fail (`make model`);
-- every case of the port defect round, of the staged fill (row P3) and of
-  the design review, each with a test that fails on the RTL before its
-  fix;
+- every case of the port defect round, of the staged fill (rows P3 and
+  P4) and of the design review but row P5, each with a test that fails on
+  the RTL before its fix;
 - the floorplan and scan check, the SLVT share, the scan shift simulation
   and `signoff run --early` on the placed database of h1, and the fixed
   outline.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
 
-- test=random with seed 1: two read hits at 7 cycles behind a write-back
-  WRITE that the command issue unit sends while they wait behind L4 and the
-  L3 offer. The RTL before the port defect round misses the same way at
-  seeds 5, 7, 12 and 13. While this run fails, the mutant and coverage
-  checks cannot draw;
+- test=cases, cases 19 and 20 (row P5): after one request to each set, a
+  read of the same check line a round trip and 1 to 40 cycles later reads
+  88 and 40 (case 19) and 89 and 54 (case 20) of the 256 check lines twice
+  at round trips of 100 and 60 cycles. The read meets the first fill still
+  pending, not the newest one, with no line buffer free, and the fill slot
+  rules of the specification close that slot and read the check line
+  again. While this run fails, the mutant and coverage checks cannot draw;
+- test=random with seed 1 in both ECO revisions: two read hits at 7 cycles
+  behind a write-back WRITE that the command issue unit sends while they
+  wait behind L4 and the L3 offer. The base passes this run since row P4,
+  and misses the same way outside the bench at seeds 5, 7, 9 and 13;
 - the layout of this RTL. Run h1 reached global route with no overflow,
   and setup there reads -82.5 ps on 4,684 endpoints against -30.2 ps for
   f1e at the same stage. Its worst endpoints are the set and data
@@ -111,9 +116,9 @@ Weaknesses that are known and not closed:
 
 - A line buffer install is held off by lookups of its own check line for up
   to 15 cycles, after which they are held (row Y3).
-- A read that reaches L3 while its check line is staged without a line
-  buffer, or in the two cycles after its install, sends a fill READ of its
-  own (row P3).
+- A read that meets its check line's fill still pending, when that fill is
+  not the newest and no line buffer is free, sends a fill READ of its own
+  (row P5, listed above).
 - Two cases outside the bench's runs miss the read hit bound by a cycle:
   three requests with commands in consecutive cycles around a read miss
   (row D2), and reads right after a burst of five writes to one bank (row
@@ -140,7 +145,8 @@ Weaknesses that are known and not closed:
   the builder was not found.
 - Two DRC classes that stock blocks also break (M4.S.5, M5.S.5) grew about
   threefold on e4, from the router's line-end patches.
-- The bench takes 43 to 48 s of wall time on this machine against 40 s.
+- The bench takes 41 s of wall time on this machine (`make bench` on this
+  RTL) against 40 s.
 - Detailed routing needs more memory than a 48 GB machine has: on the
   global route database of h2, before its repair, the router reached 57.6
   GB of resident and swapped memory at 14 threads with jemalloc (probe m5,
