@@ -737,6 +737,16 @@ that the stage does not give is marked none.
      - 98,837 after the first iteration; peak 44.1 GB resident, 57.6 GB with swap
      - not read
      - not read
+   * - h3
+     - c44468c, flow of 2d63768
+     - placement, after placement repair
+     - -73.8 on 3,650 endpoints
+     - -76.3
+     - none
+     - none
+     - none
+     - 185,861 logic cells (179,785 synthesized)
+     - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
      - tree, after setup and hold repair
@@ -865,3 +875,5 @@ The record of each run that decided something is kept beside this table.
      - *Layout of the Staged Fill Round (h1)*
    * - h2, h2 (route), m1 to m5
      - *Memory of the Detailed Route (m1)*
+   * - h3
+     - *Layout of the Staged Read Round (h3)*

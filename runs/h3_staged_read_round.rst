@@ -1,0 +1,100 @@
+=====================================
+Layout of the Staged Read Round (h3)
+=====================================
+
+.. sectnum::
+   :suffix: .
+
+Runs
+====
+
+Run h3 carries the RTL of commit c44468c: the RTL of 6a681a9 with the mend
+of row P4 of *Orlop-IECC Design Review*, by which a read that finds its
+check line staged, returning or just installed takes its field of that
+line and sends no fill READ of its own. The flow is that of run h2 (commit
+2d63768), at 8 threads, in a build folder that held h2's databases, so
+every stage from synthesis on ran again because its RTL changed.
+
+Each figure is the stage's own at SS with the flow's estimates.
+
+Function
+========
+
+The bench was run on the RTL of c44468c with ``make bench`` and with the
+benches of both ECO revisions (``signoff run ... --only lock,design,bench``
+for each). Cases 18 to 20 of test=cases are new in this round.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Case
+     - RTL of 6a681a9 (scratch build of this bench)
+     - RTL of c44468c
+   * - 18: a read taken from 8 cycles before to 6 after its check line's
+       fill data, then a write, an eviction and a read-back
+     - 4 of 15 offsets with a second fill READ, 3 with a port error
+       (``err_ue`` and SLVERR, or ``err_ce`` and wrong data)
+     - 0 and 0 (passes)
+   * - 19: a later read to each set, first requests one per 4 cycles,
+       run alone on 6a681a9
+     - 105 and 59 of 256 check lines read twice at round trips of 100
+       and 60
+     - 88 and 40 (fails, listed)
+   * - 20: the same as fast as AXI takes the requests, run alone on
+       6a681a9
+     - 115 and 83
+     - 89 and 54 (fails, listed)
+
+A scratch copy of ``lookup_pipe`` that printed every read at L3 that
+allocated a fill slot (not kept) showed, in case 19 run alone on c44468c,
+170 reads that matched a pending slot without a line buffer, not the
+newest fill, with no buffer free, and closed it for a new slot, and no
+read that allocated with its check line staged. A scratch copy of the
+bench that printed each request and command (not kept) placed 81 of the
+83 second fill READs of one round at round trip 100 behind a write: a
+partial write's fill READ left 15 cycles after its AW was taken, so a read
+presented a round trip and up to about 14 cycles after the AW met the fill
+still pending.
+
+``make bench`` on c44468c ends OPEN on test=cases alone (cases 19 and 20).
+test=random with seed 1 passes on the base, with 343 hits judged and none
+late, and still shows two hits at 7 cycles at cycle 30,157 in both ECO
+revisions. Sixty random runs outside the bench (seeds 3 to 14 at round
+trips of 20, 32, 40, 60 and 100) failed 8 times on c44468c and 7 times on
+6a681a9, all in the hit stream step: hits at 7 cycles at seeds 5, 7, 9 and
+13 on both (six runs on each), and fewer than the step's 200 judged hits
+in two runs on c44468c (seed 3 at 60, seed 9 at 20) and one on 6a681a9
+(seed 10 at 60). None had a data, response or order error or an
+assertion.
+
+With test=cases ended after case 18 (``+case_last=18``) in a copy of
+``design.json``, ``signoff run --only design,bench,mutants,coverage`` on
+c44468c caught 29 of 30 mutants and 19 of 20 in control (survivors 3 and
+91, as before), and reached 99.3% of lines (2,210 of 2,226) and 98.6% of
+branches (782 of 793).
+
+Synthesis and Placement
+=======================
+
+Synthesis gave 179,785 cells (41,910 um2), against 176,061 for h1. The
+placement repair ended::
+
+    final | 5 | 1608 | 89 | 11 | 41 | +0.0% | -73.827 | -17365.7 | -76329.4 | 3650 | u_cmd_issue/reads_held\[6\]$_SDFF_PP0_/D
+
+against -101.2 ps on 3,652 endpoints for h1. A timing session on the
+placed database with placement estimates and ideal clocks read -71.4 ps.
+Its sixty worst endpoints are the R data registers of slice 0 of the
+return stage from ``axi_rready`` (-71.4 ps), the write data registers of
+LA from the tracker's line (-70.2 ps), the R ID registers and
+``evict_set_q`` of the check cache (-64.2 ps). None runs through the new
+field logic of row P4.
+
+The placed database passes the project's checks::
+
+    check_floorplan: PASS (16 chains of 2260 to 2261 flops, 36167 scan flops)
+    check_cells: PASS (SLVT 14.0% of 185861 logic cells, utilization 54.8%)
+    scan_shift: PASS in 74 s (all 16 chains shift the pattern)
+
+``signoff run --early`` on it passes lock, placement, sdc, constrained and
+exceptions.

@@ -45,22 +45,22 @@ The following table gives the latest figure for each target.
 | Sequential full writes beyond the cache's reach | 95% of the 16/18 line per cycle that the command port allows (844.4 per kcycle) | 888.8 per kcycle | bench test=stream |
 | Read hit, AR to command or zero return | 6 cycles at most | 6 cycles in all 12 bench runs; in both ECO revisions test=random with seed 1 shows two hits at 7 cycles (listed), and outside the bench seeds 5, 7, 9 and 13 of test=random do on this RTL | bench |
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (test=workload), 5 beside immediate beats (test=zero) | bench |
-| Cells | about 145,000 synthesized (ceiling 290,000) | 176,061 synthesized, 181,183 logic cells placed | h1 |
+| Cells | about 145,000 synthesized (ceiling 290,000) | 179,785 synthesized, 185,861 logic cells placed | h3 |
 | Tracker entries | 24 to 48 | 32; 48 entries give 273.5 partial writes per kcycle | `make bench-entries` |
 | Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -82.5 ps on 4,684 endpoints (-94.4 ns) at global route after repair, with global route estimates (f1e, RTL of 1bc064c: -30.2 ps on 2,037). Run f1g (RTL of 1bc064c) read -90.4 ps on 3,073 endpoints on the extracted routed wires after the ECO stage's Vt swaps, and -82.9 ps on 2,957 endpoints after the hold stage's sizing | h1, f1g |
 | Hold at SS and FF | slack 0 or more | no miss at global route after repair (+3.7 ps, estimates). Run f1g read -12.1 ps on 66 endpoints at FF on the extracted routed wires before its hold stage, and b6 had no miss at SS, TT or FF after its hold stage | h1, f1g, b6 |
 | Clock insertion delay, skew | 350 ps, 80 ps at most | no routed figure of this RTL; run f1g read 345.1 ps and 78.2 ps at SS, 249.9 ps and 71.4 ps at FF, on the extracted wires before its ECO and hold stages, with the double-width trunk (`make clock-check`); b6 (trunk at default width) read 386.2 ps at SS | f1g, b6 |
-| SLVT share | 25% of cells at most | 14.0% of logic cells after placement | h1 |
-| Outline | 85,000 um2 at most, 1.1:1 | 305.64 x 278.10 um (84,998.5 um2), 1.100 | h1 |
+| SLVT share | 25% of cells at most | 14.0% of logic cells after placement | h3 |
+| Outline | 85,000 um2 at most, 1.1:1 | 305.64 x 278.10 um (84,998.5 um2), 1.100 | h3 |
 | Global route overflow | none | 0 after 10 extra passes | h1 |
-| Signal and power layers | M1 to M7, M8 and M9 | signal pins up to M7 and supply on M9 after placement; routed layers of this RTL not read (f1e: signals on M2 to M7 and the tree on M6 and M7 at global route) | h1, f1e |
+| Signal and power layers | M1 to M7, M8 and M9 | signal pins up to M7 and supply on M9 after placement; routed layers of this RTL not read (f1e: signals on M2 to M7 and the tree on M6 and M7 at global route) | h3, f1e |
 | Slew, capacitance | Liberty's limits (320 ps slew) | no routed figure of this RTL (b6: 20 pins over 320 ps at FF, worst 364.4 ps; capacitance within) | b6 |
 | DRC, LVS | no class of error beyond a stock block's | no routed database or GDS of this RTL; f1g ended its detailed route with 12 router violations, all Rect Only on the clock trunk nets (GDS checks passed on e4) | f1g, e4 |
 | Static IR drop | 3% per rail (block 2%) | no sign-off figure of this RTL (e3: 1.64% on VDD and 1.16% on VSS, macro power an estimate); the flow's own probe of the global route database at TT reads 2.04% on VDD and 1.33% on VSS at the cells with either grid (f1e: 2.17% and 1.43%) | h1, e3, f1e |
 | Mutants caught | 85% of all, 70% in control | cannot draw while test=cases fails its listed cases 19 and 20; 29 of 30 and 19 of 20 with that run ended after case 18 in a copy of `design.json` | `signoff run --only design,bench,mutants,coverage` on a copy of this RTL |
 | Coverage | 90% of lines and branches | cannot run while test=cases fails (listed); 99.3% of lines and 98.6% of branches with that run ended after case 18 | the same run |
-| Scan chains | 16 chains, balanced to one flop | 16 chains of 2,256 and 2,257 flops; the shift simulation passes | h1, placed |
-| Sign-off | SIGNOFF PASS | no run on this RTL; `signoff run --early` on the placed database of h1 passes lock, placement, sdc, constrained and exceptions (e3: SIGNOFF FAIL) | h1, e3 |
+| Scan chains | 16 chains, balanced to one flop | 16 chains of 2,260 and 2,261 flops; the shift simulation passes | h3, placed |
+| Sign-off | SIGNOFF PASS | no run on this RTL; `signoff run --early` on the placed database of h3 passes lock, placement, sdc, constrained and exceptions (e3: SIGNOFF FAIL) | h3, e3 |
 
 ## What is closed and what is open
 
@@ -73,7 +73,7 @@ Closed:
   P4) and of the design review but row P5, each with a test that fails on
   the RTL before its fix;
 - the floorplan and scan check, the SLVT share, the scan shift simulation
-  and `signoff run --early` on the placed database of h1, and the fixed
+  and `signoff run --early` on the placed database of h3, and the fixed
   outline.
 
 Open, each with its figure in `signoff/pending` where sign-off judges it:
