@@ -214,8 +214,8 @@ below.
      - scan shift
 
 All flops are scan flops in 16 chains, chain k running from ``test_si[k]`` to
-``test_so[k]``. The placement of run h1 (RTL of 6a681a9) stitches its 36,099
-scan flops into chains of 2,256 and 2,257 flops, so one load takes 2,257 shift
+``test_so[k]``. The placement of run h3 (RTL of c44468c) stitches its 36,167
+scan flops into chains of 2,260 and 2,261 flops, so one load takes 2,261 shift
 cycles, or 22.6 us at the 100 MHz shift clock. The chains are stitched by placement in
 the layout database. In the RTL ``test_si`` is unused and ``test_so`` is tied
 low, so scan is simulated on the netlist and not at RTL. Each ``test_so`` port

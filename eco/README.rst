@@ -359,9 +359,11 @@ the hunks whose context held the removed old-row wait of the tracker. The
 patches written back apply with fuzz 0 and no offset, and still apply to
 1bc064c. On 6b69f4d the partial-write hunk of ``eco1-rtl.patch`` met the new
 ``staged_wait`` branch, and the patch was written again over it with the
-same lines. The patches apply to 6a681a9 with fuzz 0, some hunks at an
-offset, and on that RTL each revision's bench passes every run but
-test=random with seed 1, the miss listed for the base.
+same lines. The patches apply to 6a681a9 and to c44468c (the staged-read
+mend of row P4) with fuzz 0, some hunks at an offset. On c44468c each
+revision's bench passes every run but test=cases, whose cases 19 and 20
+are listed for the base (row P5), and test=random with seed 1, which the
+base passes and both revisions miss by a cycle (listed).
 The hunks lie in these places:
 
 * ``lookup_pipe``: the tracker action constants, the partial-write branch of
