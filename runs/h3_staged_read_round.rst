@@ -98,3 +98,48 @@ The placed database passes the project's checks::
 
 ``signoff run --early`` on it passes lock, placement, sdc, constrained and
 exceptions.
+
+Clock Tree
+==========
+
+The tree stage took 1 h 22 min (h1: 1 h 49 min). Its setup repair reached
+its bound of 800 iterations and its hold repair put in 8,641 hold buffers::
+
+    final | 9 | 1172 | 74 | 2 | 47 | +0.0% | -80.890 | -26586.7 | -98904.1 | 4676 | u_cmd_issue/reads_held\[5\]$_SDFF_PP0_/D
+    [INFO RSZ-0032] Inserted 8641 hold buffers.
+    cts_post: hold misses at 499 endpoints, setup at 4664
+    worst slack min -27.39
+    worst slack max -81.21
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - After the tree stage's repairs
+     - h1 (6a681a9)
+     - h3 (c44468c)
+   * - Setup WNS (ps), failing endpoints
+     - -71.5, 5,414
+     - -81.2, 4,664
+   * - Setup TNS (ns)
+     - -129.8
+     - -98.9
+   * - Hold WNS (ps), failing endpoints
+     - -24.4, 296
+     - -27.4, 499
+   * - Hold buffers
+     - 7,688
+     - 8,641
+
+``scripts/clock_tree.py`` (the steps of ``make clock-check``, run by hand
+beside the global route stage) on the tree stage's database, with
+placement estimates that price the trunk at single width::
+
+    clock_tree: corner slow, 36197 sinks on 5038 clock nets (30 macro pins), parasitics estimated
+      insertion   354.3 ps (limit 350.0)
+      skew         52.0 ps (limit 80.0)
+    clock_tree: corner fast
+      insertion   246.7 ps (limit 350.0)
+      skew         37.5 ps (limit 80.0)
+
+On the same estimates h1 read 365.1 ps and 64.2 ps at SS.

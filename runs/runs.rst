@@ -747,6 +747,16 @@ that the stage does not give is marked none.
      - none
      - 185,861 logic cells (179,785 synthesized)
      - not read
+   * - h3 (tree)
+     - c44468c, flow of 2d63768
+     - tree, after setup and hold repair
+     - -81.2 on 4,664 endpoints
+     - -98.9
+     - -27.4 on 499 endpoints
+     - none
+     - none
+     - not read
+     - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
      - tree, after setup and hold repair
