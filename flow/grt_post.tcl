@@ -23,8 +23,24 @@ set layers [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_awar
 # estimates gave (301 against 432 ps on a scan enable net), and 679 pins over
 # the 320 ps limit at SS, so slew is repaired here with a margin. On the tree
 # of c7 the margin cost 1.2 ps of setup after repair (runs r5 and r6b).
+#
+# The repair reroutes each net that it changes. In run h3 that reroute
+# stopped with GRT-0183 (heap underflow during 3D maze routing) on
+# u_check_cache/_073998_, halfway through the repair, a router error that h1
+# and h2 never met on their netlists. Where the repair stops on a router
+# error, every net is routed again with the stage's own options and the
+# repair goes on from there; a second stop ends the stage.
+proc grt_post_route_all {layers report} {
+  global_route -congestion_report_file $::env(REPORTS_DIR)/$report \
+    {*}$::env(GLOBAL_ROUTE_ARGS) {*}$layers
+}
 estimate_parasitics -global_routing
-repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -verbose
+if {[catch {repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -verbose} message]} {
+  puts "grt_post: the repair stopped ($message); all nets are routed again"
+  grt_post_route_all $layers congestion_post_repair_again.rpt
+  estimate_parasitics -global_routing
+  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -verbose
+}
 global_route -start_incremental
 
 # ============================================================================
@@ -68,7 +84,11 @@ global_connect
 puts "grt_post: $so_added scan output buffers added"
 
 detailed_placement
-global_route -end_incremental {*}$layers
+# The same holds for the incremental route of the scan output buffers.
+if {[catch {global_route -end_incremental {*}$layers} message]} {
+  puts "grt_post: the incremental route stopped ($message); all nets are routed again"
+  grt_post_route_all $layers congestion_post_again.rpt
+}
 
 # ============================================================================
 # Figures

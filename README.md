@@ -147,13 +147,16 @@ Weaknesses that are known and not closed:
   threefold on e4, from the router's line-end patches.
 - The bench takes 41 s of wall time on this machine (`make bench` on this
   RTL) against 40 s.
-- Detailed routing needs more memory than a 48 GB machine has: on the
-  global route database of h2, before its repair, the router reached 57.6
-  GB of resident and swapped memory at 14 threads with jemalloc (probe m5,
-  record *Memory of the Detailed Route (m1)*), so the route stage adds swap
-  where it must. Why this database needs nearly twice the memory of a probe
-  database without the tree was not found. A whole sign-off run takes about
-  3 h 30 min, most of it in the timing audit of each mode.
+- Detailed routing needs more memory than a 48 GB machine has. On the
+  global route database of h2 after its repair, the route stage's router
+  at 7 threads with jemalloc peaked at 43.9 GB resident (its own figure)
+  and at 55.9 GB of resident and swapped memory (sampled), in its first
+  iteration, with the tree stage of h3 on the same machine (run m6,
+  record *Memory of the Detailed Route (m1)*). The route stage therefore
+  adds swap where memory and swap are below 64 GB. Why the stage's
+  database needs nearly twice the memory of a probe database without the
+  tree was not found. A whole sign-off run takes about 3 h 30 min, most of
+  it in the timing audit of each mode.
 
 ## RTL freeze
 
