@@ -163,12 +163,60 @@ batch's memory, so that only the largest batches reach into swap.
 ``make route-memory`` installs the Debian package libjemalloc2 where it is
 missing.
 
+Route Stage at 7 Threads (m6)
+=============================
+
+Run m6 ran the route stage's detailed route (``flow/route_pre.tcl`` first,
+the flow's own settings) on a copy of h2's global route database after its
+repair, at 7 threads with jemalloc, in a work folder of its own under
+``/var/cache`` (the ORFS step ``do-5_2_route`` with ``WORK_HOME`` there). It
+shared the machine with runs h3 of the next round (placement, tree and
+global route stages, 8 threads), on 47 GB of memory, the 18 GB swap file
+of ``make route-memory`` and a second swap file of 20 GB added by hand, and
+the router's out-of-memory score was set to its highest so that it, and not
+h3, would be stopped if memory ran out. Its resident and swapped memory
+was sampled every 20 s from ``/proc``; the samples are given in GB of
+2^30 bytes, and the router's own peak as it prints it, in MB.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 20 24 24
+
+   * - Iteration
+     - Time
+     - Violations after it
+     - Router's own peak (resident, MB)
+     - Sampled peak, resident and swap
+   * - 0
+     - 1 h 9 min
+     - 116,284
+     - 43,903
+     - 55.9 GB (41.1 + 14.8 GB at 13:18)
+   * - 1
+     - 1 h 11 min
+     - 27,116
+     - 44,379
+     - 56.7 GB (39.8 + 16.9 GB at 14:14)
+
+As in m5, each batch's memory rose to 39 to 43 GB resident, where the
+machine's memory ran out with h3 beside it, and the rest went to swap; it
+fell to 5 to 10 GB between batches::
+
+    12:39:25 42.3 + 0.0 GB   12:44:26  7.8 + 2.1 GB   12:58:08 40.5 + 11.5 GB
+    12:59:49  4.8 + 3.6 GB   13:18:52 41.1 + 14.8 GB  13:44:37  8.6 + 2.4 GB
+
+The route stage's router thus needs about 57 GB of memory and swap on
+this database, within the 64 GB that ``make route-memory`` asks for, with
+about 7 GB to spare; part of the resident share was taken by h3's stages
+(5 to 7 GB). At 14 threads, h2's own route read 44.9 GB resident at 40% of
+its first iteration with no swap used before it was stopped.
+
 Not Run
 =======
 
-- No probe ran the route stage's database after the global route repair
-  to the end of its first iteration; m5 ran the database before it, and
-  the route of h2 was stopped at 40%.
+- Only m6 ran the route stage's database after the global route repair
+  past its first iteration, at 7 threads beside other stages; no run of it
+  at the stage's own 14 threads passed 40% of the first iteration.
 - No probe ran past its second iteration. The later iterations of runs d2,
   b6 and f1g held less memory than their first.
 - The ECO revisions' layout stages (4 threads, routing only the nets that

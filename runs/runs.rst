@@ -757,6 +757,16 @@ that the stage does not give is marked none.
      - none
      - not read
      - not read
+   * - m6
+     - 6a681a9, global route of h2 after its repair
+     - detailed route (route stage's settings, 7 threads, jemalloc), beside the stages of h3
+     - none
+     - none
+     - none
+     - 0
+     - 116,284 after the first iteration and 27,116 after the second; peak 44,379 MB resident (router's figure), 56.7 GB with swap (sampled)
+     - not read
+     - not read
    * - b5s
      - cba3ba4 with CTS_SKEW_WINDOW at 30 ps, on the placement of b5
      - tree, after setup and hold repair
@@ -883,7 +893,7 @@ The record of each run that decided something is kept beside this table.
      - *Layout of the Port Defect Round (f1)*
    * - h1
      - *Layout of the Staged Fill Round (h1)*
-   * - h2, h2 (route), m1 to m5
+   * - h2, h2 (route), m1 to m6
      - *Memory of the Detailed Route (m1)*
    * - h3
      - *Layout of the Staged Read Round (h3)*

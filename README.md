@@ -149,9 +149,9 @@ Weaknesses that are known and not closed:
   RTL) against 40 s.
 - Detailed routing needs more memory than a 48 GB machine has. On the
   global route database of h2 after its repair, the route stage's router
-  at 7 threads with jemalloc peaked at 43.9 GB resident (its own figure)
-  and at 55.9 GB of resident and swapped memory (sampled), in its first
-  iteration, with the tree stage of h3 on the same machine (run m6,
+  at 7 threads with jemalloc peaked at 44,379 MB resident (its own
+  figure) and at 56.7 GB of resident and swapped memory (sampled) in its
+  first two iterations, with the stages of h3 on the same machine (run m6,
   record *Memory of the Detailed Route (m1)*). The route stage therefore
   adds swap where memory and swap are below 64 GB. Why the stage's
   database needs nearly twice the memory of a probe database without the
