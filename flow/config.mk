@@ -117,6 +117,9 @@ export GRT_SLEW_MARGIN         = 30
 export ENABLE_RESISTANCE_AWARE = 1
 export GLOBAL_ROUTE_ARGS       = -congestion_iterations 30 -congestion_report_iter_step 5 \
   -critical_nets_percentage 10 -verbose
+# Nets that the electrical repair after global route leaves as they are,
+# because the router's reroute of them stopped the stage (grt_post.tcl)
+export GRT_REPAIR_KEEP_NETS    = u_check_cache/_073998_
 
 # ============================================================================
 # Detailed route

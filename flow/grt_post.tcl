@@ -25,22 +25,23 @@ set layers [expr {[env_var_equals ENABLE_RESISTANCE_AWARE 1] ? "-resistance_awar
 # of c7 the margin cost 1.2 ps of setup after repair (runs r5 and r6b).
 #
 # The repair reroutes each net that it changes. In run h3 that reroute
-# stopped with GRT-0183 (heap underflow during 3D maze routing) on
-# u_check_cache/_073998_, halfway through the repair, a router error that h1
-# and h2 never met on their netlists. Where the repair stops on a router
-# error, every net is routed again with the stage's own options and the
-# repair goes on from there; a second stop ends the stage.
-proc grt_post_route_all {layers report} {
-  global_route -congestion_report_file $::env(REPORTS_DIR)/$report \
-    {*}$::env(GLOBAL_ROUTE_ARGS) {*}$layers
+# stopped the stage twice with GRT-0183 (heap underflow during 3D maze
+# routing) on u_check_cache/_073998_, halfway through the repair, and a
+# global route of every net after the caught error stopped with GRT-0171
+# (invalid index), so the router's state does not survive the error. The
+# nets of GRT_REPAIR_KEEP_NETS are therefore kept out of this repair, and
+# released after it; their slew and capacitance are judged at sign-off.
+set keep_nets {}
+foreach name $::env(GRT_REPAIR_KEEP_NETS) {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { continue }
+  $net setDoNotTouch 1
+  lappend keep_nets $net
 }
+puts "grt_post: [llength $keep_nets] nets kept out of the repair"
 estimate_parasitics -global_routing
-if {[catch {repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -verbose} message]} {
-  puts "grt_post: the repair stopped ($message); all nets are routed again"
-  grt_post_route_all $layers congestion_post_repair_again.rpt
-  estimate_parasitics -global_routing
-  repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -verbose
-}
+repair_design -slew_margin $::env(GRT_SLEW_MARGIN) -verbose
+foreach net $keep_nets { $net setDoNotTouch 0 }
 global_route -start_incremental
 
 # ============================================================================
@@ -84,11 +85,7 @@ global_connect
 puts "grt_post: $so_added scan output buffers added"
 
 detailed_placement
-# The same holds for the incremental route of the scan output buffers.
-if {[catch {global_route -end_incremental {*}$layers} message]} {
-  puts "grt_post: the incremental route stopped ($message); all nets are routed again"
-  grt_post_route_all $layers congestion_post_again.rpt
-}
+global_route -end_incremental {*}$layers
 
 # ============================================================================
 # Figures

@@ -28,14 +28,8 @@ if {[catch {repair_timing -setup -setup_margin 0 -repair_tns $::env(TNS_END_PERC
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_passes 1 -max_iterations 100 -verbose
 detailed_placement
-# Where the incremental route stops with a router error, as that of
-# grt_post.tcl did in run h3, every net is routed again.
-if {[catch {global_route -end_incremental {*}$layers \
-      -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt} message]} {
-  puts "grt_repair: the incremental route stopped ($message); all nets are routed again"
-  global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt \
-    {*}$::env(GLOBAL_ROUTE_ARGS) {*}$layers
-}
+global_route -end_incremental {*}$layers \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 check_placement -verbose
 
 # ============================================================================

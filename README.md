@@ -207,6 +207,16 @@ root and a file system that takes a swap file; where it cannot, the stage
 stops at once and says how much swap to add by hand. The swap file stays in
 use after the run.
 
+`make signoff` from a clean checkout has not run to its end on this RTL.
+On this machine (15 cores, 47 GB, no swap of its own) run h3 took 7 min
+for synthesis, 32 min for the floorplan and placement and 1 h 22 min for
+the tree stage at 8 threads; its global route stage stopped once on a
+router error (GRT-0183, now caught by the stage). The route stage's router
+needs about 57 GB of memory and swap (run m6), and took 2 h 50 min at 14
+threads on run f1g. On a 48 GB machine without swap, `make signoff`
+therefore goes on past `make route-memory` only where it may add the 18 GB
+swap file (root); elsewhere it stops there and asks for that swap.
+
 ## Layout of the repository
 
 | Folder | Contents |
