@@ -143,3 +143,38 @@ placement estimates that price the trunk at single width::
       skew         37.5 ps (limit 80.0)
 
 On the same estimates h1 read 365.1 ps and 64.2 ps at SS.
+
+Global Route
+============
+
+The global route stage stopped twice before it ended. Both times the main
+route had ended with no overflow after 11 extra passes (3,160,009 um, M3
+the fullest layer at 54.1%), and ``flow/grt_post.tcl``'s electrical repair
+stopped about halfway (102,548 nets left) when the router rerouted a net
+that it had changed::
+
+    [ERROR GRT-0183] Net u_check_cache/_073998_: heap underflow during 3D maze routing.
+
+The second start caught that error and routed every net again with the
+stage's options (commit 714b65a). That route warned of missing routes on
+the clock nets (EST-0350) and stopped with ``[ERROR GRT-0171] Invalid index
+for position (323, 356)``, so the router's state does not survive the
+first error, and the fallback was removed. The third start (commit
+e89d5e5) keeps the nets of ``GRT_REPAIR_KEEP_NETS`` (``u_check_cache/_073998_``)
+out of the repair and releases them after it. It ended in 46 min with no
+ERROR line::
+
+    grt_post: 1 nets kept out of the repair
+    grt_post: 12 scan output buffers added
+    grt_post: hold misses at 909 endpoints, setup at 5358
+    worst slack min -38.35
+    worst slack max -97.51
+
+A timing session on a copy of that database with global route estimates
+and propagated clocks read the slew at the kept net's five pins (a driver
+and four loads, 25.4 to 26.0 fF) as 209.8 to 216.1 ps, under the 320 ps
+limit less the stage's 30% margin (246 ps), so keeping it out cost the
+repair nothing there.
+
+Before the timing repair, h3 reads -97.5 ps on 5,358 endpoints and hold
+-38.4 ps on 909, against -101.3 ps on 6,064 and -26.6 ps on 472 for h2.

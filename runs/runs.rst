@@ -757,6 +757,16 @@ that the stage does not give is marked none.
      - none
      - not read
      - not read
+   * - h3 (grt)
+     - c44468c, tree of h3, flow of e89d5e5
+     - global route, after the stage's electrical repair and before its timing repair (two earlier starts stopped on router errors GRT-0183 and GRT-0171)
+     - -97.5 on 5,358 endpoints
+     - not read
+     - -38.4 on 909 endpoints
+     - 0 after 11 extra passes
+     - none
+     - not read
+     - not read
    * - m6
      - 6a681a9, global route of h2 after its repair
      - detailed route (route stage's settings, 7 threads, jemalloc), beside the stages of h3
