@@ -178,3 +178,12 @@ repair nothing there.
 
 Before the timing repair, h3 reads -97.5 ps on 5,358 endpoints and hold
 -38.4 ps on 909, against -101.3 ps on 6,064 and -26.6 ps on 472 for h2.
+
+``make unit-picture`` on a copy of the stage's database (before the timing
+repair):
+
+.. image:: h3_units.png
+   :width: 420
+
+The check cache (blue) lies in two parts, under the macros and around the
+read return (pink), as in h1.

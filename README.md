@@ -11,27 +11,29 @@ a line tracker. The block is hardened flat as `orlop_iecc` in ASAP7 at
 1.125 GHz (889 ps) with 21 SRAM macros. It has no hardened partitions, so
 the flat timing of the sign-off run is the block's timing.
 
-<img src="runs/h1_units.png" width="320" alt="Cells of run h1 at global route, coloured by unit"> <img src="runs/f1g_layout.png" width="320" alt="Routed layout of run f1g before the ECO stage">
+<img src="runs/h3_units.png" width="320" alt="Cells of run h3 at global route, coloured by unit"> <img src="runs/f1g_layout.png" width="320" alt="Routed layout of run f1g before the ECO stage">
 
-**The design is not signed off.** The RTL is that of commit 6a681a9 with
-the mend of row P4 of *Orlop-IECC Design Review*: a read that finds its
-check line's fill returning, staged without a line buffer or just installed
-takes its field of that line and sends no fill READ of its own, so that no
-fill slot stays pending beside the installed line. Commit 6a681a9 ended the
-port defect round (rows Y1 to Y3, P1, P2, LR7 and T30) and added the
-install of a staged fill past older lookups of its check line (row P3) and
-a row push register for each bank's row clock gates (row T31). The layout
-of this RTL, run h3, was started from committed files and has not reached
-detailed route. The layout of 6a681a9 (runs h1 and h2) reached global
-route with its timing repair, where setup read -82.5 ps, and h2's detailed
-route was stopped by hand at 40% of its first iteration. This RTL has no
-routed database, no final database, no ECO layout, no hand-off view and no
-sign-off run. The last finished layout is run b6 (RTL of 6be56b9, final
-database after its ECO and hold stages), and the last whole sign-off run is
-e3 (RTL of 7bd6e6b, SIGNOFF FAIL). Run f1g (RTL of 1bc064c, before rows P3
-and T31) was routed in detail. Where this RTL has no figure, the table
-gives that of h1, f1g, b6 or e3 and says so. The bench figures are those of
-this RTL, and every layout figure names its run in `runs/runs.rst`.
+**The design is not signed off.** The RTL is that of commit c44468c: the
+RTL of 6a681a9 with the mend of row P4 of *Orlop-IECC Design Review*, by
+which a read that finds its check line's fill returning, staged without a
+line buffer or just installed takes its field of that line and sends no
+fill READ of its own, so that no fill slot stays pending beside the
+installed line. Commit 6a681a9 ended the port defect round (rows Y1 to Y3,
+P1, P2, LR7 and T30) and added the install of a staged fill past older
+lookups of its check line (row P3) and a row push register for each bank's
+row clock gates (row T31). The layout of this RTL, run h3, was built from
+committed files through the global route stage, with no overflow and setup
+at -97.5 ps before the stage's timing repair; that repair had not ended
+when this round landed. The layout of 6a681a9 (runs h1 and h2) reached the
+end of that repair, at -82.5 ps, and h2's detailed route was stopped by
+hand at 40% of its first iteration. This RTL has no routed database, no
+final database, no ECO layout, no hand-off view and no sign-off run. The
+last finished layout is run b6 (RTL of 6be56b9, final database after its
+ECO and hold stages), and the last whole sign-off run is e3 (RTL of
+7bd6e6b, SIGNOFF FAIL). Run f1g (RTL of 1bc064c, before rows P3 and T31)
+was routed in detail. Where this RTL has no figure, the table gives that
+of h1, f1g, b6 or e3 and says so. The bench figures are those of commit
+c44468c, and every layout figure names its run in `runs/runs.rst`.
 
 ## Targets and results
 
@@ -47,12 +49,12 @@ The following table gives the latest figure for each target.
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (test=workload), 5 beside immediate beats (test=zero) | bench |
 | Cells | about 145,000 synthesized (ceiling 290,000) | 179,785 synthesized, 185,861 logic cells placed | h3 |
 | Tracker entries | 24 to 48 | 32; 48 entries give 273.5 partial writes per kcycle | `make bench-entries` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -82.5 ps on 4,684 endpoints (-94.4 ns) at global route after repair, with global route estimates (f1e, RTL of 1bc064c: -30.2 ps on 2,037). Run f1g (RTL of 1bc064c) read -90.4 ps on 3,073 endpoints on the extracted routed wires after the ECO stage's Vt swaps, and -82.9 ps on 2,957 endpoints after the hold stage's sizing | h1, f1g |
-| Hold at SS and FF | slack 0 or more | no miss at global route after repair (+3.7 ps, estimates). Run f1g read -12.1 ps on 66 endpoints at FF on the extracted routed wires before its hold stage, and b6 had no miss at SS, TT or FF after its hold stage | h1, f1g, b6 |
-| Clock insertion delay, skew | 350 ps, 80 ps at most | no routed figure of this RTL; run f1g read 345.1 ps and 78.2 ps at SS, 249.9 ps and 71.4 ps at FF, on the extracted wires before its ECO and hold stages, with the double-width trunk (`make clock-check`); b6 (trunk at default width) read 386.2 ps at SS | f1g, b6 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -97.5 ps on 5,358 endpoints at global route before its timing repair, with global route estimates (h3); the last figure after that repair is of 6a681a9: -82.5 ps on 4,684 endpoints (-94.4 ns, h1; f1e, RTL of 1bc064c: -30.2 ps on 2,037). Run f1g (RTL of 1bc064c) read -90.4 ps on 3,073 endpoints on the extracted routed wires after the ECO stage's Vt swaps, and -82.9 ps on 2,957 endpoints after the hold stage's sizing | h3, h1, f1g |
+| Hold at SS and FF | slack 0 or more | -38.4 ps on 909 endpoints at global route before its timing repair (h3); no miss after that repair on 6a681a9 (+3.7 ps, estimates, h1). Run f1g read -12.1 ps on 66 endpoints at FF on the extracted routed wires before its hold stage, and b6 had no miss at SS, TT or FF after its hold stage | h3, h1, f1g, b6 |
+| Clock insertion delay, skew | 350 ps, 80 ps at most | no routed figure of this RTL; on the tree stage's database of h3, with placement estimates that price the trunk at single width, 354.3 ps and 52.0 ps at SS; run f1g read 345.1 ps and 78.2 ps at SS, 249.9 ps and 71.4 ps at FF, on the extracted wires before its ECO and hold stages, with the double-width trunk (`make clock-check`); b6 (trunk at default width) read 386.2 ps at SS | h3, f1g, b6 |
 | SLVT share | 25% of cells at most | 14.0% of logic cells after placement | h3 |
 | Outline | 85,000 um2 at most, 1.1:1 | 305.64 x 278.10 um (84,998.5 um2), 1.100 | h3 |
-| Global route overflow | none | 0 after 10 extra passes | h1 |
+| Global route overflow | none | 0 after 11 extra passes | h3 |
 | Signal and power layers | M1 to M7, M8 and M9 | signal pins up to M7 and supply on M9 after placement; routed layers of this RTL not read (f1e: signals on M2 to M7 and the tree on M6 and M7 at global route) | h3, f1e |
 | Slew, capacitance | Liberty's limits (320 ps slew) | no routed figure of this RTL (b6: 20 pins over 320 ps at FF, worst 364.4 ps; capacitance within) | b6 |
 | DRC, LVS | no class of error beyond a stock block's | no routed database or GDS of this RTL; f1g ended its detailed route with 12 router violations, all Rect Only on the clock trunk nets (GDS checks passed on e4) | f1g, e4 |
@@ -89,14 +91,19 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   behind a write-back WRITE that the command issue unit sends while they
   wait behind L4 and the L3 offer. The base passes this run since row P4,
   and misses the same way outside the bench at seeds 5, 7, 9 and 13;
-- the layout of this RTL. Run h1 reached global route with no overflow,
-  and setup there reads -82.5 ps on 4,684 endpoints against -30.2 ps for
-  f1e at the same stage. Its worst endpoints are the set and data
-  registers of the bank buffer rows, whose row choice waits for the L1
-  grant and fans out to every register of the row (record *Layout of the
-  Staged Fill Round (h1)*). Its detailed route, ECO and hold stages, final
-  database, ECO layouts, hand-off views and a whole sign-off run are still
-  to come;
+- the layout of this RTL. Run h3 reached global route with no overflow,
+  where setup reads -97.5 ps on 5,358 endpoints before the timing repair
+  (h2, RTL of 6a681a9: -101.3 ps on 6,064, and -82.5 ps on 4,684 after
+  it). Its global route stage stopped twice on router errors (GRT-0183 in
+  the electrical repair's reroute of one net, then GRT-0171 in a route of
+  every net after it) and ended once that net was kept out of the repair
+  (record *Layout of the Staged Read Round (h3)*). At 6a681a9 the worst
+  endpoints after the repair were the set and data registers of the bank
+  buffer rows, whose row choice waits for the L1 grant and fans out to
+  every register of the row (record *Layout of the Staged Fill Round
+  (h1)*). The global route timing repair of h3, its detailed route, ECO
+  and hold stages, final database, ECO layouts, hand-off views and a
+  whole sign-off run are still to come;
 - setup at SS. On the routed wires of f1g (RTL of 1bc064c) the worst
   endpoints before the ECO stage were the enables of the bank buffer row
   clock gates, which row T31 now drives from a register of each bank, and
@@ -108,7 +115,7 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
 - slew over 320 ps, 20 pins at FF on b6;
 - both functional ECOs. Patches, benches and layout stages exist (`make
   eco-bench`, `make eco-cross`, `make eco1`, `make eco2`, eco/README.rst),
-  and each revision's bench passes every run but the listed one on this
+  and each revision's bench passes every run but the listed ones on this
   RTL. No ECO layout has run on a routed database of this RTL, and no
   hand-off view or release has been built.
 
