@@ -68,6 +68,16 @@ in two runs on c44468c (seed 3 at 60, seed 9 at 20) and one on 6a681a9
 (seed 10 at 60). None had a data, response or order error or an
 assertion.
 
+A scratch build of the bench with 48 tracker entries (the RTL's and the
+bench's default changed from 32 to 48 in a copy, not kept) passed
+test=partial, test=hazards and test=random with seed 2 at a round trip of
+40, and case 18 of test=cases, and failed cases 19 and 20 (80 and 57, and
+94 and 58 check lines read twice) and test=random with seed 1 (two hits at
+7 cycles at cycle 29,879). Eighteen more random runs on it (seeds 4 to 12
+at round trips of 40 and 100) failed five times, all in the hit stream
+step (hits at 7 cycles at seeds 5, 7 and 12, and 194 judged hits at seed
+11), with no data, response or order error.
+
 With test=cases ended after case 18 (``+case_last=18``) in a copy of
 ``design.json``, ``signoff run --only design,bench,mutants,coverage`` on
 c44468c caught 29 of 30 mutants and 19 of 20 in control (survivors 3 and

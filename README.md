@@ -146,6 +146,11 @@ Weaknesses that are known and not closed:
   cycles that load it for a write, so the write data registers of the check
   macros (rows G30, G31) are not shown equal to earlier revisions in other
   cycles, where nothing reads them.
+- The global route stage keeps one net (`GRT_REPAIR_KEEP_NETS`) out of
+  its electrical repair, because the router's reroute of it stopped the
+  stage with GRT-0183 and the router did not survive that error (run h3).
+  Its pins read 210 to 216 ps of slew there. The cause in the router was
+  not found, and another netlist may meet it on another net.
 - The merge buffer macros are still driven through logic.
 - The tree builder leaves one gate copy of the read return without a clock
   net. The tree stage joins it to the nearest leaf net, and the cause in
@@ -217,8 +222,9 @@ use after the run.
 `make signoff` from a clean checkout has not run to its end on this RTL.
 On this machine (15 cores, 47 GB, no swap of its own) run h3 took 7 min
 for synthesis, 32 min for the floorplan and placement and 1 h 22 min for
-the tree stage at 8 threads; its global route stage stopped once on a
-router error (GRT-0183, now caught by the stage). The route stage's router
+the tree stage at 8 threads; its global route stage stopped twice on
+router errors and then ended in 46 min with the net that the router could
+not reroute kept out of its repair. The route stage's router
 needs about 57 GB of memory and swap (run m6), and took 2 h 50 min at 14
 threads on run f1g. On a 48 GB machine without swap, `make signoff`
 therefore goes on past `make route-memory` only where it may add the 18 GB
