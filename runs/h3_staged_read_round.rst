@@ -189,6 +189,40 @@ repair nothing there.
 Before the timing repair, h3 reads -97.5 ps on 5,358 endpoints and hold
 -38.4 ps on 909, against -101.3 ps on 6,064 and -26.6 ps on 472 for h2.
 
+The timing repair (``flow/grt_repair.tcl``) then ran for 27 minutes.
+Its setup pass ended at -83.7 ps, its hold pass put in 4,490 hold buffers,
+and after the incremental route of its moves::
+
+    final | 0 | 1848 | 55 | 1 | 41 | +0.0% | -83.660 | -17446.9 | -61482.0 | 3756 | u_cmd_issue/reads_held\[6\]$_SDFF_PP0_/D
+    final | 0 | 4490 | 0 | +0.7% | -14.917 | -82.319 | u_cmd_issue/cmd_mem[60]$_DFF_P_/SI
+    grt_repair: hold misses at 12 endpoints, setup at 3786
+    worst slack min -13.90
+    worst slack max -84.54
+    tns max -61469.36
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - SS, global route estimates, after repair
+     - h1 (6a681a9)
+     - h3 (c44468c)
+   * - setup: worst, failing endpoints, total
+     - -82.51 ps, 4,684, -94.43 ns
+     - -84.54 ps, 3,786, -61.47 ns
+   * - hold: worst, failing endpoints
+     - +3.67 ps, 0
+     - -13.90 ps, 12
+   * - extra passes to no overflow
+     - 10
+     - 11
+
+The worst endpoints of h3 after the repair were not read in a timing
+session of their own; the repair's worst setup endpoint is
+``reads_held[6]`` of ``cmd_issue`` and its worst hold endpoint a scan input
+of ``cmd_issue``'s command memory. The detailed route of h3 was not
+started.
+
 ``make unit-picture`` on a copy of the stage's database (before the timing
 repair):
 

@@ -198,6 +198,19 @@ was sampled every 20 s from ``/proc``; the samples are given in GB of
      - 44,379
      - 56.7 GB (39.8 + 16.9 GB at 14:14)
 
+Its later iterations held less memory (the router's peak stayed at its
+second iteration's) and its violations fell to 627 after the fourteenth
+iteration, about five hours after the router started, when it was stopped
+by hand so that the round could land::
+
+    iteration   violations   time
+    2           22,632       39 min 51 s
+    3            3,763       20 min 47 s
+    4            2,013        7 min 29 s
+    5 to 9       1,716 to 1,265, 4 to 6 min each
+    10 to 12     1,151, 1,148 and 1,141, 9, 13 and 22 min
+    13             627       12 min 10 s
+
 As in m5, each batch's memory rose to 39 to 43 GB resident, where the
 machine's memory ran out with h3 beside it, and the rest went to swap; it
 fell to 5 to 10 GB between batches::

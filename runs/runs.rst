@@ -767,6 +767,16 @@ that the stage does not give is marked none.
      - none
      - not read
      - not read
+   * - h3 (grt repair)
+     - c44468c, global route of h3, flow of e89d5e5
+     - global route after its timing repair; detailed route not started
+     - -84.5 on 3,786 endpoints
+     - -61.5
+     - -13.9 on 12 endpoints
+     - 0
+     - none
+     - not read
+     - not read
    * - m6
      - 6a681a9, global route of h2 after its repair
      - detailed route (route stage's settings, 7 threads, jemalloc), beside the stages of h3
@@ -774,7 +784,7 @@ that the stage does not give is marked none.
      - none
      - none
      - 0
-     - 116,284 after the first iteration and 27,116 after the second; peak 44,379 MB resident (router's figure), 56.7 GB with swap (sampled)
+     - 116,284 after the first iteration, 27,116 after the second and 627 after the fourteenth, when it was stopped by hand; peak 44,379 MB resident (router's figure), 56.7 GB with swap (sampled)
      - not read
      - not read
    * - b5s

@@ -22,11 +22,11 @@ installed line. Commit 6a681a9 ended the port defect round (rows Y1 to Y3,
 P1, P2, LR7 and T30) and added the install of a staged fill past older
 lookups of its check line (row P3) and a row push register for each bank's
 row clock gates (row T31). The layout of this RTL, run h3, was built from
-committed files through the global route stage, with no overflow and setup
-at -97.5 ps before the stage's timing repair; that repair had not ended
-when this round landed. The layout of 6a681a9 (runs h1 and h2) reached the
-end of that repair, at -82.5 ps, and h2's detailed route was stopped by
-hand at 40% of its first iteration. This RTL has no routed database, no
+committed files through the global route stage and its timing repair, with
+no overflow, setup at -84.5 ps on 3,786 endpoints and hold at -13.9 ps on
+12 endpoints; its detailed route was not started. The layout of 6a681a9
+(runs h1 and h2) reached the same point at -82.5 ps, and h2's detailed
+route was stopped by hand at 40% of its first iteration. This RTL has no routed database, no
 final database, no ECO layout, no hand-off view and no sign-off run. The
 last finished layout is run b6 (RTL of 6be56b9, final database after its
 ECO and hold stages), and the last whole sign-off run is e3 (RTL of
@@ -49,8 +49,8 @@ The following table gives the latest figure for each target.
 | Controller read data to AXI R | 5 cycles at most | 3 cycles (test=workload), 5 beside immediate beats (test=zero) | bench |
 | Cells | about 145,000 synthesized (ceiling 290,000) | 179,785 synthesized, 185,861 logic cells placed | h3 |
 | Tracker entries | 24 to 48 | 32; 48 entries give 273.5 partial writes per kcycle | `make bench-entries` |
-| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -97.5 ps on 5,358 endpoints at global route before its timing repair, with global route estimates (h3); the last figure after that repair is of 6a681a9: -82.5 ps on 4,684 endpoints (-94.4 ns, h1; f1e, RTL of 1bc064c: -30.2 ps on 2,037). Run f1g (RTL of 1bc064c) read -90.4 ps on 3,073 endpoints on the extracted routed wires after the ECO stage's Vt swaps, and -82.9 ps on 2,957 endpoints after the hold stage's sizing | h3, h1, f1g |
-| Hold at SS and FF | slack 0 or more | -38.4 ps on 909 endpoints at global route before its timing repair (h3); no miss after that repair on 6a681a9 (+3.7 ps, estimates, h1). Run f1g read -12.1 ps on 66 endpoints at FF on the extracted routed wires before its hold stage, and b6 had no miss at SS, TT or FF after its hold stage | h3, h1, f1g, b6 |
+| Setup at SS, 0.63 V, 100 C, 5% OCV | slack 0 or more at 889 ps | -84.5 ps on 3,786 endpoints (-61.5 ns) at global route after its timing repair, with global route estimates (h3; h1, RTL of 6a681a9: -82.5 ps on 4,684; f1e, RTL of 1bc064c: -30.2 ps on 2,037). Run f1g (RTL of 1bc064c) read -90.4 ps on 3,073 endpoints on the extracted routed wires after the ECO stage's Vt swaps, and -82.9 ps on 2,957 endpoints after the hold stage's sizing | h3, h1, f1g |
+| Hold at SS and FF | slack 0 or more | -13.9 ps on 12 endpoints at global route after its timing repair, with estimates (h3; h1 had no miss there). Run f1g read -12.1 ps on 66 endpoints at FF on the extracted routed wires before its hold stage, and b6 had no miss at SS, TT or FF after its hold stage | h3, h1, f1g, b6 |
 | Clock insertion delay, skew | 350 ps, 80 ps at most | no routed figure of this RTL; on the tree stage's database of h3, with placement estimates that price the trunk at single width, 354.3 ps and 52.0 ps at SS; run f1g read 345.1 ps and 78.2 ps at SS, 249.9 ps and 71.4 ps at FF, on the extracted wires before its ECO and hold stages, with the double-width trunk (`make clock-check`); b6 (trunk at default width) read 386.2 ps at SS | h3, f1g, b6 |
 | SLVT share | 25% of cells at most | 14.0% of logic cells after placement | h3 |
 | Outline | 85,000 um2 at most, 1.1:1 | 305.64 x 278.10 um (84,998.5 um2), 1.100 | h3 |
@@ -92,18 +92,18 @@ Open, each with its figure in `signoff/pending` where sign-off judges it:
   wait behind L4 and the L3 offer. The base passes this run since row P4,
   and misses the same way outside the bench at seeds 5, 7, 9 and 13;
 - the layout of this RTL. Run h3 reached global route with no overflow,
-  where setup reads -97.5 ps on 5,358 endpoints before the timing repair
-  (h2, RTL of 6a681a9: -101.3 ps on 6,064, and -82.5 ps on 4,684 after
-  it). Its global route stage stopped twice on router errors (GRT-0183 in
+  where setup reads -84.5 ps on 3,786 endpoints and hold -13.9 ps on 12
+  after the timing repair (h1, RTL of 6a681a9: -82.5 ps on 4,684, no hold
+  miss). Its global route stage stopped twice on router errors (GRT-0183 in
   the electrical repair's reroute of one net, then GRT-0171 in a route of
   every net after it) and ended once that net was kept out of the repair
   (record *Layout of the Staged Read Round (h3)*). At 6a681a9 the worst
   endpoints after the repair were the set and data registers of the bank
   buffer rows, whose row choice waits for the L1 grant and fans out to
   every register of the row (record *Layout of the Staged Fill Round
-  (h1)*). The global route timing repair of h3, its detailed route, ECO
-  and hold stages, final database, ECO layouts, hand-off views and a
-  whole sign-off run are still to come;
+  (h1)*). The detailed route of h3, its ECO and hold stages, final
+  database, ECO layouts, hand-off views and a whole sign-off run are
+  still to come;
 - setup at SS. On the routed wires of f1g (RTL of 1bc064c) the worst
   endpoints before the ECO stage were the enables of the bank buffer row
   clock gates, which row T31 now drives from a register of each bank, and
@@ -224,7 +224,8 @@ On this machine (15 cores, 47 GB, no swap of its own) run h3 took 7 min
 for synthesis, 32 min for the floorplan and placement and 1 h 22 min for
 the tree stage at 8 threads; its global route stage stopped twice on
 router errors and then ended in 46 min with the net that the router could
-not reroute kept out of its repair. The route stage's router
+not reroute kept out of its repair, and its timing repair took 27 min. The
+route stage's router
 needs about 57 GB of memory and swap (run m6), and took 2 h 50 min at 14
 threads on run f1g. On a 48 GB machine without swap, `make signoff`
 therefore goes on past `make route-memory` only where it may add the 18 GB
